@@ -11,7 +11,10 @@ design_sources = $(shell python3 -c 'import json, sys; print(" ".join(json.load(
 
 PROBE_SOURCES := $(call design_sources,designs/apus_probe.json)
 TOP_SOURCES := $(filter-out rtl/probe/%,$(call design_sources,design.json)) rtl/probe/apus_probe.sv
-CONSTRAINTS := $(wildcard flow/constraints/*.sdc flow/constraints/*.tcl)
+PROBE_SYNTH_SDC := flow/constraints/apus_probe_func.sdc flow/constraints/apus_probe_common.sdc \
+  flow/constraints/memory_test.tcl
+TOP_SYNTH_SDC := flow/constraints/apus_edm_func.sdc flow/constraints/apus_edm_common.sdc \
+  flow/constraints/memory_test.tcl
 
 .PHONY: synth synth-probe synth-top equiv-probe tool-versions
 
@@ -21,11 +24,11 @@ synth-probe: $(PROBE_SYNTH_DIR)/apus_probe.v
 
 synth-top: $(TOP_SYNTH_DIR)/apus_edm.v
 
-$(PROBE_SYNTH_DIR)/apus_probe.v: tools/synth.tcl $(PROBE_SOURCES) $(CONSTRAINTS)
+$(PROBE_SYNTH_DIR)/apus_probe.v: tools/synth.tcl $(PROBE_SOURCES) $(PROBE_SYNTH_SDC)
 	mkdir -p $(PROBE_SYNTH_DIR)
 	bash -o pipefail -c 'gatesyn tools/synth.tcl apus_probe $(PROBE_SYNTH_DIR) $(PROBE_SOURCES) 2>&1 | tee $(PROBE_SYNTH_DIR)/synth.log'
 
-$(TOP_SYNTH_DIR)/apus_edm.v: tools/synth.tcl $(TOP_SOURCES) $(CONSTRAINTS) $(wildcard $(PROBE_LIB))
+$(TOP_SYNTH_DIR)/apus_edm.v: tools/synth.tcl $(TOP_SOURCES) $(TOP_SYNTH_SDC) $(wildcard $(PROBE_LIB))
 	mkdir -p $(TOP_SYNTH_DIR)
 	bash -o pipefail -c 'PROBE_LIB=$(PROBE_LIB) gatesyn tools/synth.tcl apus_edm $(TOP_SYNTH_DIR) $(TOP_SOURCES) 2>&1 | tee $(TOP_SYNTH_DIR)/synth.log'
 
