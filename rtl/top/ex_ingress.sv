@@ -30,6 +30,7 @@ module ex_ingress
   logic                  skid_valid_q;
   logic                  accept;
   logic                  move;
+  logic                  skid_load;
   logic                  lane_valid_next;
   logic                  skid_valid_next;
   logic                  lane_clk;
@@ -45,7 +46,12 @@ module ex_ingress
   assign accept = ready_q && (ex_valid != 4'b0000);
 
   // Move the held group to the skid buffer when it stays and new lanes arrive
-  assign move = lane_valid_q && !skid_valid_q && !group_take && accept;
+  assign move = skid_load && accept;
+
+  // Copy the held group whenever it stays and the skid buffer is free
+  // The skid buffer's clock gate thus never waits on ex_valid, which arrives late at the pin
+  // against a gate early in the clock tree. skid_valid_q still marks only a real move.
+  assign skid_load = lane_valid_q && !skid_valid_q && !group_take;
 
   // Work out occupancy after this edge
   always_comb begin
@@ -96,7 +102,7 @@ module ex_ingress
   // Skid buffer
   clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (move),
+    .enable      (skid_load),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
