@@ -9,3 +9,9 @@ source [file join [file dirname [info script]] apus_edm_common.sdc]
 # one-period bound of the clock crossing. They are timed in shift mode, where both clocks
 # run at one period, and scan_en is held in the other modes.
 set_false_path -setup -from [get_ports scan_en] -to [get_clocks clk_rp]
+
+# Extractor and policy engine inputs
+# Flat timing measures these budgets from the mean arrival over the partitions' registers
+# too, which lies about 14 ps later than the top's own (run T19), so the flow repairs them
+# 20 ps tighter than the specification's 340 ps.
+set_input_delay {*}$core_edge -max 360 $core_inputs
