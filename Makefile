@@ -17,7 +17,7 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: all bench unit ci early signoff clean
 
-all: synth layout
+all: synth layout handoff
 
 # Run the testbench on the RTL through the sign-off command
 bench:

@@ -169,3 +169,30 @@ flat-timing: $(TOP_DIR)/apus_edm.odb $(PROBE_DIR)/apus_probe.odb scripts/flat_ti
 	    > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || { tail -3 $(FLAT_DIR)/$${mode}_$$corner.log; exit 1; }; \
 	  tail -1 $(FLAT_DIR)/skew_$${mode}_$$corner.txt; \
 	done; done
+
+# Top views from the routed top, one corner a session
+TOP_VIEW_DIR := build/apus_edm/views
+TOP_VIEW_SDC ?= flow/constraints/apus_edm_view.sdc
+$(TOP_VIEW_DIR)/apus_edm_%.lib: $(TOP_DIR)/apus_edm.odb flow/top/views.tcl $(TOP_VIEW_SDC)
+	$(call run_stage,$(TOP_DIR),13_views_$*,flow/top/views.tcl,$(top_env) CORNER=$* \
+	  LEVEL_VIEW_SDC=$(TOP_VIEW_SDC) LEVEL_VIEW_DIR=$(TOP_VIEW_DIR))
+$(TOP_VIEW_DIR)/apus_edm.lef: $(TOP_VIEW_DIR)/apus_edm_slow.lib
+
+# Hand-off views of both levels: GDS, abstract, timing views, netlist, parasitics and the
+# sign-off constraints of each mode
+HANDOFF_DIR := build/handoff
+VIEW_CORNERS := slow typical fast
+define handoff_level
+	@mkdir -p $(HANDOFF_DIR)/$(1)
+	cp $(2)/$(1).gds $(2)/$(1).v $(2)/$(1).spef $(3)/$(1).lef $(HANDOFF_DIR)/$(1)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(3)/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
+	cp $(foreach mode,func shift mbist,flow/constraints/$(1)_$(mode).sdc) \
+	  flow/constraints/$(1)_common.sdc flow/constraints/memory_test.tcl $(HANDOFF_DIR)/$(1)/
+endef
+.PHONY: handoff
+handoff: $(PROBE_DIR)/apus_probe.gds $(foreach corner,$(VIEW_CORNERS),$(PROBE_VIEW_DIR)/apus_probe_$(corner).lib) \
+    $(TOP_DIR)/apus_edm.gds $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEW_DIR)/apus_edm_$(corner).lib)
+	$(call handoff_level,apus_probe,$(PROBE_DIR),$(PROBE_VIEW_DIR))
+	$(call handoff_level,apus_edm,$(TOP_DIR),$(TOP_VIEW_DIR))
+	cd $(HANDOFF_DIR) && find . -type f | sort | xargs md5sum > MANIFEST.md5
+	@echo "hand-off views in $(HANDOFF_DIR)"

@@ -1,7 +1,7 @@
 # Apus-EDM top constraints
 
-if {![info exists sdc_mode] || $sdc_mode ni {func shift mbist flow}} {
-  error "sdc_mode must be func, shift, mbist or flow"
+if {![info exists sdc_mode] || $sdc_mode ni {func shift mbist flow view}} {
+  error "sdc_mode must be func, shift, mbist, flow or view"
 }
 
 # Clocks
@@ -44,7 +44,10 @@ if {$sdc_mode eq "mbist"} {
 }
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views leave the driver out, because it would be counted into every arc.
+if {$sdc_mode ne "view"} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Budgets from the mean clock arrival
