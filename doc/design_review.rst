@@ -131,8 +131,8 @@ that covers the case. A run that does not yet pass is marked as a miss.
        select as the only mux after it, and hold delay on the registered
        inputs only.
      - partition timing after routing (run P14: setup met at every
-       endpoint); the count of hold buffers on that path is not yet
-       reported
+       endpoint), and ``make kick-loop``, which counts 9 hold buffers among
+       the 2,095 gates from a bank output back to a bank input (run P14)
    * - S1
      - An identifier loaded for two records is stored twice, and a lookup
        matches both.

@@ -151,7 +151,9 @@ output pin. At the top, chain ``c`` enters partition ``c / 4`` at its
 ``scan_in`` pin straight from the port, leaves it at ``scan_out``, and runs
 through a share of the top's flops, taken by location near that pin, to the
 top's ``scan_out[c]``. The 490 ``clk_rp`` flops of the register port close
-chain 0, behind a DLLx1 lockup latch on ``clk``. The second stage of a
+chain 0, behind a DLLx1 lockup latch on ``clk``, and a second DLLx1 on
+``clk_rp`` follows the last of them ahead of ``scan_out[0]``, as after every
+group of a smaller clock domain. The second stage of a
 synchronizer always follows its first stage, so no chain ends on a first
 stage.
 

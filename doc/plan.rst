@@ -362,7 +362,8 @@ has four chains from ``scan_in[c]`` to ``scan_out[c]``. The top has 16
 chains: chain ``c`` enters at ``scan_in[c]``, runs through chain ``c mod 4``
 of partition ``c div 4``, and then through a segment of top flops to
 ``scan_out[c]``. The 490 ``clk_rp`` flops of the register port close chain 0,
-behind a DLLx1 lockup latch on ``clk``. A synchronizer's second stage always
+behind a DLLx1 lockup latch on ``clk``, and a second DLLx1 on ``clk_rp``
+follows them ahead of ``scan_out[0]``. A synchronizer's second stage always
 follows its first, so no chain ends on a first stage. Clock gates are ICG
 cells behind the ``clock_gate`` wrapper, with ``scan_en`` as their test
 enable.

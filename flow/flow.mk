@@ -196,3 +196,8 @@ handoff: $(PROBE_DIR)/apus_probe.gds $(foreach corner,$(VIEW_CORNERS),$(PROBE_VI
 	$(call handoff_level,apus_edm,$(TOP_DIR),$(TOP_VIEW_DIR))
 	cd $(HANDOFF_DIR) && find . -type f | sort | xargs md5sum > MANIFEST.md5
 	@echo "hand-off views in $(HANDOFF_DIR)"
+
+# Hold buffers on the partition's kick loop, from a bank output back to a bank input
+.PHONY: kick-loop
+kick-loop: $(PROBE_DIR)/apus_probe.odb scripts/kick_loop.tcl
+	LAYOUT_DIR=$(PROBE_DIR) $(PNR) scripts/kick_loop.tcl | grep "^kick loop"
