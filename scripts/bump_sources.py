@@ -38,6 +38,20 @@ def read_straps(def_path, layer):
     return die, straps
 
 
+def centre_between_straps(x, y, net_straps):
+    """Return the midpoint of the two straps of a net nearest to a bump.
+
+    The straps of the two nets interleave at half their pitch, so a pad centred on one of
+    them covers three straps of its net and one centred between two covers four. Each bump
+    is moved by at most a quarter of the strap pitch to stand between two of its own.
+    """
+    columns = sorted({strap_x for strap_x, low, high, _ in net_straps if low <= y <= high},
+                     key=lambda strap_x: abs(strap_x - x))
+    if len(columns) < 2:
+        raise SystemExit(f"fewer than two straps under the bump at ({x:.2f}, {y:.2f})")
+    return (columns[0] + columns[1]) / 2
+
+
 def bump_points(die, straps, layer):
     """Place bumps on a checkerboard centred on the die and feed each on its net's straps under the pad."""
     points = {net: [] for net in SUPPLY_VOLTS}
@@ -50,6 +64,7 @@ def bump_points(die, straps, layer):
             x = x_start + BUMP_PITCH * column
             y = y_start + BUMP_PITCH * row
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
+            x = centre_between_straps(x, y, straps[net])
             for strap_x, low, high, _ in straps[net]:
                 if abs(strap_x - x) > BUMP_PAD / 2:
                     continue

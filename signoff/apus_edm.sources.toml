@@ -291,6 +291,10 @@ sources.VDD = [
   ["M9", 219.5000, 334.7400],
 ]
 sources.VSS = [
+  ["M9", 37.0000, 72.7400],
+  ["M9", 37.0000, 76.7400],
+  ["M9", 37.0000, 80.7400],
+  ["M9", 37.0000, 84.7400],
   ["M9", 32.0000, 72.7400],
   ["M9", 32.0000, 76.7400],
   ["M9", 32.0000, 80.7400],
@@ -303,6 +307,10 @@ sources.VSS = [
   ["M9", 22.0000, 76.7400],
   ["M9", 22.0000, 80.7400],
   ["M9", 22.0000, 84.7400],
+  ["M9", 37.0000, 172.7400],
+  ["M9", 37.0000, 176.7400],
+  ["M9", 37.0000, 180.7400],
+  ["M9", 37.0000, 184.7400],
   ["M9", 32.0000, 172.7400],
   ["M9", 32.0000, 176.7400],
   ["M9", 32.0000, 180.7400],
@@ -315,6 +323,10 @@ sources.VSS = [
   ["M9", 22.0000, 176.7400],
   ["M9", 22.0000, 180.7400],
   ["M9", 22.0000, 184.7400],
+  ["M9", 37.0000, 272.7400],
+  ["M9", 37.0000, 276.7400],
+  ["M9", 37.0000, 280.7400],
+  ["M9", 37.0000, 284.7400],
   ["M9", 32.0000, 272.7400],
   ["M9", 32.0000, 276.7400],
   ["M9", 32.0000, 280.7400],
@@ -327,6 +339,10 @@ sources.VSS = [
   ["M9", 22.0000, 276.7400],
   ["M9", 22.0000, 280.7400],
   ["M9", 22.0000, 284.7400],
+  ["M9", 87.0000, 22.7400],
+  ["M9", 87.0000, 26.7400],
+  ["M9", 87.0000, 30.7400],
+  ["M9", 87.0000, 34.7400],
   ["M9", 82.0000, 22.7400],
   ["M9", 82.0000, 26.7400],
   ["M9", 82.0000, 30.7400],
@@ -339,6 +355,10 @@ sources.VSS = [
   ["M9", 72.0000, 26.7400],
   ["M9", 72.0000, 30.7400],
   ["M9", 72.0000, 34.7400],
+  ["M9", 87.0000, 122.7400],
+  ["M9", 87.0000, 126.7400],
+  ["M9", 87.0000, 130.7400],
+  ["M9", 87.0000, 134.7400],
   ["M9", 82.0000, 122.7400],
   ["M9", 82.0000, 126.7400],
   ["M9", 82.0000, 130.7400],
@@ -351,6 +371,10 @@ sources.VSS = [
   ["M9", 72.0000, 126.7400],
   ["M9", 72.0000, 130.7400],
   ["M9", 72.0000, 134.7400],
+  ["M9", 87.0000, 222.7400],
+  ["M9", 87.0000, 226.7400],
+  ["M9", 87.0000, 230.7400],
+  ["M9", 87.0000, 234.7400],
   ["M9", 82.0000, 222.7400],
   ["M9", 82.0000, 226.7400],
   ["M9", 82.0000, 230.7400],
@@ -363,6 +387,10 @@ sources.VSS = [
   ["M9", 72.0000, 226.7400],
   ["M9", 72.0000, 230.7400],
   ["M9", 72.0000, 234.7400],
+  ["M9", 87.0000, 322.7400],
+  ["M9", 87.0000, 326.7400],
+  ["M9", 87.0000, 330.7400],
+  ["M9", 87.0000, 334.7400],
   ["M9", 82.0000, 322.7400],
   ["M9", 82.0000, 326.7400],
   ["M9", 82.0000, 330.7400],
@@ -375,6 +403,10 @@ sources.VSS = [
   ["M9", 72.0000, 326.7400],
   ["M9", 72.0000, 330.7400],
   ["M9", 72.0000, 334.7400],
+  ["M9", 137.0000, 72.7400],
+  ["M9", 137.0000, 76.7400],
+  ["M9", 137.0000, 80.7400],
+  ["M9", 137.0000, 84.7400],
   ["M9", 132.0000, 72.7400],
   ["M9", 132.0000, 76.7400],
   ["M9", 132.0000, 80.7400],
@@ -387,6 +419,10 @@ sources.VSS = [
   ["M9", 122.0000, 76.7400],
   ["M9", 122.0000, 80.7400],
   ["M9", 122.0000, 84.7400],
+  ["M9", 137.0000, 172.7400],
+  ["M9", 137.0000, 176.7400],
+  ["M9", 137.0000, 180.7400],
+  ["M9", 137.0000, 184.7400],
   ["M9", 132.0000, 172.7400],
   ["M9", 132.0000, 176.7400],
   ["M9", 132.0000, 180.7400],
@@ -399,6 +435,10 @@ sources.VSS = [
   ["M9", 122.0000, 176.7400],
   ["M9", 122.0000, 180.7400],
   ["M9", 122.0000, 184.7400],
+  ["M9", 137.0000, 272.7400],
+  ["M9", 137.0000, 276.7400],
+  ["M9", 137.0000, 280.7400],
+  ["M9", 137.0000, 284.7400],
   ["M9", 132.0000, 272.7400],
   ["M9", 132.0000, 276.7400],
   ["M9", 132.0000, 280.7400],
@@ -411,6 +451,10 @@ sources.VSS = [
   ["M9", 122.0000, 276.7400],
   ["M9", 122.0000, 280.7400],
   ["M9", 122.0000, 284.7400],
+  ["M9", 187.0000, 22.7400],
+  ["M9", 187.0000, 26.7400],
+  ["M9", 187.0000, 30.7400],
+  ["M9", 187.0000, 34.7400],
   ["M9", 182.0000, 22.7400],
   ["M9", 182.0000, 26.7400],
   ["M9", 182.0000, 30.7400],
@@ -423,6 +467,10 @@ sources.VSS = [
   ["M9", 172.0000, 26.7400],
   ["M9", 172.0000, 30.7400],
   ["M9", 172.0000, 34.7400],
+  ["M9", 187.0000, 122.7400],
+  ["M9", 187.0000, 126.7400],
+  ["M9", 187.0000, 130.7400],
+  ["M9", 187.0000, 134.7400],
   ["M9", 182.0000, 122.7400],
   ["M9", 182.0000, 126.7400],
   ["M9", 182.0000, 130.7400],
@@ -435,6 +483,10 @@ sources.VSS = [
   ["M9", 172.0000, 126.7400],
   ["M9", 172.0000, 130.7400],
   ["M9", 172.0000, 134.7400],
+  ["M9", 187.0000, 222.7400],
+  ["M9", 187.0000, 226.7400],
+  ["M9", 187.0000, 230.7400],
+  ["M9", 187.0000, 234.7400],
   ["M9", 182.0000, 222.7400],
   ["M9", 182.0000, 226.7400],
   ["M9", 182.0000, 230.7400],
@@ -447,6 +499,10 @@ sources.VSS = [
   ["M9", 172.0000, 226.7400],
   ["M9", 172.0000, 230.7400],
   ["M9", 172.0000, 234.7400],
+  ["M9", 187.0000, 322.7400],
+  ["M9", 187.0000, 326.7400],
+  ["M9", 187.0000, 330.7400],
+  ["M9", 187.0000, 334.7400],
   ["M9", 182.0000, 322.7400],
   ["M9", 182.0000, 326.7400],
   ["M9", 182.0000, 330.7400],
@@ -459,6 +515,10 @@ sources.VSS = [
   ["M9", 172.0000, 326.7400],
   ["M9", 172.0000, 330.7400],
   ["M9", 172.0000, 334.7400],
+  ["M9", 237.0000, 72.7400],
+  ["M9", 237.0000, 76.7400],
+  ["M9", 237.0000, 80.7400],
+  ["M9", 237.0000, 84.7400],
   ["M9", 232.0000, 72.7400],
   ["M9", 232.0000, 76.7400],
   ["M9", 232.0000, 80.7400],
@@ -471,6 +531,10 @@ sources.VSS = [
   ["M9", 222.0000, 76.7400],
   ["M9", 222.0000, 80.7400],
   ["M9", 222.0000, 84.7400],
+  ["M9", 237.0000, 172.7400],
+  ["M9", 237.0000, 176.7400],
+  ["M9", 237.0000, 180.7400],
+  ["M9", 237.0000, 184.7400],
   ["M9", 232.0000, 172.7400],
   ["M9", 232.0000, 176.7400],
   ["M9", 232.0000, 180.7400],
@@ -483,6 +547,10 @@ sources.VSS = [
   ["M9", 222.0000, 176.7400],
   ["M9", 222.0000, 180.7400],
   ["M9", 222.0000, 184.7400],
+  ["M9", 237.0000, 272.7400],
+  ["M9", 237.0000, 276.7400],
+  ["M9", 237.0000, 280.7400],
+  ["M9", 237.0000, 284.7400],
   ["M9", 232.0000, 272.7400],
   ["M9", 232.0000, 276.7400],
   ["M9", 232.0000, 280.7400],
