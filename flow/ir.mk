@@ -1,0 +1,133 @@
+# Static drop of both routed levels at virus activity
+
+IR_DIR := build/ir
+IR_RATES := $(IR_DIR)/activity/rates.tsv
+# The sign-off solves the drop at the typical corner, whose Liberty supply is 0.7 V.
+IR_SUPPLY := 0.7
+IR_COPIES := u_probe0 u_probe1 u_probe2 u_probe3
+IR_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+NGSPICE ?= ngspice
+IR_SPICE = OMP_NUM_THREADS=4 timeout 900 $(NGSPICE) -b
+IR_INPUTS = $(PROBE_DIR)/apus_probe.odb $(PROBE_DIR)/apus_probe.spef $(TOP_DIR)/apus_edm.odb $(TOP_DIR)/apus_edm.spef \
+  $(TOP_DIR)/bumps_VDD.csv $(TOP_DIR)/bumps_VSS.csv $(PROBE_VIEW_DIR)/apus_probe_typical.lib
+
+ir_env = PLATFORM_DIR=$(PLATFORM_DIR) SUPPLY=$(IR_SUPPLY)
+ir_probe_env = $(ir_env) LEVEL=apus_probe LAYOUT_DIR=$(PROBE_DIR) ODB=$(PROBE_DIR)/apus_probe.odb \
+  SPEF=$(PROBE_DIR)/apus_probe.spef POWER_SDC=flow/constraints/apus_probe_func.sdc COPIES="$(IR_COPIES)" \
+  ACTIVITY_DIR=$(IR_DIR)/apus_probe
+ir_top_env = $(ir_env) LEVEL=apus_edm LAYOUT_DIR=$(TOP_DIR) VIEW_DIR=$(PROBE_VIEW_DIR) ODB=$(TOP_DIR)/apus_edm.odb \
+  SPEF=$(TOP_DIR)/apus_edm.spef POWER_SDC=flow/constraints/apus_edm_func.sdc ACTIVITY_DIR=$(IR_DIR)/apus_edm \
+  BUMPS_VDD=$(TOP_DIR)/bumps_VDD.csv BUMPS_VSS=$(TOP_DIR)/bumps_VSS.csv COPY_POWER=$(IR_DIR)/apus_probe/copies.tcl
+ir_bad_env = $(ir_top_env) BUMPS_VDD=$(IR_DIR)/bad/bumps_VDD.csv BUMPS_VSS=$(IR_DIR)/bad/bumps_VSS.csv
+
+# Run one analysis: $(1) output folder, $(2) environment
+define ir_run
+	@mkdir -p $(1)
+	@rm -f $(1)/figures.txt $(1)/report.txt $(1)/placement.txt $(1)/pg_*.sp $(1)/pg_*.txt $(1)/stackup.txt \
+	  $(1)/pins_*.csv
+	@echo "== ir $(1)"
+	TIMEFORMAT="== ir $(1): analysis took %R s"; time { \
+	  $(2) OUT_DIR=$(1) $(PNR) scripts/ir_analysis.tcl > $(1)/analysis.log 2>&1 || { tail -5 $(1)/analysis.log; exit 1; }; }
+	@cat $(1)/report.txt
+endef
+
+# Solve a top run's grid decks in the circuit simulator, then stack each copy's clock cells on the top's
+# drop at their nearest supply pin: $(1) top run folder, $(2) partition run folder at the same scale
+define ir_stack
+	@echo "== ir stack-up $(1)"
+	@for net in VDD VSS; do \
+	  rm -f $(1)/pg_$$net.txt; \
+	  $(IR_PYTHON) scripts/ir_stackup.py deck $(1)/pg_$$net.sp $(1)/pg_$${net}_run.sp --solution $(1)/pg_$$net.txt; \
+	  echo "$(IR_SPICE) $(1)/pg_$${net}_run.sp"; \
+	  TIMEFORMAT="== ir $(1): $$net grid solved in %R s"; time { \
+	    $(IR_SPICE) $(1)/pg_$${net}_run.sp > $(1)/pg_$$net.log 2>&1 || { tail -5 $(1)/pg_$$net.log; exit 1; }; }; \
+	  ! grep -i "^error" $(1)/pg_$$net.log || { echo "ir: the simulator reported errors on the $$net deck"; exit 1; }; \
+	  test -s $(1)/pg_$$net.txt || { echo "ir: the simulator wrote no $(1)/pg_$$net.txt"; exit 1; }; \
+	  rm -f $(1)/pg_$${net}_run.sp; \
+	done
+	TIMEFORMAT="== ir $(1): stack-up took %R s"; time \
+	  $(IR_PYTHON) scripts/ir_stackup.py stack --top $(1) --probe $(2) --probe-layout $(IR_DIR)/apus_probe/layout.txt \
+	    --supply $(IR_SUPPLY) --out $(1)/stackup.txt
+endef
+
+# Draw one map: $(1) voltage file, $(2) layout file, $(3) net, $(4) title, $(5) picture, $(6) more options
+define ir_map
+	$(IR_PYTHON) scripts/ir_map.py $(1) $(2) --net $(3) --supply $(IR_SUPPLY) \
+	  --title "$(4)" --out $(5) $(6)
+endef
+
+# Judge both levels: $(1) top run folder, $(2) summary
+define ir_summary
+	$(IR_PYTHON) scripts/ir_summary.py --probe $(IR_DIR)/apus_probe/figures.txt \
+	  --top $(1)/figures.txt --probe-scaled $(IR_DIR)/apus_probe/scaled/figures.txt \
+	  --top-scaled $(1)/scaled/figures.txt --stackup $(1)/stackup.txt --stackup-scaled $(1)/scaled/stackup.txt \
+	  --out $(2)
+endef
+
+.PHONY: ir-maps
+
+# Activity of every partition copy and of the top, on the final netlists
+$(IR_DIR)/apus_probe/activity_%.tcl: $(IR_RATES) $(PROBE_DIR)/apus_probe.v scripts/vcd_activity.py
+	@mkdir -p $(dir $@)
+	$(IR_PYTHON) scripts/vcd_activity.py annotate $(IR_RATES) $(PROBE_DIR)/apus_probe.v --module apus_probe \
+	  --prefix $* --liberty $(KIT_LIB_DIR)/fakeram_256x128.lib --out $@
+$(IR_DIR)/apus_edm/activity.tcl: $(IR_RATES) $(TOP_DIR)/apus_edm.v $(PROBE_VIEW_DIR)/apus_probe_typical.lib \
+    scripts/vcd_activity.py
+	@mkdir -p $(dir $@)
+	$(IR_PYTHON) scripts/vcd_activity.py annotate $(IR_RATES) $(TOP_DIR)/apus_edm.v --module apus_edm \
+	  --liberty $(KIT_LIB_DIR)/fakeram_256x128.lib --liberty $(PROBE_VIEW_DIR)/apus_probe_typical.lib --out $@
+
+# Both levels at 1x and 1.25x, the maps and the stack-up, then two runs that must fail: the simulator
+# check on a solution of the wrong scale, and the top fed from the west quarter of its bumps
+ir-maps: $(IR_INPUTS) $(foreach copy,$(IR_COPIES),$(IR_DIR)/apus_probe/activity_$(copy).tcl) \
+    $(IR_DIR)/apus_edm/activity.tcl scripts/ir_analysis.tcl scripts/ir_map.py scripts/ir_summary.py \
+    scripts/ir_stackup.py
+	@mkdir -p $(IR_DIR)
+	@stat -c '%n %Y %s' $(IR_INPUTS) > $(IR_DIR)/inputs.txt
+	$(call ir_run,$(IR_DIR)/apus_probe,$(ir_probe_env))
+	$(call ir_run,$(IR_DIR)/apus_probe/scaled,$(ir_probe_env) POWER_SCALE=1.25)
+	$(call ir_run,$(IR_DIR)/apus_edm,$(ir_top_env))
+	$(call ir_run,$(IR_DIR)/apus_edm/scaled,$(ir_top_env) POWER_SCALE=1.25)
+	$(call ir_stack,$(IR_DIR)/apus_edm,$(IR_DIR)/apus_probe)
+	$(call ir_stack,$(IR_DIR)/apus_edm/scaled,$(IR_DIR)/apus_probe/scaled)
+	@echo "== ir: the simulator check must fail on the 1.25x solution read as the 1x one"
+	@rm -rf $(IR_DIR)/mixed; mkdir -p $(IR_DIR)/mixed
+	@status=0; $(IR_PYTHON) scripts/ir_stackup.py stack --top $(IR_DIR)/apus_edm --solved $(IR_DIR)/apus_edm/scaled \
+	  --probe $(IR_DIR)/apus_probe --probe-layout $(IR_DIR)/apus_probe/layout.txt --supply $(IR_SUPPLY) \
+	  --out $(IR_DIR)/mixed/stackup.txt > $(IR_DIR)/mixed/stackup.log 2>&1 || status=$$?; \
+	[ $$status -ne 0 ] || { echo "ir: the simulator check passed a solution of the wrong scale"; exit 1; }; \
+	grep "deck or the node mapping is wrong" $(IR_DIR)/mixed/stackup.log \
+	  || { tail -3 $(IR_DIR)/mixed/stackup.log; echo "ir: the simulator check failed for another reason"; exit 1; }; \
+	echo "ir: the simulator check failed the mixed solution, as it must"
+	@echo "== ir maps"
+	@TIMEFORMAT="== ir: maps took %R s"; time for net in VDD VSS; do \
+	  copy=$$(grep "^worst_v u_probe.* $$net " $(IR_DIR)/apus_probe/figures.txt | sort -g -k4 | tail -1 | cut -d' ' -f2); \
+	  $(call ir_map,$(IR_DIR)/apus_probe/ir_$${net}_$$copy.csv,$(IR_DIR)/apus_probe/layout.txt,$$net,apus_probe $$net drop at 1x virus power with the activity of $$copy,$(IR_DIR)/apus_probe/ir_$$net.png); \
+	  $(call ir_map,$(IR_DIR)/apus_edm/ir_$$net.csv,$(IR_DIR)/apus_edm/layout.txt,$$net,apus_edm $$net drop at 1x virus power fed at the bumps,$(IR_DIR)/apus_edm/ir_$$net.png); \
+	  $(call ir_map,$(IR_DIR)/apus_edm/ir_$$net.csv,$(IR_DIR)/apus_edm/layout.txt,$$net,apus_edm $$net drop at 1x virus power with the partitions at their supply pins,$(IR_DIR)/apus_edm/ir_$${net}_pins.png,--pins $(IR_DIR)/apus_edm/pins_$$net.csv); \
+	done
+	@echo "== ir limits"
+	@status=0; $(call ir_summary,$(IR_DIR)/apus_edm,$(IR_DIR)/summary.txt) || status=$$?; \
+	echo $$status > $(IR_DIR)/summary_status.txt; [ $$status -le 1 ]
+	@echo "== ir: the top fed from the west quarter of its bumps must fail"
+	@rm -rf $(IR_DIR)/bad; mkdir -p $(IR_DIR)/bad
+	@for net in VDD VSS; do \
+	  head -n $$(( $$(wc -l < $(TOP_DIR)/bumps_$$net.csv) / 4 )) $(TOP_DIR)/bumps_$$net.csv > $(IR_DIR)/bad/bumps_$$net.csv; \
+	done
+	$(call ir_run,$(IR_DIR)/bad/apus_edm,$(ir_bad_env))
+	$(call ir_run,$(IR_DIR)/bad/apus_edm/scaled,$(ir_bad_env) POWER_SCALE=1.25)
+	$(call ir_stack,$(IR_DIR)/bad/apus_edm,$(IR_DIR)/apus_probe)
+	$(call ir_stack,$(IR_DIR)/bad/apus_edm/scaled,$(IR_DIR)/apus_probe/scaled)
+	@bad=0; $(call ir_summary,$(IR_DIR)/bad/apus_edm,$(IR_DIR)/bad/summary.txt) > /dev/null 2>&1 || bad=$$?; \
+	[ $$bad -le 1 ] || { echo "ir: the quarter-fed top could not be judged"; exit 1; }; \
+	sed -n '/^FAIL /s/:.*//p' $(IR_DIR)/summary.txt | sort > $(IR_DIR)/bad/good_misses.txt; \
+	sed -n '/^FAIL /s/:.*//p' $(IR_DIR)/bad/summary.txt | sort > $(IR_DIR)/bad/bad_misses.txt; \
+	if [ $$bad -eq 0 ] || [ -z "$$(comm -13 $(IR_DIR)/bad/good_misses.txt $(IR_DIR)/bad/bad_misses.txt)" ]; then \
+	  echo "ir: the quarter-fed top misses no limit that the full feed meets, so the check sees nothing"; exit 1; \
+	fi; \
+	comm -13 $(IR_DIR)/bad/good_misses.txt $(IR_DIR)/bad/bad_misses.txt | head -4; \
+	echo "ir: the quarter-fed top missed these limits, as it must"
+	@stat -c '%n %Y %s' $(IR_INPUTS) | cmp -s - $(IR_DIR)/inputs.txt \
+	  || { echo "ir: a layout input changed during the run, so the levels may not match; run again"; exit 1; }
+	@exit $$(cat $(IR_DIR)/summary_status.txt)

@@ -1,0 +1,373 @@
+#!/usr/bin/env python3
+# Switching activity from a simulation dump
+
+import argparse
+import re
+import sys
+import time
+
+import numpy
+
+FIGURE = re.compile(r"^FIGURE (virus_start_ns|virus_end_ns) ([0-9.eE+-]+)\s*$")
+SIGNAL_TYPES = {"reg", "wire", "logic", "bit", "integer", "tri", "supply0", "supply1", "wand", "wor"}
+SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC_DFF)")
+STARTED = time.monotonic()
+
+
+def progress(message):
+    print(f"[{time.monotonic() - STARTED:6.1f} s] {message}", flush=True)
+
+
+def fail(message):
+    print(f"vcd_activity: error: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+# Read the scopes and signals of the dump header
+def read_header(stream, scope_prefix, clock_name):
+    scopes = []
+    signals = {}
+    clock_id = None
+    for line_number, line in enumerate(stream, 1):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "$scope":
+            scopes.append(words[2])
+        elif words[0] == "$upscope":
+            scopes.pop()
+        elif words[0] == "$var":
+            if words[-1] != "$end" or len(words) not in (6, 7):
+                fail(f"unparsed declaration on line {line_number}: {line.strip()}")
+            kind, width, code, name = words[1], int(words[2]), words[3], words[4]
+            path = ".".join(scopes + [name])
+            if path == clock_name:
+                clock_id = code
+            if kind not in SIGNAL_TYPES or not path.startswith(scope_prefix + "."):
+                continue
+            msb, lsb = width - 1, 0
+            if len(words) == 7:
+                bounds = re.fullmatch(r"\[(-?\d+)(?::(-?\d+))?\]", words[5])
+                if not bounds:
+                    fail(f"unparsed range on line {line_number}: {line.strip()}")
+                msb = int(bounds.group(1))
+                lsb = int(bounds.group(2)) if bounds.group(2) is not None else msb
+            if abs(msb - lsb) + 1 != width:
+                fail(f"range and width disagree on line {line_number}: {line.strip()}")
+            signals.setdefault(code, []).append((path[len(scope_prefix) + 1:], width, msb, lsb, len(words) == 7))
+        elif words[0] == "$enddefinitions":
+            return signals, clock_id
+    fail("the dump ends inside its header")
+
+
+# Collect the value changes of the tracked signals over the window
+def read_changes(stream, widths, clock_id, start, end):
+    current = {}
+    changes = {code: [] for code in widths}
+    clock_rises = []
+    now = 0
+    inside = False
+    for line in stream:
+        first = line[0:1]
+        if first in ("", "\n", "$", "r", "R"):
+            continue
+        if first == "#":
+            now = int(line[1:])
+            if now > end:
+                break
+            if not inside and now >= start:
+                inside = True
+                for code in widths:
+                    changes[code].append((start, current.get(code, "x")))
+            continue
+        if first in "01xzXZ":
+            value, code = first.lower(), line[1:].strip()
+        elif first in "bB" and len(line.split()) == 2:
+            value, code = line[1:].split()
+            value = value.lower()
+        else:
+            fail(f"unparsed value change at {now} ps: {line.strip()}")
+        if code == clock_id and inside and value == "1" and current.get(code) == "0":
+            clock_rises.append(now)
+        current[code] = value
+        if inside and code in changes:
+            # Keep one value a time step: zero-time glitches of the behavioural model do not switch
+            # the gates.
+            series = changes[code]
+            if series[-1][0] == now:
+                series[-1] = (now, value)
+            else:
+                series.append((now, value))
+    if not inside:
+        fail(f"the dump ends at {now} ps, before the window starts at {start} ps")
+    if now < end:
+        fail(f"the dump ends at {now} ps, inside the window that ends at {end} ps")
+    return changes, clock_rises
+
+
+# Count the toggles, time high and unknown values of each bit of one signal
+def bit_figures(series, width, end):
+    times = numpy.array([moment for moment, _ in series], dtype=numpy.int64)
+    padded = []
+    for _, value in series:
+        fill = value[0] if value[0] in "xz" else "0"
+        padded.append(value.rjust(width, fill)[-width:])
+    text = numpy.frombuffer("".join(padded).encode(), dtype=numpy.uint8).reshape(len(series), width)
+    high = text == ord("1")
+    known = high | (text == ord("0"))
+    unknown = (~known).sum(axis=0)
+
+    # Hold the last known value through an unknown one: the memory model drives X while it is
+    # not enabled, where the macro keeps its output.
+    rows = numpy.where(known, numpy.arange(len(series))[:, None], 0)
+    numpy.maximum.accumulate(rows, axis=0, out=rows)
+    high = numpy.take_along_axis(high, rows, axis=0)
+
+    toggles = numpy.count_nonzero(high[1:] != high[:-1], axis=0)
+    spans = numpy.diff(numpy.append(times, end))
+    high_time = (high * spans[:, None]).sum(axis=0)
+    return toggles, high_time, unknown
+
+
+# Write the toggles of every bit over the virus window
+def rates_command(arguments):
+    start = end = None
+    with open(arguments.log) as log:
+        for line in log:
+            found = FIGURE.match(line)
+            if found and found.group(1) == "virus_start_ns":
+                start = round(float(found.group(2)) * 1000)
+            elif found:
+                end = round(float(found.group(2)) * 1000)
+    if start is None or end is None or end <= start:
+        fail(f"{arguments.log} gives no virus window (FIGURE virus_start_ns and virus_end_ns)")
+    progress(f"window {start / 1000:.1f} to {end / 1000:.1f} ns")
+
+    with open(arguments.vcd, buffering=1 << 24) as stream:
+        header = stream.readline()
+        while header and not header.startswith("$timescale"):
+            header = stream.readline()
+        scale = header.split()[1:3] if len(header.split()) > 2 else []
+        if scale not in (["1", "ps"], ["1ps", "$end"]):
+            fail(f"the dump's time scale must be 1 ps, not {header.strip()}")
+        signals, clock_id = read_header(stream, arguments.scope, arguments.clock)
+        if clock_id is None:
+            fail(f"the dump has no clock {arguments.clock}")
+        if not signals:
+            fail(f"the dump has no signals under {arguments.scope}")
+        widths = {code: names[0][1] for code, names in signals.items()}
+        progress(f"{sum(len(names) for names in signals.values())} signals under {arguments.scope}, "
+                 f"{len(widths)} distinct")
+        changes, clock_rises = read_changes(stream, widths, clock_id, start, end)
+    if len(clock_rises) < 2:
+        fail(f"{arguments.clock} does not toggle in the window")
+    period = (clock_rises[-1] - clock_rises[0]) / (len(clock_rises) - 1)
+    cycles = (end - start) / period
+    progress(f"{len(clock_rises)} rising edges of {arguments.clock} in the window, {period:.2f} ps apart")
+
+    bits = 0
+    unknown_bits = 0
+    with open(arguments.out, "w") as out:
+        out.write(f"# window_ps {start} {end}\n# clock_cycles {cycles:.3f}\n# clock_period_ps {period:.3f}\n")
+        for code, names in signals.items():
+            toggles, high_time, unknown = bit_figures(changes[code], widths[code], end)
+            unknown_bits += int(numpy.count_nonzero(unknown))
+            for path, width, msb, lsb, ranged in names:
+                step = -1 if msb >= lsb else 1
+                for position in range(width):
+                    name = f"{path}[{msb + step * position}]" if ranged else path
+                    out.write(f"{name}\t{toggles[position]}\t{high_time[position]}\t{unknown[position]}\n")
+                    bits += 1
+    progress(f"{bits} bits written to {arguments.out}, {unknown_bits} of them unknown for a while in the window")
+
+
+# Read the toggles of every bit
+def read_rates(path):
+    rates = {}
+    header = {}
+    with open(path) as stream:
+        for line_number, line in enumerate(stream, 1):
+            if line.startswith("#"):
+                key, *values = line[1:].split()
+                header[key] = [float(value) for value in values]
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4:
+                fail(f"unparsed line {line_number} of {path}: {line.strip()}")
+            rates[fields[0]] = (int(fields[1]), int(fields[2]), int(fields[3]))
+    for key in ("window_ps", "clock_cycles", "clock_period_ps"):
+        if key not in header:
+            fail(f"{path} has no {key} line")
+    return rates, header
+
+
+# Find the output pins of each macro in its Liberty
+def read_outputs(liberty_files):
+    outputs = {}
+    owner = re.compile(r'^\s*(cell|bus|pin)\s*\(\s*"?([^")]+?)"?\s*\)')
+    for path in liberty_files:
+        cell = item = None
+        with open(path) as stream:
+            for line in stream:
+                found = owner.match(line)
+                if found:
+                    if found.group(1) == "cell":
+                        cell = found.group(2)
+                    else:
+                        item = re.sub(r"\[\d+\]$", "", found.group(2))
+                elif re.match(r"^\s*direction\s*:\s*output", line):
+                    outputs.setdefault(cell, set()).add(item)
+        if not outputs:
+            fail(f"{path} gives no output pins")
+    return outputs
+
+
+# Read the instances and input ports of one module of a netlist
+def read_instances(netlist, module):
+    statement = re.compile(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)", re.S)
+    instances = []
+    inputs = []
+    inside = False
+    text = []
+    with open(netlist) as stream:
+        for line in stream:
+            if line.startswith("module "):
+                inside = line.split()[1].split("(")[0] == module
+                continue
+            if not inside:
+                continue
+            if line.startswith("endmodule"):
+                break
+            text.append(line)
+            if not line.rstrip().endswith(";"):
+                continue
+            found = statement.match("".join(text))
+            declaration = "".join(text).split()
+            text = []
+            if declaration[0] == "input":
+                inputs.append(declaration[-1].rstrip(";").lstrip("\\"))
+            elif found and found.group(1) not in ("input", "output", "inout", "wire", "assign"):
+                pins = re.findall(r"\.(\w+)\s*\(", found.group(3))
+                instances.append((found.group(1), found.group(2).lstrip("\\"), pins))
+    if not instances:
+        fail(f"no instances of module {module} in {netlist}")
+    return instances, inputs
+
+
+def odb_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+# Write the activity commands of one netlist
+def annotate_command(arguments):
+    rates, header = read_rates(arguments.rates)
+    cycles = header["clock_cycles"][0]
+    start, end = header["window_ps"]
+    window = end - start
+    outputs = read_outputs(arguments.liberty)
+    instances, inputs = read_instances(arguments.netlist, arguments.module)
+    prefix = arguments.prefix + "." if arguments.prefix else ""
+    progress(f"{len(instances)} instances in {arguments.module}, {len(rates)} bits of activity")
+
+    def command(target, name, rate, inverted=False):
+        toggles, high, _ = rate
+        duty = high / window
+        if inverted:
+            duty = 1.0 - duty
+        return f"set_power_activity {target} [get_{name}] -activity {toggles / cycles:.5f} -duty {duty:.4f} -clock clk\n"
+
+    lines = []
+    annotated = []
+    unsettled = []
+    missing = []
+    for master, instance, pins in instances:
+        if SEQUENTIAL.match(master):
+            output = "QN" if "QN" in pins else "Q" if "Q" in pins else None
+            register = re.sub(r"\$_[A-Z0-9_]+_$", "", instance)
+            # A one-bit vector keeps its index in the simulation and loses it in the netlist.
+            rate = rates.get(prefix + register, rates.get(prefix + register + "[0]"))
+            if output is None or rate is None:
+                missing.append(f"{instance} ({master})")
+                lines.append(f"set_power_activity -pins [get_pins {{{odb_name(instance)}/{output or 'Q'}}}] "
+                             f"-activity {arguments.default_activity} -duty 0.5 -clock clk\n")
+                continue
+            # The kit's flops give only the inverted output, so its duty is the complement.
+            lines.append(command("-pins", f"pins {{{odb_name(instance)}/{output}}}", rate, output == "QN"))
+            annotated.append(instance)
+            if rate[2] > 0:
+                unsettled.append(instance)
+        elif master in outputs:
+            for pin in pins:
+                if pin not in outputs[master]:
+                    continue
+                bits = sorted((name for name in rates if name.startswith(f"{prefix}{instance}.{pin}[")),
+                              key=lambda name: int(name.rsplit("[", 1)[1][:-1]))
+                if not bits and f"{prefix}{instance}.{pin}" in rates:
+                    bits = [f"{prefix}{instance}.{pin}"]
+                if not bits:
+                    missing.append(f"{instance}/{pin} ({master} output)")
+                for name in bits:
+                    suffix = name[len(f"{prefix}{instance}.{pin}"):]
+                    lines.append(command("-pins", f"pins {{{odb_name(instance)}/{pin}{odb_name(suffix)}}}",
+                                         rates[name]))
+    flop_count = len(annotated) + sum(1 for entry in missing if SEQUENTIAL.match(entry.split("(")[-1]))
+
+    ports = 0
+    for port in inputs:
+        if port in arguments.clocks:
+            continue
+        bits = [name for name in rates if name == prefix + port or name.startswith(prefix + port + "[")]
+        if not bits:
+            fail(f"no activity of input port {port} under {prefix or 'the design'}")
+        for name in bits:
+            lines.append(command("-input_ports", f"ports {{{odb_name(name[len(prefix):])}}}", rates[name]))
+            ports += 1
+
+    with open(arguments.out, "w") as out:
+        out.write(f"# Virus activity of {arguments.module} from {arguments.prefix or 'the top'}\n")
+        out.writelines(lines)
+        out.write(f"set activity_flops {flop_count}\nset activity_annotated {len(annotated)}\n")
+        out.write(f"set activity_default {arguments.default_activity}\n")
+        out.write(f"set activity_period_ps {header['clock_period_ps'][0]}\n")
+        out.write(f"set activity_missing {{{' '.join(odb_name(entry.split(' ')[0]) for entry in missing)}}}\n")
+    with open(arguments.out + ".missing", "w") as out:
+        out.writelines(entry + "\n" for entry in missing)
+    progress(f"{len(annotated)} of {flop_count} flops annotated, {ports} input port bits, "
+             f"{len(missing)} items without activity (listed in {arguments.out}.missing)")
+    if unsettled:
+        progress(f"{len(unsettled)} annotated flops are unknown for a while in the window, such as "
+                 f"{', '.join(unsettled[:3])}; an unknown value counts as the last known one")
+    for entry in missing[:20]:
+        print(f"  without activity: {entry}")
+    if flop_count == 0 or len(missing) > arguments.most_missing:
+        fail(f"{len(missing)} items without activity, more than the {arguments.most_missing} allowed")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="switching activity from a simulation dump")
+    commands = parser.add_subparsers(dest="command", required=True)
+    rates = commands.add_parser("rates", help="per-bit toggles and time high over the virus window")
+    rates.add_argument("vcd")
+    rates.add_argument("log", help="simulation log with the FIGURE lines of the window")
+    rates.add_argument("--scope", default="apus_edm_tb.dut")
+    rates.add_argument("--clock", default="apus_edm_tb.clk")
+    rates.add_argument("--out", required=True)
+    annotate = commands.add_parser("annotate", help="set_power_activity commands for one netlist")
+    annotate.add_argument("rates")
+    annotate.add_argument("netlist")
+    annotate.add_argument("--module", required=True)
+    annotate.add_argument("--prefix", default="", help="instance of the module in the simulation")
+    annotate.add_argument("--liberty", action="append", required=True, help="Liberty of each macro")
+    annotate.add_argument("--clocks", nargs="*", default=["clk", "clk_rp"], help="input ports left to the timer")
+    annotate.add_argument("--default-activity", type=float, default=0.2)
+    annotate.add_argument("--most-missing", type=int, default=20)
+    annotate.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    if arguments.command == "rates":
+        rates_command(arguments)
+    else:
+        annotate_command(arguments)
+
+
+if __name__ == "__main__":
+    main()
