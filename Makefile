@@ -12,6 +12,9 @@ include tools/tools.mk
 include flow/flow.mk
 -include model/model.mk
 include tools/sim.mk
+include tools/scan.mk
+include tools/activity.mk
+include flow/ir.mk
 
 SIGNOFF_OUT := build/signoff
 
@@ -44,13 +47,14 @@ ci:
 	$(MAKE) early
 	$(MAKE) floorplan-check-probe
 
-# Rebuild both levels to GDS and run the sign-off command and the project's own checks
+# Rebuild both levels to GDS and run the sign-off command, the project's own checks and the
+# hand-off views
 # One whole sign-off run at a time: the partition first, since the top reads its report.
 SIGNOFF_JOBS ?= 8
 signoff: layout
 	signoff run signoff/apus_probe.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/apus_probe
 	signoff run signoff/apus_edm.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/apus_edm
-	$(MAKE) xcheck flat-timing floorplan-check
+	$(MAKE) xcheck flat-timing floorplan-check scan-sim ir-maps kick-loop handoff
 
 clean:
 	rm -rf build/*
