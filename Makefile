@@ -62,10 +62,17 @@ clean:
 # Shrink the layout pictures for the documents and the run records
 PICTURE_SIZE := 480x
 .PHONY: pictures
-pictures: doc/images/apus_edm.png doc/images/apus_probe.png
+pictures: doc/images/apus_edm.png doc/images/apus_probe.png \
+    $(foreach net,VDD VSS,doc/images/ir_apus_edm_$(net).png doc/images/ir_apus_probe_$(net).png)
 doc/images/apus_edm.png: $(TOP_DIR)/apus_edm.png
 	@mkdir -p $(dir $@)
 	convert $< -resize $(PICTURE_SIZE) -colors 32 $@
 doc/images/apus_probe.png: $(PROBE_DIR)/apus_probe.png
 	@mkdir -p $(dir $@)
 	convert $< -resize $(PICTURE_SIZE) -colors 32 $@
+doc/images/ir_apus_edm_%.png: build/ir/apus_edm/ir_%_pins.png
+	@mkdir -p $(dir $@)
+	convert $< -resize $(PICTURE_SIZE) -colors 64 $@
+doc/images/ir_apus_probe_%.png: build/ir/apus_probe/ir_%.png
+	@mkdir -p $(dir $@)
+	convert $< -resize $(PICTURE_SIZE) -colors 64 $@

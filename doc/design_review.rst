@@ -115,8 +115,9 @@ that covers the case. A run that does not yet pass is marked as a miss.
        drop run sizes the grid before the outline freezes.
      - early drop estimate of both placed levels (run T7: 1.27% at clock
        cells over both levels); sign-off drop of the routed levels (runs P14
-       and T17: 0.18% and 1.73%); the clock-cell figure on the routed
-       databases is not yet measured
+       and T17: 0.18% and 1.73%); ``make ir-maps`` on the routed levels at
+       virus activity (run T20: worst clock cell 1.21% at 1x and 1.52% at
+       1.25 times, VSS in ``u_probe2``)
    * - R13
      - The credit loop as first drawn was five cycles against four credits,
        3.2 lookups a cycle.

@@ -124,8 +124,10 @@ the partition's drop. The cut pitch between M6 and M7 is 0.078 um and between
 M8 and M9 0.114 um, to keep the cut spacing rules.
 
 The bumps alternate between VDD and VSS on a 50 um grid centred on the die
-(5 x 7 bumps). Each bump feeds its net's M9 straps under its 16 um pad, at a
-point every 4 um along each strap. ``scripts/bump_sources.py`` writes these
+(5 x 7 bumps). The two nets' M9 straps interleave at half their pitch, so each
+bump is moved by at most 1.25 um to stand between two straps of its own net,
+where its 16 um pad covers four of them. Each bump feeds those straps at a
+point every 4 um along each. ``scripts/bump_sources.py`` writes these
 points for the drop analysis and for sign-off, and must be run again whenever
 the top grid changes (``make top-report`` does so).
 
@@ -160,9 +162,48 @@ stage.
 The partition's constraints give ``scan_en`` 450 ps outside, because the top
 needs about 270 ps beyond its own input budget to reach the four partitions.
 
+``make scan-sim`` shifts a pseudo-random stream through every chain of the
+final netlists of both levels with ``scan_en`` held high, finds each chain's
+length from its output, and checks every later bit against the input at that
+length, inverted where the chain has an odd number of stages (SDFH has only
+QN). The lengths must add up to the scan flops of the netlists. The same run
+on a copy with one scan input tied low, and on one with two scan inputs
+swapped between chains, must fail. The run has no cell delays, so shift
+timing is left to the sign-off timing in shift mode.
+
+Drop analysis
+-------------
+
+``make ir-maps`` measures the static drop of both routed levels at power-virus
+activity. The testbench's workload is simulated with a dump, and the toggles
+and duty of every register bit over its virus window annotate the final
+netlists. The timer carries that activity through the logic. Each bank draws
+6 mW. The partition is solved once for each copy's activity, fed at its M6
+pins. The top is solved fed at the bumps, with each copy drawing its own
+power spread over its M6 pins. Both are solved at 1x and at 1.25 times, and a
+map of each level and rail goes to ``build/ir``.
+
+The laypnr analysis reports one worst value for each partition copy, and the
+worst top node lies at the die's bottom corners, far from any bump of the
+other net. To add the two levels where a clock cell really sits, the top's
+solved network is written out and solved again by ngspice for its node
+voltages. Each partition clock cell then adds the top's drop at its nearest
+partition pin to its own drop, and the worst of these is judged against 1.6%
+at 1x and 2% at 1.25 times. The rails add the worst drop of both levels and
+are judged against 2.4% and 3%. The run stops when the two solutions differ
+by more than 1% at the partition pins, and the same analysis on a top fed from
+the west quarter of its bumps must fail.
+
 Results
 -------
 
 The placed figures of both levels are in the run record of runs P7 and T7,
-and the routed ones in the records of runs P14 and T17, with the sign-off
-excerpts. The table of all runs is in ``runs/runs.rst``.
+and the routed ones in the records of runs P14 and T20, with the sign-off
+excerpts. The IR maps of run T20 at 1x virus power, with the partitions at
+their supply pins at the top:
+
+.. image:: images/ir_apus_edm_VSS.png
+   :alt: VSS drop of the top
+
+.. image:: images/ir_apus_probe_VSS.png
+   :alt: VSS drop of the partition The table of all runs is in ``runs/runs.rst``.

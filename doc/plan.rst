@@ -349,8 +349,8 @@ two levels above its nearest leaf, because a bank hung on a leaf came 100 ps
 late and one level up still missed its 50 ps hold at the fast corner. The
 top's tree drives its registers and the two flow-table macros, and the four
 partition clock pins are brought to one arrival, two buffers after the
-latest, which holds the skew across the hierarchy to 68 ps at the slow corner
-and 47 ps at the fast one (run T17, flat timing of both levels). ``clk_rp``
+latest, which holds the skew across the hierarchy to 62.7 ps at the slow
+corner and 43.0 ps at the fast one (run T20, flat timing of both levels). ``clk_rp``
 passes a chain of 12 buffers after its pin, which brings the register-port
 flops to the latency of ``clk`` (521 against 530 ps), so that the scan shift
 between the two domains holds without thousands of hold buffers.
@@ -491,3 +491,37 @@ each with a directed case in the testbench:
   and only when every partition has a command credit. Sent on separate
   credits, a candidate dispatched in between saw the insert in one partition
   only.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that keeps ``ex_valid`` out of the skid
+buffer's clock gate, the last change that a report called for (flat timing
+of run T19). From here on, an RTL change needs a reason from a report, a
+review finding or a failing test, and is named in its commit.
+
+The outlines are fixed with it. They follow from the synthesized areas and
+the utilization targets, as derived in the Floorplan section above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width
+     - Height
+     - Area
+     - Utilization, as the specification measures it
+   * - ``apus_probe``
+     - 107.136 um
+     - 162.540 um
+     - 17,414 um2
+     - 54.5% (target 53%)
+   * - ``apus_edm``
+     - 254.448 um
+     - 357.480 um
+     - 90,960 um2
+     - 49.5% (target 52%)
+
+The die area of 90,960 um2 is the figure that joins the locked limits as a
+goal. The top's shortfall against 52% is listed in the README with its
+cause.

@@ -147,3 +147,103 @@ listed as open.
 Not checked: the delay chains at the partition clock pins and after
 ``clk_rp`` rest on one measurement each, and flat timing uses the stages' own
 extraction, not the sign-off one.
+
+T19 and T20: port buffers
+-------------------------
+
+T19 buffered every input and output port after global placement and marked
+the port nets dont_touch. The port-buffer item was met, but two paths were not:
+
+.. code-block:: text
+
+   slow: setup wns -0.8 ps              (flow, pe_type[14] through a forced output buffer)
+   func slow: setup wns -17.9 ps        (flat timing)
+     ex_valid[0] (in)                    955.60
+     u_ingress.u_skid_gate.u_icg/ENA    1178.22   clock at the gate 371.40 against 565.01 at the port
+   func slow: setup wns -5.4 ps         (flat timing, pe_ready to u_egress.fifo_count_q[1])
+
+The forced output buffer added a stage to output paths that the repair had
+already ended in a buffer, so T20 buffers only the inputs and leaves outputs to
+the repair's last buffer, as before. The skid buffer's clock gate took its
+enable from ``ex_valid`` through four gates, and the gate sits 195 ps early in
+the tree, which left too little of the 340 ps input budget. The skid register
+now loads whenever the held group stays and the skid is free, and
+``skid_valid_q`` still marks only a real move (RTL change, bench and sign-off
+equivalence rerun). Flat timing also measures the input budgets from a mean
+clock arrival that includes the partitions' registers, about 14 ps later than
+the top's own, so the flow now repairs the extractor and policy inputs 20 ps
+tighter than their budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T18
+     - T19
+     - T20
+   * - Flow setup, slow
+     - +18.8 ps
+     - -0.8 ps
+     - +54.0 ps
+   * - Flow hold, fast
+     - +4.8 ps
+     - +7.0 ps
+     - +7.2 ps
+   * - Flat setup, func slow
+     - met
+     - -17.9 ps
+     - +9.4 ps
+   * - Flat skew, slow and fast
+     - 60.8 and 48.4 ps
+     - 54.1 and 45.5 ps
+     - 62.7 and 43.0 ps
+   * - Port-buffer item
+     - failed (2 ports)
+     - not run
+     - passed
+
+Global routing of T20 ended with 135 gcell edges over by 144 tracks, all with
+free tracks, tightest at the channel's mouth beside the spine (105% of what
+detailed routing can fill over 0.1% of the die), and detailed routing closed
+with no marker. The first whole sign-off run of T20 passed every check but
+two: the port-buffer pending row, under which nothing failed any more, and
+the level check, because the partition's report predated the RTL change. The
+partition was signed off again on the same layout (SIGNOFF PASS, 27 checks).
+
+The project's drop stack-up then failed VSS at the clock cells of the two
+south partitions (1.83% and 1.85% at 1x), because it added the worst top node
+of each copy, at the die's bottom corners, to the partition's worst clock
+cell. Every VSS bump pad also covered only three of its straps against four
+for VDD. Each bump now stands between two straps of its own net (272 VSS
+feed points instead of 204), and the stack-up adds, for each partition clock
+cell, the top's drop at its nearest partition pin. All 26 limits are then met,
+with the worst clock cell at 1.21% at 1x and 1.52% at 1.25 times (VSS,
+``clkbuf_leaf_0__05514_`` of ``u_probe2``, 10.8 um above the die's bottom
+edge). The old sum stays in the report as a bound (1.78% and 2.23%).
+
+The whole sign-off run of the top on these bump sources:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   figures: setup_slack_ns=0.062582 hold_slack_ns=0.008343 ir_drop_pct=1.646
+            power_mw=236.93 all_levels_cells=104430
+   SIGNOFF PASS apus_edm: 29 passed; not applicable: frozen, antenna, rebuilt,
+   faults, record
+
+The scan shift run passes on both final netlists (16 chains of 1,674 to 1,737
+flops holding all 26,865), and the hand-off views were written from this
+layout.
+
+Not checked: flat timing uses the stages' own extraction, not the sign-off
+one, and the clock-cell stack-up takes each partition's power spread evenly
+over its pins at the top and its M6 pins at the ideal rail inside.
+
+.. image:: images/route_top_T20.png
+   :alt: Routed top of run T20

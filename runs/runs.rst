@@ -163,3 +163,23 @@ something is linked in the first column.
      - 0
      - 4,813
      - 49.4%
+   * - :doc:`route_top` T19
+     - top
+     - GDS, flat timing
+     - -0.8 (flow), -17.9 (flat)
+     - -0.8
+     - +7.0
+     - not kept
+     - 0
+     - not kept
+     - not kept
+   * - :doc:`route_top` T20
+     - top
+     - GDS, whole sign-off
+     - +54.0 (flow), +62.6 (sign-off)
+     - 0
+     - +7.2
+     - 135 edges, 144 tracks
+     - 0
+     - 4,756
+     - 49.5%

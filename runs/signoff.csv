@@ -3,19 +3,19 @@ apus_edm,bench_latency_cycles,22
 apus_edm,bench_lookups_per_cycle,4
 apus_edm,bench_virus_end_ns,28278.9
 apus_edm,bench_virus_start_ns,22299.2
-apus_edm,cell_area_um2,4936.51
+apus_edm,cell_area_um2,4756.11
 apus_edm,core_area_um2,90822.7
 apus_edm,die_area_um2,90960.1
 apus_edm,excepted_endpoints,396
 apus_edm,exceptions,9
-apus_edm,hold_slack_ns,0.003804
+apus_edm,hold_slack_ns,0.008343
 apus_edm,max_delays_ns,10.8547
 apus_edm,period_ns,0.8547
-apus_edm,power_mw,237.38
-apus_edm,setup_slack_ns,0.02279
-apus_edm,synth_cells,19565
+apus_edm,power_mw,236.931
+apus_edm,setup_slack_ns,0.062582
+apus_edm,synth_cells,19606
 apus_edm,timed_endpoints,45725
-apus_edm,wire_length_um,395392
+apus_edm,wire_length_um,399580
 apus_probe,bench_latency_cycles,22
 apus_probe,bench_lookups_per_cycle,4
 apus_probe,bench_virus_end_ns,28278.9
