@@ -52,6 +52,14 @@ module apus_edm_tb;
 
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
 
+  // Start trial of the fingerprint-bit search for each bit, which only saves run time
+  localparam int unsigned SPLIT_HINT [40] = '{
+    74336, 34758, 153700, 9049, 81558, 221152, 59128, 120514, 38717, 177720, 36579, 109200,
+    25233, 19216, 5603, 199725, 23330, 149943, 58221, 7842, 13986, 331748, 135438, 78734,
+    205737, 17208, 41212, 5338, 87686, 55610, 86425, 79814, 325905, 58452, 79827, 158891,
+    9665, 8439, 21545, 246218
+  };
+
   typedef struct {
     bit [127:0] data;
     bit [3:0] ftype;
@@ -1277,6 +1285,19 @@ module apus_edm_tb;
       configure(threshold);
     endtask
 
+    // Clear the table and time how long ex_ready stays low. A table clear runs
+    // no March test, so it must end far sooner than a BIST (about 2,900 cycles).
+    // The limit of 1,000 cycles covers the drain and the clear of about 260.
+    task automatic table_clear();
+      ready_low_longest = 0;
+      reg_write(ADDR_CONTROL, 32'd2);
+      fence();
+      wait_open();
+      note($sformatf("table clear: ex_ready low for %0d cycles", ready_low_longest));
+      if (ready_low_longest < 128) fail("ex_ready was not low for the length of a table clear");
+      if (ready_low_longest > 1000) fail($sformatf("a table clear kept ex_ready low for %0d cycles, as long as a March test", ready_low_longest));
+    endtask
+
     // Fill the table with crowded identifiers until the first refusal
     task automatic fill_until_refused(int limit);
       ident_s id;
@@ -1633,10 +1654,7 @@ module apus_edm_tb;
       note("table clear with traffic running");
       traffic = TRAFFIC_RANDOM;
       core_cycles(30);
-      ready_low_longest = 0;
-      reg_write(ADDR_CONTROL, 32'd2);
-      fence();
-      if (ready_low_longest < 128) fail("ex_ready was not low for the length of a table clear");
+      table_clear();
       core_cycles(50);
       drain();
       lookup_all(pool, "cleared");
@@ -1829,8 +1847,7 @@ module apus_edm_tb;
 
       open_block(4'd2);
       refused_behind_displacement(24);
-      reg_write(ADDR_CONTROL, 32'd2);
-      fence();
+      table_clear();
       pool.delete();
 
       note("look up a victim on every lane in every cycle while other inserts displace it");
@@ -1922,6 +1939,123 @@ module apus_edm_tb;
 
     task automatic push_text(string s, bit [3:0] ftype);
       push_field(text_of(s), ftype);
+    endtask
+
+    // Undo the eight hash rounds
+    function automatic void unhash(inout bit [31:0] v [4]);
+      for (int r = 0; r < 8; r++) begin
+        v[2] = {v[2][15:0], v[2][31:16]};
+        v[1] = v[1] ^ v[2];
+        v[1] = {v[1][12:0], v[1][31:13]};
+        v[2] = v[2] - v[1];
+        v[3] = v[3] ^ v[0];
+        v[3] = {v[3][6:0], v[3][31:7]};
+        v[0] = v[0] - v[3];
+        v[3] = v[3] ^ v[2];
+        v[3] = {v[3][7:0], v[3][31:8]};
+        v[2] = v[2] - v[3];
+        v[0] = {v[0][15:0], v[0][31:16]};
+        v[1] = v[1] ^ v[0];
+        v[1] = {v[1][4:0], v[1][31:5]};
+        v[0] = v[0] - v[1];
+      end
+    endfunction
+
+    // Find a key and two 16-byte text fields whose fingerprints differ only in
+    // bit b and whose first buckets are equal. The search runs the rounds
+    // backwards from two end states that give that difference, until the two
+    // start states differ only where two printable bytes can. Each trial is
+    // drawn from b and the trial number alone, so the hint (the trial to
+    // start from) only saves run time. Returns the number of trials taken.
+    function automatic int split_fields(int b, int unsigned hint, output bit [31:0] key [4],
+                                        output bit [127:0] first, output bit [127:0] second);
+      bit [63:0] state;
+      bit [31:0] ends [4];
+      bit [31:0] delta [4];
+      bit [31:0] start_a [4];
+      bit [31:0] start_b [4];
+      bit [127:0] diff;
+      bit [7:0] d;
+      bit [7:0] c;
+      int trials;
+
+      for (trials = 0; trials < (1 << 24); trials++) begin
+
+        // Draw two end states
+        state = {32'(b + 1), hint + 32'(trials)} ^ 64'h9e37_79b9_7f4a_7c15;
+        for (int i = 0; i < 6; i++) begin
+          state ^= state << 13;
+          state ^= state >> 7;
+          state ^= state << 17;
+          if (i < 4) ends[i] = state[63:32];
+          else delta[i-4] = state[63:32];
+        end
+        delta = '{delta[0], delta[0], delta[1], delta[1]};
+        if (b < 32) delta[1][b] ^= 1'b1;
+        else delta[3][b-32] ^= 1'b1;
+
+        // Run both back to the start
+        start_a = ends;
+        for (int i = 0; i < 4; i++) start_b[i] = ends[i] ^ delta[i];
+        unhash(start_a);
+        unhash(start_b);
+        diff = {start_b[3] ^ start_a[3], start_b[2] ^ start_a[2], start_b[1] ^ start_a[1], start_b[0] ^ start_a[0]};
+        if ((diff & {16{8'h80}}) == '0) break;
+      end
+      if ((diff & {16{8'h80}}) != '0) fail($sformatf("no split pair for fingerprint bit %0d", b));
+
+      // Pick printable bytes on both sides of the difference
+      for (int j = 0; j < 16; j++) begin
+        d = diff[8*j +: 8] & 8'h7f;
+        c = 8'h20 + 8'((j * 23 + b) % 95);
+        while (c == 8'h7f || (c ^ d) < 8'h20 || (c ^ d) > 8'h7e) c = (c == 8'h7e) ? 8'h20 : c + 8'd1;
+        first[8*j +: 8] = c;
+      end
+      second = first ^ diff;
+      for (int i = 0; i < 4; i++) key[i] = start_a[i] ^ first[32*i +: 32];
+      key[3] ^= {TYPE_TEXT, 7'd0, 5'd16, 16'd0};
+      return trials + 1;
+    endfunction
+
+    // Two fields on one bucket that differ in a single fingerprint bit must
+    // stay apart in every partition
+    task automatic split_fingerprints();
+      bit [31:0] key [4];
+      bit [127:0] first;
+      bit [127:0] second;
+      key_s k1;
+      key_s k2;
+      group_s g;
+      int where;
+
+      for (int b = 0; b < 40; b++) begin
+        void'(split_fields(b, SPLIT_HINT[b], key, first, second));
+        k1 = classify(first, TYPE_TEXT, base_policy[TYPE_TEXT], key);
+        k2 = classify(second, TYPE_TEXT, base_policy[TYPE_TEXT], key);
+        if (!k1.valid || !k2.valid || (k1.fp ^ k2.fp) != 40'd1 << b || k1.b1 != k2.b1) begin
+          fail($sformatf("fields for fingerprint bit %0d give fp %h and %h", b, k1.fp, k2.fp));
+          continue;
+        end
+
+        // Store the first field under its key
+        for (int i = 0; i < 4; i++) reg_write(ADDR_KEY0 + 12'(i), key[i]);
+        insert_data(first, TYPE_TEXT, 3'(b % 8), 20'(next_rec));
+        next_rec++;
+        fence();
+        where = plan.find(k1);
+        if (where < 0 || where >= 4096 || where / 2 != int'(k1.b1)) fail($sformatf("field for fingerprint bit %0d not stored in its first bucket", b));
+
+        // Look up both on every lane
+        g.valid = 4'hf;
+        for (int l = 0; l < 4; l++) g.lane[l] = make_candidate(second, TYPE_TEXT, random_flow());
+        group_queue.push_back(g);
+        for (int l = 0; l < 4; l++) g.lane[l] = make_candidate(first, TYPE_TEXT, random_flow());
+        group_queue.push_back(g);
+        drain();
+      end
+      note("40 fingerprint bits split, each pair kept apart");
+      for (int i = 0; i < 4; i++) reg_write(ADDR_KEY0 + 12'(i), base_key[i]);
+      fence();
     endtask
 
     task automatic test_config();
@@ -2137,6 +2271,12 @@ module apus_edm_tb;
         fence();
         drain();
       end
+      check_counters();
+
+      note("fields whose fingerprints differ in one bit, on an empty table");
+      table_clear();
+      pool.delete();
+      split_fingerprints();
       check_counters();
     endtask
 
