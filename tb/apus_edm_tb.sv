@@ -306,7 +306,7 @@ module apus_edm_tb;
       end
       if (errors == 60) begin
         $display("BENCH FAIL: too many errors, run stopped");
-        $finish;
+        $fatal(1, "bench stopped after %0d errors", errors);
       end
     endfunction
 
@@ -1262,6 +1262,7 @@ module apus_edm_tb;
         $display("BENCH PASS");
       end else begin
         $display("BENCH FAIL: %0d errors", errors);
+        $fatal(1, "bench failed with %0d errors", errors);
       end
       $finish;
     endtask
@@ -2527,7 +2528,7 @@ module apus_edm_tb;
       begin
         #(steps.watchdog_ns(test_name));
         $display("BENCH FAIL: watchdog expired in %s", test_name);
-        $finish;
+        $fatal(1, "watchdog expired");
       end
     join_none
 
