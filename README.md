@@ -13,9 +13,10 @@ partition (`apus_probe`) under a top level (`apus_edm`), with 18 SRAM macros.
 Both levels are signed off: `signoff run` gives SIGNOFF PASS for the
 partition (27 checks) and for the top (29 checks), and the project's own
 checks meet every target but the top's utilization. The figures come from the
-layouts built at commit 32d5c9c (runs P14 and T20), signed off at commit
-3d3d606 with the bump sources of commit a4dce10, and recorded in
-[runs/](runs/runs.rst) and `runs/signoff.csv`.
+layouts built at commit 32d5c9c (runs P14 and T20) with the bump sources of
+commit a4dce10. Both levels were signed off again at commit 5032d32 with the
+final testbench, and the figures are recorded in [runs/](runs/runs.rst) and
+`runs/signoff.csv`.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -33,7 +34,7 @@ layouts built at commit 32d5c9c (runs P14 and T20), signed off at commit
 | Clock skew | 100 ps across the hierarchy | 62.7 ps slow, 43.0 ps fast (flat timing, run T20) | met |
 | Scan | 4 chains a partition, 16 at the top | every chain shifts a pattern through the final netlists (`make scan-sim`, run T20) | met |
 | Memory BIST | all 18 macros, from the register port | passes, and names a stuck bit in every macro, in the testbench on the RTL and in sign-off's gate simulation of the final netlists (bist and bist_fault runs) | met |
-| Function | testbench, coverage, mutants | 12 runs pass; 99.4% lines and 99.1% branches at the top, 98.8% and 98.1% in the partition; mutants 28 of 30 at the top (18 of 20 control) and 28 of 30 in the partition (all control mutants caught); the survivors are listed below | met |
+| Function | testbench, coverage, mutants | 12 runs pass; 99.4% lines and 99.1% branches at the top, 98.8% and 98.1% in the partition; mutants 28 of 30 at the top (19 of 20 control) and 29 of 30 in the partition (20 of 20 control); the survivors are listed below | met |
 
 Sign-off at each level (`signoff run signoff/NAME.toml`):
 
@@ -51,17 +52,22 @@ analyses differ in the partition's power (65 mW against 50.7 mW, since the
 project's run propagates register activity through the logic) and in how the
 partition is fed, and the stack-up above uses the larger figure.
 
-Mutants that survive the testbench, each a weakness of the tests. The
-likely causes below come from reading the code, not from a run:
+Mutants that survive the testbench, with the reason each gets no test. The
+testbench gained two cases for the others: a table clear must end far sooner
+than a March test (it caught a mutant of the memory-clear wait counter), and
+for each of the 40 fingerprint bits the config run builds two fields whose
+fingerprints differ only in that bit and share a bucket, and checks that they
+never match each other (it caught a stuck fingerprint bit).
 
-| Level | Mutant | Likely cause |
+| Level | Mutant | Why there is no test |
 |---|---|---|
-| top | `cooc.sv`, age sum, bit 1 inverted | the flipped bit only matters where the age saturates, which no case checks |
-| top | `ex_ingress.sv`, `!skid_valid_q` in `idle` stuck at 0 | the skid buffer is only valid while the lane register is, so the term looks redundant and the mutant equivalent (not proven) |
-| top | `displace.sv`, starvation condition inverted (control) | no test holds the displacement engine off its banks long enough |
-| top | `mem_clear.sv`, wait constant (control) | no test looks at the flow table in the cycles right after the clear |
-| partition | `sram_256x128.sv`, test write enable stuck at 1 | the memory test's reads then write the data they expect, and the fault test's stuck bit does not show through |
-| partition | `hash.sv`, fingerprint bit 10 stuck at 0 | inserts and lookups hash alike, so only a fingerprint collision would show it |
+| top | `cooc.sv`, age sum, bit 1 inverted | equivalent: the inverted bit feeds only the compare with 15, which for a 5-bit sum depends on bit 4 alone; the stored age comes from another adder |
+| top | `ex_ingress.sv`, `!skid_valid_q` in `idle` stuck at 0 | equivalent in functional mode: the skid buffer is only ever valid while the lane register is |
+| top | `displace.sv`, starvation condition inverted (control) | lookups can hold off a displacing insert longer, but results, order and table stay correct, and the specification bounds neither insert time under traffic nor throughput while inserts wait |
+| partition | `sram_256x128.sv`, test write enable stuck at 1 | equivalent: the March reads then also write, but the macro returns the old word and each such word is written again or already holds the value, so contents and fault detection are unchanged |
+
+These arguments come from reading the mutated design and from runs with each
+mutant on. None of them is proven by a tool.
 
 The RTL is frozen, with the outlines above (see the RTL freeze section of the
 plan). A later RTL change needs a reason from a report, a review finding or a
