@@ -68,3 +68,8 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 26
+
+# Outline at 52% starting utilization, 1.4:1, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 84000

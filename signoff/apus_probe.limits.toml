@@ -24,3 +24,8 @@ name = "clk"
 modes = ["func", "mbist"]
 period_ns = 0.8547
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at 53% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 17420
