@@ -96,9 +96,11 @@ $(PROBE_VIEW_DIR)/apus_probe.lef: $(PROBE_VIEW_DIR)/apus_probe_slow.lib
 
 # Top stages
 $(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) flow/top/floorplan.tcl flow/top/setup.tcl \
-    flow/top/outline.tcl $(PROBE_VIEW_DIR)/apus_probe.lef $(PROBE_VIEW_DIR)/apus_probe_slow.lib
+    flow/top/outline.tcl $(PROBE_VIEW_DIR)/apus_probe.lef $(PROBE_VIEW_DIR)/apus_probe_slow.lib \
+    $(PROBE_DIR)/1_floorplan.odb
 	$(call run_stage,$(TOP_DIR),1_floorplan,flow/top/floorplan.tcl,$(top_env))
-$(TOP_DIR)/2_macros_pins.odb: $(TOP_DIR)/1_floorplan.odb flow/top/macros_pins.tcl flow/pins/north_order.txt
+$(TOP_DIR)/2_macros_pins.odb: $(TOP_DIR)/1_floorplan.odb flow/top/macros_pins.tcl flow/pins/north_order.txt \
+    flow/top/outline.tcl
 	$(call run_stage,$(TOP_DIR),2_macros_pins,flow/top/macros_pins.tcl,$(top_env))
 $(TOP_DIR)/3_grid.odb: $(TOP_DIR)/2_macros_pins.odb flow/top/grid.tcl
 	$(call run_stage,$(TOP_DIR),3_grid,flow/top/grid.tcl,$(top_env))

@@ -36,15 +36,21 @@ foreach inst [$block getInsts] {
 }
 puts [format "cells %.1f um2, %d macros %.1f um2" $cell_area $macro_count $macro_area]
 
-# Shape the outline so that the top comes out at its aspect ratio
-# Top height is band + 2h + channel and its width 2w + spine + 2 halos.
-set outline_area [expr {($cell_area + $macro_area) / $probe_target_utilization}]
-set offset [expr {($top_aspect * ($spine_width + 2 * $probe_halo) - $north_band - $probe_channel) / 2.0}]
-set width [expr {(-$offset + sqrt($offset * $offset + 4 * $top_aspect * $outline_area)) / (2 * $top_aspect)}]
-set width [snap $width $x_step]
-set height [snap [expr {$outline_area / $width}] $y_step]
-puts [format "outline %.3f x %.3f um, %.1f%% full" $width $height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+# Keep the frozen outline, and stop if it no longer holds the cells at 53%
+set width $probe_width
+set height $probe_height
+set utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
+puts [format "outline %.3f x %.3f um, starting utilization %.1f%%" $width $height [expr {100 * $utilization}]]
+if {abs($utilization - $probe_target_utilization) > 0.005} {
+  error [format "starting utilization %.1f%% misses %.0f%%" [expr {100 * $utilization}] \
+    [expr {100 * $probe_target_utilization}]]
+}
+
+# Write the starting area for the top's outline
+set figures [open $layout_dir/starting_area.tcl w]
+puts $figures [format "set probe_start_cells %.3f" $cell_area]
+puts $figures [format "set probe_start_macros %.3f" $macro_area]
+close $figures
 
 # Keep the rows off the pin edge so that no strap reaches the pins
 # The rows also stop short of the other edges, because straps and rails that touch the die

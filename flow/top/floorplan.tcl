@@ -14,31 +14,81 @@ read_constraints $::env(SDC)
 source $platform/setRC.tcl
 check_endpoints
 
-# Take the partition size from its abstract
+# Check the partition abstract against the frozen outline
 set db [ord::get_db]
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 set probe [$db findMaster apus_probe]
-set micron [[$db getTech] getDbUnitsPerMicron]
-set probe_width [expr {[$probe getWidth] / double($micron)}]
-set probe_height [expr {[$probe getHeight] / double($micron)}]
+if {abs([$probe getWidth] / double($micron) - $probe_width) > 0.001
+    || abs([$probe getHeight] / double($micron) - $probe_height) > 0.001} {
+  error "partition abstract is not $probe_width x $probe_height um"
+}
 
-# Add up the outline
-# Width: two partitions, their halos and the spine. Height: two partitions, the channel
-# and the north band. The channel is trimmed so that the north row starts on an M6 track,
-# which keeps the partitions' pins on the top's tracks.
+# Sum the starting area: cells of both levels with flops at scan size, and every macro
+source $::env(PROBE_DIR)/starting_area.tcl
+set cell_area 0.0
+set macro_area 0.0
+set probe_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "apus_probe"} {
+    set cell_area [expr {$cell_area + $probe_start_cells}]
+    set macro_area [expr {$macro_area + $probe_start_macros}]
+    incr probe_count
+    continue
+  }
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(.*)$} [$master getName] -> drive vt]} {
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  }
+  set area [expr {[$master getWidth] * double([$master getHeight]) / $micron / $micron}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set start_area [expr {$cell_area + $macro_area}]
+puts [format "starting area %.1f um2: cells %.1f um2, macros %.1f um2, %d partitions" \
+  $start_area $cell_area $macro_area $probe_count]
+
+# Size the die from the starting area, and fit the strips into what the partitions leave
+# Width: partition, halo, spine, halo, partition. Height: south partition, channel, north
+# partition, band, with the channel at its halo minimum on an M6 track.
+set die_area [expr {$start_area / $top_target_utilization}]
+set derived_width [snap [expr {sqrt($die_area / $top_aspect)}] $x_step]
+set derived_height [snap [expr {$top_aspect * $derived_width}] $y_step]
+set derived_spine [expr {$derived_width - 2 * $probe_width - 2 * $probe_halo}]
+set derived_channel [expr {ceil(($probe_height + $probe_channel_min) / 0.064 - 1e-6) * 0.064 - $probe_height}]
+set derived_band [expr {$derived_height - 2 * $probe_height - $derived_channel}]
+puts [format "outline at %.0f%%: %.3f x %.3f um, %.0f um2, spine %.3f, channel %.3f, band %.3f um" \
+  [expr {100 * $top_target_utilization}] $derived_width $derived_height \
+  [expr {$derived_width * $derived_height}] $derived_spine $derived_channel $derived_band]
+if {abs($derived_height / $derived_width - $top_aspect) > 0.01 * $top_aspect} {
+  error "derived outline misses the aspect of $top_aspect"
+}
+if {$derived_spine < $spine_min || $derived_band < $north_band_min || $derived_channel > $probe_channel_max} {
+  error "the strips do not fit the derived outline"
+}
+
+# Lay out the first-pass outline
+# The channel is trimmed so that the north row starts on an M6 track, which keeps the
+# partitions' pins on the top's tracks.
 set width [snap [expr {2 * $probe_width + 2 * $probe_halo + $spine_width}] $x_step]
 set spine [expr {$width - 2 * $probe_width - 2 * $probe_halo}]
 set north_y [north_row_y $probe_height]
 set channel [expr {$north_y - $probe_height}]
 set height [expr {ceil(($north_y + $probe_height + $north_band) / $y_step) * $y_step}]
 set band [expr {$height - $north_y - $probe_height}]
-puts [format "outline %.3f x %.3f um: width %.3f + %.3f + %.3f + %.3f + %.3f" \
-  $width $height $probe_width $probe_halo $spine $probe_halo $probe_width]
+puts [format "outline %.3f x %.3f um, %.0f um2: width %.3f + %.3f + %.3f + %.3f + %.3f" \
+  $width $height [expr {$width * $height}] $probe_width $probe_halo $spine $probe_halo $probe_width]
 puts [format "height %.3f + %.3f + %.3f + %.3f, aspect %.3f" \
   $probe_height $channel $probe_height $band [expr {$height / $width}]]
+puts [format "starting utilization %.2f%% against %.0f%%" [expr {100 * $start_area / ($width * $height)}] \
+  [expr {100 * $top_target_utilization}]]
 if {abs($height / $width - $top_aspect) > 0.01 * $top_aspect} {
   error "outline aspect [expr {$height / $width}] misses $top_aspect"
 }
-if {$channel > $probe_channel || $band < $north_band} {
+if {$channel > $probe_channel_max || $band < $north_band} {
   error "channel $channel or band $band outside the plan"
 }
 
