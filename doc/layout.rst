@@ -16,6 +16,12 @@ Every step runs through ``make`` from the repository root, at 4 threads. Each
 stage reads the previous stage's database and writes its own database, DEF and
 netlist under ``build/LEVEL/layout/``.
 
+The clock tree, detailed route, final database and view stages run the same
+steps at both levels, from the shared scripts in ``flow/common/``. Each
+level's own script sets only what differs, for example the top routing layer
+(M6 in the partition, M7 at the top), and the top adds the delay buffers on
+its partition clock pins and on ``clk_rp`` after its trees are built.
+
 .. list-table::
    :header-rows: 1
 

@@ -71,15 +71,17 @@ $(PROBE_DIR)/7_scan_stitch.odb: $(PROBE_DIR)/6_detail_place.odb flow/probe/scan_
 $(PROBE_DIR)/report.txt: $(PROBE_DIR)/7_scan_stitch.odb flow/probe/report.tcl
 	$(call run_stage,$(PROBE_DIR),8_report,flow/probe/report.tcl,$(probe_env))
 
-$(PROBE_DIR)/8_clock_tree.odb: $(PROBE_DIR)/7_scan_stitch.odb flow/probe/clock_tree.tcl
+$(PROBE_DIR)/8_clock_tree.odb: $(PROBE_DIR)/7_scan_stitch.odb flow/probe/clock_tree.tcl \
+    flow/common/clock_tree.tcl flow/probe/scan.tcl
 	$(call run_stage,$(PROBE_DIR),8_clock_tree,flow/probe/clock_tree.tcl,$(probe_env) CORNERS="slow fast")
 $(PROBE_DIR)/9_global_route.odb: $(PROBE_DIR)/8_clock_tree.odb flow/probe/global_route.tcl
 	$(call run_stage,$(PROBE_DIR),9_global_route,flow/probe/global_route.tcl,$(probe_env) CORNERS="slow fast")
-$(PROBE_DIR)/10_detail_route.odb: $(PROBE_DIR)/9_global_route.odb flow/probe/detail_route.tcl
+$(PROBE_DIR)/10_detail_route.odb: $(PROBE_DIR)/9_global_route.odb flow/probe/detail_route.tcl \
+    flow/common/detail_route.tcl
 	$(call run_stage,$(PROBE_DIR),10_detail_route,flow/probe/detail_route.tcl,$(probe_env) \
 	  ROUTE_THREADS=$(ROUTE_THREADS))
 $(PROBE_DIR)/apus_probe.def $(PROBE_DIR)/apus_probe.spef: $(PROBE_DIR)/apus_probe.odb ;
-$(PROBE_DIR)/apus_probe.odb: $(PROBE_DIR)/10_detail_route.odb flow/probe/finish.tcl
+$(PROBE_DIR)/apus_probe.odb: $(PROBE_DIR)/10_detail_route.odb flow/probe/finish.tcl flow/common/finish.tcl
 	$(call run_stage,$(PROBE_DIR),11_finish,flow/probe/finish.tcl,$(probe_env) CORNERS="slow fast")
 $(PROBE_DIR)/apus_probe.gds: $(PROBE_DIR)/apus_probe.odb flow/probe/stream.tcl
 	$(call run_stage,$(PROBE_DIR),12_stream,flow/probe/stream.tcl,$(probe_env) LEVEL=apus_probe)
@@ -89,7 +91,8 @@ $(PROBE_DIR)/%.v: $(PROBE_DIR)/%.odb ;
 $(TOP_DIR)/%.v: $(TOP_DIR)/%.odb ;
 
 # Partition views from the routed partition, one corner a session
-$(PROBE_VIEW_DIR)/apus_probe_%.lib: $(PROBE_DIR)/apus_probe.odb flow/probe/views.tcl $(PROBE_VIEW_SDC)
+$(PROBE_VIEW_DIR)/apus_probe_%.lib: $(PROBE_DIR)/apus_probe.odb flow/probe/views.tcl flow/common/views.tcl \
+    $(PROBE_VIEW_SDC)
 	$(call run_stage,$(PROBE_DIR),9_views_$*,flow/probe/views.tcl,$(probe_env) CORNER=$* \
 	  VIEW_SDC=$(PROBE_VIEW_SDC) VIEW_DIR=$(PROBE_VIEW_DIR))
 $(PROBE_VIEW_DIR)/apus_probe.lef: $(PROBE_VIEW_DIR)/apus_probe_slow.lib
@@ -110,15 +113,17 @@ $(TOP_DIR)/6_detail_place.odb: $(TOP_DIR)/5_global_place.odb flow/top/detail_pla
 	$(call run_stage,$(TOP_DIR),6_detail_place,flow/top/detail_place.tcl,$(top_env))
 $(TOP_DIR)/7_scan_stitch.odb: $(TOP_DIR)/6_detail_place.odb flow/top/scan_stitch.tcl flow/probe/scan.tcl
 	$(call run_stage,$(TOP_DIR),7_scan_stitch,flow/top/scan_stitch.tcl,$(top_env))
-$(TOP_DIR)/8_clock_tree.odb: $(TOP_DIR)/7_scan_stitch.odb flow/top/clock_tree.tcl
+$(TOP_DIR)/8_clock_tree.odb: $(TOP_DIR)/7_scan_stitch.odb flow/top/clock_tree.tcl flow/top/clock_delays.tcl \
+    flow/common/clock_tree.tcl flow/probe/scan.tcl
 	$(call run_stage,$(TOP_DIR),8_clock_tree,flow/top/clock_tree.tcl,$(top_env) CORNERS="slow fast")
 $(TOP_DIR)/9_global_route.odb: $(TOP_DIR)/8_clock_tree.odb flow/top/global_route.tcl
 	$(call run_stage,$(TOP_DIR),9_global_route,flow/top/global_route.tcl,$(top_env) CORNERS="slow fast")
-$(TOP_DIR)/10_detail_route.odb: $(TOP_DIR)/9_global_route.odb flow/top/detail_route.tcl
+$(TOP_DIR)/10_detail_route.odb: $(TOP_DIR)/9_global_route.odb flow/top/detail_route.tcl \
+    flow/common/detail_route.tcl
 	$(call run_stage,$(TOP_DIR),10_detail_route,flow/top/detail_route.tcl,$(top_env) \
 	  ROUTE_THREADS=$(ROUTE_THREADS))
 $(TOP_DIR)/apus_edm.def $(TOP_DIR)/apus_edm.spef: $(TOP_DIR)/apus_edm.odb ;
-$(TOP_DIR)/apus_edm.odb: $(TOP_DIR)/10_detail_route.odb flow/top/finish.tcl
+$(TOP_DIR)/apus_edm.odb: $(TOP_DIR)/10_detail_route.odb flow/top/finish.tcl flow/common/finish.tcl
 	$(call run_stage,$(TOP_DIR),11_finish,flow/top/finish.tcl,$(top_env) CORNERS="slow fast")
 $(TOP_DIR)/apus_edm_top.gds: $(TOP_DIR)/apus_edm.odb flow/probe/stream.tcl
 	$(call run_stage,$(TOP_DIR),12_stream,flow/probe/stream.tcl,$(top_env) LEVEL=apus_edm \
@@ -173,7 +178,8 @@ flat-timing: $(TOP_DIR)/apus_edm.odb $(PROBE_DIR)/apus_probe.odb scripts/flat_ti
 # Top views from the routed top, one corner a session
 TOP_VIEW_DIR := build/apus_edm/views
 TOP_VIEW_SDC ?= flow/constraints/apus_edm_view.sdc
-$(TOP_VIEW_DIR)/apus_edm_%.lib: $(TOP_DIR)/apus_edm.odb flow/top/views.tcl $(TOP_VIEW_SDC)
+$(TOP_VIEW_DIR)/apus_edm_%.lib: $(TOP_DIR)/apus_edm.odb flow/top/views.tcl flow/common/views.tcl \
+    $(TOP_VIEW_SDC)
 	$(call run_stage,$(TOP_DIR),13_views_$*,flow/top/views.tcl,$(top_env) CORNER=$* \
 	  LEVEL_VIEW_SDC=$(TOP_VIEW_SDC) LEVEL_VIEW_DIR=$(TOP_VIEW_DIR))
 $(TOP_VIEW_DIR)/apus_edm.lef: $(TOP_VIEW_DIR)/apus_edm_slow.lib
