@@ -183,3 +183,7 @@ something is linked in the first column.
      - 0
      - 4,756
      - 49.5%
+
+:doc:`stage_scripts` reran stages 8 to 11 of P14 and T20 with the stage
+scripts that both levels now share, and gave both layouts unchanged, so it
+adds no row.
