@@ -14,6 +14,7 @@ include flow/flow.mk
 include tools/sim.mk
 include tools/scan.mk
 include tools/activity.mk
+include tools/mutant_proofs.mk
 include flow/ir.mk
 
 SIGNOFF_OUT := build/signoff
