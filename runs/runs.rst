@@ -183,3 +183,7 @@ something is linked in the first column.
      - 0
      - 4,756
      - 49.5%
+
+Checks that are not layout runs have records of their own:
+:doc:`mutant_proofs` (equivalence proofs of the mutants that survive the
+testbench).
