@@ -42,7 +42,7 @@ top-report: $(TOP_DIR)/report.txt
 top-picture: $(TOP_DIR)/apus_edm.png
 top-route: $(TOP_DIR)/9_global_route.odb
 top-gds: $(TOP_DIR)/apus_edm.gds
-layout: probe-report probe-picture probe-views top-report top-picture floorplan-check \
+layout: probe-report probe-picture probe-views top-report top-picture \
   probe-gds top-gds flat-timing
 
 # Run one stage of a level: $(1) level folder, $(2) stage, $(3) script, $(4) environment

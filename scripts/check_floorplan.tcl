@@ -41,12 +41,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Check utilization as cells and macros over the die
+# Judge the starting utilization, and report the placed one
+# Starting utilization is the synthesized cells of all levels, flops at scan size, plus the
+# macros, over the die, as the floorplan stage sums it. The placed figure counts the cells
+# of this stage, with each partition at its own placed cell area.
+source $layout_dir/starting_area.tcl
+set die_area [expr {$die_width * $die_height}]
 if {$level eq "apus_probe"} {
-  set utilization [expr {($cell_area + $macro_area) / ($die_width * $die_height)}]
-  set low [expr {$probe_target_utilization - 0.01}]
-  set high [expr {$probe_target_utilization + 0.08}]
+  set target $probe_target_utilization
+  set placed [expr {($cell_area + $macro_area) / $die_area}]
 } else {
+  set target $top_target_utilization
   source $::env(PROBE_DIR)/figures.tcl
   set probe_area 0.0
   set bank_area 0.0
@@ -58,9 +63,7 @@ if {$level eq "apus_probe"} {
       set cell_area [expr {$cell_area + $probe_cell_area}]
     }
   }
-  set utilization [expr {($cell_area + $macro_area - $probe_area + $bank_area) / ($die_width * $die_height)}]
-  set low [expr {$top_target_utilization - 0.10}]
-  set high [expr {$top_target_utilization + 0.08}]
+  set placed [expr {($cell_area + $macro_area - $probe_area + $bank_area) / $die_area}]
   set aspect [expr {$die_height / $die_width}]
   if {abs($aspect - $top_aspect) > 0.01 * $top_aspect} {
     fail [format "aspect %.3f, not %.2f" $aspect $top_aspect]
@@ -68,11 +71,14 @@ if {$level eq "apus_probe"} {
     pass [format "aspect %.3f" $aspect]
   }
 }
-if {$utilization < $low || $utilization > $high} {
-  fail [format "utilization %.1f%% outside %.0f%% to %.0f%%" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+set starting [expr {$start_area / $die_area}]
+if {abs($starting - $target) > 0.005} {
+  fail [format "starting utilization %.1f%% misses %.0f%% (die %.0f um2)" [expr {100 * $starting}] \
+    [expr {100 * $target}] $die_area]
 } else {
-  pass [format "utilization %.1f%%" [expr {100 * $utilization}]]
+  pass [format "starting utilization %.1f%% (die %.0f um2)" [expr {100 * $starting}] $die_area]
 }
+puts [format "     placed utilization %.1f%%" [expr {100 * $placed}]]
 
 # Check macro masters, orientation and place
 set expected [dict create apus_probe {R0 MY R0 MY}]

@@ -50,6 +50,7 @@ if {abs($utilization - $probe_target_utilization) > 0.005} {
 set figures [open $layout_dir/starting_area.tcl w]
 puts $figures [format "set probe_start_cells %.3f" $cell_area]
 puts $figures [format "set probe_start_macros %.3f" $macro_area]
+puts $figures [format "set start_area %.3f" [expr {$cell_area + $macro_area}]]
 close $figures
 
 # Keep the rows off the pin edge so that no strap reaches the pins

@@ -51,6 +51,11 @@ set start_area [expr {$cell_area + $macro_area}]
 puts [format "starting area %.1f um2: cells %.1f um2, macros %.1f um2, %d partitions" \
   $start_area $cell_area $macro_area $probe_count]
 
+# Write the starting area for the floorplan check
+set figures [open $layout_dir/starting_area.tcl w]
+puts $figures [format "set start_area %.3f" $start_area]
+close $figures
+
 # Size the die from the starting area, and fit the strips into what the partitions leave
 # Width: partition, halo, spine, halo, partition. Height: south partition, channel, north
 # partition, band, with the channel at its halo minimum on an M6 track.
