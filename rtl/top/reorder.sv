@@ -35,6 +35,17 @@ module reorder
   result_t [PARTS-1:0]                 up_result;
   result_t [PARTS-1:0]                 queue_head;
 
+  // Arm the full-queue check at the first edge in reset. This flag feeds only the
+  // assertion, because a gate-level run starts the counts and the partitions'
+  // outputs at random, which an assertion cannot tell from a fault.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // One in-order queue per partition
   for (genvar part = 0; part < PARTS; part++) begin : g_queue
     result_t [ENTRIES-1:0] entry_q;
@@ -87,6 +98,10 @@ module reorder
         count_q[part] <= count_q[part] + COUNT_BITS'(up_valid[part]) - COUNT_BITS'(pop[part]);
       end
     end
+
+    // A partition sends only against a credit, so a full queue never takes a result
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      !(up_valid[part] && (count_q[part] == COUNT_BITS'(ENTRIES))));
   end
 
   // Present the heads in retire order, stopping at the first empty queue
