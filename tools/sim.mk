@@ -18,3 +18,27 @@ xcheck:
 	else \
 	  grep "^xcheck" $(XCHECK_DIR)/xcheck_bad.log | head -4; echo "xcheck: the run without reset failed, as it must"; \
 	fi
+
+CREDIT_DIR := build/credit
+BENCH_FILES = tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+  $(shell python3 -c 'import json; design = json.load(open("design.json")); print(" ".join(design["files"] + design["bench"]["files"]))')
+CREDIT_MESSAGE := reorder.sv:[0-9]*: .*assertion failed
+
+.PHONY: credit-check
+
+# Reorder credit check: quiet in a handshake run, and it must fire on a result forced in without a credit
+credit-check:
+	@mkdir -p $(CREDIT_DIR)
+	@echo "== credit check: handshake run"
+	poppy sim --top apus_edm_tb --seed 1 --threads 4 $(BENCH_FILES) +test=handshake > $(CREDIT_DIR)/handshake.log 2>&1 \
+	  || { tail -5 $(CREDIT_DIR)/handshake.log; echo "credit check: the handshake run failed"; exit 1; }
+	@! grep -E "$(CREDIT_MESSAGE)" $(CREDIT_DIR)/handshake.log || { echo "credit check: fired in the handshake run"; exit 1; }
+	@grep -q "^BENCH PASS" $(CREDIT_DIR)/handshake.log || { echo "credit check: the handshake run did not pass"; exit 1; }
+	@echo "== credit check: the same run with a result forced in without a credit must fail"
+	@if poppy sim --top credit_fault_tb --seed 1 --threads 4 $(BENCH_FILES) tests/credit/credit_fault_tb.sv +test=handshake \
+	    > $(CREDIT_DIR)/fault.log 2>&1; then \
+	  echo "credit check: the forced run passed, so the check sees nothing"; exit 1; \
+	fi
+	@grep "^credit fault" $(CREDIT_DIR)/fault.log
+	@grep -E -m 1 "$(CREDIT_MESSAGE)" $(CREDIT_DIR)/fault.log || { echo "credit check: the forced run failed without the check firing"; exit 1; }
+	@echo "credit check: the forced run failed on the check, as it must"
