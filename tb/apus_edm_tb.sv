@@ -52,6 +52,14 @@ module apus_edm_tb;
 
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
 
+  // Power-virus window
+  localparam int VIRUS_LEAD_CYCLES = 40;
+  localparam int VIRUS_CYCLES = 7000;
+  localparam int WORKLOAD_CYCLES = 50000;
+
+  // Table clear bound
+  localparam int CLEAR_CYCLES = 280;
+
   // Start trial of the fingerprint-bit search for each bit, which only saves run time
   localparam int unsigned SPLIT_HINT [40] = '{
     74336, 34758, 153700, 9049, 81558, 221152, 59128, 120514, 38717, 177720, 36579, 109200,
@@ -253,6 +261,9 @@ module apus_edm_tb;
   longint clear_cycles_last = 0;
   longint ready_low_cycles = 0;
   longint ready_low_longest = 0;
+  longint ready_fall_cycle = 0;
+  longint ready_rise_cycle = 0;
+  longint last_delivery_cycle = 0;
 
   // Register port state
   bit rp_busy = 1'b0;
@@ -590,6 +601,7 @@ module apus_edm_tb;
       end else if (core_reopen_wait) begin
         if (ready === 4'hf) begin
           core_reopen_wait = 1'b0;
+          macro_activity_pkg::watch_engine(1'b1);
           clear_cycles_last = cycle - core_rise_cycle;
           if (debug) $display("DBG ex_ready rose at %0.3f, %0d cycles after reset", $realtime, clear_cycles_last);
           if (judge && clear_cycles_last < 128) begin
@@ -606,8 +618,10 @@ module apus_edm_tb;
 
       if (judge && rst_n === 1'b1 && !$isunknown(ready)) begin
         if (ready !== 4'h0 && ready !== 4'hf) fail($sformatf("ex_ready bits differ: %b", ready));
+        if (ready !== 4'h0 && ready_low_cycles > 0) ready_rise_cycle = cycle;
         if (ready === 4'h0) ready_low_cycles++;
         else ready_low_cycles = 0;
+        if (ready === 4'h0 && ready_low_cycles == 1) ready_fall_cycle = cycle;
         if (ready_low_cycles > ready_low_longest) ready_low_longest = ready_low_cycles;
       end else if (judge && rst_n === 1'b1) begin
         fail("ex_ready unknown");
@@ -664,6 +678,7 @@ module apus_edm_tb;
         for (int l = 0; l < 4; l++) begin
           if (valid[l]) deliver(l);
         end
+        if (valid != 4'h0) last_delivery_cycle = cycle;
       end
       last_valid = valid;
       last_ready = pe_ready;
@@ -1178,6 +1193,7 @@ module apus_edm_tb;
       if (core) begin
         drive_rst_n = 1'b0;
         -> pins_changed;
+        macro_activity_pkg::watch_engine(1'b0);
         core_fall_time = $realtime;
         core_fall_edges = 0;
         core_fall_rp_edges = 0;
@@ -1255,6 +1271,10 @@ module apus_edm_tb;
     // Figures and end of run
     task automatic finish_run();
       drain();
+      for (int p = 0; p < 4; p++) begin
+        note($sformatf("partition %0d: %0d displacement chains, longest step %0d cycles", p,
+                       macro_activity_pkg::chains_seen[p], macro_activity_pkg::longest_step[p]));
+      end
       if (accepted.size() != 0) fail($sformatf("%0d results missing at the end", accepted.size()));
       note($sformatf("read latency %0d to %0d clk_rp cycles, longest ex_ready low %0d cycles",
                      read_latency_min, read_latency_max, ready_low_longest));
@@ -1286,17 +1306,20 @@ module apus_edm_tb;
       configure(threshold);
     endtask
 
-    // Clear the table and time how long ex_ready stays low. A table clear runs
-    // no March test, so it must end far sooner than a BIST (about 2,900 cycles).
-    // The limit of 1,000 cycles covers the drain and the clear of about 260.
+    // Clear the table and time it from the later of the fall of ex_ready and the
+    // last earlier result. The caller has let every insert finish.
     task automatic table_clear();
+      longint start;
+      longint length;
       ready_low_longest = 0;
       reg_write(ADDR_CONTROL, 32'd2);
       fence();
       wait_open();
-      note($sformatf("table clear: ex_ready low for %0d cycles", ready_low_longest));
+      start = (last_delivery_cycle > ready_fall_cycle) ? last_delivery_cycle : ready_fall_cycle;
+      length = ready_rise_cycle - start;
+      note($sformatf("table clear: ex_ready low for %0d cycles, %0d after the last earlier result", ready_low_longest, length));
       if (ready_low_longest < 128) fail("ex_ready was not low for the length of a table clear");
-      if (ready_low_longest > 1000) fail($sformatf("a table clear kept ex_ready low for %0d cycles, as long as a March test", ready_low_longest));
+      if (length > CLEAR_CYCLES) fail($sformatf("a table clear took %0d cycles, more than %0d", length, CLEAR_CYCLES));
     endtask
 
     // Fill the table with crowded identifiers until the first refusal
@@ -1319,6 +1342,41 @@ module apus_edm_tb;
       counter_check(ADDR_CNT_MATCHES);
       counter_check(ADDR_CNT_INVALID);
     endtask
+
+    // Virus figures from the extractor handshake and the macros' enables
+    function automatic void report_virus();
+      longint cycles;
+      longint accesses;
+
+      if (macro_activity_pkg::macro_monitors != 18) begin
+        fail($sformatf("%0d of 18 macros carry a monitor", macro_activity_pkg::macro_monitors));
+      end
+      foreach (macro_activity_pkg::unplaced[i]) fail($sformatf("monitor at %s names no macro", macro_activity_pkg::unplaced[i]));
+      cycles = macro_activity_pkg::macro_cycles[16];
+      $display("FIGURE virus_cycles %0d", cycles);
+      if (cycles == 0) fail("the virus window counted no cycles");
+
+      // Every group of the virus has four lanes, one for each partition
+      $display("FIGURE virus_lookups_per_cycle %0.3f", real'(window_accepted) / real'(4 * window_cycles));
+
+      $display("FIGURE virus_displacing_inserts %0d", macro_activity_pkg::displacing_inserts[0]);
+      $display("FIGURE virus_kicks %0d", macro_activity_pkg::kicks[0]);
+      if (macro_activity_pkg::displacing_inserts[0] == 0) fail("no insert displaced an entry during the virus");
+      for (int p = 1; p < 4; p++) begin
+        if (macro_activity_pkg::kicks[p] != macro_activity_pkg::kicks[0]
+            || macro_activity_pkg::displacing_inserts[p] != macro_activity_pkg::displacing_inserts[0]) begin
+          fail($sformatf("partition %0d kicked %0d entries in %0d inserts, partition 0 %0d in %0d", p,
+                         macro_activity_pkg::kicks[p], macro_activity_pkg::displacing_inserts[p],
+                         macro_activity_pkg::kicks[0], macro_activity_pkg::displacing_inserts[0]));
+        end
+      end
+
+      for (int m = 0; m < 2; m++) begin
+        accesses = macro_activity_pkg::macro_accesses[16 + m];
+        $display("FIGURE virus_flow_ram%0d_accesses_per_cycle %0.3f", m, real'(accesses) / real'(cycles));
+        note($sformatf("flow-table macro %0d idle in %0d of %0d virus cycles", m, cycles - accesses, cycles));
+      end
+    endfunction
 
     task automatic test_workload();
       real rate;
@@ -1370,7 +1428,6 @@ module apus_edm_tb;
 
       // Power virus
       note("power virus: distinct identifiers on every partition, inserts and both flow-table macros busy");
-      $display("FIGURE virus_start_ns %0.1f", $realtime);
       traffic_count = 0;
       traffic = TRAFFIC_VIRUS;
       shared_running = 1'b1;
@@ -1388,10 +1445,24 @@ module apus_edm_tb;
           shared_finished = 1'b1;
         end
       join_none
-      core_cycles(7000);
+
+      // Open the window once the first hits have reached the flow table
+      core_cycles(VIRUS_LEAD_CYCLES);
+      @(negedge clk);
+      $display("FIGURE virus_start_ns %0.1f", $realtime);
+      macro_activity_pkg::clear_window();
+      macro_activity_pkg::counting = 1'b1;
+      window_cycles = 0;
+      window_accepted = 0;
+      window_on = 1'b1;
+      core_cycles(VIRUS_CYCLES);
+      @(negedge clk);
+      macro_activity_pkg::counting = 1'b0;
+      window_on = 1'b0;
+      $display("FIGURE virus_end_ns %0.1f", $realtime);
+      report_virus();
       shared_running = 1'b0;
       while (!shared_finished) core_cycles(1);
-      $display("FIGURE virus_end_ns %0.1f", $realtime);
       note($sformatf("%0d inserts during the virus", shared_count));
       settle();
       status_check();
@@ -1400,6 +1471,9 @@ module apus_edm_tb;
       // Every stored key on every partition
       lookup_all(pool, "loaded");
       check_counters();
+      drain();
+      $display("FIGURE cycles %0d", cycle);
+      if (cycle >= WORKLOAD_CYCLES) fail($sformatf("the workload ran %0d cycles, at least %0d", cycle, WORKLOAD_CYCLES));
     endtask
 
     // Register-port reset at a chosen point of one transfer
@@ -1837,6 +1911,7 @@ module apus_edm_tb;
     endtask
 
     task automatic test_table();
+      longint chains;
       ident_s id;
       ident_s moved [$];
       ident_s replaced [$];
@@ -1848,6 +1923,33 @@ module apus_edm_tb;
 
       open_block(4'd2);
       refused_behind_displacement(24);
+      table_clear();
+      pool.delete();
+
+      note("displacing inserts with lookups on every lane in every cycle");
+      chains = macro_activity_pkg::chains_seen[0];
+      invalid_percent = 0;
+      traffic = TRAFFIC_RANDOM;
+      shared_running = 1'b1;
+      shared_finished = 1'b0;
+      fork
+        begin
+          for (int i = 0; i < 72; i++) begin
+            insert_ident(make_crowded(TYPE_NAME), 3'(i % 8), 20'(next_rec));
+            next_rec++;
+          end
+          shared_finished = 1'b1;
+        end
+      join_none
+      while (!shared_finished) core_cycles(10);
+      core_cycles(300);
+      drain();
+      invalid_percent = 10;
+      settle();
+      chains = macro_activity_pkg::chains_seen[0] - chains;
+      note($sformatf("%0d displacing inserts under full lookup traffic, longest step so far %0d cycles",
+                     chains, macro_activity_pkg::longest_step[0]));
+      if (chains == 0) fail("no insert displaced an entry under lookup traffic, so the step bound went untested");
       table_clear();
       pool.delete();
 
