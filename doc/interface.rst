@@ -500,6 +500,26 @@ set their STATUS bits.
 The table is cleared, stash included, after ``rst_n``, after BIST and by a
 table clear.
 
+Insert time
+~~~~~~~~~~~
+
+Inserts and lookups share the banks of each partition. An insert runs as a
+series of steps: the first decision on the two buckets (steps 1 to 5a), each
+further kick (5a to 5c), and the placement in a free slot or the stash. A step
+that needs a bank that a lookup reads in the same cycle is denied and reads
+its bucket again. After three denials in a row the partition issues no
+lookup until that step has been taken, so lookups can hold off a step three
+times at most.
+
+A step therefore takes at most 7 ``clk`` cycles: three denied attempts, a
+read after each of them and the attempt that is taken. Consecutive steps of
+one insert follow each other, so each bank write of a displacing insert comes
+at most 7 cycles after the one before. An insert with ``k`` kicks finishes at
+most ``7(k+1)`` cycles after its first step, and any insert within
+17 x 7 = 119 cycles (16 kicks and the stash). This holds with candidates on
+every lane in every cycle. A later insert waits for the one before it to
+finish, and the candidates behind it wait with it.
+
 Co-occurrence
 -------------
 
@@ -537,6 +557,12 @@ delivered. Keys, policies, the threshold and the counters are kept. The table
 must be loaded again.
 
 Writing ``CONTROL`` bit 1 runs the same sequence without the March test.
+The clear writes one row of every macro in each cycle, 256 cycles in all.
+Together with the eight idle cycles that the block waits before it starts
+and the start, busy and ready registers around it, ``ex_ready`` rises at most
+280 ``clk`` cycles after the later of its fall and the delivery of the last
+result accepted before it fell. An insert that is still running delays the
+start by its own time (see Insert time).
 
 Ordering rules
 --------------
