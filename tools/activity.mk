@@ -19,3 +19,9 @@ $(ACTIVITY_DIR)/rates.tsv: $(ACTIVITY_FILES) design.json scripts/vcd_activity.py
 	@grep "^FIGURE virus" $(ACTIVITY_DIR)/workload.log
 	@echo "== virus activity: toggles and duty of every bit in the window"
 	$(IR_PYTHON) scripts/vcd_activity.py rates $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_DIR)/workload.log --out $@
+
+.PHONY: virus-requirements
+
+# Judge the virus window of the workload run against the requirements
+virus-requirements: $(ACTIVITY_DIR)/rates.tsv
+	python3 scripts/virus_requirements.py $(ACTIVITY_DIR)/workload.log
