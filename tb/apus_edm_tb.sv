@@ -1926,33 +1926,6 @@ module apus_edm_tb;
       table_clear();
       pool.delete();
 
-      note("displacing inserts with lookups on every lane in every cycle");
-      chains = macro_activity_pkg::chains_seen[0];
-      invalid_percent = 0;
-      traffic = TRAFFIC_RANDOM;
-      shared_running = 1'b1;
-      shared_finished = 1'b0;
-      fork
-        begin
-          for (int i = 0; i < 72; i++) begin
-            insert_ident(make_crowded(TYPE_NAME), 3'(i % 8), 20'(next_rec));
-            next_rec++;
-          end
-          shared_finished = 1'b1;
-        end
-      join_none
-      while (!shared_finished) core_cycles(10);
-      core_cycles(300);
-      drain();
-      invalid_percent = 10;
-      settle();
-      chains = macro_activity_pkg::chains_seen[0] - chains;
-      note($sformatf("%0d displacing inserts under full lookup traffic, longest step so far %0d cycles",
-                     chains, macro_activity_pkg::longest_step[0]));
-      if (chains == 0) fail("no insert displaced an entry under lookup traffic, so the step bound went untested");
-      table_clear();
-      pool.delete();
-
       note("look up a victim on every lane in every cycle while other inserts displace it");
       id = make_crowded(TYPE_TEXT);
       insert_ident(id, 3'd0, 20'(next_rec));
@@ -2023,6 +1996,34 @@ module apus_edm_tb;
 
       note("look up every stored entry once more after the replacements");
       lookup_all(pool, "stored");
+
+      // Kept last, so that the stimulus of the steps above does not move
+      table_clear();
+      pool.delete();
+      note("displacing inserts with lookups on every lane in every cycle");
+      chains = macro_activity_pkg::chains_seen[0];
+      invalid_percent = 0;
+      traffic = TRAFFIC_RANDOM;
+      shared_running = 1'b1;
+      shared_finished = 1'b0;
+      fork
+        begin
+          for (int i = 0; i < 72; i++) begin
+            insert_ident(make_crowded(TYPE_NAME), 3'(i % 8), 20'(next_rec));
+            next_rec++;
+          end
+          shared_finished = 1'b1;
+        end
+      join_none
+      while (!shared_finished) core_cycles(10);
+      core_cycles(300);
+      drain();
+      invalid_percent = 10;
+      settle();
+      chains = macro_activity_pkg::chains_seen[0] - chains;
+      note($sformatf("%0d displacing inserts under full lookup traffic, longest step so far %0d cycles",
+                     chains, macro_activity_pkg::longest_step[0]));
+      if (chains == 0) fail("no insert displaced an entry under lookup traffic, so the step bound went untested");
     endtask
 
     // Directed fields for the normalization and check rules
