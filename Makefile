@@ -35,14 +35,15 @@ early: $(PROBE_DIR)/5_global_place.odb $(TOP_SYNTH_DIR)/apus_edm.v
 	signoff run signoff/apus_probe.toml --early $(PROBE_DIR)/5_global_place.def --out $(SIGNOFF_OUT)/early_probe
 	signoff run signoff/apus_edm.toml --early $(TOP_SYNTH_DIR)/apus_edm.v --out $(SIGNOFF_OUT)/early_top
 
-# Continuous integration: function checks with coverage and mutants, the partition
-# through global placement and its scan stitch, equivalence, early checks and the
-# floorplan check
+# Continuous integration: function checks with coverage and mutants, the credit
+# check, the partition through global placement and its scan stitch, equivalence,
+# early checks and the floorplan check
 CI_JOBS ?= 8
 ci:
 	signoff run signoff/apus_edm.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
 	  --out $(SIGNOFF_OUT)/ci_function
 	$(MAKE) probe-ci
+	$(MAKE) credit-check
 	$(MAKE) equiv-probe EQUIV_NETLIST=$(PROBE_DIR)/7_scan_stitch.v SCAN=1
 	$(MAKE) early
 	$(MAKE) floorplan-check-probe
@@ -54,7 +55,7 @@ SIGNOFF_JOBS ?= 8
 signoff: layout
 	signoff run signoff/apus_probe.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/apus_probe
 	signoff run signoff/apus_edm.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/apus_edm
-	$(MAKE) xcheck flat-timing floorplan-check scan-sim ir-maps kick-loop handoff
+	$(MAKE) xcheck credit-check flat-timing floorplan-check scan-sim ir-maps kick-loop handoff
 
 clean:
 	rm -rf build/*
