@@ -183,6 +183,42 @@ pins. The top is solved fed at the bumps, with each copy drawing its own
 power spread over its M6 pins. Both are solved at 1x and at 1.25 times, and a
 map of each level and rail goes to ``build/ir``.
 
+The virus window is 7,000 ``clk`` cycles of the workload run and opens 40
+cycles after the virus traffic starts, once its first hits have reached the
+flow table. The extractor presents four candidates with distinct identifiers
+in every cycle, one for each partition, so each partition takes one lookup in
+every cycle in which ``ex_ready`` is high and reads two of its four banks for
+it. Every second group carries one hit for each flow-table macro, which reads
+the flow's row in one cycle and writes it back in the next, so a macro is
+busy in every cycle while groups flow. The register port meanwhile loads a
+new random identifier about every 40 cycles. Each insert closes ``ex_ready``
+for a few cycles, and a displacing insert enables all four banks of every
+partition while its engine runs. The figures of the window are in the table
+below (``make bench``, sign-off bench run ``test=workload``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Window
+     - 7,000 cycles
+   * - Lookups a cycle, each partition
+     - 0.926
+   * - Inserts that displaced an entry, and entries displaced
+     - 41 and 122
+   * - Accesses a cycle, flow-table macros 0 and 1
+     - 0.927 and 0.927
+
+The flow-table macros are idle in the cycles in which no group is accepted
+(508 of 7,000), which misses the requirement of both macros busy in every
+cycle. An insert takes a place in the candidate order and leaves a gap in the
+result stream, and steps of a displacing insert hold lookups back. Denser
+hits on the flow table shrink the idle cycles but cost more lookups than
+they give, and none of the patterns tried reached zero idle cycles with
+full-rate lookups. ``make virus-requirements`` judges the window and fails
+on this miss.
+
 The laypnr analysis reports one worst value for each partition copy, and the
 worst top node lies at the die's bottom corners, far from any bump of the
 other net. To add the two levels where a clock cell really sits, the top's

@@ -34,7 +34,10 @@ final testbench, and the figures are recorded in [runs/](runs/runs.rst) and
 | Clock skew | 100 ps across the hierarchy | 62.7 ps slow, 43.0 ps fast (flat timing, run T20) | met |
 | Scan | 4 chains a partition, 16 at the top | every chain shifts a pattern through the final netlists (`make scan-sim`, run T20) | met |
 | Memory BIST | all 18 macros, from the register port | passes, and names a stuck bit in every macro, in the testbench on the RTL and in sign-off's gate simulation of the final netlists (bist and bist_fault runs) | met |
-| Function | testbench, coverage, mutants | 12 runs pass; 99.4% lines and 99.1% branches at the top, 98.8% and 98.1% in the partition; mutants 28 of 30 at the top (19 of 20 control) and 29 of 30 in the partition (20 of 20 control); the survivors are listed below | met |
+| Virus activity | displacing inserts, and both flow-table macros busy in every cycle of the virus window | 7,000-cycle window: 41 inserts displaced 122 entries; each partition 0.926 lookups a cycle; flow-table macros 0.927 and 0.927 accesses a cycle, idle in 508 cycles (`make bench`, workload run) | open: inserts leave gaps in the result stream (see the drop analysis in the layout document) |
+| Insert time | each step of a displacing insert within 7 cycles under full lookup traffic, an insert within 119 | longest step 7 cycles in the table runs; every run checks every step (`make bench`) | met |
+| Table clear | ex_ready back within 280 cycles of the last earlier result | 270 cycles idle, 272 with traffic (`make bench`) | met |
+| Function | testbench, coverage, mutants | 12 runs pass; 99.4% lines and 99.1% branches at the top, 98.8% and 98.1% in the partition; mutants 28 of 30 at the top (19 of 20 control) and 28 of 30 in the partition (20 of 20 control), the partition's at the verification record's [run](runs/verification.rst); the survivors are listed below | met |
 
 Sign-off at each level (`signoff run signoff/NAME.toml`):
 
@@ -63,7 +66,8 @@ never match each other (it caught a stuck fingerprint bit).
 |---|---|---|
 | top | `cooc.sv`, age sum, bit 1 inverted | equivalent: the inverted bit feeds only the compare with 15, which for a 5-bit sum depends on bit 4 alone; the stored age comes from another adder |
 | top | `ex_ingress.sv`, `!skid_valid_q` in `idle` stuck at 0 | equivalent in functional mode: the skid buffer is only ever valid while the lane register is |
-| top | `displace.sv`, starvation condition inverted (control) | lookups can hold off a displacing insert longer, but results, order and table stay correct, and the specification bounds neither insert time under traffic nor throughput while inserts wait |
+| top | `displace.sv`, starvation condition inverted (control) | the specification now bounds each insert step to 7 cycles and every run checks it at the bank pins; the simulator kills the mutant in the workload and table runs, but in sign-off's Verilator runs the lookups seldom deny an engine step (longest step 1 to 3 cycles), so it still survives there |
+| partition | `displace.sv`, constant of `kicks != MAX_KICKS` in the spare read of the next bucket | changes only a read that no output uses; run T20 set it aside by rule, and it has counted as a survivor since the memory model carries the access monitor (not followed up) |
 | partition | `sram_256x128.sv`, test write enable stuck at 1 | equivalent: the March reads then also write, but the macro returns the old word and each such word is written again or already holds the value, so contents and fault detection are unchanged |
 
 These arguments come from reading the mutated design and from runs with each
@@ -80,6 +84,8 @@ failing test.
 | `make ci` | The test command: function checks of the sign-off command on the RTL (testbench, coverage, mutants), the partition through placement and scan stitch, its equivalence with the RTL, early constraint checks of both levels and the floorplan check |
 | `make bench` | The testbench on the RTL through the sign-off command |
 | `make unit` | The unit testbenches |
+| `make credit-check` | The reorder window's full-queue assertion: quiet in a handshake run, and a run that sends a result without a credit must fail on it |
+| `make virus-requirements` | The workload's virus window against its requirements (displacing inserts, both flow-table macros busy every cycle); fails today on the flow table |
 | `make xcheck` | Four-state simulation from unknown macro contents; also shows that it fails without a reset |
 | `make model` | The Murphi models of the table ordering rules (needs the `rumur` package) |
 | `make synth` | Synthesis of both levels |
