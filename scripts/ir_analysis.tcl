@@ -115,6 +115,83 @@ proc note_activity {source} {
   puts $report "  pins by the source of their activity: [join $sources {, }]"
 }
 
+# Write a source on every stretch of the net's top-layer pin shapes
+proc write_pin_sources {net path} {
+  global supply
+  set block [ord::get_db_block]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set boxes {}
+  set top_level -1
+  foreach term [[$block findNet $net] getBTerms] {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        set level [[$box getTechLayer] getRoutingLevel]
+        if {$level > $top_level} {
+          set top_level $level
+          set boxes {}
+        }
+        if {$level == $top_level} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  if {[llength $boxes] == 0} {
+    error "$net has no pin shapes"
+  }
+  set volts [expr {$net eq "VDD" ? $supply : 0.0}]
+  set out [open $path w]
+  set count 0
+  foreach box $boxes {
+    lassign $box x_low y_low x_high y_high
+    set width [expr {min($x_high - $x_low, $y_high - $y_low) / $micron}]
+    set along_x [expr {$x_high - $x_low >= $y_high - $y_low}]
+    set start [expr {($along_x ? $x_low : $y_low) / $micron + $width / 2}]
+    set end [expr {($along_x ? $x_high : $y_high) / $micron - $width / 2}]
+    set middle [expr {($along_x ? $y_low + $y_high : $x_low + $x_high) / (2 * $micron)}]
+    for {set step 0} {$start + $step * $width <= $end + 1e-6} {incr step} {
+      set position [expr {$start + $step * $width}]
+      lassign [expr {$along_x ? [list $position $middle] : [list $middle $position]}] x y
+      puts $out [format "%.4f, %.4f, %.4f, %s" $x $y $width $volts]
+      incr count
+    }
+  }
+  close $out
+  puts "$net: $count sources over [llength $boxes] pin shapes"
+  return $path
+}
+
+# Set every instance's power from a table of instance names and watts
+proc set_power_table {path label} {
+  global figures report
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [string map {\\ {}} [$inst getName]] [$inst getName]
+  }
+  set in [open $path]
+  set count 0
+  set total 0.0
+  while {[gets $in line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 2 || ![string is double -strict [lindex $fields 1]]} {
+      error "unparsed line in $path: $line"
+    }
+    lassign $fields name watts
+    if {![dict exists $names $name]} {
+      error "$path names $name, which the layout does not hold"
+    }
+    set_pdnsim_inst_power -inst [dict get $names $name] -power $watts
+    set total [expr {$total + $watts}]
+    incr count
+  }
+  close $in
+  if {$count != [dict size $names]} {
+    error "$path gives the power of $count instances, but the layout holds [dict size $names]"
+  }
+  puts $figures "table $label $count $total"
+  puts $report [format "power of %s from %s: %d instances, %.2f mW" $label $path $count [expr {1000 * $total}]]
+}
+
 # Write the outlines and clock cells that the maps draw
 proc write_layout {path clock_cells} {
   set block [ord::get_db_block]
@@ -169,16 +246,34 @@ if {$scale != 1.0} {
 
 if {$level eq "apus_probe"} {
   # Solve the partition once for each copy's activity
-  # The partition is fed at its M6 supply pins, which the top's straps cross everywhere.
+  # The solver feeds a block at the nodes of its supply pins whatever -source_type says. FEED=pins
+  # names the M6 pin shapes as sources as well, for the comparison with the sign-off's feed.
+  set feed [expr {[info exists ::env(FEED)] ? $::env(FEED) : "own"}]
+  set feed_options [dict create VDD {-source_type STRAPS} VSS {-source_type STRAPS}]
+  if {$feed eq "pins"} {
+    foreach net {VDD VSS} {
+      dict set feed_options $net [list -vsrc [write_pin_sources $net $out_dir/pins_$net.vsrc]]
+    }
+  } elseif {$feed ne "own"} {
+    error "FEED must be own or pins, not $feed"
+  }
+  puts $figures "feed $feed"
+  puts $report "fed at the supply pins ($feed)"
+  set decks [expr {[info exists ::env(DECKS)] && $::env(DECKS)}]
+
   set copies_out [open $out_dir/copies.tcl w]
   foreach copy $::env(COPIES) {
-    source [need_file $activity_dir/activity_$copy.tcl]
-    note_activity $copy
-    scale_cell_power $scale
+    if {[info exists ::env(POWER_TABLE)]} {
+      set_power_table [need_file $::env(POWER_TABLE)] $copy
+    } else {
+      source [need_file $activity_dir/activity_$copy.tcl]
+      note_activity $copy
+      scale_cell_power $scale
+    }
     report_power > $out_dir/power_$copy.txt
     foreach net {VDD VSS} {
       set csv $out_dir/ir_${net}_$copy.csv
-      set result [solve $net {-source_type STRAPS} $csv]
+      set result [solve $net [dict get $feed_options $net] $csv]
       set level_supply [expr {$net eq "VDD" ? $supply : 0.0}]
       set clock_volts [drop_at $csv $clock_cells $level_supply]
       puts $figures "power_w $copy [dict get $result power]"
@@ -188,6 +283,14 @@ if {$level eq "apus_probe"} {
         $copy $net [expr {1000 * [dict get $result power]}] [expr {1000 * [dict get $result worst]}] \
         [expr {100 * [dict get $result worst] / $supply}] [expr {1000 * $clock_volts}] \
         [expr {100 * $clock_volts / $supply}]]
+
+      # Write the copy's network for the solve with the top
+      if {$decks} {
+        write_pg_spice -net $net {*}[dict get $feed_options $net] $out_dir/pg_${net}_$copy.sp
+        if {![file readable $out_dir/pg_${net}_$copy.sp]} {
+          error "write_pg_spice wrote no $out_dir/pg_${net}_$copy.sp"
+        }
+      }
     }
     puts $copies_out "set copy_power($copy) [dict get $result power]"
   }
