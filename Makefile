@@ -70,9 +70,9 @@ doc/images/apus_edm.png: $(TOP_DIR)/apus_edm.png
 doc/images/apus_probe.png: $(PROBE_DIR)/apus_probe.png
 	@mkdir -p $(dir $@)
 	convert $< -resize $(PICTURE_SIZE) -colors 32 $@
-doc/images/ir_apus_edm_%.png: build/ir/apus_edm/ir_%_pins.png
+doc/images/ir_apus_edm_%.png: build/ir/apus_edm/coupled/ir_%.png
 	@mkdir -p $(dir $@)
 	convert $< -resize $(PICTURE_SIZE) -colors 64 $@
-doc/images/ir_apus_probe_%.png: build/ir/apus_probe/ir_%.png
+doc/images/ir_apus_probe_%.png: build/ir/apus_edm/coupled/ir_probe_%.png
 	@mkdir -p $(dir $@)
 	convert $< -resize $(PICTURE_SIZE) -colors 64 $@

@@ -9,13 +9,19 @@ IR_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 NGSPICE ?= ngspice
 IR_SPICE = OMP_NUM_THREADS=4 timeout 900 $(NGSPICE) -b
+# The joined network of run T20 has 1.44 million nodes and took 4.6 GB in the simulator.
+IR_MOST_NODES := 3000000
+IR_MEMORY_KB := 16000000
+IR_RUN ?= T20
+IR_RECONCILE_COPY := u_probe0
+SIGNOFF_PROBE := build/signoff/apus_probe
 IR_INPUTS = $(PROBE_DIR)/apus_probe.odb $(PROBE_DIR)/apus_probe.spef $(TOP_DIR)/apus_edm.odb $(TOP_DIR)/apus_edm.spef \
   $(TOP_DIR)/bumps_VDD.csv $(TOP_DIR)/bumps_VSS.csv $(PROBE_VIEW_DIR)/apus_probe_typical.lib
 
 ir_env = PLATFORM_DIR=$(PLATFORM_DIR) SUPPLY=$(IR_SUPPLY)
 ir_probe_env = $(ir_env) LEVEL=apus_probe LAYOUT_DIR=$(PROBE_DIR) ODB=$(PROBE_DIR)/apus_probe.odb \
   SPEF=$(PROBE_DIR)/apus_probe.spef POWER_SDC=flow/constraints/apus_probe_func.sdc COPIES="$(IR_COPIES)" \
-  ACTIVITY_DIR=$(IR_DIR)/apus_probe
+  ACTIVITY_DIR=$(IR_DIR)/apus_probe DECKS=1
 ir_top_env = $(ir_env) LEVEL=apus_edm LAYOUT_DIR=$(TOP_DIR) VIEW_DIR=$(PROBE_VIEW_DIR) ODB=$(TOP_DIR)/apus_edm.odb \
   SPEF=$(TOP_DIR)/apus_edm.spef POWER_SDC=flow/constraints/apus_edm_func.sdc ACTIVITY_DIR=$(IR_DIR)/apus_edm \
   BUMPS_VDD=$(TOP_DIR)/bumps_VDD.csv BUMPS_VSS=$(TOP_DIR)/bumps_VSS.csv COPY_POWER=$(IR_DIR)/apus_probe/copies.tcl
@@ -30,6 +36,28 @@ define ir_run
 	TIMEFORMAT="== ir $(1): analysis took %R s"; time { \
 	  $(2) OUT_DIR=$(1) $(PNR) scripts/ir_analysis.tcl > $(1)/analysis.log 2>&1 || { tail -5 $(1)/analysis.log; exit 1; }; }
 	@cat $(1)/report.txt
+endef
+
+# Join a top run's networks with the copies' own, solve them together and read the drops:
+# $(1) top run folder, $(2) partition run folder at the same scale, $(3) scale
+define ir_couple
+	@echo "== ir coupled solve $(1)"
+	@mkdir -p $(1)/coupled
+	@for net in VDD VSS; do \
+	  rm -f $(1)/coupled/coupled_$$net.txt; \
+	  $(IR_PYTHON) scripts/ir_coupled.py join --top $(1) --probe $(2) --net $$net --supply $(IR_SUPPLY) \
+	    --solution $(1)/coupled/coupled_$$net.txt --most-nodes $(IR_MOST_NODES) --size $(1)/coupled/size_$$net.txt \
+	    --out $(1)/coupled/coupled_$$net.sp; \
+	  echo "$(IR_SPICE) $(1)/coupled/coupled_$$net.sp"; \
+	  TIMEFORMAT="== ir $(1): coupled $$net network solved in %R s"; time { ( ulimit -v $(IR_MEMORY_KB); \
+	    $(IR_SPICE) $(1)/coupled/coupled_$$net.sp > $(1)/coupled/coupled_$$net.log 2>&1 ) \
+	    || { tail -5 $(1)/coupled/coupled_$$net.log; exit 1; }; }; \
+	  ! grep -i "^error" $(1)/coupled/coupled_$$net.log || { echo "ir: the simulator reported errors on the coupled $$net deck"; exit 1; }; \
+	  test -s $(1)/coupled/coupled_$$net.txt || { echo "ir: the simulator wrote no $(1)/coupled/coupled_$$net.txt"; exit 1; }; \
+	  rm -f $(1)/coupled/coupled_$$net.sp; \
+	done
+	$(IR_PYTHON) scripts/ir_coupled.py report --top $(1) --probe $(2) --solved $(1)/coupled --stackup $(1)/stackup.txt \
+	  --supply $(IR_SUPPLY) --scale $(3) --out-dir $(1)/coupled
 endef
 
 # Solve a top run's grid decks in the circuit simulator, then stack each copy's clock cells on the top's
@@ -62,7 +90,7 @@ define ir_summary
 	$(IR_PYTHON) scripts/ir_summary.py --probe $(IR_DIR)/apus_probe/figures.txt \
 	  --top $(1)/figures.txt --probe-scaled $(IR_DIR)/apus_probe/scaled/figures.txt \
 	  --top-scaled $(1)/scaled/figures.txt --stackup $(1)/stackup.txt --stackup-scaled $(1)/scaled/stackup.txt \
-	  --out $(2)
+	  --coupled $(1)/coupled/coupled.txt --coupled-scaled $(1)/scaled/coupled/coupled.txt --out $(2)
 endef
 
 .PHONY: ir-maps
@@ -78,11 +106,43 @@ $(IR_DIR)/apus_edm/activity.tcl: $(IR_RATES) $(TOP_DIR)/apus_edm.v $(PROBE_VIEW_
 	$(IR_PYTHON) scripts/vcd_activity.py annotate $(IR_RATES) $(TOP_DIR)/apus_edm.v --module apus_edm \
 	  --liberty $(KIT_LIB_DIR)/fakeram_256x128.lib --liberty $(PROBE_VIEW_DIR)/apus_probe_typical.lib --out $@
 
-# Both levels at 1x and 1.25x, the maps and the stack-up, then two runs that must fail: the simulator
-# check on a solution of the wrong scale, and the top fed from the west quarter of its bumps
+# Partition runs of the project's and the sign-off's power, each with both feeds, against the sign-off's solve
+IR_RECONCILE := $(IR_DIR)/reconcile
+ir_reconcile_env = $(ir_probe_env) DECKS=0 COPIES=$(IR_RECONCILE_COPY)
+define ir_reconcile
+	@echo "== ir: the partition's drop against the sign-off's"
+	@mkdir -p $(IR_RECONCILE)
+	$(IR_PYTHON) scripts/ir_reconcile.py power --report $(SIGNOFF_PROBE)/report.json \
+	  --instances $(SIGNOFF_PROBE)/power/instances.tsv --limits signoff/apus_probe.limits.toml \
+	  --layout $(PROBE_DIR)/apus_probe.def --out $(IR_RECONCILE)/signoff_power.tsv
+	$(call ir_run,$(IR_RECONCILE)/project_own,$(ir_reconcile_env) FEED=own)
+	$(call ir_run,$(IR_RECONCILE)/project_pins,$(ir_reconcile_env) FEED=pins)
+	$(call ir_run,$(IR_RECONCILE)/signoff_own,$(ir_reconcile_env) FEED=own COPIES=signoff \
+	  POWER_TABLE=$(IR_RECONCILE)/signoff_power.tsv)
+	$(call ir_run,$(IR_RECONCILE)/signoff_pins,$(ir_reconcile_env) FEED=pins COPIES=signoff \
+	  POWER_TABLE=$(IR_RECONCILE)/signoff_power.tsv)
+	$(IR_PYTHON) scripts/ir_reconcile.py table --report $(SIGNOFF_PROBE)/report.json --layout $(PROBE_DIR)/apus_probe.def \
+	  --signoff-ir $(SIGNOFF_PROBE)/ir --copy $(IR_RECONCILE_COPY) --project-own $(IR_RECONCILE)/project_own \
+	  --project-pins $(IR_RECONCILE)/project_pins --signoff-own $(IR_RECONCILE)/signoff_own \
+	  --signoff-pins $(IR_RECONCILE)/signoff_pins --supply $(IR_SUPPLY) --out $(IR_RECONCILE)/reconcile.txt
+endef
+
+# Draw the coupled maps of one run: $(1) top run folder, $(2) scale label
+define ir_coupled_maps
+	for net in VDD VSS; do \
+	  copy=$$(sed -n "s/^mapped $$net //p" $(1)/coupled/coupled.txt); \
+	  $(call ir_map,$(1)/coupled/chip_$$net.csv,$(1)/coupled/chip_layout.txt,$$net,apus_edm $$net drop at $(2) virus power$(comma) top and partitions solved together,$(1)/coupled/ir_$$net.png); \
+	  $(call ir_map,$(1)/coupled/probe_$$net.csv,$(1)/coupled/probe_layout.txt,$$net,apus_probe $$net drop at $(2) virus power in $$copy$(comma) solved with the top,$(1)/coupled/ir_probe_$$net.png); \
+	done
+endef
+comma := ,
+
+# Both levels at 1x and 1.25x, the coupled solve, the maps and the stack-up, the partition against the
+# sign-off, then runs that must fail: the simulator checks on solutions of the wrong scale, and the top
+# fed from the west quarter of its bumps
 ir-maps: $(IR_INPUTS) $(foreach copy,$(IR_COPIES),$(IR_DIR)/apus_probe/activity_$(copy).tcl) \
     $(IR_DIR)/apus_edm/activity.tcl scripts/ir_analysis.tcl scripts/ir_map.py scripts/ir_summary.py \
-    scripts/ir_stackup.py
+    scripts/ir_stackup.py scripts/ir_coupled.py scripts/ir_reconcile.py
 	@mkdir -p $(IR_DIR)
 	@stat -c '%n %Y %s' $(IR_INPUTS) > $(IR_DIR)/inputs.txt
 	$(call ir_run,$(IR_DIR)/apus_probe,$(ir_probe_env))
@@ -91,6 +151,21 @@ ir-maps: $(IR_INPUTS) $(foreach copy,$(IR_COPIES),$(IR_DIR)/apus_probe/activity_
 	$(call ir_run,$(IR_DIR)/apus_edm/scaled,$(ir_top_env) POWER_SCALE=1.25)
 	$(call ir_stack,$(IR_DIR)/apus_edm,$(IR_DIR)/apus_probe)
 	$(call ir_stack,$(IR_DIR)/apus_edm/scaled,$(IR_DIR)/apus_probe/scaled)
+	$(call ir_couple,$(IR_DIR)/apus_edm,$(IR_DIR)/apus_probe,1.0)
+	$(call ir_couple,$(IR_DIR)/apus_edm/scaled,$(IR_DIR)/apus_probe/scaled,1.25)
+	$(IR_PYTHON) scripts/ir_coupled.py table --plain $(IR_DIR)/apus_edm/coupled/clock_cells.tsv \
+	  --scaled $(IR_DIR)/apus_edm/scaled/coupled/clock_cells.tsv --supply $(IR_SUPPLY) --run $(IR_RUN) \
+	  --out doc/ir_clock_cells.rst
+	$(ir_reconcile)
+	@echo "== ir: the coupled report must fail on the 1.25x solution read against the 1x networks"
+	@rm -rf $(IR_DIR)/mixed_coupled; mkdir -p $(IR_DIR)/mixed_coupled
+	@status=0; $(IR_PYTHON) scripts/ir_coupled.py report --top $(IR_DIR)/apus_edm --probe $(IR_DIR)/apus_probe \
+	  --solved $(IR_DIR)/apus_edm/scaled/coupled --supply $(IR_SUPPLY) --scale 1.0 --out-dir $(IR_DIR)/mixed_coupled \
+	  > $(IR_DIR)/mixed_coupled/report.log 2>&1 || status=$$?; \
+	[ $$status -ne 0 ] || { echo "ir: the coupled report passed a solution of the wrong scale"; exit 1; }; \
+	grep "belongs to other decks" $(IR_DIR)/mixed_coupled/report.log \
+	  || { tail -3 $(IR_DIR)/mixed_coupled/report.log; echo "ir: the coupled report failed for another reason"; exit 1; }; \
+	echo "ir: the coupled report failed the mixed solution, as it must"
 	@echo "== ir: the simulator check must fail on the 1.25x solution read as the 1x one"
 	@rm -rf $(IR_DIR)/mixed; mkdir -p $(IR_DIR)/mixed
 	@status=0; $(IR_PYTHON) scripts/ir_stackup.py stack --top $(IR_DIR)/apus_edm --solved $(IR_DIR)/apus_edm/scaled \
@@ -101,12 +176,8 @@ ir-maps: $(IR_INPUTS) $(foreach copy,$(IR_COPIES),$(IR_DIR)/apus_probe/activity_
 	  || { tail -3 $(IR_DIR)/mixed/stackup.log; echo "ir: the simulator check failed for another reason"; exit 1; }; \
 	echo "ir: the simulator check failed the mixed solution, as it must"
 	@echo "== ir maps"
-	@TIMEFORMAT="== ir: maps took %R s"; time for net in VDD VSS; do \
-	  copy=$$(grep "^worst_v u_probe.* $$net " $(IR_DIR)/apus_probe/figures.txt | sort -g -k4 | tail -1 | cut -d' ' -f2); \
-	  $(call ir_map,$(IR_DIR)/apus_probe/ir_$${net}_$$copy.csv,$(IR_DIR)/apus_probe/layout.txt,$$net,apus_probe $$net drop at 1x virus power with the activity of $$copy,$(IR_DIR)/apus_probe/ir_$$net.png); \
-	  $(call ir_map,$(IR_DIR)/apus_edm/ir_$$net.csv,$(IR_DIR)/apus_edm/layout.txt,$$net,apus_edm $$net drop at 1x virus power fed at the bumps,$(IR_DIR)/apus_edm/ir_$$net.png); \
-	  $(call ir_map,$(IR_DIR)/apus_edm/ir_$$net.csv,$(IR_DIR)/apus_edm/layout.txt,$$net,apus_edm $$net drop at 1x virus power with the partitions at their supply pins,$(IR_DIR)/apus_edm/ir_$${net}_pins.png,--pins $(IR_DIR)/apus_edm/pins_$$net.csv); \
-	done
+	@TIMEFORMAT="== ir: maps took %R s"; time { $(call ir_coupled_maps,$(IR_DIR)/apus_edm,1x); \
+	  $(call ir_coupled_maps,$(IR_DIR)/apus_edm/scaled,1.25x); }
 	@echo "== ir limits"
 	@status=0; $(call ir_summary,$(IR_DIR)/apus_edm,$(IR_DIR)/summary.txt) || status=$$?; \
 	echo $$status > $(IR_DIR)/summary_status.txt; [ $$status -le 1 ]
@@ -119,6 +190,8 @@ ir-maps: $(IR_INPUTS) $(foreach copy,$(IR_COPIES),$(IR_DIR)/apus_probe/activity_
 	$(call ir_run,$(IR_DIR)/bad/apus_edm/scaled,$(ir_bad_env) POWER_SCALE=1.25)
 	$(call ir_stack,$(IR_DIR)/bad/apus_edm,$(IR_DIR)/apus_probe)
 	$(call ir_stack,$(IR_DIR)/bad/apus_edm/scaled,$(IR_DIR)/apus_probe/scaled)
+	$(call ir_couple,$(IR_DIR)/bad/apus_edm,$(IR_DIR)/apus_probe,1.0)
+	$(call ir_couple,$(IR_DIR)/bad/apus_edm/scaled,$(IR_DIR)/apus_probe/scaled,1.25)
 	@bad=0; $(call ir_summary,$(IR_DIR)/bad/apus_edm,$(IR_DIR)/bad/summary.txt) > /dev/null 2>&1 || bad=$$?; \
 	[ $$bad -le 1 ] || { echo "ir: the quarter-fed top could not be judged"; exit 1; }; \
 	sed -n '/^FAIL /s/:.*//p' $(IR_DIR)/summary.txt | sort > $(IR_DIR)/bad/good_misses.txt; \

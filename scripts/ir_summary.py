@@ -44,6 +44,40 @@ def read_stackup(path):
     return stackup
 
 
+# Read the figures of the coupled solve
+def read_coupled(path):
+    coupled = {"level": {}, "clock": {}, "kcl": {}, "node": {}}
+    try:
+        stream = open(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    with stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            try:
+                if words[0] in ("supply_v", "scale"):
+                    coupled[words[0]] = float(words[1])
+                elif words[0] == "kcl":
+                    coupled["kcl"][words[1]] = (float(words[2]), float(words[3]))
+                elif words[0] == "node":
+                    coupled["node"][words[1]] = (float(words[2]), words[3])
+                elif words[0] == "level":
+                    coupled["level"][(words[1], words[2])] = (float(words[3]), words[4])
+                elif words[0] == "clock":
+                    coupled["clock"][(words[1], words[2])] = (float(words[3]), words[4], float(words[5]),
+                                                              float(words[6]))
+                elif words[0] not in ("unmapped", "stackup", "mapped"):
+                    fail(f"unparsed line in {path}: {line.strip()}")
+            except (IndexError, ValueError):
+                fail(f"unparsed line in {path}: {line.strip()}")
+    for key in ("supply_v", "scale"):
+        if key not in coupled:
+            fail(f"{path} has no {key} line")
+    return coupled
+
+
 # Read the figures of one level run
 def read_figures(path):
     figures = {"power_w": {}, "worst_v": {}, "clock_v": {}, "probe_v": {}, "annotated": {}}
@@ -58,8 +92,10 @@ def read_figures(path):
                 continue
             key = words[0]
             try:
-                if key in ("level",):
+                if key in ("level", "feed"):
                     figures[key] = words[1]
+                elif key == "table":
+                    figures.setdefault(key, []).append(words[1:])
                 elif key in ("supply_v", "scale"):
                     figures[key] = float(words[1])
                 elif key in ("clock_cells", "bumps"):
@@ -88,6 +124,8 @@ def main():
     parser.add_argument("--top-scaled", required=True, help="figures of the top at 1.25x")
     parser.add_argument("--stackup", required=True, help="clock-cell stack-up of the copies at 1x")
     parser.add_argument("--stackup-scaled", required=True, help="clock-cell stack-up of the copies at 1.25x")
+    parser.add_argument("--coupled", required=True, help="figures of the coupled solve at 1x")
+    parser.add_argument("--coupled-scaled", required=True, help="figures of the coupled solve at 1.25x")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -112,6 +150,19 @@ def main():
             if net not in stackup["agree"]:
                 fail(f"the {scale}x stack-up has no agree line for {net}")
 
+    coupled = {1.0: read_coupled(arguments.coupled), 1.25: read_coupled(arguments.coupled_scaled)}
+    levels = ["top"] + copies
+    for scale, figures in coupled.items():
+        if figures["scale"] != scale:
+            fail(f"the coupled figures given for {scale}x are of {figures['scale']}x")
+        for net in NETS:
+            if net not in figures["kcl"] or net not in figures["node"]:
+                fail(f"the {scale}x coupled figures have no kcl or node line for {net}")
+            for level in levels:
+                for key in ("level", "clock"):
+                    if (net, level) not in figures[key]:
+                        fail(f"the {scale}x coupled figures have no {key} line for {net} {level}")
+
     lines = []
     verdicts = []
 
@@ -133,7 +184,7 @@ def main():
     # Check that the solve is linear in the powers
     lines.append("")
     lines.append("The static solve is linear in the currents. The 1.25x runs scale every cell, macro and "
-                 "partition power and are compared with 1.25 times the 1x drops:")
+                 "partition power and are compared with 1.25 times the 1x drops, the coupled solve's too:")
     worst_ratio_error = 0.0
     for level in (0, 1):
         for key in ("worst_v", "clock_v", "probe_v"):
@@ -146,6 +197,10 @@ def main():
     for key, plain in stackups[1.0]["located"].items():
         if plain[0] > 0:
             worst_ratio_error = max(worst_ratio_error, abs(stackups[1.25]["located"][key][0] / (1.25 * plain[0]) - 1))
+    for key in ("level", "clock"):
+        for item, plain in coupled[1.0][key].items():
+            if plain[0] > 0:
+                worst_ratio_error = max(worst_ratio_error, abs(coupled[1.25][key][item][0] / (1.25 * plain[0]) - 1))
     # The solver prints its worst drop to three places, so 1% is the resolution.
     verdict = "PASS" if worst_ratio_error <= 0.01 else "FAIL"
     verdicts.append(verdict)
@@ -169,33 +224,46 @@ def main():
             lines.append(f"  {net} at {scale}x: {count} instance voltages of the top differ by at most "
                          f"{1e6 * largest:.1f} uV, {missing} instances without a node of that name")
 
+    lines.append("")
+    lines.append("The coupled solve joins the top's network and the four partitions' networks at the partitions' "
+                 "M6 supply pins, each copy drawing the currents of its own activity:")
+    for scale, figures in coupled.items():
+        for net, (delivered, drawn) in sorted(figures["kcl"].items()):
+            lines.append(f"  {net} at {scale}x: the sources deliver {1000 * delivered:.3f} mA, the sinks draw "
+                         f"{1000 * drawn:.3f} mA")
+
     for scale, (probe, top) in runs.items():
         stackup = stackups[scale]
+        figures = coupled[scale]
         lines.append("")
-        lines.append(f"At {scale}x virus power")
+        lines.append(f"At {scale}x virus power, coupled solve")
+        for net in NETS:
+            worst_level = max(levels, key=lambda level: figures["level"][(net, level)][0])
+            volts, cell = figures["level"][(net, worst_level)]
+            lines.append(f"  {net}: worst instance {cell} of {worst_level}; worst node "
+                         f"{figures['node'][net][1]} {1000 * figures['node'][net][0]:.2f} mV")
+            judge(f"{net} rail, both levels, coupled, {scale}x", volts, RAIL_LIMIT_PCT[scale])
+            for level in levels:
+                volts, cell, x, y = figures["clock"][(net, level)]
+                lines.append(f"  {net} {level}: worst clock cell {cell} at ({x:.3f}, {y:.3f}) um in the top; "
+                             f"worst instance {1000 * figures['level'][(net, level)][0]:.2f} mV")
+                judge(f"{net} {level} clock cells, coupled, {scale}x", volts, CLOCK_LIMIT_PCT[scale])
+
+        lines.append(f"At {scale}x virus power, cross-check by the nearest-pin stack-up, not judged")
         for net in NETS:
             probe_worst = max(probe["worst_v"][(copy, net)] for copy in copies)
             top_worst = top["worst_v"][("top", net)]
-            lines.append(f"  {net}: partition worst {1000 * probe_worst:.2f} mV ({percent(probe_worst):.3f}%), "
-                         f"top worst {1000 * top_worst:.2f} mV ({percent(top_worst):.3f}%), "
-                         f"judged at each level by the sign-off")
-            judge(f"{net} rail, top worst + partition worst, {scale}x", top_worst + probe_worst,
-                  RAIL_LIMIT_PCT[scale])
-            judge(f"{net} top clock cells, {scale}x", top["clock_v"][("top", net)], CLOCK_LIMIT_PCT[scale])
+            lines.append(f"  {net} rail, top worst + partition worst: {1000 * (top_worst + probe_worst):.2f} mV "
+                         f"({percent(top_worst + probe_worst):.3f}%), partition {percent(probe_worst):.3f}%, "
+                         f"top {percent(top_worst):.3f}%")
+            lines.append(f"  {net} top clock cells, partitions spread over their pins: "
+                         f"{1000 * top['clock_v'][('top', net)]:.2f} mV ({percent(top['clock_v'][('top', net)]):.3f}%)")
             for copy in copies:
-                at_pins = top["probe_v"][(copy, net)]
-                own = probe["clock_v"][(copy, net)]
-                count, mean, _ = stackup["pins"][(copy, net)]
                 total, top_part, own_part, cell, x, y, reach = stackup["located"][(copy, net)]
-                lines.append(f"  {net} {copy}: top drop over its {count} supply pins {1000 * mean:.2f} mV mean, "
-                             f"{1000 * at_pins:.2f} mV worst; its own clock cells {1000 * own:.2f} mV worst")
-                lines.append(f"  {net} {copy}: upper bound, worst pin + worst own clock cell, "
-                             f"{1000 * (at_pins + own):.2f} mV ({percent(at_pins + own):.3f}%), not judged")
-                lines.append(f"  {net} {copy}: worst clock cell {cell} at ({x:.3f}, {y:.3f}) um, "
-                             f"top {1000 * top_part:.2f} mV at the nearest pin + own {1000 * own_part:.2f} mV; "
-                             f"every clock cell within {reach:.2f} um of a pin")
-                judge(f"{net} {copy} clock cells, top at the nearest pin + own, {scale}x", total,
-                      CLOCK_LIMIT_PCT[scale])
+                coupled_volts = figures["clock"][(net, copy)][0]
+                lines.append(f"  {net} {copy} clock cells: stack-up {1000 * total:.2f} mV ({percent(total):.3f}%, "
+                             f"{cell}, top {1000 * top_part:.2f} + own {1000 * own_part:.2f}), coupled "
+                             f"{1000 * coupled_volts:.2f} mV ({percent(coupled_volts):.3f}%)")
 
     failed = verdicts.count("FAIL")
     lines.append("")
