@@ -178,32 +178,63 @@ Drop analysis
 activity. The testbench's workload is simulated with a dump, and the toggles
 and duty of every register bit over its virus window annotate the final
 netlists. The timer carries that activity through the logic. Each bank draws
-6 mW. The partition is solved once for each copy's activity, fed at its M6
-pins. The top is solved fed at the bumps, with each copy drawing its own
-power spread over its M6 pins. Both are solved at 1x and at 1.25 times, and a
-map of each level and rail goes to ``build/ir``.
+6 mW. The partition is solved once for each copy's activity, and the top is
+solved fed at its bumps with each copy drawing its own power. Both are solved
+at 1x and at 1.25 times.
 
-The laypnr analysis reports one worst value for each partition copy, and the
-worst top node lies at the die's bottom corners, far from any bump of the
-other net. To add the two levels where a clock cell really sits, the top's
-solved network is written out and solved again by ngspice for its node
-voltages. Each partition clock cell then adds the top's drop at its nearest
-partition pin to its own drop, and the worst of these is judged against 1.6%
-at 1x and 2% at 1.25 times. The rails add the worst drop of both levels and
-are judged against 2.4% and 3%. The run stops when the two solutions differ
-by more than 1% at the partition pins, and the same analysis on a top fed from
-the west quarter of its bumps must fail.
+The solver then writes the supply network of each level and net as a SPICE
+deck. The top's deck and the four copies' decks, each copy with the currents
+of its own activity, are joined at the copies' M6 supply pins and solved
+together by ngspice. Each pin is drawn in both decks, so it is rebuilt as one
+chain through the nodes of both. The partition is then fed only where the
+top's V6 vias land on its pins, at the voltage that the top's network gives
+there, as in the chip. The joined network of run T20 holds about 1.44 million
+nodes per net. The run stops before the solve if a joined network
+exceeds 3 million nodes, and the simulator is held to 16 GB. A solution whose sources
+deliver more than 0.1% more or less current than its sinks draw is rejected.
+
+The worst drop of each rail over the instances of both levels is judged
+against 2.4% at 1x and 3% at 1.25 times, and the worst drop at the clock
+buffers and gates of the top and of each copy against 1.6% and 2%. The
+earlier nearest-pin stack-up is printed beside each figure as a cross-check.
+It adds the top's drop at a clock cell's nearest pin, with each copy's
+current spread evenly over its pins, to the cell's own drop with every pin
+node held at the ideal rail. In run T20 it reads 0.3 to 0.6 points below the
+coupled solve at the partitions' clock cells. The worst clock cells of each
+rail and level are listed in the table "Worst clock cells of the coupled
+drop solve", which ``make ir-maps`` writes.
+
+Inside the top, the partition is fed through its M6 supply pins from the top
+grid, and only the coupled solve models that. The partition's own analysis
+and the sign-off's ir check both hold every M6 pin node at the ideal rail
+(the solver feeds a block at its supply pins whatever ``-source_type`` says),
+and give the same solution to 1 uV with either feed. They differ in power.
+The project's propagated activity gives the partition's standard cells 41 mW,
+where the sign-off's per-pin annotation of the same workload gives 13.2 mW.
+With the sign-off's instance powers the partition reads 0.194% on VSS
+against the sign-off's 0.175%, and the power accounts for 97% of the gap.
+The project keeps its own power, which is the higher estimate, so its
+partition figure of 0.72% to 0.76% stands above the partition's 0.5% share.
+``make ir-maps`` repeats this comparison in ``build/ir/reconcile`` from the
+sign-off's last partition run, and fails if that run read another layout.
+
+The run stops when the top's deck, solved alone, differs from the solver by
+more than 1% at the partition pins. A top fed from the west quarter of its
+bumps must miss limits that the full feed meets in the coupled solve, and the
+1.25x coupled solution read against the 1x networks must be rejected.
 
 Results
 -------
 
 The placed figures of both levels are in the run record of runs P7 and T7,
 and the routed ones in the records of runs P14 and T20, with the sign-off
-excerpts. The IR maps of run T20 at 1x virus power, with the partitions at
-their supply pins at the top:
+excerpts. The IR maps of run T20 at 1x virus power come from the coupled
+solve, the partition's from its worst copy:
 
 .. image:: images/ir_apus_edm_VSS.png
    :alt: VSS drop of the top
 
 .. image:: images/ir_apus_probe_VSS.png
-   :alt: VSS drop of the partition The table of all runs is in ``runs/runs.rst``.
+   :alt: VSS drop of the partition
+
+The table of all runs is in ``runs/runs.rst``.

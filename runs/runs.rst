@@ -183,3 +183,7 @@ something is linked in the first column.
      - 0
      - 4,756
      - 49.5%
+
+The drop analysis of the routed T20 top with the P14 partition, its
+comparison with the sign-off and the coupled solve of both levels, is
+recorded in :doc:`ir_coupled`.

@@ -29,8 +29,8 @@ final testbench, and the figures are recorded in [runs/](runs/runs.rst) and
 | Channels | at most 12 um | 11.988 um | met |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | as specified, checked by sign-off routing | met |
 | SLVT | at most 25% of instances | 15.1% in the partition and 4.5% in the top's own cells, checked by the floorplan check after scan stitch (runs P14, T20) | met |
-| Static drop per rail | 3% at 1.25 times virus power (0.5% partition, 1.9% top at 1x) | sign-off at 1x: partition 0.175%, top 1.65%; `make ir-maps`: both levels together 2.08% at 1x and 2.61% at 1.25 times (VSS, run T20) | met |
-| Drop at clock cells | 2% at 1.25 times virus power | `make ir-maps`: 1.21% at 1x and 1.52% at 1.25 times (VSS, a clock buffer of `u_probe2`, top and partition drop added, run T20) | met |
+| Static drop per rail | 3% at 1.25 times virus power (0.5% partition, 1.9% top at 1x) | sign-off at 1x: partition 0.175%, top 1.65%; `make ir-maps`, top and partitions solved together: 1.91% at 1x and 2.39% at 1.25 times (VSS, run T20); the project's partition figure of 0.76% alone is above the 0.5% share | met at 3%; partition share over by the project's power |
+| Drop at clock cells | 2% at 1.25 times virus power | `make ir-maps`, top and partitions solved together: 1.74% at 1x and 2.18% at 1.25 times (VSS, a clock buffer of `u_probe2`, run T20); the nearest-pin stack-up read 1.21% and 1.52% | missed in six of eight copy and rail pairs |
 | Clock skew | 100 ps across the hierarchy | 62.7 ps slow, 43.0 ps fast (flat timing, run T20) | met |
 | Scan | 4 chains a partition, 16 at the top | every chain shifts a pattern through the final netlists (`make scan-sim`, run T20) | met |
 | Memory BIST | all 18 macros, from the register port | passes, and names a stuck bit in every macro, in the testbench on the RTL and in sign-off's gate simulation of the final netlists (bist and bist_fault runs) | met |
@@ -47,10 +47,14 @@ Also open, and not judged by the sign-off command: the top's 49.5%
 utilization against 52%, because the spine must hold the two stacked
 flow-table macros and the north band and the channel hold few cells. The
 project's own drop analysis reads 0.72% to 0.76% inside the partition at
-virus power, against the 0.5% share that sign-off judges at 0.175%: the two
-analyses differ in the partition's power (65 mW against 50.7 mW, since the
-project's run propagates register activity through the logic) and in how the
-partition is fed, and the stack-up above uses the larger figure.
+virus power, above the 0.5% share that sign-off judges at 0.175%. Both hold
+the partition's supply pins at the ideal rail, and the gap is the power: the
+project's run propagates register activity through the logic (65 mW against
+50.7 mW, and 3.1 times the standard-cell power). With sign-off's instance
+powers the project's analysis reads 0.194%. The drop rows above keep the
+project's power, and solve the top and its four partitions as one network.
+In that solve the clock cells of the partitions miss 2% at 1.25 times virus
+power (see the run record of the coupled solve).
 
 Mutants that survive the testbench, with the reason each gets no test. The
 testbench gained two cases for the others: a table clear must end far sooner
