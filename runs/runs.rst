@@ -191,3 +191,7 @@ adds no row.
 Checks that are not layout runs have records of their own:
 :doc:`mutant_proofs` (equivalence proofs of the mutants that survive the
 testbench).
+
+The drop analysis of the routed T20 top with the P14 partition, its
+comparison with the sign-off and the coupled solve of both levels, is
+recorded in :doc:`ir_coupled`.
