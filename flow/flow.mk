@@ -178,24 +178,100 @@ $(TOP_VIEW_DIR)/apus_edm_%.lib: $(TOP_DIR)/apus_edm.odb flow/top/views.tcl $(TOP
 	  LEVEL_VIEW_SDC=$(TOP_VIEW_SDC) LEVEL_VIEW_DIR=$(TOP_VIEW_DIR))
 $(TOP_VIEW_DIR)/apus_edm.lef: $(TOP_VIEW_DIR)/apus_edm_slow.lib
 
-# Hand-off views of both levels: GDS, abstract, timing views, netlist, parasitics and the
-# sign-off constraints of each mode
+# Hand-off set of both levels: GDS, abstract, netlist, and for each corner the timing view,
+# the sign-off parasitics and self-contained constraints of every mode
 HANDOFF_DIR := build/handoff
+HANDOFF_CHECK_DIR := build/handoff_check
+HANDOFF_SIGNOFF_DIR := build/signoff
 VIEW_CORNERS := slow typical fast
-define handoff_level
-	@mkdir -p $(HANDOFF_DIR)/$(1)
-	cp $(2)/$(1).gds $(2)/$(1).v $(2)/$(1).spef $(3)/$(1).lef $(HANDOFF_DIR)/$(1)/
-	cp $(foreach corner,$(VIEW_CORNERS),$(3)/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
-	cp $(foreach mode,func shift mbist,flow/constraints/$(1)_$(mode).sdc) \
-	  flow/constraints/$(1)_common.sdc flow/constraints/memory_test.tcl $(HANDOFF_DIR)/$(1)/
+HANDOFF_MODES := func shift mbist
+HANDOFF_CORNERS ?= slow typical fast
+signoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+stem_mode = $(firstword $(subst _, ,$(1)))
+stem_corner = $(lastword $(subst _, ,$(1)))
+
+# The arrivals are measured, and the hand-off is timed, in the timer that sign-off runs.
+# In the router's session the sign-off helper picks another reference register (2 ps later
+# at the partition's slow corner), and the router's timer missed sign-off's setup slack of
+# the top by 2.3 ps at the fast corner and 3.4 ps at the typical one.
+SIGNOFF_TIMER ?= openroad -no_init -no_splash -exit
+
+# Sequential libraries as sign-off times them
+# OpenSTA passes no rising edge through a clock gate whose enable or test enable is held at 1,
+# which leaves the gated registers untimed in shift mode. Sign-off drops that condition from
+# the gates' falling clock arcs, and so do these run-time copies.
+SEQ_LIB_DIR := $(HANDOFF_CHECK_DIR)/liberty
+GATE_CONDITION := when : "(ENA) + (!ENA \* SE)";
+SEQ_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,\
+  $(SEQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+$(SEQ_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(dir $@)
+	@test $$(grep -c '$(GATE_CONDITION)' $<) -gt 0 || { echo "no clock gate condition in $<"; exit 1; }
+	sed '/timing_type : combinational_fall;/{n;s/$(GATE_CONDITION)//;}' $< > $@
+
+handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).v $(1).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef \
+    $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode)_$(corner).sdc)))
+HANDOFF_FILES := $(call handoff_files,apus_probe) $(call handoff_files,apus_edm)
+
+# Copies of the layout, abstract and timing views
+$(HANDOFF_DIR)/apus_probe/apus_probe.gds: $(PROBE_DIR)/apus_probe.gds
+$(HANDOFF_DIR)/apus_probe/apus_probe.v: $(PROBE_DIR)/apus_probe.v
+$(HANDOFF_DIR)/apus_probe/apus_probe.lef: $(PROBE_VIEW_DIR)/apus_probe.lef
+$(HANDOFF_DIR)/apus_edm/apus_edm.gds: $(TOP_DIR)/apus_edm.gds
+$(HANDOFF_DIR)/apus_edm/apus_edm.v: $(TOP_DIR)/apus_edm.v
+$(HANDOFF_DIR)/apus_edm/apus_edm.lef: $(TOP_VIEW_DIR)/apus_edm.lef
+$(foreach corner,$(VIEW_CORNERS),$(eval \
+  $(HANDOFF_DIR)/apus_probe/apus_probe_$(corner).lib: $(PROBE_VIEW_DIR)/apus_probe_$(corner).lib))
+$(foreach corner,$(VIEW_CORNERS),$(eval \
+  $(HANDOFF_DIR)/apus_edm/apus_edm_$(corner).lib: $(TOP_VIEW_DIR)/apus_edm_$(corner).lib))
+$(filter %.gds %.v %.lef %.lib,$(HANDOFF_FILES)):
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# Parasitics of the sign-off extraction, which the constraints' arrivals were measured on
+$(HANDOFF_DIR)/apus_probe/apus_probe_%.spef: $(HANDOFF_SIGNOFF_DIR)/apus_probe/report.json
+	@mkdir -p $(dir $@)
+	cp $(HANDOFF_SIGNOFF_DIR)/apus_probe/parasitics/$(call signoff_corner,$*).spef $@
+$(HANDOFF_DIR)/apus_edm/apus_edm_%.spef: $(HANDOFF_SIGNOFF_DIR)/apus_edm/report.json
+	@mkdir -p $(dir $@)
+	cp $(HANDOFF_SIGNOFF_DIR)/apus_edm/parasitics/$(call signoff_corner,$*).spef $@
+
+# Constraints of one mode and corner, with the clock arrivals of the routed layout as numbers
+# $(1) level, $(2) layout folder, $(3) stem MODE_CORNER, $(4) extra environment
+define handoff_sdc
+	@mkdir -p $(dir $@) $(HANDOFF_CHECK_DIR)/logs
+	@echo "== $(1) hand-off constraints $(3)"
+	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) MODE=$(call stem_mode,$(3)) CORNER=$(call stem_corner,$(3)) \
+	  SIGNOFF_SDC=flow/constraints/$(1)_$(call stem_mode,$(3)).sdc DEF=$(2)/$(1).def \
+	  SPEF=$(HANDOFF_SIGNOFF_DIR)/$(1)/parasitics/$(call signoff_corner,$(call stem_corner,$(3))).spef \
+	  SEQ_LIB_DIR=$(SEQ_LIB_DIR) OUT=$@ $(4) $(SIGNOFF_TIMER) scripts/handoff_sdc.tcl > $(HANDOFF_CHECK_DIR)/logs/sdc_$(1)_$(3).log 2>&1 \
+	  || { tail -3 $(HANDOFF_CHECK_DIR)/logs/sdc_$(1)_$(3).log; exit 1; }
+	@grep -h " at .*, early " $(HANDOFF_CHECK_DIR)/logs/sdc_$(1)_$(3).log
 endef
+PROBE_SIGNOFF_SDC := $(foreach mode,$(HANDOFF_MODES) common,flow/constraints/apus_probe_$(mode).sdc) \
+  flow/constraints/memory_test.tcl
+TOP_SIGNOFF_SDC := $(foreach mode,$(HANDOFF_MODES) common,flow/constraints/apus_edm_$(mode).sdc) \
+  flow/constraints/memory_test.tcl
+$(HANDOFF_DIR)/apus_probe/apus_probe_%.sdc: $(PROBE_DIR)/apus_probe.odb $(PROBE_DIR)/apus_probe.def \
+    $(HANDOFF_SIGNOFF_DIR)/apus_probe/report.json scripts/handoff_sdc.tcl scripts/kit_views.tcl \
+    $(PROBE_SIGNOFF_SDC) $(SEQ_LIBS)
+	$(call handoff_sdc,apus_probe,$(PROBE_DIR),$*)
+$(HANDOFF_DIR)/apus_edm/apus_edm_%.sdc: $(TOP_DIR)/apus_edm.odb $(TOP_DIR)/apus_edm.def \
+    $(HANDOFF_SIGNOFF_DIR)/apus_edm/report.json scripts/handoff_sdc.tcl scripts/kit_views.tcl \
+    $(TOP_SIGNOFF_SDC) $(SEQ_LIBS) \
+    $(PROBE_VIEW_DIR)/apus_probe.lef $(foreach corner,$(VIEW_CORNERS),$(PROBE_VIEW_DIR)/apus_probe_$(corner).lib)
+	$(call handoff_sdc,apus_edm,$(TOP_DIR),$*,BLOCK_LEF=$(PROBE_VIEW_DIR)/apus_probe.lef \
+	  BLOCK_LIB=$(PROBE_VIEW_DIR)/apus_probe_$(call stem_corner,$*).lib)
+
 .PHONY: handoff
-handoff: $(PROBE_DIR)/apus_probe.gds $(foreach corner,$(VIEW_CORNERS),$(PROBE_VIEW_DIR)/apus_probe_$(corner).lib) \
-    $(TOP_DIR)/apus_edm.gds $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEW_DIR)/apus_edm_$(corner).lib)
-	$(call handoff_level,apus_probe,$(PROBE_DIR),$(PROBE_VIEW_DIR))
-	$(call handoff_level,apus_edm,$(TOP_DIR),$(TOP_VIEW_DIR))
-	cd $(HANDOFF_DIR) && find . -type f | sort | xargs md5sum > MANIFEST.md5
-	@echo "hand-off views in $(HANDOFF_DIR)"
+handoff: $(HANDOFF_FILES)
+	@echo "== dropping files that the hand-off no longer holds"
+	for file in $$(cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST.md5 | sed 's|^\./||' | sort); do \
+	  case " $(HANDOFF_FILES) " in *" $(HANDOFF_DIR)/$$file "*) ;; *) rm -v $(HANDOFF_DIR)/$$file;; esac; \
+	done
+	cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST.md5 | sort | xargs md5sum > MANIFEST.md5
+	@echo "hand-off set in $(HANDOFF_DIR)"
 
 # Hold buffers on the partition's kick loop, from a bank output back to a bank input
 .PHONY: kick-loop
