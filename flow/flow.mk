@@ -264,14 +264,56 @@ $(HANDOFF_DIR)/apus_edm/apus_edm_%.sdc: $(TOP_DIR)/apus_edm.odb $(TOP_DIR)/apus_
 	$(call handoff_sdc,apus_edm,$(TOP_DIR),$*,BLOCK_LEF=$(PROBE_VIEW_DIR)/apus_probe.lef \
 	  BLOCK_LIB=$(PROBE_VIEW_DIR)/apus_probe_$(call stem_corner,$*).lib)
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 handoff: $(HANDOFF_FILES)
 	@echo "== dropping files that the hand-off no longer holds"
 	for file in $$(cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST.md5 | sed 's|^\./||' | sort); do \
 	  case " $(HANDOFF_FILES) " in *" $(HANDOFF_DIR)/$$file "*) ;; *) rm -v $(HANDOFF_DIR)/$$file;; esac; \
 	done
+	$(MAKE) --no-print-directory handoff-check
 	cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST.md5 | sort | xargs md5sum > MANIFEST.md5
 	@echo "hand-off set in $(HANDOFF_DIR)"
+
+# Hand-off check: no outside path, and sign-off's slack from the hand-off files alone
+# The negative cases run on copies: a constraint file that sources the sign-off helper, and
+# the partition's functional constraints with the clock's late arrival moved by 5 ps, which
+# shifts every output's setup slack. Each must fail with status 1, not 2 (could not run).
+# $(1) level, $(2) mode, $(3) corner, $(4) result path without extension, $(5) extra environment
+handoff_timing = PLATFORM_DIR=$(PLATFORM_DIR) SEQ_LIB_DIR=$(SEQ_LIB_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
+  LEVEL=$(1) MODE=$(2) CORNER=$(3) RESULT=$(4).txt $(5) $(SIGNOFF_TIMER) scripts/handoff_timing.tcl > $(4).log 2>&1 \
+  || { tail -3 $(4).log; exit 1; }
+HANDOFF_LEVELS := apus_probe apus_edm
+HANDOFF_RESULTS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/$(level)_$(mode)_$(corner).txt)))
+HANDOFF_BAD_DIR := $(HANDOFF_CHECK_DIR)/bad
+BAD_SDC := $(HANDOFF_BAD_DIR)/apus_probe/apus_probe_func_slow.sdc
+handoff-check: $(HANDOFF_FILES) $(SEQ_LIBS) scripts/handoff_paths.py scripts/handoff_timing.tcl \
+    scripts/kit_views.tcl scripts/handoff_compare.py \
+    $(HANDOFF_SIGNOFF_DIR)/apus_probe/report.json $(HANDOFF_SIGNOFF_DIR)/apus_edm/report.json
+	@echo "== hand-off files name no path outside $(HANDOFF_DIR)"
+	python3 scripts/handoff_paths.py $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	rm -f $(HANDOFF_RESULTS)
+	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  echo "== hand-off timing $$level $$mode $$corner"; \
+	  $(call handoff_timing,$$level,$$mode,$$corner,$(HANDOFF_CHECK_DIR)/$${level}_$${mode}_$$corner); \
+	  cat $(HANDOFF_CHECK_DIR)/$${level}_$${mode}_$$corner.txt; \
+	done; done; done
+	@echo "== hand-off slack against sign-off, within 1 ps"
+	python3 scripts/handoff_compare.py $(HANDOFF_SIGNOFF_DIR) $(HANDOFF_RESULTS)
+	@echo "== negative case: a constraint file that sources the sign-off helper"
+	rm -rf $(HANDOFF_BAD_DIR) && mkdir -p $(HANDOFF_BAD_DIR)/paths $(dir $(BAD_SDC))
+	sed '$$a source /opt/signoff/sdc.tcl' $(HANDOFF_DIR)/apus_probe/apus_probe_func_slow.sdc \
+	  > $(HANDOFF_BAD_DIR)/paths/apus_probe_func_slow.sdc
+	status=0; python3 scripts/handoff_paths.py $(HANDOFF_BAD_DIR)/paths || status=$$?; test $$status -eq 1
+	@echo "== negative case: the clock's late arrival 5 ps later"
+	awk '$$1 == "set" && $$2 == "core_edge_late" { $$3 = sprintf("%.4f", $$3 + 5) } { print }' \
+	  $(HANDOFF_DIR)/apus_probe/apus_probe_func_slow.sdc > $(BAD_SDC)
+	status=0; diff $(HANDOFF_DIR)/apus_probe/apus_probe_func_slow.sdc $(BAD_SDC) || status=$$?; test $$status -eq 1
+	$(call handoff_timing,apus_probe,func,slow,$(HANDOFF_BAD_DIR)/apus_probe_func_slow,HANDOFF_SDC=$(BAD_SDC))
+	status=0; python3 scripts/handoff_compare.py $(HANDOFF_SIGNOFF_DIR) $(HANDOFF_BAD_DIR)/apus_probe_func_slow.txt \
+	  || status=$$?; test $$status -eq 1
+	@echo "hand-off check passed"
 
 # Hold buffers on the partition's kick loop, from a bank output back to a bank input
 .PHONY: kick-loop
