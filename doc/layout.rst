@@ -194,6 +194,70 @@ are judged against 2.4% and 3%. The run stops when the two solutions differ
 by more than 1% at the partition pins, and the same analysis on a top fed from
 the west quarter of its bumps must fail.
 
+Hand-off
+--------
+
+``make handoff`` fills ``build/handoff/LEVEL/`` for both levels and writes
+``MANIFEST.md5`` over the set. Each level's folder holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``, ``LEVEL.lef``, ``LEVEL.v``
+     - the stream, the abstract and the routed netlist
+   * - ``LEVEL_CORNER.lib``
+     - the timing view of the slow, typical and fast corner
+   * - ``LEVEL_CORNER.spef``
+     - the parasitics of the sign-off extraction (ASAP7 has one RC set, so
+       the three corners' files hold the same values)
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - the constraints of the ``func``, ``shift`` and ``mbist`` modes at each
+       corner
+
+The hand-off constraints are self-contained. Sign-off's constraints count
+the port budgets from the mean clock arrival, which they measure through the
+sign-off command's helper. ``scripts/handoff_sdc.tcl`` reads each mode's
+sign-off constraints on the routed layout with the sign-off parasitics, in a
+session of the timer that sign-off runs, and writes them out with every
+sourced file inlined. The helper's call is replaced by the arrival of the
+clock at the register nearest the mean, as two numbers in ps. Every ``-max``
+budget counts from the late arrival and every ``-min`` budget from the early
+one, on inputs and outputs alike, as the timer counts from a reference pin. Because these numbers differ by corner, there is one file
+for each mode and corner. The files end with ``set_propagated_clock``,
+because the arrivals assume the routed trees. You must not edit them; change
+the sign-off constraints in ``flow/constraints`` and run ``make handoff``
+again.
+
+Time the set as sign-off does: with on-chip variation, recovery and removal
+checks and clock gating checks on, and with the kit's sequential libraries
+from which the condition on the clock gates' falling ``CLK`` to ``GCLK`` arc
+is removed. With that condition, a clock gate whose enable or test enable is
+held at 1 passes no rising edge in OpenSTA, and the gated registers go
+untimed in shift mode. The build writes such copies to
+``build/handoff_check/liberty``. The top is timed with the partition's
+timing views, as sign-off times it.
+
+``make handoff-check`` runs with ``make handoff``. It fails when:
+
+- a hand-off file names a path outside the folder (an absolute path,
+  ``../``, a project folder such as ``build/`` or ``flow/``, an environment
+  variable, or a constraint file that sources or reads a file); in a GDS
+  stream only its names, labels and properties are read
+- a level, mode and corner, timed from the hand-off folder alone, misses
+  sign-off's worst setup or hold slack, or the worst setup or hold slack at
+  the outputs, by more than 1 ps
+- a session stops, or a figure is missing from the sign-off report
+
+The hand-off session reads the netlist, the parasitics, the constraints and
+(for the top) the partition's timing views from the hand-off folder, and the
+kit's Liberty and LEF where the ASAP7 platform installs them. Two negative
+cases run in every check and must fail: a constraint file that sources the
+sign-off helper, and the partition's functional constraints at the slow
+corner with the clock's late arrival 5 ps later. The figures of the T20
+databases are in the hand-off run record.
+
 Results
 -------
 

@@ -183,3 +183,6 @@ something is linked in the first column.
      - 0
      - 4,756
      - 49.5%
+
+The hand-off set built from runs P14 and T20, and its check against sign-off,
+are recorded in :doc:`handoff`.

@@ -89,23 +89,32 @@ failing test.
 | `make ir-maps` | Static drop of both routed levels at virus activity, IR maps and the clock-cell stack-up; also shows that a top fed from a quarter of its bumps fails |
 | `make flat-timing` | Flat timing of both routed levels in every mode at the slow and fast corners, with skew across the hierarchy |
 | `make kick-loop` | Hold buffers on the partition's kick loop |
-| `make handoff` | The hand-off views of both levels in `build/handoff`: GDS, abstract, timing views for each corner, netlist, parasitics and constraints |
+| `make handoff` | The hand-off set of both levels in `build/handoff`: GDS, abstract, netlist, and for each corner the timing views, the sign-off parasitics and generated constraints of each mode; runs `make handoff-check` |
+| `make handoff-check` | Times the hand-off set alone against sign-off's slack (1 ps) and rejects any file that names a path outside it; also shows that a changed clock arrival and an outside path fail |
 | `make pictures` | The small layout pictures and IR maps of the documents |
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off, and the tools listed in [tools/README.rst](tools/README.rst)
 with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and ngspice
-for the drop stack-up. Build outputs go to `build/`. The constraints source
+for the drop stack-up. Build outputs go to `build/`. The sign-off constraints source
 the sign-off command's `sdc.tcl` for the mean clock arrival that the port
-budgets count from, so the hand-off constraints need it too.
+budgets count from. The hand-off constraints are generated from them with
+those arrivals as numbers, so they are self-contained: `build/handoff/LEVEL/`
+holds, for each level, the GDS, the abstract and the routed netlist, and for
+the slow, typical and fast corners the timing view, the sign-off parasitics
+and the constraints of the func, shift and mbist modes. `make handoff-check`
+times that folder alone and must reproduce sign-off's slack within 1 ps (see
+the hand-off section of the layout document).
 
 The project's own checks each were seen to fail on a bad input: the
 four-state check without a reset, the floorplan check on an unswapped
 database, on a top without its lockup latch and with its SLVT limit lowered to
 10%, flat timing on a wrong extraction, the Murphi models on broken copies,
 the scan shift run on netlists with a tied or swapped scan input (in every
-`make scan-sim`), and the drop stack-up on a top fed from a quarter of its
-bumps (in every `make ir-maps`).
+`make scan-sim`), the drop stack-up on a top fed from a quarter of its
+bumps (in every `make ir-maps`), and the hand-off check on a constraint file
+that sources the sign-off helper and on one with a clock arrival moved by
+5 ps (in every `make handoff-check`).
 
 ## Documents
 
