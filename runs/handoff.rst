@@ -21,7 +21,10 @@ sign-off constraints, with sourced files inlined and the helper's reference
 register replaced by its early and late clock arrival. ``make handoff`` was
 run on the T20 databases (partition run P14) with the scripts of commit
 69904a7. The reference registers are those that sign-off chose in every
-mode and corner. In the functional mode:
+mode and corner. Commit 240d5d2 later changed only how the generator writes
+its files, and gave an identical file for the partition's functional mode at
+the slow corner. The other files were not written again. In the functional
+mode:
 
 .. list-table::
    :header-rows: 1
