@@ -195,3 +195,6 @@ testbench).
 The drop analysis of the routed T20 top with the P14 partition, its
 comparison with the sign-off and the coupled solve of both levels, is
 recorded in :doc:`ir_coupled`.
+
+The hand-off set built from runs P14 and T20, and its check against sign-off,
+are recorded in :doc:`handoff`.
