@@ -1,11 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and who had only the requirements and the plan. They worked concrete cases
-through it and reported the faults that they could show. A second review of
-the plan later added four cases (S1 to S4). Every fault below was fixed in
-the plan or the specification before the unit's RTL was written.
+Before design work, the plan was read against the requirements case by case,
+working concrete cases through it and keeping the faults that could be shown
+(R1 to R14). A second set of cases followed (S1 to S4). Every fault of these
+two sets was fixed in the plan or the specification before the unit's RTL was
+written. A third set (R15 to R19) came from the outline that the starting
+utilization gives, after the first full pass, and is judged on the layout
+runs at that outline.
 
 The last column names the testbench run (``+test=NAME``) or the layout run
 that covers the case. A run that does not yet pass is marked as a miss.
@@ -161,3 +163,45 @@ that covers the case. A run that does not yet pass is marked as a miss.
      - The core enters reset only after the port has closed, and a request
        still presented when the port reopens is taken as new.
      - ``resets`` (``rst_n`` falling in each phase of a write and a read)
+   * - R15
+     - A pin block on every M5 and M7 track does not hold the extractor
+       pins, because the straps under it take about a fifth of the slots.
+     - high
+     - The slot list is built from the tracks that the straps leave free,
+       and the band under the block is kept free of M5 and M7 straps (runs A4 to
+       A7).
+     - the pin stage stops when the slots are too few (runs A1 to A7: 648
+       strap-free slots for 636 pins west of ``clk``, then 837 with the
+       band free of straps); global route of the 52% outline still
+       overflowed in the band beside the block (runs A3 to A5), a miss
+   * - R16
+     - The channel and the band cannot both keep their first-pass depths at
+       52%.
+     - high
+     - The channel at its halo minimum and a band of about 13 um.
+     - the outline script's fit check (4.052 um channel and 12.688 um band
+       at 52%, runs A1 to A7); none of these outlines routed, so the top
+       keeps the first-pass outline, a miss
+   * - R17
+     - Beside the flow-table macros the spine loses a quarter of its
+       vertical tracks.
+     - high
+     - The macros go to the south end of the spine, so that only the south
+       partitions' buses pass them (runs A3 to A7).
+     - run A2 (macros in the middle: 1,520 nets against 1,373 tracks beside
+       them) against run A3 (macros at the south end: that strip clear)
+   * - R18
+     - Changing the partition's aspect would reopen a fixed outline and
+       gains nothing.
+     - medium
+     - The partition keeps 107.136 x 162.540 um.
+     - the partition floorplan stops when its starting utilization misses
+       53% (52.9%, run P14), and the locked die-area goal of 17,420 um2
+   * - R19
+     - The north input paths lengthen when the spine head grows.
+     - medium
+     - Their registers are placed nearest the pins, and a remaining miss is
+       answered in the RTL with the report as its reason.
+     - flat timing after the routed top (run T20: setup met in every mode);
+       at 52% no top routed, and the repair at global route of run A6 left
+       -95.4 ps on ``dispatch`` stage registers, a miss at that outline
