@@ -57,13 +57,20 @@ lies outside the die, and on a supply pin that is not joined to its net.
 Floorplan
 ---------
 
-The customer counts utilization as the placed standard-cell area of all levels
-plus the macro area, over the die. Flops are counted at the size of their scan
-flops, since every DFFHQN is swapped for an SDFH after the floorplan.
+Utilization is judged as starting utilization: the synthesized standard
+cells of all levels, flops at the size of their scan flops (every DFFHQN is
+swapped for an SDFH after the floorplan), plus the macros, over the die. Each
+level's floorplan stage sums it from its netlist and writes it to
+``starting_area.tcl`` in its layout folder. ``make floorplan-check`` judges
+it at 53% for the partition and 52% for the top, within half a point, and
+prints the placed figure beside it.
 
-The partition outline holds its cells and its four banks at 53%. Its aspect is
-chosen so that the top comes out at 1.4:1 once the partitions, the spine, the
-channel and the north band are added up.
+The partition outline is frozen at 107.136 x 162.540 um, and its floorplan
+stage stops when its cells and banks no longer come to 53% of it. The top's
+floorplan stage derives the 52% outline from the starting area, fits the
+spine, channel and band into it and stops when they do not fit, and then
+lays out the first-pass outline, because no arrangement at 52% routed (see
+the run record "Top outline at 52% starting utilization").
 
 .. list-table::
    :header-rows: 1
@@ -71,23 +78,28 @@ channel and the north band are added up.
    * - Item
      - Value
    * - Partition cells (scan size) and banks
-     - 3608 um2 and 4 x 1404.5 um2
+     - 3,602 um2 and 4 x 1,404.5 um2
    * - Partition outline
-     - 107.136 x 162.540 um (53.0%)
+     - 107.136 x 162.540 um, 52.9% starting, 54.5% placed
    * - Partition core
      - 0.54 um inside the die, 1.08 um on the pin edge
-   * - Top width
+   * - Top starting area
+     - 43,394 um2
+   * - Top outline at 52%
+     - 244.080 x 341.820 um (83,431 um2): spine 25.808 um, channel 4.052 um,
+       band 12.688 um
+   * - Top width as laid out
      - 107.136 + 2.000 + 36.176 + 2.000 + 107.136 = 254.448 um
-   * - Top height
+   * - Top height as laid out
      - 162.540 + 11.988 + 162.540 + 20.412 = 357.480 um (aspect 1.405)
+   * - Top utilization as laid out
+     - 47.7% starting, 49.5% placed (run T20)
    * - North pin block
      - 70 um, 894 pins on every second M5 and M7 track, ``clk`` at the centre
 
 The top widths are partition, halo, spine, halo and partition. The heights are
 south partition, channel, north partition and north band. The channel is
-trimmed so that the north partitions start on an M6 track. The top reaches
-49.4% rather than 52%, because the band, the spine and the channel hold few
-cells.
+trimmed so that the north partitions start on an M6 track.
 
 Inside the partition the banks sit along the south edge in two facing pairs.
 Each pair shares a 9.3 um pin channel that holds the bank registers, and the

@@ -297,10 +297,31 @@ T7. The clock trees and hold repair will add more.
 Floorplan
 ---------
 
-The outlines follow from the synthesized area and the utilization targets.
-A partition holds its cells (counted at scan-flop size, 3,608 um2) and its
-four banks (4 x 1,404.5 um2) at 53%, which gives 107.136 x 162.540 um. Its
-aspect is chosen so that the top comes out at 1.4:1:
+Utilization is counted as starting utilization: the synthesized standard
+cells of all levels, with flops at the size of their scan flops, plus the
+macros, over the die. The floorplan stage of each level sums it from the
+netlist, and the floorplan check judges it (52% for the top, 53% for the
+partition, within half a point) and reports the placed figure beside it.
+
+A partition holds its cells (3,602 um2) and its four banks (4 x 1,404.5 um2)
+at 53%, which gives 107.136 x 162.540 um (52.9%). That outline is frozen, and
+the partition's floorplan stops if its cells no longer come to 53% of it.
+
+The top's starting area is 43,394 um2: four partitions at 9,220 um2, 3,705
+um2 of top cells and two flow-table macros of 1,404.5 um2. At 52% and 1.4:1
+the die is 244.080 x 341.820 um (83,431 um2). The partitions leave a spine of
+25.808 um between their halos and 16.740 um for the channel and the band: a
+channel of 4.052 um at its halo minimum and a band of 12.688 um. The top's
+floorplan script derives this outline and stops when the strips do not fit
+it.
+
+Three arrangements of that outline were laid out to global route, with the
+flow-table macros in the middle of the spine, with them at its south end, and
+with a strap-free pin block and the band closed to cells. None ended global
+routing without overflow (runs A1 to A7). About 2,100 nets cross the edges of
+the spine head, 894 of them north pins, against 2,100 to 2,300 tracks, and
+the partitions' obstructions leave them no other way down. The top therefore
+keeps the first-pass outline, added up from the strips:
 
 .. list-table::
    :header-rows: 1
@@ -312,14 +333,9 @@ aspect is chosen so that the top comes out at 1.4:1:
    * - Height
      - 162.540 (partition) + 11.988 (channel) + 162.540 (partition) + 20.412 (north band) = 357.480 um
 
-The aspect is 1.405. The top's floorplan script checks this sum and stops
-when the channel exceeds 12 um or the band falls below 20 um.
-
-Measured the way the specification defines it (placed standard cells of all
-levels and the macros, over the die), the top reaches 49.4% rather than 52%.
-The north band, the spine and the channel hold few cells, and the spine
-cannot be narrower than the stacked flow-table macros with a row strip
-beside them. The partition reaches 54.5% over its outline.
+The aspect is 1.405, and the starting utilization 47.7% (49.5% with the
+placed cells). The die-area goal of at most 84,000 um2 stays open with this
+figure.
 
 The 894 north pins (every ``ex_`` and ``pe_`` port and ``clk``) stand in one
 block 70 um wide centred on the spine, on every second M5 and M7 track, in
@@ -500,8 +516,9 @@ buffer's clock gate, the last change that a report called for (flat timing
 of run T19). From here on, an RTL change needs a reason from a report, a
 review finding or a failing test, and is named in its commit.
 
-The outlines are fixed with it. They follow from the synthesized areas and
-the utilization targets, as derived in the Floorplan section above:
+The partition outline is fixed with it. The top's outline at 52% is derived
+in the Floorplan section above, and the laid-out top keeps the first-pass
+outline until an arrangement at 52% routes:
 
 .. list-table::
    :header-rows: 1
@@ -510,18 +527,28 @@ the utilization targets, as derived in the Floorplan section above:
      - Width
      - Height
      - Area
-     - Utilization, as the specification measures it
+     - Starting utilization
+     - Placed utilization
    * - ``apus_probe``
      - 107.136 um
      - 162.540 um
      - 17,414 um2
-     - 54.5% (target 53%)
-   * - ``apus_edm``
+     - 52.9% (target 53%)
+     - 54.5%
+   * - ``apus_edm`` at 52%
+     - 244.080 um
+     - 341.820 um
+     - 83,431 um2
+     - 52.0%
+     - not laid out to routing
+   * - ``apus_edm`` as laid out
      - 254.448 um
      - 357.480 um
      - 90,960 um2
-     - 49.5% (target 52%)
+     - 47.7% (target 52%)
+     - 49.5%
 
-The die area of 90,960 um2 is the figure that joins the locked limits as a
-goal. The top's shortfall against 52% is listed in the README with its
-cause.
+The locked limits hold the die area as a goal: at most 17,420 um2 for the
+partition, which it meets, and at most 84,000 um2 for the top, which the
+laid-out top misses at 90,960 um2. The shortfall is listed in the README with
+its cause.
