@@ -4,7 +4,9 @@ Runs
 Each row is one run of the layout flow at the slow corner (SS, 0.63 V,
 100 C) with 5% derates and 25 ps of setup uncertainty. Slack is in ps, hold
 is at the fast corner, area is standard-cell area in um2, and utilization is
-the specification's (placed cells of all levels and macros over the die).
+placed utilization (placed cells of all levels and macros over the die),
+except for runs A1 to A7, which give the starting utilization of their outline.
+For runs A1 to A7, WNS is the estimate after detailed placement unless noted.
 Up to run T7 the flow ended at placement, so the overflow column there is
 the placer's own estimate, and hold and DRC were not reached. From P14 on,
 overflow is that of global routing and DRC counts the router's markers. The record of each run that decided
@@ -183,6 +185,76 @@ something is linked in the first column.
      - 0
      - 4,756
      - 49.5%
+   * - :doc:`outline_top` A1
+     - top
+     - global route (stopped)
+     - +67.1
+     - 0
+     - \-
+     - 207%, 1,994 nets over 1,683 tracks
+     - not run
+     - \-
+     - 52.0% starting
+   * - :doc:`outline_top` A2
+     - top
+     - global route (stopped)
+     - +64.8
+     - 0
+     - \-
+     - 208%, 2,027 edges short
+     - not run
+     - \-
+     - 52.0% starting
+   * - :doc:`outline_top` A3
+     - top
+     - global route (stopped)
+     - +32.4
+     - 0
+     - \-
+     - 143%, 35 edges short
+     - not run
+     - \-
+     - 52.0% starting
+   * - :doc:`outline_top` A4
+     - top
+     - global route (stopped)
+     - +46.7
+     - 0
+     - \-
+     - 139%, 5 edges short
+     - not run
+     - \-
+     - 52.0% starting
+   * - :doc:`outline_top` A5
+     - top
+     - global route (stopped)
+     - +46.7
+     - 0
+     - \-
+     - 140%, 5 edges short
+     - not run
+     - \-
+     - 52.0% starting
+   * - :doc:`outline_top` A6
+     - top
+     - global route (stopped)
+     - -95.4 after repair
+     - -317.9
+     - +13.0
+     - 2 to 22 edges short
+     - not run
+     - \-
+     - 52.0% starting
+   * - :doc:`outline_top` A7
+     - top
+     - global route (stopped)
+     - +60.2
+     - 0
+     - \-
+     - 126%, 7 edges short
+     - not run
+     - \-
+     - 52.0% starting
 
 :doc:`stage_scripts` reran stages 8 to 11 of P14 and T20 with the stage
 scripts that both levels now share, and gave both layouts unchanged, so it
