@@ -146,6 +146,11 @@ module apus_edm_tb;
   // pins, because the simulator does not always propagate a class method's
   // write to a module variable into the design's combinational logic.
   event pins_changed;
+
+  // Raised at each clk edge once the bench has sampled the outputs. Test code
+  // waits on it instead of the edge, because at the edge itself the order of
+  // the two processes is up to the simulator.
+  event core_sampled;
   logic [3:0] drive_ex_valid = '0;
   logic [511:0] drive_ex_data = '0;
   logic [15:0] drive_ex_type = '0;
@@ -248,6 +253,7 @@ module apus_edm_tb;
   // Output history for the hold rule
   bit [3:0] last_valid = '0;
   bit last_ready = 1'b1;
+  logic [3:0] sampled_ready = '0;
   bit [251:0] last_outputs = '0;
 
   // Reset observation
@@ -589,6 +595,7 @@ module apus_edm_tb;
 
       cycle++;
       ready = ex_ready;
+      sampled_ready = ready;
       valid = pe_valid;
 
       // Check the reset rules
@@ -1109,7 +1116,7 @@ module apus_edm_tb;
     endtask
 
     task automatic core_cycles(int n);
-      repeat (n) @(posedge clk);
+      repeat (n) @(core_sampled);
     endtask
 
     task automatic port_cycles(int n);
@@ -1123,7 +1130,7 @@ module apus_edm_tb;
       add_lanes = 1'b0;
       waited = 0;
       while (group_queue.size() > 0 || presenting || accepted.size() > 0) begin
-        @(posedge clk);
+        @(core_sampled);
         if (waited == 2000) pe_ready_percent = 100;
         waited++;
         if (waited > 20000) begin
@@ -1162,8 +1169,8 @@ module apus_edm_tb;
     task automatic wait_open();
       int waited;
       waited = 0;
-      while (ex_ready !== 4'hf || core_reopen_wait) begin
-        @(posedge clk);
+      while (sampled_ready !== 4'hf || core_reopen_wait) begin
+        @(core_sampled);
         waited++;
         if (waited > 8000) begin
           fail("ex_ready never rose");
@@ -2606,6 +2613,7 @@ module apus_edm_tb;
       forever begin
         @(posedge clk);
         steps.core_sample();
+        -> core_sampled;
         #(clk_hold_ns);
         steps.core_drive();
         ex_valid = drive_ex_valid;
