@@ -130,3 +130,68 @@ Bench and coverage (``bench``)::
 Not run here: the gate-level runs above used the bench before the displacing
 inserts were moved to the end of the table run, and were not repeated. The
 drop analysis, power and the rest of sign-off were not run.
+
+Two survivors of the mutant runs
+--------------------------------
+
+Partition mutant 22 (``displace.sv`` line 229, ``kicks != MAX_KICKS`` in
+``next_read`` compared with 20 instead of 16) was never caught by the bench.
+Its bench runs pass with and without the testbench changes of this branch
+(last run ``test=resets`` before, ``test=workload`` after, both ``BENCH
+PASS``). Before, the sign-off command set it aside by proof as a read that no
+output uses::
+
+  spread22: Property proved.  Time =     8.16 sec
+
+In ``mut_probe`` the same proof ran out of its CPU limit at 10.3 s of search,
+so the mutant counts as a survivor. The mutated design, the nets and the boxes
+that the proof reads are byte-identical in both runs. Only the memory model's
+path differs, and the search took another course from its first frame. The
+mutant changes the address of one spare read in the sixteenth kick's stash
+step, in a bank that the engine neither writes nor reads on purpose. The
+specification says nothing about spare reads, so no check from it can catch
+this mutant, and none was added. The partition's mutant run with the fixed
+bench (``mut_probe2``) set it aside again, this time by rule without a proof::
+
+  PASS  mutants      2 of 2 items passed, 124 s
+  96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+  100 % (at least 70), 20 of 20 caught (2 others proved equivalent)
+  note: all: set aside by rule, without proof, and redrawn: 22.
+
+Whether it survives therefore depends on how far the sign-off command's
+analysis gets in its time, not on the bench.
+
+Top mutant 91 (inverted starvation condition) survives in Verilator. A
+testbench race was found and fixed: the test code waited on the ``clk`` edge
+and read bench state that the sampling process updates at the same edge, and
+the two simulators run those processes in a different order (``wait_open``
+left one cycle earlier in Verilator, which moved every later register access).
+The test code now waits on an event raised after the sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (workload run, seed 1)
+     - Verilator before
+     - Simulator before
+     - Verilator after
+     - Simulator after
+   * - Displacing inserts in the virus window
+     - 41
+     - 22
+     - 26
+     - 37
+   * - Longest step, table run
+     - not read
+     - 7 cycles
+     - 3 cycles
+     - 7 cycles
+
+The two simulators still disagree after the fix. The first difference now
+comes after a register acknowledgement at 20,293.8 ns, where the next request
+leaves one ``clk`` cycle later in the simulator. That point coincides with a
+``clk`` edge, so a second ordering race between the two clocks is likely, but
+it was not found. The insert-under-traffic test was not changed to aim its
+lookups at the displacement engine's banks, so mutant 91 is expected to
+survive in Verilator still. The top's mutant run (``mut_top2``) was not run.
+All 12 bench runs pass in Verilator with the fixed bench.
