@@ -1,0 +1,659 @@
+Apus-EDM integration
+====================
+
+Apus-EDM is delivered as one hard block, ``apus_edm``, of 254.448 x
+357.480 um in ASAP7. It contains four copies of the probe partition
+``apus_probe`` (107.136 x 162.540 um each), two flow-table macros and its own
+logic, routed on M1 to M7 with a power grid on M8 and M9. It runs at 1.17 GHz
+on ``clk`` and takes its configuration through a register port on a slower
+asynchronous clock. This guide gives what you need to place the block in a
+chip. The behaviour at the ports is defined in the interface specification
+(*Apus-EDM interface*), and the figures below come from the final layouts,
+partition run P14 and top run T20, unless a row names another run.
+
+Both levels are signed off on these layouts: SIGNOFF PASS with 27 checks for
+the partition and 29 checks for the top. The items that are still open, and
+what was not checked, are listed at the end.
+
+Hand-off views
+--------------
+
+You build the hand-off set with ``make handoff``. It copies the routed
+layout, abstract and timing views of both levels into
+``build/handoff/apus_probe/`` and ``build/handoff/apus_edm/``, generates the
+constraints of each mode and corner, runs ``make handoff-check`` and then
+writes ``MANIFEST.md5`` over the set. Each level's folder contains 18 files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - The layout stream
+   * - ``LEVEL.lef``
+     - The abstract
+   * - ``LEVEL.v``
+     - The routed netlist
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing views at 0.63 V and 100 C, 0.70 V and 25 C, 0.77 V and 0 C
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - The parasitics of the sign-off extraction. ASAP7 has one RC set, so
+       the three files hold the same values.
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - The constraints of the ``func``, ``shift`` and ``mbist`` modes at each
+       corner
+
+The constraint files are self-contained. The port budgets of the sign-off
+constraints count from the mean clock arrival inside the block, which
+sign-off measures with a procedure of its own. The generator replaces that
+procedure by the early and late arrival of the clock at the register nearest
+the mean, written as numbers in ps, so there is one file for each mode and
+corner. Every file ends with ``set_propagated_clock``, because these
+arrivals assume the routed clock trees. Do not edit the generated files.
+Change the constraints in ``flow/constraints`` and run ``make handoff``
+again.
+
+``make handoff-check`` fails when a hand-off file names a path outside the
+folder, or when a level, mode and corner timed from the folder alone misses
+sign-off's worst setup or hold slack, overall or at the outputs, by more than
+1 ps. Time the set as sign-off does, with on-chip variation, recovery and
+removal checks and clock gating checks on. Note that the kit's sequential
+libraries must be read without the condition on the clock gates' falling
+``CLK`` to ``GCLK`` arc. With that condition, a clock gate whose enable is
+held at 1 passes no rising edge, and the gated registers go untimed in shift
+mode. The build writes such copies to ``build/handoff_check/liberty``. The
+top is timed with the partition's timing views.
+
+On the T20 databases the check timed all 18 levels, modes and corners and
+reproduced sign-off's slack in 72 of 72 figures, the largest difference
+being 0.031 ps (see *Hand-off constraints of runs P14 and T20*).
+
+Pins
+----
+
+Every signal pin of the top is on its north edge or on the west edge of its
+north band. The 894 pins of the extractor and policy-engine interfaces and
+``clk`` stand in one block 70 um wide centred on the spine, in the order of
+``flow/pins/north_order.txt`` from west to east. That file lists the
+extractor lanes 0 to 3, each as ``ex_valid``, ``ex_ready``, ``ex_type``,
+``ex_flow``, ``ex_seq`` and ``ex_data`` from bit 0 up, then ``clk``, then
+``pe_ready`` and the policy-engine lanes 0 to 3, each as ``pe_valid``,
+``pe_status``, ``pe_match``, ``pe_fidx``, ``pe_rec``, ``pe_fmap``,
+``pe_type``, ``pe_flow`` and ``pe_seq``. If you change the order to suit the
+chip, the top must be laid out again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Edge and place (um, from the block's lower-left corner)
+     - Layer and spacing
+   * - ``ex_*``
+     - 636
+     - North, x 92.304 to 127.120
+     - M5 and M7, every second track (0.096 um on M5, 0.128 um on M7)
+   * - ``clk``
+     - 1
+     - North, x 127.212
+     - M5
+   * - ``pe_*``
+     - 257
+     - North, x 127.248 to 162.064
+     - M5 and M7, spread over the east half of the block
+   * - ``rp_*``, ``clk_rp``, ``rst_n``, ``rst_rp_n``, ``scan_en``,
+       ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 115
+     - West, y 338.076 to 349.020
+     - M4, at least two tracks (0.096 um) apart
+   * - ``VDD``, ``VSS``
+     - \-
+     - M9 straps, fed at the bumps (see Power)
+     - M9
+
+The west pins are on M4 because the M6 straps end at the west edge and pins
+on M6 beside them broke the end-of-line rules.
+
+The top uses M1 to M7 for signals and M8 and M9 for power alone, and its
+abstract obstructs every layer from M1 to M9 over the whole block. You
+therefore cannot route chip signals over the block. The abstract gives the
+supply pins only where rails and straps reach the block's edge (M1, M2, M6,
+M7 and M8). The M9 straps that the bumps land on are in the stream, not in
+the abstract.
+
+The partition's abstract, which you need only if you time or rebuild the
+top, holds 269 signal pins on M6 along one long edge (the east edge in R0),
+at least 0.128 um apart, and its supply pins as M6 straps. It obstructs M1
+to M6, so the top routes over it on M7.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional and memory BIST modes
+     - Shift mode
+     - Notes
+   * - ``clk``
+     - 854.7 ps (1.17 GHz)
+     - 10,000 ps (100 MHz)
+     - Every ``ex_`` and ``pe_`` port is synchronous to it
+   * - ``clk_rp``
+     - 4,000 ps (250 MHz), asynchronous to ``clk``
+     - 10,000 ps (100 MHz), from the same source as ``clk``
+     - Every ``rp_`` port is synchronous to it
+
+The constraints add 25 ps of setup and 8 ps of hold uncertainty to both
+clocks, with 5% derates on cells and nets and 10% on the memory macros.
+Inside the block, every path between the two clocks ends at a two-flop
+synchronizer or at a command-FIFO word that a synchronized pointer
+qualifies, and is bounded to one core period. In shift mode the tester must
+run both clocks from one source on the same edges, because the scan chain
+that holds the register port's flops passes from one domain to the other
+and keeps its hold check.
+
+The timing views give the insertion delay from each clock pin, as their
+minimum and maximum clock tree path at 0 ps input transition (rise):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Slow (ps)
+     - Typical (ps)
+     - Fast (ps)
+     - Pin capacitance, slow (fF)
+   * - ``apus_edm`` ``clk``
+     - 433.65 to 511.73
+     - 309.34 to 367.41
+     - 239.26 to 289.77
+     - 7.034
+   * - ``apus_edm`` ``clk_rp``
+     - 412.96 to 444.96
+     - 286.68 to 308.74
+     - 213.88 to 230.88
+     - 2.788
+   * - ``apus_probe`` ``clk``
+     - 230.41 to 269.30
+     - 164.33 to 189.98
+     - 125.97 to 149.18
+     - 2.593
+
+``clk_rp`` passes a chain of 11 delay buffers after its pin, which brings
+the register port's flops to the latency of the ``clk`` registers (499.0
+against 492.3 ps in the clock tree stage of T20), so that the shift between
+the domains holds. Across the hierarchy, flat timing of T20 gives a clock
+skew of 62.7 ps at the slow corner and 43.0 ps at the fast one.
+
+The port budgets below count from the early and late arrival of the clock at
+the block's reference register. The generated constraints hold these
+figures, the same in all three modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and clock
+     - Slow, early and late (ps)
+     - Typical, early and late (ps)
+     - Fast, early and late (ps)
+   * - ``apus_edm`` ``clk``
+     - 468.4465 and 542.9832
+     - 335.6622 and 385.2282
+     - 259.0628 and 297.9489
+   * - ``apus_edm`` ``clk_rp``
+     - 417.5693 and 482.6165
+     - 288.7656 and 334.7935
+     - 215.6234 and 248.9059
+   * - ``apus_probe`` ``clk``
+     - 239.9936 and 282.4677
+     - 169.1594 and 201.5657
+     - 131.4499 and 154.3473
+
+Balance your clock tree so that the chip's registers at the block's ports
+are clocked at these arrivals. A ``-max`` budget counts from the late
+arrival and a ``-min`` budget from the early one.
+
+Both resets are active low and asynchronous at the pin. Each passes a
+two-flop synchronizer in both clock domains, and the constraints bound the
+path from each reset pin to those synchronizers to one core period, with no
+hold check. The specification requires that:
+
+- both clocks run while either reset is low
+- each reset stays low for at least 8 ``clk_rp`` cycles (32 ns)
+
+Assert both resets at power-up, because together they act as a core reset.
+The specification sets no order for their release. ``rst_rp_n`` alone
+resets only the register port, and the core keeps running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - What the ports show
+   * - ``rst_n`` falls
+     - ``ex_ready`` falls within 3 ``clk`` cycles. The register port closes
+       within 3 ``clk_rp`` cycles. ``pe_valid`` is zero from the moment the
+       core enters reset, within 4 ``clk_rp`` plus 4 ``clk`` cycles, and
+       results that had not been delivered are lost.
+   * - ``rst_n`` rises
+     - The tables are cleared in about 260 ``clk`` cycles. ``ex_ready``
+       rises and the register port opens only when that clear has finished.
+       Every register holds its reset value.
+   * - ``rst_rp_n`` falls alone
+     - The register port closes within 3 ``clk_rp`` cycles. Commands not yet
+       executed are discarded, and a read in progress is dropped without an
+       acknowledgement.
+   * - ``rst_rp_n`` rises alone
+     - The port opens again within 4 ``clk_rp`` plus 4 ``clk`` cycles. A
+       request still presented then is taken as a new one.
+
+While the port is closed ``rp_ack`` stays low and ``rp_rdata`` reads zero.
+The whole sequence is given in the section Clocks and resets of
+*Apus-EDM interface*.
+
+Port timing
+-----------
+
+The budgets are the delays outside the block that the constraints allow,
+measured from the reference arrivals above. An input budget is the latest
+time after the clock edge at which the chip may present the value at the
+pin, and an output budget is the time that the chip's wire and register
+need after the pin. The rest of the period belongs to the block. The inputs
+are driven by a ``BUFx2_ASAP7_75t_R`` and the outputs carry 5 fF in these
+figures. Every ``-min`` budget is 0 ps, so an input must hold until the
+early arrival and an output may change from then on.
+
+.. list-table:: Top ``apus_edm``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional and memory BIST (ps)
+     - Shift (ps)
+     - Left to the block in functional mode (ps)
+   * - ``ex_valid``, ``ex_data``, ``ex_type``, ``ex_flow``, ``ex_seq``,
+       ``pe_ready`` (inputs)
+     - ``clk``
+     - 340
+     - 340
+     - 514.7
+   * - ``ex_ready``, ``pe_*`` (outputs)
+     - ``clk``
+     - 385
+     - 385
+     - 469.7
+   * - ``rp_req``, ``rp_we``, ``rp_addr``, ``rp_wdata`` (inputs)
+     - ``clk_rp``
+     - 2,000
+     - 2,000
+     - 2,000
+   * - ``rp_ack``, ``rp_rdata`` (outputs)
+     - ``clk_rp``
+     - 2,000
+     - 2,000
+     - 2,000
+   * - ``scan_en``, ``scan_in`` (inputs)
+     - ``clk``
+     - 170
+     - 2,000
+     - 684.7
+   * - ``scan_out`` (outputs)
+     - ``clk``
+     - 170
+     - 2,000
+     - 684.7
+   * - ``rst_n``, ``rst_rp_n``
+     - none
+     - 854.7 from the pin to the synchronizers
+     - 10,000
+     - \-
+
+.. list-table:: Partition ``apus_probe``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional and memory BIST (ps)
+     - Shift (ps)
+   * - ``dn_*``, ``rst_n`` (inputs)
+     - ``clk``
+     - 385
+     - 385
+   * - ``up_*`` (outputs)
+     - ``clk``
+     - 555
+     - 555
+   * - ``scan_en`` (input)
+     - ``clk``
+     - 450
+     - 2,000
+   * - ``scan_in`` (inputs), ``scan_out`` (outputs)
+     - ``clk``
+     - 170
+     - 2,000
+
+The partition's ``scan_en`` gets 450 ps because the top needs about 270 ps
+beyond its own 170 ps to reach all four partitions. The partition budgets
+are derived in the section Partition port budgets of *Apus-EDM
+implementation plan*.
+
+Note that sign-off holds ``scan_en`` at 0 in the functional and memory BIST
+modes and at 1 in shift mode. Its budget is therefore timed only by the
+layout flow and carried in the timing views, and the change of ``scan_en``
+between shift and capture is not timed by sign-off.
+
+Sign-off slack on these constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, slow (ps)
+     - Setup, typical (ps)
+     - Hold, fast (ps)
+     - Setup in shift mode, slow (ps)
+   * - ``apus_probe`` (P14)
+     - +14.7
+     - +151.8
+     - +13.2
+     - +7,680.2
+   * - ``apus_edm`` (T20)
+     - +62.6
+     - +188.4
+     - +8.3
+     - +2,647.2
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``. The top grid was designed for
+VDD and VSS bumps that alternate on a 50 um grid centred on the die, 5
+columns by 7 rows, with a pad of 16 um. Each bump stands between two M9
+straps of its own net, where its pad covers four of them. Place your bumps,
+or your own M9 and redistribution feed, at these centres:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Bumps
+     - Centres (um)
+   * - ``VDD``
+     - 18
+     - x = 27.0 + 50i, y = 28.74 + 50j, where i + j is even
+   * - ``VSS``
+     - 17
+     - x = 29.5 + 50i, y = 28.74 + 50j, where i + j is odd
+
+Here i runs from 0 to 4 and j from 0 to 6. The sources file used by
+sign-off and by the drop analysis feeds each bump at 16 points, one every
+4 um along each of its four straps (288 VDD and 272 VSS points).
+``scripts/bump_sources.py`` writes these points from the top's layout, so
+the pattern follows the grid if the grid changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+   * - M7
+     - 0.544 um every 5.4 um, also over the partitions
+   * - M8, M9
+     - 1.5 um every 5.0 um for each net, 1 um apart
+
+The drop analysis (``make ir-maps``) ran on the routed T20 top and its four
+P14 partitions at the typical corner (0.7 V), with the power-virus activity
+of the testbench's workload run. The top's network and the four copies'
+networks were solved as one, fed from ideal bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1x virus power
+     - 1.25 times virus power
+   * - Power, all levels
+     - 292.0 mW (65.1 mW for each partition)
+     - \-
+   * - Supply current, VDD
+     - 417.881 mA
+     - 522.351 mA
+   * - Supply current, VSS
+     - 417.794 mA
+     - 522.345 mA
+   * - Worst drop, VDD
+     - 13.16 mV (1.879%)
+     - 16.45 mV (2.349%)
+   * - Worst drop, VSS
+     - 13.40 mV (1.914%)
+     - 16.75 mV (2.392%)
+   * - Limit
+     - 2.4%
+     - 3%
+
+At 1.25 times virus power the block takes 2.392% of the 3% from the bumps
+down, which leaves 0.608 points (4.25 mV of 0.7 V) for the chip's own grid,
+bumps and package. Sign-off's own power for the top is lower (236.9 mW),
+because its activity comes from a per-pin annotation of the same workload
+rather than from register activity carried through the logic.
+
+The peaks lie in the partitions, on their outer edges away from the spine.
+The worst VSS drop is in ``u_probe2`` (south-west) at (16.578, 127.440) um,
+and the worst VDD drop in ``u_probe1`` (north-east) at (230.040, 273.618) um,
+both in the top's coordinates. The worst clock cell of the top's own tree is
+the first clock buffer of ``clk_rp`` beside the west pins, at 1.151% on VSS. The IR
+maps are in the section Results of *Apus-EDM layout*.
+
+Test
+----
+
+Scan replaces every flop. The top has 16 chains, and chain ``c`` runs from
+the pin ``scan_in[c]`` straight into ``scan_in[c mod 4]`` of partition
+``u_probe(c div 4)``, through that partition chain of 1,247 flops, and then
+through a segment of the top's own flops to ``scan_out[c]``. Chain 0 ends
+with the 490 flops of the register port on ``clk_rp``. A lockup latch on
+``clk`` stands ahead of them and a second one on ``clk_rp`` follows them
+ahead of ``scan_out[0]``. These two latches are the only ones in the block,
+and they add no shift cycle. Hold ``rst_n`` and ``rst_rp_n`` high during
+shift, as the shift run does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Partition and chain
+     - Top flops
+     - Length
+     - Output inverted
+   * - 0
+     - ``u_probe0``, 0
+     - 490 (``clk_rp``)
+     - 1,737
+     - yes
+   * - 1
+     - ``u_probe0``, 1
+     - 435
+     - 1,682
+     - no
+   * - 2
+     - ``u_probe0``, 2
+     - 428
+     - 1,675
+     - yes
+   * - 3
+     - ``u_probe0``, 3
+     - 428
+     - 1,675
+     - yes
+   * - 4
+     - ``u_probe1``, 0
+     - 427
+     - 1,674
+     - no
+   * - 5
+     - ``u_probe1``, 1
+     - 428
+     - 1,675
+     - yes
+   * - 6
+     - ``u_probe1``, 2
+     - 427
+     - 1,674
+     - no
+   * - 7
+     - ``u_probe1``, 3
+     - 428
+     - 1,675
+     - yes
+   * - 8
+     - ``u_probe2``, 0
+     - 428
+     - 1,675
+     - yes
+   * - 9
+     - ``u_probe2``, 1
+     - 427
+     - 1,674
+     - no
+   * - 10
+     - ``u_probe2``, 2
+     - 428
+     - 1,675
+     - yes
+   * - 11
+     - ``u_probe2``, 3
+     - 428
+     - 1,675
+     - yes
+   * - 12
+     - ``u_probe3``, 0
+     - 428
+     - 1,675
+     - yes
+   * - 13
+     - ``u_probe3``, 1
+     - 427
+     - 1,674
+     - no
+   * - 14
+     - ``u_probe3``, 2
+     - 428
+     - 1,675
+     - yes
+   * - 15
+     - ``u_probe3``, 3
+     - 428
+     - 1,675
+     - yes
+
+The chains hold all 26,865 scan flops. A chain is inverted where it has an
+odd number of inverting stages, because the scan flop has only an inverted
+output. ``make scan-sim`` shifted a pseudo-random stream through every chain
+of the final netlists with ``scan_en`` held high and found these lengths.
+That run has no cell delays, so the shift timing rests on sign-off's shift
+mode.
+
+``scan_en`` is a plain input with no synchronizer. It drives the scan flops
+and the clock gates' test enable through a buffer tree of three levels, and
+is held low in functional use.
+
+The memory BIST runs March C- at the core clock on all 18 macros and is
+controlled through the register port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Use in BIST
+   * - 0x002
+     - ``CONTROL``
+     - Write 1 to bit 0 to start
+   * - 0x001
+     - ``STATUS``
+     - Bit 0 rises when the run has finished, bit 1 is set when a fault was
+       found
+   * - 0x003
+     - ``BIST_FAIL``
+     - Bit ``4p+b`` is bank ``b`` of partition ``p``, bits 16 and 17 are
+       flow-table macros 0 and 1
+
+To run it:
+
+1. Write 0x1 to ``CONTROL``.
+2. Read ``STATUS``. The read is held until the run has finished, and a
+   write in the meantime is acknowledged while the command FIFO has room.
+3. Check ``STATUS`` bit 0, then bit 1, and read ``BIST_FAIL`` for the
+   failing macros.
+4. Load the table again. BIST ends with a clear of every table, and keeps
+   keys, policies, the threshold and the counters.
+
+The block first delivers every accepted candidate and finishes any insert.
+In the testbench ``ex_ready`` stayed low for 2,830 ``clk`` cycles when BIST
+started on an idle block, and for 2,923 cycles when it started with
+candidates in every stage and an insert running. The status read was
+acknowledged at most 607 ``clk_rp`` cycles after it was taken. The bist_fault
+run gives every macro a stuck-at-one on bit 3 of word 0x5a, and BIST then
+reads 0x0003_FFFF in ``BIST_FAIL`` (all 18 macros) with ``STATUS`` bit 1
+set. Both runs pass on the RTL and in sign-off's gate simulation of the
+final netlists (T20). The memory BIST mode of the constraints holds the
+memory wrappers on their test ports and is timed at the core clock.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State and reason
+   * - Top die area
+     - 90,960 um2 against the goal of 84,000 um2. The outline at 52%
+       starting utilization (83,431 um2) did not route in any of three
+       arrangements (runs A1 to A7), because about 2,100 nets cross the
+       edges of the spine head against 2,100 to 2,300 tracks. The top keeps
+       the first-pass outline (see *Top outline at 52% starting
+       utilization*).
+   * - Drop at clock cells
+     - The coupled solve misses 1.6% at 1x and 2% at 1.25 times virus power
+       in six of eight partition copy and rail pairs, worst 1.746% and
+       2.183% (VSS, ``u_probe2``). The current reaches each partition pin
+       only where the top's V6 vias land on it, and the copies' hot spots
+       lie under the top's worst pins. Both rails and the top's own clock
+       cells meet their limits.
+   * - Partition drop share
+     - The project's analysis reads 0.72% to 0.76% inside the partition,
+       above its 0.5% share, where sign-off reads 0.175%. The difference is
+       the power (65.1 against 50.7 mW), not the feed (see *Drop of the
+       partition against the sign-off, and the coupled solve (T20)*).
+   * - Flow-table idle cycles
+     - In the 7,000-cycle virus window the flow-table macros are idle in 508
+       cycles (0.927 accesses a cycle each), against the requirement of
+       both busy in every cycle. Inserts leave gaps in the result stream.
+       The drop figures above carry this activity.
+   * - Crosstalk
+     - Not analysed at either level, and the specification sets no limit
+       for it. The repair step that buffers nets into
+       and over the partitions against crosstalk was turned off, because it
+       overflowed global routing (run T8).
+   * - Typical corner
+     - Timed only by sign-off's slack figures and by the hand-off check.
+       Flat timing of both levels ran at the slow and fast corners alone.
+   * - Drop analysis
+     - Static only, from ideal bumps at 0.7 V with no package. Dynamic drop
+       and decoupling were not analysed, and the coupled solve uses the
+       project's power, which is the higher estimate.
+   * - Scan
+     - Shift was simulated without cell delays. The capture cycle and the
+       change of ``scan_en`` between shift and capture were not timed, and
+       no test patterns were generated.
+   * - Hand-off set
+     - The pulse-width and minimum-period items of the sign-off report, and
+       recovery and removal apart from the worst slack, are not compared.
+       The views, abstracts and streams are checked for outside paths
+       only, and the set was read in the sign-off timer alone.
+   * - Flat timing
+     - Uses the stages' own extraction rather than the sign-off one.

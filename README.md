@@ -136,4 +136,6 @@ that sources the sign-off helper and on one with a clock arrival moved by
   analysis
 - [doc/design_review.rst](doc/design_review.rst): faults found in the plan and
   the tests that cover them
+- [doc/integration.rst](doc/integration.rst): what a chip integrator needs,
+  from hand-off views and pins to clocks, port budgets, power, scan and BIST
 - [runs/](runs/runs.rst): run records
