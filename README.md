@@ -10,13 +10,20 @@ partition (`apus_probe`) under a top level (`apus_edm`), with 18 SRAM macros.
 
 ![Routed top level](doc/images/apus_edm.png)
 
-Both levels are signed off: `signoff run` gives SIGNOFF PASS for the
-partition (27 checks) and for the top (29 checks), and the project's own
-checks meet every target but the top's utilization. The figures come from the
-layouts built at commit 32d5c9c (runs P14 and T20) with the bump sources of
-commit a4dce10. Both levels were signed off again at commit 5032d32 with the
-final testbench, and the figures are recorded in [runs/](runs/runs.rst) and
-`runs/signoff.csv`.
+The partition is signed off and the top is signed off in every check but
+one: `signoff run` gives SIGNOFF PASS for `apus_probe` (28 checks) and
+SIGNOFF OPEN for `apus_edm` (28 checks pass, and the locked die-area goal of
+at most 84,000 um2 is open at 90,960 um2). The figures come from the layouts
+of runs P14 and T20, rebuilt unchanged from the committed scripts, signed off
+at commits dad29a8 (partition) and 1908427 (top). They are recorded in
+[runs/](runs/runs.rst), in the record "Sign-off of runs P14 and T20 with the
+closing testbench" and in `runs/signoff.csv`.
+
+Open targets: the top's outline (47.7% starting utilization against 52%),
+the drop at the partitions' clock cells in the project's coupled solve, both
+flow-table macros busy in every cycle of the virus window, and the
+displacement starvation mutant in the sign-off's simulator. Each has its
+figure and cause below.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -24,8 +31,8 @@ final testbench, and the figures are recorded in [runs/](runs/runs.rst) and
 | Throughput | 4 lookups a cycle | 4.000 (testbench workload run) | met |
 | Latency | at most 26 cycles | 22 cycles (testbench workload run) | met |
 | Size | about 118,000 placed cells | 104,251 synthesized, 131,936 placed (run T7) | estimate; planned sizes corrected in the plan |
-| Top outline | 1.4:1 at 52% | 254.448 x 357.480 um (90,960 um2), 1.405:1, 49.5% (run T20) | open: the north band, the spine and the channel hold few cells |
-| Partition outline | 53% | 107.136 x 162.540 um, 54.5% (run P14) | met |
+| Top outline | 1.4:1 at 52% starting utilization, at most 84,000 um2 | 254.448 x 357.480 um (90,960 um2), 1.405:1, 47.7% starting, 49.5% placed (run T20); the 52% outline of 244.080 x 341.820 um (83,431 um2) did not route in three arrangements (runs A1 to A7) | open: about 2,100 nets cross the spine head's edges against 2,100 to 2,300 tracks at 52% |
+| Partition outline | 53% starting utilization, at most 17,420 um2 | 107.136 x 162.540 um (17,414 um2), 52.9% starting, 54.5% placed (run P14) | met |
 | Channels | at most 12 um | 11.988 um | met |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | as specified, checked by sign-off routing | met |
 | SLVT | at most 25% of instances | 15.1% in the partition and 4.5% in the top's own cells, checked by the floorplan check after scan stitch (runs P14, T20) | met |
@@ -34,22 +41,27 @@ final testbench, and the figures are recorded in [runs/](runs/runs.rst) and
 | Clock skew | 100 ps across the hierarchy | 62.7 ps slow, 43.0 ps fast (flat timing, run T20) | met |
 | Scan | 4 chains a partition, 16 at the top | every chain shifts a pattern through the final netlists (`make scan-sim`, run T20) | met |
 | Memory BIST | all 18 macros, from the register port | passes, and names a stuck bit in every macro, in the testbench on the RTL and in sign-off's gate simulation of the final netlists (bist and bist_fault runs) | met |
-| Virus activity | displacing inserts, and both flow-table macros busy in every cycle of the virus window | 7,000-cycle window: 41 inserts displaced 122 entries; each partition 0.926 lookups a cycle; flow-table macros 0.927 and 0.927 accesses a cycle, idle in 508 cycles (`make bench`, workload run) | open: inserts leave gaps in the result stream (see the drop analysis in the layout document) |
-| Insert time | each step of a displacing insert within 7 cycles under full lookup traffic, an insert within 119 | longest step 7 cycles in the table runs; every run checks every step (`make bench`) | met |
-| Table clear | ex_ready back within 280 cycles of the last earlier result | 270 cycles idle, 272 with traffic (`make bench`) | met |
-| Function | testbench, coverage, mutants | 12 runs pass; 99.4% lines and 99.1% branches at the top, 98.8% and 98.1% in the partition; mutants 28 of 30 at the top (19 of 20 control) and 28 of 30 in the partition (20 of 20 control), the partition's at the verification record's [run](runs/verification.rst); the survivors are listed below | met |
+| Virus activity | displacing inserts, and both flow-table macros busy in every cycle of the virus window | 7,000-cycle window: 26 inserts displaced 93 entries; 0.929 lookups a cycle on each partition; flow-table macros 0.930 and 0.930 accesses a cycle, each idle in 493 cycles (sign-off bench, workload run) | open: each insert leaves a gap in the result stream (see the drop analysis in the layout document); `make virus-requirements` fails on it |
+| Insert time | each step of a displacing insert within 7 cycles under full lookup traffic, an insert within 119 | longest step 7 cycles; every run checks every step (sign-off bench) | met |
+| Table clear | `ex_ready` back within 280 cycles of the last earlier result | 270 cycles idle, 272 with traffic (sign-off bench) | met |
+| Function | testbench, coverage, mutants | 12 runs pass; 99.4% lines and 99.1% branches at the top, 98.8% and 98.1% in the partition; mutants 28 of 30 at the top (19 of 20 control) and 29 of 30 in the partition (20 of 20 control); the survivors are listed below | met, with control mutant 91 open |
 
 Sign-off at each level (`signoff run signoff/NAME.toml`):
 
 | Level | Verdict | Open |
 |---|---|---|
-| `apus_probe` | SIGNOFF PASS (27 checks) | none |
-| `apus_edm` | SIGNOFF PASS (29 checks) | none |
+| `apus_probe` | SIGNOFF PASS (28 checks) | none |
+| `apus_edm` | SIGNOFF OPEN (28 checks pass) | the die-area goal: 90,960 um2 against at most 84,000 (listed in `signoff/pending`) |
 
-Also open, and not judged by the sign-off command: the top's 49.5%
-utilization against 52%, because the spine must hold the two stacked
-flow-table macros and the north band and the channel hold few cells. The
-project's own drop analysis reads 0.72% to 0.76% inside the partition at
+The top's outline at 52% was derived, and laid out in three arrangements
+to global route: the flow-table macros in the middle of the spine, at its
+south end, and with a strap-free pin block and the band closed to cells. None
+routed. At 52% the spine head is 29.8 um wide between the partitions, and the
+894 north pins and the logic of the band must all cross its edges, where the
+router finds about as many tracks as nets. The top keeps its first-pass
+outline (see the run record "Top outline at 52% starting utilization").
+
+The project's own drop analysis reads 0.72% to 0.76% inside the partition at
 virus power, above the 0.5% share that sign-off judges at 0.175%. Both hold
 the partition's supply pins at the ideal rail, and the gap is the power: the
 project's run propagates register activity through the logic (65 mW against
@@ -68,14 +80,16 @@ never match each other (it caught a stuck fingerprint bit).
 
 | Level | Mutant | Why there is no test |
 |---|---|---|
-| top | `cooc.sv`, age sum, bit 1 inverted | equivalent: the inverted bit feeds only the compare with 15, which for a 5-bit sum depends on bit 4 alone; the stored age comes from another adder |
-| top | `ex_ingress.sv`, `!skid_valid_q` in `idle` stuck at 0 | equivalent in functional mode: the skid buffer is only ever valid while the lane register is |
-| top | `displace.sv`, starvation condition inverted (control) | the specification now bounds each insert step to 7 cycles and every run checks it at the bank pins; the simulator kills the mutant in the workload and table runs, but in sign-off's Verilator runs the lookups seldom deny an engine step (longest step 1 to 3 cycles), so it still survives there |
-| partition | `displace.sv`, constant of `kicks != MAX_KICKS` in the spare read of the next bucket | changes only a read that no output uses; run T20 set it aside by rule, and it has counted as a survivor since the memory model carries the access monitor (not followed up) |
-| partition | `sram_256x128.sv`, test write enable stuck at 1 | equivalent: the March reads then also write, but the macro returns the old word and each such word is written again or already holds the value, so contents and fault detection are unchanged |
+| top | `cooc.sv`, age sum, bit 1 inverted | equivalent, proven by the equivalence checker in both directions from any start state (`make mutant-proofs`): the inverted bit feeds only the compare with 15, which for a 5-bit sum depends on bit 4 alone |
+| top | `ex_ingress.sv`, `skid_valid_q` stuck at 0 in `idle` | equivalent in functional mode, proven by the equivalence checker in both directions from one reset cycle with no input held (`make mutant-proofs`); from any start state it gives no verdict, because only a scan shift can make the skid buffer valid while the lane register is empty |
+| top | `displace.sv`, starvation condition inverted (control) | open: the specification now bounds each insert step to 7 cycles and every run checks it, and the team's simulator catches the mutant, but in the sign-off's simulator the lookups seldom deny an engine step, so it survives there; the insert-under-traffic test does not yet aim its lookups at the engine's banks |
+| partition | `sram_256x128.sv`, test write enable stuck at 1 | refuted at the macro's pins by the equivalence checker (a March read drives `we_in` to 1); the argument that the macro returns the old word and the next write restores it is unproven, since a proof needs the macro's behaviour and the March controller |
 
-These arguments come from reading the mutated design and from runs with each
-mutant on. None of them is proven by a tool.
+The partition's mutant 22, a spare read of `displace.sv` that no output
+uses, is set aside by the sign-off command's own proof, which runs close to
+its time limit, so it has also counted as a survivor in one run. The
+specification says nothing about spare reads, so no test is written for it
+(see the verification record).
 
 The RTL is frozen, with the outlines above (see the RTL freeze section of the
 plan). A later RTL change needs a reason from a report, a review finding or a
@@ -93,10 +107,12 @@ failing test.
 | `make xcheck` | Four-state simulation from unknown macro contents; also shows that it fails without a reset |
 | `make model` | The Murphi models of the table ordering rules (needs the `rumur` package) |
 | `make synth` | Synthesis of both levels |
-| `make layout` | Both levels from floorplan to GDS, views, pictures, flat timing and the floorplan check, in about 4 minutes |
-| `make signoff` | `make layout`, then the sign-off command on the partition and the top, and the project's own checks below, in about 40 minutes |
+| `make layout` | Both levels from floorplan to GDS, views, pictures and flat timing, in about 4 minutes |
+| `make signoff` | `make layout`, then the sign-off command on the partition and the top, and every project check below (each runs, and the misses are reported at the end), in about 90 minutes |
 | `make scan-sim` | Scan shift through every chain of the final netlists of both levels; also shows that a broken chain fails |
-| `make ir-maps` | Static drop of both routed levels at virus activity, IR maps and the clock-cell stack-up; also shows that a top fed from a quarter of its bumps fails |
+| `make ir-maps` | Static drop at virus activity: the partition against the sign-off, and the top and its four partitions solved as one network at 1x and 1.25 times, with IR maps and the worst clock cells; also shows that a top fed from a quarter of its bumps fails; fails today on the clock cells |
+| `make floorplan-check` | Starting utilization (52% top, 53% partition), placed utilization, keep-outs, pin sides, macro orientation, Vt mix and chains of both placed levels; fails today on the top's outline |
+| `make mutant-proofs` | Equivalence proofs of the surviving mutants against the original units, with control cases that must be refuted |
 | `make flat-timing` | Flat timing of both routed levels in every mode at the slow and fast corners, with skew across the hierarchy |
 | `make kick-loop` | Hold buffers on the partition's kick loop |
 | `make handoff` | The hand-off set of both levels in `build/handoff`: GDS, abstract, netlist, and for each corner the timing views, the sign-off parasitics and generated constraints of each mode; runs `make handoff-check` |
@@ -106,7 +122,7 @@ failing test.
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off, and the tools listed in [tools/README.rst](tools/README.rst)
 with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and ngspice
-for the drop stack-up. Build outputs go to `build/`. The sign-off constraints source
+for the coupled drop solve. Build outputs go to `build/`. The sign-off constraints source
 the sign-off command's `sdc.tcl` for the mean clock arrival that the port
 budgets count from. The hand-off constraints are generated from them with
 those arrivals as numbers, so they are self-contained: `build/handoff/LEVEL/`
@@ -120,9 +136,13 @@ The project's own checks each were seen to fail on a bad input: the
 four-state check without a reset, the floorplan check on an unswapped
 database, on a top without its lockup latch and with its SLVT limit lowered to
 10%, flat timing on a wrong extraction, the Murphi models on broken copies,
-the scan shift run on netlists with a tied or swapped scan input (in every
-`make scan-sim`), the drop stack-up on a top fed from a quarter of its
-bumps (in every `make ir-maps`), and the hand-off check on a constraint file
+the floorplan check on the top's first-pass outline (47.7% starting
+utilization), the scan shift run on netlists with a tied or swapped scan
+input (in every `make scan-sim`), the coupled drop solve on a top fed from a
+quarter of its bumps (in every `make ir-maps`), the credit assertion on a
+partition result sent without a credit (in every `make credit-check`), the
+mutant proofs on control mutants that must be refuted (in every
+`make mutant-proofs`), and the hand-off check on a constraint file
 that sources the sign-off helper and on one with a clock arrival moved by
 5 ps (in every `make handoff-check`).
 
