@@ -11,8 +11,9 @@ chip. The behaviour at the ports is defined in the interface specification
 (*Apus-EDM interface*), and the figures below come from the final layouts,
 partition run P14 and top run T20, unless a row names another run.
 
-Both levels are signed off on these layouts: SIGNOFF PASS with 27 checks for
-the partition and 29 checks for the top. The items that are still open, and
+The sign-off command gives SIGNOFF PASS for the partition (28 checks) and
+SIGNOFF OPEN for the top, whose 28 checks pass while its die-area goal of at
+most 84,000 um2 stays open at 90,960 um2. The items that are still open, and
 what was not checked, are listed at the end.
 
 Hand-off views
