@@ -270,3 +270,7 @@ recorded in :doc:`ir_coupled`.
 
 The hand-off set built from runs P14 and T20, and its check against sign-off,
 are recorded in :doc:`handoff`.
+
+The closing sign-off of both levels on the rebuilt P14 and T20 layouts, and
+the report lines of each check, are recorded in :doc:`signoff_final`. The
+top's outline at 52% (runs A1 to A7) is recorded in :doc:`outline_top`.
