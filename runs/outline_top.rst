@@ -122,6 +122,21 @@ other way down, since M7 over the partitions can be reached only from the
 band and the 4 um channel. Each micron of spine costs about 0.4 points of
 utilization, so the head cannot widen at 52%.
 
+The early drop analysis of the flow's report stage (estimated currents, the
+bump feed points of each outline) was run on the placed A7 top as well. The
+52% die keeps its bump pitch, but the band under the strap-free pin block has
+no M5 or M7 strap, so its cells draw along their rails from the straps on
+either side, and the skid buffer's clock gate of ``ex_ingress`` stands there:
+
+.. code-block:: text
+
+   A7   ir drop VDD 42.90 mV, 6.810%, at 533 clock cells 42.91 mV   (u_ingress.u_skid_gate.u_icg, 109.89, 329.67 um)
+   T20  ir drop VDD 4.45 mV, 0.706%, at 449 clock cells 4.45 mV
+
+So the strap-free pin block that R15 asks for also needs its own supply
+under the pins (for example M3 or M6 straps between the pin tracks) before
+it can carry logic. That was not tried.
+
 Not tried: placing the ingress registers in the band under a wider pin
 block and taking their outputs down M7 over the north partitions to a
 dispatch at the channel, or splitting ``dispatch`` by partition pair. Both
