@@ -173,7 +173,8 @@ that covers the case. A run that does not yet pass is marked as a miss.
      - the pin stage stops when the slots are too few (runs A1 to A7: 648
        strap-free slots for 636 pins west of ``clk``, then 837 with the
        band free of straps); global route of the 52% outline still
-       overflowed in the band beside the block (runs A3 to A5), a miss
+       overflowed in the band beside the block (runs A3 to A5), and the early drop of run A7
+       read 6.8% at a clock gate in the strap-free band, a miss
    * - R16
      - The channel and the band cannot both keep their first-pass depths at
        52%.
