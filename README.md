@@ -36,8 +36,8 @@ figure and cause below.
 | Channels | at most 12 um | 11.988 um | met |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | as specified, checked by sign-off routing | met |
 | SLVT | at most 25% of instances | 15.1% in the partition and 4.5% in the top's own cells, checked by the floorplan check after scan stitch (runs P14, T20) | met |
-| Static drop per rail | 3% at 1.25 times virus power (0.5% partition, 1.9% top at 1x) | sign-off at 1x: partition 0.175%, top 1.65%; `make ir-maps`, top and partitions solved together: 1.91% at 1x and 2.39% at 1.25 times (VSS, run T20); the project's partition figure of 0.76% alone is above the 0.5% share | met at 3%; partition share over by the project's power |
-| Drop at clock cells | 2% at 1.25 times virus power | `make ir-maps`, top and partitions solved together: 1.74% at 1x and 2.18% at 1.25 times (VSS, a clock buffer of `u_probe2`, run T20); the nearest-pin stack-up read 1.21% and 1.52% | missed in six of eight copy and rail pairs |
+| Static drop per rail | 3% at 1.25 times virus power (0.5% partition, 1.9% top at 1x) | sign-off at 1x: partition 0.175%, top 1.65%; `make ir-maps`, top and partitions solved together at the project's virus power: 1.90% at 1x and 2.37% at 1.25 times (VSS, runs P14 and T20 with the closing testbench); the project's partition figure of 0.76% alone is above the 0.5% share | met at 3%; partition share over at the project's power |
+| Drop at clock cells | 2% at 1.25 times virus power (1.6% at 1x) | `make ir-maps`, top and partitions solved together: 1.73% at 1x and 2.16% at 1.25 times (VSS, a clock buffer of `u_probe2`, runs P14 and T20 with the closing testbench); 6 of 8 copy and rail pairs over 1.6% at 1x and 2% at 1.25 times; the top's own clock cells 1.43%; the old nearest-pin stack-up read 1.21% | open: the partitions' clock cells, at the project's propagated power (65 mW a partition against sign-off's 50.8 mW) |
 | Clock skew | 100 ps across the hierarchy | 62.7 ps slow, 43.0 ps fast (flat timing, run T20) | met |
 | Scan | 4 chains a partition, 16 at the top | every chain shifts a pattern through the final netlists (`make scan-sim`, run T20) | met |
 | Memory BIST | all 18 macros, from the register port | passes, and names a stuck bit in every macro, in the testbench on the RTL and in sign-off's gate simulation of the final netlists (bist and bist_fault runs) | met |
