@@ -175,3 +175,21 @@ The quarter-fed top reached 15.44% on the VDD rail at 1x and met 2 of the
    FAIL VDD top clock cells, coupled, 1.0x: 80.35 mV, 11.479% (limit 1.6%)
    ir: the quarter-fed top missed these limits, as it must
 
+
+Rerun with the closing testbench
+--------------------------------
+
+The testbench's sampling fix moved the virus window's traffic slightly, and
+``make ir-maps`` was run again on the same P14 and T20 layouts after the
+closing sign-off. The coupled solve then read:
+
+.. code-block:: text
+
+   PASS VSS rail, both levels, coupled, 1.0x: 13.27 mV, 1.896% (limit 2.4%)
+   PASS VSS rail, both levels, coupled, 1.25x: 16.59 mV, 2.370% (limit 3.0%)
+   FAIL VSS u_probe2 clock cells, coupled, 1.0x: 12.11 mV, 1.730% (limit 1.6%)
+   FAIL VSS u_probe2 clock cells, coupled, 1.25x: 15.14 mV, 2.162% (limit 2.0%)
+   FAIL: 16 of 26 limits met
+
+The README and the generated table of the worst clock cells give these
+figures. The miss at the partitions' clock cells stands as before.
