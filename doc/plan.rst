@@ -515,6 +515,9 @@ The RTL is frozen at the commit that keeps ``ex_valid`` out of the skid
 buffer's clock gate, the last change that a report called for (flat timing
 of run T19). From here on, an RTL change needs a reason from a report, a
 review finding or a failing test, and is named in its commit.
+One change has followed: the reorder window's full-queue assertion was
+restored behind a simulation-only flag that the first reset sets, and the
+synthesized netlist stayed byte-identical.
 
 The partition outline is fixed with it. The top's outline at 52% is derived
 in the Floorplan section above, and the laid-out top keeps the first-pass
