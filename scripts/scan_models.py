@@ -6,6 +6,7 @@ import re
 import sys
 from pathlib import Path
 
+CLOCK_GATE = re.compile(r"^ICGx\d+(p\d+)?(DC)?_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAPx\d+)_ASAP7_75t_(R|L|SL)$")
 CELL = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(", re.M)
@@ -45,6 +46,7 @@ def main():
     parser.add_argument("--models", required=True, help="folder of the kit's RVT cell models")
     parser.add_argument("--out", required=True)
     parser.add_argument("--extern", action="append", default=[], help="a module that another source gives")
+    parser.add_argument("--clock-gate", help="model that every clock gate cell is mapped onto")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
 
@@ -58,8 +60,8 @@ def main():
     for netlist in args.netlists:
         defined.update(re.findall(r"^module\s+(\w+)", Path(netlist).read_text(), re.M))
 
-    # Write an empty module for each physical cell and a wrapper for each other Vt
-    lines = ["// Generated cell wrappers", ""]
+    # Write an empty module for each physical cell and a wrapper for each other Vt and clock gate
+    lines = ["// Cell wrappers written by scripts/scan_models.py", ""]
     wrappers = 0
     empties = 0
     unknown = []
@@ -71,6 +73,20 @@ def main():
             empties += 1
             continue
         match = CELL.match(cell)
+        # Run every clock gate as one model, whose ports all the kit's clock gates share
+        if args.clock_gate and CLOCK_GATE.match(cell):
+            if cell == args.clock_gate:
+                continue
+            ports = modules.get(f"{match.group(1)}_ASAP7_75t_R")
+            if ports is None:
+                unknown.append(cell)
+                continue
+            lines.append(f"module {cell} ({', '.join(port for port, _ in ports)});")
+            lines += [f"  {kind} {port};" for port, kind in ports]
+            connections = ", ".join(f".{port}({port})" for port, _ in ports)
+            lines += [f"  {args.clock_gate} base ({connections});", "endmodule", ""]
+            wrappers += 1
+            continue
         if not match:
             unknown.append(cell)
             continue
