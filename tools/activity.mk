@@ -25,3 +25,52 @@ $(ACTIVITY_DIR)/rates.tsv: $(ACTIVITY_FILES) design.json scripts/vcd_activity.py
 # Judge the virus window of the workload run against the requirements
 virus-requirements: $(ACTIVITY_DIR)/rates.tsv
 	python3 scripts/virus_requirements.py $(ACTIVITY_DIR)/workload.log
+
+GATE_DIR := $(ACTIVITY_DIR)/gate
+GATE_RATES := $(GATE_DIR)/nets.tsv
+GATE_DUMP := $(GATE_DIR)/virus.vcd
+GATE_CELL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
+GATE_KIT_MODELS = $(wildcard $(GATE_CELL_DIR)/asap7sc7p5t_*_RVT_*.v)
+GATE_NETLISTS = $(PROBE_DIR)/apus_probe.v $(TOP_DIR)/apus_edm.v
+GATE_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+GATE_MODELS := tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv
+GATE_TIMEOUT ?= 3600
+
+.PHONY: virus-activity-gate
+
+virus-activity-gate: $(GATE_RATES)
+
+# Run the workload on the final netlists of both levels, with a dump of the virus window alone
+# The kit's models come in as a library, so that the wrappers of cells.v take the place of its
+# clock gates and every clock gate runs as the bench's model.
+$(GATE_DUMP): $(GATE_NETLISTS) $(GATE_MODELS) $(GATE_BENCH) tests/activity/virus_dump.sv design.json \
+    scripts/scan_models.py
+	@mkdir -p $(GATE_DIR)
+	@test -n "$(GATE_KIT_MODELS)" || { echo "virus activity: no cell models in $(GATE_CELL_DIR)"; exit 1; }
+	python3 scripts/scan_models.py --models $(GATE_CELL_DIR) --extern fakeram_256x128 \
+	  --clock-gate ICGx1_ASAP7_75t_R --out $(GATE_DIR)/cells.v $(GATE_NETLISTS)
+	@echo "== virus activity: workload run on the final netlists"
+	@rm -f $@ $@.part
+	TIMEFORMAT="== virus activity: netlist run took %R s"; time { timeout $(GATE_TIMEOUT) poppy sim \
+	  --top apus_edm_tb --top virus_dump --seed 1 --threads 4 --build-threads 4 -nospecify \
+	  $(addprefix -v ,$(GATE_KIT_MODELS)) $(GATE_DIR)/cells.v $(GATE_MODELS) $(GATE_NETLISTS) $(GATE_BENCH) \
+	  tests/activity/virus_dump.sv +test=workload +virus_dump=$@.part \
+	  > $(GATE_DIR)/workload.log 2>&1 || { tail -5 $(GATE_DIR)/workload.log; exit 1; }; }
+	@grep -q "^BENCH PASS" $(GATE_DIR)/workload.log || { echo "the workload run on the netlists did not pass"; exit 1; }
+	@grep "^FIGURE virus\|^virus_dump" $(GATE_DIR)/workload.log
+	@mv $@.part $@
+
+# Keep each net's toggles and duty over the window, and refuse a window that the dump does not cover
+$(GATE_RATES): $(GATE_DUMP) scripts/vcd_activity.py
+	@echo "== virus activity: toggles and duty of every net in the window"
+	TIMEFORMAT="== virus activity: net activity took %R s"; time \
+	  $(IR_PYTHON) scripts/vcd_activity.py nets $(GATE_DUMP) $(GATE_DIR)/workload.log --out $@.part
+	@echo "== virus activity: a window that the dump does not cover must be refused"
+	@sed 's/^FIGURE virus_start_ns .*/FIGURE virus_start_ns 100.0/' $(GATE_DIR)/workload.log > $(GATE_DIR)/shifted.log
+	@status=0; $(IR_PYTHON) scripts/vcd_activity.py nets $(GATE_DUMP) $(GATE_DIR)/shifted.log \
+	  --out $(GATE_DIR)/shifted.tsv > $(GATE_DIR)/shifted.out 2>&1 || status=$$?; \
+	[ $$status -ne 0 ] || { echo "virus activity: a dump of another window was taken"; exit 1; }; \
+	grep "not at the virus window" $(GATE_DIR)/shifted.out \
+	  || { tail -3 $(GATE_DIR)/shifted.out; echo "virus activity: the shifted window failed for another reason"; exit 1; }; \
+	echo "virus activity: the shifted window was refused, as it must"
+	@mv $@.part $@
