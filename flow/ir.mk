@@ -1,7 +1,20 @@
 # Static drop of both routed levels at virus activity
 
+# Activity of the analysis: registers (the RTL run's register bits, which the timer propagates) or gate
+# (every net of the netlist run)
+IR_ACTIVITY ?= registers
+ifeq ($(IR_ACTIVITY),registers)
 IR_DIR := build/ir
-IR_RATES := $(IR_DIR)/activity/rates.tsv
+IR_CLOCK_TABLE := doc/ir_clock_cells.rst
+else ifeq ($(IR_ACTIVITY),gate)
+IR_DIR := build/ir_gate
+IR_CLOCK_TABLE := doc/ir_clock_cells_gate.rst
+IR_TABLE_OPTIONS := --title "Worst clock cells of the coupled drop solve with the netlist run's activity" \
+  --activity ", with the simulated activity of every pin of the final netlists"
+else
+$(error IR_ACTIVITY must be registers or gate, not $(IR_ACTIVITY))
+endif
+IR_RATES := $(ACTIVITY_DIR)/rates.tsv
 # The sign-off solves the drop at the typical corner, whose Liberty supply is 0.7 V.
 IR_SUPPLY := 0.7
 IR_COPIES := u_probe0 u_probe1 u_probe2 u_probe3
@@ -15,6 +28,7 @@ IR_MEMORY_KB := 16000000
 IR_RUN ?= T20
 IR_RECONCILE_COPY := u_probe0
 SIGNOFF_PROBE := build/signoff/apus_probe
+SIGNOFF_TOP := build/signoff/apus_edm
 IR_INPUTS = $(PROBE_DIR)/apus_probe.odb $(PROBE_DIR)/apus_probe.spef $(TOP_DIR)/apus_edm.odb $(TOP_DIR)/apus_edm.spef \
   $(TOP_DIR)/bumps_VDD.csv $(TOP_DIR)/bumps_VSS.csv $(PROBE_VIEW_DIR)/apus_probe_typical.lib
 
@@ -96,6 +110,7 @@ endef
 .PHONY: ir-maps
 
 # Activity of every partition copy and of the top, on the final netlists
+ifeq ($(IR_ACTIVITY),registers)
 $(IR_DIR)/apus_probe/activity_%.tcl: $(IR_RATES) $(PROBE_DIR)/apus_probe.v scripts/vcd_activity.py
 	@mkdir -p $(dir $@)
 	$(IR_PYTHON) scripts/vcd_activity.py annotate $(IR_RATES) $(PROBE_DIR)/apus_probe.v --module apus_probe \
@@ -105,6 +120,16 @@ $(IR_DIR)/apus_edm/activity.tcl: $(IR_RATES) $(TOP_DIR)/apus_edm.v $(PROBE_VIEW_
 	@mkdir -p $(dir $@)
 	$(IR_PYTHON) scripts/vcd_activity.py annotate $(IR_RATES) $(TOP_DIR)/apus_edm.v --module apus_edm \
 	  --liberty $(KIT_LIB_DIR)/fakeram_256x128.lib --liberty $(PROBE_VIEW_DIR)/apus_probe_typical.lib --out $@
+else
+$(IR_DIR)/apus_probe/activity_%.tcl: $(GATE_RATES) $(PROBE_DIR)/apus_probe.v scripts/vcd_activity.py
+	@mkdir -p $(dir $@)
+	$(IR_PYTHON) scripts/vcd_activity.py pins $(GATE_RATES) $(PROBE_DIR)/apus_probe.v --module apus_probe \
+	  --prefix $* --out $@
+$(IR_DIR)/apus_edm/activity.tcl: $(GATE_RATES) $(TOP_DIR)/apus_edm.v scripts/vcd_activity.py
+	@mkdir -p $(dir $@)
+	$(IR_PYTHON) scripts/vcd_activity.py pins $(GATE_RATES) $(TOP_DIR)/apus_edm.v --module apus_edm --out $@
+ir-maps: $(IR_RATES)
+endif
 
 # Partition runs of the project's and the sign-off's power, each with both feeds, against the sign-off's solve
 IR_RECONCILE := $(IR_DIR)/reconcile
@@ -127,6 +152,33 @@ define ir_reconcile
 	  --signoff-pins $(IR_RECONCILE)/signoff_pins --supply $(IR_SUPPLY) --out $(IR_RECONCILE)/reconcile.txt
 endef
 
+# Runs that must fail on the netlist run's activity: the RTL run's register bits name no net of the
+# netlist, and the analysis refuses an activity that leaves half of the partition's pins to the timer
+IR_BAD_ACTIVITY := $(IR_DIR)/bad_activity
+define ir_gate_checks
+	@echo "== ir: the RTL run's register activity must not annotate the netlist's pins"
+	@rm -rf $(IR_BAD_ACTIVITY); mkdir -p $(IR_BAD_ACTIVITY)/run
+	@status=0; $(IR_PYTHON) scripts/vcd_activity.py pins $(IR_RATES) $(PROBE_DIR)/apus_probe.v --module apus_probe \
+	  --prefix $(IR_RECONCILE_COPY) --out $(IR_BAD_ACTIVITY)/registers.tcl > $(IR_BAD_ACTIVITY)/registers.log 2>&1 \
+	  || status=$$?; \
+	[ $$status -ne 0 ] || { echo "ir: the register activity annotated the netlist"; exit 1; }; \
+	grep "have no activity" $(IR_BAD_ACTIVITY)/registers.log \
+	  || { tail -3 $(IR_BAD_ACTIVITY)/registers.log; echo "ir: the register activity failed for another reason"; exit 1; }; \
+	echo "ir: the register activity was refused, as it must"
+	@echo "== ir: the analysis must refuse an activity of half of the partition's pins"
+	@good=$(IR_DIR)/apus_probe/activity_$(IR_RECONCILE_COPY).tcl; \
+	lines=$$(grep -c "^set_power_activity -pins" $$good); \
+	{ grep "^set_power_activity -pins" $$good | sed -n "1,$$(( lines / 2 ))p"; grep -v "^set_power_activity -pins" $$good; } \
+	  > $(IR_BAD_ACTIVITY)/activity_$(IR_RECONCILE_COPY).tcl
+	@status=0; $(ir_probe_env) ACTIVITY_DIR=$(IR_BAD_ACTIVITY) COPIES=$(IR_RECONCILE_COPY) DECKS=0 \
+	  OUT_DIR=$(IR_BAD_ACTIVITY)/run $(PNR) scripts/ir_analysis.tcl > $(IR_BAD_ACTIVITY)/run/analysis.log 2>&1 \
+	  || status=$$?; \
+	[ $$status -ne 0 ] || { echo "ir: the analysis took the half activity"; exit 1; }; \
+	grep -m 1 "fewer than 95%" $(IR_BAD_ACTIVITY)/run/analysis.log \
+	  || { tail -3 $(IR_BAD_ACTIVITY)/run/analysis.log; echo "ir: the half activity failed for another reason"; exit 1; }; \
+	echo "ir: the half activity was refused, as it must"
+endef
+
 # Draw the coupled maps of one run: $(1) top run folder, $(2) scale label
 define ir_coupled_maps
 	for net in VDD VSS; do \
@@ -142,9 +194,10 @@ comma := ,
 # fed from the west quarter of its bumps
 ir-maps: $(IR_INPUTS) $(foreach copy,$(IR_COPIES),$(IR_DIR)/apus_probe/activity_$(copy).tcl) \
     $(IR_DIR)/apus_edm/activity.tcl scripts/ir_analysis.tcl scripts/ir_map.py scripts/ir_summary.py \
-    scripts/ir_stackup.py scripts/ir_coupled.py scripts/ir_reconcile.py
+    scripts/ir_stackup.py scripts/ir_coupled.py scripts/ir_reconcile.py scripts/ir_power.py
 	@mkdir -p $(IR_DIR)
 	@stat -c '%n %Y %s' $(IR_INPUTS) > $(IR_DIR)/inputs.txt
+	$(if $(filter gate,$(IR_ACTIVITY)),$(ir_gate_checks))
 	$(call ir_run,$(IR_DIR)/apus_probe,$(ir_probe_env))
 	$(call ir_run,$(IR_DIR)/apus_probe/scaled,$(ir_probe_env) POWER_SCALE=1.25)
 	$(call ir_run,$(IR_DIR)/apus_edm,$(ir_top_env))
@@ -155,8 +208,19 @@ ir-maps: $(IR_INPUTS) $(foreach copy,$(IR_COPIES),$(IR_DIR)/apus_probe/activity_
 	$(call ir_couple,$(IR_DIR)/apus_edm/scaled,$(IR_DIR)/apus_probe/scaled,1.25)
 	$(IR_PYTHON) scripts/ir_coupled.py table --plain $(IR_DIR)/apus_edm/coupled/clock_cells.tsv \
 	  --scaled $(IR_DIR)/apus_edm/scaled/coupled/clock_cells.tsv --supply $(IR_SUPPLY) --run $(IR_RUN) \
-	  --out doc/ir_clock_cells.rst
+	  $(IR_TABLE_OPTIONS) --out $(IR_CLOCK_TABLE)
 	$(ir_reconcile)
+	$(IR_PYTHON) scripts/ir_power.py --probe $(IR_DIR)/apus_probe --top $(IR_DIR)/apus_edm --copies $(IR_COPIES) \
+	  --signoff-probe $(SIGNOFF_PROBE)/power/instances.tsv --signoff-top $(SIGNOFF_TOP)/power/instances.tsv \
+	  --label $(IR_ACTIVITY) --out $(IR_DIR)/power.txt
+	@echo "== ir: the power comparison must refuse the sign-off's tables of the wrong levels"
+	@status=0; $(IR_PYTHON) scripts/ir_power.py --probe $(IR_DIR)/apus_probe --top $(IR_DIR)/apus_edm --copies $(IR_COPIES) \
+	  --signoff-probe $(SIGNOFF_TOP)/power/instances.tsv --signoff-top $(SIGNOFF_PROBE)/power/instances.tsv \
+	  --label $(IR_ACTIVITY) --out $(IR_DIR)/power_swapped.txt > $(IR_DIR)/power_swapped.log 2>&1 || status=$$?; \
+	[ $$status -ne 0 ] || { echo "ir: the power comparison took the swapped tables"; exit 1; }; \
+	grep "name different instances" $(IR_DIR)/power_swapped.log \
+	  || { tail -3 $(IR_DIR)/power_swapped.log; echo "ir: the swapped tables failed for another reason"; exit 1; }; \
+	echo "ir: the swapped tables were refused, as it must"
 	@echo "== ir: the coupled report must fail on the 1.25x solution read against the 1x networks"
 	@rm -rf $(IR_DIR)/mixed_coupled; mkdir -p $(IR_DIR)/mixed_coupled
 	@status=0; $(IR_PYTHON) scripts/ir_coupled.py report --top $(IR_DIR)/apus_edm --probe $(IR_DIR)/apus_probe \

@@ -91,28 +91,74 @@ proc scale_cell_power {scale} {
 
 # Record how much of the activity came from the simulation
 proc note_activity {source} {
-  global activity_annotated activity_flops activity_missing activity_default activity_period_ps figures report
+  global activity_period_ps figures report
   set period [get_property [get_clocks clk] period]
   if {abs($period / $activity_period_ps - 1) > 0.01} {
     error "clk is simulated at $activity_period_ps ps but constrained at $period"
   }
   with_output_to_variable text {report_activity_annotation}
   puts $text
-  puts $figures "annotated $source $activity_annotated $activity_flops"
-  puts $report "activity of $source: $activity_annotated of $activity_flops flops from the simulation"
-  if {[llength $activity_missing] > 0} {
-    puts $report "  without it, at $activity_default a cycle and duty 0.5: [join $activity_missing {, }]"
-  }
   set sources {}
+  set counts {}
   foreach line [split $text "\n"] {
     if {[regexp {^\s*(\S+)\s+(\d+)\s*$} $line -> kind count]} {
       lappend sources "$kind $count"
+      dict set counts $kind $count
     }
   }
   if {[llength $sources] == 0} {
     error "report_activity_annotation printed no counts"
   }
+  if {[info exists ::activity_source] && $::activity_source eq "nets"} {
+    note_net_activity $source [expr {[dict exists $counts user] ? [dict get $counts user] : 0}]
+  } else {
+    global activity_annotated activity_flops activity_missing activity_default
+    puts $figures "annotated $source $activity_annotated $activity_flops"
+    puts $report "activity of $source: $activity_annotated of $activity_flops flops from the simulation"
+    if {[llength $activity_missing] > 0} {
+      puts $report "  without it, at $activity_default a cycle and duty 0.5: [join $activity_missing {, }]"
+    }
+  }
   puts $report "  pins by the source of their activity: [join $sources {, }]"
+}
+
+# Count the pins that carry the simulated activity of their net, against every signal pin of the level
+# The sign-off asks for 95% of the pins. A pin of a net that stays unknown through the window is
+# counted, since it is set to no toggles.
+proc note_net_activity {source user} {
+  global activity_pins activity_unknown_pins figures report
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        incr total
+      }
+    }
+  }
+  if {$total == 0} {
+    error "the level has no signal pins"
+  }
+  set share [expr {100.0 * $user / $total}]
+  puts $figures "annotated $source $user $total pins"
+  puts $report [format "activity of %s: %d of %d pins (%.2f%%) from the simulation, %d written, %d of them on nets that stay unknown" \
+    $source $user $total $share $activity_pins $activity_unknown_pins]
+  if {$share < 95.0} {
+    error [format "only %d of %d pins (%.2f%%) of %s carry simulated activity, fewer than 95%%" $user $total $share $source]
+  }
+}
+
+# Write every instance's power, for the comparison with the sign-off
+proc write_instance_power {path} {
+  set scene [sta::cmd_scene]
+  set out [open $path w]
+  puts $out "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    puts $out [join [list [string map {\\ {}} $name] [[$inst getMaster] getName] \
+      {*}[sta::instance_power [sta::find_instance $name] $scene]] \t]
+  }
+  close $out
 }
 
 # Write a source on every stretch of the net's top-layer pin shapes
@@ -271,6 +317,9 @@ if {$level eq "apus_probe"} {
       scale_cell_power $scale
     }
     report_power > $out_dir/power_$copy.txt
+    if {$scale == 1.0} {
+      write_instance_power $out_dir/instances_$copy.tsv
+    }
     foreach net {VDD VSS} {
       set csv $out_dir/ir_${net}_$copy.csv
       set result [solve $net [dict get $feed_options $net] $csv]
@@ -356,6 +405,9 @@ if {$level eq "apus_probe"} {
   note_activity top
   scale_cell_power $scale
   report_power > $out_dir/power.txt
+  if {$scale == 1.0} {
+    write_instance_power $out_dir/instances.tsv
+  }
   foreach net {VDD VSS} {
     set csv $out_dir/ir_$net.csv
     set result [solve $net [list -vsrc $out_dir/bumps_$net.csv] $csv]

@@ -105,7 +105,7 @@ def read_figures(path):
                 elif key in ("worst_v", "clock_v", "probe_v"):
                     figures[key][(words[1], words[2])] = float(words[3])
                 elif key == "annotated":
-                    figures[key][words[1]] = (int(words[2]), int(words[3]))
+                    figures[key][words[1]] = (int(words[2]), int(words[3]), words[4] if len(words) > 4 else "flops")
                 else:
                     fail(f"unparsed line in {path}: {line.strip()}")
             except (IndexError, ValueError):
@@ -178,8 +178,8 @@ def main():
     probe, top = runs[1.0]
     lines.append(f"power: top {1000 * top['power_w']['top']:.1f} mW in all, partitions "
                  + ", ".join(f"{copy} {1000 * probe['power_w'][copy]:.1f} mW" for copy in copies))
-    for source, (annotated, flops) in sorted({**probe["annotated"], **top["annotated"]}.items()):
-        lines.append(f"activity of {source}: {annotated} of {flops} flops from the simulation")
+    for source, (annotated, total, kind) in sorted({**probe["annotated"], **top["annotated"]}.items()):
+        lines.append(f"activity of {source}: {annotated} of {total} {kind} from the simulation")
 
     # Check that the solve is linear in the powers
     lines.append("")
