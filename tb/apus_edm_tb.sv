@@ -49,6 +49,7 @@ module apus_edm_tb;
   localparam int TRAFFIC_PAIRED = 3;
   localparam int TRAFFIC_VIRUS = 4;
   localparam int TRAFFIC_VICTIM = 5;
+  localparam int TRAFFIC_AIMED = 6;
 
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
 
@@ -239,6 +240,7 @@ module apus_edm_tb;
   bit trace_on = 1'b0;
   int trace_tag = 0;
   ident_s victim;
+  ident_s aimed [$];
   bit [15:0] flow_seq_next [512];
   bit [15:0] flow_seq_seen [512];
   bit flow_seq_known [512];
@@ -467,16 +469,32 @@ module apus_edm_tb;
     endfunction
 
     // Identifier whose two buckets both lie in rows 0 to 7, to crowd a small
-    // part of the table and reach long kick chains and the stash quickly
-    function automatic ident_s make_crowded(bit [3:0] ftype);
+    // part of the table and reach long kick chains and the stash quickly. With
+    // two_banks the buckets also lie in banks 0 and 3, and so does every kick
+    // among such entries, because alt() of each of them changes the bank by 3.
+    function automatic ident_s make_crowded(bit [3:0] ftype, bit two_banks = 1'b0);
       ident_s id;
       key_s k;
       for (int tries = 0; tries < 200000; tries++) begin
         id = make_ident(ftype);
         k = plan.key_of(id.text, ftype);
+        if (two_banks && (k.b1[9] != k.b1[8] || k.fp[39:38] != 2'b11)) continue;
         if (k.valid && k.b1[7:3] == 5'd0 && k.fp[37:33] == 5'd0 && plan.find(k) < 0) return id;
       end
       fail("no crowded identifier found");
+      return id;
+    endfunction
+
+    // Identifier not in the table whose lookup reads banks 0 and 3
+    function automatic ident_s make_aimed(bit [3:0] ftype);
+      ident_s id;
+      key_s k;
+      for (int tries = 0; tries < 4000; tries++) begin
+        id = make_ident(ftype);
+        k = plan.key_of(id.text, ftype);
+        if (k.valid && k.b1[9] == k.b1[8] && k.fp[39:38] == 2'b11 && plan.find(k) < 0) return id;
+      end
+      fail("no identifier on banks 0 and 3 found");
       return id;
     endfunction
 
@@ -572,6 +590,14 @@ module apus_edm_tb;
         TRAFFIC_VICTIM: begin
           g.valid = 4'hf;
           for (int l = 0; l < 4; l++) g.lane[l] = make_candidate(render(victim, 1), victim.ftype, 9'(l));
+        end
+        TRAFFIC_AIMED: begin
+          g.valid = 4'hf;
+          for (int l = 0; l < 4; l++) begin
+            ident_s id;
+            id = aimed[below(aimed.size())];
+            g.lane[l] = make_candidate(render(id, 1), id.ftype, random_flow());
+          end
         end
         default: ;
       endcase
@@ -2031,6 +2057,56 @@ module apus_edm_tb;
       note($sformatf("%0d displacing inserts under full lookup traffic, longest step so far %0d cycles",
                      chains, macro_activity_pkg::longest_step[0]));
       if (chains == 0) fail("no insert displaced an entry under lookup traffic, so the step bound went untested");
+
+      table_clear();
+      pool.delete();
+      starve_engine(40);
+    endtask
+
+    // Displacing inserts confined to banks 0 and 3, under full-rate lookups that
+    // each read both banks. Every engine step then needs a bank that a lookup
+    // reads, so only the starvation rule bounds the step.
+    task automatic starve_engine(int inserts);
+      ident_s id;
+      longint chains;
+      int kept [4];
+      int longest;
+
+      note("displacing inserts on banks 0 and 3 under full-rate lookups of both banks");
+      aimed.delete();
+      for (int i = 0; i < 48; i++) aimed.push_back(make_aimed(TYPE_TEXT));
+
+      // Measure the steps of this part alone
+      for (int p = 0; p < 4; p++) begin
+        kept[p] = macro_activity_pkg::longest_step[p];
+        macro_activity_pkg::longest_step[p] = 0;
+      end
+      chains = macro_activity_pkg::chains_seen[0];
+
+      // Space the inserts, since a waiting insert holds the lookups behind it
+      invalid_percent = 0;
+      traffic = TRAFFIC_AIMED;
+      for (int i = 0; i < inserts; i++) begin
+        id = make_crowded(TYPE_TEXT, 1'b1);
+        insert_ident(id, 3'(i % 8), 20'(next_rec));
+        next_rec++;
+        core_cycles(100);
+      end
+      drain();
+      invalid_percent = 10;
+      settle();
+
+      chains = macro_activity_pkg::chains_seen[0] - chains;
+      longest = 0;
+      for (int p = 0; p < 4; p++) begin
+        if (macro_activity_pkg::longest_step[p] > longest) longest = macro_activity_pkg::longest_step[p];
+        if (kept[p] > macro_activity_pkg::longest_step[p]) macro_activity_pkg::longest_step[p] = kept[p];
+      end
+      note($sformatf("%0d displacing inserts with every lookup on their banks, longest step %0d cycles (bound %0d)",
+                     chains, longest, macro_activity_pkg::STEP_CYCLES));
+      if (chains == 0) fail("no insert displaced an entry on banks 0 and 3");
+      if (longest < 3) fail("no lookup denied an engine step, so the lookups missed the engine's banks");
+      lookup_all(pool, "stored on banks 0 and 3");
     endtask
 
     // Directed fields for the normalization and check rules

@@ -162,7 +162,7 @@ module macro_monitor (
     if (part >= 0 && number % 4 == 0) begin
       part_cycle[part]++;
       if (engine_watch && chain_open[part] && part_cycle[part] - chain_cycle[part] > longint'(STEP_CYCLES)) begin
-        $error("partition %0d: kick %0d of an insert was not followed by a write within %0d cycles",
+        $error("partition %0d: kick %0d of an insert was not followed by a write within the step bound of %0d cycles",
                part, chain_kicks[part], STEP_CYCLES);
         chain_open[part] = 1'b0;
       end
