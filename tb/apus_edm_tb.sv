@@ -598,6 +598,9 @@ module apus_edm_tb;
             id = aimed[below(aimed.size())];
             g.lane[l] = make_candidate(render(id, 1), id.ftype, random_flow());
           end
+
+          // Stored entries, among them the one that the engine carries
+          if (traffic_count % 2 == 0 && pool.size() > 0) g.lane[below(4)] = hit_candidate(random_flow());
         end
         default: ;
       endcase
@@ -2084,16 +2087,14 @@ module apus_edm_tb;
       chains = macro_activity_pkg::chains_seen[0];
 
       // Space the inserts, since a waiting insert holds the lookups behind it
-      invalid_percent = 0;
       traffic = TRAFFIC_AIMED;
       for (int i = 0; i < inserts; i++) begin
         id = make_crowded(TYPE_TEXT, 1'b1);
         insert_ident(id, 3'(i % 8), 20'(next_rec));
         next_rec++;
-        core_cycles(100);
+        fence();
+        core_cycles(80);
       end
-      drain();
-      invalid_percent = 10;
       settle();
 
       chains = macro_activity_pkg::chains_seen[0] - chains;
