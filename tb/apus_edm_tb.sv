@@ -1144,8 +1144,17 @@ module apus_edm_tb;
       end
     endtask
 
+    // Wait for the sample of the next clk edge. Verilator can wake a process
+    // that starts to wait on core_sampled some time after the event was raised,
+    // so a wake counts only once the sampler has taken a new cycle.
+    task automatic next_sample();
+      longint seen;
+      seen = cycle;
+      do @(core_sampled); while (cycle == seen);
+    endtask
+
     task automatic core_cycles(int n);
-      repeat (n) @(core_sampled);
+      repeat (n) next_sample();
     endtask
 
     task automatic port_cycles(int n);
@@ -1159,7 +1168,7 @@ module apus_edm_tb;
       add_lanes = 1'b0;
       waited = 0;
       while (group_queue.size() > 0 || presenting || accepted.size() > 0) begin
-        @(core_sampled);
+        next_sample();
         if (waited == 2000) pe_ready_percent = 100;
         waited++;
         if (waited > 20000) begin
@@ -1199,7 +1208,7 @@ module apus_edm_tb;
       int waited;
       waited = 0;
       while (sampled_ready !== 4'hf || core_reopen_wait) begin
-        @(core_sampled);
+        next_sample();
         waited++;
         if (waited > 8000) begin
           fail("ex_ready never rose");
