@@ -195,3 +195,148 @@ it was not found. The insert-under-traffic test was not changed to aim its
 lookups at the displacement engine's banks, so mutant 91 is expected to
 survive in Verilator still. The top's mutant run (``mut_top2``) was not run.
 All 12 bench runs pass in Verilator with the fixed bench.
+
+Starved engine steps and the core-cycle wait
+--------------------------------------------
+
+The runs below were made on branch ``tb-starve``. Only the testbench and the
+memory model's step check changed.
+
+Mutant 91 moves the reset of the engine's denial count from the decide states
+(``FIRST``, ``KICK``) to the read states. A step whose decide cycle is denied
+and whose read is taken then never reaches three denials in a row, so lookups
+can hold it off for as long as they keep coming. The sign-off command puts the
+mutant into one partition (``u_probe1``). Random lookups read two of the four
+banks and leave the engine free cycles, and in Verilator that partition's
+longest step in the workload run was 5 cycles, within the 7-cycle bound of
+Apus-EDM interface, Insert time.
+
+The table runs now end with a part that starves the engine on purpose. After
+a table clear, 40 crowded inserts are loaded whose buckets lie in rows 0 to 7
+of banks 0 and 3. Their fingerprint bits [39:38] are 3, so alt() of every
+entry changes the bank by 3 and every kick stays in those two banks. Meanwhile
+all four lanes carry, in every cycle, identifiers whose two buckets are in
+banks 0 and 3, with a hit on an entry already stored there in every second
+group. Every engine step needs bank 0 or 3, so every lookup that issues denies
+it. The part fails when no step took 3 cycles or more, because the lookups
+then missed the engine's banks. This was seen once with the identifiers aimed
+at banks 1 and 2 instead::
+
+  table: 12 displacing inserts with every lookup on their banks, longest step 1 cycles (bound 7)
+  BENCH FAIL at 28266.336 ns, cycle 33099: no lookup denied an engine step, so the lookups missed the engine's banks
+
+On the unchanged RTL every such step takes 5 cycles (three denials, the read
+behind the third, and the taken step)::
+
+  table: 12 displacing inserts with every lookup on their banks, longest step 5 cycles (bound 7)
+
+A copy of the RTL with the mutant's change in all four partitions, run
+through the sign-off command's bench check, fails the workload run and both
+table runs, and the top's mutant run now catches mutant 91 in ``test=table``::
+
+  fail run/test=table: %Error: fakeram_256x128.sv:165: Assertion failed in
+    apus_edm_tb.dut.u_probe0.g_bank[0].u_bank.u_ram.u_monitor: partition 0: kick 2 of an
+    insert was not followed by a write within the step bound of 7 cycles
+
+The stalled engine also holds its carried entry long enough for the stored
+hits to meet it, which reaches the carried-entry compare of ``compare.sv`` for
+the first time (Apus-EDM interface, Ordering rules, lookup against an entry
+that is being moved).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Top mutants, all
+     - 28 of 30 (93.333 %), survivors 9, 10
+     - 28 of 30 (93.333 %), survivors 9, 10
+   * - Top mutants, control
+     - 19 of 20 (95 %), survivor 91
+     - 20 of 20 (100 %)
+   * - Top lines and branches
+     - 99.413 % (1186 of 1193), 99.097 % (439 of 443)
+     - 99.665 % (1189 of 1193), 99.549 % (441 of 443)
+   * - Partition mutants, all
+     - 29 of 30 (96.667 %), 22 set aside, survivor 9
+     - 29 of 30 (96.667 %), 22 set aside, survivor 9
+   * - Partition mutants, control
+     - 20 of 20 (100 %)
+     - 20 of 20 (100 %)
+   * - Partition lines and branches
+     - 98.799 % (576 of 583), 98.148 % (212 of 216)
+     - 99.314 % (579 of 583), 99.074 % (214 of 216)
+
+The read states' denied branch (``displace.sv`` line 305) and the
+carried-entry compare are the lines newly covered. Partition mutant 22 (the
+spare read at the sixteenth kick) survived in the partition's run before the
+wait fix and was set aside by rule in the run after it, on the same RTL. It
+changes no port, as the section above explains, and no test was added for it.
+
+The simulators' difference at 20,293.8 ns was not a race between the clocks.
+The last load insert was acknowledged at 20,293.836 ns, and the test code
+left its hold at 20,294.336 ns and called ``core_cycles(2)``. Verilator woke
+the first wait on ``core_sampled`` at once, 307 ps after the edge that had
+raised the event, so the fence read left at the next edge (20,294.883 ns),
+one edge before the simulator's (20,295.737 ns). Every wait on the event now
+goes on until the sampler's cycle count has moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (workload run, seed 1)
+     - Verilator before
+     - Simulator before
+     - Verilator after
+     - Simulator after
+   * - First register request that differs
+     - 20,294.883 ns
+     - 20,295.737 ns
+     - 22,618.336 ns (an ``INS_DATA3`` write left out)
+     - 22,618.336 ns
+   * - virus_start_ns
+     - 22333.0
+     - 22333.8
+     - 22333.8
+     - 22333.8
+   * - virus_lookups_per_cycle
+     - 0.929
+     - 0.916
+     - 0.926
+     - 0.916
+   * - virus_displacing_inserts and virus_kicks
+     - 26 and 93
+     - 37 and 117
+     - 41 and 122
+     - 37 and 117
+   * - virus_flow_ram0/1_accesses_per_cycle
+     - 0.930
+     - 0.916
+     - 0.927
+     - 0.916
+   * - cycles
+     - 40,819
+     - 40,792
+     - 40,867
+     - 40,792
+
+The simulator's figures did not move. In Verilator ``lookups_per_cycle``
+(4.000), ``latency_cycles`` (22) and ``virus_cycles`` (7000) are unchanged,
+and the virus figures and ``cycles`` moved as the table shows. The table
+part added no FIGURE line.
+
+The two simulators still differ. The candidates accepted and the register
+requests agree up to cycle 26,393 (22,540 ns), and then the design's results
+part: the simulator presents no result at cycles 26,394 and 26,395 and lowers
+``ex_ready`` at 26,397, where Verilator keeps both going. No bench input that
+the debug trace prints differs before that point, and swapping the bench's
+clock-gate model for the one the sign-off command uses changed nothing. With
+``ex_ready`` low the bench draws fewer random numbers, so the next insert's
+field differs, and the register requests part at 22,618 ns. The cause of the
+first difference was not found.
+
+The mutant figures above are those of the final bench. The runs before the
+wait fix gave the same figures, except partition mutant 22 as noted, and
+caught mutant 91 in ``test=table,seed=2``. Gate-level runs, the drop analysis
+and the rest of sign-off were not run.
