@@ -19,7 +19,7 @@ include flow/ir.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all bench unit ci early signoff clean
+.PHONY: all bench unit ci early signoff release clean
 
 all: synth layout handoff
 
@@ -57,6 +57,11 @@ signoff: layout
 	signoff run signoff/apus_probe.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/apus_probe
 	signoff run signoff/apus_edm.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/apus_edm
 	$(MAKE) -k xcheck credit-check flat-timing scan-sim ir-maps kick-loop handoff floorplan-check
+
+# Judge both levels at the release bars, where a pending item fails too
+release: layout
+	signoff run signoff/apus_probe.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release_apus_probe
+	signoff run signoff/apus_edm.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release_apus_edm
 
 clean:
 	rm -rf build/*
