@@ -199,8 +199,8 @@ All 12 bench runs pass in Verilator with the fixed bench.
 Starved engine steps and the core-cycle wait
 --------------------------------------------
 
-The runs below were made on branch ``tb-starve``. Only the testbench and the
-memory model's step check changed.
+Only the testbench and the memory model's step check changed for the runs
+below.
 
 Mutant 91 moves the reset of the engine's denial count from the decide states
 (``FIRST``, ``KICK``) to the read states. A step whose decide cycle is denied
