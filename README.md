@@ -41,10 +41,10 @@ figure and cause below.
 | Clock skew | 100 ps across the hierarchy | 62.7 ps slow, 43.0 ps fast (flat timing, run T20) | met |
 | Scan | 4 chains a partition, 16 at the top | every chain shifts a pattern through the final netlists (`make scan-sim`, run T20) | met |
 | Memory BIST | all 18 macros, from the register port | passes, and names a stuck bit in every macro, in the testbench on the RTL and in sign-off's gate simulation of the final netlists (bist and bist_fault runs) | met |
-| Virus activity | displacing inserts, and both flow-table macros busy in every cycle of the virus window | 7,000-cycle window: 26 inserts displaced 93 entries; 0.929 lookups a cycle on each partition; flow-table macros 0.930 and 0.930 accesses a cycle, each idle in 493 cycles (sign-off bench, workload run) | open: each insert leaves a gap in the result stream (see the drop analysis in the layout document); `make virus-requirements` fails on it |
+| Virus activity | displacing inserts, and both flow-table macros busy in every cycle of the virus window | 7,000-cycle window: 41 inserts displaced 122 entries; 0.926 lookups a cycle on each partition; flow-table macros 0.927 and 0.927 accesses a cycle, each idle in 513 cycles (sign-off bench, workload run) | open: each insert leaves a gap in the result stream (see the drop analysis in the layout document); `make virus-requirements` fails on it |
 | Insert time | each step of a displacing insert within 7 cycles under full lookup traffic, an insert within 119 | longest step 7 cycles; every run checks every step (sign-off bench) | met |
 | Table clear | `ex_ready` back within 280 cycles of the last earlier result | 270 cycles idle, 272 with traffic (sign-off bench) | met |
-| Function | testbench, coverage, mutants | 12 runs pass; 99.4% lines and 99.1% branches at the top, 98.8% and 98.1% in the partition; mutants 28 of 30 at the top (19 of 20 control) and 29 of 30 in the partition (20 of 20 control); the survivors are listed below | met, with control mutant 91 open |
+| Function | testbench, coverage, mutants | 12 runs pass; 99.7% lines and 99.5% branches at the top, 99.3% and 99.1% in the partition; mutants 28 of 30 at the top (20 of 20 control) and 29 of 30 in the partition (20 of 20 control); the survivors are listed below | met |
 
 Sign-off at each level (`signoff run signoff/NAME.toml`):
 
@@ -72,17 +72,19 @@ In that solve the clock cells of the partitions miss 2% at 1.25 times virus
 power (see the run record of the coupled solve).
 
 Mutants that survive the testbench, with the reason each gets no test. The
-testbench gained two cases for the others: a table clear must end far sooner
-than a March test (it caught a mutant of the memory-clear wait counter), and
-for each of the 40 fingerprint bits the config run builds two fields whose
+testbench gained three cases for the others: a table clear must end far sooner
+than a March test (it caught a mutant of the memory-clear wait counter), for
+each of the 40 fingerprint bits the config run builds two fields whose
 fingerprints differ only in that bit and share a bucket, and checks that they
-never match each other (it caught a stuck fingerprint bit).
+never match each other (it caught a stuck fingerprint bit), and the table run
+ends with displacing inserts confined to banks 0 and 3 under lookups that all
+read those banks, so that only the starvation rule bounds an engine step (it
+caught the inverted starvation condition, control mutant 91).
 
 | Level | Mutant | Why there is no test |
 |---|---|---|
 | top | `cooc.sv`, age sum, bit 1 inverted | equivalent, proven by the equivalence checker in both directions from any start state (`make mutant-proofs`): the inverted bit feeds only the compare with 15, which for a 5-bit sum depends on bit 4 alone |
 | top | `ex_ingress.sv`, `skid_valid_q` stuck at 0 in `idle` | equivalent in functional mode, proven by the equivalence checker in both directions from one reset cycle with no input held (`make mutant-proofs`); from any start state it gives no verdict, because only a scan shift can make the skid buffer valid while the lane register is empty |
-| top | `displace.sv`, starvation condition inverted (control) | open: the specification now bounds each insert step to 7 cycles and every run checks it, and the team's simulator catches the mutant, but in the sign-off's simulator the lookups seldom deny an engine step, so it survives there; the insert-under-traffic test does not yet aim its lookups at the engine's banks |
 | partition | `sram_256x128.sv`, test write enable stuck at 1 | refuted at the macro's pins by the equivalence checker (a March read drives `we_in` to 1); the argument that the macro returns the old word and the next write restores it is unproven, since a proof needs the macro's behaviour and the March controller |
 
 The partition's mutant 22, a spare read of `displace.sv` that no output
