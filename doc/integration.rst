@@ -596,7 +596,7 @@ The block first delivers every accepted candidate and finishes any insert.
 In the testbench ``ex_ready`` stayed low for 2,830 ``clk`` cycles when BIST
 started on an idle block, and for 2,923 cycles when it started with
 candidates in every stage and an insert running. The status read was
-acknowledged at most 607 ``clk_rp`` cycles after it was taken. The bist_fault
+acknowledged at most 626 ``clk_rp`` cycles after it was taken. The bist_fault
 run gives every macro a stuck-at-one on bit 3 of word 0x5a, and BIST then
 reads 0x0003_FFFF in ``BIST_FAIL`` (all 18 macros) with ``STATUS`` bit 1
 set. Both runs pass on the RTL and in sign-off's gate simulation of the
@@ -631,7 +631,7 @@ Open items
        the power (65.1 against 50.7 mW), not the feed (see *Drop of the
        partition against the sign-off, and the coupled solve (T20)*).
    * - Flow-table idle cycles
-     - In the 7,000-cycle virus window the flow-table macros are idle in 508
+     - In the 7,000-cycle virus window the flow-table macros are idle in 513
        cycles (0.927 accesses a cycle each), against the requirement of
        both busy in every cycle. Inserts leave gaps in the result stream.
        The drop figures above carry this activity.

@@ -228,7 +228,7 @@ below (``make bench``, sign-off bench run ``test=workload``).
      - 0.927 and 0.927
 
 The flow-table macros are idle in the cycles in which no group is accepted
-(508 of 7,000), which misses the requirement of both macros busy in every
+(513 of 7,000), which misses the requirement of both macros busy in every
 cycle. An insert takes a place in the candidate order and leaves a gap in the
 result stream, and steps of a displacing insert hold lookups back. Denser
 hits on the flow table shrink the idle cycles but cost more lookups than
