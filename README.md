@@ -30,7 +30,7 @@ figure and cause below.
 | Core clock | 1.17 GHz (854.7 ps) at SS, 0.63 V, 100 C, hold also at FF | sign-off slack in every mode: partition setup +14.7 ps, hold +13.2 ps (run P14); top setup +62.6 ps, hold +8.3 ps (run T20) | met |
 | Throughput | 4 lookups a cycle | 4.000 (testbench workload run) | met |
 | Latency | at most 26 cycles | 22 cycles (testbench workload run) | met |
-| Size | about 118,000 placed cells | 104,251 synthesized, 131,936 placed (run T7) | estimate; planned sizes corrected in the plan |
+| Size | about 118,000 placed cells | 104,454 synthesized (21,212 a partition, 19,606 in the top); 136,204 logic cells routed, without taps, fill and decaps (26,189 a partition, 31,448 in the top, runs P14 and T20) | estimate, 15% over; nothing padded or cut, and the planned sizes are corrected in the plan |
 | Top outline | 1.4:1 at 52% starting utilization, at most 84,000 um2 | 254.448 x 357.480 um (90,960 um2), 1.405:1, 47.7% starting, 49.5% placed (run T20); the 52% outline of 244.080 x 341.820 um (83,431 um2) did not route in three arrangements (runs A1 to A7) | open: about 2,100 nets cross the spine head's edges against 2,100 to 2,300 tracks at 52% |
 | Partition outline | 53% starting utilization, at most 17,420 um2 | 107.136 x 162.540 um (17,414 um2), 52.9% starting, 54.5% placed (run P14) | met |
 | Channels | at most 12 um | 11.988 um | met |
