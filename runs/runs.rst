@@ -266,7 +266,9 @@ testbench).
 
 The drop analysis of the routed T20 top with the P14 partition, its
 comparison with the sign-off and the coupled solve of both levels, is
-recorded in :doc:`ir_coupled`.
+recorded in :doc:`ir_coupled`. The same analysis with the activity of every
+net, from a run of the virus workload on the final netlists, and its power
+against the sign-off's by group, is recorded in :doc:`ir_gate`.
 
 The hand-off set built from runs P14 and T20, and its check against sign-off,
 are recorded in :doc:`handoff`.
