@@ -195,8 +195,19 @@ Drop analysis
 ``make ir-maps`` measures the static drop of both routed levels at power-virus
 activity. The testbench's workload is simulated with a dump, and the toggles
 and duty of every register bit over its virus window annotate the final
-netlists. The timer carries that activity through the logic. Each bank draws
-6 mW. The partition is solved once for each copy's activity, and the top is
+netlists. The timer carries that activity through the logic. Each bank and
+flow-table macro draws the 6 mW that the requirements give a macro accessed
+in every cycle. Note that sign-off adds these 6 mW to the macro's Liberty
+power instead, which gives a partition's four banks 13.5 mW more.
+
+``make ir-maps IR_ACTIVITY=gate`` runs the same analysis into
+``build/ir_gate`` with the activity of every net, after
+``make virus-activity-gate`` has run the workload on the final netlists of
+both levels and dumped the virus window. The propagated activity
+overstates the power of the XOR cells about tenfold, so the netlist
+run is the closer estimate (15.1 mW of standard cells a partition against
+sign-off's 13.2 mW). The requirement rows are still judged on the propagated
+activity, which is the higher estimate. The partition is solved once for each copy's activity, and the top is
 solved fed at its bumps with each copy drawing its own power. Both are solved
 at 1x and at 1.25 times.
 
@@ -211,21 +222,29 @@ busy in every cycle while groups flow. The register port meanwhile loads a
 new random identifier about every 40 cycles. Each insert closes ``ex_ready``
 for a few cycles, and a displacing insert enables all four banks of every
 partition while its engine runs. The figures of the window are in the table
-below (``make bench``, sign-off bench run ``test=workload``).
+below. The sign-off bench run (``make bench``, ``test=workload``) and the
+simulator run that ``make virus-activity`` makes for the drop analysis open
+the same window, but the two simulators order the register port's
+processes differently, so the inserts fall on other cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Sign-off bench
+     - Drop analysis run
    * - Window
+     - 7,000 cycles
      - 7,000 cycles
    * - Lookups a cycle, each partition
      - 0.926
+     - 0.916
    * - Inserts that displaced an entry, and entries displaced
      - 41 and 122
+     - 37 and 117
    * - Accesses a cycle, flow-table macros 0 and 1
      - 0.927 and 0.927
+     - 0.916 and 0.916
 
 The flow-table macros are idle in the cycles in which no group is accepted
 (513 of 7,000), which misses the requirement of both macros busy in every
