@@ -407,46 +407,84 @@ the pattern follows the grid if the grid changes.
 
 The drop analysis (``make ir-maps``) ran on the routed T20 top and its four
 P14 partitions at the typical corner (0.7 V), with the power-virus activity
-of the testbench's workload run. The top's network and the four copies'
-networks were solved as one, fed from ideal bumps.
+of the workload run. The top's network and the four copies' networks were
+solved as one, fed from ideal bumps. The figures below come from the clean
+rebuild recorded in *Release 1.0: release sign-off and clean rebuild*.
+
+By default the analysis takes the toggles of the register bits from the RTL
+run and lets the timer carry them through the logic. That gives each
+partition 65 mW, well above sign-off's own 50.7 mW. ``make ir-maps
+IR_ACTIVITY=gate`` takes the activity of every net from a run of the same
+workload on the final netlists instead (39.1 mW a partition in the solve).
+The first is the higher estimate and is the one the requirements are judged
+on, and the second is given beside it (see *Drop analysis with the netlist
+run's activity (P14, T20)*).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 1x virus power
-     - 1.25 times virus power
+     - Propagated, 1x
+     - Propagated, 1.25x
+     - Netlist run, 1x
+     - Netlist run, 1.25x
    * - Power, all levels
-     - 292.0 mW (65.1 mW for each partition)
+     - 292.0 mW
+     - 364.0 mW
+     - 187.0 mW
      - \-
    * - Supply current, VDD
-     - 417.881 mA
-     - 522.351 mA
+     - 416.476 mA
+     - 520.596 mA
+     - \-
+     - \-
    * - Supply current, VSS
-     - 417.794 mA
-     - 522.345 mA
+     - 416.389 mA
+     - 520.589 mA
+     - \-
+     - \-
    * - Worst drop, VDD
-     - 13.16 mV (1.879%)
-     - 16.45 mV (2.349%)
+     - 13.01 mV (1.859%)
+     - 16.27 mV (2.324%)
+     - 0.598%
+     - 0.748%
    * - Worst drop, VSS
-     - 13.40 mV (1.914%)
-     - 16.75 mV (2.392%)
-   * - Limit
-     - 2.4%
-     - 3%
+     - 13.27 mV (1.896%)
+     - 16.59 mV (2.370%)
+     - 0.987%
+     - 1.235%
+   * - Worst clock cell of a partition
+     - 12.11 mV (1.730%)
+     - 15.14 mV (2.162%)
+     - 0.844%
+     - 1.056%
+   * - Worst clock cell of the top
+     - 7.99 mV (1.141%)
+     - 9.98 mV (1.426%)
+     - 0.681%
+     - 0.852%
+   * - Limit, rails and clock cells
+     - 2.4% and 1.6%
+     - 3% and 2%
+     - 2.4% and 1.6%
+     - 3% and 2%
 
-At 1.25 times virus power the block takes 2.392% of the 3% from the bumps
-down, which leaves 0.608 points (4.25 mV of 0.7 V) for the chip's own grid,
-bumps and package. Sign-off's own power for the top is lower (236.9 mW),
-because its activity comes from a per-pin annotation of the same workload
-rather than from register activity carried through the logic.
+At 1.25 times virus power the block takes 2.370% of the 3% from the bumps
+down at the propagated power, which leaves 0.63 points (4.41 mV of 0.7 V)
+for the chip's own grid, bumps and package. With the netlist run's activity
+it takes 1.235%. Sign-off's own power for the top is 237.0 mW, because its
+activity comes from a per-pin annotation of the same workload.
 
 The peaks lie in the partitions, on their outer edges away from the spine.
-The worst VSS drop is in ``u_probe2`` (south-west) at (16.578, 127.440) um,
-and the worst VDD drop in ``u_probe1`` (north-east) at (230.040, 273.618) um,
-both in the top's coordinates. The worst clock cell of the top's own tree is
-the first clock buffer of ``clk_rp`` beside the west pins, at 1.151% on VSS. The IR
-maps are in the section Results of *Apus-EDM layout*.
+The worst VSS drop is at an instance of ``u_probe2`` (south-west) and the
+worst VDD drop at one of ``u_probe1`` (north-east). At the propagated power
+the partitions' clock cells miss their limit in five of the eight copy and
+rail pairs, the worst being a clock buffer of ``u_probe2`` on VSS. The worst
+clock cell of the top's own tree is the first clock buffer of ``clk_rp``
+beside the west pins (``clkbuf_0_clk_rp``, VSS). The IR maps are in the
+section Results of *Apus-EDM layout*, and every clock cell's figure is in
+the tables "Worst clock cells of the coupled drop solve" and "Worst clock
+cells of the coupled drop solve with the netlist run's activity".
 
 Test
 ----
@@ -619,16 +657,20 @@ Open items
        the first-pass outline (see *Top outline at 52% starting
        utilization*).
    * - Drop at clock cells
-     - The coupled solve misses 1.6% at 1x and 2% at 1.25 times virus power
-       in six of eight partition copy and rail pairs, worst 1.746% and
-       2.183% (VSS, ``u_probe2``). The current reaches each partition pin
-       only where the top's V6 vias land on it, and the copies' hot spots
-       lie under the top's worst pins. Both rails and the top's own clock
-       cells meet their limits.
+     - At the propagated power the coupled solve misses 1.6% at 1x and 2%
+       at 1.25 times virus power in five of eight partition copy and rail
+       pairs, worst 1.730% and 2.162% (VSS, ``u_probe2``). The current
+       reaches each partition pin only where the top's V6 vias land on it,
+       and the copies' hot spots lie under the top's worst pins. Both rails
+       and the top's own clock cells meet their limits. With the netlist
+       run's activity every limit is met (1.056% at 1.25 times), but that
+       run counts no glitches and gives no toggles to the 6.7% of a copy's
+       pins whose nets stay unknown in the window.
    * - Partition drop share
-     - The project's analysis reads 0.72% to 0.76% inside the partition,
-       above its 0.5% share, where sign-off reads 0.175%. The difference is
-       the power (65.1 against 50.7 mW), not the feed (see *Drop of the
+     - The project's analysis reads 0.75% to 0.76% inside the partition at
+       the propagated power, above its 0.5% share, where sign-off reads
+       0.175%, and 0.203% with the netlist run's activity. The difference is
+       the power (65.0 against 50.7 mW), not the feed (see *Drop of the
        partition against the sign-off, and the coupled solve (T20)*).
    * - Flow-table idle cycles
      - In the 7,000-cycle virus window the flow-table macros are idle in 513
