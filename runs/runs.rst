@@ -276,3 +276,7 @@ are recorded in :doc:`handoff`.
 The closing sign-off of both levels on the rebuilt P14 and T20 layouts, and
 the report lines of each check, are recorded in :doc:`signoff_final`. The
 top's outline at 52% (runs A1 to A7) is recorded in :doc:`outline_top`.
+
+The clean rebuild of release 1.0 from a new clone, its release sign-off of
+both levels and the comparison of the README's figures with it are recorded
+in :doc:`release`.
