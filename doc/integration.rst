@@ -11,8 +11,8 @@ chip. The behaviour at the ports is defined in the interface specification
 (*Apus-EDM interface*), and the figures below come from the final layouts,
 partition run P14 and top run T20, unless a row names another run.
 
-The sign-off command gives SIGNOFF PASS for the partition (28 checks) and
-SIGNOFF OPEN for the top, whose 28 checks pass while its die-area goal of at
+The sign-off command gives SIGNOFF PASS for the partition (29 checks) and
+SIGNOFF OPEN for the top, whose 29 checks pass while its die-area goal of at
 most 84,000 um2 stays open at 90,960 um2. The items that are still open, and
 what was not checked, are listed at the end.
 

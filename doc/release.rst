@@ -1,0 +1,153 @@
+Apus-EDM release 1.0
+====================
+
+Release 1.0 is the exact-data-match fingerprint verifier as laid out in runs
+P14 (partition ``apus_probe``) and T20 (top ``apus_edm``). Its figures come
+from a clean clone of commit 501f047, and later commits change only
+documents and add the drop analysis with the netlist run's activity, which
+reads the same layouts. A clean clone rebuilds both levels, signs them off,
+runs the project's checks and writes the hand-off set with ``make signoff``
+in about 93 minutes, and ``make release`` then judges both levels at the
+release bars in about 37 minutes. The hand-off set is described in
+*Apus-EDM integration*, section Hand-off views.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+   * - RTL of both levels, with the memory wrappers and the BIST
+     - ``rtl/``
+   * - Testbench, reference model and unit testbenches
+     - ``tb/``, ``tests/``
+   * - Constraints of the ``func``, ``shift`` and ``mbist`` modes
+     - ``flow/constraints/``
+   * - Layout scripts of both levels, pin order and bump pattern
+     - ``flow/``, ``scripts/``
+   * - Sign-off configuration, locked limits and the pending list
+     - ``signoff/``
+   * - Hand-off set: GDS, abstract, routed netlist, and for each corner the
+       timing view, the sign-off parasitics and self-contained constraints
+     - ``build/handoff/`` after ``make handoff``
+   * - Power-virus workload and IR maps
+     - ``make virus-activity``, ``make virus-activity-gate``, ``make ir-maps``,
+       ``doc/images/``
+   * - Documents: interface specification, implementation plan, layout,
+       design review, integration notes, run records
+     - ``doc/``, ``runs/``
+
+Sign-off
+--------
+
+The sign-off command judged both levels at their release bars
+(``make release``), where an item left open also fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Open
+   * - ``apus_probe``
+     - SIGNOFF PASS (29 checks)
+     - none
+   * - ``apus_edm``
+     - SIGNOFF FAIL (29 checks pass)
+     - the die-area goal, 90,960 um2 against at most 84,000 um2, listed in
+       ``signoff/pending`` with its cause
+
+The top fails its release bar on that goal alone. The excerpts, and the clean
+rebuild that reproduced the README's figures, are in the run record
+*Release 1.0: release sign-off and clean rebuild*.
+
+Targets met
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure
+   * - Core clock 1.17 GHz at the slow corner, hold at the fast corner
+     - setup slack +14.7 ps (partition) and +62.6 ps (top), hold slack
+       +13.2 ps and +8.3 ps, every mode
+   * - 4 lookups a cycle, latency at most 26 cycles
+     - 4.000 lookups a cycle, 22 cycles
+   * - Partition outline, 53% starting utilization, at most 17,420 um2
+     - 107.136 x 162.540 um (17,414 um2), 52.9% starting
+   * - Channels at most 12 um, partitions on M1 to M6, top on M1 to M7
+     - 11.988 um, layers as specified
+   * - SLVT at most 25% of instances
+     - 15.1% (partition), 4.5% (top's own cells)
+   * - Static drop per rail, 3% at 1.25 times virus power
+     - 2.370% (VSS), top and partitions solved as one network at the
+       project's virus power
+   * - Clock skew across the hierarchy at most 100 ps
+     - 62.7 ps slow, 43.0 ps fast
+   * - 4 scan chains a partition, 16 at the top
+     - every chain shifts through the final netlists
+   * - Memory BIST of all 18 macros from the register port
+     - passes on the final netlists and names a planted stuck bit in each
+       macro
+   * - Insert steps within 7 cycles under full lookup traffic, table clear
+       within 280 cycles
+     - longest step 7 cycles, clear 270 cycles (272 with traffic)
+   * - Testbench, coverage and mutants
+     - 12 runs pass, 99.7% of lines and 99.5% of branches covered at the top, 99.3% and 99.1% in the partition, mutants 28 of 30 caught at the top and 29 of 30 in the partition, 20 of 20 control mutants at each level
+
+Listed misses
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss
+     - Figure and cause
+   * - Top outline at 52% starting utilization, at most 84,000 um2
+     - 90,960 um2 at 47.7% starting utilization. At 52% about 2,100 nets
+       cross the edges of the spine head against 2,100 to 2,300 tracks, and
+       three arrangements failed to route (runs A1 to A7).
+   * - Drop at clock cells, 2% at 1.25 times virus power (1.6% at 1x)
+     - 1.730% at 1x and 2.162% at 1.25 times, at a clock buffer of
+       ``u_probe2`` on VSS, in the project's coupled solve at its propagated
+       power (65 mW a partition, against 50.7 mW in sign-off). The top's own
+       clock cells meet the limit. With the activity of every net from the
+       netlist run of the workload, every clock cell meets it (1.056% at
+       1.25 times), but that run counts no glitches.
+   * - Partition drop share, 0.5% at 1x
+     - 0.76% in the project's analysis at the propagated power. Sign-off
+       reads 0.175%, and the project's analysis reads 0.194% with sign-off's
+       instance powers and 0.203% with the netlist run's activity.
+   * - Both flow-table macros busy in every cycle of the virus window
+     - each macro is idle in 513 of 7,000 cycles (0.927 accesses a cycle),
+       because every insert leaves a gap in the result stream
+
+Known limitations
+-----------------
+
+- The block has about 136,000 routed logic cells against the estimate of
+  about 118,000. Nothing was padded or cut, and the plan gives the
+  corrected sizes.
+- Crosstalk was not analysed, and the specification sets no limit for it.
+- The typical corner is timed only by the sign-off slack figures and the
+  hand-off check.
+- The drop analysis is static, from ideal bumps with no package. It gives
+  every macro the 6 mW of the requirements, where sign-off adds them to the
+  macro's Liberty power. The netlist run behind its second activity has no
+  cell delays and gives no toggles to nets that stay unknown in the window
+  (6.7% of a partition's pins).
+- The scan shift simulation runs without cell delays and does not run
+  capture. No test patterns were generated.
+- The hand-off check compares the worst setup, hold and output figures
+  only. It reads Liberty copies without the clock gates' falling-arc
+  condition, which you also need if you time the block with the stock ASAP7
+  Liberty files in OpenSTA.
+- The sign-off simulator and Verilator run the testbench's workload
+  differently after a register acknowledgement. Both pass, and the cause is
+  not found.
+- The partition's mutant 22, a spare read that no output uses, is set aside
+  by the sign-off command's own proof close to its time limit, so it can also
+  count as a survivor.

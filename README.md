@@ -10,20 +10,25 @@ partition (`apus_probe`) under a top level (`apus_edm`), with 18 SRAM macros.
 
 ![Routed top level](doc/images/apus_edm.png)
 
-The partition is signed off and the top is signed off in every check but
-one: `signoff run` gives SIGNOFF PASS for `apus_probe` (28 checks) and
-SIGNOFF OPEN for `apus_edm` (28 checks pass, and the locked die-area goal of
-at most 84,000 um2 is open at 90,960 um2). The figures come from the layouts
-of runs P14 and T20, rebuilt unchanged from the committed scripts, signed off
-at commits dad29a8 (partition) and 1908427 (top). They are recorded in
-[runs/](runs/runs.rst), in the record "Sign-off of runs P14 and T20 with the
-closing testbench" and in `runs/signoff.csv`.
+Release 1.0 is described in [doc/release.rst](doc/release.rst). The
+partition is signed off, and the top is signed off in every check but one:
+`signoff run` gives SIGNOFF PASS for `apus_probe` (29 checks) and SIGNOFF
+OPEN for `apus_edm` (29 checks pass, and the locked die-area goal of at most
+84,000 um2 is open at 90,960 um2). At the release bars (`make release`) the
+partition passes and the top fails on that goal alone. The figures below
+come from the layouts of runs P14 and T20, rebuilt from a clean clone of
+commit 501f047 with `make signoff` and signed off there. That run, the
+release sign-off and the comparison with this table are in the run record
+"Release 1.0: release sign-off and clean rebuild" ([runs/](runs/runs.rst)),
+and the sign-off figures are in `runs/signoff.csv`. Later commits change
+documents and add the drop analysis with the netlist run's activity, which
+reads the same layouts.
 
-Open targets: the top's outline (47.7% starting utilization against 52%),
-the drop at the partitions' clock cells in the project's coupled solve, both
-flow-table macros busy in every cycle of the virus window, and the
-displacement starvation mutant in the sign-off's simulator. Each has its
-figure and cause below.
+Closed: every target in the table below marked met. Open: the top's outline
+(47.7% starting utilization against 52%), the drop at the partitions' clock
+cells at the project's propagated power (met with the netlist run's
+activity), and both flow-table macros busy in every cycle of the virus
+window. Each has its figure and cause below.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -36,8 +41,8 @@ figure and cause below.
 | Channels | at most 12 um | 11.988 um | met |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | as specified, checked by sign-off routing | met |
 | SLVT | at most 25% of instances | 15.1% in the partition and 4.5% in the top's own cells, checked by the floorplan check after scan stitch (runs P14, T20) | met |
-| Static drop per rail | 3% at 1.25 times virus power (0.5% partition, 1.9% top at 1x) | sign-off at 1x: partition 0.175%, top 1.65%; `make ir-maps`, top and partitions solved together at the project's virus power: 1.90% at 1x and 2.37% at 1.25 times (VSS, runs P14 and T20 with the closing testbench); the project's partition figure of 0.76% alone is above the 0.5% share | met at 3%; partition share over at the project's power |
-| Drop at clock cells | 2% at 1.25 times virus power (1.6% at 1x) | `make ir-maps`, top and partitions solved together: 1.73% at 1x and 2.16% at 1.25 times (VSS, a clock buffer of `u_probe2`, runs P14 and T20 with the closing testbench); 6 of 8 copy and rail pairs over 1.6% at 1x and 2% at 1.25 times; the top's own clock cells 1.43%; the old nearest-pin stack-up read 1.21% | open: the partitions' clock cells, at the project's propagated power (65 mW a partition against sign-off's 50.8 mW) |
+| Static drop per rail | 3% at 1.25 times virus power (0.5% partition, 1.9% top at 1x) | sign-off at 1x: partition 0.175%, top 1.65%; `make ir-maps`, top and partitions solved together at the project's propagated virus power: 1.90% at 1x and 2.37% at 1.25 times (VSS); with the netlist run's activity (`IR_ACTIVITY=gate`) 0.99% and 1.24% (runs P14 and T20); the project's partition figure of 0.76% alone at the propagated power is above the 0.5% share (0.20% with the netlist run's activity) | met at 3%; partition share over at the propagated power |
+| Drop at clock cells | 2% at 1.25 times virus power (1.6% at 1x) | `make ir-maps`, top and partitions solved together at the propagated power (65 mW a partition against sign-off's 50.7 mW): 1.73% at 1x and 2.16% at 1.25 times (VSS, a clock buffer of `u_probe2`), 5 of 8 copy and rail pairs over the limit, the top's own clock cells 1.43%; with every net's activity from the netlist run of the virus workload (`make ir-maps IR_ACTIVITY=gate`, 15.1 mW of standard cells a partition against sign-off's 13.2 mW): 0.84% at 1x and 1.06% at 1.25 times (VSS, `u_probe2`), all 26 limits met (runs P14 and T20) | open at the propagated power; met with the netlist run's activity, which counts no glitches |
 | Clock skew | 100 ps across the hierarchy | 62.7 ps slow, 43.0 ps fast (flat timing, run T20) | met |
 | Scan | 4 chains a partition, 16 at the top | every chain shifts a pattern through the final netlists (`make scan-sim`, run T20) | met |
 | Memory BIST | all 18 macros, from the register port | passes, and names a stuck bit in every macro, in the testbench on the RTL and in sign-off's gate simulation of the final netlists (bist and bist_fault runs) | met |
@@ -48,10 +53,10 @@ figure and cause below.
 
 Sign-off at each level (`signoff run signoff/NAME.toml`):
 
-| Level | Verdict | Open |
-|---|---|---|
-| `apus_probe` | SIGNOFF PASS (28 checks) | none |
-| `apus_edm` | SIGNOFF OPEN (28 checks pass) | the die-area goal: 90,960 um2 against at most 84,000 (listed in `signoff/pending`) |
+| Level | Verdict | Release bars (`make release`) | Open |
+|---|---|---|---|
+| `apus_probe` | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29 checks) | none |
+| `apus_edm` | SIGNOFF OPEN (29 checks pass) | SIGNOFF FAIL (29 checks pass, the goal fails) | the die-area goal: 90,960 um2 against at most 84,000 (listed in `signoff/pending`) |
 
 The top's outline at 52% was derived, and laid out in three arrangements
 to global route: the flow-table macros in the middle of the spine, at its
@@ -61,15 +66,16 @@ routed. At 52% the spine head is 29.8 um wide between the partitions, and the
 router finds about as many tracks as nets. The top keeps its first-pass
 outline (see the run record "Top outline at 52% starting utilization").
 
-The project's own drop analysis reads 0.72% to 0.76% inside the partition at
+The project's own drop analysis reads 0.75% to 0.76% inside the partition at
 virus power, above the 0.5% share that sign-off judges at 0.175%. Both hold
-the partition's supply pins at the ideal rail, and the gap is the power: the
-project's run propagates register activity through the logic (65 mW against
-50.7 mW, and 3.1 times the standard-cell power). With sign-off's instance
-powers the project's analysis reads 0.194%. The drop rows above keep the
-project's power, and solve the top and its four partitions as one network.
-In that solve the clock cells of the partitions miss 2% at 1.25 times virus
-power (see the run record of the coupled solve).
+the partition's supply pins at the ideal rail, and the gap is the power: by
+default the project's run propagates register activity through the logic,
+which overstates the power of the XOR cells about tenfold (65 mW against 50.7 mW).
+With every net's activity from a run of the workload on the final netlists
+the partition reads 0.20% and the coupled solve meets every limit, the
+clock cells included (see the run record "Drop analysis with the netlist
+run's activity (P14, T20)"). The requirement rows are judged on the
+propagated power, the higher estimate, so the clock-cell row stays open.
 
 Mutants that survive the testbench, with the reason each gets no test. The
 testbench gained three cases for the others: a table clear must end far sooner
@@ -110,14 +116,16 @@ failing test.
 | `make model` | The Murphi models of the table ordering rules (needs the `rumur` package) |
 | `make synth` | Synthesis of both levels |
 | `make layout` | Both levels from floorplan to GDS, views, pictures and flat timing, in about 4 minutes |
-| `make signoff` | `make layout`, then the sign-off command on the partition and the top, and every project check below (each runs, and the misses are reported at the end), in about 90 minutes |
+| `make signoff` | `make layout`, then the sign-off command on the partition and the top, and every project check below (each runs, and the misses are reported at the end), in about 93 minutes from a clean clone |
 | `make scan-sim` | Scan shift through every chain of the final netlists of both levels; also shows that a broken chain fails |
-| `make ir-maps` | Static drop at virus activity: the partition against the sign-off, and the top and its four partitions solved as one network at 1x and 1.25 times, with IR maps and the worst clock cells; also shows that a top fed from a quarter of its bumps fails; fails today on the clock cells |
+| `make ir-maps` | Static drop at virus activity: the partition against the sign-off, and the top and its four partitions solved as one network at 1x and 1.25 times, with IR maps and the worst clock cells; also shows that a top fed from a quarter of its bumps fails; fails today on the clock cells. With `IR_ACTIVITY=gate` it takes the activity of every net from `make virus-activity-gate` and writes to `build/ir_gate` |
 | `make floorplan-check` | Starting utilization (52% top, 53% partition), placed utilization, keep-outs, pin sides, macro orientation, Vt mix and chains of both placed levels; fails today on the top's outline |
 | `make mutant-proofs` | Equivalence proofs of the surviving mutants against the original units, with control cases that must be refuted |
 | `make flat-timing` | Flat timing of both routed levels in every mode at the slow and fast corners, with skew across the hierarchy |
 | `make kick-loop` | Hold buffers on the partition's kick loop |
 | `make handoff` | The hand-off set of both levels in `build/handoff`: GDS, abstract, netlist, and for each corner the timing views, the sign-off parasitics and generated constraints of each mode; runs `make handoff-check` |
+| `make release` | `make layout`, then the sign-off command on both levels at the release bars, where an item left open fails too, in about 37 minutes after `make signoff`; fails today on the top's die-area goal |
+| `make virus-activity-gate` | The virus workload on the final netlists of both levels, with the activity of every net in the window |
 | `make handoff-check` | Times the hand-off set alone against sign-off's slack (1 ps) and rejects any file that names a path outside it; also shows that a changed clock arrival and an outside path fail |
 | `make pictures` | The small layout pictures and IR maps of the documents |
 
@@ -144,9 +152,29 @@ input (in every `make scan-sim`), the coupled drop solve on a top fed from a
 quarter of its bumps (in every `make ir-maps`), the credit assertion on a
 partition result sent without a credit (in every `make credit-check`), the
 mutant proofs on control mutants that must be refuted (in every
-`make mutant-proofs`), and the hand-off check on a constraint file
+`make mutant-proofs`), the drop analysis with the netlist run's activity on
+the RTL run's register activity, on half of a partition's pins annotated
+and on the sign-off power tables of the wrong levels (in every
+`make ir-maps IR_ACTIVITY=gate`), the power comparison on swapped tables (in
+every `make ir-maps`), and the hand-off check on a constraint file
 that sources the sign-off helper and on one with a clock arrival moved by
 5 ps (in every `make handoff-check`).
+
+## Hand-off views
+
+`make handoff` writes the hand-off set into `build/handoff/LEVEL/` for
+`apus_probe` and `apus_edm`, with a `MANIFEST.md5` over it:
+
+- `LEVEL.gds`, the layout stream
+- `LEVEL.lef`, the abstract
+- `LEVEL.v`, the routed netlist
+- `LEVEL_CORNER.lib` for the slow, typical and fast corners, the timing views
+- `LEVEL_CORNER.spef`, the sign-off parasitics
+- `LEVEL_MODE_CORNER.sdc` for the func, shift and mbist modes, the
+  self-contained constraints
+
+The integration notes ([doc/integration.rst](doc/integration.rst)) describe
+the set, and `make handoff-check` times it alone.
 
 ## Documents
 
@@ -160,4 +188,6 @@ that sources the sign-off helper and on one with a clock arrival moved by
   the tests that cover them
 - [doc/integration.rst](doc/integration.rst): what a chip integrator needs,
   from hand-off views and pins to clocks, port budgets, power, scan and BIST
+- [doc/release.rst](doc/release.rst): release 1.0, its contents, targets met,
+  listed misses and known limitations
 - [runs/](runs/runs.rst): run records
