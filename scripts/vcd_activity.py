@@ -23,11 +23,9 @@ def fail(message):
     sys.exit(1)
 
 
-# Read the scopes and signals of the dump header
-def read_header(stream, scope_prefix, clock_name):
+# Walk the declarations of a dump header
+def declarations(stream, unescape=False):
     scopes = []
-    signals = {}
-    clock_id = None
     for line_number, line in enumerate(stream, 1):
         words = line.split()
         if not words:
@@ -40,11 +38,8 @@ def read_header(stream, scope_prefix, clock_name):
             if words[-1] != "$end" or len(words) not in (6, 7):
                 fail(f"unparsed declaration on line {line_number}: {line.strip()}")
             kind, width, code, name = words[1], int(words[2]), words[3], words[4]
-            path = ".".join(scopes + [name])
-            if path == clock_name:
-                clock_id = code
-            if kind not in SIGNAL_TYPES or not path.startswith(scope_prefix + "."):
-                continue
+            if unescape:
+                name = name.lstrip("\\")
             msb, lsb = width - 1, 0
             if len(words) == 7:
                 bounds = re.fullmatch(r"\[(-?\d+)(?::(-?\d+))?\]", words[5])
@@ -52,12 +47,25 @@ def read_header(stream, scope_prefix, clock_name):
                     fail(f"unparsed range on line {line_number}: {line.strip()}")
                 msb = int(bounds.group(1))
                 lsb = int(bounds.group(2)) if bounds.group(2) is not None else msb
-            if abs(msb - lsb) + 1 != width:
-                fail(f"range and width disagree on line {line_number}: {line.strip()}")
-            signals.setdefault(code, []).append((path[len(scope_prefix) + 1:], width, msb, lsb, len(words) == 7))
+            yield line_number, line, kind, width, code, ".".join(scopes + [name]), msb, lsb, len(words) == 7
         elif words[0] == "$enddefinitions":
-            return signals, clock_id
+            return
     fail("the dump ends inside its header")
+
+
+# Read the scopes and signals of the dump header
+def read_header(stream, scope_prefix, clock_name):
+    signals = {}
+    clock_id = None
+    for line_number, line, kind, width, code, path, msb, lsb, ranged in declarations(stream):
+        if path == clock_name:
+            clock_id = code
+        if kind not in SIGNAL_TYPES or not path.startswith(scope_prefix + "."):
+            continue
+        if abs(msb - lsb) + 1 != width:
+            fail(f"range and width disagree on line {line_number}: {line.strip()}")
+        signals.setdefault(code, []).append((path[len(scope_prefix) + 1:], width, msb, lsb, ranged))
+    return signals, clock_id
 
 
 # Collect the value changes of the tracked signals over the window
@@ -183,47 +191,25 @@ def rates_command(arguments):
 
 # Read the scopes and signals of a window dump, each scope named by its place under the design
 def read_net_header(stream, scope_prefix, clock_name):
-    scopes = []
     bits = {}
     names = []
     clock_id = None
-    for line_number, line in enumerate(stream, 1):
-        words = line.split()
-        if not words:
+    for line_number, line, kind, width, code, path, msb, lsb, ranged in declarations(stream, unescape=True):
+        if path == clock_name:
+            clock_id = code.encode()
+        if not path.startswith(scope_prefix + "."):
             continue
-        if words[0] == "$scope":
-            scopes.append(words[2])
-        elif words[0] == "$upscope":
-            scopes.pop()
-        elif words[0] == "$var":
-            if words[-1] != "$end" or len(words) not in (6, 7):
-                fail(f"unparsed declaration on line {line_number}: {line.strip()}")
-            width, code, name = int(words[2]), words[3], words[4].lstrip("\\")
-            path = ".".join(scopes + [name])
-            if path == clock_name:
-                clock_id = code.encode()
-            if not path.startswith(scope_prefix + "."):
-                continue
-            path = path[len(scope_prefix) + 1:]
-            msb, lsb = width - 1, 0
-            if len(words) == 7:
-                bounds = re.fullmatch(r"\[(-?\d+)(?::(-?\d+))?\]", words[5])
-                if not bounds:
-                    fail(f"unparsed range on line {line_number}: {line.strip()}")
-                msb = int(bounds.group(1))
-                lsb = int(bounds.group(2)) if bounds.group(2) is not None else msb
-            if abs(msb - lsb) + 1 != width:
-                fail(f"range and width disagree on line {line_number}: {line.strip()}")
-            step = -1 if msb >= lsb else 1
-            first = len(names)
-            if len(words) == 7:
-                names.extend(f"{path}[{msb + step * position}]" for position in range(width))
-            else:
-                names.append(path)
-            bits.setdefault(code.encode(), (width, []))[1].append(first)
-        elif words[0] == "$enddefinitions":
-            return bits, names, clock_id
-    fail("the dump ends inside its header")
+        path = path[len(scope_prefix) + 1:]
+        if abs(msb - lsb) + 1 != width:
+            fail(f"range and width disagree on line {line_number}: {line.strip()}")
+        step = -1 if msb >= lsb else 1
+        first = len(names)
+        if ranged:
+            names.extend(f"{path}[{msb + step * position}]" for position in range(width))
+        else:
+            names.append(path)
+        bits.setdefault(code.encode(), (width, []))[1].append(first)
+    return bits, names, clock_id
 
 
 # Write the toggles and time high of every net bit in a dump that covers exactly the virus window
