@@ -340,3 +340,98 @@ The mutant figures above are those of the final bench. The runs before the
 wait fix gave the same figures, except partition mutant 22 as noted, and
 caught mutant 91 in ``test=table,seed=2``. Gate-level runs, the drop analysis
 and the rest of sign-off were not run.
+
+Empty miss fields in Verilator
+------------------------------
+
+The first difference between the two simulators lies in the bench's own
+stimulus, not in the design. From the first group of the sparse lookups
+(accepted at 20,379.4 ns, cycle 23,864) Verilator presented every miss
+candidate with an all-zero ``ex_data`` lane, while its flow, type and sequence
+number agreed with the simulator's. The debug trace prints only the flow and
+the index, so you could not see it there. An empty field is invalid, and the
+model then expected an invalid result as well, so every run passed. A field
+that is not valid reads no bank (``issue.sv``, ``read`` needs ``field_ok``),
+so in Verilator only the hits read the banks and the lookups never denied an
+engine step. Partition 0 in cycles 26,380 to 26,397, one digit a cycle::
+
+  simulator  read 001111001111001111  deny 001101001011000000
+  Verilator  read 000001000100010000  deny 000000000000000000
+
+The missing results at 26,394 and the low ``ex_ready`` at 26,397 follow from
+that bank traffic. The shorter engine steps and the survival of mutant 91 in
+Verilator, described in the sections above, have the same cause.
+
+Verilator 5.046 compiles ``miss_candidate`` wrongly. The loop kept the
+rendered field in a plain variable and also called ``make_ident``, ``render``
+and ``plan.lookup``. Verilator's lifetime optimization lost the store made in
+the loop and passed the variable's initial value to ``make_candidate``::
+
+  __Vtemp_1[0U] = 0U; ... __Vtemp_1[3U] = 0U;
+  this->__VnoInFunc_make_candidate(vlSymsp, __Vtemp_1, id.__PVT__ftype, flow, ...);
+
+With ``-fno-life`` the generated code passes the variable. The field is now
+kept in the candidate struct, which Verilator compiles correctly, and the
+function fails the run on an empty miss field. In a variant that kept the
+plain variable, Verilator compiled that check into an unconditional failure,
+so the fault can no longer pass unseen.
+
+Two more differences came out once the first was gone:
+
+* Several expressions drew more than one random number, for example
+  ``make_candidate(render(...), ftype, random_flow())`` in the lookup of
+  every loaded identifier, where Verilator draws the flow first (workload
+  cycle 33,414). The filler data of idle lanes also came from four draws in
+  one concatenation. Each expression now leaves at most one call to draw, in
+  the simulator's left-to-right order, so the simulator's stimulus is
+  unchanged (its pin values in every cycle and its debug trace are
+  byte-identical before and after, in all twelve bench runs).
+* ``split_fields`` set ``delta = '{delta[0], delta[0], delta[1], delta[1]}``,
+  which Verilator assigned in place, so all four words became ``delta[0]``
+  and the config runs looked up other field pairs (80 cycles differed). The
+  words are now copied one at a time. The trial hints were taken for the
+  correct words, so the simulator finds the same pairs as before and both
+  simulators find each pair at its first trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (workload run, seed 1)
+     - Verilator before
+     - Verilator after
+     - Simulator before and after
+   * - First cycle whose lanes or ``ex_ready`` differ
+     - 23,864
+     - none
+     -
+   * - virus_lookups_per_cycle
+     - 0.926
+     - 0.916
+     - 0.916
+   * - virus_displacing_inserts and virus_kicks
+     - 41 and 122
+     - 37 and 117
+     - 37 and 117
+   * - virus_flow_ram0/1_accesses_per_cycle
+     - 0.927
+     - 0.916
+     - 0.916
+   * - cycles
+     - 40,867
+     - 40,792
+     - 40,792
+
+All twelve bench runs now give the same valid lanes, ``ex_ready``, idle-lane
+filler, debug trace and FIGURE lines in both simulators. Only the order of
+trace lines printed at the same time differs, and ``ex_ready`` is unknown in
+the simulator for the first two cycles. ``make bench``::
+
+  PASS  bench        16 of 16 items passed, 16 s
+  figures: ... bench_virus_lookups_per_cycle=0.916 bench_virus_displacing_inserts=37
+    bench_virus_kicks=117 bench_virus_flow_ram0_accesses_per_cycle=0.916
+    bench_virus_flow_ram1_accesses_per_cycle=0.916 bench_cycles=40792
+
+The RTL did not change. Coverage, the mutant runs, the gate-level runs, the
+drop analysis and the rest of sign-off were not run with the new bench. The
+Verilator figures quoted in the README, the layout document and the release
+note are those of the old bench.

@@ -63,10 +63,10 @@ module apus_edm_tb;
 
   // Start trial of the fingerprint-bit search for each bit, which only saves run time
   localparam int unsigned SPLIT_HINT [40] = '{
-    74336, 34758, 153700, 9049, 81558, 221152, 59128, 120514, 38717, 177720, 36579, 109200,
-    25233, 19216, 5603, 199725, 23330, 149943, 58221, 7842, 13986, 331748, 135438, 78734,
-    205737, 17208, 41212, 5338, 87686, 55610, 86425, 79814, 325905, 58452, 79827, 158891,
-    9665, 8439, 21545, 246218
+    200808, 57025, 285336, 89819, 123623, 252746, 202456, 193241, 53719, 184558, 38990, 142174,
+    101785, 37477, 181704, 297604, 74690, 163161, 166596, 74454, 71971, 363573, 215422, 122163,
+    256514, 56062, 349909, 29256, 115680, 88328, 142633, 247391, 508765, 109879, 82357, 186580,
+    28297, 101374, 73748, 252545
   };
 
   typedef struct {
@@ -301,7 +301,9 @@ module apus_edm_tb;
   // once instead of copying it into every caller
   class bench_steps;
 
-    // Random numbers
+    // Random numbers. Let at most one call in each expression draw them, because the
+    // order in which operands and arguments are evaluated is not defined and
+    // differs between the simulator and Verilator.
     function automatic bit [31:0] random32();
       rng_state ^= rng_state << 13;
       rng_state ^= rng_state >> 7;
@@ -536,31 +538,40 @@ module apus_edm_tb;
       return make_candidate(render(id, 1), id.ftype, flow);
     endfunction
 
+    // Keep the field in the candidate struct, not in a plain variable. Verilator
+    // 5.046 loses a store to a plain variable made in a loop that also calls
+    // methods, and then presented every miss as an empty field.
     function automatic candidate_s miss_candidate(bit [8:0] flow);
       ident_s id;
       result_s r;
-      bit [127:0] data;
+      candidate_s c;
       for (int tries = 0; tries < 16; tries++) begin
         id = make_ident(random_enabled_type());
-        data = render(id, 1);
-        r = plan.lookup(data, id.ftype);
+        c = make_candidate(render(id, 1), id.ftype, flow);
+        r = plan.lookup(c.data, id.ftype);
         if (r.status != RESULT_HIT) break;
       end
-      return make_candidate(data, id.ftype, flow);
+      if (c.data == '0) fail("miss candidate with an empty field");
+      return c;
     endfunction
 
     function automatic candidate_s random_candidate();
       int pick;
+      candidate_s c;
       pick = below(100);
       if (pick < hit_percent && pool.size() > 0) return hit_candidate(random_flow());
       if (pick < hit_percent + invalid_percent) begin
-        return make_candidate(random_bytes(), 4'(below(16)), random_flow());
+        c = make_candidate(random_bytes(), 4'd0, 9'd0);
+        c.ftype = 4'(below(16));
+        c.flow = random_flow();
+        return c;
       end
       return miss_candidate(random_flow());
     endfunction
 
     function automatic group_s make_traffic_group();
       group_s g;
+      candidate_s other;
       int lane;
       g.valid = 4'h0;
       case (traffic)
@@ -584,7 +595,8 @@ module apus_edm_tb;
           if (traffic == TRAFFIC_VIRUS && traffic_count % 2 == 0 && pool.size() > 0) begin
             lane = below(4);
             g.lane[lane] = hit_candidate(class_flow(0));
-            g.lane[(lane + 1 + below(3)) % 4] = hit_candidate(class_flow(1));
+            other = hit_candidate(class_flow(1));
+            g.lane[(lane + 1 + below(3)) % 4] = other;
           end
         end
         TRAFFIC_VICTIM: begin
@@ -596,11 +608,15 @@ module apus_edm_tb;
           for (int l = 0; l < 4; l++) begin
             ident_s id;
             id = aimed[below(aimed.size())];
-            g.lane[l] = make_candidate(render(id, 1), id.ftype, random_flow());
+            g.lane[l] = make_candidate(render(id, 1), id.ftype, 9'd0);
+            g.lane[l].flow = random_flow();
           end
 
           // Stored entries, among them the one that the engine carries
-          if (traffic_count % 2 == 0 && pool.size() > 0) g.lane[below(4)] = hit_candidate(random_flow());
+          if (traffic_count % 2 == 0 && pool.size() > 0) begin
+            other = hit_candidate(random_flow());
+            g.lane[below(4)] = other;
+          end
         end
         default: ;
       endcase
@@ -871,7 +887,7 @@ module apus_edm_tb;
           drive_ex_flow[9*l +: 9] = current.lane[l].flow;
           drive_ex_seq[16*l +: 16] = current.lane[l].seq;
         end else begin
-          drive_ex_data[128*l +: 128] = {random32(), random32(), random32(), random32()};
+          for (int word = 3; word >= 0; word--) drive_ex_data[128*l + 32*word +: 32] = random32();
           drive_ex_type[4*l +: 4] = 4'(below(16));
           drive_ex_flow[9*l +: 9] = 9'(below(512));
           drive_ex_seq[16*l +: 16] = 16'(below(65536));
@@ -1302,7 +1318,10 @@ module apus_edm_tb;
       note($sformatf("look up %0d %s identifiers on every partition", list.size(), what));
       foreach (list[i]) begin
         g.valid = 4'hf;
-        for (int l = 0; l < 4; l++) g.lane[l] = make_candidate(render(list[i], 1), list[i].ftype, random_flow());
+        for (int l = 0; l < 4; l++) begin
+          g.lane[l] = make_candidate(render(list[i], 1), list[i].ftype, 9'd0);
+          g.lane[l].flow = random_flow();
+        end
         group_queue.push_back(g);
       end
       drain();
@@ -2032,7 +2051,9 @@ module apus_edm_tb;
       note($sformatf("%0d from the stash, %0d from b2, %0d from b1", stash_count, second_count, first_count));
       if (stash_count == 0) fail("no stash entry to replace");
       foreach (moved[i]) begin
-        insert_data(render(moved[i], 1), moved[i].ftype, 3'(below(8)), 20'(next_rec));
+        bit [127:0] data;
+        data = render(moved[i], 1);
+        insert_data(data, moved[i].ftype, 3'(below(8)), 20'(next_rec));
         next_rec++;
       end
       settle();
@@ -2187,7 +2208,11 @@ module apus_edm_tb;
           if (i < 4) ends[i] = state[63:32];
           else delta[i-4] = state[63:32];
         end
-        delta = '{delta[0], delta[0], delta[1], delta[1]};
+        // Copy the words one at a time. Verilator 5.046 assigns a pattern that
+        // reads its own target in place, and read delta[1] after overwriting it.
+        delta[3] = delta[1];
+        delta[2] = delta[1];
+        delta[1] = delta[0];
         if (b < 32) delta[1][b] ^= 1'b1;
         else delta[3][b-32] ^= 1'b1;
 
@@ -2386,9 +2411,12 @@ module apus_edm_tb;
       end
       for (int i = 0; i < 400; i++) begin
         ident_s id;
+        bit [127:0] data;
         id = make_ident(random_enabled_type());
-        push_field(render(id, 1), 4'(below(16)));
-        push_field(random_bytes(), 4'(below(16)));
+        data = render(id, 1);
+        push_field(data, 4'(below(16)));
+        data = random_bytes();
+        push_field(data, 4'(below(16)));
       end
       drain();
 
@@ -2603,8 +2631,17 @@ module apus_edm_tb;
       fence();
       for (int i = 0; i < 600; i++) begin
         ident_s id;
-        id = (i % 7 == 3) ? make_ident(TYPE_PIN) : fields[below(6)][below(8)];
-        stream.push_back(make_candidate(render(id, 1), id.ftype, flows[below(6)]));
+        candidate_s c;
+        int row;
+        if (i % 7 == 3) begin
+          id = make_ident(TYPE_PIN);
+        end else begin
+          row = below(6);
+          id = fields[row][below(8)];
+        end
+        c = make_candidate(render(id, 1), id.ftype, 9'd0);
+        c.flow = flows[below(6)];
+        stream.push_back(c);
         stream[i].tag = i;
       end
       trace.delete();
