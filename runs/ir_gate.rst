@@ -290,3 +290,8 @@ Not checked
   traced to its cause.
 - The banks and flow-table macros take the same fixed 6 mW in both
   analyses, so the macros' share of the drop is not changed by this work.
+
+The sign-off figures above are those of the testbench that Verilator ran
+with empty miss fields. With the corrected bench the sign-off's partition
+standard cells draw 15.6 mW, so the netlist run's 15.1 mW is 3% below it
+(see *Release 1.0: release sign-off and clean rebuild*).

@@ -91,8 +91,8 @@ and on a clock arrival moved by 5 ps, each as it must. The hand-off set holds
 0.031 ps of sign-off in all 72 figures. ``make ir-maps`` wrote the table
 "Worst clock cells of the coupled drop solve" unchanged.
 
-Release sign-off
-----------------
+Release sign-off of the clean rebuild
+-------------------------------------
 
 ``make release`` then ran the sign-off command on both levels at the release
 bars, where an item on the pending list fails too. It took 36 min 41 s on
@@ -128,10 +128,125 @@ have nothing configured to judge: no frozen list, no committed view to
 compare with a rebuild, no planted fault, no antenna rules in the kit, and
 at the partition no hardened block below it.
 
+Sign-off with the corrected testbench
+-------------------------------------
+
+After the clean rebuild, the testbench was found to present every miss
+candidate with an empty field in Verilator, which the sign-off command's
+bench, coverage, mutant and power checks use (see the section "Empty miss
+fields in Verilator" of the verification record). The RTL, the layouts and
+the project's own simulator runs are unchanged by the fix, so the drop
+analysis's activity stayed byte-identical. Both levels were signed off again
+on the same P14 and T20 layouts at commit c953dea, with ``--record``, and
+then at the release bars. The figures that moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clean rebuild (501f047)
+     - Corrected bench (c953dea)
+   * - Virus window: lookups a cycle, displacing inserts, kicks
+     - 0.926, 41, 122
+     - 0.916, 37, 117
+   * - Flow-table macro accesses a cycle, idle cycles
+     - 0.927 and 0.927, 513 each
+     - 0.916 and 0.916, 587 and 588
+   * - Whole workload run
+     - 40,867 cycles
+     - 40,792 cycles
+   * - Sign-off power, partition and top
+     - 50.73 mW, 237.01 mW
+     - 53.72 mW, 251.35 mW
+   * - Sign-off drop, partition and top (VSS)
+     - 0.175%, 1.647%
+     - 0.186%, 1.744%
+   * - Longest status read in the bist run
+     - 626 ``clk_rp`` cycles
+     - 628 ``clk_rp`` cycles
+
+Slack, areas, cell counts, coverage (99.665% and 99.549% at the top,
+99.314% and 99.074% in the partition), the mutant results (the same mutants
+set aside and surviving), the longest insert step (7 cycles) and the table
+clear (270 and 272 cycles) did not move.
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 402 s
+   PASS  power        3 of 3 items passed, 445 s
+   PASS  ir           2 of 2 items passed, 490 s
+   PASS  mutants      2 of 2 items passed, 513 s
+   SIGNOFF PASS apus_probe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 221 s
+   PASS  power        4 of 4 items passed, 274 s
+   PASS  ir           2 of 2 items passed, 466 s
+   PASS  gatesim      24 of 24 items passed, 474 s
+   PASS  mutants      2 of 2 items passed, 1525 s
+   OPEN  goals        2 of 3 items passed, 0 s
+   SIGNOFF OPEN apus_edm (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The record check writes ``runs/signoff.csv`` in a ``--record`` run, so it
+counts as not applicable there. The release runs compare the record:
+
+.. code-block:: text
+
+   signoff run signoff/apus_probe.toml --release -j 8 --out build/signoff/release_apus_probe
+   PASS  bench        15 of 15 items passed, 319 s
+   PASS  mutants      2 of 2 items passed, 500 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS apus_probe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   signoff run signoff/apus_edm.toml --release -j 8 --out build/signoff/release_apus_edm
+   PASS  bench        16 of 16 items passed, 416 s
+   PASS  mutants      2 of 2 items passed, 1479 s
+   FAIL  goals        2 of 3 items passed, 0 s
+           fail die_area_um2: 90960 (at most 84000) [open: 90,960 um2 (254.448 x 357.480 um, run T20) ...]
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF FAIL apus_edm (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+
+As in the clean rebuild, the partition passes its release bars and the top
+fails on the die-area goal alone.
+
+``make ir-maps`` was run again, because it compares the project's power and
+drop with the sign-off's. Its own activity and coupled figures did not move
+(VSS 2.370% at 1.25 times, clock cells 1.730% and 2.162%, 16 of 26 limits
+met, the quarter-fed top and the mixed solutions failing as they must). The
+comparison with the partition's sign-off did:
+
+.. code-block:: text
+
+   sign-off (its instances)     project (solver's own)       1.243 (0.178%)   1.353 (0.193%)
+   sign-off check               sign-off (M6 pin shapes)     1.028 (0.147%)   1.302 (0.186%)
+   split VSS: gap 3.979 mV, power 3.928 mV (98.7%), feed 0.000 mV (0.0%), solver 0.051 mV (1.3%)
+
+Sign-off's partition standard cells now draw 15.6 mW instead of 13.2 mW,
+because the miss lookups read the banks and hash real fields. The netlist
+run's 15.1 mW, which stood 14.5% above the old figure, is now 3% below it.
+``make ir-maps IR_ACTIVITY=gate`` gave the same drop as before (26 of 26
+limits met, VSS clock cells 1.056% at 1.25 times, rail 1.235%), and its
+partition solve reads 0.203% against the sign-off's 0.186%. Its refusals of
+the register activity, of half the pins and of swapped tables failed as
+they must.
+
+.. code-block:: text
+
+   level                      registers   clock gates clock buffers     xor cells   other logic        macros     cells
+   apus_probe sign-off            6.155         0.122         2.429         1.459         5.455        14.102    15.619
+   apus_probe u_probe0            6.254         0.117         2.517         1.472         4.752        13.652    15.112
+   apus_edm sign-off              7.519         0.257         3.304         0.059         6.635         6.687    17.774
+   apus_edm top                   7.754         0.249         3.439         0.059         6.773         6.831    18.274
+
 README figures against the rebuild
 ----------------------------------
 
-Every figure of the README's target table was compared with this run.
+Every figure of the README's target table was compared with the clean
+rebuild, before the testbench was corrected. The README now gives the
+figures of the corrected bench where they moved (see the section above).
 
 .. list-table::
    :header-rows: 1

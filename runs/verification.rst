@@ -431,7 +431,7 @@ the simulator for the first two cycles. ``make bench``::
     bench_virus_kicks=117 bench_virus_flow_ram0_accesses_per_cycle=0.916
     bench_virus_flow_ram1_accesses_per_cycle=0.916 bench_cycles=40792
 
-The RTL did not change. Coverage, the mutant runs, the gate-level runs, the
-drop analysis and the rest of sign-off were not run with the new bench. The
-Verilator figures quoted in the README, the layout document and the release
-note are those of the old bench.
+The RTL did not change. Both levels were then signed off with the new bench,
+with the same coverage and mutant results and higher sign-off power, and
+the documents now quote its figures (see *Release 1.0: release sign-off and
+clean rebuild*, section Sign-off with the corrected testbench).
