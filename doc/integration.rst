@@ -413,7 +413,7 @@ rebuild recorded in *Release 1.0: release sign-off and clean rebuild*.
 
 By default the analysis takes the toggles of the register bits from the RTL
 run and lets the timer carry them through the logic. That gives each
-partition 65 mW, well above sign-off's own 50.7 mW. ``make ir-maps
+partition 65 mW, well above sign-off's own 53.7 mW. ``make ir-maps
 IR_ACTIVITY=gate`` takes the activity of every net from a run of the same
 workload on the final netlists instead (39.1 mW a partition in the solve).
 The first is the higher estimate and is the one the requirements are judged
@@ -472,7 +472,7 @@ run's activity (P14, T20)*).
 At 1.25 times virus power the block takes 2.370% of the 3% from the bumps
 down at the propagated power, which leaves 0.63 points (4.41 mV of 0.7 V)
 for the chip's own grid, bumps and package. With the netlist run's activity
-it takes 1.235%. Sign-off's own power for the top is 237.0 mW, because its
+it takes 1.235%. Sign-off's own power for the top is 251.3 mW, because its
 activity comes from a per-pin annotation of the same workload.
 
 The peaks lie in the partitions, on their outer edges away from the spine.
@@ -632,9 +632,9 @@ To run it:
 
 The block first delivers every accepted candidate and finishes any insert.
 In the testbench ``ex_ready`` stayed low for 2,830 ``clk`` cycles when BIST
-started on an idle block, and for 2,923 cycles when it started with
+started on an idle block, and for 2,929 cycles when it started with
 candidates in every stage and an insert running. The status read was
-acknowledged at most 626 ``clk_rp`` cycles after it was taken. The bist_fault
+acknowledged at most 628 ``clk_rp`` cycles after it was taken. The bist_fault
 run gives every macro a stuck-at-one on bit 3 of word 0x5a, and BIST then
 reads 0x0003_FFFF in ``BIST_FAIL`` (all 18 macros) with ``STATUS`` bit 1
 set. Both runs pass on the RTL and in sign-off's gate simulation of the
@@ -669,12 +669,12 @@ Open items
    * - Partition drop share
      - The project's analysis reads 0.75% to 0.76% inside the partition at
        the propagated power, above its 0.5% share, where sign-off reads
-       0.175%, and 0.203% with the netlist run's activity. The difference is
-       the power (65.0 against 50.7 mW), not the feed (see *Drop of the
+       0.186%, and 0.203% with the netlist run's activity. The difference is
+       the power (65.0 against 53.7 mW), not the feed (see *Drop of the
        partition against the sign-off, and the coupled solve (T20)*).
    * - Flow-table idle cycles
-     - In the 7,000-cycle virus window the flow-table macros are idle in 513
-       cycles (0.927 accesses a cycle each), against the requirement of
+     - In the 7,000-cycle virus window the flow-table macros are idle in 587
+       and 588 cycles (0.916 accesses a cycle each), against the requirement of
        both busy in every cycle. Inserts leave gaps in the result stream.
        The drop figures above carry this activity.
    * - Crosstalk

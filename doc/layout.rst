@@ -198,7 +198,10 @@ and duty of every register bit over its virus window annotate the final
 netlists. The timer carries that activity through the logic. Each bank and
 flow-table macro draws the 6 mW that the requirements give a macro accessed
 in every cycle. Note that sign-off adds these 6 mW to the macro's Liberty
-power instead, which gives a partition's four banks 13.5 mW more.
+power instead, which gives a partition's four banks 14.1 mW more. The
+partition is solved once for each copy's activity, and the top is solved fed
+at its bumps with each copy drawing its own power. Both are solved at 1x and
+at 1.25 times.
 
 ``make ir-maps IR_ACTIVITY=gate`` runs the same analysis into
 ``build/ir_gate`` with the activity of every net, after
@@ -206,10 +209,8 @@ power instead, which gives a partition's four banks 13.5 mW more.
 both levels and dumped the virus window. The propagated activity
 overstates the power of the XOR cells about tenfold, so the netlist
 run is the closer estimate (15.1 mW of standard cells a partition against
-sign-off's 13.2 mW). The requirement rows are still judged on the propagated
-activity, which is the higher estimate. The partition is solved once for each copy's activity, and the top is
-solved fed at its bumps with each copy drawing its own power. Both are solved
-at 1x and at 1.25 times.
+sign-off's 15.6 mW). The requirement rows are still judged on the propagated
+activity, which is the higher estimate.
 
 The virus window is 7,000 ``clk`` cycles of the workload run and opens 40
 cycles after the virus traffic starts, once its first hits have reached the
@@ -223,31 +224,25 @@ new random identifier about every 40 cycles. Each insert closes ``ex_ready``
 for a few cycles, and a displacing insert enables all four banks of every
 partition while its engine runs. The figures of the window are in the table
 below. The sign-off bench run (``make bench``, ``test=workload``) and the
-simulator run that ``make virus-activity`` makes for the drop analysis open
-the same window, but the two simulators order the register port's
-processes differently, so the inserts fall on other cycles.
+simulator run that ``make virus-activity`` makes for the drop analysis give
+the same stimulus in every cycle and the same figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Sign-off bench
-     - Drop analysis run
+     - Value
    * - Window
      - 7,000 cycles
-     - 7,000 cycles
    * - Lookups a cycle, each partition
-     - 0.926
      - 0.916
    * - Inserts that displaced an entry, and entries displaced
-     - 41 and 122
      - 37 and 117
    * - Accesses a cycle, flow-table macros 0 and 1
-     - 0.927 and 0.927
      - 0.916 and 0.916
 
 The flow-table macros are idle in the cycles in which no group is accepted
-(513 of 7,000), which misses the requirement of both macros busy in every
+(587 and 588 of 7,000), which misses the requirement of both macros busy in every
 cycle. An insert takes a place in the candidate order and leaves a gap in the
 result stream, and steps of a displacing insert hold lookups back. Denser
 hits on the flow table shrink the idle cycles but cost more lookups than
@@ -283,11 +278,11 @@ and the sign-off's ir check both hold every M6 pin node at the ideal rail
 (the solver feeds a block at its supply pins whatever ``-source_type`` says),
 and give the same solution to 1 uV with either feed. They differ in power.
 The project's propagated activity gives the partition's standard cells 41 mW,
-where the sign-off's per-pin annotation of the same workload gives 13.2 mW.
-With the sign-off's instance powers the partition reads 0.194% on VSS
-against the sign-off's 0.175%, and the power accounts for 97% of the gap.
+where the sign-off's per-pin annotation of the same workload gives 15.6 mW.
+With the sign-off's instance powers the partition reads 0.193% on VSS
+against the sign-off's 0.186%, and the power accounts for 99% of the gap.
 The project keeps its own power, which is the higher estimate, so its
-partition figure of 0.72% to 0.76% stands above the partition's 0.5% share.
+partition figure of 0.75% to 0.76% stands above the partition's 0.5% share.
 ``make ir-maps`` repeats this comparison in ``build/ir/reconcile`` from the
 sign-off's last partition run, and fails if that run read another layout.
 

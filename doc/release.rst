@@ -2,12 +2,16 @@ Apus-EDM release 1.0
 ====================
 
 Release 1.0 is the exact-data-match fingerprint verifier as laid out in runs
-P14 (partition ``apus_probe``) and T20 (top ``apus_edm``). Its figures come
-from a clean clone of commit 501f047, and later commits change only
-documents and add the drop analysis with the netlist run's activity, which
-reads the same layouts. A clean clone rebuilds both levels, signs them off,
-runs the project's checks and writes the hand-off set with ``make signoff``
-in about 93 minutes, and ``make release`` then judges both levels at the
+P14 (partition ``apus_probe``) and T20 (top ``apus_edm``). A clean clone of
+commit 501f047 rebuilt the layouts and reproduced the README's figures.
+The testbench was then corrected, because Verilator, which the sign-off
+command's bench uses, presented every miss candidate with an empty field,
+and both levels were signed off again on the same layouts at commit
+c953dea. The function, virus and sign-off power figures below come from that
+run. The RTL and the layouts did not change.
+
+A clean clone rebuilds both levels, signs them off, runs the project's
+checks and writes the hand-off set with ``make signoff`` in about 93 minutes, and ``make release`` then judges both levels at the
 release bars in about 37 minutes. The hand-off set is described in
 *Apus-EDM integration*, section Hand-off views.
 
@@ -113,17 +117,17 @@ Listed misses
    * - Drop at clock cells, 2% at 1.25 times virus power (1.6% at 1x)
      - 1.730% at 1x and 2.162% at 1.25 times, at a clock buffer of
        ``u_probe2`` on VSS, in the project's coupled solve at its propagated
-       power (65 mW a partition, against 50.7 mW in sign-off). The top's own
+       power (65 mW a partition, against 53.7 mW in sign-off). The top's own
        clock cells meet the limit. With the activity of every net from the
        netlist run of the workload, every clock cell meets it (1.056% at
        1.25 times), but that run counts no glitches.
    * - Partition drop share, 0.5% at 1x
      - 0.76% in the project's analysis at the propagated power. Sign-off
-       reads 0.175%, and the project's analysis reads 0.194% with sign-off's
+       reads 0.186%, and the project's analysis reads 0.193% with sign-off's
        instance powers and 0.203% with the netlist run's activity.
    * - Both flow-table macros busy in every cycle of the virus window
-     - each macro is idle in 513 of 7,000 cycles (0.927 accesses a cycle),
-       because every insert leaves a gap in the result stream
+     - the macros are idle in 587 and 588 of 7,000 cycles (0.916 accesses a
+       cycle), because every insert leaves a gap in the result stream
 
 Known limitations
 -----------------
@@ -145,9 +149,13 @@ Known limitations
   only. It reads Liberty copies without the clock gates' falling-arc
   condition, which you also need if you time the block with the stock ASAP7
   Liberty files in OpenSTA.
-- The sign-off simulator and Verilator run the testbench's workload
-  differently after a register acknowledgement. Both pass, and the cause is
-  not found.
+- Verilator 5.046, which the sign-off command's bench uses, miscompiled a
+  testbench function (a store in a loop was lost) and ordered random draws
+  differently from the project's simulator. The testbench now avoids both
+  and fails on an empty miss field, and both simulators give the same
+  stimulus in every cycle of all twelve runs. A later Verilator can fix or
+  move such faults, so compare the two simulators' FIGURE lines after an
+  update.
 - The partition's mutant 22, a spare read that no output uses, is set aside
   by the sign-off command's own proof close to its time limit, so it can also
   count as a survivor.

@@ -12,17 +12,19 @@ partition (`apus_probe`) under a top level (`apus_edm`), with 18 SRAM macros.
 
 Release 1.0 is described in [doc/release.rst](doc/release.rst). The
 partition is signed off, and the top is signed off in every check but one:
-`signoff run` gives SIGNOFF PASS for `apus_probe` (29 checks) and SIGNOFF
-OPEN for `apus_edm` (29 checks pass, and the locked die-area goal of at most
+`signoff run` gives SIGNOFF PASS for `apus_probe` and SIGNOFF OPEN for
+`apus_edm` (every check passes, and the locked die-area goal of at most
 84,000 um2 is open at 90,960 um2). At the release bars (`make release`) the
-partition passes and the top fails on that goal alone. The figures below
-come from the layouts of runs P14 and T20, rebuilt from a clean clone of
-commit 501f047 with `make signoff` and signed off there. That run, the
-release sign-off and the comparison with this table are in the run record
-"Release 1.0: release sign-off and clean rebuild" ([runs/](runs/runs.rst)),
-and the sign-off figures are in `runs/signoff.csv`. Later commits change
-documents and add the drop analysis with the netlist run's activity, which
-reads the same layouts.
+partition passes and the top fails on that goal alone. The layouts of runs
+P14 and T20 were rebuilt from a clean clone of commit 501f047 with
+`make signoff`, which reproduced the figures of this table. The testbench
+was then corrected, because Verilator, which the sign-off command's bench
+uses, had presented every miss candidate with an empty field, and both
+levels were signed off again on the same layouts at commit c953dea. The
+function, virus, power and sign-off drop figures below come from that run.
+Both runs are in the record "Release 1.0: release sign-off and clean
+rebuild" ([runs/](runs/runs.rst)), and the sign-off figures are in
+`runs/signoff.csv`. Later commits change documents only.
 
 Closed: every target in the table below marked met. Open: the top's outline
 (47.7% starting utilization against 52%), the drop at the partitions' clock
@@ -41,12 +43,12 @@ window. Each has its figure and cause below.
 | Channels | at most 12 um | 11.988 um | met |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | as specified, checked by sign-off routing | met |
 | SLVT | at most 25% of instances | 15.1% in the partition and 4.5% in the top's own cells, checked by the floorplan check after scan stitch (runs P14, T20) | met |
-| Static drop per rail | 3% at 1.25 times virus power (0.5% partition, 1.9% top at 1x) | sign-off at 1x: partition 0.175%, top 1.65%; `make ir-maps`, top and partitions solved together at the project's propagated virus power: 1.90% at 1x and 2.37% at 1.25 times (VSS); with the netlist run's activity (`IR_ACTIVITY=gate`) 0.99% and 1.24% (runs P14 and T20); the project's partition figure of 0.76% alone at the propagated power is above the 0.5% share (0.20% with the netlist run's activity) | met at 3%; partition share over at the propagated power |
-| Drop at clock cells | 2% at 1.25 times virus power (1.6% at 1x) | `make ir-maps`, top and partitions solved together at the propagated power (65 mW a partition against sign-off's 50.7 mW): 1.73% at 1x and 2.16% at 1.25 times (VSS, a clock buffer of `u_probe2`), 5 of 8 copy and rail pairs over the limit, the top's own clock cells 1.43%; with every net's activity from the netlist run of the virus workload (`make ir-maps IR_ACTIVITY=gate`, 15.1 mW of standard cells a partition against sign-off's 13.2 mW): 0.84% at 1x and 1.06% at 1.25 times (VSS, `u_probe2`), all 26 limits met (runs P14 and T20) | open at the propagated power; met with the netlist run's activity, which counts no glitches |
+| Static drop per rail | 3% at 1.25 times virus power (0.5% partition, 1.9% top at 1x) | sign-off at 1x: partition 0.186%, top 1.74%; `make ir-maps`, top and partitions solved together at the project's propagated virus power: 1.90% at 1x and 2.37% at 1.25 times (VSS); with the netlist run's activity (`IR_ACTIVITY=gate`) 0.99% and 1.24% (runs P14 and T20); the project's partition figure of 0.76% alone at the propagated power is above the 0.5% share (0.20% with the netlist run's activity) | met at 3%; partition share over at the propagated power |
+| Drop at clock cells | 2% at 1.25 times virus power (1.6% at 1x) | `make ir-maps`, top and partitions solved together at the propagated power (65 mW a partition against sign-off's 53.7 mW): 1.73% at 1x and 2.16% at 1.25 times (VSS, a clock buffer of `u_probe2`), 5 of 8 copy and rail pairs over the limit, the top's own clock cells 1.43%; with every net's activity from the netlist run of the virus workload (`make ir-maps IR_ACTIVITY=gate`, 15.1 mW of standard cells a partition against sign-off's 15.6 mW): 0.84% at 1x and 1.06% at 1.25 times (VSS, `u_probe2`), all 26 limits met (runs P14 and T20) | open at the propagated power; met with the netlist run's activity, which counts no glitches |
 | Clock skew | 100 ps across the hierarchy | 62.7 ps slow, 43.0 ps fast (flat timing, run T20) | met |
 | Scan | 4 chains a partition, 16 at the top | every chain shifts a pattern through the final netlists (`make scan-sim`, run T20) | met |
 | Memory BIST | all 18 macros, from the register port | passes, and names a stuck bit in every macro, in the testbench on the RTL and in sign-off's gate simulation of the final netlists (bist and bist_fault runs) | met |
-| Virus activity | displacing inserts, and both flow-table macros busy in every cycle of the virus window | 7,000-cycle window: 41 inserts displaced 122 entries; 0.926 lookups a cycle on each partition; flow-table macros 0.927 and 0.927 accesses a cycle, each idle in 513 cycles (sign-off bench, workload run) | open: each insert leaves a gap in the result stream (see the drop analysis in the layout document); `make virus-requirements` fails on it |
+| Virus activity | displacing inserts, and both flow-table macros busy in every cycle of the virus window | 7,000-cycle window: 37 inserts displaced 117 entries; 0.916 lookups a cycle on each partition; flow-table macros 0.916 and 0.916 accesses a cycle, idle in 587 and 588 cycles (sign-off bench, workload run, the same in the project's simulator) | open: each insert leaves a gap in the result stream (see the drop analysis in the layout document); `make virus-requirements` fails on it |
 | Insert time | each step of a displacing insert within 7 cycles under full lookup traffic, an insert within 119 | longest step 7 cycles; every run checks every step (sign-off bench) | met |
 | Table clear | `ex_ready` back within 280 cycles of the last earlier result | 270 cycles idle, 272 with traffic (sign-off bench) | met |
 | Function | testbench, coverage, mutants | 12 runs pass; 99.7% lines and 99.5% branches at the top, 99.3% and 99.1% in the partition; mutants 28 of 30 at the top (20 of 20 control) and 29 of 30 in the partition (20 of 20 control); the survivors are listed below | met |
@@ -55,8 +57,8 @@ Sign-off at each level (`signoff run signoff/NAME.toml`):
 
 | Level | Verdict | Release bars (`make release`) | Open |
 |---|---|---|---|
-| `apus_probe` | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29 checks) | none |
-| `apus_edm` | SIGNOFF OPEN (29 checks pass) | SIGNOFF FAIL (29 checks pass, the goal fails) | the die-area goal: 90,960 um2 against at most 84,000 (listed in `signoff/pending`) |
+| `apus_probe` | SIGNOFF PASS (28 checks, the record written) | SIGNOFF PASS (29 checks) | none |
+| `apus_edm` | SIGNOFF OPEN (28 checks pass, the record written) | SIGNOFF FAIL (29 checks pass, the goal fails) | the die-area goal: 90,960 um2 against at most 84,000 (listed in `signoff/pending`) |
 
 The top's outline at 52% was derived, and laid out in three arrangements
 to global route: the flow-table macros in the middle of the spine, at its
@@ -67,10 +69,10 @@ router finds about as many tracks as nets. The top keeps its first-pass
 outline (see the run record "Top outline at 52% starting utilization").
 
 The project's own drop analysis reads 0.75% to 0.76% inside the partition at
-virus power, above the 0.5% share that sign-off judges at 0.175%. Both hold
+virus power, above the 0.5% share that sign-off judges at 0.186%. Both hold
 the partition's supply pins at the ideal rail, and the gap is the power: by
 default the project's run propagates register activity through the logic,
-which overstates the power of the XOR cells about tenfold (65 mW against 50.7 mW).
+which overstates the power of the XOR cells about tenfold (65 mW against 53.7 mW).
 With every net's activity from a run of the workload on the final netlists
 the partition reads 0.20% and the coupled solve meets every limit, the
 clock cells included (see the run record "Drop analysis with the netlist
