@@ -310,4 +310,9 @@ Not run here
 
 ``make ci`` and the drop analysis with the netlist run's activity were not
 run in this clone. The second used a copy of this clone's layouts (see
-*Drop analysis with the netlist run's activity (P14, T20)*).
+*Drop analysis with the netlist run's activity (P14, T20)*). The CI script
+(``.ci/run``) passed in another clean clone with an empty ``HOME`` at commit
+6cf71bb, with the corrected testbench, in 8 min 5 s. ``make signoff`` was
+not repeated from a clean clone with the corrected testbench. Its sign-off
+runs above read the layouts of the clean rebuild, and its project checks
+do not use the Verilator bench.

@@ -13,11 +13,11 @@ partition (`apus_probe`) under a top level (`apus_edm`), with 18 SRAM macros.
 Release 1.0 is described in [doc/release.rst](doc/release.rst). The
 partition is signed off, and the top is signed off in every check but one:
 `signoff run` gives SIGNOFF PASS for `apus_probe` and SIGNOFF OPEN for
-`apus_edm` (every check passes, and the locked die-area goal of at most
+`apus_edm` (every other check passes, and the locked die-area goal of at most
 84,000 um2 is open at 90,960 um2). At the release bars (`make release`) the
 partition passes and the top fails on that goal alone. The layouts of runs
 P14 and T20 were rebuilt from a clean clone of commit 501f047 with
-`make signoff`, which reproduced the figures of this table. The testbench
+`make signoff`, which reproduced every figure then in this table. The testbench
 was then corrected, because Verilator, which the sign-off command's bench
 uses, had presented every miss candidate with an empty field, and both
 levels were signed off again on the same layouts at commit c953dea. The
