@@ -46,11 +46,16 @@ foreach name $banks orient {MY R0 MY R0} step [list $channel $gap $channel 0] {
 puts [format "pair channels %.2f um, gap between pairs %.2f um, east margin %.2f um" \
   $channel $gap [expr {$core_x + $core_width - $x}]]
 
-# Place every pin on the spine edge, on M6
-# The pins reach 0.24 um into the partition so that the top's vias land on them whole. At the
-# default length the vias stood over the abstract's M6 obstruction and shorted to it.
+# Gather every pin at the channel end of the spine edge, on M6
+# The top flips one pair in y, so this end faces the channel between the pairs in all four
+# copies, level with the top's logic at the centre of the spine. The pins reach 0.24 um into
+# the partition so that the top's vias land on them whole. At the default length the vias
+# stood over the abstract's M6 obstruction and shorted to it.
+set die_height [expr {[[$block getDieArea] dy] / double($micron)}]
+set pin_top [expr {$die_height - 2.0}]
+set pin_bottom [expr {$pin_top - $pin_span}]
 set_pin_length -hor_length 0.24 -ver_length 0.24
-set_io_pin_constraint -pin_names [get_ports *] -region right:*
+set_io_pin_constraint -pin_names [get_ports *] -region right:$pin_bottom-$pin_top
 place_pins -hor_layers M6 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
   -corner_avoidance 2
 

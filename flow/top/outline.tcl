@@ -26,6 +26,9 @@ set probe_channel 12.0
 set probe_halo 2.0
 set pin_block_width 70.0
 
+# Length of the partition's spine edge that holds its pins, at its channel end
+set pin_span 48.0
+
 # Grid steps that every outline edge keeps
 set x_step 0.432
 set y_step 0.54
