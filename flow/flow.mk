@@ -105,7 +105,7 @@ $(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) flow/top/floorplan.tcl flo
 $(TOP_DIR)/2_macros_pins.odb: $(TOP_DIR)/1_floorplan.odb flow/top/macros_pins.tcl flow/pins/north_order.txt \
     flow/top/outline.tcl
 	$(call run_stage,$(TOP_DIR),2_macros_pins,flow/top/macros_pins.tcl,$(top_env))
-$(TOP_DIR)/3_grid.odb: $(TOP_DIR)/2_macros_pins.odb flow/top/grid.tcl
+$(TOP_DIR)/3_grid.odb: $(TOP_DIR)/2_macros_pins.odb flow/top/grid.tcl flow/pins/north_order.txt flow/top/outline.tcl
 	$(call run_stage,$(TOP_DIR),3_grid,flow/top/grid.tcl,$(top_env))
 $(TOP_DIR)/4_scan_swap.odb: $(TOP_DIR)/3_grid.odb flow/top/scan_swap.tcl flow/probe/scan.tcl
 	$(call run_stage,$(TOP_DIR),4_scan_swap,flow/top/scan_swap.tcl,$(top_env))

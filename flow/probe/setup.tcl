@@ -171,7 +171,12 @@ proc check_macros {} {
       continue
     }
     set name [$inst getName]
-    if {[$inst getOrient] ni {R0 MY}} {
+    # Only a partition may be flipped in y, since its supply straps and pins are placed for it
+    set allowed {R0 MY}
+    if {[[$inst getMaster] getName] eq "apus_probe"} {
+      set allowed {R0 MY MX R180}
+    }
+    if {[$inst getOrient] ni $allowed} {
       error "macro $name is placed [$inst getOrient]"
     }
     set box [$inst getBBox]

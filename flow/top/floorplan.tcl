@@ -56,45 +56,35 @@ set figures [open $layout_dir/starting_area.tcl w]
 puts $figures [format "set start_area %.3f" $start_area]
 close $figures
 
-# Size the die from the starting area, and fit the strips into what the partitions leave
-# Width: partition, halo, spine, halo, partition. Height: south partition, channel, north
-# partition, band, with the channel at its halo minimum on an M6 track.
+# Size the die from the starting area at 1.4:1
 set die_area [expr {$start_area / $top_target_utilization}]
-set derived_width [snap [expr {sqrt($die_area / $top_aspect)}] $x_step]
-set derived_height [snap [expr {$top_aspect * $derived_width}] $y_step]
-set derived_spine [expr {$derived_width - 2 * $probe_width - 2 * $probe_halo}]
-set derived_channel [expr {ceil(($probe_height + $probe_channel_min) / 0.064 - 1e-6) * 0.064 - $probe_height}]
-set derived_band [expr {$derived_height - 2 * $probe_height - $derived_channel}]
-puts [format "outline at %.0f%%: %.3f x %.3f um, %.0f um2, spine %.3f, channel %.3f, band %.3f um" \
-  [expr {100 * $top_target_utilization}] $derived_width $derived_height \
-  [expr {$derived_width * $derived_height}] $derived_spine $derived_channel $derived_band]
-if {abs($derived_height / $derived_width - $top_aspect) > 0.01 * $top_aspect} {
-  error "derived outline misses the aspect of $top_aspect"
-}
-if {$derived_spine < $spine_min || $derived_band < $north_band_min || $derived_channel > $probe_channel_max} {
-  error "the strips do not fit the derived outline"
+set width [snap [expr {sqrt($die_area / $top_aspect)}] $x_step]
+set height [snap [expr {$top_aspect * $width}] $y_step]
+set aspect [expr {$height / $width}]
+puts [format "die %.3f x %.3f um, %.0f um2, aspect %.3f, starting utilization %.2f%% against %.0f%%" \
+  $width $height [expr {$width * $height}] $aspect [expr {100 * $start_area / ($width * $height)}] \
+  [expr {100 * $top_target_utilization}]]
+if {abs($aspect - $top_aspect) > 0.01 * $top_aspect} {
+  error "aspect $aspect misses $top_aspect"
 }
 
-# Lay out the first-pass outline
-# The channel is trimmed so that the north row starts on an M6 track, which keeps the
-# partitions' pins on the top's tracks.
-set width [snap [expr {2 * $probe_width + 2 * $probe_halo + $spine_width}] $x_step]
+# Fit the strips into what the partitions leave
+# Width: partition, halo, spine, halo, partition. Height: south partition, channel, north
+# partition, band.
 set spine [expr {$width - 2 * $probe_width - 2 * $probe_halo}]
 set north_y [north_row_y $probe_height]
 set channel [expr {$north_y - $probe_height}]
-set height [expr {ceil(($north_y + $probe_height + $north_band) / $y_step) * $y_step}]
 set band [expr {$height - $north_y - $probe_height}]
-puts [format "outline %.3f x %.3f um, %.0f um2: width %.3f + %.3f + %.3f + %.3f + %.3f" \
-  $width $height [expr {$width * $height}] $probe_width $probe_halo $spine $probe_halo $probe_width]
-puts [format "height %.3f + %.3f + %.3f + %.3f, aspect %.3f" \
-  $probe_height $channel $probe_height $band [expr {$height / $width}]]
-puts [format "starting utilization %.2f%% against %.0f%%" [expr {100 * $start_area / ($width * $height)}] \
-  [expr {100 * $top_target_utilization}]]
-if {abs($height / $width - $top_aspect) > 0.01 * $top_aspect} {
-  error "outline aspect [expr {$height / $width}] misses $top_aspect"
+puts [format "width %.3f + %.3f + %.3f + %.3f + %.3f" $probe_width $probe_halo $spine $probe_halo $probe_width]
+puts [format "height %.3f + %.3f + %.3f + %.3f" $probe_height $channel $probe_height $band]
+if {$spine < $spine_min} {
+  error [format "spine of %.3f um is below %.1f um" $spine $spine_min]
 }
-if {$channel > $probe_channel_max || $band < $north_band} {
-  error "channel $channel or band $band outside the plan"
+if {$channel > $probe_channel_max} {
+  error [format "channel of %.3f um is over %.1f um" $channel $probe_channel_max]
+}
+if {$band < $north_band_min} {
+  error [format "north band of %.3f um is below %.1f um" $band $north_band_min]
 }
 
 # Stop the rows short of the north edge, because the rail on the die edge gets no vias

@@ -13,7 +13,8 @@ set_propagated_clock [all_clocks]
 # Route on M2 to M7, clocks on M4 and up
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_report_file $layout_dir/congestion_first.rpt
+# Let the first route end over capacity, since repair moves cells before the full route
+global_route -congestion_report_file $layout_dir/congestion_first.rpt -allow_congestion
 
 # Repair on the routed wires and route every net again
 estimate_parasitics -global_routing
@@ -28,7 +29,9 @@ set_dont_touch $address_nets
 repair_timing -hold -hold_margin 15
 unset_dont_touch $address_nets
 detailed_placement
-global_route -congestion_report_file $layout_dir/congestion.rpt -congestion_iterations 100 -verbose
+# Hand what is left over capacity to the detailed router, whose markers judge it
+global_route -congestion_report_file $layout_dir/congestion.rpt -congestion_iterations 100 -verbose \
+  -allow_congestion
 check_placement
 
 estimate_parasitics -global_routing

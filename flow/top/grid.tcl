@@ -1,11 +1,29 @@
 # Top taps and power grid
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/outline.tcl
 open_stage 2_macros_pins
 
 # Cut rows around the partitions and macros and place taps
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 2 -halo_width_y 2
+
+# Drop the taps and end caps under placement blockages, which hold no cells to serve
+set block [ord::get_db_block]
+set dropped 0
+foreach blockage [$block getBlockages] {
+  set area [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] || [$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax]
+        || [$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    incr dropped
+  }
+}
+puts "$dropped taps and end caps dropped under placement blockages"
 
 # Join every supply pin
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -38,9 +56,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Join the partitions' M6 pins from the M7 straps
 # The core straps keep 2 um off the partitions. Ending at their edge, the M6 straps stood
 # beside the partitions' signal pins and the router could not reach those without shorts.
-define_pdn_grid -name probes -macro -cells apus_probe -voltage_domains CORE -orient {R0 MY} \
+define_pdn_grid -name probes -macro -cells apus_probe -voltage_domains CORE -orient {R0 MY MX R180} \
   -halo {2 2 2 2}
-add_pdn_stripe -grid probes -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid probes -layer M7 -width $probe_m7_width -spacing $probe_m7_spacing \
+  -pitch $probe_m7_pitch -offset $probe_m7_offset
 add_pdn_connect -grid probes -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid probes -layers {M7 M8}
 
@@ -50,6 +69,143 @@ define_pdn_grid -name rams -macro -cells fakeram_256x128 -voltage_domains CORE \
 add_pdn_connect -grid rams -layers {M4 M5}
 
 pdngen
+
+# Place the pins on tracks that the straps leave free
+set micron [$block getDbUnitsPerMicron]
+set width [expr {[[$block getDieArea] dx] / double($micron)}]
+set height [expr {[[$block getDieArea] dy] / double($micron)}]
+set north_y [north_row_y $probe_height]
+set east_x [expr {$width - $probe_width}]
+
+# Read the north pin order
+set in [open $::env(PIN_ORDER)]
+set order {}
+foreach line [split [read $in] "\n"] {
+  set line [string trim $line]
+  if {$line ne "" && ![string match "#*" $line]} {
+    lappend order $line
+  }
+}
+close $in
+
+# Split the north pins by the tracks that each way down has
+# The head block holds the last extractor pins, clk and pe_ready, and its wires drop into the
+# spine head. The first extractor pins stand over u_probe0 and the other policy-engine pins
+# over u_probe1, on M7, the only layer that the top has there, and descend to the channel.
+set head_end [lsearch -exact $order pe_ready]
+set head_start [expr {$head_end - $head_pins + 1}]
+set west_pins [lrange $order 0 [expr {$head_start - 1}]]
+set head_list [lrange $order $head_start $head_end]
+set east_pins [lrange $order [expr {$head_end + 1}] end]
+puts "north pins: [llength $west_pins] over u_probe0, [llength $head_list] over the spine head,\
+  [llength $east_pins] over u_probe1"
+
+# Collect the vertical straps above the channel
+set straps [dict create M5 {} M7 {}]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        continue
+      }
+      set layer [[$wire getTechLayer] getName]
+      if {[dict exists $straps $layer] && [$wire yMax] > $north_y * $micron} {
+        dict lappend straps $layer [list [$wire xMin] [$wire xMax]]
+      }
+    }
+  }
+}
+
+# List every second track of a layer from x_low to x_high that no strap covers
+# A pin keeps its own half-width and the layer's spacing from a strap (0.06 um on M5 and M7).
+proc free_slots {layer offset pitch x_low x_high} {
+  global straps micron
+  set margin [expr {round(0.06 * $micron)}]
+  set slots {}
+  for {set x [expr {ceil(($x_low - $offset) / $pitch) * $pitch + $offset}]} {$x <= $x_high} \
+      {set x [expr {$x + $pitch}]} {
+    set centre [expr {round($x * $micron)}]
+    set clear 1
+    foreach strap [dict get $straps $layer] {
+      if {$centre > [lindex $strap 0] - $margin && $centre < [lindex $strap 1] + $margin} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend slots [list $x $layer]
+    }
+  }
+  return $slots
+}
+
+proc place_north_pin {name slot height} {
+  lassign $slot x layer
+  place_pin -pin_name $name -layer $layer -location [list $x $height] -force_to_die_boundary
+}
+
+# Fill the head block evenly, with clk on the slot nearest the spine centre
+set spine_x [expr {$width / 2}]
+set head_left [expr {$probe_width + 0.2}]
+set head_right [expr {$east_x - 0.2}]
+set head_slots [lsort -real -index 0 [concat [free_slots M5 0.012 0.096 $head_left $head_right] \
+  [free_slots M7 0.016 0.128 $head_left $head_right]]]
+if {[llength $head_slots] < [llength $head_list]} {
+  error "head block holds [llength $head_slots] slots for [llength $head_list] pins"
+}
+set stride [expr {[llength $head_slots] / double([llength $head_list])}]
+set chosen {}
+for {set index 0} {$index < [llength $head_list]} {incr index} {
+  lappend chosen [lindex $head_slots [expr {int($index * $stride)}]]
+}
+set nearest 0
+for {set index 0} {$index < [llength $chosen]} {incr index} {
+  if {abs([lindex $chosen $index 0] - $spine_x) < abs([lindex $chosen $nearest 0] - $spine_x)} {
+    set nearest $index
+  }
+}
+set others [lsearch -all -inline -not -exact $head_list clk]
+place_north_pin clk [lindex $chosen $nearest] $height
+foreach name $others slot [lreplace $chosen $nearest $nearest] {
+  place_north_pin $name $slot $height
+}
+
+# Fill the west group toward the spine, and the east group from the spine outward
+set west_slots [free_slots M7 0.016 0.128 2.0 [expr {$probe_width - 0.2}]]
+set east_slots [free_slots M7 0.016 0.128 [expr {$east_x + 0.2}] [expr {$width - 2.0}]]
+if {[llength $west_slots] < [llength $west_pins] || [llength $east_slots] < [llength $east_pins]} {
+  error "north partitions hold [llength $west_slots] and [llength $east_slots] slots"
+}
+set west_slots [lrange $west_slots end-[expr {[llength $west_pins] - 1}] end]
+set east_slots [lrange $east_slots 0 [expr {[llength $east_pins] - 1}]]
+foreach name $west_pins slot $west_slots {
+  place_north_pin $name $slot $height
+}
+foreach name $east_pins slot $east_slots {
+  place_north_pin $name $slot $height
+}
+puts [format "north pins from x %.3f to %.3f, head block from %.3f to %.3f, clk at %.3f" \
+  [lindex $west_slots 0 0] [lindex $east_slots end 0] [lindex $chosen 0 0] [lindex $chosen end 0] \
+  [lindex $chosen $nearest 0]]
+
+# Keep signal wires out of the band over the partitions below M7
+# The pins there descend on M7, and the router otherwise ran their nets along the band's few
+# horizontal tracks to the spine head (run B1).
+set band_low [expr {round(($north_y + $probe_height) * $micron)}]
+foreach {left right} [list 0 [expr {round($probe_width * $micron)}] [expr {round($east_x * $micron)}] \
+    [expr {round($width * $micron)}]] {
+  foreach layer {M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $left $band_low $right \
+      [expr {round($height * $micron)}]
+  }
+}
+
+# Put the register port and test pins on the west edge at the channel's mouth
+# Keep them on M4, because the M6 straps end at the west edge and pins beside them broke the
+# end-of-line rules.
+set side_pins [get_ports {rp_* clk_rp rst_rp_n rst_n scan_*}]
+set_io_pin_constraint -pin_names $side_pins -region left:[expr {$probe_height + 0.5}]-[expr {$north_y - 0.5}]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
 
 foreach net {VDD VSS} {
   check_power_grid -net $net

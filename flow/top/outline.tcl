@@ -9,25 +9,26 @@ set probe_target_utilization 0.53
 set probe_width 107.136
 set probe_height 162.540
 
-# Least strips of an outline derived from the starting utilization
-# The spine must hold a flow-table macro with its halo and a strip of cells, and the band the
-# north pins, their buffers and the register-port logic.
-set spine_min 24.0
-set north_band_min 11.0
-set probe_channel_min 4.0
-set probe_channel_max 12.0
-
-# Strips of the laid-out top, in um
-# These are the first-pass strips. At the 52% outline three arrangements missed global
-# routing at the spine head, so the top keeps this outline.
-set north_band 20.0
-set spine_width 36.0
-set probe_channel 12.0
-set probe_halo 2.0
-set pin_block_width 70.0
-
 # Length of the partition's spine edge that holds its pins, at its channel end
 set pin_span 48.0
+
+# Strips of the top, in um
+# The die follows from the starting area. The spine must hold a flow-table macro at each end
+# with its halo and a strip of cells beside it, the channel may not exceed 12 um, and the band
+# carries only the north pins and the clock root.
+set probe_halo 2.0
+set probe_channel_max 12.0
+set spine_min 24.0
+set north_band_min 4.0
+
+# North pins that drop into the spine head, the rest descending over the north partitions
+set head_pins 370
+
+# Top M7 straps over the partitions
+set probe_m7_width 0.544
+set probe_m7_spacing 2.156
+set probe_m7_pitch 5.4
+set probe_m7_offset 2.0
 
 # Grid steps that every outline edge keeps
 set x_step 0.432
@@ -37,8 +38,13 @@ proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
 
-# Lower edge of the north partitions, on an M6 track
+# Lower edge of the north partitions, at most a 12 um channel above the south pair
+# The north pair is flipped in y. Its pins land on the top's M6 tracks (0.016 um above a
+# multiple of 0.064 um) only when its origin sits at 0.032 um less the partition height, modulo
+# 0.064 um.
 proc north_row_y {probe_height} {
-  global probe_channel
-  return [expr {floor(($probe_height + $probe_channel) / 0.064) * 0.064}]
+  global probe_channel_max
+  set pitch 0.064
+  set phase [expr {fmod(fmod(2 * 0.016 - $probe_height, $pitch) + $pitch, $pitch)}]
+  return [expr {floor(($probe_height + $probe_channel_max - $phase) / $pitch + 1e-6) * $pitch + $phase}]
 }
