@@ -28,8 +28,6 @@ module ex_ingress
   logic                  ready_q;
   logic                  lane_valid_q;
   logic                  skid_valid_q;
-  logic                  accept;
-  logic                  move;
   logic                  skid_load;
   logic                  lane_valid_next;
   logic                  skid_valid_next;
@@ -42,18 +40,14 @@ module ex_ingress
 
   assign ex_ready = {4{ready_q}};
 
-  // Accept lanes at a ready edge
-  assign accept = ready_q && (ex_valid != 4'b0000);
-
-  // Move the held group to the skid buffer when it stays and new lanes arrive
-  assign move = skid_load && accept;
-
   // Copy the held group whenever it stays and the skid buffer is free
   // The skid buffer's clock gate thus never waits on ex_valid, which arrives late at the pin
-  // against a gate early in the clock tree. skid_valid_q still marks only a real move.
+  // against a gate early in the clock tree.
   assign skid_load = lane_valid_q && !skid_valid_q && !group_take;
 
   // Work out occupancy after this edge
+  // A held group that stays at a ready edge moves to the skid buffer, because the lane register
+  // reloads there. The skid buffer can then be valid while the lane register is empty.
   always_comb begin
     lane_valid_next = lane_valid_q;
     skid_valid_next = skid_valid_q;
@@ -61,14 +55,13 @@ module ex_ingress
       if (group_take) begin
         skid_valid_next = 1'b0;
       end
-    end else if (lane_valid_q) begin
-      if (move) begin
-        skid_valid_next = 1'b1;
-      end else if (group_take && !accept) begin
-        lane_valid_next = 1'b0;
-      end
-    end else if (accept) begin
-      lane_valid_next = 1'b1;
+    end else if (ready_q) begin
+      skid_valid_next = skid_load;
+    end else if (group_take) begin
+      lane_valid_next = 1'b0;
+    end
+    if (ready_q) begin
+      lane_valid_next = ex_valid != 4'b0000;
     end
   end
 
@@ -88,9 +81,11 @@ module ex_ingress
   assign pin_group = {ex_valid, ex_data, ex_type, ex_flow, ex_seq};
 
   // Lane registers
+  // Load at every ready edge, lanes or not, because ex_valid comes from a pin at the far edge
+  // of the block with no cell under its wire, so it may reach only the valid flops.
   clock_gate u_lane_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (ready_q),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
   );
@@ -113,7 +108,7 @@ module ex_ingress
 
   // Present the oldest group
   assign head_group = skid_valid_q ? skid_q : lane_q;
-  assign group_valid = lane_valid_q;
+  assign group_valid = lane_valid_q || skid_valid_q;
   assign {group_lanes, group_data, group_type, group_flow, group_seq} = head_group;
 
   assign idle = !lane_valid_q && !skid_valid_q;
