@@ -30,39 +30,43 @@ module pe_egress
   // being taken in cooc, the one in its first stage and the one in its
   // result registers
   localparam int FIFO_GROUPS = 3;
+  localparam int SLOTS = 2;
   localparam int GROUP_BITS = LANES * 64;
+  localparam int PIN_SELECTS = 16;
+  localparam int SELECT_BITS = GROUP_BITS / PIN_SELECTS;
 
   typedef logic [GROUP_BITS-1:0] group_t;
 
-  logic                   arriving;
-  logic [GROUP_BITS-1:0]  in_group;
-  logic [1:0]             write_ptr_q;
-  logic [1:0]             read_ptr_q;
-  logic [1:0]             fifo_count_q;
-  logic                   fifo_empty;
-  logic                   out_free;
-  logic                   bypass;
-  logic                   push;
-  logic                   pop;
+  logic                     arriving;
+  group_t                   in_group;
+  logic [1:0]               write_ptr_q;
+  logic [1:0]               read_ptr_q;
+  logic [1:0]               fifo_count_q;
+  logic                     fifo_empty;
+  logic                     slot_free;
+  logic                     bypass;
+  logic                     push;
+  logic                     pop;
   group_t [FIFO_GROUPS-1:0] fifo_q;
-  group_t                 fifo_head;
-  group_t                 out_next;
-  logic                   out_clk;
-  logic                   taken_last_q;
-  logic [2:0]             in_flight;
-  logic [LANES-1:0]       out_valid_next;
-  logic [LANES-1:0]       out_valid_load;
-  logic [LANES-1:0][62:0] out_lane_next;
-  logic [LANES-1:0]       out_valid;
-  logic [LANES-1:0][62:0] out_lane;
-  logic [2:0]             held_results;
-  logic [2:0]             held_hits;
-  logic [2:0]             held_matches;
-  logic [2:0]             held_invalid;
-  logic [2:0]             count_results_q;
-  logic [2:0]             count_hits_q;
-  logic [2:0]             count_matches_q;
-  logic [2:0]             count_invalid_q;
+  group_t                   fifo_head;
+  group_t                   out_next;
+  logic                     taken_last_q;
+  logic [2:0]               in_flight;
+  logic                     select_q;
+  logic [PIN_SELECTS-1:0]   pin_select_q;
+  logic                     delivered_q;
+  logic                     current_full;
+  logic                     other_free;
+  logic [SLOTS-1:0]         slot_load;
+  logic [SLOTS-1:0][LANES-1:0] slot_valid;
+  group_t [SLOTS-1:0]       slot_group;
+  group_t                   presented;
+  logic [LANES-1:0]         freed_valid;
+  group_t                   freed_group;
+  logic [2:0]               freed_results;
+  logic [2:0]               freed_hits;
+  logic [2:0]               freed_matches;
+  logic [2:0]               freed_invalid;
 
   function automatic logic [1:0] wrap_next(input logic [1:0] pointer);
     return (pointer == 2'(FIFO_GROUPS - 1)) ? 2'd0 : pointer + 2'd1;
@@ -79,11 +83,15 @@ module pe_egress
 
   assign fifo_empty = fifo_count_q == 2'd0;
 
-  // Load the output register when it is empty or delivered
-  assign out_free = pe_ready || (out_valid == '0);
-  assign bypass = fifo_empty && out_free;
+  // Find a free output slot
+  // A slot delivered at the last edge counts as free, because it is refilled or
+  // emptied at this one.
+  assign current_full = slot_valid[select_q] != '0;
+  assign other_free = delivered_q || (slot_valid[!select_q] == '0);
+  assign slot_free = !current_full || other_free;
+  assign bypass = fifo_empty && slot_free;
   assign push = arriving && !bypass;
-  assign pop = out_free && !fifo_empty;
+  assign pop = slot_free && !fifo_empty;
 
   // Write every arriving group into the FIFO and let the pointer decide.
   // This keeps pe_ready out of the FIFO clock gates.
@@ -124,94 +132,124 @@ module pe_egress
     end
   end
 
-  // Output register
+  // Fill the presented slot when it is empty, else the other one
+  assign out_next = fifo_empty ? in_group : fifo_head;
+
   always_comb begin
-    if (!fifo_empty) begin
-      out_next = fifo_head;
-    end else if (arriving) begin
-      out_next = in_group;
-    end else begin
-      out_next = '0;
+    slot_load = '0;
+    if (arriving || !fifo_empty) begin
+      slot_load[select_q] = !current_full;
+      slot_load[!select_q] = current_full && other_free;
     end
   end
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      {out_valid_next[lane], out_lane_next[lane]} = out_next[64*lane +: 64];
+  // Output slots
+  // The slots load from registered state alone and never see pe_ready.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic                   slot_clk;
+    logic [LANES-1:0]       valid_q;
+    logic [LANES-1:0][62:0] lane_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q <= '0;
+      end else if (slot_load[slot]) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          valid_q[lane] <= out_next[64*lane + 63];
+        end
+      end else if (delivered_q && (select_q != 1'(slot))) begin
+        valid_q <= '0;
+      end
+    end
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_load[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_q[lane] <= out_next[64*lane +: 63];
+      end
+    end
+
+    assign slot_valid[slot] = valid_q;
+
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot_group[slot][64*lane +: 64] = {valid_q[lane], lane_q[lane]};
+      end
     end
   end
 
-  assign out_valid_load = out_free ? out_valid_next : out_valid;
-
+  // Deliver the presented slot
+  // pe_ready comes from a pin at the far edge of the block with no cell under its wire, so it
+  // reaches only the selects and the delivered flag. A delivery flips every select to the other slot.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= '0;
+      select_q <= 1'b0;
+      pin_select_q <= '0;
+      delivered_q <= 1'b0;
     end else begin
-      out_valid <= out_valid_load;
+      select_q <= select_q ^ (pe_ready && current_full);
+      pin_select_q <= pin_select_q ^ {PIN_SELECTS{pe_ready && current_full}};
+      delivered_q <= pe_ready && current_full;
     end
   end
 
-  clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_free),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_lane <= out_lane_next;
+  // Drive the pins through one mux
+  // Each copy of the select drives the muxes of 16 pins, so that no buffer tree stands
+  // between a select and its pins.
+  always_comb begin
+    for (int index = 0; index < GROUP_BITS; index++) begin
+      presented[index] = pin_select_q[index / SELECT_BITS] ? slot_group[1][index] : slot_group[0][index];
+    end
   end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      pe_valid[lane] = out_valid[lane];
-      {pe_flow[9*lane +: 9], pe_seq[16*lane +: 16], pe_type[4*lane +: 4],
+      {pe_valid[lane], pe_flow[9*lane +: 9], pe_seq[16*lane +: 16], pe_type[4*lane +: 4],
        pe_status[2*lane +: 2], pe_rec[20*lane +: 20], pe_fidx[3*lane +: 3],
-       pe_match[lane], pe_fmap[8*lane +: 8]} = out_lane[lane];
+       pe_match[lane], pe_fmap[8*lane +: 8]} = presented[64*lane +: 64];
     end
   end
 
-  // Count what the output register holds
+  // Count the group delivered at the last edge
+  // Its slot holds it until the next edge, so the counts need no register of their own.
+  assign freed_valid = delivered_q ? slot_valid[!select_q] : '0;
+  assign freed_group = slot_group[!select_q];
+
   always_comb begin
-    held_results = '0;
-    held_hits = '0;
-    held_matches = '0;
-    held_invalid = '0;
+    freed_results = '0;
+    freed_hits = '0;
+    freed_matches = '0;
+    freed_invalid = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (out_valid[lane]) begin
-        held_results = held_results + 3'd1;
-        if (pe_status[2*lane +: 2] == STATUS_HIT) begin
-          held_hits = held_hits + 3'd1;
+      logic [1:0] status;
+      logic       match;
+      status = freed_group[64*lane + 32 +: 2];
+      match = freed_group[64*lane + 8];
+      if (freed_valid[lane]) begin
+        freed_results = freed_results + 3'd1;
+        if (status == STATUS_HIT) begin
+          freed_hits = freed_hits + 3'd1;
         end
-        if (pe_match[lane]) begin
-          held_matches = held_matches + 3'd1;
+        if (match) begin
+          freed_matches = freed_matches + 3'd1;
         end
-        if (pe_status[2*lane +: 2] == STATUS_INVALID) begin
-          held_invalid = held_invalid + 3'd1;
+        if (status == STATUS_INVALID) begin
+          freed_invalid = freed_invalid + 3'd1;
         end
       end
     end
   end
 
-  // Register the delivered counts, so that pe_ready only selects
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count_results_q <= '0;
-      count_hits_q <= '0;
-      count_matches_q <= '0;
-      count_invalid_q <= '0;
-    end else begin
-      count_results_q <= pe_ready ? held_results : 3'd0;
-      count_hits_q <= pe_ready ? held_hits : 3'd0;
-      count_matches_q <= pe_ready ? held_matches : 3'd0;
-      count_invalid_q <= pe_ready ? held_invalid : 3'd0;
-    end
-  end
-
-  assign count_results = count_results_q;
-  assign count_hits = count_hits_q;
-  assign count_matches = count_matches_q;
-  assign count_invalid = count_invalid_q;
+  assign count_results = freed_results;
+  assign count_hits = freed_hits;
+  assign count_matches = freed_matches;
+  assign count_invalid = freed_invalid;
 
   // Allow a take while every group in flight still fits. Each cycle that
   // offered space is counted as a take, because the take is not seen here.
@@ -223,9 +261,10 @@ module pe_egress
     end
   end
 
-  assign in_flight = {1'b0, fifo_count_q} + {2'b00, out_valid != '0} + {2'b00, taken_last_q} + {2'b00, arriving};
-  assign in_space = in_flight <= 3'(FIFO_GROUPS);
+  assign in_flight = {1'b0, fifo_count_q} + {2'b00, current_full} + {2'b00, !other_free}
+    + {2'b00, taken_last_q} + {2'b00, arriving};
+  assign in_space = in_flight <= 3'(FIFO_GROUPS + SLOTS - 1);
 
-  assign idle = fifo_empty && (out_valid == '0);
+  assign idle = fifo_empty && !current_full && other_free;
 
 endmodule
