@@ -26,10 +26,10 @@ module pe_egress
   output logic                   idle
 );
 
-  // Groups that can be in flight behind the output register: the one
-  // being taken in cooc, the one in its first stage and the one in its
-  // result registers
-  localparam int FIFO_GROUPS = 3;
+  // Groups that can wait behind the output slots. At full rate one slot is free,
+  // and it takes one of the three groups in flight in cooc (the one being taken,
+  // the one in its first stage and the one in its result registers).
+  localparam int FIFO_GROUPS = 2;
   localparam int SLOTS = 2;
   localparam int GROUP_BITS = LANES * 64;
   localparam int PIN_SELECTS = 16;
@@ -39,8 +39,8 @@ module pe_egress
 
   logic                     arriving;
   group_t                   in_group;
-  logic [1:0]               write_ptr_q;
-  logic [1:0]               read_ptr_q;
+  logic                     write_ptr_q;
+  logic                     read_ptr_q;
   logic [1:0]               fifo_count_q;
   logic                     fifo_empty;
   logic                     slot_free;
@@ -67,10 +67,6 @@ module pe_egress
   logic [2:0]               freed_hits;
   logic [2:0]               freed_matches;
   logic [2:0]               freed_invalid;
-
-  function automatic logic [1:0] wrap_next(input logic [1:0] pointer);
-    return (pointer == 2'(FIFO_GROUPS - 1)) ? 2'd0 : pointer + 2'd1;
-  endfunction
 
   // Pack the incoming group
   assign arriving = in_valid != '0;
@@ -100,7 +96,7 @@ module pe_egress
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (arriving && (write_ptr_q == 2'(entry))),
+      .enable      (arriving && (write_ptr_q == 1'(entry))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -118,15 +114,15 @@ module pe_egress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr_q <= 2'd0;
-      read_ptr_q <= 2'd0;
+      write_ptr_q <= 1'b0;
+      read_ptr_q <= 1'b0;
       fifo_count_q <= 2'd0;
     end else begin
       if (push) begin
-        write_ptr_q <= wrap_next(write_ptr_q);
+        write_ptr_q <= !write_ptr_q;
       end
       if (pop) begin
-        read_ptr_q <= wrap_next(read_ptr_q);
+        read_ptr_q <= !read_ptr_q;
       end
       fifo_count_q <= fifo_count_q + 2'(push) - 2'(pop);
     end
