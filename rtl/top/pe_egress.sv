@@ -1,4 +1,4 @@
-// Result output registers and skid buffer
+// Result FIFO and output slots
 
 module pe_egress
   import apus_pkg::*;
