@@ -7,6 +7,7 @@ out=$root/build/unit_front
 rtl="$root/rtl/common/apus_pkg.sv $root/rtl/common/clock_gate.sv $root/tb/models/ICGx1_ASAP7_75t_R.sv"
 rtl="$rtl $root/rtl/probe/normalize.sv $root/rtl/probe/hash.sv"
 seed=${SEED:-1}
+mkdir -p "$out"
 
 for bench in front_normalize_tb front_hash_tb; do
   echo "== $bench: building"
