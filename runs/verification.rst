@@ -435,3 +435,43 @@ The RTL did not change. Both levels were then signed off with the new bench,
 with the same coverage and mutant results and higher sign-off power, and
 the documents now quote its figures (see *Release 1.0: release sign-off and
 clean rebuild*, section Sign-off with the corrected testbench).
+
+Out-of-range command queue read
+-------------------------------
+
+The partition's command queue (``rtl/probe/cmd_queue.sv``) keeps one command
+in a head register and up to seven behind it in ``entry``, an array of
+``[0:6]``. Line 116 loads the head with ``entry[read_ptr]``, and
+``read_ptr`` has three bits, so synthesis of the partition (``make
+synth-probe``) warns that this read can pass the end of the array. The
+warning is quoted in ``tools/README.rst``.
+
+No functional state reads index 7. Reset sets both pointers to 0, and each one
+advances only through a wrap from 6 to 0 (lines 98 and 101 compare it with
+``BEHIND - 1``, which is 6). A scan load can still set ``read_ptr`` to 7,
+because every register of the partition becomes a scan flop in the layout
+(``u_cmd_queue.read_ptr[2]`` is an ``SDFH`` cell in the stitched netlist).
+
+The synthesized netlist was read with ``scripts/register_loads.py``, which
+evaluates the head register's load logic from the kit's cell functions with
+``read_ptr`` held, ``count`` at 1 and ``head_valid`` at 0 (so that the head
+loads from the queue), and 64 random values on every other input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``read_ptr``
+     - All 183 head bits load
+   * - 0 to 6
+     - bit ``b`` of ``entry[read_ptr]``
+   * - 7
+     - the OR of bit ``b`` of ``entry[3]``, ``entry[5]`` and ``entry[6]``
+
+The out-of-range read therefore returns the OR of entries 3, 5 and 6, where
+the RTL simulation gives x. The netlist is safe because no state reached from
+reset leads there. The value is seen only in a capture cycle after a scan
+load, and the scan tests are built from the netlist with its fixed value. The
+core reset that must come before functional traffic after a scan test puts
+both pointers back to 0. The equivalence check of the netlist against the RTL
+lets any value pass at index 7, so another synthesis run can choose another
+value, and nothing depends on it.
