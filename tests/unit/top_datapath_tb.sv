@@ -4,7 +4,7 @@ module top_datapath_tb;
   import apus_pkg::*;
   import top_flow_model::*;
 
-  localparam int PHASES = 4;
+  localparam int PHASES = 5;
   localparam int GROUPS_PER_PHASE = 1500;
   localparam int PARTITION_CYCLES = 16;
   localparam int LATENCY = 22;
@@ -338,6 +338,15 @@ module top_datapath_tb;
     end
   endtask
 
+  // Check that the ingress is idle exactly when it presents no group, also while the skid
+  // buffer holds one behind an empty lane register
+  task automatic check_ingress_idle();
+    if (idle[0] === group_valid) begin
+      $error("cycle %0d: ingress idle is %b while group_valid is %b", cycle, idle[0], group_valid);
+      errors++;
+    end
+  endtask
+
   task automatic run_phase(input int phase, input bit full, input bit hits, input int stall_percent,
                            input int ready_percent, input int command_percent);
     int offered;
@@ -355,6 +364,7 @@ module top_datapath_tb;
       cycle++;
       pe_ready = ($urandom_range(0, 99) < ready_percent);
       check_outputs(full && !hits && ready_percent == 100);
+      check_ingress_idle();
       if (offered < GROUPS_PER_PHASE) begin
         if (ex_ready[0]) begin
           offered++;
@@ -434,7 +444,8 @@ module top_datapath_tb;
     run_phase(0, 1'b1, 1'b0, 0, 100, 0);
     run_phase(1, 1'b0, 1'b1, 10, 80, 5);
     run_phase(2, 1'b1, 1'b1, 30, 50, 20);
-    run_phase(3, 1'b1, 1'b0, 0, 100, 0);
+    run_phase(3, 1'b0, 1'b1, 60, 50, 20);
+    run_phase(4, 1'b1, 1'b0, 0, 100, 0);
 
     $display("- %0d results delivered, %0d flow clears offered", delivered, commands);
     if (errors == 0) begin
