@@ -1,25 +1,36 @@
 #!/usr/bin/env bash
-# Partition equivalence against its RTL
+# Equivalence of a level's netlist against its RTL
 set -euo pipefail
 
-netlist=${1:-build/apus_probe/synth/apus_probe.v}
+level=${LEVEL:-apus_probe}
+netlist=${1:-build/$level/synth/$level.v}
 scan=${SCAN:-0}
-stages=${STAGES:-build/apus_probe/synth/stages}
+stages=${STAGES:-build/$level/synth/stages}
 root=$(pwd -P)
 
 # Work in the real folder, since the checker refuses a path through a link
-work=$(realpath -m build)/eqcheck/apus_probe
+work=$(realpath -m build)/eqcheck/$level
 rm -rf "$work"
 mkdir -p "$work/in"
 echo "equivalence of $netlist in $work"
 
-# Collect the partition sources from its design file
+# Collect the level's sources from its design file, the top's with the partition as a box
+boxes=()
+clocks="'clk'"
+design=designs/apus_probe.json
+if [[ $level == apus_edm ]]; then
+  boxes=(--blackbox apus_probe)
+  clocks="'clk', 'clk_rp'"
+  design=design.json
+fi
 python3 -c '
 import json, os, sys
-for name in json.load(open("designs/apus_probe.json"))["files"]:
+level, design = sys.argv[1:]
+for name in json.load(open(design))["files"]:
     if not os.path.exists(name):
         sys.exit(f"missing source {name}")
-    print(name)' > "$work/in/sources.txt"
+    if level == "apus_probe" or not name.startswith("rtl/probe/") or name.endswith("/apus_probe.sv"):
+        print(name)' "$level" "$design" > "$work/in/sources.txt"
 mapfile -t sources < "$work/in/sources.txt"
 
 # Unpack the slow corner libraries that the netlist may use, flops of every Vt included
@@ -44,9 +55,9 @@ if [[ $scan == 1 ]]; then
   remove=(--remove-port scan_out)
 fi
 echo "writing the reference from ${#sources[@]} files"
-gatesyn ref --top apus_probe \
+gatesyn ref --top "$level" \
   --lib "$work/in/lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" --lib "$work/in/lib/fakeram_256x128.lib" \
-  "${remove[@]}" --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]}"
+  "${boxes[@]}" "${remove[@]}" --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]}"
 
 # Copy the netlist without physical-only cells, and without the scan outputs once scan is stitched
 python3 - "$netlist" "$work/in/netlist.v" "$scan" <<'PY'
@@ -67,7 +78,11 @@ fi
 
 # Fill in the job
 lib_list=$(IFS=,; echo "${libs[*]}")
-sed -e "s|@LIBS@|$lib_list|" "$root/tools/equiv_job.yaml" > "$work/job.yaml"
+sed -e "s|@LIBS@|$lib_list|" -e "s|@TOP@|$level|g" -e "s|@CLOCKS@|$clocks|" "$root/tools/equiv_job.yaml" > "$work/job.yaml"
+# Leave glitches and crossings unchecked between the two clocks of the top
+if [[ $level == apus_edm ]]; then
+  echo "control_rule: off" >> "$work/job.yaml"
+fi
 if [[ $scan == 1 ]]; then
   echo "constants: {scan_en: 0}" >> "$work/job.yaml"
 fi

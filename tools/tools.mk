@@ -16,7 +16,7 @@ PROBE_SYNTH_SDC := flow/constraints/apus_probe_func.sdc flow/constraints/apus_pr
 TOP_SYNTH_SDC := flow/constraints/apus_edm_func.sdc flow/constraints/apus_edm_common.sdc \
   flow/constraints/memory_test.tcl
 
-.PHONY: synth synth-probe synth-top equiv-probe tool-versions
+.PHONY: synth synth-probe synth-top equiv-probe equiv-top tool-versions
 
 synth: synth-probe synth-top
 
@@ -34,6 +34,10 @@ $(TOP_SYNTH_DIR)/apus_edm.v: tools/synth.tcl $(TOP_SOURCES) $(TOP_SYNTH_SDC) $(w
 
 equiv-probe: $(EQUIV_NETLIST)
 	SCAN=$(SCAN) bash tools/equiv.sh $(EQUIV_NETLIST)
+
+# The top's synthesized netlist, with the partitions and macros compared at their pins
+equiv-top: $(TOP_SYNTH_DIR)/apus_edm.v
+	LEVEL=apus_edm bash tools/equiv.sh $(TOP_SYNTH_DIR)/apus_edm.v
 
 tool-versions:
 	@for tool in gatesyn laypnr poppy eqcheck; do $$tool --version 2>&1 | head -1; done
