@@ -205,7 +205,7 @@ From the edge that accepts a candidate at ``ex_``:
    * - 21
      - flow-table write and the result registers of ``cooc``
    * - 22
-     - ``pe_egress`` output registers
+     - ``pe_egress`` output slots, two groups behind a registered select
 
 The result is presented after edge 22, a latency of 22 cycles against the
 limit of 26.
@@ -517,7 +517,10 @@ of run T19). From here on, an RTL change needs a reason from a report, a
 review finding or a failing test, and is named in its commit.
 One change has followed: the reorder window's full-queue assertion was
 restored behind a simulation-only flag that the first reset sets, and the
-synthesized netlist stayed byte-identical.
+synthesized netlist stayed byte-identical. A second one followed the timing of
+the smaller top outline, where the north pins stand far from the spine's logic.
+``ex_valid`` now reaches only the lane valid flops of ``ex_ingress``, and
+``pe_ready`` only the output slot selects and one flag of ``pe_egress``.
 
 The partition outline is fixed with it. The top's outline at 52% is derived
 in the Floorplan section above, and the laid-out top keeps the first-pass

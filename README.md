@@ -92,7 +92,7 @@ caught the inverted starvation condition, control mutant 91).
 | Level | Mutant | Why there is no test |
 |---|---|---|
 | top | `cooc.sv`, age sum, bit 1 inverted | equivalent, proven by the equivalence checker in both directions from any start state (`make mutant-proofs`): the inverted bit feeds only the compare with 15, which for a 5-bit sum depends on bit 4 alone |
-| top | `ex_ingress.sv`, `skid_valid_q` stuck at 0 in `idle` | equivalent in functional mode, proven by the equivalence checker in both directions from one reset cycle with no input held (`make mutant-proofs`); from any start state it gives no verdict, because only a scan shift can make the skid buffer valid while the lane register is empty |
+| top | `ex_ingress.sv`, `skid_valid_q` stuck at 0 in `idle` | the unit changes, since the skid buffer can hold a group behind an empty lane register (refuted by the equivalence checker, `make mutant-proofs`), and the top datapath unit bench catches it; at the top the memory clear waits for eight idle cycles, within which dispatch takes the group, so no testbench run can see it |
 | partition | `sram_256x128.sv`, test write enable stuck at 1 | refuted at the macro's pins by the equivalence checker (a March read drives `we_in` to 1); the argument that the macro returns the old word and the next write restores it is unproven, since a proof needs the macro's behaviour and the March controller |
 
 The partition's mutant 22, a spare read of `displace.sv` that no output
