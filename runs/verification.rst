@@ -436,6 +436,109 @@ with the same coverage and mutant results and higher sign-off power, and
 the documents now quote its figures (see *Release 1.0: release sign-off and
 clean rebuild*, section Sign-off with the corrected testbench).
 
+Registered north inputs
+-----------------------
+
+On the smaller top outline the north pins stand about 270 um from the logic
+at the centre of the spine, with no cell possible under most of that wire.
+Two inputs then missed timing, because each reached a clock gate early in the
+clock tree and several hundred flops. ``ex_valid`` enabled the gate of the
+632 lane flops of ``ex_ingress``, and ``pe_ready`` enabled the gate of the
+252 output flops of ``pe_egress`` and drove its FIFO control and counts.
+
+The lane registers now load at every edge where ``ex_ready`` is high, lanes
+or not, and ``ex_valid`` reaches only the lane valid flag and the four stored
+valid bits. A held group that stays at such an edge moves to the skid buffer,
+which can now be valid while the lane register is empty, and ``group_valid``
+covers both. The egress presents its results from two output slots through
+one mux level. A delivery only flips the select and sets a flag, and the
+freed slot is refilled or emptied at the next edge from registered state, so
+``pe_ready`` reaches 18 flops: the select that steers the slots, 16 copies of
+it that each drive the muxes of 16 pins, and the delivered flag. The counts
+are taken from the freed slot, which still holds the group for that cycle.
+The result FIFO went from three groups to two, because at full rate one slot
+is free and takes one of the three groups in flight in ``cooc``. The egress
+still holds four groups, and it offers a take while the groups in flight
+(FIFO, full slots, the group in ``cooc``'s first stage and the one in its
+result registers) number three or fewer, as before.
+
+Synthesis of the top (``make synth-top``, partitions as boxes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Flops of ``ex_ingress``
+     - 1,267
+     - 1,267
+   * - Flops of ``pe_egress``
+     - 1,043
+     - 1,047
+   * - Registers of the top
+     - 6,915
+     - 6,919
+   * - Cells and area (um2)
+     - 19,417 and 5,941.2
+     - 19,729 and 5,981.9
+   * - Flops behind ``ex_valid[i]``
+     - 4, and 632 behind the lane clock gate
+     - 2
+   * - Flops behind ``pe_ready``
+     - 22, and 252 behind the output clock gate
+     - 18
+   * - Estimated slack of the latest path (ps)
+     - +4 (flow-table read to ``cooc``)
+     - -10 (select copy through the mux to ``pe_fidx[7]``)
+
+In ``pe_egress`` the output register (256 flops), the count registers (12),
+the third FIFO entry (256) and one bit of each FIFO pointer went, and the two
+slots (512), the selects (17) and the delivered flag came. The mux costs about
+25 ps on the ``pe_`` outputs in the estimate (their slack was +12 to +20 ps
+before). With 8, 16, 32 and 64 copies of the select its slack was -37, -10, -8
+and -3 ps, so 16 copies were kept.
+
+The testbench passes unchanged with the same figures, among them
+``lookups_per_cycle 4.000`` and ``latency_cycles 22``, and all twelve runs
+also pass in the simulator with the reorder window's assertions active. The
+credit check, the four-state run and the unit benches pass. The synthesized
+top is equal to its RTL (``make equiv-top``, new, with the partitions and
+flow-table macros compared at their pins).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Lines and branches
+     - 99.665 % (1189 of 1193), 99.549 % (441 of 443)
+     - 99.666 % (1194 of 1198), 99.542 % (435 of 437)
+   * - Top mutants, all
+     - 28 of 30, survivors 9 and 10
+     - 28 of 30, survivors 9 and 10
+   * - Top mutants, control
+     - 20 of 20
+     - 20 of 20
+
+Mutant 10 (``skid_valid_q`` read as 0 in ``idle`` of ``ex_ingress``) now
+changes the unit, since the skid buffer can hold a group behind an empty lane
+register. The equivalence checker refutes it at the unit, and the top datapath
+unit bench now checks that the ingress is idle exactly when it presents no
+group, in a new phase of random lanes under heavy partition stalls that
+reaches that state. The testbench cannot catch it. At the top the memory clear
+waits for eight idle cycles, and dispatch takes the group within about two
+cycles of its partitions going idle.
+
+``ex_ready`` now also falls for a cycle when a held group stays at an edge
+without lanes. This moved the timing of the handshake run, and one more single
+candidate was taken with ``pe_ready`` low (83 against 82, from the ingress
+change alone).
+
+Not checked here: layout, the gate-level runs and the sign-off's rtl check,
+which will run on the final layout.
+
 Out-of-range command queue read
 -------------------------------
 
