@@ -182,7 +182,7 @@ module pe_egress
 
   // Deliver the presented slot
   // pe_ready comes from a pin at the far edge of the block with no cell under its wire, so it
-  // reaches only the selects and the delivered flag. A delivery flips every select to the other slot.
+  // reaches only the selects and the delivered flag. A delivery flips every select.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_q <= 1'b0;
@@ -196,8 +196,8 @@ module pe_egress
   end
 
   // Drive the pins through one mux
-  // Each copy of the select drives the muxes of 16 pins, so that no buffer tree stands
-  // between a select and its pins.
+  // Give each copy of the select the muxes of 16 pins alone, to keep its load small where the
+  // output path is shortest.
   always_comb begin
     for (int index = 0; index < GROUP_BITS; index++) begin
       presented[index] = pin_select_q[index / SELECT_BITS] ? slot_group[1][index] : slot_group[0][index];
