@@ -196,8 +196,8 @@ module pe_egress
   end
 
   // Drive the pins through one mux
-  // Give each copy of the select the muxes of 16 pins alone, to keep its load small where the
-  // output path is shortest.
+  // Give each copy of the select the muxes of 16 pins alone, to keep its load small on the
+  // short output paths.
   always_comb begin
     for (int index = 0; index < GROUP_BITS; index++) begin
       presented[index] = pin_select_q[index / SELECT_BITS] ? slot_group[1][index] : slot_group[0][index];
