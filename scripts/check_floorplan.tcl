@@ -81,7 +81,7 @@ if {abs($starting - $target) > 0.005} {
 puts [format "     placed utilization %.1f%%" [expr {100 * $placed}]]
 
 # Check macro masters, orientation and place
-set expected [dict create apus_probe {R0 MY R0 MY}]
+set expected [dict create apus_probe {MX R180 R0 MY}]
 set names {}
 foreach inst $macros {
   dict lappend names [[$inst getMaster] getName] [$inst getName]
@@ -182,9 +182,10 @@ if {$level eq "apus_probe"} {
   } else {
     pass "pin order file lists [llength $order] ports"
   }
+  # clk stands on the head block's slot nearest the centre, among the extractor pins
   set last -1
   set unordered 0
-  foreach name $order {
+  foreach name [lsearch -all -inline -not -exact $order clk] {
     lassign [dict get $pins $name] x y layer
     if {abs($y - $die_height) > 0.5 || $layer ni {M5 M7} || $x <= $last} {
       incr unordered
@@ -205,14 +206,14 @@ if {$level eq "apus_probe"} {
       continue
     }
     lassign $pin x y layer
-    if {$x > 0.5 || $y < $die_height - 2 * $north_band} {
+    if {$x > 0.5 || $y < $probe_height || $y > [north_row_y $probe_height]} {
       incr off
     }
   }
   if {$off > 0} {
-    fail "$off register port or test pins off the west edge of the north band"
+    fail "$off register port or test pins off the west edge of the channel"
   } else {
-    pass "register port and test pins on the west edge"
+    pass "register port and test pins on the west edge, at the channel"
   }
 }
 

@@ -12,7 +12,11 @@ set_propagated_clock [all_clocks]
 
 # Route on M2 to M7, clocks on M4 and up
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M6 0.25
+# Over the north partitions M7 carries only the pins' straight descents, one on every second
+# track. At 0.25 the router saw those columns full and jogged some descents on M6 in the band,
+# where the partitions leave no room (run B6: 89 of its 109 markers).
+set_global_routing_layer_adjustment M7 0.10
 # Let the first route end over capacity, since repair moves cells before the full route
 global_route -congestion_report_file $layout_dir/congestion_first.rpt -allow_congestion
 

@@ -118,9 +118,11 @@ foreach net {VDD VSS} {
 
 # List every second track of a layer from x_low to x_high that no strap covers
 # A pin keeps its own half-width and the layer's spacing from a strap (0.06 um on M5 and M7).
-proc free_slots {layer offset pitch x_low x_high} {
+# Over the partitions it keeps 0.3 um, because the router's gcells are 0.57 um wide and one
+# that a strap mostly covers has no track left for a descent (run B6).
+proc free_slots {layer offset pitch x_low x_high {keep 0.06}} {
   global straps micron
-  set margin [expr {round(0.06 * $micron)}]
+  set margin [expr {round($keep * $micron)}]
   set slots {}
   for {set x [expr {ceil(($x_low - $offset) / $pitch) * $pitch + $offset}]} {$x <= $x_high} \
       {set x [expr {$x + $pitch}]} {
@@ -171,8 +173,8 @@ foreach name $others slot [lreplace $chosen $nearest $nearest] {
 }
 
 # Fill the west group toward the spine, and the east group from the spine outward
-set west_slots [free_slots M7 0.016 0.128 2.0 [expr {$probe_width - 0.2}]]
-set east_slots [free_slots M7 0.016 0.128 [expr {$east_x + 0.2}] [expr {$width - 2.0}]]
+set west_slots [free_slots M7 0.016 0.128 2.0 [expr {$probe_width - 0.2}] 0.3]
+set east_slots [free_slots M7 0.016 0.128 [expr {$east_x + 0.2}] [expr {$width - 2.0}] 0.3]
 if {[llength $west_slots] < [llength $west_pins] || [llength $east_slots] < [llength $east_pins]} {
   error "north partitions hold [llength $west_slots] and [llength $east_slots] slots"
 }
@@ -187,18 +189,6 @@ foreach name $east_pins slot $east_slots {
 puts [format "north pins from x %.3f to %.3f, head block from %.3f to %.3f, clk at %.3f" \
   [lindex $west_slots 0 0] [lindex $east_slots end 0] [lindex $chosen 0 0] [lindex $chosen end 0] \
   [lindex $chosen $nearest 0]]
-
-# Keep signal wires out of the band over the partitions below M7
-# The pins there descend on M7, and the router otherwise ran their nets along the band's few
-# horizontal tracks to the spine head (run B1).
-set band_low [expr {round(($north_y + $probe_height) * $micron)}]
-foreach {left right} [list 0 [expr {round($probe_width * $micron)}] [expr {round($east_x * $micron)}] \
-    [expr {round($width * $micron)}]] {
-  foreach layer {M2 M3 M4 M5 M6} {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $left $band_low $right \
-      [expr {round($height * $micron)}]
-  }
-}
 
 # Put the register port and test pins on the west edge at the channel's mouth
 # Keep them on M4, because the M6 straps end at the west edge and pins beside them broke the

@@ -21,6 +21,9 @@ set probe_channel_max 12.0
 set spine_min 24.0
 set north_band_min 4.0
 
+# West end of the channel that holds the register port's logic
+set register_port_end 40.0
+
 # North pins that drop into the spine head, the rest descending over the north partitions
 set head_pins 370
 
