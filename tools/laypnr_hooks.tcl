@@ -14,3 +14,9 @@ proc keep_repairs_to_limits {} {
   set_signoff_parts -noise_cures 0
   puts "repairs kept to the set limits"
 }
+
+# Repair setup and hold on the routed wires, extracting them again after each round
+proc repair_routed_wires {setup_margin hold_margin rules} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args "-ext_model_file $rules"
+}
