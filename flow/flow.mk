@@ -18,7 +18,7 @@ TOP_SDC ?= flow/constraints/apus_edm_flow.sdc
 PROBE_VIEW_SDC ?= flow/constraints/apus_probe_view.sdc
 
 STAGES := 1_floorplan 2_macros_pins 3_grid 4_scan_swap 5_global_place 6_detail_place 7_scan_stitch \
-  8_clock_tree 9_global_route 10_detail_route 11_finish
+  8_clock_tree 9_global_route 10_detail_route 10_eco 11_finish
 ROUTE_THREADS ?= 4
 
 probe_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(PROBE_DIR) NETLIST=$(PROBE_NETLIST) SDC=$(PROBE_SDC) \
@@ -81,7 +81,11 @@ $(PROBE_DIR)/10_detail_route.odb: $(PROBE_DIR)/9_global_route.odb flow/probe/det
 	$(call run_stage,$(PROBE_DIR),10_detail_route,flow/probe/detail_route.tcl,$(probe_env) \
 	  ROUTE_THREADS=$(ROUTE_THREADS))
 $(PROBE_DIR)/apus_probe.def $(PROBE_DIR)/apus_probe.spef: $(PROBE_DIR)/apus_probe.odb ;
-$(PROBE_DIR)/apus_probe.odb: $(PROBE_DIR)/10_detail_route.odb flow/probe/finish.tcl flow/common/finish.tcl
+$(PROBE_DIR)/10_eco.odb: $(PROBE_DIR)/10_detail_route.odb flow/probe/eco.tcl flow/common/eco.tcl \
+    $(PNR_HOOKS)
+	$(call run_stage,$(PROBE_DIR),10_eco,flow/probe/eco.tcl,$(probe_env) CORNERS="slow fast" \
+	  ROUTE_THREADS=$(ROUTE_THREADS))
+$(PROBE_DIR)/apus_probe.odb: $(PROBE_DIR)/10_eco.odb flow/probe/finish.tcl flow/common/finish.tcl
 	$(call run_stage,$(PROBE_DIR),11_finish,flow/probe/finish.tcl,$(probe_env) CORNERS="slow fast")
 $(PROBE_DIR)/apus_probe.gds: $(PROBE_DIR)/apus_probe.odb flow/probe/stream.tcl
 	$(call run_stage,$(PROBE_DIR),12_stream,flow/probe/stream.tcl,$(probe_env) LEVEL=apus_probe)
@@ -125,7 +129,11 @@ $(TOP_DIR)/10_detail_route.odb: $(TOP_DIR)/9_global_route.odb flow/top/detail_ro
 	$(call run_stage,$(TOP_DIR),10_detail_route,flow/top/detail_route.tcl,$(top_env) \
 	  ROUTE_THREADS=$(ROUTE_THREADS))
 $(TOP_DIR)/apus_edm.def $(TOP_DIR)/apus_edm.spef: $(TOP_DIR)/apus_edm.odb ;
-$(TOP_DIR)/apus_edm.odb: $(TOP_DIR)/10_detail_route.odb flow/top/finish.tcl flow/common/finish.tcl
+$(TOP_DIR)/10_eco.odb: $(TOP_DIR)/10_detail_route.odb flow/top/eco.tcl flow/common/eco.tcl \
+    $(PNR_HOOKS)
+	$(call run_stage,$(TOP_DIR),10_eco,flow/top/eco.tcl,$(top_env) CORNERS="slow fast" \
+	  ROUTE_THREADS=$(ROUTE_THREADS))
+$(TOP_DIR)/apus_edm.odb: $(TOP_DIR)/10_eco.odb flow/top/finish.tcl flow/common/finish.tcl
 	$(call run_stage,$(TOP_DIR),11_finish,flow/top/finish.tcl,$(top_env) CORNERS="slow fast")
 $(TOP_DIR)/apus_edm_top.gds: $(TOP_DIR)/apus_edm.odb flow/probe/stream.tcl
 	$(call run_stage,$(TOP_DIR),12_stream,flow/probe/stream.tcl,$(top_env) LEVEL=apus_edm \

@@ -6,11 +6,11 @@ import re
 import sys
 from pathlib import Path
 
-STAGES = ["8_clock_tree", "9_global_route", "10_detail_route"]
+STAGES = ["8_clock_tree", "9_global_route", "10_detail_route", "10_eco"]
 REPORTS = ["final.txt", "final_setup_paths.txt", "final_hold_paths.txt", "route_drc.rpt",
            "congestion_first.rpt", "congestion.rpt"]
 CORNERS = ["slow", "typical", "fast"]
-STAGE_LOGS = ["8_clock_tree", "9_global_route", "10_detail_route", "11_finish"]
+STAGE_LOGS = ["8_clock_tree", "9_global_route", "10_detail_route", "10_eco", "11_finish"]
 
 # Lines of a stage log that carry a timing figure
 TIMING_LINE = re.compile(r"slack|skew|\bwns\b|\btns\b|latency|arrival|router markers|hold buffers"

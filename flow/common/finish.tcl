@@ -1,6 +1,6 @@
 # Final database and timing stage
 
-open_stage 10_detail_route
+open_stage 10_eco
 
 # Save the routed layout under the names that sign-off reads
 # The database goes out before extraction, which drops the router's patches.

@@ -15,3 +15,10 @@ set_false_path -setup -from [get_ports scan_en] -to [get_clocks clk_rp]
 # too, which lies about 14 ps later than the top's own (run T19), so the flow repairs them
 # 20 ps tighter than the specification's 340 ps.
 set_input_delay {*}$core_edge -max 360 $core_inputs
+
+# Scan outputs
+# Flat timing measures their hold from the mean arrival over the partitions' registers too,
+# which lies later than the top's own, and the last register of a top segment stands early in
+# the tree at the channel's mouth (run B8: 2.6 ps short at scan_out[12]). The flow repairs
+# their hold 15 ps tighter.
+set_output_delay {*}$core_edge -min -15 [get_ports scan_out*]

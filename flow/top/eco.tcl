@@ -1,0 +1,4 @@
+# Top routed repair
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../common/eco.tcl
