@@ -7,7 +7,9 @@ working concrete cases through it and keeping the faults that could be shown
 two sets was fixed in the plan or the specification before the unit's RTL was
 written. A third set (R15 to R19) came from the outline that the starting
 utilization gives, after the first full pass, and is judged on the layout
-runs at that outline.
+runs at that outline. A fourth set (R20 to R23) came from the arrangement
+that enters the spine at its centre, and is judged on runs B1 to B9 and the
+layouts of runs P15 and T21.
 
 The last column names the testbench run (``+test=NAME``) or the layout run
 that covers the case. A run that does not yet pass is marked as a miss.
@@ -206,3 +208,45 @@ that covers the case. A run that does not yet pass is marked as a miss.
      - flat timing after the routed top (run T20: setup met in every mode);
        at 52% no top routed, and the repair at global route of run A6 left
        -95.4 ps on ``dispatch`` stage registers, a miss at that outline
+   * - R20
+     - The west half of the channel cannot carry the extractor traffic if
+       all extractor pins stand over ``u_probe0``: about 610 nets against
+       about 520 tracks.
+     - high
+     - The north pins are split by the tracks that each way down has: 370
+       over the spine head, 268 extractor pins over ``u_probe0`` and 256
+       policy-engine pins over ``u_probe1``.
+     - global route of runs B1 to B9 at both channel edges; the west half
+       still overflowed while logic stood in it (run B5: 3,226 of 4,131
+       router markers there), and with the channel soft-blocked beyond the
+       register port detailed routing left none (runs B8, B9)
+   * - R21
+     - Two flow-table macros stacked at one end of the spine reach its
+       centre.
+     - high
+     - One macro at each end of the spine, which leaves full-width spine
+       from 88 to 249 um.
+     - the placed top and its global route (runs B1 to B9); the spine beside
+       the north macro must also stay free of cells, or the cut there
+       carries 756 to 1,104 nets against about 975 tracks (runs B1 to B3);
+       closed to cells it carries 370 (run B4)
+   * - R22
+     - ``ex_valid`` and ``pe_ready`` miss by about 100 ps at 52%, and a
+       blanket register stage on the north buses costs about 1,780 scan
+       flops.
+     - high
+     - ``ex_valid`` feeds only the lane valid flops and the lane data loads
+       from the ``ex_ready`` register; ``pe_ready`` selects between two
+       output slots through a registered select (4 flops more in the egress);
+       each north pin's buffer stands under its way down
+     - flat timing at SS after global placement and routing (run B5:
+       ``ex_valid[0]`` to the lane clock gate at -73.4 ps; runs B6 to B9
+       with the change: met, flat setup +11.7 ps in run B9)
+   * - R23
+     - One partition abstract cannot gather its pins at opposite ends.
+     - medium
+     - The north pair is flipped in y (MX west, R180 east) with its origin on
+       the M6 track grid (174.516 um), and the partition is laid out and
+       signed off again with its pins at the channel end of its spine edge.
+     - the partition's sign-off (run P15), the top's pin check in the
+       floorplan check, and the coupled drop solve on the flipped copies

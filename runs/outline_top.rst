@@ -1,5 +1,5 @@
-Top outline at 52% starting utilization (A1 to A7)
-==================================================
+Top outline at 52% starting utilization (A1 to A7, B1 to B9)
+============================================================
 
 These runs tried to lay the top out on the outline that the starting
 utilization gives. The starting area is 43,394 um2: 4 x 3,602 um2 of
@@ -143,3 +143,151 @@ dispatch at the channel, or splitting ``dispatch`` by partition pair. Both
 change the data flow of the spine head and were left for a later change.
 Detailed routing was not started on any of these runs, because none ended
 global routing without overflow.
+
+Fourth arrangement: entry at the centre of the spine (B1 to B9)
+----------------------------------------------------------------
+
+This arrangement moves where the north traffic enters the spine, rather than
+its settings. The die is the 52% outline (244.080 x 341.820 um, 83,431 um2,
+52.01% starting), with an 11.976 um channel and a 4.764 um band:
+
+- The partition gathers its pins at the channel end of its spine edge (48 um
+  of it), and the north pair is flipped in y (MX west, R180 east) with its
+  origin on the M6 track grid (174.516 um), so that all four copies face the
+  centre of the spine.
+- One flow-table macro stands at each end of the spine, so that the full
+  width of the spine is free from 88 to 249 um.
+- The north pins are split by the tracks that each way down has: 370 (the
+  last extractor pins, ``clk`` and ``pe_ready``) over the spine head, 268
+  extractor pins over ``u_probe0`` and 256 policy-engine pins over
+  ``u_probe1``, on M7, descending about 167 um to the channel. The register
+  port and test pins stand on the west edge at the channel's mouth.
+
+Each run was judged at global placement and global route, starting from the
+partition with gathered pins (run P15's pins). From B6 on, the RTL has the
+registered north inputs (``ex_valid`` reaches only the lane valid flops, and
+``pe_ready`` only a select register and its copies).
+
+.. image:: images/outline52_centre.png
+
+From left to right: first global-route congestion of B1, B3 and B8, and the
+placed top of B9. In the maps, red marks gcell edges over their capacity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Global route
+     - Timing at global route (setup)
+     - Detailed route
+   * - B1
+     - the arrangement above
+     - first route 1,564 gcell edges short, up to 175%
+     - not reached
+     - not run
+   * - B2
+     - B1, with ingress, dispatch, reorder and egress held between the macros
+     - 321,028 gcell edges short, 54% of the die over
+     - not reached
+     - not run
+   * - B3
+     - B1, with the spine beside the north macro closed to cells
+     - first route 18 short (135%), after repair 26 short (137%)
+     - -138.6 ps
+     - not run
+   * - B4
+     - B3, with the band over the spine closed too
+     - none short, tightest 137%, 4.0% of the die over 100%
+     - -78.3 ps
+     - not run
+   * - B5
+     - B4, with each north pin's buffer under its way down and the band
+       obstructed below M7 over the partitions
+     - none short, tightest 146%, 1.3% over 100%
+     - -73.4 ps
+     - 4,131 markers
+   * - B6
+     - B5, with the registered north inputs and the west channel soft-blocked
+       beyond the register port
+     - none short, tightest 132%, 2.9% over 100%
+     - +4.7 ps
+     - 109 markers, -2.7 ps
+   * - B7
+     - B6, with M7 at a 0.10 adjustment and the pins 0.3 um clear of the
+       straps over the partitions
+     - none short, tightest 117%, 1.1% over 100%
+     - +20.4 ps
+     - not run
+   * - B8
+     - B7, without the band obstructions
+     - none short, tightest 121%, 1.3% over 100%
+     - -12.1 ps
+     - 0 markers, -1.6 ps
+   * - B9
+     - B8, with a routed repair stage and the scan outputs' hold repaired
+       15 ps tighter
+     - as B8
+     - as B8
+     - 0 markers, +11.7 ps, flat +11.7 ps
+
+B1 and B2. The first global route of B1 overflowed along the whole north
+half of the spine. Counting nets with pins on both sides of a cut across the
+spine, 756 to 1,104 nets cross it beside the north macro, where the spine
+has about 975 vertical tracks at the router's adjustment (M3, M5 and M7
+beside the macro, M5 and M7 over it). The placer had put logic beside the
+north macro and in the band over the spine, and their nets ran past the
+macro. Holding the spine's data path between the macros (B2) made it worse:
+the 12,600 cells with flat names stayed free and 5,582 cells went beside the
+north macro.
+
+.. code-block:: text
+
+   B1 GRT-9012 5% of the die asks for more than detailed routing can fill, up to 175% near (102.6, 240.5) um ... 1564 gcell edges short of free tracks
+   B2 GRT-9012 54% of the die asks for more than detailed routing can fill, up to 3878% near (136.8, 174.4) um ... 321028 gcell edges short of free tracks
+
+B3 and B4. Closing the spine beside the north macro to cells (B3), and then
+the band above it (B4), leaves only the head block's own wires to pass the
+macro: the cut there fell from 875 nets to 370, and the global route ended
+with no gcell edge short of free tracks. Timing then pointed at the long
+pins. A port buffer at the top of a descent drove 66 fF down to the lane
+register (B3), and an output's last buffer drove a 167 um descent with a
+623 ps slew at the pin (B4):
+
+.. code-block:: text
+
+   B4 pe_seq[44] (output)   rebuffer7108/Y (BUFx4) 58.4 fF, slew 623.1 ps at the pin   slack -78.32
+
+B5. Each north input's buffer now stands in the channel directly under its
+pin (over the spine, in the first row below the north macro), and each north
+output gets a BUFx12f there. That moved the worst path to ``ex_valid[0]``,
+which reached the lane registers' clock gate (-73.4 ps, the case that the
+registered north inputs answer). Detailed routing left 4,131 markers, 3,226 of
+them in the west half of the channel, where the register port, lane registers
+and dispatch cells filled the rows that the first extractor pins and the
+register port must cross to reach the spine.
+
+B6 to B9. With the registered north inputs and the west channel soft-blocked
+beyond the register port's 40 um, setup was met at global route and detailed
+routing left 109 markers, 89 of them in the band: the router jogged some
+descents on M6 into the obstruction there, because a pin whose gcell was
+mostly covered by an M7 strap had no track left to go down. Keeping the pins
+0.3 um clear of the straps and giving M7 a 0.10 adjustment (B7) cleared the
+band's overflow, and without the band obstructions (B8) detailed routing left
+no marker. The last 1.6 ps of setup (a register-port path through the hold
+buffers of its clock crossing) and 2.6 ps of hold that flat timing found at
+two scan outputs are repaired on the routed wires (B9):
+
+.. code-block:: text
+
+   B8 slow: setup wns -1.6 ps, tns -1.7 ps, hold wns 17.4 ps   (flow)
+   B8 func fast: hold wns -2.5 ps (flat timing, u_regport.exec_addr[11] to scan_out[12])
+   B9 slow: setup wns 11.7 ps, tns 0.0 ps, hold wns 30.4 ps   (flow)
+   B9 func slow: setup wns 11.7 ps, hold wns 29.5 ps, skew 64.9 ps (flat timing)
+   B9 func fast: setup wns 203.8 ps, hold wns 9.2 ps, skew 48.4 ps (flat timing)
+
+The arrangement of B9 is the top's layout from here on (run T21, with the
+supply grid of the drop analysis). What limits it is the west half of the
+channel and the head block: the first extractor pins and the register port
+take most of the channel's horizontal tracks, and the spine beside the north
+macro holds no cells.
