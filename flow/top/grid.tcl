@@ -8,10 +8,14 @@ open_stage 2_macros_pins
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 2 -halo_width_y 2
 
-# Drop the taps and end caps under placement blockages, which hold no cells to serve
+# Drop the taps and end caps under hard placement blockages, which hold no cells to serve
+# A soft blockage still takes buffers and repair cells, so its taps stay.
 set block [ord::get_db_block]
 set dropped 0
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
   set area [$blockage getBBox]
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
@@ -89,9 +93,10 @@ foreach line [split [read $in] "\n"] {
 close $in
 
 # Split the north pins by the tracks that each way down has
-# The head block holds the last extractor pins, clk and pe_ready, and its wires drop into the
-# spine head. The first extractor pins stand over u_probe0 and the other policy-engine pins
-# over u_probe1, on M7, the only layer that the top has there, and descend to the channel.
+# The head block holds the extractor pins, clk and pe_ready, and its wires drop into the
+# spine head. The other policy-engine pins stand over u_probe1 on M7, the only layer that
+# the top has there, and descend to the channel. The head block leaves no extractor pin over
+# u_probe0 at its present size.
 set head_end [lsearch -exact $order pe_ready]
 set head_start [expr {$head_end - $head_pins + 1}]
 set west_pins [lrange $order 0 [expr {$head_start - 1}]]
@@ -146,12 +151,13 @@ proc place_north_pin {name slot height} {
   place_pin -pin_name $name -layer $layer -location [list $x $height] -force_to_die_boundary
 }
 
-# Fill the head block evenly, with clk on the slot nearest the spine centre
+# Fill the head block evenly on every free M5 and M7 track, with clk on the slot nearest the
+# spine centre
 set spine_x [expr {$width / 2}]
 set head_left [expr {$probe_width + 0.2}]
 set head_right [expr {$east_x - 0.2}]
-set head_slots [lsort -real -index 0 [concat [free_slots M5 0.012 0.096 $head_left $head_right] \
-  [free_slots M7 0.016 0.128 $head_left $head_right]]]
+set head_slots [lsort -real -index 0 [concat [free_slots M5 0.012 0.048 $head_left $head_right] \
+  [free_slots M7 0.016 0.064 $head_left $head_right]]]
 if {[llength $head_slots] < [llength $head_list]} {
   error "head block holds [llength $head_slots] slots for [llength $head_list] pins"
 }
@@ -178,7 +184,11 @@ set east_slots [free_slots M7 0.016 0.128 [expr {$east_x + 0.2}] [expr {$width -
 if {[llength $west_slots] < [llength $west_pins] || [llength $east_slots] < [llength $east_pins]} {
   error "north partitions hold [llength $west_slots] and [llength $east_slots] slots"
 }
-set west_slots [lrange $west_slots end-[expr {[llength $west_pins] - 1}] end]
+if {[llength $west_pins] > 0} {
+  set west_slots [lrange $west_slots end-[expr {[llength $west_pins] - 1}] end]
+} else {
+  set west_slots {}
+}
 set east_slots [lrange $east_slots 0 [expr {[llength $east_pins] - 1}]]
 foreach name $west_pins slot $west_slots {
   place_north_pin $name $slot $height
@@ -187,8 +197,8 @@ foreach name $east_pins slot $east_slots {
   place_north_pin $name $slot $height
 }
 puts [format "north pins from x %.3f to %.3f, head block from %.3f to %.3f, clk at %.3f" \
-  [lindex $west_slots 0 0] [lindex $east_slots end 0] [lindex $chosen 0 0] [lindex $chosen end 0] \
-  [lindex $chosen $nearest 0]]
+  [lindex [concat $west_slots $chosen] 0 0] [lindex $east_slots end 0] [lindex $chosen 0 0] \
+  [lindex $chosen end 0] [lindex $chosen $nearest 0]]
 
 # Put the register port and test pins on the west edge at the channel's mouth
 # Keep them on M4, because the M6 straps end at the west edge and pins beside them broke the

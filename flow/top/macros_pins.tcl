@@ -58,9 +58,16 @@ foreach name $rams ram_y [list $north_ram_y $south_ram_y] {
 # Cells placed there pulled their nets past the macro, where the head block's wires already
 # take most of the vertical tracks (runs B1 and B3). The head pins' buffers stand below the
 # macro instead.
+# The top 4 um beside the macro's clock pin, and the band, stay open to the buffer that
+# hangs the macro on the clock tree (a soft blockage): pushed below the macro, its 85 um
+# wire gave the macro's clock a 125 ps slew and 147 ps of skew against cooc (run B10).
+set clock_gap [expr {$north_ram_y + $ram_height - 4.0}]
 odb::dbBlockage_create $block [expr {round($probe_width * $micron)}] \
   [expr {round(($north_ram_y - $probe_halo) * $micron)}] [expr {round($east_x * $micron)}] \
-  [expr {round($height * $micron)}]
+  [expr {round($clock_gap * $micron)}]
+set clock_blockage [odb::dbBlockage_create $block [expr {round($probe_width * $micron)}] \
+  [expr {round($clock_gap * $micron)}] [expr {round($east_x * $micron)}] [expr {round($height * $micron)}]]
+$clock_blockage setSoft
 
 # Keep logic out of the west channel between the register port and the spine
 # The channel there carries the first extractor pins and the register port to the spine on

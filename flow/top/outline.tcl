@@ -25,7 +25,9 @@ set north_band_min 4.0
 set register_port_end 40.0
 
 # North pins that drop into the spine head, the rest descending over the north partitions
-set head_pins 370
+# Every input stands over the spine head, since a 167 um descent over a partition driven by
+# the specification's BUFx2 breaks the 320 ps slew limit at its buffer (run B9).
+set head_pins 638
 
 # Top M7 straps over the partitions
 set probe_m7_width 0.544
