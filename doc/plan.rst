@@ -307,21 +307,20 @@ A partition holds its cells (3,602 um2) and its four banks (4 x 1,404.5 um2)
 at 53%, which gives 107.136 x 162.540 um (52.9%). That outline is frozen, and
 the partition's floorplan stops if its cells no longer come to 53% of it.
 
-The top's starting area is 43,394 um2: four partitions at 9,220 um2, 3,705
+The top's starting area is 43,419 um2: four partitions at 9,220 um2, 3,730
 um2 of top cells and two flow-table macros of 1,404.5 um2. At 52% and 1.4:1
-the die is 244.080 x 341.820 um (83,431 um2). The partitions leave a spine of
-25.808 um between their halos and 16.740 um for the channel and the band: a
-channel of 4.052 um at its halo minimum and a band of 12.688 um. The top's
-floorplan script derives this outline and stops when the strips do not fit
-it.
+the die is 244.080 x 341.820 um (83,431 um2, 52.04%). The partitions leave a spine of
+25.808 um between their halos and 16.740 um for the channel and the band.
+The top's floorplan script derives this outline and stops when the spine,
+channel or band falls outside its bounds (spine at least 24 um, channel at
+most 12 um, band at least 4 um).
 
-Three arrangements of that outline were laid out to global route, with the
-flow-table macros in the middle of the spine, with them at its south end, and
-with a strap-free pin block and the band closed to cells. None ended global
-routing without overflow (runs A1 to A7). About 2,100 nets cross the edges of
-the spine head, 894 of them north pins, against 2,100 to 2,300 tracks, and
-the partitions' obstructions leave them no other way down. The top therefore
-keeps the first-pass outline, added up from the strips:
+Three first arrangements of that outline brought every north pin into the
+spine through its head and did not route (runs A1 to A7). The top is laid
+out on the 52% outline with the north traffic entering the spine at its
+centre (runs B1 to B9, laid out as run T21). The channel takes the 12 um
+that the requirements allow, less the step that puts the flipped pair on the
+M6 track grid, and the band takes the rest:
 
 .. list-table::
    :header-rows: 1
@@ -329,32 +328,59 @@ keeps the first-pass outline, added up from the strips:
    * - Direction
      - Sum
    * - Width
-     - 107.136 (partition) + 2 (halo) + 36.176 (spine) + 2 (halo) + 107.136 (partition) = 254.448 um
+     - 107.136 (partition) + 2 (halo) + 25.808 (spine) + 2 (halo) + 107.136 (partition) = 244.080 um
    * - Height
-     - 162.540 (partition) + 11.988 (channel) + 162.540 (partition) + 20.412 (north band) = 357.480 um
+     - 162.540 (partition) + 11.976 (channel) + 162.540 (partition) + 4.764 (north band) = 341.820 um
 
-The aspect is 1.405, and the starting utilization 47.7% (49.5% with the
-placed cells). The die-area goal of at most 84,000 um2 stays open with this
-figure.
+Every partition pin stands on M6 in the 48 um of its spine edge nearest the
+channel. One abstract serves all four copies, so the south pair is placed R0
+(west) and MY (east), and the north pair is flipped in y, MX (west) and R180
+(east). The north pair's origin lies at 174.516 um, where its pins fall on
+the top's M6 tracks. All four copies then face the centre of the spine, where
+``ex_ingress``, ``dispatch``, ``reorder`` and ``pe_egress`` stand level with
+the channel. One flow-table macro stands at each end of the spine, pins
+facing west, so that the spine is free at full width from 88 to 249 um.
 
-The 894 north pins (every ``ex_`` and ``pe_`` port and ``clk``) stand in one
-block 70 um wide centred on the spine, on every second M5 and M7 track, in
-the order of the pin-order file ``flow/pins/north_order.txt``: extractor
-lanes 0 to 3 west of ``clk``, policy-engine lanes east of it. At two-track
-spacing the extractor pins alone need about 35 um, so the block is 70 um
-rather than the 60 um first estimated. The register port, ``clk_rp``,
-``rst_rp_n``, ``rst_n`` and the test pins are on the west edge.
+The 894 north pins (every ``ex_`` and ``pe_`` port and ``clk``) are split by
+the tracks that each way down has, in the order of the pin-order file
+``flow/pins/north_order.txt``:
 
-The spine holds ``ex_ingress``, ``dispatch``, ``reorder`` and ``pe_egress``
-at its head under the pin block, then the two flow-table macros stacked on
-its east side with their pins facing a row strip on the west side that holds
-``cooc``. Every partition pin is on M6, because one abstract serves all four
-copies and the copies that face the backs of the macros need M6 there.
+.. list-table::
+   :header-rows: 1
 
-Inside a partition the pins are on the spine edge. The banks stand along the
-south edge in two facing pairs (MY and R0), each pair sharing a 9.3 um pin
-channel that holds the bank registers, with ``issue``, ``compare`` and
-``displace`` between and above the pairs.
+   * - Group
+     - Pins
+     - Place
+     - Way down
+   * - first extractor pins
+     - 268
+     - over ``u_probe0``, on every second M7 track at least 0.3 um from a strap
+     - M7 over the partition to the channel, then east along its west half
+   * - head block
+     - 370 (the last extractor pins, ``clk`` on the slot nearest the centre,
+       ``pe_ready``)
+     - over the spine head, on every second free M5 and M7 track
+     - past the north macro to the centre of the spine
+   * - policy-engine pins
+     - 256
+     - over ``u_probe1``, as over ``u_probe0``
+     - M7 to the channel, then west along its east half
+
+The register port, ``clk_rp``, ``rst_rp_n``, ``rst_n`` and the test pins
+stand on M4 on the west edge at the channel's mouth, and the register port's
+logic in the first 40 um of the channel. Each north pin's buffer stands under
+its way down: in the channel for the pins over the partitions, in the first
+row below the north macro for the head block. The north outputs get a
+BUFx12f of their own there, because no cell can stand under the 167 um
+descent. The spine beside the north macro and the band hold no cells, and
+the rest of the west half of the channel takes only these buffers and repair
+cells (a soft blockage), since logic there took the tracks that the first
+extractor pins and the register port need.
+
+Inside a partition the banks stand along the south edge in two facing pairs
+(MY and R0), each pair sharing a 9.3 um pin channel that holds the bank
+registers, with ``issue``, ``compare`` and ``displace`` between and above the
+pairs.
 
 Clocks and test
 ---------------
