@@ -107,7 +107,12 @@ define ir_summary
 	  --coupled $(1)/coupled/coupled.txt --coupled-scaled $(1)/scaled/coupled/coupled.txt --out $(2)
 endef
 
-.PHONY: ir-maps
+.PHONY: ir-maps ir-orient-check
+
+# Join four copies of a small partition, one in each orientation, and solve them together
+ir-orient-check: tests/ir/orient_check.py scripts/ir_place.py scripts/ir_coupled.py
+	@echo "== ir: partition orientations"
+	$(IR_PYTHON) tests/ir/orient_check.py --out $(IR_DIR)/orient_check --ngspice $(NGSPICE)
 
 # Activity of every partition copy and of the top, on the final netlists
 ifeq ($(IR_ACTIVITY),registers)
@@ -192,9 +197,9 @@ comma := ,
 # Both levels at 1x and 1.25x, the coupled solve, the maps and the stack-up, the partition against the
 # sign-off, then runs that must fail: the simulator checks on solutions of the wrong scale, and the top
 # fed from the west quarter of its bumps
-ir-maps: $(IR_INPUTS) $(foreach copy,$(IR_COPIES),$(IR_DIR)/apus_probe/activity_$(copy).tcl) \
+ir-maps: ir-orient-check $(IR_INPUTS) $(foreach copy,$(IR_COPIES),$(IR_DIR)/apus_probe/activity_$(copy).tcl) \
     $(IR_DIR)/apus_edm/activity.tcl scripts/ir_analysis.tcl scripts/ir_map.py scripts/ir_summary.py \
-    scripts/ir_stackup.py scripts/ir_coupled.py scripts/ir_reconcile.py scripts/ir_power.py
+    scripts/ir_stackup.py scripts/ir_coupled.py scripts/ir_reconcile.py scripts/ir_power.py scripts/ir_place.py
 	@mkdir -p $(IR_DIR)
 	@stat -c '%n %Y %s' $(IR_INPUTS) > $(IR_DIR)/inputs.txt
 	$(if $(filter gate,$(IR_ACTIVITY)),$(ir_gate_checks))

@@ -10,6 +10,8 @@ import time
 
 import numpy
 
+from ir_place import read_placement, to_top
+
 NETS = ("VDD", "VSS")
 NODE = re.compile(r"^(?:ITerm)?Node_([A-Za-z0-9]+)_(-?\d+)_(-?\d+)$", re.IGNORECASE)
 SINK = re.compile(r"^\* Sink for (\S+)/(\S+)$")
@@ -98,27 +100,6 @@ class Deck:
                    for _, value, _ in nodes)
 
 
-def read_placement(path):
-    placement = {}
-    with open_or_fail(path) as stream:
-        for line in stream:
-            words = line.split()
-            if not words:
-                continue
-            if len(words) != 6 or words[1] not in ("R0", "MY"):
-                fail(f"unparsed or unsupported placement in {path}: {line.strip()}")
-            placement[words[0]] = (words[1], *(round(1000 * float(value)) for value in words[2:]))
-    if len(placement) != 4:
-        fail(f"{path} places {len(placement)} copies, not 4")
-    return placement
-
-
-# Move a partition point into the top, in database units
-def to_top(place, x, y):
-    orient, origin_x, origin_y, width, _ = place
-    return (origin_x + x if orient == "R0" else origin_x + width - x), origin_y + y
-
-
 def ohms_per_micron(pieces, where):
     values = [ohms * 1000 / length for length, ohms in pieces if length > 0]
     if not values:
@@ -133,7 +114,7 @@ def ohms_per_micron(pieces, where):
 def join_command(arguments):
     net = arguments.net
     rail = arguments.supply if net == "VDD" else 0.0
-    placement = read_placement(f"{arguments.top}/placement.txt")
+    placement = read_placement(f"{arguments.top}/placement.txt", fail, 1000)
     copies = sorted(placement)
     top = Deck(f"{arguments.top}/pg_{net}.sp", net)
     say(f"read the top's {net} network: {len(top.resistors)} resistors, {len(top.sinks)} sinks, "
@@ -370,7 +351,7 @@ def instance_drops(table, sinks, volts, rail, prefix, where):
 
 
 def report_command(arguments):
-    placement = read_placement(f"{arguments.top}/placement.txt")
+    placement = read_placement(f"{arguments.top}/placement.txt", fail, 1000)
     copies = sorted(placement)
     die, top_macros, top_clocks = read_layout(f"{arguments.top}/layout.txt")
     probe_die, probe_macros, probe_clocks = read_layout(f"{arguments.probe}/layout.txt")

@@ -10,6 +10,8 @@ import time
 
 import numpy
 
+from ir_place import read_placement, to_partition, to_top
+
 NETS = ("VDD", "VSS")
 NODE = re.compile(r"^(?:ITerm)?Node_([A-Za-z0-9]+)_(-?\d+)_(-?\d+)$")
 SINK = re.compile(r"^\* Sink for (\S+)/(\S+)$")
@@ -165,35 +167,6 @@ def read_probe_layout(path):
     return die, cells
 
 
-def read_placement(path):
-    placement = {}
-    with open_or_fail(path) as stream:
-        for line in stream:
-            words = line.split()
-            if not words:
-                continue
-            if len(words) != 6 or words[1] not in ("R0", "MY"):
-                fail(f"unparsed or unsupported placement in {path}: {line.strip()}")
-            placement[words[0]] = (words[1], *(float(value) for value in words[2:]))
-    if len(placement) != 4:
-        fail(f"{path} places {len(placement)} copies, not 4")
-    return placement
-
-
-# Move partition points into the top
-def to_top(place, x, y):
-    orient, origin_x, origin_y, width, _ = place
-    if orient == "R0":
-        return origin_x + x, origin_y + y
-    return origin_x + width - x, origin_y + y
-
-
-def to_partition(place, points):
-    orient, origin_x, origin_y, width, _ = place
-    x = points[:, 0] - origin_x if orient == "R0" else origin_x + width - points[:, 0]
-    return numpy.column_stack([x, points[:, 1] - origin_y])
-
-
 def main():
     parser = argparse.ArgumentParser(description="clock-cell drop of each partition copy, top and partition together")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -215,7 +188,7 @@ def main():
         return
 
     solved = arguments.solved or arguments.top
-    placement = read_placement(f"{arguments.top}/placement.txt")
+    placement = read_placement(f"{arguments.top}/placement.txt", fail)
     copies = sorted(placement)
     die, clock_cells = read_probe_layout(arguments.probe_layout)
     for copy, (_, _, _, width, height) in placement.items():
@@ -275,7 +248,7 @@ def main():
                        | (points[:, 1] < origin_y - 1e-3) | (points[:, 1] > origin_y + height + 1e-3))
             if outside.any():
                 fail(f"{int(outside.sum())} of the {copy} {net} sink nodes lie outside the copy")
-            local = to_partition(place, points)
+            local = numpy.column_stack(to_partition(place, points[:, 0], points[:, 1]))
             extents[copy] = numpy.concatenate([local.min(axis=0), local.max(axis=0)])
 
             # Add the top's drop at the nearest pin to each clock cell's own
