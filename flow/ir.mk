@@ -72,6 +72,8 @@ define ir_couple
 	done
 	$(IR_PYTHON) scripts/ir_coupled.py report --top $(1) --probe $(2) --solved $(1)/coupled --stackup $(1)/stackup.txt \
 	  --supply $(IR_SUPPLY) --scale $(3) --out-dir $(1)/coupled
+	$(IR_PYTHON) scripts/ir_layers.py --top $(1) --solved $(1)/coupled --supply $(IR_SUPPLY) \
+	  --out $(1)/coupled/layers.txt > $(1)/coupled/layers.log
 endef
 
 # Solve a top run's grid decks in the circuit simulator, then stack each copy's clock cells on the top's
@@ -199,7 +201,8 @@ comma := ,
 # fed from the west quarter of its bumps
 ir-maps: ir-orient-check $(IR_INPUTS) $(foreach copy,$(IR_COPIES),$(IR_DIR)/apus_probe/activity_$(copy).tcl) \
     $(IR_DIR)/apus_edm/activity.tcl scripts/ir_analysis.tcl scripts/ir_map.py scripts/ir_summary.py \
-    scripts/ir_stackup.py scripts/ir_coupled.py scripts/ir_reconcile.py scripts/ir_power.py scripts/ir_place.py
+    scripts/ir_stackup.py scripts/ir_coupled.py scripts/ir_reconcile.py scripts/ir_power.py scripts/ir_place.py \
+    scripts/ir_layers.py
 	@mkdir -p $(IR_DIR)
 	@stat -c '%n %Y %s' $(IR_INPUTS) > $(IR_DIR)/inputs.txt
 	$(if $(filter gate,$(IR_ACTIVITY)),$(ir_gate_checks))
