@@ -38,7 +38,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Join the partitions' M6 pins from the M7 straps
 # The core straps keep 2 um off the partitions. Ending at their edge, the M6 straps stood
 # beside the partitions' signal pins and the router could not reach those without shorts.
-define_pdn_grid -name probes -macro -cells apus_probe -voltage_domains CORE -orient {R0 MY} \
+# The grid names all four orientations, since a copy placed in one it does not name gets no
+# M7 straps and stays unfed.
+define_pdn_grid -name probes -macro -cells apus_probe -voltage_domains CORE -orient {R0 MY MX R180} \
   -halo {2 2 2 2}
 add_pdn_stripe -grid probes -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid probes -layers {M6 M7} -cut_pitch 0.078
