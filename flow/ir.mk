@@ -109,7 +109,20 @@ define ir_summary
 	  --coupled $(1)/coupled/coupled.txt --coupled-scaled $(1)/scaled/coupled/coupled.txt --out $(2)
 endef
 
-.PHONY: ir-maps ir-orient-check
+.PHONY: ir-maps ir-orient-check grid-orient-check
+
+# Build the top grid with the north pair flipped in y, and expect every copy to be joined alike
+GRID_ORIENT_DIR := build/grid_orient
+grid-orient-check: $(TOP_DIR)/2_macros_pins.odb flow/top/grid.tcl tests/grid/orient_flip.tcl tests/grid/orient_count.tcl
+	@echo "== grid: partitions in MX and R180"
+	@mkdir -p $(GRID_ORIENT_DIR)
+	$(top_env) LAYOUT_DIR=$(GRID_ORIENT_DIR) SOURCE_DIR=$(TOP_DIR) $(PNR) tests/grid/orient_flip.tcl \
+	  > $(GRID_ORIENT_DIR)/flip.log 2>&1 || { tail -5 $(GRID_ORIENT_DIR)/flip.log; exit 1; }
+	$(top_env) LAYOUT_DIR=$(GRID_ORIENT_DIR) $(PNR) flow/top/grid.tcl > $(GRID_ORIENT_DIR)/grid.log 2>&1 \
+	  || { tail -5 $(GRID_ORIENT_DIR)/grid.log; exit 1; }
+	$(top_env) LAYOUT_DIR=$(GRID_ORIENT_DIR) $(PNR) tests/grid/orient_count.tcl > $(GRID_ORIENT_DIR)/count.log 2>&1 \
+	  || { tail -12 $(GRID_ORIENT_DIR)/count.log; exit 1; }
+	@grep "^u_probe\|^grid orientations" $(GRID_ORIENT_DIR)/count.log
 
 # Join four copies of a small partition, one in each orientation, and solve them together
 ir-orient-check: tests/ir/orient_check.py scripts/ir_place.py scripts/ir_coupled.py
