@@ -1,82 +1,42 @@
 # Bump feed points of the top, on the M9 straps under each bump
 [power]
 sources.VDD = [
-  ["M9", 34.5000, 22.7400],
-  ["M9", 34.5000, 26.7400],
-  ["M9", 34.5000, 30.7400],
-  ["M9", 34.5000, 34.7400],
-  ["M9", 29.5000, 22.7400],
-  ["M9", 29.5000, 26.7400],
-  ["M9", 29.5000, 30.7400],
-  ["M9", 29.5000, 34.7400],
+  ["M9", 39.5000, 22.7400],
+  ["M9", 39.5000, 26.7400],
+  ["M9", 39.5000, 30.7400],
+  ["M9", 39.5000, 34.7400],
   ["M9", 24.5000, 22.7400],
   ["M9", 24.5000, 26.7400],
   ["M9", 24.5000, 30.7400],
   ["M9", 24.5000, 34.7400],
-  ["M9", 19.5000, 22.7400],
-  ["M9", 19.5000, 26.7400],
-  ["M9", 19.5000, 30.7400],
-  ["M9", 19.5000, 34.7400],
-  ["M9", 34.5000, 122.7400],
-  ["M9", 34.5000, 126.7400],
-  ["M9", 34.5000, 130.7400],
-  ["M9", 34.5000, 134.7400],
-  ["M9", 29.5000, 122.7400],
-  ["M9", 29.5000, 126.7400],
-  ["M9", 29.5000, 130.7400],
-  ["M9", 29.5000, 134.7400],
+  ["M9", 39.5000, 122.7400],
+  ["M9", 39.5000, 126.7400],
+  ["M9", 39.5000, 130.7400],
+  ["M9", 39.5000, 134.7400],
   ["M9", 24.5000, 122.7400],
   ["M9", 24.5000, 126.7400],
   ["M9", 24.5000, 130.7400],
   ["M9", 24.5000, 134.7400],
-  ["M9", 19.5000, 122.7400],
-  ["M9", 19.5000, 126.7400],
-  ["M9", 19.5000, 130.7400],
-  ["M9", 19.5000, 134.7400],
-  ["M9", 34.5000, 222.7400],
-  ["M9", 34.5000, 226.7400],
-  ["M9", 34.5000, 230.7400],
-  ["M9", 34.5000, 234.7400],
-  ["M9", 29.5000, 222.7400],
-  ["M9", 29.5000, 226.7400],
-  ["M9", 29.5000, 230.7400],
-  ["M9", 29.5000, 234.7400],
+  ["M9", 39.5000, 222.7400],
+  ["M9", 39.5000, 226.7400],
+  ["M9", 39.5000, 230.7400],
+  ["M9", 39.5000, 234.7400],
   ["M9", 24.5000, 222.7400],
   ["M9", 24.5000, 226.7400],
   ["M9", 24.5000, 230.7400],
   ["M9", 24.5000, 234.7400],
-  ["M9", 19.5000, 222.7400],
-  ["M9", 19.5000, 226.7400],
-  ["M9", 19.5000, 230.7400],
-  ["M9", 19.5000, 234.7400],
-  ["M9", 34.5000, 322.7400],
-  ["M9", 34.5000, 326.7400],
-  ["M9", 34.5000, 330.7400],
-  ["M9", 34.5000, 334.7400],
-  ["M9", 29.5000, 322.7400],
-  ["M9", 29.5000, 326.7400],
-  ["M9", 29.5000, 330.7400],
-  ["M9", 29.5000, 334.7400],
+  ["M9", 39.5000, 322.7400],
+  ["M9", 39.5000, 326.7400],
+  ["M9", 39.5000, 330.7400],
+  ["M9", 39.5000, 334.7400],
   ["M9", 24.5000, 322.7400],
   ["M9", 24.5000, 326.7400],
   ["M9", 24.5000, 330.7400],
   ["M9", 24.5000, 334.7400],
-  ["M9", 19.5000, 322.7400],
-  ["M9", 19.5000, 326.7400],
-  ["M9", 19.5000, 330.7400],
-  ["M9", 19.5000, 334.7400],
   ["M9", 84.5000, 72.7400],
   ["M9", 84.5000, 76.7400],
   ["M9", 84.5000, 80.7400],
   ["M9", 84.5000, 84.7400],
-  ["M9", 79.5000, 72.7400],
-  ["M9", 79.5000, 76.7400],
-  ["M9", 79.5000, 80.7400],
-  ["M9", 79.5000, 84.7400],
-  ["M9", 74.5000, 72.7400],
-  ["M9", 74.5000, 76.7400],
-  ["M9", 74.5000, 80.7400],
-  ["M9", 74.5000, 84.7400],
   ["M9", 69.5000, 72.7400],
   ["M9", 69.5000, 76.7400],
   ["M9", 69.5000, 80.7400],
@@ -85,14 +45,6 @@ sources.VDD = [
   ["M9", 84.5000, 176.7400],
   ["M9", 84.5000, 180.7400],
   ["M9", 84.5000, 184.7400],
-  ["M9", 79.5000, 172.7400],
-  ["M9", 79.5000, 176.7400],
-  ["M9", 79.5000, 180.7400],
-  ["M9", 79.5000, 184.7400],
-  ["M9", 74.5000, 172.7400],
-  ["M9", 74.5000, 176.7400],
-  ["M9", 74.5000, 180.7400],
-  ["M9", 74.5000, 184.7400],
   ["M9", 69.5000, 172.7400],
   ["M9", 69.5000, 176.7400],
   ["M9", 69.5000, 180.7400],
@@ -101,142 +53,70 @@ sources.VDD = [
   ["M9", 84.5000, 276.7400],
   ["M9", 84.5000, 280.7400],
   ["M9", 84.5000, 284.7400],
-  ["M9", 79.5000, 272.7400],
-  ["M9", 79.5000, 276.7400],
-  ["M9", 79.5000, 280.7400],
-  ["M9", 79.5000, 284.7400],
-  ["M9", 74.5000, 272.7400],
-  ["M9", 74.5000, 276.7400],
-  ["M9", 74.5000, 280.7400],
-  ["M9", 74.5000, 284.7400],
   ["M9", 69.5000, 272.7400],
   ["M9", 69.5000, 276.7400],
   ["M9", 69.5000, 280.7400],
   ["M9", 69.5000, 284.7400],
-  ["M9", 134.5000, 22.7400],
-  ["M9", 134.5000, 26.7400],
-  ["M9", 134.5000, 30.7400],
-  ["M9", 134.5000, 34.7400],
   ["M9", 129.5000, 22.7400],
   ["M9", 129.5000, 26.7400],
   ["M9", 129.5000, 30.7400],
   ["M9", 129.5000, 34.7400],
-  ["M9", 124.5000, 22.7400],
-  ["M9", 124.5000, 26.7400],
-  ["M9", 124.5000, 30.7400],
-  ["M9", 124.5000, 34.7400],
-  ["M9", 119.5000, 22.7400],
-  ["M9", 119.5000, 26.7400],
-  ["M9", 119.5000, 30.7400],
-  ["M9", 119.5000, 34.7400],
-  ["M9", 134.5000, 122.7400],
-  ["M9", 134.5000, 126.7400],
-  ["M9", 134.5000, 130.7400],
-  ["M9", 134.5000, 134.7400],
+  ["M9", 114.5000, 22.7400],
+  ["M9", 114.5000, 26.7400],
+  ["M9", 114.5000, 30.7400],
+  ["M9", 114.5000, 34.7400],
   ["M9", 129.5000, 122.7400],
   ["M9", 129.5000, 126.7400],
   ["M9", 129.5000, 130.7400],
   ["M9", 129.5000, 134.7400],
-  ["M9", 124.5000, 122.7400],
-  ["M9", 124.5000, 126.7400],
-  ["M9", 124.5000, 130.7400],
-  ["M9", 124.5000, 134.7400],
-  ["M9", 119.5000, 122.7400],
-  ["M9", 119.5000, 126.7400],
-  ["M9", 119.5000, 130.7400],
-  ["M9", 119.5000, 134.7400],
-  ["M9", 134.5000, 222.7400],
-  ["M9", 134.5000, 226.7400],
-  ["M9", 134.5000, 230.7400],
-  ["M9", 134.5000, 234.7400],
+  ["M9", 114.5000, 122.7400],
+  ["M9", 114.5000, 126.7400],
+  ["M9", 114.5000, 130.7400],
+  ["M9", 114.5000, 134.7400],
   ["M9", 129.5000, 222.7400],
   ["M9", 129.5000, 226.7400],
   ["M9", 129.5000, 230.7400],
   ["M9", 129.5000, 234.7400],
-  ["M9", 124.5000, 222.7400],
-  ["M9", 124.5000, 226.7400],
-  ["M9", 124.5000, 230.7400],
-  ["M9", 124.5000, 234.7400],
-  ["M9", 119.5000, 222.7400],
-  ["M9", 119.5000, 226.7400],
-  ["M9", 119.5000, 230.7400],
-  ["M9", 119.5000, 234.7400],
-  ["M9", 134.5000, 322.7400],
-  ["M9", 134.5000, 326.7400],
-  ["M9", 134.5000, 330.7400],
-  ["M9", 134.5000, 334.7400],
+  ["M9", 114.5000, 222.7400],
+  ["M9", 114.5000, 226.7400],
+  ["M9", 114.5000, 230.7400],
+  ["M9", 114.5000, 234.7400],
   ["M9", 129.5000, 322.7400],
   ["M9", 129.5000, 326.7400],
   ["M9", 129.5000, 330.7400],
   ["M9", 129.5000, 334.7400],
-  ["M9", 124.5000, 322.7400],
-  ["M9", 124.5000, 326.7400],
-  ["M9", 124.5000, 330.7400],
-  ["M9", 124.5000, 334.7400],
-  ["M9", 119.5000, 322.7400],
-  ["M9", 119.5000, 326.7400],
-  ["M9", 119.5000, 330.7400],
-  ["M9", 119.5000, 334.7400],
-  ["M9", 184.5000, 72.7400],
-  ["M9", 184.5000, 76.7400],
-  ["M9", 184.5000, 80.7400],
-  ["M9", 184.5000, 84.7400],
-  ["M9", 179.5000, 72.7400],
-  ["M9", 179.5000, 76.7400],
-  ["M9", 179.5000, 80.7400],
-  ["M9", 179.5000, 84.7400],
+  ["M9", 114.5000, 322.7400],
+  ["M9", 114.5000, 326.7400],
+  ["M9", 114.5000, 330.7400],
+  ["M9", 114.5000, 334.7400],
+  ["M9", 189.5000, 72.7400],
+  ["M9", 189.5000, 76.7400],
+  ["M9", 189.5000, 80.7400],
+  ["M9", 189.5000, 84.7400],
   ["M9", 174.5000, 72.7400],
   ["M9", 174.5000, 76.7400],
   ["M9", 174.5000, 80.7400],
   ["M9", 174.5000, 84.7400],
-  ["M9", 169.5000, 72.7400],
-  ["M9", 169.5000, 76.7400],
-  ["M9", 169.5000, 80.7400],
-  ["M9", 169.5000, 84.7400],
-  ["M9", 184.5000, 172.7400],
-  ["M9", 184.5000, 176.7400],
-  ["M9", 184.5000, 180.7400],
-  ["M9", 184.5000, 184.7400],
-  ["M9", 179.5000, 172.7400],
-  ["M9", 179.5000, 176.7400],
-  ["M9", 179.5000, 180.7400],
-  ["M9", 179.5000, 184.7400],
+  ["M9", 189.5000, 172.7400],
+  ["M9", 189.5000, 176.7400],
+  ["M9", 189.5000, 180.7400],
+  ["M9", 189.5000, 184.7400],
   ["M9", 174.5000, 172.7400],
   ["M9", 174.5000, 176.7400],
   ["M9", 174.5000, 180.7400],
   ["M9", 174.5000, 184.7400],
-  ["M9", 169.5000, 172.7400],
-  ["M9", 169.5000, 176.7400],
-  ["M9", 169.5000, 180.7400],
-  ["M9", 169.5000, 184.7400],
-  ["M9", 184.5000, 272.7400],
-  ["M9", 184.5000, 276.7400],
-  ["M9", 184.5000, 280.7400],
-  ["M9", 184.5000, 284.7400],
-  ["M9", 179.5000, 272.7400],
-  ["M9", 179.5000, 276.7400],
-  ["M9", 179.5000, 280.7400],
-  ["M9", 179.5000, 284.7400],
+  ["M9", 189.5000, 272.7400],
+  ["M9", 189.5000, 276.7400],
+  ["M9", 189.5000, 280.7400],
+  ["M9", 189.5000, 284.7400],
   ["M9", 174.5000, 272.7400],
   ["M9", 174.5000, 276.7400],
   ["M9", 174.5000, 280.7400],
   ["M9", 174.5000, 284.7400],
-  ["M9", 169.5000, 272.7400],
-  ["M9", 169.5000, 276.7400],
-  ["M9", 169.5000, 280.7400],
-  ["M9", 169.5000, 284.7400],
   ["M9", 234.5000, 22.7400],
   ["M9", 234.5000, 26.7400],
   ["M9", 234.5000, 30.7400],
   ["M9", 234.5000, 34.7400],
-  ["M9", 229.5000, 22.7400],
-  ["M9", 229.5000, 26.7400],
-  ["M9", 229.5000, 30.7400],
-  ["M9", 229.5000, 34.7400],
-  ["M9", 224.5000, 22.7400],
-  ["M9", 224.5000, 26.7400],
-  ["M9", 224.5000, 30.7400],
-  ["M9", 224.5000, 34.7400],
   ["M9", 219.5000, 22.7400],
   ["M9", 219.5000, 26.7400],
   ["M9", 219.5000, 30.7400],
@@ -245,14 +125,6 @@ sources.VDD = [
   ["M9", 234.5000, 126.7400],
   ["M9", 234.5000, 130.7400],
   ["M9", 234.5000, 134.7400],
-  ["M9", 229.5000, 122.7400],
-  ["M9", 229.5000, 126.7400],
-  ["M9", 229.5000, 130.7400],
-  ["M9", 229.5000, 134.7400],
-  ["M9", 224.5000, 122.7400],
-  ["M9", 224.5000, 126.7400],
-  ["M9", 224.5000, 130.7400],
-  ["M9", 224.5000, 134.7400],
   ["M9", 219.5000, 122.7400],
   ["M9", 219.5000, 126.7400],
   ["M9", 219.5000, 130.7400],
@@ -261,14 +133,6 @@ sources.VDD = [
   ["M9", 234.5000, 226.7400],
   ["M9", 234.5000, 230.7400],
   ["M9", 234.5000, 234.7400],
-  ["M9", 229.5000, 222.7400],
-  ["M9", 229.5000, 226.7400],
-  ["M9", 229.5000, 230.7400],
-  ["M9", 229.5000, 234.7400],
-  ["M9", 224.5000, 222.7400],
-  ["M9", 224.5000, 226.7400],
-  ["M9", 224.5000, 230.7400],
-  ["M9", 224.5000, 234.7400],
   ["M9", 219.5000, 222.7400],
   ["M9", 219.5000, 226.7400],
   ["M9", 219.5000, 230.7400],
@@ -277,144 +141,72 @@ sources.VDD = [
   ["M9", 234.5000, 326.7400],
   ["M9", 234.5000, 330.7400],
   ["M9", 234.5000, 334.7400],
-  ["M9", 229.5000, 322.7400],
-  ["M9", 229.5000, 326.7400],
-  ["M9", 229.5000, 330.7400],
-  ["M9", 229.5000, 334.7400],
-  ["M9", 224.5000, 322.7400],
-  ["M9", 224.5000, 326.7400],
-  ["M9", 224.5000, 330.7400],
-  ["M9", 224.5000, 334.7400],
   ["M9", 219.5000, 322.7400],
   ["M9", 219.5000, 326.7400],
   ["M9", 219.5000, 330.7400],
   ["M9", 219.5000, 334.7400],
 ]
 sources.VSS = [
-  ["M9", 37.0000, 72.7400],
-  ["M9", 37.0000, 76.7400],
-  ["M9", 37.0000, 80.7400],
-  ["M9", 37.0000, 84.7400],
   ["M9", 32.0000, 72.7400],
   ["M9", 32.0000, 76.7400],
   ["M9", 32.0000, 80.7400],
   ["M9", 32.0000, 84.7400],
-  ["M9", 27.0000, 72.7400],
-  ["M9", 27.0000, 76.7400],
-  ["M9", 27.0000, 80.7400],
-  ["M9", 27.0000, 84.7400],
-  ["M9", 22.0000, 72.7400],
-  ["M9", 22.0000, 76.7400],
-  ["M9", 22.0000, 80.7400],
-  ["M9", 22.0000, 84.7400],
-  ["M9", 37.0000, 172.7400],
-  ["M9", 37.0000, 176.7400],
-  ["M9", 37.0000, 180.7400],
-  ["M9", 37.0000, 184.7400],
+  ["M9", 17.0000, 72.7400],
+  ["M9", 17.0000, 76.7400],
+  ["M9", 17.0000, 80.7400],
+  ["M9", 17.0000, 84.7400],
   ["M9", 32.0000, 172.7400],
   ["M9", 32.0000, 176.7400],
   ["M9", 32.0000, 180.7400],
   ["M9", 32.0000, 184.7400],
-  ["M9", 27.0000, 172.7400],
-  ["M9", 27.0000, 176.7400],
-  ["M9", 27.0000, 180.7400],
-  ["M9", 27.0000, 184.7400],
-  ["M9", 22.0000, 172.7400],
-  ["M9", 22.0000, 176.7400],
-  ["M9", 22.0000, 180.7400],
-  ["M9", 22.0000, 184.7400],
-  ["M9", 37.0000, 272.7400],
-  ["M9", 37.0000, 276.7400],
-  ["M9", 37.0000, 280.7400],
-  ["M9", 37.0000, 284.7400],
+  ["M9", 17.0000, 172.7400],
+  ["M9", 17.0000, 176.7400],
+  ["M9", 17.0000, 180.7400],
+  ["M9", 17.0000, 184.7400],
   ["M9", 32.0000, 272.7400],
   ["M9", 32.0000, 276.7400],
   ["M9", 32.0000, 280.7400],
   ["M9", 32.0000, 284.7400],
-  ["M9", 27.0000, 272.7400],
-  ["M9", 27.0000, 276.7400],
-  ["M9", 27.0000, 280.7400],
-  ["M9", 27.0000, 284.7400],
-  ["M9", 22.0000, 272.7400],
-  ["M9", 22.0000, 276.7400],
-  ["M9", 22.0000, 280.7400],
-  ["M9", 22.0000, 284.7400],
-  ["M9", 87.0000, 22.7400],
-  ["M9", 87.0000, 26.7400],
-  ["M9", 87.0000, 30.7400],
-  ["M9", 87.0000, 34.7400],
-  ["M9", 82.0000, 22.7400],
-  ["M9", 82.0000, 26.7400],
-  ["M9", 82.0000, 30.7400],
-  ["M9", 82.0000, 34.7400],
+  ["M9", 17.0000, 272.7400],
+  ["M9", 17.0000, 276.7400],
+  ["M9", 17.0000, 280.7400],
+  ["M9", 17.0000, 284.7400],
+  ["M9", 92.0000, 22.7400],
+  ["M9", 92.0000, 26.7400],
+  ["M9", 92.0000, 30.7400],
+  ["M9", 92.0000, 34.7400],
   ["M9", 77.0000, 22.7400],
   ["M9", 77.0000, 26.7400],
   ["M9", 77.0000, 30.7400],
   ["M9", 77.0000, 34.7400],
-  ["M9", 72.0000, 22.7400],
-  ["M9", 72.0000, 26.7400],
-  ["M9", 72.0000, 30.7400],
-  ["M9", 72.0000, 34.7400],
-  ["M9", 87.0000, 122.7400],
-  ["M9", 87.0000, 126.7400],
-  ["M9", 87.0000, 130.7400],
-  ["M9", 87.0000, 134.7400],
-  ["M9", 82.0000, 122.7400],
-  ["M9", 82.0000, 126.7400],
-  ["M9", 82.0000, 130.7400],
-  ["M9", 82.0000, 134.7400],
+  ["M9", 92.0000, 122.7400],
+  ["M9", 92.0000, 126.7400],
+  ["M9", 92.0000, 130.7400],
+  ["M9", 92.0000, 134.7400],
   ["M9", 77.0000, 122.7400],
   ["M9", 77.0000, 126.7400],
   ["M9", 77.0000, 130.7400],
   ["M9", 77.0000, 134.7400],
-  ["M9", 72.0000, 122.7400],
-  ["M9", 72.0000, 126.7400],
-  ["M9", 72.0000, 130.7400],
-  ["M9", 72.0000, 134.7400],
-  ["M9", 87.0000, 222.7400],
-  ["M9", 87.0000, 226.7400],
-  ["M9", 87.0000, 230.7400],
-  ["M9", 87.0000, 234.7400],
-  ["M9", 82.0000, 222.7400],
-  ["M9", 82.0000, 226.7400],
-  ["M9", 82.0000, 230.7400],
-  ["M9", 82.0000, 234.7400],
+  ["M9", 92.0000, 222.7400],
+  ["M9", 92.0000, 226.7400],
+  ["M9", 92.0000, 230.7400],
+  ["M9", 92.0000, 234.7400],
   ["M9", 77.0000, 222.7400],
   ["M9", 77.0000, 226.7400],
   ["M9", 77.0000, 230.7400],
   ["M9", 77.0000, 234.7400],
-  ["M9", 72.0000, 222.7400],
-  ["M9", 72.0000, 226.7400],
-  ["M9", 72.0000, 230.7400],
-  ["M9", 72.0000, 234.7400],
-  ["M9", 87.0000, 322.7400],
-  ["M9", 87.0000, 326.7400],
-  ["M9", 87.0000, 330.7400],
-  ["M9", 87.0000, 334.7400],
-  ["M9", 82.0000, 322.7400],
-  ["M9", 82.0000, 326.7400],
-  ["M9", 82.0000, 330.7400],
-  ["M9", 82.0000, 334.7400],
+  ["M9", 92.0000, 322.7400],
+  ["M9", 92.0000, 326.7400],
+  ["M9", 92.0000, 330.7400],
+  ["M9", 92.0000, 334.7400],
   ["M9", 77.0000, 322.7400],
   ["M9", 77.0000, 326.7400],
   ["M9", 77.0000, 330.7400],
   ["M9", 77.0000, 334.7400],
-  ["M9", 72.0000, 322.7400],
-  ["M9", 72.0000, 326.7400],
-  ["M9", 72.0000, 330.7400],
-  ["M9", 72.0000, 334.7400],
   ["M9", 137.0000, 72.7400],
   ["M9", 137.0000, 76.7400],
   ["M9", 137.0000, 80.7400],
   ["M9", 137.0000, 84.7400],
-  ["M9", 132.0000, 72.7400],
-  ["M9", 132.0000, 76.7400],
-  ["M9", 132.0000, 80.7400],
-  ["M9", 132.0000, 84.7400],
-  ["M9", 127.0000, 72.7400],
-  ["M9", 127.0000, 76.7400],
-  ["M9", 127.0000, 80.7400],
-  ["M9", 127.0000, 84.7400],
   ["M9", 122.0000, 72.7400],
   ["M9", 122.0000, 76.7400],
   ["M9", 122.0000, 80.7400],
@@ -423,14 +215,6 @@ sources.VSS = [
   ["M9", 137.0000, 176.7400],
   ["M9", 137.0000, 180.7400],
   ["M9", 137.0000, 184.7400],
-  ["M9", 132.0000, 172.7400],
-  ["M9", 132.0000, 176.7400],
-  ["M9", 132.0000, 180.7400],
-  ["M9", 132.0000, 184.7400],
-  ["M9", 127.0000, 172.7400],
-  ["M9", 127.0000, 176.7400],
-  ["M9", 127.0000, 180.7400],
-  ["M9", 127.0000, 184.7400],
   ["M9", 122.0000, 172.7400],
   ["M9", 122.0000, 176.7400],
   ["M9", 122.0000, 180.7400],
@@ -439,128 +223,64 @@ sources.VSS = [
   ["M9", 137.0000, 276.7400],
   ["M9", 137.0000, 280.7400],
   ["M9", 137.0000, 284.7400],
-  ["M9", 132.0000, 272.7400],
-  ["M9", 132.0000, 276.7400],
-  ["M9", 132.0000, 280.7400],
-  ["M9", 132.0000, 284.7400],
-  ["M9", 127.0000, 272.7400],
-  ["M9", 127.0000, 276.7400],
-  ["M9", 127.0000, 280.7400],
-  ["M9", 127.0000, 284.7400],
   ["M9", 122.0000, 272.7400],
   ["M9", 122.0000, 276.7400],
   ["M9", 122.0000, 280.7400],
   ["M9", 122.0000, 284.7400],
-  ["M9", 187.0000, 22.7400],
-  ["M9", 187.0000, 26.7400],
-  ["M9", 187.0000, 30.7400],
-  ["M9", 187.0000, 34.7400],
   ["M9", 182.0000, 22.7400],
   ["M9", 182.0000, 26.7400],
   ["M9", 182.0000, 30.7400],
   ["M9", 182.0000, 34.7400],
-  ["M9", 177.0000, 22.7400],
-  ["M9", 177.0000, 26.7400],
-  ["M9", 177.0000, 30.7400],
-  ["M9", 177.0000, 34.7400],
-  ["M9", 172.0000, 22.7400],
-  ["M9", 172.0000, 26.7400],
-  ["M9", 172.0000, 30.7400],
-  ["M9", 172.0000, 34.7400],
-  ["M9", 187.0000, 122.7400],
-  ["M9", 187.0000, 126.7400],
-  ["M9", 187.0000, 130.7400],
-  ["M9", 187.0000, 134.7400],
+  ["M9", 167.0000, 22.7400],
+  ["M9", 167.0000, 26.7400],
+  ["M9", 167.0000, 30.7400],
+  ["M9", 167.0000, 34.7400],
   ["M9", 182.0000, 122.7400],
   ["M9", 182.0000, 126.7400],
   ["M9", 182.0000, 130.7400],
   ["M9", 182.0000, 134.7400],
-  ["M9", 177.0000, 122.7400],
-  ["M9", 177.0000, 126.7400],
-  ["M9", 177.0000, 130.7400],
-  ["M9", 177.0000, 134.7400],
-  ["M9", 172.0000, 122.7400],
-  ["M9", 172.0000, 126.7400],
-  ["M9", 172.0000, 130.7400],
-  ["M9", 172.0000, 134.7400],
-  ["M9", 187.0000, 222.7400],
-  ["M9", 187.0000, 226.7400],
-  ["M9", 187.0000, 230.7400],
-  ["M9", 187.0000, 234.7400],
+  ["M9", 167.0000, 122.7400],
+  ["M9", 167.0000, 126.7400],
+  ["M9", 167.0000, 130.7400],
+  ["M9", 167.0000, 134.7400],
   ["M9", 182.0000, 222.7400],
   ["M9", 182.0000, 226.7400],
   ["M9", 182.0000, 230.7400],
   ["M9", 182.0000, 234.7400],
-  ["M9", 177.0000, 222.7400],
-  ["M9", 177.0000, 226.7400],
-  ["M9", 177.0000, 230.7400],
-  ["M9", 177.0000, 234.7400],
-  ["M9", 172.0000, 222.7400],
-  ["M9", 172.0000, 226.7400],
-  ["M9", 172.0000, 230.7400],
-  ["M9", 172.0000, 234.7400],
-  ["M9", 187.0000, 322.7400],
-  ["M9", 187.0000, 326.7400],
-  ["M9", 187.0000, 330.7400],
-  ["M9", 187.0000, 334.7400],
+  ["M9", 167.0000, 222.7400],
+  ["M9", 167.0000, 226.7400],
+  ["M9", 167.0000, 230.7400],
+  ["M9", 167.0000, 234.7400],
   ["M9", 182.0000, 322.7400],
   ["M9", 182.0000, 326.7400],
   ["M9", 182.0000, 330.7400],
   ["M9", 182.0000, 334.7400],
-  ["M9", 177.0000, 322.7400],
-  ["M9", 177.0000, 326.7400],
-  ["M9", 177.0000, 330.7400],
-  ["M9", 177.0000, 334.7400],
-  ["M9", 172.0000, 322.7400],
-  ["M9", 172.0000, 326.7400],
-  ["M9", 172.0000, 330.7400],
-  ["M9", 172.0000, 334.7400],
-  ["M9", 237.0000, 72.7400],
-  ["M9", 237.0000, 76.7400],
-  ["M9", 237.0000, 80.7400],
-  ["M9", 237.0000, 84.7400],
-  ["M9", 232.0000, 72.7400],
-  ["M9", 232.0000, 76.7400],
-  ["M9", 232.0000, 80.7400],
-  ["M9", 232.0000, 84.7400],
+  ["M9", 167.0000, 322.7400],
+  ["M9", 167.0000, 326.7400],
+  ["M9", 167.0000, 330.7400],
+  ["M9", 167.0000, 334.7400],
+  ["M9", 242.0000, 72.7400],
+  ["M9", 242.0000, 76.7400],
+  ["M9", 242.0000, 80.7400],
+  ["M9", 242.0000, 84.7400],
   ["M9", 227.0000, 72.7400],
   ["M9", 227.0000, 76.7400],
   ["M9", 227.0000, 80.7400],
   ["M9", 227.0000, 84.7400],
-  ["M9", 222.0000, 72.7400],
-  ["M9", 222.0000, 76.7400],
-  ["M9", 222.0000, 80.7400],
-  ["M9", 222.0000, 84.7400],
-  ["M9", 237.0000, 172.7400],
-  ["M9", 237.0000, 176.7400],
-  ["M9", 237.0000, 180.7400],
-  ["M9", 237.0000, 184.7400],
-  ["M9", 232.0000, 172.7400],
-  ["M9", 232.0000, 176.7400],
-  ["M9", 232.0000, 180.7400],
-  ["M9", 232.0000, 184.7400],
+  ["M9", 242.0000, 172.7400],
+  ["M9", 242.0000, 176.7400],
+  ["M9", 242.0000, 180.7400],
+  ["M9", 242.0000, 184.7400],
   ["M9", 227.0000, 172.7400],
   ["M9", 227.0000, 176.7400],
   ["M9", 227.0000, 180.7400],
   ["M9", 227.0000, 184.7400],
-  ["M9", 222.0000, 172.7400],
-  ["M9", 222.0000, 176.7400],
-  ["M9", 222.0000, 180.7400],
-  ["M9", 222.0000, 184.7400],
-  ["M9", 237.0000, 272.7400],
-  ["M9", 237.0000, 276.7400],
-  ["M9", 237.0000, 280.7400],
-  ["M9", 237.0000, 284.7400],
-  ["M9", 232.0000, 272.7400],
-  ["M9", 232.0000, 276.7400],
-  ["M9", 232.0000, 280.7400],
-  ["M9", 232.0000, 284.7400],
+  ["M9", 242.0000, 272.7400],
+  ["M9", 242.0000, 276.7400],
+  ["M9", 242.0000, 280.7400],
+  ["M9", 242.0000, 284.7400],
   ["M9", 227.0000, 272.7400],
   ["M9", 227.0000, 276.7400],
   ["M9", 227.0000, 280.7400],
   ["M9", 227.0000, 284.7400],
-  ["M9", 222.0000, 272.7400],
-  ["M9", 222.0000, 276.7400],
-  ["M9", 222.0000, 280.7400],
-  ["M9", 222.0000, 284.7400],
 ]

@@ -22,11 +22,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
-# Each net repeats at 5 um on M8 and M9. At 10 um the drop from the bumps across M8 and
-# M9 alone took about half of the top's budget. Straps over 1 um wide need 1 um between
-# them, so they are 1.5 um wide (1.6 um left 0.9 um and failed the router's check).
-add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.0
+# Most of the drop at the partitions' clock cells is the spread from the bumps across M8
+# and M9, so both carry as much metal as their rules allow. M8 is at most 2 um wide and
+# straps of 1 um or more need 1 um between them, so its straps stay under 1 um, 0.52 um
+# apart. M9 has no width limit. Its pitch stays under the 16 um bump pad, so that every
+# pad lands on two straps of its net.
+add_pdn_stripe -grid core -layer M8 -width 0.98 -spacing 0.52 -pitch 3.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 6.5 -spacing 1.0 -pitch 15.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
