@@ -19,12 +19,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the grid with supply pins on M6
-# The M5 straps of both nets repeat at 2.16 um, half a pitch apart, and the first is set
-# so that the pattern maps onto itself when the partition is mirrored. Most of the drop
-# lies in the rails between M5 straps. The pitch is kept to a multiple of 0.432 um because
-# at 2.7 um some M2 to M5 via stacks miss the M3 and M4 tracks and are dropped (PDN-0195),
-# which doubled the drop.
-set pitch 2.16
+# The M5 straps of both nets repeat at 1.296 um, half a pitch apart. Most of the partition's
+# own drop lies in the M2 to M5 via stacks, about 22 ohm each, and in the M5 straps, so they
+# stand closer than the 2.16 um used first. The pitch is kept to a multiple of 0.432 um
+# because at 2.7 um some via stacks missed the M3 and M4 tracks and were dropped
+# (PDN-0195), which doubled the drop.
+set pitch 1.296
 set m5_width 0.12
 set m5_offset [expr {fmod($die_width - $m5_width - 2 * $core_x, $pitch) / 2}]
 define_pdn_grid -name core -voltage_domains CORE -pins M6
