@@ -44,7 +44,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # M7 straps and stays unfed.
 define_pdn_grid -name probes -macro -cells apus_probe -voltage_domains CORE -orient {R0 MY MX R180} \
   -halo {2 2 2 2}
-add_pdn_stripe -grid probes -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
+# Each net repeats at 2.7 um over the partitions, half the core's pitch, to double the cuts
+# onto the M6 pins and to carry the partitions' current along M7 beside M9. 0.544 um is the
+# widest M7 strap that the width table allows.
+add_pdn_stripe -grid probes -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0
 add_pdn_connect -grid probes -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid probes -layers {M7 M8}
 
