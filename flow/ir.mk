@@ -21,8 +21,9 @@ IR_COPIES := u_probe0 u_probe1 u_probe2 u_probe3
 IR_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 NGSPICE ?= ngspice
-IR_SPICE = OMP_NUM_THREADS=4 timeout 900 $(NGSPICE) -b
-# The joined network of run T20 has 1.44 million nodes and took 4.6 GB in the simulator.
+# The joined network of run G4 has 1.62 million nodes, took 5.9 GB in the simulator and up to
+# 490 s, against 130 s for the 1.44 million nodes of run T20, so each solve has 30 minutes.
+IR_SPICE = OMP_NUM_THREADS=4 timeout 1800 $(NGSPICE) -b
 IR_MOST_NODES := 3000000
 IR_MEMORY_KB := 16000000
 IR_RUN ?= T20
