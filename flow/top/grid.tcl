@@ -14,7 +14,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the top grid from the rails up to the bump layer
-# M8 and M9 carry supply alone, at the widths that passed the deck.
+# M8 and M9 carry supply alone.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -25,10 +25,23 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offs
 # Most of the drop at the partitions' clock cells is the spread from the bumps across M8
 # and M9, so both carry as much metal as their rules allow. M8 is at most 2 um wide and
 # straps of 1 um or more need 1 um between them, so its straps stay under 1 um, 0.52 um
-# apart. M9 has no width limit. Its pitch stays under the 16 um bump pad, so that every
-# pad lands on two straps of its net.
+# apart.
 add_pdn_stripe -grid core -layer M8 -width 0.98 -spacing 0.52 -pitch 3.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 6.5 -spacing 1.0 -pitch 15.0 -offset 2.0
+
+# Align the M9 straps with the bump columns
+# The bumps stand on a 50 um grid centred on the die, 16 um pads included
+# (scripts/bump_sources.py). Each net repeats at 10 um, one net 2.5 um east of every column
+# and the other 2.5 um west. Each bump then moves 2.5 um to stand between two straps of its
+# net, and its pad covers both whole. Wider straps at a pitch that is no divisor of 50 um
+# left some pads over a single strap of their net.
+set block [ord::get_db_block]
+set die_width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
+set bump_columns [expr {int(($die_width - 16.0) / 50.0) + 1}]
+set bump_x [expr {($die_width - 50.0 * ($bump_columns - 1)) / 2}]
+add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing 1.0 -pitch 10.0 \
+  -offset [expr {fmod($bump_x + 2.5, 10.0)}]
+
+# Join each layer to the next
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
