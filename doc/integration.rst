@@ -373,7 +373,8 @@ Power
 The block has one supply, ``VDD`` and ``VSS``. The top grid was designed for
 VDD and VSS bumps that alternate on a 50 um grid centred on the die, 5
 columns by 7 rows, with a pad of 16 um. Each bump stands between two M9
-straps of its own net, where its pad covers four of them. Place your bumps,
+straps of its own net, 2.5 um off the grid's column, where its pad covers
+both of them whole. Place your bumps,
 or your own M9 and redistribution feed, at these centres:
 
 .. list-table::
@@ -384,14 +385,14 @@ or your own M9 and redistribution feed, at these centres:
      - Centres (um)
    * - ``VDD``
      - 18
-     - x = 27.0 + 50i, y = 28.74 + 50j, where i + j is even
+     - x = 29.72 + 50i, y = 28.74 + 50j, where i + j is even
    * - ``VSS``
      - 17
-     - x = 29.5 + 50i, y = 28.74 + 50j, where i + j is odd
+     - x = 24.72 + 50i, y = 28.74 + 50j, where i + j is odd
 
 Here i runs from 0 to 4 and j from 0 to 6. The sources file used by
-sign-off and by the drop analysis feeds each bump at 16 points, one every
-4 um along each of its four straps (288 VDD and 272 VSS points).
+sign-off and by the drop analysis feeds each bump at 8 points, one every
+4 um along each of its two straps (144 VDD and 136 VSS points).
 ``scripts/bump_sources.py`` writes these points from the top's layout, so
 the pattern follows the grid if the grid changes.
 
@@ -401,9 +402,12 @@ the pattern follows the grid if the grid changes.
    * - Layer
      - Straps
    * - M7
-     - 0.544 um every 5.4 um, also over the partitions
-   * - M8, M9
-     - 1.5 um every 5.0 um for each net, 1 um apart
+     - 0.544 um every 5.4 um, every 2.7 um over the partitions
+   * - M8
+     - 0.98 um every 3.0 um for each net, 0.52 um apart
+   * - M9
+     - 4.0 um every 10.0 um for each net, 1 um apart, 2.5 um either side of
+       each bump column
 
 The drop analysis (``make ir-maps``) ran on the routed T20 top and its four
 P14 partitions at the typical corner (0.7 V), with the power-virus activity

@@ -123,31 +123,45 @@ Power grid
      - 0.018 um rails
      - 0.018 um rails
    * - M5
-     - 0.12 um every 2.16 um
+     - 0.12 um every 1.296 um
      - 0.12 um every 2.16 um
    * - M6
      - 0.288 um every 5.4 um (supply pins)
      - 0.288 um every 5.4 um
    * - M7
      - none
-     - 0.544 um every 5.4 um, also over the partitions
-   * - M8, M9
+     - 0.544 um every 5.4 um, every 2.7 um over the partitions
+   * - M8
      - none
-     - 1.5 um every 5.0 um, 1 um apart
+     - 0.98 um every 3.0 um, 0.52 um apart
+   * - M9
+     - none
+     - 4.0 um every 10.0 um, 1 um apart, aligned with the bump columns
 
 Each pitch is that of one net, and VDD and VSS straps alternate at half of
 it. The M5 pitch must be a multiple of 0.432 um, because at 2.7 um some via
 stacks from M2 to M5 miss the M3 and M4 tracks and are dropped, which doubled
-the partition's drop. The cut pitch between M6 and M7 is 0.078 um and between
-M8 and M9 0.114 um, to keep the cut spacing rules.
+the partition's drop. At 1.296 um the generator still drops the 320 stacks of
+two VSS straps that run along the west edge of the halos of banks 2 and 3 (x
+51.51 and 77.43 um, y 0.54 to 86.4 um, PDN-0195 in the grid stage's log).
+Both lie in the bank channels, away from the front end's hot rows.
+The cut pitch between M6 and M7 is 0.078 um and between M8 and M9 0.114 um,
+to keep the cut spacing rules. M8 straps of 1 um or more need 1 um between
+them and may be at most 2 um wide, so M8 stays under 1 um at 0.52 um spacing.
+M9 has no width limit. The grid definitions of both levels are in
+``flow/probe/grid.tcl`` and ``flow/top/grid.tcl``, and the drop figures that
+chose them are in the run record "Supply grid for the clock cells at the
+propagated power (G0 to G4)".
 
 The bumps alternate between VDD and VSS on a 50 um grid centred on the die
-(5 x 7 bumps). The two nets' M9 straps interleave at half their pitch, so each
-bump is moved by at most 1.25 um to stand between two straps of its own net,
-where its 16 um pad covers four of them. Each bump feeds those straps at a
-point every 4 um along each. ``scripts/bump_sources.py`` writes these
-points for the drop analysis and for sign-off, and must be run again whenever
-the top grid changes (``make top-report`` does so).
+(5 x 7 bumps). The top's grid script places the M9 straps from the die width,
+so that one net's straps stand 2.5 um west and the other's 2.5 um east of
+every bump column, 10 um apart. Each bump is moved by 2.5 um to stand between
+two straps of its own net, where its 16 um pad covers both of them whole. Each
+bump feeds both at a point every 4 um along each.
+``scripts/bump_sources.py`` writes these points for the drop analysis and for
+sign-off, and must be run again whenever the top grid changes
+(``make top-report`` does so).
 
 The drop estimate takes 0.2 transitions a cycle on data, the clocks at their
 own rate and 6 mW for each bank. The clock trees are built in the report's
