@@ -21,8 +21,9 @@ IR_COPIES := u_probe0 u_probe1 u_probe2 u_probe3
 IR_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 NGSPICE ?= ngspice
-IR_SPICE = OMP_NUM_THREADS=4 timeout 900 $(NGSPICE) -b
-# The joined network of run T20 has 1.44 million nodes and took 4.6 GB in the simulator.
+# The joined network of run G4 has 1.62 million nodes, took 5.9 GB in the simulator and up to
+# 490 s, against 130 s for the 1.44 million nodes of run T20, so each solve has 30 minutes.
+IR_SPICE = OMP_NUM_THREADS=4 timeout 1800 $(NGSPICE) -b
 IR_MOST_NODES := 3000000
 IR_MEMORY_KB := 16000000
 IR_RUN ?= T20
@@ -72,6 +73,8 @@ define ir_couple
 	done
 	$(IR_PYTHON) scripts/ir_coupled.py report --top $(1) --probe $(2) --solved $(1)/coupled --stackup $(1)/stackup.txt \
 	  --supply $(IR_SUPPLY) --scale $(3) --out-dir $(1)/coupled
+	$(IR_PYTHON) scripts/ir_layers.py --top $(1) --solved $(1)/coupled --supply $(IR_SUPPLY) \
+	  --out $(1)/coupled/layers.txt > $(1)/coupled/layers.log
 endef
 
 # Solve a top run's grid decks in the circuit simulator, then stack each copy's clock cells on the top's
@@ -107,7 +110,25 @@ define ir_summary
 	  --coupled $(1)/coupled/coupled.txt --coupled-scaled $(1)/scaled/coupled/coupled.txt --out $(2)
 endef
 
-.PHONY: ir-maps
+.PHONY: ir-maps ir-orient-check grid-orient-check
+
+# Build the top grid with the north pair flipped in y, and expect every copy to be joined alike
+GRID_ORIENT_DIR := build/grid_orient
+grid-orient-check: $(TOP_DIR)/2_macros_pins.odb flow/top/grid.tcl tests/grid/orient_flip.tcl tests/grid/orient_count.tcl
+	@echo "== grid: partitions in MX and R180"
+	@mkdir -p $(GRID_ORIENT_DIR)
+	$(top_env) LAYOUT_DIR=$(GRID_ORIENT_DIR) SOURCE_DIR=$(TOP_DIR) $(PNR) tests/grid/orient_flip.tcl \
+	  > $(GRID_ORIENT_DIR)/flip.log 2>&1 || { tail -5 $(GRID_ORIENT_DIR)/flip.log; exit 1; }
+	$(top_env) LAYOUT_DIR=$(GRID_ORIENT_DIR) $(PNR) flow/top/grid.tcl > $(GRID_ORIENT_DIR)/grid.log 2>&1 \
+	  || { tail -5 $(GRID_ORIENT_DIR)/grid.log; exit 1; }
+	$(top_env) LAYOUT_DIR=$(GRID_ORIENT_DIR) $(PNR) tests/grid/orient_count.tcl > $(GRID_ORIENT_DIR)/count.log 2>&1 \
+	  || { tail -12 $(GRID_ORIENT_DIR)/count.log; exit 1; }
+	@grep "^u_probe\|^grid orientations" $(GRID_ORIENT_DIR)/count.log
+
+# Join four copies of a small partition, one in each orientation, and solve them together
+ir-orient-check: tests/ir/orient_check.py scripts/ir_place.py scripts/ir_coupled.py
+	@echo "== ir: partition orientations"
+	$(IR_PYTHON) tests/ir/orient_check.py --out $(IR_DIR)/orient_check --ngspice $(NGSPICE)
 
 # Activity of every partition copy and of the top, on the final netlists
 ifeq ($(IR_ACTIVITY),registers)
@@ -192,9 +213,10 @@ comma := ,
 # Both levels at 1x and 1.25x, the coupled solve, the maps and the stack-up, the partition against the
 # sign-off, then runs that must fail: the simulator checks on solutions of the wrong scale, and the top
 # fed from the west quarter of its bumps
-ir-maps: $(IR_INPUTS) $(foreach copy,$(IR_COPIES),$(IR_DIR)/apus_probe/activity_$(copy).tcl) \
+ir-maps: ir-orient-check $(IR_INPUTS) $(foreach copy,$(IR_COPIES),$(IR_DIR)/apus_probe/activity_$(copy).tcl) \
     $(IR_DIR)/apus_edm/activity.tcl scripts/ir_analysis.tcl scripts/ir_map.py scripts/ir_summary.py \
-    scripts/ir_stackup.py scripts/ir_coupled.py scripts/ir_reconcile.py scripts/ir_power.py
+    scripts/ir_stackup.py scripts/ir_coupled.py scripts/ir_reconcile.py scripts/ir_power.py scripts/ir_place.py \
+    scripts/ir_layers.py
 	@mkdir -p $(IR_DIR)
 	@stat -c '%n %Y %s' $(IR_INPUTS) > $(IR_DIR)/inputs.txt
 	$(if $(filter gate,$(IR_ACTIVITY)),$(ir_gate_checks))
