@@ -148,7 +148,7 @@ foreach net {VDD VSS} {
 
 # List every second track of a layer from x_low to x_high that no strap covers
 # A pin keeps its own half-width and the layer's spacing from a strap (0.06 um on M5 and M7).
-# Over the partitions it keeps 0.3 um, because the router's gcells are 0.57 um wide and one
+# Over the partitions it keeps 0.25 um, because the router's gcells are 0.57 um wide and one
 # that a strap mostly covers has no track left for a descent (run B6).
 proc free_slots {layer offset pitch x_low x_high {keep 0.06}} {
   global straps micron
@@ -205,7 +205,7 @@ foreach name $others slot [lreplace $chosen $nearest $nearest] {
 
 # Fill the west group toward the spine, and the east group from the spine outward
 set west_slots [free_slots M7 0.016 0.128 2.0 [expr {$probe_width - 0.2}] 0.3]
-set east_slots [free_slots M7 0.016 0.128 [expr {$east_x + 0.2}] [expr {$width - 2.0}] 0.3]
+set east_slots [free_slots M7 0.016 0.128 [expr {$east_x + 0.2}] [expr {$width - 2.0}] 0.25]
 if {[llength $west_slots] < [llength $west_pins] || [llength $east_slots] < [llength $east_pins]} {
   error "north partitions hold [llength $west_slots] and [llength $east_slots] slots"
 }
