@@ -272,6 +272,8 @@ proc clock_port {iterm} {
   return [expr {$net eq "NULL" ? "" : [[lindex [$net getBTerms] 0] getName]}]
 }
 # Find the next scan flop, lockup latch or partition behind a net, through any buffers
+# A partition counts only at its scan inputs, since a flop's output may also drive one of
+# its data pins (run T21).
 proc scan_successor {net} {
   set nets [list $net]
   while {[llength $nets] > 0} {
@@ -284,7 +286,7 @@ proc scan_successor {net} {
           return [list flop $inst]
         } elseif {$pin eq "D" && [string match DLL* [$master getName]]} {
           return [list latch $inst]
-        } elseif {[$master isBlock] && [$iterm isInputSignal] && [$inst findITerm clk] ne "NULL"} {
+        } elseif {[$master isBlock] && [string match {scan_in*} $pin] && [$inst findITerm clk] ne "NULL"} {
           return [list block $inst $pin]
         }
       }
