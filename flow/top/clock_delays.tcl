@@ -91,3 +91,36 @@ while {[mean_register_latency clk_rp] < $clk_latency - $stage_delay / 2 && $stag
 }
 puts [format "clk_rp behind %d delay buffers, register latency %.1f ps against %.1f ps for clk" \
   $stage [mean_register_latency clk_rp] $clk_latency]
+
+# Feed the flow-table macros' clocks from higher in the tree where they arrive late
+# The spine beside the north macro holds no cells, so its nearest leaf stands about 140 um
+# below the clock pin, and hung there the macro's clock arrived 141 ps after the registers
+# that take its read data (run T21: -8.8 ps at sign-off from rd_out to cooc's result
+# registers). Each step up the tree moves the macro's buffer to the input of its feed.
+set strong_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+foreach iterm [macro_clock_pins fakeram_256x128] {
+  set buffer [[lindex [lsearch -all -inline -not [[$iterm getNet] getITerms] $iterm] 0] getInst]
+  if {![string match clock_macro_buffer* [$buffer getName]]} {
+    continue
+  }
+  $buffer swapMaster $strong_master
+  set steps 0
+  while {[clock_pin_arrival $iterm] > $clk_latency + 15.0 && $steps < 4} {
+    set feed [[$buffer findITerm A] getNet]
+    set driver ""
+    foreach other [$feed getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    incr steps
+  }
+  puts [format "%s/clk %d steps up the tree, arrival %.1f ps against %.1f ps for the registers" \
+    [[$iterm getInst] getName] $steps [clock_pin_arrival $iterm] $clk_latency]
+}
+detailed_placement
