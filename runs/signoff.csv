@@ -10,19 +10,19 @@ apus_edm,bench_virus_flow_ram1_accesses_per_cycle,0.916
 apus_edm,bench_virus_kicks,117
 apus_edm,bench_virus_lookups_per_cycle,0.916
 apus_edm,bench_virus_start_ns,22333.8
-apus_edm,cell_area_um2,4756.11
-apus_edm,core_area_um2,90822.7
-apus_edm,die_area_um2,90960.1
+apus_edm,cell_area_um2,4569.72
+apus_edm,core_area_um2,83299.6
+apus_edm,die_area_um2,83431.4
 apus_edm,excepted_endpoints,396
 apus_edm,exceptions,9
-apus_edm,hold_slack_ns,0.008343
+apus_edm,hold_slack_ns,0.013328
 apus_edm,max_delays_ns,10.8547
 apus_edm,period_ns,0.8547
-apus_edm,power_mw,251.347
-apus_edm,setup_slack_ns,0.062582
-apus_edm,synth_cells,19606
-apus_edm,timed_endpoints,45725
-apus_edm,wire_length_um,399580
+apus_edm,power_mw,250.812
+apus_edm,setup_slack_ns,0
+apus_edm,synth_cells,19656
+apus_edm,timed_endpoints,45749
+apus_edm,wire_length_um,423715
 apus_probe,bench_cycles,40792
 apus_probe,bench_latency_cycles,22
 apus_probe,bench_lookups_per_cycle,4
@@ -34,15 +34,15 @@ apus_probe,bench_virus_flow_ram1_accesses_per_cycle,0.916
 apus_probe,bench_virus_kicks,117
 apus_probe,bench_virus_lookups_per_cycle,0.916
 apus_probe,bench_virus_start_ns,22333.8
-apus_probe,cell_area_um2,4093.39
+apus_probe,cell_area_um2,4160.29
 apus_probe,core_area_um2,17036.6
 apus_probe,die_area_um2,17413.9
 apus_probe,excepted_endpoints,0
 apus_probe,exceptions,3
-apus_probe,hold_slack_ns,0.01318
+apus_probe,hold_slack_ns,0.012285
 apus_probe,period_ns,0.8547
-apus_probe,power_mw,53.7216
-apus_probe,setup_slack_ns,0.014697
+apus_probe,power_mw,54.0208
+apus_probe,setup_slack_ns,0.025931
 apus_probe,synth_cells,21212
 apus_probe,timed_endpoints,31946
-apus_probe,wire_length_um,206957
+apus_probe,wire_length_um,211945
