@@ -2,11 +2,13 @@ Apus-EDM layout
 ===============
 
 The layout is built in two levels. The probe partition ``apus_probe`` is
-placed once and used four times as a block: ``u_probe0`` (north-west) and
-``u_probe2`` (south-west) in R0 with their pins on the east edge, and
-``u_probe1`` and ``u_probe3`` mirrored (MY) with their pins on the west edge.
-All four face the spine, which runs down the middle of the top from the north
-band to the south edge. The tool that runs each step is listed in
+placed once and used four times as a block. Its pins stand on M6 in the 48 um
+of its spine edge nearest the channel. The south pair stands at y 0,
+``u_probe2`` in R0 and ``u_probe3`` mirrored (MY). The north pair is flipped
+in y, ``u_probe0`` in MX at (0, 174.516) um and ``u_probe1`` in R180 at
+(136.944, 174.516) um, so that every copy turns its pins towards the centre of
+the spine. The spine runs down the middle of the top from the north band to
+the south edge. The tool that runs each step is listed in
 ``tools/README.rst``.
 
 Running the flow
@@ -16,11 +18,23 @@ Every step runs through ``make`` from the repository root, at 4 threads. Each
 stage reads the previous stage's database and writes its own database, DEF and
 netlist under ``build/LEVEL/layout/``.
 
-The clock tree, detailed route, final database and view stages run the same
+Both levels run the same stages in this order: floorplan, macros and pins,
+grid, scan swap, global placement, detailed placement, scan stitch, clock
+tree, global route, detailed route, routed repair and finish. The clock tree,
+detailed route, routed repair, final database and view stages run the same
 steps at both levels, from the shared scripts in ``flow/common/``. Each
 level's own script sets only what differs, for example the top routing layer
 (M6 in the partition, M7 at the top), and the top adds the delay buffers on
 its partition clock pins and on ``clk_rp`` after its trees are built.
+
+The routed repair stage (``10_eco``) extracts the routed wires and repairs
+setup to a margin of 10 ps and hold to 8 ps at the slow and fast corners.
+Detailed routing leaves a few paths short of the margins that the repair at
+global route aimed at, and these are fixed here rather than by another pass
+of global routing. The top's flow constraints repair the hold of the scan
+outputs 15 ps tighter than sign-off does, because flat timing counts their
+budget from the mean arrival over the partitions' registers too, which lies
+later than the top's own.
 
 .. list-table::
    :header-rows: 1
@@ -67,10 +81,11 @@ prints the placed figure beside it.
 
 The partition outline is frozen at 107.136 x 162.540 um, and its floorplan
 stage stops when its cells and banks no longer come to 53% of it. The top's
-floorplan stage derives the 52% outline from the starting area, fits the
-spine, channel and band into it and stops when they do not fit, and then
-lays out the first-pass outline, because no arrangement at 52% routed (see
-the run record "Top outline at 52% starting utilization").
+floorplan stage derives the 52% outline from the starting area at an aspect
+of 1.4, fits the spine, channel and band into it, and stops when the spine is
+under 24 um, the channel over 12 um or the band under 4 um. The arrangement
+and the runs that chose it are in the run record "Top outline at 52% starting
+utilization".
 
 .. list-table::
    :header-rows: 1
@@ -80,26 +95,77 @@ the run record "Top outline at 52% starting utilization").
    * - Partition cells (scan size) and banks
      - 3,602 um2 and 4 x 1,404.5 um2
    * - Partition outline
-     - 107.136 x 162.540 um, 52.9% starting, 54.5% placed
+     - 107.136 x 162.540 um, 52.9% starting, 54.5% placed (run P15)
    * - Partition core
      - 0.54 um inside the die, 1.08 um on the pin edge
+   * - Partition pins
+     - 269 on M6 on the east edge (in R0), y 112.656 to 159.760 um
    * - Top starting area
-     - 43,394 um2
-   * - Top outline at 52%
-     - 244.080 x 341.820 um (83,431 um2): spine 25.808 um, channel 4.052 um,
-       band 12.688 um
-   * - Top width as laid out
-     - 107.136 + 2.000 + 36.176 + 2.000 + 107.136 = 254.448 um
-   * - Top height as laid out
-     - 162.540 + 11.988 + 162.540 + 20.412 = 357.480 um (aspect 1.405)
-   * - Top utilization as laid out
-     - 47.7% starting, 49.5% placed (run T20)
-   * - North pin block
-     - 70 um, 894 pins on every second M5 and M7 track, ``clk`` at the centre
+     - 43,420.7 um2 (run T21)
+   * - Top width
+     - 107.136 + 2.000 + 25.808 + 2.000 + 107.136 = 244.080 um
+   * - Top height
+     - 162.540 + 11.976 + 162.540 + 4.764 = 341.820 um (aspect 1.400)
+   * - Top die area
+     - 83,431 um2
+   * - Top utilization
+     - 52.0% starting (52.04%), 53.8% placed (run T21)
+   * - Flow-table macros
+     - ``u_cooc.u_flow_ram0.u_ram`` at (117.936, 251.040) um and
+       ``u_cooc.u_flow_ram1.u_ram`` at (117.936, 2.016) um, both R0
+   * - North pins
+     - 638 over the spine head, x 107.484 to 136.668 um, ``clk`` at
+       122.028 um, and 256 over ``u_probe1``, x 137.616 to 235.024 um
+   * - West pins
+     - 115 on M4, y 163.068 to 174.012 um
 
 The top widths are partition, halo, spine, halo and partition. The heights are
-south partition, channel, north partition and north band. The channel is
-trimmed so that the north partitions start on an M6 track.
+south partition, channel, north partition and north band. The north pair's
+origin is set on the top's M6 track grid (174.516 um), so that the pins of the
+flipped copies land on M6 tracks, and the channel takes what is left below it.
+
+The flow-table macros stand one at each end of the spine, with their pins
+facing west, so that the full width of the spine is free between them. That
+middle stretch holds ingress, dispatch, reorder and egress, level with the
+channel where all four partitions have their pins.
+
+The north pins are split by the tracks that each way down has. The head
+block over the spine holds every extractor pin, ``clk`` and ``pe_ready`` (638
+pins) on every M5 and M7 track that the straps leave free, with ``clk`` on
+the slot nearest the centre of the spine. Their wires drop through the spine
+head. The other 256 policy-engine pins stand over ``u_probe1`` on M7, the only
+layer that the top has there, on every second track at least 0.25 um from a
+strap, and descend about 167 um to the channel. A pin nearer to a strap than
+that leaves its gcell no track for the descent. No extractor pin stands over
+``u_probe0``, because a 167 um descent driven by the specification's BUFx2
+broke the 320 ps slew limit at its buffer (7 to 12 pins in sign-off's
+electrical check, worst 0.348 ns). Run B10 moved those 268 pins into the head
+block. The register port, ``clk_rp``, ``rst_rp_n``, ``rst_n`` and the test
+pins stand on M4 on the west edge at the channel's mouth.
+
+Placement is blocked in these places:
+
+- the west channel from 40 um to the spine (soft), so that the register
+  port's logic stays in the first 40 um and the channel keeps its horizontal
+  tracks for the register port and the wires to the spine
+- the spine beside the north macro, from its halo up to 4 um below its top
+  edge (hard), because cells there pull their nets past the macro, where the
+  head block's wires take most of the vertical tracks
+- the top 4 um beside the north macro and the band over the spine (soft), so
+  that the buffer that hangs the macro on the clock tree stands beside its
+  clock pin
+- the band over the partitions (hard)
+
+The taps and end caps under the hard blockages are removed after tap
+insertion. In run B10 the whole strip beside the north macro was hard, the
+macro's clock buffer was pushed 85 um below it, and the macro's clock reached
+it with a 125 ps slew and 147 ps of skew against ``cooc``.
+
+After global placement every input port gets a BUFx4f, and the buffer of each
+north input is moved under the pin's way down, to the first row below the
+north macro for a pin of the head block and to the channel for a pin over a
+partition. Each north output gets a BUFx12f at the same place. Repair is kept
+off these nets, so no load hangs on the long wire above the buffer.
 
 Inside the partition the banks sit along the south edge in two facing pairs.
 Each pair shares a 9.3 um pin channel that holds the bank registers, and the
@@ -130,7 +196,8 @@ Power grid
      - 0.288 um every 5.4 um
    * - M7
      - none
-     - 0.544 um every 5.4 um, every 2.7 um over the partitions
+     - 0.544 um every 5.4 um, every 2.7 um over the partitions but
+       ``u_probe1``
    * - M8
      - none
      - 0.98 um every 3.0 um, 0.52 um apart
@@ -148,7 +215,9 @@ Both lie in the bank channels, away from the front end's hot rows.
 The cut pitch between M6 and M7 is 0.078 um and between M8 and M9 0.114 um,
 to keep the cut spacing rules. M8 straps of 1 um or more need 1 um between
 them and may be at most 2 um wide, so M8 stays under 1 um at 0.52 um spacing.
-M9 has no width limit. The grid definitions of both levels are in
+M9 has no width limit. Over ``u_probe1`` the M7 straps keep the core's
+5.4 um, because the policy-engine pins descend there on M7 and need the
+tracks between the straps. The grid definitions of both levels are in
 ``flow/probe/grid.tcl`` and ``flow/top/grid.tcl``, and the drop figures that
 chose them are in the run record "Supply grid for the clock cells at the
 propagated power (G0 to G4)".
