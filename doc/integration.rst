@@ -73,16 +73,19 @@ being 0.031 ps (see *Hand-off constraints of runs P14 and T20*).
 Pins
 ----
 
-Every signal pin of the top is on its north edge or on the west edge of its
-north band. The 894 pins of the extractor and policy-engine interfaces and
-``clk`` stand in one block 70 um wide centred on the spine, in the order of
-``flow/pins/north_order.txt`` from west to east. That file lists the
-extractor lanes 0 to 3, each as ``ex_valid``, ``ex_ready``, ``ex_type``,
-``ex_flow``, ``ex_seq`` and ``ex_data`` from bit 0 up, then ``clk``, then
-``pe_ready`` and the policy-engine lanes 0 to 3, each as ``pe_valid``,
-``pe_status``, ``pe_match``, ``pe_fidx``, ``pe_rec``, ``pe_fmap``,
-``pe_type``, ``pe_flow`` and ``pe_seq``. If you change the order to suit the
-chip, the top must be laid out again.
+The signal pins of the top stand on its north edge and on its west edge at
+the mouth of the channel. Every extractor pin, ``clk`` and ``pe_ready`` (638
+pins) stand in a head block over the spine, on every M5 and M7 track that the
+supply straps leave free, and their wires drop through the spine. The other
+256 policy-engine pins stand over ``u_probe1`` on M7 and descend to the
+channel. Both groups follow the order of ``flow/pins/north_order.txt`` from
+west to east, except ``clk``, which takes the slot nearest the centre of the
+spine. That file lists the extractor lanes 0 to 3, each as ``ex_valid``,
+``ex_ready``, ``ex_type``, ``ex_flow``, ``ex_seq`` and ``ex_data`` from bit 0
+up, then ``clk``, then ``pe_ready`` and the policy-engine lanes 0 to 3, each
+as ``pe_valid``, ``pe_status``, ``pe_match``, ``pe_fidx``, ``pe_rec``,
+``pe_fmap``, ``pe_type``, ``pe_flow`` and ``pe_seq``. If you change the order
+to suit the chip, the top must be laid out again.
 
 .. list-table::
    :header-rows: 1
@@ -93,28 +96,38 @@ chip, the top must be laid out again.
      - Layer and spacing
    * - ``ex_*``
      - 636
-     - North, x 92.304 to 127.120
-     - M5 and M7, every second track (0.096 um on M5, 0.128 um on M7)
+     - North, x 107.484 to 136.656
+     - M5 and M7, every free track (0.048 um on M5, 0.064 um on M7)
    * - ``clk``
      - 1
-     - North, x 127.212
+     - North, x 122.028
      - M5
-   * - ``pe_*``
-     - 257
-     - North, x 127.248 to 162.064
-     - M5 and M7, spread over the east half of the block
+   * - ``pe_ready``
+     - 1
+     - North, x 136.668
+     - M5
+   * - ``pe_*`` outputs
+     - 256
+     - North, x 137.616 to 235.024
+     - M7, every second track (0.128 um), at least 0.25 um from a strap
    * - ``rp_*``, ``clk_rp``, ``rst_n``, ``rst_rp_n``, ``scan_en``,
        ``scan_in[15:0]``, ``scan_out[15:0]``
      - 115
-     - West, y 338.076 to 349.020
-     - M4, at least two tracks (0.096 um) apart
+     - West, y 163.068 to 174.012
+     - M4, at least one track (0.048 um) apart
    * - ``VDD``, ``VSS``
      - \-
      - M9 straps, fed at the bumps (see Power)
      - M9
 
-The west pins are on M4 because the M6 straps end at the west edge and pins
-on M6 beside them broke the end-of-line rules.
+The places are those of run T21. The west pins are on M4 because the M6
+straps end at the west edge and pins on M6 beside them broke the end-of-line
+rules.
+
+No extractor pin stands over ``u_probe0``. Driven by the specification's
+BUFx2, an input that descends 167 um over a partition reaches its first buffer
+with a slew above the 320 ps limit. The outputs over ``u_probe1`` each have a
+BUFx12f of their own at the foot of their descent.
 
 The top uses M1 to M7 for signals and M8 and M9 for power alone, and its
 abstract obstructs every layer from M1 to M9 over the whole block. You
@@ -124,8 +137,10 @@ M7 and M8). The M9 straps that the bumps land on are in the stream, not in
 the abstract.
 
 The partition's abstract, which you need only if you time or rebuild the
-top, holds 269 signal pins on M6 along one long edge (the east edge in R0),
-at least 0.128 um apart, and its supply pins as M6 straps. It obstructs M1
+top, holds 269 signal pins on M6 along 48 um at one end of a long edge (the east
+edge in R0, y 112.656 to 159.760 um), at least 0.128 um apart,
+and its supply pins as M6 straps. The top places the north pair flipped in y,
+so that every copy has its pins at the channel. It obstructs M1
 to M6, so the top routes over it on M7.
 
 Clocks and resets
@@ -157,7 +172,9 @@ that holds the register port's flops passes from one domain to the other
 and keeps its hold check.
 
 The timing views give the insertion delay from each clock pin, as their
-minimum and maximum clock tree path at 0 ps input transition (rise):
+minimum and maximum clock tree path at 0 ps input transition (rise). The
+partition's row comes from the views of run P15. The top's views have not been
+written again since run T20, so its rows are those of T20.
 
 .. list-table::
    :header-rows: 1
@@ -178,20 +195,22 @@ minimum and maximum clock tree path at 0 ps input transition (rise):
      - 213.88 to 230.88
      - 2.788
    * - ``apus_probe`` ``clk``
-     - 230.41 to 269.30
-     - 164.33 to 189.98
-     - 125.97 to 149.18
-     - 2.593
+     - 247.81 to 295.52
+     - 179.62 to 209.66
+     - 140.57 to 161.21
+     - 3.049
 
-``clk_rp`` passes a chain of 11 delay buffers after its pin, which brings
-the register port's flops to the latency of the ``clk`` registers (499.0
-against 492.3 ps in the clock tree stage of T20), so that the shift between
-the domains holds. Across the hierarchy, flat timing of T20 gives a clock
-skew of 62.7 ps at the slow corner and 43.0 ps at the fast one.
+``clk_rp`` passes a chain of 5 delay buffers after its pin, which brings
+the register port's flops to the latency of the ``clk`` registers (499.6
+against 508.9 ps in the clock tree stage of T21), so that the shift between
+the domains holds. Across the hierarchy, flat timing of T21 gives a clock
+skew of 84.5 ps at the slow corner and 40.2 ps at the fast one, against a
+limit of 100 ps.
 
 The port budgets below count from the early and late arrival of the clock at
-the block's reference register. The generated constraints hold these
-figures, the same in all three modes:
+the block's reference register. The generated constraints of runs P14 and T20
+hold these figures, the same in all three modes. The hand-off set has not
+been built again from runs P15 and T21.
 
 .. list-table::
    :header-rows: 1
@@ -311,6 +330,12 @@ early arrival and an output may change from then on.
      - 854.7 from the pin to the synchronizers
      - 10,000
      - \-
+
+The north inputs are registered right after their wires. The extractor lane
+registers load their data at every edge at which ``ex_ready`` is high, so
+``ex_valid[i]`` reaches only the two valid flops of its lane. ``pe_ready``
+reaches 18 flops, the select that steers the egress's two output slots, 16
+copies of it and a delivered flag. Neither reaches a clock gate.
 
 .. list-table:: Partition ``apus_probe``
    :header-rows: 1
@@ -592,12 +617,14 @@ shift, as the shift run does.
      - 1,675
      - yes
 
-The chains hold all 26,865 scan flops. A chain is inverted where it has an
-odd number of inverting stages, because the scan flop has only an inverted
-output. ``make scan-sim`` shifted a pseudo-random stream through every chain
-of the final netlists with ``scan_en`` held high and found these lengths.
-That run has no cell delays, so the shift timing rests on sign-off's shift
-mode.
+A chain is inverted where it has an odd number of inverting stages, because
+the scan flop has only an inverted output. ``make scan-sim`` shifted a
+pseudo-random stream through every chain of the final netlists of runs P14
+and T20 with ``scan_en`` held high, found these lengths and counted all 26,865
+scan flops in the chains. That run has no cell delays, so the shift timing
+rests on sign-off's shift mode. It has not been repeated on runs P15 and T21,
+whose floorplan check traces all 6,917 top flops into the 16 chains, 490 of
+them in chain 0 and 427 to 434 in each of the others.
 
 ``scan_en`` is a plain input with no synchronizer. It drives the scan flops
 and the clock gates' test enable through a buffer tree of three levels, and
