@@ -5,8 +5,13 @@ Each row is one run of the layout flow at the slow corner (SS, 0.63 V,
 100 C) with 5% derates and 25 ps of setup uncertainty. Slack is in ps, hold
 is at the fast corner, area is standard-cell area in um2, and utilization is
 placed utilization (placed cells of all levels and macros over the die),
-except for runs A1 to A7, which give the starting utilization of their outline.
-For runs A1 to A7, WNS is the estimate after detailed placement unless noted.
+except for runs A1 to A7 and B1 to B11, which give the starting utilization of
+their outline. For runs A1 to A7, WNS is the estimate after detailed placement
+unless noted. Runs B1 to B11 lay the top out on the same outline with the
+north traffic entering at the centre of the spine. Their WNS names the step
+that timed it (global route, detailed route, the flow's final timing or flat
+timing of the whole hierarchy), and their overflow column gives the gcell
+edges short of tracks and the tightest spot that global routing reports.
 Up to run T7 the flow ended at placement, so the overflow column there is
 the placer's own estimate, and hold and DRC were not reached. From P14 on,
 overflow is that of global routing and DRC counts the router's markers. The record of each run that decided
@@ -255,6 +260,126 @@ something is linked in the first column.
      - not run
      - \-
      - 52.0% starting
+   * - :doc:`outline_top` B1
+     - top
+     - global route (stopped)
+     - \-
+     - \-
+     - \-
+     - 1,564 edges short, up to 175%
+     - not run
+     - \-
+     - 52.0% starting
+   * - :doc:`outline_top` B2
+     - top
+     - global route (stopped)
+     - \-
+     - \-
+     - \-
+     - 321,028 edges short, 54% of the die over
+     - not run
+     - \-
+     - 52.0% starting
+   * - :doc:`outline_top` B3
+     - top
+     - global route
+     - -138.6 (global route)
+     - \-
+     - \-
+     - 26 edges short after repair, up to 137%
+     - not run
+     - \-
+     - 52.0% starting
+   * - :doc:`outline_top` B4
+     - top
+     - global route
+     - -78.3 (global route)
+     - \-
+     - \-
+     - none short, up to 137%
+     - not run
+     - \-
+     - 52.0% starting
+   * - :doc:`outline_top` B5
+     - top
+     - detailed route
+     - -73.4 (global route)
+     - \-
+     - \-
+     - none short, up to 146%
+     - 4,131
+     - \-
+     - 52.0% starting
+   * - :doc:`outline_top` B6
+     - top
+     - detailed route
+     - +4.7 (global route), -2.7 (detailed route)
+     - \-
+     - \-
+     - none short, up to 132%
+     - 109
+     - \-
+     - 52.0% starting
+   * - :doc:`outline_top` B7
+     - top
+     - global route
+     - +20.4 (global route)
+     - \-
+     - \-
+     - none short, up to 117%
+     - not run
+     - \-
+     - 52.0% starting
+   * - :doc:`outline_top` B8
+     - top
+     - detailed route
+     - -12.1 (global route), -1.6 (detailed route)
+     - -1.7
+     - +17.4, -2.5 (flat)
+     - none short, up to 121%
+     - 0
+     - \-
+     - 52.0% starting
+   * - :doc:`outline_top` B9
+     - top
+     - routed repair, flat timing
+     - +11.7 (flow), +11.7 (flat)
+     - 0
+     - +30.4, +9.2 (flat)
+     - as B8
+     - 0
+     - \-
+     - 52.0% starting
+   * - B10
+     - top
+     - GDS, flat timing
+     - -9.9 (flat)
+     - -29.4 (flat)
+     - +8.1 (flat)
+     - \-
+     - 0
+     - \-
+     - 52.0% starting
+   * - B11
+     - top
+     - GDS, flat timing
+     - +19.7 (flat)
+     - 0
+     - +8.6 (flat)
+     - \-
+     - 0
+     - \-
+     - 52.0% starting
+   * - P15
+     - partition
+     - GDS, whole sign-off
+     - +18.1 (flow), +25.9 (sign-off)
+     - 0
+     - +13.5
+     - 42 edges, 43 tracks
+     - 0
+     - 4,160
+     - 54.5%
 
 :doc:`stage_scripts` reran stages 8 to 11 of P14 and T20 with the stage
 scripts that both levels now share, and gave both layouts unchanged, so it
