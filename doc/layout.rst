@@ -27,14 +27,26 @@ level's own script sets only what differs, for example the top routing layer
 (M6 in the partition, M7 at the top), and the top adds the delay buffers on
 its partition clock pins and on ``clk_rp`` after its trees are built.
 
+The top also moves the clock buffer of each flow-table macro up the tree, one
+step at a time, while the macro's clock arrives more than 15 ps after the
+mean of the registers, and makes it a BUFx12f. The spine beside the north
+macro holds no cells, so its nearest leaf stands about 140 um below the
+macro's clock pin. Hung there in the first build of run T21, the macro's clock
+arrived 141 ps after the registers that take its read data, and sign-off read
+-8.8 ps from ``rd_out`` to the result registers of ``cooc``.
+
 The routed repair stage (``10_eco``) extracts the routed wires and repairs
-setup to a margin of 10 ps and hold to 8 ps at the slow and fast corners.
-Detailed routing leaves a few paths short of the margins that the repair at
-global route aimed at, and these are fixed here rather than by another pass
-of global routing. The top's flow constraints repair the hold of the scan
-outputs 15 ps tighter than sign-off does, because flat timing counts their
-budget from the mean arrival over the partitions' registers too, which lies
-later than the top's own.
+hold to a margin of 8 ps and setup to 10 ps in the partition and 30 ps at the
+top, at the slow and fast corners. Detailed routing leaves a few paths short
+of the margins that the repair at global route aimed at, and these are fixed
+here rather than by another pass of global routing. The top aims further
+because sign-off's extraction read the flow-table reads into ``cooc`` 19.8 ps
+worse than the flow's. The setup of the two lockup latches is left to
+sign-off in this stage, because a latch that borrows reads a slack of exactly
+zero and stopped the repair short of its aim. The top's flow constraints
+repair the hold of the scan outputs 15 ps tighter than sign-off does, because
+flat timing counts their budget from the mean arrival over the partitions'
+registers too, which lies later than the top's own.
 
 .. list-table::
    :header-rows: 1
@@ -292,8 +304,8 @@ at 1.25 times.
 both levels and dumped the virus window. The propagated activity
 overstates the power of the XOR cells about tenfold, so the netlist
 run is the closer estimate (15.1 mW of standard cells a partition against
-sign-off's 15.6 mW). The requirement rows are still judged on the propagated
-activity, which is the higher estimate.
+sign-off's 15.6 mW in run T20). The requirement rows are still judged on the
+propagated activity, which is the higher estimate.
 
 The virus window is 7,000 ``clk`` cycles of the workload run and opens 40
 cycles after the virus traffic starts, once its first hits have reached the
@@ -339,8 +351,8 @@ of its own activity, are joined at the copies' M6 supply pins and solved
 together by ngspice. Each pin is drawn in both decks, so it is rebuilt as one
 chain through the nodes of both. The partition is then fed only where the
 top's V6 vias land on its pins, at the voltage that the top's network gives
-there, as in the chip. The joined network of run T20 holds about 1.44 million
-nodes per net. The run stops before the solve if a joined network
+there, as in the chip. On the first-pass outline (run T20) the joined network
+held about 1.44 million nodes per net. The run stops before the solve if a joined network
 exceeds 3 million nodes, and the simulator is held to 16 GB. A solution whose sources
 deliver more than 0.1% more or less current than its sinks draw is rejected.
 
@@ -350,7 +362,7 @@ buffers and gates of the top and of each copy against 1.6% and 2%. The
 earlier nearest-pin stack-up is printed beside each figure as a cross-check.
 It adds the top's drop at a clock cell's nearest pin, with each copy's
 current spread evenly over its pins, to the cell's own drop with every pin
-node held at the ideal rail. In run T20 it reads 0.3 to 0.6 points below the
+node held at the ideal rail. In run T20 it read 0.3 to 0.6 points below the
 coupled solve at the partitions' clock cells. The worst clock cells of each
 rail and level are listed in the table "Worst clock cells of the coupled
 drop solve", which ``make ir-maps`` writes.
@@ -360,12 +372,14 @@ grid, and only the coupled solve models that. The partition's own analysis
 and the sign-off's ir check both hold every M6 pin node at the ideal rail
 (the solver feeds a block at its supply pins whatever ``-source_type`` says),
 and give the same solution to 1 uV with either feed. They differ in power.
-The project's propagated activity gives the partition's standard cells 41 mW,
-where the sign-off's per-pin annotation of the same workload gives 15.6 mW.
-With the sign-off's instance powers the partition reads 0.193% on VSS
-against the sign-off's 0.186%, and the power accounts for 99% of the gap.
-The project keeps its own power, which is the higher estimate, so its
-partition figure of 0.75% to 0.76% stands above the partition's 0.5% share.
+The project's propagated activity gives the partition 65.3 mW, banks
+included (run P15, the activity of ``u_probe0``), where the sign-off's
+per-pin annotation of the same workload gives 54.0 mW. With the sign-off's
+instance powers the partition reads 0.179% on VSS against the sign-off's
+0.125%, and the power accounts for 85% of the gap on VSS and 96% on VDD.
+The project keeps its own power, which is the higher estimate. Its partition
+figure of 0.479% to 0.491% over the four copies' activities stays under the
+partition's 0.5% share.
 ``make ir-maps`` repeats this comparison in ``build/ir/reconcile`` from the
 sign-off's last partition run, and fails if that run read another layout.
 
@@ -436,15 +450,19 @@ kit's Liberty and LEF where the ASAP7 platform installs them. Two negative
 cases run in every check and must fail: a constraint file that sources the
 sign-off helper, and the partition's functional constraints at the slow
 corner with the clock's late arrival 5 ps later. The figures of the T20
-databases are in the hand-off run record.
+databases are in the hand-off run record. The set has not been built from
+runs P15 and T21.
 
 Results
 -------
 
-The placed figures of both levels are in the run record of runs P7 and T7,
-and the routed ones in the records of runs P14 and T20, with the sign-off
-excerpts. The IR maps of run T20 at 1x virus power come from the coupled
-solve, the partition's from its worst copy:
+The current layouts are runs P15 and T21, on the 52% outline with the supply
+grid of runs G1 to G4. Their figures are in the table of runs. The layouts
+before them are recorded in the run record of runs P7 and T7 (placed) and in
+those of runs P14 and T20 (routed on the first-pass outline of 254.448 x
+357.480 um), with the sign-off excerpts. The IR maps below are still those of
+run T20 at 1x virus power, from the coupled solve, the partition's from its
+worst copy. The maps of run T21 have not been drawn.
 
 .. image:: images/ir_apus_edm_VSS.png
    :alt: VSS drop of the top
