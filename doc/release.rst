@@ -1,5 +1,37 @@
-Apus-EDM release 1.0
-====================
+Apus-EDM releases
+=================
+
+Release 1.1
+-----------
+
+Release 1.1 lays the top out on its 52% outline, 244.080 x 341.820 um
+(83,431 um2), and closes the drop at the partitions' clock cells at the
+propagated virus power. Its layouts are runs P15 and T21, built by commit
+9d33733. What changed:
+
+- The partition gathers its pins at the channel end of its spine edge, and
+  its M5 straps repeat every 1.296 um.
+- The top flips the north pair in y, puts one flow-table macro at each end of
+  the spine, and brings the extractor pins, ``clk`` and ``pe_ready`` into the
+  spine head and the other policy-engine pins down over ``u_probe1``.
+- ``ex_valid`` reaches only the lane valid flops, and ``pe_ready`` only the
+  selects of two output slots (RTL, four flops more).
+- The top's M8 and M9 carry more metal, M9 on the bump columns, and M7 repeats
+  every 2.7 um over the partitions but ``u_probe1``.
+- A routed repair stage fixes the last setup and hold misses.
+
+Figures: partition SIGNOFF PASS (setup +25.9 ps, hold +12.3 ps); top, every
+check passes and the die-area goal is met once its stale pending row is
+removed; register setup +40.6 ps at sign-off; flat skew 72.4 ps; 26 of 26
+limits of the coupled drop solve met. Open: both flow-table macros busy in
+every cycle of the virus window; the release-bar runs, the hand-off set, the
+netlist-activity drop run and a clean-clone rebuild were not run for this
+release. Release 1.0 is commit 3b2ddbf; checking it out and running
+``make signoff`` rebuilds it. The details are in the record "Release 1.1:
+layouts P15 and T21 at the 52% outline".
+
+Release 1.0
+-----------
 
 Release 1.0 is the exact-data-match fingerprint verifier as laid out in runs
 P14 (partition ``apus_probe``) and T20 (top ``apus_edm``). A clean clone of
@@ -16,7 +48,7 @@ release bars in about 37 minutes. The hand-off set is described in
 *Apus-EDM integration*, section Hand-off views.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +76,7 @@ Contents
      - ``doc/``, ``runs/``
 
 Sign-off
---------
+~~~~~~~~
 
 The sign-off command judged both levels at their release bars
 (``make release``), where an item left open also fails:
@@ -68,7 +100,7 @@ rebuild that reproduced the README's figures, are in the run record
 *Release 1.0: release sign-off and clean rebuild*.
 
 Targets met
------------
+~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +135,7 @@ Targets met
      - 12 runs pass, 99.7% of lines and 99.5% of branches covered at the top, 99.3% and 99.1% in the partition, mutants 28 of 30 caught at the top and 29 of 30 in the partition, 20 of 20 control mutants at each level
 
 Listed misses
--------------
+~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +162,7 @@ Listed misses
        cycle), because every insert leaves a gap in the result stream
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - The block has about 136,000 routed logic cells against the estimate of
   about 118,000. Nothing was padded or cut, and the plan gives the

@@ -405,3 +405,6 @@ top's outline at 52% (runs A1 to A7) is recorded in :doc:`outline_top`.
 The clean rebuild of release 1.0 from a new clone, its release sign-off of
 both levels and the comparison of the README's figures with it are recorded
 in :doc:`release`.
+
+The sign-off and project checks of runs P15 and T21 are recorded in
+:doc:`release_1_1`.

@@ -10,27 +10,26 @@ partition (`apus_probe`) under a top level (`apus_edm`), with 18 SRAM macros.
 
 ![Routed top level](doc/images/apus_edm.png)
 
-Release 1.0 is described in [doc/release.rst](doc/release.rst). The
-partition is signed off, and the top is signed off in every check but one:
-`signoff run` gives SIGNOFF PASS for `apus_probe` and SIGNOFF OPEN for
-`apus_edm` (every other check passes, and the locked die-area goal of at most
-84,000 um2 is open at 90,960 um2). At the release bars (`make release`) the
-partition passes and the top fails on that goal alone. The layouts of runs
-P14 and T20 were rebuilt from a clean clone of commit 501f047 with
-`make signoff`, which reproduced every figure then in this table. The testbench
-was then corrected, because Verilator, which the sign-off command's bench
-uses, had presented every miss candidate with an empty field, and both
-levels were signed off again on the same layouts at commit c953dea. The
-function, virus, power and sign-off drop figures below come from that run.
-Both runs are in the record "Release 1.0: release sign-off and clean
-rebuild" ([runs/](runs/runs.rst)), and the sign-off figures are in
-`runs/signoff.csv`. Later commits change documents only.
+Release 1.1 is described in [doc/release.rst](doc/release.rst). The top is
+laid out on its 52% outline (244.080 x 341.820 um, 83,431 um2) in a fourth
+arrangement that enters the spine at its centre (runs B1 to B11), and the
+supply grid of both levels is strengthened (runs G1 to G4). The figures of this
+release come from runs P15 and T21, built by commit 9d33733 and signed off with
+`--record` (record "Release 1.1: layouts P15 and T21 at the 52% outline" in
+[runs/](runs/runs.rst)). `apus_probe` gives SIGNOFF PASS (28 checks). The whole
+top run passed 28 checks and failed only on the pending row of the die-area
+goal, which no longer fails (83,431 um2 against at most 84,000); the row was
+removed and the goals judged again on the same layout, and pass. A whole top
+run with the empty pending list, `make release`, `make handoff`, the netlist-
+activity drop run and `make signoff` from a clean clone were not run for this
+release and are open. Rows below that name runs P14 or T20 still carry release
+1.0's figures.
 
-Closed: every target in the table below marked met. Open: the top's outline
-(47.7% starting utilization against 52%), the drop at the partitions' clock
-cells at the project's propagated power (met with the netlist run's
-activity), and both flow-table macros busy in every cycle of the virus
-window. Each has its figure and cause below.
+Closed in this release: the top's outline (52.0% starting), the drop at the
+partitions' clock cells at the propagated power (26 of 26 limits of
+`make ir-maps`, worst 1.557% at 1x and 1.946% at 1.25 times), and the
+partition's drop share (0.489%). Open: both flow-table macros busy in every
+cycle of the virus window, and the release runs listed above.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -38,14 +37,14 @@ window. Each has its figure and cause below.
 | Throughput | 4 lookups a cycle | 4.000 (testbench workload run) | met |
 | Latency | at most 26 cycles | 22 cycles (testbench workload run) | met |
 | Size | about 118,000 placed cells | 104,454 synthesized (21,212 a partition, 19,606 in the top); 136,204 logic cells routed, without taps, fill and decaps (26,189 a partition, 31,448 in the top, runs P14 and T20) | estimate, 15% over; nothing padded or cut, and the planned sizes are corrected in the plan |
-| Top outline | 1.4:1 at 52% starting utilization, at most 84,000 um2 | 254.448 x 357.480 um (90,960 um2), 1.405:1, 47.7% starting, 49.5% placed (run T20); the 52% outline of 244.080 x 341.820 um (83,431 um2) did not route in three arrangements (runs A1 to A7) | open: about 2,100 nets cross the spine head's edges against 2,100 to 2,300 tracks at 52% |
+| Top outline | 1.4:1 at 52% starting utilization, at most 84,000 um2 | 244.080 x 341.820 um (83,431 um2), 1.400:1, 52.0% starting, 53.8% placed (run T21); sign-off goal met | met |
 | Partition outline | 53% starting utilization, at most 17,420 um2 | 107.136 x 162.540 um (17,414 um2), 52.9% starting, 54.5% placed (run P14) | met |
 | Channels | at most 12 um | 11.988 um | met |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | as specified, checked by sign-off routing | met |
 | SLVT | at most 25% of instances | 15.1% in the partition and 4.5% in the top's own cells, checked by the floorplan check after scan stitch (runs P14, T20) | met |
 | Static drop per rail | 3% at 1.25 times virus power (0.5% partition, 1.9% top at 1x) | sign-off at 1x: partition 0.186%, top 1.74%; `make ir-maps`, top and partitions solved together at the project's propagated virus power: 1.90% at 1x and 2.37% at 1.25 times (VSS); with the netlist run's activity (`IR_ACTIVITY=gate`) 0.99% and 1.24% (runs P14 and T20); the project's partition figure of 0.76% alone at the propagated power is above the 0.5% share (0.20% with the netlist run's activity) | met at 3%; partition share over at the propagated power |
-| Drop at clock cells | 2% at 1.25 times virus power (1.6% at 1x) | `make ir-maps`, top and partitions solved together at the propagated power (65 mW a partition against sign-off's 53.7 mW): 1.73% at 1x and 2.16% at 1.25 times (VSS, a clock buffer of `u_probe2`), 5 of 8 copy and rail pairs over the limit, the top's own clock cells 1.43%; with every net's activity from the netlist run of the virus workload (`make ir-maps IR_ACTIVITY=gate`, 15.1 mW of standard cells a partition against sign-off's 15.6 mW): 0.84% at 1x and 1.06% at 1.25 times (VSS, `u_probe2`), all 26 limits met (runs P14 and T20) | open at the propagated power; met with the netlist run's activity, which counts no glitches |
-| Clock skew | 100 ps across the hierarchy | 62.7 ps slow, 43.0 ps fast (flat timing, run T20) | met |
+| Drop at clock cells | 2% at 1.25 times virus power (1.6% at 1x) | `make ir-maps`, top and partitions solved together at the propagated power: 1.557% at 1x and 1.946% at 1.25 times (VSS, `u_probe1`), all 26 limits met (runs P15 and T21) | met |
+| Clock skew | 100 ps across the hierarchy | 72.4 ps slow, 37.8 ps fast (flat timing, run T21) | met |
 | Scan | 4 chains a partition, 16 at the top | every chain shifts a pattern through the final netlists (`make scan-sim`, run T20) | met |
 | Memory BIST | all 18 macros, from the register port | passes, and names a stuck bit in every macro, in the testbench on the RTL and in sign-off's gate simulation of the final netlists (bist and bist_fault runs) | met |
 | Virus activity | displacing inserts, and both flow-table macros busy in every cycle of the virus window | 7,000-cycle window: 37 inserts displaced 117 entries; 0.916 lookups a cycle on each partition; flow-table macros 0.916 and 0.916 accesses a cycle, idle in 587 and 588 cycles (sign-off bench, workload run, the same in the project's simulator) | open: each insert leaves a gap in the result stream (see the drop analysis in the layout document); `make virus-requirements` fails on it |
@@ -57,8 +56,8 @@ Sign-off at each level (`signoff run signoff/NAME.toml`):
 
 | Level | Verdict | Release bars (`make release`) | Open |
 |---|---|---|---|
-| `apus_probe` | SIGNOFF PASS (28 checks, the record written) | SIGNOFF PASS (29 checks) | none |
-| `apus_edm` | SIGNOFF OPEN (28 checks pass, the record written) | SIGNOFF FAIL (29 checks pass, the goal fails) | the die-area goal: 90,960 um2 against at most 84,000 (listed in `signoff/pending`) |
+| `apus_probe` | SIGNOFF PASS (28 checks, the record written, run P15) | not run for release 1.1 | none |
+| `apus_edm` | SIGNOFF FAIL on the stale pending row alone (28 checks pass, the record written, run T21); goals pass once the row is removed | not run for release 1.1 | a whole run with the empty pending list |
 
 The top's outline at 52% was derived, and laid out in three arrangements
 to global route: the flow-table macros in the middle of the spine, at its
