@@ -26,7 +26,7 @@ NGSPICE ?= ngspice
 IR_SPICE = OMP_NUM_THREADS=4 timeout 1800 $(NGSPICE) -b
 IR_MOST_NODES := 3000000
 IR_MEMORY_KB := 16000000
-IR_RUN ?= T20
+IR_RUN ?= T21
 IR_RECONCILE_COPY := u_probe0
 SIGNOFF_PROBE := build/signoff/apus_probe
 SIGNOFF_TOP := build/signoff/apus_edm
