@@ -1,20 +1,20 @@
 Apus-EDM integration
 ====================
 
-Apus-EDM is delivered as one hard block, ``apus_edm``, of 254.448 x
-357.480 um in ASAP7. It contains four copies of the probe partition
+Apus-EDM is delivered as one hard block, ``apus_edm``, of 244.080 x
+341.820 um (83,431 um2) in ASAP7. It contains four copies of the probe partition
 ``apus_probe`` (107.136 x 162.540 um each), two flow-table macros and its own
 logic, routed on M1 to M7 with a power grid on M8 and M9. It runs at 1.17 GHz
 on ``clk`` and takes its configuration through a register port on a slower
 asynchronous clock. This guide gives what you need to place the block in a
 chip. The behaviour at the ports is defined in the interface specification
 (*Apus-EDM interface*), and the figures below come from the final layouts,
-partition run P14 and top run T20, unless a row names another run.
+partition run P15 and top run T21, unless a row or sentence names another
+run.
 
-The sign-off command gives SIGNOFF PASS for the partition (29 checks) and
-SIGNOFF OPEN for the top, whose 29 checks pass while its die-area goal of at
-most 84,000 um2 stays open at 90,960 um2. The items that are still open, and
-what was not checked, are listed at the end.
+The sign-off command gives SIGNOFF PASS for both levels, with nothing
+pending. The top meets its die-area goal of at most 84,000 um2. The items that
+are still open, and what was not checked, are listed at the end.
 
 Hand-off views
 --------------
@@ -66,9 +66,10 @@ held at 1 passes no rising edge, and the gated registers go untimed in shift
 mode. The build writes such copies to ``build/handoff_check/liberty``. The
 top is timed with the partition's timing views.
 
-On the T20 databases the check timed all 18 levels, modes and corners and
-reproduced sign-off's slack in 72 of 72 figures, the largest difference
-being 0.031 ps (see *Hand-off constraints of runs P14 and T20*).
+On the P15 and T21 databases the check timed all 18 levels, modes and
+corners and reproduced sign-off's slack in 72 of 72 figures, the largest
+difference being 0.043 ps (see *Release 1.1: layouts P15 and T21 at the 52%
+outline*).
 
 Pins
 ----
@@ -173,8 +174,7 @@ and keeps its hold check.
 
 The timing views give the insertion delay from each clock pin, as their
 minimum and maximum clock tree path at 0 ps input transition (rise). The
-partition's row comes from the views of run P15. The top's views have not been
-written again since run T20, so its rows are those of T20.
+rows come from the views of runs P15 and T21.
 
 .. list-table::
    :header-rows: 1
@@ -185,15 +185,15 @@ written again since run T20, so its rows are those of T20.
      - Fast (ps)
      - Pin capacitance, slow (fF)
    * - ``apus_edm`` ``clk``
-     - 433.65 to 511.73
-     - 309.34 to 367.41
-     - 239.26 to 289.77
-     - 7.034
+     - 471.70 to 558.80
+     - 340.40 to 401.41
+     - 265.63 to 311.06
+     - 2.535
    * - ``apus_edm`` ``clk_rp``
-     - 412.96 to 444.96
-     - 286.68 to 308.74
-     - 213.88 to 230.88
-     - 2.788
+     - 451.86 to 502.08
+     - 317.68 to 357.57
+     - 240.83 to 273.89
+     - 2.017
    * - ``apus_probe`` ``clk``
      - 247.81 to 295.52
      - 179.62 to 209.66
@@ -204,13 +204,12 @@ written again since run T20, so its rows are those of T20.
 the register port's flops to the latency of the ``clk`` registers (499.6
 against 508.9 ps in the clock tree stage of T21), so that the shift between
 the domains holds. Across the hierarchy, flat timing of T21 gives a clock
-skew of 84.5 ps at the slow corner and 40.2 ps at the fast one, against a
+skew of 72.4 ps at the slow corner and 37.8 ps at the fast one, against a
 limit of 100 ps.
 
 The port budgets below count from the early and late arrival of the clock at
-the block's reference register. The generated constraints of runs P14 and T20
-hold these figures, the same in all three modes. The hand-off set has not
-been built again from runs P15 and T21.
+the block's reference register. The generated constraints of runs P15 and T21
+hold these figures, the same in all three modes.
 
 .. list-table::
    :header-rows: 1
@@ -220,17 +219,17 @@ been built again from runs P15 and T21.
      - Typical, early and late (ps)
      - Fast, early and late (ps)
    * - ``apus_edm`` ``clk``
-     - 468.4465 and 542.9832
-     - 335.6622 and 385.2282
-     - 259.0628 and 297.9489
+     - 488.5167 and 563.6306
+     - 351.0096 and 404.0205
+     - 271.6629 and 313.0458
    * - ``apus_edm`` ``clk_rp``
-     - 417.5693 and 482.6165
-     - 288.7656 and 334.7935
-     - 215.6234 and 248.9059
+     - 460.3477 and 530.0734
+     - 327.0567 and 374.3894
+     - 249.6446 and 285.1216
    * - ``apus_probe`` ``clk``
-     - 239.9936 and 282.4677
-     - 169.1594 and 201.5657
-     - 131.4499 and 154.3473
+     - 257.9642 and 307.5073
+     - 185.6853 and 220.6258
+     - 145.4278 and 170.9613
 
 Balance your clock tree so that the chip's registers at the block's ports
 are clocked at these arrivals. A ``-max`` budget counts from the late
@@ -381,16 +380,21 @@ Sign-off slack on these constraints:
      - Setup, typical (ps)
      - Hold, fast (ps)
      - Setup in shift mode, slow (ps)
-   * - ``apus_probe`` (P14)
-     - +14.7
-     - +151.8
-     - +13.2
-     - +7,680.2
-   * - ``apus_edm`` (T20)
-     - +62.6
-     - +188.4
-     - +8.3
-     - +2,647.2
+   * - ``apus_probe`` (P15)
+     - +25.9
+     - +174.3
+     - +12.3
+     - +7,728.0
+   * - ``apus_edm`` (T21)
+     - 0 (+40.6 between registers)
+     - +107.2
+     - +13.3
+     - +4,549.4
+
+The top's setup figure of 0 is the lockup latch ``scan_lockup_1``, which
+borrows from its open phase the time that the path from ``u_probe0``'s scan
+output needs. The worst path between registers has +40.6 ps, from the read
+data of ``u_flow_ram0`` into ``u_cooc``.
 
 Power
 -----
@@ -427,27 +431,29 @@ the pattern follows the grid if the grid changes.
    * - Layer
      - Straps
    * - M7
-     - 0.544 um every 5.4 um, every 2.7 um over the partitions
+     - 0.544 um every 5.4 um, every 2.7 um over ``u_probe0``, ``u_probe2``
+       and ``u_probe3``
    * - M8
      - 0.98 um every 3.0 um for each net, 0.52 um apart
    * - M9
      - 4.0 um every 10.0 um for each net, 1 um apart, 2.5 um either side of
        each bump column
 
-The drop analysis (``make ir-maps``) ran on the routed T20 top and its four
-P14 partitions at the typical corner (0.7 V), with the power-virus activity
+Over ``u_probe1`` the M7 straps keep 5.4 um, because the policy-engine pins
+descend there on the M7 tracks between them.
+
+The drop analysis (``make ir-maps``) ran on the routed T21 top and its four
+P15 partitions at the typical corner (0.7 V), with the power-virus activity
 of the workload run. The top's network and the four copies' networks were
-solved as one, fed from ideal bumps. The figures below come from the clean
-rebuild recorded in *Release 1.0: release sign-off and clean rebuild*.
+solved as one, fed from ideal bumps.
 
 By default the analysis takes the toggles of the register bits from the RTL
 run and lets the timer carry them through the logic. That gives each
-partition 65 mW, well above sign-off's own 53.7 mW. ``make ir-maps
+partition 65.3 mW, well above sign-off's own 54.0 mW. ``make ir-maps
 IR_ACTIVITY=gate`` takes the activity of every net from a run of the same
-workload on the final netlists instead (39.1 mW a partition in the solve).
-The first is the higher estimate and is the one the requirements are judged
-on, and the second is given beside it (see *Drop analysis with the netlist
-run's activity (P14, T20)*).
+workload on the final netlists instead (39.4 mW a partition in the solve,
+with each bank at 6 mW). The first is the higher estimate and is the one the
+requirements are judged on, and the second is given beside it.
 
 .. list-table::
    :header-rows: 1
@@ -459,61 +465,62 @@ run's activity (P14, T20)*).
      - Netlist run, 1.25x
    * - Power, all levels
      - 292.0 mW
-     - 364.0 mW
-     - 187.0 mW
-     - \-
+     - 365.0 mW
+     - 186.0 mW
+     - 232.5 mW
    * - Supply current, VDD
-     - 416.476 mA
-     - 520.596 mA
-     - \-
-     - \-
+     - 417.209 mA
+     - 521.512 mA
+     - 265.791 mA
+     - 332.239 mA
    * - Supply current, VSS
-     - 416.389 mA
-     - 520.589 mA
-     - \-
-     - \-
+     - 417.122 mA
+     - 521.505 mA
+     - 265.704 mA
+     - 332.233 mA
    * - Worst drop, VDD
-     - 13.01 mV (1.859%)
-     - 16.27 mV (2.324%)
-     - 0.598%
-     - 0.748%
+     - 7.45 mV (1.064%)
+     - 9.31 mV (1.330%)
+     - 3.51 mV (0.501%)
+     - 4.38 mV (0.626%)
    * - Worst drop, VSS
-     - 13.27 mV (1.896%)
-     - 16.59 mV (2.370%)
-     - 0.987%
-     - 1.235%
+     - 10.91 mV (1.558%)
+     - 13.64 mV (1.948%)
+     - 4.47 mV (0.639%)
+     - 5.59 mV (0.799%)
    * - Worst clock cell of a partition
-     - 12.11 mV (1.730%)
-     - 15.14 mV (2.162%)
-     - 0.844%
-     - 1.056%
+     - 10.90 mV (1.557%)
+     - 13.62 mV (1.946%)
+     - 3.34 mV (0.477%)
+     - 4.18 mV (0.597%)
    * - Worst clock cell of the top
-     - 7.99 mV (1.141%)
-     - 9.98 mV (1.426%)
-     - 0.681%
-     - 0.852%
+     - 5.27 mV (0.753%)
+     - 6.59 mV (0.941%)
+     - 3.82 mV (0.545%)
+     - 4.77 mV (0.681%)
    * - Limit, rails and clock cells
      - 2.4% and 1.6%
      - 3% and 2%
      - 2.4% and 1.6%
      - 3% and 2%
 
-At 1.25 times virus power the block takes 2.370% of the 3% from the bumps
-down at the propagated power, which leaves 0.63 points (4.41 mV of 0.7 V)
+At 1.25 times virus power the block takes 1.948% of the 3% from the bumps
+down at the propagated power, which leaves 1.05 points (7.36 mV of 0.7 V)
 for the chip's own grid, bumps and package. With the netlist run's activity
-it takes 1.235%. Sign-off's own power for the top is 251.3 mW, because its
+it takes 0.799%. Sign-off's own power for the top is 250.8 mW, because its
 activity comes from a per-pin annotation of the same workload.
 
-The peaks lie in the partitions, on their outer edges away from the spine.
-The worst VSS drop is at an instance of ``u_probe2`` (south-west) and the
-worst VDD drop at one of ``u_probe1`` (north-east). At the propagated power
-the partitions' clock cells miss their limit in five of the eight copy and
-rail pairs, the worst being a clock buffer of ``u_probe2`` on VSS. The worst
-clock cell of the top's own tree is the first clock buffer of ``clk_rp``
-beside the west pins (``clkbuf_0_clk_rp``, VSS). The IR maps are in the
-section Results of *Apus-EDM layout*, and every clock cell's figure is in
-the tables "Worst clock cells of the coupled drop solve" and "Worst clock
-cells of the coupled drop solve with the netlist run's activity".
+At the propagated power the peaks lie in the partitions, on their outer
+edges away from the spine. The worst VSS and VDD drops are both at
+instances of ``u_probe1`` (north-east), where the top's M7 straps keep their
+5.4 um pitch, and so is the worst clock cell, a leaf buffer of
+``u_probe1`` on VSS at 1.557% against the 1.6% limit at 1x. Every copy and
+rail pair meets its limits. The worst clock cell of the top's own tree is a
+leaf buffer on the east side of the channel (``clkbuf_leaf_5__07496_``,
+VDD). The IR maps are in the section Results of *Apus-EDM layout*, and every
+clock cell's figure is in the tables "Worst clock cells of the coupled drop
+solve" and "Worst clock cells of the coupled drop solve with the netlist
+run's activity".
 
 Test
 ----
@@ -543,14 +550,14 @@ shift, as the shift run does.
      - yes
    * - 1
      - ``u_probe0``, 1
-     - 435
-     - 1,682
-     - no
-   * - 2
-     - ``u_probe0``, 2
      - 428
      - 1,675
      - yes
+   * - 2
+     - ``u_probe0``, 2
+     - 429
+     - 1,676
+     - no
    * - 3
      - ``u_probe0``, 3
      - 428
@@ -558,19 +565,19 @@ shift, as the shift run does.
      - yes
    * - 4
      - ``u_probe1``, 0
-     - 427
-     - 1,674
+     - 429
+     - 1,676
      - no
    * - 5
      - ``u_probe1``, 1
-     - 428
-     - 1,675
-     - yes
-   * - 6
-     - ``u_probe1``, 2
      - 427
      - 1,674
      - no
+   * - 6
+     - ``u_probe1``, 2
+     - 428
+     - 1,675
+     - yes
    * - 7
      - ``u_probe1``, 3
      - 428
@@ -583,9 +590,9 @@ shift, as the shift run does.
      - yes
    * - 9
      - ``u_probe2``, 1
-     - 427
-     - 1,674
-     - no
+     - 434
+     - 1,681
+     - yes
    * - 10
      - ``u_probe2``, 2
      - 428
@@ -603,9 +610,9 @@ shift, as the shift run does.
      - yes
    * - 13
      - ``u_probe3``, 1
-     - 427
-     - 1,674
-     - no
+     - 428
+     - 1,675
+     - yes
    * - 14
      - ``u_probe3``, 2
      - 428
@@ -619,12 +626,10 @@ shift, as the shift run does.
 
 A chain is inverted where it has an odd number of inverting stages, because
 the scan flop has only an inverted output. ``make scan-sim`` shifted a
-pseudo-random stream through every chain of the final netlists of runs P14
-and T20 with ``scan_en`` held high, found these lengths and counted all 26,865
+pseudo-random stream through every chain of the final netlists of runs P15
+and T21 with ``scan_en`` held high, found these lengths and counted all 26,869
 scan flops in the chains. That run has no cell delays, so the shift timing
-rests on sign-off's shift mode. It has not been repeated on runs P15 and T21,
-whose floorplan check traces all 6,917 top flops into the 16 chains, 490 of
-them in chain 0 and 427 to 434 in each of the others.
+rests on sign-off's shift mode.
 
 ``scan_en`` is a plain input with no synchronizer. It drives the scan flops
 and the clock gates' test enable through a buffer tree of three levels, and
@@ -669,7 +674,7 @@ acknowledged at most 628 ``clk_rp`` cycles after it was taken. The bist_fault
 run gives every macro a stuck-at-one on bit 3 of word 0x5a, and BIST then
 reads 0x0003_FFFF in ``BIST_FAIL`` (all 18 macros) with ``STATUS`` bit 1
 set. Both runs pass on the RTL and in sign-off's gate simulation of the
-final netlists (T20). The memory BIST mode of the constraints holds the
+final netlists (P15 and T21). The memory BIST mode of the constraints holds the
 memory wrappers on their test ports and is timed at the core clock.
 
 Open items
@@ -680,29 +685,12 @@ Open items
 
    * - Item
      - State and reason
-   * - Top die area
-     - 90,960 um2 against the goal of 84,000 um2. The outline at 52%
-       starting utilization (83,431 um2) did not route in any of three
-       arrangements (runs A1 to A7), because about 2,100 nets cross the
-       edges of the spine head against 2,100 to 2,300 tracks. The top keeps
-       the first-pass outline (see *Top outline at 52% starting
-       utilization*).
    * - Drop at clock cells
-     - At the propagated power the coupled solve misses 1.6% at 1x and 2%
-       at 1.25 times virus power in five of eight partition copy and rail
-       pairs, worst 1.730% and 2.162% (VSS, ``u_probe2``). The current
-       reaches each partition pin only where the top's V6 vias land on it,
-       and the copies' hot spots lie under the top's worst pins. Both rails
-       and the top's own clock cells meet their limits. With the netlist
-       run's activity every limit is met (1.056% at 1.25 times), but that
-       run counts no glitches and gives no toggles to the 6.7% of a copy's
-       pins whose nets stay unknown in the window.
-   * - Partition drop share
-     - The project's analysis reads 0.75% to 0.76% inside the partition at
-       the propagated power, above its 0.5% share, where sign-off reads
-       0.186%, and 0.203% with the netlist run's activity. The difference is
-       the power (65.0 against 53.7 mW), not the feed (see *Drop of the
-       partition against the sign-off, and the coupled solve (T20)*).
+     - Met at the propagated power in every copy and rail pair, with the
+       least margin at ``u_probe1`` on VSS (1.557% against 1.6% at 1x,
+       1.946% against 2% at 1.25 times), where the top's M7 straps keep
+       5.4 um for the policy-engine pins. A chip grid that adds drop above
+       the block's bumps eats into this margin first.
    * - Flow-table idle cycles
      - In the 7,000-cycle virus window the flow-table macros are idle in 587
        and 588 cycles (0.916 accesses a cycle each), against the requirement of
@@ -719,7 +707,9 @@ Open items
    * - Drop analysis
      - Static only, from ideal bumps at 0.7 V with no package. Dynamic drop
        and decoupling were not analysed, and the coupled solve uses the
-       project's power, which is the higher estimate.
+       project's power, which is the higher estimate. The netlist run counts
+       no glitches and gives no toggles to the 6.9% of a copy's pins whose
+       nets stay unknown in the window.
    * - Scan
      - Shift was simulated without cell delays. The capture cycle and the
        change of ``scan_en`` between shift and capture were not timed, and

@@ -303,8 +303,8 @@ at 1.25 times.
 ``make virus-activity-gate`` has run the workload on the final netlists of
 both levels and dumped the virus window. The propagated activity
 overstates the power of the XOR cells about tenfold, so the netlist
-run is the closer estimate (15.1 mW of standard cells a partition against
-sign-off's 15.6 mW in run T20). The requirement rows are still judged on the
+run is the closer estimate (15.4 mW of standard cells a partition against
+sign-off's 16.0 mW in run T21). The requirement rows are still judged on the
 propagated activity, which is the higher estimate.
 
 The virus window is 7,000 ``clk`` cycles of the workload run and opens 40
@@ -351,8 +351,8 @@ of its own activity, are joined at the copies' M6 supply pins and solved
 together by ngspice. Each pin is drawn in both decks, so it is rebuilt as one
 chain through the nodes of both. The partition is then fed only where the
 top's V6 vias land on its pins, at the voltage that the top's network gives
-there, as in the chip. On the first-pass outline (run T20) the joined network
-held about 1.44 million nodes per net. The run stops before the solve if a joined network
+there, as in the chip. In run T21 the joined network holds about 1.48 million
+nodes per net. The run stops before the solve if a joined network
 exceeds 3 million nodes, and the simulator is held to 16 GB. A solution whose sources
 deliver more than 0.1% more or less current than its sinks draw is rejected.
 
@@ -362,7 +362,7 @@ buffers and gates of the top and of each copy against 1.6% and 2%. The
 earlier nearest-pin stack-up is printed beside each figure as a cross-check.
 It adds the top's drop at a clock cell's nearest pin, with each copy's
 current spread evenly over its pins, to the cell's own drop with every pin
-node held at the ideal rail. In run T20 it read 0.3 to 0.6 points below the
+node held at the ideal rail. In run T21 it reads 0.1 to 0.6 points below the
 coupled solve at the partitions' clock cells. The worst clock cells of each
 rail and level are listed in the table "Worst clock cells of the coupled
 drop solve", which ``make ir-maps`` writes.
@@ -449,9 +449,9 @@ The hand-off session reads the netlist, the parasitics, the constraints and
 kit's Liberty and LEF where the ASAP7 platform installs them. Two negative
 cases run in every check and must fail: a constraint file that sources the
 sign-off helper, and the partition's functional constraints at the slow
-corner with the clock's late arrival 5 ps later. The figures of the T20
-databases are in the hand-off run record. The set has not been built from
-runs P15 and T21.
+corner with the clock's late arrival 5 ps later. On runs P15 and T21 the
+check reproduces 72 of 72 figures within 0.043 ps (record "Release 1.1:
+layouts P15 and T21 at the 52% outline").
 
 Results
 -------
@@ -460,9 +460,9 @@ The current layouts are runs P15 and T21, on the 52% outline with the supply
 grid of runs G1 to G4. Their figures are in the table of runs. The layouts
 before them are recorded in the run record of runs P7 and T7 (placed) and in
 those of runs P14 and T20 (routed on the first-pass outline of 254.448 x
-357.480 um), with the sign-off excerpts. The IR maps below are still those of
-run T20 at 1x virus power, from the coupled solve, the partition's from its
-worst copy. The maps of run T21 have not been drawn.
+357.480 um), with the sign-off excerpts. The IR maps below are those of run
+T21 at 1x virus power and the propagated activity, from the coupled solve, the
+partition's from its worst copy.
 
 .. image:: images/ir_apus_edm_VSS.png
    :alt: VSS drop of the top

@@ -389,13 +389,15 @@ Clocks and test
 own tree from its pin, and gives each bank a clock buffer of its own, driven
 two levels above its nearest leaf, because a bank hung on a leaf came 100 ps
 late and one level up still missed its 50 ps hold at the fast corner. The
-top's tree drives its registers and the two flow-table macros, and the four
-partition clock pins are brought to one arrival, two buffers after the
-latest, which holds the skew across the hierarchy to 62.7 ps at the slow
-corner and 43.0 ps at the fast one (run T20, flat timing of both levels). ``clk_rp``
-passes a chain of 12 buffers after its pin, which brings the register-port
-flops to the latency of ``clk`` (521 against 530 ps), so that the scan shift
-between the two domains holds without thousands of hold buffers.
+top's tree drives its registers and the two flow-table macros, whose clock
+pins are fed from higher in the tree where the nearest leaf would make them
+late. The four partition clock pins are brought to one arrival, two buffers
+after the latest, which holds the skew across the hierarchy to 72.4 ps at the
+slow corner and 37.8 ps at the fast one (run T21, flat timing of both levels).
+``clk_rp`` passes a chain of delay buffers after its pin (5 in run T21), which
+brings the register-port flops to the latency of ``clk`` (499.6 against
+508.9 ps), so that the scan shift between the two domains holds without
+thousands of hold buffers.
 
 Scan flops replace every flop after the floorplan. ``scan_en`` gets a tree
 built by location after global placement, three levels at a fanout of 16, and
@@ -548,9 +550,8 @@ the smaller top outline, where the north pins stand far from the spine's logic.
 ``ex_valid`` now reaches only the lane valid flops of ``ex_ingress``, and
 ``pe_ready`` only the output slot selects and one flag of ``pe_egress``.
 
-The partition outline is fixed with it. The top's outline at 52% is derived
-in the Floorplan section above, and the laid-out top keeps the first-pass
-outline until an arrangement at 52% routes:
+The partition outline is fixed with it, and the top is laid out on the 52%
+outline derived in the Floorplan section above (run T21):
 
 .. list-table::
    :header-rows: 1
@@ -567,20 +568,15 @@ outline until an arrangement at 52% routes:
      - 17,414 um2
      - 52.9% (target 53%)
      - 54.5%
-   * - ``apus_edm`` at 52%
+   * - ``apus_edm``
      - 244.080 um
      - 341.820 um
      - 83,431 um2
-     - 52.0%
-     - not laid out to routing
-   * - ``apus_edm`` as laid out
-     - 254.448 um
-     - 357.480 um
-     - 90,960 um2
-     - 47.7% (target 52%)
-     - 49.5%
+     - 52.0% (target 52%)
+     - 53.8%
 
 The locked limits hold the die area as a goal: at most 17,420 um2 for the
-partition, which it meets, and at most 84,000 um2 for the top, which the
-laid-out top misses at 90,960 um2. The shortfall is listed in the README with
-its cause.
+partition and at most 84,000 um2 for the top, and both levels meet it. The
+first-pass top of runs T7 to T20 (254.448 x 357.480 um, 90,960 um2, 47.7%
+starting) is kept in the run records with the three arrangements that did not
+route at 52%.

@@ -20,13 +20,47 @@ propagated virus power. Its layouts are runs P15 and T21, built by commit
   every 2.7 um over the partitions but ``u_probe1``.
 - A routed repair stage fixes the last setup and hold misses.
 
-Figures: partition SIGNOFF PASS (setup +25.9 ps, hold +12.3 ps); top, every
-check passes and the die-area goal is met once its stale pending row is
-removed; register setup +40.6 ps at sign-off; flat skew 72.4 ps; 26 of 26
-limits of the coupled drop solve met. Open: both flow-table macros busy in
-every cycle of the virus window; the release-bar runs, the hand-off set, the
-netlist-activity drop run and a clean-clone rebuild were not run for this
-release. Release 1.0 is commit 3b2ddbf; checking it out and running
+Both levels give SIGNOFF PASS with nothing pending, at the release bars too
+(``make release``: 29 checks for the partition, 30 for the top, every
+recorded figure reproduced).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (P14, T20)
+     - Release 1.1 (P15, T21)
+   * - Top die
+     - 254.448 x 357.480 um, 90,960 um2, 47.7% starting
+     - 244.080 x 341.820 um, 83,431 um2, 52.0% starting
+   * - Sign-off setup, partition and top
+     - +14.7 ps and +62.6 ps
+     - +25.9 ps and +40.6 ps between registers (0 at a lockup latch that
+       borrows)
+   * - Sign-off hold, partition and top
+     - +13.2 ps and +8.3 ps
+     - +12.3 ps and +13.3 ps
+   * - Flat timing across the hierarchy, setup and skew
+     - +9.4 ps, 62.7 ps
+     - +18.1 ps, 72.4 ps
+   * - Worst clock cell, coupled solve at the propagated power, 1.25 times
+     - 2.162% (limit 2%)
+     - 1.946%
+   * - Partition alone at the propagated power
+     - 0.76% (share 0.5%)
+     - 0.491%
+   * - Sign-off power, partition and top
+     - 53.7 mW and 251.3 mW
+     - 54.0 mW and 250.8 mW
+   * - Hand-off check, largest difference from sign-off
+     - 0.031 ps
+     - 0.043 ps
+
+Open: both flow-table macros busy in every cycle of the virus window (idle
+in 587 and 588 of 7,000 cycles), which follows from the microarchitecture,
+because an insert takes a candidate place and closes ``ex_ready``.
+The margin of the worst clock cell at ``u_probe1`` is small (0.04 points at
+1x). Release 1.0 is commit 3b2ddbf; checking it out and running
 ``make signoff`` rebuilds it. The details are in the record "Release 1.1:
 layouts P15 and T21 at the 52% outline".
 

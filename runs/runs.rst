@@ -370,16 +370,26 @@ something is linked in the first column.
      - 0
      - \-
      - 52.0% starting
-   * - P15
+   * - :doc:`release_1_1` P15
      - partition
      - GDS, whole sign-off
      - +18.1 (flow), +25.9 (sign-off)
      - 0
-     - +13.5
+     - +12.3 (sign-off)
      - 42 edges, 43 tracks
      - 0
      - 4,160
      - 54.5%
+   * - :doc:`release_1_1` T21
+     - top
+     - GDS, whole sign-off
+     - +40.6 between registers (sign-off), +18.1 (flat)
+     - 0
+     - +13.3 (sign-off), +13.5 (flat)
+     - 235 edges short at global route (848 over), none after detailed route
+     - 0
+     - 4,570
+     - 53.8%
 
 :doc:`stage_scripts` reran stages 8 to 11 of P14 and T20 with the stage
 scripts that both levels now share, and gave both layouts unchanged, so it

@@ -12,71 +12,68 @@ partition (`apus_probe`) under a top level (`apus_edm`), with 18 SRAM macros.
 
 Release 1.1 is described in [doc/release.rst](doc/release.rst). The top is
 laid out on its 52% outline (244.080 x 341.820 um, 83,431 um2) in a fourth
-arrangement that enters the spine at its centre (runs B1 to B11), and the
-supply grid of both levels is strengthened (runs G1 to G4). The figures of this
-release come from runs P15 and T21, built by commit 9d33733 and signed off with
-`--record` (record "Release 1.1: layouts P15 and T21 at the 52% outline" in
-[runs/](runs/runs.rst)). `apus_probe` gives SIGNOFF PASS (28 checks). The whole
-top run passed 28 checks and failed only on the pending row of the die-area
-goal, which no longer fails (83,431 um2 against at most 84,000); the row was
-removed and the goals judged again on the same layout, and pass. A whole top
-run with the empty pending list, `make release`, `make handoff`, the netlist-
-activity drop run and `make signoff` from a clean clone were not run for this
-release and are open. Rows below that name runs P14 or T20 still carry release
-1.0's figures.
+arrangement that brings the north buses into the spine at its centre (runs B1
+to B11), and the supply grid of both levels is strengthened (runs G1 to G4).
+The figures of this release come from runs P15 and T21, built by commit
+9d33733 and unchanged since (record "Release 1.1: layouts P15 and T21 at the
+52% outline" in [runs/](runs/runs.rst)). Both levels give SIGNOFF PASS with
+nothing pending, in the runs that wrote `runs/signoff.csv` and at the
+release bars (`make release`: 29 checks for `apus_probe`, 30 for `apus_edm`).
+The hand-off set reproduces sign-off's slack within 0.043 ps. `make signoff`
+from a clean clone of the release commit has not been run yet.
 
 Closed in this release: the top's outline (52.0% starting), the drop at the
 partitions' clock cells at the propagated power (26 of 26 limits of
 `make ir-maps`, worst 1.557% at 1x and 1.946% at 1.25 times), and the
-partition's drop share (0.489%). Open: both flow-table macros busy in every
-cycle of the virus window, and the release runs listed above.
+partition's drop share (0.491% at most). Open: both flow-table macros busy in
+every cycle of the virus window, which the microarchitecture does not give.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock | 1.17 GHz (854.7 ps) at SS, 0.63 V, 100 C, hold also at FF | sign-off slack in every mode: partition setup +14.7 ps, hold +13.2 ps (run P14); top setup +62.6 ps, hold +8.3 ps (run T20) | met |
+| Core clock | 1.17 GHz (854.7 ps) at SS, 0.63 V, 100 C, hold also at FF | sign-off slack in every mode: partition setup +25.9 ps, hold +12.3 ps (run P15); top setup +40.6 ps between registers and 0 at the lockup latch `scan_lockup_1`, which borrows 12.4 ps, hold +13.3 ps (run T21); flat across the hierarchy setup +18.1 ps, hold +13.5 ps | met |
 | Throughput | 4 lookups a cycle | 4.000 (testbench workload run) | met |
 | Latency | at most 26 cycles | 22 cycles (testbench workload run) | met |
-| Size | about 118,000 placed cells | 104,454 synthesized (21,212 a partition, 19,606 in the top); 136,204 logic cells routed, without taps, fill and decaps (26,189 a partition, 31,448 in the top, runs P14 and T20) | estimate, 15% over; nothing padded or cut, and the planned sizes are corrected in the plan |
+| Size | about 118,000 placed cells | 104,504 synthesized (21,212 a partition, 19,656 in the top); 136,175 logic cells routed, without taps, fill and decaps (26,907 a partition, 28,547 in the top, runs P15 and T21) | estimate, 15% over; nothing padded or cut, and the planned sizes are corrected in the plan |
 | Top outline | 1.4:1 at 52% starting utilization, at most 84,000 um2 | 244.080 x 341.820 um (83,431 um2), 1.400:1, 52.0% starting, 53.8% placed (run T21); sign-off goal met | met |
-| Partition outline | 53% starting utilization, at most 17,420 um2 | 107.136 x 162.540 um (17,414 um2), 52.9% starting, 54.5% placed (run P14) | met |
+| Partition outline | 53% starting utilization, at most 17,420 um2 | 107.136 x 162.540 um (17,414 um2), 52.9% starting, 54.5% placed (run P15) | met |
 | Channels | at most 12 um | 11.988 um | met |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | as specified, checked by sign-off routing | met |
-| SLVT | at most 25% of instances | 15.1% in the partition and 4.5% in the top's own cells, checked by the floorplan check after scan stitch (runs P14, T20) | met |
-| Static drop per rail | 3% at 1.25 times virus power (0.5% partition, 1.9% top at 1x) | sign-off at 1x: partition 0.186%, top 1.74%; `make ir-maps`, top and partitions solved together at the project's propagated virus power: 1.90% at 1x and 2.37% at 1.25 times (VSS); with the netlist run's activity (`IR_ACTIVITY=gate`) 0.99% and 1.24% (runs P14 and T20); the project's partition figure of 0.76% alone at the propagated power is above the 0.5% share (0.20% with the netlist run's activity) | met at 3%; partition share over at the propagated power |
-| Drop at clock cells | 2% at 1.25 times virus power (1.6% at 1x) | `make ir-maps`, top and partitions solved together at the propagated power: 1.557% at 1x and 1.946% at 1.25 times (VSS, `u_probe1`), all 26 limits met (runs P15 and T21) | met |
+| SLVT | at most 25% of instances | 17.6% in the partition and 6.1% in the top's own cells, checked by the floorplan check after scan stitch (runs P15, T21) | met |
+| Static drop per rail | 3% at 1.25 times virus power (0.5% partition, 1.9% top at 1x) | sign-off at 1x: partition 0.125%, top 1.47% (VSS); `make ir-maps`, top and partitions solved together at the project's propagated virus power: 1.558% at 1x and 1.948% at 1.25 times (VSS); with the netlist run's activity (`IR_ACTIVITY=gate`) 0.639% and 0.799%; the partition alone 0.479% to 0.491% at the propagated power (0.179% with the netlist run's activity), within its 0.5% share (runs P15 and T21) | met |
+| Drop at clock cells | 2% at 1.25 times virus power (1.6% at 1x) | `make ir-maps`, top and partitions solved together at the propagated power: 1.557% at 1x and 1.946% at 1.25 times (VSS, `u_probe1`), all 26 limits met; with the netlist run's activity 0.545% and 0.681% (the top's own tree) (runs P15 and T21) | met |
 | Clock skew | 100 ps across the hierarchy | 72.4 ps slow, 37.8 ps fast (flat timing, run T21) | met |
-| Scan | 4 chains a partition, 16 at the top | every chain shifts a pattern through the final netlists (`make scan-sim`, run T20) | met |
+| Scan | 4 chains a partition, 16 at the top | every chain shifts a pattern through the final netlists, 26,869 scan flops in 16 chains (`make scan-sim`, runs P15 and T21) | met |
 | Memory BIST | all 18 macros, from the register port | passes, and names a stuck bit in every macro, in the testbench on the RTL and in sign-off's gate simulation of the final netlists (bist and bist_fault runs) | met |
 | Virus activity | displacing inserts, and both flow-table macros busy in every cycle of the virus window | 7,000-cycle window: 37 inserts displaced 117 entries; 0.916 lookups a cycle on each partition; flow-table macros 0.916 and 0.916 accesses a cycle, idle in 587 and 588 cycles (sign-off bench, workload run, the same in the project's simulator) | open: each insert leaves a gap in the result stream (see the drop analysis in the layout document); `make virus-requirements` fails on it |
 | Insert time | each step of a displacing insert within 7 cycles under full lookup traffic, an insert within 119 | longest step 7 cycles; every run checks every step (sign-off bench) | met |
 | Table clear | `ex_ready` back within 280 cycles of the last earlier result | 270 cycles idle, 272 with traffic (sign-off bench) | met |
-| Function | testbench, coverage, mutants | 12 runs pass; 99.7% lines and 99.5% branches at the top, 99.3% and 99.1% in the partition; mutants 28 of 30 at the top (20 of 20 control) and 29 of 30 in the partition (20 of 20 control); the survivors are listed below | met |
+| Function | testbench, coverage, mutants | 12 runs pass; 99.7% lines and 99.5% branches at the top, 99.3% and 99.1% in the partition (sign-off of runs P15 and T21); mutants 28 of 30 at the top (20 of 20 control) and 29 of 30 in the partition (20 of 20 control); the survivors are listed below | met |
 
 Sign-off at each level (`signoff run signoff/NAME.toml`):
 
 | Level | Verdict | Release bars (`make release`) | Open |
 |---|---|---|---|
-| `apus_probe` | SIGNOFF PASS (28 checks, the record written, run P15) | not run for release 1.1 | none |
-| `apus_edm` | SIGNOFF FAIL on the stale pending row alone (28 checks pass, the record written, run T21); goals pass once the row is removed | not run for release 1.1 | a whole run with the empty pending list |
+| `apus_probe` | SIGNOFF PASS (28 checks, the record written, run P15) | SIGNOFF PASS (29 checks, the record compared) | none |
+| `apus_edm` | SIGNOFF PASS (`--only lock,design,bench,placement,goals` after the stale pending row was removed; the whole run before it passed every other check, run T21) | SIGNOFF PASS (30 checks, the record compared, nothing pending) | none |
 
-The top's outline at 52% was derived, and laid out in three arrangements
-to global route: the flow-table macros in the middle of the spine, at its
-south end, and with a strap-free pin block and the band closed to cells. None
-routed. At 52% the spine head is 29.8 um wide between the partitions, and the
-894 north pins and the logic of the band must all cross its edges, where the
-router finds about as many tracks as nets. The top keeps its first-pass
-outline (see the run record "Top outline at 52% starting utilization").
+The top's outline at 52% did not route in three arrangements that brought all
+894 north pins into the spine through its head (runs A1 to A7). The fourth
+arrangement gathers the partitions' pins at the channel end of their spine
+edges, flips the north pair in y, puts one flow-table macro at each end of
+the spine, and registers the north inputs where they enter. Every extractor
+pin stands in a head block over the spine and the policy-engine outputs
+descend over `u_probe1` (see the run record "Top outline at 52% starting
+utilization", runs B1 to B11).
 
-The project's own drop analysis reads 0.75% to 0.76% inside the partition at
-virus power, above the 0.5% share that sign-off judges at 0.186%. Both hold
-the partition's supply pins at the ideal rail, and the gap is the power: by
-default the project's run propagates register activity through the logic,
-which overstates the power of the XOR cells about tenfold (65 mW against 53.7 mW).
-With every net's activity from a run of the workload on the final netlists
-the partition reads 0.20% and the coupled solve meets every limit, the
-clock cells included (see the run record "Drop analysis with the netlist
-run's activity (P14, T20)"). The requirement rows are judged on the
-propagated power, the higher estimate, so the clock-cell row stays open.
+The drop at the partitions' clock cells was closed in the grid: the
+partition's M5 straps every 1.296 um, the top's M8 straps 0.98 um every 3 um,
+M9 straps 4 um every 10 um on the bump columns, and M7 every 2.7 um over the
+partitions except `u_probe1`, whose policy-engine pins descend there (record
+"Supply grid for the clock cells at the propagated power", runs G0 to G4).
+The project's propagated activity overstates the power of the XOR cells
+about tenfold (65.3 mW a partition against sign-off's 54.0 mW), so it is the
+higher estimate, and the requirement rows are judged on it. The partition
+alone reads 0.479% to 0.491% at that power, within its 0.5% share.
 
 Mutants that survive the testbench, with the reason each gets no test. The
 testbench gained three cases for the others: a table clear must end far sooner
@@ -119,13 +116,16 @@ failing test.
 | `make layout` | Both levels from floorplan to GDS, views, pictures and flat timing, in about 4 minutes |
 | `make signoff` | `make layout`, then the sign-off command on the partition and the top, and every project check below (each runs, and the misses are reported at the end), in about 93 minutes from a clean clone |
 | `make scan-sim` | Scan shift through every chain of the final netlists of both levels; also shows that a broken chain fails |
-| `make ir-maps` | Static drop at virus activity: the partition against the sign-off, and the top and its four partitions solved as one network at 1x and 1.25 times, with IR maps and the worst clock cells; also shows that a top fed from a quarter of its bumps fails; fails today on the clock cells. With `IR_ACTIVITY=gate` it takes the activity of every net from `make virus-activity-gate` and writes to `build/ir_gate` |
-| `make floorplan-check` | Starting utilization (52% top, 53% partition), placed utilization, keep-outs, pin sides, macro orientation, Vt mix and chains of both placed levels; fails today on the top's outline |
+| `make ir-maps` | Static drop at virus activity: the partition against the sign-off, and the top and its four partitions solved as one network at 1x and 1.25 times, with IR maps and the worst clock cells; also shows that a top fed from a quarter of its bumps fails. With `IR_ACTIVITY=gate` it takes the activity of every net from `make virus-activity-gate` and writes to `build/ir_gate` |
+| `make floorplan-check` | Starting utilization (52% top, 53% partition), placed utilization, keep-outs, pin sides, macro orientation, Vt mix and chains of both placed levels |
+| `make equiv-top` | Equivalence of the top's synthesized netlist with the RTL, the partitions and macros compared at their pins |
+| `make ir-orient-check` | The drop solve's placement of a partition in each orientation: a round trip of points, four copies of a small partition in MX, R180, R0 and MY about one bump that must read the same drop, and a misread orientation that the join must refuse |
+| `make grid-orient-check` | The top grid over the placed partitions: every copy, flipped or not, must get the same count of M7 straps and of vias onto its M6 pins |
 | `make mutant-proofs` | Equivalence proofs of the surviving mutants against the original units, with control cases that must be refuted |
 | `make flat-timing` | Flat timing of both routed levels in every mode at the slow and fast corners, with skew across the hierarchy |
 | `make kick-loop` | Hold buffers on the partition's kick loop |
 | `make handoff` | The hand-off set of both levels in `build/handoff`: GDS, abstract, netlist, and for each corner the timing views, the sign-off parasitics and generated constraints of each mode; runs `make handoff-check` |
-| `make release` | `make layout`, then the sign-off command on both levels at the release bars, where an item left open fails too, in about 37 minutes after `make signoff`; fails today on the top's die-area goal |
+| `make release` | `make layout`, then the sign-off command on both levels at the release bars, where an item left open fails too, in about 50 minutes after `make signoff` |
 | `make virus-activity-gate` | The virus workload on the final netlists of both levels, with the activity of every net in the window |
 | `make handoff-check` | Times the hand-off set alone against sign-off's slack (1 ps) and rejects any file that names a path outside it; also shows that a changed clock arrival and an outside path fail |
 | `make pictures` | The small layout pictures and IR maps of the documents |
