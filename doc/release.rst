@@ -60,9 +60,16 @@ Open: both flow-table macros busy in every cycle of the virus window (idle
 in 587 and 588 of 7,000 cycles), which follows from the microarchitecture,
 because an insert takes a candidate place and closes ``ex_ready``.
 The margin of the worst clock cell at ``u_probe1`` is small (0.04 points at
-1x). Release 1.0 is commit 3b2ddbf; checking it out and running
-``make signoff`` rebuilds it. The details are in the record "Release 1.1:
-layouts P15 and T21 at the 52% outline".
+1x).
+
+``make signoff`` from a clean clone of commit 04dd1bf, with an empty build
+folder and HOME, rebuilt both layouts byte for byte (the GDS apart from its
+time stamps) in 2 hours 10 minutes, gave SIGNOFF PASS at both levels with
+every recorded figure equal, and passed every project check. Release 1.0 is
+commit 3b2ddbf. Checking it out and running ``make layout`` in a clean clone
+rebuilt its layouts with the recorded figures, and ``make signoff`` there
+runs its sign-off. The details are in the record "Release 1.1: layouts P15
+and T21 at the 52% outline".
 
 Release 1.0
 -----------

@@ -84,6 +84,9 @@ Project checks on the final databases
        top's own clock cells 0.753% and 0.941%; the partition alone 0.489%
    * - Router markers
      - 0 at both levels
+   * - Virus window (``make virus-requirements``)
+     - 37 displacing inserts in the window, met; both flow-table macros at 0.916
+       accesses a cycle, missed (listed in the README)
 
 Hand-off set
 ------------
@@ -138,8 +141,38 @@ partition draw 15.4 mW with the netlist run against sign-off's 16.0 mW.
 About 6.9% of a copy's pins stay on nets whose value is unknown in the
 window and get no toggles.
 
-Not run on these layouts
-------------------------
+Clean rebuild
+-------------
 
-- ``make signoff`` from a clean clone of the release commit, which follows
-  in its own section when it has run.
+Commit 04dd1bf was cloned into an empty folder and ``make signoff`` run
+there with an empty HOME, following the README alone. It exited 0 after
+2:09:37, with at most 7.1 GB resident:
+
+.. code-block:: text
+
+   SIGNOFF PASS apus_probe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS apus_edm: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS: 26 of 26 limits met
+   hand-off check passed
+   apus_probe: every floorplan and scan check passed
+   apus_edm: every floorplan and scan check passed
+
+The lock item is not applicable in a clone, because no lock stands beside
+it. The routed DEF, netlists and SPEF of both levels are byte-identical to
+those of the build above, and the top's GDS differs only in the time stamps
+of its library and structure records. All 23 and 24 sign-off figures equal
+``runs/signoff.csv``. The coupled drop solve, flat timing in every mode,
+scan shift and the hand-off comparison gave the same lines as the build
+above. The one difference is the partition's mutant 22, which the sign-off's
+proof did not set aside this time, so the partition read 28 of 30 mutants
+(29 of 30 above). Every README figure was compared with this run and the
+build above.
+
+Release 1.0
+-----------
+
+Commit 3b2ddbf (release 1.0) was cloned and ``make layout`` run with an empty
+build folder and HOME. It rebuilt the first-pass top of run T20: die
+90,960.1 um2, 49.5% placed, flow setup +54.0 ps and hold +7.2 ps, 0 router
+markers, flat timing +9.4 ps with a skew of 62.7 ps slow and 43.0 ps fast,
+as recorded. Its sign-off was not run again.

@@ -20,7 +20,11 @@ The figures of this release come from runs P15 and T21, built by commit
 nothing pending, in the runs that wrote `runs/signoff.csv` and at the
 release bars (`make release`: 29 checks for `apus_probe`, 30 for `apus_edm`).
 The hand-off set reproduces sign-off's slack within 0.043 ps. `make signoff`
-from a clean clone of the release commit has not been run yet.
+from a clean clone of commit 04dd1bf, with an empty build folder and HOME,
+rebuilt both layouts byte for byte (the GDS apart from its time stamps), gave
+SIGNOFF PASS at both levels with every recorded figure equal, passed every
+project check, and exited 0 in 2 hours 10 minutes. Later commits change only
+documents and records.
 
 Closed in this release: the top's outline (52.0% starting), the drop at the
 partitions' clock cells at the propagated power (26 of 26 limits of
@@ -47,7 +51,7 @@ every cycle of the virus window, which the microarchitecture does not give.
 | Virus activity | displacing inserts, and both flow-table macros busy in every cycle of the virus window | 7,000-cycle window: 37 inserts displaced 117 entries; 0.916 lookups a cycle on each partition; flow-table macros 0.916 and 0.916 accesses a cycle, idle in 587 and 588 cycles (sign-off bench, workload run, the same in the project's simulator) | open: each insert leaves a gap in the result stream (see the drop analysis in the layout document); `make virus-requirements` fails on it |
 | Insert time | each step of a displacing insert within 7 cycles under full lookup traffic, an insert within 119 | longest step 7 cycles; every run checks every step (sign-off bench) | met |
 | Table clear | `ex_ready` back within 280 cycles of the last earlier result | 270 cycles idle, 272 with traffic (sign-off bench) | met |
-| Function | testbench, coverage, mutants | 12 runs pass; 99.7% lines and 99.5% branches at the top, 99.3% and 99.1% in the partition (sign-off of runs P15 and T21); mutants 28 of 30 at the top (20 of 20 control) and 29 of 30 in the partition (20 of 20 control); the survivors are listed below | met |
+| Function | testbench, coverage, mutants | 12 runs pass; 99.7% lines and 99.5% branches at the top, 99.3% and 99.1% in the partition (sign-off of runs P15 and T21); mutants 28 of 30 at the top (20 of 20 control) and 29 of 30 in the partition (20 of 20 control; 28 of 30 in the clean-clone run, where the sign-off's proof did not set mutant 22 aside); the survivors are listed below | met |
 
 Sign-off at each level (`signoff run signoff/NAME.toml`):
 
@@ -93,7 +97,8 @@ caught the inverted starvation condition, control mutant 91).
 
 The partition's mutant 22, a spare read of `displace.sv` that no output
 uses, is set aside by the sign-off command's own proof, which runs close to
-its time limit, so it has also counted as a survivor in one run. The
+its time limit, so it has also counted as a survivor in two runs, the latest
+the clean-clone run of release 1.1. The
 specification says nothing about spare reads, so no test is written for it
 (see the verification record).
 
@@ -114,7 +119,7 @@ failing test.
 | `make model` | The Murphi models of the table ordering rules (needs the `rumur` package) |
 | `make synth` | Synthesis of both levels |
 | `make layout` | Both levels from floorplan to GDS, views, pictures and flat timing, in about 4 minutes |
-| `make signoff` | `make layout`, then the sign-off command on the partition and the top, and every project check below (each runs, and the misses are reported at the end), in about 93 minutes from a clean clone |
+| `make signoff` | `make layout`, then the sign-off command on the partition and the top, and every project check below (each runs, and the misses are reported at the end), in about 130 minutes from a clean clone, at most 7.1 GB resident |
 | `make scan-sim` | Scan shift through every chain of the final netlists of both levels; also shows that a broken chain fails |
 | `make ir-maps` | Static drop at virus activity: the partition against the sign-off, and the top and its four partitions solved as one network at 1x and 1.25 times, with IR maps and the worst clock cells; also shows that a top fed from a quarter of its bumps fails. With `IR_ACTIVITY=gate` it takes the activity of every net from `make virus-activity-gate` and writes to `build/ir_gate` |
 | `make floorplan-check` | Starting utilization (52% top, 53% partition), placed utilization, keep-outs, pin sides, macro orientation, Vt mix and chains of both placed levels |
@@ -189,6 +194,6 @@ the set, and `make handoff-check` times it alone.
   the tests that cover them
 - [doc/integration.rst](doc/integration.rst): what a chip integrator needs,
   from hand-off views and pins to clocks, port budgets, power, scan and BIST
-- [doc/release.rst](doc/release.rst): release 1.0, its contents, targets met,
+- [doc/release.rst](doc/release.rst): releases 1.0 and 1.1, their contents, targets met,
   listed misses and known limitations
 - [runs/](runs/runs.rst): run records
