@@ -22,7 +22,7 @@ IR_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 NGSPICE ?= ngspice
 # The joined network of run G4 has 1.62 million nodes, took 5.9 GB in the simulator and up to
-# 490 s, against 130 s for the 1.44 million nodes of run T20, so each solve has 30 minutes.
+# 510 s, against 130 s for the 1.44 million nodes of run T20, so each solve has 30 minutes.
 IR_SPICE = OMP_NUM_THREADS=4 timeout 1800 $(NGSPICE) -b
 IR_MOST_NODES := 3000000
 IR_MEMORY_KB := 16000000

@@ -405,6 +405,10 @@ recorded in :doc:`ir_coupled`. The same analysis with the activity of every
 net, from a run of the virus workload on the final netlists, and its power
 against the sign-off's by group, is recorded in :doc:`ir_gate`.
 
+The supply grid changes that close the clock-cell limits at the propagated
+power, runs G0 to G4 of both levels with their drop figures and their routing
+and timing cost, are recorded in :doc:`ir_grid`.
+
 The hand-off set built from runs P14 and T20, and its check against sign-off,
 are recorded in :doc:`handoff`.
 
