@@ -17,14 +17,14 @@ to B11), and the supply grid of both levels is strengthened (runs G1 to G4).
 The figures of this release come from runs P15 and T21, built by commit
 9d33733 and unchanged since (record "Release 1.1: layouts P15 and T21 at the
 52% outline" in [runs/](runs/runs.rst)). Both levels give SIGNOFF PASS with
-nothing pending, in the runs that wrote `runs/signoff.csv` and at the
-release bars (`make release`: 29 checks for `apus_probe`, 30 for `apus_edm`).
-The hand-off set reproduces sign-off's slack within 0.043 ps. `make signoff`
+nothing pending at the release bars (`make release`: 29 checks for
+`apus_probe`, 30 for `apus_edm`, every figure of `runs/signoff.csv`
+reproduced). The hand-off set reproduces sign-off's slack within 0.043 ps. `make signoff`
 from a clean clone of commit 04dd1bf, with an empty build folder and HOME,
 rebuilt both layouts byte for byte (the GDS apart from its time stamps), gave
 SIGNOFF PASS at both levels with every recorded figure equal, passed every
 project check, and exited 0 in 2 hours 10 minutes. Later commits change only
-documents and records.
+documents, records and one comment in the drop analysis's make include.
 
 Closed in this release: the top's outline (52.0% starting), the drop at the
 partitions' clock cells at the propagated power (26 of 26 limits of
