@@ -66,9 +66,11 @@ The margin of the worst clock cell at ``u_probe1`` is small (0.04 points at
 folder and HOME, rebuilt both layouts byte for byte (the GDS apart from its
 time stamps) in 2 hours 10 minutes, gave SIGNOFF PASS at both levels with
 every recorded figure equal, and passed every project check. Release 1.0 is
-commit 3b2ddbf. Checking it out and running ``make layout`` in a clean clone
-rebuilt its layouts with the recorded figures, and ``make signoff`` there
-runs its sign-off. The details are in the record "Release 1.1: layouts P15
+commit 3b2ddbf. Checking it out and running ``make signoff`` in a clean clone
+rebuilt its layouts with the recorded figures and gave its recorded verdicts
+(partition PASS, top open on the die-area goal alone, every recorded figure
+reproduced); the run was stopped during its drop solve, so its later project
+checks were not repeated. The details are in the record "Release 1.1: layouts P15
 and T21 at the 52% outline".
 
 Release 1.0

@@ -175,4 +175,18 @@ Commit 3b2ddbf (release 1.0) was cloned and ``make layout`` run with an empty
 build folder and HOME. It rebuilt the first-pass top of run T20: die
 90,960.1 um2, 49.5% placed, flow setup +54.0 ps and hold +7.2 ps, 0 router
 markers, flat timing +9.4 ps with a skew of 62.7 ps slow and 43.0 ps fast,
-as recorded. Its sign-off was not run again.
+as recorded. ``make signoff`` was then run in the same clone on those
+layouts, with the sign-off command installed today:
+
+.. code-block:: text
+
+   SIGNOFF PASS apus_probe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN apus_edm (not signed off): 28 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS  record       26 of 26 items passed, 0 s
+
+The top stays open only on its die-area goal, which release 1.0 lists as
+pending (90,960 um2), and every recorded figure of that commit was
+reproduced. Of the project checks the four-state run and scan shift passed;
+the run was stopped during the coupled drop solve to end the session, so
+that solve, the kick loop, the hand-off set and the floorplan check of
+release 1.0 were not repeated.
