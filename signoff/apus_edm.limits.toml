@@ -73,3 +73,21 @@ max = 26
 [[goal]]
 figure = "die_area_um2"
 max = 84000
+
+# Power-virus workload: in every cycle of its window every partition probes,
+# inserts displace entries and both flow-table macros are accessed
+[[goal]]
+figure = "bench_virus_probe_idle_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_virus_flow_ram0_idle_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_virus_flow_ram1_idle_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_virus_displacing_inserts"
+min = 1

@@ -23,6 +23,12 @@ package apus_pkg;
   localparam int RAM_WORDS = 256;
   localparam int RAM_BITS = 128;
 
+  // Denied cycles before an engine step wins its bank
+  localparam int STARVE_LIMIT = 24;
+
+  // Cycles a hash pass waits for a free place before it takes a cycle of its own
+  localparam int PASS_WAIT = 96;
+
   // Field check state from normalize to hash: pass flag, check method and
   // one 7-bit residue term for each of the 16 digit positions
   localparam int CHECK_STATE_BITS = 1 + 2 + 16 * 7;
@@ -34,10 +40,11 @@ package apus_pkg;
 
   // Command kinds on the dn_ stream
   localparam logic [2:0] CMD_LOOKUP = 3'd0;
-  localparam logic [2:0] CMD_INSERT = 3'd1;
+  localparam logic [2:0] CMD_PASS = 3'd1;
   localparam logic [2:0] CMD_FLOW_CLEAR = 3'd2;
   localparam logic [2:0] CMD_KEY = 3'd3;
   localparam logic [2:0] CMD_POLICY = 3'd4;
+  localparam logic [2:0] CMD_MARK = 3'd5;
 
   // Check-digit methods in a policy word
   localparam logic [1:0] CHECK_NONE = 2'd0;
