@@ -56,7 +56,7 @@ SIGNOFF_JOBS ?= 8
 signoff: layout
 	signoff run signoff/apus_probe.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/apus_probe
 	signoff run signoff/apus_edm.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/apus_edm
-	$(MAKE) -k xcheck credit-check flat-timing scan-sim ir-maps kick-loop handoff floorplan-check
+	$(MAKE) -k xcheck credit-check flat-timing scan-sim virus-requirements ir-maps kick-loop handoff floorplan-check
 
 # Judge both levels at the release bars, where a pending item fails too
 release: layout

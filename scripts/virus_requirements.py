@@ -12,14 +12,18 @@ with open(sys.argv[1]) as log:
         if match:
             figures[match.group(1)] = float(match.group(2))
 
-# Judge each requirement; a missing figure is a miss
+# Judge each condition of the workload requirement; a missing figure is a miss
 checks = [
-    ("displacing inserts in the window", "virus_displacing_inserts", lambda value: value > 0),
-    ("flow-table macro 0 busy every cycle", "virus_flow_ram0_accesses_per_cycle", lambda value: value >= 1.0),
-    ("flow-table macro 1 busy every cycle", "virus_flow_ram1_accesses_per_cycle", lambda value: value >= 1.0),
+    ("run under 50,000 cycles", "cycles", lambda value: 0 < value < 50000),
+    ("window of at least 7,000 cycles", "virus_cycles", lambda value: value >= 7000),
+    ("every partition probes in every cycle", "virus_probe_idle_cycles", lambda value: value == 0),
+    ("four distinct identifiers in every cycle", "virus_repeated_identifier_cycles", lambda value: value == 0),
+    ("inserts displace entries", "virus_displacing_inserts", lambda value: value >= 1),
+    ("flow-table macro 0 accessed in every cycle", "virus_flow_ram0_idle_cycles", lambda value: value == 0),
+    ("flow-table macro 1 accessed in every cycle", "virus_flow_ram1_idle_cycles", lambda value: value == 0),
 ]
 misses = 0
-print(f"virus window: {figures.get('virus_cycles', 0):.0f} cycles")
+print(f"virus requirements: reading {sys.argv[1]}")
 for text, name, rule in checks:
     if name not in figures:
         print(f"MISS {text}: no figure {name}")
@@ -29,5 +33,5 @@ for text, name, rule in checks:
     else:
         print(f"MISS {text}: {name} {figures[name]:g}")
         misses += 1
-print(f"{len(checks) - misses} met, {misses} missed")
+print(f"virus requirements: {len(checks) - misses} met, {misses} missed")
 sys.exit(1 if misses else 0)
