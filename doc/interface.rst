@@ -192,6 +192,13 @@ hit merged with one of the same flow and record. With no inserts pending,
 ``pe_ready`` high and at most one hit on each flow-table macro every second
 cycle, four candidates are accepted every cycle.
 
+An insert costs the extractor nothing when a transfer of three candidates or
+fewer arrives within 96 cycles of the insert's execution (see Inserts), so
+the extractor can keep full rate beside inserts by leaving one lane empty at
+an interval of 96 cycles or less. When only transfers of four candidates
+arrive for 96 cycles, ``ex_ready`` can fall for one cycle to make room for
+the insert.
+
 Register port
 -------------
 
@@ -240,6 +247,11 @@ Commands are executed by the core in the order taken. A read therefore acts
 as a fence: once it is acknowledged, every earlier write has taken effect at
 the core, and an insert, key, policy or flow-clear write has taken its place
 in the candidate order (see Ordering rules).
+
+After an ``INS_GO`` the core executes no further command until that insert
+has taken its place or has been refused for an invalid field (see Inserts).
+Later writes are still acknowledged while the FIFO has room, and a later read
+is answered after that point.
 
 While BIST or a table clear runs, the core executes no command. Writes are
 still acknowledged while the FIFO has room. A read waits until the run has
@@ -500,25 +512,59 @@ set their STATUS bits.
 The table is cleared, stash included, after ``rst_n``, after BIST and by a
 table clear.
 
+Inserts
+~~~~~~~
+
+An ``INS_GO`` is executed in three parts:
+
+1. Hash pass. The field is normalized and hashed once, in one partition, in
+   a free candidate place of a transfer of three candidates or fewer. When
+   no transfer is waiting, the pass is sent at once. When only transfers of
+   four candidates arrive, the pass waits up to 96 ``clk`` cycles and then
+   takes a dispatch cycle of its own. An invalid field is refused here: it
+   sets ``STATUS`` bit 3 and counts in ``CNT_INS_REFUSED``.
+2. Broadcast. The hashed entry (fingerprint, first bucket, record ID and
+   field index) is sent to the four partitions in one cycle, once the insert
+   before it has finished in every partition. The broadcast is the insert's
+   place in the candidate order. Every candidate dispatched in the same
+   cycle or later is looked up with the insert applied, and every earlier
+   one without it.
+3. Table update. Each partition runs the steps of the fingerprint table
+   above on its own copy, beside full-rate lookups.
+
+An insert's entry can be seen from its place even while the displacement
+engine still carries it. With a free stash entry an insert is never refused.
+When all 8 stash entries are in use, no candidate after the place is looked
+up until the first decision has been taken, so a refused entry is never seen.
+
 Insert time
 ~~~~~~~~~~~
 
-Inserts and lookups share the banks of each partition. An insert runs as a
-series of steps: the first decision on the two buckets (steps 1 to 5a), each
-further kick (5a to 5c), and the placement in a free slot or the stash. A step
-that needs a bank that a lookup reads in the same cycle is denied and reads
-its bucket again. After three denials in a row the partition issues no
-lookup until that step has been taken, so lookups can hold off a step three
-times at most.
+Lookups and the displacement engine share the banks of each partition, and
+lookups have priority. A lookup reads the banks of both its buckets in one
+cycle, and so does a hash pass. Every engine step reads exactly one bank: the
+first decision reads ``b1`` and then ``b2``, and each kick reads the victim's
+other bucket. A kick writes its row into a write buffer of one row for each
+bank, which lookups and the engine search like the stash, and the buffer
+writes the row into its bank in a later cycle in which no lookup reads that
+bank.
 
-A step therefore takes at most 7 ``clk`` cycles: three denied attempts, a
-read after each of them and the attempt that is taken. Consecutive steps of
-one insert follow each other, so each bank write of a displacing insert comes
-at most 7 cycles after the one before. An insert with ``k`` kicks finishes at
-most ``7(k+1)`` cycles after its first step, and any insert within
-17 x 7 = 119 cycles (16 kicks and the stash). This holds with candidates on
-every lane in every cycle. A later insert waits for the one before it to
-finish, and the candidates behind it wait with it.
+An engine access that is denied its bank 24 cycles in a row wins it in the
+next cycle, and the partition issues no lookup in that cycle. With random
+candidates on every lane a given bank is free in half of all cycles, so an
+access is held that long with a chance of 2^-24 (about 6e-8), and an insert
+of 16 kicks meets one with a chance of about 2e-6. A write buffer that must be
+emptied before its bank can take the next row is an access of the same
+kind. An engine step therefore needs at most two accesses of 25 cycles each,
+50 ``clk`` cycles, under any traffic. An insert with ``k`` kicks finishes in
+every partition at most ``50(k+3)`` cycles after its broadcast (the first
+decision, ``k`` kicks and the placement), and any insert within 50 x 19 =
+950 cycles. This bound holds with candidates on every lane in every cycle.
+
+From the execution of its ``INS_GO`` an insert reaches its place within
+96 cycles for the pass, about 20 for the pass's result to return, and the
+time left of the insert before it. Register commands behind an insert wait
+for that.
 
 Co-occurrence
 -------------
@@ -562,7 +608,8 @@ Together with the eight idle cycles that the block waits before it starts
 and the start, busy and ready registers around it, ``ex_ready`` rises at most
 280 ``clk`` cycles after the later of its fall and the delivery of the last
 result accepted before it fell. An insert that is still running delays the
-start by its own time (see Insert time).
+start by its own time, and the command waits behind an insert that has not
+yet taken its place (see Inserts).
 
 Ordering rules
 --------------
@@ -617,6 +664,13 @@ after it.
    * - Insert refused on a full stash
      - The table is unchanged, ``STATUS`` bit 2 is set and
        ``CNT_INS_REFUSED`` counts it.
+   * - Key, policy, threshold, flow-clear or control write, or a read,
+       after an insert
+     - Executed after the insert's place, or after its refusal for an
+       invalid field. A candidate that sees the new value therefore sees the
+       insert.
+   * - Candidates dispatched beside an insert's hash pass
+     - Unaffected by the insert. Its place is the later broadcast.
    * - Two register requests
      - Executed in the order taken.
    * - Reset of one domain alone

@@ -39,11 +39,14 @@ goes straight into the result credit counter.
        tied low in the RTL and stitched after synthesis.
    * - ``dn_valid``, ``dn_kind``
      - 1, 3
-     - One command a cycle: lookup, insert, flow clear, key word, policy
-       word (``CMD_*`` in the package).
+     - One command a cycle: lookup, hash pass, flow clear, key word, policy
+       word, marker slot (``CMD_*`` in the package).
+   * - ``dn_mark``
+     - 1
+     - The command is the one this partition receives in a broadcast cycle.
    * - ``dn_data``
      - 128
-     - Field bytes (lookup, insert), or the value in bits [31:0] (key,
+     - Field bytes (lookup, hash pass), or the value in bits [31:0] (key,
        policy).
    * - ``dn_type``
      - 4
@@ -52,9 +55,16 @@ goes straight into the result credit counter.
    * - ``dn_flow``, ``dn_seq``
      - 9, 16
      - Carried with a lookup or flow clear and returned with its result.
-   * - ``dn_rec``, ``dn_fidx``
+   * - ``dn_ins_valid``
+     - 1
+     - Broadcast of a hashed insert entry, in the same cycle as a marked
+       command in every partition.
+   * - ``dn_ins_fp``, ``dn_ins_b1``
+     - 40, 10
+     - Fingerprint and first bucket of the entry.
+   * - ``dn_ins_rec``, ``dn_ins_fidx``
      - 20, 3
-     - Record ID and field index of an insert.
+     - Record ID and field index of the entry.
    * - ``dn_res_credit``
      - 1
      - One result credit returned by the reorder window.
@@ -64,24 +74,28 @@ goes straight into the result credit counter.
    * - ``up_cmd_credit``
      - 1
      - One command left the command queue.
-   * - ``up_valid``, ``up_flow_clear``
-     - 1, 1
+   * - ``up_valid``, ``up_flow_clear``, ``up_pass``
+     - 1, 1, 1
      - One result a cycle, sent only against a result credit. A flow clear
-       comes back as a result with ``up_flow_clear`` set.
+       comes back as a result with ``up_flow_clear`` set, a hash pass with
+       ``up_pass`` set.
    * - ``up_status``, ``up_rec``, ``up_fidx``
      - 2, 20, 3
-     - Lookup outcome.
+     - Lookup outcome. For a hash pass, status 0 for an invalid field and 1
+       otherwise, ``up_rec`` the fingerprint's bits [19:0] and ``up_fidx[0]``
+       bit 9 of the first bucket.
    * - ``up_flow``, ``up_seq``, ``up_type``
      - 9, 16, 4
-     - As received with the command.
+     - As received with the command. For a hash pass, bits [8:0] of the
+       first bucket, and the fingerprint's bits [35:20] and [39:36].
    * - ``up_idle``
      - 1
-     - No command, result or insert is held anywhere in the partition, and no
-       clear or BIST runs.
-   * - ``up_ins_done``, ``up_ins_refused``, ``up_ins_invalid``
+     - No command, result, held entry or insert is anywhere in the
+       partition, the write buffer is empty, and no clear or BIST runs.
+   * - ``up_ins_done``, ``up_ins_refused``
      - 1 each
-     - One pulse for each insert's outcome: stored or replaced, refused for
-       a full stash, refused for an invalid field.
+     - One pulse for each broadcast entry's outcome: stored or replaced, or
+       refused for a full stash.
    * - ``up_stash_used``
      - 4
      - Stash entries in use.
@@ -125,57 +139,64 @@ Partition pipeline
      - One round a stage, at most two dependent 32-bit additions.
    * - ``issue``
      - 1
-     - Bank scheduler. A lookup reads both its buckets at once. An insert
-       enters ``displace`` when the engine is idle and waits here otherwise.
-       A flow clear passes.
+     - Bank scheduler. A lookup or hash pass reads both its buckets at once.
+       The marked command hands the held entry to ``displace``. A flow clear
+       and a marker slot pass.
    * - banks
      - 1
-     - Four ``sram_256x128`` wrappers. The stash and carried entry are
-       compared with the lookup in this cycle, as they are at the bank read
-       edge.
+     - Four ``sram_256x128`` wrappers. The stash, the carried entry and the
+       write buffer are compared with the lookup in this cycle, as they are
+       at the bank read edge.
    * - ``compare``
      - 1
      - Fingerprint compare against the four entries of both buckets, merged
-       with the stash result.
+       with the stash, carried-entry and write-buffer results.
    * - ``result_out``
      - 1
-     - 4-entry output queue and the ``up_`` result register.
+     - 4-entry output queue and the ``up_`` result register. A hash pass
+       returns its fingerprint and first bucket.
 
 From the ``dn_`` register at the top to the ``up_`` register is 16 cycles. A
 stall stops only the stages ahead of ``issue``. The stages after it always
 move, and ``issue`` holds back whenever the output queue could not take what
 is in flight.
 
-The displacement engine (``displace``) takes one insert at a time, and an
-insert waits in ``issue`` while the engine is busy. The entry is the engine's
-carried entry from the cycle it enters, so later lookups see it. In that
-cycle ``issue`` owns the banks and reads both buckets of the insert. The next
-cycle decides from the macro outputs: replace in place, a free slot, refusal,
-or the first kick. A refusal or a replace in the stash needs no bank, so it
-takes effect at the read edge of the first lookup behind the insert, and that
-lookup never sees a refused entry. A kick step writes the bank of the current
-bucket and reads the victim's other bucket in the same cycle. The carried
-entry moves to the stash after 16 kicks, once the last victim's other bucket
-has been read and found full.
+The mark travels with its command through ``cmd_queue``, ``normalize`` and
+``hash``. The held entry is registered from ``dn_ins_*`` in the broadcast
+cycle and becomes the engine's carried entry when the marked command leaves
+``issue``, so that command and every later one compare against it and every
+earlier one does not. The top broadcasts only with every engine idle, so the
+engine never refuses a held entry for being busy and no lookup waits in
+``issue`` for an insert. With the stash full, ``issue`` holds the marked
+command until the engine's first decision, because only then is it known
+whether the entry is stored or refused.
 
-Lookups win the banks, and an engine step is granted only when all its banks
-are free. A decide step that is denied its banks reads its buckets again
-before it goes on (the first decision both buckets, a kick the current one).
-The engine counts denied cycles until its next decide step is done, and a
-granted re-read does not clear the count. At three, the engine wins the banks
-until the decide step is done, and ``issue`` holds for up to two cycles. No
-engine decision depends on which requests won the banks, so the four copies
-stay equal. An insert takes at most 1 + 7 (16 + 1) = 120 cycles.
+The engine (``displace``) runs the insert algorithm one bank access at a
+time. The first decision reads ``b1`` and then ``b2``. Each kick reads the
+victim's other bucket and writes the changed row into the write buffer of
+its bank, one row for each bank. The buffer writes its bank in a cycle in
+which no lookup reads that bank, and a step whose bank's buffer still holds
+another row first waits for that write. A lookup and the engine take a
+buffered row in place of the bank's row, because the bank is stale until the
+write. Lookups win the banks. An access denied 24 cycles in a row
+(``STARVE_LIMIT``) wins its bank in the next cycle, while ``issue`` holds.
+A given bank is free of random lookups in half of all cycles, since
+``alt()`` never leaves a field's two buckets in one bank, so an access
+starves with a chance of 2^-24. No engine decision depends on which cycle an
+access was granted, so the four copies stay equal.
 
-A lookup compares the stash and the carried entry in the bank cycle, with
-their values just after its read edge, and the four bucket entries from the
-macro outputs in the compare cycle. A match on the carried entry wins over
-the stash and the buckets, because during a replace the old entry is still in
-its bucket while the carried entry holds the new record.
+A lookup compares the stash, the carried entry and the write buffer in the
+bank cycle, with their values just after its read edge, and the four bucket
+entries from the macro outputs in the compare cycle. A match on the carried
+entry wins over the others, because during a replace the old entry is still
+in its bucket while the carried entry holds the new record. A buffered row
+wins over the macro output of its bucket.
 
 The kick step is the critical loop: from the macro output through the free
 slot search and the victim select to ``alt()`` of the victim and the next
-bank address and write data at the macro pins, in one cycle. ``alt()`` is
+bank address, in one cycle. The write buffer feeds the loop through a row
+select that is registered in the cycle before, so the loop gains no
+compare. ``alt()`` is
 taken from the macro output directly, the victim mux comes last, and the
 test select of the memory wrapper is the last mux before the macro.
 
@@ -193,7 +214,7 @@ From the edge that accepts a candidate at ``ex_``:
      - ``ex_ingress`` lane registers (a skid buffer of one group behind them)
    * - 1
      - ``dispatch`` register: each candidate gets partition ``k mod 4``,
-       where ``k`` counts candidates and flow clears
+       where ``k`` counts candidates, hash passes and flow clears
    * - 2
      - spine register, driving ``dn_``
    * - 3 to 18
@@ -216,10 +237,24 @@ partition's counter counts it at edge 3, and the next send loads at edge 4.
 With ``REORDER_DEPTH`` at 16 each partition has 4 credits, which is exactly
 full rate.
 
-Inserts, key and policy words go to all four partitions in the same cycle,
-so dispatch sends one only when every partition has a command credit. Flow
+Key and policy words go to all four partitions in the same cycle, so
+dispatch sends one only when every partition has a command credit. Flow
 clears take one candidate place. Register commands win over extractor groups
 when both are ready.
+
+An insert is sent as a hash pass to one partition. ``dispatch`` puts a
+waiting pass into the free place of a group of three candidates or fewer,
+so that group still fills four partitions and the retire phase of the
+candidates does not move. After ``PASS_WAIT`` (96) cycles with only full
+groups, the pass takes a dispatch cycle of its own. The pass's result retires
+in its place but goes to the insert register in ``regport`` instead of
+``cooc`` and ``pe_egress``. With the insert register full and the outcome
+pulses of the last broadcast back from all four partitions, the top sends the
+entry on ``dn_ins_*`` and marks the command of every partition in that
+dispatch cycle, sending a marker slot to a partition with none. After an
+``INS_GO`` the core executes no further register command until the broadcast
+or the pass's refusal, so a later key, policy, threshold or flow-clear write
+can never overtake the insert.
 
 Resets
 ------
@@ -549,6 +584,16 @@ synthesized netlist stayed byte-identical. A second one followed the timing of
 the smaller top outline, where the north pins stand far from the spine's logic.
 ``ex_valid`` now reaches only the lane valid flops of ``ex_ingress``, and
 ``pe_ready`` only the output slot selects and one flag of ``pe_egress``.
+
+Release 1.2 changes the function of the frozen RTL, because the workload
+check failed on release 1.1: its partitions took 0.916 lookups a cycle and
+the flow-table macros were idle in 587 and 588 of 7,000 cycles (``make
+virus-requirements``, 3 of 7 conditions met). An insert that waited in
+``issue`` for the engine stopped the lookups behind it, an insert took a
+place in every partition, and a kick step that needed two given banks held
+``issue`` in most steps. Inserts now take a hash pass in one free place and
+a broadcast, and the engine a write buffer (see Partition pipeline and Top
+pipeline). The table, its algorithm and the ordering rules are unchanged.
 
 The partition outline is fixed with it, and the top is laid out on the 52%
 outline derived in the Floorplan section above (run T21):
