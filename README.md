@@ -10,6 +10,15 @@ partition (`apus_probe`) under a top level (`apus_edm`), with 18 SRAM macros.
 
 ![Routed top level](doc/images/apus_edm.png)
 
+The specification now holds the workload requirement as four goals of the
+top's limits (every partition probes in every cycle, both flow-table macros
+are accessed in every cycle, inserts displace entries). Release 1.1 misses
+the first two, so the top is not signed off against the current limits: the
+three goals and `make virus-requirements` stand in `signoff/pending`. Release
+1.2, in progress, changes the insert path for them (the specification's
+Inserts section and the plan's RTL freeze section). Its RTL and layouts have
+not landed yet; every figure below is release 1.1's.
+
 Release 1.1 is described in [doc/release.rst](doc/release.rst). The top is
 laid out on its 52% outline (244.080 x 341.820 um, 83,431 um2) in a fourth
 arrangement that brings the north buses into the spine at its centre (runs B1
@@ -114,7 +123,7 @@ failing test.
 | `make bench` | The testbench on the RTL through the sign-off command |
 | `make unit` | The unit testbenches |
 | `make credit-check` | The reorder window's full-queue assertion: quiet in a handshake run, and a run that sends a result without a credit must fail on it |
-| `make virus-requirements` | The workload's virus window against its requirements (displacing inserts, both flow-table macros busy every cycle); fails today on the flow table |
+| `make virus-requirements` | The workload's virus window against every condition of its requirement (each partition probes in every cycle, four distinct identifiers a cycle, displacing inserts, both flow-table macros accessed in every cycle); `make signoff` runs it |
 | `make xcheck` | Four-state simulation from unknown macro contents; also shows that it fails without a reset |
 | `make model` | The Murphi models of the table ordering rules (needs the `rumur` package) |
 | `make synth` | Synthesis of both levels |
