@@ -9,7 +9,8 @@ written. A third set (R15 to R19) came from the outline that the starting
 utilization gives, after the first full pass, and is judged on the layout
 runs at that outline. A fourth set (R20 to R23) came from the arrangement
 that enters the spine at its centre, and is judged on runs B1 to B9 and the
-layouts of runs P15 and T21.
+layouts of runs P15 and T21. A fifth set (R24 to R30) came from release
+1.2's change to the insert path, read before its RTL was written.
 
 The last column names the testbench run (``+test=NAME``) or the layout run
 that covers the case. A run that does not yet pass is marked as a miss.
@@ -250,3 +251,68 @@ that covers the case. A run that does not yet pass is marked as a miss.
        signed off again with its pins at the channel end of its spine edge.
      - the partition's sign-off (run P15), the top's pin check in the
        floorplan check, and the coupled drop solve on the flipped copies
+   * - R24
+     - With the stash full and both buckets of an insert full, its entry is
+       carried from its mark while the first decision waits for free banks,
+       so a lookup in between hits an entry that is then refused.
+     - high
+     - With a free stash entry an insert is never refused. With the stash
+       full, ``issue`` holds the marked command until the first decision.
+     - ``+test=refuse_full`` (the entry looked up in every cycle from its
+       mark), the partition unit bench and the pipeline model's refusal case
+   * - R25
+     - With kick steps that need two given banks, full-rate random lookups
+       leave them free in one cycle of four or eight, so at a starvation
+       threshold of 64 an insert's mean service time (about 60 cycles)
+       exceeds the 40-cycle arrival rate.
+     - high
+     - A write buffer of one row for each bank, so a step needs one bank
+       (free in half of all cycles), and a threshold of 24 (a step starves
+       with a chance of 2^-24). The buffered row enters the kick loop
+       through a select registered a cycle ahead.
+     - the workload run's engine holds (``virus_engine_holds``, zero), and
+       partition timing on the kick loop at SS after the clock tree
+       (``make kick-loop``)
+   * - R26
+     - An insert followed at once by a policy write: the write enters the
+       command streams about 20 cycles before the broadcast, and a group in
+       between sees the new policy with the old table.
+     - high
+     - The core executes no register command after an insert's until its
+       broadcast or its refusal.
+     - ``+test=insert_order`` (policy write and flow clear right after an
+       insert under full traffic, against the model)
+   * - R27
+     - A pass placed like a flow clear takes a dispatch cycle and idles
+       three partitions, and splitting a full group to make room costs
+       about 400 um2 at the top.
+     - high
+     - The pass takes the free place of a group of three candidates or
+       fewer, the workload leaves a lane empty at a fixed interval, and
+       after 96 cycles of full groups the pass takes a cycle of its own.
+     - the workload run's ``virus_probe_idle_cycles`` (zero) and
+       ``+test=pass_fallback`` (only full groups)
+   * - R28
+     - Every fourth pass would move the retire phase by a cycle and leave a
+       flow-table macro idle, since spare credits cannot absorb ``cooc``
+       delays at full rate.
+     - high
+     - The pass's placement keeps the retire phase fixed, and
+       ``REORDER_DEPTH`` stays 16.
+     - the workload run's ``virus_flow_ram0_idle_cycles`` and
+       ``virus_flow_ram1_idle_cycles`` (zero) and ``virus_cooc_delays``
+   * - R29
+     - A tenth more partition logic activity puts the worst clock cell at
+       about 1.66% to 1.71% at 1x against 1.6%.
+     - medium
+     - The grid change is planned from the record of runs G0 to G4 before
+       layout, with its track cost.
+     - ``make ir-maps`` at the new workload's activity, 26 of 26 limits
+   * - R30
+     - The partition's pins of release 1.2 do not fit the 47 um pin window
+       at every second track.
+     - medium
+     - The pin script counts the slots from the port list and stops when
+       they are too few; the window is widened where the count needs it.
+     - the pin script's stop on a short window, and the top's global route
+       at the partition edges
