@@ -196,8 +196,10 @@ An insert costs the extractor nothing when a transfer of three candidates or
 fewer arrives within 96 cycles of the insert's execution (see Inserts), so
 the extractor can keep full rate beside inserts by leaving one lane empty at
 an interval of 96 cycles or less. When only transfers of four candidates
-arrive for 96 cycles, ``ex_ready`` can fall for one cycle to make room for
-the insert.
+arrive for 96 cycles, ``ex_ready`` falls for exactly one cycle to make room
+for the insert. No candidate is lost, and the candidates of the two
+transfers around that cycle can take one cycle more than the usual
+latency.
 
 Register port
 -------------
@@ -520,8 +522,9 @@ An ``INS_GO`` is executed in three parts:
 1. Hash pass. The field is normalized and hashed once, in one partition, in
    a free candidate place of a transfer of three candidates or fewer. When
    no transfer is waiting, the pass is sent at once. When only transfers of
-   four candidates arrive, the pass waits up to 96 ``clk`` cycles and then
-   takes a dispatch cycle of its own. An invalid field is refused here: it
+   four candidates arrive, the pass waits 96 ``clk`` cycles from the cycle
+   after the ``INS_GO`` is executed and takes a dispatch cycle of its own in
+   the next one. An invalid field is refused here: it
    sets ``STATUS`` bit 3 and counts in ``CNT_INS_REFUSED``.
 2. Broadcast. The hashed entry (fingerprint, first bucket, record ID and
    field index) is sent to the four partitions in one cycle, once the insert
@@ -561,10 +564,14 @@ every partition at most ``50(k+3)`` cycles after its broadcast (the first
 decision, ``k`` kicks and the placement), and any insert within 50 x 19 =
 950 cycles. This bound holds with candidates on every lane in every cycle.
 
-From the execution of its ``INS_GO`` an insert reaches its place within
-96 cycles for the pass, about 20 for the pass's result to return, and the
-time left of the insert before it. Register commands behind an insert wait
-for that.
+From the execution of its ``INS_GO`` an insert reaches its place after the
+pass's wait for a free place (at most 97 cycles), about 20 cycles for the
+pass's result to return, and the time left of the insert before it. With
+``pe_ready`` held high that is at most 121 cycles, or 5 cycles after the
+last outcome of the insert before it if that is later. The next register
+command is executed after that, and no sooner than 25 cycles after the
+``INS_GO``. While ``pe_ready`` is low the pass's result cannot return, so
+the wait has no bound.
 
 Co-occurrence
 -------------
