@@ -545,17 +545,18 @@ Insert time
 
 Lookups and the displacement engine share the banks of each partition, and
 lookups have priority. A lookup reads the banks of both its buckets in one
-cycle, and so does a hash pass. Every engine step reads exactly one bank: the
-first decision reads ``b1`` and then ``b2``, and each kick reads the victim's
-other bucket. A kick writes its row into a write buffer of one row for each
-bank, which lookups and the engine search like the stash, and the buffer
-writes the row into its bank in a later cycle in which no lookup reads that
-bank.
+cycle, and so does a hash pass. The engine reads at most one bank a cycle:
+the first decision reads its two buckets one at a time, and each kick reads
+the victim's other bucket. Every row that the engine decides on goes into a
+write buffer of one row for each bank, which lookups and the engine search
+like the stash, and the buffer writes the row into its bank in a later cycle
+in which no lookup or hash pass reads that bank.
 
 An engine access that is denied its bank 24 cycles in a row wins it in the
 next cycle, and the partition issues no lookup in that cycle. With random
 candidates on every lane a given bank is free in half of all cycles, so an
-access is held that long with a chance of 2^-24 (about 6e-8), and an insert
+access is held that long with a chance of 2^-24 (about 6e-8), or about
+1.2e-7 where the bank's buffer must first write an older row, and an insert
 of 16 kicks meets one with a chance of about 2e-6. A write buffer that must be
 emptied before its bank can take the next row is an access of the same
 kind. An engine step therefore needs at most two accesses of 25 cycles each,

@@ -172,9 +172,11 @@ command until the engine's first decision, because only then is it known
 whether the entry is stored or refused.
 
 The engine (``displace``) runs the insert algorithm one bank access at a
-time. The first decision reads ``b1`` and then ``b2``. Each kick reads the
-victim's other bucket and writes the changed row into the write buffer of
-its bank, one row for each bank. The buffer writes its bank in a cycle in
+time. The first decision reads ``b2`` and then ``b1``, and reads ``b2``
+again when the entry goes there. Each kick reads the victim's other bucket.
+Every decided row goes into the write buffer of its bank, one row for each
+bank, changed or not, so the buffer's clock gate is enabled from registers
+alone. The buffer writes its bank in a cycle in
 which no lookup reads that bank, and a step whose bank's buffer still holds
 another row first waits for that write. A lookup and the engine take a
 buffered row in place of the bank's row, because the bank is stale until the
