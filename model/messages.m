@@ -331,11 +331,11 @@ ruleset group : 0..PARTS do
     end;
     for p : part_t do
       if !given[p] then
+        cover "partition with no lookup in the broadcast cycle" true;
         if FAULT = 3 then
           mark_next[p] := true;
         else
           push_slot(p, CMD_MARK, 0, true);
-          cover "marker slot" true;
         end;
       end;
       held[p] := true;
