@@ -476,53 +476,140 @@ Model checking
 
 The ordering rules of the fingerprint table are checked with two Murphi
 models in ``model/``, which you run with ``make model`` (Rumur, outside CI).
+It prints each model's verdict, state count and run time. ``make
+model-faults`` builds broken copies of both models, each with one refuted
+rule put back through the model's ``FAULT`` constant, and passes only when
+every copy fails on the property named for it in ``model/model.mk``.
 
-The message model contains the top and two partitions. Commands, results and
-credits are separate messages that can arrive in any order. It checks that
-every result retires exactly once in dispatch order, that every candidate is
-handled with exactly the inserts dispatched ahead of it in both partitions,
-that no credit count goes below zero or above its start value, and that
-every state can still deliver everything. It has 2 command and 2 result
-credits a partition and 6 commands. It leaves out key and policy words (they
-are broadcast like an insert), BIST, clears, resets, the register port,
-4-lane retire groups and the flow table.
+The message model contains the register port and core of the top, dispatch,
+retire and two partitions of release 1.2. Commands, results, credits and
+outcome pulses are separate messages that can arrive in any order, and each
+partition takes commands off its queue at its own pace, so the front stages
+of the two partitions stall independently. An insert takes one candidate
+place as a hash pass, and its result retires into the insert register. Once
+both partitions have pulsed the outcome of the last insert, the top
+broadcasts the entry, marks the lookups sent in that cycle and gives a
+marker slot to every partition without one. The core executes no register
+command and acknowledges no read between an insert and its broadcast. The
+model checks these properties:
 
-The pipeline model contains one partition, cycle by cycle, from ``issue`` to
-the output queue, with the displacement engine, the stash and free bank
-grants for the engine where no lookup wants the bank. The insert algorithm is
-run on a copy of the table when the insert enters the engine. Every lookup
-must give the outcome of that copy at its place, and the table must equal the
-copy whenever the engine is idle, which shows that the outcome does not
-depend on bank grants. The engine may go at most 6 cycles without a decide
-step. The model uses 4 banks of one bucket with one slot, a stash of one
-entry, a kick limit of 2 and 5 keys. It leaves out normalization, hashing,
-flow clears, buckets of two slots (so the slot choice is not exercised),
-BIST, clears, resets and the macro output data (it cannot see a decision
-taken on overwritten macro outputs, so the re-read rule is modelled but not
-checked).
+- Every result retires exactly once, in dispatch order.
+- Every lookup has seen the inserts, policy writes and flow clears of one
+  prefix of the register commands in the order taken. Its prefix is never
+  shorter than that of an earlier lookup, never includes a command taken
+  after the lookup was dispatched, and includes every command taken before
+  a read that was acknowledged before the lookup was dispatched.
+- A pass is normalized under exactly the policy words ahead of its insert.
+- No credit count leaves its range, a partition holds at most one entry,
+  and an entry is held only while its engine is idle.
+- Every state can still deliver everything (no deadlock).
+
+It has 2 command and 2 result credits a partition, 3 lookups and 2 register
+commands of any kind (insert, insert with an invalid field, policy write,
+flow clear and read). It leaves out key words (sent like policy words),
+threshold writes, BIST, clears, resets, the clock crossing of the register
+port, 4-lane groups, the pass's placement rule and fallback wait, and the
+table itself, since the pipeline model checks it.
+
+The pipeline model contains one partition from ``issue`` on, cycle by cycle,
+with the displacement engine, the stash and a write buffer of one row for
+each bank. A marked lookup or marker slot brings the insert's held entry,
+and the insert algorithm is then run on a copy of the table. The engine
+reads the two buckets of the first decision one at a time, and every step
+reads at most one bank. Lookups keep their banks, and a step denied
+``STARVE_LIMIT`` cycles in a row wins its banks while ``issue`` holds. With
+a full stash, ``issue`` holds the marked slot until the first decision. The
+model checks these properties:
+
+- Every lookup gives the outcome of the copy at its place, so the insert
+  acts as if applied at the mark, and a refused entry is never seen.
+- Whenever the engine is idle, the table seen through the write buffers
+  equals the copy. The copy does not depend on the lookups, so the replicas
+  stay equal whatever traffic each partition carries.
+- The engine takes a step at most ``STARVE_LIMIT`` cycles after its last
+  one, so every insert finishes.
+
+The model has 3 banks, one of them with two rows, so that a step can find
+the buffer of its bank holding another row. Buckets have one slot, the stash
+one entry, the kick limit is 2 and ``STARVE_LIMIT`` is 2. Five keys over the 4
+buckets let the stash fill, an insert be refused and both rows of bank 0 be
+used. Cover points fail the run unless every required case is reached: a
+marked lookup, a marker slot, a refusal with the marked slot held, a lookup
+of a row whose bank copy is stale, a forced step, a write-back for a step
+and an entry stashed at the kick limit. The model leaves out normalization,
+hashing and the pass (a pass reads its banks as a lookup does), flow clears,
+buckets of two slots (so the slot choice is not exercised), BIST, clears,
+resets and the macro output data. It cannot see a step that decides on a
+macro output that a lookup has read over since, so the engine is taken to
+keep each row it reads. The output queue is left out because a hold of
+``issue`` behind it is, to the table, the same as a marker slot followed by
+empty cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - Model
      - States
-     - Time
+     - Rules fired
+     - Time (4 threads)
      - Verdict
    * - messages
-     - 1,170,333
-     - 17 s
+     - 7,578,770
+     - 39,853,691
+     - 134 s
      - pass
    * - pipeline
-     - 6,004,224
-     - 64 s
+     - 10,288,804
+     - 91,970,624
+     - 259 s
      - pass
 
-The models led to these rules, each now in the partition pipeline above and
-each with a directed case in the testbench:
+Most of the message model's time is its liveness pass. The pipeline model
+took 227 and 259 s in two runs, inside the five minutes that ``make model``
+allows each model (``MODEL_TIMEOUT``). A broken copy fails within 50 s, except the message model without marker
+slots, whose failure shows only in the liveness pass (190 s):
 
-- ``issue`` reads both buckets of an insert in the cycle the insert enters
-  the engine. With the first read as a later engine step, a lookup issued in
-  between saw the carried entry of an insert that was then refused.
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - ``FAULT``
+     - Rule put back
+     - Fails on
+   * - messages
+     - 1
+     - The core goes on with register commands once the pass is dispatched
+     - lookup saw register commands out of their order
+   * - messages
+     - 2
+     - A read is acknowledged before the insert's broadcast
+     - lookup saw register commands out of their order
+   * - messages
+     - 3
+     - No marker slots (a partition carries the mark on its next slot)
+     - liveness "all delivered"
+   * - pipeline
+     - 1
+     - The held entry is carried from the edge that brings the marked slot
+       into ``issue``
+     - lookup hit differs from the specification
+   * - pipeline
+     - 2
+     - No hold of the marked slot on a full stash
+     - lookup hit differs from the specification
+   * - pipeline
+     - 3
+     - Lookups compare the write buffers like the stash and keep the bank
+       row
+     - lookup record differs from the specification
+   * - pipeline
+     - 4
+     - A step waits outside the starvation count for its buffer to be
+       written back
+     - engine makes no progress
+
+The release 1.1 models led to these rules:
+
 - The stash and the carried entry are compared with their values just after
   the lookup's read edge. Compared in the compare cycle instead, a lookup
   issued just before an insert hit that insert.
@@ -535,6 +622,70 @@ each with a directed case in the testbench:
   and only when every partition has a command credit. Sent on separate
   credits, a candidate dispatched in between saw the insert in one partition
   only.
+
+A fifth rule, that ``issue`` reads both buckets of an insert in its entry
+cycle, is replaced in release 1.2 by the hold of the marked slot on a full
+stash. The release 1.2 models found three faults in the plan's mechanism.
+Each rule below fixes one of them, and each trace is to be a directed case in
+the testbench. The model's buckets are A (bank 0, row 0), B (bank 1), C
+(bank 2) and D (bank 0, row 1), and each key is given with its first and
+second bucket.
+
+- The held entry becomes the carried entry at the edge that ends the marked
+  slot's first cycle in ``issue``, whether or not the slot leaves ``issue``
+  there. Loaded at the edge that brings the marked slot into ``issue``, it
+  was seen by the lookup that left ``issue`` at that edge, one place before
+  the mark. Case: with no fingerprint F in the table, a lookup of F directly
+  followed by the marked slot of an insert of F must miss.
+- A lookup compares each of its buckets against the write buffer of that
+  bucket's bank in its bank cycle, with the buffer's value just after its
+  read edge. When the buffer holds the bucket's row, the buffered row takes
+  the place of the macro output. Compared like the stash, with the bank row
+  kept, the stale bank row won. Case: entry V (C, D) is stored in C. An
+  insert of W (C, B) with B full kicks V into D, and a lookup of W in every
+  cycle keeps bank 2 busy, so its buffer keeps row C while bank 2 still
+  holds V there. An insert then replaces V's record in D. A lookup of V must
+  return the new record, where the broken rule returned the old one from
+  bank 2.
+- A step that must put a row into the buffer of a bank that holds another
+  row writes that row back in the same cycle. The step then needs that bank
+  as well as the one it reads, is denied while a lookup reads either of
+  them, and wins both at ``STARVE_LIMIT``, so a step still takes at most
+  ``STARVE_LIMIT`` + 1 cycles. Waiting for a cycle with no lookup on the
+  bank, outside the count, the engine stood as long as lookups read that
+  bank. Case: an insert of X (A, B) leaves row A in bank 0's buffer, and
+  a lookup of X in every cycle keeps it there. An insert of E (C, D) with C
+  full places E in D, in the same bank, and reads no bank, so it was never
+  denied and never forced. With the lookups going on, its first
+  decision must be taken within ``STARVE_LIMIT`` + 1 cycles of the read of
+  its second bucket.
+
+The models also confirm the plan's own rules by their broken copies: the
+hold of the marked slot on a full stash (the lookup marked for a refused
+insert hit it, as in review finding R24), the core holding register
+commands until the broadcast (R26), reads acknowledged only after it, and
+marker slots, without which a partition that gets no further command never
+starts its insert and the next broadcast waits forever.
+
+The models take these decisions where the plan is silent, and the partition
+must follow them:
+
+- A buffer writes its row back in every cycle in which neither a lookup nor
+  the engine uses its bank.
+- A step that reads a row held in the buffer takes it from the buffer and
+  needs no bank for it.
+- A step that is denied keeps the row it read, or reads it again under the
+  same denial count.
+- The hold of the marked slot ends with the first decision. With a full
+  stash that decision always ends the insert.
+- An insert has at most 19 steps (two reads, the first decision, 15 further
+  kicks and the placement), each taking at most ``STARVE_LIMIT`` + 1 = 25
+  cycles, so an insert finishes within 475 cycles of its mark under any
+  traffic.
+
+Two more rules follow from the write buffer but are not modelled: ``up_idle``
+stays low while a buffer holds a row, and a table clear or BIST empties the
+buffers, so that no row is written back over a cleared bank.
 
 RTL freeze
 ----------
