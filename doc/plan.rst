@@ -504,6 +504,12 @@ model checks these properties:
   and an entry is held only while its engine is idle.
 - Every state can still deliver everything (no deadlock).
 
+Cover points fail the run unless a lookup is issued before its partition's
+mark while the other partition has passed its own, and one after it while
+the other has not, a partition has no lookup in the broadcast cycle, a
+policy write and a flow clear directly follow an insert, and a pass is
+refused for an invalid field.
+
 It has 2 command and 2 result credits a partition, 3 lookups and 2 register
 commands of any kind (insert, insert with an invalid field, policy write,
 flow clear and read). It leaves out key words (sent like policy words),
@@ -674,8 +680,9 @@ must follow them:
   the engine uses its bank.
 - A step that reads a row held in the buffer takes it from the buffer and
   needs no bank for it.
-- A step that is denied keeps the row it read, or reads it again under the
-  same denial count.
+- A step that is denied keeps the row it read in a register, or reads it
+  again under the same denial count, because a macro's output holds only in
+  the cycle after its access.
 - The hold of the marked slot ends with the first decision. With a full
   stash that decision always ends the insert.
 - An insert has at most 19 steps (two reads, the first decision, 15 further
