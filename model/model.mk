@@ -43,7 +43,8 @@ MODEL_FAULT_CASES := \
   'pipeline|1|lookup hit differs from the specification' \
   'pipeline|2|lookup hit differs from the specification' \
   'pipeline|3|lookup record differs from the specification' \
-  'pipeline|4|engine makes no progress'
+  'pipeline|4|engine makes no progress' \
+  'pipeline|5|invariant "idle table matches the specification" failed'
 
 model-faults:
 	@mkdir -p $(MODEL_BUILD)/faults

@@ -15,7 +15,8 @@ const
   -- 1 the held entry is carried from the edge that loads the marked slot,
   -- 2 no hold of the marked slot on a full stash,
   -- 3 lookups compare the write buffers like the stash and keep the bank row,
-  -- 4 a step waits for a write-back outside the starvation count.
+  -- 4 a step waits for a write-back outside the starvation count,
+  -- 5 up_idle ignores the write buffers, and a clear leaves them.
   FAULT : 0;
 
 type
@@ -773,6 +774,8 @@ ruleset k : key_t do
   end;
 end;
 
+-- A marked lookup of another key acts as that lookup followed by a marker
+-- slot, so only a lookup of the inserted key is marked
 ruleset insert_key : key_t; insert_rec : rec_t do
   rule "marker slot"
     issue_moves() & mark_allowed()
@@ -788,22 +791,46 @@ ruleset insert_key : key_t; insert_rec : rec_t do
     clock(next);
   end;
 
-  ruleset k : key_t do
-    rule "marked lookup"
-      issue_moves() & mark_allowed()
-    ==>
-    var next : issue_t;
-    begin
-      clear_issue(next);
-      next.valid := true;
-      next.kind := LOOKUP;
-      next.key := k;
-      next.marked := true;
-      next.insert_key := insert_key;
-      next.insert_rec := insert_rec;
-      clock(next);
+  rule "marked lookup"
+    issue_moves() & mark_allowed()
+  ==>
+  var next : issue_t;
+  begin
+    clear_issue(next);
+    next.valid := true;
+    next.kind := LOOKUP;
+    next.key := insert_key;
+    next.marked := true;
+    next.insert_key := insert_key;
+    next.insert_rec := insert_rec;
+    clock(next);
+  end;
+end;
+
+-- A table clear starts only while up_idle is high
+function partition_idle() : boolean;
+begin
+  return engine = IDLE & !issue.valid & !bank_stage.valid
+         & (FAULT = 5 | forall b : bank_t do !buffer[b].valid end);
+end;
+
+rule "table clear"
+  partition_idle()
+==>
+begin
+  for b : bank_t do
+    for r : row_t do
+      for s : slot_t do
+        clear_entry(table[b][r][s]);
+      end;
     end;
   end;
+  for s : stash_t do
+    clear_entry(stash[s]);
+  end;
+  spec_table := table;
+  spec_stash := stash;
+  cover "table cleared" true;
 end;
 
 function table_matches_spec() : boolean;
