@@ -18,15 +18,22 @@ module apus_probe
   input  logic [TYPE_BITS-1:0] dn_type,
   input  logic [FLOW_BITS-1:0] dn_flow,
   input  logic [SEQ_BITS-1:0]  dn_seq,
-  input  logic [REC_BITS-1:0]  dn_rec,
-  input  logic [FIDX_BITS-1:0] dn_fidx,
+  input  logic                 dn_mark,
   input  logic                 dn_res_credit,
   input  logic                 dn_bist_start,
   input  logic                 dn_clear_start,
 
+  // Broadcast insert
+  input  logic                   dn_ins_valid,
+  input  logic [FP_BITS-1:0]     dn_ins_fp,
+  input  logic [BUCKET_BITS-1:0] dn_ins_b1,
+  input  logic [REC_BITS-1:0]    dn_ins_rec,
+  input  logic [FIDX_BITS-1:0]   dn_ins_fidx,
+
   // Results and status to the top
   output logic                 up_cmd_credit,
   output logic                 up_valid,
+  output logic                 up_pass,
   output logic                 up_flow_clear,
   output logic [1:0]           up_status,
   output logic [REC_BITS-1:0]  up_rec,
@@ -37,7 +44,6 @@ module apus_probe
   output logic                 up_idle,
   output logic                 up_ins_done,
   output logic                 up_ins_refused,
-  output logic                 up_ins_invalid,
   output logic [3:0]           up_stash_used,
   output logic                 up_bist_busy,
   output logic [3:0]           up_bist_fail,
@@ -53,8 +59,8 @@ module apus_probe
     reset_n <= rst_n;
   end
 
-  // Tag carries kind[1:0], type, then {flow, seq} or {rec, fidx, 2'b00}
-  localparam int TAG_BITS = 2 + TYPE_BITS + FLOW_BITS + SEQ_BITS;
+  // Tag carries the mark, the field kind, type, flow and seq
+  localparam int TAG_BITS = 1 + 2 + TYPE_BITS + FLOW_BITS + SEQ_BITS;
   localparam int BANKS = 4;
 
   // Command queue and configuration
@@ -85,8 +91,7 @@ module apus_probe
     .in_type      (dn_type),
     .in_flow      (dn_flow),
     .in_seq       (dn_seq),
-    .in_rec       (dn_rec),
-    .in_fidx      (dn_fidx),
+    .in_mark      (dn_mark),
     .advance      (advance),
     .front_exit   (front_exit),
     .field_valid  (field_valid),
@@ -176,6 +181,9 @@ module apus_probe
   // Issue
   logic                   engine_idle;
   logic                   engine_starved;
+  logic                   held_valid;
+  logic                   first_pending;
+  logic                   stash_full;
   logic                   maintenance;
   logic [2:0]             results_queued;
   logic [1:0]             results_in_flight;
@@ -184,13 +192,13 @@ module apus_probe
   logic [BUCKET_BITS-1:0] issue_b2;
   logic [FP_BITS-1:0]     issue_fp;
   logic                   result_go;
+  logic                   result_pass;
   logic                   result_flow_clear;
   logic                   result_field_ok;
   logic [TYPE_BITS-1:0]   result_type;
   logic [FLOW_BITS-1:0]   result_flow;
   logic [SEQ_BITS-1:0]    result_seq;
   logic                   insert_start;
-  entry_t                 insert_entry;
   logic                   issue_empty;
 
   issue #(
@@ -205,7 +213,9 @@ module apus_probe
     .in_b1             (hash_b1),
     .in_b2             (hash_b2),
     .in_tag            (hash_tag),
-    .engine_idle       (engine_idle),
+    .held_valid        (held_valid),
+    .first_pending     (first_pending),
+    .stash_full        (stash_full),
     .engine_starved    (engine_starved),
     .maintenance       (maintenance),
     .results_queued    (results_queued),
@@ -216,14 +226,13 @@ module apus_probe
     .b2                (issue_b2),
     .fp                (issue_fp),
     .result_go         (result_go),
+    .result_pass       (result_pass),
     .result_flow_clear (result_flow_clear),
     .result_field_ok   (result_field_ok),
     .result_type       (result_type),
     .result_flow       (result_flow),
     .result_seq        (result_seq),
     .insert_start      (insert_start),
-    .insert_entry      (insert_entry),
-    .insert_invalid    (up_ins_invalid),
     .empty             (issue_empty)
   );
 
@@ -255,18 +264,28 @@ module apus_probe
     );
   end
 
-  // Displacement engine and stash
-  entry_t                           carried;
-  entry_t [STASH_ENTRIES-1:0]       stash;
+  // Displacement engine, write buffer and stash
+  entry_t                     carried;
+  entry_t [STASH_ENTRIES-1:0] stash;
+  logic                       buffer_dirty;
+  logic [BANKS-1:0]           buffer_present;
+  logic [BANKS-1:0][7:0]      buffer_row;
+  logic [BANKS-1:0][127:0]    buffer_data;
 
   displace u_displace (
-    .clk          (clk),
-    .rst_n        (reset_n),
-    .scan_en      (scan_en),
-    .clear        (maintenance),
-    .start        (insert_start),
-    .start_entry  (insert_entry),
-    .read         (read),
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .scan_en        (scan_en),
+    .clear          (maintenance),
+    .ins_valid      (dn_ins_valid),
+    .ins_fp         (dn_ins_fp),
+    .ins_b1         (dn_ins_b1),
+    .ins_rec        (dn_ins_rec),
+    .ins_fidx       (dn_ins_fidx),
+    .start          (insert_start),
+    .held_valid     (held_valid),
+    .first_pending  (first_pending),
+    .read           (read),
     .read_b1      (issue_b1),
     .read_b2      (issue_b2),
     .rdata        (rdata),
@@ -274,38 +293,49 @@ module apus_probe
     .ram_we       (ram_we),
     .ram_addr     (ram_addr),
     .ram_wdata    (ram_wdata),
-    .idle         (engine_idle),
-    .starved      (engine_starved),
-    .carried      (carried),
-    .stash        (stash),
-    .done         (up_ins_done),
+    .idle           (engine_idle),
+    .starved        (engine_starved),
+    .buffer_dirty   (buffer_dirty),
+    .buffer_present (buffer_present),
+    .buffer_row     (buffer_row),
+    .buffer_data    (buffer_data),
+    .carried        (carried),
+    .stash          (stash),
+    .stash_full     (stash_full),
+    .done           (up_ins_done),
     .refused      (up_ins_refused),
     .stash_used   (up_stash_used)
   );
 
   // Lookup compare
   logic    compare_valid;
+  logic    compare_pass;
   result_t compare_result;
 
   compare u_compare (
-    .clk        (clk),
-    .rst_n      (reset_n),
-    .scan_en    (scan_en),
-    .go         (result_go),
-    .flow_clear (result_flow_clear),
-    .field_ok   (result_field_ok),
-    .fp         (issue_fp),
-    .b1_bank    (issue_b1[9:8]),
-    .b2_bank    (issue_b2[9:8]),
-    .ftype      (result_type),
-    .flow       (result_flow),
-    .seq        (result_seq),
-    .carried    (carried),
-    .stash      (stash),
-    .rdata      (rdata),
-    .out_valid  (compare_valid),
-    .out_result (compare_result),
-    .in_flight  (results_in_flight)
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .scan_en        (scan_en),
+    .go             (result_go),
+    .pass           (result_pass),
+    .flow_clear     (result_flow_clear),
+    .field_ok       (result_field_ok),
+    .fp             (issue_fp),
+    .b1             (issue_b1),
+    .b2             (issue_b2),
+    .ftype          (result_type),
+    .flow           (result_flow),
+    .seq            (result_seq),
+    .carried        (carried),
+    .stash          (stash),
+    .buffer_present (buffer_present),
+    .buffer_row     (buffer_row),
+    .buffer_data    (buffer_data),
+    .rdata          (rdata),
+    .out_valid      (compare_valid),
+    .out_pass       (compare_pass),
+    .out_result     (compare_result),
+    .in_flight      (results_in_flight)
   );
 
   // Results
@@ -316,9 +346,11 @@ module apus_probe
     .rst_n         (reset_n),
     .scan_en       (scan_en),
     .in_valid      (compare_valid),
+    .in_pass       (compare_pass),
     .in_result     (compare_result),
     .res_credit    (dn_res_credit),
     .up_valid      (up_valid),
+    .up_pass       (up_pass),
     .up_flow_clear (up_flow_clear),
     .up_status     (up_status),
     .up_rec        (up_rec),
@@ -348,14 +380,15 @@ module apus_probe
     .fail        (up_bist_fail)
   );
 
-  // Idle when nothing is held anywhere
+  // Idle when nothing is held anywhere, the write buffer included
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       up_idle <= 1'b0;
     end else begin
-      up_idle <= !dn_valid && !dn_bist_start && !dn_clear_start
+      up_idle <= !dn_valid && !dn_bist_start && !dn_clear_start && !dn_ins_valid
         && queue_empty && front_empty && issue_empty && (results_in_flight == 2'd0)
-        && results_empty && engine_idle && !maintenance && !up_bist_busy && !up_clear_busy;
+        && results_empty && engine_idle && !held_valid && !buffer_dirty
+        && !maintenance && !up_bist_busy && !up_clear_busy;
     end
   end
 

@@ -15,8 +15,7 @@ module cmd_queue
   input  logic [TYPE_BITS-1:0] in_type,
   input  logic [FLOW_BITS-1:0] in_flow,
   input  logic [SEQ_BITS-1:0]  in_seq,
-  input  logic [REC_BITS-1:0]  in_rec,
-  input  logic [FIDX_BITS-1:0] in_fidx,
+  input  logic                 in_mark,
 
   input  logic                 advance,
   input  logic                 front_exit,
@@ -39,17 +38,26 @@ module cmd_queue
   // Keep one entry in a head register, so that normalize is fed from flops rather than a read mux
   localparam int BEHIND = CMD_QUEUE_DEPTH - 1;
   localparam int PTR_BITS = $clog2(BEHIND);
-  localparam int PAYLOAD_BITS = FLOW_BITS + SEQ_BITS;
 
-  command_t            entry [BEHIND];
+  // A slot as queued, with the mark and without an insert's record fields
+  typedef struct packed {
+    logic                 mark;
+    logic [2:0]           kind;
+    logic [127:0]         data;
+    logic [TYPE_BITS-1:0] ftype;
+    logic [FLOW_BITS-1:0] flow;
+    logic [SEQ_BITS-1:0]  seq;
+  } slot_t;
+
+  slot_t               entry [BEHIND];
   logic [BEHIND-1:0]   entry_clk;
   logic [PTR_BITS-1:0] write_ptr;
   logic [PTR_BITS-1:0] read_ptr;
   logic [PTR_BITS:0]   count;
   logic [3:0]          front_count;
 
-  command_t                incoming;
-  command_t                head;
+  slot_t                   incoming;
+  slot_t                   head;
   logic                    head_valid;
   logic                    head_clk;
   logic                    head_free;
@@ -59,10 +67,9 @@ module cmd_queue
   logic                    head_is_field;
   logic                    config_pop;
   logic                    pop;
-  logic [PAYLOAD_BITS-1:0] payload;
+  logic [1:0]              field_kind;
 
-  assign incoming = '{kind: in_kind, data: in_data, ftype: in_type, flow: in_flow, seq: in_seq,
-                      rec: in_rec, fidx: in_fidx};
+  assign incoming = '{mark: in_mark, kind: in_kind, data: in_data, ftype: in_type, flow: in_flow, seq: in_seq};
 
   // Route a new command to the head or behind it
   assign head_free = !head_valid || pop;
@@ -79,7 +86,7 @@ module cmd_queue
       .gated_clk   (entry_clk[i])
     );
 
-    command_t stored;
+    slot_t stored;
 
     always_ff @(posedge entry_clk[i]) begin
       stored <= incoming;
@@ -125,7 +132,8 @@ module cmd_queue
   end
 
   // Hold a key or policy word at the head until normalize and hash are empty. Unknown kinds leave the same way.
-  assign head_is_field = (head.kind == CMD_LOOKUP) || (head.kind == CMD_INSERT) || (head.kind == CMD_FLOW_CLEAR);
+  assign head_is_field = (head.kind == CMD_LOOKUP) || (head.kind == CMD_PASS) || (head.kind == CMD_FLOW_CLEAR)
+    || (head.kind == CMD_MARK);
   assign field_valid = head_valid && head_is_field;
   assign config_pop = head_valid && !head_is_field && front_empty;
   assign pop = (field_valid && advance) || config_pop;
@@ -136,10 +144,11 @@ module cmd_queue
   assign config_value = head.data[31:0];
 
   // Pack the tag carried through normalize and hash
-  assign payload = (head.kind == CMD_INSERT) ? {head.rec, head.fidx, 2'b00} : {head.flow, head.seq};
+  // A marker slot travels as kind 3, which no other field command uses.
+  assign field_kind = (head.kind == CMD_MARK) ? 2'd3 : head.kind[1:0];
   assign field_data = head.data;
   assign field_type = head.ftype;
-  assign field_tag = {head.kind[1:0], head.ftype, payload};
+  assign field_tag = {head.mark, field_kind, head.ftype, head.flow, head.seq};
 
   // Count fields inside normalize and hash
   always_ff @(posedge clk) begin

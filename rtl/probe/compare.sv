@@ -8,35 +8,41 @@ module compare
   input  logic                          scan_en,
 
   input  logic                          go,
+  input  logic                          pass,
   input  logic                          flow_clear,
   input  logic                          field_ok,
   input  logic [FP_BITS-1:0]            fp,
-  input  logic [1:0]                    b1_bank,
-  input  logic [1:0]                    b2_bank,
+  input  logic [BUCKET_BITS-1:0]        b1,
+  input  logic [BUCKET_BITS-1:0]        b2,
   input  logic [TYPE_BITS-1:0]          ftype,
   input  logic [FLOW_BITS-1:0]          flow,
   input  logic [SEQ_BITS-1:0]           seq,
 
   input  entry_t                        carried,
   input  entry_t [STASH_ENTRIES-1:0]    stash,
+  input  logic [3:0]                    buffer_present,
+  input  logic [3:0][7:0]               buffer_row,
+  input  logic [3:0][127:0]             buffer_data,
   input  logic [3:0][127:0]             rdata,
 
   output logic                          out_valid,
+  output logic                          out_pass,
   output result_t                       out_result,
   output logic [1:0]                    in_flight
 );
 
   // Bank stage, loaded at the read edge
-  logic                 bank_valid;
-  logic                 bank_flow_clear;
-  logic                 bank_field_ok;
-  logic [FP_BITS-1:0]   bank_fp;
-  logic [1:0]           bank_b1;
-  logic [1:0]           bank_b2;
-  logic [TYPE_BITS-1:0] bank_type;
-  logic [FLOW_BITS-1:0] bank_flow;
-  logic [SEQ_BITS-1:0]  bank_seq;
-  logic                 bank_clk;
+  logic                   bank_valid;
+  logic                   bank_pass;
+  logic                   bank_flow_clear;
+  logic                   bank_field_ok;
+  logic [FP_BITS-1:0]     bank_fp;
+  logic [BUCKET_BITS-1:0] bank_b1;
+  logic [BUCKET_BITS-1:0] bank_b2;
+  logic [TYPE_BITS-1:0]   bank_type;
+  logic [FLOW_BITS-1:0]   bank_flow;
+  logic [SEQ_BITS-1:0]    bank_seq;
+  logic                   bank_clk;
 
   clock_gate u_bank_gate (
     .clk         (clk),
@@ -46,11 +52,12 @@ module compare
   );
 
   always_ff @(posedge bank_clk) begin
+    bank_pass <= pass;
     bank_flow_clear <= flow_clear;
     bank_field_ok <= field_ok;
     bank_fp <= fp;
-    bank_b1 <= b1_bank;
-    bank_b2 <= b2_bank;
+    bank_b1 <= b1;
+    bank_b2 <= b2;
     bank_type <= ftype;
     bank_flow <= flow;
     bank_seq <= seq;
@@ -64,6 +71,19 @@ module compare
     end
   end
 
+  // Take a bucket's row from the write buffer where the buffer holds it, since the bank row is then stale
+  logic [3:0]        take_buffer;
+  logic [3:0][127:0] row;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      take_buffer[b] = buffer_present[b]
+        && (((bank_b1[9:8] == 2'(b)) && (buffer_row[b] == bank_b1[7:0]))
+        || ((bank_b2[9:8] == 2'(b)) && (buffer_row[b] == bank_b2[7:0])));
+      row[b] = take_buffer[b] ? buffer_data[b] : rdata[b];
+    end
+  end
+
   // Match every slot of every bank, then pick the two buckets
   logic [3:0][1:0] slot_match;
   logic [1:0]      b1_match;
@@ -72,18 +92,18 @@ module compare
   entry_t [1:0]    b2_entry;
   logic            lookup;
 
-  assign lookup = !bank_flow_clear && bank_field_ok;
+  assign lookup = !bank_flow_clear && !bank_pass && bank_field_ok;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       for (int s = 0; s < 2; s++) begin
-        slot_match[b][s] = rdata[b][64*s+63] && (rdata[b][64*s +: FP_BITS] == bank_fp);
+        slot_match[b][s] = row[b][64*s+63] && (row[b][64*s +: FP_BITS] == bank_fp);
       end
     end
-    b1_match = slot_match[bank_b1];
-    b2_match = slot_match[bank_b2];
-    b1_entry = rdata[bank_b1];
-    b2_entry = rdata[bank_b2];
+    b1_match = slot_match[bank_b1[9:8]];
+    b2_match = slot_match[bank_b2[9:8]];
+    b1_entry = row[bank_b1[9:8]];
+    b2_entry = row[bank_b2[9:8]];
   end
 
   // Compare the carried entry and the stash as they are after the read edge
@@ -152,6 +172,16 @@ module compare
     result.flow = bank_flow;
     result.seq = bank_seq;
     result.ftype = bank_type;
+
+    // Return a pass's fingerprint and first bucket in the record fields
+    if (bank_pass) begin
+      result.status = bank_field_ok ? STATUS_MISS : STATUS_INVALID;
+      result.ftype = bank_fp[39:36];
+      result.seq = bank_fp[35:20];
+      result.rec = bank_fp[19:0];
+      result.fidx = {2'b00, bank_b1[9]};
+      result.flow = bank_b1[8:0];
+    end
   end
 
   clock_gate u_compare_gate (
@@ -163,6 +193,7 @@ module compare
 
   always_ff @(posedge compare_clk) begin
     out_result <= result;
+    out_pass <= bank_pass;
   end
 
   always_ff @(posedge clk) begin

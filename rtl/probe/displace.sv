@@ -1,4 +1,4 @@
-// Displacement engine, stash and bank access
+// Displacement engine, write buffer, stash and bank access
 
 module displace
   import apus_pkg::*;
@@ -8,8 +8,15 @@ module displace
   input  logic                       scan_en,
   input  logic                       clear,
 
+  input  logic                       ins_valid,
+  input  logic [FP_BITS-1:0]         ins_fp,
+  input  logic [BUCKET_BITS-1:0]     ins_b1,
+  input  logic [REC_BITS-1:0]        ins_rec,
+  input  logic [FIDX_BITS-1:0]       ins_fidx,
   input  logic                       start,
-  input  entry_t                     start_entry,
+  output logic                       held_valid,
+  output logic                       first_pending,
+
   input  logic                       read,
   input  logic [BUCKET_BITS-1:0]     read_b1,
   input  logic [BUCKET_BITS-1:0]     read_b2,
@@ -22,71 +29,120 @@ module displace
 
   output logic                       idle,
   output logic                       starved,
+  output logic                       buffer_dirty,
+  output logic [3:0]                 buffer_present,
+  output logic [3:0][7:0]            buffer_row,
+  output logic [3:0][127:0]          buffer_data,
   output entry_t                     carried,
   output entry_t [STASH_ENTRIES-1:0] stash,
+  output logic                       stash_full,
   output logic                       done,
   output logic                       refused,
   output logic [3:0]                 stash_used
 );
 
   localparam int BANKS = 4;
-  localparam int STARVE_LIMIT = 3;
   localparam int STASH_BITS = $clog2(STASH_ENTRIES);
+  localparam int DENIAL_BITS = $clog2(STARVE_LIMIT + 1);
 
-  typedef enum logic [2:0] {
-    IDLE      = 3'd0,
-    FIRST     = 3'd1,
-    READ_BOTH = 3'd2,
-    KICK      = 3'd3,
-    READ_ONE  = 3'd4
+  typedef enum logic [1:0] {
+    IDLE  = 2'd0,
+    FETCH = 2'd1,
+    LIVE  = 2'd2
   } state_t;
 
-  state_t                 state;
-  entry_t                 held;
-  logic [BUCKET_BITS-1:0] x;
-  logic [BUCKET_BITS-1:0] other;
-  logic [4:0]             kicks;
-  logic [1:0]             denials;
-  logic                   pending;
-  logic                   pending_other;
-  logic                   pending_slot;
-  logic                   wipe;
+  // Meaning of the row that a fetch brings
+  typedef enum logic [1:0] {
+    FIRST_B2 = 2'd0,
+    FIRST_B1 = 2'd1,
+    PLACE    = 2'd2,
+    KICK     = 2'd3
+  } phase_t;
+
+  logic wipe;
 
   assign wipe = !rst_n || clear;
 
-  // Rows on the macro outputs, as entries
+  // Held entry from the broadcast
+  logic                   held_clk;
+  logic [FP_BITS-1:0]     held_fp;
+  logic [BUCKET_BITS-1:0] held_b1;
+  logic [REC_BITS-1:0]    held_rec;
+  logic [FIDX_BITS-1:0]   held_fidx;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (ins_valid),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_fp <= ins_fp;
+    held_b1 <= ins_b1;
+    held_rec <= ins_rec;
+    held_fidx <= ins_fidx;
+  end
+
+  always_ff @(posedge clk) begin
+    if (wipe) begin
+      held_valid <= 1'b0;
+    end else if (ins_valid) begin
+      held_valid <= 1'b1;
+    end else if (start) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  // Engine registers
+  state_t                 state;
+  phase_t                 phase;
+  entry_t                 carry;
+  logic [BUCKET_BITS-1:0] x;
+  logic [BUCKET_BITS-1:0] other;
+  logic [4:0]             kicks;
+  logic [1:0]             b2_match;
+  logic [1:0]             b2_used;
+  logic                   place_slot;
+  logic [BANKS-1:0]       use_buffer;
+  logic [DENIAL_BITS-1:0] denials;
+  logic [BANKS-1:0]       dirty;
+
+  // Rows as the engine sees them, the buffered row chosen by a select registered at the fetch
   entry_t [BANKS-1:0][1:0] row;
   logic [1:0]              x_bank;
-  logic [1:0]              other_bank;
   entry_t                  stored;
 
-  assign row = rdata;
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      row[b] = use_buffer[b] ? buffer_data[b] : rdata[b];
+    end
+  end
+
   assign x_bank = x[9:8];
-  assign other_bank = other[9:8];
-  assign stored = '{valid: 1'b1, fidx: held.fidx, rec: held.rec, fp: held.fp};
+  assign stored = '{valid: 1'b1, fidx: carry.fidx, rec: carry.rec, fp: carry.fp};
 
   // Compare with the carried fingerprint
   logic [BANKS-1:0][1:0]    slot_match;
   logic [1:0]               x_match;
-  logic [1:0]               other_match;
   logic [STASH_ENTRIES-1:0] stash_match;
   logic [1:0]               x_used;
-  logic [1:0]               other_used;
+  logic                     x_full;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int s = 0; s < 2; s++) begin
-        slot_match[b][s] = row[b][s].valid && (row[b][s].fp == held.fp);
+        slot_match[b][s] = row[b][s].valid && (row[b][s].fp == carry.fp);
       end
     end
     for (int k = 0; k < STASH_ENTRIES; k++) begin
-      stash_match[k] = stash[k].valid && (stash[k].fp == held.fp);
+      stash_match[k] = stash[k].valid && (stash[k].fp == carry.fp);
     end
     x_match = slot_match[x_bank];
-    other_match = slot_match[other_bank];
     x_used = {row[x_bank][1].valid, row[x_bank][0].valid};
-    other_used = {row[other_bank][1].valid, row[other_bank][0].valid};
   end
+
+  assign x_full = &x_used;
 
   // Find the victim's other bucket with the victim mux last, to keep the kick loop short
   logic [BANKS-1:0][1:0][BUCKET_BITS-1:0] partner;
@@ -99,12 +155,11 @@ module displace
         partner[b][s] = x ^ alt_of(row[b][s].fp);
       end
     end
-    next = partner[x_bank][held.fp[0]];
-    victim = row[x_bank][held.fp[0]];
+    next = partner[x_bank][carry.fp[0]];
+    victim = row[x_bank][carry.fp[0]];
   end
 
   // Stash state
-  logic                  stash_full;
   logic [STASH_BITS-1:0] free_index;
   logic [STASH_BITS-1:0] match_index;
   logic                  stash_hit;
@@ -126,84 +181,114 @@ module displace
     end
   end
 
-  // Decide the step from the rows read in the cycle before
-  logic       x_full;
-  logic       other_full;
-  logic       write_x;
-  logic       write_other;
-  logic       kick;
-  logic       to_stash;
-  logic       replace_stash;
-  logic       refuse;
-  logic       need_x;
-  logic       need_other;
-  logic [1:0] x_slot;
-  logic [1:0] other_slot;
-  logic       found;
-  logic       defer;
+  // Decide on the live row
+  logic live;
+  logic write;
+  logic write_slot;
+  logic kick;
+  logic kick_possible;
+  logic to_stash;
+  logic replace_stash;
+  logic refuse;
+  logic finish;
+  logic place_b2;
+  logic place_b2_slot;
 
-  assign x_full = &x_used;
-  assign other_full = &other_used;
-  assign found = (|x_match) || (|other_match);
+  assign live = (state == LIVE);
 
-  // A match in a bucket is only noted here, and the row is written after a re-read, so that the
-  // compare never reaches the write data
   always_comb begin
-    write_x = 1'b0;
-    write_other = 1'b0;
+    write = 1'b0;
+    write_slot = 1'b0;
     kick = 1'b0;
     to_stash = 1'b0;
     replace_stash = 1'b0;
     refuse = 1'b0;
-    defer = 1'b0;
-    case (state)
-      FIRST: begin
-        if (pending) begin
-          write_x = !pending_other;
-          write_other = pending_other;
-        end else if (found) begin
-          defer = 1'b1;
-        end else if (stash_hit) begin
-          replace_stash = 1'b1;
-        end else if (!x_full) begin
-          write_x = 1'b1;
-        end else if (!other_full) begin
-          write_other = 1'b1;
-        end else if (stash_full) begin
-          refuse = 1'b1;
-        end else begin
-          kick = 1'b1;
-          write_x = 1'b1;
+    finish = 1'b0;
+    place_b2 = 1'b0;
+    place_b2_slot = 1'b0;
+    if (live) begin
+      case (phase)
+        FIRST_B1: begin
+          if (|x_match) begin
+            write = 1'b1;
+            write_slot = !x_match[0];
+            finish = 1'b1;
+          end else if (|b2_match) begin
+            place_b2 = 1'b1;
+            place_b2_slot = !b2_match[0];
+          end else if (stash_hit) begin
+            replace_stash = 1'b1;
+            finish = 1'b1;
+          end else if (!x_full) begin
+            write = 1'b1;
+            write_slot = x_used[0];
+            finish = 1'b1;
+          end else if (!(&b2_used)) begin
+            place_b2 = 1'b1;
+            place_b2_slot = b2_used[0];
+          end else if (stash_full) begin
+            refuse = 1'b1;
+          end else begin
+            kick = 1'b1;
+            write = 1'b1;
+            write_slot = carry.fp[0];
+          end
         end
-      end
-      KICK: begin
-        if (!x_full) begin
-          write_x = 1'b1;
-        end else if (kicks == 5'(MAX_KICKS)) begin
-          to_stash = 1'b1;
-        end else begin
-          kick = 1'b1;
-          write_x = 1'b1;
+        PLACE: begin
+          write = 1'b1;
+          write_slot = place_slot;
+          finish = 1'b1;
         end
-      end
-      default: begin
-      end
-    endcase
-  end
-
-  // Pick the slot: the noted match, else the lowest free slot, else the victim
-  always_comb begin
-    if (pending) begin
-      x_slot = {pending_slot, !pending_slot};
-      other_slot = {pending_slot, !pending_slot};
-    end else begin
-      x_slot = x_full ? {held.fp[0], !held.fp[0]} : {x_used[0], !x_used[0]};
-      other_slot = {other_used[0], !other_used[0]};
+        KICK: begin
+          if (!x_full) begin
+            write = 1'b1;
+            write_slot = x_used[0];
+            finish = 1'b1;
+          end else if (kicks == 5'(MAX_KICKS)) begin
+            to_stash = 1'b1;
+            finish = 1'b1;
+          end else begin
+            kick = 1'b1;
+            write = 1'b1;
+            write_slot = carry.fp[0];
+          end
+        end
+        default: begin
+        end
+      endcase
     end
   end
 
-  assign need_x = write_x || (state == READ_BOTH) || (state == READ_ONE);
-  assign need_other = write_other || (state == READ_BOTH);
+  // Drive a read for a kick as soon as the kick is possible, so that the address does not wait for the compare
+  always_comb begin
+    kick_possible = 1'b0;
+    if (live && phase == KICK) begin
+      kick_possible = x_full && (kicks != 5'(MAX_KICKS));
+    end else if (live && phase == FIRST_B1) begin
+      kick_possible = x_full && (&b2_used) && !(|b2_match) && !stash_hit && !stash_full;
+    end
+  end
+
+  // Row the engine fetches this cycle
+  logic                   want_drive;
+  logic                   want;
+  logic [BUCKET_BITS-1:0] want_row;
+  logic [1:0]             want_bank;
+
+  assign want_drive = (state == FETCH) || (live && phase == FIRST_B2) || kick_possible;
+  assign want = (state == FETCH) || (live && phase == FIRST_B2) || kick;
+
+  always_comb begin
+    if (state == FETCH) begin
+      want_row = x;
+    end else if (phase == FIRST_B2) begin
+      want_row = other;
+    end else begin
+      want_row = next;
+    end
+  end
+
+  assign want_bank = want_row[9:8];
 
   // Banks the command at issue reads this cycle
   logic [BANKS-1:0]      issue_use;
@@ -216,113 +301,172 @@ module displace
     end
   end
 
-  // Deny the whole step when issue reads any bank it needs
-  logic deny;
+  // Grant the fetch from the buffer when it holds the row, else from a bank that neither issue nor a drain takes.
+  // A bank whose buffer holds another unwritten row drains first, so the decision on the fetched row can
+  // always put that row into the buffer.
+  logic             buffer_hit;
+  logic             grant;
+  logic             denied;
+  logic [BANKS-1:0] fetch_use;
 
-  assign deny = (need_x && issue_use[x_bank]) || (need_other && issue_use[other_bank])
-    || (kick && issue_use[next[9:8]]);
+  assign buffer_hit = buffer_present[want_bank] && (buffer_row[want_bank] == want_row[7:0]);
+  assign grant = buffer_hit || (!issue_use[want_bank] && !dirty[want_bank]);
+  assign denied = want && !grant && issue_use[want_bank];
 
-  // Read the next bucket whenever a kick is possible, so that the address does not wait for the compare
-  logic next_read;
-
-  assign next_read = ((state == FIRST) && !pending && x_full && other_full && !stash_full && !stash_hit)
-    || ((state == KICK) && x_full && (kicks != 5'(MAX_KICKS)));
-
-  // Drive the bank pins, issue first. The engine enables every bank while it runs, to keep the
-  // late step decision off the enables; a spare read is harmless because only rows read on purpose are used.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      logic       is_x;
-      logic       is_other;
-      logic       is_next;
-      logic [1:0] slot;
-      logic [7:0] own_row;
-      is_x = (x_bank == 2'(b));
-      is_other = (other_bank == 2'(b));
-      is_next = next_read && (next[9:8] == 2'(b)) && !issue_use[b];
-      own_row = is_x ? x[7:0] : other[7:0];
-      slot = is_x ? x_slot : other_slot;
-      ram_ce[b] = issue_use[b] || (state != IDLE);
-      ram_we[b] = ((is_x && write_x) || (is_other && write_other)) && !deny;
+      fetch_use[b] = want_drive && (want_bank == 2'(b)) && !issue_use[b] && !dirty[b];
+    end
+  end
+
+  // Drive the bank pins: issue first, then a drain, then the engine's fetch
+  logic [BANKS-1:0] drain;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      drain[b] = dirty[b] && !issue_use[b];
+      ram_ce[b] = issue_use[b] || dirty[b] || fetch_use[b];
+      ram_we[b] = drain[b];
       if (issue_use[b]) begin
         ram_addr[b] = issue_row[b];
-      end else if (is_next) begin
-        ram_addr[b] = next[7:0];
+      end else if (dirty[b]) begin
+        ram_addr[b] = buffer_row[b];
       end else begin
-        ram_addr[b] = own_row;
+        ram_addr[b] = want_row[7:0];
       end
-      ram_wdata[b][63:0] = slot[0] ? stored : rdata[b][63:0];
-      ram_wdata[b][127:64] = slot[1] ? stored : rdata[b][127:64];
+      ram_wdata[b] = buffer_data[b];
+    end
+  end
+
+  // Write buffer, one row a bank
+  // Every live row is loaded into its bank's buffer, changed or not, so the gate enable comes from
+  // registers alone. The fetch rule above leaves no other unwritten row there to lose.
+  logic [BANKS-1:0] buffer_clk;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_buffer
+    logic         load;
+    logic [127:0] merged;
+    logic [7:0]   stored_row;
+    logic [127:0] stored_data;
+
+    assign load = live && (x_bank == 2'(b));
+    assign merged[63:0] = (write && !write_slot) ? stored : row[b][0];
+    assign merged[127:64] = (write && write_slot) ? stored : row[b][1];
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk[b])
+    );
+
+    always_ff @(posedge buffer_clk[b]) begin
+      stored_row <= x[7:0];
+      stored_data <= merged;
+    end
+
+    assign buffer_row[b] = stored_row;
+    assign buffer_data[b] = stored_data;
+
+    always_ff @(posedge clk) begin
+      if (wipe) begin
+        buffer_present[b] <= 1'b0;
+        dirty[b] <= 1'b0;
+      end else begin
+        if (load) begin
+          buffer_present[b] <= 1'b1;
+        end
+        dirty[b] <= (load && write) || (dirty[b] && !drain[b]);
+      end
+    end
+  end
+
+  assign buffer_dirty = |dirty;
+
+  // Count denied fetches in a row, then let the engine win its bank
+  always_ff @(posedge clk) begin
+    if (wipe) begin
+      denials <= '0;
+      starved <= 1'b0;
+    end else begin
+      if (denied) begin
+        denials <= denials + 1'b1;
+      end else begin
+        denials <= '0;
+      end
+      starved <= (denied && (denials == DENIAL_BITS'(STARVE_LIMIT - 1))) || (starved && !(want && grant));
     end
   end
 
   // Step the engine. The carried entry loads through the flop enable, not a clock gate, because the
   // kick decision arrives too late for the gate's enable.
-  logic step_done;
-  logic count_denial;
-
-  assign step_done = (refuse || replace_stash || to_stash || ((write_x || write_other) && !kick)) && !deny;
-  assign count_denial = deny && (state != IDLE);
-
   always_ff @(posedge clk) begin
     if (wipe) begin
       state <= IDLE;
-      held.valid <= 1'b0;
-      denials <= '0;
-      starved <= 1'b0;
+      carry.valid <= 1'b0;
+      first_pending <= 1'b0;
+      use_buffer <= '0;
       done <= 1'b0;
       refused <= 1'b0;
     end else begin
-      done <= step_done && !refuse;
-      refused <= step_done && refuse;
+      done <= finish;
+      refused <= refuse;
 
-      // Count denials until a decide step is granted, then let the engine win
-      if (count_denial) begin
-        denials <= denials + 2'd1;
-        starved <= (denials == 2'(STARVE_LIMIT - 1));
-      end else if (state == FIRST || state == KICK) begin
-        denials <= '0;
-        starved <= 1'b0;
+      // Select the buffered row for the next cycle when the fetch is granted
+      for (int b = 0; b < BANKS; b++) begin
+        use_buffer[b] <= want && grant && buffer_hit && (want_bank == 2'(b));
       end
 
       case (state)
         IDLE: begin
           if (start) begin
-            state <= FIRST;
-            pending <= 1'b0;
-            held <= start_entry;
-            x <= read_b1;
-            other <= read_b2;
+            state <= FETCH;
+            phase <= FIRST_B2;
+            first_pending <= 1'b1;
+            carry <= '{valid: 1'b1, fidx: held_fidx, rec: held_rec, fp: held_fp};
+            x <= held_b1 ^ alt_of(held_fp);
+            other <= held_b1;
             kicks <= '0;
           end
         end
-        READ_BOTH: begin
-          if (!deny) begin
-            state <= FIRST;
+        FETCH: begin
+          if (grant) begin
+            state <= LIVE;
           end
         end
-        READ_ONE: begin
-          if (!deny) begin
-            state <= KICK;
-          end
-        end
-        FIRST, KICK: begin
-          if (deny) begin
-            state <= (state == FIRST) ? READ_BOTH : READ_ONE;
-          end else if (defer) begin
-            state <= READ_BOTH;
-            pending <= 1'b1;
-            pending_other <= !(|x_match);
-            pending_slot <= (|x_match) ? !x_match[0] : !other_match[0];
-          end else if (kick) begin
-            state <= KICK;
-            held <= victim;
-            x <= next;
-            kicks <= kicks + 5'd1;
-          end else begin
-            state <= IDLE;
-            held.valid <= 1'b0;
-          end
+        LIVE: begin
+          case (phase)
+            FIRST_B2: begin
+              b2_match <= x_match;
+              b2_used <= x_used;
+              x <= other;
+              other <= x;
+              phase <= FIRST_B1;
+              state <= grant ? LIVE : FETCH;
+            end
+            FIRST_B1, KICK: begin
+              first_pending <= 1'b0;
+              if (place_b2) begin
+                state <= FETCH;
+                phase <= PLACE;
+                place_slot <= place_b2_slot;
+                x <= other;
+              end else if (kick) begin
+                state <= grant ? LIVE : FETCH;
+                phase <= KICK;
+                carry <= victim;
+                x <= next;
+                kicks <= kicks + 5'd1;
+              end else begin
+                state <= IDLE;
+                carry.valid <= 1'b0;
+              end
+            end
+            default: begin
+              state <= IDLE;
+              carry.valid <= 1'b0;
+            end
+          endcase
         end
         default: begin
           state <= IDLE;
@@ -339,8 +483,8 @@ module displace
     logic        used;
     logic [62:0] slot;
 
-    assign load = !deny && ((to_stash && (free_index == k[STASH_BITS-1:0]))
-      || (replace_stash && (match_index == k[STASH_BITS-1:0])));
+    assign load = (to_stash && (free_index == k[STASH_BITS-1:0]))
+      || (replace_stash && (match_index == k[STASH_BITS-1:0]));
 
     clock_gate u_gate (
       .clk         (clk),
@@ -383,6 +527,6 @@ module displace
   end
 
   assign idle = (state == IDLE);
-  assign carried = held;
+  assign carried = carry;
 
 endmodule

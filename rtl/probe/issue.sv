@@ -3,7 +3,7 @@
 module issue
   import apus_pkg::*;
 #(
-  parameter int TAG_BITS = 31
+  parameter int TAG_BITS = 32
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -16,7 +16,9 @@ module issue
   input  logic [BUCKET_BITS-1:0] in_b2,
   input  logic [TAG_BITS-1:0]    in_tag,
 
-  input  logic                   engine_idle,
+  input  logic                   held_valid,
+  input  logic                   first_pending,
+  input  logic                   stash_full,
   input  logic                   engine_starved,
   input  logic                   maintenance,
   input  logic [2:0]             results_queued,
@@ -29,6 +31,7 @@ module issue
   output logic [FP_BITS-1:0]     fp,
 
   output logic                   result_go,
+  output logic                   result_pass,
   output logic                   result_flow_clear,
   output logic                   result_field_ok,
   output logic [TYPE_BITS-1:0]   result_type,
@@ -36,8 +39,6 @@ module issue
   output logic [SEQ_BITS-1:0]    result_seq,
 
   output logic                   insert_start,
-  output entry_t                 insert_entry,
-  output logic                   insert_invalid,
   output logic                   empty
 );
 
@@ -48,15 +49,17 @@ module issue
   logic [TAG_BITS-1:0]    tag;
   logic                   data_clk;
 
+  logic                    mark;
   logic [1:0]              kind;
   logic [TYPE_BITS-1:0]    ftype;
   logic [PAYLOAD_BITS-1:0] payload;
-  logic                    is_insert;
+  logic                    is_marker;
   logic [3:0]              results_held;
   logic                    room;
+  logic                    mark_hold;
   logic                    open;
   logic                    go_result;
-  logic                    go_insert;
+  logic                    go_marker;
 
   // Issue register
   clock_gate u_gate (
@@ -83,47 +86,43 @@ module issue
   end
 
   // Unpack the tag
-  assign kind = tag[TAG_BITS-1 -: 2];
+  assign mark = tag[TAG_BITS-1];
+  assign kind = tag[TAG_BITS-2 -: 2];
   assign ftype = tag[PAYLOAD_BITS +: TYPE_BITS];
   assign payload = tag[PAYLOAD_BITS-1:0];
-  assign is_insert = (kind == CMD_INSERT[1:0]);
+  assign is_marker = (kind == 2'd3);
 
   // Hold a result while the output queue might not take it
   assign results_held = 4'(results_queued) + 4'(results_in_flight);
   assign room = (results_held < 4'(OUT_QUEUE_DEPTH));
 
+  // Hold a marked slot on a full stash until the engine's first decision
+  // The held entry may still be refused then, and no lookup may see it before that.
+  assign mark_hold = mark && stash_full && (held_valid || first_pending);
+
   // Give way to the engine while it is starved, and to BIST and clears
-  assign open = !engine_starved && !maintenance;
-  assign go_result = valid && !is_insert && room && open;
-  assign go_insert = valid && is_insert && (engine_idle || !field_ok) && open;
+  assign open = !engine_starved && !maintenance && !mark_hold;
+  assign go_result = valid && !is_marker && room && open;
+  assign go_marker = valid && is_marker && open;
 
   // Advance depends on registers only, since it gates every stage ahead
-  assign advance = !valid || go_result || go_insert;
+  assign advance = !valid || go_result || go_marker;
 
-  // Read both buckets for a lookup, and for an insert as its first engine step
-  assign read = (go_result && field_ok && (kind == CMD_LOOKUP[1:0])) || (go_insert && field_ok);
+  // Read both buckets for a lookup or a hash pass
+  assign read = go_result && field_ok && (kind != CMD_FLOW_CLEAR[1:0]);
 
   assign result_go = go_result;
+  assign result_pass = (kind == CMD_PASS[1:0]);
   assign result_flow_clear = (kind == CMD_FLOW_CLEAR[1:0]);
   assign result_field_ok = field_ok;
   assign result_type = ftype;
   assign result_flow = payload[SEQ_BITS +: FLOW_BITS];
   assign result_seq = payload[SEQ_BITS-1:0];
 
-  assign insert_start = go_insert && field_ok;
-  assign insert_entry.valid = 1'b1;
-  assign insert_entry.rec = payload[PAYLOAD_BITS-1 -: REC_BITS];
-  assign insert_entry.fidx = payload[PAYLOAD_BITS-REC_BITS-1 -: FIDX_BITS];
-  assign insert_entry.fp = fp;
-
-  // Report an invalid insert
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      insert_invalid <= 1'b0;
-    end else begin
-      insert_invalid <= go_insert && !field_ok;
-    end
-  end
+  // Start the engine on the held entry when the marked slot sits here
+  // The engine loads at the edge this slot leaves at the earliest, so every slot before it
+  // misses the entry and this slot and every later one see it, however long the slot waits.
+  assign insert_start = valid && mark && held_valid;
 
   assign empty = !valid;
 

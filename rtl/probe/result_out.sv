@@ -8,10 +8,12 @@ module result_out
   input  logic                 scan_en,
 
   input  logic                 in_valid,
+  input  logic                 in_pass,
   input  result_t              in_result,
   input  logic                 res_credit,
 
   output logic                 up_valid,
+  output logic                 up_pass,
   output logic                 up_flow_clear,
   output logic [1:0]           up_status,
   output logic [REC_BITS-1:0]  up_rec,
@@ -28,7 +30,13 @@ module result_out
   localparam int PTR_BITS = $clog2(DEPTH);
   localparam int CREDIT_BITS = $clog2(RESULT_CREDITS + 1);
 
-  result_t             entry [DEPTH];
+  // A result with its pass flag
+  typedef struct packed {
+    logic    pass;
+    result_t result;
+  } slot_t;
+
+  slot_t               entry [DEPTH];
   logic [DEPTH-1:0]    entry_clk;
   logic [PTR_BITS-1:0] write_ptr;
   logic [PTR_BITS-1:0] read_ptr;
@@ -39,8 +47,9 @@ module result_out
   logic    send;
   logic    push;
   logic    pop;
-  result_t send_result;
-  result_t up_result;
+  slot_t   incoming;
+  slot_t   send_slot;
+  slot_t   up_slot;
   logic    up_clk;
 
   // Send the oldest result while a credit is left
@@ -48,7 +57,8 @@ module result_out
   assign send = (credits != '0) && (queued || in_valid);
   assign pop = send && queued;
   assign push = in_valid && !(send && !queued);
-  assign send_result = queued ? entry[read_ptr] : in_result;
+  assign incoming = '{pass: in_pass, result: in_result};
+  assign send_slot = queued ? entry[read_ptr] : incoming;
 
   // Queue entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -59,10 +69,10 @@ module result_out
       .gated_clk   (entry_clk[i])
     );
 
-    result_t stored;
+    slot_t stored;
 
     always_ff @(posedge entry_clk[i]) begin
-      stored <= in_result;
+      stored <= incoming;
     end
 
     assign entry[i] = stored;
@@ -102,7 +112,7 @@ module result_out
   );
 
   always_ff @(posedge up_clk) begin
-    up_result <= send_result;
+    up_slot <= send_slot;
   end
 
   always_ff @(posedge clk) begin
@@ -113,13 +123,14 @@ module result_out
     end
   end
 
-  assign up_flow_clear = up_result.flow_clear;
-  assign up_status = up_result.status;
-  assign up_rec = up_result.rec;
-  assign up_fidx = up_result.fidx;
-  assign up_flow = up_result.flow;
-  assign up_seq = up_result.seq;
-  assign up_type = up_result.ftype;
+  assign up_pass = up_slot.pass;
+  assign up_flow_clear = up_slot.result.flow_clear;
+  assign up_status = up_slot.result.status;
+  assign up_rec = up_slot.result.rec;
+  assign up_fidx = up_slot.result.fidx;
+  assign up_flow = up_slot.result.flow;
+  assign up_seq = up_slot.result.seq;
+  assign up_type = up_slot.result.ftype;
 
   assign queue_count = 3'(count);
   assign empty = !queued;
