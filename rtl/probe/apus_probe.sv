@@ -182,8 +182,7 @@ module apus_probe
   logic                   engine_idle;
   logic                   engine_starved;
   logic                   held_valid;
-  logic                   first_pending;
-  logic                   stash_full;
+  logic                   mark_wait;
   logic                   maintenance;
   logic [2:0]             results_queued;
   logic [1:0]             results_in_flight;
@@ -214,8 +213,7 @@ module apus_probe
     .in_b2             (hash_b2),
     .in_tag            (hash_tag),
     .held_valid        (held_valid),
-    .first_pending     (first_pending),
-    .stash_full        (stash_full),
+    .mark_wait         (mark_wait),
     .engine_starved    (engine_starved),
     .maintenance       (maintenance),
     .results_queued    (results_queued),
@@ -268,9 +266,8 @@ module apus_probe
   entry_t                     carried;
   entry_t [STASH_ENTRIES-1:0] stash;
   logic                       buffer_dirty;
-  logic [BANKS-1:0]           buffer_present;
-  logic [BANKS-1:0][7:0]      buffer_row;
   logic [BANKS-1:0][127:0]    buffer_data;
+  logic [BANKS-1:0]           buffer_take;
 
   displace u_displace (
     .clk            (clk),
@@ -284,7 +281,7 @@ module apus_probe
     .ins_fidx       (dn_ins_fidx),
     .start          (insert_start),
     .held_valid     (held_valid),
-    .first_pending  (first_pending),
+    .mark_wait      (mark_wait),
     .read           (read),
     .read_b1      (issue_b1),
     .read_b2      (issue_b2),
@@ -296,12 +293,10 @@ module apus_probe
     .idle           (engine_idle),
     .starved        (engine_starved),
     .buffer_dirty   (buffer_dirty),
-    .buffer_present (buffer_present),
-    .buffer_row     (buffer_row),
     .buffer_data    (buffer_data),
+    .buffer_take    (buffer_take),
     .carried        (carried),
     .stash          (stash),
-    .stash_full     (stash_full),
     .done           (up_ins_done),
     .refused      (up_ins_refused),
     .stash_used   (up_stash_used)
@@ -322,14 +317,13 @@ module apus_probe
     .field_ok       (result_field_ok),
     .fp             (issue_fp),
     .b1             (issue_b1),
-    .b2             (issue_b2),
+    .b2_bank        (issue_b2[9:8]),
     .ftype          (result_type),
     .flow           (result_flow),
     .seq            (result_seq),
     .carried        (carried),
     .stash          (stash),
-    .buffer_present (buffer_present),
-    .buffer_row     (buffer_row),
+    .buffer_take    (buffer_take),
     .buffer_data    (buffer_data),
     .rdata          (rdata),
     .out_valid      (compare_valid),

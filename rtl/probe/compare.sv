@@ -13,15 +13,14 @@ module compare
   input  logic                          field_ok,
   input  logic [FP_BITS-1:0]            fp,
   input  logic [BUCKET_BITS-1:0]        b1,
-  input  logic [BUCKET_BITS-1:0]        b2,
+  input  logic [1:0]                    b2_bank,
   input  logic [TYPE_BITS-1:0]          ftype,
   input  logic [FLOW_BITS-1:0]          flow,
   input  logic [SEQ_BITS-1:0]           seq,
 
   input  entry_t                        carried,
   input  entry_t [STASH_ENTRIES-1:0]    stash,
-  input  logic [3:0]                    buffer_present,
-  input  logic [3:0][7:0]               buffer_row,
+  input  logic [3:0]                    buffer_take,
   input  logic [3:0][127:0]             buffer_data,
   input  logic [3:0][127:0]             rdata,
 
@@ -38,7 +37,8 @@ module compare
   logic                   bank_field_ok;
   logic [FP_BITS-1:0]     bank_fp;
   logic [BUCKET_BITS-1:0] bank_b1;
-  logic [BUCKET_BITS-1:0] bank_b2;
+  logic [1:0]             bank_b2;
+  logic [3:0]             bank_take;
   logic [TYPE_BITS-1:0]   bank_type;
   logic [FLOW_BITS-1:0]   bank_flow;
   logic [SEQ_BITS-1:0]    bank_seq;
@@ -57,7 +57,8 @@ module compare
     bank_field_ok <= field_ok;
     bank_fp <= fp;
     bank_b1 <= b1;
-    bank_b2 <= b2;
+    bank_b2 <= b2_bank;
+    bank_take <= buffer_take;
     bank_type <= ftype;
     bank_flow <= flow;
     bank_seq <= seq;
@@ -72,15 +73,12 @@ module compare
   end
 
   // Take a bucket's row from the write buffer where the buffer holds it, since the bank row is then stale
-  logic [3:0]        take_buffer;
+  // The select is registered at the read edge, from the buffer as it is after that edge.
   logic [3:0][127:0] row;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      take_buffer[b] = buffer_present[b]
-        && (((bank_b1[9:8] == 2'(b)) && (buffer_row[b] == bank_b1[7:0]))
-        || ((bank_b2[9:8] == 2'(b)) && (buffer_row[b] == bank_b2[7:0])));
-      row[b] = take_buffer[b] ? buffer_data[b] : rdata[b];
+      row[b] = bank_take[b] ? buffer_data[b] : rdata[b];
     end
   end
 
@@ -101,9 +99,9 @@ module compare
       end
     end
     b1_match = slot_match[bank_b1[9:8]];
-    b2_match = slot_match[bank_b2[9:8]];
+    b2_match = slot_match[bank_b2];
     b1_entry = row[bank_b1[9:8]];
-    b2_entry = row[bank_b2[9:8]];
+    b2_entry = row[bank_b2];
   end
 
   // Compare the carried entry and the stash as they are after the read edge

@@ -15,7 +15,7 @@ module displace
   input  logic [FIDX_BITS-1:0]       ins_fidx,
   input  logic                       start,
   output logic                       held_valid,
-  output logic                       first_pending,
+  output logic                       mark_wait,
 
   input  logic                       read,
   input  logic [BUCKET_BITS-1:0]     read_b1,
@@ -30,12 +30,10 @@ module displace
   output logic                       idle,
   output logic                       starved,
   output logic                       buffer_dirty,
-  output logic [3:0]                 buffer_present,
-  output logic [3:0][7:0]            buffer_row,
   output logic [3:0][127:0]          buffer_data,
+  output logic [3:0]                 buffer_take,
   output entry_t                     carried,
   output entry_t [STASH_ENTRIES-1:0] stash,
-  output logic                       stash_full,
   output logic                       done,
   output logic                       refused,
   output logic [3:0]                 stash_used
@@ -107,6 +105,8 @@ module displace
   logic [BANKS-1:0]       use_buffer;
   logic [DENIAL_BITS-1:0] denials;
   logic [BANKS-1:0]       dirty;
+  logic [BANKS-1:0]       buffer_present;
+  logic [BANKS-1:0][7:0]  buffer_row;
 
   // Rows as the engine sees them, the buffered row chosen by a select registered at the fetch
   entry_t [BANKS-1:0][1:0] row;
@@ -160,6 +160,7 @@ module displace
   end
 
   // Stash state
+  logic                  stash_full;
   logic [STASH_BITS-1:0] free_index;
   logic [STASH_BITS-1:0] match_index;
   logic                  stash_hit;
@@ -342,16 +343,19 @@ module displace
   // Every live row is loaded into its bank's buffer, changed or not, so the gate enable comes from
   // registers alone. The fetch rule above leaves no other unwritten row there to lose.
   logic [BANKS-1:0] buffer_clk;
+  entry_t [1:0]     x_row;
+  logic [127:0]     merged;
+
+  assign x_row = row[x_bank];
+  assign merged[63:0] = (write && !write_slot) ? stored : x_row[0];
+  assign merged[127:64] = (write && write_slot) ? stored : x_row[1];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_buffer
     logic         load;
-    logic [127:0] merged;
     logic [7:0]   stored_row;
     logic [127:0] stored_data;
 
     assign load = live && (x_bank == 2'(b));
-    assign merged[63:0] = (write && !write_slot) ? stored : row[b][0];
-    assign merged[127:64] = (write && write_slot) ? stored : row[b][1];
 
     clock_gate u_gate (
       .clk         (clk),
@@ -383,6 +387,20 @@ module displace
 
   assign buffer_dirty = |dirty;
 
+  // Tell compare which of issue's rows it takes from the buffer after this edge
+  logic [BANKS-1:0]      next_present;
+  logic [BANKS-1:0][7:0] next_row;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      next_present[b] = buffer_present[b] || (live && (x_bank == 2'(b)));
+      next_row[b] = (live && (x_bank == 2'(b))) ? x[7:0] : buffer_row[b];
+      buffer_take[b] = next_present[b]
+        && (((read_b1[9:8] == 2'(b)) && (next_row[b] == read_b1[7:0]))
+        || ((read_b2[9:8] == 2'(b)) && (next_row[b] == read_b2[7:0])));
+    end
+  end
+
   // Count denied fetches in a row, then let the engine win its bank
   always_ff @(posedge clk) begin
     if (wipe) begin
@@ -398,13 +416,25 @@ module displace
     end
   end
 
+  // Hold the marked slot from the broadcast to the first decision when the stash is full
+  // The stash cannot change in that time, since the engine is idle at a broadcast, and a register here
+  // keeps the stash compare off issue's advance.
+  always_ff @(posedge clk) begin
+    if (wipe) begin
+      mark_wait <= 1'b0;
+    end else if (ins_valid) begin
+      mark_wait <= stash_full;
+    end else if (live && (phase == FIRST_B1)) begin
+      mark_wait <= 1'b0;
+    end
+  end
+
   // Step the engine. The carried entry loads through the flop enable, not a clock gate, because the
   // kick decision arrives too late for the gate's enable.
   always_ff @(posedge clk) begin
     if (wipe) begin
       state <= IDLE;
       carry.valid <= 1'b0;
-      first_pending <= 1'b0;
       use_buffer <= '0;
       done <= 1'b0;
       refused <= 1'b0;
@@ -422,7 +452,6 @@ module displace
           if (start) begin
             state <= FETCH;
             phase <= FIRST_B2;
-            first_pending <= 1'b1;
             carry <= '{valid: 1'b1, fidx: held_fidx, rec: held_rec, fp: held_fp};
             x <= held_b1 ^ alt_of(held_fp);
             other <= held_b1;
@@ -445,7 +474,6 @@ module displace
               state <= grant ? LIVE : FETCH;
             end
             FIRST_B1, KICK: begin
-              first_pending <= 1'b0;
               if (place_b2) begin
                 state <= FETCH;
                 phase <= PLACE;

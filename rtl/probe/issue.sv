@@ -17,8 +17,7 @@ module issue
   input  logic [TAG_BITS-1:0]    in_tag,
 
   input  logic                   held_valid,
-  input  logic                   first_pending,
-  input  logic                   stash_full,
+  input  logic                   mark_wait,
   input  logic                   engine_starved,
   input  logic                   maintenance,
   input  logic [2:0]             results_queued,
@@ -98,7 +97,7 @@ module issue
 
   // Hold a marked slot on a full stash until the engine's first decision
   // The held entry may still be refused then, and no lookup may see it before that.
-  assign mark_hold = mark && stash_full && (held_valid || first_pending);
+  assign mark_hold = mark && mark_wait;
 
   // Give way to the engine while it is starved, and to BIST and clears
   assign open = !engine_starved && !maintenance && !mark_hold;
