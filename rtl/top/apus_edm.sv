@@ -59,22 +59,38 @@ module apus_edm
   logic [127:0]                        cmd_data;
   logic [TYPE_BITS-1:0]                cmd_type;
   logic [FLOW_BITS-1:0]                cmd_flow;
-  logic [REC_BITS-1:0]                 cmd_rec;
-  logic [FIDX_BITS-1:0]                cmd_fidx;
   logic                                cmd_take;
 
+  logic                                pass_valid;
+  logic [127:0]                        pass_data;
+  logic [TYPE_BITS-1:0]                pass_type;
+  logic [REC_BITS-1:0]                 pass_rec;
+  logic [FIDX_BITS-1:0]                pass_fidx;
+  logic                                pass_take;
+  logic                                pass_refused;
+  logic                                insert_busy;
+  logic                                ins_full;
+  logic [FP_BITS-1:0]                  ins_fp;
+  logic [BUCKET_BITS-1:0]              ins_b1;
+  logic                                ins_take;
+
   logic [PARTS-1:0]                    dn_valid;
+  logic [PARTS-1:0]                    dn_mark;
   logic [PARTS-1:0][2:0]               dn_kind;
   logic [PARTS-1:0][127:0]             dn_data;
   logic [PARTS-1:0][TYPE_BITS-1:0]     dn_type;
   logic [PARTS-1:0][FLOW_BITS-1:0]     dn_flow;
   logic [PARTS-1:0][SEQ_BITS-1:0]      dn_seq;
-  logic [PARTS-1:0][REC_BITS-1:0]      dn_rec;
-  logic [PARTS-1:0][FIDX_BITS-1:0]     dn_fidx;
   logic [PARTS-1:0]                    dn_res_credit;
+  logic                                dn_ins_valid;
+  logic [FP_BITS-1:0]                  dn_ins_fp;
+  logic [BUCKET_BITS-1:0]              dn_ins_b1;
+  logic [REC_BITS-1:0]                 dn_ins_rec;
+  logic [FIDX_BITS-1:0]                dn_ins_fidx;
 
   logic [PARTS-1:0]                    up_cmd_credit;
   logic [PARTS-1:0]                    up_valid;
+  logic [PARTS-1:0]                    up_pass;
   logic [PARTS-1:0]                    up_flow_clear;
   logic [PARTS-1:0][1:0]               up_status;
   logic [PARTS-1:0][REC_BITS-1:0]      up_rec;
@@ -85,7 +101,6 @@ module apus_edm
   logic [PARTS-1:0]                    up_idle;
   logic [PARTS-1:0]                    up_ins_done;
   logic [PARTS-1:0]                    up_ins_refused;
-  logic [PARTS-1:0]                    up_ins_invalid;
   logic [PARTS-1:0][3:0]               up_stash_used;
   logic [PARTS-1:0]                    up_bist_busy;
   logic [PARTS-1:0][3:0]               up_bist_fail;
@@ -126,10 +141,10 @@ module apus_edm
   logic                                cooc_idle;
   logic                                egress_idle;
 
-  // Every partition reports the same insert outcomes, so only u_probe0's are used
+  // Every partition reports the same stash use, so only u_probe0's is read
   logic copies_unused;
 
-  assign copies_unused = ^{up_ins_done[3:1], up_ins_refused[3:1], up_ins_invalid[3:1], up_stash_used[3:1]};
+  assign copies_unused = ^up_stash_used[3:1];
 
   // Register port and resets
   regport u_regport (
@@ -152,9 +167,16 @@ module apus_edm
     .cmd_data      (cmd_data),
     .cmd_type      (cmd_type),
     .cmd_flow      (cmd_flow),
-    .cmd_rec       (cmd_rec),
-    .cmd_fidx      (cmd_fidx),
     .cmd_take      (cmd_take),
+    .pass_valid    (pass_valid),
+    .pass_data     (pass_data),
+    .pass_type     (pass_type),
+    .pass_rec      (pass_rec),
+    .pass_fidx     (pass_fidx),
+    .pass_take     (pass_take),
+    .ins_sent      (dn_ins_valid),
+    .pass_refused  (pass_refused),
+    .insert_busy   (insert_busy),
     .threshold     (threshold),
     .bist_request  (bist_request),
     .clear_request (clear_request),
@@ -166,7 +188,6 @@ module apus_edm
     .count_invalid (count_invalid),
     .ins_done      (up_ins_done[0]),
     .ins_refused   (up_ins_refused[0]),
-    .ins_invalid   (up_ins_invalid[0]),
     .stash_used    (up_stash_used[0])
   );
 
@@ -176,7 +197,7 @@ module apus_edm
     .rst_n            (core_rst_n),
     .bist_request     (bist_request),
     .clear_request    (clear_request),
-    .datapath_idle    (ingress_idle && dispatch_idle && reorder_idle && cooc_idle && egress_idle),
+    .datapath_idle    (!insert_busy && ingress_idle && dispatch_idle && reorder_idle && cooc_idle && egress_idle),
     .part_idle        (up_idle),
     .part_bist_busy   (up_bist_busy),
     .part_clear_busy  (up_clear_busy),
@@ -227,34 +248,48 @@ module apus_edm
   );
 
   dispatch u_dispatch (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .group_valid   (group_valid),
-    .group_lanes   (group_lanes),
-    .group_data    (group_data),
-    .group_type    (group_type),
-    .group_flow    (group_flow),
-    .group_seq     (group_seq),
-    .group_take    (group_take),
-    .cmd_valid     (cmd_valid),
-    .cmd_kind      (cmd_kind),
-    .cmd_data      (cmd_data),
-    .cmd_type      (cmd_type),
-    .cmd_flow      (cmd_flow),
-    .cmd_rec       (cmd_rec),
-    .cmd_fidx      (cmd_fidx),
-    .cmd_take      (cmd_take),
-    .dn_valid      (dn_valid),
-    .dn_kind       (dn_kind),
-    .dn_data       (dn_data),
-    .dn_type       (dn_type),
-    .dn_flow       (dn_flow),
-    .dn_seq        (dn_seq),
-    .dn_rec        (dn_rec),
-    .dn_fidx       (dn_fidx),
-    .up_cmd_credit (up_cmd_credit),
-    .idle          (dispatch_idle)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .group_valid    (group_valid),
+    .group_lanes    (group_lanes),
+    .group_data     (group_data),
+    .group_type     (group_type),
+    .group_flow     (group_flow),
+    .group_seq      (group_seq),
+    .group_take     (group_take),
+    .cmd_valid      (cmd_valid),
+    .cmd_kind       (cmd_kind),
+    .cmd_data       (cmd_data),
+    .cmd_type       (cmd_type),
+    .cmd_flow       (cmd_flow),
+    .cmd_take       (cmd_take),
+    .pass_valid     (pass_valid),
+    .pass_data      (pass_data),
+    .pass_type      (pass_type),
+    .pass_take      (pass_take),
+    .ins_full       (ins_full),
+    .ins_fp         (ins_fp),
+    .ins_b1         (ins_b1),
+    .ins_rec        (pass_rec),
+    .ins_fidx       (pass_fidx),
+    .ins_take       (ins_take),
+    .dn_valid       (dn_valid),
+    .dn_mark        (dn_mark),
+    .dn_kind        (dn_kind),
+    .dn_data        (dn_data),
+    .dn_type        (dn_type),
+    .dn_flow        (dn_flow),
+    .dn_seq         (dn_seq),
+    .dn_ins_valid   (dn_ins_valid),
+    .dn_ins_fp      (dn_ins_fp),
+    .dn_ins_b1      (dn_ins_b1),
+    .dn_ins_rec     (dn_ins_rec),
+    .dn_ins_fidx    (dn_ins_fidx),
+    .up_cmd_credit  (up_cmd_credit),
+    .up_ins_done    (up_ins_done),
+    .up_ins_refused (up_ins_refused),
+    .idle           (dispatch_idle)
   );
 
   // Partitions
@@ -265,18 +300,23 @@ module apus_edm
     .scan_in        (scan_in[3:0]),
     .scan_out       (scan_out[3:0]),
     .dn_valid       (dn_valid[0]),
+    .dn_mark        (dn_mark[0]),
     .dn_kind        (dn_kind[0]),
     .dn_data        (dn_data[0]),
     .dn_type        (dn_type[0]),
     .dn_flow        (dn_flow[0]),
     .dn_seq         (dn_seq[0]),
-    .dn_rec         (dn_rec[0]),
-    .dn_fidx        (dn_fidx[0]),
     .dn_res_credit  (dn_res_credit[0]),
+    .dn_ins_valid   (dn_ins_valid),
+    .dn_ins_fp      (dn_ins_fp),
+    .dn_ins_b1      (dn_ins_b1),
+    .dn_ins_rec     (dn_ins_rec),
+    .dn_ins_fidx    (dn_ins_fidx),
     .dn_bist_start  (part_bist_start),
     .dn_clear_start (part_clear_start),
     .up_cmd_credit  (up_cmd_credit[0]),
     .up_valid       (up_valid[0]),
+    .up_pass        (up_pass[0]),
     .up_flow_clear  (up_flow_clear[0]),
     .up_status      (up_status[0]),
     .up_rec         (up_rec[0]),
@@ -287,7 +327,6 @@ module apus_edm
     .up_idle        (up_idle[0]),
     .up_ins_done    (up_ins_done[0]),
     .up_ins_refused (up_ins_refused[0]),
-    .up_ins_invalid (up_ins_invalid[0]),
     .up_stash_used  (up_stash_used[0]),
     .up_bist_busy   (up_bist_busy[0]),
     .up_bist_fail   (up_bist_fail[0]),
@@ -301,18 +340,23 @@ module apus_edm
     .scan_in        (scan_in[7:4]),
     .scan_out       (scan_out[7:4]),
     .dn_valid       (dn_valid[1]),
+    .dn_mark        (dn_mark[1]),
     .dn_kind        (dn_kind[1]),
     .dn_data        (dn_data[1]),
     .dn_type        (dn_type[1]),
     .dn_flow        (dn_flow[1]),
     .dn_seq         (dn_seq[1]),
-    .dn_rec         (dn_rec[1]),
-    .dn_fidx        (dn_fidx[1]),
     .dn_res_credit  (dn_res_credit[1]),
+    .dn_ins_valid   (dn_ins_valid),
+    .dn_ins_fp      (dn_ins_fp),
+    .dn_ins_b1      (dn_ins_b1),
+    .dn_ins_rec     (dn_ins_rec),
+    .dn_ins_fidx    (dn_ins_fidx),
     .dn_bist_start  (part_bist_start),
     .dn_clear_start (part_clear_start),
     .up_cmd_credit  (up_cmd_credit[1]),
     .up_valid       (up_valid[1]),
+    .up_pass        (up_pass[1]),
     .up_flow_clear  (up_flow_clear[1]),
     .up_status      (up_status[1]),
     .up_rec         (up_rec[1]),
@@ -323,7 +367,6 @@ module apus_edm
     .up_idle        (up_idle[1]),
     .up_ins_done    (up_ins_done[1]),
     .up_ins_refused (up_ins_refused[1]),
-    .up_ins_invalid (up_ins_invalid[1]),
     .up_stash_used  (up_stash_used[1]),
     .up_bist_busy   (up_bist_busy[1]),
     .up_bist_fail   (up_bist_fail[1]),
@@ -337,18 +380,23 @@ module apus_edm
     .scan_in        (scan_in[11:8]),
     .scan_out       (scan_out[11:8]),
     .dn_valid       (dn_valid[2]),
+    .dn_mark        (dn_mark[2]),
     .dn_kind        (dn_kind[2]),
     .dn_data        (dn_data[2]),
     .dn_type        (dn_type[2]),
     .dn_flow        (dn_flow[2]),
     .dn_seq         (dn_seq[2]),
-    .dn_rec         (dn_rec[2]),
-    .dn_fidx        (dn_fidx[2]),
     .dn_res_credit  (dn_res_credit[2]),
+    .dn_ins_valid   (dn_ins_valid),
+    .dn_ins_fp      (dn_ins_fp),
+    .dn_ins_b1      (dn_ins_b1),
+    .dn_ins_rec     (dn_ins_rec),
+    .dn_ins_fidx    (dn_ins_fidx),
     .dn_bist_start  (part_bist_start),
     .dn_clear_start (part_clear_start),
     .up_cmd_credit  (up_cmd_credit[2]),
     .up_valid       (up_valid[2]),
+    .up_pass        (up_pass[2]),
     .up_flow_clear  (up_flow_clear[2]),
     .up_status      (up_status[2]),
     .up_rec         (up_rec[2]),
@@ -359,7 +407,6 @@ module apus_edm
     .up_idle        (up_idle[2]),
     .up_ins_done    (up_ins_done[2]),
     .up_ins_refused (up_ins_refused[2]),
-    .up_ins_invalid (up_ins_invalid[2]),
     .up_stash_used  (up_stash_used[2]),
     .up_bist_busy   (up_bist_busy[2]),
     .up_bist_fail   (up_bist_fail[2]),
@@ -373,18 +420,23 @@ module apus_edm
     .scan_in        (scan_in[15:12]),
     .scan_out       (scan_out[15:12]),
     .dn_valid       (dn_valid[3]),
+    .dn_mark        (dn_mark[3]),
     .dn_kind        (dn_kind[3]),
     .dn_data        (dn_data[3]),
     .dn_type        (dn_type[3]),
     .dn_flow        (dn_flow[3]),
     .dn_seq         (dn_seq[3]),
-    .dn_rec         (dn_rec[3]),
-    .dn_fidx        (dn_fidx[3]),
     .dn_res_credit  (dn_res_credit[3]),
+    .dn_ins_valid   (dn_ins_valid),
+    .dn_ins_fp      (dn_ins_fp),
+    .dn_ins_b1      (dn_ins_b1),
+    .dn_ins_rec     (dn_ins_rec),
+    .dn_ins_fidx    (dn_ins_fidx),
     .dn_bist_start  (part_bist_start),
     .dn_clear_start (part_clear_start),
     .up_cmd_credit  (up_cmd_credit[3]),
     .up_valid       (up_valid[3]),
+    .up_pass        (up_pass[3]),
     .up_flow_clear  (up_flow_clear[3]),
     .up_status      (up_status[3]),
     .up_rec         (up_rec[3]),
@@ -395,18 +447,19 @@ module apus_edm
     .up_idle        (up_idle[3]),
     .up_ins_done    (up_ins_done[3]),
     .up_ins_refused (up_ins_refused[3]),
-    .up_ins_invalid (up_ins_invalid[3]),
     .up_stash_used  (up_stash_used[3]),
     .up_bist_busy   (up_bist_busy[3]),
     .up_bist_fail   (up_bist_fail[3]),
     .up_clear_busy  (up_clear_busy[3])
   );
+
   // Results
   reorder u_reorder (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .up_valid      (up_valid),
+    .up_pass       (up_pass),
     .up_flow_clear (up_flow_clear),
     .up_status     (up_status),
     .up_rec        (up_rec),
@@ -418,6 +471,11 @@ module apus_edm
     .head_valid    (head_valid),
     .head          (head),
     .take          (retire_take),
+    .ins_full      (ins_full),
+    .ins_fp        (ins_fp),
+    .ins_b1        (ins_b1),
+    .pass_refused  (pass_refused),
+    .ins_take      (ins_take),
     .idle          (reorder_idle)
   );
 

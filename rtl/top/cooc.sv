@@ -25,6 +25,9 @@ module cooc
   localparam int SLOTS = 4;
   localparam int MACROS = 2;
 
+  // Window status of a hash pass, a value that no lookup returns
+  localparam logic [1:0] STATUS_PASS = 2'd3;
+
   // One lane between retire and the result registers
   typedef struct packed {
     logic                 hit;
@@ -169,12 +172,14 @@ module cooc
     end
   end
 
-  // Pack the lanes that give a result, dropping flow clears
+  // Pack the lanes that give a result, dropping flow clears and hash passes
+  // A pass comes with status 3 from the window. It never needs a macro, so it never holds
+  // back the lanes behind it.
   always_comb begin
     logic [2:0] rank;
     rank = 3'd0;
     for (int lane = 0; lane < LANES; lane++) begin
-      kept[lane] = taken[lane] && !is_clear[lane];
+      kept[lane] = taken[lane] && !is_clear[lane] && (head[lane].status != STATUS_PASS);
       head_lane[lane].hit = is_hit[lane];
       head_lane[lane].status = head[lane].status;
       head_lane[lane].rec = head[lane].rec;

@@ -1,4 +1,4 @@
-// Candidate striping and command broadcast
+// Candidate striping, hash passes and broadcasts
 
 module dispatch
   import apus_pkg::*;
@@ -18,22 +18,48 @@ module dispatch
   input  logic [127:0]               cmd_data,
   input  logic [TYPE_BITS-1:0]       cmd_type,
   input  logic [FLOW_BITS-1:0]       cmd_flow,
-  input  logic [REC_BITS-1:0]        cmd_rec,
-  input  logic [FIDX_BITS-1:0]       cmd_fidx,
   output logic                       cmd_take,
+  input  logic                       pass_valid,
+  input  logic [127:0]               pass_data,
+  input  logic [TYPE_BITS-1:0]       pass_type,
+  output logic                       pass_take,
+  input  logic                       ins_full,
+  input  logic [FP_BITS-1:0]         ins_fp,
+  input  logic [BUCKET_BITS-1:0]     ins_b1,
+  input  logic [REC_BITS-1:0]        ins_rec,
+  input  logic [FIDX_BITS-1:0]       ins_fidx,
+  output logic                       ins_take,
   output logic [PARTS-1:0]           dn_valid,
+  output logic [PARTS-1:0]           dn_mark,
   output logic [PARTS-1:0][2:0]      dn_kind,
   output logic [PARTS-1:0][127:0]    dn_data,
   output logic [PARTS-1:0][TYPE_BITS-1:0] dn_type,
   output logic [PARTS-1:0][FLOW_BITS-1:0] dn_flow,
   output logic [PARTS-1:0][SEQ_BITS-1:0]  dn_seq,
-  output logic [PARTS-1:0][REC_BITS-1:0]  dn_rec,
-  output logic [PARTS-1:0][FIDX_BITS-1:0] dn_fidx,
+  output logic                       dn_ins_valid,
+  output logic [FP_BITS-1:0]         dn_ins_fp,
+  output logic [BUCKET_BITS-1:0]     dn_ins_b1,
+  output logic [REC_BITS-1:0]        dn_ins_rec,
+  output logic [FIDX_BITS-1:0]       dn_ins_fidx,
   input  logic [PARTS-1:0]           up_cmd_credit,
+  input  logic [PARTS-1:0]           up_ins_done,
+  input  logic [PARTS-1:0]           up_ins_refused,
   output logic                       idle
 );
 
   localparam int CREDIT_BITS = $clog2(CMD_QUEUE_DEPTH + 1);
+  localparam int WAIT_BITS = $clog2(PASS_WAIT + 1);
+  localparam int SIDE_BITS = FP_BITS + BUCKET_BITS + REC_BITS + FIDX_BITS;
+
+  // One slot as sent to a partition
+  typedef struct packed {
+    logic                 mark;
+    logic [2:0]           kind;
+    logic [127:0]         data;
+    logic [TYPE_BITS-1:0] ftype;
+    logic [FLOW_BITS-1:0] flow;
+    logic [SEQ_BITS-1:0]  seq;
+  } slot_t;
 
   logic [1:0]                   next_part_q;
   logic [PARTS-1:0][CREDIT_BITS-1:0] credit_q;
@@ -46,13 +72,30 @@ module dispatch
   logic [PARTS-1:0]             cmd_needs;
   logic                         cmd_ready;
   logic                         group_ready;
+  logic [1:0]                   free_part;
+  logic                         ride_slot;
+  logic                         alone_slot;
+  logic                         cmd_slot;
+  logic                         lane_slot;
+  logic                         pass_rides;
+  logic                         pass_alone;
+  logic [PARTS-1:0]             pass_select;
+  logic [PARTS-1:0]             lookup_select;
+  logic [PARTS-1:0]             pass_send;
+  logic [WAIT_BITS-1:0]         wait_q;
+  logic                         wait_over;
+  logic [PARTS-1:0]             outcome_q;
   logic [PARTS-1:0]             send;
   logic [PARTS-1:0]             cmd_send;
-  command_t [PARTS-1:0]         send_command;
+  logic [PARTS-1:0]             group_send;
+  slot_t [PARTS-1:0]            send_slot;
   logic [PARTS-1:0]             stage_valid_q;
-  command_t [PARTS-1:0]         stage_q;
+  slot_t [PARTS-1:0]            stage_q;
   logic [PARTS-1:0]             spine_valid_q;
-  command_t [PARTS-1:0]         spine_q;
+  slot_t [PARTS-1:0]            spine_q;
+  logic                         stage_ins_q;
+  logic                         side_clk;
+  logic [SIDE_BITS-1:0]         side_q;
 
   // Count and rank the group's lanes
   always_comb begin
@@ -90,38 +133,81 @@ module dispatch
     end
   end
 
+  assign cmd_ready = (has_credit | ~cmd_needs) == '1;
+  assign group_ready = (has_credit | ~group_needs) == '1;
+
+  // Place a waiting pass
+  // The pass rides in the place after the last candidate of a group of three or fewer, so the
+  // group still fills every partition it would have filled. It takes a cycle of its own only
+  // with no group waiting, or once it has waited PASS_WAIT cycles behind full groups.
+  assign free_part = next_part_q + group_count[1:0];
+  assign wait_over = wait_q == WAIT_BITS'(PASS_WAIT);
+  assign ride_slot = pass_valid && group_valid && !group_count[2];
+  assign alone_slot = pass_valid && (!group_valid || (wait_over && group_count[2]));
+  assign pass_rides = ride_slot && group_ready && has_credit[free_part];
+  assign pass_alone = alone_slot && has_credit[next_part_q];
+  assign pass_take = pass_rides || pass_alone;
+
   // Send a register command once the groups ahead of it have gone
   // The extractor is closed while a command waits, so a command never overtakes a group
   // that was accepted before the command reached the core.
-  assign cmd_ready = (has_credit | ~cmd_needs) == '1;
-  assign group_ready = (has_credit | ~group_needs) == '1;
   assign cmd_take = cmd_valid && cmd_ready && !group_valid;
-  assign group_take = group_valid && group_ready;
+  assign group_take = group_valid && group_ready && !pass_alone;
 
-  assign cmd_send = cmd_take ? cmd_needs : '0;
-  assign send = cmd_take ? cmd_needs : (group_take ? group_needs : '0);
+  // Broadcast the insert register with a marked slot to every partition
+  // A group still held when the pass leaves is never marked. Every command ahead of it left
+  // its command queue, and returned its credit, at least 14 cycles before the pass's result
+  // can retire, so the group goes long before the broadcast.
+  assign ins_take = ins_full && (outcome_q == '1) && (has_credit == '1);
 
-  // Build the command for each partition
+  // Choose each partition's slot from the early selects
+  // The selects leave out the credits, which only gate the clocks, so the credit checks stay
+  // off the 128-bit data muxes. A register command, a pass and a broadcast never wait at
+  // once, and a pass that goes alone never shares its cycle with the group.
+  assign cmd_slot = cmd_valid && !group_valid;
+  assign lane_slot = group_valid && !alone_slot;
+
   always_comb begin
     for (int part = 0; part < PARTS; part++) begin
-      send_command[part] = '0;
-      if (cmd_send[part]) begin
-        send_command[part].kind = cmd_kind;
-        send_command[part].data = cmd_data;
-        send_command[part].ftype = cmd_type;
-        send_command[part].flow = cmd_flow;
-        send_command[part].rec = cmd_rec;
-        send_command[part].fidx = cmd_fidx;
-      end else begin
-        send_command[part].kind = CMD_LOOKUP;
+      logic [1:0] offset;
+      offset = 2'(part) - next_part_q;
+      pass_select[part] = (ride_slot && (offset == group_count[1:0])) || (alone_slot && (offset == 2'd0));
+      lookup_select[part] = lane_slot && group_needs[part];
+      pass_send[part] = (pass_rides && (2'(part) == free_part)) || (pass_alone && (2'(part) == next_part_q));
+    end
+  end
+
+  assign cmd_send = cmd_take ? cmd_needs : '0;
+  assign group_send = group_take ? group_needs : '0;
+  assign send = cmd_send | group_send | pass_send | {PARTS{ins_take}};
+
+  // Build the slot for each partition
+  // A partition that gets nothing else in a broadcast cycle gets a marker slot.
+  always_comb begin
+    for (int part = 0; part < PARTS; part++) begin
+      send_slot[part] = '0;
+      send_slot[part].mark = ins_take;
+      if (cmd_slot) begin
+        send_slot[part].kind = cmd_kind;
+        send_slot[part].data = cmd_data;
+        send_slot[part].ftype = cmd_type;
+        send_slot[part].flow = cmd_flow;
+      end else if (pass_select[part]) begin
+        send_slot[part].kind = CMD_PASS;
+        send_slot[part].data = pass_data;
+        send_slot[part].ftype = pass_type;
+      end else if (lookup_select[part]) begin
+        send_slot[part].kind = CMD_LOOKUP;
         for (int lane = 0; lane < LANES; lane++) begin
           if (lane_select[part][lane]) begin
-            send_command[part].data = group_data[128*lane +: 128];
-            send_command[part].ftype = group_type[4*lane +: 4];
-            send_command[part].flow = group_flow[9*lane +: 9];
-            send_command[part].seq = group_seq[16*lane +: 16];
+            send_slot[part].data = group_data[128*lane +: 128];
+            send_slot[part].ftype = group_type[4*lane +: 4];
+            send_slot[part].flow = group_flow[9*lane +: 9];
+            send_slot[part].seq = group_seq[16*lane +: 16];
           end
         end
+      end else begin
+        send_slot[part].kind = CMD_MARK;
       end
     end
   end
@@ -137,11 +223,35 @@ module dispatch
       if (cmd_take && !cmd_broadcast) begin
         next_part_q <= next_part_q + 2'd1;
       end else if (group_take) begin
-        next_part_q <= next_part_q + group_count[1:0];
+        next_part_q <= free_part + 2'(pass_rides);
+      end else if (pass_alone) begin
+        next_part_q <= next_part_q + 2'd1;
       end
       for (int part = 0; part < PARTS; part++) begin
         credit_q[part] <= credit_q[part] - CREDIT_BITS'(send[part]) + CREDIT_BITS'(up_cmd_credit[part]);
       end
+    end
+  end
+
+  // Count the cycles a pass waits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_q <= '0;
+    end else if (!pass_valid || pass_take) begin
+      wait_q <= '0;
+    end else if (!wait_over) begin
+      wait_q <= wait_q + 1'b1;
+    end
+  end
+
+  // Collect the outcome pulses of the last broadcast
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outcome_q <= '1;
+    end else if (ins_take) begin
+      outcome_q <= '0;
+    end else begin
+      outcome_q <= outcome_q | up_ins_done | up_ins_refused;
     end
   end
 
@@ -150,9 +260,13 @@ module dispatch
     if (!rst_n) begin
       stage_valid_q <= '0;
       spine_valid_q <= '0;
+      stage_ins_q <= 1'b0;
+      dn_ins_valid <= 1'b0;
     end else begin
       stage_valid_q <= send;
       spine_valid_q <= stage_valid_q;
+      stage_ins_q <= ins_take;
+      dn_ins_valid <= stage_ins_q;
     end
   end
 
@@ -168,14 +282,14 @@ module dispatch
       .gated_clk   (stage_clk)
     );
 
-    command_t stage_command_q;
-    command_t spine_command_q;
+    slot_t stage_slot_q;
+    slot_t spine_slot_q;
 
     always_ff @(posedge stage_clk) begin
-      stage_command_q <= send_command[part];
+      stage_slot_q <= send_slot[part];
     end
 
-    assign stage_q[part] = stage_command_q;
+    assign stage_q[part] = stage_slot_q;
 
     clock_gate u_spine_gate (
       .clk         (clk),
@@ -185,22 +299,37 @@ module dispatch
     );
 
     always_ff @(posedge spine_clk) begin
-      spine_command_q <= stage_q[part];
+      spine_slot_q <= stage_q[part];
     end
 
-    assign spine_q[part] = spine_command_q;
+    assign spine_q[part] = spine_slot_q;
 
+    assign dn_mark[part] = spine_q[part].mark;
     assign dn_kind[part] = spine_q[part].kind;
     assign dn_data[part] = spine_q[part].data;
     assign dn_type[part] = spine_q[part].ftype;
     assign dn_flow[part] = spine_q[part].flow;
     assign dn_seq[part] = spine_q[part].seq;
-    assign dn_rec[part] = spine_q[part].rec;
-    assign dn_fidx[part] = spine_q[part].fidx;
   end
 
   assign dn_valid = spine_valid_q;
 
-  assign idle = (stage_valid_q == '0) && (spine_valid_q == '0);
+  // Side bus, loaded with the marked slots
+  // The insert register and the pass's record ID hold still until the next insert's command,
+  // which the core executes only after dn_ins_valid, so they are read here a cycle late.
+  clock_gate u_side_gate (
+    .clk         (clk),
+    .enable      (stage_ins_q),
+    .test_enable (scan_en),
+    .gated_clk   (side_clk)
+  );
+
+  always_ff @(posedge side_clk) begin
+    side_q <= {ins_fp, ins_b1, ins_rec, ins_fidx};
+  end
+
+  assign {dn_ins_fp, dn_ins_b1, dn_ins_rec, dn_ins_fidx} = side_q;
+
+  assign idle = (stage_valid_q == '0) && (spine_valid_q == '0) && (outcome_q == '1);
 
 endmodule

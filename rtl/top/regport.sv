@@ -22,9 +22,16 @@ module regport
   output logic [127:0]         cmd_data,
   output logic [TYPE_BITS-1:0] cmd_type,
   output logic [FLOW_BITS-1:0] cmd_flow,
-  output logic [REC_BITS-1:0]  cmd_rec,
-  output logic [FIDX_BITS-1:0] cmd_fidx,
   input  logic                 cmd_take,
+  output logic                 pass_valid,
+  output logic [127:0]         pass_data,
+  output logic [TYPE_BITS-1:0] pass_type,
+  output logic [REC_BITS-1:0]  pass_rec,
+  output logic [FIDX_BITS-1:0] pass_fidx,
+  input  logic                 pass_take,
+  input  logic                 ins_sent,
+  input  logic                 pass_refused,
+  output logic                 insert_busy,
   output logic [3:0]           threshold,
   output logic                 bist_request,
   output logic                 clear_request,
@@ -36,7 +43,6 @@ module regport
   input  logic [2:0]           count_invalid,
   input  logic                 ins_done,
   input  logic                 ins_refused,
-  input  logic                 ins_invalid,
   input  logic [3:0]           stash_used
 );
 
@@ -85,16 +91,16 @@ module regport
 
   logic [15:0][31:0]              policy;
   logic [3:0][31:0]               ins_data;
-  logic                           cmd_insert;
   logic [31:0]                    cmd_value;
   logic                           cmd_clk;
+  logic                           pass_clk;
 
   logic [3:0]                     status;
   logic [17:0]                    fail_map;
   logic                           fail_clk;
   logic [3:0]                     stash_used_q;
   logic                           ins_refused_q;
-  logic                           ins_invalid_q;
+  logic                           pass_refused_q;
   logic [COUNTERS-1:0][2:0]       count_q;
   logic [COUNTERS-1:0][31:0]      counter;
 
@@ -197,7 +203,7 @@ module regport
   assign fifo_empty = write_gray_seen == read_gray;
   assign read_next = read_count + 4'd1;
   assign pop = !fifo_empty && block_open && port_synced && !flush_seen && rst_sync_n && rst_rp_sync_n
-            && !hold && !exec_valid && !read_flip && !cmd_valid;
+            && !hold && !exec_valid && !read_flip && !cmd_valid && !insert_busy;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n || flush_seen) begin
@@ -238,7 +244,7 @@ module regport
   assign is_ins_go = exec_addr == REG_INS_GO;
   assign is_flow_clear = exec_addr == REG_FLOW_CLEAR;
   assign is_counter = (exec_addr[11:3] == REG_CNT_LOOKUPS[11:3]) && (exec_addr[2:0] < 3'(COUNTERS));
-  assign makes_command = is_key || is_policy || is_ins_go || is_flow_clear;
+  assign makes_command = is_key || is_policy || is_flow_clear;
 
   assign exec_write = exec_valid && exec_we;
   assign exec_read = exec_valid && !exec_we;
@@ -336,46 +342,80 @@ module regport
   );
 
   always_ff @(posedge cmd_clk) begin
-    cmd_insert <= is_ins_go;
     cmd_value <= exec_wdata;
     cmd_flow <= exec_wdata[FLOW_BITS-1:0];
-    cmd_rec <= exec_wdata[27:8];
-    cmd_fidx <= exec_wdata[6:4];
     if (is_key) begin
       cmd_kind <= CMD_KEY;
       cmd_type <= {2'b00, exec_addr[1:0]};
     end else if (is_policy) begin
       cmd_kind <= CMD_POLICY;
       cmd_type <= exec_addr[3:0];
-    end else if (is_ins_go) begin
-      cmd_kind <= CMD_INSERT;
-      cmd_type <= exec_wdata[3:0];
     end else begin
       cmd_kind <= CMD_FLOW_CLEAR;
       cmd_type <= 4'd0;
     end
   end
 
-  // Insert data stays put while its command waits, as nothing executes then
-  assign cmd_data = cmd_insert ? ins_data : {96'd0, cmd_value};
+  assign cmd_data = {96'd0, cmd_value};
+
+  // Build the hash pass of an insert
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      pass_valid <= 1'b0;
+    end else if (exec_write && is_ins_go) begin
+      pass_valid <= 1'b1;
+    end else if (pass_take) begin
+      pass_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (exec_write && is_ins_go),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    pass_type <= exec_wdata[3:0];
+    pass_rec <= exec_wdata[27:8];
+    pass_fidx <= exec_wdata[6:4];
+  end
+
+  // Insert data and the record ID stay put until the broadcast, as nothing executes then
+  assign pass_data = ins_data;
+
+  // Hold every later command behind an insert
+  // From its command until its broadcast reaches dn_ins_valid, or until its pass is refused,
+  // no register command executes, so none can take its place in the candidate order ahead of
+  // the insert's mark. The FIFO and the port's acknowledgement absorb the wait.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      insert_busy <= 1'b0;
+    end else if (exec_write && is_ins_go) begin
+      insert_busy <= 1'b1;
+    end else if (ins_sent || pass_refused) begin
+      insert_busy <= 1'b0;
+    end
+  end
 
   // Register status inputs
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       stash_used_q <= 4'd0;
       ins_refused_q <= 1'b0;
-      ins_invalid_q <= 1'b0;
+      pass_refused_q <= 1'b0;
       count_q <= '0;
     end else begin
       stash_used_q <= stash_used;
       ins_refused_q <= ins_refused;
-      ins_invalid_q <= ins_invalid;
+      pass_refused_q <= pass_refused;
       count_q[0] <= count_results;
       count_q[1] <= count_hits;
       count_q[2] <= count_matches;
       count_q[3] <= count_invalid;
       count_q[4] <= {2'b00, ins_done};
-      count_q[5] <= {1'b0, ins_refused && ins_invalid, ins_refused ^ ins_invalid};
+      count_q[5] <= {1'b0, ins_refused && pass_refused, ins_refused ^ pass_refused};
     end
   end
 
@@ -406,7 +446,7 @@ module regport
       end else if (exec_write && is_control && exec_wdata[2]) begin
         status[2] <= 1'b0;
       end
-      if (ins_invalid_q) begin
+      if (pass_refused_q) begin
         status[3] <= 1'b1;
       end else if (exec_write && is_control && exec_wdata[2]) begin
         status[3] <= 1'b0;
