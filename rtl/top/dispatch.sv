@@ -155,9 +155,9 @@ module dispatch
   assign group_take = group_valid && group_ready && !pass_alone;
 
   // Broadcast the insert register with a marked slot to every partition
-  // A group still held when the pass leaves is never marked. Every command ahead of it left
-  // its command queue, and returned its credit, at least 14 cycles before the pass's result
-  // can retire, so the group goes long before the broadcast.
+  // A group still held when the pass leaves is never marked. The command queues then hold
+  // at most one marker slot each and commands whose results retire ahead of the pass, so the
+  // group has its credits, and goes, well before the pass's result retires.
   assign ins_take = ins_full && (outcome_q == '1) && (has_credit == '1);
 
   // Choose each partition's slot from the early selects
