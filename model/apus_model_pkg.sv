@@ -413,6 +413,42 @@ package apus_model_pkg;
       end
     endfunction
 
+    // Entries that an insert would displace, without changing the table: -2 for
+    // an invalid field, -1 for a refusal on a full stash, else the kick count
+    function int insert_kicks(bit [127:0] data, bit [3:0] ftype);
+      key_s k;
+      entry_s moved [int];
+      entry_s carried;
+      entry_s victim;
+      bit [9:0] bucket;
+      int where;
+      int kicks;
+      bit free;
+
+      k = key_of(data, ftype);
+      if (!k.valid) return -2;
+      if (find(k) >= 0) return 0;
+      if (free_slot(k.b1) >= 0 || free_slot(k.b2) >= 0) return 0;
+      if (stash_used() == STASH_ENTRIES) return -1;
+
+      carried = '{valid: 1'b1, fidx: 3'd0, rec: 20'd0, fp: k.fp};
+      bucket = k.b1;
+      for (kicks = 1; kicks < MAX_KICKS; kicks++) begin
+        where = 2 * int'(bucket) + int'(carried.fp[0]);
+        victim = moved.exists(where) ? moved[where] : table_entry[bucket][carried.fp[0]];
+        moved[where] = carried;
+        carried = victim;
+        bucket = bucket ^ alt(victim.fp);
+        free = 1'b0;
+        for (int s = 0; s < SLOTS; s++) begin
+          where = 2 * int'(bucket) + s;
+          if (!(moved.exists(where) ? moved[where].valid : table_entry[bucket][s].valid)) free = 1'b1;
+        end
+        if (free) return kicks;
+      end
+      return MAX_KICKS;
+    endfunction
+
     // Co-occurrence row update, one hit at a time
     function bit [7:0] cooc_apply(int flow, bit [19:0] rec, bit [2:0] fidx, bit commit);
       int chosen;

@@ -50,6 +50,7 @@ module apus_edm_tb;
   localparam int TRAFFIC_VIRUS = 4;
   localparam int TRAFFIC_VICTIM = 5;
   localparam int TRAFFIC_AIMED = 6;
+  localparam int TRAFFIC_WATCH = 7;
 
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
 
@@ -57,6 +58,18 @@ module apus_edm_tb;
   localparam int VIRUS_LEAD_CYCLES = 40;
   localparam int VIRUS_CYCLES = 7000;
   localparam int WORKLOAD_CYCLES = 50000;
+  localparam int LOAD_RECORDS = 1000;
+
+  // One group in this many leaves a lane free for a hash pass. It must be shorter
+  // than the pass's fallback wait and longer than an insert's service time.
+  localparam int VIRUS_PASS_INTERVAL = 64;
+
+  // Longest chain that a virus insert may start, so that its engine is idle again
+  // before the next broadcast
+  localparam int VIRUS_KICKS_MAX = 6;
+
+  // Candidates of the virus window carry this measure tag
+  localparam int MEASURE_VIRUS = 5;
 
   // Table clear bound
   localparam int CLEAR_CYCLES = 280;
@@ -240,6 +253,9 @@ module apus_edm_tb;
   bit trace_on = 1'b0;
   int trace_tag = 0;
   ident_s victim;
+  ident_s watched;
+  bit [8:0] watch_flow = '0;
+  int free_interval = 0;
   ident_s aimed [$];
   bit [15:0] flow_seq_next [512];
   bit [15:0] flow_seq_seen [512];
@@ -249,6 +265,33 @@ module apus_edm_tb;
   bit window_on = 1'b0;
   longint window_cycles = 0;
   longint window_accepted = 0;
+
+  // Virus bookkeeping at the ports: fingerprints of the inserts whose passes are
+  // still to come, distinct identifiers in each group, and the result stream's delays
+  bit virus_watch = 1'b0;
+  bit [39:0] pass_fps [$];
+  longint virus_pass_groups = 0;
+  longint virus_passless_groups = 0;
+  longint virus_repeated_cycles = 0;
+  longint virus_empty_cycles = 0;
+  bit hit_known [2];
+  longint hit_accept [2];
+  bit [8:0] hit_flow [2];
+  bit [19:0] hit_rec [2];
+  longint delay_group = -1;
+  int delay_latency = -1;
+  bit delay_rise = 1'b0;
+  bit delay_conflict = 1'b0;
+  longint virus_conflict_hits = 0;
+  longint virus_cooc_delays = 0;
+  longint virus_other_delays = 0;
+
+  // Stalls of full-group traffic, for the pass's fallback
+  bit stall_watch = 1'b0;
+  longint stall_cycles = 0;
+  longint stall_episodes = 0;
+  longint stall_last = -1;
+  longint stall_gap_min = NEVER;
   int latency_max [5];
   int latency_min [5];
 
@@ -555,6 +598,35 @@ module apus_edm_tb;
       return c;
     endfunction
 
+    // A valid field that misses, for traffic whose every lane must read the banks
+    function automatic candidate_s valid_miss(bit [8:0] flow);
+      ident_s id;
+      result_s r;
+      candidate_s c;
+      for (int tries = 0; tries < 64; tries++) begin
+        id = make_ident(random_enabled_type());
+        c = make_candidate(render(id, 1), id.ftype, flow);
+        r = plan.lookup(c.data, id.ftype);
+        if (r.status == RESULT_MISS) break;
+      end
+      if (r.status != RESULT_MISS) fail("no valid miss candidate found");
+      return c;
+    endfunction
+
+    // A hit on another identifier than the given candidate's
+    function automatic candidate_s other_hit(bit [8:0] flow, candidate_s first);
+      candidate_s c;
+      key_s k1;
+      key_s k2;
+      k1 = plan.key_of(first.data, first.ftype);
+      for (int tries = 0; tries < 16; tries++) begin
+        c = hit_candidate(flow);
+        k2 = plan.key_of(c.data, c.ftype);
+        if (k2.fp != k1.fp) break;
+      end
+      return c;
+    endfunction
+
     function automatic candidate_s random_candidate();
       int pick;
       candidate_s c;
@@ -581,7 +653,7 @@ module apus_edm_tb;
             if (g.valid[l]) g.lane[l] = random_candidate();
           end
         end
-        TRAFFIC_SPARSE, TRAFFIC_PAIRED, TRAFFIC_VIRUS: begin
+        TRAFFIC_SPARSE, TRAFFIC_PAIRED: begin
           g.valid = 4'hf;
           for (int l = 0; l < 4; l++) g.lane[l] = miss_candidate(random_flow());
           if (traffic == TRAFFIC_SPARSE && traffic_count % 2 == 0 && pool.size() > 0) begin
@@ -592,11 +664,41 @@ module apus_edm_tb;
             lane = below(4);
             g.lane[lane] = hit_candidate(class_flow(int'(traffic_count % 2)));
           end
-          if (traffic == TRAFFIC_VIRUS && traffic_count % 2 == 0 && pool.size() > 0) begin
+        end
+        TRAFFIC_VIRUS: begin
+          bit [39:0] taken [$];
+          bit [3:0] hits;
+          key_s k;
+          g.valid = 4'hf;
+          hits = 4'h0;
+          taken = pass_fps;
+
+          // One hit on each flow-table macro in every second group
+          if (traffic_count % 2 == 0 && pool.size() > 1) begin
             lane = below(4);
             g.lane[lane] = hit_candidate(class_flow(0));
-            other = hit_candidate(class_flow(1));
-            g.lane[(lane + 1 + below(3)) % 4] = other;
+            hits[lane] = 1'b1;
+            other = other_hit(class_flow(1), g.lane[lane]);
+            lane = (lane + 1 + below(3)) % 4;
+            g.lane[lane] = other;
+            hits[lane] = 1'b1;
+          end
+          for (int l = 0; l < 4; l++) begin
+            if (hits[l]) begin
+              k = plan.key_of(g.lane[l].data, g.lane[l].ftype);
+              taken.push_back(k.fp);
+            end
+          end
+
+          // Misses on the other lanes, each a new identifier, since short fields repeat
+          for (int l = 0; l < 4; l++) begin
+            if (hits[l]) continue;
+            for (int tries = 0; tries < 16; tries++) begin
+              g.lane[l] = valid_miss(random_flow());
+              k = plan.key_of(g.lane[l].data, g.lane[l].ftype);
+              if (!(k.fp inside {taken})) break;
+            end
+            taken.push_back(k.fp);
           end
         end
         TRAFFIC_VICTIM: begin
@@ -618,8 +720,21 @@ module apus_edm_tb;
             g.lane[below(4)] = other;
           end
         end
+        TRAFFIC_WATCH: begin
+          g.valid = 4'hf;
+          g.lane[0] = make_candidate(render(victim, 1), victim.ftype, watch_flow);
+          g.lane[1] = make_candidate(render(watched, 1), watched.ftype, watch_flow);
+          for (int l = 2; l < 4; l++) g.lane[l] = random_candidate();
+        end
         default: ;
       endcase
+
+      // Leave a free place for a hash pass at a fixed interval. Virus groups with
+      // hits are even, so the free place never drops a hit.
+      if (free_interval > 0 && traffic_count % free_interval == free_interval - 1) begin
+        lane = (traffic == TRAFFIC_WATCH) ? 2 + below(2) : below(4);
+        g.valid[lane] = 1'b0;
+      end
       traffic_count++;
       return g;
     endfunction
@@ -682,6 +797,7 @@ module apus_edm_tb;
       // Take the presented group
       lanes = 0;
       if (presenting && ready === 4'hf) begin
+        if (virus_watch) virus_group();
         for (int l = 0; l < 4; l++) begin
           if (current.valid[l]) begin
             candidate_s c;
@@ -699,7 +815,9 @@ module apus_edm_tb;
       if (window_on) begin
         window_cycles++;
         window_accepted += longint'(lanes);
+        if (virus_watch && lanes == 0) virus_empty_cycles++;
       end
+      if (stall_watch) stall_sample(presenting && ready !== 4'hf);
 
       // Check and take results
       if (!judge) return;
@@ -735,6 +853,79 @@ module apus_edm_tb;
       last_valid = valid;
       last_ready = pe_ready;
       last_outputs = outputs;
+    endfunction
+
+    // Check an accepted virus group for four distinct identifiers. A group with a
+    // free place is taken to carry the pass of the oldest insert not yet placed.
+    function automatic void virus_group();
+      bit [39:0] fps [$];
+      key_s k;
+      bit repeated;
+      int lanes;
+
+      lanes = 0;
+      for (int l = 0; l < 4; l++) begin
+        if (current.valid[l]) begin
+          k = plan.key_of(current.lane[l].data, current.lane[l].ftype);
+          fps.push_back(k.fp);
+          lanes++;
+        end
+      end
+      if (lanes < 4) begin
+        if (pass_fps.size() > 0) fps.push_back(pass_fps.pop_front());
+        else if (window_on) virus_passless_groups++;
+        if (window_on) virus_pass_groups++;
+      end
+      if (!window_on) return;
+      repeated = 1'b0;
+      for (int i = 0; i < fps.size(); i++) begin
+        for (int j = i + 1; j < fps.size(); j++) if (fps[i] == fps[j]) repeated = 1'b1;
+      end
+      if (repeated) virus_repeated_cycles++;
+    endfunction
+
+    // Follow the latency of the virus results. A rise means that the result stream
+    // was delayed, and it counts as a flow-table conflict where the group holds a
+    // hit on a macro that took a hit in the group before or earlier in its own.
+    function automatic void virus_delay(candidate_s c, logic [1:0] status, logic [19:0] rec, int latency);
+      int m;
+      if (c.accept_cycle != delay_group) begin
+        close_delay_group();
+        delay_rise = delay_latency >= 0 && latency > delay_latency;
+        delay_conflict = 1'b0;
+        delay_group = c.accept_cycle;
+      end else if (latency > delay_latency) begin
+        delay_rise = 1'b1;
+      end
+      delay_latency = latency;
+      if (status !== RESULT_HIT) return;
+      m = int'(c.flow[0]);
+      if (hit_known[m] && c.accept_cycle - hit_accept[m] <= 1 && (c.flow != hit_flow[m] || rec !== hit_rec[m])) begin
+        virus_conflict_hits++;
+        delay_conflict = 1'b1;
+      end
+      hit_known[m] = 1'b1;
+      hit_accept[m] = c.accept_cycle;
+      hit_flow[m] = c.flow;
+      hit_rec[m] = rec;
+    endfunction
+
+    function automatic void close_delay_group();
+      if (delay_rise && delay_conflict) virus_cooc_delays++;
+      else if (delay_rise) virus_other_delays++;
+      delay_rise = 1'b0;
+    endfunction
+
+    // Stalls of a stream of full groups, each a cycle in which ex_ready held a
+    // presented group back
+    function automatic void stall_sample(bit stalled);
+      if (!stalled) return;
+      stall_cycles++;
+      if (cycle != stall_last + 1) begin
+        if (stall_last >= 0 && cycle - stall_last < stall_gap_min) stall_gap_min = cycle - stall_last;
+        stall_episodes++;
+      end
+      stall_last = cycle;
     endfunction
 
     function automatic void apply_command(command_s c);
@@ -800,6 +991,7 @@ module apus_edm_tb;
       flow_seq_seen[c.flow] = pe_seq[16*lane +: 16];
 
       latency = int'(cycle - 1 - c.accept_cycle);
+      if (c.measure == MEASURE_VIRUS) virus_delay(c, status, rec, latency);
       if (c.measure > 0 && c.measure < 5) begin
         if (latency > latency_max[c.measure]) latency_max[c.measure] = latency;
         if (latency < latency_min[c.measure]) latency_min[c.measure] = latency;
@@ -1013,6 +1205,7 @@ module apus_edm_tb;
 
     function automatic void book_write(bit [11:0] addr, bit [31:0] data, longint ack_acc, longint ack_del);
       insert_outcome_e outcome;
+      key_s k;
       if (addr >= ADDR_KEY0 && addr < ADDR_KEY0 + 4) begin
         plan.key[addr[1:0]] = data;
         push_place(CMD_KEY, int'(addr[1:0]), data, ack_acc);
@@ -1025,6 +1218,10 @@ module apus_edm_tb;
       end else if (addr >= ADDR_INS_DATA0 && addr < ADDR_INS_DATA0 + 4) begin
         ins_data[addr[1:0]] = data;
       end else if (addr == ADDR_INS_GO) begin
+        if (virus_watch) begin
+          k = plan.key_of({ins_data[3], ins_data[2], ins_data[1], ins_data[0]}, data[3:0]);
+          pass_fps.push_back(k.fp);
+        end
         outcome = plan.insert({ins_data[3], ins_data[2], ins_data[1], ins_data[0]}, data[3:0], data[6:4], data[27:8]);
         push_place(CMD_INSERT, 0, data, ack_acc);
       end else if (addr == ADDR_FLOW_CLEAR) begin
@@ -1327,6 +1524,42 @@ module apus_edm_tb;
       drain();
     endtask
 
+    // The same at full rate: the four lanes of a group hit one record in one flow,
+    // so they merge, and the groups take the two flow-table macros in turn
+    task automatic lookup_all_merged(ident_s list [$], string what);
+      group_s g;
+      bit [8:0] flow;
+      note($sformatf("look up %0d %s identifiers on every partition, one flow a group", list.size(), what));
+      foreach (list[i]) begin
+        g.valid = 4'hf;
+        flow = random_flow();
+        flow[0] = i[0];
+        for (int l = 0; l < 4; l++) g.lane[l] = make_candidate(render(list[i], 1), list[i].ftype, flow);
+        group_queue.push_back(g);
+      end
+      drain();
+    endtask
+
+    // A random identifier for the virus whose insert starts a chain of at most
+    // VIRUS_KICKS_MAX kicks, and at least one where the caller asks to displace
+    function automatic ident_s virus_insert(bit displace);
+      ident_s id;
+      ident_s kept;
+      int kicks;
+      bit have;
+      have = 1'b0;
+      for (int tries = 0; tries < 400; tries++) begin
+        id = make_ident(random_enabled_type());
+        kicks = plan.insert_kicks(render(id, 0), id.ftype);
+        if (kicks < 0 || kicks > VIRUS_KICKS_MAX) continue;
+        if (!displace || kicks > 0) return id;
+        if (!have) kept = id;
+        have = 1'b1;
+      end
+      if (!have) fail("no identifier for a virus insert");
+      return kept;
+    endfunction
+
     task automatic run_background(int traffic_shape, int cycles);
       traffic = traffic_shape;
       core_cycles(cycles);
@@ -1407,7 +1640,7 @@ module apus_edm_tb;
       counter_check(ADDR_CNT_INVALID);
     endtask
 
-    // Virus figures from the extractor handshake and the macros' enables
+    // Virus figures from the ports and the macros' pins
     function automatic void report_virus();
       longint cycles;
       longint accesses;
@@ -1416,12 +1649,18 @@ module apus_edm_tb;
         fail($sformatf("%0d of 18 macros carry a monitor", macro_activity_pkg::macro_monitors));
       end
       foreach (macro_activity_pkg::unplaced[i]) fail($sformatf("monitor at %s names no macro", macro_activity_pkg::unplaced[i]));
-      cycles = macro_activity_pkg::macro_cycles[16];
+      cycles = macro_activity_pkg::closed_cycles;
       $display("FIGURE virus_cycles %0d", cycles);
       if (cycles == 0) fail("the virus window counted no cycles");
 
-      // Every group of the virus has four lanes, one for each partition
+      // Partition-cycles with fewer than two bank reads took neither a lookup nor a pass
       $display("FIGURE virus_lookups_per_cycle %0.3f", real'(window_accepted) / real'(4 * window_cycles));
+      $display("FIGURE virus_probe_idle_cycles %0d", macro_activity_pkg::probe_idle);
+      $display("FIGURE virus_engine_holds %0d", macro_activity_pkg::engine_holds);
+      $display("FIGURE virus_pass_groups %0d", virus_pass_groups);
+      $display("FIGURE virus_repeated_identifier_cycles %0d", virus_repeated_cycles);
+      note($sformatf("%0d window cycles without a group, %0d free places without a waiting insert",
+                     virus_empty_cycles, virus_passless_groups));
 
       $display("FIGURE virus_displacing_inserts %0d", macro_activity_pkg::displacing_inserts[0]);
       $display("FIGURE virus_kicks %0d", macro_activity_pkg::kicks[0]);
@@ -1438,8 +1677,33 @@ module apus_edm_tb;
       for (int m = 0; m < 2; m++) begin
         accesses = macro_activity_pkg::macro_accesses[16 + m];
         $display("FIGURE virus_flow_ram%0d_accesses_per_cycle %0.3f", m, real'(accesses) / real'(cycles));
-        note($sformatf("flow-table macro %0d idle in %0d of %0d virus cycles", m, cycles - accesses, cycles));
+        $display("FIGURE virus_flow_ram%0d_idle_cycles %0d", m, macro_activity_pkg::flow_idle[m]);
       end
+    endfunction
+
+    // Delays of the window's results, once all of them are delivered
+    function automatic void report_delays();
+      close_delay_group();
+      $display("FIGURE virus_cooc_delays %0d", virus_cooc_delays);
+      note($sformatf("%0d hits on a flow-table macro that took a hit in the group before, %0d other delays of the result stream",
+                     virus_conflict_hits, virus_other_delays));
+    endfunction
+
+    function automatic void clear_virus_window();
+      macro_activity_pkg::clear_window();
+      window_cycles = 0;
+      window_accepted = 0;
+      virus_pass_groups = 0;
+      virus_passless_groups = 0;
+      virus_repeated_cycles = 0;
+      virus_empty_cycles = 0;
+      virus_conflict_hits = 0;
+      virus_cooc_delays = 0;
+      virus_other_delays = 0;
+      hit_known = '{default: 1'b0};
+      delay_group = -1;
+      delay_latency = -1;
+      delay_rise = 1'b0;
     endfunction
 
     task automatic test_workload();
@@ -1448,7 +1712,7 @@ module apus_edm_tb;
 
       open_block(4'd3);
       note("load the table through the register port");
-      load_records(1200);
+      load_records(LOAD_RECORDS);
       settle();
       status_check();
       note($sformatf("%0d entries stored, %0d in the stash, %0d refused",
@@ -1490,50 +1754,57 @@ module apus_edm_tb;
       note($sformatf("alternating classes: %0.3f lookups a cycle, latency %0d to %0d cycles",
                      real'(window_accepted) / real'(window_cycles), latency_min[2], latency_max[2]));
 
-      // Power virus
-      note("power virus: distinct identifiers on every partition, inserts and both flow-table macros busy");
-      traffic_count = 0;
-      traffic = TRAFFIC_VIRUS;
+      // Power virus. The writer keeps the next insert's commands queued in the
+      // command FIFO, so that a pass waits whenever a group with a free place comes.
+      note("power virus: distinct identifiers on every partition, displacing inserts and both flow-table macros busy");
+      virus_watch = 1'b1;
+      pass_fps.delete();
       shared_running = 1'b1;
       shared_finished = 1'b0;
       shared_count = 0;
       fork
         begin
           while (shared_running) begin
-            id = make_ident(random_enabled_type());
+            id = virus_insert(shared_count % 2 == 0);
             insert_ident(id, 3'(below(8)), 20'(next_rec));
             next_rec++;
             shared_count++;
-            if (shared_count % 16 == 0) fence();
           end
           shared_finished = 1'b1;
         end
       join_none
+      traffic_count = 0;
+      free_interval = VIRUS_PASS_INTERVAL;
+      traffic = TRAFFIC_VIRUS;
 
       // Open the window once the first hits have reached the flow table
       core_cycles(VIRUS_LEAD_CYCLES);
       @(negedge clk);
       $display("FIGURE virus_start_ns %0.1f", $realtime);
-      macro_activity_pkg::clear_window();
+      clear_virus_window();
       macro_activity_pkg::counting = 1'b1;
-      window_cycles = 0;
-      window_accepted = 0;
       window_on = 1'b1;
+      measure_tag = MEASURE_VIRUS;
       core_cycles(VIRUS_CYCLES);
       @(negedge clk);
       macro_activity_pkg::counting = 1'b0;
       window_on = 1'b0;
+      measure_tag = 0;
       $display("FIGURE virus_end_ns %0.1f", $realtime);
       report_virus();
+      core_cycles(VIRUS_PASS_INTERVAL);
+      report_delays();
       shared_running = 1'b0;
       while (!shared_finished) core_cycles(1);
       note($sformatf("%0d inserts during the virus", shared_count));
+      free_interval = 0;
+      virus_watch = 1'b0;
       settle();
       status_check();
       check_counters();
 
       // Every stored key on every partition
-      lookup_all(pool, "loaded");
+      lookup_all_merged(pool, "loaded");
       check_counters();
       drain();
       $display("FIGURE cycles %0d", cycle);
@@ -2749,6 +3020,12 @@ module apus_edm_tb;
       forever begin
         @(posedge clk_rp);
         steps.port_sample();
+      end
+
+      // Close each core cycle's bank and flow-table counts half a cycle after the edge
+      forever begin
+        @(negedge clk);
+        macro_activity_pkg::close_cycle();
       end
       forever begin
         @(pins_changed);

@@ -15,6 +15,15 @@ package macro_activity_pkg;
   longint kicks [PARTS] = '{default: 0};
   longint displacing_inserts [PARTS] = '{default: 0};
 
+  // Bank and flow-table use in each core cycle, closed by the testbench
+  int bank_reads [PARTS] = '{default: 0};
+  bit flow_access [2] = '{default: 1'b0};
+  int last_reads [PARTS] = '{default: 0};
+  longint closed_cycles = 0;
+  longint probe_idle = 0;
+  longint engine_holds = 0;
+  longint flow_idle [2] = '{default: 0};
+
   // Displacement chains seen at the bank pins of each partition
   bit engine_watch = 1'b0;
   bit chain_open [PARTS] = '{default: 1'b0};
@@ -63,6 +72,30 @@ package macro_activity_pkg;
       kicks[p] = 0;
       displacing_inserts[p] = 0;
     end
+    closed_cycles = 0;
+    probe_idle = 0;
+    engine_holds = 0;
+    flow_idle = '{default: 0};
+  endfunction
+
+  // Judge the core cycle whose edge the monitors have just counted. A lookup or a
+  // hash pass reads both its banks in one cycle and an engine step at most one, so
+  // a partition with fewer than two reads took neither, and one with a single read
+  // served only the engine.
+  function automatic void close_cycle();
+    if (counting) begin
+      closed_cycles++;
+      for (int p = 0; p < PARTS; p++) begin
+        if (bank_reads[p] < 2) probe_idle++;
+        if (bank_reads[p] == 1) engine_holds++;
+      end
+      for (int m = 0; m < 2; m++) if (!flow_access[m]) flow_idle[m]++;
+    end
+    for (int p = 0; p < PARTS; p++) begin
+      last_reads[p] = bank_reads[p];
+      bank_reads[p] = 0;
+    end
+    flow_access = '{default: 1'b0};
   endfunction
 
   function automatic void clear_chains();
@@ -114,6 +147,14 @@ module macro_monitor (
     if (number >= 0 && counting) begin
       macro_cycles[number]++;
       if (ce_in === 1'b1) macro_accesses[number]++;
+    end
+  end
+
+  // Note this cycle's bank reads and flow-table accesses
+  always @(posedge clk) begin
+    if (ce_in === 1'b1) begin
+      if (part >= 0 && we_in === 1'b0) bank_reads[part]++;
+      if (number >= BANK_MACROS) flow_access[number - BANK_MACROS] = 1'b1;
     end
   end
 
