@@ -74,6 +74,10 @@ module apus_edm_tb;
   // Table clear bound
   localparam int CLEAR_CYCLES = 280;
 
+  // Inserts of the fallback test, and the wait of a pass for a free place
+  localparam int FALLBACK_INSERTS = 4;
+  localparam int PASS_WAIT = apus_pkg::PASS_WAIT;
+
   // Start trial of the fingerprint-bit search for each bit, which only saves run time
   localparam int unsigned SPLIT_HINT [40] = '{
     200808, 57025, 285336, 89819, 123623, 252746, 202456, 193241, 53719, 184558, 38990, 142174,
@@ -253,7 +257,7 @@ module apus_edm_tb;
   bit trace_on = 1'b0;
   int trace_tag = 0;
   ident_s victim;
-  ident_s watched;
+  ident_s watched [$];
   bit [8:0] watch_flow = '0;
   int free_interval = 0;
   ident_s aimed [$];
@@ -292,6 +296,7 @@ module apus_edm_tb;
   longint stall_episodes = 0;
   longint stall_last = -1;
   longint stall_gap_min = NEVER;
+  longint stall_first = -1;
   int latency_max [5];
   int latency_min [5];
 
@@ -723,7 +728,9 @@ module apus_edm_tb;
         TRAFFIC_WATCH: begin
           g.valid = 4'hf;
           g.lane[0] = make_candidate(render(victim, 1), victim.ftype, watch_flow);
-          g.lane[1] = make_candidate(render(watched, 1), watched.ftype, watch_flow);
+          other = make_candidate(render(watched[traffic_count % watched.size()], 1), 4'd0, watch_flow);
+          other.ftype = watched[traffic_count % watched.size()].ftype;
+          g.lane[1] = other;
           for (int l = 2; l < 4; l++) g.lane[l] = random_candidate();
         end
         default: ;
@@ -923,6 +930,7 @@ module apus_edm_tb;
       stall_cycles++;
       if (cycle != stall_last + 1) begin
         if (stall_last >= 0 && cycle - stall_last < stall_gap_min) stall_gap_min = cycle - stall_last;
+        if (stall_last < 0) stall_first = cycle;
         stall_episodes++;
       end
       stall_last = cycle;
@@ -1592,6 +1600,59 @@ module apus_edm_tb;
         default: return 40000.0;
       endcase
     endfunction
+
+    // Tests of a run, which may chain several with '+'
+    function automatic void split_tests(string list, ref string names [$]);
+      int start;
+      names.delete();
+      start = 0;
+      for (int i = 0; i <= list.len(); i++) begin
+        if (i == list.len() || list[i] == "+") begin
+          if (i > start) names.push_back(list.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+    endfunction
+
+    // Start the next test of a chained run from both resets and the bench's defaults
+    task automatic restart_block();
+      drain();
+      settle();
+      note("reset both domains for the next test");
+      reset_pulse(1'b1, 1'b1, 8);
+      pool.delete();
+      pool_new.delete();
+      traffic = TRAFFIC_QUEUE;
+      traffic_count = 0;
+      gap_percent = 0;
+      pe_ready_percent = 100;
+      hit_percent = 50;
+      invalid_percent = 10;
+      random_lanes = 1'b0;
+      add_lanes = 1'b0;
+      flow_span = 512;
+      measure_tag = 0;
+      free_interval = 0;
+      write_timing_strict = 1'b0;
+      bist_fail_expected = '0;
+    endtask
+
+    task automatic run_test(string name);
+      case (name)
+        "workload": test_workload();
+        "resets": test_resets();
+        "bist": test_bist();
+        "bist_fault": test_bist_fault();
+        "handshake": test_handshake();
+        "table": test_table();
+        "config": test_config();
+        "cooc": test_cooc();
+        "refusal": test_refusal();
+        "order": test_order();
+        "fallback": test_fallback();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
 
     // Start of every run
     task automatic open_block(bit [3:0] threshold);
@@ -2411,6 +2472,170 @@ module apus_edm_tb;
       lookup_all(pool, "stored on banks 0 and 3");
     endtask
 
+    // An insert refused on a full stash is never seen, by lookups on every lane
+    // in every cycle from before its INS_GO until after the refusal
+    task automatic test_refusal();
+      ident_s id;
+      key_s k;
+      bit [31:0] earlier;
+      bit [31:0] data;
+      bit found;
+      int waited;
+
+      open_block(4'd2);
+      load_records(40);
+      note("fill the stash with crowded identifiers until the first refusal");
+      fill_until_refused(300);
+      settle();
+      status_check();
+      reg_write(ADDR_CONTROL, 32'd4);
+      status_check();
+
+      // Find a new entry whose two buckets are full
+      found = 1'b0;
+      for (int tries = 0; tries < 400 && !found; tries++) begin
+        id = make_crowded(TYPE_TEXT);
+        k = plan.key_of(render(id, 0), id.ftype);
+        found = plan.free_slot(k.b1) < 0 && plan.free_slot(k.b2) < 0;
+      end
+      if (!found) fail("no new entry with both buckets full");
+      note($sformatf("look up an entry of buckets %h and %h on every lane while its insert is refused on a full stash", k.b1, k.b2));
+
+      victim = id;
+      free_interval = 8;
+      traffic_count = 0;
+      traffic = TRAFFIC_VICTIM;
+      core_cycles(40);
+      earlier = plan.count_ins_refused;
+      insert_ident(id, 3'd3, 20'(next_rec));
+      next_rec++;
+      if (plan.count_ins_refused != earlier + 1) fail("the model did not refuse the insert");
+
+      // Go on looking it up until the counter shows the refusal
+      waited = 0;
+      do begin
+        reg_read(ADDR_CNT_INS_REFUSED, data);
+        waited++;
+      end while (data != earlier + 1 && waited < 40);
+      if (data != earlier + 1) fail($sformatf("CNT_INS_REFUSED reads %0d, expected %0d", data, earlier + 1));
+      core_cycles(60);
+      free_interval = 0;
+      drain();
+      settle();
+      note("STATUS bit 2 and CNT_INS_REFUSED count the refusal");
+      status_check();
+      lookup_all(pool, "stored");
+    endtask
+
+    // Insert a field and follow its INS_GO at once with a policy write that
+    // disables off_type, or with a clear of the watched flow. Lane 0 looks the
+    // field up in every group and lane 1 a stored field of the same record, both
+    // in the watched flow, while lanes 2 and 3 carry random candidates.
+    task automatic insert_then_write(string what, bit [3:0] ftype, bit [3:0] off_type, bit flow_clear);
+      ident_s field;
+      ident_s partner;
+      bit [19:0] rec;
+
+      note($sformatf("insert followed at once by %s, under full traffic", what));
+      rec = 20'(next_rec);
+      next_rec++;
+      watched.delete();
+      for (int i = 0; i < 2; i++) begin
+        partner = make_ident(flow_clear ? ftype : off_type);
+        insert_ident(partner, 3'(2 * i), rec);
+        watched.push_back(partner);
+      end
+      field = make_ident(ftype);
+      victim = field;
+      watch_flow = random_flow();
+      reg_write(ADDR_FLOW_CLEAR, {23'd0, watch_flow});
+      settle();
+
+      traffic_count = 0;
+      free_interval = 16;
+      traffic = TRAFFIC_WATCH;
+      core_cycles(40);
+      insert_ident(field, 3'd1, rec);
+      if (flow_clear) reg_write(ADDR_FLOW_CLEAR, {23'd0, watch_flow});
+      else reg_write(ADDR_POLICY0 + 12'(off_type), base_policy[off_type] & ~32'd1);
+      core_cycles(150);
+      fence();
+      core_cycles(40);
+      if (!flow_clear) begin
+        reg_write(ADDR_POLICY0 + 12'(off_type), base_policy[off_type]);
+        fence();
+        core_cycles(40);
+      end
+      free_interval = 0;
+      drain();
+      settle();
+      status_check();
+      watched.push_back(field);
+      lookup_all(watched, "watched");
+    endtask
+
+    task automatic test_order();
+      open_block(4'd2);
+      load_records(60);
+      settle();
+      pe_ready_percent = 100;
+      hit_percent = 30;
+      insert_then_write("a policy write that disables its type", TYPE_NAME, TYPE_NAME, 1'b0);
+      insert_then_write("a policy write that disables the watched field's type", TYPE_PIN, TYPE_CODE, 1'b0);
+      insert_then_write("a clear of its flow", TYPE_PIN, TYPE_PIN, 1'b1);
+      hit_percent = 50;
+      check_counters();
+    endtask
+
+    // Inserts against a stream of full groups. Each pass finds no free place, so
+    // it must take a dispatch cycle of its own once it has waited PASS_WAIT cycles,
+    // which stalls the extractor.
+    task automatic test_fallback();
+      ident_s id;
+      ident_s added [$];
+      longint go_cycle;
+
+      open_block(4'd2);
+      load_records(40);
+      settle();
+      note($sformatf("only full groups, one hit every second cycle, while %0d inserts wait for a place", FALLBACK_INSERTS));
+      pe_ready_percent = 100;
+      traffic_count = 0;
+      traffic = TRAFFIC_SPARSE;
+      core_cycles(60);
+      stall_cycles = 0;
+      stall_episodes = 0;
+      stall_last = -1;
+      stall_first = -1;
+      stall_gap_min = NEVER;
+      stall_watch = 1'b1;
+      go_cycle = -1;
+      for (int i = 0; i < FALLBACK_INSERTS; i++) begin
+        id = make_ident(random_enabled_type());
+        insert_ident(id, 3'(i), 20'(next_rec));
+        next_rec++;
+        added.push_back(id);
+        if (go_cycle < 0) go_cycle = cycle;
+      end
+      fence();
+      core_cycles(40);
+      stall_watch = 1'b0;
+      wait_inserts();
+
+      $display("FIGURE fallback_cycles %0d", stall_cycles);
+      note($sformatf("%0d stalls of the extractor for %0d inserts, the first %0d cycles after the first INS_GO was acknowledged, at least %0d cycles apart",
+                     stall_episodes, FALLBACK_INSERTS, stall_first - go_cycle, stall_gap_min));
+      if (stall_episodes == 0) fail("no pass took a dispatch cycle of its own");
+      if (stall_episodes > FALLBACK_INSERTS) fail("more stalls of the extractor than inserts");
+      if (stall_first - go_cycle < PASS_WAIT) fail($sformatf("a pass took a cycle of its own %0d cycles after its INS_GO", stall_first - go_cycle));
+      if (stall_episodes > 1 && stall_gap_min < PASS_WAIT) fail($sformatf("two passes took cycles of their own %0d cycles apart", stall_gap_min));
+      drain();
+      settle();
+      status_check();
+      lookup_all(added, "inserted against full groups");
+      check_counters();
+    endtask
+
     // Directed fields for the normalization and check rules
     task automatic push_field(bit [127:0] data, bit [3:0] ftype);
       group_s g;
@@ -2959,6 +3184,8 @@ module apus_edm_tb;
   endclass
 
   bench_steps steps;
+  string test_names [$];
+  real watchdog;
 
   // Clocks, watchdog and run selection
   initial begin
@@ -2983,6 +3210,9 @@ module apus_edm_tb;
     victim = '{default: '0};
 
     void'($value$plusargs("test=%s", test_name));
+    steps.split_tests(test_name, test_names);
+    watchdog = 0.0;
+    foreach (test_names[i]) watchdog += steps.watchdog_ns(test_names[i]);
     ram_fault = $test$plusargs("ram_fault");
     debug = $test$plusargs("debug");
     void'($value$plusargs("seed=%d", seed));
@@ -3037,7 +3267,7 @@ module apus_edm_tb;
         rst_rp_n = drive_rst_rp_n;
       end
       begin
-        #(steps.watchdog_ns(test_name));
+        #(watchdog);
         $display("BENCH FAIL: watchdog expired in %s", test_name);
         $fatal(1, "watchdog expired");
       end
@@ -3050,17 +3280,11 @@ module apus_edm_tb;
     judge = 1'b1;
     steps.choose_policies();
 
-    case (test_name)
-      "workload": steps.test_workload();
-      "resets": steps.test_resets();
-      "bist": steps.test_bist();
-      "bist_fault": steps.test_bist_fault();
-      "handshake": steps.test_handshake();
-      "table": steps.test_table();
-      "config": steps.test_config();
-      "cooc": steps.test_cooc();
-      default: steps.fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_names[i]) begin
+      if (i > 0) steps.restart_block();
+      test_name = test_names[i];
+      steps.run_test(test_name);
+    end
     steps.finish_run();
   end
 
