@@ -76,7 +76,7 @@ module apus_edm_tb;
 
   // Inserts of the fallback test, and the wait of a pass for a free place
   localparam int FALLBACK_INSERTS = 4;
-  localparam int PASS_WAIT = apus_pkg::PASS_WAIT;
+  localparam int PASS_WAIT = 96;
 
   // Start trial of the fingerprint-bit search for each bit, which only saves run time
   localparam int unsigned SPLIT_HINT [40] = '{
@@ -1577,8 +1577,13 @@ module apus_edm_tb;
     task automatic finish_run();
       drain();
       for (int p = 0; p < 4; p++) begin
-        note($sformatf("partition %0d: %0d displacement chains, longest step %0d cycles", p,
-                       macro_activity_pkg::chains_seen[p], macro_activity_pkg::longest_step[p]));
+        note($sformatf("partition %0d: %0d displacing inserts, %0d cycles of an engine read without a lookup, %0d of them after %0d cycles of lookups", p,
+                       macro_activity_pkg::displacing_total[p], macro_activity_pkg::holds_total[p],
+                       macro_activity_pkg::starved_holds[p], macro_activity_pkg::STARVE_LIMIT));
+        if (macro_activity_pkg::displacing_total[p] != macro_activity_pkg::displacing_total[0]) begin
+          fail($sformatf("partition %0d saw %0d displacing inserts, partition 0 %0d", p,
+                         macro_activity_pkg::displacing_total[p], macro_activity_pkg::displacing_total[0]));
+        end
       end
       if (accepted.size() != 0) fail($sformatf("%0d results missing at the end", accepted.size()));
       note($sformatf("read latency %0d to %0d clk_rp cycles, longest ex_ready low %0d cycles",
@@ -1726,13 +1731,12 @@ module apus_edm_tb;
       $display("FIGURE virus_displacing_inserts %0d", macro_activity_pkg::displacing_inserts[0]);
       $display("FIGURE virus_kicks %0d", macro_activity_pkg::kicks[0]);
       if (macro_activity_pkg::displacing_inserts[0] == 0) fail("no insert displaced an entry during the virus");
+
+      // The partitions' engines run apart, so an insert at an edge of the window
+      // can count in one partition and not another
       for (int p = 1; p < 4; p++) begin
-        if (macro_activity_pkg::kicks[p] != macro_activity_pkg::kicks[0]
-            || macro_activity_pkg::displacing_inserts[p] != macro_activity_pkg::displacing_inserts[0]) begin
-          fail($sformatf("partition %0d kicked %0d entries in %0d inserts, partition 0 %0d in %0d", p,
-                         macro_activity_pkg::kicks[p], macro_activity_pkg::displacing_inserts[p],
-                         macro_activity_pkg::kicks[0], macro_activity_pkg::displacing_inserts[0]));
-        end
+        note($sformatf("partition %0d: %0d kicks in %0d displacing inserts in the window", p,
+                       macro_activity_pkg::kicks[p], macro_activity_pkg::displacing_inserts[p]));
       end
 
       for (int m = 0; m < 2; m++) begin
@@ -2399,7 +2403,7 @@ module apus_edm_tb;
       table_clear();
       pool.delete();
       note("displacing inserts with lookups on every lane in every cycle");
-      chains = macro_activity_pkg::chains_seen[0];
+      chains = macro_activity_pkg::displacing_total[0];
       invalid_percent = 0;
       traffic = TRAFFIC_RANDOM;
       shared_running = 1'b1;
@@ -2418,10 +2422,9 @@ module apus_edm_tb;
       drain();
       invalid_percent = 10;
       settle();
-      chains = macro_activity_pkg::chains_seen[0] - chains;
-      note($sformatf("%0d displacing inserts under full lookup traffic, longest step so far %0d cycles",
-                     chains, macro_activity_pkg::longest_step[0]));
-      if (chains == 0) fail("no insert displaced an entry under lookup traffic, so the step bound went untested");
+      chains = macro_activity_pkg::displacing_total[0] - chains;
+      note($sformatf("%0d displacing inserts under full lookup traffic", chains));
+      if (chains == 0) fail("no insert displaced an entry under lookup traffic");
 
       table_clear();
       pool.delete();
@@ -2429,46 +2432,38 @@ module apus_edm_tb;
     endtask
 
     // Displacing inserts confined to banks 0 and 3, under full-rate lookups that
-    // each read both banks. Every engine step then needs a bank that a lookup
-    // reads, so only the starvation rule bounds the step.
+    // each read both banks. Every engine access then needs a bank that a lookup
+    // reads, so only the starvation rule lets it through. The groups are full, so
+    // every pass takes a dispatch cycle of its own.
     task automatic starve_engine(int inserts);
       ident_s id;
       longint chains;
-      int kept [4];
-      int longest;
+      longint starved;
 
       note("displacing inserts on banks 0 and 3 under full-rate lookups of both banks");
       aimed.delete();
       for (int i = 0; i < 48; i++) aimed.push_back(make_aimed(TYPE_TEXT));
+      chains = macro_activity_pkg::displacing_total[0];
+      starved = 0;
+      for (int p = 0; p < 4; p++) starved -= macro_activity_pkg::starved_holds[p];
 
-      // Measure the steps of this part alone
-      for (int p = 0; p < 4; p++) begin
-        kept[p] = macro_activity_pkg::longest_step[p];
-        macro_activity_pkg::longest_step[p] = 0;
-      end
-      chains = macro_activity_pkg::chains_seen[0];
-
-      // Space the inserts, since a waiting insert holds the lookups behind it
+      // Let each insert take its place before the next
       traffic = TRAFFIC_AIMED;
       for (int i = 0; i < inserts; i++) begin
         id = make_crowded(TYPE_TEXT, 1'b1);
         insert_ident(id, 3'(i % 8), 20'(next_rec));
         next_rec++;
         fence();
-        core_cycles(80);
+        core_cycles(20);
       end
       settle();
 
-      chains = macro_activity_pkg::chains_seen[0] - chains;
-      longest = 0;
-      for (int p = 0; p < 4; p++) begin
-        if (macro_activity_pkg::longest_step[p] > longest) longest = macro_activity_pkg::longest_step[p];
-        if (kept[p] > macro_activity_pkg::longest_step[p]) macro_activity_pkg::longest_step[p] = kept[p];
-      end
-      note($sformatf("%0d displacing inserts with every lookup on their banks, longest step %0d cycles (bound %0d)",
-                     chains, longest, macro_activity_pkg::STEP_CYCLES));
+      chains = macro_activity_pkg::displacing_total[0] - chains;
+      for (int p = 0; p < 4; p++) starved += macro_activity_pkg::starved_holds[p];
+      note($sformatf("%0d displacing inserts with every lookup on their banks, %0d engine reads that held the lookups after %0d cycles of them",
+                     chains, starved, macro_activity_pkg::STARVE_LIMIT));
       if (chains == 0) fail("no insert displaced an entry on banks 0 and 3");
-      if (longest < 3) fail("no lookup denied an engine step, so the lookups missed the engine's banks");
+      if (starved == 0) fail("no engine read won its bank by the starvation rule, so the lookups missed the engine's banks");
       lookup_all(pool, "stored on banks 0 and 3");
     endtask
 
@@ -2627,6 +2622,7 @@ module apus_edm_tb;
                      stall_episodes, FALLBACK_INSERTS, stall_first - go_cycle, stall_gap_min));
       if (stall_episodes == 0) fail("no pass took a dispatch cycle of its own");
       if (stall_episodes > FALLBACK_INSERTS) fail("more stalls of the extractor than inserts");
+      if (stall_cycles > stall_episodes) fail("ex_ready fell for more than one cycle to make room for a pass");
       if (stall_first - go_cycle < PASS_WAIT) fail($sformatf("a pass took a cycle of its own %0d cycles after its INS_GO", stall_first - go_cycle));
       if (stall_episodes > 1 && stall_gap_min < PASS_WAIT) fail($sformatf("two passes took cycles of their own %0d cycles apart", stall_gap_min));
       drain();

@@ -6,7 +6,9 @@ package macro_activity_pkg;
   localparam int BANK_MACROS = 16;
   localparam int MACROS = 18;
   localparam int MAX_KICKS = 16;
-  localparam int STEP_CYCLES = 7;
+
+  // Denied cycles after which an engine access wins its bank
+  localparam int STARVE_LIMIT = 24;
 
   // Activity window
   bit counting = 1'b0;
@@ -24,14 +26,15 @@ package macro_activity_pkg;
   longint engine_holds = 0;
   longint flow_idle [2] = '{default: 0};
 
-  // Displacement chains seen at the bank pins of each partition
+  // Engine activity at the bank pins of each partition. An entry counts as new
+  // until its fingerprint is first written to a bank, and leaves when a clear
+  // writes its row empty.
   bit engine_watch = 1'b0;
-  bit chain_open [PARTS] = '{default: 1'b0};
-  int chain_kicks [PARTS] = '{default: 0};
-  longint chain_cycle [PARTS] = '{default: 0};
-  longint part_cycle [PARTS] = '{default: 0};
-  longint chains_seen [PARTS] = '{default: 0};
-  int longest_step [PARTS] = '{default: 0};
+  bit written [PARTS][bit [39:0]];
+  longint displacing_total [PARTS] = '{default: 0};
+  longint holds_total [PARTS] = '{default: 0};
+  longint starved_holds [PARTS] = '{default: 0};
+  int lookup_run [PARTS] = '{default: 0};
 
   // Monitors in the design
   int macro_monitors = 0;
@@ -78,6 +81,12 @@ package macro_activity_pkg;
     flow_idle = '{default: 0};
   endfunction
 
+  // Forget the table across a core reset, whose clear the bench does not watch
+  function automatic void watch_engine(bit on);
+    for (int p = 0; p < PARTS; p++) written[p].delete();
+    engine_watch = on;
+  endfunction
+
   // Judge the core cycle whose edge the monitors have just counted. A lookup or a
   // hash pass reads both its banks in one cycle and an engine step at most one, so
   // a partition with fewer than two reads took neither, and one with a single read
@@ -92,31 +101,22 @@ package macro_activity_pkg;
       for (int m = 0; m < 2; m++) if (!flow_access[m]) flow_idle[m]++;
     end
     for (int p = 0; p < PARTS; p++) begin
+      // A hold after at least STARVE_LIMIT cycles of lookups is the starvation rule
+      if (engine_watch && bank_reads[p] == 1) begin
+        holds_total[p]++;
+        if (lookup_run[p] >= STARVE_LIMIT) starved_holds[p]++;
+      end
+      lookup_run[p] = (bank_reads[p] >= 2) ? lookup_run[p] + 1 : 0;
       last_reads[p] = bank_reads[p];
       bank_reads[p] = 0;
     end
     flow_access = '{default: 1'b0};
   endfunction
 
-  function automatic void clear_chains();
-    for (int p = 0; p < PARTS; p++) begin
-      chain_open[p] = 1'b0;
-      chain_kicks[p] = 0;
-      chains_seen[p] = 0;
-      longest_step[p] = 0;
-    end
-  endfunction
-
-  // Stop the step check across a core reset, which abandons a running insert
-  function automatic void watch_engine(bit on);
-    for (int p = 0; p < PARTS; p++) chain_open[p] = 1'b0;
-    engine_watch = on;
-  endfunction
-
 endpackage
 
-// Accesses of one memory macro, and the displacement chains of a bank's partition.
-// The testbench opens the counting window and turns the step check on.
+// Accesses of one memory macro, and the displacing inserts of a bank's partition.
+// The testbench opens the counting window and closes each core cycle.
 module macro_monitor (
   input logic         clk,
   input logic         ce_in,
@@ -159,53 +159,29 @@ module macro_monitor (
   end
 
   // Follow the engine's writes. A kick writes a valid entry over a valid entry of
-  // another fingerprint, and every kick but the sixteenth is followed by another
-  // write of the same insert.
+  // another fingerprint, and an insert displaces when its own entry, new to the
+  // bank pins, is such a kick. The write buffer can hold a row back and write the
+  // rows of one insert in another order, so no step time is judged here.
   always @(posedge clk) begin
     logic [63:0] old_entry;
     logic [63:0] new_entry;
-    bit kick;
+    bit displacing;
     if (part >= 0 && ce_in === 1'b1 && we_in === 1'b1 && !$isunknown(addr_in)) begin
-      kick = 1'b0;
+      displacing = 1'b0;
       for (int slot = 0; slot < 2; slot++) begin
         old_entry = shadow[addr_in][64*slot +: 64];
         new_entry = wd_in[64*slot +: 64];
-        if (old_entry[63] === 1'b1 && new_entry[63] === 1'b1 && old_entry[39:0] !== new_entry[39:0]) kick = 1'b1;
+        if (old_entry[63] === 1'b1 && new_entry[63] !== 1'b1) written[part].delete(old_entry[39:0]);
+        if (new_entry[63] === 1'b1 && old_entry[63] === 1'b1 && old_entry[39:0] !== new_entry[39:0]) begin
+          if (engine_watch && counting) kicks[part]++;
+          if (!written[part].exists(new_entry[39:0])) displacing = 1'b1;
+        end
+        if (new_entry[63] === 1'b1 && !$isunknown(new_entry[39:0])) written[part][new_entry[39:0]] = 1'b1;
       end
       shadow[addr_in] = wd_in;
-
-      if (engine_watch) begin
-        if (chain_open[part]) begin
-          if (int'(part_cycle[part] - chain_cycle[part]) > longest_step[part]) begin
-            longest_step[part] = int'(part_cycle[part] - chain_cycle[part]);
-          end
-        end
-        if (kick) begin
-          if (!chain_open[part]) begin
-            chain_open[part] = 1'b1;
-            chain_kicks[part] = 0;
-            chains_seen[part]++;
-            if (counting) displacing_inserts[part]++;
-          end
-          chain_kicks[part]++;
-          if (counting) kicks[part]++;
-          chain_cycle[part] = part_cycle[part];
-          if (chain_kicks[part] == MAX_KICKS) chain_open[part] = 1'b0;
-        end else begin
-          chain_open[part] = 1'b0;
-        end
-      end
-    end
-  end
-
-  // Count the partition's cycles between edges, and hold each step of an open chain to its bound
-  always @(negedge clk) begin
-    if (part >= 0 && number % 4 == 0) begin
-      part_cycle[part]++;
-      if (engine_watch && chain_open[part] && part_cycle[part] - chain_cycle[part] > longint'(STEP_CYCLES)) begin
-        $error("partition %0d: kick %0d of an insert was not followed by a write within the step bound of %0d cycles",
-               part, chain_kicks[part], STEP_CYCLES);
-        chain_open[part] = 1'b0;
+      if (engine_watch && displacing) begin
+        displacing_total[part]++;
+        if (counting) displacing_inserts[part]++;
       end
     end
   end
