@@ -1821,11 +1821,13 @@ module apus_edm_tb;
 
       // Power virus. The writer keeps the next insert's commands queued in the
       // command FIFO, so that a pass waits whenever a group with a free place comes.
+      // The first insert goes in before the traffic, and the first free place comes
+      // two intervals after the traffic starts, when the second insert is waiting.
       note("power virus: distinct identifiers on every partition, displacing inserts and both flow-table macros busy");
       virus_watch = 1'b1;
-      pass_fps.delete();
       shared_running = 1'b1;
       shared_finished = 1'b0;
+      shared_done = 1'b0;
       shared_count = 0;
       fork
         begin
@@ -1834,11 +1836,17 @@ module apus_edm_tb;
             insert_ident(id, 3'(below(8)), 20'(next_rec));
             next_rec++;
             shared_count++;
+            if (shared_count == 1) begin
+              fence();
+              shared_done = 1'b1;
+            end
           end
           shared_finished = 1'b1;
         end
       join_none
-      traffic_count = 0;
+      while (!shared_done) core_cycles(1);
+      pass_fps.delete();
+      traffic_count = -VIRUS_PASS_INTERVAL;
       free_interval = VIRUS_PASS_INTERVAL;
       traffic = TRAFFIC_VIRUS;
 
