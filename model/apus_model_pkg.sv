@@ -413,8 +413,8 @@ package apus_model_pkg;
       end
     endfunction
 
-    // Entries that an insert would displace, without changing the table: -2 for
-    // an invalid field, -1 for a refusal on a full stash, else the kick count
+    // Kicks of an insert, without changing the table. An invalid field gives -2
+    // and a refusal on a full stash -1.
     function int insert_kicks(bit [127:0] data, bit [3:0] ftype);
       key_s k;
       entry_s moved [int];

@@ -68,13 +68,13 @@ module apus_edm_tb;
   // before the next broadcast
   localparam int VIRUS_KICKS_MAX = 6;
 
-  // Candidates of the virus window carry this measure tag
+  // Measure tag of the virus window
   localparam int MEASURE_VIRUS = 5;
 
   // Table clear bound
   localparam int CLEAR_CYCLES = 280;
 
-  // Inserts of the fallback test, and the wait of a pass for a free place
+  // Fallback test
   localparam int FALLBACK_INSERTS = 4;
   localparam int PASS_WAIT = 96;
 
@@ -270,8 +270,7 @@ module apus_edm_tb;
   longint window_cycles = 0;
   longint window_accepted = 0;
 
-  // Virus bookkeeping at the ports: fingerprints of the inserts whose passes are
-  // still to come, distinct identifiers in each group, and the result stream's delays
+  // Virus bookkeeping at the ports
   bit virus_watch = 1'b0;
   bit [39:0] pass_fps [$];
   longint virus_pass_groups = 0;
@@ -290,7 +289,7 @@ module apus_edm_tb;
   longint virus_cooc_delays = 0;
   longint virus_other_delays = 0;
 
-  // Stalls of full-group traffic, for the pass's fallback
+  // Stalls of full-group traffic
   bit stall_watch = 1'b0;
   longint stall_cycles = 0;
   longint stall_episodes = 0;
@@ -603,7 +602,7 @@ module apus_edm_tb;
       return c;
     endfunction
 
-    // A valid field that misses, for traffic whose every lane must read the banks
+    // Valid field that misses
     function automatic candidate_s valid_miss(bit [8:0] flow);
       ident_s id;
       result_s r;
@@ -618,7 +617,7 @@ module apus_edm_tb;
       return c;
     endfunction
 
-    // A hit on another identifier than the given candidate's
+    // Hit on another identifier
     function automatic candidate_s other_hit(bit [8:0] flow, candidate_s first);
       candidate_s c;
       key_s k1;
@@ -695,7 +694,7 @@ module apus_edm_tb;
             end
           end
 
-          // Misses on the other lanes, each a new identifier, since short fields repeat
+          // Draw each miss until it is new, since short fields repeat
           for (int l = 0; l < 4; l++) begin
             if (hits[l]) continue;
             for (int tries = 0; tries < 16; tries++) begin
@@ -923,8 +922,7 @@ module apus_edm_tb;
       delay_rise = 1'b0;
     endfunction
 
-    // Stalls of a stream of full groups, each a cycle in which ex_ready held a
-    // presented group back
+    // Extractor stalls
     function automatic void stall_sample(bit stalled);
       if (!stalled) return;
       stall_cycles++;
@@ -1548,8 +1546,7 @@ module apus_edm_tb;
       drain();
     endtask
 
-    // A random identifier for the virus whose insert starts a chain of at most
-    // VIRUS_KICKS_MAX kicks, and at least one where the caller asks to displace
+    // Virus insert of at most VIRUS_KICKS_MAX kicks
     function automatic ident_s virus_insert(bit displace);
       ident_s id;
       ident_s kept;
@@ -1607,7 +1604,7 @@ module apus_edm_tb;
       endcase
     endfunction
 
-    // Tests of a run, which may chain several with '+'
+    // Tests of a chained run
     function automatic void split_tests(string list, ref string names [$]);
       int start;
       names.delete();
@@ -1620,7 +1617,7 @@ module apus_edm_tb;
       end
     endfunction
 
-    // Start the next test of a chained run from both resets and the bench's defaults
+    // Restart for the next chained test
     task automatic restart_block();
       drain();
       settle();
@@ -1747,7 +1744,7 @@ module apus_edm_tb;
       end
     endfunction
 
-    // Delays of the window's results, once all of them are delivered
+    // Delays of the window's results
     function automatic void report_delays();
       close_delay_group();
       $display("FIGURE virus_cooc_delays %0d", virus_cooc_delays);
@@ -1820,10 +1817,9 @@ module apus_edm_tb;
       note($sformatf("alternating classes: %0.3f lookups a cycle, latency %0d to %0d cycles",
                      real'(window_accepted) / real'(window_cycles), latency_min[2], latency_max[2]));
 
-      // Power virus. The writer keeps the next insert's commands queued in the
-      // command FIFO, so that a pass waits whenever a group with a free place comes.
-      // The first insert goes in before the traffic, and the first free place comes
-      // two intervals after the traffic starts, when the second insert is waiting.
+      // Power virus. The writer keeps the next insert's commands queued, so that a
+      // pass waits at every free place. The first insert goes in before the
+      // traffic, and the first free place comes two intervals into it.
       note("power virus: distinct identifiers on every partition, displacing inserts and both flow-table macros busy");
       virus_watch = 1'b1;
       shared_running = 1'b1;
@@ -2499,7 +2495,7 @@ module apus_edm_tb;
       reg_write(ADDR_CONTROL, 32'd4);
       status_check();
 
-      // Find a new entry whose two buckets are full
+      // New entry with both buckets full
       found = 1'b0;
       for (int tries = 0; tries < 400 && !found; tries++) begin
         id = make_crowded(TYPE_TEXT);
@@ -2519,7 +2515,7 @@ module apus_edm_tb;
       next_rec++;
       if (plan.count_ins_refused != earlier + 1) fail("the model did not refuse the insert");
 
-      // Go on looking it up until the counter shows the refusal
+      // Look it up until the refusal counts
       waited = 0;
       do begin
         reg_read(ADDR_CNT_INS_REFUSED, data);
@@ -3261,7 +3257,7 @@ module apus_edm_tb;
         steps.port_sample();
       end
 
-      // Close each core cycle's bank and flow-table counts half a cycle after the edge
+      // Close each cycle's bank counts
       forever begin
         @(negedge clk);
         macro_activity_pkg::close_cycle();

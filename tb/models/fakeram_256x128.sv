@@ -17,7 +17,7 @@ package macro_activity_pkg;
   longint kicks [PARTS] = '{default: 0};
   longint displacing_inserts [PARTS] = '{default: 0};
 
-  // Bank and flow-table use in each core cycle, closed by the testbench
+  // Bank and flow-table use of the cycle
   int bank_reads [PARTS] = '{default: 0};
   bit flow_access [2] = '{default: 1'b0};
   int last_reads [PARTS] = '{default: 0};
@@ -101,7 +101,7 @@ package macro_activity_pkg;
       for (int m = 0; m < 2; m++) if (!flow_access[m]) flow_idle[m]++;
     end
     for (int p = 0; p < PARTS; p++) begin
-      // A hold after at least STARVE_LIMIT cycles of lookups is the starvation rule
+      // Holds, and those of the starvation rule
       if (engine_watch && bank_reads[p] == 1) begin
         holds_total[p]++;
         if (lookup_run[p] >= STARVE_LIMIT) starved_holds[p]++;
@@ -150,7 +150,7 @@ module macro_monitor (
     end
   end
 
-  // Note this cycle's bank reads and flow-table accesses
+  // Count reads and accesses
   always @(posedge clk) begin
     if (ce_in === 1'b1) begin
       if (part >= 0 && we_in === 1'b0) bank_reads[part]++;
