@@ -78,6 +78,10 @@ module apus_edm_tb;
   localparam int FALLBACK_INSERTS = 4;
   localparam int PASS_WAIT = 96;
 
+  // Allowance for the port's synchronizer and the stages between the execution
+  // of an INS_GO and ex_ready, which the ports do not show
+  localparam int PASS_SYNC_CYCLES = 24;
+
   // Start trial of the fingerprint-bit search for each bit, which only saves run time
   localparam int unsigned SPLIT_HINT [40] = '{
     200808, 57025, 285336, 89819, 123623, 252746, 202456, 193241, 53719, 184558, 38990, 142174,
@@ -322,6 +326,7 @@ module apus_edm_tb;
 
   // Register port state
   bit rp_busy = 1'b0;
+  longint take_cycle = 0;
   realtime rp_edge_time = 0.0;
   bit last_ack = 1'b0;
   bit [31:0] ins_data [4];
@@ -1166,6 +1171,7 @@ module apus_edm_tb;
           latency = 0;
           take_acc = edge_acc;
           take_del = edge_del;
+          take_cycle = cycle;
         end
         latency++;
         waited++;
@@ -2619,7 +2625,7 @@ module apus_edm_tb;
         insert_ident(id, 3'(i), 20'(next_rec));
         next_rec++;
         added.push_back(id);
-        if (go_cycle < 0) go_cycle = cycle;
+        if (go_cycle < 0) go_cycle = take_cycle;
       end
       fence();
       core_cycles(40);
@@ -2627,12 +2633,14 @@ module apus_edm_tb;
       wait_inserts();
 
       $display("FIGURE fallback_cycles %0d", stall_cycles);
-      note($sformatf("%0d stalls of the extractor for %0d inserts, the first %0d cycles after the first INS_GO was acknowledged, at least %0d cycles apart",
+      note($sformatf("%0d stalls of the extractor for %0d inserts, the first %0d cycles after the first INS_GO was taken, at least %0d cycles apart",
                      stall_episodes, FALLBACK_INSERTS, stall_first - go_cycle, stall_gap_min));
       if (stall_episodes == 0) fail("no pass took a dispatch cycle of its own");
       if (stall_episodes > FALLBACK_INSERTS) fail("more stalls of the extractor than inserts");
       if (stall_cycles > stall_episodes) fail("ex_ready fell for more than one cycle to make room for a pass");
-      if (stall_first - go_cycle < PASS_WAIT) fail($sformatf("a pass took a cycle of its own %0d cycles after its INS_GO", stall_first - go_cycle));
+      if (stall_first - go_cycle < PASS_WAIT || stall_first - go_cycle > PASS_WAIT + PASS_SYNC_CYCLES) begin
+        fail($sformatf("a pass took a cycle of its own %0d cycles after its INS_GO was taken", stall_first - go_cycle));
+      end
       if (stall_episodes > 1 && stall_gap_min < PASS_WAIT) fail($sformatf("two passes took cycles of their own %0d cycles apart", stall_gap_min));
       drain();
       settle();
