@@ -60,10 +60,10 @@
       "+test=table",
       "+test=config",
       "+test=cooc",
-      "+test=handshake +seed=2",
+      "+test=handshake+fallback +seed=2",
       "+test=resets +seed=2",
-      "+test=config +seed=3",
-      "+test=table +seed=2"
+      "+test=config+order +seed=3",
+      "+test=table+refusal +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
