@@ -578,3 +578,243 @@ core reset that must come before functional traffic after a scan test puts
 both pointers back to 0. The equivalence check of the netlist against the RTL
 lets any value pass at index 7, so another synthesis run can choose another
 value, and nothing depends on it.
+
+Release 1.2 testbench: workload figures and insert tests
+--------------------------------------------------------
+
+The workload run now prints the figures that the top's locked goals judge, and
+three tests cover the insert path of release 1.2. Only the testbench, the
+memory model and the reference model changed.
+
+Virus workload
+~~~~~~~~~~~~~~
+
+Every group of the virus carries four valid identifiers, each drawn until it
+differs from the others of its group and from the fields of the inserts still
+to come. Every second group holds one hit on each flow-table macro. One group
+in 64 leaves a lane empty, and the register-port writer keeps the next
+insert's commands queued in the command FIFO, so a hash pass waits at every
+free place. The interval lies below the pass's fallback wait of 96 cycles and
+above an insert's service time. The free places fall on odd groups, which
+carry no hits, so every macro still takes a hit every second cycle.
+
+Each virus insert is drawn until the reference model gives it a chain of at
+most six kicks, and every second one must displace at least one entry. With
+1,000 loaded records the table is full enough that most draws displace. The
+first insert goes in before the traffic starts, and the first free place
+comes 128 groups in, so a pass waits at the first free place of the window.
+
+The final lookup of every stored identifier now puts the four lanes of a group
+on one flow and one record, so the hits merge, and alternates the groups
+between the two macros. It runs at full rate, which keeps the run under 50,000
+cycles with the longer loading of release 1.2.
+
+Figures
+~~~~~~~
+
+The bench counts from the ports and from the pins of the memory model alone.
+The model notes the reads and writes of every macro at each clock edge, and
+the bench closes each core cycle half a period later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Counted from
+     - Rule
+   * - ``virus_probe_idle_cycles``
+     - bank pins
+     - Partition-cycles of the window with fewer than two bank reads
+   * - ``virus_engine_holds``
+     - bank pins
+     - Partition-cycles of the window with exactly one bank read
+   * - ``virus_flow_ram0_idle_cycles``, ``virus_flow_ram1_idle_cycles``
+     - flow-table pins
+     - Cycles of the window in which the macro's chip enable is low
+   * - ``virus_displacing_inserts``
+     - bank pins of partition 0
+     - Writes in the window whose new entry is written for the first time
+       since the last clear, over a valid entry of another fingerprint
+   * - ``virus_kicks``
+     - bank pins of partition 0
+     - Writes of a valid entry over a valid entry of another fingerprint
+   * - ``virus_pass_groups``
+     - ``ex_`` handshake
+     - Accepted groups of the window with fewer than four lanes
+   * - ``virus_repeated_identifier_cycles``
+     - ``ex_`` handshake
+     - Accepted groups whose fingerprints are not distinct, with the field of
+       the oldest waiting insert added to a group with a free place
+   * - ``virus_cooc_delays``
+     - ``ex_`` and ``pe_`` handshakes
+     - Result groups whose latency rose over the group before and which hold a
+       hit on a macro that took a hit in the group before
+   * - ``fallback_cycles``
+     - ``ex_`` handshake
+     - Cycles of the fallback test in which ``ex_ready`` held a presented
+       group back
+
+A lookup and a hash pass read the banks of both their buckets in one cycle,
+and an engine step reads at most one bank, so a partition-cycle with fewer
+than two reads took neither a lookup nor a pass. The write buffer writes a
+bank only in a cycle in which no lookup or pass reads it, and a write is not
+counted as a read. The count has these limits:
+
+* An invalid field reads no bank, so it counts as idle. The virus uses valid
+  fields only.
+* A pass cannot be told from a lookup at the pins. A partition that is sent
+  nothing but whose engine reads two banks in one cycle would count as busy,
+  which the specification does not allow.
+* The engine-hold count takes every single read as an engine read without a
+  lookup. Outside full traffic such a cycle can be a free cycle of the
+  partition, so the figure means a hold only in the virus window.
+* A displacing insert whose first kicked row is written over again in the
+  write buffer, before it reaches the bank, shows its entry first in a write
+  without a kick and is not counted.
+* Which insert fills a free place is taken from the order of the
+  ``INS_GO`` writes, not seen.
+* The conflict count finds a delay from the latency of the results. A delay
+  that does not move the latency (absorbed by a free cycle) is not counted,
+  and a rise at a group without a conflicting hit is reported apart as
+  another delay.
+
+Since the write buffer can hold a row back and write the rows of one insert
+in another order, the memory model no longer bounds the time between the
+writes of a displacing insert. The step and insert bounds of Apus-EDM
+interface, Insert time, are not checked at the pins. The table test's
+starvation part instead requires engine reads without a lookup that came after
+at least 24 cycles of lookups in their partition. The starvation rule gives
+them, and so can a cycle in which the partition is sent no candidate, such as
+a pass's own dispatch cycle.
+
+Insert tests
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it does
+   * - ``refusal``
+     - Fills the stash, then looks up an entry whose two buckets are full on
+       every lane in every cycle from 40 cycles before its ``INS_GO`` until
+       ``CNT_INS_REFUSED`` shows its refusal. Every lookup must miss, and
+       ``STATUS`` bit 2 and the counter must count the refusal.
+   * - ``order``
+     - Under full traffic, follows an ``INS_GO`` at once with a policy write
+       that disables the insert's type, with one that disables the type of a
+       field looked up beside it, and with a clear of the flow in which both
+       are looked up. Lane 0 looks up the inserted field and lane 1 a stored
+       field of the same record in every group, and the reference model must
+       find one order of commands that explains every result.
+   * - ``fallback``
+     - Sends only full groups, with one hit every second cycle, while four
+       inserts wait. Every stall must be a single cycle, there must be no more
+       stalls than inserts, and the first stall and the gap between stalls
+       must be at least 96 cycles.
+
+The sign-off command allows twelve runs, which the bench already had. A run
+can now chain tests with ``+``, with a reset of both domains between them, and
+the three tests run behind the seed runs of their nearest tests
+(``+test=table+refusal +seed=2``, ``+test=config+order +seed=3`` and
+``+test=handshake+fallback +seed=2``). Each test still runs alone with its own
+``+test``. The first test of a chained run keeps its stimulus.
+
+Two more changes follow release 1.2. A pass against full groups now waits 96
+cycles, so the table test leaves a lane empty every 16 groups while it loads
+crowded inserts under full traffic, and its watchdog is 60 us.
+
+Results
+~~~~~~~
+
+The bench was run on the release 1.1 RTL while it was written, and then on the
+release 1.2 top and partition (``r12-integ``, commit 74e9b75) with ``make
+bench``. Every run passes on release 1.2, and the workload meets every
+condition of ``make virus-requirements``::
+
+  PASS  bench        16 of 16 items passed, 22 s
+  MET  every partition probes in every cycle: virus_probe_idle_cycles 0
+  MET  four distinct identifiers in every cycle: virus_repeated_identifier_cycles 0
+  MET  inserts displace entries: virus_displacing_inserts 66
+  MET  flow-table macro 0 accessed in every cycle: virus_flow_ram0_idle_cycles 0
+  MET  flow-table macro 1 accessed in every cycle: virus_flow_ram1_idle_cycles 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (workload run, seed 1)
+     - Release 1.1 bench and RTL
+     - New bench, release 1.1 RTL
+     - New bench, release 1.2 RTL
+   * - ``virus_lookups_per_cycle``
+     - 0.916
+     - 0.900
+     - 0.996
+   * - ``virus_probe_idle_cycles``
+     - not printed
+     - 577
+     - 0
+   * - ``virus_flow_ram0_idle_cycles`` and ``virus_flow_ram1_idle_cycles``
+     - 587 and 588 (from the run's notes)
+     - 677 and 677
+     - 0 and 0
+   * - ``virus_engine_holds``
+     - not printed
+     - 0
+     - 0
+   * - ``virus_pass_groups``
+     - not printed
+     - 98
+     - 109
+   * - ``virus_repeated_identifier_cycles``
+     - not printed
+     - 0
+     - 0
+   * - ``virus_displacing_inserts`` and ``virus_kicks``
+     - 37 and 117
+     - 97 and 209
+     - 66 and 116
+   * - ``virus_cooc_delays``
+     - not printed
+     - 0
+     - 0
+   * - ``cycles``
+     - 40,792
+     - 31,101
+     - 38,792
+
+On release 1.2 the window holds no cycle without a group, no free place
+without a waiting insert, no conflicting hit and no other delay of the result
+stream. Every result of the window's 28,000 places but the 109 passes is a
+lookup, which gives 0.996 lookups a cycle. Seeds 2 to 5 give the same zero
+figures, with 58 to 64 displacing inserts and 38,754 to 38,867 cycles. The
+fallback test finds four single-cycle stalls for four inserts, the first 102
+cycles after the edge that took the first ``INS_GO`` and the others 125 to 127
+cycles apart. The two simulators print the same FIGURE lines in the workload
+run, and the chained runs pass in both.
+
+The counts were checked against changes that must move them, each in a copy
+of the bench or the RTL outside the project:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Seen
+   * - A free place every 160 groups, longer than the fallback wait
+     - 138 idle partition-cycles, 43 idle cycles on each flow-table macro
+   * - Both hits of a group on macro 0 once in 512 groups
+     - 14 conflicting hits and 14 conflict delays
+   * - Register writes other than inserts and reads executed while an insert
+       waits for its broadcast
+     - The order test fails, and the workload, refusal, fallback and config
+       runs pass
+   * - No hold of the marked slot on a full stash
+     - The refusal test fails in seeds 1 to 3 on a hit of the refused entry,
+       while the table and BIST runs pass
+
+Not checked here: the step and insert bounds at the pins (see above), the
+rule that a threshold write after an insert takes effect after the insert's
+place (the bench places threshold writes by delivery, apart from the other
+commands), the upper bound on the wait of register commands behind an
+insert, and the gate-level runs.
