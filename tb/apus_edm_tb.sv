@@ -82,6 +82,12 @@ module apus_edm_tb;
   // of an INS_GO and ex_ready, which the ports do not show
   localparam int PASS_SYNC_CYCLES = 24;
 
+  // An insert's place at most this long after its INS_GO is executed, with
+  // pe_ready high and the insert before it finished, and the return of a read's
+  // data across the port, in clk cycles
+  localparam int PLACE_CYCLES = 121;
+  localparam int READ_RETURN_CYCLES = 47;
+
   // Start trial of the fingerprint-bit search for each bit, which only saves run time
   localparam int unsigned SPLIT_HINT [40] = '{
     200808, 57025, 285336, 89819, 123623, 252746, 202456, 193241, 53719, 184558, 38990, 142174,
@@ -2538,10 +2544,10 @@ module apus_edm_tb;
     endtask
 
     // Insert a field and follow its INS_GO at once with a policy write that
-    // disables off_type, or with a clear of the watched flow. Lane 0 looks the
-    // field up in every group and lane 1 a stored field of the same record, both
-    // in the watched flow, while lanes 2 and 3 carry random candidates.
-    task automatic insert_then_write(string what, bit [3:0] ftype, bit [3:0] off_type, bit flow_clear);
+    // disables off_type, a clear of the watched flow or a key write. Lane 0 looks
+    // the field up in every group and lane 1 a stored field of the same record,
+    // both in the watched flow, while lanes 2 and 3 carry random candidates.
+    task automatic insert_then_write(string what, bit [3:0] ftype, bit [3:0] off_type, int kind);
       ident_s field;
       ident_s partner;
       bit [19:0] rec;
@@ -2551,7 +2557,7 @@ module apus_edm_tb;
       next_rec++;
       watched.delete();
       for (int i = 0; i < 2; i++) begin
-        partner = make_ident(flow_clear ? ftype : off_type);
+        partner = make_ident(kind == CMD_POLICY ? off_type : ftype);
         insert_ident(partner, 3'(2 * i), rec);
         watched.push_back(partner);
       end
@@ -2566,13 +2572,17 @@ module apus_edm_tb;
       traffic = TRAFFIC_WATCH;
       core_cycles(40);
       insert_ident(field, 3'd1, rec);
-      if (flow_clear) reg_write(ADDR_FLOW_CLEAR, {23'd0, watch_flow});
-      else reg_write(ADDR_POLICY0 + 12'(off_type), base_policy[off_type] & ~32'd1);
+      case (kind)
+        CMD_FLOW: reg_write(ADDR_FLOW_CLEAR, {23'd0, watch_flow});
+        CMD_KEY: reg_write(ADDR_KEY0, ~base_key[0]);
+        default: reg_write(ADDR_POLICY0 + 12'(off_type), base_policy[off_type] & ~32'd1);
+      endcase
       core_cycles(150);
       fence();
       core_cycles(40);
-      if (!flow_clear) begin
-        reg_write(ADDR_POLICY0 + 12'(off_type), base_policy[off_type]);
+      if (kind != CMD_FLOW) begin
+        if (kind == CMD_KEY) reg_write(ADDR_KEY0, base_key[0]);
+        else reg_write(ADDR_POLICY0 + 12'(off_type), base_policy[off_type]);
         fence();
         core_cycles(40);
       end
@@ -2590,9 +2600,10 @@ module apus_edm_tb;
       settle();
       pe_ready_percent = 100;
       hit_percent = 30;
-      insert_then_write("a policy write that disables its type", TYPE_NAME, TYPE_NAME, 1'b0);
-      insert_then_write("a policy write that disables the watched field's type", TYPE_PIN, TYPE_CODE, 1'b0);
-      insert_then_write("a clear of its flow", TYPE_PIN, TYPE_PIN, 1'b1);
+      insert_then_write("a policy write that disables its type", TYPE_NAME, TYPE_NAME, CMD_POLICY);
+      insert_then_write("a policy write that disables the watched field's type", TYPE_PIN, TYPE_CODE, CMD_POLICY);
+      insert_then_write("a clear of its flow", TYPE_PIN, TYPE_PIN, CMD_FLOW);
+      insert_then_write("a key write", TYPE_CODE, TYPE_CODE, CMD_KEY);
       hit_percent = 50;
       check_counters();
     endtask
@@ -2604,6 +2615,8 @@ module apus_edm_tb;
       ident_s id;
       ident_s added [$];
       longint go_cycle;
+      longint answered;
+      bit [31:0] data;
 
       open_block(4'd2);
       load_records(40);
@@ -2625,7 +2638,16 @@ module apus_edm_tb;
         insert_ident(id, 3'(i), 20'(next_rec));
         next_rec++;
         added.push_back(id);
-        if (go_cycle < 0) go_cycle = take_cycle;
+        if (i > 0) continue;
+
+        // A read right behind the first INS_GO is answered after the insert's place
+        go_cycle = take_cycle;
+        reg_read(ADDR_CNT_INS_DONE, data);
+        answered = cycle - go_cycle;
+        note($sformatf("a read behind the first INS_GO answered %0d cycles after the INS_GO was taken", answered));
+        if (answered < PASS_WAIT || answered > PLACE_CYCLES + PASS_SYNC_CYCLES + READ_RETURN_CYCLES) begin
+          fail($sformatf("a read behind an INS_GO was answered %0d cycles after it", answered));
+        end
       end
       fence();
       core_cycles(40);
