@@ -703,15 +703,18 @@ Insert tests
    * - ``order``
      - Under full traffic, follows an ``INS_GO`` at once with a policy write
        that disables the insert's type, with one that disables the type of a
-       field looked up beside it, and with a clear of the flow in which both
-       are looked up. Lane 0 looks up the inserted field and lane 1 a stored
-       field of the same record in every group, and the reference model must
-       find one order of commands that explains every result.
+       field looked up beside it, with a clear of the flow in which both are
+       looked up, and with a key write. Lane 0 looks up the inserted field and
+       lane 1 a stored field of the same record in every group, and the
+       reference model must find one order of commands that explains every
+       result.
    * - ``fallback``
      - Sends only full groups, with one hit every second cycle, while four
-       inserts wait. Every stall must be a single cycle, there must be no more
-       stalls than inserts, and the first stall and the gap between stalls
-       must be at least 96 cycles.
+       inserts wait. Every stall must be a single cycle, and there must be no
+       more stalls than inserts. The first stall must come 96 to 120 cycles
+       after the edge that took the first ``INS_GO``, and the stalls at least
+       96 cycles apart. A read right behind the first ``INS_GO`` must be
+       answered no sooner than 96 cycles after that edge and within 192.
 
 The sign-off command allows twelve runs, which the bench already had. A run
 can now chain tests with ``+``, with a reset of both domains between them, and
@@ -787,11 +790,40 @@ On release 1.2 the window holds no cycle without a group, no free place
 without a waiting insert, no conflicting hit and no other delay of the result
 stream. Every result of the window's 28,000 places but the 109 passes is a
 lookup, which gives 0.996 lookups a cycle. Seeds 2 to 5 give the same zero
-figures, with 58 to 64 displacing inserts and 38,754 to 38,867 cycles. The
-fallback test finds four single-cycle stalls for four inserts, the first 102
-cycles after the edge that took the first ``INS_GO`` and the others 125 to 127
-cycles apart. The two simulators print the same FIGURE lines in the workload
-run, and the chained runs pass in both.
+figures, with 58 to 64 displacing inserts and 38,754 to 38,867 cycles.
+
+The fallback test finds four single-cycle stalls for four inserts, the first
+102 cycles after the edge that took the first ``INS_GO`` and the others at
+least 129 cycles apart, and the read behind that ``INS_GO`` is answered after
+141 cycles. The simulator and Verilator print the same FIGURE lines and test
+notes in the workload run and in the three chained runs, and all four pass in
+both. The twelve runs take 10.3 s of Verilator time together, 2.1 s the
+longest.
+
+Coverage and mutants of both levels, with the release 1.2 RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top
+     - Partition
+   * - Lines
+     - 99.701 % (1334 of 1338)
+     - 99.395 % (657 of 661)
+   * - Branches
+     - 99.579 % (473 of 475)
+     - 99.156 % (235 of 237)
+   * - Mutants, all
+     - 28 of 30, survivors 8 (``cooc.sv`` age sum) and 10 (``ex_ingress.sv``
+       skid buffer)
+     - 29 of 30, survivor 8 (``sram_256x128.sv`` test write enable)
+   * - Mutants, control
+     - 20 of 20
+     - 20 of 20
+
+The lines not reached are the default arms of ``march_c.sv`` and of
+``displace.sv`` line 499.
 
 The counts were checked against changes that must move them, each in a copy
 of the bench or the RTL outside the project:
@@ -807,8 +839,11 @@ of the bench or the RTL outside the project:
      - 14 conflicting hits and 14 conflict delays
    * - Register writes other than inserts and reads executed while an insert
        waits for its broadcast
-     - The order test fails, and the workload, refusal, fallback and config
-       runs pass
+     - The order test fails in seeds 1 and 2, and the workload, refusal,
+       fallback and config runs pass
+   * - Reads executed while an insert waits for its broadcast
+     - The fallback test fails on its read (answered after 29 cycles), and the
+       workload and order runs pass
    * - No hold of the marked slot on a full stash
      - The refusal test fails in seeds 1 to 3 on a hit of the refused entry,
        while the table and BIST runs pass
@@ -816,5 +851,5 @@ of the bench or the RTL outside the project:
 Not checked here: the step and insert bounds at the pins (see above), the
 rule that a threshold write after an insert takes effect after the insert's
 place (the bench places threshold writes by delivery, apart from the other
-commands), the upper bound on the wait of register commands behind an
-insert, and the gate-level runs.
+commands), the wait of register commands behind an insert other than the one
+read of the fallback test, and the gate-level runs.
