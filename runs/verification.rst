@@ -839,8 +839,8 @@ of the bench or the RTL outside the project:
      - 14 conflicting hits and 14 conflict delays
    * - Register writes other than inserts and reads executed while an insert
        waits for its broadcast
-     - The order test fails in seeds 1 and 2, and the workload, refusal,
-       fallback and config runs pass
+     - The order test fails in seeds 1 and 2, and the workload and fallback
+       runs pass
    * - Reads executed while an insert waits for its broadcast
      - The fallback test fails on its read (answered after 29 cycles), and the
        workload and order runs pass
