@@ -50,6 +50,7 @@ module apus_edm_tb;
   localparam int TRAFFIC_VIRUS = 4;
   localparam int TRAFFIC_VICTIM = 5;
   localparam int TRAFFIC_AIMED = 6;
+  localparam int TRAFFIC_WATCH = 7;
 
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
 
@@ -57,9 +58,35 @@ module apus_edm_tb;
   localparam int VIRUS_LEAD_CYCLES = 40;
   localparam int VIRUS_CYCLES = 7000;
   localparam int WORKLOAD_CYCLES = 50000;
+  localparam int LOAD_RECORDS = 1000;
+
+  // One group in this many leaves a lane free for a hash pass. It must be shorter
+  // than the pass's fallback wait and longer than an insert's service time.
+  localparam int VIRUS_PASS_INTERVAL = 64;
+
+  // Longest chain that a virus insert may start, so that its engine is idle again
+  // before the next broadcast
+  localparam int VIRUS_KICKS_MAX = 6;
+
+  // Measure tag of the virus window
+  localparam int MEASURE_VIRUS = 5;
 
   // Table clear bound
   localparam int CLEAR_CYCLES = 280;
+
+  // Fallback test
+  localparam int FALLBACK_INSERTS = 4;
+  localparam int PASS_WAIT = 96;
+
+  // Allowance for the port's synchronizer and the stages between the execution
+  // of an INS_GO and ex_ready, which the ports do not show
+  localparam int PASS_SYNC_CYCLES = 24;
+
+  // An insert's place at most this long after its INS_GO is executed, with
+  // pe_ready high and the insert before it finished, and the return of a read's
+  // data across the port, in clk cycles
+  localparam int PLACE_CYCLES = 121;
+  localparam int READ_RETURN_CYCLES = 47;
 
   // Start trial of the fingerprint-bit search for each bit, which only saves run time
   localparam int unsigned SPLIT_HINT [40] = '{
@@ -240,6 +267,9 @@ module apus_edm_tb;
   bit trace_on = 1'b0;
   int trace_tag = 0;
   ident_s victim;
+  ident_s watched [$];
+  bit [8:0] watch_flow = '0;
+  int free_interval = 0;
   ident_s aimed [$];
   bit [15:0] flow_seq_next [512];
   bit [15:0] flow_seq_seen [512];
@@ -249,6 +279,33 @@ module apus_edm_tb;
   bit window_on = 1'b0;
   longint window_cycles = 0;
   longint window_accepted = 0;
+
+  // Virus bookkeeping at the ports
+  bit virus_watch = 1'b0;
+  bit [39:0] pass_fps [$];
+  longint virus_pass_groups = 0;
+  longint virus_passless_groups = 0;
+  longint virus_repeated_cycles = 0;
+  longint virus_empty_cycles = 0;
+  bit hit_known [2];
+  longint hit_accept [2];
+  bit [8:0] hit_flow [2];
+  bit [19:0] hit_rec [2];
+  longint delay_group = -1;
+  int delay_latency = -1;
+  bit delay_rise = 1'b0;
+  bit delay_conflict = 1'b0;
+  longint virus_conflict_hits = 0;
+  longint virus_cooc_delays = 0;
+  longint virus_other_delays = 0;
+
+  // Stalls of full-group traffic
+  bit stall_watch = 1'b0;
+  longint stall_cycles = 0;
+  longint stall_episodes = 0;
+  longint stall_last = -1;
+  longint stall_gap_min = NEVER;
+  longint stall_first = -1;
   int latency_max [5];
   int latency_min [5];
 
@@ -275,6 +332,7 @@ module apus_edm_tb;
 
   // Register port state
   bit rp_busy = 1'b0;
+  longint take_cycle = 0;
   realtime rp_edge_time = 0.0;
   bit last_ack = 1'b0;
   bit [31:0] ins_data [4];
@@ -555,6 +613,35 @@ module apus_edm_tb;
       return c;
     endfunction
 
+    // Valid field that misses
+    function automatic candidate_s valid_miss(bit [8:0] flow);
+      ident_s id;
+      result_s r;
+      candidate_s c;
+      for (int tries = 0; tries < 64; tries++) begin
+        id = make_ident(random_enabled_type());
+        c = make_candidate(render(id, 1), id.ftype, flow);
+        r = plan.lookup(c.data, id.ftype);
+        if (r.status == RESULT_MISS) break;
+      end
+      if (r.status != RESULT_MISS) fail("no valid miss candidate found");
+      return c;
+    endfunction
+
+    // Hit on another identifier
+    function automatic candidate_s other_hit(bit [8:0] flow, candidate_s first);
+      candidate_s c;
+      key_s k1;
+      key_s k2;
+      k1 = plan.key_of(first.data, first.ftype);
+      for (int tries = 0; tries < 16; tries++) begin
+        c = hit_candidate(flow);
+        k2 = plan.key_of(c.data, c.ftype);
+        if (k2.fp != k1.fp) break;
+      end
+      return c;
+    endfunction
+
     function automatic candidate_s random_candidate();
       int pick;
       candidate_s c;
@@ -581,7 +668,7 @@ module apus_edm_tb;
             if (g.valid[l]) g.lane[l] = random_candidate();
           end
         end
-        TRAFFIC_SPARSE, TRAFFIC_PAIRED, TRAFFIC_VIRUS: begin
+        TRAFFIC_SPARSE, TRAFFIC_PAIRED: begin
           g.valid = 4'hf;
           for (int l = 0; l < 4; l++) g.lane[l] = miss_candidate(random_flow());
           if (traffic == TRAFFIC_SPARSE && traffic_count % 2 == 0 && pool.size() > 0) begin
@@ -592,11 +679,41 @@ module apus_edm_tb;
             lane = below(4);
             g.lane[lane] = hit_candidate(class_flow(int'(traffic_count % 2)));
           end
-          if (traffic == TRAFFIC_VIRUS && traffic_count % 2 == 0 && pool.size() > 0) begin
+        end
+        TRAFFIC_VIRUS: begin
+          bit [39:0] taken [$];
+          bit [3:0] hits;
+          key_s k;
+          g.valid = 4'hf;
+          hits = 4'h0;
+          taken = pass_fps;
+
+          // One hit on each flow-table macro in every second group
+          if (traffic_count % 2 == 0 && pool.size() > 1) begin
             lane = below(4);
             g.lane[lane] = hit_candidate(class_flow(0));
-            other = hit_candidate(class_flow(1));
-            g.lane[(lane + 1 + below(3)) % 4] = other;
+            hits[lane] = 1'b1;
+            other = other_hit(class_flow(1), g.lane[lane]);
+            lane = (lane + 1 + below(3)) % 4;
+            g.lane[lane] = other;
+            hits[lane] = 1'b1;
+          end
+          for (int l = 0; l < 4; l++) begin
+            if (hits[l]) begin
+              k = plan.key_of(g.lane[l].data, g.lane[l].ftype);
+              taken.push_back(k.fp);
+            end
+          end
+
+          // Draw each miss until it is new, since short fields repeat
+          for (int l = 0; l < 4; l++) begin
+            if (hits[l]) continue;
+            for (int tries = 0; tries < 16; tries++) begin
+              g.lane[l] = valid_miss(random_flow());
+              k = plan.key_of(g.lane[l].data, g.lane[l].ftype);
+              if (!(k.fp inside {taken})) break;
+            end
+            taken.push_back(k.fp);
           end
         end
         TRAFFIC_VICTIM: begin
@@ -618,8 +735,23 @@ module apus_edm_tb;
             g.lane[below(4)] = other;
           end
         end
+        TRAFFIC_WATCH: begin
+          g.valid = 4'hf;
+          g.lane[0] = make_candidate(render(victim, 1), victim.ftype, watch_flow);
+          other = make_candidate(render(watched[traffic_count % watched.size()], 1), 4'd0, watch_flow);
+          other.ftype = watched[traffic_count % watched.size()].ftype;
+          g.lane[1] = other;
+          for (int l = 2; l < 4; l++) g.lane[l] = random_candidate();
+        end
         default: ;
       endcase
+
+      // Leave a free place for a hash pass at a fixed interval. Virus groups with
+      // hits are even, so the free place never drops a hit.
+      if (free_interval > 0 && traffic_count % free_interval == free_interval - 1) begin
+        lane = (traffic == TRAFFIC_WATCH) ? 2 + below(2) : below(4);
+        g.valid[lane] = 1'b0;
+      end
       traffic_count++;
       return g;
     endfunction
@@ -682,6 +814,7 @@ module apus_edm_tb;
       // Take the presented group
       lanes = 0;
       if (presenting && ready === 4'hf) begin
+        if (virus_watch) virus_group();
         for (int l = 0; l < 4; l++) begin
           if (current.valid[l]) begin
             candidate_s c;
@@ -699,7 +832,9 @@ module apus_edm_tb;
       if (window_on) begin
         window_cycles++;
         window_accepted += longint'(lanes);
+        if (virus_watch && lanes == 0) virus_empty_cycles++;
       end
+      if (stall_watch) stall_sample(presenting && ready !== 4'hf);
 
       // Check and take results
       if (!judge) return;
@@ -735,6 +870,79 @@ module apus_edm_tb;
       last_valid = valid;
       last_ready = pe_ready;
       last_outputs = outputs;
+    endfunction
+
+    // Check an accepted virus group for four distinct identifiers. A group with a
+    // free place is taken to carry the pass of the oldest insert not yet placed.
+    function automatic void virus_group();
+      bit [39:0] fps [$];
+      key_s k;
+      bit repeated;
+      int lanes;
+
+      lanes = 0;
+      for (int l = 0; l < 4; l++) begin
+        if (current.valid[l]) begin
+          k = plan.key_of(current.lane[l].data, current.lane[l].ftype);
+          fps.push_back(k.fp);
+          lanes++;
+        end
+      end
+      if (lanes < 4) begin
+        if (pass_fps.size() > 0) fps.push_back(pass_fps.pop_front());
+        else if (window_on) virus_passless_groups++;
+        if (window_on) virus_pass_groups++;
+      end
+      if (!window_on) return;
+      repeated = 1'b0;
+      for (int i = 0; i < fps.size(); i++) begin
+        for (int j = i + 1; j < fps.size(); j++) if (fps[i] == fps[j]) repeated = 1'b1;
+      end
+      if (repeated) virus_repeated_cycles++;
+    endfunction
+
+    // Follow the latency of the virus results. A rise means that the result stream
+    // was delayed, and it counts as a flow-table conflict where the group holds a
+    // hit on a macro that took a hit in the group before or earlier in its own.
+    function automatic void virus_delay(candidate_s c, logic [1:0] status, logic [19:0] rec, int latency);
+      int m;
+      if (c.accept_cycle != delay_group) begin
+        close_delay_group();
+        delay_rise = delay_latency >= 0 && latency > delay_latency;
+        delay_conflict = 1'b0;
+        delay_group = c.accept_cycle;
+      end else if (latency > delay_latency) begin
+        delay_rise = 1'b1;
+      end
+      delay_latency = latency;
+      if (status !== RESULT_HIT) return;
+      m = int'(c.flow[0]);
+      if (hit_known[m] && c.accept_cycle - hit_accept[m] <= 1 && (c.flow != hit_flow[m] || rec !== hit_rec[m])) begin
+        virus_conflict_hits++;
+        delay_conflict = 1'b1;
+      end
+      hit_known[m] = 1'b1;
+      hit_accept[m] = c.accept_cycle;
+      hit_flow[m] = c.flow;
+      hit_rec[m] = rec;
+    endfunction
+
+    function automatic void close_delay_group();
+      if (delay_rise && delay_conflict) virus_cooc_delays++;
+      else if (delay_rise) virus_other_delays++;
+      delay_rise = 1'b0;
+    endfunction
+
+    // Extractor stalls
+    function automatic void stall_sample(bit stalled);
+      if (!stalled) return;
+      stall_cycles++;
+      if (cycle != stall_last + 1) begin
+        if (stall_last >= 0 && cycle - stall_last < stall_gap_min) stall_gap_min = cycle - stall_last;
+        if (stall_last < 0) stall_first = cycle;
+        stall_episodes++;
+      end
+      stall_last = cycle;
     endfunction
 
     function automatic void apply_command(command_s c);
@@ -800,6 +1008,7 @@ module apus_edm_tb;
       flow_seq_seen[c.flow] = pe_seq[16*lane +: 16];
 
       latency = int'(cycle - 1 - c.accept_cycle);
+      if (c.measure == MEASURE_VIRUS) virus_delay(c, status, rec, latency);
       if (c.measure > 0 && c.measure < 5) begin
         if (latency > latency_max[c.measure]) latency_max[c.measure] = latency;
         if (latency < latency_min[c.measure]) latency_min[c.measure] = latency;
@@ -968,6 +1177,7 @@ module apus_edm_tb;
           latency = 0;
           take_acc = edge_acc;
           take_del = edge_del;
+          take_cycle = cycle;
         end
         latency++;
         waited++;
@@ -1013,6 +1223,7 @@ module apus_edm_tb;
 
     function automatic void book_write(bit [11:0] addr, bit [31:0] data, longint ack_acc, longint ack_del);
       insert_outcome_e outcome;
+      key_s k;
       if (addr >= ADDR_KEY0 && addr < ADDR_KEY0 + 4) begin
         plan.key[addr[1:0]] = data;
         push_place(CMD_KEY, int'(addr[1:0]), data, ack_acc);
@@ -1025,6 +1236,10 @@ module apus_edm_tb;
       end else if (addr >= ADDR_INS_DATA0 && addr < ADDR_INS_DATA0 + 4) begin
         ins_data[addr[1:0]] = data;
       end else if (addr == ADDR_INS_GO) begin
+        if (virus_watch) begin
+          k = plan.key_of({ins_data[3], ins_data[2], ins_data[1], ins_data[0]}, data[3:0]);
+          pass_fps.push_back(k.fp);
+        end
         outcome = plan.insert({ins_data[3], ins_data[2], ins_data[1], ins_data[0]}, data[3:0], data[6:4], data[27:8]);
         push_place(CMD_INSERT, 0, data, ack_acc);
       end else if (addr == ADDR_FLOW_CLEAR) begin
@@ -1327,6 +1542,41 @@ module apus_edm_tb;
       drain();
     endtask
 
+    // The same at full rate: the four lanes of a group hit one record in one flow,
+    // so they merge, and the groups take the two flow-table macros in turn
+    task automatic lookup_all_merged(ident_s list [$], string what);
+      group_s g;
+      bit [8:0] flow;
+      note($sformatf("look up %0d %s identifiers on every partition, one flow a group", list.size(), what));
+      foreach (list[i]) begin
+        g.valid = 4'hf;
+        flow = random_flow();
+        flow[0] = i[0];
+        for (int l = 0; l < 4; l++) g.lane[l] = make_candidate(render(list[i], 1), list[i].ftype, flow);
+        group_queue.push_back(g);
+      end
+      drain();
+    endtask
+
+    // Virus insert of at most VIRUS_KICKS_MAX kicks
+    function automatic ident_s virus_insert(bit displace);
+      ident_s id;
+      ident_s kept;
+      int kicks;
+      bit have;
+      have = 1'b0;
+      for (int tries = 0; tries < 400; tries++) begin
+        id = make_ident(random_enabled_type());
+        kicks = plan.insert_kicks(render(id, 0), id.ftype);
+        if (kicks < 0 || kicks > VIRUS_KICKS_MAX) continue;
+        if (!displace || kicks > 0) return id;
+        if (!have) kept = id;
+        have = 1'b1;
+      end
+      if (!have) fail("no identifier for a virus insert");
+      return kept;
+    endfunction
+
     task automatic run_background(int traffic_shape, int cycles);
       traffic = traffic_shape;
       core_cycles(cycles);
@@ -1336,8 +1586,13 @@ module apus_edm_tb;
     task automatic finish_run();
       drain();
       for (int p = 0; p < 4; p++) begin
-        note($sformatf("partition %0d: %0d displacement chains, longest step %0d cycles", p,
-                       macro_activity_pkg::chains_seen[p], macro_activity_pkg::longest_step[p]));
+        note($sformatf("partition %0d: %0d displacing inserts, %0d cycles of an engine read without a lookup, %0d of them after %0d cycles of lookups", p,
+                       macro_activity_pkg::displacing_total[p], macro_activity_pkg::holds_total[p],
+                       macro_activity_pkg::starved_holds[p], macro_activity_pkg::STARVE_LIMIT));
+        if (macro_activity_pkg::displacing_total[p] != macro_activity_pkg::displacing_total[0]) begin
+          fail($sformatf("partition %0d saw %0d displacing inserts, partition 0 %0d", p,
+                         macro_activity_pkg::displacing_total[p], macro_activity_pkg::displacing_total[0]));
+        end
       end
       if (accepted.size() != 0) fail($sformatf("%0d results missing at the end", accepted.size()));
       note($sformatf("read latency %0d to %0d clk_rp cycles, longest ex_ready low %0d cycles",
@@ -1354,11 +1609,65 @@ module apus_edm_tb;
     function automatic real watchdog_ns(string name);
       case (name)
         "workload": return 90000.0;
+        "table": return 60000.0;
         "resets": return 60000.0;
         "bist": return 60000.0;
         default: return 40000.0;
       endcase
     endfunction
+
+    // Tests of a chained run
+    function automatic void split_tests(string list, ref string names [$]);
+      int start;
+      names.delete();
+      start = 0;
+      for (int i = 0; i <= list.len(); i++) begin
+        if (i == list.len() || list[i] == "+") begin
+          if (i > start) names.push_back(list.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+    endfunction
+
+    // Restart for the next chained test
+    task automatic restart_block();
+      drain();
+      settle();
+      note("reset both domains for the next test");
+      reset_pulse(1'b1, 1'b1, 8);
+      pool.delete();
+      pool_new.delete();
+      traffic = TRAFFIC_QUEUE;
+      traffic_count = 0;
+      gap_percent = 0;
+      pe_ready_percent = 100;
+      hit_percent = 50;
+      invalid_percent = 10;
+      random_lanes = 1'b0;
+      add_lanes = 1'b0;
+      flow_span = 512;
+      measure_tag = 0;
+      free_interval = 0;
+      write_timing_strict = 1'b0;
+      bist_fail_expected = '0;
+    endtask
+
+    task automatic run_test(string name);
+      case (name)
+        "workload": test_workload();
+        "resets": test_resets();
+        "bist": test_bist();
+        "bist_fault": test_bist_fault();
+        "handshake": test_handshake();
+        "table": test_table();
+        "config": test_config();
+        "cooc": test_cooc();
+        "refusal": test_refusal();
+        "order": test_order();
+        "fallback": test_fallback();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
 
     // Start of every run
     task automatic open_block(bit [3:0] threshold);
@@ -1407,7 +1716,7 @@ module apus_edm_tb;
       counter_check(ADDR_CNT_INVALID);
     endtask
 
-    // Virus figures from the extractor handshake and the macros' enables
+    // Virus figures from the ports and the macros' pins
     function automatic void report_virus();
       longint cycles;
       longint accesses;
@@ -1416,30 +1725,60 @@ module apus_edm_tb;
         fail($sformatf("%0d of 18 macros carry a monitor", macro_activity_pkg::macro_monitors));
       end
       foreach (macro_activity_pkg::unplaced[i]) fail($sformatf("monitor at %s names no macro", macro_activity_pkg::unplaced[i]));
-      cycles = macro_activity_pkg::macro_cycles[16];
+      cycles = macro_activity_pkg::closed_cycles;
       $display("FIGURE virus_cycles %0d", cycles);
       if (cycles == 0) fail("the virus window counted no cycles");
 
-      // Every group of the virus has four lanes, one for each partition
+      // Partition-cycles with fewer than two bank reads took neither a lookup nor a pass
       $display("FIGURE virus_lookups_per_cycle %0.3f", real'(window_accepted) / real'(4 * window_cycles));
+      $display("FIGURE virus_probe_idle_cycles %0d", macro_activity_pkg::probe_idle);
+      $display("FIGURE virus_engine_holds %0d", macro_activity_pkg::engine_holds);
+      $display("FIGURE virus_pass_groups %0d", virus_pass_groups);
+      $display("FIGURE virus_repeated_identifier_cycles %0d", virus_repeated_cycles);
+      note($sformatf("%0d window cycles without a group, %0d free places without a waiting insert",
+                     virus_empty_cycles, virus_passless_groups));
 
       $display("FIGURE virus_displacing_inserts %0d", macro_activity_pkg::displacing_inserts[0]);
       $display("FIGURE virus_kicks %0d", macro_activity_pkg::kicks[0]);
       if (macro_activity_pkg::displacing_inserts[0] == 0) fail("no insert displaced an entry during the virus");
+
+      // The partitions' engines run apart, so an insert at an edge of the window
+      // can count in one partition and not another
       for (int p = 1; p < 4; p++) begin
-        if (macro_activity_pkg::kicks[p] != macro_activity_pkg::kicks[0]
-            || macro_activity_pkg::displacing_inserts[p] != macro_activity_pkg::displacing_inserts[0]) begin
-          fail($sformatf("partition %0d kicked %0d entries in %0d inserts, partition 0 %0d in %0d", p,
-                         macro_activity_pkg::kicks[p], macro_activity_pkg::displacing_inserts[p],
-                         macro_activity_pkg::kicks[0], macro_activity_pkg::displacing_inserts[0]));
-        end
+        note($sformatf("partition %0d: %0d kicks in %0d displacing inserts in the window", p,
+                       macro_activity_pkg::kicks[p], macro_activity_pkg::displacing_inserts[p]));
       end
 
       for (int m = 0; m < 2; m++) begin
         accesses = macro_activity_pkg::macro_accesses[16 + m];
         $display("FIGURE virus_flow_ram%0d_accesses_per_cycle %0.3f", m, real'(accesses) / real'(cycles));
-        note($sformatf("flow-table macro %0d idle in %0d of %0d virus cycles", m, cycles - accesses, cycles));
+        $display("FIGURE virus_flow_ram%0d_idle_cycles %0d", m, macro_activity_pkg::flow_idle[m]);
       end
+    endfunction
+
+    // Delays of the window's results
+    function automatic void report_delays();
+      close_delay_group();
+      $display("FIGURE virus_cooc_delays %0d", virus_cooc_delays);
+      note($sformatf("%0d hits on a flow-table macro that took a hit in the group before, %0d other delays of the result stream",
+                     virus_conflict_hits, virus_other_delays));
+    endfunction
+
+    function automatic void clear_virus_window();
+      macro_activity_pkg::clear_window();
+      window_cycles = 0;
+      window_accepted = 0;
+      virus_pass_groups = 0;
+      virus_passless_groups = 0;
+      virus_repeated_cycles = 0;
+      virus_empty_cycles = 0;
+      virus_conflict_hits = 0;
+      virus_cooc_delays = 0;
+      virus_other_delays = 0;
+      hit_known = '{default: 1'b0};
+      delay_group = -1;
+      delay_latency = -1;
+      delay_rise = 1'b0;
     endfunction
 
     task automatic test_workload();
@@ -1448,7 +1787,7 @@ module apus_edm_tb;
 
       open_block(4'd3);
       note("load the table through the register port");
-      load_records(1200);
+      load_records(LOAD_RECORDS);
       settle();
       status_check();
       note($sformatf("%0d entries stored, %0d in the stash, %0d refused",
@@ -1490,50 +1829,64 @@ module apus_edm_tb;
       note($sformatf("alternating classes: %0.3f lookups a cycle, latency %0d to %0d cycles",
                      real'(window_accepted) / real'(window_cycles), latency_min[2], latency_max[2]));
 
-      // Power virus
-      note("power virus: distinct identifiers on every partition, inserts and both flow-table macros busy");
-      traffic_count = 0;
-      traffic = TRAFFIC_VIRUS;
+      // Power virus. The writer keeps the next insert's commands queued, so that a
+      // pass waits at every free place. The first insert goes in before the
+      // traffic, and the first free place comes two intervals into it.
+      note("power virus: distinct identifiers on every partition, displacing inserts and both flow-table macros busy");
+      virus_watch = 1'b1;
       shared_running = 1'b1;
       shared_finished = 1'b0;
+      shared_done = 1'b0;
       shared_count = 0;
       fork
         begin
           while (shared_running) begin
-            id = make_ident(random_enabled_type());
+            id = virus_insert(shared_count % 2 == 0);
             insert_ident(id, 3'(below(8)), 20'(next_rec));
             next_rec++;
             shared_count++;
-            if (shared_count % 16 == 0) fence();
+            if (shared_count == 1) begin
+              fence();
+              shared_done = 1'b1;
+            end
           end
           shared_finished = 1'b1;
         end
       join_none
+      while (!shared_done) core_cycles(1);
+      pass_fps.delete();
+      traffic_count = -VIRUS_PASS_INTERVAL;
+      free_interval = VIRUS_PASS_INTERVAL;
+      traffic = TRAFFIC_VIRUS;
 
       // Open the window once the first hits have reached the flow table
       core_cycles(VIRUS_LEAD_CYCLES);
       @(negedge clk);
       $display("FIGURE virus_start_ns %0.1f", $realtime);
-      macro_activity_pkg::clear_window();
+      clear_virus_window();
       macro_activity_pkg::counting = 1'b1;
-      window_cycles = 0;
-      window_accepted = 0;
       window_on = 1'b1;
+      measure_tag = MEASURE_VIRUS;
       core_cycles(VIRUS_CYCLES);
       @(negedge clk);
       macro_activity_pkg::counting = 1'b0;
       window_on = 1'b0;
+      measure_tag = 0;
       $display("FIGURE virus_end_ns %0.1f", $realtime);
       report_virus();
+      core_cycles(VIRUS_PASS_INTERVAL);
+      report_delays();
       shared_running = 1'b0;
       while (!shared_finished) core_cycles(1);
       note($sformatf("%0d inserts during the virus", shared_count));
+      free_interval = 0;
+      virus_watch = 1'b0;
       settle();
       status_check();
       check_counters();
 
       // Every stored key on every partition
-      lookup_all(pool, "loaded");
+      lookup_all_merged(pool, "loaded");
       check_counters();
       drain();
       $display("FIGURE cycles %0d", cycle);
@@ -1996,6 +2349,7 @@ module apus_edm_tb;
       next_rec++;
       settle();
       victim = id;
+      free_interval = 16;
       traffic = TRAFFIC_VICTIM;
       shared_running = 1'b1;
       shared_finished = 1'b0;
@@ -2010,6 +2364,7 @@ module apus_edm_tb;
       join_none
       while (!shared_finished) core_cycles(10);
       core_cycles(300);
+      free_interval = 0;
       drain();
       settle();
       note($sformatf("victim at %0d, %0d entries in the stash", plan.find(plan.key_of(render(victim, 0), victim.ftype)), plan.stash_used()));
@@ -2067,8 +2422,9 @@ module apus_edm_tb;
       table_clear();
       pool.delete();
       note("displacing inserts with lookups on every lane in every cycle");
-      chains = macro_activity_pkg::chains_seen[0];
+      chains = macro_activity_pkg::displacing_total[0];
       invalid_percent = 0;
+      free_interval = 16;
       traffic = TRAFFIC_RANDOM;
       shared_running = 1'b1;
       shared_finished = 1'b0;
@@ -2083,13 +2439,13 @@ module apus_edm_tb;
       join_none
       while (!shared_finished) core_cycles(10);
       core_cycles(300);
+      free_interval = 0;
       drain();
       invalid_percent = 10;
       settle();
-      chains = macro_activity_pkg::chains_seen[0] - chains;
-      note($sformatf("%0d displacing inserts under full lookup traffic, longest step so far %0d cycles",
-                     chains, macro_activity_pkg::longest_step[0]));
-      if (chains == 0) fail("no insert displaced an entry under lookup traffic, so the step bound went untested");
+      chains = macro_activity_pkg::displacing_total[0] - chains;
+      note($sformatf("%0d displacing inserts under full lookup traffic", chains));
+      if (chains == 0) fail("no insert displaced an entry under lookup traffic");
 
       table_clear();
       pool.delete();
@@ -2097,47 +2453,222 @@ module apus_edm_tb;
     endtask
 
     // Displacing inserts confined to banks 0 and 3, under full-rate lookups that
-    // each read both banks. Every engine step then needs a bank that a lookup
-    // reads, so only the starvation rule bounds the step.
+    // each read both banks. Every engine access then needs a bank that a lookup
+    // reads, so only the starvation rule lets it through. The groups are full, so
+    // every pass takes a dispatch cycle of its own.
     task automatic starve_engine(int inserts);
       ident_s id;
       longint chains;
-      int kept [4];
-      int longest;
+      longint starved;
 
       note("displacing inserts on banks 0 and 3 under full-rate lookups of both banks");
       aimed.delete();
       for (int i = 0; i < 48; i++) aimed.push_back(make_aimed(TYPE_TEXT));
+      chains = macro_activity_pkg::displacing_total[0];
+      starved = 0;
+      for (int p = 0; p < 4; p++) starved -= macro_activity_pkg::starved_holds[p];
 
-      // Measure the steps of this part alone
-      for (int p = 0; p < 4; p++) begin
-        kept[p] = macro_activity_pkg::longest_step[p];
-        macro_activity_pkg::longest_step[p] = 0;
-      end
-      chains = macro_activity_pkg::chains_seen[0];
-
-      // Space the inserts, since a waiting insert holds the lookups behind it
+      // Let each insert take its place before the next
       traffic = TRAFFIC_AIMED;
       for (int i = 0; i < inserts; i++) begin
         id = make_crowded(TYPE_TEXT, 1'b1);
         insert_ident(id, 3'(i % 8), 20'(next_rec));
         next_rec++;
         fence();
-        core_cycles(80);
+        core_cycles(20);
       end
       settle();
 
-      chains = macro_activity_pkg::chains_seen[0] - chains;
-      longest = 0;
-      for (int p = 0; p < 4; p++) begin
-        if (macro_activity_pkg::longest_step[p] > longest) longest = macro_activity_pkg::longest_step[p];
-        if (kept[p] > macro_activity_pkg::longest_step[p]) macro_activity_pkg::longest_step[p] = kept[p];
-      end
-      note($sformatf("%0d displacing inserts with every lookup on their banks, longest step %0d cycles (bound %0d)",
-                     chains, longest, macro_activity_pkg::STEP_CYCLES));
+      chains = macro_activity_pkg::displacing_total[0] - chains;
+      for (int p = 0; p < 4; p++) starved += macro_activity_pkg::starved_holds[p];
+      note($sformatf("%0d displacing inserts with every lookup on their banks, %0d engine reads that held the lookups after %0d cycles of them",
+                     chains, starved, macro_activity_pkg::STARVE_LIMIT));
       if (chains == 0) fail("no insert displaced an entry on banks 0 and 3");
-      if (longest < 3) fail("no lookup denied an engine step, so the lookups missed the engine's banks");
+      if (starved == 0) fail("no engine read won its bank by the starvation rule, so the lookups missed the engine's banks");
       lookup_all(pool, "stored on banks 0 and 3");
+    endtask
+
+    // An insert refused on a full stash is never seen, by lookups on every lane
+    // in every cycle from before its INS_GO until after the refusal
+    task automatic test_refusal();
+      ident_s id;
+      key_s k;
+      bit [31:0] earlier;
+      bit [31:0] data;
+      bit found;
+      int waited;
+
+      open_block(4'd2);
+      load_records(40);
+      note("fill the stash with crowded identifiers until the first refusal");
+      fill_until_refused(300);
+      settle();
+      status_check();
+      reg_write(ADDR_CONTROL, 32'd4);
+      status_check();
+
+      // New entry with both buckets full
+      found = 1'b0;
+      for (int tries = 0; tries < 400 && !found; tries++) begin
+        id = make_crowded(TYPE_TEXT);
+        k = plan.key_of(render(id, 0), id.ftype);
+        found = plan.free_slot(k.b1) < 0 && plan.free_slot(k.b2) < 0;
+      end
+      if (!found) fail("no new entry with both buckets full");
+      note($sformatf("look up an entry of buckets %h and %h on every lane while its insert is refused on a full stash", k.b1, k.b2));
+
+      victim = id;
+      free_interval = 8;
+      traffic_count = 0;
+      traffic = TRAFFIC_VICTIM;
+      core_cycles(40);
+      earlier = plan.count_ins_refused;
+      insert_ident(id, 3'd3, 20'(next_rec));
+      next_rec++;
+      if (plan.count_ins_refused != earlier + 1) fail("the model did not refuse the insert");
+
+      // Look it up until the refusal counts
+      waited = 0;
+      do begin
+        reg_read(ADDR_CNT_INS_REFUSED, data);
+        waited++;
+      end while (data != earlier + 1 && waited < 40);
+      if (data != earlier + 1) fail($sformatf("CNT_INS_REFUSED reads %0d, expected %0d", data, earlier + 1));
+      core_cycles(60);
+      free_interval = 0;
+      drain();
+      settle();
+      note("STATUS bit 2 and CNT_INS_REFUSED count the refusal");
+      status_check();
+      lookup_all(pool, "stored");
+    endtask
+
+    // Insert a field and follow its INS_GO at once with a policy write that
+    // disables off_type, a clear of the watched flow or a key write. Lane 0 looks
+    // the field up in every group and lane 1 a stored field of the same record,
+    // both in the watched flow, while lanes 2 and 3 carry random candidates.
+    task automatic insert_then_write(string what, bit [3:0] ftype, bit [3:0] off_type, int kind);
+      ident_s field;
+      ident_s partner;
+      bit [19:0] rec;
+
+      note($sformatf("insert followed at once by %s, under full traffic", what));
+      rec = 20'(next_rec);
+      next_rec++;
+      watched.delete();
+      for (int i = 0; i < 2; i++) begin
+        partner = make_ident(kind == CMD_POLICY ? off_type : ftype);
+        insert_ident(partner, 3'(2 * i), rec);
+        watched.push_back(partner);
+      end
+      field = make_ident(ftype);
+      victim = field;
+      watch_flow = random_flow();
+      reg_write(ADDR_FLOW_CLEAR, {23'd0, watch_flow});
+      settle();
+
+      traffic_count = 0;
+      free_interval = 16;
+      traffic = TRAFFIC_WATCH;
+      core_cycles(40);
+      insert_ident(field, 3'd1, rec);
+      case (kind)
+        CMD_FLOW: reg_write(ADDR_FLOW_CLEAR, {23'd0, watch_flow});
+        CMD_KEY: reg_write(ADDR_KEY0, ~base_key[0]);
+        default: reg_write(ADDR_POLICY0 + 12'(off_type), base_policy[off_type] & ~32'd1);
+      endcase
+      core_cycles(150);
+      fence();
+      core_cycles(40);
+      if (kind != CMD_FLOW) begin
+        if (kind == CMD_KEY) reg_write(ADDR_KEY0, base_key[0]);
+        else reg_write(ADDR_POLICY0 + 12'(off_type), base_policy[off_type]);
+        fence();
+        core_cycles(40);
+      end
+      free_interval = 0;
+      drain();
+      settle();
+      status_check();
+      watched.push_back(field);
+      lookup_all(watched, "watched");
+    endtask
+
+    task automatic test_order();
+      open_block(4'd2);
+      load_records(60);
+      settle();
+      pe_ready_percent = 100;
+      hit_percent = 30;
+      insert_then_write("a policy write that disables its type", TYPE_NAME, TYPE_NAME, CMD_POLICY);
+      insert_then_write("a policy write that disables the watched field's type", TYPE_PIN, TYPE_CODE, CMD_POLICY);
+      insert_then_write("a clear of its flow", TYPE_PIN, TYPE_PIN, CMD_FLOW);
+      insert_then_write("a key write", TYPE_CODE, TYPE_CODE, CMD_KEY);
+      hit_percent = 50;
+      check_counters();
+    endtask
+
+    // Inserts against a stream of full groups. Each pass finds no free place, so
+    // it must take a dispatch cycle of its own once it has waited PASS_WAIT cycles,
+    // which stalls the extractor.
+    task automatic test_fallback();
+      ident_s id;
+      ident_s added [$];
+      longint go_cycle;
+      longint answered;
+      bit [31:0] data;
+
+      open_block(4'd2);
+      load_records(40);
+      settle();
+      note($sformatf("only full groups, one hit every second cycle, while %0d inserts wait for a place", FALLBACK_INSERTS));
+      pe_ready_percent = 100;
+      traffic_count = 0;
+      traffic = TRAFFIC_SPARSE;
+      core_cycles(60);
+      stall_cycles = 0;
+      stall_episodes = 0;
+      stall_last = -1;
+      stall_first = -1;
+      stall_gap_min = NEVER;
+      stall_watch = 1'b1;
+      go_cycle = -1;
+      for (int i = 0; i < FALLBACK_INSERTS; i++) begin
+        id = make_ident(random_enabled_type());
+        insert_ident(id, 3'(i), 20'(next_rec));
+        next_rec++;
+        added.push_back(id);
+        if (i > 0) continue;
+
+        // A read right behind the first INS_GO is answered after the insert's place
+        go_cycle = take_cycle;
+        reg_read(ADDR_CNT_INS_DONE, data);
+        answered = cycle - go_cycle;
+        note($sformatf("a read behind the first INS_GO answered %0d cycles after the INS_GO was taken", answered));
+        if (answered < PASS_WAIT || answered > PLACE_CYCLES + PASS_SYNC_CYCLES + READ_RETURN_CYCLES) begin
+          fail($sformatf("a read behind an INS_GO was answered %0d cycles after it", answered));
+        end
+      end
+      fence();
+      core_cycles(40);
+      stall_watch = 1'b0;
+      wait_inserts();
+
+      $display("FIGURE fallback_cycles %0d", stall_cycles);
+      note($sformatf("%0d stalls of the extractor for %0d inserts, the first %0d cycles after the first INS_GO was taken, at least %0d cycles apart",
+                     stall_episodes, FALLBACK_INSERTS, stall_first - go_cycle, stall_gap_min));
+      if (stall_episodes == 0) fail("no pass took a dispatch cycle of its own");
+      if (stall_episodes > FALLBACK_INSERTS) fail("more stalls of the extractor than inserts");
+      if (stall_cycles > stall_episodes) fail("ex_ready fell for more than one cycle to make room for a pass");
+      if (stall_first - go_cycle < PASS_WAIT || stall_first - go_cycle > PASS_WAIT + PASS_SYNC_CYCLES) begin
+        fail($sformatf("a pass took a cycle of its own %0d cycles after its INS_GO was taken", stall_first - go_cycle));
+      end
+      if (stall_episodes > 1 && stall_gap_min < PASS_WAIT) fail($sformatf("two passes took cycles of their own %0d cycles apart", stall_gap_min));
+      drain();
+      settle();
+      status_check();
+      lookup_all(added, "inserted against full groups");
+      check_counters();
     endtask
 
     // Directed fields for the normalization and check rules
@@ -2688,6 +3219,8 @@ module apus_edm_tb;
   endclass
 
   bench_steps steps;
+  string test_names [$];
+  real watchdog;
 
   // Clocks, watchdog and run selection
   initial begin
@@ -2712,6 +3245,9 @@ module apus_edm_tb;
     victim = '{default: '0};
 
     void'($value$plusargs("test=%s", test_name));
+    steps.split_tests(test_name, test_names);
+    watchdog = 0.0;
+    foreach (test_names[i]) watchdog += steps.watchdog_ns(test_names[i]);
     ram_fault = $test$plusargs("ram_fault");
     debug = $test$plusargs("debug");
     void'($value$plusargs("seed=%d", seed));
@@ -2750,6 +3286,12 @@ module apus_edm_tb;
         @(posedge clk_rp);
         steps.port_sample();
       end
+
+      // Close each cycle's bank counts
+      forever begin
+        @(negedge clk);
+        macro_activity_pkg::close_cycle();
+      end
       forever begin
         @(pins_changed);
         rp_req = drive_rp_req;
@@ -2760,7 +3302,7 @@ module apus_edm_tb;
         rst_rp_n = drive_rst_rp_n;
       end
       begin
-        #(steps.watchdog_ns(test_name));
+        #(watchdog);
         $display("BENCH FAIL: watchdog expired in %s", test_name);
         $fatal(1, "watchdog expired");
       end
@@ -2773,17 +3315,11 @@ module apus_edm_tb;
     judge = 1'b1;
     steps.choose_policies();
 
-    case (test_name)
-      "workload": steps.test_workload();
-      "resets": steps.test_resets();
-      "bist": steps.test_bist();
-      "bist_fault": steps.test_bist_fault();
-      "handshake": steps.test_handshake();
-      "table": steps.test_table();
-      "config": steps.test_config();
-      "cooc": steps.test_cooc();
-      default: steps.fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_names[i]) begin
+      if (i > 0) steps.restart_block();
+      test_name = test_names[i];
+      steps.run_test(test_name);
+    end
     steps.finish_run();
   end
 
