@@ -2,6 +2,68 @@
 
 package probe_model_pkg;
   import apus_pkg::*;
+  import front_ref_pkg::*;
+
+  // Field with its hashed entry under a plain printable policy
+  typedef struct {
+    logic [127:0] data;
+    logic [3:0] ftype;
+    logic [FP_BITS-1:0] fp;
+    logic [BUCKET_BITS-1:0] b1;
+  } plain_field_t;
+
+  // Policy that keeps 16 bytes of 0x21 to 0x7e as they are
+  function automatic logic [31:0] plain_policy();
+    return policy_word(1, 0, 4'b0000, CHARSET_PRINTABLE, 0, 16, CHECK_NONE);
+  endfunction
+
+  // Draw one field of printable bytes and hash it
+  function automatic plain_field_t draw_plain(input logic [3:0] ftype, input logic [127:0] key);
+    plain_field_t field;
+    digest_t d;
+    field.ftype = ftype;
+    for (int j = 0; j < 16; j++) begin
+      field.data[8*j +: 8] = 8'($urandom_range(8'h21, 8'h7e));
+    end
+    d = digest(field.data, ftype, 16, key);
+    field.fp = d.fp;
+    field.b1 = d.b1;
+    return field;
+  endfunction
+
+  // Draw fields until both buckets fall in the first rows of their banks
+  // Rows must be a power of two; the search takes about (256 / rows)^2 digests a field.
+  function automatic plain_field_t plain_field(input logic [3:0] ftype, input logic [127:0] key, input int rows);
+    plain_field_t field;
+    logic [BUCKET_BITS-1:0] b2;
+    forever begin
+      field = draw_plain(ftype, key);
+      b2 = field.b1 ^ alt_of(field.fp);
+      if (int'(field.b1[7:0]) < rows && int'(b2[7:0]) < rows) return field;
+    end
+  endfunction
+
+  // Draw a field with one of its buckets in the given bank
+  function automatic plain_field_t field_in_bank(input logic [3:0] ftype, input logic [127:0] key,
+                                                 input logic [1:0] bank);
+    plain_field_t field;
+    logic [BUCKET_BITS-1:0] b2;
+    forever begin
+      field = draw_plain(ftype, key);
+      b2 = field.b1 ^ alt_of(field.fp);
+      if (field.b1[9:8] == bank || b2[9:8] == bank) return field;
+    end
+  endfunction
+
+  // Draw a field whose first bucket is the given one
+  function automatic plain_field_t field_at(input logic [3:0] ftype, input logic [127:0] key,
+                                            input logic [BUCKET_BITS-1:0] b1);
+    plain_field_t field;
+    forever begin
+      field = draw_plain(ftype, key);
+      if (field.b1 == b1) return field;
+    end
+  endfunction
 
   // Table with the insert steps run one after another
   class table_model;
@@ -48,6 +110,10 @@ package probe_model_pkg;
         n += int'(stash[k].valid);
       end
       return n;
+    endfunction
+
+    function automatic int bucket_count(input logic [BUCKET_BITS-1:0] b);
+      return int'(bucket[b][0].valid) + int'(bucket[b][1].valid);
     endfunction
 
     function automatic int free_slot(input logic [BUCKET_BITS-1:0] b);

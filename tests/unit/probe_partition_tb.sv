@@ -7,17 +7,29 @@ module probe_partition_tb;
   import probe_model_pkg::*;
   import front_ref_pkg::*;
 
-  typedef struct {
-    logic [2:0] kind;
-    logic [127:0] data;
-    logic [3:0] ftype;
-    logic [FLOW_BITS-1:0] flow;
-    logic [SEQ_BITS-1:0] seq;
-    logic [REC_BITS-1:0] rec;
-    logic [FIDX_BITS-1:0] fidx;
-  } command_s;
+  // Engine step and insert bounds, in cycles
+  // A step is denied at most STARVE_LIMIT cycles and taken in the next one. The
+  // insert bound counts from the broadcast register, so it adds the mark's trip
+  // through the command queue and the front stages to the engine's own time.
+  localparam int STEP_CYCLES_MAX = STARVE_LIMIT + 1;
+  localparam int FRONT_CYCLES_MAX = 1 + CMD_QUEUE_DEPTH + 3 + 8;
+  localparam int INSERT_CYCLES_MAX = FRONT_CYCLES_MAX + (MAX_KICKS + 2) * STEP_CYCLES_MAX;
+  localparam logic [3:0] PLAIN_TYPE = 4'd5;
+
+  typedef enum int {ITEM_LOOKUP, ITEM_FLOW_CLEAR, ITEM_KEY, ITEM_POLICY, ITEM_INSERT} item_kind_t;
 
   typedef struct {
+    item_kind_t kind;
+    logic [127:0] data;
+    logic [3:0] ftype;
+    logic [31:0] value;
+    logic [REC_BITS-1:0] rec;
+    logic [FIDX_BITS-1:0] fidx;
+    int tag;
+  } item_t;
+
+  typedef struct {
+    logic pass;
     logic flow_clear;
     logic [1:0] status;
     logic [REC_BITS-1:0] rec;
@@ -25,105 +37,163 @@ module probe_partition_tb;
     logic [FLOW_BITS-1:0] flow;
     logic [SEQ_BITS-1:0] seq;
     logic [TYPE_BITS-1:0] ftype;
+    logic [FP_BITS-1:0] fp;
+    logic [BUCKET_BITS-1:0] b1;
+    logic marked;
+    logic after_mark;
+    int tag;
   } expect_t;
+
+  // Insert between its pass and its broadcast, as the top's insert register holds it
+  typedef struct {
+    logic valid;
+    logic back;
+    entry_t entry;
+    logic [BUCKET_BITS-1:0] b1;
+    int tag;
+  } held_t;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
-  logic                 dn_valid = 1'b0;
-  logic [2:0]           dn_kind = '0;
-  logic [127:0]         dn_data = '0;
-  logic [TYPE_BITS-1:0] dn_type = '0;
-  logic [FLOW_BITS-1:0] dn_flow = '0;
-  logic [SEQ_BITS-1:0]  dn_seq = '0;
-  logic [REC_BITS-1:0]  dn_rec = '0;
-  logic [FIDX_BITS-1:0] dn_fidx = '0;
-  logic                 dn_res_credit = 1'b0;
-  logic                 dn_bist_start = 1'b0;
-  logic                 dn_clear_start = 1'b0;
+  logic                   dn_valid = 1'b0;
+  logic [2:0]             dn_kind = '0;
+  logic [127:0]           dn_data = '0;
+  logic [TYPE_BITS-1:0]   dn_type = '0;
+  logic [FLOW_BITS-1:0]   dn_flow = '0;
+  logic [SEQ_BITS-1:0]    dn_seq = '0;
+  logic                   dn_mark = 1'b0;
+  logic                   dn_ins_valid = 1'b0;
+  logic [FP_BITS-1:0]     dn_ins_fp = '0;
+  logic [BUCKET_BITS-1:0] dn_ins_b1 = '0;
+  logic [REC_BITS-1:0]    dn_ins_rec = '0;
+  logic [FIDX_BITS-1:0]   dn_ins_fidx = '0;
+  logic                   dn_bist_start = 1'b0;
+  logic                   dn_clear_start = 1'b0;
 
-  logic                 up_cmd_credit;
-  logic                 up_valid;
-  logic                 up_flow_clear;
-  logic [1:0]           up_status;
-  logic [REC_BITS-1:0]  up_rec;
-  logic [FIDX_BITS-1:0] up_fidx;
-  logic [FLOW_BITS-1:0] up_flow;
-  logic [SEQ_BITS-1:0]  up_seq;
-  logic [TYPE_BITS-1:0] up_type;
-  logic                 up_idle;
-  logic                 up_ins_done;
-  logic                 up_ins_refused;
-  logic                 up_ins_invalid;
-  logic [3:0]           up_stash_used;
-  logic                 up_bist_busy;
-  logic [3:0]           up_bist_fail;
-  logic                 up_clear_busy;
-  logic [3:0]           scan_out;
+  logic                   up_cmd_credit;
+  logic                   up_valid;
+  logic                   up_pass;
+  logic                   up_flow_clear;
+  logic [1:0]             up_status;
+  logic [REC_BITS-1:0]    up_rec;
+  logic [FIDX_BITS-1:0]   up_fidx;
+  logic [FLOW_BITS-1:0]   up_flow;
+  logic [SEQ_BITS-1:0]    up_seq;
+  logic [TYPE_BITS-1:0]   up_type;
+  logic                   up_idle;
+  logic                   up_ins_done;
+  logic                   up_ins_refused;
+  logic [3:0]             up_stash_used;
+  logic                   up_bist_busy;
+  logic [3:0]             up_bist_fail;
+  logic                   up_clear_busy;
+  logic [3:0]             bank_read;
+  logic [3:0]             bank_write;
+  logic                   engine_read;
+  int                     credits_owed;
+  int                     credit_delay_max = 0;
 
   always #0.5 clk = !clk;
 
-  apus_probe dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (1'b0),
-    .scan_in        (4'd0),
-    .scan_out       (scan_out),
-    .dn_valid       (dn_valid),
-    .dn_kind        (dn_kind),
-    .dn_data        (dn_data),
-    .dn_type        (dn_type),
-    .dn_flow        (dn_flow),
-    .dn_seq         (dn_seq),
-    .dn_rec         (dn_rec),
-    .dn_fidx        (dn_fidx),
-    .dn_res_credit  (dn_res_credit),
-    .dn_bist_start  (dn_bist_start),
-    .dn_clear_start (dn_clear_start),
-    .up_cmd_credit  (up_cmd_credit),
-    .up_valid       (up_valid),
-    .up_flow_clear  (up_flow_clear),
-    .up_status      (up_status),
-    .up_rec         (up_rec),
-    .up_fidx        (up_fidx),
-    .up_flow        (up_flow),
-    .up_seq         (up_seq),
-    .up_type        (up_type),
-    .up_idle        (up_idle),
-    .up_ins_done    (up_ins_done),
-    .up_ins_refused (up_ins_refused),
-    .up_ins_invalid (up_ins_invalid),
-    .up_stash_used  (up_stash_used),
-    .up_bist_busy   (up_bist_busy),
-    .up_bist_fail   (up_bist_fail),
-    .up_clear_busy  (up_clear_busy)
+  probe_table_harness dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .credit_delay_max (credit_delay_max),
+    .dn_valid         (dn_valid),
+    .dn_kind          (dn_kind),
+    .dn_data          (dn_data),
+    .dn_type          (dn_type),
+    .dn_flow          (dn_flow),
+    .dn_seq           (dn_seq),
+    .dn_mark          (dn_mark),
+    .dn_ins_valid     (dn_ins_valid),
+    .dn_ins_fp        (dn_ins_fp),
+    .dn_ins_b1        (dn_ins_b1),
+    .dn_ins_rec       (dn_ins_rec),
+    .dn_ins_fidx      (dn_ins_fidx),
+    .dn_bist_start    (dn_bist_start),
+    .dn_clear_start   (dn_clear_start),
+    .up_cmd_credit    (up_cmd_credit),
+    .up_valid         (up_valid),
+    .up_pass          (up_pass),
+    .up_flow_clear    (up_flow_clear),
+    .up_status        (up_status),
+    .up_rec           (up_rec),
+    .up_fidx          (up_fidx),
+    .up_flow          (up_flow),
+    .up_seq           (up_seq),
+    .up_type          (up_type),
+    .up_idle          (up_idle),
+    .up_ins_done      (up_ins_done),
+    .up_ins_refused   (up_ins_refused),
+    .up_stash_used    (up_stash_used),
+    .up_bist_busy     (up_bist_busy),
+    .up_bist_fail     (up_bist_fail),
+    .up_clear_busy    (up_clear_busy),
+    .bank_read        (bank_read),
+    .bank_write       (bank_write),
+    .engine_read      (engine_read),
+    .credits_out      (credits_owed)
   );
 
   table_model model = new();
   logic [127:0] key = '0;
   logic [31:0] policy [16];
+  item_t stream [$];
   expect_t expected [$];
-  int credit_due [$];
-  int cmd_credits = CMD_QUEUE_DEPTH;
   int outcomes [$];
-  int invalid_expected = 0;
-  int invalid_seen = 0;
+  held_t held = '{valid: 1'b0, back: 1'b0, entry: '0, b1: '0, tag: 0};
+  int cmd_credits = CMD_QUEUE_DEPTH;
   int errors = 0;
   int cycle = 0;
   int results = 0;
   int hits = 0;
-  int slow_credits = 0;
+  int passes = 0;
+  int invalid_refused = 0;
+  int broadcasts = 0;
+  int marker_slots = 0;
+  int marked_lookups = 0;
+  int refusals = 0;
+  int kicks = 0;
   int last_send_cycle = 0;
   int first_result_cycle = -1;
+  int broadcast_cycle = 0;
+  int last_engine_read = -1;
+  int longest_step = 0;
+  int longest_insert = 0;
+  bit hold_broadcast = 1'b0;
+  bit maintenance = 1'b0;
   logic [SEQ_BITS-1:0] seq = '0;
   logic [127:0] fields [$];
   logic [3:0] field_types [$];
+  plain_field_t pool [$];
+
+  // Counters of directed cases, by tag
+  int tag_before_hits [int];
+  int tag_before [int];
+  int tag_after_misses [int];
+  int tag_after [int];
+  int tag_marked [int];
+  bit broadcast_tags [int];
+  int buffer_probe_tag = -1;
+  logic [1:0] buffer_bank = 2'd0;
+  int buffer_writes = 0;
+  int buffer_probe_writes = -1;
+  int buffer_probe_hits = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
 
-  // Check results, outcomes and credits
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 30) begin
+      $display("FAIL cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  // Check results in command order
   always @(posedge clk) begin
     if (rst_n && up_valid) begin
       expect_t e;
@@ -131,165 +201,317 @@ module probe_partition_tb;
         first_result_cycle = cycle;
       end
       if (expected.size() == 0) begin
-        $display("FAIL result with none expected");
-        errors++;
+        fail("result with none expected");
       end else begin
         e = expected.pop_front();
-        if (up_flow_clear !== e.flow_clear || up_status !== e.status || up_rec !== e.rec
-            || up_fidx !== e.fidx || up_flow !== e.flow || up_seq !== e.seq || up_type !== e.ftype) begin
-          $display("FAIL seq %0d: got fc %b st %0d rec %h fidx %0d type %0d, expected fc %b st %0d rec %h fidx %0d type %0d",
-                   up_seq, up_flow_clear, up_status, up_rec, up_fidx, up_type,
-                   e.flow_clear, e.status, e.rec, e.fidx, e.ftype);
-          errors++;
+        if (e.pass) begin
+          check_pass(e);
+        end else if (up_pass !== 1'b0 || up_flow_clear !== e.flow_clear || up_status !== e.status
+                     || up_rec !== e.rec || up_fidx !== e.fidx || up_flow !== e.flow || up_seq !== e.seq
+                     || up_type !== e.ftype) begin
+          fail($sformatf("seq %0d: got pass %b fc %b st %0d rec %h fidx %0d type %0d, expected fc %b st %0d rec %h fidx %0d type %0d",
+                         up_seq, up_pass, up_flow_clear, up_status, up_rec, up_fidx, up_type,
+                         e.flow_clear, e.status, e.rec, e.fidx, e.ftype));
         end
         results++;
-        hits += int'(e.status == STATUS_HIT);
+        hits += int'(!e.pass && e.status == STATUS_HIT);
+        count_tagged(e);
       end
-      credit_due.push_back(cycle + 2 + ((slow_credits != 0) ? $urandom_range(0, 12) : 0));
+    end
+  end
+
+  // Check a hash pass and hand its entry to the insert register
+  function automatic void check_pass(input expect_t e);
+    passes++;
+    if (up_pass !== 1'b1 || up_flow_clear !== 1'b0 || up_status !== e.status || up_fidx[2:1] !== 2'b00) begin
+      fail($sformatf("pass: got pass %b fc %b st %0d fidx %0d, expected a pass with status %0d",
+                     up_pass, up_flow_clear, up_status, up_fidx, e.status));
+    end else if (e.status == STATUS_MISS && ({up_type, up_seq, up_rec} !== e.fp || {up_fidx[0], up_flow} !== e.b1)) begin
+      fail($sformatf("pass: got fp %h b1 %h, expected fp %h b1 %h", {up_type, up_seq, up_rec},
+                     {up_fidx[0], up_flow}, e.fp, e.b1));
+    end
+    if (!held.valid || held.back || held.tag != e.tag) begin
+      fail("pass result with no insert waiting for it");
+    end else if (e.status == STATUS_MISS) begin
+      held.back = 1'b1;
+    end else begin
+      held.valid = 1'b0;
+      invalid_refused++;
+    end
+  endfunction
+
+  function automatic void count_tagged(input expect_t e);
+    if (e.pass || e.tag == 0) begin
+      return;
+    end
+    if (e.tag == buffer_probe_tag) begin
+      buffer_probe_hits += int'(up_status == STATUS_HIT);
+      if (buffer_probe_writes < 0) begin
+        buffer_probe_writes = buffer_writes;
+      end
+      return;
+    end
+    if (!e.after_mark) begin
+      tag_before[e.tag]++;
+      tag_before_hits[e.tag] += int'(up_status == STATUS_HIT);
+    end else begin
+      tag_after[e.tag]++;
+      tag_after_misses[e.tag] += int'(up_status != STATUS_HIT);
+      tag_marked[e.tag] += int'(e.marked);
+    end
+  endfunction
+
+  // Check insert outcomes, idle and the bank rules
+  always @(posedge clk) begin
+    if (rst_n && up_ins_done && up_ins_refused) begin
+      fail("stored and refused in one cycle");
     end
     if (rst_n && (up_ins_done || up_ins_refused)) begin
       if (outcomes.size() == 0 || outcomes[0] != int'(up_ins_refused)) begin
-        $display("FAIL insert outcome %0d unexpected", up_ins_refused);
-        errors++;
+        fail($sformatf("insert outcome %0d unexpected", up_ins_refused));
       end
       if (outcomes.size() != 0) begin
         void'(outcomes.pop_front());
       end
+      refusals += int'(up_ins_refused);
+      longest_insert = (cycle - broadcast_cycle > longest_insert) ? cycle - broadcast_cycle : longest_insert;
+      if (cycle - broadcast_cycle > INSERT_CYCLES_MAX) begin
+        fail($sformatf("insert took %0d cycles from its broadcast, above %0d", cycle - broadcast_cycle,
+                       INSERT_CYCLES_MAX));
+      end
+      last_engine_read = -1;
     end
-    if (rst_n && up_ins_invalid) begin
-      invalid_seen++;
+    if (rst_n && outcomes.size() != 0 && cycle > broadcast_cycle + 2 && up_idle) begin
+      fail("idle with a broadcast insert outstanding");
+    end
+    if (rst_n && outcomes.size() != 0 && engine_read) begin
+      if (last_engine_read >= 0) begin
+        longest_step = (cycle - last_engine_read > longest_step) ? cycle - last_engine_read : longest_step;
+        if (cycle - last_engine_read > STEP_CYCLES_MAX) begin
+          fail($sformatf("engine step starved %0d cycles, above %0d", cycle - last_engine_read, STEP_CYCLES_MAX));
+        end
+      end
+      last_engine_read = cycle;
+    end
+    if (rst_n && $countones(bank_read) > 3) begin
+      fail($sformatf("banks %b read in one cycle", bank_read));
+    end
+    if (rst_n && bank_write[buffer_bank]) begin
+      buffer_writes++;
     end
     if (rst_n && up_cmd_credit) begin
       cmd_credits++;
     end
   end
 
-  always @(negedge clk) begin
-    dn_res_credit <= 1'b0;
-    if (credit_due.size() != 0 && credit_due[0] <= cycle) begin
-      void'(credit_due.pop_front());
-      dn_res_credit <= 1'b1;
+  // Drive one slot a cycle from a register, as the top does
+  always @(posedge clk) begin
+    #0.1;
+    dn_valid = 1'b0;
+    dn_mark = 1'b0;
+    dn_ins_valid = 1'b0;
+    dn_kind = 3'($urandom);
+    dn_data = {4{$urandom}};
+    dn_flow = 9'($urandom);
+    dn_seq = 16'($urandom);
+    if (rst_n && !maintenance && cmd_credits != 0) begin
+      drive_slot();
     end
   end
 
-  // Drive one command from a register, as the top does
-  task automatic send(input command_s cmd);
-    while (cmd_credits == 0) begin
-      @(posedge clk);
-      #0.1;
+  function automatic bit register_item(input item_t item);
+    return item.kind == ITEM_KEY || item.kind == ITEM_POLICY || item.kind == ITEM_FLOW_CLEAR
+           || item.kind == ITEM_INSERT;
+  endfunction
+
+  function automatic void drive_slot();
+    item_t item;
+
+    // Broadcast once the pass is back and every earlier outcome has come
+    if (held.valid && held.back && outcomes.size() == 0 && !hold_broadcast) begin
+      broadcast();
+      return;
     end
+    if (stream.size() == 0) begin
+      return;
+    end
+
+    // Hold register commands while an insert waits for its broadcast
+    item = stream[0];
+    if (register_item(item) && held.valid) begin
+      return;
+    end
+    void'(stream.pop_front());
+    send_item(item, 1'b0);
+  endfunction
+
+  function automatic void put_slot(input logic [2:0] kind, input logic [127:0] data, input logic [3:0] ftype,
+                                   input logic [FLOW_BITS-1:0] flow, input logic [SEQ_BITS-1:0] slot_seq,
+                                   input logic mark);
     cmd_credits--;
     dn_valid = 1'b1;
-    dn_kind = cmd.kind;
-    dn_data = cmd.data;
-    dn_type = cmd.ftype;
-    dn_flow = cmd.flow;
-    dn_seq = cmd.seq;
-    dn_rec = cmd.rec;
-    dn_fidx = cmd.fidx;
-    @(posedge clk);
+    dn_kind = kind;
+    dn_data = data;
+    dn_type = ftype;
+    dn_flow = flow;
+    dn_seq = slot_seq;
+    dn_mark = mark;
     last_send_cycle = cycle;
-    #0.1;
-    dn_valid = 1'b0;
-  endtask
+  endfunction
 
-  task automatic idle_cycles(input int count);
-    repeat (count) begin
-      @(posedge clk);
-      #0.1;
+  function automatic void broadcast();
+    entry_t e;
+    e = held.entry;
+    outcomes.push_back(model.insert(e, held.b1));
+    kicks += model.moved.size();
+    dn_ins_valid = 1'b1;
+    dn_ins_fp = e.fp;
+    dn_ins_b1 = held.b1;
+    dn_ins_rec = e.rec;
+    dn_ins_fidx = e.fidx;
+    held.valid = 1'b0;
+    held.back = 1'b0;
+    broadcast_tags[held.tag] = 1'b1;
+    broadcasts++;
+    broadcast_cycle = cycle;
+    last_engine_read = -1;
+
+    // Mark the next lookup, or send a marker slot
+    if (stream.size() != 0 && stream[0].kind == ITEM_LOOKUP) begin
+      send_item(stream.pop_front(), 1'b1);
+      marked_lookups++;
+    end else begin
+      put_slot(CMD_MARK, '0, '0, '0, '0, 1'b1);
+      marker_slots++;
     end
-  endtask
+  endfunction
 
-  task automatic write_key(input int word, input logic [31:0] value);
-    command_s cmd;
-    cmd = '{default: '0};
-    cmd.kind = CMD_KEY;
-    cmd.ftype = 4'(word);
-    cmd.data = {96'd0, value};
-    key[32*word +: 32] = value;
-    send(cmd);
-  endtask
-
-  task automatic write_policy(input int index, input logic [31:0] value);
-    command_s cmd;
-    cmd = '{default: '0};
-    cmd.kind = CMD_POLICY;
-    cmd.ftype = 4'(index);
-    cmd.data = {96'd0, value};
-    policy[index] = value;
-    send(cmd);
-  endtask
-
-  task automatic lookup(input logic [127:0] data, input logic [3:0] ftype);
-    command_s cmd;
+  function automatic void send_item(input item_t item, input logic mark);
     expect_t e;
     normal_t n;
     digest_t d;
     entry_t found;
-    seq++;
-    cmd = '{default: '0};
-    cmd.kind = CMD_LOOKUP;
-    cmd.data = data;
-    cmd.ftype = ftype;
-    cmd.flow = 9'($urandom);
-    cmd.seq = seq;
-    n = normalize(data, policy[ftype]);
-    d = digest(n.field, ftype, n.length, key);
-    found = model.find(d.fp, d.b1);
-    e.flow_clear = 1'b0;
-    e.status = !n.valid ? STATUS_INVALID : found.valid ? STATUS_HIT : STATUS_MISS;
-    e.rec = (n.valid && found.valid) ? found.rec : '0;
-    e.fidx = (n.valid && found.valid) ? found.fidx : '0;
-    e.flow = cmd.flow;
-    e.seq = seq;
-    e.ftype = ftype;
-    expected.push_back(e);
-    send(cmd);
+    e = '{default: '0};
+    e.tag = item.tag;
+    e.marked = mark;
+    e.after_mark = broadcast_tags.exists(item.tag);
+    case (item.kind)
+      ITEM_LOOKUP: begin
+        seq++;
+        n = normalize(item.data, policy[item.ftype]);
+        d = digest(n.field, item.ftype, n.length, key);
+        found = model.find(d.fp, d.b1);
+        e.status = !n.valid ? STATUS_INVALID : found.valid ? STATUS_HIT : STATUS_MISS;
+        e.rec = (n.valid && found.valid) ? found.rec : '0;
+        e.fidx = (n.valid && found.valid) ? found.fidx : '0;
+        e.flow = 9'($urandom);
+        e.seq = seq;
+        e.ftype = item.ftype;
+        expected.push_back(e);
+        put_slot(CMD_LOOKUP, item.data, item.ftype, e.flow, seq, mark);
+      end
+      ITEM_FLOW_CLEAR: begin
+        seq++;
+        e.flow_clear = 1'b1;
+        e.status = STATUS_INVALID;
+        e.flow = 9'($urandom);
+        e.seq = seq;
+        e.ftype = item.ftype;
+        expected.push_back(e);
+        put_slot(CMD_FLOW_CLEAR, {4{$urandom}}, item.ftype, e.flow, seq, mark);
+      end
+      ITEM_KEY: begin
+        key[32*item.ftype[1:0] +: 32] = item.value;
+        put_slot(CMD_KEY, {96'd0, item.value}, item.ftype, 9'($urandom), 16'($urandom), mark);
+      end
+      ITEM_POLICY: begin
+        policy[item.ftype] = item.value;
+        put_slot(CMD_POLICY, {96'd0, item.value}, item.ftype, 9'($urandom), 16'($urandom), mark);
+      end
+      default: begin
+        // The pass carries only the field and its type
+        n = normalize(item.data, policy[item.ftype]);
+        d = digest(n.field, item.ftype, n.length, key);
+        e.pass = 1'b1;
+        e.status = n.valid ? STATUS_MISS : STATUS_INVALID;
+        e.fp = d.fp;
+        e.b1 = d.b1;
+        expected.push_back(e);
+        held.valid = 1'b1;
+        held.back = 1'b0;
+        held.entry = '{valid: 1'b1, fidx: item.fidx, rec: item.rec, fp: d.fp};
+        held.b1 = d.b1;
+        held.tag = item.tag;
+        put_slot(CMD_PASS, item.data, item.ftype, 9'($urandom), 16'($urandom), mark);
+      end
+    endcase
+  endfunction
+
+  function automatic item_t blank_item(input item_kind_t kind);
+    return '{kind: kind, data: '0, ftype: '0, value: '0, rec: '0, fidx: '0, tag: 0};
+  endfunction
+
+  // Queue items for the driver
+  task automatic push(input item_t item);
+    while (stream.size() >= 2) begin
+      @(posedge clk);
+    end
+    stream.push_back(item);
+  endtask
+
+  // An insert is queued, waits for its pass or broadcast, or runs
+  function automatic bit insert_busy();
+    foreach (stream[i]) begin
+      if (stream[i].kind == ITEM_INSERT) return 1'b1;
+    end
+    return held.valid || outcomes.size() != 0;
+  endfunction
+
+  task automatic idle_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic write_key(input int word, input logic [31:0] value);
+    item_t item;
+    item = blank_item(ITEM_KEY);
+    item.ftype = 4'(word);
+    item.value = value;
+    push(item);
+  endtask
+
+  task automatic write_policy(input int index, input logic [31:0] value);
+    item_t item;
+    item = blank_item(ITEM_POLICY);
+    item.ftype = 4'(index);
+    item.value = value;
+    push(item);
+  endtask
+
+  task automatic lookup(input logic [127:0] data, input logic [3:0] ftype, input int tag = 0);
+    item_t item;
+    item = blank_item(ITEM_LOOKUP);
+    item.data = data;
+    item.ftype = ftype;
+    item.tag = tag;
+    push(item);
   endtask
 
   task automatic flow_clear();
-    command_s cmd;
-    expect_t e;
-    seq++;
-    cmd = '{default: '0};
-    cmd.kind = CMD_FLOW_CLEAR;
-    cmd.ftype = 4'($urandom);
-    cmd.flow = 9'($urandom);
-    cmd.seq = seq;
-    e.flow_clear = 1'b1;
-    e.status = STATUS_INVALID;
-    e.rec = '0;
-    e.fidx = '0;
-    e.flow = cmd.flow;
-    e.seq = seq;
-    e.ftype = cmd.ftype;
-    expected.push_back(e);
-    send(cmd);
+    item_t item;
+    item = blank_item(ITEM_FLOW_CLEAR);
+    item.ftype = 4'($urandom);
+    push(item);
   endtask
 
-  task automatic insert(input logic [127:0] data, input logic [3:0] ftype);
-    command_s cmd;
-    normal_t n;
-    digest_t d;
-    entry_t e;
-    cmd = '{default: '0};
-    cmd.kind = CMD_INSERT;
-    cmd.data = data;
-    cmd.ftype = ftype;
-    cmd.rec = 20'($urandom);
-    cmd.fidx = 3'($urandom);
-    n = normalize(data, policy[ftype]);
-    if (n.valid) begin
-      d = digest(n.field, ftype, n.length, key);
-      e.valid = 1'b1;
-      e.fp = d.fp;
-      e.rec = cmd.rec;
-      e.fidx = cmd.fidx;
-      outcomes.push_back(model.insert(e, d.b1));
-    end else begin
-      invalid_expected++;
-    end
-    send(cmd);
+  task automatic insert(input logic [127:0] data, input logic [3:0] ftype, input int tag = 0);
+    item_t item;
+    item = blank_item(ITEM_INSERT);
+    item.data = data;
+    item.ftype = ftype;
+    item.rec = 20'($urandom);
+    item.fidx = 3'($urandom);
+    item.tag = tag;
+    push(item);
   endtask
 
   // Mostly printable bytes, some separators, padding and strangers
@@ -314,14 +536,15 @@ module probe_partition_tb;
 
   task automatic drain();
     int wait_cycles = 0;
-    while ((expected.size() != 0 || outcomes.size() != 0 || !up_idle) && wait_cycles < 20000) begin
+    while ((stream.size() != 0 || held.valid || expected.size() != 0 || outcomes.size() != 0 || !up_idle)
+           && wait_cycles < 20000) begin
       @(posedge clk);
       wait_cycles++;
     end
-    #0.1;
+    #0.2;
     if (wait_cycles >= 20000) begin
-      $display("FAIL no drain, %0d results and %0d outcomes missing", expected.size(), outcomes.size());
-      errors++;
+      fail($sformatf("no drain, %0d items, %0d results and %0d outcomes missing", stream.size(), expected.size(),
+                     outcomes.size()));
     end
   endtask
 
@@ -351,6 +574,197 @@ module probe_partition_tb;
     end
   endtask
 
+  // Judge the lookups of one tagged field on both sides of its mark
+  function automatic void judge_tag(input string name, input int tag, input bit stored);
+    $display("probe_partition_tb: %s: %0d lookups before the mark, %0d hits; %0d from the mark (%0d marked), %0d misses",
+             name, tag_before[tag], tag_before_hits[tag], tag_after[tag], tag_marked[tag], tag_after_misses[tag]);
+    if (tag_before[tag] == 0 || tag_after[tag] == 0) begin
+      fail($sformatf("%s: no lookup on one side of the mark", name));
+    end
+    if (tag_before_hits[tag] != 0) begin
+      fail($sformatf("%s: a lookup before the mark saw the entry", name));
+    end
+    if (stored && tag_after_misses[tag] != 0) begin
+      fail($sformatf("%s: a lookup from the mark on missed the entry", name));
+    end
+    if (!stored && tag_after_misses[tag] != tag_after[tag]) begin
+      fail($sformatf("%s: a lookup saw the refused entry", name));
+    end
+  endfunction
+
+  // Lookups of one field on both sides of its broadcast, the mark on a lookup or a marker slot
+  task automatic mark_case(input int tag, input bit marker);
+    plain_field_t f;
+    f = draw_plain(PLAIN_TYPE, key);
+    if (marker) begin
+      hold_broadcast = 1'b1;
+    end
+    insert(f.data, PLAIN_TYPE, tag);
+    if (!marker) begin
+      while (!broadcast_tags.exists(tag)) begin
+        lookup(f.data, PLAIN_TYPE, tag);
+      end
+    end else begin
+      while (!held.back) @(posedge clk);
+      lookup(f.data, PLAIN_TYPE, tag);
+      while (stream.size() != 0) @(posedge clk);
+      hold_broadcast = 1'b0;
+      while (held.valid) @(posedge clk);
+    end
+    repeat (20) lookup(f.data, PLAIN_TYPE, tag);
+    drain();
+  endtask
+
+  // Hold a kicked row in the write buffer under lookups and find its entry there
+  task automatic buffer_case();
+    plain_field_t e;
+    plain_field_t f;
+    plain_field_t flood [$];
+    entry_t victim;
+    logic [BUCKET_BITS-1:0] b2;
+    logic [1:0] victim_bank;
+    logic [1:0] flood_bank;
+    int tag;
+    tag = 90;
+
+    // Fill both buckets of the entry
+    e = draw_plain(PLAIN_TYPE, key);
+    b2 = e.b1 ^ alt_of(e.fp);
+    for (int i = 0; i < 2; i++) begin
+      f = field_at(PLAIN_TYPE, key, e.b1);
+      insert(f.data, PLAIN_TYPE);
+      f = field_at(PLAIN_TYPE, key, b2);
+      insert(f.data, PLAIN_TYPE);
+    end
+    drain();
+    if (model.bucket_count(e.b1) != 2 || model.bucket_count(b2) != 2) begin
+      fail("write buffer case: buckets not full");
+      return;
+    end
+
+    // Flood the first bucket's bank, and no bank that the engine reads after the first decision
+    victim = model.bucket[e.b1][int'(e.fp[0])];
+    victim_bank = 2'((e.b1 ^ alt_of(victim.fp)) >> 8);
+    buffer_bank = e.b1[9:8];
+    flood_bank = 2'd0;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (2'(bank) != buffer_bank && 2'(bank) != victim_bank && 2'(bank) != b2[9:8]) begin
+        flood_bank = 2'(bank);
+      end
+    end
+    while (flood.size() < 16) begin
+      logic [BUCKET_BITS-1:0] other;
+      f = field_in_bank(PLAIN_TYPE, key, buffer_bank);
+      other = f.b1 ^ alt_of(f.fp);
+      if ({f.b1[9:8], other[9:8]} == {buffer_bank, flood_bank} || {f.b1[9:8], other[9:8]} == {flood_bank, buffer_bank}) begin
+        flood.push_back(f);
+      end
+    end
+    idle_cycles(4);
+    buffer_writes = 0;
+    $display("probe_partition_tb: write buffer case: entry in banks %0d and %0d, victim to bank %0d, lookups on banks %0d and %0d",
+             buffer_bank, b2[9:8], victim_bank, buffer_bank, flood_bank);
+
+    repeat (40) begin
+      f = flood[$urandom_range(0, 15)];
+      lookup(f.data, PLAIN_TYPE);
+    end
+    insert(e.data, PLAIN_TYPE);
+    while (insert_busy()) begin
+      f = flood[$urandom_range(0, 15)];
+      lookup(f.data, PLAIN_TYPE);
+    end
+
+    // Look the entry up while its row waits for the bank
+    if (model.moved.size() != 1) begin
+      $display("probe_partition_tb: write buffer case: %0d kicks, one expected", model.moved.size());
+    end
+    buffer_probe_tag = tag;
+    buffer_probe_writes = -1;
+    buffer_probe_hits = 0;
+    for (int i = 0; i < 60; i++) begin
+      f = flood[$urandom_range(0, 15)];
+      lookup((i % 10 == 0) ? e.data : f.data, PLAIN_TYPE, (i % 10 == 0) ? tag : 0);
+    end
+    drain();
+    $display("probe_partition_tb: write buffer case: %0d hits on the entry, bank %0d written %0d times before the first",
+             buffer_probe_hits, buffer_bank, buffer_probe_writes);
+    if (buffer_probe_hits == 0 || buffer_probe_writes != 0) begin
+      fail("write buffer case: the entry was not found while its row waited in the buffer");
+    end
+    buffer_probe_tag = -1;
+    lookup(e.data, PLAIN_TYPE);
+    lookup(e.data, PLAIN_TYPE);
+    drain();
+  endtask
+
+  // Fill a region of the table at full rate until the stash is full
+  task automatic dense_phase();
+    int start;
+    int full_at;
+    for (int i = 0; i < 200; i++) begin
+      pool.push_back(plain_field(PLAIN_TYPE, key, 16));
+    end
+    start = cycle;
+    full_at = -1;
+    for (int i = 0; i < pool.size(); i++) begin
+      insert(pool[i].data, PLAIN_TYPE);
+      while (insert_busy()) begin
+        plain_field_t f;
+        f = pool[$urandom_range(0, pool.size() - 1)];
+        if ($urandom_range(0, 3) == 0) begin
+          f = draw_plain(PLAIN_TYPE, key);
+        end
+        lookup(f.data, PLAIN_TYPE);
+      end
+      if (full_at < 0 && model.stash_count() == STASH_ENTRIES) begin
+        full_at = i;
+      end
+    end
+    drain();
+    $display("probe_partition_tb: dense phase: %0d inserts in %0d cycles, %0d kicks, %0d refused, stash full after %0d",
+             pool.size(), cycle - start, kicks, refusals, full_at);
+    if (kicks == 0 || full_at < 0 || refusals == 0) begin
+      fail("dense phase: no kicks, or the stash never filled");
+    end
+
+    // Read the region back
+    foreach (pool[i]) begin
+      lookup(pool[i].data, PLAIN_TYPE);
+    end
+    drain();
+    if (int'(up_stash_used) != model.stash_count()) begin
+      fail($sformatf("stash holds %0d, expected %0d", up_stash_used, model.stash_count()));
+    end
+  endtask
+
+  // With the stash full, insert against two full buckets and look the entry up every cycle
+  task automatic refusal_case();
+    plain_field_t e;
+    logic [BUCKET_BITS-1:0] b2;
+    int tag;
+    int tries;
+    tag = 91;
+    tries = 0;
+    do begin
+      e = plain_field(PLAIN_TYPE, key, 16);
+      b2 = e.b1 ^ alt_of(e.fp);
+      tries++;
+    end while ((model.bucket_count(e.b1) != 2 || model.bucket_count(b2) != 2 || model.find(e.fp, e.b1).valid)
+               && tries < 1000);
+    if (model.stash_count() != STASH_ENTRIES || tries >= 1000) begin
+      fail("refusal case: no full stash or no entry with two full buckets");
+      return;
+    end
+    insert(e.data, PLAIN_TYPE, tag);
+    while (insert_busy()) begin
+      lookup(e.data, PLAIN_TYPE, tag);
+    end
+    repeat (20) lookup(e.data, PLAIN_TYPE, tag);
+    drain();
+    judge_tag("refusal case", tag, 1'b0);
+  endtask
+
   initial begin
     int seed = 1;
     int start;
@@ -366,8 +780,7 @@ module probe_partition_tb;
     $display("probe_partition_tb: reset");
     repeat (5) @(posedge clk);
     if (!up_clear_busy || up_idle) begin
-      $display("FAIL clear_busy low or idle high in reset");
-      errors++;
+      fail("clear_busy low or idle high in reset");
     end
     #0.1;
     rst_n = 1'b1;
@@ -390,6 +803,7 @@ module probe_partition_tb;
     write_policy(1, policy_word(1, 1, 4'b0011, 2'd2, 2, 16, 2'd0));
     write_policy(2, policy_word(1, 1, 4'b1111, 2'd3, 1, 12, 2'd0));
     write_policy(3, policy_word(1, 0, 4'b0001, 2'd0, 4, 16, 2'd0));
+    write_policy(int'(PLAIN_TYPE), plain_policy());
     drain();
 
     // Measure the latency of one lookup
@@ -398,14 +812,16 @@ module probe_partition_tb;
     drain();
     first_result_cycle = -1;
     lookup(fields[0], field_types[0]);
+    while (stream.size() != 0) @(posedge clk);
+    @(posedge clk);
     start = last_send_cycle;
     drain();
     $display("probe_partition_tb: latency %0d cycles", first_result_cycle - start);
     if (first_result_cycle - start != 16) begin
-      errors++;
+      fail("latency is not 16 cycles");
     end
 
-    // Send a burst of lookups and measure the rate
+    // Send a burst of lookups with no insert pending and measure the rate
     for (int i = 0; i < 20; i++) begin
       new_field();
       insert(fields[fields.size() - 1], field_types[field_types.size() - 1]);
@@ -417,45 +833,71 @@ module probe_partition_tb;
       k = $urandom_range(0, fields.size() - 1);
       lookup(fields[k], field_types[k]);
     end
+    while (stream.size() != 0) @(posedge clk);
+    @(posedge clk);
     $display("probe_partition_tb: 400 lookups sent in %0d cycles", last_send_cycle - start);
     if (last_send_cycle - start > 402) begin
-      errors++;
+      fail("lookups below one a cycle");
     end
     drain();
+
+    // Lookups on both sides of a mark
+    $display("probe_partition_tb: mark cases");
+    mark_case(1, 1'b0);
+    judge_tag("mark on a lookup", 1, 1'b1);
+    mark_case(2, 1'b1);
+    judge_tag("marker slot", 2, 1'b1);
+    if (marker_slots == 0 || marked_lookups == 0) begin
+      fail("no marker slot or no marked lookup");
+    end
+
+    // Write buffer
+    buffer_case();
+
+    // Full-rate lookups beside displacing inserts, then a refused entry
+    $display("probe_partition_tb: dense phase");
+    dense_phase();
+    refusal_case();
+    $display("probe_partition_tb: %0d broadcasts, %0d kicks, %0d refused, longest step %0d cycles, longest insert %0d cycles",
+             broadcasts, kicks, refusals, longest_step, longest_insert);
 
     // Random traffic, then slow credits for back pressure
     $display("probe_partition_tb: random traffic");
     random_traffic(3000);
-    slow_credits = 1;
+    credit_delay_max = 12;
     random_traffic(1500);
     drain();
-    slow_credits = 0;
-    $display("probe_partition_tb: %0d results, %0d hits, stash %0d", results, hits, up_stash_used);
-    if (invalid_seen != invalid_expected) begin
-      $display("FAIL %0d invalid inserts, expected %0d", invalid_seen, invalid_expected);
-      errors++;
-    end
+    credit_delay_max = 0;
+    $display("probe_partition_tb: %0d results, %0d hits, %0d passes, %0d refused as invalid, stash %0d",
+             results, hits, passes, invalid_refused, up_stash_used);
+    $display("probe_partition_tb: %0d broadcasts, %0d marked lookups, %0d marker slots, %0d kicks, %0d refused",
+             broadcasts, marked_lookups, marker_slots, kicks, refusals);
+    $display("probe_partition_tb: longest engine step %0d cycles, longest insert %0d cycles", longest_step,
+             longest_insert);
     if (int'(up_stash_used) != model.stash_count()) begin
-      $display("FAIL stash holds %0d, expected %0d", up_stash_used, model.stash_count());
-      errors++;
+      fail($sformatf("stash holds %0d, expected %0d", up_stash_used, model.stash_count()));
+    end
+    if (invalid_refused == 0) begin
+      fail("no pass came back invalid");
     end
 
     // Run BIST, which clears the table
     $display("probe_partition_tb: BIST");
+    maintenance = 1'b1;
     @(negedge clk);
     dn_bist_start = 1'b1;
     @(negedge clk);
     dn_bist_start = 1'b0;
     if (!up_bist_busy || up_idle) begin
-      $display("FAIL bist_busy low or idle high after the start");
-      errors++;
+      fail("bist_busy low or idle high after the start");
     end
     start = cycle;
     while (up_bist_busy) @(posedge clk);
-    #0.1;
+    #0.2;
+    maintenance = 1'b0;
     $display("probe_partition_tb: BIST took %0d cycles, fail %b", cycle - start, up_bist_fail);
     if (up_bist_fail != 4'd0 || up_stash_used != 4'd0) begin
-      errors++;
+      fail("BIST failed or left the stash");
     end
     model.clear();
     for (int k = 0; k < fields.size(); k += 7) begin
@@ -466,16 +908,17 @@ module probe_partition_tb;
     // Refill a little, then a table clear
     random_traffic(300);
     drain();
+    maintenance = 1'b1;
     @(negedge clk);
     dn_clear_start = 1'b1;
     @(negedge clk);
     dn_clear_start = 1'b0;
     if (!up_clear_busy) begin
-      $display("FAIL clear_busy low after the start");
-      errors++;
+      fail("clear_busy low after the start");
     end
     while (up_clear_busy) @(posedge clk);
-    #0.1;
+    #0.2;
+    maintenance = 1'b0;
     model.clear();
     for (int k = 0; k < fields.size(); k += 5) begin
       lookup(fields[k], field_types[k]);
