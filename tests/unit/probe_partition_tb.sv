@@ -7,13 +7,9 @@ module probe_partition_tb;
   import probe_model_pkg::*;
   import front_ref_pkg::*;
 
-  // Engine step and insert bounds, in cycles
-  // A step is denied at most STARVE_LIMIT cycles and taken in the next one. The
-  // insert bound counts from the broadcast register, so it adds the mark's trip
-  // through the command queue and the front stages to the engine's own time.
-  localparam int STEP_CYCLES_MAX = STARVE_LIMIT + 1;
-  localparam int FRONT_CYCLES_MAX = 1 + CMD_QUEUE_DEPTH + 3 + 8;
-  localparam int INSERT_CYCLES_MAX = FRONT_CYCLES_MAX + (MAX_KICKS + 2) * STEP_CYCLES_MAX;
+  // Engine bounds, in cycles: an access waits at most STARVE_LIMIT denied cycles,
+  // a step takes a buffer write and a read, and an insert of k kicks takes k + 3 steps
+  localparam int STEP_CYCLES_MAX = 2 * (STARVE_LIMIT + 1);
   localparam logic [3:0] PLAIN_TYPE = 4'd5;
 
   typedef enum int {ITEM_LOOKUP, ITEM_FLOW_CLEAR, ITEM_KEY, ITEM_POLICY, ITEM_INSERT} item_kind_t;
@@ -159,6 +155,7 @@ module probe_partition_tb;
   int last_send_cycle = 0;
   int first_result_cycle = -1;
   int broadcast_cycle = 0;
+  int broadcast_kicks = 0;
   int last_engine_read = -1;
   int longest_step = 0;
   int longest_insert = 0;
@@ -275,9 +272,9 @@ module probe_partition_tb;
       end
       refusals += int'(up_ins_refused);
       longest_insert = (cycle - broadcast_cycle > longest_insert) ? cycle - broadcast_cycle : longest_insert;
-      if (cycle - broadcast_cycle > INSERT_CYCLES_MAX) begin
-        fail($sformatf("insert took %0d cycles from its broadcast, above %0d", cycle - broadcast_cycle,
-                       INSERT_CYCLES_MAX));
+      if (cycle - broadcast_cycle > STEP_CYCLES_MAX * (broadcast_kicks + 3)) begin
+        fail($sformatf("insert of %0d kicks took %0d cycles from its broadcast, above %0d", broadcast_kicks,
+                       cycle - broadcast_cycle, STEP_CYCLES_MAX * (broadcast_kicks + 3)));
       end
       last_engine_read = -1;
     end
@@ -364,6 +361,7 @@ module probe_partition_tb;
     e = held.entry;
     outcomes.push_back(model.insert(e, held.b1));
     kicks += model.moved.size();
+    broadcast_kicks = model.moved.size();
     dn_ins_valid = 1'b1;
     dn_ins_fp = e.fp;
     dn_ins_b1 = held.b1;
@@ -693,6 +691,12 @@ module probe_partition_tb;
       fail("write buffer case: the entry was not found while its row waited in the buffer");
     end
     buffer_probe_tag = -1;
+
+    // Check that the row reaches its bank once the lookups stop
+    idle_cycles(4);
+    if (buffer_writes == 0) begin
+      fail("write buffer case: the row never reached its bank");
+    end
     lookup(e.data, PLAIN_TYPE);
     lookup(e.data, PLAIN_TYPE);
     drain();

@@ -8,9 +8,7 @@ module probe_table_tb;
   import front_ref_pkg::*;
 
   localparam int COPIES = 2;
-  localparam int STEP_CYCLES_MAX = STARVE_LIMIT + 1;
-  localparam int FRONT_CYCLES_MAX = 1 + CMD_QUEUE_DEPTH + 3 + 8;
-  localparam int INSERT_CYCLES_MAX = FRONT_CYCLES_MAX + (MAX_KICKS + 2) * STEP_CYCLES_MAX;
+  localparam int STEP_CYCLES_MAX = 2 * (STARVE_LIMIT + 1);
   localparam logic [3:0] PLAIN_TYPE = 4'd5;
   localparam logic [3:0] OFF_TYPE = 4'd9;
   localparam logic [127:0] KEY = 128'h0f0e0d0c_0b0a0908_07060504_03020100;
@@ -69,6 +67,7 @@ module probe_table_tb;
   entry_t held_entry;
   logic [BUCKET_BITS-1:0] held_b1;
   int broadcast_cycle = 0;
+  int broadcast_kicks = 0;
   bit broadcast_go = 1'b0;
   bit clear_now = 1'b0;
   bit maintenance = 1'b0;
@@ -210,9 +209,9 @@ module probe_table_tb;
         if (cycle - broadcast_cycle > longest_insert[c]) begin
           longest_insert[c] = cycle - broadcast_cycle;
         end
-        if (cycle - broadcast_cycle > INSERT_CYCLES_MAX) begin
-          fail($sformatf("copy %0d: insert took %0d cycles from its broadcast, above %0d", c,
-                         cycle - broadcast_cycle, INSERT_CYCLES_MAX));
+        if (cycle - broadcast_cycle > STEP_CYCLES_MAX * (broadcast_kicks + 3)) begin
+          fail($sformatf("copy %0d: insert of %0d kicks took %0d cycles from its broadcast, above %0d", c,
+                         broadcast_kicks, cycle - broadcast_cycle, STEP_CYCLES_MAX * (broadcast_kicks + 3)));
         end
         last_engine_read[c] = -1;
       end
@@ -362,6 +361,7 @@ module probe_table_tb;
       int refused;
       refused = model.insert(held_entry, held_b1);
       kicks += model.moved.size();
+      broadcast_kicks = model.moved.size();
       refused_expected += refused;
       foreach (model.moved[i]) begin
         foreach (fields[k]) begin
