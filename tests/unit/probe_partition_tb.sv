@@ -158,6 +158,7 @@ module probe_partition_tb;
   int broadcast_kicks = 0;
   int last_engine_read = -1;
   int longest_step = 0;
+  int first_read = -1;
   int longest_insert = 0;
   bit hold_broadcast = 1'b0;
   bit maintenance = 1'b0;
@@ -288,6 +289,9 @@ module probe_partition_tb;
           fail($sformatf("engine step starved %0d cycles, above %0d", cycle - last_engine_read, STEP_CYCLES_MAX));
         end
       end
+      if (last_engine_read < 0 && first_read < 0) begin
+        first_read = cycle - broadcast_cycle;
+      end
       last_engine_read = cycle;
     end
     if (rst_n && $countones(bank_read) > 3) begin
@@ -373,6 +377,7 @@ module probe_partition_tb;
     broadcasts++;
     broadcast_cycle = cycle;
     last_engine_read = -1;
+    first_read = -1;
 
     // Mark the next lookup, or send a marker slot
     if (stream.size() != 0 && stream[0].kind == ITEM_LOOKUP) begin
@@ -625,11 +630,20 @@ module probe_partition_tb;
     int tag;
     tag = 90;
 
-    // Fill both buckets of the entry
-    e = draw_plain(PLAIN_TYPE, key);
-    b2 = e.b1 ^ alt_of(e.fp);
-    for (int i = 0; i < 2; i++) begin
-      f = field_at(PLAIN_TYPE, key, e.b1);
+    // Draw an entry with both buckets empty
+    do begin
+      e = draw_plain(PLAIN_TYPE, key);
+      b2 = e.b1 ^ alt_of(e.fp);
+    end while (model.bucket_count(e.b1) != 0 || model.bucket_count(b2) != 0);
+    buffer_bank = e.b1[9:8];
+
+    // Fill both buckets, the victim's other bucket outside both banks of the entry
+    for (int slot = 0; slot < 2; slot++) begin
+      logic [BUCKET_BITS-1:0] other;
+      do begin
+        f = field_at(PLAIN_TYPE, key, e.b1);
+        other = f.b1 ^ alt_of(f.fp);
+      end while (slot == int'(e.fp[0]) && (other[9:8] == buffer_bank || other[9:8] == b2[9:8]));
       insert(f.data, PLAIN_TYPE);
       f = field_at(PLAIN_TYPE, key, b2);
       insert(f.data, PLAIN_TYPE);
@@ -639,17 +653,11 @@ module probe_partition_tb;
       fail("write buffer case: buckets not full");
       return;
     end
-
-    // Flood the first bucket's bank, and no bank that the engine reads after the first decision
     victim = model.bucket[e.b1][int'(e.fp[0])];
     victim_bank = 2'((e.b1 ^ alt_of(victim.fp)) >> 8);
-    buffer_bank = e.b1[9:8];
-    flood_bank = 2'd0;
-    for (int bank = 0; bank < 4; bank++) begin
-      if (2'(bank) != buffer_bank && 2'(bank) != victim_bank && 2'(bank) != b2[9:8]) begin
-        flood_bank = 2'(bank);
-      end
-    end
+
+    // Flood both banks of the entry, so the first decision starves and the kicked row stays in the buffer
+    flood_bank = b2[9:8];
     while (flood.size() < 16) begin
       logic [BUCKET_BITS-1:0] other;
       f = field_in_bank(PLAIN_TYPE, key, buffer_bank);
@@ -674,6 +682,10 @@ module probe_partition_tb;
     end
 
     // Look the entry up while its row waits for the bank
+    $display("probe_partition_tb: write buffer case: first engine read %0d cycles after the broadcast", first_read);
+    if (first_read < STARVE_LIMIT + 1) begin
+      fail("write buffer case: the first decision won a bank that a lookup wanted");
+    end
     if (model.moved.size() != 1) begin
       $display("probe_partition_tb: write buffer case: %0d kicks, one expected", model.moved.size());
     end
