@@ -54,9 +54,16 @@ module ctrl_regport_tb;
   logic [127:0]         cmd_data;
   logic [TYPE_BITS-1:0] cmd_type;
   logic [FLOW_BITS-1:0] cmd_flow;
-  logic [REC_BITS-1:0]  cmd_rec;
-  logic [FIDX_BITS-1:0] cmd_fidx;
   logic                 cmd_take = 1'b0;
+  logic                 pass_valid;
+  logic [127:0]         pass_data;
+  logic [TYPE_BITS-1:0] pass_type;
+  logic [REC_BITS-1:0]  pass_rec;
+  logic [FIDX_BITS-1:0] pass_fidx;
+  logic                 pass_take = 1'b0;
+  logic                 ins_sent = 1'b0;
+  logic                 pass_refused = 1'b0;
+  logic                 insert_busy;
   logic [3:0]           threshold;
   logic                 bist_request;
   logic                 clear_request;
@@ -68,7 +75,6 @@ module ctrl_regport_tb;
   logic [2:0]           count_invalid = 3'd0;
   logic                 ins_done = 1'b0;
   logic                 ins_refused = 1'b0;
-  logic                 ins_invalid = 1'b0;
   logic [3:0]           stash_used = 4'd0;
 
   // Environment controls
@@ -115,9 +121,16 @@ module ctrl_regport_tb;
     .cmd_data      (cmd_data),
     .cmd_type      (cmd_type),
     .cmd_flow      (cmd_flow),
-    .cmd_rec       (cmd_rec),
-    .cmd_fidx      (cmd_fidx),
     .cmd_take      (cmd_take),
+    .pass_valid    (pass_valid),
+    .pass_data     (pass_data),
+    .pass_type     (pass_type),
+    .pass_rec      (pass_rec),
+    .pass_fidx     (pass_fidx),
+    .pass_take     (pass_take),
+    .ins_sent      (ins_sent),
+    .pass_refused  (pass_refused),
+    .insert_busy   (insert_busy),
     .threshold     (threshold),
     .bist_request  (bist_request),
     .clear_request (clear_request),
@@ -129,7 +142,6 @@ module ctrl_regport_tb;
     .count_invalid (count_invalid),
     .ins_done      (ins_done),
     .ins_refused   (ins_refused),
-    .ins_invalid   (ins_invalid),
     .stash_used    (stash_used)
   );
 
@@ -449,6 +461,7 @@ module ctrl_regport_tb;
   // Drive the datapath inputs
   always @(negedge clk) begin
     cmd_take <= cmd_valid && core_rst_n && take_enable && ($urandom_range(99) < take_percent);
+    pass_take <= pass_valid && core_rst_n && take_enable && ($urandom_range(99) < take_percent);
     if (random_inputs) begin
       count_results <= 3'($urandom_range(4));
       count_hits <= 3'($urandom_range(4));
@@ -456,7 +469,6 @@ module ctrl_regport_tb;
       count_invalid <= 3'($urandom_range(4));
       ins_done <= $urandom_range(9) == 0;
       ins_refused <= $urandom_range(29) == 0;
-      ins_invalid <= $urandom_range(29) == 0;
       stash_used <= 4'($urandom_range(8));
     end else begin
       count_results <= 3'd0;
@@ -465,7 +477,36 @@ module ctrl_regport_tb;
       count_invalid <= 3'd0;
       ins_done <= 1'b0;
       ins_refused <= 1'b0;
-      ins_invalid <= 1'b0;
+    end
+  end
+
+  // Answer each pass as the datapath would: refused when its result returns, or broadcast later
+  int answer_delay = -1;
+  bit answer_refuse = 1'b0;
+  int refuse_percent = 25;
+  int answer_min = 20;
+  int answer_spread = 150;
+  int releases = 0;
+
+  always @(posedge clk) begin
+    if (core_rst_n !== 1'b1) begin
+      answer_delay = -1;
+    end else if (pass_valid === 1'b1 && pass_take) begin
+      answer_delay = answer_min + $urandom_range(answer_spread);
+      answer_refuse = $urandom_range(99) < refuse_percent;
+    end
+  end
+
+  always @(negedge clk) begin
+    ins_sent <= 1'b0;
+    pass_refused <= 1'b0;
+    if (answer_delay == 0) begin
+      ins_sent <= !answer_refuse;
+      pass_refused <= answer_refuse;
+      releases++;
+    end
+    if (answer_delay >= 0) begin
+      answer_delay--;
     end
   end
 
@@ -481,7 +522,7 @@ module ctrl_regport_tb;
       model_counter[2] += count_matches;
       model_counter[3] += count_invalid;
       model_counter[4] += ins_done;
-      model_counter[5] += ins_refused + ins_invalid;
+      model_counter[5] += ins_refused + pass_refused;
     end
   end
 
@@ -500,7 +541,7 @@ module ctrl_regport_tb;
         return command == CMD_POLICY && ftype == entry.addr[3:0] && data == {96'd0, entry.value};
       end
       KIND_INSERT: begin
-        return command == CMD_INSERT && ftype == entry.value[3:0] && fidx == entry.value[6:4]
+        return command == CMD_PASS && ftype == entry.value[3:0] && fidx == entry.value[6:4]
                && rec == entry.value[27:8] && (!entry.ins_known || data == entry.ins_data);
       end
       KIND_FLOW_CLEAR: begin
@@ -570,19 +611,22 @@ module ctrl_regport_tb;
 
   // A command counts as executed once it leaves the FIFO, even if it waits
   logic command_seen = 1'b0;
+  logic pass_seen = 1'b0;
 
   always @(posedge clk) begin
     command_seen <= cmd_valid === 1'b1;
+    pass_seen <= pass_valid === 1'b1;
     if (cmd_valid === 1'b1 && !command_seen) begin
       if (cmd_kind == CMD_KEY) begin
-        observe(KIND_KEY, cmd_kind, cmd_data, cmd_type, cmd_flow, cmd_rec, cmd_fidx);
+        observe(KIND_KEY, cmd_kind, cmd_data, cmd_type, cmd_flow, 20'd0, 3'd0);
       end else if (cmd_kind == CMD_POLICY) begin
-        observe(KIND_POLICY, cmd_kind, cmd_data, cmd_type, cmd_flow, cmd_rec, cmd_fidx);
-      end else if (cmd_kind == CMD_INSERT) begin
-        observe(KIND_INSERT, cmd_kind, cmd_data, cmd_type, cmd_flow, cmd_rec, cmd_fidx);
+        observe(KIND_POLICY, cmd_kind, cmd_data, cmd_type, cmd_flow, 20'd0, 3'd0);
       end else begin
-        observe(KIND_FLOW_CLEAR, cmd_kind, cmd_data, cmd_type, cmd_flow, cmd_rec, cmd_fidx);
+        observe(KIND_FLOW_CLEAR, cmd_kind, cmd_data, cmd_type, cmd_flow, 20'd0, 3'd0);
       end
+    end
+    if (pass_valid === 1'b1 && !pass_seen) begin
+      observe(KIND_INSERT, CMD_PASS, pass_data, pass_type, 9'd0, pass_rec, pass_fidx);
     end
     if (bist_request === 1'b1) begin
       observe(KIND_BIST, 3'd0, '0, 4'd0, 9'd0, 20'd0, 3'd0);
@@ -592,23 +636,70 @@ module ctrl_regport_tb;
     end
   end
 
-  // Hold commands until taken
+  // Hold commands and passes until taken
   logic         held_valid = 1'b0;
-  logic [187:0] held_command;
+  logic [164:0] held_command;
+  logic         held_pass_valid = 1'b0;
+  logic [154:0] held_pass;
   logic         core_rst_last = 1'b0;
 
   always @(posedge clk) begin
     if (held_valid && core_rst_n === 1'b1) begin
-      if (cmd_valid !== 1'b1 || {cmd_kind, cmd_data, cmd_type, cmd_flow, cmd_rec, cmd_fidx} !== held_command) begin
+      if (cmd_valid !== 1'b1 || {cmd_kind, cmd_data, cmd_type, cmd_flow} !== held_command) begin
         fail("command changed before it was taken");
       end
     end
+    if (held_pass_valid && core_rst_n === 1'b1) begin
+      if (pass_valid !== 1'b1 || {pass_data, pass_type, pass_rec, pass_fidx} !== held_pass) begin
+        fail("pass changed before it was taken");
+      end
+    end
     held_valid <= cmd_valid === 1'b1 && !cmd_take && core_rst_n === 1'b1;
-    held_command <= {cmd_kind, cmd_data, cmd_type, cmd_flow, cmd_rec, cmd_fidx};
-    if (core_rst_n === 1'b0 && core_rst_last === 1'b0 && cmd_valid !== 1'b0) begin
-      fail("command presented during core reset");
+    held_command <= {cmd_kind, cmd_data, cmd_type, cmd_flow};
+    held_pass_valid <= pass_valid === 1'b1 && !pass_take && core_rst_n === 1'b1;
+    held_pass <= {pass_data, pass_type, pass_rec, pass_fidx};
+    if (core_rst_n === 1'b0 && core_rst_last === 1'b0 && (cmd_valid !== 1'b0 || pass_valid !== 1'b0)) begin
+      fail("command or pass presented during core reset");
     end
     core_rst_last <= core_rst_n;
+  end
+
+  // Execute nothing behind an insert until its broadcast or its refusal
+  // The record ID and field index feed the broadcast, so they must also hold until then.
+  bit          insert_open = 1'b0;
+  logic [3:0]  threshold_last = 4'd0;
+  logic [22:0] open_record;
+  int          held_inserts = 0;
+
+  always @(posedge clk) begin
+    if (core_rst_n !== 1'b1) begin
+      insert_open = 1'b0;
+    end else begin
+      if (insert_open) begin
+        if ((cmd_valid === 1'b1 && !command_seen) || (pass_valid === 1'b1 && !pass_seen)
+            || bist_request === 1'b1 || clear_request === 1'b1) begin
+          fail("register command executed while an insert waits for its broadcast");
+        end
+        if (threshold !== threshold_last) begin
+          fail("threshold written while an insert waits for its broadcast");
+        end
+        if ({pass_rec, pass_fidx} !== open_record) begin
+          fail("record ID or field index changed before the broadcast");
+        end
+        if (insert_busy !== 1'b1) begin
+          fail("insert_busy low while an insert waits for its broadcast");
+        end
+        if (ins_sent || pass_refused) begin
+          insert_open = 1'b0;
+        end
+      end
+      if (pass_valid === 1'b1 && !pass_seen) begin
+        insert_open = 1'b1;
+        open_record = {pass_rec, pass_fidx};
+        held_inserts++;
+      end
+    end
+    threshold_last = threshold;
   end
 
   // Track resets
@@ -744,10 +835,14 @@ module ctrl_regport_tb;
     return $urandom_range(3) == 0 ? 8 + $urandom_range(40) : 8;
   endfunction
 
-  // Wait until everything acknowledged has executed
+  // Wait until everything acknowledged has executed, inserts one after another
   task automatic drain();
     take_enable = 1'b1;
     repeat (200) @(posedge clk_rp);
+    for (int round = 0; round < 60 && (insert_open || answer_delay >= 0 || pass_valid === 1'b1); round++) begin
+      repeat (100) @(posedge clk_rp);
+    end
+    repeat (50) @(posedge clk_rp);
   endtask
 
   task automatic check_drained(string phase);
@@ -915,9 +1010,9 @@ module ctrl_regport_tb;
     force ins_refused = 1'b1;
     @(negedge clk);
     release ins_refused;
-    force ins_invalid = 1'b1;
+    force pass_refused = 1'b1;
     @(negedge clk);
-    release ins_invalid;
+    release pass_refused;
     force stash_used = 4'd6;
     read_reg(REG_STATUS, value);
     if (value[7:2] !== 6'b0110_11) begin
@@ -937,6 +1032,41 @@ module ctrl_regport_tb;
     check_drained("smoke");
   endtask
 
+  // Hold later writes and a read behind an insert, once broadcast and once refused
+  task automatic insert_hold_case();
+    logic [31:0] value;
+    int released;
+
+    $display("== insert hold: writes and a read behind an insert");
+    for (int refused = 0; refused < 2; refused++) begin
+      refuse_percent = 100 * refused;
+      answer_min = 300;
+      answer_spread = 0;
+      released = releases;
+      write_reg(REG_INS_DATA0 + 12'($urandom_range(3)), $urandom());
+      write_reg(REG_INS_GO, $urandom());
+      write_reg(REG_POLICY0 + 12'($urandom_range(15)), $urandom());
+      write_reg(REG_THRESHOLD, 32'(4'h9 ^ 4'(refused)));
+      write_reg(REG_FLOW_CLEAR, $urandom());
+      if (releases != released) begin
+        fail("writes behind an insert were acknowledged only after its broadcast");
+      end
+      read_reg(REG_THRESHOLD, value);
+      if (releases == released) begin
+        fail("read behind an insert answered before its broadcast or refusal");
+      end
+      if (threshold !== 4'h9 ^ 4'(refused)) begin
+        fail("threshold behind an insert not applied");
+      end
+    end
+    refuse_percent = 25;
+    answer_min = 20;
+    answer_spread = 150;
+    drain();
+    check_drained("insert hold");
+    $display("   %0d inserts held later commands", held_inserts);
+  endtask
+
   // Run everything
   initial begin
     reset_model();
@@ -952,7 +1082,10 @@ module ctrl_regport_tb;
     @(posedge clk_rp);
     checks_on = 1'b1;
 
+    refuse_percent = 0;
     smoke();
+    refuse_percent = 25;
+    insert_hold_case();
 
     $display("== reset cases: each reset alone and both, FIFO empty, part full and full");
     for (int kind = 0; kind < 3; kind++) begin
@@ -1018,6 +1151,7 @@ module ctrl_regport_tb;
 
     $display("== %0d acks, %0d reads checked, %0d commands executed, %0d discarded by resets, %0d resets",
              acks, reads_checked, executed, skipped, resets_done);
+    $display("== %0d inserts, %0d answered by a broadcast or a refusal", held_inserts, releases);
     if (errors == 0) begin
       $display("PASS ctrl_regport_tb");
     end else begin
