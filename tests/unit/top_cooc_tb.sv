@@ -8,6 +8,9 @@ module top_cooc_tb;
   localparam int RESULTS_PER_PHASE = 4000;
   localparam int LATENCY = 2;
 
+  // Window status of a hash pass, which retires in its place and gives no result
+  localparam logic [1:0] STATUS_PASS = 2'd3;
+
   typedef struct {
     result_t   result;
     bit [62:0] lane;
@@ -38,6 +41,7 @@ module top_cooc_tb;
   int        delivered;
   int        merged_groups;
   int        stalled_cycles;
+  int        passes;
   int        flow_pool [8];
 
   cooc dut (
@@ -77,6 +81,10 @@ module top_cooc_tb;
     if (pick < 4 && phase < 4) begin
       result.flow_clear = 1'b1;
       result.status = STATUS_MISS;
+    end else if (pick < 8) begin
+      result.status = STATUS_PASS;
+      result.rec = 20'($urandom);
+      result.fidx = 3'($urandom_range(0, 1)) | (3'($urandom_range(0, 1)) << 2);
     end else if (pick < 70) begin
       result.status = STATUS_HIT;
       result.rec = 20'($urandom_range(0, (phase < 2) ? 1 : 5)) + 20'h12340;
@@ -129,6 +137,7 @@ module top_cooc_tb;
   // Run the stream through the unit with random space and head sizes
   task automatic run_phase(input int phase, input int space_percent);
     int presented;
+    int taken_lanes;
     while (stream.size() != 0 || expected.size() != 0 || !idle) begin
       @(negedge clk);
       cycle++;
@@ -153,11 +162,24 @@ module top_cooc_tb;
       if (take == 0 && presented != 0 && out_space) begin
         stalled_cycles++;
       end
+
+      // A pass needs no macro, so it never stops a group with space behind it
+      taken_lanes = int'(take);
+      if (out_space && taken_lanes < presented) begin
+        result_t first_left;
+        first_left = stream[taken_lanes];
+        if (first_left.status == STATUS_PASS && !first_left.flow_clear) begin
+          $error("cycle %0d: lane %0d holds a pass that was not taken", cycle, take);
+          errors++;
+        end
+      end
       for (int lane = 0; lane < int'(take); lane++) begin
         result_t result;
         result = stream.pop_front();
         if (result.flow_clear) begin
           clear_flow(int'(result.flow));
+        end else if (result.status == STATUS_PASS) begin
+          passes++;
         end else begin
           expected.push_back('{result: result,
                                lane: expect_lane(result.flow, result.seq, result.ftype, result.status,
@@ -210,6 +232,7 @@ module top_cooc_tb;
     delivered = 0;
     merged_groups = 0;
     stalled_cycles = 0;
+    passes = 0;
     cycle = 0;
     rst_n = 1'b0;
     threshold = 4'd0;
@@ -252,8 +275,12 @@ module top_cooc_tb;
 
     compare_table();
 
-    $display("- %0d results checked, %0d groups took more than one lane, %0d stalled cycles",
-             delivered, merged_groups, stalled_cycles);
+    $display("- %0d results checked, %0d groups took more than one lane, %0d stalled cycles, %0d passes dropped",
+             delivered, merged_groups, stalled_cycles, passes);
+    if (passes == 0) begin
+      $error("no pass reached the unit");
+      errors++;
+    end
     if (errors == 0) begin
       $display("PASS top_cooc_tb");
     end else begin

@@ -4,14 +4,22 @@ module top_datapath_tb;
   import apus_pkg::*;
   import top_flow_model::*;
 
-  localparam int PHASES = 5;
+  localparam int PHASES = 7;
   localparam int GROUPS_PER_PHASE = 1500;
   localparam int PARTITION_CYCLES = 16;
   localparam int LATENCY = 22;
 
   typedef struct {
-    command_t command;
-    int       ready;
+    logic [2:0]           kind;
+    logic [127:0]         data;
+    logic [TYPE_BITS-1:0] ftype;
+    logic [FLOW_BITS-1:0] flow;
+    logic [SEQ_BITS-1:0]  seq;
+  } slot_s;
+
+  typedef struct {
+    slot_s command;
+    int    ready;
   } work_s;
 
   logic                            clk;
@@ -34,16 +42,34 @@ module top_datapath_tb;
   logic [2:0]                      cmd_kind;
   logic [FLOW_BITS-1:0]            cmd_flow;
   logic                            cmd_take;
+  logic                            pass_valid;
+  logic [127:0]                    pass_data;
+  logic [TYPE_BITS-1:0]            pass_type;
+  logic                            pass_take;
+  logic                            ins_full;
+  logic [FP_BITS-1:0]              ins_fp;
+  logic [BUCKET_BITS-1:0]          ins_b1;
+  logic [REC_BITS-1:0]             ins_rec;
+  logic [FIDX_BITS-1:0]            ins_fidx;
+  logic                            ins_take;
+  logic                            pass_refused;
   logic [PARTS-1:0]                dn_valid;
+  logic [PARTS-1:0]                dn_mark;
   logic [PARTS-1:0][2:0]           dn_kind;
   logic [PARTS-1:0][127:0]         dn_data;
   logic [PARTS-1:0][TYPE_BITS-1:0] dn_type;
   logic [PARTS-1:0][FLOW_BITS-1:0] dn_flow;
   logic [PARTS-1:0][SEQ_BITS-1:0]  dn_seq;
-  logic [PARTS-1:0][REC_BITS-1:0]  dn_rec;
-  logic [PARTS-1:0][FIDX_BITS-1:0] dn_fidx;
+  logic                            dn_ins_valid;
+  logic [FP_BITS-1:0]              dn_ins_fp;
+  logic [BUCKET_BITS-1:0]          dn_ins_b1;
+  logic [REC_BITS-1:0]             dn_ins_rec;
+  logic [FIDX_BITS-1:0]            dn_ins_fidx;
   logic [PARTS-1:0]                up_cmd_credit;
+  logic [PARTS-1:0]                up_ins_done;
+  logic [PARTS-1:0]                up_ins_refused;
   logic [PARTS-1:0]                up_valid;
+  logic [PARTS-1:0]                up_pass;
   logic [PARTS-1:0]                up_flow_clear;
   logic [PARTS-1:0][1:0]           up_status;
   logic [PARTS-1:0][REC_BITS-1:0]  up_rec;
@@ -92,6 +118,25 @@ module top_datapath_tb;
   int        latency_max;
   int        flow_pool [4];
 
+  // Insert flow, with the bench in the register port's place
+  bit        inserts_on;
+  int        insert_percent;
+  bit        insert_open;
+  bit        pass_taken;
+  bit        cmd_taken;
+  int        pass_raised;
+  int        outcome_due [PARTS];
+  int        outcomes_pending;
+  int        last_outcome;
+  int        passes;
+  int        passes_alone;
+  int        phase_alone;
+  int        pass_refusals;
+  int        broadcasts;
+  int        marker_slots;
+  int        wait_min;
+  int        wait_max;
+
   ex_ingress u_ingress (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -114,34 +159,48 @@ module top_datapath_tb;
   );
 
   dispatch u_dispatch (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (1'b0),
-    .group_valid   (group_valid),
-    .group_lanes   (group_lanes),
-    .group_data    (group_data),
-    .group_type    (group_type),
-    .group_flow    (group_flow),
-    .group_seq     (group_seq),
-    .group_take    (group_take),
-    .cmd_valid     (cmd_valid),
-    .cmd_kind      (cmd_kind),
-    .cmd_data      (128'h5a),
-    .cmd_type      (4'd3),
-    .cmd_flow      (cmd_flow),
-    .cmd_rec       (20'h77),
-    .cmd_fidx      (3'd5),
-    .cmd_take      (cmd_take),
-    .dn_valid      (dn_valid),
-    .dn_kind       (dn_kind),
-    .dn_data       (dn_data),
-    .dn_type       (dn_type),
-    .dn_flow       (dn_flow),
-    .dn_seq        (dn_seq),
-    .dn_rec        (dn_rec),
-    .dn_fidx       (dn_fidx),
-    .up_cmd_credit (up_cmd_credit),
-    .idle          (idle[1])
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .group_valid    (group_valid),
+    .group_lanes    (group_lanes),
+    .group_data     (group_data),
+    .group_type     (group_type),
+    .group_flow     (group_flow),
+    .group_seq      (group_seq),
+    .group_take     (group_take),
+    .cmd_valid      (cmd_valid),
+    .cmd_kind       (cmd_kind),
+    .cmd_data       (128'h5a),
+    .cmd_type       (4'd3),
+    .cmd_flow       (cmd_flow),
+    .cmd_take       (cmd_take),
+    .pass_valid     (pass_valid),
+    .pass_data      (pass_data),
+    .pass_type      (pass_type),
+    .pass_take      (pass_take),
+    .ins_full       (ins_full),
+    .ins_fp         (ins_fp),
+    .ins_b1         (ins_b1),
+    .ins_rec        (ins_rec),
+    .ins_fidx       (ins_fidx),
+    .ins_take       (ins_take),
+    .dn_valid       (dn_valid),
+    .dn_mark        (dn_mark),
+    .dn_kind        (dn_kind),
+    .dn_data        (dn_data),
+    .dn_type        (dn_type),
+    .dn_flow        (dn_flow),
+    .dn_seq         (dn_seq),
+    .dn_ins_valid   (dn_ins_valid),
+    .dn_ins_fp      (dn_ins_fp),
+    .dn_ins_b1      (dn_ins_b1),
+    .dn_ins_rec     (dn_ins_rec),
+    .dn_ins_fidx    (dn_ins_fidx),
+    .up_cmd_credit  (up_cmd_credit),
+    .up_ins_done    (up_ins_done),
+    .up_ins_refused (up_ins_refused),
+    .idle           (idle[1])
   );
 
   reorder u_reorder (
@@ -149,6 +208,7 @@ module top_datapath_tb;
     .rst_n         (rst_n),
     .scan_en       (1'b0),
     .up_valid      (up_valid),
+    .up_pass       (up_pass),
     .up_flow_clear (up_flow_clear),
     .up_status     (up_status),
     .up_rec        (up_rec),
@@ -160,6 +220,11 @@ module top_datapath_tb;
     .head_valid    (head_valid),
     .head          (head),
     .take          (take),
+    .ins_full      (ins_full),
+    .ins_fp        (ins_fp),
+    .ins_b1        (ins_b1),
+    .pass_refused  (pass_refused),
+    .ins_take      (ins_take),
     .idle          (idle[2])
   );
 
@@ -255,30 +320,49 @@ module top_datapath_tb;
     end
   endtask
 
-  // Model the partitions: command queue, fixed pipeline and result credits
+  // Fingerprint and first bucket that the modelled partitions give a pass
+  function automatic logic [FP_BITS+BUCKET_BITS-1:0] pass_digest(input logic [127:0] data);
+    return data[FP_BITS+BUCKET_BITS-1:0] ^ data[127:128-FP_BITS-BUCKET_BITS];
+  endfunction
+
+  // Model the partitions: command queue, fixed pipeline, result credits and insert outcomes
   task automatic run_partitions(input int stall_percent);
     for (int part = 0; part < PARTS; part++) begin
       up_cmd_credit[part] = 1'b0;
       up_valid[part] = 1'b0;
+      up_pass[part] = 1'b0;
+      up_ins_done[part] = 1'b0;
+      up_ins_refused[part] = 1'b0;
       credits[part] += counted_back[part];
       counted_back[part] = returned[part];
       returned[part] = int'(dn_res_credit[part]);
       if (dn_valid[part]) begin
-        command_t command;
+        slot_s command;
         command.kind = dn_kind[part];
         command.data = dn_data[part];
         command.ftype = dn_type[part];
         command.flow = dn_flow[part];
         command.seq = dn_seq[part];
-        command.rec = dn_rec[part];
-        command.fidx = dn_fidx[part];
         queue[part].push_back('{command: command, ready: cycle});
       end
+
+      // Report the outcome of the last broadcast after a while, refused now and then
+      if (dn_ins_valid) begin
+        outcome_due[part] = cycle + $urandom_range(20, 150);
+      end
+      if (outcome_due[part] == cycle) begin
+        up_ins_done[part] = $urandom_range(0, 7) != 0;
+        up_ins_refused[part] = !up_ins_done[part];
+        outcome_due[part] = -1;
+        outcomes_pending--;
+        last_outcome = cycle;
+      end
+
       if (queue[part].size() != 0 && queue[part][0].ready < cycle && $urandom_range(0, 99) >= stall_percent) begin
         work_s work;
         work = queue[part].pop_front();
         up_cmd_credit[part] = 1'b1;
-        if (work.command.kind == CMD_LOOKUP || work.command.kind == CMD_FLOW_CLEAR) begin
+        if (work.command.kind == CMD_LOOKUP || work.command.kind == CMD_FLOW_CLEAR || work.command.kind == CMD_PASS) begin
           work.ready = cycle + PARTITION_CYCLES - 1;
           pipe[part].push_back(work);
         end
@@ -292,6 +376,14 @@ module top_datapath_tb;
           result = '0;
           result.flow_clear = 1'b1;
           result.flow = work.command.flow;
+        end else if (work.command.kind == CMD_PASS) begin
+          logic [FP_BITS+BUCKET_BITS-1:0] digest;
+          digest = pass_digest(work.command.data);
+          result = '0;
+          result.status = (work.command.ftype == 4'hf) ? STATUS_INVALID : STATUS_MISS;
+          {result.ftype, result.seq, result.rec} = digest[BUCKET_BITS +: FP_BITS];
+          {result.fidx, result.flow} = {2'b00, digest[BUCKET_BITS-1:0]};
+          up_pass[part] = 1'b1;
         end else begin
           result = outcome[int'(work.command.seq)];
         end
@@ -304,6 +396,121 @@ module top_datapath_tb;
         up_seq[part] = result.seq;
         up_type[part] = result.ftype;
       end
+    end
+  endtask
+
+  // Play the register port's part of an insert: one pass at a time, no register command until
+  // the broadcast or the refusal
+  task automatic drive_inserts();
+    if (pass_taken) begin
+      int wait_cycles;
+      pass_valid = 1'b0;
+      pass_taken = 1'b0;
+      wait_cycles = cycle - pass_raised;
+      wait_min = (wait_cycles < wait_min) ? wait_cycles : wait_min;
+      wait_max = (wait_cycles > wait_max) ? wait_cycles : wait_max;
+    end
+    if (inserts_on && !insert_open && !cmd_valid && $urandom_range(0, 99) < insert_percent) begin
+      pass_valid = 1'b1;
+      pass_data = {4{$urandom}};
+      pass_type = ($urandom_range(0, 5) == 0) ? 4'hf : 4'($urandom_range(0, 14));
+      ins_rec = 20'($urandom);
+      ins_fidx = 3'($urandom);
+      pass_raised = cycle;
+      insert_open = 1'b1;
+      passes++;
+    end
+  endtask
+
+  // Check passes, marks and broadcasts on the spine, and the insert register
+  task automatic check_inserts();
+    int pass_part;
+    int lookups;
+    logic [PARTS-1:0] lookup_parts;
+    pass_part = -1;
+    lookups = 0;
+    lookup_parts = '0;
+    for (int part = 0; part < PARTS; part++) begin
+      if (dn_valid[part] && dn_kind[part] == CMD_PASS) begin
+        if (pass_part >= 0 || dn_data[part] !== pass_data || dn_type[part] !== pass_type) begin
+          $error("cycle %0d partition %0d: pass does not carry the waiting insert", cycle, part);
+          errors++;
+        end
+        pass_part = part;
+      end
+      if (dn_valid[part] && dn_kind[part] == CMD_LOOKUP) begin
+        lookups++;
+        lookup_parts[part] = 1'b1;
+      end
+      if (dn_valid[part] && dn_mark[part] && !dn_ins_valid) begin
+        $error("cycle %0d partition %0d: mark without a broadcast", cycle, part);
+        errors++;
+      end
+      if (dn_ins_valid && dn_valid[part] && dn_kind[part] == CMD_MARK) begin
+        marker_slots++;
+      end
+      if (dn_ins_valid && dn_kind[part] != CMD_MARK && dn_kind[part] != CMD_LOOKUP) begin
+        $error("cycle %0d partition %0d: broadcast marks a command of kind %0d", cycle, part, dn_kind[part]);
+        errors++;
+      end
+    end
+
+    // A pass takes the place after the group's last candidate, or a cycle of its own
+    if (pass_part >= 0) begin
+      logic [PARTS-1:0] ahead;
+      ahead = '0;
+      for (int k = 1; k <= lookups; k++) begin
+        ahead[(pass_part - k + PARTS) % PARTS] = 1'b1;
+      end
+      if (ahead !== lookup_parts) begin
+        $error("cycle %0d: pass in partition %0d does not follow the lookups %b", cycle, pass_part, lookup_parts);
+        errors++;
+      end
+      if (lookups == 0) begin
+        passes_alone++;
+        phase_alone++;
+      end
+    end
+
+    // Broadcast the entry to every partition once the last outcomes are back
+    if (dn_ins_valid) begin
+      logic [FP_BITS+BUCKET_BITS-1:0] digest;
+      digest = pass_digest(pass_data);
+      broadcasts++;
+      if (dn_valid !== '1 || dn_mark !== '1) begin
+        $error("cycle %0d: broadcast with slots %b and marks %b", cycle, dn_valid, dn_mark);
+        errors++;
+      end
+      if ({dn_ins_fp, dn_ins_b1} !== digest || dn_ins_rec !== ins_rec || dn_ins_fidx !== ins_fidx) begin
+        $error("cycle %0d: broadcast of fp %h b1 %h rec %h fidx %0d, expected fp %h b1 %h rec %h fidx %0d", cycle,
+               dn_ins_fp, dn_ins_b1, dn_ins_rec, dn_ins_fidx, digest[BUCKET_BITS +: FP_BITS],
+               digest[BUCKET_BITS-1:0], ins_rec, ins_fidx);
+        errors++;
+      end
+      if (!insert_open || pass_type == 4'hf) begin
+        $error("cycle %0d: broadcast with no valid insert waiting", cycle);
+        errors++;
+      end
+      if (outcomes_pending != 0 || cycle < last_outcome + 3) begin
+        $error("cycle %0d: broadcast before every outcome of the last one was back", cycle);
+        errors++;
+      end
+      outcomes_pending = PARTS;
+      insert_open = 1'b0;
+    end
+
+    // Refuse an invalid field at the insert register
+    if (pass_refused) begin
+      pass_refusals++;
+      if (!insert_open || pass_type != 4'hf) begin
+        $error("cycle %0d: pass refused with no invalid insert waiting", cycle);
+        errors++;
+      end
+      insert_open = 1'b0;
+    end
+    if (ins_full && insert_open && {ins_fp, ins_b1} !== pass_digest(pass_data)) begin
+      $error("cycle %0d: insert register holds fp %h b1 %h", cycle, ins_fp, ins_b1);
+      errors++;
     end
   endtask
 
@@ -347,24 +554,48 @@ module top_datapath_tb;
     end
   endtask
 
+  // Note each take at the edge that makes it
+  always @(posedge clk) begin
+    if (pass_valid && pass_take) begin
+      pass_taken = 1'b1;
+    end
+    if (cmd_valid && cmd_take) begin
+      cmd_taken = 1'b1;
+    end
+  end
+
   task automatic run_phase(input int phase, input bit full, input bit hits, input int stall_percent,
-                           input int ready_percent, input int command_percent);
+                           input int ready_percent, input int command_percent, input int inserts_percent);
     int offered;
     int first_cycle;
     int last_cycle;
+    int phase_passes;
+    int held_back;
+    bit exact;
     offered = 0;
     first_cycle = cycle + 1;
     last_cycle = cycle;
     latency_min = 1000;
     latency_max = 0;
-    $display("- phase %0d: %s groups, hits %0d, stalls %0d%%, pe_ready %0d%%, commands %0d%%", phase,
-             full ? "full" : "random", hits, stall_percent, ready_percent, command_percent);
-    while (offered < GROUPS_PER_PHASE || expected.size() != 0 || idle != '1) begin
+    wait_min = 1000;
+    wait_max = 0;
+    phase_alone = 0;
+    phase_passes = passes;
+    insert_percent = inserts_percent;
+    exact = !hits && stall_percent == 0 && ready_percent == 100 && command_percent == 0
+            && (!full || inserts_percent == 0);
+    $display("- phase %0d: %s groups, hits %0d, stalls %0d%%, pe_ready %0d%%, commands %0d%%, inserts %0d%%", phase,
+             full ? "full" : "random", hits, stall_percent, ready_percent, command_percent, inserts_percent);
+    while (offered < GROUPS_PER_PHASE || expected.size() != 0 || idle != '1 || insert_open || pass_valid
+           || outcomes_pending != 0) begin
       @(negedge clk);
       cycle++;
       pe_ready = ($urandom_range(0, 99) < ready_percent);
-      check_outputs(full && !hits && ready_percent == 100);
+      check_outputs(exact);
       check_ingress_idle();
+      check_inserts();
+      // Raise passes only while groups keep coming, so none goes alone for want of a group
+      inserts_on = offered >= 8 && offered + 2 * PASS_WAIT < GROUPS_PER_PHASE && inserts_percent != 0;
       if (offered < GROUPS_PER_PHASE) begin
         if (ex_ready[0]) begin
           offered++;
@@ -374,9 +605,11 @@ module top_datapath_tb;
       end else begin
         ex_valid = '0;
       end
-      if (cmd_take || !cmd_valid) begin
-        cmd_valid = $urandom_range(0, 99) < command_percent;
-        cmd_kind = ($urandom_range(0, 1) == 0) ? CMD_FLOW_CLEAR : 3'($urandom_range(1, 4));
+      drive_inserts();
+      if (cmd_taken || !cmd_valid) begin
+        cmd_taken = 1'b0;
+        cmd_valid = !insert_open && $urandom_range(0, 99) < command_percent;
+        cmd_kind = ($urandom_range(0, 1) == 0) ? CMD_FLOW_CLEAR : 3'($urandom_range(2, 4));
         if (cmd_valid && cmd_kind == CMD_FLOW_CLEAR) begin
           commands++;
         end
@@ -387,11 +620,30 @@ module top_datapath_tb;
       end
     end
     cmd_valid = 1'b0;
+    phase_passes = passes - phase_passes;
+    held_back = last_cycle - first_cycle + 1 - offered;
     $display("- phase %0d: %0d groups accepted in %0d cycles, latency %0d to %0d cycles", phase, offered,
              last_cycle - first_cycle + 1, latency_min, latency_max);
-    if (full && !hits && stall_percent == 0 && ready_percent == 100 && last_cycle - first_cycle + 1 != offered) begin
-      $error("phase %0d: extractor was held back at full rate", phase);
+    if (phase_passes != 0) begin
+      $display("- phase %0d: %0d passes, %0d in a cycle of their own, waiting %0d to %0d cycles", phase,
+               phase_passes, phase_alone, wait_min, wait_max);
+    end
+    if (full && !hits && stall_percent == 0 && ready_percent == 100 && (held_back > phase_alone || held_back < phase_alone - 1)) begin
+      $error("phase %0d: extractor was held back %0d cycles at full rate, %0d passes went alone", phase, held_back,
+             phase_alone);
       errors++;
+    end
+
+    // Behind full groups only, every pass waits PASS_WAIT cycles and goes alone, and moves the retire phase once
+    if (full && !hits && stall_percent == 0 && ready_percent == 100 && inserts_percent != 0) begin
+      if (phase_passes == 0 || phase_alone != phase_passes || wait_min < PASS_WAIT - 1 || wait_max > PASS_WAIT + 3) begin
+        $error("phase %0d: passes behind full groups did not wait %0d cycles and go alone", phase, PASS_WAIT);
+        errors++;
+      end
+      if (latency_max > LATENCY + 1) begin
+        $error("phase %0d: latency up to %0d cycles", phase, latency_max);
+        errors++;
+      end
     end
   endtask
 
@@ -410,10 +662,29 @@ module top_datapath_tb;
     ex_flow = '0;
     ex_seq = '0;
     cmd_valid = 1'b0;
-    cmd_kind = CMD_INSERT;
+    cmd_kind = CMD_FLOW_CLEAR;
     cmd_flow = 9'd500;
+    pass_valid = 1'b0;
+    pass_data = '0;
+    pass_type = '0;
+    ins_rec = '0;
+    ins_fidx = '0;
+    inserts_on = 1'b0;
+    insert_open = 1'b0;
+    pass_taken = 1'b0;
+    cmd_taken = 1'b0;
+    outcomes_pending = 0;
+    last_outcome = -100;
+    passes = 0;
+    passes_alone = 0;
+    pass_refusals = 0;
+    broadcasts = 0;
+    marker_slots = 0;
     up_cmd_credit = '0;
     up_valid = '0;
+    up_pass = '0;
+    up_ins_done = '0;
+    up_ins_refused = '0;
     up_flow_clear = '0;
     up_status = '0;
     up_rec = '0;
@@ -425,6 +696,7 @@ module top_datapath_tb;
       credits[part] = RESULT_CREDITS;
       returned[part] = 0;
       counted_back[part] = 0;
+      outcome_due[part] = -1;
     end
 
     // Keep the cleared flow out of the pool, so that clears change no result
@@ -441,13 +713,21 @@ module top_datapath_tb;
     rst_n = 1'b1;
     open = 1'b1;
 
-    run_phase(0, 1'b1, 1'b0, 0, 100, 0);
-    run_phase(1, 1'b0, 1'b1, 10, 80, 5);
-    run_phase(2, 1'b1, 1'b1, 30, 50, 20);
-    run_phase(3, 1'b0, 1'b1, 60, 50, 20);
-    run_phase(4, 1'b1, 1'b0, 0, 100, 0);
+    run_phase(0, 1'b1, 1'b0, 0, 100, 0, 0);
+    run_phase(1, 1'b0, 1'b1, 10, 80, 5, 5);
+    run_phase(2, 1'b1, 1'b1, 30, 50, 20, 5);
+    run_phase(3, 1'b0, 1'b1, 60, 50, 20, 5);
+    run_phase(4, 1'b1, 1'b0, 0, 100, 0, 0);
+    run_phase(5, 1'b0, 1'b0, 0, 100, 0, 20);
+    run_phase(6, 1'b1, 1'b0, 0, 100, 0, 20);
 
     $display("- %0d results delivered, %0d flow clears offered", delivered, commands);
+    $display("- %0d passes, %0d in a cycle of their own, %0d refused, %0d broadcasts, %0d marker slots", passes,
+             passes_alone, pass_refusals, broadcasts, marker_slots);
+    if (broadcasts == 0 || pass_refusals == 0 || marker_slots == 0 || passes_alone == passes) begin
+      $error("an insert case was never reached");
+      errors++;
+    end
     if (errors == 0) begin
       $display("PASS top_datapath_tb");
     end else begin

@@ -67,6 +67,7 @@ module top_retire_tb;
     .rst_n         (rst_n),
     .scan_en       (1'b0),
     .up_valid      (up_valid),
+    .up_pass       ('0),
     .up_flow_clear (up_flow_clear),
     .up_status     (up_status),
     .up_rec        (up_rec),
@@ -78,6 +79,11 @@ module top_retire_tb;
     .head_valid    (head_valid),
     .head          (head),
     .take          (take),
+    .ins_full      (),
+    .ins_fp        (),
+    .ins_b1        (),
+    .pass_refused  (),
+    .ins_take      (1'b0),
     .idle          (reorder_idle)
   );
 
