@@ -11,6 +11,7 @@ module top_retire_tb;
   logic                            rst_n;
   logic [3:0]                      threshold;
   logic [PARTS-1:0]                up_valid;
+  logic [PARTS-1:0]                up_pass;
   logic [PARTS-1:0]                up_flow_clear;
   logic [PARTS-1:0][1:0]           up_status;
   logic [PARTS-1:0][REC_BITS-1:0]  up_rec;
@@ -40,11 +41,21 @@ module top_retire_tb;
   logic [2:0]                      count_hits;
   logic [2:0]                      count_matches;
   logic [2:0]                      count_invalid;
+  logic                            ins_full;
+  logic [FP_BITS-1:0]              ins_fp;
+  logic [BUCKET_BITS-1:0]          ins_b1;
+  logic                            pass_refused;
+  logic                            ins_take;
   logic                            reorder_idle;
   logic                            cooc_idle;
   logic                            egress_idle;
 
   result_t   pending [PARTS][$];
+  bit        pending_pass [PARTS][$];
+  bit [50:0] passes_due [$];
+  int        passes;
+  int        phase_passes;
+  int        take_delay;
   bit [62:0] expected [$];
   int        credits [PARTS];
   int        returned [PARTS];
@@ -67,7 +78,7 @@ module top_retire_tb;
     .rst_n         (rst_n),
     .scan_en       (1'b0),
     .up_valid      (up_valid),
-    .up_pass       ('0),
+    .up_pass       (up_pass),
     .up_flow_clear (up_flow_clear),
     .up_status     (up_status),
     .up_rec        (up_rec),
@@ -79,11 +90,11 @@ module top_retire_tb;
     .head_valid    (head_valid),
     .head          (head),
     .take          (take),
-    .ins_full      (),
-    .ins_fp        (),
-    .ins_b1        (),
-    .pass_refused  (),
-    .ins_take      (1'b0),
+    .ins_full      (ins_full),
+    .ins_fp        (ins_fp),
+    .ins_b1        (ins_b1),
+    .pass_refused  (pass_refused),
+    .ins_take      (ins_take),
     .idle          (reorder_idle)
   );
 
@@ -172,11 +183,13 @@ module top_retire_tb;
       counted_back[part] = returned[part];
       returned[part] = int'(dn_res_credit[part]);
       up_valid[part] = 1'b0;
+      up_pass[part] = 1'b0;
       if (pending[part].size() != 0 && credits[part] > 0 && $urandom_range(0, 99) < send_percent) begin
         result_t result;
         result = pending[part].pop_front();
         credits[part]--;
         up_valid[part] = 1'b1;
+        up_pass[part] = pending_pass[part].pop_front();
         up_flow_clear[part] = result.flow_clear;
         up_status[part] = result.status;
         up_rec[part] = result.rec;
@@ -249,6 +262,38 @@ module top_retire_tb;
     end
   endtask
 
+  // Check the insert register and empty it a few cycles after each pass, as a broadcast would
+  task automatic check_inserts();
+    if (pass_refused || (ins_full && take_delay < 0)) begin
+      bit [50:0] want;
+      if (passes_due.size() == 0) begin
+        $error("cycle %0d: pass result with none sent", cycle);
+        errors++;
+      end else begin
+        want = passes_due.pop_front();
+        if (pass_refused && !want[50]) begin
+          $error("cycle %0d: valid pass refused", cycle);
+          errors++;
+        end
+        if (!pass_refused && (want[50] || {ins_fp, ins_b1} !== want[49:0])) begin
+          $error("cycle %0d: insert register holds fp %h b1 %h, expected %h (invalid %b)", cycle, ins_fp, ins_b1,
+                 want[49:0], want[50]);
+          errors++;
+        end
+      end
+      if (ins_full) begin
+        take_delay = $urandom_range(1, 8);
+      end
+    end
+    ins_take = 1'b0;
+    if (take_delay == 0) begin
+      ins_take = 1'b1;
+    end
+    if (take_delay >= 0) begin
+      take_delay--;
+    end
+  endtask
+
   function automatic bit all_idle();
     return reorder_idle && cooc_idle && egress_idle;
   endfunction
@@ -257,10 +302,30 @@ module top_retire_tb;
     int remaining;
     first_delivery = -1;
     phase_delivered = 0;
+    phase_passes = 0;
     for (int count = 0; count < RESULTS_PER_PHASE; count++) begin
       result_t result;
+      bit      pass;
       result = random_result(no_hits);
+
+      // Send a hash pass now and then, far enough apart that one is in the window at a time
+      pass = count % 150 == 75;
+      if (pass) begin
+        bit invalid;
+        invalid = $urandom_range(0, 3) == 0;
+        result = '0;
+        result.status = invalid ? STATUS_INVALID : STATUS_MISS;
+        {result.ftype, result.seq, result.rec} = {$urandom, $urandom};
+        {result.fidx, result.flow} = {2'b00, 10'($urandom)};
+        passes_due.push_back({invalid, result.ftype, result.seq, result.rec, result.fidx[0], result.flow});
+        phase_passes++;
+        passes++;
+      end
       pending[count % PARTS].push_back(result);
+      pending_pass[count % PARTS].push_back(pass);
+      if (pass) begin
+        continue;
+      end
       if (result.flow_clear) begin
         clear_flow(int'(result.flow));
       end else begin
@@ -279,6 +344,7 @@ module top_retire_tb;
         pe_ready = 1'b1;
       end
       check_outputs();
+      check_inserts();
       drive_partitions(send_percent);
       remaining = 0;
       for (int part = 0; part < PARTS; part++) begin
@@ -287,10 +353,10 @@ module top_retire_tb;
       if (cycle > 1000000) begin
         $fatal(1, "phase %0d did not drain", phase);
       end
-    end while (remaining != 0 || expected.size() != 0 || !all_idle() || up_valid != '0);
+    end while (remaining != 0 || expected.size() != 0 || !all_idle() || up_valid != '0 || take_delay >= 0);
     if (ready_percent == 100) begin
       $display("- phase %0d: %0d results in %0d cycles", phase, phase_delivered, last_delivery - first_delivery + 1);
-      if (no_hits && send_percent == 100 && (last_delivery - first_delivery + 1) > (phase_delivered + 3) / 4 + 2) begin
+      if (no_hits && send_percent == 100 && (last_delivery - first_delivery + 1) > (phase_delivered + phase_passes + 3) / 4 + 2) begin
         $error("phase %0d: below full rate", phase);
         errors++;
       end
@@ -309,6 +375,10 @@ module top_retire_tb;
     threshold = 4'd0;
     pe_ready = 1'b1;
     up_valid = '0;
+    up_pass = '0;
+    ins_take = 1'b0;
+    take_delay = -1;
+    passes = 0;
     up_flow_clear = '0;
     up_status = '0;
     up_rec = '0;
@@ -354,7 +424,11 @@ module top_retire_tb;
       $error("counts %p, expected %p", counted, wanted);
       errors++;
     end
-    $display("- %0d results delivered, counts %p", delivered, counted);
+    $display("- %0d results delivered, counts %p, %0d passes", delivered, counted, passes);
+    if (passes_due.size() != 0) begin
+      $error("%0d passes never reached the insert register", passes_due.size());
+      errors++;
+    end
     if (errors == 0) begin
       $display("PASS top_retire_tb");
     end else begin
