@@ -88,6 +88,7 @@ module probe_partition_tb;
   logic [3:0]             bank_write;
   logic                   engine_read;
   int                     credits_owed;
+  int                     credit_faults;
   int                     credit_delay_max = 0;
 
   always #0.5 clk = !clk;
@@ -130,7 +131,8 @@ module probe_partition_tb;
     .bank_read        (bank_read),
     .bank_write       (bank_write),
     .engine_read      (engine_read),
-    .credits_out      (credits_owed)
+    .credits_out      (credits_owed),
+    .credit_faults    (credit_faults)
   );
 
   table_model model = new();
@@ -302,6 +304,9 @@ module probe_partition_tb;
     end
     if (rst_n && up_cmd_credit) begin
       cmd_credits++;
+      if (cmd_credits > CMD_QUEUE_DEPTH) begin
+        fail("command credit returned with none taken");
+      end
     end
   end
 
@@ -941,6 +946,9 @@ module probe_partition_tb;
     end
     drain();
 
+    if (credit_faults != 0) begin
+      fail($sformatf("%0d results sent without a result credit", credit_faults));
+    end
     if (errors == 0) begin
       $display("probe_partition_tb: PASS");
     end else begin

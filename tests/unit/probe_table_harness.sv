@@ -45,7 +45,8 @@ module probe_table_harness
   output logic [3:0]             bank_read,
   output logic [3:0]             bank_write,
   output logic                   engine_read,
-  output int                     credits_out
+  output int                     credits_out,
+  output int                     credit_faults
 );
 
   logic       dn_res_credit = 1'b0;
@@ -114,6 +115,28 @@ module probe_table_harness
   end
 
   assign credits_out = credit_due.size();
+
+  // Count results sent beyond the credits returned so far, a pass's result included
+  // A credit in the same edge may already have been spent, so it counts as returned.
+  int results_sent = 0;
+  int credits_returned = 0;
+  int fault_count = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      results_sent = 0;
+      credits_returned = 0;
+    end else begin
+      results_sent += int'(up_valid);
+      credits_returned += int'(dn_res_credit);
+      if (results_sent - credits_returned > RESULT_CREDITS) begin
+        fault_count++;
+        credits_returned = results_sent - RESULT_CREDITS;
+      end
+    end
+  end
+
+  assign credit_faults = fault_count;
 
   // Watch the macro pins of the four banks
   // A lookup or pass reads two banks, an engine step one, so an odd count of

@@ -128,6 +128,7 @@ module probe_table_tb;
     logic [3:0]             bank_write;
     logic                   engine_read;
     int                     credits_owed;
+    int                     credit_faults;
 
     probe_table_harness u_dut (
       .clk              (clk),
@@ -167,7 +168,8 @@ module probe_table_tb;
       .bank_read        (bank_read),
       .bank_write       (bank_write),
       .engine_read      (engine_read),
-      .credits_out      (credits_owed)
+      .credits_out      (credits_owed),
+      .credit_faults    (credit_faults)
     );
 
     assign idle[c] = up_idle;
@@ -235,6 +237,9 @@ module probe_table_tb;
       end
       if (rst_n && up_cmd_credit) begin
         cmd_credits[c]++;
+        if (cmd_credits[c] > CMD_QUEUE_DEPTH) begin
+          fail($sformatf("copy %0d: command credit returned with none taken", c));
+        end
       end
     end
 
@@ -601,6 +606,9 @@ module probe_table_tb;
                c, results[c], hits[c], refusals[c], stash_used[c], storm_lookups[c]);
       $display("probe_table_tb: copy %0d, longest engine step %0d cycles, longest insert %0d cycles", c,
                longest_step[c], longest_insert[c]);
+    end
+    if (g_copy[0].credit_faults != 0 || g_copy[1].credit_faults != 0) begin
+      fail("results sent without a result credit");
     end
     if (kicks == 0 || (rows <= 4 && refused_expected == 0)) begin
       fail("the table saw no kick, or no refusal in a small region");
