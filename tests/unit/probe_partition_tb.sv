@@ -661,6 +661,17 @@ module probe_partition_tb;
     victim = model.bucket[e.b1][int'(e.fp[0])];
     victim_bank = 2'((e.b1 ^ alt_of(victim.fp)) >> 8);
 
+    // Store one entry in another row of each bank, so neither bucket's row is left in the buffer
+    for (int side = 0; side < 2; side++) begin
+      logic [BUCKET_BITS-1:0] bucket;
+      bucket = (side == 0) ? e.b1 : b2;
+      do begin
+        f = draw_plain(PLAIN_TYPE, key);
+      end while (f.b1[9:8] != bucket[9:8] || f.b1 == bucket || model.bucket_count(f.b1) != 0);
+      insert(f.data, PLAIN_TYPE);
+    end
+    drain();
+
     // Flood both banks of the entry, so the first decision starves and the kicked row stays in the buffer
     flood_bank = b2[9:8];
     while (flood.size() < 16) begin
