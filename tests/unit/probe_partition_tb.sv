@@ -890,6 +890,15 @@ module probe_partition_tb;
     $display("probe_partition_tb: dense phase");
     dense_phase();
     refusal_case();
+
+    // With the stash still full, an entry with a free slot is seen from its mark
+    if (model.stash_count() != STASH_ENTRIES) begin
+      fail("stash not full for the stored cases");
+    end
+    mark_case(3, 1'b0);
+    judge_tag("mark with the stash full", 3, 1'b1);
+    mark_case(4, 1'b1);
+    judge_tag("marker slot with the stash full", 4, 1'b1);
     $display("probe_partition_tb: %0d broadcasts, %0d kicks, %0d refused, longest step %0d cycles, longest insert %0d cycles",
              broadcasts, kicks, refusals, longest_step, longest_insert);
 
