@@ -135,6 +135,11 @@ module top_datapath_tb;
   int        broadcasts;
   int        marker_slots;
   int        wait_min;
+  int        place_max;
+  int        place_slack;
+  int        outcome_min;
+  int        outcome_max;
+  bit        judge_place;
   int        wait_max;
 
   ex_ingress u_ingress (
@@ -348,7 +353,7 @@ module top_datapath_tb;
 
       // Report the outcome of the last broadcast after a while, refused now and then
       if (dn_ins_valid) begin
-        outcome_due[part] = cycle + $urandom_range(20, 150);
+        outcome_due[part] = cycle + $urandom_range(outcome_min, outcome_max);
       end
       if (outcome_due[part] == cycle) begin
         up_ins_done[part] = $urandom_range(0, 7) != 0;
@@ -495,6 +500,19 @@ module top_datapath_tb;
         $error("cycle %0d: broadcast before every outcome of the last one was back", cycle);
         errors++;
       end
+
+      // Reach the place within 121 cycles of the pass's command, or 5 after the last outcome before it
+      place_max = (cycle - pass_raised > place_max) ? cycle - pass_raised : place_max;
+      if (judge_place) begin
+        int slack;
+        slack = ((pass_raised + 121 > last_outcome + 5) ? pass_raised + 121 : last_outcome + 5) - cycle;
+        place_slack = (slack < place_slack) ? slack : place_slack;
+      end
+      if (judge_place && cycle - pass_raised > 121 && cycle > last_outcome + 5) begin
+        $error("cycle %0d: broadcast %0d cycles after its pass was raised, %0d after the last outcome", cycle,
+               cycle - pass_raised, cycle - last_outcome);
+        errors++;
+      end
       outcomes_pending = PARTS;
       insert_open = 1'b0;
     end
@@ -571,6 +589,8 @@ module top_datapath_tb;
     int last_cycle;
     int phase_passes;
     int held_back;
+    int low_run;
+    int long_gaps;
     bit exact;
     offered = 0;
     first_cycle = cycle + 1;
@@ -578,6 +598,15 @@ module top_datapath_tb;
     latency_min = 1000;
     latency_max = 0;
     wait_min = 1000;
+    place_max = 0;
+    place_slack = 1000;
+    low_run = 0;
+    long_gaps = 0;
+    judge_place = stall_percent == 0 && ready_percent == 100;
+
+    // Report outcomes soon where the place is judged, so the 121-cycle bound binds
+    outcome_min = judge_place ? 5 : 20;
+    outcome_max = judge_place ? 30 : 150;
     wait_max = 0;
     phase_alone = 0;
     phase_passes = passes;
@@ -600,6 +629,10 @@ module top_datapath_tb;
         if (ex_ready[0]) begin
           offered++;
           last_cycle = cycle;
+          long_gaps += int'(low_run > 1);
+          low_run = 0;
+        end else if (offered != 0) begin
+          low_run++;
         end
         drive_extractor(full, hits);
       end else begin
@@ -625,18 +658,21 @@ module top_datapath_tb;
     $display("- phase %0d: %0d groups accepted in %0d cycles, latency %0d to %0d cycles", phase, offered,
              last_cycle - first_cycle + 1, latency_min, latency_max);
     if (phase_passes != 0) begin
-      $display("- phase %0d: %0d passes, %0d in a cycle of their own, waiting %0d to %0d cycles", phase,
-               phase_passes, phase_alone, wait_min, wait_max);
+      $display("- phase %0d: %0d passes, %0d in a cycle of their own, waiting %0d to %0d cycles, placed within %0d cycles (%0d to spare)",
+               phase, phase_passes, phase_alone, wait_min, wait_max, place_max, place_slack);
     end
-    if (full && !hits && stall_percent == 0 && ready_percent == 100 && (held_back > phase_alone || held_back < phase_alone - 1)) begin
-      $error("phase %0d: extractor was held back %0d cycles at full rate, %0d passes went alone", phase, held_back,
-             phase_alone);
+
+    // At full rate the extractor loses exactly one cycle, a single one, for each pass that goes alone
+    if (full && !hits && stall_percent == 0 && ready_percent == 100 && (held_back != phase_alone || long_gaps != 0)) begin
+      $error("phase %0d: extractor was held back %0d cycles at full rate, %0d gaps of more than a cycle, %0d passes went alone",
+             phase, held_back, long_gaps, phase_alone);
       errors++;
     end
 
-    // Behind full groups only, every pass waits PASS_WAIT cycles and goes alone, and moves the retire phase once
+    // Behind full groups only, every pass waits PASS_WAIT cycles and takes its own cycle in the next one
+    // The bench counts from the cycle the pass is first presented to the edge that takes it.
     if (full && !hits && stall_percent == 0 && ready_percent == 100 && inserts_percent != 0) begin
-      if (phase_passes == 0 || phase_alone != phase_passes || wait_min < PASS_WAIT - 1 || wait_max > PASS_WAIT + 3) begin
+      if (phase_passes == 0 || phase_alone != phase_passes || wait_min != PASS_WAIT + 1 || wait_max != PASS_WAIT + 1) begin
         $error("phase %0d: passes behind full groups did not wait %0d cycles and go alone", phase, PASS_WAIT);
         errors++;
       end
