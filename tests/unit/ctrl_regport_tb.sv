@@ -480,7 +480,7 @@ module ctrl_regport_tb;
     end
   end
 
-  // Answer each pass as the datapath would: refused when its result returns, or broadcast later
+  // Answer each pass
   int answer_delay = -1;
   bit answer_refuse = 1'b0;
   int refuse_percent = 25;
@@ -664,7 +664,7 @@ module ctrl_regport_tb;
     core_rst_last <= core_rst_n;
   end
 
-  // Execute nothing behind an insert until its broadcast or its refusal
+  // Check the hold behind an insert
   // The record ID and field index feed the broadcast, so they must also hold until then.
   bit          insert_open = 1'b0;
   logic [3:0]  threshold_last = 4'd0;
@@ -835,7 +835,7 @@ module ctrl_regport_tb;
     return $urandom_range(3) == 0 ? 8 + $urandom_range(40) : 8;
   endfunction
 
-  // Wait until everything acknowledged has executed, inserts one after another
+  // Wait for everything acknowledged
   task automatic drain();
     take_enable = 1'b1;
     repeat (200) @(posedge clk_rp);
@@ -1032,7 +1032,7 @@ module ctrl_regport_tb;
     check_drained("smoke");
   endtask
 
-  // Hold later writes and a read behind an insert, once broadcast and once refused
+  // Hold commands behind an insert
   task automatic insert_hold_case();
     logic [31:0] value;
     int released;

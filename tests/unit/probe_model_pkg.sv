@@ -4,7 +4,7 @@ package probe_model_pkg;
   import apus_pkg::*;
   import front_ref_pkg::*;
 
-  // Field with its hashed entry under a plain printable policy
+  // Field and its hashed entry
   typedef struct {
     logic [127:0] data;
     logic [3:0] ftype;
@@ -12,12 +12,13 @@ package probe_model_pkg;
     logic [BUCKET_BITS-1:0] b1;
   } plain_field_t;
 
-  // Policy that keeps 16 bytes of 0x21 to 0x7e as they are
+  // Plain printable policy
+  // Sixteen bytes of 0x21 to 0x7e pass it unchanged, so such a field is its own normal form.
   function automatic logic [31:0] plain_policy();
     return policy_word(1, 0, 4'b0000, CHARSET_PRINTABLE, 0, 16, CHECK_NONE);
   endfunction
 
-  // Draw one field of printable bytes and hash it
+  // Draw and hash a field
   function automatic plain_field_t draw_plain(input logic [3:0] ftype, input logic [127:0] key);
     plain_field_t field;
     digest_t d;
@@ -31,8 +32,8 @@ package probe_model_pkg;
     return field;
   endfunction
 
-  // Draw fields until both buckets fall in the first rows of their banks
-  // Rows must be a power of two; the search takes about (256 / rows)^2 digests a field.
+  // Draw a field in the first rows
+  // Rows must be a power of two. The search takes about (256 / rows)^2 digests a field.
   function automatic plain_field_t plain_field(input logic [3:0] ftype, input logic [127:0] key, input int rows);
     plain_field_t field;
     logic [BUCKET_BITS-1:0] b2;
@@ -43,7 +44,7 @@ package probe_model_pkg;
     end
   endfunction
 
-  // Draw a field with one of its buckets in the given bank
+  // Draw a field in a bank
   function automatic plain_field_t field_in_bank(input logic [3:0] ftype, input logic [127:0] key,
                                                  input logic [1:0] bank);
     plain_field_t field;
@@ -55,7 +56,7 @@ package probe_model_pkg;
     end
   endfunction
 
-  // Draw a field whose first bucket is the given one
+  // Draw a field at a bucket
   function automatic plain_field_t field_at(input logic [3:0] ftype, input logic [127:0] key,
                                             input logic [BUCKET_BITS-1:0] b1);
     plain_field_t field;

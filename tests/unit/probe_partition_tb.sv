@@ -7,8 +7,8 @@ module probe_partition_tb;
   import probe_model_pkg::*;
   import front_ref_pkg::*;
 
-  // Engine bounds, in cycles: an access waits at most STARVE_LIMIT denied cycles,
-  // a step takes a buffer write and a read, and an insert of k kicks takes k + 3 steps
+  // Engine step bound in cycles
+  // An access is denied at most STARVE_LIMIT cycles, and a step may wait for a buffer write before its read.
   localparam int STEP_CYCLES_MAX = 2 * (STARVE_LIMIT + 1);
   localparam logic [3:0] PLAIN_TYPE = 4'd5;
 
@@ -40,7 +40,7 @@ module probe_partition_tb;
     int tag;
   } expect_t;
 
-  // Insert between its pass and its broadcast, as the top's insert register holds it
+  // Insert register
   typedef struct {
     logic valid;
     logic back;
@@ -169,7 +169,7 @@ module probe_partition_tb;
   logic [3:0] field_types [$];
   plain_field_t pool [$];
 
-  // Counters of directed cases, by tag
+  // Directed case counters
   int tag_before_hits [int];
   int tag_before [int];
   int tag_after_misses [int];
@@ -220,7 +220,7 @@ module probe_partition_tb;
     end
   end
 
-  // Check a hash pass and hand its entry to the insert register
+  // Check a hash pass
   function automatic void check_pass(input expect_t e);
     passes++;
     if (up_pass !== 1'b1 || up_flow_clear !== 1'b0 || up_status !== e.status || up_fidx[2:1] !== 2'b00) begin
@@ -261,7 +261,7 @@ module probe_partition_tb;
     end
   endfunction
 
-  // Check insert outcomes, idle and the bank rules
+  // Check outcomes and banks
   always @(posedge clk) begin
     if (rst_n && up_ins_done && up_ins_refused) begin
       fail("stored and refused in one cycle");
@@ -310,7 +310,7 @@ module probe_partition_tb;
     end
   end
 
-  // Drive one slot a cycle from a register, as the top does
+  // Drive one slot a cycle
   always @(posedge clk) begin
     #0.1;
     dn_valid = 1'b0;
@@ -333,7 +333,7 @@ module probe_partition_tb;
   function automatic void drive_slot();
     item_t item;
 
-    // Broadcast once the pass is back and every earlier outcome has come
+    // Broadcast after the last outcome
     if (held.valid && held.back && outcomes.size() == 0 && !hold_broadcast) begin
       broadcast();
       return;
@@ -342,7 +342,7 @@ module probe_partition_tb;
       return;
     end
 
-    // Hold register commands while an insert waits for its broadcast
+    // Hold register commands behind an insert
     item = stream[0];
     if (register_item(item) && held.valid) begin
       return;
@@ -384,7 +384,7 @@ module probe_partition_tb;
     last_engine_read = -1;
     first_read = -1;
 
-    // Mark the next lookup, or send a marker slot
+    // Mark a lookup or send a marker
     if (stream.size() != 0 && stream[0].kind == ITEM_LOOKUP) begin
       send_item(stream.pop_front(), 1'b1);
       marked_lookups++;
@@ -437,7 +437,7 @@ module probe_partition_tb;
         put_slot(CMD_POLICY, {96'd0, item.value}, item.ftype, 9'($urandom), 16'($urandom), mark);
       end
       default: begin
-        // The pass carries only the field and its type
+        // Send the hash pass
         n = normalize(item.data, policy[item.ftype]);
         d = digest(n.field, item.ftype, n.length, key);
         e.pass = 1'b1;
@@ -467,7 +467,7 @@ module probe_partition_tb;
     stream.push_back(item);
   endtask
 
-  // An insert is queued, waits for its pass or broadcast, or runs
+  // Insert still in progress
   function automatic bit insert_busy();
     foreach (stream[i]) begin
       if (stream[i].kind == ITEM_INSERT) return 1'b1;
@@ -582,7 +582,7 @@ module probe_partition_tb;
     end
   endtask
 
-  // Judge the lookups of one tagged field on both sides of its mark
+  // Judge lookups around a mark
   function automatic void judge_tag(input string name, input int tag, input bit stored);
     $display("probe_partition_tb: %s: %0d lookups before the mark, %0d hits; %0d from the mark (%0d marked), %0d misses",
              name, tag_before[tag], tag_before_hits[tag], tag_after[tag], tag_marked[tag], tag_after_misses[tag]);
@@ -600,7 +600,7 @@ module probe_partition_tb;
     end
   endfunction
 
-  // Lookups of one field on both sides of its broadcast, the mark on a lookup or a marker slot
+  // Look a field up around its mark
   task automatic mark_case(input int tag, input bit marker);
     plain_field_t f;
     f = draw_plain(PLAIN_TYPE, key);
@@ -623,7 +623,7 @@ module probe_partition_tb;
     drain();
   endtask
 
-  // Hold a kicked row in the write buffer under lookups and find its entry there
+  // Find an entry in the write buffer
   task automatic buffer_case();
     plain_field_t e;
     plain_field_t f;
@@ -642,7 +642,8 @@ module probe_partition_tb;
     end while (model.bucket_count(e.b1) != 0 || model.bucket_count(b2) != 0);
     buffer_bank = e.b1[9:8];
 
-    // Fill both buckets, the victim's other bucket outside both banks of the entry
+    // Fill both buckets
+    // The victim's other bucket is kept out of the entry's banks, so the kick's read is never denied.
     for (int slot = 0; slot < 2; slot++) begin
       logic [BUCKET_BITS-1:0] other;
       do begin
@@ -661,7 +662,8 @@ module probe_partition_tb;
     victim = model.bucket[e.b1][int'(e.fp[0])];
     victim_bank = 2'((e.b1 ^ alt_of(victim.fp)) >> 8);
 
-    // Store one entry in another row of each bank, so neither bucket's row is left in the buffer
+    // Evict both rows from the buffer
+    // The engine takes a buffered row without a bank read, which would hide the starvation.
     for (int side = 0; side < 2; side++) begin
       logic [BUCKET_BITS-1:0] bucket;
       bucket = (side == 0) ? e.b1 : b2;
@@ -672,7 +674,7 @@ module probe_partition_tb;
     end
     drain();
 
-    // Flood both banks of the entry, so the first decision starves and the kicked row stays in the buffer
+    // Flood both banks of the entry
     flood_bank = b2[9:8];
     while (flood.size() < 16) begin
       logic [BUCKET_BITS-1:0] other;
@@ -697,7 +699,7 @@ module probe_partition_tb;
       lookup(f.data, PLAIN_TYPE);
     end
 
-    // Look the entry up while its row waits for the bank
+    // Probe the buffered row
     $display("probe_partition_tb: write buffer case: first engine read %0d cycles after the broadcast", first_read);
     if (first_read < STARVE_LIMIT + 1) begin
       fail("write buffer case: the first decision won a bank that a lookup wanted");
@@ -720,7 +722,7 @@ module probe_partition_tb;
     end
     buffer_probe_tag = -1;
 
-    // Check that the row reaches its bank once the lookups stop
+    // Check the row reaches its bank
     idle_cycles(4);
     if (buffer_writes == 0) begin
       fail("write buffer case: the row never reached its bank");
@@ -730,7 +732,7 @@ module probe_partition_tb;
     drain();
   endtask
 
-  // Fill a region of the table at full rate until the stash is full
+  // Fill a region at full rate
   task automatic dense_phase();
     int start;
     int full_at;
@@ -770,7 +772,7 @@ module probe_partition_tb;
     end
   endtask
 
-  // With the stash full, insert against two full buckets and look the entry up every cycle
+  // Refuse an entry on a full stash
   task automatic refusal_case();
     plain_field_t e;
     logic [BUCKET_BITS-1:0] b2;
@@ -853,7 +855,7 @@ module probe_partition_tb;
       fail("latency is not 16 cycles");
     end
 
-    // Send a burst of lookups with no insert pending and measure the rate
+    // Measure the lookup rate
     for (int i = 0; i < 20; i++) begin
       new_field();
       insert(fields[fields.size() - 1], field_types[field_types.size() - 1]);
@@ -873,7 +875,7 @@ module probe_partition_tb;
     end
     drain();
 
-    // Lookups on both sides of a mark
+    // Run the mark cases
     $display("probe_partition_tb: mark cases");
     mark_case(1, 1'b0);
     judge_tag("mark on a lookup", 1, 1'b1);
@@ -883,15 +885,15 @@ module probe_partition_tb;
       fail("no marker slot or no marked lookup");
     end
 
-    // Write buffer
+    // Run the write buffer case
     buffer_case();
 
-    // Full-rate lookups beside displacing inserts, then a refused entry
+    // Fill densely, then refuse
     $display("probe_partition_tb: dense phase");
     dense_phase();
     refusal_case();
 
-    // With the stash still full, an entry with a free slot is seen from its mark
+    // Repeat the mark cases, stash full
     if (model.stash_count() != STASH_ENTRIES) begin
       fail("stash not full for the stored cases");
     end

@@ -1,4 +1,4 @@
-// Partition with its result credit loop and a bank monitor
+// Partition harness with bank monitor
 
 `timescale 1ns / 1ps
 
@@ -92,7 +92,7 @@ module probe_table_harness
     .up_clear_busy  (up_clear_busy)
   );
 
-  // Return each result credit from a register, after a random delay, one a cycle
+  // Return result credits
   int cycle = 0;
   int credit_due [$];
 
@@ -116,7 +116,7 @@ module probe_table_harness
 
   assign credits_out = credit_due.size();
 
-  // Count results sent beyond the credits returned so far, a pass's result included
+  // Count results beyond the credits
   // A credit in the same edge may already have been spent, so it counts as returned.
   int results_sent = 0;
   int credits_returned = 0;
@@ -138,9 +138,9 @@ module probe_table_harness
 
   assign credit_faults = fault_count;
 
-  // Watch the macro pins of the four banks
-  // A lookup or pass reads two banks, an engine step one, so an odd count of
-  // read banks in a cycle means an engine read.
+  // Watch the bank macro pins
+  // A lookup or pass reads two banks and an engine step one, so an odd count of read banks means an
+  // engine read.
   logic [3:0] ram_ce;
   logic [3:0] ram_we;
 

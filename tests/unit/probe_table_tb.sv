@@ -1,4 +1,4 @@
-// Fingerprint table test of two partitions against a reference model
+// Fingerprint table test of two partitions
 
 `timescale 1ns / 1ps
 
@@ -57,7 +57,7 @@ module probe_table_tb;
     end
   endfunction
 
-  // Shared reference table and insert register
+  // Reference table and insert register
   table_model model = new();
   logic [31:0] policy [16];
   plain_field_t fields [$];
@@ -76,7 +76,7 @@ module probe_table_tb;
   int kicks = 0;
   int invalid_passes = 0;
 
-  // Per copy: slots, credits, results and outcomes
+  // Per-copy queues and counts
   item_t   stream [COPIES][$];
   expect_t expected [COPIES][$];
   int      outcomes [COPIES][$];
@@ -176,7 +176,7 @@ module probe_table_tb;
     assign busy[c] = up_clear_busy;
     assign stash_used[c] = up_stash_used;
 
-    // Check results in command order, outcomes, credits and the bank rules
+    // Check results, outcomes and banks
     always @(posedge clk) begin
       if (rst_n && up_valid) begin
         expect_t e;
@@ -243,7 +243,7 @@ module probe_table_tb;
       end
     end
 
-    // Drive one slot a cycle; the broadcast gives every copy a marked slot in one cycle
+    // Drive one slot a cycle
     always @(posedge clk) begin
       #0.1;
       dn_valid = 1'b0;
@@ -332,7 +332,7 @@ module probe_table_tb;
     endfunction
   end
 
-  // Check a hash pass and hand its entry to the insert register
+  // Check a hash pass
   function automatic void check_pass(input int copy, input expect_t e, input logic pass, input logic flow_clear,
                                      input logic [1:0] status, input logic [FP_BITS-1:0] fp,
                                      input logic [FIDX_BITS-1:0] fidx, input logic [FLOW_BITS-1:0] flow);
@@ -353,7 +353,7 @@ module probe_table_tb;
     end
   endfunction
 
-  // Broadcast once the pass is back, every outcome has come and every copy has a credit
+  // Broadcast to both copies
   always @(posedge clk) begin
     bit ready;
     #0.05;
@@ -395,7 +395,7 @@ module probe_table_tb;
     return '{kind: kind, data: '0, ftype: PLAIN_TYPE, value: '0, rec: '0, fidx: '0};
   endfunction
 
-  // Queue a slot for one copy, keeping its queue short
+  // Queue a slot for one copy
   task automatic push(input int copy, input item_t item);
     while (stream[copy].size() >= 2) begin
       @(posedge clk);
@@ -419,7 +419,7 @@ module probe_table_tb;
     push(copy, item);
   endtask
 
-  // The pass goes to one copy, the broadcast to all
+  // Queue an insert's pass
   task automatic insert(input int copy, input plain_field_t field);
     item_t item;
     item = blank_item(ITEM_INSERT);
@@ -453,7 +453,7 @@ module probe_table_tb;
     return draw_plain(PLAIN_TYPE, KEY);
   endfunction
 
-  // Pick a stored field that shares a bank with the given buckets
+  // Pick a field in the same banks
   function automatic plain_field_t bank_field(input logic [BUCKET_BITS-1:0] b1, input logic [BUCKET_BITS-1:0] b2,
                                               input int last);
     for (int tries = 0; tries < 50; tries++) begin
@@ -486,7 +486,7 @@ module probe_table_tb;
     end
   endtask
 
-  // Fill the table under lookups, one insert at a time
+  // Fill the table under lookups
   task automatic fill_table(input int count);
     for (int i = 0; i < count; i++) begin
       plain_field_t f;
@@ -499,7 +499,7 @@ module probe_table_tb;
       end
       copy = $urandom_range(COPIES - 1);
 
-      // A few passes of a disabled type, refused at the top
+      // Send an invalid pass now and then
       if ($urandom_range(19) == 0) begin
         plain_field_t off;
         off = f;
@@ -511,7 +511,7 @@ module probe_table_tb;
       end
       insert(copy, f);
 
-      // Keep lookups on the entry's banks while the insert runs, at full rate in copy 0
+      // Keep lookups on the entry's banks
       while (insert_busy()) begin
         plain_field_t b;
         b = bank_field(f.b1, f.b1 ^ alt_of(f.fp), fields.size() - 1);
@@ -571,7 +571,7 @@ module probe_table_tb;
     while (|busy) @(posedge clk);
     #0.1;
 
-    // Load the key and the plain policy into both copies
+    // Load key and policy
     for (int c = 0; c < COPIES; c++) begin
       item_t item;
       for (int word = 0; word < 4; word++) begin
@@ -588,7 +588,7 @@ module probe_table_tb;
     policy[PLAIN_TYPE] = plain_policy();
     drain();
 
-    // Fill the table, then look every field up in both copies
+    // Fill, then look everything up
     fill_table(rows * 24);
     $display("probe_table_tb: %0d broadcasts, %0d fields, %0d kicks, %0d refusals expected, %0d passes refused as invalid",
              broadcasts, fields.size(), kicks, refused_expected, invalid_passes);

@@ -8,7 +8,7 @@ module top_cooc_tb;
   localparam int RESULTS_PER_PHASE = 4000;
   localparam int LATENCY = 2;
 
-  // Window status of a hash pass, which retires in its place and gives no result
+  // Window status of a pass
   localparam logic [1:0] STATUS_PASS = 2'd3;
 
   typedef struct {
@@ -163,7 +163,8 @@ module top_cooc_tb;
         stalled_cycles++;
       end
 
-      // A pass needs no macro, so it never stops a group with space behind it
+      // Check passes never stall
+      // A pass needs no macro, so it must never stop a group that has output space.
       taken_lanes = int'(take);
       if (out_space && taken_lanes < presented) begin
         result_t first_left;

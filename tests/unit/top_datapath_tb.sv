@@ -118,7 +118,7 @@ module top_datapath_tb;
   int        latency_max;
   int        flow_pool [4];
 
-  // Insert flow, with the bench in the register port's place
+  // Insert flow
   bit        inserts_on;
   int        insert_percent;
   bit        insert_open;
@@ -325,12 +325,12 @@ module top_datapath_tb;
     end
   endtask
 
-  // Fingerprint and first bucket that the modelled partitions give a pass
+  // Modelled pass digest
   function automatic logic [FP_BITS+BUCKET_BITS-1:0] pass_digest(input logic [127:0] data);
     return data[FP_BITS+BUCKET_BITS-1:0] ^ data[127:128-FP_BITS-BUCKET_BITS];
   endfunction
 
-  // Model the partitions: command queue, fixed pipeline, result credits and insert outcomes
+  // Model the partitions
   task automatic run_partitions(input int stall_percent);
     for (int part = 0; part < PARTS; part++) begin
       up_cmd_credit[part] = 1'b0;
@@ -351,7 +351,7 @@ module top_datapath_tb;
         queue[part].push_back('{command: command, ready: cycle});
       end
 
-      // Report the outcome of the last broadcast after a while, refused now and then
+      // Report broadcast outcomes
       if (dn_ins_valid) begin
         outcome_due[part] = cycle + $urandom_range(outcome_min, outcome_max);
       end
@@ -404,8 +404,7 @@ module top_datapath_tb;
     end
   endtask
 
-  // Play the register port's part of an insert: one pass at a time, no register command until
-  // the broadcast or the refusal
+  // Present passes one at a time
   task automatic drive_inserts();
     if (pass_taken) begin
       int wait_cycles;
@@ -427,7 +426,7 @@ module top_datapath_tb;
     end
   endtask
 
-  // Check passes, marks and broadcasts on the spine, and the insert register
+  // Check inserts on the spine
   task automatic check_inserts();
     int pass_part;
     int lookups;
@@ -460,7 +459,7 @@ module top_datapath_tb;
       end
     end
 
-    // A pass takes the place after the group's last candidate, or a cycle of its own
+    // Check the pass placement
     if (pass_part >= 0) begin
       logic [PARTS-1:0] ahead;
       ahead = '0;
@@ -477,7 +476,7 @@ module top_datapath_tb;
       end
     end
 
-    // Broadcast the entry to every partition once the last outcomes are back
+    // Check the broadcast
     if (dn_ins_valid) begin
       logic [FP_BITS+BUCKET_BITS-1:0] digest;
       digest = pass_digest(pass_data);
@@ -501,7 +500,7 @@ module top_datapath_tb;
         errors++;
       end
 
-      // Reach the place within 121 cycles of the pass's command, or 5 after the last outcome before it
+      // Check the insert's place time
       place_max = (cycle - pass_raised > place_max) ? cycle - pass_raised : place_max;
       if (judge_place) begin
         int slack;
@@ -517,7 +516,7 @@ module top_datapath_tb;
       insert_open = 1'b0;
     end
 
-    // Refuse an invalid field at the insert register
+    // Check a refused pass
     if (pass_refused) begin
       pass_refusals++;
       if (!insert_open || pass_type != 4'hf) begin
@@ -572,7 +571,7 @@ module top_datapath_tb;
     end
   endtask
 
-  // Note each take at the edge that makes it
+  // Sample takes at the edge
   always @(posedge clk) begin
     if (pass_valid && pass_take) begin
       pass_taken = 1'b1;
@@ -604,7 +603,8 @@ module top_datapath_tb;
     long_gaps = 0;
     judge_place = stall_percent == 0 && ready_percent == 100;
 
-    // Report outcomes soon where the place is judged, so the 121-cycle bound binds
+    // Shorten outcomes where judged
+    // Short outcome delays let the 121-cycle bound, rather than the last outcome, decide the place.
     outcome_min = judge_place ? 5 : 20;
     outcome_max = judge_place ? 30 : 150;
     wait_max = 0;
@@ -623,7 +623,8 @@ module top_datapath_tb;
       check_outputs(exact);
       check_ingress_idle();
       check_inserts();
-      // Raise passes only while groups keep coming, so none goes alone for want of a group
+      // Raise passes amid groups
+      // A pass raised near either end of the phase has no group to wait behind and goes alone at once.
       inserts_on = offered >= 8 && offered + 2 * PASS_WAIT < GROUPS_PER_PHASE && inserts_percent != 0;
       if (offered < GROUPS_PER_PHASE) begin
         if (ex_ready[0]) begin
@@ -662,15 +663,15 @@ module top_datapath_tb;
                phase, phase_passes, phase_alone, wait_min, wait_max, place_max, place_slack);
     end
 
-    // At full rate the extractor loses exactly one cycle, a single one, for each pass that goes alone
+    // Check extractor gaps
     if (full && !hits && stall_percent == 0 && ready_percent == 100 && (held_back != phase_alone || long_gaps != 0)) begin
       $error("phase %0d: extractor was held back %0d cycles at full rate, %0d gaps of more than a cycle, %0d passes went alone",
              phase, held_back, long_gaps, phase_alone);
       errors++;
     end
 
-    // Behind full groups only, every pass waits PASS_WAIT cycles and takes its own cycle in the next one
-    // The bench counts from the cycle the pass is first presented to the edge that takes it.
+    // Check the fallback wait
+    // Counted from the cycle the pass is first presented to the edge that takes it, the wait is PASS_WAIT + 1.
     if (full && !hits && stall_percent == 0 && ready_percent == 100 && inserts_percent != 0) begin
       if (phase_passes == 0 || phase_alone != phase_passes || wait_min != PASS_WAIT + 1 || wait_max != PASS_WAIT + 1) begin
         $error("phase %0d: passes behind full groups did not wait %0d cycles and go alone", phase, PASS_WAIT);

@@ -262,7 +262,7 @@ module top_retire_tb;
     end
   endtask
 
-  // Check the insert register and empty it a few cycles after each pass, as a broadcast would
+  // Check the insert register
   task automatic check_inserts();
     if (pass_refused || (ins_full && take_delay < 0)) begin
       bit [50:0] want;
@@ -308,7 +308,8 @@ module top_retire_tb;
       bit      pass;
       result = random_result(no_hits);
 
-      // Send a hash pass now and then, far enough apart that one is in the window at a time
+      // Add a pass now and then
+      // Passes are spaced so that the window holds one at a time, as the top allows.
       pass = count % 150 == 75;
       if (pass) begin
         bit invalid;
