@@ -10,6 +10,9 @@ module probe_partition_tb;
   // Engine step bound in cycles
   // An access is denied at most STARVE_LIMIT cycles, and a step may wait for a buffer write before its read.
   localparam int STEP_CYCLES_MAX = 2 * (STARVE_LIMIT + 1);
+
+  // Stages of cmd_queue, normalize and hash ahead of issue
+  localparam int FRONT_STAGES = 1 + 3 + 8;
   localparam logic [3:0] PLAIN_TYPE = 4'd5;
 
   typedef enum int {ITEM_LOOKUP, ITEM_FLOW_CLEAR, ITEM_KEY, ITEM_POLICY, ITEM_INSERT} item_kind_t;
@@ -704,6 +707,13 @@ module probe_partition_tb;
     if (first_read < STARVE_LIMIT + 1) begin
       fail("write buffer case: the first decision won a bank that a lookup wanted");
     end
+
+    // Check the denial limit
+    // The mark issues FRONT_STAGES cycles after the broadcast, and its first access is denied
+    // STARVE_LIMIT times from the next cycle on; one cycle is left for the issue register.
+    if (first_read > FRONT_STAGES + STARVE_LIMIT + 3) begin
+      fail($sformatf("write buffer case: the first decision waited beyond %0d denied cycles", STARVE_LIMIT));
+    end
     if (model.moved.size() != 1) begin
       $display("probe_partition_tb: write buffer case: %0d kicks, one expected", model.moved.size());
     end
@@ -901,6 +911,14 @@ module probe_partition_tb;
     judge_tag("mark with the stash full", 3, 1'b1);
     mark_case(4, 1'b1);
     judge_tag("marker slot with the stash full", 4, 1'b1);
+
+    // Repeat the mark cases under stalls
+    credit_delay_max = 12;
+    mark_case(5, 1'b0);
+    judge_tag("mark under stalls", 5, 1'b1);
+    mark_case(6, 1'b1);
+    judge_tag("marker slot under stalls", 6, 1'b1);
+    credit_delay_max = 0;
     $display("probe_partition_tb: %0d broadcasts, %0d kicks, %0d refused, longest step %0d cycles, longest insert %0d cycles",
              broadcasts, kicks, refusals, longest_step, longest_insert);
 
