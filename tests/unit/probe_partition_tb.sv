@@ -606,7 +606,11 @@ module probe_partition_tb;
   // Look a field up around its mark
   task automatic mark_case(input int tag, input bit marker);
     plain_field_t f;
-    f = draw_plain(PLAIN_TYPE, key);
+
+    // Draw a new field with a free slot, which is stored even with the stash full
+    do begin
+      f = draw_plain(PLAIN_TYPE, key);
+    end while (model.bucket_count(f.b1) == 2 || model.find(f.fp, f.b1).valid);
     if (marker) begin
       hold_broadcast = 1'b1;
     end
