@@ -946,6 +946,12 @@ module probe_partition_tb;
       fail("no pass came back invalid");
     end
 
+    // Read every field back
+    foreach (fields[k]) begin
+      lookup(fields[k], field_types[k]);
+    end
+    drain();
+
     // Run BIST, which clears the table
     $display("probe_partition_tb: BIST");
     maintenance = 1'b1;
