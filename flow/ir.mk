@@ -27,6 +27,11 @@ IR_SPICE = OMP_NUM_THREADS=4 timeout 1800 $(NGSPICE) -b
 IR_MOST_NODES := 3000000
 IR_MEMORY_KB := 16000000
 IR_RUN ?= T21
+# The partition's standard cells draw this multiple of the power that their simulated activity
+# gives, and the banks keep their 6 mW. It stands in for a workload that raises the partition's
+# logic activity before that workload can be simulated (1.1 for release 1.2's). The copies' power
+# at the top follows it.
+IR_PROBE_LOGIC_SCALE ?= 1.0
 IR_RECONCILE_COPY := u_probe0
 SIGNOFF_PROBE := build/signoff/apus_probe
 SIGNOFF_TOP := build/signoff/apus_edm
@@ -36,7 +41,7 @@ IR_INPUTS = $(PROBE_DIR)/apus_probe.odb $(PROBE_DIR)/apus_probe.spef $(TOP_DIR)/
 ir_env = PLATFORM_DIR=$(PLATFORM_DIR) SUPPLY=$(IR_SUPPLY)
 ir_probe_env = $(ir_env) LEVEL=apus_probe LAYOUT_DIR=$(PROBE_DIR) ODB=$(PROBE_DIR)/apus_probe.odb \
   SPEF=$(PROBE_DIR)/apus_probe.spef POWER_SDC=flow/constraints/apus_probe_func.sdc COPIES="$(IR_COPIES)" \
-  ACTIVITY_DIR=$(IR_DIR)/apus_probe DECKS=1
+  ACTIVITY_DIR=$(IR_DIR)/apus_probe DECKS=1 LOGIC_SCALE=$(IR_PROBE_LOGIC_SCALE)
 ir_top_env = $(ir_env) LEVEL=apus_edm LAYOUT_DIR=$(TOP_DIR) VIEW_DIR=$(PROBE_VIEW_DIR) ODB=$(TOP_DIR)/apus_edm.odb \
   SPEF=$(TOP_DIR)/apus_edm.spef POWER_SDC=flow/constraints/apus_edm_func.sdc ACTIVITY_DIR=$(IR_DIR)/apus_edm \
   BUMPS_VDD=$(TOP_DIR)/bumps_VDD.csv BUMPS_VSS=$(TOP_DIR)/bumps_VSS.csv COPY_POWER=$(IR_DIR)/apus_probe/copies.tcl
@@ -110,7 +115,7 @@ define ir_summary
 	  --coupled $(1)/coupled/coupled.txt --coupled-scaled $(1)/scaled/coupled/coupled.txt --out $(2)
 endef
 
-.PHONY: ir-maps ir-orient-check grid-orient-check
+.PHONY: ir-maps ir-coupled ir-orient-check grid-orient-check
 
 # Build the top grid with the north pair flipped in y, and expect every copy to be joined alike
 GRID_ORIENT_DIR := build/grid_orient
@@ -209,6 +214,19 @@ define ir_coupled_maps
 	done
 endef
 comma := ,
+
+# Both levels and the coupled solve at 1x alone, with the drop layer by layer at the worst clock
+# cells, to compare grids between layouts
+# The solve is linear, so the 1.25x drops are 1.25 times these. The limits are judged only by ir-maps.
+ir-coupled: $(IR_INPUTS) $(foreach copy,$(IR_COPIES),$(IR_DIR)/apus_probe/activity_$(copy).tcl) \
+    $(IR_DIR)/apus_edm/activity.tcl scripts/ir_analysis.tcl scripts/ir_coupled.py scripts/ir_place.py \
+    scripts/ir_layers.py
+	@mkdir -p $(IR_DIR)
+	$(call ir_run,$(IR_DIR)/apus_probe,$(ir_probe_env))
+	$(call ir_run,$(IR_DIR)/apus_edm,$(ir_top_env))
+	$(call ir_couple,$(IR_DIR)/apus_edm,$(IR_DIR)/apus_probe,1.0)
+	@grep "^clock\|^level" $(IR_DIR)/apus_edm/coupled/coupled.txt
+	@cat $(IR_DIR)/apus_edm/coupled/layers.txt
 
 # Both levels at 1x and 1.25x, the coupled solve, the maps and the stack-up, the partition against the
 # sign-off, then runs that must fail: the simulator checks on solutions of the wrong scale, and the top

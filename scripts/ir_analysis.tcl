@@ -15,6 +15,7 @@ if {$level eq "apus_probe"} {
 set_thread_count 4
 set supply $::env(SUPPLY)
 set scale [expr {[info exists ::env(POWER_SCALE)] ? $::env(POWER_SCALE) : 1.0}]
+set logic_scale [expr {[info exists ::env(LOGIC_SCALE)] ? $::env(LOGIC_SCALE) : 1.0}]
 set activity_dir [expr {[info exists ::env(ACTIVITY_DIR)] ? $::env(ACTIVITY_DIR) : $out_dir}]
 
 # Stop on anything the analysis needs but cannot find
@@ -283,11 +284,15 @@ set figures [open $out_dir/figures.txt w]
 puts $figures "level $level"
 puts $figures "supply_v $supply"
 puts $figures "scale $scale"
+puts $figures "logic_scale $logic_scale"
 puts $figures "clock_cells [llength $clock_cells]"
 puts $report "Static drop of $level at virus activity, typical corner, supply $supply V"
 puts $report "[llength $clock_cells] clock buffers and gates"
 if {$scale != 1.0} {
   puts $report "every power scaled by $scale"
+}
+if {$logic_scale != 1.0} {
+  puts $report "standard cells at $logic_scale times the power of their activity, macros unchanged"
 }
 
 if {$level eq "apus_probe"} {
@@ -314,7 +319,7 @@ if {$level eq "apus_probe"} {
     } else {
       source [need_file $activity_dir/activity_$copy.tcl]
       note_activity $copy
-      scale_cell_power $scale
+      scale_cell_power [expr {$scale * $logic_scale}]
     }
     report_power > $out_dir/power_$copy.txt
     if {$scale == 1.0} {
@@ -403,7 +408,7 @@ if {$level eq "apus_probe"} {
 
   source [need_file $activity_dir/activity.tcl]
   note_activity top
-  scale_cell_power $scale
+  scale_cell_power [expr {$scale * $logic_scale}]
   report_power > $out_dir/power.txt
   if {$scale == 1.0} {
     write_instance_power $out_dir/instances.tsv

@@ -96,7 +96,7 @@ def read_figures(path):
                     figures[key] = words[1]
                 elif key == "table":
                     figures.setdefault(key, []).append(words[1:])
-                elif key in ("supply_v", "scale"):
+                elif key in ("supply_v", "scale", "logic_scale"):
                     figures[key] = float(words[1])
                 elif key in ("clock_cells", "bumps"):
                     figures.setdefault(key, []).append(words[1:])
