@@ -56,9 +56,9 @@ endef
 $(PROBE_DIR)/1_floorplan.odb: $(PROBE_NETLIST) $(PROBE_SDC) flow/probe/floorplan.tcl \
     flow/probe/setup.tcl flow/top/outline.tcl
 	$(call run_stage,$(PROBE_DIR),1_floorplan,flow/probe/floorplan.tcl,$(probe_env))
-$(PROBE_DIR)/2_macros_pins.odb: $(PROBE_DIR)/1_floorplan.odb flow/probe/macros_pins.tcl
+$(PROBE_DIR)/2_macros_pins.odb: $(PROBE_DIR)/1_floorplan.odb flow/probe/macros_pins.tcl flow/top/outline.tcl
 	$(call run_stage,$(PROBE_DIR),2_macros_pins,flow/probe/macros_pins.tcl,$(probe_env))
-$(PROBE_DIR)/3_grid.odb: $(PROBE_DIR)/2_macros_pins.odb flow/probe/grid.tcl
+$(PROBE_DIR)/3_grid.odb: $(PROBE_DIR)/2_macros_pins.odb flow/probe/grid.tcl flow/top/outline.tcl
 	$(call run_stage,$(PROBE_DIR),3_grid,flow/probe/grid.tcl,$(probe_env))
 $(PROBE_DIR)/4_scan_swap.odb: $(PROBE_DIR)/3_grid.odb flow/probe/scan_swap.tcl flow/probe/scan.tcl
 	$(call run_stage,$(PROBE_DIR),4_scan_swap,flow/probe/scan_swap.tcl,$(probe_env))

@@ -1,6 +1,7 @@
 # Probe partition taps and power grid
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../top/outline.tcl
 open_stage 2_macros_pins
 
 set block [ord::get_db_block]
@@ -32,7 +33,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [expr {$pitch / 2 - $m5_width}] \
   -pitch $pitch -offset $m5_offset
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width $probe_m6_width -spacing [expr {$probe_m6_pitch / 2 - $probe_m6_width}] \
+  -pitch $probe_m6_pitch -offset $probe_m6_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -49,5 +51,38 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 check_supply_pins
+
+# Stop on a signal pin beside an M6 strap, in case the pin stage's strap rows went stale
+set m6 [[ord::get_db_tech] findLayer M6]
+set keep [expr {[$m6 getSpacing [expr {round($probe_m6_width * $micron)}]] + [$m6 getWidth] / 2}]
+set strap_rows {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M6"} {
+        lappend strap_rows [list [expr {[$wire yMin] - $keep}] [expr {[$wire yMax] + $keep}]]
+      }
+    }
+  }
+}
+set beside 0
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$term getBPins] {
+    set y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
+    foreach row $strap_rows {
+      if {$y > [lindex $row 0] && $y < [lindex $row 1]} {
+        incr beside
+        break
+      }
+    }
+  }
+}
+if {$beside > 0} {
+  error "$beside signal pins stand beside an M6 strap"
+}
+puts "[llength $strap_rows] M6 straps, no signal pin beside one"
 
 save_stage 3_grid

@@ -54,10 +54,99 @@ puts [format "pair channels %.2f um, gap between pairs %.2f um, east margin %.2f
 set die_height [expr {[[$block getDieArea] dy] / double($micron)}]
 set pin_top [expr {$die_height - 2.0}]
 set pin_bottom [expr {$pin_top - $pin_span}]
+set ports [get_ports *]
+set pin_count [llength $ports]
+
+# Close the M6 tracks beside the straps to pins
+# The grid stage lays M6 straps of both nets every half pitch from the core's lower edge. A pin
+# keeps the spacing that the straps' width asks for (0.072 um at 0.288 um) from a strap's track,
+# so that the top's wire into the pin never runs beside a strap end.
+set m6 [[ord::get_db_tech] findLayer M6]
+set pin_half [expr {[$m6 getWidth] / 2.0 / $micron}]
+set strap_spacing [expr {[$m6 getSpacing [expr {round($probe_m6_width * $micron)}]] / double($micron)}]
+set keep [expr {$probe_m6_width / 2 + $strap_spacing + $pin_half}]
+set core_top [expr {[$core yMax] / double($micron)}]
+set strap_y [expr {$core_y + $probe_m6_offset}]
+set bands {}
+while {$strap_y + $probe_m6_width / 2 <= $core_top + 1e-6} {
+  if {$strap_y + $keep > $pin_bottom && $strap_y - $keep < $pin_top} {
+    lappend bands [list [expr {$strap_y - $keep + 0.001}] [expr {$strap_y + $keep - 0.001}]]
+  }
+  set strap_y [expr {$strap_y + $probe_m6_pitch / 2}]
+}
+
+# Count the slots at every second free track and stop if the ports need more
+set free_tracks 0
+set slots 0
+set last_track -2
+set track_index 0
+foreach track [[$block findTrackGrid $m6] getGridY] {
+  set y [expr {$track / double($micron)}]
+  incr track_index
+  if {$y < $pin_bottom || $y > $pin_top} {
+    continue
+  }
+  set clear 1
+  foreach band $bands {
+    if {$y >= [lindex $band 0] && $y <= [lindex $band 1]} {
+      set clear 0
+      break
+    }
+  }
+  if {!$clear} {
+    continue
+  }
+  incr free_tracks
+  if {$track_index - $last_track >= 2} {
+    incr slots
+    set last_track $track_index
+  }
+}
+puts [format "pin window y %.3f to %.3f um (%.1f um): %d M6 straps, %d free tracks, %d slots at every second track for %d ports" \
+  $pin_bottom $pin_top $pin_span [llength $bands] $free_tracks $slots $pin_count]
+if {$slots < $pin_count} {
+  error [format "the pin window of %.1f um holds %d pins at every second free M6 track, but the netlist has %d ports; lengthen pin_span in flow/top/outline.tcl" \
+    $pin_span $slots $pin_count]
+}
+
+# Place the pins off the strap bands
+set excluded {}
+foreach band $bands {
+  lappend excluded -exclude [format "right:%.3f-%.3f" {*}$band]
+}
 set_pin_length -hor_length 0.24 -ver_length 0.24
-set_io_pin_constraint -pin_names [get_ports *] -region right:$pin_bottom-$pin_top
+set_io_pin_constraint -pin_names $ports -region right:$pin_bottom-$pin_top
 place_pins -hor_layers M6 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
-  -corner_avoidance 2
+  -corner_avoidance 2 {*}$excluded
+
+# Stop on a pin outside the window or beside a strap
+set misplaced 0
+set low $die_height
+set high 0.0
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$term getBPins] {
+    set box [$pin getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+    set low [expr {min($low, $y)}]
+    set high [expr {max($high, $y)}]
+    set beside 0
+    foreach band $bands {
+      if {$y >= [lindex $band 0] && $y <= [lindex $band 1]} {
+        set beside 1
+      }
+    }
+    if {$beside || $y < $pin_bottom || $y > $pin_top} {
+      incr misplaced
+    }
+  }
+}
+if {$misplaced > 0} {
+  error "$misplaced pins stand outside the window or beside an M6 strap"
+}
+puts [format "%d pins from y %.3f to %.3f um" $pin_count $low $high]
 
 check_macros
 save_stage 2_macros_pins

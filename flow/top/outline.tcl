@@ -10,7 +10,12 @@ set probe_width 107.136
 set probe_height 162.540
 
 # Length of the partition's spine edge that holds its pins, at its channel end
-set pin_span 48.0
+set pin_span 50.0
+
+# Partition M6 straps, which are its supply pins and close the tracks beside them to signal pins
+set probe_m6_width 0.288
+set probe_m6_pitch 5.4
+set probe_m6_offset 0.513
 
 # Strips of the top, in um
 # The die follows from the starting area. The spine must hold a flow-table macro at each end
