@@ -55,11 +55,12 @@ if {$level eq "apus_probe"} {
   source $::env(PROBE_DIR)/figures.tcl
   set probe_area 0.0
   set bank_area 0.0
+  set bank_master [[ord::get_db] findMaster fakeram_256x128]
   foreach inst $macros {
     set master [$inst getMaster]
     if {[$master getName] eq "apus_probe"} {
       set probe_area [expr {$probe_area + [$master getWidth] * double([$master getHeight]) / $micron / $micron}]
-      set bank_area [expr {$bank_area + 4 * 16.72 * 84.0}]
+      set bank_area [expr {$bank_area + 4 * [$bank_master getWidth] * double([$bank_master getHeight]) / $micron / $micron}]
       set cell_area [expr {$cell_area + $probe_cell_area}]
     }
   }
@@ -201,6 +202,7 @@ if {$level eq "apus_probe"} {
     pass "north pins in order on M5 and M7, clk at the centre"
   }
   set off 0
+  lassign [probe_size] probe_width probe_height
   dict for {name pin} $pins {
     if {[lsearch -exact $order $name] >= 0} {
       continue

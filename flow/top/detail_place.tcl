@@ -39,6 +39,7 @@ foreach inst [$block getInsts] {
 }
 set spine_left [tcl::mathfunc::max {*}[lmap box $probe_boxes {expr {[$box xMin] > 0 ? -1 : [$box xMax]}}]]
 set spine_right [tcl::mathfunc::min {*}[lmap box $probe_boxes {expr {[$box xMin] > 0 ? [$box xMin] : 1e12}}]]
+lassign [probe_size] probe_width probe_height
 set channel_y [expr {round(($probe_height + [north_row_y $probe_height]) / 2 * $micron)}]
 set head_y [expr {[tcl::mathfunc::max {*}$ram_low] - round(($probe_halo + 1.0) * $micron)}]
 set moved 0

@@ -14,18 +14,18 @@ read_constraints $::env(SDC)
 source $platform/setRC.tcl
 check_endpoints
 
-# Check the partition abstract against the frozen outline
+# Check the partition abstract against the outline that the partition's floorplan derived
 set db [ord::get_db]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-set probe [$db findMaster apus_probe]
-if {abs([$probe getWidth] / double($micron) - $probe_width) > 0.001
-    || abs([$probe getHeight] / double($micron) - $probe_height) > 0.001} {
-  error "partition abstract is not $probe_width x $probe_height um"
+source $::env(PROBE_DIR)/starting_area.tcl
+lassign [probe_size] abstract_width abstract_height
+if {abs($abstract_width - $probe_width) > 0.001 || abs($abstract_height - $probe_height) > 0.001} {
+  error [format "partition abstract is %.3f x %.3f um, its floorplan %.3f x %.3f um" \
+    $abstract_width $abstract_height $probe_width $probe_height]
 }
 
 # Sum the starting area: cells of both levels with flops at scan size, and every macro
-source $::env(PROBE_DIR)/starting_area.tcl
 set cell_area 0.0
 set macro_area 0.0
 set probe_count 0

@@ -103,6 +103,7 @@ pdngen
 set micron [$block getDbUnitsPerMicron]
 set width [expr {[[$block getDieArea] dx] / double($micron)}]
 set height [expr {[[$block getDieArea] dy] / double($micron)}]
+lassign [probe_size] probe_width probe_height
 set north_y [north_row_y $probe_height]
 set east_x [expr {$width - $probe_width}]
 

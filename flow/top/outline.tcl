@@ -5,9 +5,8 @@ set top_aspect 1.4
 set top_target_utilization 0.52
 set probe_target_utilization 0.53
 
-# Partition outline, fixed at RTL freeze
-set probe_width 107.136
-set probe_height 162.540
+# Partition shape, its long edge on the spine
+set probe_aspect 1.517
 
 # Length of the partition's spine edge that holds its pins, at its channel end
 set pin_span 50.0
@@ -46,6 +45,16 @@ set y_step 0.54
 
 proc snap {value step} {
   return [expr {round($value / $step) * $step}]
+}
+
+# Width and height of the partition abstract in the open database
+proc probe_size {} {
+  set master [[ord::get_db] findMaster apus_probe]
+  if {$master eq "NULL"} {
+    error "no partition abstract apus_probe is loaded"
+  }
+  set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  return [list [expr {[$master getWidth] / $micron}] [expr {[$master getHeight] / $micron}]]
 }
 
 # Lower edge of the north partitions, at most a 12 um channel above the south pair
