@@ -42,6 +42,7 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 report_design_area
+puts [format "kick loop worst setup slack %.1f ps" [kick_loop_slack]]
 
 global_connect
 check_supply_pins

@@ -21,8 +21,7 @@ puts $out [format "worst setup slack %.1f ps" $wns]
 set banks [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]
 set bank_outputs [get_pins -of_objects $banks -filter "direction == output"]
 set bank_inputs [get_pins -of_objects $banks -filter "direction == input"]
-set kick [find_timing_paths -from $bank_outputs -to $bank_inputs -path_delay max]
-puts $out [format "kick loop worst setup slack %.1f ps" [get_property [lindex $kick 0] slack]]
+puts $out [format "kick loop worst setup slack %.1f ps" [kick_loop_slack]]
 report_checks -path_delay max -from $bank_outputs -to $bank_inputs -fields {slew cap fanout} \
   >> $layout_dir/setup_paths.txt
 

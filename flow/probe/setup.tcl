@@ -298,6 +298,18 @@ proc macro_input_nets {master_name pin_pattern} {
   return [lsort -unique $nets]
 }
 
+# Worst setup slack of the kick loop, from the bank outputs through displace back to the bank inputs
+proc kick_loop_slack {} {
+  set banks [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]
+  set outputs [get_pins -of_objects $banks -filter "direction == output"]
+  set inputs [get_pins -of_objects $banks -filter "direction == input"]
+  set paths [find_timing_paths -from $outputs -to $inputs -path_delay max]
+  if {[llength $paths] == 0} {
+    error "no timed path from a bank output to a bank input"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
 # Hang clock pins on the register tree through buffers of their own
 # Each pin gets a buffer beside it, driven from the net two levels above its nearest leaf.
 # Driven from one level above, a bank's clock came 30 ps after its registers' at the fast
