@@ -59,7 +59,7 @@ define ir_run
 endef
 
 # Join a top run's networks with the copies' own, solve them together and read the drops:
-# $(1) top run folder, $(2) partition run folder at the same scale, $(3) scale
+# $(1) top run folder, $(2) partition run folder at the same scale, $(3) scale, $(4) more report options
 define ir_couple
 	@echo "== ir coupled solve $(1)"
 	@mkdir -p $(1)/coupled
@@ -76,7 +76,7 @@ define ir_couple
 	  test -s $(1)/coupled/coupled_$$net.txt || { echo "ir: the simulator wrote no $(1)/coupled/coupled_$$net.txt"; exit 1; }; \
 	  rm -f $(1)/coupled/coupled_$$net.sp; \
 	done
-	$(IR_PYTHON) scripts/ir_coupled.py report --top $(1) --probe $(2) --solved $(1)/coupled --stackup $(1)/stackup.txt \
+	$(IR_PYTHON) scripts/ir_coupled.py report --top $(1) --probe $(2) --solved $(1)/coupled $(4) \
 	  --supply $(IR_SUPPLY) --scale $(3) --out-dir $(1)/coupled
 	$(IR_PYTHON) scripts/ir_layers.py --top $(1) --solved $(1)/coupled --supply $(IR_SUPPLY) \
 	  --out $(1)/coupled/layers.txt > $(1)/coupled/layers.log
@@ -244,8 +244,8 @@ ir-maps: ir-orient-check $(IR_INPUTS) $(foreach copy,$(IR_COPIES),$(IR_DIR)/apus
 	$(call ir_run,$(IR_DIR)/apus_edm/scaled,$(ir_top_env) POWER_SCALE=1.25)
 	$(call ir_stack,$(IR_DIR)/apus_edm,$(IR_DIR)/apus_probe)
 	$(call ir_stack,$(IR_DIR)/apus_edm/scaled,$(IR_DIR)/apus_probe/scaled)
-	$(call ir_couple,$(IR_DIR)/apus_edm,$(IR_DIR)/apus_probe,1.0)
-	$(call ir_couple,$(IR_DIR)/apus_edm/scaled,$(IR_DIR)/apus_probe/scaled,1.25)
+	$(call ir_couple,$(IR_DIR)/apus_edm,$(IR_DIR)/apus_probe,1.0,--stackup $(IR_DIR)/apus_edm/stackup.txt)
+	$(call ir_couple,$(IR_DIR)/apus_edm/scaled,$(IR_DIR)/apus_probe/scaled,1.25,--stackup $(IR_DIR)/apus_edm/scaled/stackup.txt)
 	$(IR_PYTHON) scripts/ir_coupled.py table --plain $(IR_DIR)/apus_edm/coupled/clock_cells.tsv \
 	  --scaled $(IR_DIR)/apus_edm/scaled/coupled/clock_cells.tsv --supply $(IR_SUPPLY) --run $(IR_RUN) \
 	  $(IR_TABLE_OPTIONS) --out $(IR_CLOCK_TABLE)
@@ -294,8 +294,8 @@ ir-maps: ir-orient-check $(IR_INPUTS) $(foreach copy,$(IR_COPIES),$(IR_DIR)/apus
 	$(call ir_run,$(IR_DIR)/bad/apus_edm/scaled,$(ir_bad_env) POWER_SCALE=1.25)
 	$(call ir_stack,$(IR_DIR)/bad/apus_edm,$(IR_DIR)/apus_probe)
 	$(call ir_stack,$(IR_DIR)/bad/apus_edm/scaled,$(IR_DIR)/apus_probe/scaled)
-	$(call ir_couple,$(IR_DIR)/bad/apus_edm,$(IR_DIR)/apus_probe,1.0)
-	$(call ir_couple,$(IR_DIR)/bad/apus_edm/scaled,$(IR_DIR)/apus_probe/scaled,1.25)
+	$(call ir_couple,$(IR_DIR)/bad/apus_edm,$(IR_DIR)/apus_probe,1.0,--stackup $(IR_DIR)/bad/apus_edm/stackup.txt)
+	$(call ir_couple,$(IR_DIR)/bad/apus_edm/scaled,$(IR_DIR)/apus_probe/scaled,1.25,--stackup $(IR_DIR)/bad/apus_edm/scaled/stackup.txt)
 	@bad=0; $(call ir_summary,$(IR_DIR)/bad/apus_edm,$(IR_DIR)/bad/summary.txt) > /dev/null 2>&1 || bad=$$?; \
 	[ $$bad -le 1 ] || { echo "ir: the quarter-fed top could not be judged"; exit 1; }; \
 	sed -n '/^FAIL /s/:.*//p' $(IR_DIR)/summary.txt | sort > $(IR_DIR)/bad/good_misses.txt; \
