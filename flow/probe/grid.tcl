@@ -25,14 +25,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # stand closer than the 2.16 um used first. The pitch is kept to a multiple of 0.432 um
 # because at 2.7 um some via stacks missed the M3 and M4 tracks and were dropped
 # (PDN-0195), which doubled the drop.
+# Over the west half, where the hash stage stands and the worst clock cells draw their
+# current, they repeat at 0.864 um, which shortens the rails' run to a stack and adds half as
+# many stacks. East of it the command queue's wires rise to the pins, and 1.296 um is kept.
+# The dense stretch ends after an even number of 1.296 um pitches, so both patterns stay in
+# step on the 0.432 um grid.
 set pitch 1.296
+set dense_pitch 0.864
 set m5_width 0.12
 set m5_offset [expr {fmod($die_width - $m5_width - 2 * $core_x, $pitch) / 2}]
+set dense_pitches [expr {2 * int(($die_width / 2 - $core_x - $m5_offset) / (2 * $pitch))}]
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [expr {$dense_pitch / 2 - $m5_width}] \
+  -pitch $dense_pitch -offset $m5_offset -number_of_straps [expr {$dense_pitches * 3 / 2}]
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [expr {$pitch / 2 - $m5_width}] \
-  -pitch $pitch -offset $m5_offset
+  -pitch $pitch -offset [expr {$m5_offset + $dense_pitches * $pitch}]
+puts [format "M5 straps every %.3f um up to x %.3f, every %.3f um beyond" $dense_pitch \
+  [expr {$core_x + $m5_offset + $dense_pitches * $pitch}] $pitch]
 add_pdn_stripe -grid core -layer M6 -width $probe_m6_width -spacing [expr {$probe_m6_pitch / 2 - $probe_m6_width}] \
   -pitch $probe_m6_pitch -offset $probe_m6_offset
 add_pdn_connect -grid core -layers {M1 M2}
