@@ -79,33 +79,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # name gets no M7 straps and stays unfed. Each net repeats at 2.7 um over the partitions,
 # half the core's pitch, to double the cuts onto the M6 pins and to carry the partitions'
 # current along M7 beside M9. 0.544 um is the widest M7 strap that the width table allows.
-# Over u_probe1 the straps keep 5.4 um, because the policy-engine pins descend there on M7.
+# Over u_probe1 they keep 5.4 um where the policy-engine pins descend on M7 (below).
 define_pdn_grid -name probes -macro -instances {u_probe0 u_probe2 u_probe3} -voltage_domains CORE \
   -orient {R0 MY MX R180} -halo {2 2 2 2}
 add_pdn_stripe -grid probes -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0
 add_pdn_connect -grid probes -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid probes -layers {M7 M8}
-define_pdn_grid -name descents -macro -instances {u_probe1} -voltage_domains CORE \
-  -orient {R0 MY MX R180} -halo {2 2 2 2}
-add_pdn_stripe -grid descents -layer M7 -width $probe_m7_width -spacing $probe_m7_spacing \
-  -pitch $probe_m7_pitch -offset $probe_m7_offset
-add_pdn_connect -grid descents -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid descents -layers {M7 M8}
-
-# Reach the flow-table macros' M4 rails from the M5 straps
-define_pdn_grid -name rams -macro -cells fakeram_256x128 -voltage_domains CORE \
-  -halo {2 2 2 2} -orient {R0}
-add_pdn_connect -grid rams -layers {M4 M5}
-
-pdngen
-
-# Place the pins on tracks that the straps leave free
-set micron [$block getDbUnitsPerMicron]
-set width [expr {[[$block getDieArea] dx] / double($micron)}]
-set height [expr {[[$block getDieArea] dy] / double($micron)}]
-lassign [probe_size] probe_width probe_height
-set north_y [north_row_y $probe_height]
-set east_x [expr {$width - $probe_width}]
 
 # Read the north pin order
 set in [open $::env(PIN_ORDER)]
@@ -131,22 +110,6 @@ set east_pins [lrange $order [expr {$head_end + 1}] end]
 puts "north pins: [llength $west_pins] over u_probe0, [llength $head_list] over the spine head,\
   [llength $east_pins] over u_probe1"
 
-# Collect the vertical straps above the channel
-set straps [dict create M5 {} M7 {}]
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia]} {
-        continue
-      }
-      set layer [[$wire getTechLayer] getName]
-      if {[dict exists $straps $layer] && [$wire yMax] > $north_y * $micron} {
-        dict lappend straps $layer [list [$wire xMin] [$wire xMax]]
-      }
-    }
-  }
-}
-
 # List every second track of a layer from x_low to x_high that no strap covers
 # A pin keeps its own half-width and the layer's spacing from a strap (0.06 um on M5 and M7).
 # Over the partitions it keeps 0.25 um, because the router's gcells are 0.57 um wide and one
@@ -170,6 +133,81 @@ proc free_slots {layer offset pitch x_low x_high {keep 0.06}} {
     }
   }
   return $slots
+}
+
+# Put the straps over u_probe1 on the tracks of the core's M7 straps in the band
+# The policy-engine pins keep clear of both on their way down. Offset from each other, the two
+# sets left 7 slots in every 2.7 um, and the descents took the partition's whole width. On the
+# same tracks they leave 13.
+set micron [$block getDbUnitsPerMicron]
+set probe1_box [[$block findInst u_probe1] getBBox]
+set probe1_low [expr {[$probe1_box xMin] / double($micron)}]
+set probe1_high [expr {[$probe1_box xMax] / double($micron)}]
+set east_x [expr {$die_width - ($probe1_high - $probe1_low)}]
+set half [expr {$probe_m7_pitch / 2}]
+set first_index [expr {int(ceil(($probe1_low + 1.0 - $probe_m7_offset) / $half))}]
+set first_x [expr {$probe_m7_offset + $first_index * $half}]
+set first_net [expr {$first_index % 2 ? "POWER" : "GROUND"}]
+
+# Find where the descents end on those tracks, from the straps that the grid will draw
+set straps [dict create M5 {} M7 {}]
+for {set index 0} {$probe_m7_offset + $index * $half < $die_width} {incr index} {
+  set x [expr {$probe_m7_offset + $index * $half}]
+  dict lappend straps M7 [list [expr {round(($x - $probe_m7_width / 2) * $micron)}] \
+    [expr {round(($x + $probe_m7_width / 2) * $micron)}]]
+}
+set east_slots [free_slots M7 0.016 0.128 [expr {$east_x + 0.2}] [expr {$die_width - 2.0}] 0.25]
+if {[llength $east_slots] < [llength $east_pins]} {
+  error "u_probe1 holds [llength $east_slots] slots for [llength $east_pins] policy-engine pins"
+}
+set descent_end [lindex $east_slots [expr {[llength $east_pins] - 1}] 0]
+
+# Halve the pitch east of the descents with a second set midway between the straps
+set dense_width $probe_m7_width
+set dense_index [expr {int(ceil(($descent_end + 0.25 + $dense_width / 2 - $probe_m7_offset) / $half - 0.5))}]
+set dense_x [expr {$probe_m7_offset + ($dense_index + 0.5) * $half}]
+set dense_net [expr {$dense_index % 2 ? "GROUND" : "POWER"}]
+puts [format "M7 over u_probe1: every %.1f um from x %.3f, policy-engine pins up to x %.3f, every %.2f um from x %.3f" \
+  $probe_m7_pitch $first_x $descent_end [expr {$probe_m7_pitch / 2}] $dense_x]
+
+define_pdn_grid -name descents -macro -instances {u_probe1} -voltage_domains CORE \
+  -orient {R0 MY MX R180} -halo {2 2 2 2}
+add_pdn_stripe -grid descents -layer M7 -width $probe_m7_width -spacing $probe_m7_spacing \
+  -pitch $probe_m7_pitch -offset [expr {$first_x - $probe1_low}] -starts_with $first_net
+add_pdn_stripe -grid descents -layer M7 -width $dense_width -spacing [expr {$half - $dense_width}] \
+  -pitch $probe_m7_pitch -offset [expr {$dense_x - $probe1_low}] -starts_with $dense_net
+add_pdn_connect -grid descents -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid descents -layers {M7 M8}
+
+# Reach the flow-table macros' M4 rails from the M5 straps
+define_pdn_grid -name rams -macro -cells fakeram_256x128 -voltage_domains CORE \
+  -halo {2 2 2 2} -orient {R0}
+add_pdn_connect -grid rams -layers {M4 M5}
+
+pdngen
+
+# Place the pins on tracks that the straps leave free
+set micron [$block getDbUnitsPerMicron]
+set width [expr {[[$block getDieArea] dx] / double($micron)}]
+set height [expr {[[$block getDieArea] dy] / double($micron)}]
+lassign [probe_size] probe_width probe_height
+set north_y [north_row_y $probe_height]
+set east_x [expr {$width - $probe_width}]
+
+# Collect the vertical straps above the channel
+set straps [dict create M5 {} M7 {}]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        continue
+      }
+      set layer [[$wire getTechLayer] getName]
+      if {[dict exists $straps $layer] && [$wire yMax] > $north_y * $micron} {
+        dict lappend straps $layer [list [$wire xMin] [$wire xMax]]
+      }
+    }
+  }
 }
 
 proc place_north_pin {name slot height} {
@@ -221,6 +259,9 @@ foreach name $west_pins slot $west_slots {
 }
 foreach name $east_pins slot $east_slots {
   place_north_pin $name $slot $height
+}
+if {[llength $east_pins] > 0 && [lindex $east_slots end 0] > $dense_x} {
+  error [format "policy-engine pins reach x %.3f, among the dense straps from %.3f" [lindex $east_slots end 0] $dense_x]
 }
 puts [format "north pins from x %.3f to %.3f, head block from %.3f to %.3f, clk at %.3f" \
   [lindex [concat $west_slots $chosen] 0 0] [lindex $east_slots end 0] [lindex $chosen 0 0] \
