@@ -57,15 +57,29 @@ puts $figures [format "set start_area %.3f" $start_area]
 close $figures
 
 # Size the die from the starting area at 1.4:1
+# Where the band would come out under its least height, the die grows by whole rows until it
+# holds the band, and the aspect and the utilization must then stay within their tolerances.
+# The channel keeps its 12 um, which the partitions' pins and the register port need.
 set die_area [expr {$start_area / $top_target_utilization}]
 set width [snap [expr {sqrt($die_area / $top_aspect)}] $x_step]
 set height [snap [expr {$top_aspect * $width}] $y_step]
+set least_height [expr {[north_row_y $probe_height] + $probe_height + $north_band_min}]
+if {$height < $least_height - 1e-6} {
+  set raised [expr {ceil($least_height / $y_step - 1e-6) * $y_step}]
+  puts [format "die raised from %.3f to %.3f um to hold the north band" $height $raised]
+  set height $raised
+}
 set aspect [expr {$height / $width}]
+set utilization [expr {$start_area / ($width * $height)}]
 puts [format "die %.3f x %.3f um, %.0f um2, aspect %.3f, starting utilization %.2f%% against %.0f%%" \
-  $width $height [expr {$width * $height}] $aspect [expr {100 * $start_area / ($width * $height)}] \
+  $width $height [expr {$width * $height}] $aspect [expr {100 * $utilization}] \
   [expr {100 * $top_target_utilization}]]
 if {abs($aspect - $top_aspect) > 0.01 * $top_aspect} {
   error "aspect $aspect misses $top_aspect"
+}
+if {abs($utilization - $top_target_utilization) > 0.005} {
+  error [format "starting utilization %.2f%% misses %.0f%%" [expr {100 * $utilization}] \
+    [expr {100 * $top_target_utilization}]]
 }
 
 # Fit the strips into what the partitions leave
