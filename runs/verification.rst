@@ -786,6 +786,20 @@ condition of ``make virus-requirements``::
      - 31,101
      - 38,792
 
+``make virus-requirements`` judges every condition of the workload
+requirement from the FIGURE lines of the workload run, and a missing figure is
+a miss. On the workload log of the release 1.1 bench and RTL (commit a643fd1)
+it fails, as it must::
+
+  MET  run under 50,000 cycles: cycles 40792
+  MET  window of at least 7,000 cycles: virus_cycles 7000
+  MISS every partition probes in every cycle: no figure virus_probe_idle_cycles
+  MISS four distinct identifiers in every cycle: no figure virus_repeated_identifier_cycles
+  MET  inserts displace entries: virus_displacing_inserts 37
+  MISS flow-table macro 0 accessed in every cycle: no figure virus_flow_ram0_idle_cycles
+  MISS flow-table macro 1 accessed in every cycle: no figure virus_flow_ram1_idle_cycles
+  virus requirements: 3 met, 4 missed
+
 On release 1.2 the window holds no cycle without a group, no free place
 without a waiting insert, no conflicting hit and no other delay of the result
 stream. Every result of the window's 28,000 places but the 109 passes is a
