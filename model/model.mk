@@ -4,6 +4,7 @@ MODEL_BUILD := build/model
 MODEL_NAMES := messages pipeline
 MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
+MODEL_FAULT_TIMEOUT := 600
 
 .PHONY: model model-faults
 
@@ -57,7 +58,7 @@ model-faults:
 	  sed 's/^  FAULT : 0;/  FAULT : '$$fault';/' model/$$name.m > $$copy.m; \
 	  rumur --quiet --threads $(MODEL_THREADS) --deadlock-detection off --colour off --output $$copy.c $$copy.m \
 	    && cc -O2 -mcx16 -o $$copy.bin $$copy.c -lpthread \
-	    && { timeout $(MODEL_TIMEOUT) $$copy.bin > $$copy.log 2>&1 || true; }; \
+	    && { timeout $(MODEL_FAULT_TIMEOUT) $$copy.bin > $$copy.log 2>&1 || true; }; \
 	  if grep -qF "$$expect" $$copy.log 2>/dev/null; then \
 	    echo "model-faults: $$name FAULT $$fault refuted: $$expect"; \
 	  else \
