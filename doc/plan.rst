@@ -524,32 +524,36 @@ and the insert algorithm is then run on a copy of the table. The engine
 reads the two buckets of the first decision one at a time, and every step
 reads at most one bank. Lookups keep their banks, and a step denied
 ``STARVE_LIMIT`` cycles in a row wins its banks while ``issue`` holds. With
-a full stash, ``issue`` holds the marked slot until the first decision. The
-model checks these properties:
+a full stash, ``issue`` holds the marked slot until the first decision. A
+table clear can start whenever ``up_idle`` would be high. The model checks
+these properties:
 
 - Every lookup gives the outcome of the copy at its place, so the insert
   acts as if applied at the mark, and a refused entry is never seen.
 - Whenever the engine is idle, the table seen through the write buffers
-  equals the copy. The copy does not depend on the lookups, so the replicas
-  stay equal whatever traffic each partition carries.
+  equals the copy, also after a clear. The copy does not depend on the
+  lookups, so the replicas stay equal whatever traffic each partition
+  carries.
 - The engine takes a step at most ``STARVE_LIMIT`` cycles after its last
   one, so every insert finishes.
 
 The model has 3 banks, one of them with two rows, so that a step can find
 the buffer of its bank holding another row. Buckets have one slot, the stash
-one entry, the kick limit is 2 and ``STARVE_LIMIT`` is 2. Five keys over the 4
-buckets let the stash fill, an insert be refused and both rows of bank 0 be
-used. Cover points fail the run unless every required case is reached: a
-marked lookup, a marker slot, a refusal with the marked slot held, a lookup
-of a row whose bank copy is stale, a forced step, a write-back for a step
-and an entry stashed at the kick limit. The model leaves out normalization,
-hashing and the pass (a pass reads its banks as a lookup does), flow clears,
-buckets of two slots (so the slot choice is not exercised), BIST, clears,
-resets and the macro output data. It cannot see a step that decides on a
-macro output that a lookup has read over since, so the engine is taken to
-keep each row it reads. The output queue is left out because a hold of
-``issue`` behind it is, to the table, the same as a marker slot followed by
-empty cycles.
+one entry, the kick limit is 2 and ``STARVE_LIMIT`` is 2. Five keys over
+the 4 buckets let the stash fill, an insert be refused and both rows of bank
+0 be used. Only a lookup of the inserted key is marked, because a marked lookup
+of another key acts as that lookup followed by a marker slot. Cover points
+fail the run unless every required case is reached: a marked lookup, a
+marker slot, a refusal with the marked slot held, a lookup of a row whose
+bank copy is stale, a forced step, a write-back for a step, an entry stashed
+at the kick limit and a clear. The model leaves out normalization, hashing
+and the pass (a pass reads its banks as a lookup does), flow clears, buckets
+of two slots (so the slot choice is not exercised), BIST, resets, the
+clear's 256 cycles (it takes one step) and the macro output data. It cannot
+see a step that decides on a macro output that a lookup has read over
+since, so the engine is taken to keep each row it reads. The output queue
+is left out because a hold of ``issue`` behind it is, to the table, the same
+as a marker slot followed by empty cycles.
 
 .. list-table::
    :header-rows: 1
@@ -562,18 +566,22 @@ empty cycles.
    * - messages
      - 7,578,770
      - 39,853,691
-     - 134 s
+     - 150 s
      - pass
    * - pipeline
-     - 10,288,804
-     - 91,970,624
-     - 259 s
+     - 4,118,212
+     - 27,051,619
+     - 71 s
      - pass
 
-Most of the message model's time is its liveness pass. The pipeline model
-took 227 and 259 s in two runs, inside the five minutes that ``make model``
-allows each model (``MODEL_TIMEOUT``). A broken copy fails within 50 s, except the message model without marker
-slots, whose failure shows only in the liveness pass (190 s):
+Two runs of each took 134 and 150 s (messages) and 71 and 86 s (pipeline).
+Most of the message model's time is its liveness pass. Each model must
+finish inside the five minutes that ``make model`` allows it
+(``MODEL_TIMEOUT``). The pipeline model with marked lookups of every key had
+10,288,804 states and took 227 to 302 s, so it was cut as above. A broken
+copy fails within 12 s, except the message model without marker slots,
+whose failure shows only in the liveness pass (155 to 223 s in three runs),
+so broken copies are given ten minutes (``MODEL_FAULT_TIMEOUT``):
 
 .. list-table::
    :header-rows: 1
@@ -613,6 +621,10 @@ slots, whose failure shows only in the liveness pass (190 s):
      - A step waits outside the starvation count for its buffer to be
        written back
      - engine makes no progress
+   * - pipeline
+     - 5
+     - ``up_idle`` ignores the write buffers, and a clear leaves them
+     - invariant "idle table matches the specification"
 
 The release 1.1 models led to these rules:
 
@@ -647,12 +659,14 @@ second bucket.
   bucket's bank in its bank cycle, with the buffer's value just after its
   read edge. When the buffer holds the bucket's row, the buffered row takes
   the place of the macro output. Compared like the stash, with the bank row
-  kept, the stale bank row won. Case: entry V (C, D) is stored in C. An
-  insert of W (C, B) with B full kicks V into D, and a lookup of W in every
-  cycle keeps bank 2 busy, so its buffer keeps row C while bank 2 still
-  holds V there. An insert then replaces V's record in D. A lookup of V must
-  return the new record, where the broken rule returned the old one from
-  bank 2.
+  kept, the stale bank row won. Case: X (A, B) is stored in A with record 0
+  and then replaced with record 1, and a lookup of X in every cycle keeps
+  bank 0 busy, so its buffer holds row A with record 1 while bank 0 still
+  holds record 0. An insert of Y (A, B) with B full kicks X out of A into B.
+  A lookup of X must return record 1, where the broken rule returned record
+  0 from bank 0. A kick followed by a replace fails the same way: V (C, D)
+  kicked out of C into D by an insert of W (C, B), bank 2 kept busy, and V's
+  record then replaced in D.
 - A step that must put a row into the buffer of a bank that holds another
   row writes that row back in the same cycle. The step then needs that bank
   as well as the one it reads, is denied while a lookup reads either of
@@ -690,9 +704,13 @@ must follow them:
   cycles, so an insert finishes within 475 cycles of its mark under any
   traffic.
 
-Two more rules follow from the write buffer but are not modelled: ``up_idle``
-stays low while a buffer holds a row, and a table clear or BIST empties the
-buffers, so that no row is written back over a cleared bank.
+- ``up_idle`` stays low while a write buffer holds a row, so that no row is
+  written back over a cleared bank. Without it a clear that started in the
+  cycle after an insert had placed its entry left that row in the buffer
+  (``FAULT`` 5). With no lookup left to hold the bank, the buffer is written
+  back one cycle after ``up_idle`` would otherwise rise, before the top's
+  clear can arrive, so this rule guards against a later change rather than
+  a trace of the plan's own timing.
 
 RTL freeze
 ----------
