@@ -82,11 +82,12 @@ module apus_edm
   logic [PARTS-1:0][FLOW_BITS-1:0]     dn_flow;
   logic [PARTS-1:0][SEQ_BITS-1:0]      dn_seq;
   logic [PARTS-1:0]                    dn_res_credit;
-  logic                                dn_ins_valid;
-  logic [FP_BITS-1:0]                  dn_ins_fp;
-  logic [BUCKET_BITS-1:0]              dn_ins_b1;
-  logic [REC_BITS-1:0]                 dn_ins_rec;
-  logic [FIDX_BITS-1:0]                dn_ins_fidx;
+  logic                                ins_sent;
+  logic [PARTS-1:0]                    dn_ins_valid;
+  logic [PARTS-1:0][FP_BITS-1:0]       dn_ins_fp;
+  logic [PARTS-1:0][BUCKET_BITS-1:0]   dn_ins_b1;
+  logic [PARTS-1:0][REC_BITS-1:0]      dn_ins_rec;
+  logic [PARTS-1:0][FIDX_BITS-1:0]     dn_ins_fidx;
 
   logic [PARTS-1:0]                    up_cmd_credit;
   logic [PARTS-1:0]                    up_valid;
@@ -174,7 +175,7 @@ module apus_edm
     .pass_rec      (pass_rec),
     .pass_fidx     (pass_fidx),
     .pass_take     (pass_take),
-    .ins_sent      (dn_ins_valid),
+    .ins_sent      (ins_sent),
     .pass_refused  (pass_refused),
     .insert_busy   (insert_busy),
     .threshold     (threshold),
@@ -281,6 +282,7 @@ module apus_edm
     .dn_type        (dn_type),
     .dn_flow        (dn_flow),
     .dn_seq         (dn_seq),
+    .ins_sent       (ins_sent),
     .dn_ins_valid   (dn_ins_valid),
     .dn_ins_fp      (dn_ins_fp),
     .dn_ins_b1      (dn_ins_b1),
@@ -307,11 +309,11 @@ module apus_edm
     .dn_flow        (dn_flow[0]),
     .dn_seq         (dn_seq[0]),
     .dn_res_credit  (dn_res_credit[0]),
-    .dn_ins_valid   (dn_ins_valid),
-    .dn_ins_fp      (dn_ins_fp),
-    .dn_ins_b1      (dn_ins_b1),
-    .dn_ins_rec     (dn_ins_rec),
-    .dn_ins_fidx    (dn_ins_fidx),
+    .dn_ins_valid   (dn_ins_valid[0]),
+    .dn_ins_fp      (dn_ins_fp[0]),
+    .dn_ins_b1      (dn_ins_b1[0]),
+    .dn_ins_rec     (dn_ins_rec[0]),
+    .dn_ins_fidx    (dn_ins_fidx[0]),
     .dn_bist_start  (part_bist_start),
     .dn_clear_start (part_clear_start),
     .up_cmd_credit  (up_cmd_credit[0]),
@@ -347,11 +349,11 @@ module apus_edm
     .dn_flow        (dn_flow[1]),
     .dn_seq         (dn_seq[1]),
     .dn_res_credit  (dn_res_credit[1]),
-    .dn_ins_valid   (dn_ins_valid),
-    .dn_ins_fp      (dn_ins_fp),
-    .dn_ins_b1      (dn_ins_b1),
-    .dn_ins_rec     (dn_ins_rec),
-    .dn_ins_fidx    (dn_ins_fidx),
+    .dn_ins_valid   (dn_ins_valid[1]),
+    .dn_ins_fp      (dn_ins_fp[1]),
+    .dn_ins_b1      (dn_ins_b1[1]),
+    .dn_ins_rec     (dn_ins_rec[1]),
+    .dn_ins_fidx    (dn_ins_fidx[1]),
     .dn_bist_start  (part_bist_start),
     .dn_clear_start (part_clear_start),
     .up_cmd_credit  (up_cmd_credit[1]),
@@ -387,11 +389,11 @@ module apus_edm
     .dn_flow        (dn_flow[2]),
     .dn_seq         (dn_seq[2]),
     .dn_res_credit  (dn_res_credit[2]),
-    .dn_ins_valid   (dn_ins_valid),
-    .dn_ins_fp      (dn_ins_fp),
-    .dn_ins_b1      (dn_ins_b1),
-    .dn_ins_rec     (dn_ins_rec),
-    .dn_ins_fidx    (dn_ins_fidx),
+    .dn_ins_valid   (dn_ins_valid[2]),
+    .dn_ins_fp      (dn_ins_fp[2]),
+    .dn_ins_b1      (dn_ins_b1[2]),
+    .dn_ins_rec     (dn_ins_rec[2]),
+    .dn_ins_fidx    (dn_ins_fidx[2]),
     .dn_bist_start  (part_bist_start),
     .dn_clear_start (part_clear_start),
     .up_cmd_credit  (up_cmd_credit[2]),
@@ -427,11 +429,11 @@ module apus_edm
     .dn_flow        (dn_flow[3]),
     .dn_seq         (dn_seq[3]),
     .dn_res_credit  (dn_res_credit[3]),
-    .dn_ins_valid   (dn_ins_valid),
-    .dn_ins_fp      (dn_ins_fp),
-    .dn_ins_b1      (dn_ins_b1),
-    .dn_ins_rec     (dn_ins_rec),
-    .dn_ins_fidx    (dn_ins_fidx),
+    .dn_ins_valid   (dn_ins_valid[3]),
+    .dn_ins_fp      (dn_ins_fp[3]),
+    .dn_ins_b1      (dn_ins_b1[3]),
+    .dn_ins_rec     (dn_ins_rec[3]),
+    .dn_ins_fidx    (dn_ins_fidx[3]),
     .dn_bist_start  (part_bist_start),
     .dn_clear_start (part_clear_start),
     .up_cmd_credit  (up_cmd_credit[3]),

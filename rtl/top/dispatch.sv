@@ -36,11 +36,12 @@ module dispatch
   output logic [PARTS-1:0][TYPE_BITS-1:0] dn_type,
   output logic [PARTS-1:0][FLOW_BITS-1:0] dn_flow,
   output logic [PARTS-1:0][SEQ_BITS-1:0]  dn_seq,
-  output logic                       dn_ins_valid,
-  output logic [FP_BITS-1:0]         dn_ins_fp,
-  output logic [BUCKET_BITS-1:0]     dn_ins_b1,
-  output logic [REC_BITS-1:0]        dn_ins_rec,
-  output logic [FIDX_BITS-1:0]       dn_ins_fidx,
+  output logic                       ins_sent,
+  output logic [PARTS-1:0]           dn_ins_valid,
+  output logic [PARTS-1:0][FP_BITS-1:0]     dn_ins_fp,
+  output logic [PARTS-1:0][BUCKET_BITS-1:0] dn_ins_b1,
+  output logic [PARTS-1:0][REC_BITS-1:0]    dn_ins_rec,
+  output logic [PARTS-1:0][FIDX_BITS-1:0]   dn_ins_fidx,
   input  logic [PARTS-1:0]           up_cmd_credit,
   input  logic [PARTS-1:0]           up_ins_done,
   input  logic [PARTS-1:0]           up_ins_refused,
@@ -94,8 +95,6 @@ module dispatch
   logic [PARTS-1:0]             spine_valid_q;
   slot_t [PARTS-1:0]            spine_q;
   logic                         stage_ins_q;
-  logic                         side_clk;
-  logic [SIDE_BITS-1:0]         side_q;
 
   // Count and rank the group's lanes
   always_comb begin
@@ -261,12 +260,14 @@ module dispatch
       stage_valid_q <= '0;
       spine_valid_q <= '0;
       stage_ins_q <= 1'b0;
-      dn_ins_valid <= 1'b0;
+      ins_sent <= 1'b0;
+      dn_ins_valid <= '0;
     end else begin
       stage_valid_q <= send;
       spine_valid_q <= stage_valid_q;
       stage_ins_q <= ins_take;
-      dn_ins_valid <= stage_ins_q;
+      ins_sent <= stage_ins_q;
+      dn_ins_valid <= {PARTS{stage_ins_q}};
     end
   end
 
@@ -316,19 +317,26 @@ module dispatch
 
   // Side bus, loaded with the marked slots
   // The insert register and the pass's record ID hold still until the next insert's command,
-  // which the core executes only after dn_ins_valid, so they are read here a cycle late.
-  clock_gate u_side_gate (
-    .clk         (clk),
-    .enable      (stage_ins_q),
-    .test_enable (scan_en),
-    .gated_clk   (side_clk)
-  );
+  // which the core executes only after ins_sent, so they are read here a cycle late. Each
+  // partition gets its own copy, placed at its pins like the spine registers, because one
+  // register set across the die missed the partitions' input budget.
+  for (genvar part = 0; part < PARTS; part++) begin : g_side
+    logic                 side_clk;
+    logic [SIDE_BITS-1:0] side_q;
 
-  always_ff @(posedge side_clk) begin
-    side_q <= {ins_fp, ins_b1, ins_rec, ins_fidx};
+    clock_gate u_side_gate (
+      .clk         (clk),
+      .enable      (stage_ins_q),
+      .test_enable (scan_en),
+      .gated_clk   (side_clk)
+    );
+
+    always_ff @(posedge side_clk) begin
+      side_q <= {ins_fp, ins_b1, ins_rec, ins_fidx};
+    end
+
+    assign {dn_ins_fp[part], dn_ins_b1[part], dn_ins_rec[part], dn_ins_fidx[part]} = side_q;
   end
-
-  assign {dn_ins_fp, dn_ins_b1, dn_ins_rec, dn_ins_fidx} = side_q;
 
   assign idle = (stage_valid_q == '0) && (spine_valid_q == '0) && (outcome_q == '1);
 
