@@ -1,286 +1,286 @@
 # Bump feed points of the top, on the M9 straps under each bump
 [power]
 sources.VDD = [
-  ["M9", 29.5400, 14.9100],
-  ["M9", 29.5400, 18.9100],
-  ["M9", 29.5400, 22.9100],
-  ["M9", 29.5400, 26.9100],
-  ["M9", 19.5400, 14.9100],
-  ["M9", 19.5400, 18.9100],
-  ["M9", 19.5400, 22.9100],
-  ["M9", 19.5400, 26.9100],
-  ["M9", 29.5400, 114.9100],
-  ["M9", 29.5400, 118.9100],
-  ["M9", 29.5400, 122.9100],
-  ["M9", 29.5400, 126.9100],
-  ["M9", 19.5400, 114.9100],
-  ["M9", 19.5400, 118.9100],
-  ["M9", 19.5400, 122.9100],
-  ["M9", 19.5400, 126.9100],
-  ["M9", 29.5400, 214.9100],
-  ["M9", 29.5400, 218.9100],
-  ["M9", 29.5400, 222.9100],
-  ["M9", 29.5400, 226.9100],
-  ["M9", 19.5400, 214.9100],
-  ["M9", 19.5400, 218.9100],
-  ["M9", 19.5400, 222.9100],
-  ["M9", 19.5400, 226.9100],
-  ["M9", 29.5400, 314.9100],
-  ["M9", 29.5400, 318.9100],
-  ["M9", 29.5400, 322.9100],
-  ["M9", 29.5400, 326.9100],
-  ["M9", 19.5400, 314.9100],
-  ["M9", 19.5400, 318.9100],
-  ["M9", 19.5400, 322.9100],
-  ["M9", 19.5400, 326.9100],
-  ["M9", 79.5400, 64.9100],
-  ["M9", 79.5400, 68.9100],
-  ["M9", 79.5400, 72.9100],
-  ["M9", 79.5400, 76.9100],
-  ["M9", 69.5400, 64.9100],
-  ["M9", 69.5400, 68.9100],
-  ["M9", 69.5400, 72.9100],
-  ["M9", 69.5400, 76.9100],
-  ["M9", 79.5400, 164.9100],
-  ["M9", 79.5400, 168.9100],
-  ["M9", 79.5400, 172.9100],
-  ["M9", 79.5400, 176.9100],
-  ["M9", 69.5400, 164.9100],
-  ["M9", 69.5400, 168.9100],
-  ["M9", 69.5400, 172.9100],
-  ["M9", 69.5400, 176.9100],
-  ["M9", 79.5400, 264.9100],
-  ["M9", 79.5400, 268.9100],
-  ["M9", 79.5400, 272.9100],
-  ["M9", 79.5400, 276.9100],
-  ["M9", 69.5400, 264.9100],
-  ["M9", 69.5400, 268.9100],
-  ["M9", 69.5400, 272.9100],
-  ["M9", 69.5400, 276.9100],
-  ["M9", 129.5400, 14.9100],
-  ["M9", 129.5400, 18.9100],
-  ["M9", 129.5400, 22.9100],
-  ["M9", 129.5400, 26.9100],
-  ["M9", 119.5400, 14.9100],
-  ["M9", 119.5400, 18.9100],
-  ["M9", 119.5400, 22.9100],
-  ["M9", 119.5400, 26.9100],
-  ["M9", 129.5400, 114.9100],
-  ["M9", 129.5400, 118.9100],
-  ["M9", 129.5400, 122.9100],
-  ["M9", 129.5400, 126.9100],
-  ["M9", 119.5400, 114.9100],
-  ["M9", 119.5400, 118.9100],
-  ["M9", 119.5400, 122.9100],
-  ["M9", 119.5400, 126.9100],
-  ["M9", 129.5400, 214.9100],
-  ["M9", 129.5400, 218.9100],
-  ["M9", 129.5400, 222.9100],
-  ["M9", 129.5400, 226.9100],
-  ["M9", 119.5400, 214.9100],
-  ["M9", 119.5400, 218.9100],
-  ["M9", 119.5400, 222.9100],
-  ["M9", 119.5400, 226.9100],
-  ["M9", 129.5400, 314.9100],
-  ["M9", 129.5400, 318.9100],
-  ["M9", 129.5400, 322.9100],
-  ["M9", 129.5400, 326.9100],
-  ["M9", 119.5400, 314.9100],
-  ["M9", 119.5400, 318.9100],
-  ["M9", 119.5400, 322.9100],
-  ["M9", 119.5400, 326.9100],
-  ["M9", 179.5400, 64.9100],
-  ["M9", 179.5400, 68.9100],
-  ["M9", 179.5400, 72.9100],
-  ["M9", 179.5400, 76.9100],
-  ["M9", 169.5400, 64.9100],
-  ["M9", 169.5400, 68.9100],
-  ["M9", 169.5400, 72.9100],
-  ["M9", 169.5400, 76.9100],
-  ["M9", 179.5400, 164.9100],
-  ["M9", 179.5400, 168.9100],
-  ["M9", 179.5400, 172.9100],
-  ["M9", 179.5400, 176.9100],
-  ["M9", 169.5400, 164.9100],
-  ["M9", 169.5400, 168.9100],
-  ["M9", 169.5400, 172.9100],
-  ["M9", 169.5400, 176.9100],
-  ["M9", 179.5400, 264.9100],
-  ["M9", 179.5400, 268.9100],
-  ["M9", 179.5400, 272.9100],
-  ["M9", 179.5400, 276.9100],
-  ["M9", 169.5400, 264.9100],
-  ["M9", 169.5400, 268.9100],
-  ["M9", 169.5400, 272.9100],
-  ["M9", 169.5400, 276.9100],
-  ["M9", 229.5400, 14.9100],
-  ["M9", 229.5400, 18.9100],
-  ["M9", 229.5400, 22.9100],
-  ["M9", 229.5400, 26.9100],
-  ["M9", 219.5400, 14.9100],
-  ["M9", 219.5400, 18.9100],
-  ["M9", 219.5400, 22.9100],
-  ["M9", 219.5400, 26.9100],
-  ["M9", 229.5400, 114.9100],
-  ["M9", 229.5400, 118.9100],
-  ["M9", 229.5400, 122.9100],
-  ["M9", 229.5400, 126.9100],
-  ["M9", 219.5400, 114.9100],
-  ["M9", 219.5400, 118.9100],
-  ["M9", 219.5400, 122.9100],
-  ["M9", 219.5400, 126.9100],
-  ["M9", 229.5400, 214.9100],
-  ["M9", 229.5400, 218.9100],
-  ["M9", 229.5400, 222.9100],
-  ["M9", 229.5400, 226.9100],
-  ["M9", 219.5400, 214.9100],
-  ["M9", 219.5400, 218.9100],
-  ["M9", 219.5400, 222.9100],
-  ["M9", 219.5400, 226.9100],
-  ["M9", 229.5400, 314.9100],
-  ["M9", 229.5400, 318.9100],
-  ["M9", 229.5400, 322.9100],
-  ["M9", 229.5400, 326.9100],
-  ["M9", 219.5400, 314.9100],
-  ["M9", 219.5400, 318.9100],
-  ["M9", 219.5400, 322.9100],
-  ["M9", 219.5400, 326.9100],
+  ["M9", 31.0520, 17.3400],
+  ["M9", 31.0520, 21.3400],
+  ["M9", 31.0520, 25.3400],
+  ["M9", 31.0520, 29.3400],
+  ["M9", 21.0520, 17.3400],
+  ["M9", 21.0520, 21.3400],
+  ["M9", 21.0520, 25.3400],
+  ["M9", 21.0520, 29.3400],
+  ["M9", 31.0520, 117.3400],
+  ["M9", 31.0520, 121.3400],
+  ["M9", 31.0520, 125.3400],
+  ["M9", 31.0520, 129.3400],
+  ["M9", 21.0520, 117.3400],
+  ["M9", 21.0520, 121.3400],
+  ["M9", 21.0520, 125.3400],
+  ["M9", 21.0520, 129.3400],
+  ["M9", 31.0520, 217.3400],
+  ["M9", 31.0520, 221.3400],
+  ["M9", 31.0520, 225.3400],
+  ["M9", 31.0520, 229.3400],
+  ["M9", 21.0520, 217.3400],
+  ["M9", 21.0520, 221.3400],
+  ["M9", 21.0520, 225.3400],
+  ["M9", 21.0520, 229.3400],
+  ["M9", 31.0520, 317.3400],
+  ["M9", 31.0520, 321.3400],
+  ["M9", 31.0520, 325.3400],
+  ["M9", 31.0520, 329.3400],
+  ["M9", 21.0520, 317.3400],
+  ["M9", 21.0520, 321.3400],
+  ["M9", 21.0520, 325.3400],
+  ["M9", 21.0520, 329.3400],
+  ["M9", 81.0520, 67.3400],
+  ["M9", 81.0520, 71.3400],
+  ["M9", 81.0520, 75.3400],
+  ["M9", 81.0520, 79.3400],
+  ["M9", 71.0520, 67.3400],
+  ["M9", 71.0520, 71.3400],
+  ["M9", 71.0520, 75.3400],
+  ["M9", 71.0520, 79.3400],
+  ["M9", 81.0520, 167.3400],
+  ["M9", 81.0520, 171.3400],
+  ["M9", 81.0520, 175.3400],
+  ["M9", 81.0520, 179.3400],
+  ["M9", 71.0520, 167.3400],
+  ["M9", 71.0520, 171.3400],
+  ["M9", 71.0520, 175.3400],
+  ["M9", 71.0520, 179.3400],
+  ["M9", 81.0520, 267.3400],
+  ["M9", 81.0520, 271.3400],
+  ["M9", 81.0520, 275.3400],
+  ["M9", 81.0520, 279.3400],
+  ["M9", 71.0520, 267.3400],
+  ["M9", 71.0520, 271.3400],
+  ["M9", 71.0520, 275.3400],
+  ["M9", 71.0520, 279.3400],
+  ["M9", 131.0520, 17.3400],
+  ["M9", 131.0520, 21.3400],
+  ["M9", 131.0520, 25.3400],
+  ["M9", 131.0520, 29.3400],
+  ["M9", 121.0520, 17.3400],
+  ["M9", 121.0520, 21.3400],
+  ["M9", 121.0520, 25.3400],
+  ["M9", 121.0520, 29.3400],
+  ["M9", 131.0520, 117.3400],
+  ["M9", 131.0520, 121.3400],
+  ["M9", 131.0520, 125.3400],
+  ["M9", 131.0520, 129.3400],
+  ["M9", 121.0520, 117.3400],
+  ["M9", 121.0520, 121.3400],
+  ["M9", 121.0520, 125.3400],
+  ["M9", 121.0520, 129.3400],
+  ["M9", 131.0520, 217.3400],
+  ["M9", 131.0520, 221.3400],
+  ["M9", 131.0520, 225.3400],
+  ["M9", 131.0520, 229.3400],
+  ["M9", 121.0520, 217.3400],
+  ["M9", 121.0520, 221.3400],
+  ["M9", 121.0520, 225.3400],
+  ["M9", 121.0520, 229.3400],
+  ["M9", 131.0520, 317.3400],
+  ["M9", 131.0520, 321.3400],
+  ["M9", 131.0520, 325.3400],
+  ["M9", 131.0520, 329.3400],
+  ["M9", 121.0520, 317.3400],
+  ["M9", 121.0520, 321.3400],
+  ["M9", 121.0520, 325.3400],
+  ["M9", 121.0520, 329.3400],
+  ["M9", 181.0520, 67.3400],
+  ["M9", 181.0520, 71.3400],
+  ["M9", 181.0520, 75.3400],
+  ["M9", 181.0520, 79.3400],
+  ["M9", 171.0520, 67.3400],
+  ["M9", 171.0520, 71.3400],
+  ["M9", 171.0520, 75.3400],
+  ["M9", 171.0520, 79.3400],
+  ["M9", 181.0520, 167.3400],
+  ["M9", 181.0520, 171.3400],
+  ["M9", 181.0520, 175.3400],
+  ["M9", 181.0520, 179.3400],
+  ["M9", 171.0520, 167.3400],
+  ["M9", 171.0520, 171.3400],
+  ["M9", 171.0520, 175.3400],
+  ["M9", 171.0520, 179.3400],
+  ["M9", 181.0520, 267.3400],
+  ["M9", 181.0520, 271.3400],
+  ["M9", 181.0520, 275.3400],
+  ["M9", 181.0520, 279.3400],
+  ["M9", 171.0520, 267.3400],
+  ["M9", 171.0520, 271.3400],
+  ["M9", 171.0520, 275.3400],
+  ["M9", 171.0520, 279.3400],
+  ["M9", 231.0520, 17.3400],
+  ["M9", 231.0520, 21.3400],
+  ["M9", 231.0520, 25.3400],
+  ["M9", 231.0520, 29.3400],
+  ["M9", 221.0520, 17.3400],
+  ["M9", 221.0520, 21.3400],
+  ["M9", 221.0520, 25.3400],
+  ["M9", 221.0520, 29.3400],
+  ["M9", 231.0520, 117.3400],
+  ["M9", 231.0520, 121.3400],
+  ["M9", 231.0520, 125.3400],
+  ["M9", 231.0520, 129.3400],
+  ["M9", 221.0520, 117.3400],
+  ["M9", 221.0520, 121.3400],
+  ["M9", 221.0520, 125.3400],
+  ["M9", 221.0520, 129.3400],
+  ["M9", 231.0520, 217.3400],
+  ["M9", 231.0520, 221.3400],
+  ["M9", 231.0520, 225.3400],
+  ["M9", 231.0520, 229.3400],
+  ["M9", 221.0520, 217.3400],
+  ["M9", 221.0520, 221.3400],
+  ["M9", 221.0520, 225.3400],
+  ["M9", 221.0520, 229.3400],
+  ["M9", 231.0520, 317.3400],
+  ["M9", 231.0520, 321.3400],
+  ["M9", 231.0520, 325.3400],
+  ["M9", 231.0520, 329.3400],
+  ["M9", 221.0520, 317.3400],
+  ["M9", 221.0520, 321.3400],
+  ["M9", 221.0520, 325.3400],
+  ["M9", 221.0520, 329.3400],
 ]
 sources.VSS = [
-  ["M9", 24.5400, 64.9100],
-  ["M9", 24.5400, 68.9100],
-  ["M9", 24.5400, 72.9100],
-  ["M9", 24.5400, 76.9100],
-  ["M9", 14.5400, 64.9100],
-  ["M9", 14.5400, 68.9100],
-  ["M9", 14.5400, 72.9100],
-  ["M9", 14.5400, 76.9100],
-  ["M9", 24.5400, 164.9100],
-  ["M9", 24.5400, 168.9100],
-  ["M9", 24.5400, 172.9100],
-  ["M9", 24.5400, 176.9100],
-  ["M9", 14.5400, 164.9100],
-  ["M9", 14.5400, 168.9100],
-  ["M9", 14.5400, 172.9100],
-  ["M9", 14.5400, 176.9100],
-  ["M9", 24.5400, 264.9100],
-  ["M9", 24.5400, 268.9100],
-  ["M9", 24.5400, 272.9100],
-  ["M9", 24.5400, 276.9100],
-  ["M9", 14.5400, 264.9100],
-  ["M9", 14.5400, 268.9100],
-  ["M9", 14.5400, 272.9100],
-  ["M9", 14.5400, 276.9100],
-  ["M9", 74.5400, 14.9100],
-  ["M9", 74.5400, 18.9100],
-  ["M9", 74.5400, 22.9100],
-  ["M9", 74.5400, 26.9100],
-  ["M9", 64.5400, 14.9100],
-  ["M9", 64.5400, 18.9100],
-  ["M9", 64.5400, 22.9100],
-  ["M9", 64.5400, 26.9100],
-  ["M9", 74.5400, 114.9100],
-  ["M9", 74.5400, 118.9100],
-  ["M9", 74.5400, 122.9100],
-  ["M9", 74.5400, 126.9100],
-  ["M9", 64.5400, 114.9100],
-  ["M9", 64.5400, 118.9100],
-  ["M9", 64.5400, 122.9100],
-  ["M9", 64.5400, 126.9100],
-  ["M9", 74.5400, 214.9100],
-  ["M9", 74.5400, 218.9100],
-  ["M9", 74.5400, 222.9100],
-  ["M9", 74.5400, 226.9100],
-  ["M9", 64.5400, 214.9100],
-  ["M9", 64.5400, 218.9100],
-  ["M9", 64.5400, 222.9100],
-  ["M9", 64.5400, 226.9100],
-  ["M9", 74.5400, 314.9100],
-  ["M9", 74.5400, 318.9100],
-  ["M9", 74.5400, 322.9100],
-  ["M9", 74.5400, 326.9100],
-  ["M9", 64.5400, 314.9100],
-  ["M9", 64.5400, 318.9100],
-  ["M9", 64.5400, 322.9100],
-  ["M9", 64.5400, 326.9100],
-  ["M9", 124.5400, 64.9100],
-  ["M9", 124.5400, 68.9100],
-  ["M9", 124.5400, 72.9100],
-  ["M9", 124.5400, 76.9100],
-  ["M9", 114.5400, 64.9100],
-  ["M9", 114.5400, 68.9100],
-  ["M9", 114.5400, 72.9100],
-  ["M9", 114.5400, 76.9100],
-  ["M9", 124.5400, 164.9100],
-  ["M9", 124.5400, 168.9100],
-  ["M9", 124.5400, 172.9100],
-  ["M9", 124.5400, 176.9100],
-  ["M9", 114.5400, 164.9100],
-  ["M9", 114.5400, 168.9100],
-  ["M9", 114.5400, 172.9100],
-  ["M9", 114.5400, 176.9100],
-  ["M9", 124.5400, 264.9100],
-  ["M9", 124.5400, 268.9100],
-  ["M9", 124.5400, 272.9100],
-  ["M9", 124.5400, 276.9100],
-  ["M9", 114.5400, 264.9100],
-  ["M9", 114.5400, 268.9100],
-  ["M9", 114.5400, 272.9100],
-  ["M9", 114.5400, 276.9100],
-  ["M9", 174.5400, 14.9100],
-  ["M9", 174.5400, 18.9100],
-  ["M9", 174.5400, 22.9100],
-  ["M9", 174.5400, 26.9100],
-  ["M9", 164.5400, 14.9100],
-  ["M9", 164.5400, 18.9100],
-  ["M9", 164.5400, 22.9100],
-  ["M9", 164.5400, 26.9100],
-  ["M9", 174.5400, 114.9100],
-  ["M9", 174.5400, 118.9100],
-  ["M9", 174.5400, 122.9100],
-  ["M9", 174.5400, 126.9100],
-  ["M9", 164.5400, 114.9100],
-  ["M9", 164.5400, 118.9100],
-  ["M9", 164.5400, 122.9100],
-  ["M9", 164.5400, 126.9100],
-  ["M9", 174.5400, 214.9100],
-  ["M9", 174.5400, 218.9100],
-  ["M9", 174.5400, 222.9100],
-  ["M9", 174.5400, 226.9100],
-  ["M9", 164.5400, 214.9100],
-  ["M9", 164.5400, 218.9100],
-  ["M9", 164.5400, 222.9100],
-  ["M9", 164.5400, 226.9100],
-  ["M9", 174.5400, 314.9100],
-  ["M9", 174.5400, 318.9100],
-  ["M9", 174.5400, 322.9100],
-  ["M9", 174.5400, 326.9100],
-  ["M9", 164.5400, 314.9100],
-  ["M9", 164.5400, 318.9100],
-  ["M9", 164.5400, 322.9100],
-  ["M9", 164.5400, 326.9100],
-  ["M9", 224.5400, 64.9100],
-  ["M9", 224.5400, 68.9100],
-  ["M9", 224.5400, 72.9100],
-  ["M9", 224.5400, 76.9100],
-  ["M9", 214.5400, 64.9100],
-  ["M9", 214.5400, 68.9100],
-  ["M9", 214.5400, 72.9100],
-  ["M9", 214.5400, 76.9100],
-  ["M9", 224.5400, 164.9100],
-  ["M9", 224.5400, 168.9100],
-  ["M9", 224.5400, 172.9100],
-  ["M9", 224.5400, 176.9100],
-  ["M9", 214.5400, 164.9100],
-  ["M9", 214.5400, 168.9100],
-  ["M9", 214.5400, 172.9100],
-  ["M9", 214.5400, 176.9100],
-  ["M9", 224.5400, 264.9100],
-  ["M9", 224.5400, 268.9100],
-  ["M9", 224.5400, 272.9100],
-  ["M9", 224.5400, 276.9100],
-  ["M9", 214.5400, 264.9100],
-  ["M9", 214.5400, 268.9100],
-  ["M9", 214.5400, 272.9100],
-  ["M9", 214.5400, 276.9100],
+  ["M9", 26.0520, 67.3400],
+  ["M9", 26.0520, 71.3400],
+  ["M9", 26.0520, 75.3400],
+  ["M9", 26.0520, 79.3400],
+  ["M9", 16.0520, 67.3400],
+  ["M9", 16.0520, 71.3400],
+  ["M9", 16.0520, 75.3400],
+  ["M9", 16.0520, 79.3400],
+  ["M9", 26.0520, 167.3400],
+  ["M9", 26.0520, 171.3400],
+  ["M9", 26.0520, 175.3400],
+  ["M9", 26.0520, 179.3400],
+  ["M9", 16.0520, 167.3400],
+  ["M9", 16.0520, 171.3400],
+  ["M9", 16.0520, 175.3400],
+  ["M9", 16.0520, 179.3400],
+  ["M9", 26.0520, 267.3400],
+  ["M9", 26.0520, 271.3400],
+  ["M9", 26.0520, 275.3400],
+  ["M9", 26.0520, 279.3400],
+  ["M9", 16.0520, 267.3400],
+  ["M9", 16.0520, 271.3400],
+  ["M9", 16.0520, 275.3400],
+  ["M9", 16.0520, 279.3400],
+  ["M9", 76.0520, 17.3400],
+  ["M9", 76.0520, 21.3400],
+  ["M9", 76.0520, 25.3400],
+  ["M9", 76.0520, 29.3400],
+  ["M9", 66.0520, 17.3400],
+  ["M9", 66.0520, 21.3400],
+  ["M9", 66.0520, 25.3400],
+  ["M9", 66.0520, 29.3400],
+  ["M9", 76.0520, 117.3400],
+  ["M9", 76.0520, 121.3400],
+  ["M9", 76.0520, 125.3400],
+  ["M9", 76.0520, 129.3400],
+  ["M9", 66.0520, 117.3400],
+  ["M9", 66.0520, 121.3400],
+  ["M9", 66.0520, 125.3400],
+  ["M9", 66.0520, 129.3400],
+  ["M9", 76.0520, 217.3400],
+  ["M9", 76.0520, 221.3400],
+  ["M9", 76.0520, 225.3400],
+  ["M9", 76.0520, 229.3400],
+  ["M9", 66.0520, 217.3400],
+  ["M9", 66.0520, 221.3400],
+  ["M9", 66.0520, 225.3400],
+  ["M9", 66.0520, 229.3400],
+  ["M9", 76.0520, 317.3400],
+  ["M9", 76.0520, 321.3400],
+  ["M9", 76.0520, 325.3400],
+  ["M9", 76.0520, 329.3400],
+  ["M9", 66.0520, 317.3400],
+  ["M9", 66.0520, 321.3400],
+  ["M9", 66.0520, 325.3400],
+  ["M9", 66.0520, 329.3400],
+  ["M9", 126.0520, 67.3400],
+  ["M9", 126.0520, 71.3400],
+  ["M9", 126.0520, 75.3400],
+  ["M9", 126.0520, 79.3400],
+  ["M9", 116.0520, 67.3400],
+  ["M9", 116.0520, 71.3400],
+  ["M9", 116.0520, 75.3400],
+  ["M9", 116.0520, 79.3400],
+  ["M9", 126.0520, 167.3400],
+  ["M9", 126.0520, 171.3400],
+  ["M9", 126.0520, 175.3400],
+  ["M9", 126.0520, 179.3400],
+  ["M9", 116.0520, 167.3400],
+  ["M9", 116.0520, 171.3400],
+  ["M9", 116.0520, 175.3400],
+  ["M9", 116.0520, 179.3400],
+  ["M9", 126.0520, 267.3400],
+  ["M9", 126.0520, 271.3400],
+  ["M9", 126.0520, 275.3400],
+  ["M9", 126.0520, 279.3400],
+  ["M9", 116.0520, 267.3400],
+  ["M9", 116.0520, 271.3400],
+  ["M9", 116.0520, 275.3400],
+  ["M9", 116.0520, 279.3400],
+  ["M9", 176.0520, 17.3400],
+  ["M9", 176.0520, 21.3400],
+  ["M9", 176.0520, 25.3400],
+  ["M9", 176.0520, 29.3400],
+  ["M9", 166.0520, 17.3400],
+  ["M9", 166.0520, 21.3400],
+  ["M9", 166.0520, 25.3400],
+  ["M9", 166.0520, 29.3400],
+  ["M9", 176.0520, 117.3400],
+  ["M9", 176.0520, 121.3400],
+  ["M9", 176.0520, 125.3400],
+  ["M9", 176.0520, 129.3400],
+  ["M9", 166.0520, 117.3400],
+  ["M9", 166.0520, 121.3400],
+  ["M9", 166.0520, 125.3400],
+  ["M9", 166.0520, 129.3400],
+  ["M9", 176.0520, 217.3400],
+  ["M9", 176.0520, 221.3400],
+  ["M9", 176.0520, 225.3400],
+  ["M9", 176.0520, 229.3400],
+  ["M9", 166.0520, 217.3400],
+  ["M9", 166.0520, 221.3400],
+  ["M9", 166.0520, 225.3400],
+  ["M9", 166.0520, 229.3400],
+  ["M9", 176.0520, 317.3400],
+  ["M9", 176.0520, 321.3400],
+  ["M9", 176.0520, 325.3400],
+  ["M9", 176.0520, 329.3400],
+  ["M9", 166.0520, 317.3400],
+  ["M9", 166.0520, 321.3400],
+  ["M9", 166.0520, 325.3400],
+  ["M9", 166.0520, 329.3400],
+  ["M9", 226.0520, 67.3400],
+  ["M9", 226.0520, 71.3400],
+  ["M9", 226.0520, 75.3400],
+  ["M9", 226.0520, 79.3400],
+  ["M9", 216.0520, 67.3400],
+  ["M9", 216.0520, 71.3400],
+  ["M9", 216.0520, 75.3400],
+  ["M9", 216.0520, 79.3400],
+  ["M9", 226.0520, 167.3400],
+  ["M9", 226.0520, 171.3400],
+  ["M9", 226.0520, 175.3400],
+  ["M9", 226.0520, 179.3400],
+  ["M9", 216.0520, 167.3400],
+  ["M9", 216.0520, 171.3400],
+  ["M9", 216.0520, 175.3400],
+  ["M9", 216.0520, 179.3400],
+  ["M9", 226.0520, 267.3400],
+  ["M9", 226.0520, 271.3400],
+  ["M9", 226.0520, 275.3400],
+  ["M9", 226.0520, 279.3400],
+  ["M9", 216.0520, 267.3400],
+  ["M9", 216.0520, 271.3400],
+  ["M9", 216.0520, 275.3400],
+  ["M9", 216.0520, 279.3400],
 ]
