@@ -41,7 +41,10 @@ foreach net {VDD VSS} {
   }
 }
 
-# Stop on a copy that gets fewer vias or straps than another
+# Stop on a copy without straps or cuts, or with other cuts than the copies of its grid
+# u_probe1 has a grid of its own, where the policy-engine pins descend, so it only needs to be
+# fed. Straps are counted by their middle, so one at a copy's edge may fall to either side.
+set own_grid {u_probe1}
 set failed 0
 foreach net {VDD VSS} {
   foreach kind {vias straps} {
@@ -50,10 +53,16 @@ foreach net {VDD VSS} {
       set key "[$inst getName] $net $kind"
       set count [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}]
       puts [format "%s %s %s: %d %s" [$inst getName] [$inst getOrient] $net $count $kind]
-      lappend seen $count
+      if {$count == 0} {
+        puts "grid orientations: FAIL [$inst getName] has no $net $kind"
+        set failed 1
+      }
+      if {[$inst getName] ni $own_grid} {
+        lappend seen $count
+      }
     }
-    if {[tcl::mathfunc::min {*}$seen] == 0 || [tcl::mathfunc::min {*}$seen] != [tcl::mathfunc::max {*}$seen]} {
-      puts "grid orientations: FAIL $net $kind differ between the copies: $seen"
+    if {$kind eq "vias" && [tcl::mathfunc::min {*}$seen] != [tcl::mathfunc::max {*}$seen]} {
+      puts "grid orientations: FAIL $net $kind differ between the copies of one grid: $seen"
       set failed 1
     }
   }
