@@ -85,6 +85,27 @@ define_pdn_grid -name probes -macro -instances {u_probe0 u_probe2 u_probe3} -vol
 add_pdn_stripe -grid probes -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0
 add_pdn_connect -grid probes -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid probes -layers {M7 M8}
+define_pdn_grid -name descents -macro -instances {u_probe1} -voltage_domains CORE \
+  -orient {R0 MY MX R180} -halo {2 2 2 2}
+add_pdn_stripe -grid descents -layer M7 -width $probe_m7_width -spacing $probe_m7_spacing \
+  -pitch $probe_m7_pitch -offset $probe_m7_offset
+add_pdn_connect -grid descents -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid descents -layers {M7 M8}
+
+# Reach the flow-table macros' M4 rails from the M5 straps
+define_pdn_grid -name rams -macro -cells fakeram_256x128 -voltage_domains CORE \
+  -halo {2 2 2 2} -orient {R0}
+add_pdn_connect -grid rams -layers {M4 M5}
+
+pdngen
+
+# Place the pins on tracks that the straps leave free
+set micron [$block getDbUnitsPerMicron]
+set width [expr {[[$block getDieArea] dx] / double($micron)}]
+set height [expr {[[$block getDieArea] dy] / double($micron)}]
+lassign [probe_size] probe_width probe_height
+set north_y [north_row_y $probe_height]
+set east_x [expr {$width - $probe_width}]
 
 # Read the north pin order
 set in [open $::env(PIN_ORDER)]
@@ -109,6 +130,27 @@ set head_list [lrange $order $head_start $head_end]
 set east_pins [lrange $order [expr {$head_end + 1}] end]
 puts "north pins: [llength $west_pins] over u_probe0, [llength $head_list] over the spine head,\
   [llength $east_pins] over u_probe1"
+
+# Collect the vertical straps above the channel
+proc collect_straps {} {
+  global block north_y micron
+  set straps [dict create M5 {} M7 {}]
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} {
+          continue
+        }
+        set layer [[$wire getTechLayer] getName]
+        if {[dict exists $straps $layer] && [$wire yMax] > $north_y * $micron} {
+          dict lappend straps $layer [list [$wire xMin] [$wire xMax]]
+        }
+      }
+    }
+  }
+  return $straps
+}
+set straps [collect_straps]
 
 # List every second track of a layer from x_low to x_high that no strap covers
 # A pin keeps its own half-width and the layer's spacing from a strap (0.06 um on M5 and M7).
@@ -135,80 +177,32 @@ proc free_slots {layer offset pitch x_low x_high {keep 0.06}} {
   return $slots
 }
 
-# Put the straps over u_probe1 on the tracks of the core's M7 straps in the band
-# The policy-engine pins keep clear of both on their way down. Offset from each other, the two
-# sets left 7 slots in every 2.7 um, and the descents took the partition's whole width. On the
-# same tracks they leave 13.
-set micron [$block getDbUnitsPerMicron]
+# Halve the pitch of the straps over u_probe1 east of the policy-engine descents
+# Over the descents the straps keep 5.4 um, and east of them, where the copy's hot corner lies
+# at the die edge, a second set stands midway between them. The grid is built once without it
+# to find where the descents end, and again with it. Laid on the band's tracks instead, the
+# descents took 53 um instead of 97 um on the release 1.1 outline, but their buffers then
+# crowded the channel beside the spine, and the release 1.2 top ended with 1,399 router markers
+# there.
 set probe1_box [[$block findInst u_probe1] getBBox]
 set probe1_low [expr {[$probe1_box xMin] / double($micron)}]
-set probe1_high [expr {[$probe1_box xMax] / double($micron)}]
-set east_x [expr {$die_width - ($probe1_high - $probe1_low)}]
 set half [expr {$probe_m7_pitch / 2}]
-set first_index [expr {int(ceil(($probe1_low + 1.0 - $probe_m7_offset) / $half))}]
-set first_x [expr {$probe_m7_offset + $first_index * $half}]
-set first_net [expr {$first_index % 2 ? "POWER" : "GROUND"}]
-
-# Find where the descents end on those tracks, from the straps that the grid will draw
-set straps [dict create M5 {} M7 {}]
-for {set index 0} {$probe_m7_offset + $index * $half < $die_width} {incr index} {
-  set x [expr {$probe_m7_offset + $index * $half}]
-  dict lappend straps M7 [list [expr {round(($x - $probe_m7_width / 2) * $micron)}] \
-    [expr {round(($x + $probe_m7_width / 2) * $micron)}]]
+set descent_slots [free_slots M7 0.016 0.128 [expr {$east_x + 0.2}] [expr {$width - 2.0}] 0.25]
+if {[llength $descent_slots] < [llength $east_pins]} {
+  error "u_probe1 holds [llength $descent_slots] slots for [llength $east_pins] policy-engine pins"
 }
-set east_slots [free_slots M7 0.016 0.128 [expr {$east_x + 0.2}] [expr {$die_width - 2.0}] 0.25]
-if {[llength $east_slots] < [llength $east_pins]} {
-  error "u_probe1 holds [llength $east_slots] slots for [llength $east_pins] policy-engine pins"
-}
-set descent_end [lindex $east_slots [expr {[llength $east_pins] - 1}] 0]
-
-# Halve the pitch east of the descents with a second set midway between the straps
-set dense_width $probe_m7_width
-set dense_index [expr {int(ceil(($descent_end + 0.25 + $dense_width / 2 - $probe_m7_offset) / $half - 0.5))}]
-set dense_x [expr {$probe_m7_offset + ($dense_index + 0.5) * $half}]
-set dense_net [expr {$dense_index % 2 ? "GROUND" : "POWER"}]
-puts [format "M7 over u_probe1: every %.1f um from x %.3f, policy-engine pins up to x %.3f, every %.2f um from x %.3f" \
-  $probe_m7_pitch $first_x $descent_end [expr {$probe_m7_pitch / 2}] $dense_x]
-
-define_pdn_grid -name descents -macro -instances {u_probe1} -voltage_domains CORE \
-  -orient {R0 MY MX R180} -halo {2 2 2 2}
-add_pdn_stripe -grid descents -layer M7 -width $probe_m7_width -spacing $probe_m7_spacing \
-  -pitch $probe_m7_pitch -offset [expr {$first_x - $probe1_low}] -starts_with $first_net
-add_pdn_stripe -grid descents -layer M7 -width $dense_width -spacing [expr {$half - $dense_width}] \
-  -pitch $probe_m7_pitch -offset [expr {$dense_x - $probe1_low}] -starts_with $dense_net
-add_pdn_connect -grid descents -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid descents -layers {M7 M8}
-
-# Reach the flow-table macros' M4 rails from the M5 straps
-define_pdn_grid -name rams -macro -cells fakeram_256x128 -voltage_domains CORE \
-  -halo {2 2 2 2} -orient {R0}
-add_pdn_connect -grid rams -layers {M4 M5}
-
+set descent_end [lindex $descent_slots [expr {[llength $east_pins] - 1}] 0]
+set dense_index [expr {int(ceil(($descent_end + 0.25 + $probe_m7_width / 2 - $probe1_low - $probe_m7_offset) \
+  / $half - 0.5))}]
+set dense_x [expr {$probe1_low + $probe_m7_offset + ($dense_index + 0.5) * $half}]
+puts [format "M7 over u_probe1: every %.1f um up to the descents' end at x %.3f, every %.2f um from x %.3f" \
+  $probe_m7_pitch $descent_end $half $dense_x]
+pdngen -ripup
+add_pdn_stripe -grid descents -layer M7 -width $probe_m7_width -spacing [expr {$half - $probe_m7_width}] \
+  -pitch $probe_m7_pitch -offset [expr {$dense_x - $probe1_low}] \
+  -starts_with [expr {$dense_index % 2 ? "GROUND" : "POWER"}]
 pdngen
-
-# Place the pins on tracks that the straps leave free
-set micron [$block getDbUnitsPerMicron]
-set width [expr {[[$block getDieArea] dx] / double($micron)}]
-set height [expr {[[$block getDieArea] dy] / double($micron)}]
-lassign [probe_size] probe_width probe_height
-set north_y [north_row_y $probe_height]
-set east_x [expr {$width - $probe_width}]
-
-# Collect the vertical straps above the channel
-set straps [dict create M5 {} M7 {}]
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia]} {
-        continue
-      }
-      set layer [[$wire getTechLayer] getName]
-      if {[dict exists $straps $layer] && [$wire yMax] > $north_y * $micron} {
-        dict lappend straps $layer [list [$wire xMin] [$wire xMax]]
-      }
-    }
-  }
-}
+set straps [collect_straps]
 
 proc place_north_pin {name slot height} {
   lassign $slot x layer
@@ -260,8 +254,8 @@ foreach name $west_pins slot $west_slots {
 foreach name $east_pins slot $east_slots {
   place_north_pin $name $slot $height
 }
-if {[llength $east_pins] > 0 && [lindex $east_slots end 0] > $dense_x} {
-  error [format "policy-engine pins reach x %.3f, among the dense straps from %.3f" [lindex $east_slots end 0] $dense_x]
+if {[llength $east_pins] > 0 && [lindex $east_slots end 0] > $descent_end + 1e-6} {
+  error [format "policy-engine pins reach x %.3f, past the descents' end at %.3f" [lindex $east_slots end 0] $descent_end]
 }
 puts [format "north pins from x %.3f to %.3f, head block from %.3f to %.3f, clk at %.3f" \
   [lindex [concat $west_slots $chosen] 0 0] [lindex $east_slots end 0] [lindex $chosen 0 0] \
