@@ -3,9 +3,9 @@ Release 1.2 RTL through global route (P16 and T22)
 
 Runs P16 (partition) and T22 (top) take the release 1.2 RTL of the
 integration branch (merge 5490317) through synthesis, both floorplans and
-global route, with the flow of commit b69423f: the 50 um pin window, the
-outlines derived from the synthesized cells, and the supply grid of run G8
-(see "Supply grid for release 1.2's partition activity (G5 to G8)"). The
+global route, with the flow of commit 4c9524c: the 50 um pin window, the
+outlines derived from the synthesized cells, and the supply grid of run G9
+(see "Supply grid for release 1.2's partition activity (G5 to G9)"). The
 partition is taken to its timing views as well, since the top's floorplan
 reads its abstract.
 
@@ -125,31 +125,63 @@ after its repair. Overflow is in tracks over the adjusted capacity.
      - 0, 0 (worst 0.0)
    * - Hold at global route
      - +12.9
-     - +9.0
+     - +6.7
    * - Overflow at global route
      - 183 tracks on 180 edges, all with free tracks
-     - 5,264 tracks on 4,354 edges, 590 edges short of tracks
+     - 3,799 tracks on 3,009 edges, 343 edges short of tracks
    * - Tightest spot
      - 114% at (41.0, 82.1) um, above the bank pairs
-     - 141% at (137.9, 164.2) um, at the spine's east side by the channel
+     - 134% at (136.8, 165.3) um, at the spine's east side by the channel
 
 The kick loop, from a bank output through ``displace`` back to a bank input,
 has +124.3 ps after placement and +47.4 ps at global route, against
-+35.8 ps at global route in release 1.1, so the buffered row's registered
-select adds nothing to the loop.
++35.8 ps at global route in release 1.1. It holds 296 gates and 17 hold
+buffers in the routed partition (2,227 and 22 in release 1.1), so the
+buffered row's registered select adds nothing to the loop.
 
-The top's policy-engine descents end at x 192.144 um, and the M7 straps over
-``u_probe1`` stand every 2.7 um from x 195.05 um. Of the congestion that the
-router's report lists, 98% lies between x 100 and 175 um and y 150 and
+The top's policy-engine descents end at x 201.488 um, and the M7 straps over
+``u_probe1`` stand every 2.7 um from x 203.69 um. Of the congestion that the
+router's report lists, 95% lies between x 100 and 175 um and y 150 and
 200 um, the centre of the spine level with the channel, where the spine's
-registers meet the four partitions' pins, now with the side bus. In release 1.1 (run T21) the top's
-global route ended 971 tracks over with no edge short of tracks.
+registers meet the four partitions' pins, now with the side bus. In release
+1.1 (run T21) the top's global route ended 971 tracks over with no edge
+short of tracks.
+
+``make floorplan-check`` passes on both placed levels (52.8% and 52.0%
+starting, 54.1% and 53.6% placed, 321 partition pins on M6, every scan flop
+in a chain).
+
+Beyond global route
+-------------------
+
+Both levels were then taken to their final databases with ``make layout``.
+Both routed with no router marker, the partition's finish stage reads setup
++20.8 ps and hold +11.5 ps, the top's hold +9.0 ps, and flat timing of both
+levels passes in every mode (hold +20.6 and +10.8 ps, skew 69.5 and
+36.9 ps at the slow and fast corners).
+
+An earlier build of the top, with the straps over ``u_probe1`` laid on the
+band's tracks (runs G7 and G8), ended detailed routing with 1,399 router
+markers, 1,235 of them in the channel between x 125 and 145 um. There the
+descents' buffers, packed into 53 um beside the spine, met the east pair's
+pins. With the descents as released the same netlists routed with none, and
+the grid script was changed to halve the pitch only east of the descents.
+
+The drop of these layouts could not be measured at the release 1.2
+workload, because the workload run on this RTL fails its bench:
+
+.. code-block:: text
+
+   ERROR: tb/models/fakeram_256x128.sv:165: partition 1: kick 1 of an insert was not followed by a write within the step bound of 7 cycles
+   BENCH FAIL: 2 errors
 
 Failed or unchecked
 -------------------
 
-- The top's overflow at the spine centre is not resolved, and detailed
-  routing was not judged on these runs.
-- No equivalence check, sign-off run or flat timing was made on P16 and T22.
+- The top's overflow at the spine centre is not resolved at global route,
+  though detailed routing closes.
+- The release 1.2 workload fails its bench, so no activity and no drop of
+  these layouts at that workload exist.
+- No equivalence check or sign-off run was made on P16 and T22.
 - ``signoff/apus_edm.sources.toml`` and the locked die-area goals still
   hold release 1.1's figures.
