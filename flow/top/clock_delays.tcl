@@ -120,7 +120,28 @@ foreach iterm [macro_clock_pins fakeram_256x128] {
     [$buffer findITerm A] connect [[$driver findITerm A] getNet]
     incr steps
   }
-  puts [format "%s/clk %d steps up the tree, arrival %.1f ps against %.1f ps for the registers" \
-    [[$iterm getInst] getName] $steps [clock_pin_arrival $iterm] $clk_latency]
+
+  # Delay a macro clock that arrives early
+  # Hung on a shallow leaf, flow-table macro 1 clocked 61 ps before the registers, and flat
+  # skew across the levels read 103.5 ps with it (release 1.2, first build).
+  set delays 0
+  while {[clock_pin_arrival $iterm] < $clk_latency - $stage_delay / 2 && $delays < 4} {
+    incr delays
+    set feed [[$buffer findITerm A] getNet]
+    set name "[$buffer getName]_delay_$delays"
+    set delay [odb::dbInst_create $block $delay_master $name]
+    set net [odb::dbNet_create $block ${name}_y]
+    $net setSigType CLOCK
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $net
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    lassign [$buffer getLocation] x y
+    $delay setLocation [expr {$x + 1500 * $delays}] $y
+    $delay setPlacementStatus PLACED
+    detailed_placement
+  }
+  puts [format "%s/clk %d steps up the tree and %d delay buffers, arrival %.1f ps against %.1f ps for the registers" \
+    [[$iterm getInst] getName] $steps $delays [clock_pin_arrival $iterm] $clk_latency]
 }
 detailed_placement
