@@ -773,8 +773,11 @@ place in every partition, and a kick step that needed two given banks held
 a broadcast, and the engine a write buffer (see Partition pipeline and Top
 pipeline). The table, its algorithm and the ordering rules are unchanged.
 
-The partition outline is fixed with it, and the top is laid out on the 52%
-outline derived in the Floorplan section above (run T21):
+The top's side bus got one register set for each partition after the first
+layout of the change (setup -307.6 ps from one shared set to ``u_probe2``).
+
+At this RTL freeze both outlines are derived again from the synthesized cells
+by the rules of the Floorplan section (runs P16 and T23):
 
 .. list-table::
    :header-rows: 1
@@ -786,20 +789,24 @@ outline derived in the Floorplan section above (run T21):
      - Starting utilization
      - Placed utilization
    * - ``apus_probe``
-     - 107.136 um
-     - 162.540 um
-     - 17,414 um2
-     - 52.9% (target 53%)
-     - 54.5%
+     - 108.864 um
+     - 165.240 um
+     - 17,989 um2
+     - 52.8% (target 53%)
+     - 54.1%
    * - ``apus_edm``
-     - 244.080 um
-     - 341.820 um
-     - 83,431 um2
+     - 247.536 um
+     - 346.680 um
+     - 85,816 um2
      - 52.0% (target 52%)
-     - 53.8%
+     - 53.5%
 
-The locked limits hold the die area as a goal: at most 17,420 um2 for the
-partition and at most 84,000 um2 for the top, and both levels meet it. The
-first-pass top of runs T7 to T20 (254.448 x 357.480 um, 90,960 um2, 47.7%
-starting) is kept in the run records with the three arrangements that did not
-route at 52%.
+The partition's cells at scan size grew by 275 um2 with the write buffer and
+the side bus, and the top's outline follows the larger partitions. The top is
+one row pair taller than the derived 52% die, so that the north band keeps
+4 um. The locked limits hold the die area as a goal: at most 17,420 um2 for
+the partition and at most 84,000 um2 for the top. Both goals stand in the
+pending list with these outlines. Release 1.1's outlines (107.136 x 162.540 um
+and 244.080 x 341.820 um, runs P15 and T21) met them. The first-pass top of
+runs T7 to T20 (254.448 x 357.480 um, 90,960 um2, 47.7% starting) is kept in
+the run records with the three arrangements that did not route at 52%.
