@@ -60,11 +60,12 @@ module top_datapath_tb;
   logic [PARTS-1:0][TYPE_BITS-1:0] dn_type;
   logic [PARTS-1:0][FLOW_BITS-1:0] dn_flow;
   logic [PARTS-1:0][SEQ_BITS-1:0]  dn_seq;
-  logic                            dn_ins_valid;
-  logic [FP_BITS-1:0]              dn_ins_fp;
-  logic [BUCKET_BITS-1:0]          dn_ins_b1;
-  logic [REC_BITS-1:0]             dn_ins_rec;
-  logic [FIDX_BITS-1:0]            dn_ins_fidx;
+  logic                              ins_sent;
+  logic [PARTS-1:0]                  dn_ins_valid;
+  logic [PARTS-1:0][FP_BITS-1:0]     dn_ins_fp;
+  logic [PARTS-1:0][BUCKET_BITS-1:0] dn_ins_b1;
+  logic [PARTS-1:0][REC_BITS-1:0]    dn_ins_rec;
+  logic [PARTS-1:0][FIDX_BITS-1:0]   dn_ins_fidx;
   logic [PARTS-1:0]                up_cmd_credit;
   logic [PARTS-1:0]                up_ins_done;
   logic [PARTS-1:0]                up_ins_refused;
@@ -197,6 +198,7 @@ module top_datapath_tb;
     .dn_type        (dn_type),
     .dn_flow        (dn_flow),
     .dn_seq         (dn_seq),
+    .ins_sent       (ins_sent),
     .dn_ins_valid   (dn_ins_valid),
     .dn_ins_fp      (dn_ins_fp),
     .dn_ins_b1      (dn_ins_b1),
@@ -352,7 +354,7 @@ module top_datapath_tb;
       end
 
       // Report broadcast outcomes
-      if (dn_ins_valid) begin
+      if (dn_ins_valid[part]) begin
         outcome_due[part] = cycle + $urandom_range(outcome_min, outcome_max);
       end
       if (outcome_due[part] == cycle) begin
@@ -446,14 +448,14 @@ module top_datapath_tb;
         lookups++;
         lookup_parts[part] = 1'b1;
       end
-      if (dn_valid[part] && dn_mark[part] && !dn_ins_valid) begin
+      if (dn_valid[part] && dn_mark[part] && !dn_ins_valid[part]) begin
         $error("cycle %0d partition %0d: mark without a broadcast", cycle, part);
         errors++;
       end
-      if (dn_ins_valid && dn_valid[part] && dn_kind[part] == CMD_MARK) begin
+      if (dn_ins_valid[part] && dn_valid[part] && dn_kind[part] == CMD_MARK) begin
         marker_slots++;
       end
-      if (dn_ins_valid && dn_kind[part] != CMD_MARK && dn_kind[part] != CMD_LOOKUP) begin
+      if (dn_ins_valid[part] && dn_kind[part] != CMD_MARK && dn_kind[part] != CMD_LOOKUP) begin
         $error("cycle %0d partition %0d: broadcast marks a command of kind %0d", cycle, part, dn_kind[part]);
         errors++;
       end
@@ -477,7 +479,11 @@ module top_datapath_tb;
     end
 
     // Check the broadcast
-    if (dn_ins_valid) begin
+    if (dn_ins_valid !== {PARTS{ins_sent}}) begin
+      $error("cycle %0d: side bus valid %b with ins_sent %b", cycle, dn_ins_valid, ins_sent);
+      errors++;
+    end
+    if (ins_sent) begin
       logic [FP_BITS+BUCKET_BITS-1:0] digest;
       digest = pass_digest(pass_data);
       broadcasts++;
@@ -485,11 +491,14 @@ module top_datapath_tb;
         $error("cycle %0d: broadcast with slots %b and marks %b", cycle, dn_valid, dn_mark);
         errors++;
       end
-      if ({dn_ins_fp, dn_ins_b1} !== digest || dn_ins_rec !== ins_rec || dn_ins_fidx !== ins_fidx) begin
-        $error("cycle %0d: broadcast of fp %h b1 %h rec %h fidx %0d, expected fp %h b1 %h rec %h fidx %0d", cycle,
-               dn_ins_fp, dn_ins_b1, dn_ins_rec, dn_ins_fidx, digest[BUCKET_BITS +: FP_BITS],
-               digest[BUCKET_BITS-1:0], ins_rec, ins_fidx);
-        errors++;
+      for (int part = 0; part < PARTS; part++) begin
+        if ({dn_ins_fp[part], dn_ins_b1[part]} !== digest || dn_ins_rec[part] !== ins_rec
+            || dn_ins_fidx[part] !== ins_fidx) begin
+          $error("cycle %0d partition %0d: broadcast of fp %h b1 %h rec %h fidx %0d, expected fp %h b1 %h rec %h fidx %0d",
+                 cycle, part, dn_ins_fp[part], dn_ins_b1[part], dn_ins_rec[part], dn_ins_fidx[part],
+                 digest[BUCKET_BITS +: FP_BITS], digest[BUCKET_BITS-1:0], ins_rec, ins_fidx);
+          errors++;
+        end
       end
       if (!insert_open || pass_type == 4'hf) begin
         $error("cycle %0d: broadcast with no valid insert waiting", cycle);
