@@ -23,26 +23,34 @@ apus_edm,setup_slack_ns,0
 apus_edm,synth_cells,19656
 apus_edm,timed_endpoints,45749
 apus_edm,wire_length_um,423715
-apus_probe,bench_cycles,40792
+apus_probe,bench_cycles,38792
+apus_probe,bench_fallback_cycles,4
 apus_probe,bench_latency_cycles,22
 apus_probe,bench_lookups_per_cycle,4
+apus_probe,bench_virus_cooc_delays,0
 apus_probe,bench_virus_cycles,7000
-apus_probe,bench_virus_displacing_inserts,37
-apus_probe,bench_virus_end_ns,28311.8
-apus_probe,bench_virus_flow_ram0_accesses_per_cycle,0.916
-apus_probe,bench_virus_flow_ram1_accesses_per_cycle,0.916
-apus_probe,bench_virus_kicks,117
-apus_probe,bench_virus_lookups_per_cycle,0.916
-apus_probe,bench_virus_start_ns,22333.8
-apus_probe,cell_area_um2,4160.29
-apus_probe,core_area_um2,17036.6
-apus_probe,die_area_um2,17413.9
+apus_probe,bench_virus_displacing_inserts,66
+apus_probe,bench_virus_end_ns,31775.6
+apus_probe,bench_virus_engine_holds,0
+apus_probe,bench_virus_flow_ram0_accesses_per_cycle,1
+apus_probe,bench_virus_flow_ram0_idle_cycles,0
+apus_probe,bench_virus_flow_ram1_accesses_per_cycle,1
+apus_probe,bench_virus_flow_ram1_idle_cycles,0
+apus_probe,bench_virus_kicks,116
+apus_probe,bench_virus_lookups_per_cycle,0.996
+apus_probe,bench_virus_pass_groups,109
+apus_probe,bench_virus_probe_idle_cycles,0
+apus_probe,bench_virus_repeated_identifier_cycles,0
+apus_probe,bench_virus_start_ns,25797.6
+apus_probe,cell_area_um2,4475.21
+apus_probe,core_area_um2,17605.2
+apus_probe,die_area_um2,17988.7
 apus_probe,excepted_endpoints,0
 apus_probe,exceptions,3
-apus_probe,hold_slack_ns,0.012285
+apus_probe,hold_slack_ns,0.010822
 apus_probe,period_ns,0.8547
-apus_probe,power_mw,54.0208
-apus_probe,setup_slack_ns,0.025931
-apus_probe,synth_cells,21212
-apus_probe,timed_endpoints,31946
-apus_probe,wire_length_um,211945
+apus_probe,power_mw,54.7126
+apus_probe,setup_slack_ns,0.024879
+apus_probe,synth_cells,22943
+apus_probe,timed_endpoints,34907
+apus_probe,wire_length_um,231241
