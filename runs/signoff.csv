@@ -1,28 +1,36 @@
 name,figure,value
-apus_edm,bench_cycles,40792
+apus_edm,bench_cycles,38792
+apus_edm,bench_fallback_cycles,4
 apus_edm,bench_latency_cycles,22
 apus_edm,bench_lookups_per_cycle,4
+apus_edm,bench_virus_cooc_delays,0
 apus_edm,bench_virus_cycles,7000
-apus_edm,bench_virus_displacing_inserts,37
-apus_edm,bench_virus_end_ns,28311.8
-apus_edm,bench_virus_flow_ram0_accesses_per_cycle,0.916
-apus_edm,bench_virus_flow_ram1_accesses_per_cycle,0.916
-apus_edm,bench_virus_kicks,117
-apus_edm,bench_virus_lookups_per_cycle,0.916
-apus_edm,bench_virus_start_ns,22333.8
-apus_edm,cell_area_um2,4569.72
-apus_edm,core_area_um2,83299.6
-apus_edm,die_area_um2,83431.4
+apus_edm,bench_virus_displacing_inserts,66
+apus_edm,bench_virus_end_ns,31775.6
+apus_edm,bench_virus_engine_holds,0
+apus_edm,bench_virus_flow_ram0_accesses_per_cycle,1
+apus_edm,bench_virus_flow_ram0_idle_cycles,0
+apus_edm,bench_virus_flow_ram1_accesses_per_cycle,1
+apus_edm,bench_virus_flow_ram1_idle_cycles,0
+apus_edm,bench_virus_kicks,116
+apus_edm,bench_virus_lookups_per_cycle,0.996
+apus_edm,bench_virus_pass_groups,109
+apus_edm,bench_virus_probe_idle_cycles,0
+apus_edm,bench_virus_repeated_identifier_cycles,0
+apus_edm,bench_virus_start_ns,25797.6
+apus_edm,cell_area_um2,4842.95
+apus_edm,core_area_um2,85682.1
+apus_edm,die_area_um2,85815.8
 apus_edm,excepted_endpoints,396
 apus_edm,exceptions,9
-apus_edm,hold_slack_ns,0.013328
+apus_edm,hold_slack_ns,0.00511
 apus_edm,max_delays_ns,10.8547
 apus_edm,period_ns,0.8547
-apus_edm,power_mw,250.812
+apus_edm,power_mw,255.901
 apus_edm,setup_slack_ns,0
-apus_edm,synth_cells,19656
-apus_edm,timed_endpoints,45749
-apus_edm,wire_length_um,423715
+apus_edm,synth_cells,19957
+apus_edm,timed_endpoints,47531
+apus_edm,wire_length_um,450790
 apus_probe,bench_cycles,38792
 apus_probe,bench_fallback_cycles,4
 apus_probe,bench_latency_cycles,22
