@@ -390,6 +390,48 @@ something is linked in the first column.
      - 0
      - 4,570
      - 53.8%
+   * - :doc:`place_12` P16
+     - partition
+     - GDS, flat timing
+     - +17.2 (global route), +20.8 (flow)
+     - 0
+     - +11.5 (flow)
+     - 180 edges over (183 tracks), none short
+     - 0
+     - \-
+     - 54.1%
+   * - :doc:`place_12` T22
+     - top
+     - GDS, flat timing
+     - -0.0 at the lockup latch (flow)
+     - 0
+     - +9.0 (flow), +10.8 (flat)
+     - 343 edges short at global route (3,799 over), none after detailed
+       route; 1,399 markers in the build with packed descents
+     - 0
+     - \-
+     - 53.6%
+   * - :doc:`release_1_2` P16
+     - partition
+     - GDS, whole sign-off
+     - +20.8 (flow), +24.9 (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - 180 edges over (183 tracks), none short
+     - 0
+     - 4,475
+     - 54.1%
+   * - :doc:`release_1_2` T23
+     - top
+     - GDS, whole sign-off
+     - +10.7 between registers (sign-off), 0 at the lockup latch
+     - 0
+     - +5.1 (sign-off), +4.7 (flat)
+     - 332 edges short at global route (4,197 over), none after detailed
+       route
+     - 0
+     - 4,843
+     - 53.5%
 
 :doc:`stage_scripts` reran stages 8 to 11 of P14 and T20 with the stage
 scripts that both levels now share, and gave both layouts unchanged, so it
@@ -422,3 +464,8 @@ in :doc:`release`.
 
 The sign-off and project checks of runs P15 and T21 are recorded in
 :doc:`release_1_1`.
+
+Release 1.2's RTL through global route and its first full builds (runs P16
+and T22) are recorded in :doc:`place_12`, the supply grid runs G5 to G9 for
+its partition activity in :doc:`ir_grid_12`, and the sign-off of runs P16 and
+T23 in :doc:`release_1_2`.
