@@ -1,6 +1,90 @@
 Apus-EDM releases
 =================
 
+Release 1.2
+-----------
+
+Release 1.2 meets the workload requirement: in every cycle of the virus
+window every partition probes a distinct identifier, inserts displace
+entries, and both flow-table macros are accessed. Its layouts are runs P16
+and T23, built by commit baf0505. What changed:
+
+- An insert is hashed once, in a free candidate place of a group of three
+  candidates or fewer (or in a cycle of its own after 96 cycles of full
+  groups), and its entry is broadcast to the four partitions on a side bus
+  with a mark in each command stream. The broadcast is the insert's place in
+  the candidate order.
+- The core executes no register command after an insert's until its
+  broadcast or its refusal.
+- Each partition's engine writes through a write buffer of one row a bank,
+  so every engine step needs one bank, and an access wins its bank after 24
+  denied cycles.
+- The partition has 321 pins (side bus, mark and pass result added,
+  ``dn_rec``, ``dn_fidx`` and ``up_ins_invalid`` removed) in a 50 um window.
+- Both outlines are derived again from the synthesized cells, and the supply
+  grid is denser over the partition's west half and over ``u_probe1`` east
+  of the policy-engine descents.
+- Each partition gets its own side-bus register set, and an early
+  flow-table macro clock gets delay buffers.
+
+Release 1.1 stays buildable from commit a643fd1 (its documents) or 9d33733
+(its layouts).
+
+Both levels pass every check of the sign-off command but their die-area
+goals, which stand in the pending list: the outlines derived by the
+unchanged rules come to 17,989 um2 for the partition (limit 17,420) and
+85,816 um2 for the top (limit 84,000). The top's ``levels`` check follows
+the partition's open goal. Neither level is signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (P15, T21)
+     - Release 1.2 (P16, T23)
+   * - Virus window, idle partition-cycles and idle flow-table cycles
+     - not counted by its bench, which saw 0.916 lookups a cycle and idle
+       macros in 587 / 588 cycles; the release 1.2 bench on the release 1.1
+       RTL counts 577 and 677 / 677
+     - 0 and 0 / 0
+   * - Displacing inserts in the window
+     - 37
+     - 66
+   * - Partition and top die
+     - 17,414 and 83,431 um2
+     - 17,989 and 85,816 um2
+   * - Sign-off setup, partition and top
+     - +25.9 ps and +40.6 ps between registers
+     - +24.9 ps and +10.7 ps between registers (0 at a lockup latch that
+       borrows, in both releases)
+   * - Sign-off hold, partition and top
+     - +12.3 ps and +13.3 ps
+     - +10.8 ps and +5.1 ps
+   * - Flat skew across the hierarchy, slow and fast
+     - 72.4 and 37.8 ps
+     - 46.1 and 38.1 ps
+   * - Worst clock cell, coupled solve at the propagated power, 1x and 1.25
+       times
+     - 1.557% and 1.946%
+     - 1.419% and 1.774% (VSS, ``u_probe3``)
+   * - Worst rail, same solve, 1x and 1.25 times
+     - 1.558% and 1.948%
+     - 1.489% and 1.861% (VSS)
+   * - Sign-off power, partition and top
+     - 54.0 mW and 250.8 mW
+     - 54.7 mW and 255.9 mW
+
+Open in release 1.2:
+
+- Both die-area goals, at the outlines above.
+- The partition alone at the project's propagated power reads 0.671% (VSS)
+  at one spot of ``u_probe1`` against its 0.5% share (0.491% in release
+  1.1). Sign-off's own partition drop is 0.11%, and the coupled solve meets
+  every rail and clock-cell limit.
+- The top's global route ends with 332 gcell edges short of tracks at the
+  spine's centre. Detailed routing clears them with no marker.
+- ``make signoff`` from a clean clone was not run on this release.
+
 Release 1.1
 -----------
 

@@ -10,64 +10,56 @@ partition (`apus_probe`) under a top level (`apus_edm`), with 18 SRAM macros.
 
 ![Routed top level](doc/images/apus_edm.png)
 
-The specification now holds the workload requirement as four goals of the
-top's limits (every partition probes in every cycle, both flow-table macros
-are accessed in every cycle, inserts displace entries). Release 1.1 misses
-the first two, so the top is not signed off against the current limits: the
-three goals and `make virus-requirements` stand in `signoff/pending`. Release
-1.2, in progress, changes the insert path for them (the specification's
-Inserts section and the plan's RTL freeze section). Its RTL and layouts have
-not landed yet; every figure below is release 1.1's.
+Release 1.2 is described in [doc/release.rst](doc/release.rst). It changes
+the insert path so that the power-virus workload meets its requirement: an
+insert is hashed once in a free candidate place and its entry is broadcast
+to the four partitions, and each partition's displacement engine writes
+through a buffer so that lookups keep every bank. Its figures come from runs
+P16 and T23, built by commit baf0505 and unchanged since (record "Release
+1.2: layouts P16 and T23" in [runs/](runs/runs.rst)). Both levels pass every
+check of the sign-off command except their die-area goals, which stand in
+`signoff/pending`: the outlines derived again at this release's RTL freeze by
+the unchanged rules come to 17,989 um2 for the partition and 85,816 um2 for
+the top, above the locked 17,420 and 84,000 um2. Neither level is signed
+off. `make virus-requirements` meets all 7 conditions, and `make ir-maps`
+meets 26 of 26 limits at the new workload's activity. `make release` and
+`make signoff` from a clean clone were not run on this release.
 
-Release 1.1 is described in [doc/release.rst](doc/release.rst). The top is
-laid out on its 52% outline (244.080 x 341.820 um, 83,431 um2) in a fourth
-arrangement that brings the north buses into the spine at its centre (runs B1
-to B11), and the supply grid of both levels is strengthened (runs G1 to G4).
-The figures of this release come from runs P15 and T21, built by commit
-9d33733 and unchanged since (record "Release 1.1: layouts P15 and T21 at the
-52% outline" in [runs/](runs/runs.rst)). Both levels give SIGNOFF PASS with
-nothing pending at the release bars (`make release`: 29 checks for
-`apus_probe`, 30 for `apus_edm`, every figure of `runs/signoff.csv`
-reproduced). The hand-off set reproduces sign-off's slack within 0.043 ps. `make signoff`
-from a clean clone of commit 04dd1bf, with an empty build folder and HOME,
-rebuilt both layouts byte for byte (the GDS apart from its time stamps), gave
-SIGNOFF PASS at both levels with every recorded figure equal, passed every
-project check, and exited 0 in 2 hours 10 minutes. Later commits change only
-documents, records and one comment in the drop analysis's make include.
-
-Closed in this release: the top's outline (52.0% starting), the drop at the
-partitions' clock cells at the propagated power (26 of 26 limits of
-`make ir-maps`, worst 1.557% at 1x and 1.946% at 1.25 times), and the
-partition's drop share (0.491% at most). Open: both flow-table macros busy in
-every cycle of the virus window, which the microarchitecture does not give.
+Closed in this release: the workload requirement (every partition probes in
+every cycle of the window, four distinct identifiers a cycle, displacing
+inserts, both flow-table macros accessed in every cycle). Open: the die-area
+goals of both levels, and the partition's own drop at the project's
+propagated power, 0.671% at one spot against its 0.5% share.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock | 1.17 GHz (854.7 ps) at SS, 0.63 V, 100 C, hold also at FF | sign-off slack in every mode: partition setup +25.9 ps, hold +12.3 ps (run P15); top setup +40.6 ps between registers and 0 at the lockup latch `scan_lockup_1`, which borrows 12.4 ps, hold +13.3 ps (run T21); flat across the hierarchy setup +18.1 ps, hold +13.5 ps | met |
-| Throughput | 4 lookups a cycle | 4.000 (testbench workload run) | met |
+| Core clock | 1.17 GHz (854.7 ps) at SS, 0.63 V, 100 C, hold also at FF | sign-off slack in every mode: partition setup +24.9 ps, hold +10.8 ps (run P16); top setup +10.7 ps between registers and 0 at the lockup latch `scan_lockup_1`, which borrows, hold +5.1 ps (run T23); flat across the hierarchy hold +19.4 ps at SS and +4.7 ps at FF | met |
+| Throughput | 4 lookups a cycle with no inserts pending | 4.000 (testbench workload run) | met |
 | Latency | at most 26 cycles | 22 cycles (testbench workload run) | met |
-| Size | about 118,000 placed cells | 104,504 synthesized (21,212 a partition, 19,656 in the top); 136,175 logic cells routed, without taps, fill and decaps (26,907 a partition, 28,547 in the top, runs P15 and T21) | estimate, 15% over; nothing padded or cut, and the planned sizes are corrected in the plan |
-| Top outline | 1.4:1 at 52% starting utilization, at most 84,000 um2 | 244.080 x 341.820 um (83,431 um2), 1.400:1, 52.0% starting, 53.8% placed (run T21); sign-off goal met | met |
-| Partition outline | 53% starting utilization, at most 17,420 um2 | 107.136 x 162.540 um (17,414 um2), 52.9% starting, 54.5% placed (run P15) | met |
-| Channels | at most 12 um | 11.988 um | met |
+| Workload: every partition probes in every cycle | no idle partition-cycle in the virus window | 0 of 28,000 partition-cycles idle, 109 of them hash passes of inserts (sign-off bench, workload run) | met |
+| Workload: distinct identifiers | four distinct identifiers in every cycle | 0 cycles with a repeat (sign-off bench) | met |
+| Workload: inserts displace entries | at least one displacing insert in the window | 66 inserts displaced 116 entries (sign-off bench) | met |
+| Workload: both flow-table macros accessed every cycle | no idle macro cycle in the window | 0 and 0 idle cycles of 7,000, no `cooc` delay (sign-off bench) | met |
+| Size | about 118,000 placed cells | 111,729 synthesized (22,943 a partition, 19,957 in the top) | estimate; nothing padded or cut, and the planned sizes are corrected in the plan |
+| Top outline | 1.4:1 at 52% starting utilization, at most 84,000 um2 | 247.536 x 346.680 um (85,816 um2), 1.401:1, 52.0% starting, 53.5% placed (run T23) | open: the goal is missed by 1,816 um2 (pending) |
+| Partition outline | 53% starting utilization, at most 17,420 um2 | 108.864 x 165.240 um (17,989 um2), 52.8% starting, 54.1% placed (run P16) | open: the goal is missed by 569 um2 (pending) |
+| Channels | at most 12 um | 11.952 um | met |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | as specified, checked by sign-off routing | met |
-| SLVT | at most 25% of instances | 17.6% in the partition and 6.1% in the top's own cells, checked by the floorplan check after scan stitch (runs P15, T21) | met |
-| Static drop per rail | 3% at 1.25 times virus power (0.5% partition, 1.9% top at 1x) | sign-off at 1x: partition 0.125%, top 1.47% (VSS); `make ir-maps`, top and partitions solved together at the project's propagated virus power: 1.558% at 1x and 1.948% at 1.25 times (VSS); with the netlist run's activity (`IR_ACTIVITY=gate`) 0.639% and 0.799%; the partition alone 0.479% to 0.491% at the propagated power (0.179% with the netlist run's activity), within its 0.5% share (runs P15 and T21) | met |
-| Drop at clock cells | 2% at 1.25 times virus power (1.6% at 1x) | `make ir-maps`, top and partitions solved together at the propagated power: 1.557% at 1x and 1.946% at 1.25 times (VSS, `u_probe1`), all 26 limits met; with the netlist run's activity 0.545% and 0.681% (the top's own tree) (runs P15 and T21) | met |
-| Clock skew | 100 ps across the hierarchy | 72.4 ps slow, 37.8 ps fast (flat timing, run T21) | met |
-| Scan | 4 chains a partition, 16 at the top | every chain shifts a pattern through the final netlists, 26,869 scan flops in 16 chains (`make scan-sim`, runs P15 and T21) | met |
+| SLVT | at most 25% of instances | 16.6% in the partition, 15.4% over all levels (runs P16 and T23, layout reports) | met |
+| Scan | 4 chains a partition, 16 at the top | every chain shifts a pattern through the final netlists, 29,023 scan flops in 16 chains (`make scan-sim`, runs P16 and T23) | met |
+| Static drop per rail | 3% at 1.25 times virus power (0.5% partition, 1.9% top at 1x) | sign-off at 1x: partition 0.11%, top 1.37% (VDD); `make ir-maps`, top and partitions solved together at the project's propagated virus power: 1.489% at 1x and 1.861% at 1.25 times (VSS); the partition alone 0.671% (VSS, one spot of `u_probe1`) at the propagated power (runs P16 and T23) | met at the rails; the partition's own 0.5% share is missed at the propagated power |
+| Drop at clock cells | 2% at 1.25 times virus power (1.6% at 1x) | `make ir-maps` at the propagated power: 1.419% at 1x and 1.774% at 1.25 times (VSS, `u_probe3`), 26 of 26 limits met (runs P16 and T23) | met |
+| Clock skew | 100 ps across the hierarchy | 46.1 ps slow, 38.1 ps fast (flat timing, run T23) | met |
 | Memory BIST | all 18 macros, from the register port | passes, and names a stuck bit in every macro, in the testbench on the RTL and in sign-off's gate simulation of the final netlists (bist and bist_fault runs) | met |
-| Virus activity | displacing inserts, and both flow-table macros busy in every cycle of the virus window | 7,000-cycle window: 37 inserts displaced 117 entries; 0.916 lookups a cycle on each partition; flow-table macros 0.916 and 0.916 accesses a cycle, idle in 587 and 588 cycles (sign-off bench, workload run, the same in the project's simulator) | open: each insert leaves a gap in the result stream (see the drop analysis in the layout document); `make virus-requirements` fails on it |
-| Insert time | each step of a displacing insert within 7 cycles under full lookup traffic, an insert within 119 | longest step 7 cycles; every run checks every step (sign-off bench) | met |
-| Table clear | `ex_ready` back within 280 cycles of the last earlier result | 270 cycles idle, 272 with traffic (sign-off bench) | met |
-| Function | testbench, coverage, mutants | 12 runs pass; 99.7% lines and 99.5% branches at the top, 99.3% and 99.1% in the partition (sign-off of runs P15 and T21); mutants 28 of 30 at the top (20 of 20 control) and 29 of 30 in the partition (20 of 20 control; 28 of 30 in the clean-clone run, where the sign-off's proof did not set mutant 22 aside); the survivors are listed below | met |
+| Insert time | each engine step within 50 cycles, an insert of k kicks within 50(k+3) cycles of its broadcast | checked in the partition unit bench on every insert; the top bench does not bound it at the pins (see the verification record) | met in the unit bench |
+| Function | testbench, coverage, mutants | 12 runs pass on the RTL and the final netlists; 99.7% lines and 99.6% branches at the top, 99.4% and 99.2% in the partition; mutants 28 of 30 at the top (20 of 20 control) and 29 of 30 in the partition (20 of 20 control); the survivors are listed below (sign-off of runs P16 and T23) | met |
 
-Sign-off at each level (`signoff run signoff/NAME.toml`):
+Sign-off at each level (`signoff run signoff/NAME.toml --record`, runs P16 and T23):
 
-| Level | Verdict | Release bars (`make release`) | Open |
-|---|---|---|---|
-| `apus_probe` | SIGNOFF PASS (28 checks, the record written, run P15) | SIGNOFF PASS (29 checks, the record compared) | none |
-| `apus_edm` | SIGNOFF PASS (`--only lock,design,bench,placement,goals` after the stale pending row was removed; the whole run before it passed every other check, run T21) | SIGNOFF PASS (30 checks, the record compared, nothing pending) | none |
+| Level | Verdict | Open |
+|---|---|---|
+| `apus_probe` | SIGNOFF OPEN (27 checks pass) | the die-area goal (pending) |
+| `apus_edm` | SIGNOFF OPEN (27 checks pass) | the die-area goal (pending), and `levels`, which follows the partition's open goal |
 
 The top's outline at 52% did not route in three arrangements that brought all
 894 north pins into the spine through its head (runs A1 to A7). The fourth
@@ -78,15 +70,19 @@ pin stands in a head block over the spine and the policy-engine outputs
 descend over `u_probe1` (see the run record "Top outline at 52% starting
 utilization", runs B1 to B11).
 
-The drop at the partitions' clock cells was closed in the grid: the
-partition's M5 straps every 1.296 um, the top's M8 straps 0.98 um every 3 um,
-M9 straps 4 um every 10 um on the bump columns, and M7 every 2.7 um over the
-partitions except `u_probe1`, whose policy-engine pins descend there (record
-"Supply grid for the clock cells at the propagated power", runs G0 to G4).
-The project's propagated activity overstates the power of the XOR cells
-about tenfold (65.3 mW a partition against sign-off's 54.0 mW), so it is the
-higher estimate, and the requirement rows are judged on it. The partition
-alone reads 0.479% to 0.491% at that power, within its 0.5% share.
+The drop at the partitions' clock cells is held in the grid: the
+partition's M5 straps every 0.864 um over its west half, where the hash
+stages and the worst clock cells stand, and every 1.296 um east of it; the
+top's M8 straps 0.98 um every 3 um, M9 straps 4 um every 10 um on the bump
+columns, and M7 every 2.7 um over the partitions, except where the
+policy-engine pins descend over `u_probe1`, which keep 5.4 um (records
+"Supply grid for the clock cells at the propagated power", runs G0 to G4,
+and "Supply grid for release 1.2's partition activity", runs G5 to G9). The
+project's propagated activity overstates the power of the XOR cells (68.1 mW
+a partition against sign-off's 54.7 mW), so it is the higher estimate, and
+the requirement rows are judged on it. The partition alone reads 0.671% at
+that power at one spot of `u_probe1` (0.51% on VDD), over its 0.5% share,
+while the sign-off's partition drop is 0.11%.
 
 Mutants that survive the testbench, with the reason each gets no test. The
 testbench gained three cases for the others: a table clear must end far sooner
