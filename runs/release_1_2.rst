@@ -66,6 +66,18 @@ pass on the routed layout. They are not cleared at global route, which the
 flow runs with congestion allowed, and no arrangement that clears them was
 tried in this release.
 
+.. image:: images/release12_top_T23.png
+   :width: 48%
+
+.. image:: images/release12_probe_P16.png
+   :width: 48%
+
+The congestion that the router's report lists at the end of T23's global
+route (partitions and flow-table macros outlined):
+
+.. image:: images/release12_congestion_T23.png
+   :width: 48%
+
 Sign-off
 --------
 
