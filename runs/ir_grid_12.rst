@@ -1,4 +1,4 @@
-Supply grid for release 1.2's partition activity (G5 to G8)
+Supply grid for release 1.2's partition activity (G5 to G9)
 =============================================================
 
 Release 1.2 raises the partition's logic activity in the workload by about a
@@ -38,6 +38,10 @@ a 1x drop under 1.6% is also under 2.0% at 1.25 times.
    * - G8
      - 76192bf
      - G6 and G7
+   * - G9
+     - 4c9524c, partition of G6
+     - G6 with the top's M7 over ``u_probe1`` as released where the pins
+       descend, and every 2.7 um east of them
 
 The T21 rebuild gave the recorded figures of P15 and T21 (partition global
 route 42 edges over by 43 tracks, setup +18.1 ps, flat hold +13.5 ps, flat
@@ -101,12 +105,21 @@ are 0.756 um apart, so each 2.7 um leaves 7 slots, and the 256 descents take
    * - 2.7 um off the band's tracks
      - 97
 
-So the grid script now lays the straps over ``u_probe1`` on the band's
+The grid script first laid the straps over ``u_probe1`` on the band's
 tracks at 5.4 um where the pins descend, which fits the 256 descents into
-53 um (x 137.6 to 190.1 um), and adds a second set midway from x 192.35 um,
-which gives the east half, where the hot corner is, straps every 2.7 um.
-The cost is 5.4% of the top's M7 tracks (1,125,947 to 1,064,618) and a
-denser M7 over the descents, which detailed routing took without a marker.
+53 um (x 137.6 to 190.1 um), and added a second set midway from x 192.35 um
+(runs G7 and G8). The cost was 5.4% of the top's M7 tracks (1,125,947 to
+1,064,618), and both runs routed without a marker on the 1.1 RTL. On the
+release 1.2 netlists, however, the same grid left 1,399 router markers in the
+channel beside the spine, where the packed descents' buffers met the east
+pair's pins, and the released descents routed with none (see "Release 1.2
+RTL through global route (P16 and T22)"). The script now keeps the descents
+as released and halves the pitch only east of where they end, which it finds
+from a first build of the grid (G9). On the 1.1 outline the descents end at
+x 235.0 um and the dense straps cover the last 4.6 um of ``u_probe1``, at a
+cost of 0.8% of the top's M7 tracks. On the release 1.2 outline they end at
+x 201.5 um, and the dense straps cover the 43 um from x 203.69 um to the
+die edge, where the hot corner stands.
 
 The partition's straps over its front-end rows. The M6 straps run along the
 rows, but the front end's rows are also the pin window (y 110.5 to 160.5 um
@@ -135,42 +148,48 @@ Worst drop in percent of 0.7 V at 1x, with the partition's logic power at
      - G6
      - G7
      - G8
+     - G9
    * - VSS clock cells
      - 1.707 (``u_probe1``)
      - 1.667 (``u_probe1``)
      - 1.561 (``u_probe1``)
      - 1.499 (``u_probe3``)
      - 1.411 (``u_probe3``)
+     - 1.536 (``u_probe1``)
    * - VDD clock cells
      - 1.035
      - 0.986
      - 0.932
      - 0.916
      - 0.869
+     - 0.930
    * - VSS rail
      - 1.708
      - 1.754
      - 1.595
      - 1.599
      - 1.456
+     - 1.575
    * - VDD rail
      - 1.160
      - 1.178
      - 1.002
      - 1.117
      - 1.017
+     - 1.000
    * - Partition's own worst, 0.5% share
      - 0.540
      - 0.501
      - 0.414
      - 0.501
      - 0.414
+     - 0.414
 
-Each lever alone falls short of one limit. With the M7 change alone (G7),
+Each lever alone leaves something short. With the M7 change alone (G7),
 ``u_probe1``'s worst cell reads 10.32 mV, as in the what-if, and the worst
 clock cell is ``u_probe3``'s at 1.499%, but the partition's own drop stays at
-0.501% and the VSS rail at 1.599%. The M5 change alone (G6) meets both and
-leaves the clock cells at 1.561%, 2.4% under the limit.
+0.501%, over its 0.5% share. The M5 change alone (G6) brings the partition
+to 0.414% and leaves the clock cells at 1.561%, only 2.4% under the limit.
 
 G8 takes both and meets every limit. The worst clock cell is ``u_probe3``'s
 at 1.411% (9.88 mV), 12% under 1.6%, and 1.764% at 1.25 times. The copy
@@ -190,6 +209,14 @@ whose grid changed at the top reads less:
 Against G5, the M6 to M7 step of ``u_probe1`` fell from 0.70 to 0.18 mV and
 the spread above M7 from 9.60 to 8.52 mV. The margin is close to the 13%
 that G4 left on the earlier outline.
+
+The flow keeps the grid of G9, because the packed descents of G7 and G8 do
+not route on the release 1.2 netlists. On the 1.1 outline its dense straps
+reach only the last 4.6 um of ``u_probe1``, and the worst clock cell reads
+1.536%, 4% under the limit, with ``u_probe1``'s M6 to M7 step still at
+0.95 mV. On the release 1.2 outline they cover the 43 um east of the
+descents, the hot corner included, much as G8's covered 52 um, so G8's
+figure is the nearer guide there. That was not measured (see below).
 
 Routing and timing cost
 -----------------------
@@ -226,20 +253,30 @@ lockup latch, as T21 does, so only its hold and skew are given.
      - as G6
      - 1,064,618, 441, 0, +11.3
      - +11.3, 85.0 / 53.5
+   * - G9
+     - as G6
+     - 1,116,803, 1,359, 0, +14.2
+     - +20.4, 109.4 / not run
 
 Every run routed without a marker at both levels and kept positive setup
-and hold slack. The partition's tightest spot fell from 105% to 103% of what
-detailed routing can fill. The top is synthesized again from each new
+and hold slack in its own stages. The partition's tightest spot fell from
+105% to 103% of what detailed routing can fill. The top is synthesized again from each new
 partition view, so its placement changes between runs, and its overflow
 moves between 234 and 1,742 tracks with no trend from the grid. The flat
-skew at the slow corner rose to 85.0 ps in G8, against the limit of 100 ps.
+skew at the slow corner rose to 85.0 ps in G8 and to 109.4 ps in G9, where a
+few top registers were clocked at 460.5 ps against a mean of 509.1 ps, and
+G9's flat timing stopped on the 100 ps limit. The release 1.2 layouts on
+G9's grid read 69.5 ps.
 
 Failed or unchecked
 -------------------
 
-- The activity is scaled, not simulated. The release 1.2 workload and its
-  propagated activity were not run, so these figures are an estimate of the
-  new workload as R29 frames it.
+- The activity is scaled, not simulated. The release 1.2 workload fails its
+  bench on the integration branch, and the 1.1 register activity does not
+  annotate the 1.2 netlists (the side bus has none), so the drop of the
+  release 1.2 layouts was not measured.
+- The flat skew of G9 on the 1.1 RTL (109.4 ps) misses its limit. The early
+  top registers were not traced.
 - Only the 1x solve was made. The 1.25 times figures follow from linearity,
   and no run of the whole ``make ir-maps`` (orientation check, stack-up,
   comparison with sign-off, negative runs) was made on G5 to G8.
