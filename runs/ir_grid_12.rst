@@ -94,7 +94,7 @@ are 0.756 um apart, so each 2.7 um leaves 7 slots, and the 256 descents take
 .. list-table::
    :header-rows: 1
 
-   * - M7 over ``u_probe1``
+   * - M7 over ``u_probe1`` (1.1 outline)
      - Slots for the 256 descents
    * - as released (5.4 um, off the band's tracks)
      - 274
@@ -122,9 +122,10 @@ x 201.5 um, and the dense straps cover the 43 um from x 203.69 um to the
 die edge, where the hot corner stands.
 
 The partition's straps over its front-end rows. The M6 straps run along the
-rows, but the front end's rows are also the pin window (y 110.5 to 160.5 um
-on the 1.1 outline). M6 straps every 2.7 um there would close about half of
-its free tracks and leave some 190 slots for 321 pins, so M6 stays. The M5
+rows, but the front end's rows are also the pin window (y 113.2 to 163.2 um
+on the release 1.2 outline). M6 straps every 2.7 um there would take the
+window from 644 free tracks to 513, counted with the pin stage's rule, and
+leave 259 slots for 321 pins, so M6 stays. The M5
 straps were set at 0.864 um over the west half of the partition, where the
 hash stage and the worst cells stand, and stay at 1.296 um east of it, under
 the command queue and its wires to the pins. That shortens the rails' run to
