@@ -216,8 +216,12 @@ not route on the release 1.2 netlists. On the 1.1 outline its dense straps
 reach only the last 4.6 um of ``u_probe1``, and the worst clock cell reads
 1.536%, 4% under the limit, with ``u_probe1``'s M6 to M7 step still at
 0.95 mV. On the release 1.2 outline they cover the 43 um east of the
-descents, the hot corner included, much as G8's covered 52 um, so G8's
-figure is the nearer guide there. That was not measured (see below).
+descents, the hot corner included. A what-if on G6's routed top, with a
+second set from 65.45 um inside ``u_probe1`` (where the 1.2 outline starts
+it) and the signal wires left as they were, took that copy's worst cell from
+10.93 to 9.66 mV. The worst clock cell was then ``u_probe3``'s at 1.411%, as
+in G8, which is the figure to expect on the release 1.2 outline at this
+power. The release 1.2 layouts themselves could not be solved (see below).
 
 Routing and timing cost
 -----------------------
@@ -281,6 +285,7 @@ Failed or unchecked
 - Only the 1x solve was made. The 1.25 times figures follow from linearity,
   and no run of the whole ``make ir-maps`` (orientation check, stack-up,
   comparison with sign-off, negative runs) was made on G5 to G8.
-- The M7 what-if left the signal wires where G5 routed them. It ranks the
-  lever and was not used as a result.
+- The two M7 what-ifs left the signal wires where G5 and G6 routed them.
+  They rank the lever and stand in for the 1.2 outline's figure, which was
+  not measured.
 - No sign-off run was made on G5 to G8.
