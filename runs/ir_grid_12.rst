@@ -289,3 +289,39 @@ Failed or unchecked
   They rank the lever and stand in for the 1.2 outline's figure, which was
   not measured.
 - No sign-off run was made on G5 to G8.
+
+Measured on the release 1.2 layouts
+-----------------------------------
+
+The release 1.2 workload passes its bench once the bench of that release is
+in (its memory model had kept release 1.1's step bound of 7 cycles). ``make
+ir-maps`` then solved the top of run T23 with the partitions of run P16 at
+the release 1.2 workload's own activity, with the grid of G9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1x
+     - 1.25 times
+     - Limit at 1x and 1.25 times
+   * - Worst clock cell (VSS, ``u_probe3``)
+     - 1.419%
+     - 1.774%
+     - 1.6% and 2%
+   * - Worst rail (VSS)
+     - 1.489%
+     - 1.861%
+     - 2.4% and 3%
+   * - Partition alone, worst (VSS, ``u_probe1``)
+     - 0.671%
+     - 0.840%
+     - 0.5% share
+
+The clock-cell figure is the 1.411% that the what-if above estimated. The
+early top register of G9's flat skew was flow-table macro 1's clock pin, which
+the clock stage now delays (run T23, flat skew 46.1 ps). The partition alone
+reads 0.671% at two cells at (73.5, 138.2) um in ``u_probe1``, 1 mV above
+their neighbours, in the east half, where the M5 straps keep 1.296 um. This
+misses the partition's 0.5% share at the project's propagated power, while
+the sign-off's own partition drop is 0.11%. It was not traced further.
