@@ -321,7 +321,7 @@ the release 1.2 workload's own activity, with the grid of G9:
 The clock-cell figure is the 1.411% that the what-if above estimated. The
 early top register of G9's flat skew was flow-table macro 1's clock pin, which
 the clock stage now delays (run T23, flat skew 46.1 ps). The partition alone
-reads 0.671% at two cells at (73.5, 138.2) um in ``u_probe1``, 1 mV above
+reads 0.671% at two cells at (73.5, 138.2) um in ``u_probe1``, 0.8 mV above
 their neighbours, in the east half, where the M5 straps keep 1.296 um. This
 misses the partition's 0.5% share at the project's propagated power, while
 the sign-off's own partition drop is 0.11%. It was not traced further.
