@@ -81,7 +81,7 @@ Open in release 1.2:
   at one spot of ``u_probe1`` against its 0.5% share (0.491% in release
   1.1). Sign-off's own partition drop is 0.11%, and the coupled solve meets
   every rail and clock-cell limit.
-- The top's global route ends with 332 gcell edges short of tracks at the
+- The top's global route ends with 419 gcell edges short of tracks at the
   spine's centre. Detailed routing clears them with no marker.
 - ``make signoff`` from a clean clone was not run on this release.
 

@@ -41,7 +41,7 @@ Layout
      - 52.0% and 53.5% (all levels)
    * - End of global route
      - 183 tracks over on 180 edges, none short of tracks
-     - 4,197 tracks over on 3,546 edges, 332 short of tracks
+     - 3,705 tracks over on 3,261 edges, 419 short of tracks
    * - Router markers after the routed repair
      - 0
      - 0
@@ -55,7 +55,7 @@ Layout
      - \-
      - hold +19.4 and +4.7 ps, skew 46.1 and 38.1 ps
 
-The top's global route still ends with gcell edges short of tracks (332,
+The top's global route still ends with gcell edges short of tracks (419,
 against 235 in run T21). Of the 1,981 congested gcell edges in the router's
 report, 90% lie between x 100 and 175 um and y 130 and 190 um, the spine's
 centre level with the channel, where the dispatch and reorder registers meet

@@ -427,7 +427,7 @@ something is linked in the first column.
      - +10.7 between registers (sign-off), 0 at the lockup latch
      - 0
      - +5.1 (sign-off), +4.7 (flat)
-     - 332 edges short at global route (4,197 over), none after detailed
+     - 419 edges short at global route (3,705 over), none after detailed
        route
      - 0
      - 4,843
