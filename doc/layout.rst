@@ -2,11 +2,11 @@ Apus-EDM layout
 ===============
 
 The layout is built in two levels. The probe partition ``apus_probe`` is
-placed once and used four times as a block. Its pins stand on M6 in the 48 um
+placed once and used four times as a block. Its pins stand on M6 in the 50 um
 of its spine edge nearest the channel. The south pair stands at y 0,
 ``u_probe2`` in R0 and ``u_probe3`` mirrored (MY). The north pair is flipped
-in y, ``u_probe0`` in MX at (0, 174.516) um and ``u_probe1`` in R180 at
-(136.944, 174.516) um, so that every copy turns its pins towards the centre of
+in y, ``u_probe0`` in MX at (0, 177.192) um and ``u_probe1`` in R180 at
+(138.672, 177.192) um, so that every copy turns its pins towards the centre of
 the spine. The spine runs down the middle of the top from the north band to
 the south edge. The tool that runs each step is listed in
 ``tools/README.rst``.
@@ -34,6 +34,14 @@ macro holds no cells, so its nearest leaf stands about 140 um below the
 macro's clock pin. Hung there in the first build of run T21, the macro's clock
 arrived 141 ps after the registers that take its read data, and sign-off read
 -8.8 ps from ``rd_out`` to the result registers of ``cooc``.
+
+A macro clock that arrives more than half a delay stage (14 ps) before the
+mean of the registers gets BUFx2 delay buffers in front of its clock buffer
+instead. In the first build of release 1.2, flow-table macro 1 hung on a
+shallow leaf and was clocked 61 ps before the registers, and flat skew across
+the levels read 103.5 ps. In run T23 macro 1 arrives at 495.3 ps behind two
+delay buffers and macro 0 at 501.0 ps with none, against 489.4 ps for the
+registers (clock tree stage log).
 
 The routed repair stage (``10_eco``) extracts the routed wires and repairs
 hold to a margin of 8 ps and setup to 10 ps in the partition and 30 ps at the
@@ -91,13 +99,19 @@ level's floorplan stage sums it from its netlist and writes it to
 it at 53% for the partition and 52% for the top, within half a point, and
 prints the placed figure beside it.
 
-The partition outline is frozen at 107.136 x 162.540 um, and its floorplan
-stage stops when its cells and banks no longer come to 53% of it. The top's
-floorplan stage derives the 52% outline from the starting area at an aspect
-of 1.4, fits the spine, channel and band into it, and stops when the spine is
-under 24 um, the channel over 12 um or the band under 4 um. The arrangement
-and the runs that chose it are in the run record "Top outline at 52% starting
-utilization".
+Both outlines are derived from the netlists. The partition's floorplan stage
+sizes its die at 53% and an aspect of 1.517, with the long edge on the spine.
+It stops when the starting utilization misses 53% by more than half a point,
+when the bank row no longer fits across its core, or when the pin window
+would reach down into the banks' halo. The top's floorplan stage derives the
+52% outline from the starting area at an aspect of 1.4 and fits the spine,
+channel and band into it. Where the band would come out under 4 um, the die
+grows by whole rows until it holds the band, and the aspect must then stay
+within 1% and the utilization within half a point. The stage stops when the
+spine is under 24 um, the channel over 12 um or the band under 4 um. The
+arrangement and the runs that chose it are in the run record "Top outline at
+52% starting utilization", and the release 1.2 outlines in the record
+"Release 1.2 RTL through global route (P16 and T22)".
 
 .. list-table::
    :header-rows: 1
@@ -105,41 +119,51 @@ utilization".
    * - Item
      - Value
    * - Partition cells (scan size) and banks
-     - 3,602 um2 and 4 x 1,404.5 um2
+     - 3,877.3 um2 and 4 x 1,404.5 um2 (run P16)
    * - Partition outline
-     - 107.136 x 162.540 um, 52.9% starting, 54.5% placed (run P15)
+     - 108.864 x 165.240 um, 52.8% starting (52.78%), 54.1% placed (run P16)
    * - Partition core
      - 0.54 um inside the die, 1.08 um on the pin edge
    * - Partition pins
-     - 269 on M6 on the east edge (in R0), y 112.656 to 159.760 um
+     - 321 on M6 on the east edge (in R0), y 113.296 to 162.704 um, in the
+       50 um window from y 113.240 to 163.240 um
    * - Top starting area
-     - 43,420.7 um2 (run T21)
+     - 44,604.9 um2, of which 19,324.2 um2 cells and 25,280.6 um2 macros
+       (run T23)
    * - Top width
-     - 107.136 + 2.000 + 25.808 + 2.000 + 107.136 = 244.080 um
+     - 108.864 + 2.000 + 25.808 + 2.000 + 108.864 = 247.536 um
    * - Top height
-     - 162.540 + 11.976 + 162.540 + 4.764 = 341.820 um (aspect 1.400)
+     - 165.240 + 11.952 + 165.240 + 4.248 = 346.680 um (aspect 1.401)
    * - Top die area
-     - 83,431 um2
+     - 85,816 um2
    * - Top utilization
-     - 52.0% starting (52.04%), 53.8% placed (run T21)
+     - 52.0% starting (51.98%), 53.5% placed (run T23)
    * - Flow-table macros
-     - ``u_cooc.u_flow_ram0.u_ram`` at (117.936, 251.040) um and
-       ``u_cooc.u_flow_ram1.u_ram`` at (117.936, 2.016) um, both R0
+     - ``u_cooc.u_flow_ram0.u_ram`` at (119.664, 256.416) um and
+       ``u_cooc.u_flow_ram1.u_ram`` at (119.664, 2.016) um, both R0
    * - North pins
-     - 638 over the spine head, x 107.484 to 136.668 um, ``clk`` at
-       122.028 um, and 256 over ``u_probe1``, x 137.616 to 235.024 um
+     - 638 over the spine head, x 109.068 to 138.444 um, ``clk`` at
+       123.756 um, and 256 over ``u_probe1``, x 138.896 to 214.416 um
    * - West pins
-     - 115 on M4, y 163.068 to 174.012 um
+     - 115 on M4, y 165.756 to 176.652 um
 
 The top widths are partition, halo, spine, halo and partition. The heights are
 south partition, channel, north partition and north band. The north pair's
-origin is set on the top's M6 track grid (174.516 um), so that the pins of the
+origin is set on the top's M6 track grid (177.192 um), so that the pins of the
 flipped copies land on M6 tracks, and the channel takes what is left below it.
+
+The pin window of the partition is 50 um long. The pin stage places the pins
+on every second M6 track that keeps its spacing to the straps, and the
+window of run P16 holds 331 such slots for the 321 ports. At the 48 um of
+release 1.1 it holds 318, and the stage stops with an error.
 
 The flow-table macros stand one at each end of the spine, with their pins
 facing west, so that the full width of the spine is free between them. That
 middle stretch holds ingress, dispatch, reorder and egress, level with the
-channel where all four partitions have their pins.
+channel where all four partitions have their pins. Each partition has a
+side-bus register set of its own there, placed at its pins like the spine
+registers. In the first build of release 1.2, one shared set missed setup by
+307.6 ps at the slow corner to the side-bus pins of ``u_probe2``.
 
 The north pins are split by the tracks that each way down has. The head
 block over the spine holds every extractor pin, ``clk`` and ``pe_ready`` (638
@@ -147,7 +171,7 @@ pins) on every M5 and M7 track that the straps leave free, with ``clk`` on
 the slot nearest the centre of the spine. Their wires drop through the spine
 head. The other 256 policy-engine pins stand over ``u_probe1`` on M7, the only
 layer that the top has there, on every second track at least 0.25 um from a
-strap, and descend about 167 um to the channel. A pin nearer to a strap than
+strap, and descend about 170 um to the channel. A pin nearer to a strap than
 that leaves its gcell no track for the descent. No extractor pin stands over
 ``u_probe0``, because a 167 um descent driven by the specification's BUFx2
 broke the 320 ps slew limit at its buffer (7 to 12 pins in sign-off's
@@ -177,12 +201,16 @@ After global placement every input port gets a BUFx4f, and the buffer of each
 north input is moved under the pin's way down, to the first row below the
 north macro for a pin of the head block and to the channel for a pin over a
 partition. Each north output gets a BUFx12f at the same place. Repair is kept
-off these nets, so no load hangs on the long wire above the buffer.
+off these nets, so no load hangs on the long wire above the buffer. The
+buffers themselves are still sized at global route, and in run T23 that
+sizing brought 246 of the 260 down to BUFx2 or BUFx3 and the rest to BUFx4
+or BUFx6f. Sign-off of T23 reads their worst slew as 295.4 ps at the slow
+corner, against the 320 ps limit.
 
 Inside the partition the banks sit along the south edge in two facing pairs.
-Each pair shares a 9.3 um pin channel that holds the bank registers, and the
-pairs are 9.9 um apart. The front end fills the rows from the pins towards the
-far end.
+Each pair shares a 10.18 um pin channel that holds the bank registers, and
+the pairs are 9.94 um apart (run P16). The front end fills the rows from the
+pins towards the far end.
 
 The core of the partition stops short of the die edge on every side. Rails and
 straps that touch the die edge become supply pins on M1, M2 and M5, which the
@@ -201,15 +229,17 @@ Power grid
      - 0.018 um rails
      - 0.018 um rails
    * - M5
-     - 0.12 um every 1.296 um
+     - 0.12 um every 0.864 um over the west half (to x 52.428 um), every
+       1.296 um east of it
      - 0.12 um every 2.16 um
    * - M6
      - 0.288 um every 5.4 um (supply pins)
      - 0.288 um every 5.4 um
    * - M7
      - none
-     - 0.544 um every 5.4 um, every 2.7 um over the partitions but
-       ``u_probe1``
+     - 0.544 um every 5.4 um, every 2.7 um over ``u_probe0``, ``u_probe2``
+       and ``u_probe3`` and over ``u_probe1`` east of the policy-engine
+       descents (from x 217.622 um)
    * - M8
      - none
      - 0.98 um every 3.0 um, 0.52 um apart
@@ -220,19 +250,34 @@ Power grid
 Each pitch is that of one net, and VDD and VSS straps alternate at half of
 it. The M5 pitch must be a multiple of 0.432 um, because at 2.7 um some via
 stacks from M2 to M5 miss the M3 and M4 tracks and are dropped, which doubled
-the partition's drop. At 1.296 um the generator still drops the 320 stacks of
-two VSS straps that run along the west edge of the halos of banks 2 and 3 (x
-51.51 and 77.43 um, y 0.54 to 86.4 um, PDN-0195 in the grid stage's log).
-Both lie in the bank channels, away from the front end's hot rows.
+the partition's drop. Over the west half of the partition, where the hash
+stage and the worst clock cells stand, the M5 straps repeat at 0.864 um,
+which shortens the rails' run to a via stack and adds half as many stacks.
+East of it the command queue's wires rise to the pins, and 1.296 um is kept.
+The dense stretch ends after an even number of 1.296 um pitches, so that both
+patterns stay on the 0.432 um grid. The generator still drops the 320 stacks
+of two VSS straps that run along the west edge of the halos of banks 1 and 2
+(x 25.59 and 52.374 um, y 0.54 to 86.4 um, PDN-0195 in the grid stage's log
+of run P16). Both lie beside the banks, away from the front end's rows.
 The cut pitch between M6 and M7 is 0.078 um and between M8 and M9 0.114 um,
 to keep the cut spacing rules. M8 straps of 1 um or more need 1 um between
 them and may be at most 2 um wide, so M8 stays under 1 um at 0.52 um spacing.
-M9 has no width limit. Over ``u_probe1`` the M7 straps keep the core's
-5.4 um, because the policy-engine pins descend there on M7 and need the
-tracks between the straps. The grid definitions of both levels are in
-``flow/probe/grid.tcl`` and ``flow/top/grid.tcl``, and the drop figures that
-chose them are in the run record "Supply grid for the clock cells at the
-propagated power (G0 to G4)".
+M9 has no width limit.
+
+Over ``u_probe1`` the M7 straps keep the core's 5.4 um as far as the
+policy-engine pins descend, because the descents run on M7 and need the
+tracks between the straps. East of the last descent they repeat at 2.7 um,
+as over the other copies, which feeds the copy's side away from the spine,
+where its worst clock cells stand. In run
+T23 the descents end at x 214.416 um and the dense straps start at
+x 217.622 um (grid stage log). Straps every 2.7 um laid on the band's tracks
+over the whole of ``u_probe1`` (runs G7 and G8) packed the descents and their
+buffers into 53 um beside the spine, and that top ended detailed routing with
+1,399 router markers, most of them in the channel where the east pair's pins
+are. The grid definitions of both levels are in ``flow/probe/grid.tcl`` and
+``flow/top/grid.tcl``. The drop figures that chose them are in the run
+records "Supply grid for the clock cells at the propagated power (G0 to G4)"
+and "Supply grid for release 1.2's partition activity (G5 to G8)".
 
 The bumps alternate between VDD and VSS on a 50 um grid centred on the die
 (5 x 7 bumps). The top's grid script places the M9 straps from the die width,
@@ -304,46 +349,47 @@ at 1.25 times.
 both levels and dumped the virus window. The propagated activity
 overstates the power of the XOR cells about tenfold, so the netlist
 run is the closer estimate (15.4 mW of standard cells a partition against
-sign-off's 16.0 mW in run T21). The requirement rows are still judged on the
-propagated activity, which is the higher estimate.
+sign-off's 16.0 mW in run T21). The netlist run was not repeated on runs P16
+and T23. The requirement rows are still judged on the propagated activity,
+which is the higher estimate.
 
 The virus window is 7,000 ``clk`` cycles of the workload run and opens 40
 cycles after the virus traffic starts, once its first hits have reached the
 flow table. The extractor presents four candidates with distinct identifiers
 in every cycle, one for each partition, so each partition takes one lookup in
-every cycle in which ``ex_ready`` is high and reads two of its four banks for
-it. Every second group carries one hit for each flow-table macro, which reads
-the flow's row in one cycle and writes it back in the next, so a macro is
-busy in every cycle while groups flow. The register port meanwhile loads a
-new random identifier about every 40 cycles. Each insert closes ``ex_ready``
-for a few cycles, and a displacing insert enables all four banks of every
-partition while its engine runs. The figures of the window are in the table
-below. The sign-off bench run (``make bench``, ``test=workload``) and the
-simulator run that ``make virus-activity`` makes for the drop analysis give
-the same stimulus in every cycle and the same figures.
+every cycle and reads two of its four banks for it. Every second group
+carries one hit for each flow-table macro, which reads the flow's row in one
+cycle and writes it back in the next, so a macro is busy in every cycle. One
+group in 64 leaves a lane empty, and the register port keeps an insert
+waiting, so a hash pass fills every such place. The engine of a displacing
+insert reads one bank a cycle beside the lookups and writes its rows back
+through the write buffer. The figures of the window are in the table below.
+The sign-off bench run (``make bench``, ``test=workload``) and the simulator
+run that ``make virus-activity`` makes for the drop analysis give the same
+stimulus in every cycle and the same figures.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Figure (release 1.2 workload run, seed 1)
      - Value
    * - Window
      - 7,000 cycles
    * - Lookups a cycle, each partition
-     - 0.916
+     - 0.996 (109 of the window's groups hold a hash pass)
+   * - Idle partition-cycles
+     - 0
    * - Inserts that displaced an entry, and entries displaced
-     - 37 and 117
+     - 66 and 116
    * - Accesses a cycle, flow-table macros 0 and 1
-     - 0.916 and 0.916
+     - 1.000 and 1.000 (0 idle cycles each)
 
-The flow-table macros are idle in the cycles in which no group is accepted
-(587 and 588 of 7,000), which misses the requirement of both macros busy in every
-cycle. An insert takes a place in the candidate order and leaves a gap in the
-result stream, and steps of a displacing insert hold lookups back. Denser
-hits on the flow table shrink the idle cycles but cost more lookups than
-they give, and none of the patterns tried reached zero idle cycles with
-full-rate lookups. ``make virus-requirements`` judges the window and fails
-on this miss.
+``make virus-requirements`` judges the window from the FIGURE lines of the
+workload run, and fails on a missing figure. Release 1.2 meets every
+condition. Release 1.1 did not, because an insert took a place in every
+partition and a displacing insert held lookups back, which left the
+flow-table macros idle in 587 and 588 of the 7,000 cycles. The record
+"Release 1.2 testbench: workload figures and insert tests" holds both runs.
 
 The solver then writes the supply network of each level and net as a SPICE
 deck. The top's deck and the four copies' decks, each copy with the currents
@@ -351,10 +397,11 @@ of its own activity, are joined at the copies' M6 supply pins and solved
 together by ngspice. Each pin is drawn in both decks, so it is rebuilt as one
 chain through the nodes of both. The partition is then fed only where the
 top's V6 vias land on its pins, at the voltage that the top's network gives
-there, as in the chip. In run T21 the joined network holds about 1.48 million
-nodes per net. The run stops before the solve if a joined network
-exceeds 3 million nodes, and the simulator is held to 16 GB. A solution whose sources
-deliver more than 0.1% more or less current than its sinks draw is rejected.
+there, as in the chip. In run T23 the joined network holds about 1.63 million
+nodes per net. The run stops before the solve if a joined network exceeds
+3 million nodes, and the simulator is held to 16 GB. A solution whose
+sources deliver more than 0.1% more or less current than its sinks draw is
+rejected.
 
 The worst drop of each rail over the instances of both levels is judged
 against 2.4% at 1x and 3% at 1.25 times, and the worst drop at the clock
@@ -362,26 +409,50 @@ buffers and gates of the top and of each copy against 1.6% and 2%. The
 earlier nearest-pin stack-up is printed beside each figure as a cross-check.
 It adds the top's drop at a clock cell's nearest pin, with each copy's
 current spread evenly over its pins, to the cell's own drop with every pin
-node held at the ideal rail. In run T21 it reads 0.1 to 0.6 points below the
-coupled solve at the partitions' clock cells. The worst clock cells of each
-rail and level are listed in the table "Worst clock cells of the coupled
-drop solve", which ``make ir-maps`` writes.
+node held at the ideal rail. In run T23 at 1x it reads 0.21 to 0.65 points
+below the coupled solve at the partitions' worst clock cells. The worst clock
+cells of each rail and level are listed in the table "Worst clock cells of
+the coupled drop solve", which ``make ir-maps`` writes. The copy of that
+table in the repository still holds run T21.
 
 Inside the top, the partition is fed through its M6 supply pins from the top
 grid, and only the coupled solve models that. The partition's own analysis
 and the sign-off's ir check both hold every M6 pin node at the ideal rail
 (the solver feeds a block at its supply pins whatever ``-source_type`` says),
 and give the same solution to 1 uV with either feed. They differ in power.
-The project's propagated activity gives the partition 65.3 mW, banks
-included (run P15, the activity of ``u_probe0``), where the sign-off's
-per-pin annotation of the same workload gives 54.0 mW. With the sign-off's
-instance powers the partition reads 0.179% on VSS against the sign-off's
-0.125%, and the power accounts for 85% of the gap on VSS and 96% on VDD.
-The project keeps its own power, which is the higher estimate. Its partition
-figure of 0.479% to 0.491% over the four copies' activities stays under the
-partition's 0.5% share.
-``make ir-maps`` repeats this comparison in ``build/ir/reconcile`` from the
-sign-off's last partition run, and fails if that run read another layout.
+The project's propagated activity gives the partition 68.0 to 68.1 mW, banks
+included (run P16, the four copies' activities), where the sign-off's
+per-pin annotation of the same workload gives 54.7 mW. Over the four copies'
+activities the partition's own figure is 0.661% to 0.671% on VSS and 0.503%
+to 0.511% on VDD, over its 0.5% share. The worst VSS node, 0.671% with the
+activity of ``u_probe1``, lies at (73.5, 138.2) um in the partition's own
+coordinates. Two cells share it, an XNOR2 and an AND2, which the propagated
+activity gives 37.6 and 41.7 uW against 1.1 and 1.2 uW in sign-off. The next
+node off that spot reads 0.558%. ``make ir-maps`` repeats the comparison in
+``build/ir/reconcile`` from the sign-off's last partition run, and fails if
+that run read another layout. On run P16, with the activity of ``u_probe0``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power
+     - VDD
+     - VSS
+   * - Project, propagated activity (68.1 mW)
+     - 3.575 mV (0.511%)
+     - 4.665 mV (0.666%)
+   * - Sign-off's instance powers in the project's solve (54.7 mW)
+     - 0.895 mV (0.128%)
+     - 0.856 mV (0.122%)
+   * - Sign-off's own check
+     - 0.770 mV (0.110%)
+     - 0.746 mV (0.107%)
+
+The power accounts for 95.5% of the gap on VDD and 97.2% on VSS, and the
+feed for none of it. Sign-off places its worst drop at the banks, the
+project's solve with sign-off's power at a clock buffer. The project keeps
+its own power, which is the higher estimate, and its partition figure is
+listed as an open item in *Apus-EDM integration*.
 
 The run stops when the top's deck, solved alone, differs from the solver by
 more than 1% at the partition pins. A top fed from the west quarter of its
@@ -449,25 +520,58 @@ The hand-off session reads the netlist, the parasitics, the constraints and
 kit's Liberty and LEF where the ASAP7 platform installs them. Two negative
 cases run in every check and must fail: a constraint file that sources the
 sign-off helper, and the partition's functional constraints at the slow
-corner with the clock's late arrival 5 ps later. On runs P15 and T21 the
-check reproduces 72 of 72 figures within 0.043 ps (record "Release 1.1:
-layouts P15 and T21 at the 52% outline").
+corner with the clock's late arrival 5 ps later. ``make handoff`` and its
+check were not run on runs P16 and T23, so no hand-off set of release 1.2
+exists yet.
 
 Results
 -------
 
-The current layouts are runs P15 and T21, on the 52% outline with the supply
-grid of runs G1 to G4. Their figures are in the table of runs. The layouts
-before them are recorded in the run record of runs P7 and T7 (placed) and in
-those of runs P14 and T20 (routed on the first-pass outline of 254.448 x
-357.480 um), with the sign-off excerpts. The IR maps below are those of run
-T21 at 1x virus power and the propagated activity, from the coupled solve, the
-partition's from its worst copy.
+The current layouts are runs P16 and T23, the release 1.2 RTL on the outlines
+derived from it (108.864 x 165.240 um and 247.536 x 346.680 um), with the
+supply grid of run G9. That grid has the partition's M5 straps of run G6 and
+halves the top's M7 pitch over ``u_probe1`` only east of the descents. Both were routed by ``make layout`` with no
+router marker, and the top's detailed routing clears the overflow that its
+global route leaves (see Open items in *Apus-EDM integration*). The layouts
+of release 1.1 (runs P15 and T21) and the ones before them are recorded in
+their run records with the sign-off excerpts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P16
+     - T23
+   * - Setup, slow corner, finish stage (ps)
+     - +20.8
+     - 0 (lockup latch)
+   * - Hold, fast corner, finish stage (ps)
+     - +11.5
+     - +6.7
+   * - Global route overflow, last pass
+     - 183 tracks on 180 gcell edges, none short of tracks
+     - 3,705 tracks on 3,261 gcell edges, 419 short of tracks
+   * - Tightest gcell at global route
+     - 114% at (41.0, 82.1) um
+     - 130% at (136.8, 165.3) um
+   * - Router markers after detailed routing and repair
+     - 0
+     - 0
+   * - Flat timing of both levels, slow and fast corners
+     - \-
+     - setup 0 (lockup latch), hold +19.4 and +4.7 ps, skew 46.1 and 38.1 ps
+
+The finish figures are from ``final.txt`` of each level, the overflow from the
+last GRT-9038 line of the global route logs, and flat timing from
+``build/apus_edm/flat``. The IR maps below are still those of run T21 at 1x
+virus power and the propagated activity, from the coupled solve, the
+partition's from its worst copy. ``make ir-maps`` draws the maps of T23 into
+``build/ir/apus_edm/coupled``, and they have not been copied here.
 
 .. image:: images/ir_apus_edm_VSS.png
-   :alt: VSS drop of the top
+   :alt: VSS drop of the top, run T21
 
 .. image:: images/ir_apus_probe_VSS.png
-   :alt: VSS drop of the partition
+   :alt: VSS drop of the partition, run T21
 
 The table of all runs is in ``runs/runs.rst``.
