@@ -1,20 +1,24 @@
 Apus-EDM integration
 ====================
 
-Apus-EDM is delivered as one hard block, ``apus_edm``, of 244.080 x
-341.820 um (83,431 um2) in ASAP7. It contains four copies of the probe partition
-``apus_probe`` (107.136 x 162.540 um each), two flow-table macros and its own
+Apus-EDM is delivered as one hard block, ``apus_edm``, of 247.536 x
+346.680 um (85,816 um2) in ASAP7. It contains four copies of the probe partition
+``apus_probe`` (108.864 x 165.240 um each), two flow-table macros and its own
 logic, routed on M1 to M7 with a power grid on M8 and M9. It runs at 1.17 GHz
 on ``clk`` and takes its configuration through a register port on a slower
 asynchronous clock. This guide gives what you need to place the block in a
 chip. The behaviour at the ports is defined in the interface specification
-(*Apus-EDM interface*), and the figures below come from the final layouts,
-partition run P15 and top run T21, unless a row or sentence names another
-run.
+(*Apus-EDM interface*), and the figures below come from the final layouts
+of release 1.2, partition run P16 and top run T23, unless a row or sentence
+names another run.
 
-The sign-off command gives SIGNOFF PASS for both levels, with nothing
-pending. The top meets its die-area goal of at most 84,000 um2. The items that
-are still open, and what was not checked, are listed at the end.
+Sign-off of runs P16 and T23 gives OPEN for both levels. Every check passes
+except the die-area goals, which stand in the pending list
+(``signoff/pending``) with the release 1.2 outlines. The partition's 17,989 um2
+is over its goal of at most 17,420 um2, and the top's 85,816 um2 over its
+goal of at most 84,000 um2. The top also reports the partition's open verdict
+in its levels check. The items that are still open, and what was not checked,
+are listed at the end.
 
 Hand-off views
 --------------
@@ -66,10 +70,9 @@ held at 1 passes no rising edge, and the gated registers go untimed in shift
 mode. The build writes such copies to ``build/handoff_check/liberty``. The
 top is timed with the partition's timing views.
 
-On the P15 and T21 databases the check timed all 18 levels, modes and
-corners and reproduced sign-off's slack in 72 of 72 figures, the largest
-difference being 0.043 ps (see *Release 1.1: layouts P15 and T21 at the 52%
-outline*).
+The hand-off set has not been built from runs P16 and T23, and its check has
+not been run on them. Run ``make handoff`` on the release 1.2 layouts before
+you take the set.
 
 Pins
 ----
@@ -97,38 +100,42 @@ to suit the chip, the top must be laid out again.
      - Layer and spacing
    * - ``ex_*``
      - 636
-     - North, x 107.484 to 136.656
+     - North, x 109.068 to 138.396
      - M5 and M7, every free track (0.048 um on M5, 0.064 um on M7)
    * - ``clk``
      - 1
-     - North, x 122.028
+     - North, x 123.756
      - M5
    * - ``pe_ready``
      - 1
-     - North, x 136.668
+     - North, x 138.444
      - M5
    * - ``pe_*`` outputs
      - 256
-     - North, x 137.616 to 235.024
+     - North, x 138.896 to 214.416
      - M7, every second track (0.128 um), at least 0.25 um from a strap
    * - ``rp_*``, ``clk_rp``, ``rst_n``, ``rst_rp_n``, ``scan_en``,
        ``scan_in[15:0]``, ``scan_out[15:0]``
      - 115
-     - West, y 163.068 to 174.012
+     - West, y 165.756 to 176.652
      - M4, at least one track (0.048 um) apart
    * - ``VDD``, ``VSS``
      - \-
      - M9 straps, fed at the bumps (see Power)
      - M9
 
-The places are those of run T21. The west pins are on M4 because the M6
-straps end at the west edge and pins on M6 beside them broke the end-of-line
-rules.
+The places are the pin centres of run T23. The west pins are on M4 because
+the M6 straps end at the west edge and pins on M6 beside them broke the
+end-of-line rules.
 
 No extractor pin stands over ``u_probe0``. Driven by the specification's
-BUFx2, an input that descends 167 um over a partition reaches its first buffer
-with a slew above the 320 ps limit. The outputs over ``u_probe1`` each have a
-BUFx12f of their own at the foot of their descent.
+BUFx2, an input that descends 167 um over a partition reached its first
+buffer with a slew above the 320 ps limit (run B10). Each north output has a
+buffer of its own at the foot of its descent, which is about 170 um long over
+``u_probe1`` in T23. The flow places these buffers as BUFx12f, but the sizing
+at global route brought them down in run T23, to BUFx2 or BUFx3 for 246 of
+the 260 outputs and to BUFx4 or BUFx6f for the rest. Sign-off of T23 reads
+their worst slew as 295.4 ps at the slow corner, against the 320 ps limit.
 
 The top uses M1 to M7 for signals and M8 and M9 for power alone, and its
 abstract obstructs every layer from M1 to M9 over the whole block. You
@@ -138,11 +145,54 @@ M7 and M8). The M9 straps that the bumps land on are in the stream, not in
 the abstract.
 
 The partition's abstract, which you need only if you time or rebuild the
-top, holds 269 signal pins on M6 along 48 um at one end of a long edge (the east
-edge in R0, y 112.656 to 159.760 um), at least 0.128 um apart,
-and its supply pins as M6 straps. The top places the north pair flipped in y,
-so that every copy has its pins at the channel. It obstructs M1
-to M6, so the top routes over it on M7.
+top, holds 321 signal pins on M6 in a 50 um window at one end of a long edge
+(the east edge in R0, y 113.296 to 162.704 um), at least 0.128 um apart, and
+its supply pins as M6 straps. The top places the north pair flipped in y, so
+that every copy has its pins at the channel. It obstructs M1 to M6, so the
+top routes over it on M7.
+
+Release 1.2 changed the partition's ports for the insert side bus, which
+carries a hashed entry to all four partitions in one cycle. The partition
+has 321 ports against 269 in release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Use
+   * - ``dn_mark``
+     - 1
+     - in
+     - Marks the command that this partition takes in a broadcast cycle
+   * - ``dn_ins_valid``
+     - 1
+     - in
+     - Broadcast of a hashed insert entry, in the cycle of a marked command
+   * - ``dn_ins_fp``, ``dn_ins_b1``
+     - 40, 10
+     - in
+     - Fingerprint and first bucket of the entry
+   * - ``dn_ins_rec``, ``dn_ins_fidx``
+     - 20, 3
+     - in
+     - Record ID and field index of the entry
+   * - ``up_pass``
+     - 1
+     - out
+     - The result is a hash pass, which returns its fingerprint and first
+       bucket in the result fields
+   * - ``dn_rec``, ``dn_fidx``, ``up_ins_invalid``
+     - 20, 3, 1
+     - removed
+     - The record ID and field index now come with the broadcast entry, and
+       an invalid field is seen in the hash pass's result
+
+The ports are described in the section Partition interface of *Apus-EDM
+implementation plan*. The top drives each partition's side bus from a
+register set of its own, placed at the partition's pins like the spine
+registers.
 
 Clocks and resets
 -----------------
@@ -174,7 +224,9 @@ and keeps its hold check.
 
 The timing views give the insertion delay from each clock pin, as their
 minimum and maximum clock tree path at 0 ps input transition (rise). The
-rows come from the views of runs P15 and T21.
+partition's row comes from the views of run P16. No timing view of the top
+was written from run T23, so the top's insertion delays of release 1.2 were
+not measured.
 
 .. list-table::
    :header-rows: 1
@@ -185,55 +237,65 @@ rows come from the views of runs P15 and T21.
      - Fast (ps)
      - Pin capacitance, slow (fF)
    * - ``apus_edm`` ``clk``
-     - 471.70 to 558.80
-     - 340.40 to 401.41
-     - 265.63 to 311.06
-     - 2.535
+     - not measured
+     - not measured
+     - not measured
+     - not measured
    * - ``apus_edm`` ``clk_rp``
-     - 451.86 to 502.08
-     - 317.68 to 357.57
-     - 240.83 to 273.89
-     - 2.017
+     - not measured
+     - not measured
+     - not measured
+     - not measured
    * - ``apus_probe`` ``clk``
-     - 247.81 to 295.52
-     - 179.62 to 209.66
-     - 140.57 to 161.21
-     - 3.049
+     - 234.45 to 288.89
+     - 167.05 to 200.60
+     - 129.14 to 151.27
+     - 2.704
 
-``clk_rp`` passes a chain of 5 delay buffers after its pin, which brings
-the register port's flops to the latency of the ``clk`` registers (499.6
-against 508.9 ps in the clock tree stage of T21), so that the shift between
-the domains holds. Across the hierarchy, flat timing of T21 gives a clock
-skew of 72.4 ps at the slow corner and 37.8 ps at the fast one, against a
-limit of 100 ps.
+``clk_rp`` passes a chain of 10 delay buffers after its pin, which brings
+the register port's flops to the latency of the ``clk`` registers (488.3
+against 489.4 ps in the clock tree stage of T23), so that the shift between
+the domains holds. Each partition clock pin has two delay buffers in front of
+it. Across the hierarchy, flat timing of T23 gives a clock skew of 46.1 ps at
+the slow corner and 38.1 ps at the fast one, against a limit of 100 ps. The
+first build of release 1.2 read 103.5 ps at the slow corner, because
+flow-table macro 1 was clocked 61 ps before the registers. Two delay buffers
+in front of its clock buffer now bring it to 495.3 ps, against 489.4 ps for
+the registers.
 
-The port budgets below count from the early and late arrival of the clock at
-the block's reference register. The generated constraints of runs P15 and T21
-hold these figures, the same in all three modes.
+The port budgets below count from the arrival of the clock at the block's
+reference register, the register nearest the mean arrival. A ``-max`` budget
+counts from its late arrival and a ``-min`` budget from its early one. The
+hand-off constraints carry these two arrivals as numbers, and they have not
+been generated for release 1.2 (see Hand-off views), so the early and late
+arrivals of P16 and T23 are not given here. Sign-off measured the mean
+arrivals, the same in all three modes:
 
 .. list-table::
    :header-rows: 1
 
    * - Level and clock
-     - Slow, early and late (ps)
-     - Typical, early and late (ps)
-     - Fast, early and late (ps)
-   * - ``apus_edm`` ``clk``
-     - 488.5167 and 563.6306
-     - 351.0096 and 404.0205
-     - 271.6629 and 313.0458
-   * - ``apus_edm`` ``clk_rp``
-     - 460.3477 and 530.0734
-     - 327.0567 and 374.3894
-     - 249.6446 and 285.1216
-   * - ``apus_probe`` ``clk``
-     - 257.9642 and 307.5073
-     - 185.6853 and 220.6258
-     - 145.4278 and 170.9613
+     - Slow (ps)
+     - Typical (ps)
+     - Fast (ps)
+   * - ``apus_edm`` ``clk`` (T23)
+     - 508.0
+     - 363.0
+     - 279.7
+   * - ``apus_edm`` ``clk_rp`` (T23)
+     - 450.7
+     - 312.1
+     - 232.7
+   * - ``apus_probe`` ``clk`` (P16)
+     - 265.5
+     - 188.9
+     - 145.6
 
-Balance your clock tree so that the chip's registers at the block's ports
-are clocked at these arrivals. A ``-max`` budget counts from the late
-arrival and a ``-min`` budget from the early one.
+Once the hand-off constraints of release 1.2 are generated, balance your
+clock tree so that the chip's registers at the block's ports are clocked at
+their arrivals. In sign-off of T23 the ``clk`` registers at the ports lie
+within 16.3 ps of the mean at the slow corner and the ``clk_rp`` ones within
+3.1 ps, against limits of 42.7 ps and 200 ps.
 
 Both resets are active low and asynchronous at the pin. Each passes a
 two-flop synchronizer in both clock domains, and the constraints bound the
@@ -343,11 +405,12 @@ copies of it and a delivered flag. Neither reaches a clock gate.
      - Clock
      - Functional and memory BIST (ps)
      - Shift (ps)
-   * - ``dn_*``, ``rst_n`` (inputs)
+   * - ``dn_*``, ``rst_n`` (inputs), the side bus ``dn_mark`` and
+       ``dn_ins_*`` included
      - ``clk``
      - 385
      - 385
-   * - ``up_*`` (outputs)
+   * - ``up_*`` (outputs), ``up_pass`` included
      - ``clk``
      - 555
      - 555
@@ -363,7 +426,11 @@ copies of it and a delivered flag. Neither reaches a clock gate.
 The partition's ``scan_en`` gets 450 ps because the top needs about 270 ps
 beyond its own 170 ps to reach all four partitions. The partition budgets
 are derived in the section Partition port budgets of *Apus-EDM
-implementation plan*.
+implementation plan*. The side bus takes the budget of the other ``dn_``
+ports, so each partition's side-bus registers at the top must stand at its
+pins, as the spine registers do. Driven from one shared register set in the
+spine, the side bus of the first release 1.2 build missed setup by 307.6 ps
+at the slow corner at the pins of ``u_probe2``.
 
 Note that sign-off holds ``scan_en`` at 0 in the functional and memory BIST
 modes and at 1 in shift mode. Its budget is therefore timed only by the
@@ -380,21 +447,25 @@ Sign-off slack on these constraints:
      - Setup, typical (ps)
      - Hold, fast (ps)
      - Setup in shift mode, slow (ps)
-   * - ``apus_probe`` (P15)
-     - +25.9
-     - +174.3
-     - +12.3
-     - +7,728.0
-   * - ``apus_edm`` (T21)
-     - 0 (+40.6 between registers)
-     - +107.2
-     - +13.3
-     - +4,549.4
+   * - ``apus_probe`` (P16)
+     - +24.9
+     - +145.5
+     - +10.8
+     - +7,604.0
+   * - ``apus_edm`` (T23)
+     - 0 (+10.7 between registers)
+     - +98.9
+     - +5.1
+     - +2,576.3
 
 The top's setup figure of 0 is the lockup latch ``scan_lockup_1``, which
-borrows from its open phase the time that the path from ``u_probe0``'s scan
-output needs. The worst path between registers has +40.6 ps, from the read
-data of ``u_flow_ram0`` into ``u_cooc``.
+borrows 55.7 ps from its open phase for the path from ``u_probe0``'s scan
+output. The worst path between registers has +10.7 ps, from the read data of
+``u_flow_ram0`` into ``u_cooc.out_lane_q[197]``. The top's worst hold is
++5.1 ps at the fast corner, from ``ex_data[331]`` to its lane register, and
+its worst setup in shift mode is the path from ``scan_lockup_2`` to
+``scan_out[0]``. The figures are those of the sign-off reports of P16 and
+T23.
 
 Power
 -----
@@ -414,14 +485,15 @@ or your own M9 and redistribution feed, at these centres:
      - Centres (um)
    * - ``VDD``
      - 18
-     - x = 29.72 + 50i, y = 28.74 + 50j, where i + j is even
+     - x = 26.268 + 50i, y = 23.34 + 50j, where i + j is even
    * - ``VSS``
      - 17
-     - x = 24.72 + 50i, y = 28.74 + 50j, where i + j is odd
+     - x = 21.268 + 50i, y = 23.34 + 50j, where i + j is odd
 
 Here i runs from 0 to 4 and j from 0 to 6. The sources file used by
 sign-off and by the drop analysis feeds each bump at 8 points, one every
-4 um along each of its two straps (144 VDD and 136 VSS points).
+4 um along each of its two straps (144 VDD and 136 VSS points, from the
+feed files of run T23).
 ``scripts/bump_sources.py`` writes these points from the top's layout, so
 the pattern follows the grid if the grid changes.
 
@@ -432,104 +504,109 @@ the pattern follows the grid if the grid changes.
      - Straps
    * - M7
      - 0.544 um every 5.4 um, every 2.7 um over ``u_probe0``, ``u_probe2``
-       and ``u_probe3``
+       and ``u_probe3`` and over ``u_probe1`` from x 217.622 um
    * - M8
      - 0.98 um every 3.0 um for each net, 0.52 um apart
    * - M9
      - 4.0 um every 10.0 um for each net, 1 um apart, 2.5 um either side of
        each bump column
 
-Over ``u_probe1`` the M7 straps keep 5.4 um, because the policy-engine pins
-descend there on the M7 tracks between them.
+Over ``u_probe1`` the M7 straps keep 5.4 um up to x 214.416 um, because the
+policy-engine pins descend there on the M7 tracks between them, and repeat
+at 2.7 um east of the last descent. Inside the partition the M5 straps
+repeat at 0.864 um over its west half and at 1.296 um east of it.
 
-The drop analysis (``make ir-maps``) ran on the routed T21 top and its four
-P15 partitions at the typical corner (0.7 V), with the power-virus activity
-of the workload run. The top's network and the four copies' networks were
-solved as one, fed from ideal bumps.
+The drop analysis (``make ir-maps``) ran on the routed T23 top and its four
+P16 partitions at the typical corner (0.7 V), with the power-virus activity
+of the release 1.2 workload run. The top's network and the four copies'
+networks were solved as one, fed from ideal bumps.
 
-By default the analysis takes the toggles of the register bits from the RTL
-run and lets the timer carry them through the logic. That gives each
-partition 65.3 mW, well above sign-off's own 54.0 mW. ``make ir-maps
-IR_ACTIVITY=gate`` takes the activity of every net from a run of the same
-workload on the final netlists instead (39.4 mW a partition in the solve,
-with each bank at 6 mW). The first is the higher estimate and is the one the
-requirements are judged on, and the second is given beside it.
+The analysis takes the toggles of the register bits from the RTL run and
+lets the timer carry them through the logic. That gives each partition 68.0
+to 68.1 mW with each bank at 6 mW, well above sign-off's own 54.7 mW for the
+partition. It is the higher estimate and is the one the requirements are
+judged on. ``make ir-maps IR_ACTIVITY=gate``, which takes the activity of
+every net from a run of the same workload on the final netlists, was not run
+on P16 and T23, so this release has no drop figures at the netlist run's
+activity.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Figure (runs P16 and T23)
      - Propagated, 1x
      - Propagated, 1.25x
-     - Netlist run, 1x
-     - Netlist run, 1.25x
    * - Power, all levels
-     - 292.0 mW
-     - 365.0 mW
-     - 186.0 mW
-     - 232.5 mW
+     - 308.0 mW
+     - 385.0 mW
    * - Supply current, VDD
-     - 417.209 mA
-     - 521.512 mA
-     - 265.791 mA
-     - 332.239 mA
+     - 439.481 mA
+     - 549.352 mA
    * - Supply current, VSS
-     - 417.122 mA
-     - 521.505 mA
-     - 265.704 mA
-     - 332.233 mA
+     - 439.394 mA
+     - 549.346 mA
    * - Worst drop, VDD
-     - 7.45 mV (1.064%)
-     - 9.31 mV (1.330%)
-     - 3.51 mV (0.501%)
-     - 4.38 mV (0.626%)
+     - 7.97 mV (1.138%)
+     - 9.96 mV (1.422%)
    * - Worst drop, VSS
-     - 10.91 mV (1.558%)
-     - 13.64 mV (1.948%)
-     - 4.47 mV (0.639%)
-     - 5.59 mV (0.799%)
+     - 10.42 mV (1.489%)
+     - 13.03 mV (1.861%)
    * - Worst clock cell of a partition
-     - 10.90 mV (1.557%)
-     - 13.62 mV (1.946%)
-     - 3.34 mV (0.477%)
-     - 4.18 mV (0.597%)
+     - 9.94 mV (1.419%)
+     - 12.42 mV (1.774%)
    * - Worst clock cell of the top
-     - 5.27 mV (0.753%)
-     - 6.59 mV (0.941%)
-     - 3.82 mV (0.545%)
-     - 4.77 mV (0.681%)
+     - 7.03 mV (1.004%)
+     - 8.78 mV (1.255%)
    * - Limit, rails and clock cells
      - 2.4% and 1.6%
      - 3% and 2%
-     - 2.4% and 1.6%
-     - 3% and 2%
 
-At 1.25 times virus power the block takes 1.948% of the 3% from the bumps
-down at the propagated power, which leaves 1.05 points (7.36 mV of 0.7 V)
-for the chip's own grid, bumps and package. With the netlist run's activity
-it takes 0.799%. Sign-off's own power for the top is 250.8 mW, because its
-activity comes from a per-pin annotation of the same workload.
+At 1.25 times virus power the block takes 1.861% of the 3% from the bumps
+down at the propagated power, which leaves 1.14 points (7.97 mV of 0.7 V)
+for the chip's own grid, bumps and package. Sign-off's own power for the top
+is 255.9 mW, because its activity comes from a per-pin annotation of the same
+workload, and its own drop check of T23 reads 1.367% on VDD, in ``u_probe1``
+at (193.4, 260.4) um, against the top's 1.9%.
 
-At the propagated power the peaks lie in the partitions, on their outer
-edges away from the spine. The worst VSS and VDD drops are both at
-instances of ``u_probe1`` (north-east), where the top's M7 straps keep their
-5.4 um pitch, and so is the worst clock cell, a leaf buffer of
-``u_probe1`` on VSS at 1.557% against the 1.6% limit at 1x. Every copy and
-rail pair meets its limits. The worst clock cell of the top's own tree is a
-leaf buffer on the east side of the channel (``clkbuf_leaf_5__07496_``,
-VDD). The IR maps are in the section Results of *Apus-EDM layout*, and every
-clock cell's figure is in the tables "Worst clock cells of the coupled drop
-solve" and "Worst clock cells of the coupled drop solve with the netlist
-run's activity".
+The worst VSS drop is at an instance of ``u_probe3`` (south-east) at
+(243.2, 133.4) um, 4 um from the die's east edge, and so is the worst clock
+cell, a buffer of ``u_probe3`` on VSS at (240.4, 131.2) um with 1.419%
+against the 1.6% limit at 1x. ``u_probe1`` follows at 1.404%. Its M7 straps
+repeat at 2.7 um only east of the descents, and its worst clock cell sits
+there, at (244.9, 210.1) um. The worst VDD drop is at the buffers of the
+north outputs in the channel at the foot of the last descents, at
+(212.8, 174.7) um. Every copy and rail pair meets its limits (26 of 26 in
+``build/ir/summary.txt``). The worst clock cell of the top's own tree is a
+leaf buffer in the east half of the channel (``clkbuf_leaf_13__07680_``,
+VDD, at (227.7, 173.1) um). ``make ir-maps`` writes every clock cell's figure
+into the table "Worst clock cells of the coupled drop solve". The table in
+the repository still holds run T21. The build of T23 wrote its figures under
+a caption that names run T21, because the run name of the table still
+defaults to T21. The IR maps in the section Results of *Apus-EDM layout* are
+those of T21 as well.
+
+The partition's own drop, with its supply pins held at the rail, misses its
+0.5% share at the project's power. Solved alone with the activity of each
+copy in turn, the partition reads 0.661% to 0.671% on VSS and 0.503% to
+0.511% on VDD (run P16, ``build/ir/apus_probe``). The worst VSS figure,
+0.671% with the activity of ``u_probe1``, is one rail node at (73.5, 138.2) um
+in the partition's own coordinates, shared by an XNOR2 and an AND2 that the
+propagated activity gives 37.6 and 41.7 uW, about 35 times their power in
+sign-off. The next node off that spot reads 0.558%, and one more spot at
+(33.0, 106.4) um reads 0.52%. Sign-off's own analysis of P16 gives 0.110% on
+VDD and 0.107% on VSS, at the banks, with its 54.7 mW. The project's solver
+given sign-off's instance powers reads 0.128% and 0.122%, so the power
+accounts for 96% of the gap on VDD and 97% on VSS. Sign-off passes the
+partition on its own figure.
 
 Test
 ----
 
 Scan replaces every flop. The top has 16 chains, and chain ``c`` runs from
 the pin ``scan_in[c]`` straight into ``scan_in[c mod 4]`` of partition
-``u_probe(c div 4)``, through that partition chain of 1,247 flops, and then
-through a segment of the top's own flops to ``scan_out[c]``. Chain 0 ends
-with the 490 flops of the register port on ``clk_rp``. A lockup latch on
+``u_probe(c div 4)``, through that partition chain of 1,369 or 1,370 flops,
+and then through a segment of the top's own flops to ``scan_out[c]``. Chain 0
+ends with the 490 flops of the register port on ``clk_rp``. A lockup latch on
 ``clk`` stands ahead of them and a second one on ``clk_rp`` follows them
 ahead of ``scan_out[0]``. These two latches are the only ones in the block,
 and they add no shift cycle. Hold ``rst_n`` and ``rst_rp_n`` high during
@@ -542,98 +619,85 @@ shift, as the shift run does.
      - Partition and chain
      - Top flops
      - Length
-     - Output inverted
    * - 0
      - ``u_probe0``, 0
      - 490 (``clk_rp``)
-     - 1,737
-     - yes
+     - 1,860
    * - 1
      - ``u_probe0``, 1
-     - 428
-     - 1,675
-     - yes
+     - 441
+     - 1,811
    * - 2
      - ``u_probe0``, 2
-     - 429
-     - 1,676
-     - no
+     - 443
+     - 1,813
    * - 3
      - ``u_probe0``, 3
-     - 428
-     - 1,675
-     - yes
+     - 442
+     - 1,811
    * - 4
      - ``u_probe1``, 0
-     - 429
-     - 1,676
-     - no
+     - 440
+     - 1,810
    * - 5
      - ``u_probe1``, 1
-     - 427
-     - 1,674
-     - no
+     - 441
+     - 1,811
    * - 6
      - ``u_probe1``, 2
-     - 428
-     - 1,675
-     - yes
+     - 440
+     - 1,810
    * - 7
      - ``u_probe1``, 3
-     - 428
-     - 1,675
-     - yes
+     - 440
+     - 1,809
    * - 8
      - ``u_probe2``, 0
-     - 428
-     - 1,675
-     - yes
+     - 441
+     - 1,811
    * - 9
      - ``u_probe2``, 1
-     - 434
-     - 1,681
-     - yes
+     - 441
+     - 1,811
    * - 10
      - ``u_probe2``, 2
-     - 428
-     - 1,675
-     - yes
+     - 444
+     - 1,814
    * - 11
      - ``u_probe2``, 3
-     - 428
-     - 1,675
-     - yes
+     - 441
+     - 1,810
    * - 12
      - ``u_probe3``, 0
-     - 428
-     - 1,675
-     - yes
+     - 440
+     - 1,810
    * - 13
      - ``u_probe3``, 1
-     - 428
-     - 1,675
-     - yes
+     - 441
+     - 1,811
    * - 14
      - ``u_probe3``, 2
-     - 428
-     - 1,675
-     - yes
+     - 440
+     - 1,810
    * - 15
      - ``u_probe3``, 3
-     - 428
-     - 1,675
-     - yes
+     - 442
+     - 1,811
 
-A chain is inverted where it has an odd number of inverting stages, because
-the scan flop has only an inverted output. ``make scan-sim`` shifted a
-pseudo-random stream through every chain of the final netlists of runs P15
-and T21 with ``scan_en`` held high, found these lengths and counted all 26,869
-scan flops in the chains. That run has no cell delays, so the shift timing
-rests on sign-off's shift mode.
+The lengths come from the scan stitch stages of runs P16 and T23, which put
+1,370, 1,370, 1,370 and 1,369 flops in the partition's chains and 7,107 top
+flops in the top's segments, 29,023 scan flops in all. A chain's output is
+inverted where the chain has an odd number of inverting stages, because the
+scan flop has only an inverted output. ``make scan-sim``, which shifts a
+pseudo-random stream through every chain and finds each chain's length and
+inversion from its output, was not run on the netlists of P16 and T23, so
+the inversion of each chain is not given here. That run has no cell delays,
+so the shift timing rests on sign-off's shift mode in any case.
 
 ``scan_en`` is a plain input with no synchronizer. It drives the scan flops
-and the clock gates' test enable through a buffer tree of three levels, and
-is held low in functional use.
+and the clock gates' test enable through a buffer tree built by location at
+a fanout of 16 (251 repeaters in 9 levels after placement in run T23, repair
+buffers included), and is held low in functional use.
 
 The memory BIST runs March C- at the core clock on all 18 macros and is
 controlled through the register port:
@@ -667,15 +731,16 @@ To run it:
    keys, policies, the threshold and the counters.
 
 The block first delivers every accepted candidate and finishes any insert.
-In the testbench ``ex_ready`` stayed low for 2,830 ``clk`` cycles when BIST
-started on an idle block, and for 2,929 cycles when it started with
-candidates in every stage and an insert running. The status read was
-acknowledged at most 628 ``clk_rp`` cycles after it was taken. The bist_fault
-run gives every macro a stuck-at-one on bit 3 of word 0x5a, and BIST then
-reads 0x0003_FFFF in ``BIST_FAIL`` (all 18 macros) with ``STATUS`` bit 1
-set. Both runs pass on the RTL and in sign-off's gate simulation of the
-final netlists (P15 and T21). The memory BIST mode of the constraints holds the
-memory wrappers on their test ports and is timed at the core clock.
+In the release 1.2 testbench ``ex_ready`` stayed low for 2,830 ``clk`` cycles
+when BIST started on an idle block, and for 2,933 cycles when it started with
+candidates in every stage and an insert running. No read of the bist run was
+acknowledged later than 666 ``clk_rp`` cycles after it was taken, the held
+status read included. The bist_fault run gives every macro a stuck-at-one on
+bit 3 of word 0x5a, and BIST then reads 0x0003_FFFF in ``BIST_FAIL`` (all 18
+macros) with ``STATUS`` bit 1 set. Both runs pass on the RTL and in
+sign-off's gate simulation of the final netlists of P16 and T23. The memory
+BIST mode of the constraints holds the memory wrappers on their test ports
+and is timed at the core clock.
 
 Open items
 ----------
@@ -685,39 +750,70 @@ Open items
 
    * - Item
      - State and reason
+   * - Die-area goals
+     - Pending at both levels. The outlines were derived again at release
+       1.2's RTL freeze from the synthesized cells, since the write buffer
+       and the side bus add 275 um2 of cells at scan size to each partition.
+       The partition's 17,989 um2 (run P16) is over its goal of at most
+       17,420 um2, and the top's 85,816 um2 (run T23) over its goal of at
+       most 84,000 um2. Sign-off gives OPEN for both levels until the goals
+       follow the new outlines.
+   * - Partition's own drop
+     - At the project's propagated power the partition alone reads up to
+       0.671% on VSS and 0.511% on VDD, against its 0.5% share. The VSS
+       figure is one rail node at (73.5, 138.2) um in the partition's
+       coordinates, with the activity of ``u_probe1``. Sign-off's own check
+       of P16 reads 0.110% on VDD and 0.107% on VSS, and the project's solver
+       reads 0.128% and 0.122% with sign-off's instance powers. The coupled
+       solve, which carries the higher power, meets every limit of both
+       levels.
+   * - Global route of the top
+     - The top's global route ends with 3,705 tracks over on 3,261 gcell
+       edges, 419 of them short of tracks (last GRT-9038 line of run T23).
+       94% of the overflow lies where the spine meets the channel, between
+       x 100 and 175 um and y 150 and 200 um. The tightest gcell reads 130% at
+       (136.8, 165.3) um, at the east side of the spine, where the spine's
+       registers and the side-bus registers meet the four partitions' pins.
+       Detailed routing clears it and ends with 0 violations, and the routed
+       repair ends with 0 as well.
    * - Drop at clock cells
      - Met at the propagated power in every copy and rail pair, with the
-       least margin at ``u_probe1`` on VSS (1.557% against 1.6% at 1x,
-       1.946% against 2% at 1.25 times), where the top's M7 straps keep
-       5.4 um for the policy-engine pins. A chip grid that adds drop above
-       the block's bumps eats into this margin first.
-   * - Flow-table idle cycles
-     - In the 7,000-cycle virus window the flow-table macros are idle in 587
-       and 588 cycles (0.916 accesses a cycle each), against the requirement of
-       both busy in every cycle. Inserts leave gaps in the result stream.
-       The drop figures above carry this activity.
+       least margin at ``u_probe3`` on VSS (1.419% against 1.6% at 1x,
+       1.774% against 2% at 1.25 times) and ``u_probe1`` next (1.404% and
+       1.755%). A chip grid that adds drop above the block's bumps eats into
+       this margin first.
+   * - North output buffers
+     - The BUFx12f that the flow places at the foot of each north output's
+       descent is sized down at global route (246 of 260 to BUFx2 or BUFx3 in
+       T23). The slew limit holds with 24.6 ps to spare at the slow corner
+       (295.4 ps against 320 ps in sign-off).
+   * - Hold margin
+     - The top's hold slack at the fast corner is +5.1 ps in sign-off and
+       +4.7 ps in flat timing of T23, from the extractor inputs to their lane
+       registers, against +13.3 ps in sign-off of run T21.
    * - Crosstalk
      - Not analysed at either level, and the specification sets no limit
        for it. The repair step that buffers nets into
        and over the partitions against crosstalk was turned off, because it
        overflowed global routing (run T8).
    * - Typical corner
-     - Timed only by sign-off's slack figures and by the hand-off check.
-       Flat timing of both levels ran at the slow and fast corners alone.
+     - Timed only by sign-off's slack figures. Flat timing of both levels ran
+       at the slow and fast corners alone.
    * - Drop analysis
      - Static only, from ideal bumps at 0.7 V with no package. Dynamic drop
        and decoupling were not analysed, and the coupled solve uses the
-       project's power, which is the higher estimate. The netlist run counts
-       no glitches and gives no toggles to the 6.9% of a copy's pins whose
-       nets stay unknown in the window.
+       project's power, which is the higher estimate. The analysis with the
+       netlist run's activity was not made on P16 and T23. The IR maps of the
+       layout guide and the clock-cell table in the repository still show
+       run T21.
    * - Scan
-     - Shift was simulated without cell delays. The capture cycle and the
-       change of ``scan_en`` between shift and capture were not timed, and
-       no test patterns were generated.
-   * - Hand-off set
-     - The pulse-width and minimum-period items of the sign-off report, and
-       recovery and removal apart from the worst slack, are not compared.
-       The views, abstracts and streams are checked for outside paths
-       only, and the set was read in the sign-off timer alone.
+     - Shift was not simulated on P16 and T23, so the chain lengths above
+       come from the scan stitch and the output inversion was not found.
+       The capture cycle and the change of ``scan_en`` between shift and
+       capture were not timed, and no test patterns were generated.
+   * - Hand-off set and views
+     - Not built from P16 and T23, and its check was not run. No timing view
+       of the top was written, so the top's insertion delays and the early
+       and late reference arrivals of release 1.2 were not measured.
    * - Flat timing
      - Uses the stages' own extraction rather than the sign-off one.
