@@ -162,8 +162,10 @@ facing west, so that the full width of the spine is free between them. That
 middle stretch holds ingress, dispatch, reorder and egress, level with the
 channel where all four partitions have their pins. Each partition has a
 side-bus register set of its own there, placed at its pins like the spine
-registers. In the first build of release 1.2, one shared set missed setup by
-307.6 ps at the slow corner to the side-bus pins of ``u_probe2``.
+registers. In the first build of release 1.2, whose policy-engine descents
+were still packed beside the spine as in the grid of runs G7 and G8, one
+shared set missed setup by 307.6 ps at the slow corner to the side-bus pins
+of ``u_probe2``.
 
 The north pins are split by the tracks that each way down has. The head
 block over the spine holds every extractor pin, ``clk`` and ``pe_ready`` (638
@@ -457,7 +459,11 @@ listed as an open item in *Apus-EDM integration*.
 The run stops when the top's deck, solved alone, differs from the solver by
 more than 1% at the partition pins. A top fed from the west quarter of its
 bumps must miss limits that the full feed meets in the coupled solve, and the
-1.25x coupled solution read against the 1x networks must be rejected.
+1.25x coupled solution read against the 1x networks must be rejected. On
+runs P16 and T23 the full feed meets 26 of 26 limits, with the top's deck
+within 0.024% of the solver at the pins. The quarter-fed top misses 24 of
+them (12.108% on VSS at 1x), and both solutions of the wrong scale are
+rejected.
 
 Hand-off
 --------
