@@ -578,12 +578,9 @@ north outputs in the channel at the foot of the last descents, at
 (212.8, 174.7) um. Every copy and rail pair meets its limits (26 of 26 in
 ``build/ir/summary.txt``). The worst clock cell of the top's own tree is a
 leaf buffer in the east half of the channel (``clkbuf_leaf_13__07680_``,
-VDD, at (227.7, 173.1) um). ``make ir-maps`` writes every clock cell's figure
-into the table "Worst clock cells of the coupled drop solve". The table in
-the repository still holds run T21. The build of T23 wrote its figures under
-a caption that names run T21, because the run name of the table still
-defaults to T21. The IR maps in the section Results of *Apus-EDM layout* are
-those of T21 as well.
+VDD, at (227.7, 173.1) um). The IR maps are in the section Results of
+*Apus-EDM layout*, and every clock cell's figure is in the table "Worst
+clock cells of the coupled drop solve".
 
 The partition's own drop, with its supply pins held at the rail, misses its
 0.5% share at the project's power. Solved alone with the activity of each
@@ -803,9 +800,7 @@ Open items
      - Static only, from ideal bumps at 0.7 V with no package. Dynamic drop
        and decoupling were not analysed, and the coupled solve uses the
        project's power, which is the higher estimate. The analysis with the
-       netlist run's activity was not made on P16 and T23. The IR maps of the
-       layout guide and the clock-cell table in the repository still show
-       run T21.
+       netlist run's activity was not made on P16 and T23.
    * - Scan
      - Shift was not simulated on P16 and T23, so the chain lengths above
        come from the scan stitch and the output inversion was not found.

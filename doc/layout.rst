@@ -279,7 +279,7 @@ buffers into 53 um beside the spine, and that top ended detailed routing with
 are. The grid definitions of both levels are in ``flow/probe/grid.tcl`` and
 ``flow/top/grid.tcl``. The drop figures that chose them are in the run
 records "Supply grid for the clock cells at the propagated power (G0 to G4)"
-and "Supply grid for release 1.2's partition activity (G5 to G8)".
+and "Supply grid for release 1.2's partition activity (G5 to G9)".
 
 The bumps alternate between VDD and VSS on a 50 um grid centred on the die
 (5 x 7 bumps). The top's grid script places the M9 straps from the die width,
@@ -414,8 +414,7 @@ current spread evenly over its pins, to the cell's own drop with every pin
 node held at the ideal rail. In run T23 at 1x it reads 0.21 to 0.65 points
 below the coupled solve at the partitions' worst clock cells. The worst clock
 cells of each rail and level are listed in the table "Worst clock cells of
-the coupled drop solve", which ``make ir-maps`` writes. The copy of that
-table in the repository still holds run T21.
+the coupled drop solve", which ``make ir-maps`` writes.
 
 Inside the top, the partition is fed through its M6 supply pins from the top
 grid, and only the coupled solve models that. The partition's own analysis
@@ -427,8 +426,9 @@ included (run P16, the four copies' activities), where the sign-off's
 per-pin annotation of the same workload gives 54.7 mW. Over the four copies'
 activities the partition's own figure is 0.661% to 0.671% on VSS and 0.503%
 to 0.511% on VDD, over its 0.5% share. The worst VSS node, 0.671% with the
-activity of ``u_probe1``, lies at (73.5, 138.2) um in the partition's own
-coordinates. Two cells share it, an XNOR2 and an AND2, which the propagated
+activity of ``u_probe1`` (0.840% at 1.25 times), lies at (73.5, 138.2) um in
+the partition's own coordinates, in the east half, where the M5 straps keep
+1.296 um. Two cells share it, an XNOR2 and an AND2, which the propagated
 activity gives 37.6 and 41.7 uW against 1.1 and 1.2 uW in sign-off. The next
 node off that spot reads 0.558%. ``make ir-maps`` repeats the comparison in
 ``build/ir/reconcile`` from the sign-off's last partition run, and fails if
@@ -538,9 +538,10 @@ derived from it (108.864 x 165.240 um and 247.536 x 346.680 um), with the
 supply grid of run G9. That grid has the partition's M5 straps of run G6 and
 halves the top's M7 pitch over ``u_probe1`` only east of the descents. Both were routed by ``make layout`` with no
 router marker, and the top's detailed routing clears the overflow that its
-global route leaves (see Open items in *Apus-EDM integration*). The layouts
-of release 1.1 (runs P15 and T21) and the ones before them are recorded in
-their run records with the sign-off excerpts.
+global route leaves (see Open items in *Apus-EDM integration*). Their
+sign-off excerpts are in the record "Release 1.2: layouts P16 and T23 of the
+insert path beside full-rate lookups". The layouts of release 1.1 (runs P15
+and T21) and the ones before them are recorded in their own run records.
 
 .. list-table::
    :header-rows: 1
@@ -569,15 +570,14 @@ their run records with the sign-off excerpts.
 
 The finish figures are from ``final.txt`` of each level, the overflow from the
 last GRT-9038 line of the global route logs, and flat timing from
-``build/apus_edm/flat``. The IR maps below are still those of run T21 at 1x
-virus power and the propagated activity, from the coupled solve, the
-partition's from its worst copy. ``make ir-maps`` draws the maps of T23 into
-``build/ir/apus_edm/coupled``, and they have not been copied here.
+``build/apus_edm/flat``. The IR maps below are those of run T23 at 1x virus
+power and the propagated activity, from the coupled solve, the partition's
+from its worst copy (``u_probe3`` on VSS).
 
 .. image:: images/ir_apus_edm_VSS.png
-   :alt: VSS drop of the top, run T21
+   :alt: VSS drop of the top, run T23
 
 .. image:: images/ir_apus_probe_VSS.png
-   :alt: VSS drop of the partition, run T21
+   :alt: VSS drop of the partition in u_probe3, run T23
 
 The table of all runs is in ``runs/runs.rst``.
