@@ -21,9 +21,13 @@ check of the sign-off command except their die-area goals, which stand in
 `signoff/pending`: the outlines derived again at this release's RTL freeze by
 the unchanged rules come to 17,989 um2 for the partition and 85,816 um2 for
 the top, above the locked 17,420 and 84,000 um2. Neither level is signed
-off. `make virus-requirements` meets all 7 conditions, and `make ir-maps`
-meets 26 of 26 limits at the new workload's activity. `make release` and
-`make signoff` from a clean clone were not run on this release.
+off. The project's own checks all pass on these layouts (`make -k xcheck
+credit-check flat-timing scan-sim virus-requirements kick-loop handoff
+floorplan-check`, and `make ir-maps`): `make virus-requirements` meets all 7
+conditions, `make ir-maps` meets 26 of 26 limits at the new workload's
+activity, and the hand-off set reproduces sign-off's slack within 0.049 ps
+(72 of 72 figures). At the release bars (`make release`) the partition fails
+only on its die-area goal, with all 33 recorded figures reproduced.
 
 Closed in this release: the workload requirement (every partition probes in
 every cycle of the window, four distinct identifiers a cycle, displacing
