@@ -258,8 +258,10 @@ that covers the case. A run that does not yet pass is marked as a miss.
      - high
      - With a free stash entry an insert is never refused. With the stash
        full, ``issue`` holds the marked command until the first decision.
-     - ``+test=refuse_full`` (the entry looked up in every cycle from its
-       mark), the partition unit bench and the pipeline model's refusal case
+     - the testbench's refusal test (``+test=table+refusal``, the entry
+       looked up in every cycle from before its ``INS_GO``), the partition
+       unit bench's stash-full mark cases and the pipeline model's refusal
+       case, all passing
    * - R25
      - With kick steps that need two given banks, full-rate random lookups
        leave them free in one cycle of four or eight, so at a starvation
@@ -270,9 +272,10 @@ that covers the case. A run that does not yet pass is marked as a miss.
        (free in half of all cycles), and a threshold of 24 (a step starves
        with a chance of 2^-24). The buffered row enters the kick loop
        through a select registered a cycle ahead.
-     - the workload run's engine holds (``virus_engine_holds``, zero), and
-       partition timing on the kick loop at SS after the clock tree
-       (``make kick-loop``)
+     - the workload run's engine holds (``virus_engine_holds``, 0), and the
+       kick loop at SS: +124.3 ps after placement, +47.4 ps at global route,
+       296 gates with 17 hold buffers in the routed partition (run P16,
+       ``make kick-loop``)
    * - R26
      - An insert followed at once by a policy write: the write enters the
        command streams about 20 cycles before the broadcast, and a group in
@@ -280,8 +283,9 @@ that covers the case. A run that does not yet pass is marked as a miss.
      - high
      - The core executes no register command after an insert's until its
        broadcast or its refusal.
-     - ``+test=insert_order`` (policy write and flow clear right after an
-       insert under full traffic, against the model)
+     - the order test (``+test=config+order``: a policy write, a flow clear
+       and a key write right after an insert under full traffic, against the
+       model), passing, and the register port unit bench
    * - R27
      - A pass placed like a flow clear takes a dispatch cycle and idles
        three partitions, and splitting a full group to make room costs
@@ -290,8 +294,9 @@ that covers the case. A run that does not yet pass is marked as a miss.
      - The pass takes the free place of a group of three candidates or
        fewer, the workload leaves a lane empty at a fixed interval, and
        after 96 cycles of full groups the pass takes a cycle of its own.
-     - the workload run's ``virus_probe_idle_cycles`` (zero) and
-       ``+test=pass_fallback`` (only full groups)
+     - the workload run's ``virus_probe_idle_cycles`` (0) and the fallback
+       test (``+test=handshake+fallback``: only full groups, four single-cycle
+       stalls for four inserts)
    * - R28
      - Every fourth pass would move the retire phase by a cycle and leave a
        flow-table macro idle, since spare credits cannot absorb ``cooc``
@@ -300,19 +305,24 @@ that covers the case. A run that does not yet pass is marked as a miss.
      - The pass's placement keeps the retire phase fixed, and
        ``REORDER_DEPTH`` stays 16.
      - the workload run's ``virus_flow_ram0_idle_cycles`` and
-       ``virus_flow_ram1_idle_cycles`` (zero) and ``virus_cooc_delays``
+       ``virus_flow_ram1_idle_cycles`` (0 and 0) and ``virus_cooc_delays``
+       (0)
    * - R29
      - A tenth more partition logic activity puts the worst clock cell at
        about 1.66% to 1.71% at 1x against 1.6%.
      - medium
      - The grid change is planned from the record of runs G0 to G4 before
        layout, with its track cost.
-     - ``make ir-maps`` at the new workload's activity, 26 of 26 limits
+     - ``make ir-maps`` at the new workload's activity: 26 of 26 limits,
+       worst clock cell 1.419% at 1x and 1.774% at 1.25 times (runs G5 to
+       G9, P16 and T23)
    * - R30
      - The partition's pins of release 1.2 do not fit the 47 um pin window
        at every second track.
      - medium
      - The pin script counts the slots from the port list and stops when
        they are too few; the window is widened where the count needs it.
-     - the pin script's stop on a short window, and the top's global route
-       at the partition edges
+     - the pin script's stop on a 48 um window (318 slots for 321 pins),
+       and the top's routing at the partition edges (no router marker in run
+       T23, though global route ends with 419 gcell edges short at the spine
+       centre)
