@@ -70,9 +70,14 @@ held at 1 passes no rising edge, and the gated registers go untimed in shift
 mode. The build writes such copies to ``build/handoff_check/liberty``. The
 top is timed with the partition's timing views.
 
-The hand-off set has not been built from runs P16 and T23, and its check has
-not been run on them. Run ``make handoff`` on the release 1.2 layouts before
-you take the set.
+The set of release 1.2 was built by ``make handoff`` from runs P16 and T23.
+Its check timed all 72 figures (two levels, three modes, three corners and
+four slacks) within 1 ps of sign-off, and the largest difference is 0.049 ps,
+at the output setup slack of ``apus_edm`` in shift mode at the fast corner.
+Both negative cases failed, as they must. The path check rejected the
+constraint file that sources the sign-off helper, and the late arrival 5 ps
+later moved the partition's output setup slack at the slow corner from 79.129
+to 84.129 ps, beyond the 1 ps limit.
 
 Pins
 ----
@@ -224,9 +229,8 @@ and keeps its hold check.
 
 The timing views give the insertion delay from each clock pin, as their
 minimum and maximum clock tree path at 0 ps input transition (rise). The
-partition's row comes from the views of run P16. No timing view of the top
-was written from run T23, so the top's insertion delays of release 1.2 were
-not measured.
+top's rows come from the views of run T23 and the partition's row from those
+of run P16.
 
 .. list-table::
    :header-rows: 1
@@ -237,15 +241,15 @@ not measured.
      - Fast (ps)
      - Pin capacitance, slow (fF)
    * - ``apus_edm`` ``clk``
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - 466.58 to 535.40
+     - 333.59 to 382.87
+     - 254.57 to 299.41
+     - 2.318
    * - ``apus_edm`` ``clk_rp``
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - 415.81 to 450.25
+     - 287.79 to 312.02
+     - 214.19 to 232.58
+     - 3.113
    * - ``apus_probe`` ``clk``
      - 234.45 to 288.89
      - 167.05 to 200.60
@@ -266,10 +270,31 @@ the registers.
 The port budgets below count from the arrival of the clock at the block's
 reference register, the register nearest the mean arrival. A ``-max`` budget
 counts from its late arrival and a ``-min`` budget from its early one. The
-hand-off constraints carry these two arrivals as numbers, and they have not
-been generated for release 1.2 (see Hand-off views), so the early and late
-arrivals of P16 and T23 are not given here. Sign-off measured the mean
-arrivals, the same in all three modes:
+hand-off constraints carry these two arrivals as numbers
+(``core_edge_early`` and ``core_edge_late`` for ``clk``, ``rp_edge_early``
+and ``rp_edge_late`` for ``clk_rp``). They are the same in all three modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and clock
+     - Slow, early to late (ps)
+     - Typical, early to late (ps)
+     - Fast, early to late (ps)
+   * - ``apus_edm`` ``clk`` (T23)
+     - 470.7 to 545.3
+     - 336.7 to 389.2
+     - 260.1 to 299.3
+   * - ``apus_edm`` ``clk_rp`` (T23)
+     - 416.4 to 485.0
+     - 289.3 to 334.9
+     - 216.1 to 249.2
+   * - ``apus_probe`` ``clk`` (P16)
+     - 243.6 to 287.4
+     - 172.8 to 205.0
+     - 134.6 to 156.7
+
+Sign-off measured the mean arrivals, also the same in all three modes:
 
 .. list-table::
    :header-rows: 1
@@ -291,11 +316,10 @@ arrivals, the same in all three modes:
      - 188.9
      - 145.6
 
-Once the hand-off constraints of release 1.2 are generated, balance your
-clock tree so that the chip's registers at the block's ports are clocked at
-their arrivals. In sign-off of T23 the ``clk`` registers at the ports lie
-within 16.3 ps of the mean at the slow corner and the ``clk_rp`` ones within
-3.1 ps, against limits of 42.7 ps and 200 ps.
+Balance your clock tree so that the chip's registers at the block's ports
+are clocked at the reference arrivals. In sign-off of T23 the ``clk``
+registers at the ports lie within 16.3 ps of the mean at the slow corner and
+the ``clk_rp`` ones within 3.1 ps, against limits of 42.7 ps and 200 ps.
 
 Both resets are active low and asynchronous at the pin. Each passes a
 two-flop synchronizer in both clock domains, and the constraints bound the
@@ -616,80 +640,102 @@ shift, as the shift run does.
      - Partition and chain
      - Top flops
      - Length
+     - Output inverted
    * - 0
      - ``u_probe0``, 0
      - 490 (``clk_rp``)
      - 1,860
+     - no
    * - 1
      - ``u_probe0``, 1
      - 441
      - 1,811
+     - yes
    * - 2
      - ``u_probe0``, 2
      - 443
      - 1,813
+     - yes
    * - 3
      - ``u_probe0``, 3
      - 442
      - 1,811
+     - yes
    * - 4
      - ``u_probe1``, 0
      - 440
      - 1,810
+     - no
    * - 5
      - ``u_probe1``, 1
      - 441
      - 1,811
+     - yes
    * - 6
      - ``u_probe1``, 2
      - 440
      - 1,810
+     - no
    * - 7
      - ``u_probe1``, 3
      - 440
      - 1,809
+     - yes
    * - 8
      - ``u_probe2``, 0
      - 441
      - 1,811
+     - yes
    * - 9
      - ``u_probe2``, 1
      - 441
      - 1,811
+     - yes
    * - 10
      - ``u_probe2``, 2
      - 444
      - 1,814
+     - no
    * - 11
      - ``u_probe2``, 3
      - 441
      - 1,810
+     - no
    * - 12
      - ``u_probe3``, 0
      - 440
      - 1,810
+     - no
    * - 13
      - ``u_probe3``, 1
      - 441
      - 1,811
+     - yes
    * - 14
      - ``u_probe3``, 2
      - 440
      - 1,810
+     - no
    * - 15
      - ``u_probe3``, 3
      - 442
      - 1,811
+     - yes
 
-The lengths come from the scan stitch stages of runs P16 and T23, which put
-1,370, 1,370, 1,370 and 1,369 flops in the partition's chains and 7,107 top
-flops in the top's segments, 29,023 scan flops in all. A chain's output is
-inverted where the chain has an odd number of inverting stages, because the
-scan flop has only an inverted output. ``make scan-sim``, which shifts a
-pseudo-random stream through every chain and finds each chain's length and
-inversion from its output, was not run on the netlists of P16 and T23, so
-the inversion of each chain is not given here. That run has no cell delays,
-so the shift timing rests on sign-off's shift mode in any case.
+The scan stitch stages of runs P16 and T23 put 1,370, 1,370, 1,370 and
+1,369 flops in the partition's chains and 7,107 top flops in the top's
+segments, 29,023 scan flops in all. A chain's output is inverted where the
+chain has an odd number of inverting stages, because the scan flop has only
+an inverted output. The lengths and inversions in the table were measured by
+``make scan-sim``, which shifts a pseudo-random stream through every chain of
+the final netlists of P16 and T23 with ``scan_en`` high and finds each
+chain's length and inversion from its output. All 16 chains of T23 hold the
+29,023 scan flops, and 31,521 later bits matched with no mismatch and no
+unknown. In the partition alone (P16) the four chains hold its 5,479 scan
+flops, only chain 3 is inverted, and 5,737 bits matched. The runs with one
+scan input tied low and with two scan inputs swapped between chains failed
+on both levels, as they must. The run has no cell delays, so the shift
+timing rests on sign-off's shift mode.
 
 ``scan_en`` is a plain input with no synchronizer. It drives the scan flops
 and the clock gates' test enable through a buffer tree built by location at
@@ -794,21 +840,17 @@ Open items
        and over the partitions against crosstalk was turned off, because it
        overflowed global routing (run T8).
    * - Typical corner
-     - Timed only by sign-off's slack figures. Flat timing of both levels ran
-       at the slow and fast corners alone.
+     - Timed by sign-off and by the hand-off check, which time the top with
+       the partition's timing views. Flat timing of both levels ran at the
+       slow and fast corners alone.
    * - Drop analysis
      - Static only, from ideal bumps at 0.7 V with no package. Dynamic drop
        and decoupling were not analysed, and the coupled solve uses the
        project's power, which is the higher estimate. The analysis with the
        netlist run's activity was not made on P16 and T23.
    * - Scan
-     - Shift was not simulated on P16 and T23, so the chain lengths above
-       come from the scan stitch and the output inversion was not found.
-       The capture cycle and the change of ``scan_en`` between shift and
-       capture were not timed, and no test patterns were generated.
-   * - Hand-off set and views
-     - Not built from P16 and T23, and its check was not run. No timing view
-       of the top was written, so the top's insertion delays and the early
-       and late reference arrivals of release 1.2 were not measured.
+     - Shift was simulated on the netlists of P16 and T23 without cell
+       delays. The capture cycle and the change of ``scan_en`` between shift
+       and capture were not timed, and no test patterns were generated.
    * - Flat timing
      - Uses the stages' own extraction rather than the sign-off one.

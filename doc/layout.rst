@@ -331,6 +331,23 @@ on a copy with one scan input tied low, and on one with two scan inputs
 swapped between chains, must fail. The run has no cell delays, so shift
 timing is left to the sign-off timing in shift mode.
 
+On runs P16 and T23 every chain locked and matched its input with no
+mismatch and no unknown bit:
+
+.. code-block:: text
+
+   PASS scan apus_probe: 4 chains hold 5479 flops, 5737 bits checked
+   PASS scan apus_edm: 16 chains hold 29023 flops, 31521 bits checked
+
+Of the partition's chains only chain 3 (1,369 flops) is inverted. Of the
+top's, chains 1, 2, 3, 5, 7, 8, 9, 13 and 15 are inverted, and the lengths
+and inversions of all 16 are listed in *Apus-EDM integration*. The tied copy
+left one chain stuck at 0 on each level (chain 1 of the partition, chain 4
+of the top). In the swapped copy of the partition, chains 0 and 2 each
+carried the other's input. In the one of the top, the chains came to 28,706
+flops against the netlist's 29,023. Both failed, as they must. The logs are
+in ``build/scan_sim/probe`` and ``build/scan_sim/top``.
+
 Drop analysis
 -------------
 
@@ -526,9 +543,24 @@ The hand-off session reads the netlist, the parasitics, the constraints and
 kit's Liberty and LEF where the ASAP7 platform installs them. Two negative
 cases run in every check and must fail: a constraint file that sources the
 sign-off helper, and the partition's functional constraints at the slow
-corner with the clock's late arrival 5 ps later. ``make handoff`` and its
-check were not run on runs P16 and T23, so no hand-off set of release 1.2
-exists yet.
+corner with the clock's late arrival 5 ps later.
+
+The set of release 1.2 was built from runs P16 and T23, 18 files a level,
+and every file passed the path check (36 of 36). All 72 slack figures lie
+within 1 ps of sign-off. The largest differences are 0.043 ps in the
+partition (shift mode, typical corner, output setup) and 0.049 ps in the top
+(shift mode, fast corner, output setup). Both negative cases failed:
+
+.. code-block:: text
+
+   FAIL apus_probe_func_slow.sdc:125: absolute path /opt
+   FAIL apus_probe_func_slow.sdc:125: loads a file source
+   apus_probe func  slow    output_setup     84.129    79.129  +5.000  FAIL output_setup/func/SS
+
+The per-corner results are in ``build/handoff_check``. The reference arrivals
+that the generated constraints carry, and the top's insertion delays from its
+timing views, are listed in *Apus-EDM integration*.
+
 
 Results
 -------
@@ -567,12 +599,19 @@ and T21) and the ones before them are recorded in their own run records.
    * - Flat timing of both levels, slow and fast corners
      - \-
      - setup 0 (lockup latch), hold +19.4 and +4.7 ps, skew 46.1 and 38.1 ps
+   * - Hand-off check, largest difference from sign-off
+     - 0.043 ps, 36 of 36 figures within 1 ps
+     - 0.049 ps, 36 of 36 figures within 1 ps
+   * - Scan shift run
+     - 4 chains, 5,479 flops, chain 3 inverted
+     - 16 chains, 29,023 flops, 9 inverted
 
-The finish figures are from ``final.txt`` of each level, the overflow from the
-last GRT-9038 line of the global route logs, and flat timing from
-``build/apus_edm/flat``. The IR maps below are those of run T23 at 1x virus
-power and the propagated activity, from the coupled solve, the partition's
-from its worst copy (``u_probe3`` on VSS).
+The finish figures are from ``final.txt`` of each level, the overflow from
+the last GRT-9038 line of the global route logs, flat timing from
+``build/apus_edm/flat``, the hand-off check from ``build/handoff_check`` and
+the shift run from ``build/scan_sim``. The IR maps below are those of run
+T23 at 1x virus power and the propagated activity, from the coupled solve,
+the partition's from its worst copy (``u_probe3`` on VSS).
 
 .. image:: images/ir_apus_edm_VSS.png
    :alt: VSS drop of the top, run T23
