@@ -118,8 +118,9 @@ def register_names(reference):
 
 def leaf_name(name, registers):
     cell, _, rest = name.partition("[")
-    if name.endswith(":q") and cell in registers:
-        return registers[cell] + "[" + rest.removesuffix(":q")
+    for pin in (":q", ":data"):
+        if name.endswith(pin) and cell in registers:
+            return registers[cell] + "[" + rest.removesuffix(pin)
     return name
 
 
@@ -130,11 +131,16 @@ def counterexample(report, golden_label, candidate_label, registers):
         return report.get("why", "no counterexample in the report")
     point = failing[0]["golden"] if failing else differences[0]["golden"]
     text = f"{point} differs"
-    if failing and len(failing[0].get("values", [])) == 2:
+    if point.endswith(":data") and differences:
+        # Name the port, since the candidate's register may hold the complement of the golden's
+        text = f"{differences[0]['golden']} differs"
+    elif failing and len(failing[0].get("values", [])) == 2:
         golden_value, candidate_value = failing[0]["values"]
         text = f"{point} is {golden_value} in the {golden_label} and {candidate_value} in the {candidate_label}"
     if differences:
         text += f" in frame {differences[0].get('frames')}"
+    if point.endswith(":data") and differences:
+        text += f", first at the input of {leaf_name(point, registers)}"
     if failing and failing[0].get("leaves"):
         leaves = ", ".join(f"{leaf_name(name, registers)}={value}"
                            for name, value in failing[0]["leaves"].items())
