@@ -1,12 +1,15 @@
 Equivalence proofs of the surviving mutants
 ===========================================
 
-The mutants check of the sign-off at commit 5032d32 left three survivors at
-the two levels that were argued to be equivalent by reading the RTL. Each
-one was tried again with the equivalence checker, as a unit: the mutated
-module against the original module, each synthesized as the checker needs.
-The run below is ``make mutant-proofs`` at commit 4f0521d, which took 48 s
-on 4 threads.
+The mutants check of the release 1.2 sign-off (runs P16 and T23) left one
+survivor in the partition and two at the top, and set aside top mutants 16
+and 21 by its own rule. It also called partition mutant 14 and mutant 91 of
+its control draw equivalent, each by a proof of its own that is limited in
+time. Both of those sit in the displacement engine (``rtl/probe/displace.sv``),
+which release 1.2 changed, so they now have cases of their own. Each case is
+tried with the equivalence checker as a unit: the mutated module against the
+original module, each synthesized as the checker needs. The run below is
+``make mutant-proofs`` at commit c92d024, which took 659 s on 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +19,7 @@ on 4 threads.
      - Change in the copy of the unit
      - Result
    * - ``cooc_age_sum_bit1``
-     - top 9
+     - top 8
      - ``cooc``: bit 1 of the 5-bit age sum inverted in slot 1 of flow
        macro 1
      - proven both ways, each start state of either unit matched by one of
@@ -24,11 +27,21 @@ on 4 threads.
    * - ``ingress_idle_skid_0``
      - top 10
      - ``ex_ingress``: ``skid_valid_q`` read as 0 in ``idle``
-     - proven both ways, after one reset cycle
+     - refuted after one reset cycle
    * - ``sram_test_we_1``
-     - partition 9
+     - partition 8
      - ``sram_256x128``: ``test_we`` read as 1 in the ``ram_we`` mux
      - refuted at the macro's pins
+   * - ``displace_finish_phase1``
+     - partition 14
+     - ``displace``: ``phase[1]`` inverted in the value that ``phase`` holds
+       when the engine finishes from ``FIRST_B1`` or ``KICK``
+     - no verdict either way, so the target fails
+   * - ``displace_fetch_issue_1``
+     - partition 91 (control draw)
+     - ``displace``: ``!issue_use[b]`` read as 1 in ``fetch_use``
+     - proven both ways, each start state of either unit matched by one of
+       the other
    * - ``cooc_age_sum_bit4``
      - control
      - ``cooc``: bit 4 of the same sum inverted
@@ -45,20 +58,37 @@ on 4 threads.
      - control
      - ``sram_256x128``: ``test_we`` read as 0 in the ``ram_we`` mux
      - refuted
+   * - ``displace_finish_phase0``
+     - control
+     - ``displace``: ``phase[0]`` inverted in the same held value
+     - refuted
+   * - ``displace_fetch_issue_0``
+     - control
+     - ``displace``: ``!issue_use[b]`` read as 0 in ``fetch_use``
+     - refuted
 
 .. code-block:: text
 
-   RESULT cooc_age_sum_bit1 (mutant top 9, cooc): PROVEN, as expected: both ways, each start state of either unit matched by one of the other
-   RESULT ingress_idle_skid_0 (mutant top 10, ex_ingress): PROVEN, as expected: both ways, after one reset cycle
+   RESULT cooc_age_sum_bit1 (mutant top 8, cooc): PROVEN, as expected: both ways, each start state of either unit matched by one of the other
+   RESULT cooc_age_sum_bit4 (control, cooc): REFUTED, as expected: u_flow_ram1.u_ram.wd_in[35] is 0 in the original and 1 in the mutant in frame 1, with test_select=0, test_wdata[35]=1, u_flow_ram1.u_ram.rd_out[99]=1, u_flow_ram1.u_ram.rd_out[98]=1, u_flow_ram1.u_ram.rd_out[97]=1, u_flow_ram1.u_ram.rd_out[65]=0, u_flow_ram1.u_ram.rd_out[44]=0, u_flow_ram1.u_ram.rd_out[38]=1, u_flow_ram1.u_ram.rd_out[35]=0, u_flow_ram1.u_ram.rd_out[34]=0, u_flow_ram1.u_ram.rd_out[33]=0, u_flow_ram1.u_ram.rd_out[3]=0, clear_q[1]=0, rec_q[20]=1, hits_q[4]=0
+   RESULT ingress_idle_skid_0 (mutant top 10, ex_ingress): REFUTED, as expected: idle is 0 in the original and 1 in the mutant in frame 8, with lane_valid_q[0]=0, skid_valid_q[0]=1
    RESULT ingress_idle_skid_1 (control, ex_ingress): REFUTED, as expected: idle is 1 in the original and 0 in the mutant in frame 3, with lane_valid_q[0]=0, skid_valid_q[0]=0
    RESULT ingress_idle_lane_0 (control, ex_ingress): REFUTED, as expected: idle is 0 in the original and 1 in the mutant in frame 6, with lane_valid_q[0]=1, skid_valid_q[0]=0
-   RESULT sram_test_we_1 (mutant partition 9, sram_256x128): REFUTED, as expected: u_ram.we_in is 0 in the original and 1 in the mutant in frame 1, with test_select=1, test_we=0, we=1
+   RESULT sram_test_we_1 (mutant partition 8, sram_256x128): REFUTED, as expected: u_ram.we_in is 0 in the original and 1 in the mutant in frame 1, with test_select=1, test_we=0, we=1
    RESULT sram_test_we_0 (control, sram_256x128): REFUTED, as expected: u_ram.we_in is 1 in the original and 0 in the mutant in frame 1, with test_select=1, test_we=1, we=0
-   mutants: 2 proven, 1 refuted, 0 undecided; controls: 4 of 4 refuted
+   RESULT displace_finish_phase1 (mutant partition 14, displace): UNDECIDED, NOT as expected (proven): no proof and no difference was found: no relation between the registers was found; no proof and no difference was found: no relation between the registers was found
+   RESULT displace_finish_phase0 (control, displace): REFUTED, as expected: ram_addr[13] differs in frame 10, first at the input of phase[0], with clear=0, rdata[319]=0, rdata[383]=0, rdata[447]=0, rst_n=1, start=0, state[0]=0, state[1]=1, phase[0]=1, phase[1]=1, x[8]=0, x[9]=1, use_buffer[2]=0, \g_buffer[0].stored_data [63]=0, \g_buffer[0].stored_data [127]=0, \g_buffer[1].stored_data [63]=0
+   RESULT displace_fetch_issue_1 (mutant partition 91, displace): PROVEN, as expected: both ways, each start state of either unit matched by one of the other
+   RESULT displace_fetch_issue_0 (control, displace): REFUTED, as expected: ram_ce[0] is 1 in the original and 0 in the mutant in frame 4, with read=0, state[0]=1, state[1]=0, x[8]=0, x[9]=0, dirty[0][0]=0
+   mutants: 2 proven, 2 refuted, 1 undecided; controls: 6 of 6 refuted
+   FAIL: a verdict differs from the one the cases file records
 
-The control of the age sum is refuted at ``u_flow_ram1.u_ram.wd_in[35]``
-(bit 3 of slot 1's stored age, 0 in the original and 1 in the mutant) from
-a read word and registers that the report line lists in full.
+The target failed, on ``displace_finish_phase1`` alone. Its two cross
+proofs took 310 s and 307 s, nearly all of the run, and every other proof
+took 4 s or less. The control of the age sum is refuted at
+``u_flow_ram1.u_ram.wd_in[35]`` (bit 3 of slot 1's stored age, 0 in the
+original and 1 in the mutant) from a read word and registers that the
+report line lists in full.
 
 How the cases are built
 -----------------------
@@ -68,6 +98,14 @@ the one on ``u_flow_ram1``'s read data, bits 35 to 32 (slot 1's age). The
 copy therefore inverts the bit for macro 1 and slot 1 alone. The wrapper's
 sign-off mutant sits in ``g_bank[3].u_bank`` of the partition, and the unit
 proof covers the module that every bank instantiates.
+
+Partition mutant 14 inverts bit 1 at pin A of the mux that ``end else if
+(kick) begin`` (line 482) builds for ``phase``. Pin A carries the value that
+``phase`` keeps when neither a place nor a kick follows, so the copy adds
+``phase <= phase_t'({!phase[1], phase[0]});`` to that ``else`` branch and
+nothing else. Mutant 91 replaces ``!issue_use[b]`` in the ``fetch_use`` line
+(line 319) with ``1'b1``. Both cases take ``apus_pkg.sv``, ``clock_gate.sv``
+and ``displace.sv``, the partition's own sources for the unit.
 
 Every case is proven in both directions, and each netlist is first proven
 against its own reference, so that a proof of the mutant's netlist stands
@@ -86,18 +124,16 @@ that change was proven equivalent too.
 Ingress idle term
 -----------------
 
-``idle`` equals ``!lane_valid_q`` only where ``skid_valid_q`` implies
-``lane_valid_q``, which holds in every state reached from reset. The proof
-starts both units with ``rst_n`` low for one cycle and needs no constant on
-``scan_en``, because the RTL has no scan chains and ``scan_en`` reaches only
-the clock gates' test enables. In the layout, a scan shift can load the
-unreachable state, which is why the argument holds in functional mode only.
-
-The same forward proof was also run by hand in the case's folder, with the
-registers compared from any start state instead of from reset. It ended
-without a verdict after 307 s: ``idle`` differs from a start with
-``skid_valid_q`` at 1 and ``lane_valid_q`` at 0, and no difference was found
-after a reset. That run is not part of ``make mutant-proofs``.
+Since the lane register reloads at every ready edge, the skid buffer can
+hold a group while the lane register is empty, a state reached from reset.
+``idle`` then reads 0 in the original and 1 in the mutant, and the proof
+from one reset cycle refutes the mutant in frame 8 with ``skid_valid_q`` at
+1 and ``lane_valid_q`` at 0. The top datapath unit bench catches it. At the
+top, the memory clear waits for eight idle cycles and dispatch takes the
+group within two cycles of its partitions going idle, so the testbench
+cannot, and the mutant survives there with this reason. The proof needs no
+constant on ``scan_en``, because the RTL has no scan chains and ``scan_en``
+reaches only the clock gates' test enables.
 
 Wrapper test write enable
 -------------------------
@@ -128,12 +164,111 @@ checker's guard against pulses on the macro's pins, even the unchanged
 wrapper got no verdict, so the wrapper's jobs run without it and glitches
 on those pins go unchecked.
 
+Displacement phase on finish
+----------------------------
+
+When the engine leaves ``FIRST_B1`` or ``KICK`` with a finish or a refusal,
+``state`` goes to ``IDLE`` and ``phase`` keeps its value. The mutant leaves
+``KICK`` there in place of ``FIRST_B1``, and ``FIRST_B1`` in place of
+``KICK``. In ``IDLE`` the one reader of ``phase`` is the row select of
+``want_row``, which compares it with ``FIRST_B2``, and both values select
+``next``, so ``ram_addr`` does not change. Every other reader is gated by
+``live``, and the next ``start`` writes ``FIRST_B2``. The mutant therefore
+cannot differ at any port, from reset or from any start state.
+
+The checker gave no verdict in either direction:
+
+.. code-block:: text
+
+   displace_finish_phase1: mutant netlist against the original reference: undecided in 310 s: no proof and no difference was found: no relation between the registers was found
+   displace_finish_phase1: original netlist against the mutant reference: undecided in 307 s: no proof and no difference was found: no relation between the registers was found
+
+The relation that the proof needs is not one register to one register. Both
+units agree in every register but ``phase[1]``, which may differ only where
+``state`` is ``IDLE`` and ``phase[0]`` is 1. That relation holds after every
+step and keeps the ports equal, but the checker looks for registers that
+pair by name or behaviour and found no such pairing. Its diagnosis points at
+the data input of ``phase[1]``, which would have to be the complement of the
+original's on the finish path alone.
+
+The forward proof was also run by hand in the case's folder with the reset
+job (``rst_n`` low for one cycle). It ended without a verdict after 1,100 s
+(3,106 s of CPU on 4 threads), when the search for a relation had used up
+its share of the budget. Because ``phase`` has no reset, the reset does not
+narrow the states in question. That run is not part of ``make
+mutant-proofs``.
+
+The case keeps ``expect: proven``, so the target fails on it until a proof
+is found. Mutant 14 stays equivalent by the argument above, not by a proof
+of this checker. A proof would need the relation above given to the checker
+as a hint, or a search for invariants over the pair of units instead of
+pairings of registers.
+
+The control inverts ``phase[0]`` in the same place. A finish from
+``FIRST_B1`` then leaves ``FIRST_B2`` in ``IDLE``, where ``want_row`` selects
+``other`` instead of ``next``. It was refuted in 2 s at ``ram_addr[13]``
+(bit 5 of bank 1's address) in frame 10. The difference shows on the
+address of a bank whose ``ram_ce`` is 0, so the control proves that the
+checker sees the held phase, not that the macro would.
+
+Fetch enable
+------------
+
+``fetch_use[b]`` reaches only ``ram_ce[b]``, which is ``issue_use[b] ||
+dirty[b] || fetch_use[b]``. Where ``issue_use[b]`` is 1, the enable is 1
+already, and the address and write enable muxes give issue the bank on
+their own, so the ``!issue_use[b]`` term cannot change a port. The same
+holds for the ``!dirty[b]`` term. The proof matches every start state and
+took 1 s each way.
+
+The control reads the term as 0, which drops the bank enable of every fetch.
+It was refuted at ``ram_ce[0]`` in frame 4, with ``read`` at 0 and the engine
+in ``FETCH``.
+
+Against the first run
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - First run (commit 4f0521d)
+     - Release 1.2 (commit c92d024)
+   * - ``cooc_age_sum_bit1``
+     - top 9, proven
+     - top 8, proven
+   * - ``ingress_idle_skid_0``
+     - top 10, proven
+     - top 10, refuted
+   * - ``sram_test_we_1``
+     - partition 9, refuted
+     - partition 8, refuted
+   * - ``displace_finish_phase1``
+     - no case
+     - partition 14, no verdict
+   * - ``displace_fetch_issue_1``
+     - no case
+     - partition 91, proven
+   * - Controls
+     - 4 of 4 refuted
+     - 6 of 6 refuted
+   * - Run time
+     - 48 s
+     - 659 s
+   * - Target
+     - passed
+     - failed
+
+Each pattern of the existing cases still occurs once in the release 1.2 RTL,
+and each case gave the verdict that the cases file records. The ingress
+mutant has been expected to be refuted since the lane register change,
+which came after the first run.
+
 Failing demonstrations
 ----------------------
 
 Two copies of the cases file, each with one line changed, were run through
-the same target on the same commit (``make mutant-proofs
-MUTANT_CASES=FILE``):
+the same target at commit 4f0521d (``make mutant-proofs MUTANT_CASES=FILE``):
 
 - the control ``cooc_age_sum_bit4`` changed to invert bit 0: it was proven
   equivalent, and the target failed with ``FAIL: a control case was not
@@ -148,4 +283,7 @@ What was not run
 
 The proofs are of RTL units. They were not repeated on the sign-off's
 mutated netlists, the mutant runs of the testbench were not repeated, and
-no proof covers the scan shift or the wrapper's system behaviour.
+no proof covers the scan shift or the wrapper's system behaviour. Top
+mutants 16 and 21, which the sign-off set aside, have no cases. The failing
+demonstrations were not repeated on release 1.2. Partition mutant 14 has no
+proof by the equivalence checker, as described above.
