@@ -83,7 +83,12 @@ Open in release 1.2:
   every rail and clock-cell limit.
 - The top's global route ends with 419 gcell edges short of tracks at the
   spine's centre. Detailed routing clears them with no marker.
-- ``make signoff`` from a clean clone was not run on this release.
+- ``make mutant-proofs`` gives the partition's mutant 14 no verdict (see
+  the record of mutant proofs).
+
+At the release bars (``make release``, and the top's run on its own after
+the partition's failed) each level fails only on its die-area goal, and the
+top on ``levels`` with it. All 33 and 34 recorded figures are reproduced.
 
 Release 1.1
 -----------

@@ -26,8 +26,10 @@ credit-check flat-timing scan-sim virus-requirements kick-loop handoff
 floorplan-check`, and `make ir-maps`): `make virus-requirements` meets all 7
 conditions, `make ir-maps` meets 26 of 26 limits at the new workload's
 activity, and the hand-off set reproduces sign-off's slack within 0.049 ps
-(72 of 72 figures). At the release bars (`make release`) the partition fails
-only on its die-area goal, with all 33 recorded figures reproduced.
+(72 of 72 figures). At the release bars (`make release`, the top's run started on its own
+after the partition's failed) the partition fails
+only on its die-area goal and the top on that goal and `levels`, with all
+33 and 34 recorded figures reproduced.
 
 Closed in this release: the workload requirement (every partition probes in
 every cycle of the window, four distinct identifiers a cycle, displacing
