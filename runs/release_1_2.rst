@@ -122,6 +122,28 @@ flow-table macro, 66 displacing inserts in the 7,000-cycle window.
      - 17,414 and 83,431 um2
      - 17,989 and 85,816 um2
 
-Not done in this run: the release bars (``make release``), the project's
-own checks on these layouts and ``make signoff`` from a clean clone. Their
-results, where run, are in the README and the release note.
+Release bars
+------------
+
+``make release`` judged the partition at the release bars, where a pending
+item fails too, and the top was then run on its own, since ``make`` stops at
+the partition's failure:
+
+.. code-block:: text
+
+   SIGNOFF FAIL apus_probe (not signed off): 28 passed; failed: goals
+   PASS  record       33 of 33 items passed
+   SIGNOFF FAIL apus_edm (not signed off): 28 passed; failed: levels, goals
+   PASS  record       34 of 34 items passed
+
+Project checks
+--------------
+
+``make -k xcheck credit-check flat-timing scan-sim virus-requirements
+kick-loop handoff floorplan-check`` and ``make ir-maps`` pass on these
+layouts: no unknown control output after reset, the credit assertion quiet
+and firing on its forced case, flat timing in every mode, every chain
+shifting (29,023 scan flops in 16 chains), 7 of 7 workload conditions, 17
+hold buffers on the kick loop, the hand-off set within 0.049 ps of sign-off
+in 72 of 72 figures, both floorplan checks, and 26 of 26 drop limits. Each
+negative case of these checks failed, as it must.
