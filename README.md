@@ -31,6 +31,12 @@ after the partition's failed) the partition fails
 only on its die-area goal and the top on that goal and `levels`, with all
 33 and 34 recorded figures reproduced.
 
+Release 1.1 (runs P15 and T21, signed off at both levels on its limits)
+stays buildable from commit a643fd1. Since then the locked limits gained the
+workload goals, the RTL gained the hash pass, the side bus and the write
+buffer, both outlines were derived again, and the grid, pin window and clock
+stage changed (see the release note).
+
 Closed in this release: the workload requirement (every partition probes in
 every cycle of the window, four distinct identifiers a cycle, displacing
 inserts, both flow-table macros accessed in every cycle). Open: the die-area
