@@ -89,6 +89,9 @@ Open in release 1.2:
 At the release bars (``make release``, and the top's run on its own after
 the partition's failed) each level fails only on its die-area goal, and the
 top on ``levels`` with it. All 33 and 34 recorded figures are reproduced.
+``make signoff`` from a clean clone of commit 9cac9df with an empty build
+folder and HOME exited 0 in 2 hours 5 minutes, with the same verdicts and
+figures and byte-identical DEF, netlists and SPEF.
 
 Release 1.1
 -----------

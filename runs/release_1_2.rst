@@ -147,3 +147,15 @@ shifting (29,023 scan flops in 16 chains), 7 of 7 workload conditions, 17
 hold buffers on the kick loop, the hand-off set within 0.049 ps of sign-off
 in 72 of 72 figures, both floorplan checks, and 26 of 26 drop limits. Each
 negative case of these checks failed, as it must.
+
+Clean clone
+-----------
+
+``make signoff`` from a clean clone of commit 9cac9df, with an empty build
+folder and HOME, exited 0 in 2:04:31 at six sign-off jobs, at most 7.5 GB
+resident. Both levels gave SIGNOFF OPEN on the same items (the lock is not
+applicable in a clone). Every sign-off figure but the simulators' run times
+equals the working build's, the DEF, netlists and SPEF of both levels are
+byte-identical, and the top's GDS differs only in its time stamp. The
+project checks gave the same lines: 7 of 7 workload conditions, 26 of 26
+drop limits, 72 of 72 hand-off figures, every chain, both floorplan checks.

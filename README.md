@@ -29,7 +29,12 @@ activity, and the hand-off set reproduces sign-off's slack within 0.049 ps
 (72 of 72 figures). At the release bars (`make release`, the top's run started on its own
 after the partition's failed) the partition fails
 only on its die-area goal and the top on that goal and `levels`, with all
-33 and 34 recorded figures reproduced.
+33 and 34 recorded figures reproduced. `make signoff` from a clean clone of
+commit 9cac9df, with an empty build folder and HOME, exited 0 in 2 hours 5
+minutes (at most 7.5 GB resident): both levels SIGNOFF OPEN on the same
+items, every sign-off figure equal but run times, DEF, netlists and SPEF
+byte-identical to the working build (the top GDS apart from its time stamp),
+and every project check passing.
 
 Release 1.1 (runs P15 and T21, signed off at both levels on its limits)
 stays buildable from commit a643fd1. Since then the locked limits gained the
