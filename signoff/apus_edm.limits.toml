@@ -69,10 +69,11 @@ min = 4.0
 figure = "bench_latency_cycles"
 max = 26
 
-# Outline at 52% starting utilization, 1.4:1, fixed at RTL freeze
+# Outline at 52% starting utilization, 1.4:1, fixed at the RTL freeze of
+# release 1.2 (247.536 x 346.680 um)
 [[goal]]
 figure = "die_area_um2"
-max = 84000
+max = 85820
 
 # Power-virus workload: in every cycle of its window every partition probes,
 # inserts displace entries and both flow-table macros are accessed

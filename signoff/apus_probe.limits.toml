@@ -25,7 +25,8 @@ modes = ["func", "mbist"]
 period_ns = 0.8547
 uncertainty_ns = [0.008, 0.025]
 
-# Outline at 53% starting utilization, fixed at RTL freeze
+# Outline at 53% starting utilization, fixed at the RTL freeze of release 1.2
+# (108.864 x 165.240 um)
 [[goal]]
 figure = "die_area_um2"
-max = 17420
+max = 17990
