@@ -6,6 +6,9 @@ import sys
 
 RAIL_LIMIT_PCT = {1.0: 2.4, 1.25: 3.0}
 CLOCK_LIMIT_PCT = {1.0: 1.6, 1.25: 2.0}
+# Shares of the rail limit: each level alone, with the supply pins below it held at the rail
+PROBE_SHARE_PCT = {1.0: 0.5, 1.25: 0.625}
+TOP_SHARE_PCT = {1.0: 1.9, 1.25: 2.375}
 NETS = ("VDD", "VSS")
 
 
@@ -248,6 +251,14 @@ def main():
                 lines.append(f"  {net} {level}: worst clock cell {cell} at ({x:.3f}, {y:.3f}) um in the top; "
                              f"worst instance {1000 * figures['level'][(net, level)][0]:.2f} mV")
                 judge(f"{net} {level} clock cells, coupled, {scale}x", volts, CLOCK_LIMIT_PCT[scale])
+
+        lines.append(f"At {scale}x virus power, each level alone: the partition with its M6 pins held at the rail, "
+                     f"the top with every copy's current drawn at its pins")
+        for net in NETS:
+            for copy in copies:
+                judge(f"{net} apus_probe own share with the activity of {copy}, {scale}x", probe["worst_v"][(copy, net)],
+                      PROBE_SHARE_PCT[scale])
+            judge(f"{net} apus_edm own share, {scale}x", top["worst_v"][("top", net)], TOP_SHARE_PCT[scale])
 
         lines.append(f"At {scale}x virus power, cross-check by the nearest-pin stack-up, not judged")
         for net in NETS:
