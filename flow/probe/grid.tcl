@@ -20,21 +20,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the grid with supply pins on M6
-# The M5 straps of both nets repeat at 1.296 um, half a pitch apart. Most of the partition's
-# own drop lies in the M2 to M5 via stacks, about 22 ohm each, and in the M5 straps, so they
-# stand closer than the 2.16 um used first. The pitch is kept to a multiple of 0.432 um
-# because at 2.7 um some via stacks missed the M3 and M4 tracks and were dropped
-# (PDN-0195), which doubled the drop.
-# Over the west half, where the hash stage stands and the worst clock cells draw their
-# current, they repeat at 0.864 um, which shortens the rails' run to a stack and adds half as
-# many stacks. East of it the command queue's wires rise to the pins, and 1.296 um is kept.
-# The dense stretch ends after an even number of 1.296 um pitches, so both patterns stay in
-# step on the 0.432 um grid.
+# The M5 straps of both nets stand half a pitch apart. Most of the partition's own drop lies in
+# the M2 to M5 via stacks, about 22 ohm each, and in the M5 straps, so they stand closer than the
+# 2.16 um used first. The pitch is kept to a multiple of 0.432 um because at 2.7 um some via
+# stacks missed the M3 and M4 tracks and were dropped (PDN-0195), which doubled the drop.
+# They repeat at 0.864 um over the whole width, which shortens the rails' run to a stack. With
+# 1.296 um east of the middle, the normalize stage's suffix counters drew the partition's worst
+# drop there. The dense stretch ends after an even number of 1.296 um pitches, so the last
+# straps before the pin edge stay in step on the 0.432 um grid.
 set pitch 1.296
 set dense_pitch 0.864
 set m5_width 0.12
 set m5_offset [expr {fmod($die_width - $m5_width - 2 * $core_x, $pitch) / 2}]
-set dense_pitches [expr {2 * int(($die_width / 2 - $core_x - $m5_offset) / (2 * $pitch))}]
+set dense_pitches [expr {2 * int(($die_width - $core_x - $m5_offset) / (2 * $pitch))}]
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
