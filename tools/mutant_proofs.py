@@ -28,9 +28,11 @@ THREADS = "4"
 PERIOD_PS = "855"
 # The checker's own budget is in the job files; this only stops a hung process.
 PROCESS_TIMEOUT_S = 1800
+RELATION_JOB = "mutant_job_relation.yaml"
 STARTS = {
     "mutant_job_replace.yaml": "each start state of either unit matched by one of the other",
     "mutant_job_reset.yaml": "after one reset cycle",
+    RELATION_JOB: "each start state of either unit matched by one of the other, under the case's relation",
 }
 
 
@@ -195,6 +197,20 @@ def show(case_name, step, outcome):
     say(line)
 
 
+def relation_hints(folder, step, stages, relation):
+    """Write the candidate's stage hints with the case's relation added, in a folder of their own."""
+    name = f"{step}_relation"
+    target = folder / "in" / name
+    link_tree(folder / stages, target)
+    hints = target / "hints.lec"
+    text = hints.read_text().rstrip("\n") + "\n" + relation.rstrip("\n") + "\n"
+
+    # Replace the link, which shares its data with the stages
+    hints.unlink()
+    hints.write_text(text)
+    return f"in/{name}"
+
+
 def prepare_original(unit_name, unit, out_dir, lib_dir):
     """Build and check the original unit once, in a folder of its own."""
     folder = out_dir / f"original_{unit_name}"
@@ -215,6 +231,9 @@ def prepare_original(unit_name, unit, out_dir, lib_dir):
 def run_case(case, unit, original_folder, original_own, out_dir, lib_dir):
     name = case["name"]
     unit_name = case["unit"]
+    relation = case.get("relation")
+    if (case["job"] == RELATION_JOB) != bool(relation):
+        raise RunError(f"{name}: a relation goes with {RELATION_JOB} and with no other job")
     folder = out_dir / name
     if folder.exists():
         shutil.rmtree(folder)
@@ -240,6 +259,9 @@ def run_case(case, unit, original_folder, original_own, out_dir, lib_dir):
     ]
     outcomes = {"original_own": original_own}
     for step, text, template, golden, candidate, hints, labels in steps:
+        if relation and template == RELATION_JOB:
+            hints = relation_hints(folder, step, hints, relation)
+            say(f"{name}: relation added to the stage hints in {hints}")
         say(f"{name}: proving the {text} ({template})")
         outcomes[step] = prove(folder, step, template, unit_name, unit, golden, candidate, hints, labels)
         show(name, text, outcomes[step])
