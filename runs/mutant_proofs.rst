@@ -9,7 +9,9 @@ time. Both of those sit in the displacement engine (``rtl/probe/displace.sv``),
 which release 1.2 changed, so they now have cases of their own. Each case is
 tried with the equivalence checker as a unit: the mutated module against the
 original module, each synthesized as the checker needs. The run below is
-``make mutant-proofs`` at commit c92d024, which took 659 s on 4 threads.
+``make mutant-proofs`` at commit dbdad4b, which took 100 s on 4 threads and
+passed. The commit that records it changes this file alone, so its tool
+files are those of dbdad4b.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +38,8 @@ original module, each synthesized as the checker needs. The run below is
      - partition 14
      - ``displace``: ``phase[1]`` inverted in the value that ``phase`` holds
        when the engine finishes from ``FIRST_B1`` or ``KICK``
-     - no verdict either way, so the target fails
+     - proven both ways under a relation of the registers, each start state
+       of either unit matched by one of the other
    * - ``displace_fetch_issue_1``
      - partition 91 (control draw)
      - ``displace``: ``!issue_use[b]`` read as 1 in ``fetch_use``
@@ -62,6 +65,11 @@ original module, each synthesized as the checker needs. The run below is
      - control
      - ``displace``: ``phase[0]`` inverted in the same held value
      - refuted
+   * - ``displace_finish_phase0_relation``
+     - control
+     - ``displace``: the same change, proven with the relation of partition
+       mutant 14
+     - refuted
    * - ``displace_fetch_issue_0``
      - control
      - ``displace``: ``!issue_use[b]`` read as 0 in ``fetch_use``
@@ -76,16 +84,17 @@ original module, each synthesized as the checker needs. The run below is
    RESULT ingress_idle_lane_0 (control, ex_ingress): REFUTED, as expected: idle is 0 in the original and 1 in the mutant in frame 6, with lane_valid_q[0]=1, skid_valid_q[0]=0
    RESULT sram_test_we_1 (mutant partition 8, sram_256x128): REFUTED, as expected: u_ram.we_in is 0 in the original and 1 in the mutant in frame 1, with test_select=1, test_we=0, we=1
    RESULT sram_test_we_0 (control, sram_256x128): REFUTED, as expected: u_ram.we_in is 1 in the original and 0 in the mutant in frame 1, with test_select=1, test_we=1, we=0
-   RESULT displace_finish_phase1 (mutant partition 14, displace): UNDECIDED, NOT as expected (proven): no proof and no difference was found: no relation between the registers was found; no proof and no difference was found: no relation between the registers was found
+   RESULT displace_finish_phase1 (mutant partition 14, displace): PROVEN, as expected: both ways, each start state of either unit matched by one of the other, under the case's relation
    RESULT displace_finish_phase0 (control, displace): REFUTED, as expected: ram_addr[13] differs in frame 10, first at the input of phase[0], with clear=0, rdata[319]=0, rdata[383]=0, rdata[447]=0, rst_n=1, start=0, state[0]=0, state[1]=1, phase[0]=1, phase[1]=1, x[8]=0, x[9]=1, use_buffer[2]=0, \g_buffer[0].stored_data [63]=0, \g_buffer[0].stored_data [127]=0, \g_buffer[1].stored_data [63]=0
+   RESULT displace_finish_phase0_relation (control, displace): REFUTED, as expected: ram_addr[13] differs in frame 10, first at the input of phase[0], with clear=0, rdata[319]=0, rdata[383]=0, rdata[447]=0, rst_n=1, start=0, state[0]=0, state[1]=1, phase[0]=1, phase[1]=1, x[8]=0, x[9]=1, use_buffer[2]=0, \g_buffer[0].stored_data [63]=0, \g_buffer[0].stored_data [127]=0, \g_buffer[1].stored_data [63]=0
    RESULT displace_fetch_issue_1 (mutant partition 91, displace): PROVEN, as expected: both ways, each start state of either unit matched by one of the other
    RESULT displace_fetch_issue_0 (control, displace): REFUTED, as expected: ram_ce[0] is 1 in the original and 0 in the mutant in frame 4, with read=0, state[0]=1, state[1]=0, x[8]=0, x[9]=0, dirty[0][0]=0
-   mutants: 2 proven, 2 refuted, 1 undecided; controls: 6 of 6 refuted
-   FAIL: a verdict differs from the one the cases file records
+   mutants: 3 proven, 2 refuted, 0 undecided; controls: 7 of 7 refuted
+   PASS: every verdict is the recorded one and every control was refuted
 
-The target failed, on ``displace_finish_phase1`` alone. Its two cross
-proofs took 310 s and 307 s, nearly all of the run, and every other proof
-took 4 s or less. The control of the age sum is refuted at
+The target passed. No proof took more than 8 s, and the two proofs of
+partition mutant 14 took 6 s each, where the run at c92d024 spent 310 s and
+307 s on them without a verdict. The control of the age sum is refuted at
 ``u_flow_ram1.u_ram.wd_in[35]`` (bit 3 of slot 1's stored age, 0 in the
 original and 1 in the mutant) from a read word and registers that the
 report line lists in full.
@@ -112,6 +121,15 @@ against its own reference, so that a proof of the mutant's netlist stands
 for the mutated RTL. No input is held constant in any job. The flow-table
 macros and the bank macro are boxes, compared at their pins, so their read
 data are free inputs of the unit.
+
+Most cases let the checker pair the registers of the two units by itself. A
+case can instead give a relation, as partition mutant 14 and its second
+control do. The script then copies the candidate's synthesis stages into a
+folder of the case (``in/forward_relation`` or ``in/reverse_relation``) and
+adds the case's lines to the hints there. The checker takes nothing in them
+on trust. It has to show that the relation holds at the start, that every
+step keeps it, and that the ports agree under it, or it gives no proof.
+You can read the hints of each direction in these folders after a run.
 
 Age sum
 -------
@@ -176,39 +194,73 @@ When the engine leaves ``FIRST_B1`` or ``KICK`` with a finish or a refusal,
 ``live``, and the next ``start`` writes ``FIRST_B2``. The mutant therefore
 cannot differ at any port, from reset or from any start state.
 
-The checker gave no verdict in either direction:
+The release 1.2 run (commit c92d024) gave no verdict in either direction,
+after 310 s and 307 s. The checker looks for registers that pair one to one,
+by name or behaviour, and the relation that the proof needs is not of that
+kind. Both units agree in every register but ``phase[1]``, which may differ
+only where ``state`` is ``IDLE`` and ``phase[0]`` is 1. Because ``phase``
+has no reset, a reset does not narrow the states in question, and a run by
+hand from one reset cycle gave no verdict either after 1,100 s.
 
-.. code-block:: text
+The case now states that relation, in the ``relation`` lines of
+``displace_finish_phase1`` in ``tools/mutant_cases.yaml``. They relate the
+golden unit to the first stage of the candidate's synthesis, whose registers
+carry the RTL names, and the later stages are proven against one another and
+against the netlist by names as before. The relation has three parts:
 
-   displace_finish_phase1: mutant netlist against the original reference: undecided in 310 s: no proof and no difference was found: no relation between the registers was found
-   displace_finish_phase1: original netlist against the mutant reference: undecided in 307 s: no proof and no difference was found: no relation between the registers was found
+.. list-table::
+   :header-rows: 1
 
-The relation that the proof needs is not one register to one register. Both
-units agree in every register but ``phase[1]``, which may differ only where
-``state`` is ``IDLE`` and ``phase[0]`` is 1. That relation holds after every
-step and keeps the ports equal, but the checker looks for registers that
-pair by name or behaviour and found no such pairing. Its diagnosis points at
-the data input of ``phase[1]``, which would have to be the complement of the
-original's on the finish path alone.
+   * - Part
+     - What it states
+   * - Pairing
+     - every register equals its namesake in the other unit, except
+       ``phase[1]``
+   * - Bound
+     - ``phase[1]`` is equal in both units, unless the golden's ``state`` is
+       ``IDLE`` and its ``phase[0]`` is 1
+   * - Start
+     - the golden starts in the candidate's state, ``phase[1]`` included
 
-The forward proof was also run by hand in the case's folder with the reset
-job (``rst_n`` low for one cycle). It ended without a verdict after 1,100 s
-(3,106 s of CPU on 4 threads), when the search for a relation had used up
-its share of the budget. Because ``phase`` has no reset, the reset does not
-narrow the states in question. That run is not part of ``make
-mutant-proofs``.
+The checker proves that the relation holds in the start pair, that each
+step from a pair in the relation leads to a pair in the relation, whatever
+the inputs, and that the ports are equal in every such pair. This is an
+induction over the pair of units, not a bounded run.
 
-The case keeps ``expect: proven``, so the target fails on it until a proof
-is found. Mutant 14 stays equivalent by the argument above, not by a proof
-of this checker. A proof would need the relation above given to the checker
-as a hint, or a search for invariants over the pair of units instead of
-pairings of registers.
+The proof covers any inputs from every start state of the candidate, with
+the golden started in the same state. That includes the start of zeros and
+the state after any reset, so it covers the start from which the sign-off
+command's own proof called the mutant equivalent. Both directions were
+proven, so each unit can stand for the other. The report of each proof
+says that its certificate was checked as well.
 
-The control inverts ``phase[0]`` in the same place. A finish from
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Release 1.2 (commit c92d024)
+     - With the relation (commit dbdad4b)
+   * - Mutant netlist against the original reference
+     - no verdict in 310 s
+     - proven in 6 s (5.5 s in the checker, 9.7 s of CPU)
+   * - Original netlist against the mutant reference
+     - no verdict in 307 s
+     - proven in 6 s (5.9 s in the checker, 9.9 s of CPU)
+
+To see that the relation is checked and not believed, the forward proof was
+also run by hand with a weaker relation, in which ``phase[1]`` may differ
+wherever ``state`` is ``IDLE``. That relation lets the two units hold
+``FIRST_B2`` and ``PLACE`` while idle, where ``want_row`` and so
+``ram_addr`` differ, and the checker gave no proof after 331 s. That run is
+not part of ``make mutant-proofs``.
+
+Two controls invert ``phase[0]`` in the same place. A finish from
 ``FIRST_B1`` then leaves ``FIRST_B2`` in ``IDLE``, where ``want_row`` selects
-``other`` instead of ``next``. It was refuted in 2 s at ``ram_addr[13]``
-(bit 5 of bank 1's address) in frame 10. The difference shows on the
-address of a bank whose ``ram_ce`` is 0, so the control proves that the
+``other`` instead of ``next``. ``displace_finish_phase0`` runs the plain job
+and ``displace_finish_phase0_relation`` the job with the relation of mutant
+14. Both were refuted at ``ram_addr[13]`` (bit 5 of bank 1's address) in
+frame 10, in 5 s to 8 s for each direction. The difference shows on the
+address of a bank whose ``ram_ce`` is 0, so the controls prove that the
 checker sees the held phase, not that the macro would.
 
 Fetch enable
@@ -225,8 +277,8 @@ The control reads the term as 0, which drops the bank enable of every fetch.
 It was refuted at ``ram_ce[0]`` in frame 4, with ``read`` at 0 and the engine
 in ``FETCH``.
 
-Against the first run
----------------------
+Against earlier runs
+--------------------
 
 .. list-table::
    :header-rows: 1
@@ -234,30 +286,39 @@ Against the first run
    * - Case
      - First run (commit 4f0521d)
      - Release 1.2 (commit c92d024)
+     - With the relation (commit dbdad4b)
    * - ``cooc_age_sum_bit1``
      - top 9, proven
+     - top 8, proven
      - top 8, proven
    * - ``ingress_idle_skid_0``
      - top 10, proven
      - top 10, refuted
+     - top 10, refuted
    * - ``sram_test_we_1``
      - partition 9, refuted
+     - partition 8, refuted
      - partition 8, refuted
    * - ``displace_finish_phase1``
      - no case
      - partition 14, no verdict
+     - partition 14, proven
    * - ``displace_fetch_issue_1``
      - no case
+     - partition 91, proven
      - partition 91, proven
    * - Controls
      - 4 of 4 refuted
      - 6 of 6 refuted
+     - 7 of 7 refuted
    * - Run time
      - 48 s
      - 659 s
+     - 100 s
    * - Target
      - passed
      - failed
+     - passed
 
 Each pattern of the existing cases still occurs once in the release 1.2 RTL,
 and each case gave the verdict that the cases file records. The ingress
@@ -285,5 +346,5 @@ The proofs are of RTL units. They were not repeated on the sign-off's
 mutated netlists, the mutant runs of the testbench were not repeated, and
 no proof covers the scan shift or the wrapper's system behaviour. Top
 mutants 16 and 21, which the sign-off set aside, have no cases. The failing
-demonstrations were not repeated on release 1.2. Partition mutant 14 has no
-proof by the equivalence checker, as described above.
+demonstrations were not repeated on release 1.2. No mutant was refuted from
+a reachable state that a unit bench had missed, so no bench case was added.
