@@ -46,8 +46,8 @@ Closed in this release: the workload requirement (every partition probes in
 every cycle of the window, four distinct identifiers a cycle, displacing
 inserts, both flow-table macros accessed in every cycle). Open: the die-area
 goals of both levels, the partition's own drop at the project's propagated
-power (0.671% at one spot against its 0.5% share), and `make mutant-proofs`,
-which gives the partition's mutant 14 no verdict.
+power (0.671% at one spot against its 0.5% share). `make mutant-proofs` now
+proves the partition's mutant 14 (see below).
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -118,17 +118,16 @@ caught the inverted starvation condition, control mutant 91).
 | top | 10, `ex_ingress.sv`, `skid_valid_q` stuck at 0 in `idle` | the unit changes, since the skid buffer can hold a group behind an empty lane register (refuted by the equivalence checker, `make mutant-proofs`), and the top datapath unit bench catches it; at the top the memory clear waits for eight idle cycles, within which dispatch takes the group, so no testbench run can see it |
 | partition | 8, `sram_256x128.sv`, test write enable stuck at 1 | refuted at the macro's pins by the equivalence checker (a March read drives `we_in` to 1); the argument that the macro returns the old word and the next write restores it is unproven, since a proof needs the macro's behaviour and the March controller |
 
-The sign-off command counts the partition's mutant 14 (`displace.sv`, bit 1
+The sign-off command replaces the partition's mutant 14 (`displace.sv`, bit 1
 of `phase` inverted when the engine finishes) and control mutant 91
-(`!issue_use[b]` stuck at 1) as equivalent by its own proof, whose logs end
-in "SATISFIABLE" for both; how the command reads them was not traced.
-`make mutant-proofs` proves mutant 91 equivalent from any start state, but
-gives mutant 14 no verdict either way (about 300 s each direction), so the
-target fails and the miss stays listed. The argument for mutant 14 is that
-`phase` is read only while the engine is live or to pick the idle read row,
-where both values select the same row, and the next start writes it; the
-checker would need that relation as a hint (see the record of mutant
-proofs).
+(`!issue_use[b]` stuck at 1) as equivalent. Its proof, as the command's help
+on function checks says in its section on mutants, covers every input from a
+start of zeros. `make mutant-proofs` proves both equivalent from any start
+state of either unit: mutant 91 with its registers paired one to one, and
+mutant 14 under a relation in which `phase[1]` may differ only while the
+engine is idle with `phase[0]` set. The checker proves that the relation
+holds at the start and after every step, and that the ports are equal under
+it (see the record of mutant proofs).
 
 The RTL is frozen, with the outlines above (see the RTL freeze section of the
 plan). A later RTL change needs a reason from a report, a review finding or a
