@@ -538,7 +538,7 @@ the pattern follows the grid if the grid changes.
 Over ``u_probe1`` the M7 straps keep 5.4 um up to x 214.416 um, because the
 policy-engine pins descend there on the M7 tracks between them, and repeat
 at 2.7 um east of the last descent. Inside the partition the M5 straps
-repeat at 0.864 um over its west half and at 1.296 um east of it.
+repeat at 0.864 um over its whole width.
 
 The drop analysis (``make ir-maps``) ran on the routed T23 top and its four
 P16 partitions at the typical corner (0.7 V), with the power-virus activity

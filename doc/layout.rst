@@ -231,8 +231,8 @@ Power grid
      - 0.018 um rails
      - 0.018 um rails
    * - M5
-     - 0.12 um every 0.864 um over the west half (to x 52.428 um), every
-       1.296 um east of it
+     - 0.12 um every 0.864 um (to x 106.860 um), one pitch of 1.296 um at
+       the pin edge
      - 0.12 um every 2.16 um
    * - M6
      - 0.288 um every 5.4 um (supply pins)
@@ -249,18 +249,19 @@ Power grid
      - none
      - 4.0 um every 10.0 um, 1 um apart, aligned with the bump columns
 
-Each pitch is that of one net, and VDD and VSS straps alternate at half of
-it. The M5 pitch must be a multiple of 0.432 um, because at 2.7 um some via
-stacks from M2 to M5 miss the M3 and M4 tracks and are dropped, which doubled
-the partition's drop. Over the west half of the partition, where the hash
-stage and the worst clock cells stand, the M5 straps repeat at 0.864 um,
-which shortens the rails' run to a via stack and adds half as many stacks.
-East of it the command queue's wires rise to the pins, and 1.296 um is kept.
-The dense stretch ends after an even number of 1.296 um pitches, so that both
-patterns stay on the 0.432 um grid. The generator still drops the 320 stacks
-of two VSS straps that run along the west edge of the halos of banks 1 and 2
-(x 25.59 and 52.374 um, y 0.54 to 86.4 um, PDN-0195 in the grid stage's log
-of run P16). Both lie beside the banks, away from the front end's rows.
+Each pitch is that of one net, and VDD and VSS straps alternate at half of it.
+The M5 pitch must be a multiple of 0.432 um, because at 2.7 um some via stacks
+from M2 to M5 miss the M3 and M4 tracks and are dropped, which doubled the
+partition's drop. The M5 straps repeat at 0.864 um over the whole width of the
+partition, which shortens the rails' run to a via stack and adds half as many
+stacks as 1.296 um. With 1.296 um east of the middle (up to release 1.2), the
+normalize stage's suffix counters there drew the partition's worst own drop.
+The dense stretch ends after an even number of 1.296 um pitches, so that the
+last straps at the pin edge stay on the 0.432 um grid. The generator still
+drops the 480 stacks of three VSS straps that run along the west edge of the
+halos of banks 1, 2 and 3 (x 25.59, 52.374 and 79.158 um, y 0.54 to 86.4 um,
+PDN-0195 in the grid stage's log of run P17). They lie beside the banks, away
+from the front end's rows.
 The cut pitch between M6 and M7 is 0.078 um and between M8 and M9 0.114 um,
 to keep the cut spacing rules. M8 straps of 1 um or more need 1 um between
 them and may be at most 2 um wide, so M8 stays under 1 um at 0.52 um spacing.
