@@ -78,16 +78,6 @@ set channel_blockage [odb::dbBlockage_create $block [expr {round($register_port_
   [expr {round($north_y * $micron)}]]
 $channel_blockage setSoft
 
-# Keep logic out of the east channel under the policy-engine descents
-# The placer pulled the egress lanes there toward the pe_* pins over u_probe1, and the policy
-# words, reorder slots and co-occurrence lanes that feed them followed, so 468 nets crossed the
-# channel's mouth beside the spine on about 540 tracks (run T24). The blockage is soft, so the
-# descents' own buffers still stand under them.
-set east_blockage [odb::dbBlockage_create $block [expr {round($east_x * $micron)}] \
-  [expr {round($probe_height * $micron)}] [expr {round($width * $micron)}] \
-  [expr {round($north_y * $micron)}]]
-$east_blockage setSoft
-
 # Close the band over the partitions to cells
 # It is 2 um of rows above the halos there, and cells placed in it drew the wires of the pins
 # along the band.
