@@ -69,16 +69,6 @@ set clock_blockage [odb::dbBlockage_create $block [expr {round($probe_width * $m
   [expr {round($clock_gap * $micron)}] [expr {round($east_x * $micron)}] [expr {round($height * $micron)}]]
 $clock_blockage setSoft
 
-# Hold the east channel to 40% of logic
-# Everything placed there reaches the spine through the channel's mouth, which has about 540
-# horizontal tracks. The egress lanes under the policy-engine descents, dispatch slots and
-# reorder queues filled half the channel and crossed the mouth with 559 nets (run T26). Closed
-# outright, the channel's logic overfilled the spine (run T25).
-set east_blockage [odb::dbBlockage_create $block [expr {round($east_x * $micron)}] \
-  [expr {round($probe_height * $micron)}] [expr {round($width * $micron)}] \
-  [expr {round($north_y * $micron)}]]
-$east_blockage setMaxDensity 40
-
 # Close the band over the partitions to cells
 # It is 2 um of rows above the halos there, and cells placed in it drew the wires of the pins
 # along the band.
