@@ -146,6 +146,17 @@ $(TOP_DIR)/report.txt: $(TOP_DIR)/7_scan_stitch.odb flow/top/report.tcl $(PROBE_
     $(TOP_DIR)/bumps_VDD.csv
 	$(call run_stage,$(TOP_DIR),8_report,flow/top/report.tcl,$(top_env))
 
+# Nets across the channel's mouths and the spine at the top's global route
+CUT_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PROBE_VIEW_DIR)/apus_probe.lef
+.PHONY: top-cuts
+top-cuts: $(TOP_DIR)/route_cuts.txt
+$(TOP_DIR)/route_cuts.txt: $(TOP_DIR)/9_global_route.odb scripts/route_guides.tcl scripts/route_cuts.py
+	DB=$< GUIDES=$(TOP_DIR)/9_global_route.guide $(PNR) scripts/route_guides.tcl > /dev/null
+	python3 scripts/route_cuts.py $(TOP_DIR)/9_global_route.def $(TOP_DIR)/9_global_route.guide \
+	  $(addprefix --lef ,$(CUT_LEFS)) > $@
+	cat $@
+
 # Bump feed points for the drop analysis and sign-off
 $(TOP_DIR)/bumps_VDD.csv signoff/apus_edm.sources.toml: $(TOP_DIR)/3_grid.odb scripts/bump_sources.py
 	python3 scripts/bump_sources.py $(TOP_DIR)/3_grid.def signoff/apus_edm.sources.toml \
