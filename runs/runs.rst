@@ -432,6 +432,68 @@ something is linked in the first column.
      - 0
      - 4,843
      - 53.5%
+   * - :doc:`congestion_13` T24
+     - top
+     - flat timing
+     - -11.13 (global route), 0 at the lockup latch (flow), +25.1 between
+       registers (flat)
+     - -22.16 (global route), 0 (flow)
+     - +5.91 (global route), +6.7 (flow), +4.7 (flat)
+     - 419 edges short at global route (3,705 over), as T23
+     - 0
+     - \-
+     - \-
+   * - :doc:`congestion_13` T25
+     - top
+     - global route
+     - -19.04
+     - -98.73
+     - -1.78
+     - 614 edges short (4,944 over)
+     - not run
+     - \-
+     - \-
+   * - :doc:`congestion_13` T26
+     - top
+     - flat timing
+     - 0 at the lockup latch (global route and flow)
+     - 0
+     - +6.87 (global route), +14.7 (flow), +11.5 (flat)
+     - 179 edges short (2,291 over)
+     - 0
+     - \-
+     - \-
+   * - :doc:`congestion_13` T27
+     - top
+     - global route
+     - -74.32
+     - -845.18
+     - -3.04
+     - 5,546 edges short (13,692 over)
+     - not run
+     - \-
+     - \-
+   * - :doc:`congestion_13` T28
+     - top
+     - global route
+     - 0 at the lockup latch
+     - 0
+     - -1.45
+     - 23 edges short (452 over)
+     - not run
+     - \-
+     - \-
+   * - :doc:`congestion_13` T29
+     - top
+     - flat timing
+     - 0 at the lockup latch (global route and flow), +33.4 between registers
+       (flat)
+     - 0
+     - +15.02 (global route), +11.4 (flow), +11.5 (flat)
+     - 23 edges short (452 over), none after the hold pass (509 over)
+     - 0
+     - \-
+     - \-
 
 :doc:`stage_scripts` reran stages 8 to 11 of P14 and T20 with the stage
 scripts that both levels now share, and gave both layouts unchanged, so it
@@ -469,3 +531,6 @@ Release 1.2's RTL through global route and its first full builds (runs P16
 and T22) are recorded in :doc:`place_12`, the supply grid runs G5 to G9 for
 its partition activity in :doc:`ir_grid_12`, and the sign-off of runs P16 and
 T23 in :doc:`release_1_2`.
+
+The runs on the congestion of the top's global route at the spine's centre
+(T24 to T29) are recorded in :doc:`congestion_13`.
