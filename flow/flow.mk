@@ -113,7 +113,8 @@ $(TOP_DIR)/3_grid.odb: $(TOP_DIR)/2_macros_pins.odb flow/top/grid.tcl flow/pins/
 	$(call run_stage,$(TOP_DIR),3_grid,flow/top/grid.tcl,$(top_env))
 $(TOP_DIR)/4_scan_swap.odb: $(TOP_DIR)/3_grid.odb flow/top/scan_swap.tcl flow/probe/scan.tcl
 	$(call run_stage,$(TOP_DIR),4_scan_swap,flow/top/scan_swap.tcl,$(top_env))
-$(TOP_DIR)/5_global_place.odb: $(TOP_DIR)/4_scan_swap.odb flow/top/global_place.tcl flow/probe/scan.tcl
+$(TOP_DIR)/5_global_place.odb: $(TOP_DIR)/4_scan_swap.odb flow/top/global_place.tcl flow/probe/scan.tcl \
+    flow/top/outline.tcl
 	$(call run_stage,$(TOP_DIR),5_global_place,flow/top/global_place.tcl,$(top_env))
 $(TOP_DIR)/6_detail_place.odb: $(TOP_DIR)/5_global_place.odb flow/top/detail_place.tcl
 	$(call run_stage,$(TOP_DIR),6_detail_place,flow/top/detail_place.tcl,$(top_env))

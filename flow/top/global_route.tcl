@@ -38,6 +38,19 @@ global_route -congestion_report_file $layout_dir/congestion.rpt -congestion_iter
   -allow_congestion
 check_placement
 
+# Repair hold again on the final routes, and route the new buffers into them
+# The first routes ran some input wires past the north macro on slower layers, so hold was
+# repaired to +27.2 ps on ex_seq[22] into u_ingress.lane_q[22], and the final route left it at
+# -2.5 ps (run T28).
+estimate_parasitics -global_routing
+global_route -start_incremental
+set_dont_touch $address_nets
+repair_timing -hold -hold_margin 15
+unset_dont_touch $address_nets
+detailed_placement
+global_route -end_incremental
+check_placement
+
 estimate_parasitics -global_routing
 report_clock_skew
 report_worst_slack -max

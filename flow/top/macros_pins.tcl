@@ -69,15 +69,6 @@ set clock_blockage [odb::dbBlockage_create $block [expr {round($probe_width * $m
   [expr {round($clock_gap * $micron)}] [expr {round($east_x * $micron)}] [expr {round($height * $micron)}]]
 $clock_blockage setSoft
 
-# Keep logic out of the west channel between the register port and the spine
-# The channel there carries the first extractor pins and the register port to the spine on
-# its horizontal tracks, and logic placed in it took them (run B5: 3,226 router markers there).
-# The blockage is soft, so the pins' own buffers still stand under their descents.
-set channel_blockage [odb::dbBlockage_create $block [expr {round($register_port_end * $micron)}] \
-  [expr {round($probe_height * $micron)}] [expr {round($probe_width * $micron)}] \
-  [expr {round($north_y * $micron)}]]
-$channel_blockage setSoft
-
 # Close the band over the partitions to cells
 # It is 2 um of rows above the halos there, and cells placed in it drew the wires of the pins
 # along the band.
