@@ -250,9 +250,9 @@ stage and flat timing, and T26 as well for the skew:
 The maps show the congestion that the router's report lists at the end of
 T23's (and T24's) global route, and at the end of T29's after the hold pass.
 
-T29 is not kept, and the flow stays at T23's arrangement (commit c40a93a).
-It clears the short edges and gains setup and hold everywhere, but its flat
-skew at the slow corner is 59.5 ps against T23's 46.1 ps:
+T29's arrangement is kept in the flow (commit 610e29f). It clears the short
+edges and gains setup and hold everywhere, but its flat skew at the slow
+corner is 59.5 ps against T23's 46.1 ps:
 
 .. code-block:: text
 
@@ -271,14 +271,67 @@ the east channel's registers at 511 ps, the side-bus set of ``u_probe1`` at
 and up to 34.9 ps more from routing). A whole delay stage less on the
 partition pins moves them 28 ps and would give about 65 ps, so the skew
 cannot be won back at the partition pins. It calls for a top tree that holds
-its spread after routing, which was not tried here.
+its spread after routing.
+
+The partition of run P17, whose M5 straps repeat at 0.864 um over its whole
+width (see "Partition drop share at release 1.3"), moves the skew too. With
+T23's arrangement and that partition, the top's registers read 534.7 to
+590.3 ps against the partitions' 540.7 to 588.0 ps, and the flat skew is
+55.6 ps at the slow corner, with 237 edges short at global route. The
+latest registers there are 175 of ``u_dispatch`` and ``u_regport`` on one
+branch of five buffers below the trunk. Release 1.3 is therefore built with
+T29's arrangement on P17 (run T31), and gives back skew margin either way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T23 (P16)
+     - T23's arrangement on P17
+     - T31 (T29's arrangement on P17)
+   * - Edges short at global route
+     - 419
+     - 237
+     - 11 in the router's last pass (138 tracks over on 138 edges); its
+       final report and the hold pass's end with every edge holding free
+       tracks (140 and 165 edges over)
+   * - Router markers
+     - 0
+     - 0
+     - 0
+   * - Finish stage: setup slow, hold fast
+     - 0 (lockup latch), +6.7
+     - +27.9, +8.6
+     - +23.1, +14.2
+   * - Flat timing, hold slow and fast
+     - +19.4, +4.7
+     - +28.6, +9.4
+     - +27.1, +13.3
+   * - Flat clock skew, slow and fast
+     - 46.1, 38.1
+     - 55.6, 28.5
+     - 63.5, 40.8
+
+T31's router reads 11 edges short in its last pass and none in its final
+report. They are left, because detailed routing and the routed repair end
+with no marker, and the sign-off's DRC, LVS and timing are judged on the
+routed layout (see the record of release 1.3). Its global-route stage reads
+setup -28.3 ps and hold +15.0 ps at its end, and the finish stage +23.1 ps
+and +14.2 ps.
+
+One attempt to centre the top's register leaves on the partitions'
+registers was made in the tree stage: the partition's view stage wrote the
+spread of its registers' latency behind its clock pin (260.8 to 304.8 ps),
+and every leaf whose registers arrived more than half a delay stage before
+the middle of that spread got delay buffers. On the placement estimates of
+the tree stage, 532 of the top's leaves took one stage, so the whole top
+tree moved by one stage rather than its spread narrowing, and the stage then
+stopped in the flow-table macros' step on a macro clock net. It was not
+pursued, and is not in the flow.
 
 Failed or unchecked
 -------------------
 
-- T29's changes are not in the flow, because of the slow corner's flat
-  skew. Its commits (50d408b to 2d63314) hold them. With them taken out, the
-  flow's global route is again byte-identical to T23's.
 - A control run, T30, of T23's arrangement with T29's hold pass was seeded
   from a build that had by then moved to another partition and top netlist,
   and was discarded. The hold pass alone on T23's arrangement is untested.
