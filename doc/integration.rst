@@ -8,17 +8,15 @@ logic, routed on M1 to M7 with a power grid on M8 and M9. It runs at 1.17 GHz
 on ``clk`` and takes its configuration through a register port on a slower
 asynchronous clock. This guide gives what you need to place the block in a
 chip. The behaviour at the ports is defined in the interface specification
-(*Apus-EDM interface*), and the figures below come from the final layouts
-of release 1.2, partition run P16 and top run T23, unless a row or sentence
-names another run.
+(*Apus-EDM interface*). The sign-off figures, the open items and the drop
+figures come from the final layouts of release 1.3, partition run P17 and
+top run T31. Pin places, clock latencies and budgets that name runs P16 and
+T23 are those of release 1.2, whose outlines, pins and arrangement of the
+partitions release 1.3 keeps.
 
-Sign-off of runs P16 and T23 gives OPEN for both levels. Every check passes
-except the die-area goals, which stand in the pending list
-(``signoff/pending``) with the release 1.2 outlines. The partition's 17,989 um2
-is over its goal of at most 17,420 um2, and the top's 85,816 um2 over its
-goal of at most 84,000 um2. The top also reports the partition's open verdict
-in its levels check. The items that are still open, and what was not checked,
-are listed at the end.
+Sign-off of runs P17 and T31 gives SIGNOFF PASS at both levels, with nothing
+pending, at the release bars too. The items that are still open, and what
+was not checked, are listed at the end.
 
 Hand-off views
 --------------
@@ -471,25 +469,24 @@ Sign-off slack on these constraints:
      - Setup, typical (ps)
      - Hold, fast (ps)
      - Setup in shift mode, slow (ps)
-   * - ``apus_probe`` (P16)
-     - +24.9
-     - +145.5
-     - +10.8
-     - +7,604.0
-   * - ``apus_edm`` (T23)
-     - 0 (+10.7 between registers)
-     - +98.9
-     - +5.1
-     - +2,576.3
+   * - ``apus_probe`` (P17)
+     - +33.4
+     - +159.3
+     - +12.3
+     - +7,728.9
+   * - ``apus_edm`` (T31)
+     - +14.3
+     - +152.5
+     - +9.6
+     - +2,573.3
 
-The top's setup figure of 0 is the lockup latch ``scan_lockup_1``, which
-borrows 55.7 ps from its open phase for the path from ``u_probe0``'s scan
-output. The worst path between registers has +10.7 ps, from the read data of
-``u_flow_ram0`` into ``u_cooc.out_lane_q[197]``. The top's worst hold is
-+5.1 ps at the fast corner, from ``ex_data[331]`` to its lane register, and
-its worst setup in shift mode is the path from ``scan_lockup_2`` to
-``scan_out[0]``. The figures are those of the sign-off reports of P16 and
-T23.
+The top's worst setup path runs from the read data of ``u_flow_ram0`` into
+``u_cooc.out_lane_q[8]``. The lockup latch ``scan_lockup_1`` no longer
+binds (+224.1 ps at the fast corner, the only corner where it is the worst
+path). The top's worst hold is +9.6 ps at the fast corner, from
+``ex_seq[0]`` to its lane register, and its worst setup in shift mode is the
+path from ``scan_lockup_2`` to ``scan_out[0]``. The figures are those of the
+sign-off reports of P17 and T31.
 
 Power
 -----
@@ -793,47 +790,40 @@ Open items
 
    * - Item
      - State and reason
-   * - Die-area goals
-     - Pending at both levels. The outlines were derived again at release
-       1.2's RTL freeze from the synthesized cells, since the write buffer
-       and the side bus add 275 um2 of cells at scan size to each partition.
-       The partition's 17,989 um2 (run P16) is over its goal of at most
-       17,420 um2, and the top's 85,816 um2 (run T23) over its goal of at
-       most 84,000 um2. Sign-off gives OPEN for both levels until the goals
-       follow the new outlines.
-   * - Partition's own drop
-     - At the project's propagated power the partition alone reads up to
-       0.671% on VSS and 0.511% on VDD, against its 0.5% share. The VSS
-       figure is one rail node at (73.5, 138.2) um in the partition's
-       coordinates, with the activity of ``u_probe1``. Sign-off's own check
-       of P16 reads 0.110% on VDD and 0.107% on VSS, and the project's solver
-       reads 0.128% and 0.122% with sign-off's instance powers. The coupled
-       solve, which carries the higher power, meets every limit of both
-       levels.
+   * - Flat clock skew
+     - 63.5 ps at the slow corner and 40.8 ps at the fast corner across the
+       hierarchy (run T31), against the limit of 100 ps and 46.1 ps in
+       release 1.2. The top's registers arrive from 506.0 to 557.1 ps and the
+       partitions' from 524.2 to 569.5 ps, so the top's earliest registers
+       (``u_egress`` and ``u_dispatch``) set the spread. Sign-off's own clock
+       skew is 45.5 ps.
+   * - Flat register setup
+     - +23.1 ps on the flow-table read into ``u_cooc`` in flat timing of
+       T31, against +25.1 ps in release 1.2. Sign-off reads the same path at
+       +14.3 ps (+10.7 ps in release 1.2).
    * - Global route of the top
-     - The top's global route ends with 3,705 tracks over on 3,261 gcell
-       edges, 419 of them short of tracks (last GRT-9038 line of run T23).
-       94% of the overflow lies where the spine meets the channel, between
-       x 100 and 175 um and y 150 and 200 um. The tightest gcell reads 130% at
-       (136.8, 165.3) um, at the east side of the spine, where the spine's
-       registers and the side-bus registers meet the four partitions' pins.
-       Detailed routing clears it and ends with 0 violations, and the routed
-       repair ends with 0 as well.
+     - The router's last pass reads 11 gcell edges short of tracks, and its
+       final report none (140 edges over by 143 tracks, 165 by 165 after the
+       second hold pass). Detailed routing and the routed repair end with 0
+       violations.
    * - Drop at clock cells
      - Met at the propagated power in every copy and rail pair, with the
-       least margin at ``u_probe3`` on VSS (1.419% against 1.6% at 1x,
-       1.774% against 2% at 1.25 times) and ``u_probe1`` next (1.404% and
-       1.755%). A chip grid that adds drop above the block's bumps eats into
+       least margin at ``u_probe3`` on VSS (1.414% against 1.6% at 1x,
+       1.768% against 2% at 1.25 times) and ``u_probe1`` next (1.395% and
+       1.744%). A chip grid that adds drop above the block's bumps eats into
        this margin first.
+   * - Partition's own drop
+     - 0.447% on VSS and 0.386% on VDD at the project's propagated power
+       (run P17), under the 0.5% share, with 11% to spare on VSS.
    * - North output buffers
      - The BUFx12f that the flow places at the foot of each north output's
-       descent is sized down at global route (246 of 260 to BUFx2 or BUFx3 in
-       T23). The slew limit holds with 24.6 ps to spare at the slow corner
-       (295.4 ps against 320 ps in sign-off).
+       descent is sized down at global route (249 of 260 to BUFx2 or BUFx3 in
+       T31). Sign-off's worst slew anywhere at the slow corner is 239.2 ps
+       against 320 ps.
    * - Hold margin
-     - The top's hold slack at the fast corner is +5.1 ps in sign-off and
-       +4.7 ps in flat timing of T23, from the extractor inputs to their lane
-       registers, against +13.3 ps in sign-off of run T21.
+     - The top's hold slack at the fast corner is +9.6 ps in sign-off and
+       +13.3 ps in flat timing of T31, from the extractor inputs to their
+       lane registers.
    * - Crosstalk
      - Not analysed at either level, and the specification sets no limit
        for it. The repair step that buffers nets into
@@ -846,8 +836,9 @@ Open items
    * - Drop analysis
      - Static only, from ideal bumps at 0.7 V with no package. Dynamic drop
        and decoupling were not analysed, and the coupled solve uses the
-       project's power, which is the higher estimate. The analysis with the
-       netlist run's activity was not made on P16 and T23.
+       project's power, which is the higher estimate. With the netlist
+       run's activity (40.3 mW a partition) the same analysis of P17 and
+       T31 meets every limit, with the worst rail at 0.673%.
    * - Scan
      - Shift was simulated on the netlists of P16 and T23 without cell
        delays. The capture cycle and the change of ``scan_en`` between shift

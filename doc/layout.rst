@@ -119,17 +119,18 @@ arrangement and the runs that chose it are in the run record "Top outline at
    * - Item
      - Value
    * - Partition cells (scan size) and banks
-     - 3,877.3 um2 and 4 x 1,404.5 um2 (run P16)
+     - 3,877.3 um2 and 4 x 1,404.5 um2 (runs P16 and P17)
    * - Partition outline
-     - 108.864 x 165.240 um, 52.8% starting (52.78%), 54.1% placed (run P16)
+     - 108.864 x 165.240 um, 52.8% starting (52.78%), 54.2% placed (run P17)
    * - Partition core
      - 0.54 um inside the die, 1.08 um on the pin edge
    * - Partition pins
      - 321 on M6 on the east edge (in R0), y 113.296 to 162.704 um, in the
        50 um window from y 113.240 to 163.240 um
    * - Top starting area
-     - 44,604.9 um2, of which 19,324.2 um2 cells and 25,280.6 um2 macros
-       (run T23)
+     - 44,598.3 um2, of which 19,317.6 um2 cells and 25,280.6 um2 macros
+       (run T31; 44,604.9 um2 in T23, whose top netlist was synthesized
+       against P16's view)
    * - Top width
      - 108.864 + 2.000 + 25.808 + 2.000 + 108.864 = 247.536 um
    * - Top height
@@ -137,7 +138,7 @@ arrangement and the runs that chose it are in the run record "Top outline at
    * - Top die area
      - 85,816 um2
    * - Top utilization
-     - 52.0% starting (51.98%), 53.5% placed (run T23)
+     - 52.0% starting (51.97%), 53.6% placed (run T31)
    * - Flow-table macros
      - ``u_cooc.u_flow_ram0.u_ram`` at (119.664, 256.416) um and
        ``u_cooc.u_flow_ram1.u_ram`` at (119.664, 2.016) um, both R0
@@ -369,8 +370,9 @@ at 1.25 times.
 both levels and dumped the virus window. The propagated activity
 overstates the power of the XOR cells about tenfold, so the netlist
 run is the closer estimate (15.4 mW of standard cells a partition against
-sign-off's 16.0 mW in run T21). The netlist run was not repeated on runs P16
-and T23. The requirement rows are still judged on the propagated activity,
+sign-off's 16.0 mW in run T21). On runs P17 and T31 it gives each partition
+40.3 mW, banks included, and meets 46 of 46 limits, with the worst rail at
+0.673%. The requirement rows are still judged on the propagated activity,
 which is the higher estimate.
 
 The virus window is 7,000 ``clk`` cycles of the workload run and opens 40
@@ -417,7 +419,7 @@ of its own activity, are joined at the copies' M6 supply pins and solved
 together by ngspice. Each pin is drawn in both decks, so it is rebuilt as one
 chain through the nodes of both. The partition is then fed only where the
 top's V6 vias land on its pins, at the voltage that the top's network gives
-there, as in the chip. In run T23 the joined network holds about 1.63 million
+there, as in the chip. In run T31 the joined network holds about 1.73 million
 nodes per net. The run stops before the solve if a joined network exceeds
 3 million nodes, and the simulator is held to 16 GB. A solution whose
 sources deliver more than 0.1% more or less current than its sinks draw is
@@ -440,17 +442,18 @@ and the sign-off's ir check both hold every M6 pin node at the ideal rail
 (the solver feeds a block at its supply pins whatever ``-source_type`` says),
 and give the same solution to 1 uV with either feed. They differ in power.
 The project's propagated activity gives the partition 68.0 to 68.1 mW, banks
-included (run P16, the four copies' activities), where the sign-off's
-per-pin annotation of the same workload gives 54.7 mW. Over the four copies'
-activities the partition's own figure is 0.661% to 0.671% on VSS and 0.503%
-to 0.511% on VDD, over its 0.5% share. The worst VSS node, 0.671% with the
-activity of ``u_probe1`` (0.840% at 1.25 times), lies at (73.5, 138.2) um in
-the partition's own coordinates, in the east half, where the M5 straps keep
-1.296 um. Two cells share it, an XNOR2 and an AND2, which the propagated
-activity gives 37.6 and 41.7 uW against 1.1 and 1.2 uW in sign-off. The next
-node off that spot reads 0.558%. ``make ir-maps`` repeats the comparison in
-``build/ir/reconcile`` from the sign-off's last partition run, and fails if
-that run read another layout. On run P16, with the activity of ``u_probe0``:
+included (run P17, the four copies' activities), where the sign-off's
+per-pin annotation of the same workload gives 54.9 mW. Over the four copies'
+activities the partition's own figure is 0.446% to 0.447% on VSS and 0.384%
+to 0.386% on VDD, under its 0.5% share (0.560% and 0.481% at 1.25 times,
+against 0.625%). The worst VSS node lies at (31.1, 106.4) um in the
+partition's own coordinates, among the hash rounds' XOR cells. Up to
+release 1.2 the M5 straps east of the middle stood every 1.296 um, and the
+normalize stage's suffix counters there read 0.671% (run P16, see "Partition
+drop share at release 1.3"). ``make ir-maps`` judges each level's own share
+and repeats the comparison with the sign-off in ``build/ir/reconcile`` from
+the sign-off's last partition run, and fails if that run read another
+layout. On run P17, with the activity of ``u_probe0``:
 
 .. list-table::
    :header-rows: 1
@@ -459,28 +462,27 @@ that run read another layout. On run P16, with the activity of ``u_probe0``:
      - VDD
      - VSS
    * - Project, propagated activity (68.1 mW)
-     - 3.575 mV (0.511%)
-     - 4.665 mV (0.666%)
-   * - Sign-off's instance powers in the project's solve (54.7 mW)
-     - 0.895 mV (0.128%)
-     - 0.856 mV (0.122%)
+     - 2.695 mV (0.385%)
+     - 3.132 mV (0.447%)
+   * - Sign-off's instance powers in the project's solve (54.9 mW)
+     - 0.842 mV (0.120%)
+     - 0.811 mV (0.116%)
    * - Sign-off's own check
-     - 0.770 mV (0.110%)
-     - 0.746 mV (0.107%)
+     - 0.619 mV (0.088%)
+     - 0.595 mV (0.085%)
 
-The power accounts for 95.5% of the gap on VDD and 97.2% on VSS, and the
-feed for none of it. Sign-off places its worst drop at the banks, the
-project's solve with sign-off's power at a clock buffer. The project keeps
-its own power, which is the higher estimate, and its partition figure is
-listed as an open item in *Apus-EDM integration*.
+The power accounts for 89.3% of the gap on VDD and 91.5% on VSS, and the
+feed for none of it. Sign-off places its worst drop at a bank and a macro
+clock buffer, the project's solve with sign-off's power at clock buffers.
+The project keeps its own power, which is the higher estimate.
 
 The run stops when the top's deck, solved alone, differs from the solver by
 more than 1% at the partition pins. A top fed from the west quarter of its
 bumps must miss limits that the full feed meets in the coupled solve, and the
 1.25x coupled solution read against the 1x networks must be rejected. On
-runs P16 and T23 the full feed meets 26 of 26 limits, with the top's deck
-within 0.024% of the solver at the pins. The quarter-fed top misses 24 of
-them (12.108% on VSS at 1x), and both solutions of the wrong scale are
+runs P17 and T31 the full feed meets 46 of 46 limits, with the top's deck
+within 0.028% of the solver at the pins. The quarter-fed top misses 28 of
+them (11.916% on VSS at 1x), and both solutions of the wrong scale are
 rejected.
 
 Hand-off
@@ -566,58 +568,60 @@ timing views, are listed in *Apus-EDM integration*.
 Results
 -------
 
-The current layouts are runs P16 and T23, the release 1.2 RTL on the outlines
-derived from it (108.864 x 165.240 um and 247.536 x 346.680 um), with the
-supply grid of run G9. That grid has the partition's M5 straps of run G6 and
-halves the top's M7 pitch over ``u_probe1`` only east of the descents. Both were routed by ``make layout`` with no
-router marker, and the top's detailed routing clears the overflow that its
-global route leaves (see Open items in *Apus-EDM integration*). Their
-sign-off excerpts are in the record "Release 1.2: layouts P16 and T23 of the
-insert path beside full-rate lookups". The layouts of release 1.1 (runs P15
-and T21) and the ones before them are recorded in their own run records.
+The current layouts are runs P17 and T31, the release 1.2 RTL on the outlines
+derived from it (108.864 x 165.240 um and 247.536 x 346.680 um). The
+partition's M5 straps repeat every 0.864 um over its whole width, and the top
+holds its east channel to 40% of logic while placing and repairs hold again
+on its final global routes. Both were routed by ``make layout`` with no
+router marker. Their sign-off excerpts are in the record "Release 1.3:
+layouts P17 and T31 signed off on release 1.2's outlines". The layouts of
+release 1.2 (runs P16 and T23) and the ones before them are recorded in their
+own run records.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - P16
-     - T23
+     - P17
+     - T31
    * - Setup, slow corner, finish stage (ps)
-     - +20.8
-     - 0 (lockup latch)
+     - +27.5
+     - +23.1
    * - Hold, fast corner, finish stage (ps)
-     - +11.5
-     - +6.7
-   * - Global route overflow, last pass
-     - 183 tracks on 180 gcell edges, none short of tracks
-     - 3,705 tracks on 3,261 gcell edges, 419 short of tracks
+     - +13.3
+     - +14.2
+   * - Global route overflow, final report
+     - 400 tracks on 391 gcell edges, none short of tracks
+     - 165 tracks on 165 gcell edges after the second hold pass, none short
+       of tracks (11 short in the router's last pass)
    * - Tightest gcell at global route
-     - 114% at (41.0, 82.1) um
-     - 130% at (136.8, 165.3) um
+     - 116% at (34.2, 82.1) um
+     - 113% at (133.4, 257.6) um
    * - Router markers after detailed routing and repair
      - 0
      - 0
    * - Flat timing of both levels, slow and fast corners
      - \-
-     - setup 0 (lockup latch), hold +19.4 and +4.7 ps, skew 46.1 and 38.1 ps
+     - setup +23.1 ps, hold +27.1 and +13.3 ps, skew 63.5 and 40.8 ps
    * - Hand-off check, largest difference from sign-off
-     - 0.043 ps, 36 of 36 figures within 1 ps
      - 0.049 ps, 36 of 36 figures within 1 ps
+     - 0.015 ps, 36 of 36 figures within 1 ps
    * - Scan shift run
      - 4 chains, 5,479 flops, chain 3 inverted
-     - 16 chains, 29,023 flops, 9 inverted
+     - 16 chains, 29,023 flops, 7 inverted
 
 The finish figures are from ``final.txt`` of each level, the overflow from
-the last GRT-9038 line of the global route logs, flat timing from
-``build/apus_edm/flat``, the hand-off check from ``build/handoff_check`` and
-the shift run from ``build/scan_sim``. The IR maps below are those of run
-T23 at 1x virus power and the propagated activity, from the coupled solve,
-the partition's from its worst copy (``u_probe3`` on VSS).
+the last GRT-9010 and GRT-9038 lines of the global route logs, flat timing
+from ``build/apus_edm/flat``, the hand-off check from
+``build/handoff_check`` and the shift run from ``build/scan_sim``. The IR
+maps below are those of run T31 at 1x virus power and the propagated
+activity, from the coupled solve, the partition's from its worst copy
+(``u_probe3`` on VSS).
 
 .. image:: images/ir_apus_edm_VSS.png
-   :alt: VSS drop of the top, run T23
+   :alt: VSS drop of the top, run T31
 
 .. image:: images/ir_apus_probe_VSS.png
-   :alt: VSS drop of the partition in u_probe3, run T23
+   :alt: VSS drop of the partition in u_probe3, run T31
 
 The table of all runs is in ``runs/runs.rst``.

@@ -152,7 +152,9 @@ XOR cluster at (31.1, 106.4) um, whose paths start at
 With the netlist run's activity (``make virus-activity-gate`` on P17 and
 T23's top netlist) the partition alone reads 0.858 mV (0.123%) on VDD and
 0.796 mV (0.114%) on VSS with every copy's activity. The propagated activity
-is the higher, so the share rows are judged on it.
+is the higher, so the share rows are judged on it. ``make ir-maps
+IR_ACTIVITY=gate`` on the final layouts (P17 and T31) gives the same
+0.86 and 0.80 mV (see the record of release 1.3).
 
 The share in ``make ir-maps``
 -----------------------------

@@ -494,6 +494,27 @@ something is linked in the first column.
      - 0
      - \-
      - \-
+   * - :doc:`release_1_3` P17
+     - partition
+     - GDS, whole sign-off
+     - +21.6 (global route), +27.5 (flow), +33.4 (sign-off)
+     - 0
+     - +13.3 (flow), +12.3 (sign-off)
+     - 391 edges over (400 tracks), none short
+     - 0
+     - 4,471
+     - 54.2%
+   * - :doc:`release_1_3` T31
+     - top
+     - GDS, whole sign-off
+     - +14.3 between registers (sign-off), +23.1 (flat)
+     - 0
+     - +9.6 (sign-off), +13.3 (flat)
+     - none short in the router's final report (165 over after the hold
+       pass), none after detailed route
+     - 0
+     - 4,693
+     - 53.6%
 
 :doc:`stage_scripts` reran stages 8 to 11 of P14 and T20 with the stage
 scripts that both levels now share, and gave both layouts unchanged, so it
@@ -533,4 +554,6 @@ its partition activity in :doc:`ir_grid_12`, and the sign-off of runs P16 and
 T23 in :doc:`release_1_2`.
 
 The runs on the congestion of the top's global route at the spine's centre
-(T24 to T29) are recorded in :doc:`congestion_13`.
+(T24 to T29) are recorded in :doc:`congestion_13`, the grid runs G10 and G11
+on the partition's own drop share in :doc:`ir_share_13`, and the sign-off of
+runs P17 and T31 in :doc:`release_1_3`.
