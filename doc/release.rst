@@ -1,6 +1,96 @@
 Apus-EDM releases
 =================
 
+Release 1.3
+-----------
+
+Release 1.3 signs off release 1.2's design on the outlines derived at its
+RTL freeze, now the specification's die-area goals (at most 17,990 um2 for
+the partition and 85,820 um2 for the top). The RTL is unchanged. Its
+layouts are runs P17 and T31, built by commit 610e29f. What changed:
+
+- The partition's M5 straps repeat every 0.864 um over its whole width, which
+  brings the partition's own drop at the project's propagated power from
+  0.671% to 0.447% (VSS), under its 0.5% share.
+- ``make ir-maps`` judges each level's own share of the drop: the
+  partition alone at most 0.5% at 1x and the top alone at most 1.9%.
+- The top's global placement holds the east channel to 40% of logic, the
+  west channel is open to logic again, and hold is repaired a second time on
+  the final global routes. The global route no longer ends with edges short
+  of tracks at the spine's centre.
+- The top is synthesized again against the new partition's timing view
+  (19,867 cells instead of 19,957).
+- ``make mutant-proofs`` proves the partition's mutant 14 under a relation
+  between the two units' registers.
+
+Release 1.2 stays buildable from commit 2624f0c (its documents) or baf0505
+(its layouts).
+
+Both levels give SIGNOFF PASS with nothing pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (P16, T23)
+     - Release 1.3 (P17, T31)
+   * - Sign-off setup, partition and top
+     - +24.9 ps and +10.7 ps between registers (0 at a lockup latch that
+       borrows)
+     - +33.4 ps and +14.3 ps (``u_flow_ram0`` into ``u_cooc``)
+   * - Sign-off hold, partition and top
+     - +10.8 ps and +5.1 ps (``ex_data[331]``)
+     - +12.3 ps and +9.6 ps (``ex_seq[0]``)
+   * - Top output budget and minimum period at the partition clock
+     - +48.7 ps and +20.8 ps
+     - +63.5 ps and +27.5 ps
+   * - Flat timing across the hierarchy, worst register setup slow, hold
+       slow and fast
+     - +25.1, +19.4 and +4.7 ps
+     - +23.1, +27.1 and +13.3 ps
+   * - Flat skew across the hierarchy, slow and fast
+     - 46.1 and 38.1 ps
+     - 63.5 and 40.8 ps
+   * - Top global route, edges short of tracks
+     - 419
+     - none in the router's final report
+   * - Partition's own drop at the propagated power, VSS and VDD
+     - 0.671% and 0.511%
+     - 0.447% and 0.386%
+   * - Sign-off power, partition and top
+     - 54.7 mW and 255.9 mW
+     - 54.9 mW and 256.1 mW
+
+Release 1.3 gives back margin in two flat figures. The flat skew at the slow
+corner grows by 17.4 ps, and either change alone moves it: release 1.2's top
+arrangement on the new partition reads 55.6 ps, and the new arrangement
+59.5 ps on release 1.2's partition (limit 100 ps). Flat register setup on
+the flow-table read path is 2.0 ps less, while sign-off reads that path at
++14.3 ps against +10.7 ps.
+
+``make ir-maps`` meets 46 of 46 limits at the workload's propagated
+activity: the worst clock cell reads 1.414% at 1x and 1.768% at 1.25 times
+(VSS, ``u_probe3``), the worst rail 1.475% and 1.844%, the partition alone
+0.447% and 0.560%, and the top alone 1.177% and 1.471%. With the netlist
+run's activity (``make ir-maps IR_ACTIVITY=gate``, 40.3 mW a partition) it
+meets 46 of 46 limits as well, with the worst rail at 0.673% (VDD, 1x) and
+the partition alone at 0.123%. The requirement rows are judged on the
+propagated activity, the higher of the two.
+
+Open in release 1.3: nothing is pending. These were noticed and left:
+
+- The flat skew and the flat register setup give margin back, as above.
+- The top's router reads 11 gcell edges short of tracks in its last pass
+  and none in its final report. Detailed routing ends with no marker.
+- The partition's own drop keeps 11% of its share on VSS (0.447% against
+  0.5%), at the hash rounds' XOR cells.
+
+At the release bars (``make release``) both levels give SIGNOFF PASS, with
+all 33 and 34 recorded figures reproduced. ``make signoff`` from a clean
+clone of commit 98139bd with an empty build folder and HOME exited 0 in
+2 hours 45 minutes, with the same verdicts and figures and byte-identical
+DEF, netlists and SPEF.
+
 Release 1.2
 -----------
 

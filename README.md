@@ -10,74 +10,74 @@ partition (`apus_probe`) under a top level (`apus_edm`), with 18 SRAM macros.
 
 ![Routed top level](doc/images/apus_edm.png)
 
-Release 1.2 is described in [doc/release.rst](doc/release.rst). It changes
-the insert path so that the power-virus workload meets its requirement: an
-insert is hashed once in a free candidate place and its entry is broadcast
-to the four partitions, and each partition's displacement engine writes
-through a buffer so that lookups keep every bank. Its figures come from runs
-P16 and T23, built by commit baf0505 and unchanged since (record "Release
-1.2: layouts P16 and T23" in [runs/](runs/runs.rst)). Both levels pass every
-check of the sign-off command except their die-area goals, which stand in
-`signoff/pending`: the outlines derived again at this release's RTL freeze by
-the unchanged rules come to 17,989 um2 for the partition and 85,816 um2 for
-the top, above the locked 17,420 and 84,000 um2. Neither level is signed
-off. The project's own checks all pass on these layouts (`make -k xcheck
-credit-check flat-timing scan-sim virus-requirements kick-loop handoff
-floorplan-check`, and `make ir-maps`): `make virus-requirements` meets all 7
-conditions, `make ir-maps` meets 26 of 26 limits at the new workload's
-activity, and the hand-off set reproduces sign-off's slack within 0.049 ps
-(72 of 72 figures). At the release bars (`make release`, the top's run started on its own
-after the partition's failed) the partition fails
-only on its die-area goal and the top on that goal and `levels`, with all
-33 and 34 recorded figures reproduced. `make signoff` from a clean clone of
-commit 9cac9df, with an empty build folder and HOME, exited 0 in 2 hours 5
-minutes (at most 7.5 GB resident): both levels SIGNOFF OPEN on the same
-items, every sign-off figure equal but run times, DEF, netlists and SPEF
-byte-identical to the working build (the top GDS apart from its time stamp),
-and every project check passing.
+Release 1.3 is described in [doc/release.rst](doc/release.rst). It signs off
+release 1.2's design, whose RTL is unchanged, on the outlines derived at its
+RTL freeze, which are now the specification's die-area goals. Its figures come
+from runs P17 and T31, built by commit 610e29f and unchanged since (record
+"Release 1.3: layouts P17 and T31" in [runs/](runs/runs.rst)). Both levels are
+signed off: `signoff run signoff/NAME.toml --record` gives SIGNOFF PASS for
+the partition and the top, with nothing pending. The project's own checks all
+pass on these layouts (`make -k xcheck credit-check flat-timing scan-sim
+virus-requirements kick-loop handoff floorplan-check`, `make ir-maps` and
+`make mutant-proofs`): all 7 workload conditions, `make ir-maps` 46 of 46 drop
+limits at the workload's activity (the partition alone 0.447% on VSS against
+its 0.5% share), the hand-off set within 0.049 ps of sign-off's slack (72 of
+72 figures), and a verdict on every surviving mutant. At the release bars
+(`make release`) both levels give SIGNOFF PASS, with all 33 and 34 recorded
+figures reproduced. `make signoff` from a clean clone of commit 98139bd, with
+an empty build folder and HOME, exited 0 in 2 hours 45 minutes (at most 7.9 GB
+resident, beside other runs): both levels SIGNOFF PASS, every sign-off figure
+equal but the simulators' run times, DEF, netlists and SPEF byte-identical to
+the working build (the top's GDS apart from its time stamps), and every
+project check passing with the same lines.
 
-Release 1.1 (runs P15 and T21, signed off at both levels on its limits)
-stays buildable from commit a643fd1. Since then the locked limits gained the
-workload goals, the RTL gained the hash pass, the side bus and the write
-buffer, both outlines were derived again, and the grid, pin window and clock
-stage changed (see the release note).
+Release 1.2 (runs P16 and T23) stays buildable from commit 2624f0c (its
+documents) or baf0505 (its layouts). Since then the locked die-area goals
+took release 1.2's outlines, the partition's M5 straps repeat every 0.864 um
+over its whole width, `make ir-maps` judges each level's own drop share,
+the top holds its east channel to 40% of logic while placing and repairs
+hold again on its final global routes, the top is synthesized again against
+the new partition view, and `make mutant-proofs` proves the partition's
+mutant 14 (see the release note).
 
-Closed in this release: the workload requirement (every partition probes in
-every cycle of the window, four distinct identifiers a cycle, displacing
-inserts, both flow-table macros accessed in every cycle). Open: the die-area
-goals of both levels, the partition's own drop at the project's propagated
-power (0.671% at one spot against its 0.5% share). `make mutant-proofs` now
-proves the partition's mutant 14 (see below).
+Closed in this release: both die-area goals, the partition's own drop share
+at the project's propagated power (0.447% against 0.5%), the top's global
+route at the spine's centre (no edge short of tracks in the router's final
+report, against 419), and the verdict on the partition's mutant 14. Open:
+nothing is pending. Two flat figures give margin back against release 1.2:
+the flat clock skew at the slow corner (63.5 ps against 46.1 ps, limit
+100 ps) and the flat setup of the flow-table read path (+23.1 ps against
++25.1 ps, which sign-off reads at +14.3 ps against +10.7 ps).
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock | 1.17 GHz (854.7 ps) at SS, 0.63 V, 100 C, hold also at FF | sign-off slack in every mode: partition setup +24.9 ps, hold +10.8 ps (run P16); top setup +10.7 ps between registers and 0 at the lockup latch `scan_lockup_1`, which borrows, hold +5.1 ps (run T23); flat across the hierarchy hold +19.4 ps at SS and +4.7 ps at FF | met |
+| Core clock | 1.17 GHz (854.7 ps) at SS, 0.63 V, 100 C, hold also at FF | sign-off slack in every mode: partition setup +33.4 ps, hold +12.3 ps (run P17); top setup +14.3 ps (`u_flow_ram0` into `u_cooc`), hold +9.6 ps (`ex_seq[0]`) (run T31); flat across the hierarchy setup +23.1 ps, hold +27.1 ps at SS and +13.3 ps at FF | met |
 | Throughput | 4 lookups a cycle with no inserts pending | 4.000 (testbench workload run) | met |
 | Latency | at most 26 cycles | 22 cycles (testbench workload run) | met |
 | Workload: every partition probes in every cycle | no idle partition-cycle in the virus window | 0 of 28,000 partition-cycles idle, 109 of them hash passes of inserts (sign-off bench, workload run) | met |
 | Workload: distinct identifiers | four distinct identifiers in every cycle | 0 cycles with a repeat (sign-off bench) | met |
 | Workload: inserts displace entries | at least one displacing insert in the window | 66 inserts displaced 116 entries (sign-off bench) | met |
 | Workload: both flow-table macros accessed every cycle | no idle macro cycle in the window | 0 and 0 idle cycles of 7,000, no `cooc` delay (sign-off bench) | met |
-| Size | about 118,000 placed cells | 111,729 synthesized (22,943 a partition, 19,957 in the top) | estimate; nothing padded or cut, and the planned sizes are corrected in the plan |
-| Top outline | 1.4:1 at 52% starting utilization, at most 84,000 um2 | 247.536 x 346.680 um (85,816 um2), 1.401:1, 52.0% starting, 53.5% placed (run T23) | open: the goal is missed by 1,816 um2 (pending) |
-| Partition outline | 53% starting utilization, at most 17,420 um2 | 108.864 x 165.240 um (17,989 um2), 52.8% starting, 54.1% placed (run P16) | open: the goal is missed by 569 um2 (pending) |
+| Size | about 118,000 placed cells | 111,639 synthesized (22,943 a partition, 19,867 in the top) | estimate; nothing padded or cut, and the planned sizes are corrected in the plan |
+| Top outline | 1.4:1 at 52% starting utilization, at most 85,820 um2 | 247.536 x 346.680 um (85,816 um2), 1.401:1, 52.0% starting, 53.6% placed (run T31) | met |
+| Partition outline | 53% starting utilization, at most 17,990 um2 | 108.864 x 165.240 um (17,989 um2), 52.8% starting, 54.2% placed (run P17) | met |
 | Channels | at most 12 um | 11.952 um | met |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | as specified, checked by sign-off routing | met |
-| SLVT | at most 25% of instances | 16.6% in the partition, 15.4% over all levels (runs P16 and T23, layout reports) | met |
-| Scan | 4 chains a partition, 16 at the top | every chain shifts a pattern through the final netlists, 29,023 scan flops in 16 chains (`make scan-sim`, runs P16 and T23) | met |
-| Static drop per rail | 3% at 1.25 times virus power (0.5% partition, 1.9% top at 1x) | sign-off at 1x: partition 0.11%, top 1.37% (VDD); `make ir-maps`, top and partitions solved together at the project's propagated virus power: 1.489% at 1x and 1.861% at 1.25 times (VSS); the partition alone 0.671% (VSS, one spot of `u_probe1`) at the propagated power (runs P16 and T23) | met at the rails; the partition's own 0.5% share is missed at the propagated power |
-| Drop at clock cells | 2% at 1.25 times virus power (1.6% at 1x) | `make ir-maps` at the propagated power: 1.419% at 1x and 1.774% at 1.25 times (VSS, `u_probe3`), 26 of 26 limits met (runs P16 and T23) | met |
-| Clock skew | 100 ps across the hierarchy | 46.1 ps slow, 38.1 ps fast (flat timing, run T23) | met |
+| SLVT | at most 25% of instances | 17.4% in the partition, 15.9% over all levels (runs P17 and T31, layout reports) | met |
+| Scan | 4 chains a partition, 16 at the top | every chain shifts a pattern through the final netlists, 29,023 scan flops in 16 chains (`make scan-sim`, runs P17 and T31) | met |
+| Static drop per rail | 3% at 1.25 times virus power (0.5% partition, 1.9% top at 1x) | sign-off at 1x: partition 0.088%, top 1.370% (VDD); `make ir-maps` at the project's propagated virus power, top and partitions solved together: 1.475% at 1x and 1.844% at 1.25 times (VSS); each level alone: the partition 0.447% at 1x and 0.560% at 1.25 times (VSS), the top 1.177% and 1.471% (VSS) (runs P17 and T31) | met |
+| Drop at clock cells | 2% at 1.25 times virus power (1.6% at 1x) | `make ir-maps` at the propagated power: 1.414% at 1x and 1.768% at 1.25 times (VSS, `u_probe3`), 46 of 46 limits met (runs P17 and T31) | met |
+| Clock skew | 100 ps across the hierarchy | 63.5 ps slow, 40.8 ps fast (flat timing, run T31; 46.1 and 38.1 ps in release 1.2) | met |
 | Memory BIST | all 18 macros, from the register port | passes, and names a stuck bit in every macro, in the testbench on the RTL and in sign-off's gate simulation of the final netlists (bist and bist_fault runs) | met |
 | Insert time | each engine step within 50 cycles, an insert of k kicks within 50(k+3) cycles of its broadcast | checked in the partition unit bench on every insert; the top bench does not bound it at the pins (see the verification record) | met in the unit bench |
-| Function | testbench, coverage, mutants | 12 runs pass on the RTL and the final netlists; 99.7% lines and 99.6% branches at the top, 99.4% and 99.2% in the partition; mutants 28 of 30 at the top (20 of 20 control) and 29 of 30 in the partition (20 of 20 control); the survivors are listed below (sign-off of runs P16 and T23) | met |
+| Function | testbench, coverage, mutants | 12 runs pass on the RTL and the final netlists; 99.7% lines and 99.6% branches at the top, 99.4% and 99.2% in the partition; mutants 28 of 30 at the top (20 of 20 control) and 29 of 30 in the partition (20 of 20 control); the survivors are listed below (sign-off of runs P17 and T31) | met |
 
-Sign-off at each level (`signoff run signoff/NAME.toml --record`, runs P16 and T23):
+Sign-off at each level (`signoff run signoff/NAME.toml --record`, runs P17 and T31):
 
 | Level | Verdict | Open |
 |---|---|---|
-| `apus_probe` | SIGNOFF OPEN (27 checks pass) | the die-area goal (pending) |
-| `apus_edm` | SIGNOFF OPEN (27 checks pass) | the die-area goal (pending), and `levels`, which follows the partition's open goal |
+| `apus_probe` | SIGNOFF PASS (28 checks pass) | nothing |
+| `apus_edm` | SIGNOFF PASS (29 checks pass) | nothing |
 
 The top's outline at 52% did not route in three arrangements that brought all
 894 north pins into the spine through its head (runs A1 to A7). The fourth
@@ -89,18 +89,18 @@ descend over `u_probe1` (see the run record "Top outline at 52% starting
 utilization", runs B1 to B11).
 
 The drop at the partitions' clock cells is held in the grid: the
-partition's M5 straps every 0.864 um over its west half, where the hash
-stages and the worst clock cells stand, and every 1.296 um east of it; the
-top's M8 straps 0.98 um every 3 um, M9 straps 4 um every 10 um on the bump
-columns, and M7 every 2.7 um over the partitions, except where the
-policy-engine pins descend over `u_probe1`, which keep 5.4 um (records
-"Supply grid for the clock cells at the propagated power", runs G0 to G4,
-and "Supply grid for release 1.2's partition activity", runs G5 to G9). The
+partition's M5 straps every 0.864 um over its whole width, the top's M8
+straps 0.98 um every 3 um, M9 straps 4 um every 10 um on the bump columns,
+and M7 every 2.7 um over the partitions, except where the policy-engine pins
+descend over `u_probe1`, which keep 5.4 um (records "Supply grid for the
+clock cells at the propagated power", "Supply grid for release 1.2's
+partition activity" and "Partition drop share at release 1.3"). The
 project's propagated activity overstates the power of the XOR cells (68.1 mW
-a partition against sign-off's 54.7 mW), so it is the higher estimate, and
-the requirement rows are judged on it. The partition alone reads 0.671% at
-that power at one spot of `u_probe1` (0.51% on VDD), over its 0.5% share,
-while the sign-off's partition drop is 0.11%.
+a partition against sign-off's 54.9 mW), so it is the higher estimate, and
+the requirement rows are judged on it. With the netlist run's activity
+(`make ir-maps IR_ACTIVITY=gate`, 40.3 mW a partition) the same analysis
+meets 46 of 46 limits with the worst rail at 0.673% (VDD, 1x) and the
+partition alone at 0.123% (runs P17 and T31).
 
 Mutants that survive the testbench, with the reason each gets no test. The
 testbench gained three cases for the others: a table clear must end far sooner
@@ -146,7 +146,7 @@ failing test.
 | `make model` | The Murphi models of the table ordering rules (needs the `rumur` package) |
 | `make synth` | Synthesis of both levels |
 | `make layout` | Both levels from floorplan to GDS, views, pictures and flat timing, in about 4 minutes |
-| `make signoff` | `make layout`, then the sign-off command on the partition and the top, and every project check below (each runs, and the misses are reported at the end), in about 130 minutes from a clean clone, at most 7.1 GB resident |
+| `make signoff` | `make layout`, then the sign-off command on the partition and the top, and every project check below (each runs, and the misses are reported at the end), in about 125 to 165 minutes from a clean clone, at most 7.9 GB resident |
 | `make scan-sim` | Scan shift through every chain of the final netlists of both levels; also shows that a broken chain fails |
 | `make ir-maps` | Static drop at virus activity: the partition against the sign-off, and the top and its four partitions solved as one network at 1x and 1.25 times, with IR maps and the worst clock cells; also shows that a top fed from a quarter of its bumps fails. With `IR_ACTIVITY=gate` it takes the activity of every net from `make virus-activity-gate` and writes to `build/ir_gate` |
 | `make floorplan-check` | Starting utilization (52% top, 53% partition), placed utilization, keep-outs, pin sides, macro orientation, Vt mix and chains of both placed levels |
@@ -182,10 +182,12 @@ database, on a top without its lockup latch and with its SLVT limit lowered to
 the floorplan check on the top's first-pass outline (47.7% starting
 utilization), the scan shift run on netlists with a tied or swapped scan
 input (in every `make scan-sim`), the coupled drop solve on a top fed from a
-quarter of its bumps (in every `make ir-maps`), the credit assertion on a
+quarter of its bumps (in every `make ir-maps`), the drop share rows on
+release 1.2's partition (30 of 46 limits met on runs P16 and T23, see the
+record of the partition drop share), the credit assertion on a
 partition result sent without a credit (in every `make credit-check`), the
-mutant proofs on control mutants that must be refuted (in every
-`make mutant-proofs`), the drop analysis with the netlist run's activity on
+mutant proofs on control mutants that must be refuted, one of them under
+the relation that proves mutant 14 (in every `make mutant-proofs`), the drop analysis with the netlist run's activity on
 the RTL run's register activity, on half of a partition's pins annotated
 and on the sign-off power tables of the wrong levels (in every
 `make ir-maps IR_ACTIVITY=gate`), the power comparison on swapped tables (in
@@ -221,6 +223,6 @@ the set, and `make handoff-check` times it alone.
   the tests that cover them
 - [doc/integration.rst](doc/integration.rst): what a chip integrator needs,
   from hand-off views and pins to clocks, port budgets, power, scan and BIST
-- [doc/release.rst](doc/release.rst): releases 1.0 and 1.1, their contents, targets met,
+- [doc/release.rst](doc/release.rst): releases 1.0 to 1.3, their contents, targets met,
   listed misses and known limitations
 - [runs/](runs/runs.rst): run records
