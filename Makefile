@@ -16,6 +16,7 @@ include tools/scan.mk
 include tools/activity.mk
 include tools/mutant_proofs.mk
 include flow/ir.mk
+include flow/eco.mk
 
 SIGNOFF_OUT := build/signoff
 
