@@ -1,8 +1,10 @@
 # Simulator run of the power-virus workload for the drop analysis
 
 ACTIVITY_DIR := build/ir/activity
+# The design file is the final build's, which may not exist before the ECO's copy is made
+design_files = $(shell python3 -c 'import json, os, sys; design = json.load(open(sys.argv[1])) if os.path.exists(sys.argv[1]) else {"files": [], "bench": {"files": []}}; print(" ".join(design[sys.argv[2]] if sys.argv[2] == "files" else design["bench"]["files"]))' $(1) $(2))
 ACTIVITY_FILES = tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv \
-  $(shell python3 -c 'import json; design = json.load(open("design.json")); print(" ".join(design["files"] + design["bench"]["files"]))')
+  $(call design_files,$(FINAL_DESIGN),files) $(call design_files,$(FINAL_DESIGN),bench)
 IR_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: virus-activity
@@ -10,7 +12,7 @@ IR_PYTHON ?= $(or $(PYTHON_EXE),python3)
 virus-activity: $(ACTIVITY_DIR)/rates.tsv
 
 # Run the workload with a dump, then keep each bit's toggles over the virus window
-$(ACTIVITY_DIR)/rates.tsv: $(ACTIVITY_FILES) design.json scripts/vcd_activity.py
+$(ACTIVITY_DIR)/rates.tsv: $(ACTIVITY_FILES) $(FINAL_DESIGN) scripts/vcd_activity.py
 	@mkdir -p $(ACTIVITY_DIR)
 	@echo "== virus activity: workload run with a dump"
 	poppy sim --top apus_edm_tb --seed 1 --threads 4 -vcd $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_FILES) \
@@ -31,8 +33,8 @@ GATE_RATES := $(GATE_DIR)/nets.tsv
 GATE_DUMP := $(GATE_DIR)/virus.vcd
 GATE_CELL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
 GATE_KIT_MODELS = $(wildcard $(GATE_CELL_DIR)/asap7sc7p5t_*_RVT_*.v)
-GATE_NETLISTS = $(PROBE_DIR)/apus_probe.v $(TOP_DIR)/apus_edm.v
-GATE_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+GATE_NETLISTS = $(PROBE_DIR)/apus_probe.v $(FINAL_TOP_DIR)/apus_edm.v
+GATE_BENCH = $(call design_files,$(FINAL_DESIGN),bench)
 GATE_MODELS := tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv
 GATE_TIMEOUT ?= 3600
 
@@ -43,7 +45,7 @@ virus-activity-gate: $(GATE_RATES)
 # Run the workload on the final netlists of both levels, with a dump of the virus window alone
 # The kit's models come in as a library, so that the wrappers of cells.v take the place of its
 # clock gates and every clock gate runs as the bench's model.
-$(GATE_DUMP): $(GATE_NETLISTS) $(GATE_MODELS) $(GATE_BENCH) tests/activity/virus_dump.sv design.json \
+$(GATE_DUMP): $(GATE_NETLISTS) $(GATE_MODELS) $(GATE_BENCH) tests/activity/virus_dump.sv $(FINAL_DESIGN) \
     scripts/scan_models.py
 	@mkdir -p $(GATE_DIR)
 	@test -n "$(GATE_KIT_MODELS)" || { echo "virus activity: no cell models in $(GATE_CELL_DIR)"; exit 1; }

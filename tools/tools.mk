@@ -41,3 +41,15 @@ equiv-top: $(TOP_SYNTH_DIR)/apus_edm.v
 
 tool-versions:
 	@for tool in gatesyn laypnr poppy eqcheck; do $$tool --version 2>&1 | head -1; done
+
+# Synthesis of the top from the patched copy of the release 1.4 ECO
+ECO_SYNTH_DIR := build/eco/synth
+eco_top_sources = $(shell python3 -c 'import json, sys; print(" ".join(name for name in json.load(open(sys.argv[1]))["files"] if "/rtl/probe/" not in name or name.endswith("/apus_probe.sv")))' $(1))
+
+.PHONY: synth-eco
+synth-eco: $(ECO_SYNTH_DIR)/apus_edm.v
+
+$(ECO_SYNTH_DIR)/apus_edm.v: tools/synth.tcl build/eco/src/design.json $(TOP_SYNTH_SDC) $(wildcard $(PROBE_LIB))
+	mkdir -p $(ECO_SYNTH_DIR)
+	bash -o pipefail -c 'PROBE_LIB=$(PROBE_LIB) gatesyn tools/synth.tcl apus_edm $(ECO_SYNTH_DIR) \
+	  $(call eco_top_sources,build/eco/src/design.json) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log'
