@@ -37,32 +37,40 @@ early: $(PROBE_DIR)/5_global_place.odb $(TOP_SYNTH_DIR)/apus_edm.v
 	signoff run signoff/apus_probe.toml --early $(PROBE_DIR)/5_global_place.def --out $(SIGNOFF_OUT)/early_probe
 	signoff run signoff/apus_edm.toml --early $(TOP_SYNTH_DIR)/apus_edm.v --out $(SIGNOFF_OUT)/early_top
 
-# Continuous integration: function checks with coverage and mutants, the credit
-# check, the partition through global placement and its scan stitch, equivalence,
-# early checks and the floorplan check
+# Continuous integration: function checks with coverage and mutants, the release 1.4
+# ECO's bench on its patched copy, the credit check, the partition through global
+# placement and its scan stitch, equivalence, early checks and the floorplan check
 CI_JOBS ?= 8
 ci:
 	signoff run signoff/apus_edm.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
 	  --out $(SIGNOFF_OUT)/ci_function
+	$(MAKE) eco-bench
 	$(MAKE) probe-ci
 	$(MAKE) credit-check
 	$(MAKE) equiv-probe EQUIV_NETLIST=$(PROBE_DIR)/7_scan_stitch.v SCAN=1
 	$(MAKE) early
 	$(MAKE) floorplan-check-probe
 
-# Rebuild both levels to GDS and run the sign-off command, the project's own checks and the
-# hand-off views
-# One whole sign-off run at a time: the partition first, since the top reads its report.
+# Rebuild both levels of release 1.3 to GDS, then the release 1.4 ECO on its routed top, and
+# run the sign-off command on all three, the project's own checks and the hand-off views
+# One whole sign-off run at a time: the partition first, since the tops read its report, and
+# the frozen top before the ECO, which starts from its parasitics.
 SIGNOFF_JOBS ?= 8
 signoff: layout
 	signoff run signoff/apus_probe.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/apus_probe
 	signoff run signoff/apus_edm.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/apus_edm
-	$(MAKE) -k xcheck credit-check flat-timing scan-sim virus-requirements ir-maps kick-loop handoff floorplan-check
+	$(MAKE) eco
+	signoff run signoff/apus_edm_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/apus_edm_eco
+	$(MAKE) -k eco-xcheck eco-credit-check flat-timing scan-sim virus-requirements ir-maps kick-loop handoff \
+	  floorplan-check eco-floorplan-check
 
-# Judge both levels at the release bars, where a pending item fails too
+# Judge the partition, the frozen top and the ECO's top at the release bars, where a pending
+# item fails too
 release: layout
 	signoff run signoff/apus_probe.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release_apus_probe
 	signoff run signoff/apus_edm.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release_apus_edm
+	$(MAKE) eco
+	signoff run signoff/apus_edm_eco.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release_apus_edm_eco
 
 clean:
 	rm -rf build/*
@@ -72,7 +80,7 @@ PICTURE_SIZE := 480x
 .PHONY: pictures
 pictures: doc/images/apus_edm.png doc/images/apus_probe.png \
     $(foreach net,VDD VSS,doc/images/ir_apus_edm_$(net).png doc/images/ir_apus_probe_$(net).png)
-doc/images/apus_edm.png: $(TOP_DIR)/apus_edm.png
+doc/images/apus_edm.png: $(FINAL_TOP_DIR)/apus_edm.png
 	@mkdir -p $(dir $@)
 	convert $< -resize $(PICTURE_SIZE) -colors 32 $@
 doc/images/apus_probe.png: $(PROBE_DIR)/apus_probe.png

@@ -34,3 +34,47 @@ eco-diff:
 	  | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/; /^diff -ruN /d' > patch
 	mv $(ECO_DIR)/diff/patch $(ECO_PATCH)
 	@grep -c '^+++ ' $(ECO_PATCH) | xargs echo "files in the patch:"
+
+# ECO stage on the routed top of release 1.3, read with its sign-off parasitics
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_CELLS := 211
+ECO_HOOKS := tools/laypnr_eco.tcl
+eco_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(ECO_LAYOUT_DIR) START_DIR=$(TOP_DIR) SDC=$(TOP_SDC) \
+  PNR_HOOKS=$(PNR_HOOKS) VIEW_DIR=$(PROBE_VIEW_DIR) SIGNOFF_PARASITICS=build/signoff/apus_edm/parasitics \
+  ECO_CELLS=$(ECO_CELLS) ECO_HOOKS=$(ECO_HOOKS)
+
+.PHONY: eco-layout
+eco-layout: $(ECO_LAYOUT_DIR)/apus_edm.gds
+
+$(ECO_LAYOUT_DIR)/apus_edm.odb: $(TOP_DIR)/apus_edm.odb build/signoff/apus_edm/report.json \
+    flow/eco/counter_clear.tcl flow/top/setup.tcl $(PNR_HOOKS) $(ECO_HOOKS)
+	$(call run_stage,$(ECO_LAYOUT_DIR),1_counter_clear,flow/eco/counter_clear.tcl,$(eco_env) \
+	  CORNERS="slow fast" ROUTE_THREADS=$(ROUTE_THREADS))
+$(ECO_LAYOUT_DIR)/apus_edm.def $(ECO_LAYOUT_DIR)/apus_edm.v $(ECO_LAYOUT_DIR)/apus_edm.spef: \
+    $(ECO_LAYOUT_DIR)/apus_edm.odb ;
+$(ECO_LAYOUT_DIR)/apus_edm_top.gds: $(ECO_LAYOUT_DIR)/apus_edm.odb flow/probe/stream.tcl
+	$(call run_stage,$(ECO_LAYOUT_DIR),2_stream,flow/probe/stream.tcl,$(eco_env) LEVEL=apus_edm \
+	  GDS_NAME=apus_edm_top)
+$(ECO_LAYOUT_DIR)/apus_edm.gds: $(ECO_LAYOUT_DIR)/apus_edm_top.gds $(PROBE_DIR)/apus_probe.gds scripts/merge_gds.py
+	python3 scripts/merge_gds.py $(ECO_LAYOUT_DIR)/apus_edm_top.gds $(PROBE_DIR)/apus_probe.gds $@
+
+# Pictures of the ECO's top: the whole die, and the register port's region with the new cells
+ECO_REGION := 10 140 135 182
+$(ECO_LAYOUT_DIR)/apus_edm.png: $(ECO_LAYOUT_DIR)/apus_edm.def scripts/layout_picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ WIRES=1 \
+	  EXTRA_LEF=$(PROBE_VIEW_DIR)/apus_probe.lef $(PICTURE) scripts/layout_picture.tcl
+$(ECO_LAYOUT_DIR)/eco_region.png: $(ECO_LAYOUT_DIR)/apus_edm.def $(TOP_DIR)/apus_edm.def scripts/eco_region.py
+	python3 scripts/eco_region.py $(TOP_DIR)/apus_edm.def $< --window $(ECO_REGION) --out $@ \
+	  $(addprefix --lef ,$(CUT_LEFS))
+
+.PHONY: eco-pictures
+eco-pictures: $(ECO_LAYOUT_DIR)/apus_edm.png $(ECO_LAYOUT_DIR)/eco_region.png
+
+# Everything the ECO's sign-off reads
+.PHONY: eco eco-floorplan-check
+eco: eco-copy synth-eco eco-layout eco-pictures
+
+# Floorplan and scan targets of the ECO's routed top, against the frozen floorplan's start
+eco-floorplan-check: $(ECO_LAYOUT_DIR)/apus_edm.odb
+	$(top_env) LAYOUT_DIR=$(ECO_LAYOUT_DIR) STAGE=apus_edm STITCHED=1 STARTING_AREA=$(TOP_DIR)/starting_area.tcl LEVEL=apus_edm \
+	  $(PNR) scripts/check_floorplan.tcl

@@ -17,6 +17,12 @@ PROBE_SDC ?= flow/constraints/apus_probe_flow.sdc
 TOP_SDC ?= flow/constraints/apus_edm_flow.sdc
 PROBE_VIEW_SDC ?= flow/constraints/apus_probe_view.sdc
 
+# Final routed top that the project's checks and the hand-off take: the release 1.4 ECO's
+# Release 1.3's own: FINAL_TOP_DIR=build/apus_edm/layout FINAL_TOP_SIGNOFF=apus_edm FINAL_DESIGN=design.json
+FINAL_TOP_DIR ?= build/eco/layout
+FINAL_TOP_SIGNOFF ?= apus_edm_eco
+FINAL_DESIGN ?= build/eco/src/design.json
+
 STAGES := 1_floorplan 2_macros_pins 3_grid 4_scan_swap 5_global_place 6_detail_place 7_scan_stitch \
   8_clock_tree 9_global_route 10_detail_route 10_eco 11_finish
 ROUTE_THREADS ?= 4
@@ -43,7 +49,7 @@ top-picture: $(TOP_DIR)/apus_edm.png
 top-route: $(TOP_DIR)/9_global_route.odb
 top-gds: $(TOP_DIR)/apus_edm.gds
 layout: probe-report probe-picture probe-views top-report top-picture \
-  probe-gds top-gds flat-timing
+  probe-gds top-gds
 
 # Run one stage of a level: $(1) level folder, $(2) stage, $(3) script, $(4) environment
 define run_stage
@@ -182,13 +188,13 @@ floorplan-check-probe: $(PROBE_DIR)/5_global_place.odb
 
 # Flat timing of both routed levels, every mode at the slow and fast corners
 FLAT_DIR := build/apus_edm/flat
-FLAT_TOP_SPEF ?= $(TOP_DIR)/apus_edm.spef
+FLAT_TOP_SPEF ?= $(FINAL_TOP_DIR)/apus_edm.spef
 FLAT_PROBE_SPEF ?= $(PROBE_DIR)/apus_probe.spef
 flat_env = PLATFORM_DIR=$(PLATFORM_DIR) OUT_DIR=$(FLAT_DIR) PNR_HOOKS=$(PNR_HOOKS) \
-  TOP_NETLIST=$(TOP_DIR)/apus_edm.v PROBE_NETLIST=$(PROBE_DIR)/apus_probe.v \
+  TOP_NETLIST=$(FINAL_TOP_DIR)/apus_edm.v PROBE_NETLIST=$(PROBE_DIR)/apus_probe.v \
   TOP_SPEF=$(FLAT_TOP_SPEF) PROBE_SPEF=$(FLAT_PROBE_SPEF)
 .PHONY: flat-timing
-flat-timing: $(TOP_DIR)/apus_edm.odb $(PROBE_DIR)/apus_probe.odb scripts/flat_timing.tcl
+flat-timing: $(FINAL_TOP_DIR)/apus_edm.odb $(PROBE_DIR)/apus_probe.odb scripts/flat_timing.tcl
 	@mkdir -p $(FLAT_DIR)
 	for mode in func shift mbist; do for corner in slow fast; do \
 	  echo "== flat timing $$mode $$corner"; \
@@ -198,11 +204,11 @@ flat-timing: $(TOP_DIR)/apus_edm.odb $(PROBE_DIR)/apus_probe.odb scripts/flat_ti
 	done; done
 
 # Top views from the routed top, one corner a session
-TOP_VIEW_DIR := build/apus_edm/views
+TOP_VIEW_DIR := $(dir $(FINAL_TOP_DIR))views
 TOP_VIEW_SDC ?= flow/constraints/apus_edm_view.sdc
-$(TOP_VIEW_DIR)/apus_edm_%.lib: $(TOP_DIR)/apus_edm.odb flow/top/views.tcl flow/common/views.tcl \
+$(TOP_VIEW_DIR)/apus_edm_%.lib: $(FINAL_TOP_DIR)/apus_edm.odb flow/top/views.tcl flow/common/views.tcl \
     $(TOP_VIEW_SDC)
-	$(call run_stage,$(TOP_DIR),13_views_$*,flow/top/views.tcl,$(top_env) CORNER=$* \
+	$(call run_stage,$(FINAL_TOP_DIR),13_views_$*,flow/top/views.tcl,$(top_env) LAYOUT_DIR=$(FINAL_TOP_DIR) CORNER=$* \
 	  LEVEL_VIEW_SDC=$(TOP_VIEW_SDC) LEVEL_VIEW_DIR=$(TOP_VIEW_DIR))
 $(TOP_VIEW_DIR)/apus_edm.lef: $(TOP_VIEW_DIR)/apus_edm_slow.lib
 
@@ -214,6 +220,7 @@ HANDOFF_SIGNOFF_DIR := build/signoff
 VIEW_CORNERS := slow typical fast
 HANDOFF_MODES := func shift mbist
 HANDOFF_CORNERS ?= slow typical fast
+signoff_folder = $(if $(filter apus_edm,$(1)),$(FINAL_TOP_SIGNOFF),$(1))
 signoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 stem_mode = $(firstword $(subst _, ,$(1)))
 stem_corner = $(lastword $(subst _, ,$(1)))
@@ -246,8 +253,8 @@ HANDOFF_FILES := $(call handoff_files,apus_probe) $(call handoff_files,apus_edm)
 $(HANDOFF_DIR)/apus_probe/apus_probe.gds: $(PROBE_DIR)/apus_probe.gds
 $(HANDOFF_DIR)/apus_probe/apus_probe.v: $(PROBE_DIR)/apus_probe.v
 $(HANDOFF_DIR)/apus_probe/apus_probe.lef: $(PROBE_VIEW_DIR)/apus_probe.lef
-$(HANDOFF_DIR)/apus_edm/apus_edm.gds: $(TOP_DIR)/apus_edm.gds
-$(HANDOFF_DIR)/apus_edm/apus_edm.v: $(TOP_DIR)/apus_edm.v
+$(HANDOFF_DIR)/apus_edm/apus_edm.gds: $(FINAL_TOP_DIR)/apus_edm.gds
+$(HANDOFF_DIR)/apus_edm/apus_edm.v: $(FINAL_TOP_DIR)/apus_edm.v
 $(HANDOFF_DIR)/apus_edm/apus_edm.lef: $(TOP_VIEW_DIR)/apus_edm.lef
 $(foreach corner,$(VIEW_CORNERS),$(eval \
   $(HANDOFF_DIR)/apus_probe/apus_probe_$(corner).lib: $(PROBE_VIEW_DIR)/apus_probe_$(corner).lib))
@@ -261,9 +268,9 @@ $(filter %.gds %.v %.lef %.lib,$(HANDOFF_FILES)):
 $(HANDOFF_DIR)/apus_probe/apus_probe_%.spef: $(HANDOFF_SIGNOFF_DIR)/apus_probe/report.json
 	@mkdir -p $(dir $@)
 	cp $(HANDOFF_SIGNOFF_DIR)/apus_probe/parasitics/$(call signoff_corner,$*).spef $@
-$(HANDOFF_DIR)/apus_edm/apus_edm_%.spef: $(HANDOFF_SIGNOFF_DIR)/apus_edm/report.json
+$(HANDOFF_DIR)/apus_edm/apus_edm_%.spef: $(HANDOFF_SIGNOFF_DIR)/$(FINAL_TOP_SIGNOFF)/report.json
 	@mkdir -p $(dir $@)
-	cp $(HANDOFF_SIGNOFF_DIR)/apus_edm/parasitics/$(call signoff_corner,$*).spef $@
+	cp $(HANDOFF_SIGNOFF_DIR)/$(FINAL_TOP_SIGNOFF)/parasitics/$(call signoff_corner,$*).spef $@
 
 # Constraints of one mode and corner, with the clock arrivals of the routed layout as numbers
 # $(1) level, $(2) layout folder, $(3) stem MODE_CORNER, $(4) extra environment
@@ -272,7 +279,7 @@ define handoff_sdc
 	@echo "== $(1) hand-off constraints $(3)"
 	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) MODE=$(call stem_mode,$(3)) CORNER=$(call stem_corner,$(3)) \
 	  SIGNOFF_SDC=flow/constraints/$(1)_$(call stem_mode,$(3)).sdc DEF=$(2)/$(1).def \
-	  SPEF=$(HANDOFF_SIGNOFF_DIR)/$(1)/parasitics/$(call signoff_corner,$(call stem_corner,$(3))).spef \
+	  SPEF=$(HANDOFF_SIGNOFF_DIR)/$(call signoff_folder,$(1))/parasitics/$(call signoff_corner,$(call stem_corner,$(3))).spef \
 	  SEQ_LIB_DIR=$(SEQ_LIB_DIR) OUT=$@ $(4) $(SIGNOFF_TIMER) scripts/handoff_sdc.tcl > $(HANDOFF_CHECK_DIR)/logs/sdc_$(1)_$(3).log 2>&1 \
 	  || { tail -3 $(HANDOFF_CHECK_DIR)/logs/sdc_$(1)_$(3).log; exit 1; }
 	@grep -h " at .*, early " $(HANDOFF_CHECK_DIR)/logs/sdc_$(1)_$(3).log
@@ -285,11 +292,11 @@ $(HANDOFF_DIR)/apus_probe/apus_probe_%.sdc: $(PROBE_DIR)/apus_probe.odb $(PROBE_
     $(HANDOFF_SIGNOFF_DIR)/apus_probe/report.json scripts/handoff_sdc.tcl scripts/kit_views.tcl \
     $(PROBE_SIGNOFF_SDC) $(SEQ_LIBS)
 	$(call handoff_sdc,apus_probe,$(PROBE_DIR),$*)
-$(HANDOFF_DIR)/apus_edm/apus_edm_%.sdc: $(TOP_DIR)/apus_edm.odb $(TOP_DIR)/apus_edm.def \
-    $(HANDOFF_SIGNOFF_DIR)/apus_edm/report.json scripts/handoff_sdc.tcl scripts/kit_views.tcl \
+$(HANDOFF_DIR)/apus_edm/apus_edm_%.sdc: $(FINAL_TOP_DIR)/apus_edm.odb $(FINAL_TOP_DIR)/apus_edm.def \
+    $(HANDOFF_SIGNOFF_DIR)/$(FINAL_TOP_SIGNOFF)/report.json scripts/handoff_sdc.tcl scripts/kit_views.tcl \
     $(TOP_SIGNOFF_SDC) $(SEQ_LIBS) \
     $(PROBE_VIEW_DIR)/apus_probe.lef $(foreach corner,$(VIEW_CORNERS),$(PROBE_VIEW_DIR)/apus_probe_$(corner).lib)
-	$(call handoff_sdc,apus_edm,$(TOP_DIR),$*,BLOCK_LEF=$(PROBE_VIEW_DIR)/apus_probe.lef \
+	$(call handoff_sdc,apus_edm,$(FINAL_TOP_DIR),$*,BLOCK_LEF=$(PROBE_VIEW_DIR)/apus_probe.lef \
 	  BLOCK_LIB=$(PROBE_VIEW_DIR)/apus_probe_$(call stem_corner,$*).lib)
 
 .PHONY: handoff handoff-check
@@ -317,7 +324,7 @@ HANDOFF_BAD_DIR := $(HANDOFF_CHECK_DIR)/bad
 BAD_SDC := $(HANDOFF_BAD_DIR)/apus_probe/apus_probe_func_slow.sdc
 handoff-check: $(HANDOFF_FILES) $(SEQ_LIBS) scripts/handoff_paths.py scripts/handoff_timing.tcl \
     scripts/kit_views.tcl scripts/handoff_compare.py \
-    $(HANDOFF_SIGNOFF_DIR)/apus_probe/report.json $(HANDOFF_SIGNOFF_DIR)/apus_edm/report.json
+    $(HANDOFF_SIGNOFF_DIR)/apus_probe/report.json $(HANDOFF_SIGNOFF_DIR)/$(FINAL_TOP_SIGNOFF)/report.json
 	@echo "== hand-off files name no path outside $(HANDOFF_DIR)"
 	python3 scripts/handoff_paths.py $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_CHECK_DIR)
@@ -328,7 +335,7 @@ handoff-check: $(HANDOFF_FILES) $(SEQ_LIBS) scripts/handoff_paths.py scripts/han
 	  cat $(HANDOFF_CHECK_DIR)/$${level}_$${mode}_$$corner.txt; \
 	done; done; done
 	@echo "== hand-off slack against sign-off, within 1 ps"
-	python3 scripts/handoff_compare.py $(HANDOFF_SIGNOFF_DIR) $(HANDOFF_RESULTS)
+	python3 scripts/handoff_compare.py $(HANDOFF_SIGNOFF_DIR) $(HANDOFF_RESULTS) --folder apus_edm=$(FINAL_TOP_SIGNOFF)
 	@echo "== negative case: a constraint file that sources the sign-off helper"
 	rm -rf $(HANDOFF_BAD_DIR) && mkdir -p $(HANDOFF_BAD_DIR)/paths $(dir $(BAD_SDC))
 	sed '$$a source /opt/signoff/sdc.tcl' $(HANDOFF_DIR)/apus_probe/apus_probe_func_slow.sdc \

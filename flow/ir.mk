@@ -26,7 +26,7 @@ NGSPICE ?= ngspice
 IR_SPICE = OMP_NUM_THREADS=4 timeout 1800 $(NGSPICE) -b
 IR_MOST_NODES := 3000000
 IR_MEMORY_KB := 16000000
-IR_RUN ?= T31
+IR_RUN ?= E1
 # The partition's standard cells draw this multiple of the power that their simulated activity
 # gives, and the banks keep their 6 mW. It stands in for a workload that raises the partition's
 # logic activity before that workload can be simulated (1.1 for release 1.2's). The copies' power
@@ -34,16 +34,17 @@ IR_RUN ?= T31
 IR_PROBE_LOGIC_SCALE ?= 1.0
 IR_RECONCILE_COPY := u_probe0
 SIGNOFF_PROBE := build/signoff/apus_probe
-SIGNOFF_TOP := build/signoff/apus_edm
-IR_INPUTS = $(PROBE_DIR)/apus_probe.odb $(PROBE_DIR)/apus_probe.spef $(TOP_DIR)/apus_edm.odb $(TOP_DIR)/apus_edm.spef \
+SIGNOFF_TOP := build/signoff/$(FINAL_TOP_SIGNOFF)
+IR_INPUTS = $(PROBE_DIR)/apus_probe.odb $(PROBE_DIR)/apus_probe.spef $(FINAL_TOP_DIR)/apus_edm.odb \
+  $(FINAL_TOP_DIR)/apus_edm.spef \
   $(TOP_DIR)/bumps_VDD.csv $(TOP_DIR)/bumps_VSS.csv $(PROBE_VIEW_DIR)/apus_probe_typical.lib
 
 ir_env = PLATFORM_DIR=$(PLATFORM_DIR) SUPPLY=$(IR_SUPPLY)
 ir_probe_env = $(ir_env) LEVEL=apus_probe LAYOUT_DIR=$(PROBE_DIR) ODB=$(PROBE_DIR)/apus_probe.odb \
   SPEF=$(PROBE_DIR)/apus_probe.spef POWER_SDC=flow/constraints/apus_probe_func.sdc COPIES="$(IR_COPIES)" \
   ACTIVITY_DIR=$(IR_DIR)/apus_probe DECKS=1 LOGIC_SCALE=$(IR_PROBE_LOGIC_SCALE)
-ir_top_env = $(ir_env) LEVEL=apus_edm LAYOUT_DIR=$(TOP_DIR) VIEW_DIR=$(PROBE_VIEW_DIR) ODB=$(TOP_DIR)/apus_edm.odb \
-  SPEF=$(TOP_DIR)/apus_edm.spef POWER_SDC=flow/constraints/apus_edm_func.sdc ACTIVITY_DIR=$(IR_DIR)/apus_edm \
+ir_top_env = $(ir_env) LEVEL=apus_edm LAYOUT_DIR=$(FINAL_TOP_DIR) VIEW_DIR=$(PROBE_VIEW_DIR) \
+  ODB=$(FINAL_TOP_DIR)/apus_edm.odb SPEF=$(FINAL_TOP_DIR)/apus_edm.spef POWER_SDC=flow/constraints/apus_edm_func.sdc ACTIVITY_DIR=$(IR_DIR)/apus_edm \
   BUMPS_VDD=$(TOP_DIR)/bumps_VDD.csv BUMPS_VSS=$(TOP_DIR)/bumps_VSS.csv COPY_POWER=$(IR_DIR)/apus_probe/copies.tcl
 ir_bad_env = $(ir_top_env) BUMPS_VDD=$(IR_DIR)/bad/bumps_VDD.csv BUMPS_VSS=$(IR_DIR)/bad/bumps_VSS.csv
 
@@ -141,19 +142,19 @@ $(IR_DIR)/apus_probe/activity_%.tcl: $(IR_RATES) $(PROBE_DIR)/apus_probe.v scrip
 	@mkdir -p $(dir $@)
 	$(IR_PYTHON) scripts/vcd_activity.py annotate $(IR_RATES) $(PROBE_DIR)/apus_probe.v --module apus_probe \
 	  --prefix $* --liberty $(KIT_LIB_DIR)/fakeram_256x128.lib --out $@
-$(IR_DIR)/apus_edm/activity.tcl: $(IR_RATES) $(TOP_DIR)/apus_edm.v $(PROBE_VIEW_DIR)/apus_probe_typical.lib \
+$(IR_DIR)/apus_edm/activity.tcl: $(IR_RATES) $(FINAL_TOP_DIR)/apus_edm.v $(PROBE_VIEW_DIR)/apus_probe_typical.lib \
     scripts/vcd_activity.py
 	@mkdir -p $(dir $@)
-	$(IR_PYTHON) scripts/vcd_activity.py annotate $(IR_RATES) $(TOP_DIR)/apus_edm.v --module apus_edm \
+	$(IR_PYTHON) scripts/vcd_activity.py annotate $(IR_RATES) $(FINAL_TOP_DIR)/apus_edm.v --module apus_edm \
 	  --liberty $(KIT_LIB_DIR)/fakeram_256x128.lib --liberty $(PROBE_VIEW_DIR)/apus_probe_typical.lib --out $@
 else
 $(IR_DIR)/apus_probe/activity_%.tcl: $(GATE_RATES) $(PROBE_DIR)/apus_probe.v scripts/vcd_activity.py
 	@mkdir -p $(dir $@)
 	$(IR_PYTHON) scripts/vcd_activity.py pins $(GATE_RATES) $(PROBE_DIR)/apus_probe.v --module apus_probe \
 	  --prefix $* --out $@
-$(IR_DIR)/apus_edm/activity.tcl: $(GATE_RATES) $(TOP_DIR)/apus_edm.v scripts/vcd_activity.py
+$(IR_DIR)/apus_edm/activity.tcl: $(GATE_RATES) $(FINAL_TOP_DIR)/apus_edm.v scripts/vcd_activity.py
 	@mkdir -p $(dir $@)
-	$(IR_PYTHON) scripts/vcd_activity.py pins $(GATE_RATES) $(TOP_DIR)/apus_edm.v --module apus_edm --out $@
+	$(IR_PYTHON) scripts/vcd_activity.py pins $(GATE_RATES) $(FINAL_TOP_DIR)/apus_edm.v --module apus_edm --out $@
 ir-maps: $(IR_RATES)
 endif
 

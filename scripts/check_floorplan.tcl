@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
 # Starting utilization is the synthesized cells of all levels, flops at scan size, plus the
 # macros, over the die, as the floorplan stage sums it. The placed figure counts the cells
 # of this stage, with each partition at its own placed cell area.
-source $layout_dir/starting_area.tcl
+source [expr {[info exists ::env(STARTING_AREA)] ? $::env(STARTING_AREA) : "$layout_dir/starting_area.tcl"}]
 set die_area [expr {$die_width * $die_height}]
 if {$level eq "apus_probe"} {
   set target $probe_target_utilization
@@ -319,7 +319,7 @@ foreach inst $cells {
 if {$left > 0} {
   fail "$left flops not swapped for scan flops"
 }
-if {![string match *scan_stitch* $stage]} {
+if {![string match *scan_stitch* $stage] && !([info exists ::env(STITCHED)] && $::env(STITCHED))} {
   set chains 0
   puts "     chains not stitched yet at $stage"
 }

@@ -32,7 +32,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("signoff_dir", type=pathlib.Path)
     parser.add_argument("results", type=pathlib.Path, nargs="+")
+    parser.add_argument("--folder", action="append", default=[], metavar="LEVEL=NAME",
+                        help="sign-off folder of a level whose configuration has another name")
     args = parser.parse_args()
+    folders = dict(entry.split("=", 1) for entry in args.folder)
 
     reports = {}
     passed = failed = 0
@@ -44,7 +47,8 @@ def main():
         level, mode, corner = words[:3]
         measured = dict(zip(words[3::2], map(float, words[4::2])))
         if level not in reports:
-            reports[level] = json.loads((args.signoff_dir / level / "report.json").read_text())
+            folder = folders.get(level, level)
+            reports[level] = json.loads((args.signoff_dir / folder / "report.json").read_text())
         for kind in ("setup", "hold", "output_setup", "output_hold"):
             expected, name = signoff_slack(reports[level], kind, mode, CORNERS[corner])
             difference = measured[kind] - expected

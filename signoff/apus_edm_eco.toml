@@ -28,3 +28,9 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Nets whose pins the patch changes: 192 next-state nets now led to the gates, 15 register
+# outputs that feed the decode, and 211 new nets
+[[goal]]
+figure = "nets_rerouted"
+max = 418
