@@ -187,7 +187,7 @@ floorplan-check-probe: $(PROBE_DIR)/5_global_place.odb
 
 
 # Flat timing of both routed levels, every mode at the slow and fast corners
-FLAT_DIR := build/apus_edm/flat
+FLAT_DIR := $(dir $(FINAL_TOP_DIR))flat
 FLAT_TOP_SPEF ?= $(FINAL_TOP_DIR)/apus_edm.spef
 FLAT_PROBE_SPEF ?= $(PROBE_DIR)/apus_probe.spef
 flat_env = PLATFORM_DIR=$(PLATFORM_DIR) OUT_DIR=$(FLAT_DIR) PNR_HOOKS=$(PNR_HOOKS) \
