@@ -291,7 +291,8 @@ as zero.
      - WO
      - \-
      - Write 1 to start: [0] BIST of all 18 macros, followed by a clear.
-       [1] table clear. [2] clear STATUS bits [3:2]. Bit 0 wins over bit 1.
+       [1] table clear. [2] clear STATUS bits [3:2]. [3] clear the six
+       counters (see Counter clear). Bit 0 wins over bit 1.
    * - 0x003
      - ``BIST_FAIL``
      - RO
@@ -363,7 +364,58 @@ as zero.
      - 0
      - Inserts refused, for a full stash or an invalid field.
 
-Counters are 32 bits wide and wrap. They are cleared only by ``rst_n``.
+Counters are 32 bits wide and wrap. Only ``rst_n`` and a counter clear set
+them to zero.
+
+Counter clear
+~~~~~~~~~~~~~
+
+Writing 1 to ``CONTROL`` bit 3 sets the six counters, ``CNT_LOOKUPS`` to
+``CNT_INS_REFUSED``, to zero. You can then read the statistics over an
+interval without ``rst_n``, which would also empty the tables. The clear is
+part of the release 1.4 build, which adds it to the routed top of release 1.3
+as an ECO. Release 1.3's build has no bit 3 and ignores it.
+
+The clear is a register command like the others. The core executes it in the
+order taken, in one ``clk`` cycle, which is called the clear's cycle here.
+That cycle comes after the ``clk_rp`` edge that takes the write and before
+any later command is executed. When no earlier command is waiting and no
+insert, BIST or table clear holds the commands, the clear's cycle lies
+between the edge that takes the write and the edge at which ``rp_ack`` is
+seen high, as the sample of a read does.
+
+Each counter counts its events as follows:
+
+- A result counts when it is delivered at ``pe_``. A result delivered at the
+  rising edge of ``clk`` that begins the clear's cycle, or at a later edge,
+  counts after the clear. A result delivered at an earlier edge is cleared.
+- An insert counts when its outcome is decided, not when its ``INS_GO`` is
+  written. A refusal for an invalid field is decided in the hash pass, before
+  the next register command is executed, so a clear written after the
+  ``INS_GO`` always clears it. Any other outcome (stored, replaced, or
+  refused on a full stash) is decided after the insert's place, and at least
+  12 ``clk`` cycles after the next command has been executed. An insert whose
+  ``INS_GO`` is followed by the clear, with no command between them, is
+  therefore counted after the clear. A clear that is written later can come
+  before or after the decision, which is taken at most 950 cycles after the
+  place (see Insert time).
+
+A read queued after the clear returns zero plus what has been counted from
+the clear's cycle up to the read's sample. For example, with the stash full,
+an ``INS_GO`` followed at once by the clear and then by reads of
+``CNT_INS_REFUSED`` returns 0 until the refusal is decided and 1 from then
+on.
+
+Bit 3 can be written together with bits 0 to 2, and each requested action
+happens. The counters are cleared in the clear's cycle, bit 2 clears
+``STATUS`` bits [3:2] in the same write, and BIST or the table clear then
+runs as it does alone, with bit 0 still winning over bit 1. Results that are
+delivered from the clear's cycle until BIST or the table clear starts count
+after the clear, and the counters keep their values through the run.
+
+No port accepts the write while the logic behind it is in reset. A clear that
+is presented during a reset is taken once the port opens, like any other
+first command. The clear does not change how a counter wraps.
 
 Field checks and normalization
 ------------------------------
@@ -669,6 +721,20 @@ after it.
    * - Counter read while the counter counts
      - The value is sampled in one ``clk`` cycle between the request and the
        acknowledgement.
+   * - Counter clear while results are delivered
+     - A result delivered at the edge that begins the clear's cycle, or
+       later, counts after the clear. An earlier one is cleared.
+   * - Counter clear against inserts in flight
+     - An insert counts when its outcome is decided. A refusal for an invalid
+       field always comes before a later clear. Any other outcome of an
+       insert that the clear follows at once counts after the clear.
+   * - Read after a counter clear
+     - Zero plus the results delivered and the insert outcomes decided from
+       the clear's cycle up to the read's sample.
+   * - Counter clear with ``CONTROL`` bits 0 to 2
+     - Each requested action happens. The counters are cleared first, and
+       results delivered from the clear's cycle until BIST or the table
+       clear starts count after the clear.
    * - Insert refused on a full stash
      - The table is unchanged, ``STATUS`` bit 2 is set and
        ``CNT_INS_REFUSED`` counts it.
