@@ -1,3 +1,86 @@
+--- a/model/apus_model_pkg.sv
++++ b/model/apus_model_pkg.sv
+@@ -230,6 +230,9 @@
+     bit status_refused_full;
+     bit status_refused_invalid;
+ 
++    // Insert outcomes not yet decided at the ports
++    int undecided_done;
++    int undecided_refused;
+ 
+     function new();
+       reset_all();
+@@ -247,9 +250,27 @@
+       count_ins_refused = '0;
+       status_refused_full = 0;
+       status_refused_invalid = 0;
++      decide_inserts();
+       clear_tables();
+     endfunction
+ 
++    // Counter clear
++    // An insert counts when its outcome is decided, so an outcome that is still
++    // undecided at the clear counts after it.
++    function void clear_counters();
++      count_lookups = '0;
++      count_hits = '0;
++      count_matches = '0;
++      count_invalid = '0;
++      count_ins_done = 32'(undecided_done);
++      count_ins_refused = 32'(undecided_refused);
++    endfunction
++
++    function void decide_inserts();
++      undecided_done = 0;
++      undecided_refused = 0;
++    endfunction
++
+     function void clear_tables();
+       for (int b = 0; b < BUCKETS; b++) begin
+         for (int s = 0; s < SLOTS; s++) table_entry[b][s] = '{default: '0};
+@@ -358,12 +379,14 @@
+         stash[where - 4096].rec = rec;
+         stash[where - 4096].fidx = fidx;
+         count_ins_done++;
++        undecided_done++;
+         return INSERT_REPLACED;
+       end
+       if (where >= 0) begin
+         table_entry[where / 2][where % 2].rec = rec;
+         table_entry[where / 2][where % 2].fidx = fidx;
+         count_ins_done++;
++        undecided_done++;
+         return INSERT_REPLACED;
+       end
+ 
+@@ -372,16 +395,19 @@
+       if (slot >= 0) begin
+         table_entry[k.b1][slot] = carried;
+         count_ins_done++;
++        undecided_done++;
+         return INSERT_STORED;
+       end
+       slot = free_slot(k.b2);
+       if (slot >= 0) begin
+         table_entry[k.b2][slot] = carried;
+         count_ins_done++;
++        undecided_done++;
+         return INSERT_STORED;
+       end
+       if (stash_used() == STASH_ENTRIES) begin
+         count_ins_refused++;
++        undecided_refused++;
+         status_refused_full = 1;
+         return INSERT_REFUSED_FULL;
+       end
+@@ -389,6 +415,7 @@
+       bucket = k.b1;
+       kicks = 0;
+       count_ins_done++;
++      undecided_done++;
+       forever begin
+         slot = int'(carried.fp[0]);
+         victim = table_entry[bucket][slot];
 --- a/rtl/top/regport.sv
 +++ b/rtl/top/regport.sv
 @@ -88,6 +88,7 @@
