@@ -1,9 +1,15 @@
 # Simulator runs of the project's own checks
 
+# Design file and the root of the models and tests, so that a copy of the sources can be checked
+DESIGN_JSON ?= design.json
+SOURCE_ROOT ?= .
+in_source = $(patsubst ./%,%,$(addprefix $(SOURCE_ROOT)/,$(1)))
+SIM_MODELS = $(call in_source,tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv)
+
 XCHECK_DIR := build/xcheck
-XCHECK_FILES = tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv \
-  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  tests/xcheck_tb.sv
+XCHECK_FILES = $(SIM_MODELS) \
+  $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)) \
+  $(call in_source,tests/xcheck_tb.sv)
 
 .PHONY: xcheck
 
@@ -20,8 +26,8 @@ xcheck:
 	fi
 
 CREDIT_DIR := build/credit
-BENCH_FILES = tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv \
-  $(shell python3 -c 'import json; design = json.load(open("design.json")); print(" ".join(design["files"] + design["bench"]["files"]))')
+BENCH_FILES = $(SIM_MODELS) \
+  $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join(design["files"] + design["bench"]["files"]))' $(DESIGN_JSON))
 CREDIT_MESSAGE := reorder.sv:[0-9]*: .*assertion failed
 
 .PHONY: credit-check
@@ -35,7 +41,7 @@ credit-check:
 	@! grep -E "$(CREDIT_MESSAGE)" $(CREDIT_DIR)/handshake.log || { echo "credit check: fired in the handshake run"; exit 1; }
 	@grep -q "^BENCH PASS" $(CREDIT_DIR)/handshake.log || { echo "credit check: the handshake run did not pass"; exit 1; }
 	@echo "== credit check: the same run with a result forced in without a credit must fail"
-	@if poppy sim --top credit_fault_tb --seed 1 --threads 4 $(BENCH_FILES) tests/credit/credit_fault_tb.sv +test=handshake \
+	@if poppy sim --top credit_fault_tb --seed 1 --threads 4 $(BENCH_FILES) $(call in_source,tests/credit/credit_fault_tb.sv) +test=handshake \
 	    > $(CREDIT_DIR)/fault.log 2>&1; then \
 	  echo "credit check: the forced run passed, so the check sees nothing"; exit 1; \
 	fi
