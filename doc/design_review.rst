@@ -10,7 +10,9 @@ utilization gives, after the first full pass, and is judged on the layout
 runs at that outline. A fourth set (R20 to R23) came from the arrangement
 that enters the spine at its centre, and is judged on runs B1 to B9 and the
 layouts of runs P15 and T21. A fifth set (R24 to R30) came from release
-1.2's change to the insert path, read before its RTL was written.
+1.2's change to the insert path, read before its RTL was written. A sixth set
+(R31 to R34) came from release 1.4's counter clear, which is added to the
+routed top of release 1.3 as an ECO.
 
 The last column names the testbench run (``+test=NAME``) or the layout run
 that covers the case. A run that does not yet pass is marked as a miss.
@@ -326,3 +328,40 @@ that covers the case. A run that does not yet pass is marked as a miss.
        and the top's routing at the partition edges (no router marker in run
        T23, though global route ends with 419 gcell edges short at the spine
        centre)
+   * - R31
+     - A counter behind a clock gate that opens only on an event keeps its
+       value through a clear while it is idle.
+     - high
+     - The clear sets the counters' next state to zero in the clear's cycle,
+       whatever the events.
+     - ``config`` and ``config+order`` (counters that hold values at a quiet
+       point are cleared, and each of the six reads back as zero), passing
+       on the patched RTL and failing on the RTL of release 1.3
+   * - R32
+     - A counter's wrap takes 2^32 events, so no testbench run reaches a
+       clear near the wrap.
+     - low
+     - The clear leaves the counters' width and adders as they were, so the
+       wrap is unchanged.
+     - no wrap run, since equivalence of the ECO's netlist with the patched
+       RTL covers the counters' next state (not yet run, a miss)
+   * - R33
+     - An ECO that synthesizes or places the top again moves or removes cells
+       of release 1.3's signed-off layout.
+     - high
+     - The ECO adds cells only, and the routed top keeps its ports, pins,
+       outline, placement and clock tree.
+     - the ECO sign-off's frozen check (``signoff/apus_edm_eco.toml``) with
+       ``cells_removed`` and ``cells_moved`` at 0 (not yet run, a miss)
+   * - R34
+     - With the stash full, an ``INS_GO`` is followed at once by a clear
+       (``CONTROL`` = 0x8) and by reads of ``CNT_INS_REFUSED``. The refusal
+       is decided at least 12 cycles after the clear is executed, so the reads
+       return 0 or 1 by bank traffic unless the timing of the count is
+       stated.
+     - medium
+     - The specification counts an insert when its outcome is decided and a
+       result when it is delivered (see Counter clear).
+     - ``table+refusal`` (the refusal counts after the clear, and the reads
+       rise from 0 to 1, against the model) and ``config`` (a stored insert
+       right before a clear counts after it, and an invalid one is cleared)
