@@ -17,6 +17,7 @@ include tools/activity.mk
 include tools/mutant_proofs.mk
 include flow/ir.mk
 include flow/eco.mk
+include tools/eco_sim.mk
 
 SIGNOFF_OUT := build/signoff
 

@@ -3,8 +3,8 @@
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCH := eco/counter_clear.patch
-ECO_COPIED := rtl tb model tests design.json
-ECO_COPIED_FILES := $(shell find rtl tb model tests -type f) design.json
+ECO_COPIED := rtl tb model tests designs design.json
+ECO_COPIED_FILES := $(shell find rtl tb model tests designs -type f) design.json
 
 .PHONY: eco-copy eco-bench
 

@@ -12,8 +12,6 @@ eco-credit-check: $(ECO_SRC)/design.json
 
 # Unit benches of the copy
 # The partition benches read the partition's design file from the root of their
-# sources, so the copy gets that file first. The benches build under the copy.
+# sources, which the copy holds too. The benches build under the copy.
 eco-unit: $(ECO_SRC)/design.json
-	mkdir -p $(ECO_SRC)/designs
-	cp designs/apus_probe.json $(ECO_SRC)/designs/
 	for script in $(ECO_SRC)/tests/unit/*_run.sh; do echo "== $$script"; bash $$script; done
