@@ -515,6 +515,16 @@ something is linked in the first column.
      - 0
      - 4,693
      - 53.6%
+   * - :doc:`eco_1_4` E1
+     - top, ECO on T31
+     - GDS, whole sign-off
+     - +13.8 between registers (sign-off), +22.5 (flat)
+     - 0
+     - +9.4 (sign-off), +13.3 (flat)
+     - none (the edit session's global route of the changed nets)
+     - 0
+     - 4,712
+     - 53.6%
 
 :doc:`stage_scripts` reran stages 8 to 11 of P14 and T20 with the stage
 scripts that both levels now share, and gave both layouts unchanged, so it
@@ -556,4 +566,5 @@ T23 in :doc:`release_1_2`.
 The runs on the congestion of the top's global route at the spine's centre
 (T24 to T29) are recorded in :doc:`congestion_13`, the grid runs G10 and G11
 on the partition's own drop share in :doc:`ir_share_13`, and the sign-off of
-runs P17 and T31 in :doc:`release_1_3`.
+runs P17 and T31 in :doc:`release_1_3`. The ECO of release 1.4 on T31 (run
+E1) is recorded in :doc:`eco_1_4`.

@@ -31,6 +31,38 @@ apus_edm,setup_slack_ns,0.014319
 apus_edm,synth_cells,19867
 apus_edm,timed_endpoints,47531
 apus_edm,wire_length_um,423762
+apus_edm_eco,bench_cycles,38792
+apus_edm_eco,bench_fallback_cycles,4
+apus_edm_eco,bench_latency_cycles,22
+apus_edm_eco,bench_lookups_per_cycle,4
+apus_edm_eco,bench_virus_cooc_delays,0
+apus_edm_eco,bench_virus_cycles,7000
+apus_edm_eco,bench_virus_displacing_inserts,66
+apus_edm_eco,bench_virus_end_ns,31775.6
+apus_edm_eco,bench_virus_engine_holds,0
+apus_edm_eco,bench_virus_flow_ram0_accesses_per_cycle,1
+apus_edm_eco,bench_virus_flow_ram0_idle_cycles,0
+apus_edm_eco,bench_virus_flow_ram1_accesses_per_cycle,1
+apus_edm_eco,bench_virus_flow_ram1_idle_cycles,0
+apus_edm_eco,bench_virus_kicks,116
+apus_edm_eco,bench_virus_lookups_per_cycle,0.996
+apus_edm_eco,bench_virus_pass_groups,109
+apus_edm_eco,bench_virus_probe_idle_cycles,0
+apus_edm_eco,bench_virus_repeated_identifier_cycles,0
+apus_edm_eco,bench_virus_start_ns,25797.6
+apus_edm_eco,cell_area_um2,4712.34
+apus_edm_eco,core_area_um2,85682.1
+apus_edm_eco,die_area_um2,85815.8
+apus_edm_eco,excepted_endpoints,396
+apus_edm_eco,exceptions,9
+apus_edm_eco,hold_slack_ns,0.009377
+apus_edm_eco,max_delays_ns,10.8547
+apus_edm_eco,period_ns,0.8547
+apus_edm_eco,power_mw,256.06
+apus_edm_eco,setup_slack_ns,0.013759
+apus_edm_eco,synth_cells,20147
+apus_edm_eco,timed_endpoints,47531
+apus_edm_eco,wire_length_um,425172
 apus_probe,bench_cycles,38792
 apus_probe,bench_fallback_cycles,4
 apus_probe,bench_latency_cycles,22

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Picture of the ECO's region"""
 
-# Draws the cells of a window of the final DEF as an SVG: start cells grey, the ECO's cells
-# red, and the wires of the ECO's new nets blue. ImageMagick turns it into a PNG.
+# Draws the cells of a window of the final DEF as an SVG: start cells grey, fill and blocks
+# pale, the ECO's cells red, and the wires of the ECO's new nets blue. ImageMagick turns it into a PNG.
 
 import argparse
 import re
@@ -101,16 +101,18 @@ for name, (master, x, y, orient) in final.items():
         continue
     new = name.startswith(args.prefix) and name not in start
     added += new
-    if master.startswith(("FILLER", "DECAP", "TAPCELL")):
-        colour = "#e8e8e8"
+    if new:
+        colour, stroke = "#e00000", 'stroke="#e00000" stroke-width="2"'
+    elif master.startswith(("FILLER", "DECAP", "TAPCELL")) or size[0] > 5:
+        colour, stroke = "#f0f0f0", 'stroke="none"'
     else:
-        colour = "#d03030" if new else "#9a9a9a"
+        colour, stroke = "#c8c8c8", 'stroke="#ffffff" stroke-width="0.5"'
     shapes.append(f'<rect x="{(x - x1) * scale:.1f}" y="{(y2 - y - size[1]) * scale:.1f}" '
-                  f'width="{size[0] * scale:.1f}" height="{size[1] * scale:.1f}" fill="{colour}" '
-                  f'stroke="#ffffff" stroke-width="0.5"/>')
+                  f'width="{size[0] * scale:.1f}" height="{size[1] * scale:.1f}" fill="{colour}" {stroke}/>')
+shapes.sort(key=lambda shape: "#e00000" in shape)
 for layer, (ax, ay), (bx, by) in read_new_wires(args.final_def, args.prefix, units):
     shapes.append(f'<line x1="{(ax - x1) * scale:.1f}" y1="{(y2 - ay) * scale:.1f}" x2="{(bx - x1) * scale:.1f}" '
-                  f'y2="{(y2 - by) * scale:.1f}" stroke="#2050c0" stroke-width="1.2"/>')
+                  f'y2="{(y2 - by) * scale:.1f}" stroke="#1040ff" stroke-width="1.5"/>')
 
 svg = args.out.rsplit(".", 1)[0] + ".svg"
 with open(svg, "w") as handle:
