@@ -329,30 +329,38 @@ that covers the case. A run that does not yet pass is marked as a miss.
        T23, though global route ends with 419 gcell edges short at the spine
        centre)
    * - R31
-     - A counter behind a clock gate that opens only on an event keeps its
-       value through a clear while it is idle.
-     - high
-     - The clear sets the counters' next state to zero in the clear's cycle,
-       whatever the events.
+     - A counter behind a clock gate that opens only on its event keeps its
+       value through a clear while it is idle: ``CNT_INS_REFUSED`` at 3
+       with no refusal pending gets no clock edge, and the next read
+       returns 3.
+     - medium
+     - The counters stay on the ungated core clock, and the clear sets their
+       next state to zero in the clear's cycle, whatever the events.
      - ``config`` and ``config+order`` (counters that hold values at a quiet
        point are cleared, and each of the six reads back as zero), passing
        on the patched RTL and failing on the RTL of release 1.3
    * - R32
-     - A counter's wrap takes 2^32 events, so no testbench run reaches a
-       clear near the wrap.
-     - low
-     - The clear leaves the counters' width and adders as they were, so the
-       wrap is unchanged.
-     - no wrap run, since equivalence of the ECO's netlist with the patched
-       RTL covers the counters' next state (not yet run, a miss)
+     - A counter's wrap takes 2^32 events (about 1.07e9 cycles at four
+       lookups a cycle), so no testbench run reaches a clear near the wrap,
+       and the bench cannot preload a counter.
+     - medium
+     - The wrap case is dropped. The clear leaves the counters' width and
+       adders as they were, so the wrap is unchanged.
+     - no wrap run; the ECO sign-off's equivalence check proves the ECO's
+       netlist equal to the patched RTL's synthesis, register by register
+       (run E1)
    * - R33
-     - An ECO that synthesizes or places the top again moves or removes cells
-       of release 1.3's signed-off layout.
-     - high
-     - The ECO adds cells only, and the routed top keeps its ports, pins,
-       outline, placement and clock tree.
-     - the ECO sign-off's frozen check (``signoff/apus_edm_eco.toml``) with
-       ``cells_removed`` and ``cells_moved`` at 0 (not yet run, a miss)
+     - Grafting new fan-in cones onto the 192 counter flops disconnects the
+       old incrementers and reset gates, and moving the counters' reset pins
+       to a new net can leave a reset-tree buffer without a load. Removing
+       them fails the frozen placement, and keeping them leaves dead cells
+       that load and switch.
+     - medium
+     - Only the additive form: a new gate at each counter flop's data pin,
+       fed by the old next-state net and the clear, with targets of no cell
+       removed or moved.
+     - the ECO sign-off's frozen check (``signoff/apus_edm_eco.toml``):
+       211 cells added, ``cells_removed`` and ``cells_moved`` 0 (run E1)
    * - R34
      - With the stash full, an ``INS_GO`` is followed at once by a clear
        (``CONTROL`` = 0x8) and by reads of ``CNT_INS_REFUSED``. The refusal

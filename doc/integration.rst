@@ -8,21 +8,27 @@ logic, routed on M1 to M7 with a power grid on M8 and M9. It runs at 1.17 GHz
 on ``clk`` and takes its configuration through a register port on a slower
 asynchronous clock. This guide gives what you need to place the block in a
 chip. The behaviour at the ports is defined in the interface specification
-(*Apus-EDM interface*). The sign-off figures, the open items and the drop
-figures come from the final layouts of release 1.3, partition run P17 and
-top run T31. Pin places, clock latencies and budgets that name runs P16 and
-T23 are those of release 1.2, whose outlines, pins and arrangement of the
-partitions release 1.3 keeps.
+(*Apus-EDM interface*). Release 1.4 adds the statistics counter clear
+(``CONTROL`` bit 3) as an ECO on release 1.3's routed top. It adds 211 cells
+inside the top and changes no pin, port, outline, placement or clock-tree
+cell, so everything at the block's edge stays as in release 1.3. Use the
+hand-off set of release 1.4, which ``make handoff`` builds from the ECO's
+top, run E1, and the partition, run P17. The sign-off figures, the open
+items and the drop figures come from runs P17 and E1, or from T31 (release
+1.3's top) where they say so. Pin places, clock latencies and budgets that
+name runs P16 and T23 are those of release 1.2, whose outlines, pins and
+arrangement of the partitions releases 1.3 and 1.4 keep.
 
-Sign-off of runs P17 and T31 gives SIGNOFF PASS at both levels, with nothing
-pending, at the release bars too. The items that are still open, and what
+The partition and release 1.3's top give SIGNOFF PASS. The ECO's top gives
+SIGNOFF OPEN: every check passes but the ECO's own target on nets rerouted,
+which stands in the pending list. The items that are still open, and what
 was not checked, are listed at the end.
 
 Hand-off views
 --------------
 
 You build the hand-off set with ``make handoff``. It copies the routed
-layout, abstract and timing views of both levels into
+layout, abstract and timing views of the partition and of the ECO's top into
 ``build/handoff/apus_probe/`` and ``build/handoff/apus_edm/``, generates the
 constraints of each mode and corner, runs ``make handoff-check`` and then
 writes ``MANIFEST.md5`` over the set. Each level's folder contains 18 files:
@@ -790,17 +796,22 @@ Open items
 
    * - Item
      - State and reason
+   * - ECO target on nets rerouted
+     - The ECO's routing moved 58 unchanged nets of release 1.3's top, 9 of
+       them clock nets, so sign-off counts 476 nets rerouted against the
+       patch's 418 (run E1). The clock tree keeps its cells, places and
+       sinks, and the flat skew is unchanged.
    * - Flat clock skew
-     - 63.5 ps at the slow corner and 40.8 ps at the fast corner across the
-       hierarchy (run T31), against the limit of 100 ps and 46.1 ps in
-       release 1.2. The top's registers arrive from 506.0 to 557.1 ps and the
+     - 63.5 ps at the slow corner and 40.9 ps at the fast corner across the
+       hierarchy (run E1, 40.8 ps in T31), against the limit of 100 ps and
+       46.1 ps in release 1.2. The top's registers arrive from 506.0 to 557.1 ps and the
        partitions' from 524.2 to 569.5 ps, so the top's earliest registers
        (``u_egress`` and ``u_dispatch``) set the spread. Sign-off's own clock
        skew is 45.5 ps.
    * - Flat register setup
-     - +23.1 ps on the flow-table read into ``u_cooc`` in flat timing of
-       T31, against +25.1 ps in release 1.2. Sign-off reads the same path at
-       +14.3 ps (+10.7 ps in release 1.2).
+     - +22.5 ps on the flow-table read into ``u_cooc`` in flat timing of
+       E1 (T31 +23.1 ps), against +25.1 ps in release 1.2. Sign-off reads
+       the same path at +13.8 ps (T31 +14.3 ps, release 1.2 +10.7 ps).
    * - Global route of the top
      - The router's last pass reads 11 gcell edges short of tracks, and its
        final report none (140 edges over by 143 tracks, 165 by 165 after the

@@ -565,6 +565,51 @@ that the generated constraints carry, and the top's insertion delays from its
 timing views, are listed in *Apus-EDM integration*.
 
 
+Counter clear ECO
+-----------------
+
+Release 1.4 adds the statistics counter clear (``CONTROL`` bit 3) to release
+1.3's routed top as a functional ECO. The frozen RTL, testbench and layout
+scripts still rebuild release 1.3's databases, and ``make eco`` builds the
+ECO from them in three steps:
+
+1. ``make eco-copy`` copies ``rtl/``, ``tb/``, ``model/``, ``tests/``,
+   ``designs/`` and ``design.json`` to ``build/eco/src/``, applies
+   ``eco/counter_clear.patch`` with ``patch -p1`` and no fuzz, and writes a
+   design file that names the copy's sources. A hunk that does not apply
+   stops the build. To change the patch, edit the copy and run
+   ``make eco-diff``, which writes the patch again.
+2. ``make synth-eco`` synthesizes the patched top against the partition's
+   slow view. Sign-off's equivalence check compares the ECO's netlist with
+   this netlist.
+3. ``make eco-layout`` runs ``flow/eco/counter_clear.tcl`` on
+   ``build/apus_edm/layout/apus_edm.odb``, timed with sign-off's SS and FF
+   parasitics, and writes the database, DEF, netlist, SPEF and merged GDS to
+   ``build/eco/layout/``.
+
+The stage adds cells only, and every start cell but the fill is locked while
+it runs. An AND2x2 stands in front of each of the 192 counter flops' data
+pins. It takes the flop's old next-state net and the active-low clear. The
+clear is decoded from the registered command, the inverted outputs of
+``exec_valid``, ``exec_we``, ``exec_wdata[3]`` and ``exec_addr[11:0]``, by an
+OR4, three NAND3, a NAND2 and an OR5 placed beside those flops. A BUFx12f
+amid the counters drives 12 BUFx4 leaves, each for 16 flops grouped by place
+(six columns by x, each split in two by y). That is 211 cells of 19.1 um2,
+and the stage stops when the count differs from the target that the ECO's
+sign-off configuration sets. The scan flops keep their scan input, so shift
+mode bypasses the new gates, and no flop or port is added. The counters stay
+on the ungated clock, so their clock tree is unchanged.
+
+The router's edit session places the new cells in free sites near their
+loads, taking out fill where a cell needs room, and routes the nets whose
+pins changed: 192 next-state nets, 15 register outputs that now also feed
+the decode, and 211 new nets. The stage then gives the start cells their
+status back, fills the gaps and times the routed wires. In run E1 the router
+also moved 58 unchanged neighbours to make room, so sign-off counts 476 nets
+rerouted against the patch's 418. That target stands open with its figure
+(see the record of run E1).
+
+
 Results
 -------
 

@@ -810,3 +810,41 @@ pending list with these outlines. Release 1.1's outlines (107.136 x 162.540 um
 and 244.080 x 341.820 um, runs P15 and T21) met them. The first-pass top of
 runs T7 to T20 (254.448 x 357.480 um, 90,960 um2, 47.7% starting) is kept in
 the run records with the three arrangements that did not route at 52%.
+
+Release 1.4: counter clear as an ECO
+------------------------------------
+
+Release 1.3 is signed off and frozen. Release 1.4 adds one function to its
+routed top as a functional ECO: writing 1 to ``CONTROL`` bit 3 sets the six
+statistics counters to zero. The partition and the other register bits are
+unchanged.
+
+The counters sit in ``regport`` beside the command decode, on the ungated
+core clock, with a synchronous reset from ``core_rst_n``. The clear is
+decoded from the registered command (``exec_write``, ``is_control`` and
+``exec_wdata[3]``) and gates the counters' next state, so no flop and no
+port is added, and the scan chains and the clock tree keep their cells. A
+counter behind a clock gate would need the clear in the gate's enable too.
+The clear has a whole core cycle to reach the 192 counter flops through a
+buffer tree of its own.
+
+The counters take their events through one registered stage (``count_q``).
+The clear drops what that stage holds in the clear's cycle, so a result
+delivered at the edge that begins the clear's cycle counts after the clear,
+and an earlier one is cleared. An insert counts when its outcome is decided,
+which can be after a clear written later. The interface specification states
+both rules, and the testbench checks them against the model.
+
+The frozen RTL, testbench and layout scripts stay as they are, so ``make``
+rebuilds release 1.3's databases. The RTL and testbench change is a patch in
+``eco/`` that ``make`` applies to a copy. The ECO stage reads the top's
+routed database with its sign-off parasitics and adds only new cells: a gate
+in front of each counter flop's data pin, fed by the old next-state net and
+the clear, and the clear's decode and buffers, in free sites near the
+counters with every start cell locked. Only the nets whose pins changed are
+to be rerouted, and the database is filled, extracted and streamed again.
+The ECO has its own sign-off configuration with the top's locked limits, a
+``[frozen]`` table against release 1.3's routed top, and its own targets
+set from the patch: cells added, none removed or moved, and nets rerouted.
+The router keeps routed wires but may move them to make way, so the last
+target depends on where the new cells land (run E1 moved 58 neighbours).

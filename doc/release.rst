@@ -1,6 +1,80 @@
 Apus-EDM releases
 =================
 
+Release 1.4
+-----------
+
+Release 1.4 adds the statistics counter clear to release 1.3 as a functional
+ECO. Writing 1 to ``CONTROL`` bit 3 sets the six counters (``CNT_LOOKUPS`` to
+``CNT_INS_REFUSED``) to zero, so that you can read the statistics over an
+interval without ``rst_n``, which also clears the tables. *Apus-EDM
+interface*, section Counter clear, states exactly which events near the clear
+are counted. The partition and the rest of the register map are unchanged.
+
+Release 1.3's RTL, testbench, model and layout scripts are frozen, and
+``make layout`` still builds runs P17 and T31 from them. The change comes in
+three parts:
+
+- ``eco/counter_clear.patch`` holds the RTL, model and testbench change.
+  ``make eco-copy`` applies it to a copy in ``build/eco/src`` and fails on a
+  hunk that does not apply. The RTL change gates the counters' next state
+  with a clear decoded from the registered command in ``regport``. No flop or
+  port is added, and the counters stay on the ungated clock.
+- The ECO stage (``make eco-layout``) adds 211 cells to T31's routed
+  database and routes the nets whose pins changed. No start cell is removed,
+  moved or resized (run E1).
+- ``signoff/apus_edm_eco.toml`` signs off the ECO's top with the top's locked
+  limits, a ``[frozen]`` table against T31, and the ECO's own targets.
+
+``make signoff`` builds release 1.3, signs off the partition and the frozen
+top, builds the ECO, signs it off, and runs the project's checks on the
+final databases. ``make release`` judges all three configurations at the
+release bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (P17, T31)
+     - Release 1.4 (P17, E1)
+   * - Sign-off verdict, top
+     - SIGNOFF PASS
+     - SIGNOFF OPEN, the goal ``nets_rerouted`` pending
+   * - Sign-off setup and hold, top
+     - +14.3 ps and +9.6 ps
+     - +13.8 ps and +9.4 ps
+   * - Flat setup, hold at SS and FF, skew at SS and FF
+     - +23.1 ps, +27.1 and +13.3 ps, 63.5 and 40.8 ps
+     - +22.5 ps, +24.4 and +13.3 ps, 63.5 and 40.9 ps
+   * - Cells added, removed, moved
+     - \-
+     - 211, 0, 0
+   * - Nets rerouted
+     - \-
+     - 476 against the patch's 418
+   * - Top power at sign-off
+     - 256.1 mW
+     - 256.1 mW
+
+Flat hold at the slow corner falls to +24.4 ps on an ``ex_data`` input into
+``u_ingress``, because the port budgets count from the mean clock arrival of
+the registers, which the rerouted clock nets moved 2.6 ps earlier.
+
+Listed misses and limitations of this release:
+
+- The ECO's target on nets rerouted is missed: the router moved 58 unchanged
+  neighbours, 9 of them clock nets, to make room for the new cells' pins and
+  wires. Handing every unchanged net to the router as first to route left
+  57. It stands in ``signoff/pending`` with its figure.
+- The testbench places the clear's cycle inside the write's
+  request-to-acknowledgement window, as the specification does. An RTL that
+  kept the events of ``count_q`` on a clear moves the clear's cycle by one
+  within that window and passes every case, so the ports alone cannot tell
+  the two apart. Equivalence with the patched RTL pins the ECO's netlist to
+  the stated rule.
+- No run takes a counter to its wrap (2^32 events). The clear leaves the
+  wrap unchanged, and equivalence covers the counters' next state.
+
 Release 1.3
 -----------
 

@@ -10,74 +10,89 @@ partition (`apus_probe`) under a top level (`apus_edm`), with 18 SRAM macros.
 
 ![Routed top level](doc/images/apus_edm.png)
 
-Release 1.3 is described in [doc/release.rst](doc/release.rst). It signs off
-release 1.2's design, whose RTL is unchanged, on the outlines derived at its
-RTL freeze, which are now the specification's die-area goals. Its figures come
-from runs P17 and T31, built by commit 610e29f and unchanged since (record
-"Release 1.3: layouts P17 and T31" in [runs/](runs/runs.rst)). Both levels are
-signed off: `signoff run signoff/NAME.toml --record` gives SIGNOFF PASS for
-the partition and the top, with nothing pending. The project's own checks all
-pass on these layouts (`make -k xcheck credit-check flat-timing scan-sim
-virus-requirements kick-loop handoff floorplan-check`, `make ir-maps` and
-`make mutant-proofs`): all 7 workload conditions, `make ir-maps` 46 of 46 drop
-limits at the workload's activity (the partition alone 0.447% on VSS against
-its 0.5% share), the hand-off set within 0.049 ps of sign-off's slack (72 of
-72 figures), and a verdict on every surviving mutant. At the release bars
-(`make release`) both levels give SIGNOFF PASS, with all 33 and 34 recorded
-figures reproduced. `make signoff` from a clean clone of commit 98139bd, with
-an empty build folder and HOME, exited 0 in 2 hours 45 minutes (at most 7.9 GB
-resident, beside other runs): both levels SIGNOFF PASS, every sign-off figure
-equal but the simulators' run times, DEF, netlists and SPEF byte-identical to
-the working build (the top's GDS apart from its time stamps), and every
-project check passing with the same lines.
+Release 1.4 is described in [doc/release.rst](doc/release.rst). It adds
+one function to release 1.3's signed-off design as a functional ECO: writing
+1 to `CONTROL` bit 3 sets the six statistics counters to zero (see "Counter
+clear" in [doc/interface.rst](doc/interface.rst)). Release 1.3's RTL,
+testbench and layout scripts are frozen, so `make layout` still builds its
+databases, runs P17 (partition) and T31 (top). The RTL, testbench and model
+change is `eco/counter_clear.patch`, which `make eco` applies to a copy in
+`build/eco/src`. The ECO stage then adds 211 cells to T31's routed database,
+without moving or removing any, and writes the ECO's top, run E1, to
+`build/eco/layout` (record "Release 1.4: the counter clear as an ECO on run
+T31" in [runs/](runs/runs.rst)). The figures below come from runs P17 and
+E1, built by commit ECO_COMMIT, unless a row names T31.
 
-Release 1.2 (runs P16 and T23) stays buildable from commit 2624f0c (its
-documents) or baf0505 (its layouts). Since then the locked die-area goals
-took release 1.2's outlines, the partition's M5 straps repeat every 0.864 um
-over its whole width, `make ir-maps` judges each level's own drop share,
-the top holds its east channel to 40% of logic while placing and repairs
-hold again on its final global routes, the top is synthesized again against
-the new partition view, and `make mutant-proofs` proves the partition's
-mutant 14 (see the release note).
+Three configurations are signed off: the partition (`apus_probe`), release
+1.3's frozen top (`apus_edm`) and the ECO's top (`apus_edm_eco`, which
+includes the top's locked limits unchanged and adds a `[frozen]` table and
+its own targets). The partition and the frozen top give SIGNOFF PASS. The
+ECO's top gives SIGNOFF OPEN: every check passes but its own target on nets
+rerouted (476 against the 418 nets whose pins the patch changes), which stands
+in `signoff/pending`. The project's own checks run on the ECO's top and the
+patched copy: flat timing, scan shift, the floorplan check, the workload
+requirements, the four-state run, the credit check, the hand-off set and
+`make ir-maps` (see the tables below).
 
-Closed in this release: both die-area goals, the partition's own drop share
-at the project's propagated power (0.447% against 0.5%), the top's global
-route at the spine's centre (no edge short of tracks in the router's final
-report, against 419), and the verdict on the partition's mutant 14. Open:
-nothing is pending. Two flat figures give margin back against release 1.2:
+Release 1.3 (runs P17 and T31) stays buildable: `make layout` builds it in
+this tree, its sign-off is `signoff run signoff/apus_edm.toml`, and its
+project checks run with `FINAL_TOP_DIR=build/apus_edm/layout
+FINAL_TOP_SIGNOFF=apus_edm FINAL_DESIGN=design.json` on the make command
+line. Commit f836a16 holds release 1.3 with its documents. Release 1.2 (runs
+P16 and T23) stays buildable from commit 2624f0c (its documents) or baf0505
+(its layouts).
+
+Closed in this release: the counter clear, specified, modelled and tested on
+the patched copy, and added to the routed top with no start cell removed or
+moved and no port, flop or clock-tree cell added. Open: the ECO's target on
+nets rerouted (the router moved 58 unchanged neighbours to make room). Two
+flat figures still give margin back against release 1.2, as in release 1.3:
 the flat clock skew at the slow corner (63.5 ps against 46.1 ps, limit
-100 ps) and the flat setup of the flow-table read path (+23.1 ps against
-+25.1 ps, which sign-off reads at +14.3 ps against +10.7 ps).
+100 ps) and the flat setup of the flow-table read path (+22.5 ps against
++25.1 ps).
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock | 1.17 GHz (854.7 ps) at SS, 0.63 V, 100 C, hold also at FF | sign-off slack in every mode: partition setup +33.4 ps, hold +12.3 ps (run P17); top setup +14.3 ps (`u_flow_ram0` into `u_cooc`), hold +9.6 ps (`ex_seq[0]`) (run T31); flat across the hierarchy setup +23.1 ps, hold +27.1 ps at SS and +13.3 ps at FF | met |
+| Core clock | 1.17 GHz (854.7 ps) at SS, 0.63 V, 100 C, hold also at FF | sign-off slack in every mode: partition setup +33.4 ps, hold +12.3 ps (run P17); top setup +13.8 ps (`u_flow_ram0` into `u_cooc`), hold +9.4 ps (`ex_seq[0]`) (run E1; T31 +14.3 and +9.6 ps); flat across the hierarchy setup +22.5 ps, hold +24.4 ps at SS and +13.3 ps at FF (run E1) | met |
 | Throughput | 4 lookups a cycle with no inserts pending | 4.000 (testbench workload run) | met |
 | Latency | at most 26 cycles | 22 cycles (testbench workload run) | met |
 | Workload: every partition probes in every cycle | no idle partition-cycle in the virus window | 0 of 28,000 partition-cycles idle, 109 of them hash passes of inserts (sign-off bench, workload run) | met |
 | Workload: distinct identifiers | four distinct identifiers in every cycle | 0 cycles with a repeat (sign-off bench) | met |
 | Workload: inserts displace entries | at least one displacing insert in the window | 66 inserts displaced 116 entries (sign-off bench) | met |
 | Workload: both flow-table macros accessed every cycle | no idle macro cycle in the window | 0 and 0 idle cycles of 7,000, no `cooc` delay (sign-off bench) | met |
-| Size | about 118,000 placed cells | 111,639 synthesized (22,943 a partition, 19,867 in the top) | estimate; nothing padded or cut, and the planned sizes are corrected in the plan |
+| Size | about 118,000 placed cells | 111,639 synthesized (22,943 a partition, 19,867 in the top), and 211 cells added by the ECO | estimate; nothing padded or cut, and the planned sizes are corrected in the plan |
 | Top outline | 1.4:1 at 52% starting utilization, at most 85,820 um2 | 247.536 x 346.680 um (85,816 um2), 1.401:1, 52.0% starting, 53.6% placed (run T31) | met |
 | Partition outline | 53% starting utilization, at most 17,990 um2 | 108.864 x 165.240 um (17,989 um2), 52.8% starting, 54.2% placed (run P17) | met |
 | Channels | at most 12 um | 11.952 um | met |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | as specified, checked by sign-off routing | met |
-| SLVT | at most 25% of instances | 17.4% in the partition, 15.9% over all levels (runs P17 and T31, layout reports) | met |
-| Scan | 4 chains a partition, 16 at the top | every chain shifts a pattern through the final netlists, 29,023 scan flops in 16 chains (`make scan-sim`, runs P17 and T31) | met |
+| SLVT | at most 25% of instances | 17.4% in the partition, 15.9% over all levels (runs P17 and T31, layout reports; the ECO's 211 cells are RVT) | met |
+| Scan | 4 chains a partition, 16 at the top | every chain shifts a pattern through the final netlists, 29,023 scan flops in 16 chains (`make scan-sim`, runs P17 and E1) | met |
 | Static drop per rail | 3% at 1.25 times virus power (0.5% partition, 1.9% top at 1x) | sign-off at 1x: partition 0.088%, top 1.370% (VDD); `make ir-maps` at the project's propagated virus power, top and partitions solved together: 1.475% at 1x and 1.844% at 1.25 times (VSS); each level alone: the partition 0.447% at 1x and 0.560% at 1.25 times (VSS), the top 1.177% and 1.471% (VSS) (runs P17 and T31) | met |
 | Drop at clock cells | 2% at 1.25 times virus power (1.6% at 1x) | `make ir-maps` at the propagated power: 1.414% at 1x and 1.768% at 1.25 times (VSS, `u_probe3`), 46 of 46 limits met (runs P17 and T31) | met |
-| Clock skew | 100 ps across the hierarchy | 63.5 ps slow, 40.8 ps fast (flat timing, run T31; 46.1 and 38.1 ps in release 1.2) | met |
-| Memory BIST | all 18 macros, from the register port | passes, and names a stuck bit in every macro, in the testbench on the RTL and in sign-off's gate simulation of the final netlists (bist and bist_fault runs) | met |
+| Clock skew | 100 ps across the hierarchy | 63.5 ps slow, 40.9 ps fast (flat timing, run E1; 46.1 and 38.1 ps in release 1.2) | met |
+| Memory BIST | all 18 macros, from the register port | passes, and names a stuck bit in every macro, in the testbench on the RTL and in sign-off's gate simulation of the final netlists (bist and bist_fault runs, runs P17 and E1) | met |
 | Insert time | each engine step within 50 cycles, an insert of k kicks within 50(k+3) cycles of its broadcast | checked in the partition unit bench on every insert; the top bench does not bound it at the pins (see the verification record) | met in the unit bench |
-| Function | testbench, coverage, mutants | 12 runs pass on the RTL and the final netlists; 99.7% lines and 99.6% branches at the top, 99.4% and 99.2% in the partition; mutants 28 of 30 at the top (20 of 20 control) and 29 of 30 in the partition (20 of 20 control); the survivors are listed below (sign-off of runs P17 and T31) | met |
+| Function | testbench, coverage, mutants | 12 runs pass on the patched RTL and the final netlists, the counter clear's cases among them; 99.7% lines and 99.6% branches at the top, 99.4% and 99.2% in the partition; mutants 28 of 30 at the top (20 of 20 control) and 29 of 30 in the partition (20 of 20 control); the survivors are listed below (sign-off of runs P17 and E1) | met |
 
-Sign-off at each level (`signoff run signoff/NAME.toml --record`, runs P17 and T31):
+The ECO's own targets, set from the patch before run E1, stand in its
+sign-off configuration and are judged on sign-off's frozen check against
+T31 as `make layout` builds it:
 
-| Level | Verdict | Open |
-|---|---|---|
-| `apus_probe` | SIGNOFF PASS (28 checks pass) | nothing |
-| `apus_edm` | SIGNOFF PASS (29 checks pass) | nothing |
+| ECO target | Goal | Run E1 | State |
+|---|---|---|---|
+| Cells added | at most 211 (192 gates, 6 decode gates, 13 buffers) | 211 (19.1 um2) | met |
+| Cells removed | 0 | 0 | met |
+| Cells moved | 0 | 0 (none resized) | met |
+| Nets rerouted | at most 418 (192 next-state nets, 15 register outputs, 211 new nets) | 476 (58 unchanged neighbours moved by the router) | open, pending |
+| Ports, pins, pin order, outline, placement, clock tree | unchanged | 0 changes each | met |
+
+Sign-off of each configuration (`signoff run signoff/NAME.toml --record`):
+
+| Configuration | Layout | Verdict | Open |
+|---|---|---|---|
+| `apus_probe` | run P17 | SIGNOFF PASS (28 checks pass) | nothing |
+| `apus_edm` | run T31, release 1.3's frozen top | SIGNOFF PASS (29 checks pass) | nothing |
+| `apus_edm_eco` | run E1, the ECO's top | SIGNOFF OPEN (29 checks pass) | goal `nets_rerouted`, pending |
 
 The top's outline at 52% did not route in three arrangements that brought all
 894 north pins into the spine through its head (runs A1 to A7). The fourth
@@ -137,16 +152,21 @@ failing test.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function checks of the sign-off command on the RTL (testbench, coverage, mutants), the partition through placement and scan stitch, its equivalence with the RTL, early constraint checks of both levels and the floorplan check |
+| `make ci` | The test command: function checks of the sign-off command on the RTL (testbench, coverage, mutants), the ECO's testbench on its patched copy (`make eco-bench`), the partition through placement and scan stitch, its equivalence with the RTL, early constraint checks of both levels and the floorplan check |
 | `make bench` | The testbench on the RTL through the sign-off command |
 | `make unit` | The unit testbenches |
 | `make credit-check` | The reorder window's full-queue assertion: quiet in a handshake run, and a run that sends a result without a credit must fail on it |
-| `make virus-requirements` | The workload's virus window against every condition of its requirement (each partition probes in every cycle, four distinct identifiers a cycle, displacing inserts, both flow-table macros accessed in every cycle); `make signoff` runs it |
+| `make virus-requirements` | The workload run of the final design (the patched copy) against every condition of its virus window (each partition probes in every cycle, four distinct identifiers a cycle, displacing inserts, both flow-table macros accessed in every cycle); `make signoff` runs it |
 | `make xcheck` | Four-state simulation from unknown macro contents; also shows that it fails without a reset |
 | `make model` | The Murphi models of the table ordering rules (needs the `rumur` package) |
 | `make synth` | Synthesis of both levels |
-| `make layout` | Both levels from floorplan to GDS, views, pictures and flat timing, in about 4 minutes |
-| `make signoff` | `make layout`, then the sign-off command on the partition and the top, and every project check below (each runs, and the misses are reported at the end), in about 125 to 165 minutes from a clean clone, at most 7.9 GB resident |
+| `make layout` | Both levels of release 1.3 from floorplan to GDS, views and pictures (`build/apus_probe/layout`, `build/apus_edm/layout`) |
+| `make eco` | The release 1.4 ECO: the patched copy (`make eco-copy`), its synthesis (`make synth-eco`) and the ECO stage on release 1.3's routed top (`make eco-layout`), with pictures, in `build/eco` |
+| `make eco-diff` | Writes `eco/counter_clear.patch` again from an edited copy in `build/eco/src` |
+| `make eco-bench` | The testbench on the patched copy through the sign-off command |
+| `make eco-xcheck`, `make eco-credit-check`, `make eco-unit` | The four-state run, the credit check and the unit benches on the patched copy |
+| `make eco-floorplan-check` | The floorplan and scan checks on the ECO's routed top |
+| `make signoff` | `make layout`, the sign-off command on the partition and release 1.3's top, then `make eco`, the sign-off command on the ECO's top, and every project check below on the final databases (each runs, and the misses are reported at the end), at most 7.9 GB resident |
 | `make scan-sim` | Scan shift through every chain of the final netlists of both levels; also shows that a broken chain fails |
 | `make ir-maps` | Static drop at virus activity: the partition against the sign-off, and the top and its four partitions solved as one network at 1x and 1.25 times, with IR maps and the worst clock cells; also shows that a top fed from a quarter of its bumps fails. With `IR_ACTIVITY=gate` it takes the activity of every net from `make virus-activity-gate` and writes to `build/ir_gate` |
 | `make floorplan-check` | Starting utilization (52% top, 53% partition), placed utilization, keep-outs, pin sides, macro orientation, Vt mix and chains of both placed levels |
@@ -154,10 +174,10 @@ failing test.
 | `make ir-orient-check` | The drop solve's placement of a partition in each orientation: a round trip of points, four copies of a small partition in MX, R180, R0 and MY about one bump that must read the same drop, and a misread orientation that the join must refuse |
 | `make grid-orient-check` | The top grid over the placed partitions: every copy, flipped or not, must get the same count of M7 straps and of vias onto its M6 pins |
 | `make mutant-proofs` | Equivalence proofs of the surviving mutants against the original units, with control cases that must be refuted |
-| `make flat-timing` | Flat timing of both routed levels in every mode at the slow and fast corners, with skew across the hierarchy |
+| `make flat-timing` | Flat timing of the partition and the final top (the ECO's) in every mode at the slow and fast corners, with skew across the hierarchy |
 | `make kick-loop` | Hold buffers on the partition's kick loop |
-| `make handoff` | The hand-off set of both levels in `build/handoff`: GDS, abstract, netlist, and for each corner the timing views, the sign-off parasitics and generated constraints of each mode; runs `make handoff-check` |
-| `make release` | `make layout`, then the sign-off command on both levels at the release bars, where an item left open fails too, in about 50 minutes after `make signoff` |
+| `make handoff` | The hand-off set of the partition and the final top (the ECO's) in `build/handoff`: GDS, abstract, netlist, and for each corner the timing views, the sign-off parasitics and generated constraints of each mode; runs `make handoff-check` |
+| `make release` | `make layout` and `make eco`, then the sign-off command on the partition, release 1.3's top and the ECO's top at the release bars, where an item left open fails too |
 | `make virus-activity-gate` | The virus workload on the final netlists of both levels, with the activity of every net in the window |
 | `make handoff-check` | Times the hand-off set alone against sign-off's slack (1 ps) and rejects any file that names a path outside it; also shows that a changed clock arrival and an outside path fail |
 | `make pictures` | The small layout pictures and IR maps of the documents |
