@@ -6,10 +6,19 @@ proc open_edit_session {} {
   puts "edit session opened"
 }
 
-# Place the changed cells, route the changed nets and extract, then close the session
+# Place the changed cells and route the changed nets globally, then close the session
 # Returns the router's figures of the edit.
-proc route_edits {args} {
-  set figures [follow_edits -detailed -route_args $args]
+proc place_edits {} {
+  set figures [follow_edits]
   global_route -end_incremental
   return $figures
+}
+
+# Count the routing violations of the open design into a report, routing nothing
+proc check_routing {report} {
+  detailed_route -check_only -output_drc $report
+  set handle [open $report]
+  set count [regexp -all {violation type} [read $handle]]
+  close $handle
+  return $count
 }
