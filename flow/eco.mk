@@ -46,14 +46,33 @@ eco_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(ECO_LAYOUT_DIR) START_DIR=$(
 .PHONY: eco-layout
 eco-layout: $(ECO_LAYOUT_DIR)/apus_edm.gds
 
-$(ECO_LAYOUT_DIR)/apus_edm.odb: $(TOP_DIR)/apus_edm.odb build/signoff/apus_edm/report.json \
+$(ECO_LAYOUT_DIR)/1_counter_clear.def: $(TOP_DIR)/apus_edm.odb build/signoff/apus_edm/report.json \
     flow/eco/counter_clear.tcl flow/top/setup.tcl $(PNR_HOOKS) $(ECO_HOOKS)
 	$(call run_stage,$(ECO_LAYOUT_DIR),1_counter_clear,flow/eco/counter_clear.tcl,$(eco_env) \
 	  CORNERS="slow fast" ROUTE_THREADS=$(ROUTE_THREADS))
+
+# Hold every other net as a special net, route the ECO's nets alone, and splice their wiring in
+# The router moves loaded wires to make way, even those of nets it routes first (run E1).
+$(ECO_LAYOUT_DIR)/2_held.def: $(ECO_LAYOUT_DIR)/1_counter_clear.def scripts/eco_hold_nets.py
+	python3 scripts/eco_hold_nets.py $< $(ECO_LAYOUT_DIR)/2_held.def \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --changed $(ECO_LAYOUT_DIR)/changed_nets.txt
+$(ECO_LAYOUT_DIR)/changed_nets.txt: $(ECO_LAYOUT_DIR)/2_held.def ;
+$(ECO_LAYOUT_DIR)/3_routed.def: $(ECO_LAYOUT_DIR)/2_held.def flow/eco/route_changed.tcl
+	$(call run_stage,$(ECO_LAYOUT_DIR),3_route_changed,flow/eco/route_changed.tcl,$(eco_env) \
+	  ROUTE_THREADS=$(ROUTE_THREADS))
+$(ECO_LAYOUT_DIR)/4_spliced.def: $(ECO_LAYOUT_DIR)/1_counter_clear.def $(ECO_LAYOUT_DIR)/3_routed.def \
+    $(ECO_LAYOUT_DIR)/changed_nets.txt scripts/eco_splice.py
+	python3 scripts/eco_splice.py $(ECO_LAYOUT_DIR)/1_counter_clear.def $(ECO_LAYOUT_DIR)/3_routed.def \
+	  $(ECO_LAYOUT_DIR)/changed_nets.txt $@
+
+# Fill, save, extract and time the final database
+$(ECO_LAYOUT_DIR)/apus_edm.odb: $(ECO_LAYOUT_DIR)/4_spliced.def flow/eco/finish.tcl flow/top/setup.tcl \
+    $(PNR_HOOKS) $(ECO_HOOKS)
+	$(call run_stage,$(ECO_LAYOUT_DIR),5_finish,flow/eco/finish.tcl,$(eco_env) CORNERS="slow fast")
 $(ECO_LAYOUT_DIR)/apus_edm.def $(ECO_LAYOUT_DIR)/apus_edm.v $(ECO_LAYOUT_DIR)/apus_edm.spef: \
     $(ECO_LAYOUT_DIR)/apus_edm.odb ;
 $(ECO_LAYOUT_DIR)/apus_edm_top.gds: $(ECO_LAYOUT_DIR)/apus_edm.odb flow/probe/stream.tcl
-	$(call run_stage,$(ECO_LAYOUT_DIR),2_stream,flow/probe/stream.tcl,$(eco_env) LEVEL=apus_edm \
+	$(call run_stage,$(ECO_LAYOUT_DIR),6_stream,flow/probe/stream.tcl,$(eco_env) LEVEL=apus_edm \
 	  GDS_NAME=apus_edm_top)
 $(ECO_LAYOUT_DIR)/apus_edm.gds: $(ECO_LAYOUT_DIR)/apus_edm_top.gds $(PROBE_DIR)/apus_probe.gds scripts/merge_gds.py
 	python3 scripts/merge_gds.py $(ECO_LAYOUT_DIR)/apus_edm_top.gds $(PROBE_DIR)/apus_probe.gds $@

@@ -189,3 +189,9 @@ Checks on the ECO
      - pass, and each fails on its bad input
    * - Unit benches on the patched copy (``make eco-unit``)
      - pass
+
+Two checks of the ECO's own were seen to fail on a bad input. The copy,
+given a patch with one context line of ``regport.sv`` changed, stopped with
+"1 out of 2 hunks FAILED" and make exited with an error. The ECO stage, run
+with its cell target set to 210, stopped after the edits with "the ECO adds
+211 cells, and its target counts 210".

@@ -30,7 +30,8 @@ figure = "cells_moved"
 max = 0
 
 # Nets whose pins the patch changes: 192 next-state nets now led to the gates, 15 register
-# outputs that feed the decode, and 211 new nets
+# outputs that feed the decode, and 211 new nets. The ECO stage routes them with every other
+# net held, so no other wire moves.
 [[goal]]
 figure = "nets_rerouted"
 max = 418

@@ -200,53 +200,22 @@ if {[llength $added] != $::env(ECO_CELLS)} {
   error "the ECO adds [llength $added] cells, and its target counts $::env(ECO_CELLS)"
 }
 
-# Place and route the edits
-# Only the new cells move, and only nets whose pins changed are routed again.
-set top_routing_layer M7
+# Place the edits and route the changed nets globally
+# Only the new cells move. Their nets are routed in detail in a session of their own, in which
+# every other net is held, because the router moves loaded wires to make way (run E1).
 set new_cells [get_cells eco_clear_*]
 set_dont_touch $new_cells
-set routed [route_edits -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \
-  -output_drc $layout_dir/route_drc.rpt]
-puts "edits routed: $routed"
-set report [open $layout_dir/route_drc.rpt]
-set markers [regexp -all {violation type} [read $report]]
-close $report
-puts "router markers: $markers"
+set placed [place_edits]
+puts "edits placed: $placed"
 
 # Give the start cells their status back
 dict for {name status} $start_status {
   [$block findInst $name] setPlacementStatus $status
 }
-
-# Fill the gaps that the new cells left
-set fillers {}
-foreach vt {R L SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-global_connect
 check_placement
-check_supply_pins
-
-# Save the layout under the names that sign-off reads
-write_db $layout_dir/$block_name.odb
-write_def $layout_dir/$block_name.def
-write_verilog $layout_dir/$block_name.v
-puts "ECO layout saved in $layout_dir"
-
-# Time the routed wires at the slow and fast corners
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-write_spef $layout_dir/$block_name.spef
-foreach corner $corners {
-  puts $timing [format "eco %s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" $corner \
-    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-    [worst_slack -min -corner $corner]]
-}
 close $timing
-report_checks -path_delay max -through [get_pins eco_clear_*/Y] -group_path_count 3 -corner slow \
-  -fields {slew cap fanout} > $layout_dir/eco_setup_paths.txt
-report_checks -path_delay min -through [get_pins eco_clear_*/Y] -group_path_count 3 -corner fast \
-  > $layout_dir/eco_hold_paths.txt
-puts [exec cat $layout_dir/eco_timing.txt]
+
+# Save the placed edits
+write_db $layout_dir/1_counter_clear.odb
+write_def $layout_dir/1_counter_clear.def
+puts "placed edits saved in $layout_dir"

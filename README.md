@@ -213,12 +213,16 @@ and on the sign-off power tables of the wrong levels (in every
 `make ir-maps IR_ACTIVITY=gate`), the power comparison on swapped tables (in
 every `make ir-maps`), and the hand-off check on a constraint file
 that sources the sign-off helper and on one with a clock arrival moved by
-5 ps (in every `make handoff-check`).
+5 ps (in every `make handoff-check`), the ECO's copy on a patch with one
+context line changed (one of two hunks failed, and make stopped), and the
+ECO stage with its cell target set to 210 (it stopped on the 211 cells it
+adds).
 
 ## Hand-off views
 
 `make handoff` writes the hand-off set into `build/handoff/LEVEL/` for
-`apus_probe` and `apus_edm`, with a `MANIFEST.md5` over it:
+`apus_probe` and `apus_edm`, with a `MANIFEST.md5` over it. The `apus_edm`
+set is taken from the final top, the ECO's (run E1):
 
 - `LEVEL.gds`, the layout stream
 - `LEVEL.lef`, the abstract
