@@ -348,7 +348,7 @@ that covers the case. A run that does not yet pass is marked as a miss.
        adders as they were, so the wrap is unchanged.
      - no wrap run; the ECO sign-off's equivalence check proves the ECO's
        netlist equal to the patched RTL's synthesis, register by register
-       (run E1)
+       (run E2)
    * - R33
      - Grafting new fan-in cones onto the 192 counter flops disconnects the
        old incrementers and reset gates, and moving the counters' reset pins
@@ -360,7 +360,7 @@ that covers the case. A run that does not yet pass is marked as a miss.
        fed by the old next-state net and the clear, with targets of no cell
        removed or moved.
      - the ECO sign-off's frozen check (``signoff/apus_edm_eco.toml``):
-       211 cells added, ``cells_removed`` and ``cells_moved`` 0 (run E1)
+       211 cells added, ``cells_removed`` and ``cells_moved`` 0 (run E2)
    * - R34
      - With the stash full, an ``INS_GO`` is followed at once by a clear
        (``CONTROL`` = 0x8) and by reads of ``CNT_INS_REFUSED``. The refusal

@@ -13,16 +13,15 @@ chip. The behaviour at the ports is defined in the interface specification
 inside the top and changes no pin, port, outline, placement or clock-tree
 cell, so everything at the block's edge stays as in release 1.3. Use the
 hand-off set of release 1.4, which ``make handoff`` builds from the ECO's
-top, run E1, and the partition, run P17. The sign-off figures, the open
-items and the drop figures come from runs P17 and E1, or from T31 (release
+top, run E2, and the partition, run P17. The sign-off figures, the open
+items and the drop figures come from runs P17 and E2, or from T31 (release
 1.3's top) where they say so. Pin places, clock latencies and budgets that
 name runs P16 and T23 are those of release 1.2, whose outlines, pins and
 arrangement of the partitions releases 1.3 and 1.4 keep.
 
-The partition and release 1.3's top give SIGNOFF PASS. The ECO's top gives
-SIGNOFF OPEN: every check passes but the ECO's own target on nets rerouted,
-which stands in the pending list. The items that are still open, and what
-was not checked, are listed at the end.
+The partition, release 1.3's top and the ECO's top give SIGNOFF PASS, with
+nothing pending. The items that are still open, and what was not checked,
+are listed at the end.
 
 Hand-off views
 --------------
@@ -796,22 +795,17 @@ Open items
 
    * - Item
      - State and reason
-   * - ECO target on nets rerouted
-     - The ECO's routing moved 58 unchanged nets of release 1.3's top, 9 of
-       them clock nets, so sign-off counts 476 nets rerouted against the
-       patch's 418 (run E1). The clock tree keeps its cells, places and
-       sinks, and the flat skew is unchanged.
    * - Flat clock skew
-     - 63.5 ps at the slow corner and 40.9 ps at the fast corner across the
-       hierarchy (run E1, 40.8 ps in T31), against the limit of 100 ps and
+     - 63.5 ps at the slow corner and 41.0 ps at the fast corner across the
+       hierarchy (run E2, 40.8 ps in T31), against the limit of 100 ps and
        46.1 ps in release 1.2. The top's registers arrive from 506.0 to 557.1 ps and the
        partitions' from 524.2 to 569.5 ps, so the top's earliest registers
        (``u_egress`` and ``u_dispatch``) set the spread. Sign-off's own clock
        skew is 45.5 ps.
    * - Flat register setup
-     - +22.5 ps on the flow-table read into ``u_cooc`` in flat timing of
-       E1 (T31 +23.1 ps), against +25.1 ps in release 1.2. Sign-off reads
-       the same path at +13.8 ps (T31 +14.3 ps, release 1.2 +10.7 ps).
+     - +22.8 ps on the flow-table read into ``u_cooc`` in flat timing of
+       E2 (T31 +23.1 ps), against +25.1 ps in release 1.2. Sign-off reads
+       the same path at +14.0 ps (T31 +14.3 ps, release 1.2 +10.7 ps).
    * - Global route of the top
      - The router's last pass reads 11 gcell edges short of tracks, and its
        final report none (140 edges over by 143 tracks, 165 by 165 after the

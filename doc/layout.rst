@@ -602,12 +602,22 @@ on the ungated clock, so their clock tree is unchanged.
 
 The router's edit session places the new cells in free sites near their
 loads, taking out fill where a cell needs room, and routes the nets whose
-pins changed: 192 next-state nets, 15 register outputs that now also feed
-the decode, and 211 new nets. The stage then gives the start cells their
-status back, fills the gaps and times the routed wires. In run E1 the router
-also moved 58 unchanged neighbours to make room, so sign-off counts 476 nets
-rerouted against the patch's 418. That target stands open with its figure
-(see the record of run E1).
+pins changed globally: 192 next-state nets, 15 register outputs that now
+also feed the decode, and 211 new nets. The stage then gives the start cells
+their status back and saves the placed edits (``1_counter_clear``).
+
+The router keeps loaded wires but may move them to make way, and in run E1,
+which routed the changed nets in the edit session, it moved 58 unchanged
+neighbours. So the 418 nets are routed in detail in a session of their own.
+``scripts/eco_hold_nets.py`` writes a copy of the placed DEF in which every
+other routed net is a special net, its wires turned into special wires of
+the layer's width with the regular wires' half-width end extensions
+(``2_held.def``). ``flow/eco/route_changed.tcl`` reads that copy and routes
+the 418 nets alone (``3_routed.def``), and ``scripts/eco_splice.py`` puts
+their wiring into the placed DEF (``4_spliced.def``). ``flow/eco/finish.tcl``
+fills the gaps, checks the routing of the whole layout, stops on any
+violation, and saves, extracts and times the database. Every other net keeps
+T31's wiring exactly (run E2).
 
 
 Results

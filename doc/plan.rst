@@ -846,5 +846,6 @@ to be rerouted, and the database is filled, extracted and streamed again.
 The ECO has its own sign-off configuration with the top's locked limits, a
 ``[frozen]`` table against release 1.3's routed top, and its own targets
 set from the patch: cells added, none removed or moved, and nets rerouted.
-The router keeps routed wires but may move them to make way, so the last
-target depends on where the new cells land (run E1 moved 58 neighbours).
+The router keeps routed wires but may move them to make way (run E1 moved
+58 neighbours), so the changed nets are routed in a session of their own in
+which every other net is held, and their wiring is spliced in (run E2).

@@ -21,8 +21,9 @@ three parts:
   with a clear decoded from the registered command in ``regport``. No flop or
   port is added, and the counters stay on the ungated clock.
 - The ECO stage (``make eco-layout``) adds 211 cells to T31's routed
-  database and routes the nets whose pins changed. No start cell is removed,
-  moved or resized (run E1).
+  database and routes the 418 nets whose pins changed in a session of their
+  own, with every other net held, so no other wire moves. No start cell is
+  removed, moved or resized (run E2).
 - ``signoff/apus_edm_eco.toml`` signs off the ECO's top with the top's locked
   limits, a ``[frozen]`` table against T31, and the ECO's own targets.
 
@@ -36,36 +37,36 @@ release bars.
 
    * - Figure
      - Release 1.3 (P17, T31)
-     - Release 1.4 (P17, E1)
+     - Release 1.4 (P17, E2)
    * - Sign-off verdict, top
      - SIGNOFF PASS
-     - SIGNOFF OPEN, the goal ``nets_rerouted`` pending
+     - SIGNOFF PASS
    * - Sign-off setup and hold, top
      - +14.3 ps and +9.6 ps
-     - +13.8 ps and +9.4 ps
+     - +14.0 ps and +9.3 ps
    * - Flat setup, hold at SS and FF, skew at SS and FF
      - +23.1 ps, +27.1 and +13.3 ps, 63.5 and 40.8 ps
-     - +22.5 ps, +24.4 and +13.3 ps, 63.5 and 40.9 ps
+     - +22.8 ps, +27.2 and +13.3 ps, 63.5 and 41.0 ps
    * - Cells added, removed, moved
      - \-
      - 211, 0, 0
    * - Nets rerouted
      - \-
-     - 476 against the patch's 418
+     - 418, the patch's count (476 in run E1)
    * - Top power at sign-off
      - 256.1 mW
      - 256.1 mW
 
-Flat hold at the slow corner falls to +24.4 ps on an ``ex_data`` input into
-``u_ingress``, because the port budgets count from the mean clock arrival of
-the registers, which the rerouted clock nets moved 2.6 ps earlier.
+Run E1, the first ECO run, routed the changed nets in the router's edit
+session, which moved 58 unchanged neighbours, 9 of them clock nets, to make
+room. Sign-off counted 476 nets rerouted, and flat hold at the slow corner
+fell to +24.4 ps on an ``ex_data`` input, whose budget counts from the mean
+clock arrival that the moved clock nets shifted by 2.6 ps. Run E2 routes the
+changed nets with every other net held, and keeps T31's wiring everywhere
+else.
 
-Listed misses and limitations of this release:
+Limitations of this release:
 
-- The ECO's target on nets rerouted is missed: the router moved 58 unchanged
-  neighbours, 9 of them clock nets, to make room for the new cells' pins and
-  wires. Handing every unchanged net to the router as first to route left
-  57. It stands in ``signoff/pending`` with its figure.
 - The testbench places the clear's cycle inside the write's
   request-to-acknowledgement window, as the specification does. An RTL that
   kept the events of ``count_q`` on a clear moves the clear's cycle by one

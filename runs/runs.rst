@@ -517,10 +517,20 @@ something is linked in the first column.
      - 53.6%
    * - :doc:`eco_1_4` E1
      - top, ECO on T31
-     - GDS, whole sign-off
+     - GDS, whole sign-off (nets rerouted 476, the goal 418)
      - +13.8 between registers (sign-off), +22.5 (flat)
      - 0
      - +9.4 (sign-off), +13.3 (flat)
+     - none (the edit session's global route of the changed nets)
+     - 0
+     - 4,712
+     - 53.6%
+   * - :doc:`eco_1_4` E2
+     - top, ECO on T31
+     - GDS, whole sign-off
+     - +14.0 between registers (sign-off), +22.8 (flat)
+     - 0
+     - +9.3 (sign-off), +13.3 (flat)
      - none (the edit session's global route of the changed nets)
      - 0
      - 4,712
@@ -566,5 +576,5 @@ T23 in :doc:`release_1_2`.
 The runs on the congestion of the top's global route at the spine's centre
 (T24 to T29) are recorded in :doc:`congestion_13`, the grid runs G10 and G11
 on the partition's own drop share in :doc:`ir_share_13`, and the sign-off of
-runs P17 and T31 in :doc:`release_1_3`. The ECO of release 1.4 on T31 (run
-E1) is recorded in :doc:`eco_1_4`.
+runs P17 and T31 in :doc:`release_1_3`. The ECO of release 1.4 on T31 (runs
+E1 and E2) is recorded in :doc:`eco_1_4`.

@@ -55,14 +55,14 @@ apus_edm_eco,core_area_um2,85682.1
 apus_edm_eco,die_area_um2,85815.8
 apus_edm_eco,excepted_endpoints,396
 apus_edm_eco,exceptions,9
-apus_edm_eco,hold_slack_ns,0.009377
+apus_edm_eco,hold_slack_ns,0.009331
 apus_edm_eco,max_delays_ns,10.8547
 apus_edm_eco,period_ns,0.8547
-apus_edm_eco,power_mw,256.06
-apus_edm_eco,setup_slack_ns,0.013759
+apus_edm_eco,power_mw,256.062
+apus_edm_eco,setup_slack_ns,0.013974
 apus_edm_eco,synth_cells,20147
 apus_edm_eco,timed_endpoints,47531
-apus_edm_eco,wire_length_um,425172
+apus_edm_eco,wire_length_um,425170
 apus_probe,bench_cycles,38792
 apus_probe,bench_fallback_cycles,4
 apus_probe,bench_latency_cycles,22

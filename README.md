@@ -18,18 +18,19 @@ testbench and layout scripts are frozen, so `make layout` still builds its
 databases, runs P17 (partition) and T31 (top). The RTL, testbench and model
 change is `eco/counter_clear.patch`, which `make eco` applies to a copy in
 `build/eco/src`. The ECO stage then adds 211 cells to T31's routed database,
-without moving or removing any, and writes the ECO's top, run E1, to
+without moving or removing any, and writes the ECO's top, run E2, to
 `build/eco/layout` (record "Release 1.4: the counter clear as an ECO on run
 T31" in [runs/](runs/runs.rst)). The figures below come from runs P17 and
-E1, built by commit ECO_COMMIT, unless a row names T31.
+E2, built by commit ECO_COMMIT, unless a row names T31.
 
 Three configurations are signed off: the partition (`apus_probe`), release
 1.3's frozen top (`apus_edm`) and the ECO's top (`apus_edm_eco`, which
 includes the top's locked limits unchanged and adds a `[frozen]` table and
-its own targets). The partition and the frozen top give SIGNOFF PASS. The
-ECO's top gives SIGNOFF OPEN: every check passes but its own target on nets
-rerouted (476 against the 418 nets whose pins the patch changes), which stands
-in `signoff/pending`. The project's own checks run on the ECO's top and the
+its own targets). All three give SIGNOFF PASS, with nothing pending. The
+ECO's routing touches only the 418 nets whose pins the patch changes: the
+stage routes them in a session of their own with every other net held, and
+splices their wiring in (run E2; the router's edit session alone, run E1,
+moved 58 unchanged neighbours). The project's own checks run on the ECO's top and the
 patched copy: flat timing, scan shift, the floorplan check, the workload
 requirements, the four-state run, the credit check, the hand-off set and
 `make ir-maps` (see the tables below).
@@ -44,16 +45,15 @@ P16 and T23) stays buildable from commit 2624f0c (its documents) or baf0505
 
 Closed in this release: the counter clear, specified, modelled and tested on
 the patched copy, and added to the routed top with no start cell removed or
-moved and no port, flop or clock-tree cell added. Open: the ECO's target on
-nets rerouted (the router moved 58 unchanged neighbours to make room). Two
-flat figures still give margin back against release 1.2, as in release 1.3:
-the flat clock skew at the slow corner (63.5 ps against 46.1 ps, limit
-100 ps) and the flat setup of the flow-table read path (+22.5 ps against
-+25.1 ps).
+moved, no other net rerouted, and no port, flop or clock-tree cell added.
+Open: nothing is pending. Two flat figures still give margin back against
+release 1.2, as in release 1.3: the flat clock skew at the slow corner
+(63.5 ps against 46.1 ps, limit 100 ps) and the flat setup of the flow-table
+read path (+22.8 ps against +25.1 ps).
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock | 1.17 GHz (854.7 ps) at SS, 0.63 V, 100 C, hold also at FF | sign-off slack in every mode: partition setup +33.4 ps, hold +12.3 ps (run P17); top setup +13.8 ps (`u_flow_ram0` into `u_cooc`), hold +9.4 ps (`ex_seq[0]`) (run E1; T31 +14.3 and +9.6 ps); flat across the hierarchy setup +22.5 ps, hold +24.4 ps at SS and +13.3 ps at FF (run E1) | met |
+| Core clock | 1.17 GHz (854.7 ps) at SS, 0.63 V, 100 C, hold also at FF | sign-off slack in every mode: partition setup +33.4 ps, hold +12.3 ps (run P17); top setup +14.0 ps (`u_flow_ram0` into `u_cooc`), hold +9.3 ps (`ex_seq[0]`) (run E2; T31 +14.3 and +9.6 ps); flat across the hierarchy setup +22.8 ps, hold +27.2 ps at SS and +13.3 ps at FF (run E2) | met |
 | Throughput | 4 lookups a cycle with no inserts pending | 4.000 (testbench workload run) | met |
 | Latency | at most 26 cycles | 22 cycles (testbench workload run) | met |
 | Workload: every partition probes in every cycle | no idle partition-cycle in the virus window | 0 of 28,000 partition-cycles idle, 109 of them hash passes of inserts (sign-off bench, workload run) | met |
@@ -66,24 +66,24 @@ the flat clock skew at the slow corner (63.5 ps against 46.1 ps, limit
 | Channels | at most 12 um | 11.952 um | met |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | as specified, checked by sign-off routing | met |
 | SLVT | at most 25% of instances | 17.4% in the partition, 15.9% over all levels (runs P17 and T31, layout reports; the ECO's 211 cells are RVT) | met |
-| Scan | 4 chains a partition, 16 at the top | every chain shifts a pattern through the final netlists, 29,023 scan flops in 16 chains (`make scan-sim`, runs P17 and E1) | met |
+| Scan | 4 chains a partition, 16 at the top | every chain shifts a pattern through the final netlists, 29,023 scan flops in 16 chains (`make scan-sim`, runs P17 and E2) | met |
 | Static drop per rail | 3% at 1.25 times virus power (0.5% partition, 1.9% top at 1x) | sign-off at 1x: partition 0.088%, top 1.370% (VDD); `make ir-maps` at the project's propagated virus power, top and partitions solved together: 1.475% at 1x and 1.844% at 1.25 times (VSS); each level alone: the partition 0.447% at 1x and 0.560% at 1.25 times (VSS), the top 1.177% and 1.471% (VSS) (runs P17 and T31) | met |
 | Drop at clock cells | 2% at 1.25 times virus power (1.6% at 1x) | `make ir-maps` at the propagated power: 1.414% at 1x and 1.768% at 1.25 times (VSS, `u_probe3`), 46 of 46 limits met (runs P17 and T31) | met |
-| Clock skew | 100 ps across the hierarchy | 63.5 ps slow, 40.9 ps fast (flat timing, run E1; 46.1 and 38.1 ps in release 1.2) | met |
-| Memory BIST | all 18 macros, from the register port | passes, and names a stuck bit in every macro, in the testbench on the RTL and in sign-off's gate simulation of the final netlists (bist and bist_fault runs, runs P17 and E1) | met |
+| Clock skew | 100 ps across the hierarchy | 63.5 ps slow, 41.0 ps fast (flat timing, run E2; 46.1 and 38.1 ps in release 1.2) | met |
+| Memory BIST | all 18 macros, from the register port | passes, and names a stuck bit in every macro, in the testbench on the RTL and in sign-off's gate simulation of the final netlists (bist and bist_fault runs, runs P17 and E2) | met |
 | Insert time | each engine step within 50 cycles, an insert of k kicks within 50(k+3) cycles of its broadcast | checked in the partition unit bench on every insert; the top bench does not bound it at the pins (see the verification record) | met in the unit bench |
-| Function | testbench, coverage, mutants | 12 runs pass on the patched RTL and the final netlists, the counter clear's cases among them; 99.7% lines and 99.6% branches at the top, 99.4% and 99.2% in the partition; mutants 28 of 30 at the top (20 of 20 control) and 29 of 30 in the partition (20 of 20 control); the survivors are listed below (sign-off of runs P17 and E1) | met |
+| Function | testbench, coverage, mutants | 12 runs pass on the patched RTL and the final netlists, the counter clear's cases among them; 99.7% lines and 99.6% branches at the top, 99.4% and 99.2% in the partition; mutants 28 of 30 at the top (20 of 20 control) and 29 of 30 in the partition (20 of 20 control); the survivors are listed below (sign-off of runs P17 and E2) | met |
 
 The ECO's own targets, set from the patch before run E1, stand in its
 sign-off configuration and are judged on sign-off's frozen check against
 T31 as `make layout` builds it:
 
-| ECO target | Goal | Run E1 | State |
+| ECO target | Goal | Run E2 | State |
 |---|---|---|---|
 | Cells added | at most 211 (192 gates, 6 decode gates, 13 buffers) | 211 (19.1 um2) | met |
 | Cells removed | 0 | 0 | met |
 | Cells moved | 0 | 0 (none resized) | met |
-| Nets rerouted | at most 418 (192 next-state nets, 15 register outputs, 211 new nets) | 476 (58 unchanged neighbours moved by the router) | open, pending |
+| Nets rerouted | at most 418 (192 next-state nets, 15 register outputs, 211 new nets) | 418 (run E1, routed in the edit session alone: 476) | met |
 | Ports, pins, pin order, outline, placement, clock tree | unchanged | 0 changes each | met |
 
 Sign-off of each configuration (`signoff run signoff/NAME.toml --record`):
@@ -92,7 +92,7 @@ Sign-off of each configuration (`signoff run signoff/NAME.toml --record`):
 |---|---|---|---|
 | `apus_probe` | run P17 | SIGNOFF PASS (28 checks pass) | nothing |
 | `apus_edm` | run T31, release 1.3's frozen top | SIGNOFF PASS (29 checks pass) | nothing |
-| `apus_edm_eco` | run E1, the ECO's top | SIGNOFF OPEN (29 checks pass) | goal `nets_rerouted`, pending |
+| `apus_edm_eco` | run E2, the ECO's top | SIGNOFF PASS (30 checks pass) | nothing |
 
 The top's outline at 52% did not route in three arrangements that brought all
 894 north pins into the spine through its head (runs A1 to A7). The fourth
@@ -222,7 +222,7 @@ adds).
 
 `make handoff` writes the hand-off set into `build/handoff/LEVEL/` for
 `apus_probe` and `apus_edm`, with a `MANIFEST.md5` over it. The `apus_edm`
-set is taken from the final top, the ECO's (run E1):
+set is taken from the final top, the ECO's (run E2):
 
 - `LEVEL.gds`, the layout stream
 - `LEVEL.lef`, the abstract
