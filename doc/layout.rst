@@ -631,7 +631,12 @@ on its final global routes. Both were routed by ``make layout`` with no
 router marker. Their sign-off excerpts are in the record "Release 1.3:
 layouts P17 and T31 signed off on release 1.2's outlines". The layouts of
 release 1.2 (runs P16 and T23) and the ones before them are recorded in their
-own run records.
+own run records. The final top of release 1.4 is run E2, T31 with the
+ECO's 211 cells (see Counter clear ECO). Its figures in the table's terms:
+setup +14.0 ps and hold +9.3 ps at sign-off, flat setup +22.8 ps, flat hold
++27.2 and +13.3 ps, skew 63.5 and 41.0 ps, 0 router markers, the hand-off
+check within 0.038 ps (36 of 36 figures) and 16 chains of 29,023 flops in
+the shift run.
 
 .. list-table::
    :header-rows: 1

@@ -21,7 +21,8 @@ change is `eco/counter_clear.patch`, which `make eco` applies to a copy in
 without moving or removing any, and writes the ECO's top, run E2, to
 `build/eco/layout` (record "Release 1.4: the counter clear as an ECO on run
 T31" in [runs/](runs/runs.rst)). The figures below come from runs P17 and
-E2, built by commit ECO_COMMIT, unless a row names T31.
+E2, built by commits 610e29f (P17 and T31) and cce18d5 (E2), unless a row
+names T31.
 
 Three configurations are signed off: the partition (`apus_probe`), release
 1.3's frozen top (`apus_edm`) and the ECO's top (`apus_edm_eco`, which
