@@ -484,6 +484,11 @@ Sign-off slack on these constraints:
      - +152.5
      - +9.6
      - +2,573.3
+   * - ``apus_edm`` (E2, release 1.4)
+     - +14.0
+     - +152.3
+     - +9.3
+     - +2,574.5
 
 The top's worst setup path runs from the read data of ``u_flow_ram0`` into
 ``u_cooc.out_lane_q[8]``. The lockup latch ``scan_lockup_1`` no longer
@@ -491,7 +496,8 @@ binds (+224.1 ps at the fast corner, the only corner where it is the worst
 path). The top's worst hold is +9.6 ps at the fast corner, from
 ``ex_seq[0]`` to its lane register, and its worst setup in shift mode is the
 path from ``scan_lockup_2`` to ``scan_out[0]``. The figures are those of the
-sign-off reports of P17 and T31.
+sign-off reports of P17 and T31, and in the last row of E2, whose worst
+paths are the same.
 
 Power
 -----

@@ -674,14 +674,14 @@ The finish figures are from ``final.txt`` of each level, the overflow from
 the last GRT-9010 and GRT-9038 lines of the global route logs, flat timing
 from ``build/apus_edm/flat``, the hand-off check from
 ``build/handoff_check`` and the shift run from ``build/scan_sim``. The IR
-maps below are those of run T31 at 1x virus power and the propagated
-activity, from the coupled solve, the partition's from its worst copy
-(``u_probe3`` on VSS).
+maps below are those of run E2 (T31 with the ECO's cells, whose drop figures
+equal T31's) at 1x virus power and the propagated activity, from the coupled
+solve, the partition's from its worst copy (``u_probe3`` on VSS).
 
 .. image:: images/ir_apus_edm_VSS.png
-   :alt: VSS drop of the top, run T31
+   :alt: VSS drop of the top, run E2
 
 .. image:: images/ir_apus_probe_VSS.png
-   :alt: VSS drop of the partition in u_probe3, run T31
+   :alt: VSS drop of the partition in u_probe3, run E2
 
 The table of all runs is in ``runs/runs.rst``.

@@ -68,8 +68,8 @@ read path (+22.8 ps against +25.1 ps).
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | as specified, checked by sign-off routing | met |
 | SLVT | at most 25% of instances | 17.4% in the partition, 15.9% over all levels (runs P17 and T31, layout reports; the ECO's 211 cells are RVT) | met |
 | Scan | 4 chains a partition, 16 at the top | every chain shifts a pattern through the final netlists, 29,023 scan flops in 16 chains (`make scan-sim`, runs P17 and E2) | met |
-| Static drop per rail | 3% at 1.25 times virus power (0.5% partition, 1.9% top at 1x) | sign-off at 1x: partition 0.088%, top 1.370% (VDD); `make ir-maps` at the project's propagated virus power, top and partitions solved together: 1.475% at 1x and 1.844% at 1.25 times (VSS); each level alone: the partition 0.447% at 1x and 0.560% at 1.25 times (VSS), the top 1.177% and 1.471% (VSS) (runs P17 and T31) | met |
-| Drop at clock cells | 2% at 1.25 times virus power (1.6% at 1x) | `make ir-maps` at the propagated power: 1.414% at 1x and 1.768% at 1.25 times (VSS, `u_probe3`), 46 of 46 limits met (runs P17 and T31) | met |
+| Static drop per rail | 3% at 1.25 times virus power (0.5% partition, 1.9% top at 1x) | sign-off at 1x: partition 0.088%, top 1.370% (VDD); `make ir-maps` at the project's propagated virus power, top and partitions solved together: 1.475% at 1x and 1.844% at 1.25 times (VSS); each level alone: the partition 0.447% at 1x and 0.560% at 1.25 times (VSS), the top 1.177% and 1.471% (VSS) (runs P17 and E2, the same figures as on T31) | met |
+| Drop at clock cells | 2% at 1.25 times virus power (1.6% at 1x) | `make ir-maps` at the propagated power: 1.414% at 1x and 1.768% at 1.25 times (VSS, `u_probe3`), 46 of 46 limits met (runs P17 and E2) | met |
 | Clock skew | 100 ps across the hierarchy | 63.5 ps slow, 41.0 ps fast (flat timing, run E2; 46.1 and 38.1 ps in release 1.2) | met |
 | Memory BIST | all 18 macros, from the register port | passes, and names a stuck bit in every macro, in the testbench on the RTL and in sign-off's gate simulation of the final netlists (bist and bist_fault runs, runs P17 and E2) | met |
 | Insert time | each engine step within 50 cycles, an insert of k kicks within 50(k+3) cycles of its broadcast | checked in the partition unit bench on every insert; the top bench does not bound it at the pins (see the verification record) | met in the unit bench |
@@ -116,7 +116,8 @@ a partition against sign-off's 54.9 mW), so it is the higher estimate, and
 the requirement rows are judged on it. With the netlist run's activity
 (`make ir-maps IR_ACTIVITY=gate`, 40.3 mW a partition) the same analysis
 meets 46 of 46 limits with the worst rail at 0.673% (VDD, 1x) and the
-partition alone at 0.123% (runs P17 and T31).
+partition alone at 0.123% (runs P17 and T31; this run was not repeated on
+E2).
 
 Mutants that survive the testbench, with the reason each gets no test. The
 testbench gained three cases for the others: a table clear must end far sooner
