@@ -30,7 +30,8 @@ three parts:
 ``make signoff`` builds release 1.3, signs off the partition and the frozen
 top, builds the ECO, signs it off, and runs the project's checks on the
 final databases. ``make release`` judges all three configurations at the
-release bars.
+release bars. All three give SIGNOFF PASS there, with every recorded figure
+reproduced (33, 34 and 34 figures).
 
 .. list-table::
    :header-rows: 1

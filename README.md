@@ -32,9 +32,12 @@ ECO's routing touches only the 418 nets whose pins the patch changes: the
 stage routes them in a session of their own with every other net held, and
 splices their wiring in (run E2; the router's edit session alone, run E1,
 moved 58 unchanged neighbours). The project's own checks run on the ECO's top and the
-patched copy: flat timing, scan shift, the floorplan check, the workload
-requirements, the four-state run, the credit check, the hand-off set and
-`make ir-maps` (see the tables below).
+patched copy, and all pass: flat timing, scan shift, the floorplan check,
+the workload requirements (7 of 7), the four-state run, the credit check,
+the unit benches, the hand-off set (72 of 72 figures within 0.049 ps of
+sign-off's slack) and `make ir-maps` (46 of 46 drop limits). At the release
+bars (`make release`) all three give SIGNOFF PASS, with all 33, 34 and 34
+recorded figures reproduced. CLONE_SENTENCE
 
 Release 1.3 (runs P17 and T31) stays buildable: `make layout` builds it in
 this tree, its sign-off is `signoff run signoff/apus_edm.toml`, and its
