@@ -220,3 +220,17 @@ layout stopped run E2's first build, whose held copy gave M3 the width of a
 via definition's rectangle (0.234 um): the held wires then overlapped their
 neighbours, the router left 1,173,946 violations, and the final stage
 stopped on 4,684 of them.
+
+Reproduction
+------------
+
+``make signoff`` from a clean clone of commit 583ad2b, with an empty build
+folder and HOME, exited 0 in 2 hours 59 minutes beside other runs. The three
+configurations gave SIGNOFF PASS with every figure equal to the working
+build's but the simulator's run time. The DEF, netlists and SPEF of P17, T31
+and E2, and the ECO's synthesized netlist, were byte-identical, the GDS
+apart from its time stamps, and the drop summary and clock-cell table were
+the same. ``make release`` in the working build gave SIGNOFF PASS for all
+three at the release bars, with 33, 34 and 34 recorded figures reproduced.
+``make mutant-proofs`` passed (3 proven, 2 refuted, 7 of 7 controls), and
+``.ci/run`` passed in a fresh clone with an empty HOME.

@@ -37,7 +37,14 @@ the workload requirements (7 of 7), the four-state run, the credit check,
 the unit benches, the hand-off set (72 of 72 figures within 0.049 ps of
 sign-off's slack) and `make ir-maps` (46 of 46 drop limits). At the release
 bars (`make release`) all three give SIGNOFF PASS, with all 33, 34 and 34
-recorded figures reproduced. CLONE_SENTENCE
+recorded figures reproduced. `make signoff` from a clean
+clone of commit 583ad2b, with an empty build folder and HOME, exited 0 in
+2 hours 59 minutes (beside other runs): all three configurations SIGNOFF
+PASS, every sign-off figure equal but the simulator's run time, the DEF,
+netlists and SPEF of P17, T31 and E2 byte-identical to the working build
+(the GDS apart from its time stamps), and every project check passing with
+the same lines. The commits after 583ad2b change documents and run records
+only.
 
 Release 1.3 (runs P17 and T31) stays buildable: `make layout` builds it in
 this tree, its sign-off is `signoff run signoff/apus_edm.toml`, and its
@@ -171,7 +178,7 @@ failing test.
 | `make eco-bench` | The testbench on the patched copy through the sign-off command |
 | `make eco-xcheck`, `make eco-credit-check`, `make eco-unit` | The four-state run, the credit check and the unit benches on the patched copy |
 | `make eco-floorplan-check` | The floorplan and scan checks on the ECO's routed top |
-| `make signoff` | `make layout`, the sign-off command on the partition and release 1.3's top, then `make eco`, the sign-off command on the ECO's top, and every project check below on the final databases (each runs, and the misses are reported at the end), at most 7.9 GB resident |
+| `make signoff` | `make layout`, the sign-off command on the partition and release 1.3's top, then `make eco`, the sign-off command on the ECO's top, and every project check below on the final databases (each runs, and the misses are reported at the end), in about 3 hours from a clean clone |
 | `make scan-sim` | Scan shift through every chain of the final netlists of both levels; also shows that a broken chain fails |
 | `make ir-maps` | Static drop at virus activity: the partition against the sign-off, and the top and its four partitions solved as one network at 1x and 1.25 times, with IR maps and the worst clock cells; also shows that a top fed from a quarter of its bumps fails. With `IR_ACTIVITY=gate` it takes the activity of every net from `make virus-activity-gate` and writes to `build/ir_gate` |
 | `make floorplan-check` | Starting utilization (52% top, 53% partition), placed utilization, keep-outs, pin sides, macro orientation, Vt mix and chains of both placed levels |
