@@ -21,7 +21,7 @@ design=designs/apus_probe.json
 if [[ $level == apus_edm ]]; then
   boxes=(--blackbox apus_probe)
   clocks="'clk', 'clk_rp'"
-  design=design.json
+  design=${DESIGN_JSON:-design.json}
 fi
 python3 -c '
 import json, os, sys
@@ -29,7 +29,7 @@ level, design = sys.argv[1:]
 for name in json.load(open(design))["files"]:
     if not os.path.exists(name):
         sys.exit(f"missing source {name}")
-    if level == "apus_probe" or not name.startswith("rtl/probe/") or name.endswith("/apus_probe.sv"):
+    if level == "apus_probe" or "rtl/probe/" not in name or name.endswith("/apus_probe.sv"):
         print(name)' "$level" "$design" > "$work/in/sources.txt"
 mapfile -t sources < "$work/in/sources.txt"
 

@@ -21,7 +21,8 @@ foreach vt {RVT LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
 }
-read_liberty $lib_dir/fakeram_256x128.lib
+# Memory macro's slow view, scaled from its typical view
+read_liberty $::env(MACRO_LIB)
 
 # Bar the cells that the layout cannot take
 # DFFHQx4 has no scan twin, and the layout swaps only DFFHQN for SDFH.
