@@ -11,8 +11,12 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 
-# Read the memory macro, which has one view for every corner
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+# Read the memory macro's view of the corner, scaled from its one typical view
+set macro_view_dir build/macro_views
+if {[info exists ::env(MACRO_VIEW_DIR)]} {
+  set macro_view_dir $::env(MACRO_VIEW_DIR)
+}
+read_liberty $macro_view_dir/fakeram_256x128_$::env(CORNER).lib
 
 # List the abstracts that the timer needs to read a netlist
 set kit_lefs [lmap name {asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a

@@ -43,9 +43,12 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# The kit gives the memory one typical view. Its slow and fast views are scaled from it by
+# the kit's own cell ratio between corners, delays and checks alike (scripts/macro_views.py).
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+lib = { slow = "build/macro_views/fakeram_256x128_slow.lib", typical = "build/macro_views/fakeram_256x128_typical.lib", fast = "build/macro_views/fakeram_256x128_fast.lib" }
 
 [[macro]]
 name = "apus_probe"

@@ -32,6 +32,12 @@ proc read_corner_liberty {corner file} {
   }
 }
 
+# The memory macro's views of each corner are scaled at build time from its one typical view
+set macro_view_dir build/macro_views
+if {[info exists ::env(MACRO_VIEW_DIR)]} {
+  set macro_view_dir $::env(MACRO_VIEW_DIR)
+}
+
 foreach corner $corners {
   set lib_corner [dict get {slow SS fast FF typical TT} $corner]
   foreach vt {RVT LVT SLVT} {
@@ -41,7 +47,7 @@ foreach corner $corners {
       read_corner_liberty $corner $lib_dir/asap7sc7p5t_[format $group $vt $lib_corner]
     }
   }
-  read_corner_liberty $corner $lib_dir/fakeram_256x128.lib
+  read_corner_liberty $corner $macro_view_dir/fakeram_256x128_$corner.lib
 }
 
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
