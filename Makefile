@@ -8,6 +8,15 @@ SHELL := /bin/bash
 # folder is redone only where the content of its inputs changed
 SOURCE_TIMES := $(shell python3 scripts/source_times.py build/source_times.json)
 
+# Slow, typical and fast views of the memory macro, scaled from the kit's typical view
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+MACRO_VIEW_DIR := build/macro_views
+MACRO_VIEWS := $(foreach corner,slow typical fast,$(MACRO_VIEW_DIR)/fakeram_256x128_$(corner).lib)
+.PHONY: macro-views
+macro-views: $(MACRO_VIEWS)
+$(MACRO_VIEWS) &: scripts/macro_views.py
+	python3 scripts/macro_views.py $(PLATFORM_DIR)/lib/NLDM $(MACRO_VIEW_DIR)
+
 include tools/tools.mk
 include flow/flow.mk
 -include model/model.mk
@@ -38,40 +47,33 @@ early: $(PROBE_DIR)/5_global_place.odb $(TOP_SYNTH_DIR)/apus_edm.v
 	signoff run signoff/apus_probe.toml --early $(PROBE_DIR)/5_global_place.def --out $(SIGNOFF_OUT)/early_probe
 	signoff run signoff/apus_edm.toml --early $(TOP_SYNTH_DIR)/apus_edm.v --out $(SIGNOFF_OUT)/early_top
 
-# Continuous integration: function checks with coverage and mutants, the release 1.4
-# ECO's bench on its patched copy, the credit check, the partition through global
-# placement and its scan stitch, equivalence, early checks and the floorplan check
+# Continuous integration: function checks with coverage and mutants on the patched copy, the
+# credit check, the partition through global placement and its scan stitch, equivalence,
+# early checks and the floorplan check
 CI_JOBS ?= 8
-ci:
+ci: eco-copy
 	signoff run signoff/apus_edm.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
 	  --out $(SIGNOFF_OUT)/ci_function
-	$(MAKE) eco-bench
 	$(MAKE) probe-ci
-	$(MAKE) credit-check
+	$(MAKE) eco-credit-check
 	$(MAKE) equiv-probe EQUIV_NETLIST=$(PROBE_DIR)/7_scan_stitch.v SCAN=1
 	$(MAKE) early
 	$(MAKE) floorplan-check-probe
 
-# Rebuild both levels of release 1.3 to GDS, then the release 1.4 ECO on its routed top, and
-# run the sign-off command on all three, the project's own checks and the hand-off views
-# One whole sign-off run at a time: the partition first, since the tops read its report, and
-# the frozen top before the ECO, which starts from its parasitics.
+# Rebuild both levels to GDS, and run the sign-off command on each, the project's own checks
+# and the hand-off views
+# One whole sign-off run at a time: the partition first, since the top reads its report.
 SIGNOFF_JOBS ?= 8
 signoff: layout
 	signoff run signoff/apus_probe.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/apus_probe
 	signoff run signoff/apus_edm.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/apus_edm
-	$(MAKE) eco
-	signoff run signoff/apus_edm_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/apus_edm_eco
-	$(MAKE) -k eco-xcheck eco-credit-check flat-timing scan-sim virus-requirements ir-maps kick-loop handoff \
-	  floorplan-check eco-floorplan-check
+	$(MAKE) -k eco-xcheck eco-credit-check flat-timing flat-timing-negative scan-sim virus-requirements ir-maps \
+	  kick-loop handoff floorplan-check
 
-# Judge the partition, the frozen top and the ECO's top at the release bars, where a pending
-# item fails too
+# Judge both levels at the release bars, where a pending item fails too
 release: layout
 	signoff run signoff/apus_probe.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release_apus_probe
 	signoff run signoff/apus_edm.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release_apus_edm
-	$(MAKE) eco
-	signoff run signoff/apus_edm_eco.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release_apus_edm_eco
 
 clean:
 	rm -rf build/*

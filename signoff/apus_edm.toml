@@ -1,5 +1,6 @@
 include = ["signoff/apus_edm.limits.toml", "signoff/apus_edm.sources.toml", "signoff/apus_edm.common.toml"]
-design = "design.json"
+# The frozen RTL with the release's patches in eco/, applied to a copy by make eco-copy
+design = "build/eco/src/design.json"
 
 [files]
 synth = "build/apus_edm/synth/apus_edm.v"
