@@ -17,10 +17,9 @@ PROBE_SDC ?= flow/constraints/apus_probe_flow.sdc
 TOP_SDC ?= flow/constraints/apus_edm_flow.sdc
 PROBE_VIEW_SDC ?= flow/constraints/apus_probe_view.sdc
 
-# Final routed top that the project's checks and the hand-off take: the release 1.4 ECO's
-# Release 1.3's own: FINAL_TOP_DIR=build/apus_edm/layout FINAL_TOP_SIGNOFF=apus_edm FINAL_DESIGN=design.json
-FINAL_TOP_DIR ?= build/eco/layout
-FINAL_TOP_SIGNOFF ?= apus_edm_eco
+# Final routed top that the project's checks and the hand-off take, and its sources
+FINAL_TOP_DIR ?= build/apus_edm/layout
+FINAL_TOP_SIGNOFF ?= apus_edm
 FINAL_DESIGN ?= build/eco/src/design.json
 
 STAGES := 1_floorplan 2_macros_pins 3_grid 4_scan_swap 5_global_place 6_detail_place 7_scan_stitch \
@@ -60,7 +59,7 @@ endef
 
 # Partition stages
 $(PROBE_DIR)/1_floorplan.odb: $(PROBE_NETLIST) $(PROBE_SDC) flow/probe/floorplan.tcl \
-    flow/probe/setup.tcl flow/top/outline.tcl
+    flow/probe/setup.tcl flow/top/outline.tcl $(MACRO_VIEWS)
 	$(call run_stage,$(PROBE_DIR),1_floorplan,flow/probe/floorplan.tcl,$(probe_env))
 $(PROBE_DIR)/2_macros_pins.odb: $(PROBE_DIR)/1_floorplan.odb flow/probe/macros_pins.tcl flow/top/outline.tcl
 	$(call run_stage,$(PROBE_DIR),2_macros_pins,flow/probe/macros_pins.tcl,$(probe_env))
@@ -78,7 +77,7 @@ $(PROBE_DIR)/report.txt: $(PROBE_DIR)/7_scan_stitch.odb flow/probe/report.tcl
 	$(call run_stage,$(PROBE_DIR),8_report,flow/probe/report.tcl,$(probe_env))
 
 $(PROBE_DIR)/8_clock_tree.odb: $(PROBE_DIR)/7_scan_stitch.odb flow/probe/clock_tree.tcl \
-    flow/common/clock_tree.tcl flow/probe/scan.tcl
+    flow/probe/clock_delays.tcl flow/common/clock_tree.tcl flow/probe/scan.tcl
 	$(call run_stage,$(PROBE_DIR),8_clock_tree,flow/probe/clock_tree.tcl,$(probe_env) CORNERS="slow fast")
 $(PROBE_DIR)/9_global_route.odb: $(PROBE_DIR)/8_clock_tree.odb flow/probe/global_route.tcl
 	$(call run_stage,$(PROBE_DIR),9_global_route,flow/probe/global_route.tcl,$(probe_env) CORNERS="slow fast")
@@ -108,7 +107,7 @@ $(PROBE_VIEW_DIR)/apus_probe_%.lib: $(PROBE_DIR)/apus_probe.odb flow/probe/views
 $(PROBE_VIEW_DIR)/apus_probe.lef: $(PROBE_VIEW_DIR)/apus_probe_slow.lib
 
 # Top stages
-$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) flow/top/floorplan.tcl flow/top/setup.tcl \
+$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) flow/top/floorplan.tcl flow/top/setup.tcl $(MACRO_VIEWS) \
     flow/top/outline.tcl $(PROBE_VIEW_DIR)/apus_probe.lef $(PROBE_VIEW_DIR)/apus_probe_slow.lib \
     $(PROBE_DIR)/1_floorplan.odb
 	$(call run_stage,$(TOP_DIR),1_floorplan,flow/top/floorplan.tcl,$(top_env))
@@ -202,6 +201,23 @@ flat-timing: $(FINAL_TOP_DIR)/apus_edm.odb $(PROBE_DIR)/apus_probe.odb scripts/f
 	    > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || { tail -3 $(FLAT_DIR)/$${mode}_$$corner.log; exit 1; }; \
 	  tail -1 $(FLAT_DIR)/skew_$${mode}_$$corner.txt; \
 	done; done
+
+# Flat timing must fail on negative slack: setup with the clock's uncertainty raised past the
+# period, hold with the hold uncertainty raised past every path
+.PHONY: flat-timing-negative
+flat-timing-negative: $(FINAL_TOP_DIR)/apus_edm.odb $(PROBE_DIR)/apus_probe.odb scripts/flat_timing.tcl \
+    tests/cases/flat_late_setup.sdc tests/cases/flat_late_hold.sdc
+	@mkdir -p $(FLAT_DIR)/negative
+	for case in setup hold; do \
+	  echo "== flat timing with tests/cases/flat_late_$$case.sdc must fail on $$case slack"; \
+	  if $(flat_env) OUT_DIR=$(FLAT_DIR)/negative MODE=func CORNER=slow EXTRA_SDC=tests/cases/flat_late_$$case.sdc \
+	      $(PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/negative/$$case.log 2>&1; then \
+	    echo "flat timing passed with negative $$case slack"; exit 1; \
+	  fi; \
+	  grep "fails: .*$$case slack .* is negative" $(FLAT_DIR)/negative/$$case.log \
+	    || { tail -3 $(FLAT_DIR)/negative/$$case.log; echo "flat timing failed for another reason"; exit 1; }; \
+	done
+	@echo "flat timing failed on negative setup and hold slack, as it must"
 
 # Top views from the routed top, one corner a session
 TOP_VIEW_DIR := $(dir $(FINAL_TOP_DIR))views

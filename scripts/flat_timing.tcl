@@ -48,6 +48,12 @@ set ::clock_tree_built 1
 read_sdc flow/constraints/apus_edm_$mode.sdc
 set_propagated_clock [all_clocks]
 
+# Read a test's extra constraints, used only to show that the check fails
+if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+  puts "extra constraints from $::env(EXTRA_SDC)"
+  read_sdc $::env(EXTRA_SDC)
+}
+
 # Time setup and hold
 set setup [worst_slack -max]
 set hold [worst_slack -min]
@@ -91,6 +97,21 @@ puts $report [format "%s %s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, s
   $mode $corner $setup $tns $hold $skew $skew_limit]
 close $report
 puts [exec cat $out_dir/skew_${mode}_$corner.txt]
-if {$skew > $skew_limit} {
-  error [format "clock skew across the hierarchy %.1f ps exceeds %.0f ps" $skew $skew_limit]
+
+# Fail on negative slack, on a slack that is no number, and on skew over the limit
+set failures {}
+foreach {name value} [list "setup slack" $setup "hold slack" $hold] {
+  if {![string is double -strict $value]} {
+    lappend failures "$name is not a number ($value)"
+  } elseif {$value < 0.0} {
+    lappend failures [format "%s %.1f ps is negative" $name $value]
+  }
 }
+if {$skew > $skew_limit} {
+  lappend failures [format "clock skew across the hierarchy %.1f ps exceeds %.0f ps" $skew $skew_limit]
+}
+if {[llength $failures] > 0} {
+  error "flat timing $mode $corner fails: [join $failures {, }]"
+}
+puts "flat timing $mode $corner passes"
+

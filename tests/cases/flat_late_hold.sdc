@@ -1,0 +1,2 @@
+# Flat timing test: a hold uncertainty longer than any path
+set_clock_uncertainty -hold 1000 [get_clocks clk]
