@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-# Keep the tools' own repair limits and add no clock delays
+# Keep the tools' own repair limits
 set limit_repairs 0
-set clock_delays ""
+set clock_delays [file dirname [info script]]/clock_delays.tcl
 source [file dirname [info script]]/../common/clock_tree.tcl
