@@ -34,7 +34,8 @@ Clocks and resets
      - in
      - Register-port reset, active low, asynchronous at the pin.
 
-Both clocks must run while either reset is low. Each reset must stay low
+Both clocks must run while either reset is low. ``clk_rp`` may stop while
+``rp_req`` is low and both resets are high. Each reset must stay low
 for at least 8 ``clk_rp`` cycles (32 ns). This covers the two-flop
 synchronizers in both directions and the handshake that closes the register
 port before the core enters reset.
@@ -188,7 +189,10 @@ Latency is counted from the edge that accepts a candidate to the edge after
 which its result is first presented. With ``pe_ready`` held high and no bank
 conflict it is 22 cycles, against a limit of 26. A flow-table bank conflict is
 a hit on a flow-table macro that took a hit in the cycle before, other than a
-hit merged with one of the same flow and record. With no inserts pending,
+hit merged with one of the same flow and record in its retire group (up to
+four consecutive results that leave the reorder window in one cycle). A cycle
+in which a starved engine access takes a table bank (see Insert time) is a
+bank conflict too. With no inserts pending,
 ``pe_ready`` high and at most one hit on each flow-table macro every second
 cycle, four candidates are accepted every cycle.
 
@@ -198,8 +202,8 @@ the extractor can keep full rate beside inserts by leaving one lane empty at
 an interval of 96 cycles or less. When only transfers of four candidates
 arrive for 96 cycles, ``ex_ready`` falls for exactly one cycle to make room
 for the insert. No candidate is lost, and the candidates of the two
-transfers around that cycle can take one cycle more than the usual
-latency.
+transfers accepted just before that cycle can take one cycle more than the
+usual latency.
 
 Register port
 -------------
@@ -243,12 +247,14 @@ edge where ``rp_req`` is high and ``rp_ack`` is low. The requester holds
 that edge. A write is acknowledged when it enters the 8-entry command FIFO,
 one cycle after it is taken if there is room. A read also passes through the
 FIFO, so it is executed after every earlier write, and is acknowledged when
-its data returns from the core, normally 5 to 8 ``clk_rp`` cycles later.
+its data returns from the core, normally 4 or 5 ``clk_rp`` cycles later.
 
 Commands are executed by the core in the order taken. A read therefore acts
 as a fence: once it is acknowledged, every earlier write has taken effect at
 the core, and an insert, key, policy or flow-clear write has taken its place
-in the candidate order (see Ordering rules).
+in the candidate order (see Ordering rules). A key, policy or flow-clear
+write waits for a place in the candidate stream, so while ``pe_ready`` is low
+and the input buffers are full it waits, and so does every command behind it.
 
 After an ``INS_GO`` the core executes no further command until that insert
 has taken its place or has been refused for an invalid field (see Inserts).
@@ -310,7 +316,7 @@ as zero.
      - RW
      - 0
      - [3:0] number of fields of one record that makes a match. 0 disables
-       matching.
+       matching. [31:4] read as zero.
    * - 0x010 to 0x01F
      - ``POLICY0`` to ``POLICY15``
      - RW
@@ -372,9 +378,8 @@ Counter clear
 
 Writing 1 to ``CONTROL`` bit 3 sets the six counters, ``CNT_LOOKUPS`` to
 ``CNT_INS_REFUSED``, to zero. You can then read the statistics over an
-interval without ``rst_n``, which would also empty the tables. The clear is
-part of the release 1.4 build, which adds it to the routed top of release 1.3
-as an ECO. Release 1.3's build has no bit 3 and ignores it.
+interval without ``rst_n``, which would also empty the tables. Releases 1.4
+and later have the clear. Release 1.3 has no bit 3 and ignores it.
 
 The clear is a register command like the others. The core executes it in the
 order taken, in one ``clk`` cycle, which is called the clear's cycle here.
@@ -394,11 +399,12 @@ Each counter counts its events as follows:
   the next register command is executed, so a clear written after the
   ``INS_GO`` always clears it. Any other outcome (stored, replaced, or
   refused on a full stash) is decided after the insert's place, and at least
-  12 ``clk`` cycles after the next command has been executed. An insert whose
-  ``INS_GO`` is followed by the clear, with no command between them, is
-  therefore counted after the clear. A clear that is written later can come
-  before or after the decision, which is taken at most 950 cycles after the
-  place (see Insert time).
+  12 ``clk`` cycles after the next command has been executed, when that
+  command was taken before the insert's place, as one written right behind
+  the ``INS_GO`` is. An insert whose ``INS_GO`` is followed at once by the
+  clear is therefore counted after the clear. A clear that is written later
+  can come before or after the decision, which is taken at most 950 cycles
+  after the place while results leave at ``pe_`` (see Insert time).
 
 A read queued after the clear returns zero plus what has been counted from
 the clear's cycle up to the read's sample. For example, with the stash full,
@@ -524,7 +530,8 @@ bits [7:0]. Because ``a`` is never zero, the two buckets of a field are always
 in different banks, and ``alt()`` of an entry's fingerprint leads from either
 of its buckets to the other.
 
-Two fields with equal fingerprints are the same identifier to the table.
+Fields with equal fingerprints share an entry only where their buckets meet
+or in the stash.
 
 Fingerprint table
 -----------------
@@ -535,14 +542,17 @@ bits: valid [63], field index [62:60], record ID [59:40], fingerprint [39:0].
 Slot 0 of a row is bits [63:0], slot 1 bits [127:64].
 
 A lookup hits when a valid entry with the field's fingerprint is in bucket
-``b1``, bucket ``b2`` or the stash. A fingerprint is stored at most once, so
-the hit is unique and gives that entry's record ID and field index.
+``b1``, bucket ``b2`` or the stash, and gives that entry's record ID and field
+index. A lookup that matches more than one entry takes the entry that the
+displacement engine is moving, then ``b1`` slot 0, ``b1`` slot 1, ``b2``
+slot 0, ``b2`` slot 1, then the lowest stash entry.
 
 An insert with entry ``E`` (fingerprint, record ID, field index) runs these
 steps, in order:
 
 1. If an entry with ``E``'s fingerprint is in ``b1``, ``b2`` or the stash,
-   its record ID and field index are replaced by ``E``'s. Done.
+   the first such entry in ``b1``, then ``b2`` (slot 0 first), then the stash
+   (lowest entry first) takes ``E``'s record ID and field index. Done.
 2. If ``b1`` has a free slot, ``E`` goes into the lowest free slot of ``b1``.
    Done.
 3. If ``b2`` has a free slot, ``E`` goes into the lowest free slot of ``b2``.
@@ -615,7 +625,10 @@ kind. An engine step therefore needs at most two accesses of 25 cycles each,
 50 ``clk`` cycles, under any traffic. An insert with ``k`` kicks finishes in
 every partition at most ``50(k+3)`` cycles after its broadcast (the first
 decision, ``k`` kicks and the placement), and any insert within 50 x 19 =
-950 cycles. This bound holds with candidates on every lane in every cycle.
+950 cycles. This bound holds with candidates on every lane in every cycle
+while results leave at ``pe_``. While they back up behind a low ``pe_ready``,
+the insert first waits until the candidates dispatched before its place have
+been looked up.
 
 From the execution of its ``INS_GO`` an insert reaches its place after the
 pass's wait for a free place (at most 97 cycles), about 20 cycles for the
@@ -663,6 +676,7 @@ delivered. Keys, policies, the threshold and the counters are kept. The table
 must be loaded again.
 
 Writing ``CONTROL`` bit 1 runs the same sequence without the March test.
+A table clear leaves ``STATUS`` bits [1:0] and ``BIST_FAIL`` unchanged.
 The clear writes one row of every macro in each cycle, 256 cycles in all.
 Together with the eight idle cycles that the block waits before it starts
 and the start, busy and ready registers around it, ``ex_ready`` rises at most
@@ -712,9 +726,10 @@ after it.
    * - Key or policy write against candidates in flight
      - Each candidate uses the old or the new value throughout, by its place.
    * - Threshold write against hits in flight
-     - The new threshold applies to every hit delivered after the write is
-       executed. A candidate accepted after a later read has been
-       acknowledged uses the new value.
+     - The new threshold applies to every hit first presented after the
+       write is executed. A hit already presented keeps its ``pe_match``. A
+       candidate accepted after a later read has been acknowledged uses the
+       new value.
    * - Table load or BIST start against traffic
      - A table load is an insert (above). BIST and table clear first deliver
        every accepted candidate, then close the ports until they finish.
@@ -727,7 +742,8 @@ after it.
    * - Counter clear against inserts in flight
      - An insert counts when its outcome is decided. A refusal for an invalid
        field always comes before a later clear. Any other outcome of an
-       insert that the clear follows at once counts after the clear.
+       insert whose ``INS_GO`` is followed at once by the clear counts after
+       the clear.
    * - Read after a counter clear
      - Zero plus the results delivered and the insert outcomes decided from
        the clear's cycle up to the read's sample.

@@ -228,7 +228,9 @@ From the edge that accepts a candidate at ``ex_``:
    * - 21
      - flow-table write and the result registers of ``cooc``
    * - 22
-     - ``pe_egress`` output slots, two groups behind a registered select
+     - ``pe_egress`` output slots, two groups behind a registered select,
+       each with its ``pe_match`` formed against ``THRESHOLD`` until the slot
+       is presented
 
 The result is presented after edge 22, a latency of 22 cycles against the
 limit of 26.
