@@ -3,10 +3,9 @@
 ACTIVITY_DIR := build/ir/activity
 # A design file's sources or bench; the ECO's copy may not exist yet when make reads this
 design_files = $(shell python3 -c 'import json, os, sys; design = json.load(open(sys.argv[1])) if os.path.exists(sys.argv[1]) else {"files": [], "bench": {"files": []}}; print(" ".join(design[sys.argv[2]] if sys.argv[2] == "files" else design["bench"]["files"]))' $(1) $(2))
-# The drop analysis takes its activity from release 1.3's workload run. The workload never writes
-# CONTROL, so the ECO's clear never fires in it, and the patched copy's registers toggle alike.
+# The drop analysis takes its activity from the final design's workload run
 ACTIVITY_FILES = tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv \
-  $(call design_files,design.json,files) $(call design_files,design.json,bench)
+  $(call design_files,$(FINAL_DESIGN),files) $(call design_files,$(FINAL_DESIGN),bench)
 IR_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: virus-activity
@@ -14,7 +13,7 @@ IR_PYTHON ?= $(or $(PYTHON_EXE),python3)
 virus-activity: $(ACTIVITY_DIR)/rates.tsv
 
 # Run the workload with a dump, then keep each bit's toggles over the virus window
-$(ACTIVITY_DIR)/rates.tsv: $(ACTIVITY_FILES) design.json scripts/vcd_activity.py
+$(ACTIVITY_DIR)/rates.tsv: $(ACTIVITY_FILES) $(FINAL_DESIGN) scripts/vcd_activity.py
 	@mkdir -p $(ACTIVITY_DIR)
 	@echo "== virus activity: workload run with a dump"
 	poppy sim --top apus_edm_tb --seed 1 --threads 4 -vcd $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_FILES) \
@@ -46,7 +45,7 @@ GATE_DUMP := $(GATE_DIR)/virus.vcd
 GATE_CELL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
 GATE_KIT_MODELS = $(wildcard $(GATE_CELL_DIR)/asap7sc7p5t_*_RVT_*.v)
 GATE_NETLISTS = $(PROBE_DIR)/apus_probe.v $(FINAL_TOP_DIR)/apus_edm.v
-GATE_BENCH = $(call design_files,design.json,bench)
+GATE_BENCH = $(call design_files,$(FINAL_DESIGN),bench)
 GATE_MODELS := tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv
 GATE_TIMEOUT ?= 3600
 
@@ -57,7 +56,7 @@ virus-activity-gate: $(GATE_RATES)
 # Run the workload on the final netlists of both levels, with a dump of the virus window alone
 # The kit's models come in as a library, so that the wrappers of cells.v take the place of its
 # clock gates and every clock gate runs as the bench's model.
-$(GATE_DUMP): $(GATE_NETLISTS) $(GATE_MODELS) $(GATE_BENCH) tests/activity/virus_dump.sv design.json \
+$(GATE_DUMP): $(GATE_NETLISTS) $(GATE_MODELS) $(GATE_BENCH) tests/activity/virus_dump.sv $(FINAL_DESIGN) \
     scripts/scan_models.py
 	@mkdir -p $(GATE_DIR)
 	@test -n "$(GATE_KIT_MODELS)" || { echo "virus activity: no cell models in $(GATE_CELL_DIR)"; exit 1; }
