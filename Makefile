@@ -34,8 +34,8 @@ SIGNOFF_OUT := build/signoff
 
 all: synth layout handoff
 
-# Run the testbench on the RTL through the sign-off command
-bench:
+# Run the testbench on the release's sources through the sign-off command
+bench: eco-copy
 	signoff run signoff/apus_edm.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 # Run the unit benches
