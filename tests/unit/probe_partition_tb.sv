@@ -313,6 +313,71 @@ module probe_partition_tb;
     end
   end
 
+  // Busy flags of a clear or BIST run
+  // The clear holds its flag for the 256 row writes and four register stages, and BIST adds ten March C-
+  // operations on every row. The clear after reset counts from the first edge with rst_n high.
+  localparam int CLEAR_BUSY_CYCLES = 256 + 4;
+  localparam int BIST_BUSY_CYCLES = 10 * 256 + CLEAR_BUSY_CYCLES;
+
+  string run_name = "clear after reset";
+  logic [1:0] run_flags = 2'b01;
+  int run_length = CLEAR_BUSY_CYCLES;
+  int run_cycles = 0;
+  bit run_open = 1'b1;
+  bit run_faulted = 1'b0;
+  int busy_runs = 0;
+  int reset_edges = 0;
+
+  function automatic void open_run(input string name, input logic [1:0] flags, input int length);
+    run_name = name;
+    run_flags = flags;
+    run_length = length;
+    run_cycles = 0;
+    run_open = 1'b1;
+    run_faulted = 1'b0;
+  endfunction
+
+  // Check {bist_busy, clear_busy} against the run, once a run
+  // The flags are checked in reset from the third edge, because the partition registers rst_n before the flags
+  // take their reset values.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_edges = 0;
+    end
+    if (!rst_n) begin
+      if (reset_edges == 0) begin
+        open_run("clear after reset", 2'b01, CLEAR_BUSY_CYCLES);
+      end else if (reset_edges >= 2 && {up_bist_busy, up_clear_busy} !== 2'b01 && !run_faulted) begin
+        fail($sformatf("in reset: bist_busy %b clear_busy %b, expected 0 1", up_bist_busy, up_clear_busy));
+        run_faulted = 1'b1;
+      end
+      reset_edges++;
+    end else if (dn_bist_start) begin
+      open_run("BIST", 2'b10, BIST_BUSY_CYCLES);
+    end else if (dn_clear_start) begin
+      open_run("clear", 2'b01, CLEAR_BUSY_CYCLES);
+    end else if (run_open && {up_bist_busy, up_clear_busy} == 2'b00) begin
+      $display("probe_partition_tb: %s: bist_busy %b, clear_busy %b for %0d cycles", run_name, run_flags[1],
+               run_flags[0], run_cycles);
+      if (!run_faulted && run_cycles != run_length) begin
+        fail($sformatf("%s: busy for %0d cycles, expected %0d", run_name, run_cycles, run_length));
+      end
+      run_open = 1'b0;
+      busy_runs++;
+    end else if (run_open) begin
+      run_cycles++;
+      if ({up_bist_busy, up_clear_busy} !== run_flags && !run_faulted) begin
+        fail($sformatf("%s: bist_busy %b clear_busy %b in cycle %0d of the run, expected %b %b", run_name,
+                       up_bist_busy, up_clear_busy, run_cycles, run_flags[1], run_flags[0]));
+        run_faulted = 1'b1;
+      end
+    end else if (up_bist_busy || up_clear_busy) begin
+      fail($sformatf("bist_busy %b clear_busy %b with no start", up_bist_busy, up_clear_busy));
+      open_run("no start", 2'b00, 0);
+      run_faulted = 1'b1;
+    end
+  end
+
   // Drive one slot a cycle
   always @(posedge clk) begin
     #0.1;
@@ -995,6 +1060,27 @@ module probe_partition_tb;
       lookup(fields[k], field_types[k]);
     end
     drain();
+
+    // Start BIST and a clear in one cycle, where BIST wins
+    $display("probe_partition_tb: BIST and clear started together");
+    maintenance = 1'b1;
+    @(negedge clk);
+    dn_bist_start = 1'b1;
+    dn_clear_start = 1'b1;
+    @(negedge clk);
+    dn_bist_start = 1'b0;
+    dn_clear_start = 1'b0;
+    while (up_bist_busy || up_clear_busy) @(posedge clk);
+    idle_cycles(2);
+    maintenance = 1'b0;
+    if (up_bist_fail != 4'd0) begin
+      fail($sformatf("BIST with a clear start failed, fail %b", up_bist_fail));
+    end
+
+    // Check every run was seen to its end
+    if (busy_runs != 4 || run_open) begin
+      fail($sformatf("%0d clear and BIST runs ended, expected 4", busy_runs));
+    end
 
     if (credit_faults != 0) begin
       fail($sformatf("%0d results sent without a result credit", credit_faults));
