@@ -23,9 +23,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The flow-table memories' slow and fast views are their typical view scaled by the cells' own
-# ratio between corners, checks included (scripts/macro_views.py). Being derived, they keep
-# twice the cells' margin.
+# The flow-table memories' slow and fast views are their typical view scaled at build time by
+# the cells' own ratio between corners, checks included. Being derived, they keep twice the
+# cells' margin.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
