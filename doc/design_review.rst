@@ -12,7 +12,8 @@ that enters the spine at its centre, and is judged on runs B1 to B9 and the
 layouts of runs P15 and T21. A fifth set (R24 to R30) came from release
 1.2's change to the insert path, read before its RTL was written. A sixth set
 (R31 to R34) came from release 1.4's counter clear, which is added to the
-routed top of release 1.3 as an ECO.
+routed top of release 1.3 as an ECO. A seventh set (R35 to R37) came from
+faults found in release 1.4 and is mended in release 1.5.
 
 The last column names the testbench run (``+test=NAME``) or the layout run
 that covers the case. A run that does not yet pass is marked as a miss.
@@ -373,3 +374,41 @@ that covers the case. A run that does not yet pass is marked as a miss.
      - ``table+refusal`` (the refusal counts after the clear, and the reads
        rise from 0 to 1, against the model) and ``config`` (a stored insert
        right before a clear counts after it, and an invalid one is cleared)
+   * - R35
+     - A hit waits inside the block behind a low ``pe_ready`` (in ``cooc``'s
+       result registers, a FIFO group of ``pe_egress`` or the output slot
+       that is not presented) while ``THRESHOLD`` is written, and is then
+       presented for the first time with the match formed at the old
+       threshold.
+     - high
+     - ``pe_egress`` forms each output slot's ``pe_match`` against
+       ``THRESHOLD`` until the slot is presented and holds it there, and
+       ``CNT_MATCHES`` counts that match. The specification's rule is the
+       threshold at first presentation.
+     - ``config`` and ``config+order`` (a hit of seq 200 held across a write
+       from 1 to 2 must leave with ``pe_match`` 0, and the scoreboard judges
+       every hit by the cycle it was first presented), failing on release
+       1.4's RTL; the retire and datapath unit benches
+   * - R36
+     - The memory macro has only a typical view, which the flow and sign-off
+       read at every corner with a 10% derate on its delays. At SS the kit's
+       cells are about 1.45 to 1.52 times slower than at TT, so a bank read
+       and the macro's setup check are timed 75 ps and 26 ps short, and the
+       derate never reaches the check. Release 1.3's layouts miss setup by
+       92.5 ps (partition) and 113.9 ps (top) when timed at the scaled values.
+     - high
+     - Slow and fast views scaled from the typical one by the kit's own cell
+       ratios, delays and checks alike, read by synthesis, layout, flat
+       timing, the hand-off and sign-off, with the 10% derate kept on top.
+     - runs P22 and T34 (sign-off with the scaled views); figures on macro
+       paths are estimates, since the views are derived
+   * - R37
+     - Flat timing across the hierarchy stops only on skew, so a negative
+       setup or hold slack across a partition boundary passes
+       ``make flat-timing`` and ``make signoff``.
+     - medium
+     - ``scripts/flat_timing.tcl`` stops on negative setup or hold slack in
+       every mode and corner, and on a slack that is no number.
+     - ``make flat-timing-negative`` (an uncertainty past the period or past
+       every path must fail); run T33 failed the check (setup -37.7 ps, hold
+       -47.4 ps, skew 133.8 ps)

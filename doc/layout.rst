@@ -27,6 +27,30 @@ level's own script sets only what differs, for example the top routing layer
 (M6 in the partition, M7 at the top), and the top adds the delay buffers on
 its partition clock pins and on ``clk_rp`` after its trees are built.
 
+The memory macro ``fakeram_256x128`` comes with one timing view, characterised
+at TT (0.7 V, 25 C). ``make macro-views`` (``scripts/macro_views.py``) writes
+slow, typical and fast views from it into ``build/macro_views/``, and
+synthesis, every layout stage, flat timing, the hand-off and sign-off read
+them. The slow view multiplies every delay, output slew, setup and hold
+check and the minimum period by the largest SS/TT ratio of the kit's RVT
+buffer and register clock-to-output arcs (1.5187, first table entries), so
+a read takes 331 ps and the input setup 76 ps. The fast view multiplies
+delays and slews by the smallest FF/TT ratio (0.7098) and keeps the typical
+checks, which the ratio would shorten. The constraints keep the 10% derate
+of a typical-only view on the macro on top of these views, because they are
+derived. Macro paths are therefore timed on an estimate of the macro's
+corners, not on a characterised view.
+
+In the partition the clock delays stage drives each bank's clock from a
+BUFx12f and delays the clock of the registers that take the banks' read
+data. Routed, the banks clock about 17 ps later than the tree's estimate,
+because their clock pins stand at the far side of the banks from the
+nearest leaf, and the read into the compare's result registers is the
+partition's longest path. Each leaf net of those registers gets the weakest
+buffer that keeps them within the latest of the other registers, so that
+the partition's timing view keeps its latest clock path and the top's tree
+stays balanced against the partitions' registers (record "Release 1.5").
+
 The top also moves the clock buffer of each flow-table macro up the tree, one
 step at a time, while the macro's clock arrives more than 15 ps after the
 mean of the registers, and makes it a BUFx12f. The spine beside the north
@@ -565,123 +589,87 @@ that the generated constraints carry, and the top's insertion delays from its
 timing views, are listed in *Apus-EDM integration*.
 
 
-Counter clear ECO
------------------
+Release sources
+---------------
 
-Release 1.4 adds the statistics counter clear (``CONTROL`` bit 3) to release
-1.3's routed top as a functional ECO. The frozen RTL, testbench and layout
-scripts still rebuild release 1.3's databases, and ``make eco`` builds the
-ECO from them in three steps:
+The RTL, testbench and model in ``rtl/``, ``tb/`` and ``model/`` are those of
+release 1.3 and stay frozen. The changes of later releases are patches in
+``eco/``, which ``make eco-copy`` applies in order to a copy in
+``build/eco/src/``, with ``patch -p1`` and no fuzz, before it writes a design
+file that names the copy's sources. A hunk that does not apply stops the
+build. ``eco/counter_clear.patch`` adds the counter clear of release 1.4 and
+``eco/threshold_presented.patch`` forms ``pe_match`` where a hit is first
+presented (release 1.5). To change the last patch, edit the copy and run
+``make eco-diff``, which writes it again against the frozen sources with the
+earlier patches applied.
 
-1. ``make eco-copy`` copies ``rtl/``, ``tb/``, ``model/``, ``tests/``,
-   ``designs/`` and ``design.json`` to ``build/eco/src/``, applies
-   ``eco/counter_clear.patch`` with ``patch -p1`` and no fuzz, and writes a
-   design file that names the copy's sources. A hunk that does not apply
-   stops the build. To change the patch, edit the copy and run
-   ``make eco-diff``, which writes the patch again.
-2. ``make synth-eco`` synthesizes the patched top against the partition's
-   slow view. Sign-off's equivalence check compares the ECO's netlist with
-   this netlist.
-3. ``make eco-layout`` runs ``flow/eco/counter_clear.tcl`` on
-   ``build/apus_edm/layout/apus_edm.odb``, timed with sign-off's SS and FF
-   parasitics, and writes the database, DEF, netlist, SPEF and merged GDS to
-   ``build/eco/layout/``.
+The top is synthesized from the copy, and its netlist depends on a stamp of
+the copy's RTL content (``build/eco/rtl.sha``), so a patch that changes only
+the testbench leaves the synthesis and layout in place. The partition's RTL
+is the frozen one.
 
-The stage adds cells only, and every start cell but the fill is locked while
-it runs. An AND2x2 stands in front of each of the 192 counter flops' data
-pins. It takes the flop's old next-state net and the active-low clear. The
-clear is decoded from the registered command, the inverted outputs of
-``exec_valid``, ``exec_we``, ``exec_wdata[3]`` and ``exec_addr[11:0]``, by an
-OR4, three NAND3, a NAND2 and an OR5 placed beside those flops. A BUFx12f
-amid the counters drives 12 BUFx4 leaves, each for 16 flops grouped by place
-(six columns by x, each split in two by y). That is 211 cells of 19.1 um2,
-and the stage stops when the count differs from the target that the ECO's
-sign-off configuration sets. The scan flops keep their scan input, so shift
-mode bypasses the new gates, and no flop or port is added. The counters stay
-on the ungated clock, so their clock tree is unchanged.
-
-The router's edit session places the new cells in free sites near their
-loads, taking out fill where a cell needs room, and routes the nets whose
-pins changed globally: 192 next-state nets, 15 register outputs that now
-also feed the decode, and 211 new nets. The stage then gives the start cells
-their status back and saves the placed edits (``1_counter_clear``).
-
-The router keeps loaded wires but may move them to make way, and in run E1,
-which routed the changed nets in the edit session, it moved 58 unchanged
-neighbours. So the 418 nets are routed in detail in a session of their own.
-``scripts/eco_hold_nets.py`` writes a copy of the placed DEF in which every
-other routed net is a special net, its wires turned into special wires of
-the layer's width with the regular wires' half-width end extensions
-(``2_held.def``). ``flow/eco/route_changed.tcl`` reads that copy and routes
-the 418 nets alone (``3_routed.def``), and ``scripts/eco_splice.py`` puts
-their wiring into the placed DEF (``4_spliced.def``). ``flow/eco/finish.tcl``
-fills the gaps, checks the routing of the whole layout, stops on any
-violation, and saves, extracts and times the database. Every other net keeps
-T31's wiring exactly (run E2).
+Release 1.4 added the counter clear to release 1.3's routed top as an ECO
+stage, which the scripts in ``flow/eco/`` and ``flow/eco/counter_clear.mk``
+still hold. Release 1.5 lays both levels out anew, so the Makefile no longer
+includes them, and they run at the commit that the README names.
 
 
 Results
 -------
 
-The current layouts are runs P17 and T31, the release 1.2 RTL on the outlines
-derived from it (108.864 x 165.240 um and 247.536 x 346.680 um). The
-partition's M5 straps repeat every 0.864 um over its whole width, and the top
-holds its east channel to 40% of logic while placing and repairs hold again
-on its final global routes. Both were routed by ``make layout`` with no
-router marker. Their sign-off excerpts are in the record "Release 1.3:
-layouts P17 and T31 signed off on release 1.2's outlines". The layouts of
-release 1.2 (runs P16 and T23) and the ones before them are recorded in their
-own run records. The final top of release 1.4 is run E2, T31 with the
-ECO's 211 cells (see Counter clear ECO). Its figures in the table's terms:
-setup +14.0 ps and hold +9.3 ps at sign-off, flat setup +22.8 ps, flat hold
-+27.2 and +13.3 ps, skew 63.5 and 41.0 ps, 0 router markers, the hand-off
-check within 0.038 ps (36 of 36 figures) and 16 chains of 29,023 flops in
-the shift run.
+The current layouts are runs P22 and T34, release 1.5: release 1.2's
+outlines (108.864 x 165.240 um and 247.536 x 346.680 um), the patched
+sources, and the macros timed on their scaled views. Both were routed by
+``make layout`` with no router marker. The partition's clock delays are
+described above. The runs and their sign-off excerpts are in the record
+"Release 1.5: the macros at their corners, the threshold at presentation and
+flat timing on slack". The layouts of earlier releases are recorded in
+their own run records.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - P17
-     - T31
+     - P22
+     - T34
    * - Setup, slow corner, finish stage (ps)
-     - +27.5
-     - +23.1
+     - +7.1
+     - +32.5
    * - Hold, fast corner, finish stage (ps)
-     - +13.3
-     - +14.2
+     - +13.0
+     - +13.7
    * - Global route overflow, final report
-     - 400 tracks on 391 gcell edges, none short of tracks
-     - 165 tracks on 165 gcell edges after the second hold pass, none short
-       of tracks (11 short in the router's last pass)
+     - 1,009 tracks on 880 gcell edges, none short of tracks
+     - 98 tracks on 98 gcell edges after the second hold pass, none short
+       of tracks (8 short in the router's last pass)
    * - Tightest gcell at global route
-     - 116% at (34.2, 82.1) um
-     - 113% at (133.4, 257.6) um
+     - 113% at (38.8, 82.1) um
+     - 117% at (126.5, 258.8) um
    * - Router markers after detailed routing and repair
      - 0
      - 0
    * - Flat timing of both levels, slow and fast corners
      - \-
-     - setup +23.1 ps, hold +27.1 and +13.3 ps, skew 63.5 and 40.8 ps
+     - setup +7.1 ps, hold +33.0 and +13.0 ps, skew 66.2 and 39.2 ps
    * - Hand-off check, largest difference from sign-off
+     - 0.045 ps, 36 of 36 figures within 1 ps
      - 0.049 ps, 36 of 36 figures within 1 ps
-     - 0.015 ps, 36 of 36 figures within 1 ps
    * - Scan shift run
-     - 4 chains, 5,479 flops, chain 3 inverted
-     - 16 chains, 29,023 flops, 7 inverted
+     - 4 chains, 5,479 flops
+     - 16 chains, 29,011 flops
 
 The finish figures are from ``final.txt`` of each level, the overflow from
 the last GRT-9010 and GRT-9038 lines of the global route logs, flat timing
 from ``build/apus_edm/flat``, the hand-off check from
 ``build/handoff_check`` and the shift run from ``build/scan_sim``. The IR
-maps below are those of run E2 (T31 with the ECO's cells, whose drop figures
-equal T31's) at 1x virus power and the propagated activity, from the coupled
-solve, the partition's from its worst copy (``u_probe3`` on VSS).
+maps below are those of runs P22 and T34 at 1x virus power and the
+propagated activity, from the coupled solve, the partition's from its worst
+copy (``u_probe3`` on VSS).
 
 .. image:: images/ir_apus_edm_VSS.png
-   :alt: VSS drop of the top, run E2
+   :alt: VSS drop of the top, run T34
 
 .. image:: images/ir_apus_probe_VSS.png
-   :alt: VSS drop of the partition in u_probe3, run E2
+   :alt: VSS drop of the partition in its worst copy, run T34
 
 The table of all runs is in ``runs/runs.rst``.

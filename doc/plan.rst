@@ -813,22 +813,19 @@ and 244.080 x 341.820 um, runs P15 and T21) met them. The first-pass top of
 runs T7 to T20 (254.448 x 357.480 um, 90,960 um2, 47.7% starting) is kept in
 the run records with the three arrangements that did not route at 52%.
 
-Release 1.4: counter clear as an ECO
-------------------------------------
+Counter clear
+-------------
 
-Release 1.3 is signed off and frozen. Release 1.4 adds one function to its
-routed top as a functional ECO: writing 1 to ``CONTROL`` bit 3 sets the six
-statistics counters to zero. The partition and the other register bits are
-unchanged.
+Writing 1 to ``CONTROL`` bit 3 sets the six statistics counters to zero
+(release 1.4). The partition and the other register bits are unchanged.
 
 The counters sit in ``regport`` beside the command decode, on the ungated
 core clock, with a synchronous reset from ``core_rst_n``. The clear is
 decoded from the registered command (``exec_write``, ``is_control`` and
 ``exec_wdata[3]``) and gates the counters' next state, so no flop and no
-port is added, and the scan chains and the clock tree keep their cells. A
-counter behind a clock gate would need the clear in the gate's enable too.
-The clear has a whole core cycle to reach the 192 counter flops through a
-buffer tree of its own.
+port is added. A counter behind a clock gate would need the clear in the
+gate's enable too. The clear has a whole core cycle to reach the 192 counter
+flops.
 
 The counters take their events through one registered stage (``count_q``).
 The clear drops what that stage holds in the clear's cycle, so a result
@@ -837,17 +834,31 @@ and an earlier one is cleared. An insert counts when its outcome is decided,
 which can be after a clear written later. The interface specification states
 both rules, and the testbench checks them against the model.
 
-The frozen RTL, testbench and layout scripts stay as they are, so ``make``
-rebuilds release 1.3's databases. The RTL and testbench change is a patch in
-``eco/`` that ``make`` applies to a copy. The ECO stage reads the top's
-routed database with its sign-off parasitics and adds only new cells: a gate
-in front of each counter flop's data pin, fed by the old next-state net and
-the clear, and the clear's decode and buffers, in free sites near the
-counters with every start cell locked. Only the nets whose pins changed are
-to be rerouted, and the database is filled, extracted and streamed again.
-The ECO has its own sign-off configuration with the top's locked limits, a
-``[frozen]`` table against release 1.3's routed top, and its own targets
-set from the patch: cells added, none removed or moved, and nets rerouted.
-The router keeps routed wires but may move them to make way (run E1 moved
-58 neighbours), so the changed nets are routed in a session of their own in
-which every other net is held, and their wiring is spliced in (run E2).
+Release 1.5
+-----------
+
+The RTL of release 1.3 stays frozen, and each later change is a patch in
+``eco/`` that ``make`` applies to a copy of the sources: the counter clear,
+then the threshold at presentation. Release 1.5 lays both levels out anew
+from the patched sources.
+
+``pe_match`` is formed in the two output slots of ``pe_egress``, from each
+lane's ``pe_fmap`` and status against ``THRESHOLD``. A slot's match follows
+the threshold while the slot is not presented or the presented slot is
+empty, and holds while the slot is presented, so a hit takes the threshold
+of the edge at which it is first presented and keeps its ``pe_match`` until
+delivered. Forming the match when a slot loads would not serve, since the
+second slot loads before it is presented. The match reaches the pins from a
+register through the slot mux that every ``pe_`` output passes, so the
+output paths keep their depth and their 385 ps budget. ``cooc`` no longer
+forms a match, and its result lanes lose that bit. ``CNT_MATCHES`` counts
+the delivered match.
+
+The memory macro has only a typical view, so its slow and fast views are
+scaled from it at build time by the kit's own cell ratios between corners,
+and every tool reads them. At SS a bank read then takes 364 ps with the
+macro's derate, 124 ps more than before, and the partition's reads into the
+compare's result registers become its longest paths. The registers that take
+the read data clock up to 22 ps later than the others (see the layout
+document), within the latest register, so that the partition's timing view
+and the top's tree keep their balance across the hierarchy.

@@ -1,6 +1,104 @@
 Apus-EDM releases
 =================
 
+Release 1.5
+-----------
+
+Release 1.5 mends three faults of release 1.4 and lays both levels out anew,
+runs P22 (partition) and T34 (top), built by commit 5cb285b.
+
+- A hit that waited inside the block across a ``THRESHOLD`` write was
+  delivered with the match formed at the old threshold. ``pe_match`` is now
+  formed in the output slots of ``pe_egress``, against ``THRESHOLD`` as it is
+  when the hit is first presented, and held while it is presented.
+  ``CNT_MATCHES`` counts the delivered ``pe_match``. The change is
+  ``eco/threshold_presented.patch``, applied after the counter clear's patch
+  to release 1.3's frozen RTL, and the testbench case that it adds fails on
+  release 1.4's RTL. The rule is the row "Threshold write against hits in
+  flight" of *Apus-EDM interface*, section Ordering rules.
+- The memory macro has only a typical view, and the flow and sign-off read it
+  at the slow and fast corners with a 10% derate on its delays, which is
+  on-chip variation margin and not the shift between corners. Timed with the
+  corners' shift, release 1.3's layouts missed setup by 92.5 ps (partition,
+  the kick loop) and 113.9 ps (top, the flow table's read-modify-write). The
+  macro's slow and fast views are now scaled from the typical one by the
+  kit's own cell ratios (1.5187 at SS on delays, slews and checks, 0.7098 at
+  FF on delays and slews), and every tool reads them, with the 10% derate
+  kept on top. Both levels close under them. Figures on paths that start or
+  end at a macro rest on these derived views and are estimates.
+- Flat timing across the hierarchy stopped only on skew. It now fails on
+  negative setup or hold slack in every mode and corner, and
+  ``make flat-timing-negative`` shows it failing.
+
+The hand-off views of both levels, slow and fast included, were written with
+the scaled macro views, so the macros' paths inside the block are timed in
+them at the scaled values.
+
+Both levels give SIGNOFF PASS, at the release bars too (``make release``,
+all 33 and 34 recorded figures reproduced), and every project check passes
+but one: ``make ir-maps`` meets 38 of 46 drop limits. The partition's own
+drop share on VSS, with its supply pins held at the rail and the project's
+propagated power, reads 0.556% at 1x against 0.5% and 0.696% at 1.25 times
+against 0.625%, at one cluster of the normalize stage that the new
+placement packs closer than P17's did (0.447%). Every rail and clock-cell
+limit of the solve of both levels together is met (worst rail 1.422% and
+worst clock cell 1.365% at 1x). The miss stands in the pending list, so
+release 1.5 is not signed off in full.
+
+Release 1.4's ECO stage on release 1.3's routed top is no longer part of the
+build. Its scripts stay in ``flow/eco/``, and the README names the commit at
+which they run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (P17, E2)
+     - Release 1.5 (P22, T34)
+   * - Macro views at SS and FF
+     - the typical view, 10% derate on delays
+     - scaled by 1.5187 and 0.7098, 10% derate on top
+   * - Sign-off setup, partition and top
+     - +33.4 ps and +14.0 ps (-92.5 and -113.9 ps for P17 and T31 on the
+       scaled views)
+     - +8.8 ps and +26.2 ps, macro paths, estimates
+   * - Sign-off hold, partition and top
+     - +12.3 ps and +9.3 ps
+     - +12.6 ps and +12.8 ps
+   * - Flat setup, hold at SS and FF, skew at SS and FF
+     - +22.8 ps, +27.2 and +13.3 ps, 63.5 and 41.0 ps (setup and hold
+       not judged)
+     - +7.1 ps, +33.0 and +13.0 ps, 66.2 and 39.2 ps
+   * - Synthesized cells, partition and top
+     - 22,943 and 19,867, and 211 ECO cells
+     - 23,052 and 19,772
+   * - Top power at sign-off
+     - 256.1 mW
+     - 255.3 mW
+   * - Mutants caught, top and partition
+     - 28 of 30 and 29 of 30
+     - 27 of 30 and 29 of 30
+   * - ``make ir-maps``, limits met
+     - 46 of 46
+     - 38 of 46 (partition's own share on VSS)
+   * - Hand-off check, largest difference
+     - 0.049 ps
+     - 0.049 ps
+
+Limitations of this release:
+
+- The macro's slow and fast views are derived from its typical view, not
+  characterised, so every figure on a macro path is an estimate. The
+  thinnest is the partition's bank read into the compare, +8.8 ps at
+  sign-off and +7.1 ps in flat timing.
+- The partition reaches its setup on the bank reads with useful skew: the
+  registers that take the read data clock up to 22 ps later, within the
+  latest of the other registers.
+- The top's mutant 21 (a partition's BIST busy flag held through a clear)
+  survives the top-level testbench, since it changes nothing at the top's
+  ports. The partition unit bench catches it at the partition's pins.
+
+
 Release 1.4
 -----------
 

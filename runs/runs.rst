@@ -535,6 +535,87 @@ something is linked in the first column.
      - 0
      - 4,712
      - 53.6%
+   * - :doc:`release_1_5` P18
+     - partition
+     - GDS (flow's timing)
+     - -20.2 (global route), -16.7 (flow), bank reads into the compare's
+       result registers
+     - -94.6
+     - +13.0 (flow)
+     - 1,144 tracks over on 992 edges, none short
+     - 0
+     - \-
+     - \-
+   * - :doc:`release_1_5` P19
+     - partition
+     - GDS (flow's timing)
+     - -9.9 (flow), the same paths
+     - -58.5
+     - +12.9 (flow)
+     - 1,056 tracks over on 924 edges, none short
+     - 0
+     - \-
+     - \-
+   * - :doc:`release_1_5` P20
+     - partition
+     - routed repair, stopped (a repeat of P19)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - :doc:`release_1_5` P21
+     - partition
+     - GDS, sign-off's slack check
+     - +10.8 (flow), +11.6 (sign-off)
+     - 0
+     - +12.9 (flow)
+     - 1,212 tracks over on 1,061 edges, none short
+     - 0
+     - \-
+     - \-
+   * - :doc:`release_1_5` P22
+     - partition
+     - GDS, whole sign-off
+     - -0.65 (global route), +7.1 (flow), +8.8 (sign-off)
+     - 0
+     - +13.0 (flow), +12.6 (sign-off)
+     - 1,009 tracks over on 880 edges, none short
+     - 0
+     - 4,466
+     - 54.8%
+   * - :doc:`release_1_5` T32
+     - top, on P18's views
+     - GDS (flow's timing)
+     - +15.4 (flow)
+     - 0
+     - +13.2 (flow)
+     - not recorded
+     - 0
+     - \-
+     - \-
+   * - :doc:`release_1_5` T33
+     - top, on P21's views
+     - flat timing (failed)
+     - +11.7 (flow), -37.7 (flat, ``pe_`` outputs)
+     - -574.0 (flat)
+     - +13.2 (flow), -47.4 (flat at SS, ``ex_`` inputs)
+     - not recorded
+     - 0
+     - \-
+     - \-
+   * - :doc:`release_1_5` T34
+     - top, on P22's views
+     - GDS, whole sign-off
+     - +26.2 between registers (sign-off), +32.5 (flow), +7.1 (flat)
+     - 0
+     - +12.8 (sign-off), +13.0 (flat)
+     - none short in the router's final report (98 over after the hold pass), none after detailed route
+     - 0
+     - 4,866
+     - 54.1%
 
 :doc:`stage_scripts` reran stages 8 to 11 of P14 and T20 with the stage
 scripts that both levels now share, and gave both layouts unchanged, so it
@@ -577,4 +658,6 @@ The runs on the congestion of the top's global route at the spine's centre
 (T24 to T29) are recorded in :doc:`congestion_13`, the grid runs G10 and G11
 on the partition's own drop share in :doc:`ir_share_13`, and the sign-off of
 runs P17 and T31 in :doc:`release_1_3`. The ECO of release 1.4 on T31 (runs
-E1 and E2) is recorded in :doc:`eco_1_4`.
+E1 and E2) is recorded in :doc:`eco_1_4`, and the layouts of release 1.5
+(runs P18 to P22 and T32 to T34), with the macros timed at their corners, in
+:doc:`release_1_5`.

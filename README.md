@@ -10,100 +10,84 @@ partition (`apus_probe`) under a top level (`apus_edm`), with 18 SRAM macros.
 
 ![Routed top level](doc/images/apus_edm.png)
 
-Release 1.4 is described in [doc/release.rst](doc/release.rst). It adds
-one function to release 1.3's signed-off design as a functional ECO: writing
-1 to `CONTROL` bit 3 sets the six statistics counters to zero (see "Counter
-clear" in [doc/interface.rst](doc/interface.rst)). Release 1.3's RTL,
-testbench and layout scripts are frozen, so `make layout` still builds its
-databases, runs P17 (partition) and T31 (top). The RTL, testbench and model
-change is `eco/counter_clear.patch`, which `make eco` applies to a copy in
-`build/eco/src`. The ECO stage then adds 211 cells to T31's routed database,
-without moving or removing any, and writes the ECO's top, run E2, to
-`build/eco/layout` (record "Release 1.4: the counter clear as an ECO on run
-T31" in [runs/](runs/runs.rst)). The figures below come from runs P17 and
-E2, built by commits 610e29f (P17 and T31) and cce18d5 (E2), unless a row
-names T31.
+Release 1.5 is described in [doc/release.rst](doc/release.rst). It lays
+both levels out anew, runs P22 (partition) and T34 (top), built by commit
+5cb285b, with three faults of release 1.4 mended:
 
-Three configurations are signed off: the partition (`apus_probe`), release
-1.3's frozen top (`apus_edm`) and the ECO's top (`apus_edm_eco`, which
-includes the top's locked limits unchanged and adds a `[frozen]` table and
-its own targets). All three give SIGNOFF PASS, with nothing pending. The
-ECO's routing touches only the 418 nets whose pins the patch changes: the
-stage routes them in a session of their own with every other net held, and
-splices their wiring in (run E2; the router's edit session alone, run E1,
-moved 58 unchanged neighbours). The project's own checks run on the ECO's top and the
-patched copy, and all pass: flat timing, scan shift, the floorplan check,
-the workload requirements (7 of 7), the four-state run, the credit check,
-the unit benches, the hand-off set (72 of 72 figures within 0.049 ps of
-sign-off's slack) and `make ir-maps` (46 of 46 drop limits). At the release
-bars (`make release`) all three give SIGNOFF PASS, with all 33, 34 and 34
-recorded figures reproduced. `make signoff` from a clean
-clone of commit 583ad2b, with an empty build folder and HOME, exited 0 in
-2 hours 59 minutes (beside other runs): all three configurations SIGNOFF
-PASS, every sign-off figure equal but the simulator's run time, the DEF,
-netlists and SPEF of P17, T31 and E2 byte-identical to the working build
-(the GDS apart from its time stamps), and every project check passing with
-the same lines. The commits after 583ad2b change documents and run records
-only.
+- `pe_match` is formed where a hit is first presented, so a hit that waits
+  inside the block across a `THRESHOLD` write takes the new threshold (see
+  "Threshold write against hits in flight" in
+  [doc/interface.rst](doc/interface.rst)).
+- The memory macro, which the kit gives only a typical view, is timed at SS
+  and FF with views scaled by the kit's own cell ratios between corners,
+  delays and checks alike (`make macro-views`), and both levels close under
+  them. Figures on paths that start or end at one of the 18 macros rest on
+  these derived views and are estimates.
+- `make flat-timing` fails on negative setup or hold slack in every mode and
+  corner, and `make flat-timing-negative` shows it failing.
 
-Release 1.3 (runs P17 and T31) stays buildable: `make layout` builds it in
-this tree, its sign-off is `signoff run signoff/apus_edm.toml`, and its
-project checks run with `FINAL_TOP_DIR=build/apus_edm/layout
-FINAL_TOP_SIGNOFF=apus_edm FINAL_DESIGN=design.json` on the make command
-line. Commit f836a16 holds release 1.3 with its documents. Release 1.2 (runs
-P16 and T23) stays buildable from commit 2624f0c (its documents) or baf0505
-(its layouts).
+Release 1.3's RTL, testbench and model are frozen in `rtl/`, `tb/` and
+`model/`. The release's sources are that RTL with `eco/counter_clear.patch`
+(the statistics counter clear of release 1.4) and
+`eco/threshold_presented.patch` applied, which `make eco-copy` writes to
+`build/eco/src`. The top is synthesized and signed off from that copy.
+Release 1.4's ECO stage, which added the counter clear to release 1.3's
+routed top (run E2), is no longer part of the build: its scripts stay in
+`flow/eco/` and run at commit 7f89c9e, which also holds release 1.4's
+documents. Release 1.3 (runs P17 and T31) is built by commit 610e29f and
+documented at f836a16.
 
-Closed in this release: the counter clear, specified, modelled and tested on
-the patched copy, and added to the routed top with no start cell removed or
-moved, no other net rerouted, and no port, flop or clock-tree cell added.
-Open: nothing is pending. Two flat figures still give margin back against
-release 1.2, as in release 1.3: the flat clock skew at the slow corner
-(63.5 ps against 46.1 ps, limit 100 ps) and the flat setup of the flow-table
-read path (+22.8 ps against +25.1 ps).
+Both levels give SIGNOFF PASS, with no sign-off item pending, and at the
+release bars (`make release`) both give SIGNOFF PASS, with all 33 and 34 recorded figures reproduced. The project's own checks pass on
+the final databases, flat timing across the hierarchy in every mode, scan
+shift, the floorplan check, the workload requirements (7 of 7), the
+four-state run, the credit check, the unit benches and the hand-off set
+(72 of 72 figures within 0.049 ps of sign-off), but one: `make ir-maps` meets 38
+of 46 drop limits. The partition's own drop share on VSS, with its supply
+pins held at the rail and the project's propagated power, reads 0.556% at
+1x against 0.5% (0.696% at 1.25 times against 0.625%), at one cluster of
+the normalize stage that the new placement packs closer than P17's did.
+Every rail and clock-cell limit of the solve of both levels together is met.
+So release 1.5 is not signed off in full, and the miss stands in
+`signoff/pending`.
+
+Closed in this release: the threshold rule, the macros' corner timing and
+the flat check's slack. Open: the partition's own drop share on VSS in
+`make ir-maps` (pending). The figures that rest on the derived macro views
+are marked as estimates below. Two flat figures give
+margin back against release 1.2, as in releases 1.3 and 1.4: the flat clock
+skew at the slow corner (66.2 ps against 46.1 ps, limit 100 ps) and the flat
+setup slack (+7.1 ps, a bank read inside a partition, against +25.1 ps).
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock | 1.17 GHz (854.7 ps) at SS, 0.63 V, 100 C, hold also at FF | sign-off slack in every mode: partition setup +33.4 ps, hold +12.3 ps (run P17); top setup +14.0 ps (`u_flow_ram0` into `u_cooc`), hold +9.3 ps (`ex_seq[0]`) (run E2; T31 +14.3 and +9.6 ps); flat across the hierarchy setup +22.8 ps, hold +27.2 ps at SS and +13.3 ps at FF (run E2) | met |
+| Core clock | 1.17 GHz (854.7 ps) at SS, 0.63 V, 100 C, hold also at FF | sign-off slack in every mode: partition setup +8.8 ps (a bank's read into the compare's result registers), hold +12.6 ps (run P22); top setup +26.2 ps (`u_flow_ram0` into `u_cooc`), hold +12.8 ps, the partitions' own minimum period +7.1 ps (run T34); flat across the hierarchy setup +7.1 ps, hold +33.0 ps at SS and +13.0 ps at FF. The setup figures and the minimum period are macro paths, estimates on the derived macro views; on release 1.3's layouts those views give -92.5 ps (partition) and -113.9 ps (top) | met (macro paths estimated) |
 | Throughput | 4 lookups a cycle with no inserts pending | 4.000 (testbench workload run) | met |
 | Latency | at most 26 cycles | 22 cycles (testbench workload run) | met |
 | Workload: every partition probes in every cycle | no idle partition-cycle in the virus window | 0 of 28,000 partition-cycles idle, 109 of them hash passes of inserts (sign-off bench, workload run) | met |
 | Workload: distinct identifiers | four distinct identifiers in every cycle | 0 cycles with a repeat (sign-off bench) | met |
 | Workload: inserts displace entries | at least one displacing insert in the window | 66 inserts displaced 116 entries (sign-off bench) | met |
 | Workload: both flow-table macros accessed every cycle | no idle macro cycle in the window | 0 and 0 idle cycles of 7,000, no `cooc` delay (sign-off bench) | met |
-| Size | about 118,000 placed cells | 111,639 synthesized (22,943 a partition, 19,867 in the top), and 211 cells added by the ECO | estimate; nothing padded or cut, and the planned sizes are corrected in the plan |
-| Top outline | 1.4:1 at 52% starting utilization, at most 85,820 um2 | 247.536 x 346.680 um (85,816 um2), 1.401:1, 52.0% starting, 53.6% placed (run T31) | met |
-| Partition outline | 53% starting utilization, at most 17,990 um2 | 108.864 x 165.240 um (17,989 um2), 52.8% starting, 54.2% placed (run P17) | met |
+| Size | about 118,000 placed cells | 111,980 synthesized (23,052 a partition, 19,772 in the top) | estimate; nothing padded or cut, and the planned sizes are corrected in the plan |
+| Top outline | 1.4:1 at 52% starting utilization, at most 85,820 um2 | 247.536 x 346.680 um (85,816 um2), 1.401:1, 52.0% starting, 54.1% placed (run T34) | met |
+| Partition outline | 53% starting utilization, at most 17,990 um2 | 108.864 x 165.240 um (17,989 um2), 52.8% starting, 54.8% placed (run P22) | met |
 | Channels | at most 12 um | 11.952 um | met |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | as specified, checked by sign-off routing | met |
-| SLVT | at most 25% of instances | 17.4% in the partition, 15.9% over all levels (runs P17 and T31, layout reports; the ECO's 211 cells are RVT) | met |
-| Scan | 4 chains a partition, 16 at the top | every chain shifts a pattern through the final netlists, 29,023 scan flops in 16 chains (`make scan-sim`, runs P17 and E2) | met |
-| Static drop per rail | 3% at 1.25 times virus power (0.5% partition, 1.9% top at 1x) | sign-off at 1x: partition 0.088%, top 1.370% (VDD); `make ir-maps` at the project's propagated virus power, top and partitions solved together: 1.475% at 1x and 1.844% at 1.25 times (VSS); each level alone: the partition 0.447% at 1x and 0.560% at 1.25 times (VSS), the top 1.177% and 1.471% (VSS) (runs P17 and E2, the same figures as on T31) | met |
-| Drop at clock cells | 2% at 1.25 times virus power (1.6% at 1x) | `make ir-maps` at the propagated power: 1.414% at 1x and 1.768% at 1.25 times (VSS, `u_probe3`), 46 of 46 limits met (runs P17 and E2) | met |
-| Clock skew | 100 ps across the hierarchy | 63.5 ps slow, 41.0 ps fast (flat timing, run E2; 46.1 and 38.1 ps in release 1.2) | met |
-| Memory BIST | all 18 macros, from the register port | passes, and names a stuck bit in every macro, in the testbench on the RTL and in sign-off's gate simulation of the final netlists (bist and bist_fault runs, runs P17 and E2) | met |
+| SLVT | at most 25% of instances | 19.4% in the partition, 17.9% over all levels (runs P22 and T34, layout reports) | met |
+| Scan | 4 chains a partition, 16 at the top | every chain shifts a pattern through the final netlists, 29,011 scan flops in 16 chains (`make scan-sim`, runs P22 and T34) | met |
+| Static drop per rail | 3% at 1.25 times virus power (0.5% partition, 1.9% top at 1x) | sign-off at 1x: partition 0.099% (VSS), top 1.365% (VDD); `make ir-maps` at the project's propagated virus power, top and partitions solved together: 1.422% at 1x and 1.777% at 1.25 times (VSS, `u_probe3`); each level alone: the top 0.946% and 1.181% (VSS), the partition 0.556% at 1x and 0.696% at 1.25 times (VSS) against its 0.5% and 0.625% share (runs P22 and T34) | met at the rails; the partition's own share missed (pending) |
+| Drop at clock cells | 2% at 1.25 times virus power (1.6% at 1x) | `make ir-maps` at the propagated power: 1.365% at 1x and 1.707% at 1.25 times (VSS, `u_probe3`), every copy and rail met (runs P22 and T34) | met |
+| Clock skew | 100 ps across the hierarchy | 66.2 ps slow, 39.2 ps fast (flat timing, runs P22 and T34; 46.1 and 38.1 ps in release 1.2) | met |
+| Memory BIST | all 18 macros, from the register port | passes, and names a stuck bit in every macro, in the testbench on the RTL and in sign-off's gate simulation of the final netlists (bist and bist_fault runs, runs P22 and T34) | met |
 | Insert time | each engine step within 50 cycles, an insert of k kicks within 50(k+3) cycles of its broadcast | checked in the partition unit bench on every insert; the top bench does not bound it at the pins (see the verification record) | met in the unit bench |
-| Function | testbench, coverage, mutants | 12 runs pass on the patched RTL and the final netlists, the counter clear's cases among them; 99.7% lines and 99.6% branches at the top, 99.4% and 99.2% in the partition; mutants 28 of 30 at the top (20 of 20 control) and 29 of 30 in the partition (20 of 20 control); the survivors are listed below (sign-off of runs P17 and E2) | met |
-
-The ECO's own targets, set from the patch before run E1, stand in its
-sign-off configuration and are judged on sign-off's frozen check against
-T31 as `make layout` builds it:
-
-| ECO target | Goal | Run E2 | State |
-|---|---|---|---|
-| Cells added | at most 211 (192 gates, 6 decode gates, 13 buffers) | 211 (19.1 um2) | met |
-| Cells removed | 0 | 0 | met |
-| Cells moved | 0 | 0 (none resized) | met |
-| Nets rerouted | at most 418 (192 next-state nets, 15 register outputs, 211 new nets) | 418 (run E1, routed in the edit session alone: 476) | met |
-| Ports, pins, pin order, outline, placement, clock tree | unchanged | 0 changes each | met |
+| Function | testbench, coverage, mutants | 12 runs pass on the patched RTL and the final netlists, the threshold's and the counter clear's cases among them; 99.7% lines and 99.6% branches at the top, 99.4% and 99.2% in the partition; mutants 27 of 30 at the top (20 of 20 control) and 29 of 30 in the partition (20 of 20 control); the survivors are listed below (sign-off of runs P22 and T34) | met |
 
 Sign-off of each configuration (`signoff run signoff/NAME.toml --record`):
 
 | Configuration | Layout | Verdict | Open |
 |---|---|---|---|
-| `apus_probe` | run P17 | SIGNOFF PASS (28 checks pass) | nothing |
-| `apus_edm` | run T31, release 1.3's frozen top | SIGNOFF PASS (29 checks pass) | nothing |
-| `apus_edm_eco` | run E2, the ECO's top | SIGNOFF PASS (30 checks pass) | nothing |
+| `apus_probe` | run P22 | SIGNOFF PASS (28 checks pass) | nothing |
+| `apus_edm` | run T34, from the patched sources | SIGNOFF PASS (29 checks pass) | nothing |
 
 The top's outline at 52% did not route in three arrangements that brought all
 894 north pins into the spine through its head (runs A1 to A7). The fourth
@@ -124,13 +108,14 @@ partition activity" and "Partition drop share at release 1.3"). The
 project's propagated activity overstates the power of the XOR cells (68.1 mW
 a partition against sign-off's 54.9 mW), so it is the higher estimate, and
 the requirement rows are judged on it. With the netlist run's activity
-(`make ir-maps IR_ACTIVITY=gate`, 40.3 mW a partition) the same analysis
-meets 46 of 46 limits with the worst rail at 0.673% (VDD, 1x) and the
-partition alone at 0.123% (runs P17 and T31; this run was not repeated on
-E2).
+(`make ir-maps IR_ACTIVITY=gate`, 40.3 mW a partition) the same analysis of
+release 1.3's layouts met 46 of 46 limits with the partition alone at
+0.123% (runs P17 and T31); it was not repeated on P22 and T34.
 
-Mutants that survive the testbench, with the reason each gets no test. The
-testbench gained three cases for the others: a table clear must end far sooner
+Mutants that survive the testbench, with the reason each gets no test at the
+top. On release 1.5's sources mutant 21 survives as well (sign-off of T34).
+The testbench gained three
+cases for the others: a table clear must end far sooner
 than a March test (it caught a mutant of the memory-clear wait counter), for
 each of the 40 fingerprint bits the config run builds two fields whose
 fingerprints differ only in that bit and share a bucket, and checks that they
@@ -143,6 +128,7 @@ caught the inverted starvation condition, control mutant 91).
 |---|---|---|
 | top | 8, `cooc.sv`, age sum, bit 1 inverted | equivalent, proven by the equivalence checker in both directions from any start state (`make mutant-proofs`): the inverted bit feeds only the compare with 15, which for a 5-bit sum depends on bit 4 alone |
 | top | 10, `ex_ingress.sv`, `skid_valid_q` stuck at 0 in `idle` | the unit changes, since the skid buffer can hold a group behind an empty lane register (refuted by the equivalence checker, `make mutant-proofs`), and the top datapath unit bench catches it; at the top the memory clear waits for eight idle cycles, within which dispatch takes the group, so no testbench run can see it |
+| top | 21, `mbist_probe.sv` in `u_probe3`, `bist_busy` stuck at 1 in `bist_busy && march_busy` | during a clear the partition raises `up_bist_busy` and drops `up_clear_busy` three cycles in, but the top reads the two flags only together, and they are busy in the same cycles, so no port or register of the top changes (cycle reasoning, and a side-by-side run of two clear sequencers over 324,723 cycles); the partition unit bench catches it at the partition's pins |
 | partition | 8, `sram_256x128.sv`, test write enable stuck at 1 | refuted at the macro's pins by the equivalence checker (a March read drives `we_in` to 1); the argument that the macro returns the old word and the next write restores it is unproven, since a proof needs the macro's behaviour and the March controller |
 
 The sign-off command replaces the partition's mutant 14 (`displace.sv`, bit 1
@@ -157,28 +143,28 @@ holds at the start and after every step, and that the ports are equal under
 it (see the record of mutant proofs).
 
 The RTL is frozen, with the outlines above (see the RTL freeze section of the
-plan). A later RTL change needs a reason from a report, a review finding or a
-failing test.
+plan). A later change comes as a patch in `eco/` and needs a reason from a
+report, a review finding or a failing test.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function checks of the sign-off command on the RTL (testbench, coverage, mutants), the ECO's testbench on its patched copy (`make eco-bench`), the partition through placement and scan stitch, its equivalence with the RTL, early constraint checks of both levels and the floorplan check |
-| `make bench` | The testbench on the RTL through the sign-off command |
+| `make ci` | The test command: the patched copy of the sources (`make eco-copy`), function checks of the sign-off command on it (testbench, coverage, mutants), the partition through placement and scan stitch, its equivalence with the RTL, the credit check, early constraint checks of both levels and the floorplan check |
+| `make bench` | The testbench on the release's sources (the patched copy) through the sign-off command |
 | `make unit` | The unit testbenches |
 | `make credit-check` | The reorder window's full-queue assertion: quiet in a handshake run, and a run that sends a result without a credit must fail on it |
 | `make virus-requirements` | The workload run of the final design (the patched copy) against every condition of its virus window (each partition probes in every cycle, four distinct identifiers a cycle, displacing inserts, both flow-table macros accessed in every cycle); `make signoff` runs it |
 | `make xcheck` | Four-state simulation from unknown macro contents; also shows that it fails without a reset |
 | `make model` | The Murphi models of the table ordering rules (needs the `rumur` package) |
 | `make synth` | Synthesis of both levels |
-| `make layout` | Both levels of release 1.3 from floorplan to GDS, views and pictures (`build/apus_probe/layout`, `build/apus_edm/layout`) |
-| `make eco` | The release 1.4 ECO: the patched copy (`make eco-copy`), its synthesis (`make synth-eco`) and the ECO stage on release 1.3's routed top (`make eco-layout`), with pictures, in `build/eco` |
-| `make eco-diff` | Writes `eco/counter_clear.patch` again from an edited copy in `build/eco/src` |
-| `make eco-bench` | The testbench on the patched copy through the sign-off command |
+| `make macro-views` | The memory macro's slow, typical and fast views, scaled from the kit's typical view (`build/macro_views`) |
+| `make eco-copy` | The release's sources: the frozen RTL, testbench and model with `eco/counter_clear.patch` and `eco/threshold_presented.patch` applied, in `build/eco/src` |
+| `make layout` | Both levels from synthesis to GDS, views and pictures (`build/apus_probe/layout`, `build/apus_edm/layout`) |
+| `make eco-diff` | Writes the last patch (`eco/threshold_presented.patch`) again from an edited copy in `build/eco/src` |
+| `make eco-bench` | The testbench on the patched copy through the sign-off command (lock, design, bench) |
 | `make eco-xcheck`, `make eco-credit-check`, `make eco-unit` | The four-state run, the credit check and the unit benches on the patched copy |
-| `make eco-floorplan-check` | The floorplan and scan checks on the ECO's routed top |
-| `make signoff` | `make layout`, the sign-off command on the partition and release 1.3's top, then `make eco`, the sign-off command on the ECO's top, and every project check below on the final databases (each runs, and the misses are reported at the end), in about 3 hours from a clean clone |
+| `make signoff` | `make layout`, the sign-off command on the partition and the top, and every project check below on the final databases (each runs, and the misses are reported at the end) |
 | `make scan-sim` | Scan shift through every chain of the final netlists of both levels; also shows that a broken chain fails |
 | `make ir-maps` | Static drop at virus activity: the partition against the sign-off, and the top and its four partitions solved as one network at 1x and 1.25 times, with IR maps and the worst clock cells; also shows that a top fed from a quarter of its bumps fails. With `IR_ACTIVITY=gate` it takes the activity of every net from `make virus-activity-gate` and writes to `build/ir_gate` |
 | `make floorplan-check` | Starting utilization (52% top, 53% partition), placed utilization, keep-outs, pin sides, macro orientation, Vt mix and chains of both placed levels |
@@ -186,10 +172,11 @@ failing test.
 | `make ir-orient-check` | The drop solve's placement of a partition in each orientation: a round trip of points, four copies of a small partition in MX, R180, R0 and MY about one bump that must read the same drop, and a misread orientation that the join must refuse |
 | `make grid-orient-check` | The top grid over the placed partitions: every copy, flipped or not, must get the same count of M7 straps and of vias onto its M6 pins |
 | `make mutant-proofs` | Equivalence proofs of the surviving mutants against the original units, with control cases that must be refuted |
-| `make flat-timing` | Flat timing of the partition and the final top (the ECO's) in every mode at the slow and fast corners, with skew across the hierarchy |
+| `make flat-timing` | Flat timing of the partition and the top in every mode at the slow and fast corners; fails on negative setup or hold slack and on skew across the hierarchy over 100 ps |
+| `make flat-timing-negative` | Flat timing with a setup and then a hold uncertainty longer than any path, which must fail on that slack |
 | `make kick-loop` | Hold buffers on the partition's kick loop |
-| `make handoff` | The hand-off set of the partition and the final top (the ECO's) in `build/handoff`: GDS, abstract, netlist, and for each corner the timing views, the sign-off parasitics and generated constraints of each mode; runs `make handoff-check` |
-| `make release` | `make layout` and `make eco`, then the sign-off command on the partition, release 1.3's top and the ECO's top at the release bars, where an item left open fails too |
+| `make handoff` | The hand-off set of the partition and the top in `build/handoff`: GDS, abstract, netlist, and for each corner the timing views, the sign-off parasitics and generated constraints of each mode; runs `make handoff-check` |
+| `make release` | `make layout`, then the sign-off command on the partition and the top at the release bars, where an item left open fails too |
 | `make virus-activity-gate` | The virus workload on the final netlists of both levels, with the activity of every net in the window |
 | `make handoff-check` | Times the hand-off set alone against sign-off's slack (1 ps) and rejects any file that names a path outside it; also shows that a changed clock arrival and an outside path fail |
 | `make pictures` | The small layout pictures and IR maps of the documents |
@@ -210,7 +197,8 @@ the hand-off section of the layout document).
 The project's own checks each were seen to fail on a bad input: the
 four-state check without a reset, the floorplan check on an unswapped
 database, on a top without its lockup latch and with its SLVT limit lowered to
-10%, flat timing on a wrong extraction, the Murphi models on broken copies,
+10%, flat timing on a wrong extraction and on negative setup and hold slack
+(in every `make flat-timing-negative`), the Murphi models on broken copies,
 the floorplan check on the top's first-pass outline (47.7% starting
 utilization), the scan shift run on netlists with a tied or swapped scan
 input (in every `make scan-sim`), the coupled drop solve on a top fed from a
@@ -225,21 +213,23 @@ and on the sign-off power tables of the wrong levels (in every
 `make ir-maps IR_ACTIVITY=gate`), the power comparison on swapped tables (in
 every `make ir-maps`), and the hand-off check on a constraint file
 that sources the sign-off helper and on one with a clock arrival moved by
-5 ps (in every `make handoff-check`), the ECO's copy on a patch with one
-context line changed (one of two hunks failed, and make stopped), and the
-ECO stage with its cell target set to 210 (it stopped on the 211 cells it
-adds).
+5 ps (in every `make handoff-check`), the patched copy on a patch with one
+context line changed (one of two hunks failed, and make stopped), the
+testbench's threshold case on release 1.4's RTL (a hit first presented after
+a write from 1 to 2 left with `pe_match` 1), and `scripts/macro_views.py`,
+which stops when a reference arc or a table of the macro cannot be read.
 
 ## Hand-off views
 
 `make handoff` writes the hand-off set into `build/handoff/LEVEL/` for
-`apus_probe` and `apus_edm`, with a `MANIFEST.md5` over it. The `apus_edm`
-set is taken from the final top, the ECO's (run E2):
+`apus_probe` and `apus_edm`, with a `MANIFEST.md5` over it, from runs P22
+and T34:
 
 - `LEVEL.gds`, the layout stream
 - `LEVEL.lef`, the abstract
 - `LEVEL.v`, the routed netlist
-- `LEVEL_CORNER.lib` for the slow, typical and fast corners, the timing views
+- `LEVEL_CORNER.lib` for the slow, typical and fast corners, the timing views,
+  written with the memory macro's scaled slow and fast views (see below)
 - `LEVEL_CORNER.spef`, the sign-off parasitics
 - `LEVEL_MODE_CORNER.sdc` for the func, shift and mbist modes, the
   self-contained constraints
@@ -259,6 +249,6 @@ the set, and `make handoff-check` times it alone.
   the tests that cover them
 - [doc/integration.rst](doc/integration.rst): what a chip integrator needs,
   from hand-off views and pins to clocks, port budgets, power, scan and BIST
-- [doc/release.rst](doc/release.rst): releases 1.0 to 1.3, their contents, targets met,
+- [doc/release.rst](doc/release.rst): releases 1.0 to 1.5, their contents, targets met,
   listed misses and known limitations
 - [runs/](runs/runs.rst): run records
