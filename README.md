@@ -38,24 +38,25 @@ documents. Release 1.3 (runs P17 and T31) is built by commit 610e29f and
 documented at f836a16.
 
 Both levels give SIGNOFF PASS, with no sign-off item pending, and at the
-release bars (`make release`) both give SIGNOFF PASS, with all 33 and 34 recorded figures reproduced. The project's own checks pass on
-the final databases, flat timing across the hierarchy in every mode, scan
-shift, the floorplan check, the workload requirements (7 of 7), the
-four-state run, the credit check, the unit benches and the hand-off set
-(72 of 72 figures within 0.049 ps of sign-off), but one: `make ir-maps` meets 38
-of 46 drop limits. The partition's own drop share on VSS, with its supply
-pins held at the rail and the project's propagated power, reads 0.556% at
-1x against 0.5% (0.696% at 1.25 times against 0.625%), at one cluster of
-the normalize stage that the new placement packs closer than P17's did.
-Every rail and clock-cell limit of the solve of both levels together is met.
-So release 1.5 is not signed off in full, and the miss stands in
+release bars (`make release`) both give SIGNOFF PASS, with all 33 and 34
+recorded figures reproduced. The project's own checks on the final
+databases pass (flat timing across the hierarchy in every mode, scan shift,
+the floorplan check, the workload requirements, the four-state run, the
+credit check, the unit benches and the hand-off set, 72 of 72 figures within
+0.049 ps of sign-off), but for one: `make ir-maps` meets 38 of 46 drop
+limits. The partition's own drop share on VSS, with its supply pins held at
+the rail and the project's propagated power, reads 0.556% at 1x against
+0.5% (0.696% at 1.25 times against 0.625%), at one cluster of the normalize
+stage that the new placement packs closer than P17's did. Every rail and
+clock-cell limit of the solve of both levels together is met. Release 1.5
+is therefore not signed off in full, and the miss stands in
 `signoff/pending`.
 
 Closed in this release: the threshold rule, the macros' corner timing and
 the flat check's slack. Open: the partition's own drop share on VSS in
 `make ir-maps` (pending). The figures that rest on the derived macro views
-are marked as estimates below. Two flat figures give
-margin back against release 1.2, as in releases 1.3 and 1.4: the flat clock
+are marked as estimates below. Two flat figures give margin back against
+release 1.2, as in releases 1.3 and 1.4: the flat clock
 skew at the slow corner (66.2 ps against 46.1 ps, limit 100 ps) and the flat
 setup slack (+7.1 ps, a bank read inside a partition, against +25.1 ps).
 
@@ -106,7 +107,7 @@ descend over `u_probe1`, which keep 5.4 um (records "Supply grid for the
 clock cells at the propagated power", "Supply grid for release 1.2's
 partition activity" and "Partition drop share at release 1.3"). The
 project's propagated activity overstates the power of the XOR cells (68.1 mW
-a partition against sign-off's 54.9 mW), so it is the higher estimate, and
+a partition against sign-off's 54.7 mW), so it is the higher estimate, and
 the requirement rows are judged on it. With the netlist run's activity
 (`make ir-maps IR_ACTIVITY=gate`, 40.3 mW a partition) the same analysis of
 release 1.3's layouts met 46 of 46 limits with the partition alone at
@@ -114,8 +115,7 @@ release 1.3's layouts met 46 of 46 limits with the partition alone at
 
 Mutants that survive the testbench, with the reason each gets no test at the
 top. On release 1.5's sources mutant 21 survives as well (sign-off of T34).
-The testbench gained three
-cases for the others: a table clear must end far sooner
+The testbench gained three cases for the others: a table clear must end far sooner
 than a March test (it caught a mutant of the memory-clear wait counter), for
 each of the 40 fingerprint bits the config run builds two fields whose
 fingerprints differ only in that bit and share a bucket, and checks that they
