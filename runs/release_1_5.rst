@@ -199,7 +199,10 @@ The partition's worst VSS spot lies at (75.1, 143.6) um, among the normalize
 stage's logic from ``s1_keep`` to ``s2_field``, the same stage as release
 1.3's spot. P22's placement, which differs from P17's since synthesis read
 the macro's slow view, has 344 cells in the 8 x 8 um window around it,
-against 260 in P17, which read 0.447%. The miss stands in the pending list.
+against 260 in P17, which read 0.447%. Run P23 placed the partition at a
+global density of 0.58 in place of 0.62 to spread it: the share read 0.591%
+on VSS (``u_probe0``), worse, and the flow's finish setup -9.2 ps, so it was
+dropped, and the miss stands in the pending list.
 The first hand-off check of P22 and T34 failed on all 18 generated
 constraint files, because the comment above the macro derate named the
 script's path, which the generator copies and the path check refuses; the

@@ -586,6 +586,16 @@ something is linked in the first column.
      - 0
      - 4,466
      - 54.8%
+   * - :doc:`release_1_5` P23
+     - partition, global density 0.58
+     - GDS (flow's timing), the partition's drop share
+     - -27.0 (global route), -9.2 (flow)
+     - -53.1
+     - +14.8 (flow)
+     - 740 tracks over on 681 edges, none short
+     - 0
+     - \-
+     - \-
    * - :doc:`release_1_5` T32
      - top, on P18's views
      - GDS (flow's timing)
