@@ -52,6 +52,16 @@ clock-cell limit of the solve of both levels together is met. Release 1.5
 is therefore not signed off in full, and the miss stands in
 `signoff/pending`.
 
+`make signoff` was started from a clean clone of commit 3df99d9 with an
+empty build folder and HOME. It rebuilt P22 and T34 with DEF, netlists and
+SPEF byte-identical to the working build, gave SIGNOFF PASS at both levels
+with every sign-off figure equal but the simulator's run time, and gave the
+same lines in flat timing (with its negative cases), scan shift, the
+workload requirements, the four-state run and the credit check. It was
+stopped during `make ir-maps`, so the drop solve, the kick loop, the
+hand-off and the floorplan check were not repeated in it. The commits after
+3df99d9 change documents, run records and the pending list only.
+
 Closed in this release: the threshold rule, the macros' corner timing and
 the flat check's slack. Open: the partition's own drop share on VSS in
 `make ir-maps` (pending). The figures that rest on the derived macro views
