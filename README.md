@@ -60,7 +60,7 @@ same lines in flat timing (with its negative cases), scan shift, the
 workload requirements, the four-state run and the credit check. It was
 stopped during `make ir-maps`, so the drop solve, the kick loop, the
 hand-off and the floorplan check were not repeated in it. The commits after
-3df99d9 change documents, run records and the pending list only.
+3df99d9 change documents, run records, the pending list and the run named in the clock-cell table only.
 
 Closed in this release: the threshold rule, the macros' corner timing and
 the flat check's slack. Open: the partition's own drop share on VSS in
