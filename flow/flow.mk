@@ -69,8 +69,12 @@ $(PROBE_DIR)/4_scan_swap.odb: $(PROBE_DIR)/3_grid.odb flow/probe/scan_swap.tcl f
 	$(call run_stage,$(PROBE_DIR),4_scan_swap,flow/probe/scan_swap.tcl,$(probe_env))
 $(PROBE_DIR)/5_global_place.odb: $(PROBE_DIR)/4_scan_swap.odb flow/probe/global_place.tcl flow/probe/scan.tcl
 	$(call run_stage,$(PROBE_DIR),5_global_place,flow/probe/global_place.tcl,$(probe_env))
-$(PROBE_DIR)/6_detail_place.odb: $(PROBE_DIR)/5_global_place.odb flow/probe/detail_place.tcl
-	$(call run_stage,$(PROBE_DIR),6_detail_place,flow/probe/detail_place.tcl,$(probe_env))
+# Detailed placement also pads the cells that draw the most power per area (flow/ir.mk gives it the
+# workload's activity of every copy)
+$(PROBE_DIR)/6_detail_place.odb: $(PROBE_DIR)/5_global_place.odb flow/probe/detail_place.tcl \
+    flow/probe/power_padding.tcl
+	$(call run_stage,$(PROBE_DIR),6_detail_place,flow/probe/detail_place.tcl,$(probe_env) \
+	  PLACE_ACTIVITY_DIR=$(PLACE_ACTIVITY_DIR) PLACE_COPIES="$(IR_COPIES)")
 $(PROBE_DIR)/7_scan_stitch.odb: $(PROBE_DIR)/6_detail_place.odb flow/probe/scan_stitch.tcl flow/probe/scan.tcl
 	$(call run_stage,$(PROBE_DIR),7_scan_stitch,flow/probe/scan_stitch.tcl,$(probe_env))
 $(PROBE_DIR)/report.txt: $(PROBE_DIR)/7_scan_stitch.odb flow/probe/report.tcl

@@ -136,6 +136,15 @@ ir-orient-check: tests/ir/orient_check.py scripts/ir_place.py scripts/ir_coupled
 	@echo "== ir: partition orientations"
 	$(IR_PYTHON) tests/ir/orient_check.py --out $(IR_DIR)/orient_check --ngspice $(NGSPICE)
 
+# Activity of every partition copy on the globally placed netlist, for the power-density padding of
+# the partition's detailed placement
+PLACE_ACTIVITY_DIR := $(PROBE_DIR)/activity
+$(PLACE_ACTIVITY_DIR)/activity_%.tcl: $(IR_RATES) $(PROBE_DIR)/5_global_place.v scripts/vcd_activity.py
+	@mkdir -p $(dir $@)
+	$(IR_PYTHON) scripts/vcd_activity.py annotate $(IR_RATES) $(PROBE_DIR)/5_global_place.v --module apus_probe \
+	  --prefix $* --liberty $(KIT_LIB_DIR)/fakeram_256x128.lib --out $@
+$(PROBE_DIR)/6_detail_place.odb: $(foreach copy,$(IR_COPIES),$(PLACE_ACTIVITY_DIR)/activity_$(copy).tcl)
+
 # Activity of every partition copy and of the top, on the final netlists
 ifeq ($(IR_ACTIVITY),registers)
 $(IR_DIR)/apus_probe/activity_%.tcl: $(IR_RATES) $(PROBE_DIR)/apus_probe.v scripts/vcd_activity.py

@@ -3,6 +3,10 @@
 source [file dirname [info script]]/setup.tcl
 open_stage 5_global_place
 
+# Pad the cells that draw the most power per area, for this and every later stage
+power_padding $::env(PLACE_ACTIVITY_DIR) $::env(PLACE_COPIES) $layout_dir/power_padding.txt
+apply_power_padding $layout_dir/power_padding.txt
+
 # Buffer the ports, which the port budgets count on
 # Tied scan outputs are left out here and get their buffers when the chains are stitched.
 buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_R

@@ -61,14 +61,22 @@ set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* DFFASRHQN* ICGx*DC*}
 
+# The partition's stages from detailed placement on keep its power-density padding; the top's
+# setup, which sources this one, sets none.
+source [file dirname [info script]]/power_padding.tcl
+set padded_from_stage 6
+
 # Open a saved stage with constraints and wire values
 proc open_stage {name} {
-  global layout_dir platform dont_use
+  global layout_dir platform dont_use padded_from_stage
   read_db $layout_dir/$name.odb
   read_sdc $::env(SDC)
   source $platform/setRC.tcl
   set_dont_use $dont_use
   puts "stage $name opened"
+  if {$padded_from_stage ne "" && [regexp {^(\d+)_} $name -> number] && $number >= $padded_from_stage} {
+    apply_power_padding $layout_dir/power_padding.txt
+  }
 }
 
 # Save a stage as database and DEF

@@ -1,6 +1,7 @@
 # Top session setup
 
 source [file dirname [info script]]/../probe/setup.tcl
+set padded_from_stage {}
 
 # Partition timing view of each corner
 foreach corner $corners {
