@@ -145,3 +145,179 @@ foreach iterm [macro_clock_pins fakeram_256x128] {
     [[$iterm getInst] getName] $steps $delays [clock_pin_arrival $iterm] $clk_latency]
 }
 detailed_placement
+
+# Move port registers that the tree clocks far from the mean of the port registers
+# The port budgets count from the mean clock arrival of the registers at the ports, and the
+# specification bounds each one's distance from it (42.7 ps at SS). The tree builder balances
+# every sink together: in run T35 it put u_ingress.lane_valid_q and a spine slot register on
+# a leaf behind three single-fanout stages, 54.0 ps after that mean at sign-off. A port register
+# further than port_margin from the mean moves to the nearest leaf of its clock, past no gate,
+# whose driver's output arrives within leaf_window of the mean.
+set port_margin 20.0
+set leaf_window 10.0
+proc port_register_clock_pins {clock} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(scan_|test_|rst)} [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set cells [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+  set pins [dict create]
+  foreach cell $cells {
+    if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+      continue
+    }
+    set pin [[sta::find_instance [get_full_name $cell]] find_pin CLK]
+    if {$pin eq "NULL" || $pin eq "" || [lsearch -exact [get_full_name [get_property $pin clocks]] $clock] < 0} {
+      continue
+    }
+    dict set pins [get_full_name $pin] $pin
+  }
+  return [dict values $pins]
+}
+proc clock_leaves {root_net} {
+  set leaves {}
+  set nets [list $root_net]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      set drives_register 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set name [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^(BUF|INV)} $name]} {
+          lappend next [[[$iterm getInst] findITerm Y] getNet]
+        } elseif {[regexp {^(SDF|DFF)} $name]} {
+          set drives_register 1
+        }
+      }
+      if {$drives_register} {
+        lappend leaves $net
+      }
+    }
+    set nets $next
+  }
+  return $leaves
+}
+# Clock gate that drives a register's clock, through buffers only
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+# A late register behind a gate has no leaf of its own clock to move to, since every leaf of the
+# gate arrives alike: the gate's clock input moves up the tree instead, one buffer at a time, as
+# long as the register stays within the margin on the early side. Every register of the gate
+# moves with it; repair runs afterwards.
+proc step_gate_up {pin inst arrival mean} {
+  global port_margin
+  set gate [clock_gate_of [$inst findITerm CLK]]
+  set steps 0
+  if {$gate ne "" && $arrival > $mean} {
+    set gate_clock [$gate findITerm CLK]
+    while {[get_property $pin arrival_max_rise] > $mean + $port_margin && $steps < 3} {
+      set feed [$gate_clock getNet]
+      set driver ""
+      foreach other [$feed getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        break
+      }
+      $gate_clock disconnect
+      $gate_clock connect [[$driver findITerm A] getNet]
+      estimate_parasitics -placement
+      if {[get_property $pin arrival_max_rise] < $mean - $port_margin} {
+        $gate_clock disconnect
+        $gate_clock connect $feed
+        estimate_parasitics -placement
+        break
+      }
+      incr steps
+    }
+  }
+  puts [format "%s: clock at %.1f ps against the port registers' mean %.1f ps, behind gate %s, which moved %d steps up the tree; now %.1f ps" \
+    [$inst getName] $arrival $mean [expr {$gate eq "" ? "none" : [$gate getName]}] $steps \
+    [get_property $pin arrival_max_rise]]
+}
+
+estimate_parasitics -placement
+set port_pins [port_register_clock_pins clk]
+set port_total 0.0
+foreach pin $port_pins {
+  set port_total [expr {$port_total + [get_property $pin arrival_max_rise]}]
+}
+set port_mean [expr {$port_total / [llength $port_pins]}]
+set leaves [clock_leaves $clock_net]
+set candidates {}
+foreach leaf $leaves {
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+      if {abs($arrival - $port_mean) <= $leaf_window} {
+        lappend candidates [list $leaf {*}[$driver getLocation]]
+      }
+    }
+  }
+}
+set moved 0
+foreach pin $port_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {abs($arrival - $port_mean) <= $port_margin} {
+    continue
+  }
+  if {[llength $candidates] == 0} {
+    error "no leaf of clk arrives within $leaf_window ps of the port registers' mean $port_mean ps"
+  }
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set iterm [$inst findITerm CLK]
+  if {[lsearch -exact $leaves [$iterm getNet]] < 0} {
+    step_gate_up $pin $inst $arrival $port_mean
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 1e30
+  foreach candidate $candidates {
+    lassign $candidate leaf leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set old [[$iterm getNet] getName]
+  $iterm disconnect
+  $iterm connect $best
+  estimate_parasitics -placement
+  incr moved
+  puts [format "%s: clock at %.1f ps against the port registers' mean %.1f ps, moved from %s to %s (%.1f um away), now %.1f ps" \
+    [$inst getName] $arrival $port_mean $old [$best getName] [expr {$best_distance / 1000.0}] \
+    [get_property $pin arrival_max_rise]]
+}
+puts "$moved of [llength $port_pins] port registers of clk moved to another leaf"
