@@ -26,7 +26,7 @@ NGSPICE ?= ngspice
 IR_SPICE = OMP_NUM_THREADS=4 timeout 1800 $(NGSPICE) -b
 IR_MOST_NODES := 3000000
 IR_MEMORY_KB := 16000000
-IR_RUN ?= T34
+IR_RUN ?= T36
 # The partition's standard cells draw this multiple of the power that their simulated activity
 # gives, and the banks keep their 6 mW. It stands in for a workload that raises the partition's
 # logic activity before that workload can be simulated (1.1 for release 1.2's). The copies' power
