@@ -2,8 +2,9 @@
 #
 # The partition's own drop follows the power drawn per area of the grid: the M2 to M5 via stacks,
 # the M5 straps and the rails under a cluster of busy cells carry that cluster's current. Timing-driven
-# placement packs the most active logic tightly (the normalize stage's suffix counters drew over six
-# times the mean power per area of their window). Each cell whose power per area at the workload's
+# placement packs the most active logic tightly: in run P22 a 4 x 4 um window of the normalize stage
+# drew 1.05 mW, 6.6 times the mean power per cell area of the partition's cells for each um2 of die,
+# and the partition's own drop share missed on VSS. Each cell whose power per area at the workload's
 # activity exceeds a cap gets empty sites beside it in detailed placement, enough that its power over
 # the padded width stays within the cap, so that no packing of such cells draws more than the cap
 # per area.
@@ -13,9 +14,8 @@
 # Only the ratio to the mean matters, so the corner's scale drops out.
 
 # Ratio of the cap to the mean power per cell area of the partition's standard cells
-# At 4 the worst window of run P22 (6.6 times the mean power per area of the die) is spread over
-# about half as much again; a cap of 6 left it at 0.427% of own drop on VSS with a clock tree of
-# 538 buffers, against 0.370% at 4 (runs P25 and P24 in the run records).
+# At 4 the partition's own drop share reads 0.370% on VSS (run P24); a cap of 6 left 0.427%, with a
+# clock tree of 538 buffers (run P25).
 set power_pad_cap_ratio 4.0
 # Most empty sites on either side of one cell
 set power_pad_max_sites 8
