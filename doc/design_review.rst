@@ -400,7 +400,7 @@ that covers the case. A run that does not yet pass is marked as a miss.
      - Slow and fast views scaled from the typical one by the kit's own cell
        ratios, delays and checks alike, read by synthesis, layout, flat
        timing, the hand-off and sign-off, with the 10% derate kept on top.
-     - runs P22 and T34 (sign-off with the scaled views); figures on macro
+     - runs P22, T34, P24 and T36 (sign-off with the scaled views); figures on macro
        paths are estimates, since the views are derived
    * - R37
      - Flat timing across the hierarchy stops only on skew, so a negative
@@ -412,3 +412,29 @@ that covers the case. A run that does not yet pass is marked as a miss.
      - ``make flat-timing-negative`` (an uncertainty past the period or past
        every path must fail); run T33 failed the check (setup -37.7 ps, hold
        -47.4 ps, skew 133.8 ps)
+   * - R38
+     - Timing-driven placement packs the most active logic as tightly as
+       the density allows, and the partition's own drop share follows the
+       power drawn per area of the grid: on the scaled macro views the
+       normalize stage's logic from ``s1_keep`` to ``s2_field`` filled a
+       4 x 4 um window drawing 1.05 mW, and the share read 0.556% on VSS
+       against 0.5% (run P22). A lower global density (0.58) read 0.591%.
+     - medium
+     - Detailed placement pads each cell whose power per cell area, from
+       the workload's register activity of every copy, exceeds four times
+       the mean, so that its power over the padded width stays within that
+       cap; every later stage keeps the padding.
+     - ``make ir-maps`` on runs P24 and T36 (0.370% on VSS); run P25 with a
+       cap of six times the mean (0.427%)
+   * - R39
+     - The tree builder balances every sink of ``clk`` together and does not
+       know the port skew limit, so a port register can land on a leaf behind
+       a chain of single-fanout buffers: ``u_ingress.lane_valid_q`` clocked
+       54.0 ps after the port registers' mean against 42.7 ps, and sign-off
+       failed on it (run T35).
+     - medium
+     - The top's clock delay stage moves a port register more than 20 ps
+       from the mean to a leaf near it, or the clock gate in front of it up
+       the tree.
+     - sign-off of run T36 (12.6 ps); the stage's log names each register it
+       moves

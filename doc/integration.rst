@@ -12,7 +12,8 @@ chip. The behaviour at the ports is defined in the interface specification
 presented and times the memory macros at their slow and fast corners, and
 lays both levels out anew on release 1.2's outlines, pins and arrangement of
 the partitions. Use the hand-off set of release 1.5, which ``make handoff``
-builds from runs P22 (partition) and T34 (top), built by commit 5cb285b. The
+builds from runs P24 (partition) and T36 (top), built by the flow of commit
+eb7583e. The
 sign-off figures, clock
 latencies, open items and drop figures come from these runs. Pin places
 that name runs P16 and T23 are those of release 1.2, which the pin scripts
@@ -80,14 +81,15 @@ held at 1 passes no rising edge, and the gated registers go untimed in shift
 mode. The build writes such copies to ``build/handoff_check/liberty``. The
 top is timed with the partition's timing views.
 
-The set of release 1.5 was built by ``make handoff`` from runs P22 and T34.
+The set of release 1.5 was built by ``make handoff`` from runs P24 and T36.
 Its check timed all 72 figures (two levels, three modes, three corners and
-four slacks) within 1 ps of sign-off, and the largest difference is 0.049 ps,
-at the output setup slack of ``apus_edm`` in shift mode at the typical
+four slacks) within 1 ps of sign-off, and the largest difference is 0.048 ps,
+at the output setup slack of ``apus_probe`` in shift mode at the slow
 corner. Both negative cases failed, as they must: the path check rejected
 the constraint file that sources the sign-off helper, and the late arrival
-5 ps later moved the partition's output setup slack at the slow corner from
-64.219 to 69.219 ps, beyond the 1 ps limit.
+5 ps later moved the partition's setup slack at the slow corner from 20.053
+to 15.053 ps and its output setup slack from 76.422 to 81.422 ps, beyond the
+1 ps limit.
 
 Pins
 ----
@@ -148,10 +150,10 @@ BUFx2, an input that descends 167 um over a partition reached its first
 buffer with a slew above the 320 ps limit (run B10). Each north output has a
 buffer of its own at the foot of its descent, which is about 170 um long over
 ``u_probe1``. The flow places these buffers as BUFx12f, but the sizing at
-global route brought them down in run T34, to BUFx2 or BUFx3 for 251 of the
-260 outputs and to BUFx4, BUFx4f or BUFx6f for the rest. Sign-off of T34
-reads their worst slew as 293.7 ps at the slow corner, against the 320 ps
-limit.
+global route brought them down in run T36, to BUFx2 or BUFx3 for 246 of the
+260 outputs and to BUFx4, BUFx4f or BUFx6f for the rest. Sign-off of T36
+reads the worst slew of the whole top as 237.6 ps at the slow corner
+(``rebuffer97/A``), against the 320 ps limit.
 
 The top uses M1 to M7 for signals and M8 and M9 for power alone, and its
 abstract obstructs every layer from M1 to M9 over the whole block. You
@@ -241,7 +243,7 @@ and keeps its hold check.
 
 The timing views give the insertion delay from each clock pin, as their
 minimum and maximum clock tree path at 0 ps input transition (rise). The
-rows come from the views of runs T34 and P22.
+rows come from the views of runs T36 and P24.
 
 .. list-table::
    :header-rows: 1
@@ -252,27 +254,31 @@ rows come from the views of runs T34 and P22.
      - Fast (ps)
      - Pin capacitance, slow (fF)
    * - ``apus_edm`` ``clk``
-     - 495.36 to 580.87
-     - 350.95 to 411.65
-     - 267.80 to 316.47
-     - 3.681
+     - 449.71 to 545.50
+     - 323.51 to 393.01
+     - 251.60 to 305.70
+     - 2.509
    * - ``apus_edm`` ``clk_rp``
-     - 504.86 to 535.70
-     - 346.76 to 368.03
-     - 255.62 to 272.34
-     - 4.528
+     - 432.79 to 463.77
+     - 297.84 to 318.12
+     - 219.84 to 234.90
+     - 3.884
    * - ``apus_probe`` ``clk``
-     - 217.22 to 286.56
-     - 154.02 to 203.44
-     - 118.41 to 156.54
-     - 2.779
+     - 196.97 to 280.54
+     - 140.41 to 200.55
+     - 108.81 to 155.43
+     - 4.043
 
 ``clk_rp`` passes a chain of delay buffers after its pin, which brings the
 register port's flops to the latency of the ``clk`` registers, so that the
 shift between the domains holds. Each partition clock pin has two delay
-buffers in front of it. Across the hierarchy, flat timing of T34 gives a
-clock skew of 66.2 ps at the slow corner and 39.2 ps at the fast one,
-against a limit of 100 ps. Inside the partition, the registers that take
+buffers in front of it. Across the hierarchy, flat timing of T36 gives a
+clock skew of 81.9 ps at the slow corner and 47.4 ps at the fast one,
+against a limit of 100 ps; the partition's own registers span 78.7 ps of it
+at the slow corner. The top's clock tree stage moves a port register of
+``clk`` that lies more than 20 ps from the port registers' mean to a leaf
+near it, or the clock gate in front of it up the tree (in T36 one register
+and one gate). Inside the partition, the registers that take
 the banks' read data clock up to 22 ps later than their leaves would, within
 the latest of the other registers, so the partition view's latest clock path
 is not raised by them.
@@ -291,18 +297,18 @@ and ``rp_edge_late`` for ``clk_rp``). They are the same in all three modes:
      - Slow, early to late (ps)
      - Typical, early to late (ps)
      - Fast, early to late (ps)
-   * - ``apus_edm`` ``clk`` (T34)
-     - 535.4 to 613.8
-     - 378.2 to 431.9
-     - 288.4 to 329.7
-   * - ``apus_edm`` ``clk_rp`` (T34)
-     - 500.6 to 579.9
-     - 343.2 to 396.1
-     - 253.0 to 290.8
-   * - ``apus_probe`` ``clk`` (P22)
-     - 232.3 to 277.3
-     - 165.3 to 196.8
-     - 127.7 to 150.8
+   * - ``apus_edm`` ``clk`` (T36)
+     - 470.6 to 546.7
+     - 341.1 to 392.7
+     - 265.6 to 306.1
+   * - ``apus_edm`` ``clk_rp`` (T36)
+     - 434.5 to 501.3
+     - 297.4 to 343.0
+     - 218.9 to 251.7
+   * - ``apus_probe`` ``clk`` (P24)
+     - 239.7 to 284.6
+     - 170.3 to 200.7
+     - 130.7 to 153.6
 
 Sign-off measured the mean arrivals, also the same in all three modes:
 
@@ -313,24 +319,25 @@ Sign-off measured the mean arrivals, also the same in all three modes:
      - Slow (ps)
      - Typical (ps)
      - Fast (ps)
-   * - ``apus_edm`` ``clk`` (T34)
-     - 574.6
-     - 405.0
-     - 309.0
-   * - ``apus_edm`` ``clk_rp`` (T34)
-     - 540.3
-     - 369.7
-     - 271.9
-   * - ``apus_probe`` ``clk`` (P22)
-     - 254.8
-     - 181.1
-     - 139.3
+   * - ``apus_edm`` ``clk`` (T36)
+     - 508.6
+     - 366.9
+     - 285.8
+   * - ``apus_edm`` ``clk_rp`` (T36)
+     - 467.9
+     - 320.2
+     - 235.3
+   * - ``apus_probe`` ``clk`` (P24)
+     - 262.1
+     - 185.5
+     - 142.1
 
 Balance your clock tree so that the chip's registers at the block's ports
-are clocked at the reference arrivals. In sign-off of T34 the ``clk``
-registers at the ports lie within 33.4 ps of the mean at the slow corner and
-the ``clk_rp`` ones within 2.1 ps (44.0 ps in shift mode, at the lockup
-latch), against limits of 42.7 ps and 200 ps (500 ps in shift mode).
+are clocked at the reference arrivals. In sign-off of T36 the ``clk``
+registers at the ports lie within 12.6 ps of the mean at the slow corner and
+the ``clk_rp`` ones within 2.5 ps (36.2 ps in shift mode, at the lockup
+latch), against limits of 42.7 ps and 200 ps (500 ps in shift mode). In the
+partition (P24) the ``clk`` registers at its ports lie within 30.4 ps.
 
 Both resets are active low and asynchronous at the pin. Each passes a
 two-flop synchronizer in both clock domains, and the constraints bound the
@@ -482,28 +489,29 @@ Sign-off slack on these constraints:
      - Setup, typical (ps)
      - Hold, fast (ps)
      - Setup in shift mode, slow (ps)
-   * - ``apus_probe`` (P22)
-     - +8.8
-     - +126.1
-     - +12.6
-     - +7,704.8
-   * - ``apus_edm`` (T34)
-     - +26.2
-     - +160.2
-     - +12.8
-     - +2,601.8
+   * - ``apus_probe`` (P24)
+     - +20.1
+     - +149.7
+     - +12.7
+     - +7,722.2
+   * - ``apus_edm`` (T36)
+     - +42.5
+     - +191.9
+     - +9.2
+     - +4,707.8
 
-The partition's worst setup path runs from the read data of bank 3 into the
-compare's result register ``u_compare.out_result[36]``, and the top's from
-the read data of ``u_flow_ram0`` into ``u_cooc.out_lane_q[69]``. Both are
-macro paths, estimated on the scaled slow view. The top also checks each
-partition clock pin against the minimum period of the partition's view:
-+7.1 ps at ``u_probe0/clk``, the partition's own bank read. The top's worst hold
-is +12.8 ps at the fast corner, on a scan path of the reorder window
-(``u_reorder.g_queue[2].g_entry[3].slot_q[31]`` into its neighbour's scan
-input), and its worst setup in shift mode is the path from
+The partition's worst setup path runs from the input ``dn_valid`` into the
+command queue's count ``u_cmd_queue.count[3]``, within its port budget; its
+worst bank read, a macro path estimated on the scaled slow view, has
++25.1 ps. The top's worst setup path runs from the read data of
+``u_flow_ram0`` into the same macro's write data, the flow table's
+read-modify-write, also a macro path and an estimate. The top also checks
+each partition clock pin against the minimum period of the partition's
+view: +19.1 ps at ``u_probe0/clk``. The top's worst hold is +9.2 ps at the
+fast corner, from the input ``ex_flow[8]`` into ``u_ingress.lane_q[72]``,
+within its port budget, and its worst setup in shift mode is the path from
 ``scan_lockup_1`` into the register port's read-data synchronizer. The
-figures are those of the sign-off reports of P22 and T34.
+figures are those of the sign-off reports of P24 and T36.
 
 Power
 -----
@@ -554,76 +562,75 @@ policy-engine pins descend there on the M7 tracks between them, and repeat
 at 2.7 um east of the last descent. Inside the partition the M5 straps
 repeat at 0.864 um over its whole width.
 
-The drop analysis (``make ir-maps``) ran on the routed T34 top and its four
-P22 partitions at the typical corner (0.7 V), with the power-virus activity
+The drop analysis (``make ir-maps``) ran on the routed T36 top and its four
+P24 partitions at the typical corner (0.7 V), with the power-virus activity
 of release 1.5's workload run. The top's network and the four copies'
 networks were solved as one, fed from ideal bumps.
 
 The analysis takes the toggles of the register bits from the RTL run and
-lets the timer carry them through the logic. That gives each partition 68.0
-to 68.1 mW with each bank at 6 mW, well above sign-off's own 54.7 mW for the
+lets the timer carry them through the logic. That gives each partition 67.6
+to 67.7 mW with each bank at 6 mW, well above sign-off's own 54.8 mW for the
 partition. It is the higher estimate and is the one the requirements are
 judged on. ``make ir-maps IR_ACTIVITY=gate``, which takes the activity of
 every net from a run of the same workload on the final netlists, was not run
-on P22 and T34.
+on P24 and T36.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (runs P22 and T34)
+   * - Figure (runs P24 and T36)
      - Propagated, 1x
      - Propagated, 1.25x
    * - Power, all levels
-     - 306.0 mW
-     - 382.5 mW
+     - 304.0 mW
+     - 380.0 mW
    * - Supply current, VDD
-     - 436.655 mA
-     - 545.819 mA
+     - 433.681 mA
+     - 542.100 mA
    * - Supply current, VSS
-     - 436.568 mA
-     - 545.812 mA
+     - 433.594 mA
+     - 542.094 mA
    * - Worst drop, VDD
-     - 7.54 mV (1.077%)
-     - 9.42 mV (1.346%)
+     - 7.25 mV (1.035%)
+     - 9.06 mV (1.294%)
    * - Worst drop, VSS
-     - 9.95 mV (1.422%)
-     - 12.44 mV (1.777%)
+     - 9.66 mV (1.380%)
+     - 12.08 mV (1.725%)
    * - Worst clock cell of a partition
-     - 9.56 mV (1.365%)
-     - 11.95 mV (1.707%)
+     - 9.65 mV (1.378%)
+     - 12.06 mV (1.723%)
    * - Worst clock cell of the top
-     - 5.95 mV (0.850%)
-     - 7.43 mV (1.062%)
+     - 5.91 mV (0.844%)
+     - 7.39 mV (1.055%)
    * - Limit, rails and clock cells
      - 2.4% and 1.6%
      - 3% and 2%
 
-At 1.25 times virus power the block takes 1.777% of the 3% from the bumps
-down at the propagated power, which leaves 1.22 points (8.56 mV of 0.7 V)
+At 1.25 times virus power the block takes 1.725% of the 3% from the bumps
+down at the propagated power, which leaves 1.27 points (8.92 mV of 0.7 V)
 for the chip's own grid, bumps and package. Sign-off's own power for the top
-is 255.3 mW, because its activity comes from a per-pin annotation of the same
-workload, and its own drop check of T34 reads 1.365% on VDD, in ``u_probe1``
+is 255.1 mW, because its activity comes from a per-pin annotation of the same
+workload, and its own drop check of T36 reads 1.365% on VDD, in ``u_probe1``
 at (193.4, 260.4) um, against the top's 1.9%.
 
 The worst VSS drop and the worst clock cell are in ``u_probe3``: the clock
-cell ``clkbuf_leaf_2__06016_`` at (239.0, 129.1) um reads 1.365% against the
-1.6% limit at 1x, and ``u_probe1`` follows at 1.359%. The worst VDD drop is
+cell ``clkbuf_leaf_1__06016_`` at (241.1, 129.1) um reads 1.378% against the
+1.6% limit at 1x, and ``u_probe1`` follows at 1.362%. The worst VDD drop is
 in ``u_probe0``, and the worst clock cell of the top's own tree is a leaf of
-``clk_rp`` at the west edge (``clkbuf_leaf_5_clk_rp``, VDD, 0.850%). Every
+``clk_rp`` at the west edge (``clkbuf_leaf_6_clk_rp``, VDD, 0.844%). Every
 copy and rail pair meets its limits in the solve of both levels together.
 The IR maps are in the section Results of *Apus-EDM layout*, and every clock
 cell's figure is in the table "Worst clock cells of the coupled drop solve".
 
-The partition's own drop, with its supply pins held at the rail, misses its
-0.5% share on VSS at the project's power: 0.547% to 0.556% with the activity
-of each copy in turn, 0.690% to 0.696% at 1.25 times against 0.625% (run
-P22, ``build/ir/apus_probe``). On VDD it reads 0.439% to 0.446%. The worst
-spot is one cluster at (75.1, 143.6) um in the partition's own coordinates,
-the normalize stage's logic from ``s1_keep`` to ``s2_field``, where P22's
-placement has 344 cells in an 8 x 8 um window against 260 in P17, which read
-0.447%. Sign-off's own analysis of P22 gives 0.088% on VDD and 0.099% on
-VSS, with its 54.7 mW, and passes the partition on its own figure. The top
-alone reads 0.946% on VSS against its 1.9% share.
+The partition's own drop, with its supply pins held at the rail, reads
+0.364% to 0.370% on VSS with the activity of each copy in turn and 0.456% to
+0.463% at 1.25 times, against its 0.5% and 0.625% share (run P24,
+``build/ir/apus_probe``). On VDD it reads 0.296% to 0.300%. The worst spot is
+at (75.1, 144.2) um in the partition's own coordinates, the normalize stage's
+logic from ``s1_keep`` to ``s2_field``, which the partition's detailed
+placement now spreads by padding the cells that draw the most power per
+area. Sign-off's own analysis of P24 gives 0.088% on VDD and VSS, with its
+54.8 mW. The top alone reads 0.939% on VSS against its 1.9% share.
 
 Test
 ----
@@ -727,16 +734,16 @@ shift, as the shift run does.
      - 1,810
      - no
 
-The scan stitch stages of runs P22 and T34 put 1,369, 1,370, 1,370 and
+The scan stitch stages of runs P24 and T36 put 1,369, 1,370, 1,370 and
 1,370 flops in the partition's chains and 7,095 top flops in the top's
 segments, 29,011 scan flops in all. A chain's output is inverted where the
 chain has an odd number of inverting stages, because the scan flop has only
 an inverted output. The lengths and inversions in the table were measured by
 ``make scan-sim``, which shifts a pseudo-random stream through every chain of
-the final netlists of P22 and T34 with ``scan_en`` high and finds each
-chain's length and inversion from its output. All 16 chains of T34 hold the
+the final netlists of P24 and T36 with ``scan_en`` high and finds each
+chain's length and inversion from its output. All 16 chains of T36 hold the
 29,011 scan flops, and 31,501 later bits matched with no mismatch and no
-unknown. In the partition alone (P22) the four chains hold its 5,479 scan
+unknown. In the partition alone (P24) the four chains hold its 5,479 scan
 flops, only chain 0 is inverted, and 5,737 bits matched. The runs with one
 scan input tied low and with two scan inputs swapped between chains failed
 on both levels, as they must. The run has no cell delays, so the shift
@@ -744,7 +751,7 @@ timing rests on sign-off's shift mode.
 
 ``scan_en`` is a plain input with no synchronizer. It drives the scan flops
 and the clock gates' test enable through a buffer tree built by location at
-a fanout of 16 (261 repeaters in 9 levels after placement in run T34, repair
+a fanout of 16 (251 repeaters in 11 levels after placement in run T36, repair
 buffers included), and is held low in functional use.
 
 The memory BIST runs March C- at the core clock on all 18 macros and is
@@ -786,7 +793,7 @@ acknowledged later than 666 ``clk_rp`` cycles after it was taken, the held
 status read included. The bist_fault run gives every macro a stuck-at-one on
 bit 3 of word 0x5a, and BIST then reads 0x0003_FFFF in ``BIST_FAIL`` (all 18
 macros) with ``STATUS`` bit 1 set. Both runs pass on the RTL and in
-sign-off's gate simulation of the final netlists of P22 and T34. The memory
+sign-off's gate simulation of the final netlists of P24 and T36. The memory
 BIST mode of the constraints holds the memory wrappers on their test ports
 and is timed at the core clock.
 
@@ -802,43 +809,46 @@ Open items
      - The kit has only a typical view of ``fakeram_256x128``. Its slow and
        fast views are scaled from it by the kit's own cell ratios, so every
        figure on a macro path is an estimate. The thinnest are the
-       partition's bank read into the compare (+8.8 ps at sign-off, +7.1 ps
-       flat and as the top's minimum period at ``u_probe0/clk``) and the
-       flow-table read into ``u_cooc`` (+26.2 ps).
+       partition's bank read (+25.1 ps at sign-off) and the flow table's
+       read-modify-write at the top (+42.5 ps).
    * - Flat clock skew
-     - 66.2 ps at the slow corner and 39.2 ps at the fast corner across the
-       hierarchy (run T34), against the limit of 100 ps and 46.1 ps in
-       release 1.2. The top's registers arrive from 583.0 to 635.6 ps and
-       the partitions' from 569.4 to 633.9 ps. Sign-off's own clock skew of
-       the top is 54.0 ps.
+     - 81.9 ps at the slow corner and 47.4 ps at the fast corner across the
+       hierarchy (run T36), against the limit of 100 ps, 66.2 ps in T34 and
+       46.1 ps in release 1.2. The top's registers arrive from 528.2 to
+       587.1 ps and the partitions' from 508.9 to 590.8 ps; each partition's
+       own registers span 78.7 ps.
    * - Port skew of the top
-     - The ``clk`` registers at the top's ports lie within 33.4 ps of the
-       mean arrival at the slow corner (``u_ingress.lane_valid_q``), against
-       sign-off's limit of 42.7 ps (release 1.2: 16.3 ps).
+     - The ``clk`` registers at the top's ports lie within 12.6 ps of the
+       mean arrival at the slow corner, against sign-off's limit of 42.7 ps,
+       after the clock tree stage moved one register and one clock gate
+       (run T36). Before that move (run T35) one register stood 54.0 ps
+       from the mean and sign-off failed.
    * - Global route of the top
-     - The router's last pass reads 8 gcell edges short of tracks, and its
-       final report none (98 edges over by 98 tracks after the second hold
-       pass). Detailed routing and the routed repair end with 0 violations.
+     - The final report reads 339 gcell edges over by 374 tracks after the
+       hold pass, none short of tracks (run T36). Detailed routing and the
+       routed repair end with 0 violations.
    * - Drop at clock cells
      - Met at the propagated power in every copy and rail pair, with the
-       least margin at ``u_probe3`` on VSS (1.365% against 1.6% at 1x,
-       1.707% against 2% at 1.25 times) and ``u_probe1`` next (1.359%). A
+       least margin at ``u_probe3`` on VSS (1.378% against 1.6% at 1x,
+       1.723% against 2% at 1.25 times) and ``u_probe1`` next (1.362%). A
        chip grid that adds drop above the block's bumps eats into this
        margin first.
    * - Partition's own drop
-     - Missed on VSS at the project's propagated power: 0.556% against the
-       0.5% share at 1x and 0.696% against 0.625% at 1.25 times (run P22),
-       at one cluster of the normalize stage. It stands in the pending list,
-       and release 1.5 is not signed off in full until it is met.
+     - Met at the project's propagated power with power-density padding in
+       the partition's detailed placement: 0.370% on VSS against the 0.5%
+       share at 1x and 0.463% against 0.625% at 1.25 times (run P24). The
+       first layout on the scaled macro views (P22) read 0.556%. The
+       partition's placement depends on the workload run, whose register
+       activity sets the padding.
    * - North output buffers
      - The BUFx12f that the flow places at the foot of each north output's
-       descent is sized down at global route (251 of 260 to BUFx2 or BUFx3 in
-       T34). Sign-off's worst slew anywhere at the slow corner is 293.7 ps,
-       at ``north_out5085``, against 320 ps.
+       descent is sized down at global route (246 of 260 to BUFx2 or BUFx3 in
+       T36). Sign-off's worst slew anywhere at the slow corner is 237.6 ps,
+       at ``rebuffer97/A``, against 320 ps.
    * - Hold margin
-     - The top's hold slack at the fast corner is +12.8 ps in sign-off, on a
-       scan path of the reorder window, and +13.0 ps in flat timing, on a
-       scan path of a partition's command queue.
+     - The top's hold slack at the fast corner is +9.2 ps in sign-off, from
+       the input ``ex_flow[8]`` into the ingress registers, and +9.8 ps in
+       flat timing, on the ``ex_`` inputs into the same registers.
    * - Crosstalk
      - Not analysed at either level, and the specification sets no limit
        for it. The repair step that buffers nets into
@@ -853,9 +863,9 @@ Open items
        and decoupling were not analysed, and the coupled solve uses the
        project's power, which is the higher estimate. The analysis with the
        netlist run's activity (``IR_ACTIVITY=gate``) was not repeated on
-       P22 and T34.
+       P24 and T36.
    * - Scan
-     - Shift was simulated on the netlists of P22 and T34 without cell
+     - Shift was simulated on the netlists of P24 and T36 without cell
        delays. The capture cycle and the change of ``scan_en`` between shift
        and capture were not timed, and no test patterns were generated.
    * - Flat timing

@@ -239,6 +239,23 @@ Each pair shares a 10.18 um pin channel that holds the bank registers, and
 the pairs are 9.94 um apart (run P16). The front end fills the rows from the
 pins towards the far end.
 
+The partition's detailed placement pads the cells that draw the most power
+per area (``flow/probe/power_padding.tcl``). It propagates the workload's
+register activity of each of the four copies over the globally placed
+netlist with placement parasitics, takes each cell's highest power over the
+copies, and gives every cell whose power per cell area exceeds four times
+the mean of all standard cells enough empty sites beside it that its power
+over the padded width stays within that cap, at most 8 sites a side. The
+padding is written to ``power_padding.txt`` in the layout folder, and every
+later stage that legalizes applies it again. ``make`` builds the activity of
+the placed netlist from the workload run (``flow/ir.mk``), so the
+partition's layout depends on that run. In run P24 it padded 2,398 cells
+with 12,452 sites, cells that draw 48.8% of the standard cells' power, and
+every padded cell kept its room through to the final layout. Without it,
+timing-driven placement packed the normalize stage's logic from ``s1_keep``
+to ``s2_field`` into a 4 x 4 um window that drew 1.05 mW (run P22), and the
+partition's own drop share missed its 0.5% (see "Drop analysis").
+
 The core of the partition stops short of the die edge on every side. Rails and
 straps that touch the die edge become supply pins on M1, M2 and M5, which the
 top cannot reach, so the abstract must carry M6 supply pins alone.
@@ -608,6 +625,15 @@ the copy's RTL content (``build/eco/rtl.sha``), so a patch that changes only
 the testbench leaves the synthesis and layout in place. The partition's RTL
 is the frozen one.
 
+In release 1.5 the first partition on the scaled macro views (P22) read
+0.547% to 0.556% on VSS, at the normalize stage's logic from ``s1_keep`` to
+``s2_field``, which its placement packed into a 4 x 4 um window. With the
+power-density padding of detailed placement (see "Floorplan"), P24 reads
+0.364% to 0.370% on VSS and 0.296% to 0.300% on VDD over the four copies'
+activities (0.456% to 0.463% on VSS at 1.25 times), still worst at that
+stage's logic, at (75.1, 144.2) um. The project's power of the partition is
+67.6 to 67.7 mW, and the sign-off's 54.8 mW.
+
 Release 1.4 added the counter clear to release 1.3's routed top as an ECO
 stage, which the scripts in ``flow/eco/`` and ``flow/eco/counter_clear.mk``
 still hold. Release 1.5 lays both levels out anew, so the Makefile no longer
@@ -617,43 +643,43 @@ includes them, and they run at the commit that the README names.
 Results
 -------
 
-The current layouts are runs P22 and T34, release 1.5: release 1.2's
+The current layouts are runs P24 and T36, release 1.5: release 1.2's
 outlines (108.864 x 165.240 um and 247.536 x 346.680 um), the patched
-sources, and the macros timed on their scaled views. Both were routed by
-``make layout`` with no router marker. The partition's clock delays are
-described above. The runs and their sign-off excerpts are in the record
-"Release 1.5: the macros at their corners, the threshold at presentation and
-flat timing on slack". The layouts of earlier releases are recorded in
-their own run records.
+sources, the macros timed on their scaled views, the partition's
+power-density padding and the top's port registers of ``clk`` moved to
+their mean. Both were routed by ``make layout`` with no router marker. The
+runs and their sign-off excerpts are in the record "Release 1.5: the macros
+at their corners, the threshold at presentation and flat timing on slack".
+The layouts of earlier releases are recorded in their own run records.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - P22
-     - T34
+     - P24
+     - T36
    * - Setup, slow corner, finish stage (ps)
-     - +7.1
-     - +32.5
+     - +19.1
+     - +35.1
    * - Hold, fast corner, finish stage (ps)
-     - +13.0
-     - +13.7
+     - +12.8
+     - +9.0
    * - Global route overflow, final report
-     - 1,009 tracks on 880 gcell edges, none short of tracks
-     - 98 tracks on 98 gcell edges after the second hold pass, none short
-       of tracks (8 short in the router's last pass)
+     - 1,058 tracks on 896 gcell edges, none short of tracks
+     - 374 tracks on 339 gcell edges after the hold pass, none short of
+       tracks
    * - Tightest gcell at global route
-     - 113% at (38.8, 82.1) um
-     - 117% at (126.5, 258.8) um
+     - 114% at (38.8, 82.1) um
+     - 115% at (126.5, 257.6) um
    * - Router markers after detailed routing and repair
      - 0
      - 0
    * - Flat timing of both levels, slow and fast corners
      - \-
-     - setup +7.1 ps, hold +33.0 and +13.0 ps, skew 66.2 and 39.2 ps
+     - setup +19.1 ps, hold +24.5 and +9.8 ps, skew 81.9 and 47.4 ps
    * - Hand-off check, largest difference from sign-off
-     - 0.045 ps, 36 of 36 figures within 1 ps
-     - 0.049 ps, 36 of 36 figures within 1 ps
+     - 0.048 ps, 36 of 36 figures within 1 ps
+     - 0.042 ps, 36 of 36 figures within 1 ps
    * - Scan shift run
      - 4 chains, 5,479 flops
      - 16 chains, 29,011 flops
@@ -662,14 +688,14 @@ The finish figures are from ``final.txt`` of each level, the overflow from
 the last GRT-9010 and GRT-9038 lines of the global route logs, flat timing
 from ``build/apus_edm/flat``, the hand-off check from
 ``build/handoff_check`` and the shift run from ``build/scan_sim``. The IR
-maps below are those of runs P22 and T34 at 1x virus power and the
+maps below are those of runs P24 and T36 at 1x virus power and the
 propagated activity, from the coupled solve, the partition's from its worst
 copy (``u_probe3`` on VSS).
 
 .. image:: images/ir_apus_edm_VSS.png
-   :alt: VSS drop of the top, run T34
+   :alt: VSS drop of the top, run T36
 
 .. image:: images/ir_apus_probe_VSS.png
-   :alt: VSS drop of the partition in its worst copy, run T34
+   :alt: VSS drop of the partition in its worst copy, run T36
 
 The table of all runs is in ``runs/runs.rst``.

@@ -5,7 +5,7 @@ Release 1.5
 -----------
 
 Release 1.5 mends three faults of release 1.4 and lays both levels out anew,
-runs P22 (partition) and T34 (top), built by commit 5cb285b.
+runs P24 (partition) and T36 (top), built by the flow of commit eb7583e.
 
 - A hit that waited inside the block across a ``THRESHOLD`` write was
   delivered with the match formed at the old threshold. ``pe_match`` is now
@@ -34,16 +34,19 @@ The hand-off views of both levels, slow and fast included, were written with
 the scaled macro views, so the macros' paths inside the block are timed in
 them at the scaled values.
 
+Two flow changes came with the new layouts. The partition's detailed
+placement pads the cells that draw the most power per area, from the
+workload's activity, since the first layout on the scaled views (P22) packed
+the normalize stage's busiest logic into a 4 x 4 um window and missed the
+partition's own drop share on VSS (0.556% against 0.5%); P24 reads 0.370%.
+The top's clock tree stage brings the port registers of ``clk`` back to their
+mean arrival, since on P24's views the tree builder put one 54.0 ps after it,
+over the 42.7 ps port skew limit (T35); T36 reads 12.6 ps.
+
 Both levels give SIGNOFF PASS, at the release bars too (``make release``,
-all 33 and 34 recorded figures reproduced), and every project check passes
-but one: ``make ir-maps`` meets 38 of 46 drop limits. The partition's own
-drop share on VSS, with its supply pins held at the rail and the project's
-propagated power, reads 0.556% at 1x against 0.5% and 0.696% at 1.25 times
-against 0.625%, at one cluster of the normalize stage that the new
-placement packs closer than P17's did (0.447%). Every rail and clock-cell
-limit of the solve of both levels together is met (worst rail 1.422% and
-worst clock cell 1.365% at 1x). The miss stands in the pending list, so
-release 1.5 is not signed off in full.
+all 33 and 34 recorded figures reproduced), and every project check passes, ``make ir-maps``
+with 46 of 46 drop limits met (the partition's own share 0.370% on VSS
+at 1x). Nothing is pending.
 
 Release 1.4's ECO stage on release 1.3's routed top is no longer part of the
 build. Its scripts stay in ``flow/eco/``, and the README names the commit at
@@ -54,43 +57,49 @@ which they run.
 
    * - Figure
      - Release 1.4 (P17, E2)
-     - Release 1.5 (P22, T34)
+     - Release 1.5 (P24, T36)
    * - Macro views at SS and FF
      - the typical view, 10% derate on delays
      - scaled by 1.5187 and 0.7098, 10% derate on top
    * - Sign-off setup, partition and top
      - +33.4 ps and +14.0 ps (-92.5 and -113.9 ps for P17 and T31 on the
        scaled views)
-     - +8.8 ps and +26.2 ps, macro paths, estimates
+     - +20.1 ps (an input path; bank reads +25.1 ps, estimate) and
+       +42.5 ps (a macro path, estimate)
    * - Sign-off hold, partition and top
      - +12.3 ps and +9.3 ps
-     - +12.6 ps and +12.8 ps
+     - +12.7 ps and +9.2 ps
    * - Flat setup, hold at SS and FF, skew at SS and FF
      - +22.8 ps, +27.2 and +13.3 ps, 63.5 and 41.0 ps (setup and hold
        not judged)
-     - +7.1 ps, +33.0 and +13.0 ps, 66.2 and 39.2 ps
+     - +19.1 ps, +24.5 and +9.8 ps, 81.9 and 47.4 ps
    * - Synthesized cells, partition and top
      - 22,943 and 19,867, and 211 ECO cells
-     - 23,052 and 19,772
+     - 23,052 and 20,331
    * - Top power at sign-off
      - 256.1 mW
-     - 255.3 mW
+     - 255.1 mW
    * - Mutants caught, top and partition
      - 28 of 30 and 29 of 30
      - 27 of 30 and 29 of 30
    * - ``make ir-maps``, limits met
      - 46 of 46
-     - 38 of 46 (partition's own share on VSS)
+     - 46 of 46
    * - Hand-off check, largest difference
      - 0.049 ps
-     - 0.049 ps
+     - 0.048 ps
 
 Limitations of this release:
 
 - The macro's slow and fast views are derived from its typical view, not
   characterised, so every figure on a macro path is an estimate. The
-  thinnest is the partition's bank read into the compare, +8.8 ps at
-  sign-off and +7.1 ps in flat timing.
+  thinnest is the partition's bank read, +25.1 ps at sign-off.
+- Flat clock skew at the slow corner is 81.9 ps against the 100 ps limit
+  (66.2 ps in T34, 46.1 ps in release 1.2); the partition's own registers
+  span 78.7 ps of it. The top's hold slack at FF is +9.2 ps at sign-off and
+  +9.8 ps flat, on the ``ex_`` inputs into the ingress registers.
+- The partition's placement depends on the workload run, whose register
+  activity sets the power-density padding.
 - The partition reaches its setup on the bank reads with useful skew: the
   registers that take the read data clock up to 22 ps later, within the
   latest of the other registers.

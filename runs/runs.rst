@@ -596,6 +596,26 @@ something is linked in the first column.
      - 0
      - \-
      - \-
+   * - :doc:`release_1_5` P24
+     - partition, power-density padding (cap 4 times the mean)
+     - GDS, whole sign-off
+     - +13.9 (global route), +19.1 (flow), +20.1 (sign-off)
+     - 0
+     - +12.8 (flow), +12.7 (sign-off)
+     - 1,058 tracks over on 896 edges, none short
+     - 0
+     - 4,472
+     - 54.5%
+   * - :doc:`release_1_5` P25
+     - partition, power-density padding (cap 6 times the mean)
+     - GDS (flow's timing), the partition's drop share
+     - -0.4 (global route), +11.4 (flow)
+     - 0
+     - +11.4 (flow)
+     - 1,018 tracks over on 893 edges, none short
+     - 0
+     - \-
+     - \-
    * - :doc:`release_1_5` T32
      - top, on P18's views
      - GDS (flow's timing)
@@ -626,6 +646,26 @@ something is linked in the first column.
      - 0
      - 4,866
      - 54.1%
+   * - :doc:`release_1_5` T35
+     - top, on P24's views
+     - GDS, whole sign-off (failed on the port skew of ``clk``)
+     - +31.7 (flow), +19.1 (flat)
+     - 0
+     - +8.9 (flow), +16.4 and +4.4 (flat)
+     - 524 tracks over on 519 edges after the hold pass, none short in the final report
+     - 0
+     - \-
+     - 53.9%
+   * - :doc:`release_1_5` T36
+     - top, on P24's views, port registers of ``clk`` moved to their mean
+     - GDS, whole sign-off
+     - +42.5 (sign-off), +35.1 (flow), +19.1 (flat)
+     - 0
+     - +9.2 (sign-off), +9.0 (flow), +24.5 and +9.8 (flat)
+     - 374 tracks over on 339 edges after the hold pass, none short in the final report
+     - 0
+     - 4,712
+     - 53.9%
 
 :doc:`stage_scripts` reran stages 8 to 11 of P14 and T20 with the stage
 scripts that both levels now share, and gave both layouts unchanged, so it
@@ -669,5 +709,5 @@ The runs on the congestion of the top's global route at the spine's centre
 on the partition's own drop share in :doc:`ir_share_13`, and the sign-off of
 runs P17 and T31 in :doc:`release_1_3`. The ECO of release 1.4 on T31 (runs
 E1 and E2) is recorded in :doc:`eco_1_4`, and the layouts of release 1.5
-(runs P18 to P22 and T32 to T34), with the macros timed at their corners, in
-:doc:`release_1_5`.
+(runs P18 to P25 and T32 to T36), with the macros timed at their corners and
+the partition's power-density padding, in :doc:`release_1_5`.

@@ -11,8 +11,8 @@ partition (`apus_probe`) under a top level (`apus_edm`), with 18 SRAM macros.
 ![Routed top level](doc/images/apus_edm.png)
 
 Release 1.5 is described in [doc/release.rst](doc/release.rst). It lays
-both levels out anew, runs P22 (partition) and T34 (top), built by commit
-5cb285b, with three faults of release 1.4 mended:
+both levels out anew, runs P24 (partition) and T36 (top), built by the flow
+of commit eb7583e, with three faults of release 1.4 mended:
 
 - `pe_match` is formed where a hit is first presented, so a hit that waits
   inside the block across a `THRESHOLD` write takes the new threshold (see
@@ -38,67 +38,68 @@ documents. Release 1.3 (runs P17 and T31) is built by commit 610e29f and
 documented at f836a16.
 
 Both levels give SIGNOFF PASS, with no sign-off item pending, and at the
-release bars (`make release`) both give SIGNOFF PASS, with all 33 and 34
-recorded figures reproduced. The project's own checks on the final
-databases pass (flat timing across the hierarchy in every mode, scan shift,
-the floorplan check, the workload requirements, the four-state run, the
-credit check, the unit benches and the hand-off set, 72 of 72 figures within
-0.049 ps of sign-off), but for one: `make ir-maps` meets 38 of 46 drop
-limits. The partition's own drop share on VSS, with its supply pins held at
-the rail and the project's propagated power, reads 0.556% at 1x against
-0.5% (0.696% at 1.25 times against 0.625%), at one cluster of the normalize
-stage that the new placement packs closer than P17's did. Every rail and
-clock-cell limit of the solve of both levels together is met. Release 1.5
-is therefore not signed off in full, and the miss stands in
-`signoff/pending`.
+release bars (`make release`) both give SIGNOFF PASS, with every recorded
+figure reproduced. The project's own checks on the final databases pass:
+flat timing across the hierarchy in every mode, scan shift, the floorplan
+check, the workload requirements, the four-state run, the credit check, the
+kick loop, the hand-off set (72 of 72 figures within 0.048 ps of
+sign-off) and the drop analysis (`make ir-maps`, 46 of 46 limits met).
 
-`make signoff` was started from a clean clone of commit 3df99d9 with an
-empty build folder and HOME. It rebuilt P22 and T34 with DEF, netlists and
-SPEF byte-identical to the working build, gave SIGNOFF PASS at both levels
-with every sign-off figure equal but the simulator's run time, and gave the
-same lines in flat timing (with its negative cases), scan shift, the
-workload requirements, the four-state run and the credit check. It was
-stopped during `make ir-maps`, so the drop solve, the kick loop, the
-hand-off and the floorplan check were not repeated in it. The commits after
-3df99d9 change documents, run records, the pending list and the run named in the clock-cell table only.
+The partition's own drop share, which P22 missed on VSS (0.556% against
+0.5%), is met by padding the cells that draw the most power per area in the
+partition's detailed placement (0.370%, run P24; see "Power-density
+padding" below). The top's clock tree stage now brings the port registers
+of `clk` back to their mean arrival: on P24's views the tree builder had put
+one 54.0 ps after it, over the 42.7 ps port skew limit (run T35, sign-off
+failed on that item alone); T36 reads 12.6 ps.
 
-Closed in this release: the threshold rule, the macros' corner timing and
-the flat check's slack. Open: the partition's own drop share on VSS in
-`make ir-maps` (pending). The figures that rest on the derived macro views
-are marked as estimates below. Two flat figures give margin back against
-release 1.2, as in releases 1.3 and 1.4: the flat clock
-skew at the slow corner (66.2 ps against 46.1 ps, limit 100 ps) and the flat
-setup slack (+7.1 ps, a bank read inside a partition, against +25.1 ps).
+Neither level was rebuilt to GDS from a clean clone. The CI run
+(`.ci/run`) of commit f0c8f62 in a fresh clone with an empty build folder
+and HOME passed in 16 min 11 s beside other runs, and the partition it
+built through scan stitch (global and detailed placement, scan stitch and
+padding list) was byte-identical to P24. Stages 6 to 9 of P24, rebuilt once
+in place by `make`, were byte-identical as well. The commits after eb7583e
+change documents, run records, the sign-off record, the pending list, the
+run named in the clock-cell table and comments only.
+
+Closed in this release: the threshold rule, the macros' corner timing, the
+flat check's slack and the partition's own drop share. Nothing is open in
+the sign-off or the project's checks. The figures that rest on the derived
+macro views are marked as estimates below. Margin given back against release
+1.2: the flat clock skew at the slow corner (81.9 ps, limit 100 ps; 46.1 ps
+in release 1.2 and 66.2 ps in T34), which comes from the partition's own
+spread of 78.7 ps, and the top's hold slack at FF (+9.2 ps at sign-off,
++9.8 ps flat).
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock | 1.17 GHz (854.7 ps) at SS, 0.63 V, 100 C, hold also at FF | sign-off slack in every mode: partition setup +8.8 ps (a bank's read into the compare's result registers), hold +12.6 ps (run P22); top setup +26.2 ps (`u_flow_ram0` into `u_cooc`), hold +12.8 ps, the partitions' own minimum period +7.1 ps (run T34); flat across the hierarchy setup +7.1 ps, hold +33.0 ps at SS and +13.0 ps at FF. The setup figures and the minimum period are macro paths, estimates on the derived macro views; on release 1.3's layouts those views give -92.5 ps (partition) and -113.9 ps (top) | met (macro paths estimated) |
+| Core clock | 1.17 GHz (854.7 ps) at SS, 0.63 V, 100 C, hold also at FF | sign-off slack in every mode: partition setup +20.1 ps (the input `dn_valid` into the command queue's count; the banks' reads +25.1 ps, estimate), hold +12.7 ps (run P24); top setup +42.5 ps (`u_flow_ram0`'s read into its own write data, estimate), hold +9.2 ps, the partitions' own minimum period +19.1 ps (run T36); flat across the hierarchy setup +19.1 ps (a partition's key register into a hash round), hold +24.5 ps at SS and +9.8 ps at FF. On release 1.3's layouts the derived macro views give -92.5 ps (partition) and -113.9 ps (top) | met (macro paths estimated) |
 | Throughput | 4 lookups a cycle with no inserts pending | 4.000 (testbench workload run) | met |
 | Latency | at most 26 cycles | 22 cycles (testbench workload run) | met |
 | Workload: every partition probes in every cycle | no idle partition-cycle in the virus window | 0 of 28,000 partition-cycles idle, 109 of them hash passes of inserts (sign-off bench, workload run) | met |
 | Workload: distinct identifiers | four distinct identifiers in every cycle | 0 cycles with a repeat (sign-off bench) | met |
 | Workload: inserts displace entries | at least one displacing insert in the window | 66 inserts displaced 116 entries (sign-off bench) | met |
 | Workload: both flow-table macros accessed every cycle | no idle macro cycle in the window | 0 and 0 idle cycles of 7,000, no `cooc` delay (sign-off bench) | met |
-| Size | about 118,000 placed cells | 111,980 synthesized (23,052 a partition, 19,772 in the top) | estimate; nothing padded or cut, and the planned sizes are corrected in the plan |
-| Top outline | 1.4:1 at 52% starting utilization, at most 85,820 um2 | 247.536 x 346.680 um (85,816 um2), 1.401:1, 52.0% starting, 54.1% placed (run T34) | met |
-| Partition outline | 53% starting utilization, at most 17,990 um2 | 108.864 x 165.240 um (17,989 um2), 52.8% starting, 54.8% placed (run P22) | met |
+| Size | about 118,000 placed cells | 112,539 synthesized (23,052 a partition, 20,331 in the top, which is synthesized against the partition's timing view) | estimate; no logic added or removed to reach it, and the planned sizes are corrected in the plan |
+| Top outline | 1.4:1 at 52% starting utilization, at most 85,820 um2 | 247.536 x 346.680 um (85,816 um2), 1.401:1, 52.1% starting, 53.9% placed (run T36) | met |
+| Partition outline | 53% starting utilization, at most 17,990 um2 | 108.864 x 165.240 um (17,989 um2), 52.8% starting, 54.5% placed (run P24) | met |
 | Channels | at most 12 um | 11.952 um | met |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | as specified, checked by sign-off routing | met |
-| SLVT | at most 25% of instances | 19.4% in the partition, 17.9% over all levels (runs P22 and T34, layout reports) | met |
-| Scan | 4 chains a partition, 16 at the top | every chain shifts a pattern through the final netlists, 29,011 scan flops in 16 chains (`make scan-sim`, runs P22 and T34) | met |
-| Static drop per rail | 3% at 1.25 times virus power (0.5% partition, 1.9% top at 1x) | sign-off at 1x: partition 0.099% (VSS), top 1.365% (VDD); `make ir-maps` at the project's propagated virus power, top and partitions solved together: 1.422% at 1x and 1.777% at 1.25 times (VSS, `u_probe3`); each level alone: the top 0.946% and 1.181% (VSS), the partition 0.556% at 1x and 0.696% at 1.25 times (VSS) against its 0.5% and 0.625% share (runs P22 and T34) | met at the rails; the partition's own share missed (pending) |
-| Drop at clock cells | 2% at 1.25 times virus power (1.6% at 1x) | `make ir-maps` at the propagated power: 1.365% at 1x and 1.707% at 1.25 times (VSS, `u_probe3`), every copy and rail met (runs P22 and T34) | met |
-| Clock skew | 100 ps across the hierarchy | 66.2 ps slow, 39.2 ps fast (flat timing, runs P22 and T34; 46.1 and 38.1 ps in release 1.2) | met |
-| Memory BIST | all 18 macros, from the register port | passes, and names a stuck bit in every macro, in the testbench on the RTL and in sign-off's gate simulation of the final netlists (bist and bist_fault runs, runs P22 and T34) | met |
+| SLVT | at most 25% of instances | 17.3% in the partition, 16.0% over all levels (runs P24 and T36, layout reports) | met |
+| Scan | 4 chains a partition, 16 at the top | every chain shifts a pattern through the final netlists, 29,011 scan flops in 16 chains (`make scan-sim`, runs P24 and T36) | met |
+| Static drop per rail | 3% at 1.25 times virus power (0.5% partition, 1.9% top at 1x) | sign-off at 1x: partition 0.088% (VDD), top 1.365% (VDD); `make ir-maps` at the project's propagated virus power, top and partitions solved together: 1.380% at 1x and 1.725% at 1.25 times (VSS, `u_probe3`); each level alone: the top 0.939% and 1.173% (VSS), the partition 0.370% at 1x and 0.463% at 1.25 times (VSS) against its 0.5% and 0.625% share (runs P24 and T36) | met |
+| Drop at clock cells | 2% at 1.25 times virus power (1.6% at 1x) | `make ir-maps` at the propagated power: 1.378% at 1x and 1.723% at 1.25 times (VSS, `u_probe3`), every copy and rail met (runs P24 and T36) | met |
+| Clock skew | 100 ps across the hierarchy | 81.9 ps slow, 47.4 ps fast (flat timing, runs P24 and T36; 46.1 and 38.1 ps in release 1.2, 66.2 and 39.2 ps in T34) | met |
+| Memory BIST | all 18 macros, from the register port | passes, and names a stuck bit in every macro, in the testbench on the RTL and in sign-off's gate simulation of the final netlists (bist and bist_fault runs, runs P24 and T36) | met |
 | Insert time | each engine step within 50 cycles, an insert of k kicks within 50(k+3) cycles of its broadcast | checked in the partition unit bench on every insert; the top bench does not bound it at the pins (see the verification record) | met in the unit bench |
-| Function | testbench, coverage, mutants | 12 runs pass on the patched RTL and the final netlists, the threshold's and the counter clear's cases among them; 99.7% lines and 99.6% branches at the top, 99.4% and 99.2% in the partition; mutants 27 of 30 at the top (20 of 20 control) and 29 of 30 in the partition (20 of 20 control); the survivors are listed below (sign-off of runs P22 and T34) | met |
+| Function | testbench, coverage, mutants | 12 runs pass on the patched RTL and the final netlists, the threshold's and the counter clear's cases among them; 99.7% lines and 99.6% branches at the top, 99.4% and 99.2% in the partition; mutants 27 of 30 at the top (20 of 20 control) and 29 of 30 in the partition (20 of 20 control); the survivors are listed below (sign-off of runs P24 and T36) | met |
 
 Sign-off of each configuration (`signoff run signoff/NAME.toml --record`):
 
 | Configuration | Layout | Verdict | Open |
 |---|---|---|---|
-| `apus_probe` | run P22 | SIGNOFF PASS (28 checks pass) | nothing |
-| `apus_edm` | run T34, from the patched sources | SIGNOFF PASS (29 checks pass) | nothing |
+| `apus_probe` | run P24 | SIGNOFF PASS (28 checks pass) | nothing |
+| `apus_edm` | run T36, from the patched sources | SIGNOFF PASS (29 checks pass) | nothing |
 
 The top's outline at 52% did not route in three arrangements that brought all
 894 north pins into the spine through its head (runs A1 to A7). The fourth
@@ -115,16 +116,29 @@ straps 0.98 um every 3 um, M9 straps 4 um every 10 um on the bump columns,
 and M7 every 2.7 um over the partitions, except where the policy-engine pins
 descend over `u_probe1`, which keep 5.4 um (records "Supply grid for the
 clock cells at the propagated power", "Supply grid for release 1.2's
-partition activity" and "Partition drop share at release 1.3"). The
-project's propagated activity overstates the power of the XOR cells (68.1 mW
-a partition against sign-off's 54.7 mW), so it is the higher estimate, and
+partition activity" and "Partition drop share at release 1.3").
+
+Power-density padding: the partition's detailed placement propagates the
+workload's register activity of all four copies over the placed netlist and
+gives each cell whose power per cell area exceeds four times the mean enough
+empty sites beside it that its power over the padded width stays within that
+cap (at most 8 sites a side); every later stage keeps the padding. The
+partition's layout therefore depends on the workload run. In P24 it padded
+2,398 cells, which draw 48.8% of the standard cells' power, and the
+partition's own share on VSS fell from 0.556% (P22) to 0.370%, with setup
++19.1 ps at the flow's finish (P22: +7.1 ps). A cap of six times the mean
+left 0.427% (run P25), and a lower global placement density 0.591% (run
+P23); see the record of release 1.5.
+
+The project's propagated activity overstates the power of the XOR cells (67.7 mW
+a partition against sign-off's 54.8 mW), so it is the higher estimate, and
 the requirement rows are judged on it. With the netlist run's activity
 (`make ir-maps IR_ACTIVITY=gate`, 40.3 mW a partition) the same analysis of
 release 1.3's layouts met 46 of 46 limits with the partition alone at
-0.123% (runs P17 and T31); it was not repeated on P22 and T34.
+0.123% (runs P17 and T31); it was not repeated on P24 and T36.
 
 Mutants that survive the testbench, with the reason each gets no test at the
-top. On release 1.5's sources mutant 21 survives as well (sign-off of T34).
+top. On release 1.5's sources mutant 21 survives as well (sign-off of T36).
 The testbench gained three cases for the others: a table clear must end far sooner
 than a March test (it caught a mutant of the memory-clear wait counter), for
 each of the 40 fingerprint bits the config run builds two fields whose
@@ -160,7 +174,7 @@ report, a review finding or a failing test.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the patched copy of the sources (`make eco-copy`), function checks of the sign-off command on it (testbench, coverage, mutants), the partition through placement and scan stitch, its equivalence with the RTL, the credit check, early constraint checks of both levels and the floorplan check |
+| `make ci` | The test command: the patched copy of the sources (`make eco-copy`), function checks of the sign-off command on it (testbench, coverage, mutants), the partition through placement and scan stitch (with the workload run whose activity sets the padding of its detailed placement), its equivalence with the RTL, the credit check, early constraint checks of both levels and the floorplan check |
 | `make bench` | The testbench on the release's sources (the patched copy) through the sign-off command |
 | `make unit` | The unit testbenches |
 | `make credit-check` | The reorder window's full-queue assertion: quiet in a handshake run, and a run that sends a result without a credit must fail on it |
@@ -232,8 +246,8 @@ which stops when a reference arc or a table of the macro cannot be read.
 ## Hand-off views
 
 `make handoff` writes the hand-off set into `build/handoff/LEVEL/` for
-`apus_probe` and `apus_edm`, with a `MANIFEST.md5` over it, from runs P22
-and T34:
+`apus_probe` and `apus_edm`, with a `MANIFEST.md5` over it, from runs P24
+and T36:
 
 - `LEVEL.gds`, the layout stream
 - `LEVEL.lef`, the abstract
